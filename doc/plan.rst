@@ -1,0 +1,528 @@
+=====================================================
+Uplink beam-domain EVM and SINR analyzer: the plan
+=====================================================
+
+The analyzer takes the frequency-domain grid of one two-layer uplink user
+group on a 64-RB slice (768 tones) of a 100 MHz carrier with 30 kHz spacing.
+It combines eight receive streams into four beams, estimates the channel from
+the DMRS, equalizes both layers with a per-tone 2x2 MMSE, removes a common
+phase per layer, and measures error and signal power per RB and layer. It is
+one flat block, ``evm_analyzer``, closed on ASAP7 at 1.0625 GHz (941 ps).
+The baseband chip carries 20 instances.
+
+This document is the specification. ``doc/interface.rst`` gives the ports,
+the framing of each stream and the registers. The Python model in
+``model/evm_model.py`` follows this text line by line and is the reference
+for every bit-exact comparison.
+
+Air interface
+=============
+
+A normal symbol lasts 4384 samples at 122.88 MHz, which is 37,907 core
+cycles. A slot has 14 symbols and lasts 531,250 cycles. The DMRS is type 1,
+CDM group 0, ports 0 and 1 (layers 0 and 1), single-symbol, at symbols 2, 5,
+8 and 11. Both CDM groups are without data, so DMRS symbols feed the
+estimator only and are never equalized. The other ten symbols are data
+symbols and leave the block in symbol order.
+
+A data symbol uses the DMRS symbols around it:
+
+============ ================= =============================
+symbols      DMRS used         channel
+============ ================= =============================
+0, 1         2                 ``H2``
+3            2 and 5           ``(2 H2 + H5) / 3``
+4            2 and 5           ``(H2 + 2 H5) / 3``
+6, 7         5 and 8           as for 3 and 4
+9, 10        8 and 11          as for 3 and 4
+12, 13       11                ``H11``
+============ ================= =============================
+
+The tone stream brings at most one tone per 16 cycles, so a full symbol takes
+at least 12,288 cycles, and the input contract requires every tone of a
+symbol within 25,000 cycles of its first tone.
+
+Number formats
+==============
+
+All values are two's complement integers. Two operations narrow a value, and
+every narrowing in this document uses them:
+
+``rnd(x, n)``
+  For ``n > 0``, ``sign(x) * ((|x| + 2^(n-1)) >> n)``, which is division by
+  ``2^n`` rounded half away from zero. For ``n <= 0`` it is ``x * 2^(-n)``.
+
+``sat(x, w)`` and ``usat(x, w)``
+  ``x`` clamped to ``[-2^(w-1), 2^(w-1)-1]``, or to ``[0, 2^w-1]``.
+
+``nar(x, n, w)`` is ``sat(rnd(x, n), w)``. ``bitlen(x)`` of ``x >= 0`` is the
+number of bits of ``x`` (``bitlen(0) = 0``, ``bitlen(1) = 1``).
+``rdiv(a, b)`` for ``b > 0`` is ``sign(a) * ((2|a| + b) div 2b)``, the
+quotient rounded half away from zero. A complex value has I and Q parts of
+the same width, and every complex operation applies to both parts.
+
+============================ ======== ==================================
+quantity                     bits     scale
+============================ ======== ==================================
+input sample ``x``           12 + 12  integer
+weight ``w``                 12 + 12  ``2^11`` is 1.0
+beam ``y``                   16 + 16  integer
+channel estimate ``H``       16 + 16  integer, beam units per unit symbol
+equalized symbol ``X``       16 + 16  ``2^12`` is 1.0
+reciprocal ``r``             18       ``2^16`` is 1.0, always positive
+SINR                         16       unsigned, ``2^4`` is 1.0 (linear)
+accumulators                 40       the per-tone products summed
+============================ ======== ==================================
+
+Combiner
+========
+
+The weights of RB ``r`` and beam ``b`` are word ``4r+b`` of the weight store.
+Weight ``s`` (receive stream ``s``) lies in bits ``24s+23:24s`` of the word,
+I in the low 12 bits and Q in the high 12 bits, the same layout as
+``tone_data``. For each tone of RB ``r``::
+
+    acc_b = sum over s of w[4r+b][s] * x_s          (complex product, exact)
+    y_b   = nar(acc_b, 11, 16)                      (I and Q)
+
+The combiner starts one tone per 16 cycles and runs two complex 12x12
+multiply-accumulates per cycle. It reads the tone's four beam words in the
+first four cycles of the tone.
+
+A slot uses the weight store as it stands when the slot's first tone is
+accepted. Loads are taken only between slots (``doc/interface.rst``, Weight
+load), so no slot sees a change.
+
+DMRS estimator
+==============
+
+Sequence
+--------
+
+The pseudo-random sequence is the Gold sequence of TS 38.211 section 5.2.1::
+
+    x1(0) = 1, x1(1..30) = 0, x1(n+31) = x1(n+3) xor x1(n)
+    x2(0..30) = bits 0..30 of c_init
+    x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)
+    c(n) = x1(n+1600) xor x2(n+1600)
+
+with, for slot number ``n_s`` (the ``tone_slot`` tag) and DMRS symbol ``l``,
+the initialisation of TS 38.211 section 6.4.1.1.1.1 for CDM group 0::
+
+    c_init = (2^17 * (14 n_s + l + 1) * (2 N_ID + 1) + 2 N_ID + n_SCID) mod 2^31
+
+``N_ID`` and ``n_SCID`` come from the slot's configuration. The sequence is
+counted from subcarrier 0 of common resource block 0, so a DMRS tone ``t`` of
+the slice (``t`` even) sits at carrier subcarrier ``k = 12 * first_rb + t``
+and uses the two bits ``c(k)`` and ``c(k+1)``. The unit QPSK value is taken
+without its ``1/sqrt(2)``::
+
+    g(t) = (1 - 2 c(k)) + j (1 - 2 c(k+1))        (each part +1 or -1)
+
+Despreading
+-----------
+
+Point ``m`` (0 to 191) covers tones ``4m`` to ``4m+3``. Its DMRS resource
+elements are tones ``4m`` (frequency OCC +1 for both ports) and ``4m+2``
+(OCC +1 for port 0, -1 for port 1). Tones ``4m+1`` and ``4m+3`` carry CDM
+group 1 and are ignored. For every beam ``b``::
+
+    z0 = y_b(4m)   * conj(g(4m))
+    z1 = y_b(4m+2) * conj(g(4m+2))
+    H_b0 = nar(z0 + z1, 2, 16)
+    H_b1 = nar(z0 - z1, 2, 16)
+
+Because both CDM groups are without data, the DMRS is sent 3 dB above the
+data (the factor beta of TS 38.211 section 6.4.1.1.3, with the value of
+TS 38.214 section 6.2.2). The received tone is then
+``sqrt(2) * (h0 +- h1) * g / sqrt(2)``, and ``y * conj(g) = 2 (h0 +- h1)``,
+so the division by 4 above already takes the boost out and ``H`` is the
+channel per unit data symbol. The stimulus in ``tests/cases`` is generated
+with the boost.
+
+A point forms only if both of its DMRS tones were accepted. A point that did
+not form reads as zero for both layers.
+
+Tone lane
+=========
+
+Each lane equalizes one tone per 32 cycles. The steps below give every
+value that the lane computes for one tone of data symbol ``s``. ``y_b`` are
+the tone's four beams and ``Ha``, ``Hb`` the two estimates of point
+``floor(t/4)`` for beam ``b`` and layer ``l``.
+
+Interpolation::
+
+    single:  H = Ha
+    near a:  H = nar((2 Ha + Hb) * 21845, 16, 16)
+    near b:  H = nar((Ha + 2 Hb) * 21845, 16, 16)
+
+Gram matrix and matched filter, exact::
+
+    A  = sum_b |H_b0|^2            D = sum_b |H_b1|^2
+    C  = sum_b conj(H_b0) H_b1
+    M0 = sum_b conj(H_b0) y_b      M1 = sum_b conj(H_b1) y_b
+
+Regularisation and block scaling, with ``sigma2`` the slot's noise variance
+(32-bit unsigned, beam units squared)::
+
+    A' = A + sigma2                D' = D + sigma2
+    sh = max(0, bitlen(max(A', D')) - 16)
+    a  = usat(rnd(A', sh), 16)     d  = usat(rnd(D', sh), 16)
+    c  = nar(C, sh, 17)            s2 = usat(rnd(sigma2, sh), 16)
+    m0 = nar(M0, sh, 18)           m1 = nar(M1, sh, 18)
+
+Determinant and its normalisation::
+
+    det = a d - c.I^2 - c.Q^2
+    det = max(det, 1)
+    p   = bitlen(det)
+    f   = det * 2^(17-p)                   if p <= 17
+    f   = usat(rnd(det, p-17), 17)         if p >  17      (2^16 <= f < 2^17)
+
+The reciprocal ``recip(f)`` gives ``r``, close to ``2^33 / f``. A seed from
+a 64-entry table is refined by two Newton-Raphson steps::
+
+    seed[i] = min(2^17 - 1, rdiv(2^33, 2^16 + 1024 i + 512))     i = 0..63
+    r = seed[(f >> 10) & 63]
+    twice:
+        g = nar(2^34 - f r, 16, 18)
+        r = usat(rnd(r g, 17), 17)
+
+Equalization. With ``adj`` the adjugate of ``[[a, c], [conj(c), d]]``::
+
+    u0 = d m0 - c m1
+    u1 = a m1 - conj(c) m0
+    q  = p - 15
+    X_l = nar(nar(u_l, q, 18) * r, 19, 16)          l = 0, 1
+
+so that ``X`` is ``u / det`` with ``2^12`` as 1.0.
+
+SINR per layer, ``det / (sigma2 G'_jj) - 1`` with ``j`` the other layer::
+
+    den0 = s2 d                    den1 = s2 a
+    if den_l = 0:   sinr_l = 65535
+    else:
+        p_l = bitlen(den_l), f_l and r_l = recip(f_l) as for det
+        v   = f r_l
+        k   = 29 + p_l - p
+        sinr_l = 65535                          if k <= 0
+        sinr_l = usat(rnd(v, k) - 16, 16)       otherwise
+
+Derotation by the layer's common phase (``cs``, ``sn`` from the phase
+tracker, 16 bits each)::
+
+    Xr.I = nar(X.I cs + X.Q sn, 15, 16)
+    Xr.Q = nar(X.Q cs - X.I sn, 15, 16)
+
+``Xr`` of both layers and ``sinr`` of both layers leave on the east edge.
+
+Resources and schedule
+----------------------
+
+Every product above with two variable operands runs on one of the lane's
+shared 18x18 signed multipliers, which have two pipeline stages. Every
+operand fits 18 signed bits (``a``, ``d``, ``s2``, ``f`` and ``r`` are at
+most 17 bits unsigned). One tone needs 107 products: 32 for the Gram
+matrix, 32 for the matched filter, 3 for the determinant, 4 for each of the
+three reciprocals, 12 for the adjugate, 4 for scaling, 2 for the SINR
+denominators, 2 for the SINR quotients and 8 for derotation. The
+interpolation uses the constant 21845 and is built from adders.
+
+Each operation has a fixed start cycle relative to the tone's start, and
+each multiplier's uses must differ modulo 32, because two tones overlap in a
+lane. The reservation table is found offline by ``scripts/lane_schedule.py``
+with the greedy and branch-and-bound methods of Cherif-Darte-Feautrier
+reservation-table scheduling (section 2.2, forbidden distances), and the
+result, ``doc/lane_schedule.rst``, is generated by that script and is part of
+the hand-off.
+
+Lane latency ``L`` runs from the cycle in which a tone's grid word is
+presented to the SRAM to the tone's cycle on ``eq_valid``. It is the same for
+every tone and at most 64. It includes the SRAM read, the capture and
+transport registers and the east-edge output register.
+
+Operand isolation holds each multiplier's operand registers in the slots
+where the table leaves it idle. Operand selects and register enables come
+from a registered decode of the slot counter, one cycle ahead, ANDed with a
+tone-present bit that travels with the tone, so a lane with no tone in
+flight clocks nothing. A coarse clock gate, open while a tone is in flight,
+sits ahead of the fine gates in each lane, in the combiner and in the
+estimator.
+
+Common phase
+============
+
+Each layer keeps a phase ``theta`` of 16 bits (``2^16`` is one turn), zero at
+the start of each slot. After the last tone of a data symbol has been
+decided, the measurement unit delivers, per layer, the sums over that
+symbol's tones of ``Im(e conj(d)) = e.Q d.I - e.I d.Q`` (``sum_pi``) and of
+``|d|^2`` (``sum_dd``), both 40-bit signed. The update is::
+
+    if sum_dd > 0:
+        dq    = sat(rdiv(sum_pi * 2^14, sum_dd), 16)       radians, 2^14 = 1.0
+        theta = (theta + nar(dq * phase_gain, 14, 16)) mod 2^16
+
+``phase_gain`` is a register (16 bits unsigned). A gain of ``mu`` turns
+radians into phase steps as ``mu * 10430`` (for example 5215 for
+``mu = 0.5``).
+
+``cs`` and ``sn`` come from ``theta`` by a CORDIC in rotation mode. With
+``z`` in units of ``2^-20`` turn::
+
+    quadrant = theta >> 14;  z = (theta & 16383) * 16
+    x = 19898;  y = 0
+    for i = 0..15 (old values on the right):
+        if z >= 0:  x, y, z = x - rnd(y, i), y + rnd(x, i), z - atan[i]
+        else:       x, y, z = x + rnd(y, i), y - rnd(x, i), z + atan[i]
+    (cx, cy) = (sat(x, 16), sat(y, 16))
+    quadrant 0: (cs, sn) = (cx, cy)      1: (-cy, cx)
+             2: (-cx, -cy)               3: (cy, -cx)
+
+with ``atan[i] = round(2^20 * atan(2^-i) / (2 pi))``, the table::
+
+    131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
+    652, 326, 163, 81, 41, 20, 10, 5
+
+(The negation in quadrants 1 to 3 is also a narrowing, so ``-(-32768)``
+saturates to 32767.)
+
+The phase applied to data symbol ``s`` is the state after the update from
+the previous processed data symbol of the same slot. At every symbol boundary
+the lanes drain: the first tone of the next symbol starts only after the
+last tone of the previous one has left the lanes and the phase tracker has
+updated. The phase, the noise variance, the modulation and the interpolation
+mode are then one set of registers for all tones in flight.
+
+Measurement
+===========
+
+Each equalized tone is sliced per layer to the slot's modulation. With unit
+``u`` and largest level ``Lmax``:
+
+=========== ====== ======
+modulation  ``u``  Lmax
+=========== ====== ======
+QPSK        2896   1
+16QAM       1295   3
+64QAM       632    7
+256QAM      314    15
+=========== ====== ======
+
+``u`` is ``round(4096 / sqrt(E))`` with ``E`` the mean energy of the
+unnormalised constellation of TS 38.211 section 5.1. For each part ``v`` of
+``Xr``::
+
+    level = clamp(2 * floor(v / (2u)) + 1, -Lmax, Lmax)      (floor toward -inf)
+    d     = level * u
+    e     = v - d
+
+Per tone and layer we form ``|e|^2``, ``|d|^2``, the cross term
+``Re(e conj(d)) = e.I d.I + e.Q d.Q`` and ``Im(e conj(d))``. The twelve tones
+of an RB are summed in registers, and once per symbol the RB's word in the
+accumulator store is updated::
+
+    err   = usat(err_old + sum |e|^2, 40)
+    sig   = usat(sig_old + sum |d|^2, 40)
+    cross = sat(cross_old + sum Re(e conj(d)), 40)
+
+A 64-bit mask in flip-flops marks the RBs updated in the current slot. The
+first update of an RB in a slot writes the sums in place of the old word, so
+the store needs no clearing. ``Im(e conj(d))`` and ``|d|^2`` are also summed
+over the whole symbol for the phase tracker.
+
+Every equalized tone is measured, including tones equalized from zero
+samples.
+
+Readout
+-------
+
+When a slot has ended and its last processed symbol has been measured, and
+at least one RB was updated, its report is sent: for each allocated RB in
+increasing order, layer 0 then layer 1, three beats (error, signal, cross),
+and then one trailer beat with ``report_last``. An allocated RB that was
+never updated reports zero. The beat formats are in ``doc/interface.rst``.
+
+At the peak rate the next slot's first update comes about one symbol arrival
+(12,000 cycles) after the readout starts. If an entry is still unsent then,
+the readout finishes the entry it is sending, drops the rest, sets the sticky
+``report_dropped`` bit and ends with a trailer that carries the truncated
+flag. The same happens when a new slot needs the configuration copy that the
+readout still holds.
+
+Slots, symbols and missing input
+================================
+
+Tone acceptance
+---------------
+
+``tone_input`` registers the port and checks each tone in this order. A tone
+that fails a check is dropped and counted once, in the first counter that
+applies:
+
+1. less than 16 cycles after the previous accepted tone (``drop_order``);
+2. ``tone_slot > 19``, ``tone_symbol > 13`` or ``tone_index > 767``
+   (``drop_order``);
+3. its slot tag differs from the current slot's, or no slot is open: the
+   current slot ends and a new slot opens with this tone;
+4. its RB (``tone_index / 12``) is not allocated in the slot's configuration
+   (``drop_unallocated``);
+5. it is not after the last accepted position of its slot in (symbol, tone)
+   order, or its symbol has already closed (``drop_order``).
+
+A new slot latches the committed configuration into one of two copies,
+alternating, and tags everything of the slot with the copy's index. If that
+copy is still held by an older slot's readout, the readout is cut as above.
+
+Closing a symbol
+----------------
+
+A symbol that has started closes when its last allocated tone is accepted,
+when a tone of a later symbol of the same slot is accepted, when its slot
+ends, or 25,000 cycles after its first accepted tone. Allocated tones that
+were not accepted by then are missing.
+
+A symbol of the slot that got no tone at all, but lies before a symbol that
+did, is also closed, as a symbol whose tones are all missing. Symbols after
+the last one that started are never produced.
+
+A missing data tone is equalized from zero samples. A DMRS point that did not
+form is zero. When a symbol closes, its allocated tones that were not accepted
+are added to ``tones_missing``, for DMRS and data symbols alike.
+
+A DMRS symbol that closes with fewer than 16 accepted tones (odd tones
+included) is lost, and the lanes start no data symbol that uses a DMRS symbol
+before it has 16 accepted tones or has closed. The
+data symbols that wait for it (the two before it) are discarded without
+output and counted in ``symbols_discarded``. Its estimates read as zero for
+the data symbols after it.
+
+Ending a slot
+-------------
+
+A slot ends when symbol 13 closes, when a tone with another slot tag opens a
+new slot, or after 75,814 cycles (two symbol periods) without an accepted
+tone. When it ends, every open symbol closes, and data symbols that wait for
+a DMRS symbol that will not come are discarded and counted. Symbols that have
+their estimates are still equalized. A slot that ends before symbol 13 closes
+is counted in ``slots_cut``. Its report is sent if any RB was updated, and
+then its configuration copy is free. The weight port opens once the last
+tone of the slot has been combined.
+
+Buffering and scheduling
+========================
+
+The grid holds two data symbols and the estimate store two DMRS symbols.
+Each data symbol takes the grid slot that the data symbol before it did not
+use, and each DMRS symbol takes the other estimate slot, missing symbols
+included. A discarded symbol frees its grid slot at once.
+
+A valid bit per grid word (two tones) and per estimate point, kept in
+flip-flops, is cleared when its slot is taken and set when the word or point
+is written, and a read of a word or point whose bit is clear returns zero.
+A grid word whose second tone is missing is written with zeros in that half.
+
+The lanes take the data symbols in order. Tone ``t`` of data symbol ``s`` is
+read as soon as its grid word is final and the points that cover it are
+final in every estimate it uses (written, or known to be missing because a
+later tone arrived or the symbol closed). Lane ``i`` starts at offset
+``32 i / LANES`` (0 and 16 for two lanes, 0, 11 and 22 for three) of a
+32-cycle frame, and the lanes take the allocated tones of a symbol in
+increasing order, so the output leaves in tone order.
+
+With two lanes, the two buffered symbols are cleared about 24,700 cycles
+after the DMRS symbol's first tone at the peak rate, and at most
+25,000 + 12,288 + 130 + 64 = 37,482 cycles after it when the DMRS symbol is
+spread over its 25,000 cycles (the 130 cycles are the symbol-boundary drain
+and phase update), which fits in one symbol period (37,907).
+
+Memories
+========
+
+All eight SRAMs are single port, behind wrappers that gate the macro's clock
+in every cycle without an access. Every macro output is captured in a
+register next to the macro.
+
+============ ==================== ====== =================================
+instance     macro                count  content
+============ ==================== ====== =================================
+grid         ``fakeram7_256x256``  3     2 symbols x 384 words (two tones)
+estimates    ``fakeram_256x128``   3     2 DMRS symbols x 192 points x 2
+weights      ``fakeram7_256x256``  1     64 RBs x 4 beams
+accumulators ``fakeram7_64x256``   1     64 RBs
+============ ==================== ====== =================================
+
+Address maps:
+
+* Grid: word ``w = 384 g + t/2`` for grid slot ``g`` and tone ``t``, in SRAM
+  ``w / 256`` at address ``w mod 256``. Tone ``2j`` lies in bits 127:0 and
+  ``2j+1`` in bits 255:128. Within a tone, beam ``b`` has I in bits
+  ``32b+15:32b`` and Q in ``32b+31:32b+16``.
+* Estimates: word ``w = 384 e + 2m + l`` for estimate slot ``e``, point
+  ``m`` and layer ``l``, in SRAM ``w / 256`` at address ``w mod 256``. Beam
+  ``b`` lies as in a grid tone.
+* Weights: word ``4r+b``, weight ``s`` in bits ``24s+23:24s``.
+* Accumulators: word ``r``. Layer ``l`` has error power in bits
+  ``120l+39:120l``, signal power in ``120l+79:120l+40`` and the cross term in
+  ``120l+119:120l+80``. Bits 255:240 are zero.
+
+The kit ships no simulation model for ``fakeram7_64x256``, so
+``rtl/fakeram7_64x256.sv`` is the project's own. The views are typical only
+(clock to output 218 ps, setup and hold 50 ps), so sign-off derates them by
+10%.
+
+Clocks, resets and modes
+========================
+
+======= ====== =================== ======================
+clock   port   period              uncertainty setup/hold
+======= ====== =================== ======================
+core    clk    0.941 ns            30 / 8 ps
+APB     pclk   10 ns, asynchronous 0.3 / 0.3 ns
+======= ====== =================== ======================
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``scan_mode`` are 1 and both clocks run at 10 ns. Scan is full scan with
+clock gating: every clock gate has its test enable on ``scan_en``. Chains
+stay within one clock domain (eight core chains and one APB chain), and no
+chain ends on a synchronizer's first stage.
+
+``rst_n`` (core) and ``presetn`` (APB) are asserted asynchronously and
+released through a two-stage synchronizer in their own domain. Datapath
+registers have no reset. Control registers take the synchronized reset
+synchronously, because ASAP7 has no scan flip-flop with an asynchronous
+reset. ``weight_ready``, ``report_valid`` and ``apb_ready`` are the AND of a
+register and their domain's reset input, so no transfer is taken or offered
+from the first cycle of a reset. Each reset must be held for at least four
+``pclk`` cycles (40 ns), which covers the synchronizers of both domains and
+the crossing handshakes.
+
+Configuration crosses from ``pclk`` to ``clk`` as held data qualified by a
+synchronized request toggle, and the core answers with an acknowledge
+toggle. The ``pclk`` side keeps the last committed set in registers that only
+``presetn`` clears, and sends it again after every core reset. Status reads
+cross the other way by the same request and acknowledge scheme. A reset of
+either domain clears both sides of each handshake.
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle, long axis west to east, sized at 53%
+starting utilization from the netlist after the scan swap. Utilization is
+standard-cell plus macro area over core area. About 7,600 um2 of cells and
+16,940 um2 of macros give a core of about 304 x 152 um. The outline is fixed
+at RTL freeze.
+
+Macros stay upright (R0 or MY), because their pins are M4 stubs on one
+vertical edge. All eight form one row along the north edge, flush with it, in
+data-flow order from west to east, as facing pairs across shared pin
+channels: weights, grid 0 facing grid 1, grid 2 facing estimates 0,
+estimates 1 facing estimates 2, accumulators. The logic band below, about
+65 um high, follows the data flow: tone input and combiner at the west, the
+estimator, the lanes in the middle, measurement and the output stage at the
+east. The APB block sits by its pins on the south edge, and the clock root is
+at the south centre.
+
+The power grid uses the kit's M1 and M2 rails, M5 and M6 straps and a mesh
+on M8 and M9, fed at supply bumps on a 50 um pitch per rail. Signals route on
+M1 to M7. Static IR drop is at most 3% per rail.

@@ -1,0 +1,205 @@
+=====================
+Units and their links
+=====================
+
+This document splits the block into its RTL units and fixes the signals and
+cycle offsets between them. The function of each unit is in the plan
+(``doc/plan.rst``). Cycle ``t`` means the cycle that starts at rising edge
+``t`` of ``clk``, and a value driven from a register in cycle ``t`` is
+sampled at edge ``t+1``.
+
+Every unit runs on ``clk`` and the synchronized core reset ``rst_n`` (active
+low, used synchronously), except ``apb_registers``, which also runs on
+``pclk``. ``scan_en`` goes to the test enable of every clock gate.
+
+Top level
+=========
+
+``evm_analyzer`` instantiates the units below and nothing else, with these
+instance names (the floorplan scripts find the macros by them):
+
+=========================== ======================= =========================
+instance                    module                  holds
+=========================== ======================= =========================
+``u_reset_core``            ``reset_sync``          core reset synchronizer
+``u_reset_apb``             ``reset_sync``          APB reset synchronizer
+``u_apb_registers``         ``apb_registers``       registers and crossings
+``u_tone_input``            ``tone_input``          port, checks, slots
+``u_combiner``              ``combiner``
+``u_weight_store``          ``weight_store``        loader, ``u_sram``
+``u_dmrs_estimator``        ``dmrs_estimator``
+``u_grid_buffer``           ``grid_buffer``         ``gen_bank[0..2].u_sram``
+``u_estimate_buffer``       ``estimate_buffer``     ``gen_bank[0..2].u_sram``
+``u_lane_scheduler``        ``lane_scheduler``      symbol queue, lane starts
+``gen_lane[i].u_tone_lane`` ``tone_lane``           ``LANES`` copies
+``u_phase_tracker``         ``phase_tracker``
+``u_measurement``           ``measurement``         slicer, sums, readout
+``u_accumulator_store``     ``accumulator_store``   ``u_sram``
+``u_output_stage``          ``output_stage``        east-edge registers
+=========================== ======================= =========================
+
+Each SRAM wrapper (``sram_256x256``, ``sram_256x128``, ``sram_64x256``)
+instantiates its macro as ``u_macro`` and its clock gate as ``u_clock_gate``.
+Shared constants are in the package ``evm_pkg``.
+
+Wrappers
+========
+
+``clock_gate``
+  ``clk``, ``enable``, ``test_enable`` in, ``gated_clk`` out. One
+  ``ICGx1_ASAP7_75t_L`` (``u_icg``).
+
+``sync_cell``
+  Two-stage synchronizer: ``clk``, ``rst_n``, ``d`` in, ``q`` out. The
+  stages are ``stage1`` and ``stage2``.
+
+``reset_sync``
+  ``clk``, ``arst_n`` (the reset port), ``scan_mode`` in, ``rst_n`` out.
+  Asynchronous assertion, release after two ``clk`` edges, bypassed by
+  ``scan_mode`` so that scan controls the reset directly.
+
+SRAM wrappers
+  ``clk``, ``scan_en``, ``ce``, ``we``, ``addr``, ``wdata`` in, ``rdata`` out.
+  A request with ``ce`` = 1 in cycle ``t`` is sampled by the macro at edge
+  ``t+1`` (the wrapper gates the macro clock with ``ce``). For a read,
+  ``rdata`` comes from the capture register next to the macro and is valid in
+  cycle ``t+2`` only. A write replaces the whole word.
+
+Front end
+=========
+
+``tone_input``
+  Registers the tone port, runs the checks of the plan in order, tracks the
+  slot and its symbols, runs the symbol and slot timers, and holds the two
+  configuration copies. For every accepted tone it drives, in one cycle:
+
+  ================== ===== ==============================================
+  signal             bits  meaning
+  ================== ===== ==============================================
+  ``accept_valid``   1     an accepted tone, at least 16 cycles apart
+  ``accept_data``    192   ``tone_data``
+  ``accept_tone``    10    tone index
+  ``accept_symbol``  4
+  ``accept_slot``    5     slot tag
+  ``accept_copy``    1     configuration copy of the slot
+  ``accept_dmrs``    1     the symbol is a DMRS symbol
+  ``accept_bank``    1     grid slot (data) or estimate slot (DMRS)
+  ================== ===== ==============================================
+
+  It also emits one symbol event per cycle at most, in the order in which
+  things happen, each with ``event_slot``, ``event_symbol``, ``event_copy``
+  and ``event_bank``:
+
+  ================== ==========================================================
+  event              when
+  ================== ==========================================================
+  ``START``          a symbol starts, at or before its first tone's
+                     ``accept_valid``; also for a symbol that is closed as
+                     wholly missing, just before its ``CLOSE``
+  ``CONFIRM``        a DMRS symbol's 16th accepted tone
+  ``CLOSE``          a symbol closes; ``event_count`` gives its accepted tones
+                     and ``event_lost`` is set for a lost DMRS symbol
+  ``SLOT_END``       the slot has ended; ``event_cut`` is set if symbol 13 did
+                     not close
+  ================== ==========================================================
+
+  A data symbol takes the grid slot that the previous data symbol did not
+  take, and a DMRS symbol the estimate slot that the previous DMRS symbol
+  did not take. ``copy_busy`` of each copy is set when a slot takes it and
+  cleared by ``copy_release`` from the measurement unit. ``readout_cut``
+  tells the measurement unit that a new slot has taken the copy of the
+  report it is sending. ``slot_active`` and ``slot_combined`` (the last tone
+  of the ended slot has left the combiner) open the weight window.
+
+``combiner``
+  Takes ``accept_*`` and, a fixed number of cycles later, drives
+  ``beam_valid``, ``beam_data[127:0]`` (beam ``b``: I in ``32b+15:32b``, Q in
+  ``32b+31:32b+16``) with the same tags (``beam_tone``, ``beam_symbol``,
+  ``beam_slot``, ``beam_copy``, ``beam_dmrs``, ``beam_bank``). It reads the
+  weight store over ``weight_read_*`` in the first four cycles of a tone.
+
+``weight_store``
+  The loader of the weight port and one ``sram_256x256``. The combiner's
+  reads and the loader's writes never meet, because writes happen only while
+  the window is open.
+
+``dmrs_estimator``
+  Takes the DMRS tones from the combiner's output, generates the sequence,
+  despreads each point and writes its two words to the estimate buffer. It
+  drives ``estimate_final[e]`` (8 bits per estimate slot): points below it
+  are final, that is written or known to be missing.
+
+``grid_buffer``
+  Three ``sram_256x256``, the valid bits of both grid slots, and the write
+  path from the combiner's data tones. Each data tone is written at once as
+  a full word: an even tone with zeros above it, an odd tone together with
+  its even neighbour if that one was accepted, else with zeros below it.
+  ``grid_final[g]`` (10 bits per grid slot) gives the tones below which the
+  symbol in grid slot ``g`` is final. The read port takes ``grid_read_valid``
+  and ``grid_read_tone``/``grid_read_bank`` in cycle ``t`` and drives the
+  tone's four beams on ``grid_data[127:0]`` in cycle ``t+4``, zero when the
+  word's valid bit was clear. Reads win over writes, and a write waits in a
+  holding register.
+
+``estimate_buffer``
+  Three ``sram_256x128`` and the valid bits of both estimate slots. Write
+  port from the estimator; read port like the grid's (``estimate_read_*`` in
+  cycle ``t``, data on ``est_data[127:0]`` in cycle ``t+4``).
+
+Lanes and control
+=================
+
+``lane_scheduler``
+  Keeps the queue of data symbols (up to four entries) from the symbol
+  events, works out for each its DMRS symbols, estimate slots and
+  interpolation mode, discards symbols as the plan says, and drives the
+  lanes. It runs the 32-cycle frame. For lane ``i`` at offset ``32 i / LANES``
+  of the frame it looks at the next allocated tone of the current symbol. If
+  the tone is final in the grid and in each estimate used (``grid_final``,
+  ``estimate_final``, or the symbol's ``CLOSE`` at least 32 cycles ago), and
+  each DMRS symbol used has started in its slot and has been confirmed or
+  closed without loss, it issues in cycle ``s0-1`` the grid read, in cycles
+  ``s0`` to ``s0+3`` the four estimate reads (``Ha`` layer 0, ``Ha`` layer 1,
+  ``Hb`` layer 0, ``Hb`` layer 1), and in cycle ``s0`` the lane's ``start``.
+  The lane then sees its beams on ``grid_data`` in cycle ``s0+3`` and its
+  estimates on ``est_data`` in cycles ``s0+4`` to ``s0+7``.
+
+  Per symbol it holds ``mode``, ``sigma2``, the modulation, the slot tag and
+  the symbol number for all tones in flight. After a symbol's last tone it
+  waits until the tone has left the lanes and ``phase_updated`` has pulsed
+  before it starts the next symbol. At the first processed symbol of a slot
+  it pulses ``phase_reset``. When a slot has no more symbols to process it
+  pulses ``slot_done`` to the measurement unit with the slot's tag, copy and
+  allocation. It keeps each issued tone's index and a read time stamp in a
+  small FIFO that the output stage pops in order.
+
+``tone_lane``
+  As in ``doc/lane_schedule.rst``: ``start`` in cycle ``s0``, result on
+  ``out_valid`` and ``out_*`` in cycle ``s0 + LANE_OUT``.
+
+``output_stage``
+  Merges the lanes, adds the tone's tags, and drives the east-edge registers
+  two cycles after the lane's result, so the lane latency is
+  ``L = LANE_OUT + 2``. It measures every tone's latency from its time stamp
+  and keeps the smallest and largest value for ``LANE_LATENCY``.
+
+``phase_tracker``
+  Holds ``theta``, ``cs`` and ``sn`` per layer. ``phase_reset`` loads the
+  values for ``theta = 0``. ``phase_sums_valid`` with the sums of both layers
+  starts an update, and ``phase_updated`` pulses when the new ``cs`` and
+  ``sn`` are in place. The gain comes with the sums.
+
+``measurement``
+  Slices each equalized tone from the output stage, sums per RB and per
+  symbol, updates the accumulator store once per RB and symbol, delivers
+  the phase sums after a symbol's last tone, and runs the readout after
+  ``slot_done``. It drives the report port and ``copy_release``.
+
+``accumulator_store``
+  One ``sram_64x256`` and its read-modify-write path.
+
+``apb_registers``
+  The APB slave on ``pclk``, the configuration registers, the commit and
+  resend handshake into the core, the committed set on the core side
+  (``config_*``), and the status counters with their read handshake. The
+  counters take one-cycle increment pulses from the other units.
