@@ -1,0 +1,222 @@
+"""Self-checks of the reference model, run as python3 model/test_model.py."""
+
+import math
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+
+from model.evm_model import (ATAN, CONSTELLATION_ENERGY, SLICER, SLOT_TIMEOUT,
+                             SYMBOL_TIMEOUT, Analyzer, Config, bitlen, cordic,
+                             interpolate, nar, rdiv, recip, rnd, sat, usat)
+from model.stimulus import (make_slot, make_weights, qam, schedule, sigma2_for,
+                            weight_beats)
+
+failures = []
+
+
+def check(name, passed, detail=""):
+    print("%-4s %s%s" % ("ok" if passed else "FAIL", name, (": " + detail) if detail else ""))
+    if not passed:
+        failures.append(name)
+
+
+# Number formats
+
+check("rnd half-way and negative values",
+      rnd(1, 1) == 1 and rnd(-1, 1) == -1 and rnd(3, 1) == 2 and rnd(-3, 1) == -2
+      and rnd(5, 2) == 1 and rnd(6, 2) == 2 and rnd(-6, 2) == -2 and rnd(-5, 2) == -1
+      and rnd(7, 0) == 7 and rnd(-3, -2) == -12 and rnd(0, 4) == 0)
+check("sat, usat and nar limits",
+      sat(32768, 16) == 32767 and sat(-32769, 16) == -32768 and sat(-32768, 16) == -32768
+      and usat(-1, 16) == 0 and usat(65536, 16) == 65535 and nar(65535, 1, 16) == 32767
+      and nar(-65537, 1, 16) == -32768)
+check("rdiv and bitlen",
+      rdiv(7, 2) == 4 and rdiv(-7, 2) == -4 and rdiv(5, 3) == 2 and rdiv(-4, 3) == -1
+      and bitlen(0) == 0 and bitlen(1) == 1 and bitlen(1 << 16) == 17)
+
+# Reciprocal
+
+values = [1 << 16, (1 << 16) + 1, 70_000, 75_000, 3 << 15, 100_000, 120_000, (1 << 17) - 1]
+errors = {f: abs(recip(f) - (1 << 33) / f) for f in values}
+worst = max(errors, key=errors.get)
+check("recip within 2 LSB of 2^33/f", errors[worst] <= 2,
+      "worst f=%d r=%d error %.1f LSB" % (worst, recip(worst), errors[worst]))
+
+# CORDIC and tables
+
+angles = [0, 16384, 32768, 49152, 1000, 8192, 20000, 40000, 60000, 65535]
+cordic_error = 0
+for theta in angles:
+    cs, sn = cordic(theta)
+    turn = 2 * math.pi * theta / 65536
+    cordic_error = max(cordic_error, abs(cs - 32767 * math.cos(turn)), abs(sn - 32767 * math.sin(turn)))
+check("CORDIC within 3 LSB of cos and sin", cordic_error <= 3, "worst %.1f LSB" % cordic_error)
+check("atan table equals the plan's",
+      ATAN == tuple(round(2 ** 20 * math.atan(2.0 ** -i) / (2 * math.pi)) for i in range(16)))
+check("slicer units from the constellation energy",
+      all(SLICER[m][0] == round(4096 / math.sqrt(CONSTELLATION_ENERGY[m])) for m in SLICER))
+
+
+# Slots
+
+def run(cfg, cycles, weights, slot=3, trace=False, end=True):
+    analyzer = Analyzer(trace=trace)
+    for beat in weight_beats(weights):
+        analyzer.weight_beat(*beat)
+    analyzer.commit(cfg)
+    for cycle, symbol, index, data in cycles:
+        analyzer.tone(cycle, slot, symbol, index, data)
+    if end:
+        analyzer.advance(cycles[-1][0] + SLOT_TIMEOUT + 1)
+    return analyzer
+
+
+def nearest(value, modulation):
+    bits = np.array(np.meshgrid(*[[0, 1]] * (2 * (modulation + 1)))).T.reshape(-1, 2 * (modulation + 1))
+    points = qam(bits, modulation)
+    return points[np.argmin(abs(points - value))]
+
+
+rng = np.random.default_rng(7)
+weights = make_weights(rng)
+small = Config(alloc=0b1001_0110, modulation=3, sigma2=sigma2_for(40, weights),
+               n_id=513, n_scid=1, first_rb=37, phase_gain=5215)
+eq_per_slot = 10 * 12 * bin(small.alloc).count("1")
+
+for modulation in range(4):
+    cfg = Config(**{**small.__dict__, "modulation": modulation})
+    truth = {}
+    tones = make_slot(rng, cfg, 3, 40, 0.005, truth=truth)
+    analyzer = run(cfg, schedule(tones, 500), weights)
+    error = 0.0
+    power = 0.0
+    wrong = 0
+    for eq in analyzer.eq:
+        sent = truth[(eq["symbol"], eq["tone"])]
+        for layer, key in enumerate(("l0", "l1")):
+            got = complex(eq[key + "i"], eq[key + "q"]) / 4096
+            error += abs(got - sent[layer]) ** 2
+            power += abs(sent[layer]) ** 2
+            wrong += nearest(got, modulation) != sent[layer]
+    evm = math.sqrt(error / power)
+    check("EVM at 40 dB, modulation %d" % modulation,
+          len(analyzer.eq) == eq_per_slot and wrong == 0 and evm < 0.03,
+          "EVM %.2f%%, %d wrong decisions, %d tones" % (100 * evm, wrong, len(analyzer.eq)))
+
+# Phase loop pulls in a rotation that the DMRS does not show
+qpsk = Config(**{**small.__dict__, "modulation": 0})
+truth = {}
+tones = make_slot(np.random.default_rng(11), qpsk, 3, 40, 0.03, truth=truth)
+evms = []
+for gain in (0, 5215):
+    analyzer = run(Config(**{**qpsk.__dict__, "phase_gain": gain}), schedule(tones, 500), weights)
+    last = [eq for eq in analyzer.eq if eq["symbol"] == 13]
+    error = sum(abs(complex(eq["l0i"], eq["l0q"]) / 4096 - truth[(13, eq["tone"])][0]) ** 2 for eq in last)
+    evms.append(math.sqrt(error / len(last)))
+check("phase loop reduces the error of symbol 13", evms[1] < 0.3 * evms[0],
+      "EVM %.2f%% without, %.2f%% with" % (100 * evms[0], 100 * evms[1]))
+
+# Missing tones of a data symbol and a wholly missing first symbol
+tones = make_slot(rng, small, 3, 40, 0.0)
+removed = {(1, 17), (1, 24)}
+kept = [tone for tone in tones if tone[0] != 0 and (tone[0], tone[1]) not in removed]
+analyzer = run(small, schedule(kept, 500), weights)
+allocated = 12 * bin(small.alloc).count("1")
+zeros = [eq for eq in analyzer.eq if eq["symbol"] == 0 or (eq["symbol"], eq["tone"]) in removed]
+check("missing tones are counted and equalized from zero",
+      analyzer.status["tones_missing"] == allocated + 2 and len(analyzer.eq) == eq_per_slot
+      and len(zeros) == allocated + 2
+      and all(eq[k] == 0 for eq in zeros for k in ("l0i", "l0q", "l1i", "l1q")),
+      "tones_missing %d" % analyzer.status["tones_missing"])
+
+# Lost DMRS symbol 5 discards symbols 3 and 4, and reads as zero for 6 and 7
+for accepted, lost in ((15, True), (16, False)):
+    symbol5 = [tone for tone in tones if tone[0] == 5][:accepted]
+    kept = [tone for tone in tones if tone[0] != 5] + symbol5
+    kept.sort(key=lambda tone: (tone[0], tone[1]))
+    analyzer = run(small, schedule(kept, 500), weights, trace=True)
+    symbols = sorted({eq["symbol"] for eq in analyzer.eq})
+    if lost:
+        t = analyzer.eq[-1]["tone"]
+        h8 = analyzer.trace[(3, 8, 4 * (t // 4))]["H"]
+        h6 = analyzer.trace[(3, 6, t)]["H"]
+        zero_read = all(h6[b][l] == interpolate("near_a", (0, 0), h8[b][l]) for b in range(4) for l in range(2))
+        passed = (symbols == [0, 1, 6, 7, 9, 10, 12, 13] and zero_read
+                  and analyzer.status["symbols_discarded"] == 2)
+    else:
+        passed = symbols == [0, 1, 3, 4, 6, 7, 9, 10, 12, 13] and analyzer.status["symbols_discarded"] == 0
+    passed = passed and analyzer.status["tones_missing"] == allocated - accepted
+    check("DMRS symbol with %d accepted tones %s" % (accepted, "is lost" if lost else "is kept"), passed,
+          "symbols %s, status %s" % (symbols, analyzer.status))
+
+# Slot timeout after symbol 3 discards it, since DMRS symbol 5 will not come
+kept = [tone for tone in tones if tone[0] <= 3]
+analyzer = run(small, schedule(kept, 500), weights)
+symbols = sorted({eq["symbol"] for eq in analyzer.eq})
+status = analyzer.status
+check("slot timeout discards a symbol that waits for its DMRS",
+      symbols == [0, 1] and status["symbols_discarded"] == 1 and status["slots_cut"] == 1
+      and len(analyzer.reports) == 1 and status["tones_missing"] == 0,
+      "symbols %s, status %s" % (symbols, status))
+
+# Symbol timeout, rate check and order check
+analyzer = run(small, [], weights, end=False)
+first = [tone for tone in tones if tone[0] == 0]
+analyzer.tone(1000, 3, 0, first[0][1], first[0][2])
+analyzer.tone(1010, 3, 0, first[1][1], first[1][2])
+analyzer.tone(1100, 3, 0, first[0][1], first[0][2])
+analyzer.tone(1000 + SYMBOL_TIMEOUT, 3, 0, first[2][1], first[2][2])
+analyzer.tone(1000 + SYMBOL_TIMEOUT + 100, 3, 21, 0, 0)
+status = analyzer.status
+check("symbol timeout, rate and order drops",
+      status["tones_accepted"] == 1 and status["drop_order"] == 4 and status["tones_missing"] == allocated - 1,
+      "status %s" % status)
+
+# Report beats
+analyzer = run(small, schedule(tones, 500), weights)
+report = analyzer.reports[0]
+rbs = [rb for rb in range(64) if (small.alloc >> rb) & 1]
+order = [(rb, layer, kind) for rb in rbs for layer in range(2) for kind in range(3)]
+fields = [((data >> 40) & 63, (data >> 46) & 1, data >> 62) for data, last in report[:-1]]
+trailer = report[-1][0]
+check("report order and trailer",
+      fields == order and all(last == 0 for _, last in report[:-1]) and report[-1][1] == 1
+      and trailer == (3 << 62) | (3 << 47) | 2 * len(rbs)
+      and all((data >> 47) & 31 == 3 for data, _ in report)
+      and analyzer.status["slots_cut"] == 0)
+
+# Weight load framing
+analyzer = Analyzer()
+words = [(n + 1) * 0x0010_0200_3004_0050_0600_7008_0090_0A00_B00C_00D0_0E00_F001 % (1 << 192) for n in range(3)]
+beats = weight_beats(words, start=254)
+analyzer.weight_beat(5, 0, 0)
+for beat in beats[:5]:
+    analyzer.weight_beat(*beat)
+for beat in beats:
+    analyzer.weight_beat(*beat)
+analyzer.weight_beat(9, 0, 1)
+analyzer.weight_beat(10, 1, 0)
+analyzer.weight_beat(11, 0, 0)
+analyzer.weight_beat(12, 0, 1)
+analyzer.weight_beat(20, 1, 1)
+analyzer.weight_beat(13, 0, 0)
+known = [n for n in range(256) if analyzer.word_known[n]]
+check("weight load framing",
+      analyzer.words[254] == words[0] and analyzer.words[255] == words[1] and analyzer.words[0] == words[2]
+      and known == [0, 254, 255] and analyzer.status["weight_errors"] == 5 and not analyzer.weights_known,
+      "known %s, weight_errors %d" % (known, analyzer.status["weight_errors"]))
+
+# Core reset loses weights and status, and resends the committed set
+analyzer.commit(small)
+analyzer.apb_reset()
+analyzer.core_reset()
+check("resets", analyzer.status["weight_errors"] == 0 and not any(analyzer.word_known)
+      and analyzer.core_config == Config())
+
+if failures:
+    print("%d of the checks failed" % len(failures))
+    sys.exit(1)
+print("all checks passed")
