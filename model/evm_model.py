@@ -442,6 +442,15 @@ class _Slot:
 
 
 class Analyzer:
+    """The block at its ports, driven one event at a time.
+
+    Within one cycle, call weight_beat before tone and tone before commit, as
+    the interface orders beats, slot openings and commits that meet. With
+    trace on, trace holds the lane values per (slot, symbol, tone), the
+    despreading per (slot, DMRS symbol, 4m) and the phase update per
+    (slot, symbol, None), so a later slot with the same tag replaces them.
+    """
+
     def __init__(self, trace=False):
         self.tracing = trace
         self.trace = {}
