@@ -186,8 +186,8 @@ a 64-entry table is refined by two Newton-Raphson steps::
     seed[i] = min(2^17 - 1, rdiv(2^33, 2^16 + 1024 i + 512))     i = 0..63
     r = seed[(f >> 10) & 63]
     twice:
-        g = nar(2^34 - f r, 16, 18)
-        r = usat(rnd(r g, 17), 17)
+        g = nar(2^34 - f r, 17, 18)          (2 - f r / 2^33, with 2^16 as 1.0)
+        r = usat(rnd(r g, 16), 17)
 
 Equalization. With ``adj`` the adjugate of ``[[a, c], [conj(c), d]]``::
 

@@ -158,7 +158,8 @@ Lanes and control
   the tone is final in the grid and in each estimate used (``grid_final``,
   ``estimate_final``, or the symbol's ``CLOSE`` at least 32 cycles ago), and
   each DMRS symbol used has started in its slot and has been confirmed or
-  closed without loss, it issues in cycle ``s0-1`` the grid read, in cycles
+  has closed (the symbols that wait for a lost DMRS symbol are discarded at
+  its ``CLOSE``, before this test can pass), it issues in cycle ``s0-1`` the grid read, in cycles
   ``s0`` to ``s0+3`` the four estimate reads (``Ha`` layer 0, ``Ha`` layer 1,
   ``Hb`` layer 0, ``Hb`` layer 1), and in cycle ``s0`` the lane's ``start``.
   The lane then sees its beams on ``grid_data`` in cycle ``s0+3`` and its

@@ -251,8 +251,8 @@ SEED = tuple(min((1 << 17) - 1, rdiv(1 << 33, (1 << 16) + 1024 * i + 512)) for i
 def recip(f):
     r = SEED[(f >> 10) & 63]
     for _ in range(2):
-        g = nar((1 << 34) - f * r, 16, 18)
-        r = usat(rnd(r * g, 17), 17)
+        g = nar((1 << 34) - f * r, 17, 18)
+        r = usat(rnd(r * g, 16), 17)
     return r
 
 
