@@ -1,0 +1,660 @@
+// Lane scheduler: data symbol queue, tone readiness and lane starts
+//
+// We keep the data symbols that have started in a small in-order queue and
+// follow the symbol events to learn which DMRS symbols and estimate slots
+// each one uses, and which must be discarded. The head symbol is walked over
+// its allocated tones in increasing order, and at each lane's offset in the
+// 32-cycle frame the next tone starts on that lane once its grid word and
+// estimates are final. Between symbols we drain the lanes and wait for the
+// phase update, and a slot-end marker in the queue keeps slot_done in order.
+module lane_scheduler
+  import evm_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // Symbol events
+  input  logic                 event_start,
+  input  logic                 event_confirm,
+  input  logic                 event_close,
+  input  logic                 event_slot_end,
+  input  logic [4:0]           event_slot,
+  input  logic [3:0]           event_symbol,
+  input  logic                 event_copy,
+  input  logic                 event_bank,
+  input  logic                 event_lost,
+
+  // Configuration copies
+  input  logic [1:0][63:0]     copy_alloc,
+  input  logic [1:0][31:0]     copy_sigma2,
+  input  logic [1:0][1:0]      copy_modulation,
+
+  // Buffer progress
+  input  logic [1:0][9:0]      grid_final,
+  input  logic [1:0][7:0]      estimate_final,
+
+  // Buffer reads
+  output logic                 grid_read_valid,
+  output logic [9:0]           grid_read_tone,
+  output logic                 grid_read_bank,
+  output logic                 estimate_read_valid,
+  output logic [9:0]           estimate_read_word,
+
+  // Lanes and the symbol in flight
+  output logic [LANES-1:0]     lane_start,
+  output logic [1:0]           symbol_mode,
+  output logic [31:0]          symbol_sigma2,
+  output logic [1:0]           symbol_modulation,
+  output logic [4:0]           symbol_slot,
+  output logic [3:0]           symbol_number,
+
+  // Issued tones in order
+  input  logic                 tone_pop,
+  output logic [9:0]           tone_index,
+  output logic                 tone_last_rb,
+  output logic                 tone_last_symbol,
+  output logic [6:0]           tone_stamp,
+  output logic [6:0]           cycle_count,
+
+  // Phase tracker
+  output logic                 phase_reset,
+  input  logic                 phase_updated,
+
+  // Slot end and status
+  output logic                 slot_done,
+  output logic [4:0]           slot_done_slot,
+  output logic                 slot_done_copy,
+  output logic [63:0]          slot_done_alloc,
+  output logic                 symbol_discarded
+);
+
+  localparam int QUEUE = 4;
+  localparam int FIFO_DEPTH = LANES * ((LANE_OUT + 3 + 31) / 32);
+  localparam int FIFO_BITS = $clog2(FIFO_DEPTH);
+
+  // Lane offsets in the frame, rounded up (0, 11, 22 for three lanes)
+  function automatic logic [4:0] lane_offset(input int lane);
+    lane_offset = 5'((32 * lane + LANES - 1) / LANES);
+  endfunction
+
+  // Lowest allocated RB, in groups of eight
+  function automatic logic [6:0] lowest_rb(input logic [63:0] bits);
+    logic [7:0]      group_any;
+    logic [7:0][2:0] group_index;
+    logic [2:0]      group;
+    group_any = '0;
+    group_index = '0;
+    group = 3'd0;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+      for (int i = 7; i >= 0; i--) begin
+        if (bits[8*g + i]) begin
+          group_index[g] = 3'(i);
+        end
+      end
+    end
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 3'(g);
+      end
+    end
+    lowest_rb = {|group_any, group, group_index[group]};
+  endfunction
+
+  typedef enum logic [2:0] {
+    SELECT,
+    FIND,
+    MOVE,
+    RUN,
+    DRAIN
+  } state_t;
+
+  state_t state;
+
+  // Event decode
+  logic event_dmrs;
+  logic start_data;
+  logic start_dmrs;
+  logic confirm_dmrs;
+  logic close_data;
+  logic close_dmrs;
+
+  assign event_dmrs = (event_symbol == 4'd2) | (event_symbol == 4'd5) | (event_symbol == 4'd8) | (event_symbol == 4'd11);
+  assign start_data = event_start & ~event_dmrs;
+  assign start_dmrs = event_start & event_dmrs;
+  assign confirm_dmrs = event_confirm & event_dmrs;
+  assign close_data = event_close & ~event_dmrs;
+  assign close_dmrs = event_close & event_dmrs;
+
+  // Estimate slots and their DMRS owners
+  logic [1:0]      dmrs_sequence;
+  logic [1:0]      dmrs_next;
+  logic            dmrs_bank;
+  logic [1:0][1:0] estimate_owner;
+  logic [1:0]      estimate_confirmed;
+  logic [1:0]      estimate_closed;
+  logic [1:0][5:0] estimate_age;
+  logic [1:0]      estimate_aged;
+
+  assign dmrs_next = dmrs_sequence + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (start_dmrs) begin
+      dmrs_sequence <= dmrs_next;
+      dmrs_bank <= event_bank;
+      estimate_owner[event_bank] <= dmrs_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      estimate_confirmed <= '0;
+      estimate_closed <= '0;
+    end else if (start_dmrs) begin
+      estimate_confirmed[event_bank] <= 1'b0;
+      estimate_closed[event_bank] <= 1'b0;
+    end else if (confirm_dmrs) begin
+      estimate_confirmed[event_bank] <= 1'b1;
+    end else if (close_dmrs) begin
+      estimate_closed[event_bank] <= 1'b1;
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : gen_estimate_age
+    assign estimate_aged[e] = estimate_closed[e] & estimate_age[e][5];
+
+    always_ff @(posedge clk) begin
+      if (close_dmrs && event_bank == 1'(e)) begin
+        estimate_age[e] <= '0;
+      end else if (estimate_closed[e] && !estimate_age[e][5]) begin
+        estimate_age[e] <= estimate_age[e] + 6'd1;
+      end
+    end
+  end
+
+  // Symbol queue
+  logic [QUEUE-1:0]      entry_valid;
+  logic [QUEUE-1:0]      entry_marker;
+  logic [QUEUE-1:0]      entry_end;
+  logic [QUEUE-1:0]      entry_discarded;
+  logic [QUEUE-1:0]      entry_wait;
+  logic [QUEUE-1:0]      entry_closed;
+  logic [QUEUE-1:0][5:0] entry_age;
+  logic [QUEUE-1:0][4:0] entry_slot;
+  logic [QUEUE-1:0][3:0] entry_symbol;
+  logic [QUEUE-1:0]      entry_copy;
+  logic [QUEUE-1:0]      entry_grid;
+  logic [QUEUE-1:0]      entry_bank_a;
+  logic [QUEUE-1:0]      entry_bank_b;
+  logic [QUEUE-1:0][1:0] entry_sequence_a;
+  logic [QUEUE-1:0][1:0] entry_sequence_b;
+
+  logic [1:0] head;
+  logic [1:0] tail;
+  logic [1:0] newest;
+  logic [2:0] queue_count;
+  logic       queue_full;
+  logic       head_valid;
+  logic       pop;
+  logic       newest_open;
+  logic       mark_end;
+  logic       push_data;
+  logic       push_marker;
+  logic       push;
+
+  assign newest = tail - 2'd1;
+  assign queue_full = queue_count[2];
+  assign head_valid = queue_count != 3'd0;
+
+  // A slot end marks its last queued symbol, or queues a marker of its own
+  assign newest_open = head_valid & ~entry_marker[newest] & ~entry_end[newest] & ~(pop & (head == newest));
+  assign mark_end = event_slot_end & newest_open;
+  assign push_data = start_data & ~queue_full;
+  assign push_marker = event_slot_end & ~newest_open & ~queue_full;
+  assign push = push_data | push_marker;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (push) begin
+        tail <= tail + 2'd1;
+      end
+      if (pop) begin
+        head <= head + 2'd1;
+      end
+      if (push && !pop) begin
+        queue_count <= queue_count + 3'd1;
+      end else if (pop && !push) begin
+        queue_count <= queue_count - 3'd1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < QUEUE; i++) begin : gen_entry
+    logic push_here;
+    logic waits_here;
+    logic lost_here;
+    logic close_here;
+
+    assign push_here = push && tail == 2'(i);
+    assign waits_here = entry_valid[i] & entry_wait[i];
+    assign close_here = close_data & (newest == 2'(i)) & ~entry_marker[i] & ~entry_closed[i];
+    assign lost_here = close_dmrs & event_lost & entry_valid[i] & ~entry_marker[i] & ~entry_wait[i]
+                     & (entry_bank_b[i] == event_bank) & (entry_sequence_b[i] == estimate_owner[event_bank]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[i] <= 1'b0;
+      end else if (push_here) begin
+        entry_valid[i] <= 1'b1;
+      end else if (pop && head == 2'(i)) begin
+        entry_valid[i] <= 1'b0;
+      end
+    end
+
+    // Flags
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_marker[i] <= 1'b0;
+        entry_end[i] <= 1'b0;
+        entry_discarded[i] <= 1'b0;
+        entry_wait[i] <= 1'b0;
+        entry_closed[i] <= 1'b0;
+      end else if (push_here) begin
+        entry_marker[i] <= push_marker;
+        entry_end[i] <= 1'b0;
+        entry_discarded[i] <= 1'b0;
+        entry_wait[i] <= push_data & (event_symbol < 4'd12);
+        entry_closed[i] <= 1'b0;
+      end else begin
+        if (mark_end && newest == 2'(i)) begin
+          entry_end[i] <= 1'b1;
+        end
+        if ((event_slot_end && waits_here) || lost_here) begin
+          entry_discarded[i] <= 1'b1;
+        end
+        if (start_dmrs && waits_here) begin
+          entry_wait[i] <= 1'b0;
+        end
+        if (close_here) begin
+          entry_closed[i] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (close_here) begin
+        entry_age[i] <= '0;
+      end else if (entry_closed[i] && !entry_age[i][5]) begin
+        entry_age[i] <= entry_age[i] + 6'd1;
+      end
+    end
+
+    // Tags and DMRS links
+    always_ff @(posedge clk) begin
+      if (push_here) begin
+        entry_slot[i] <= event_slot;
+        entry_symbol[i] <= event_symbol;
+        entry_copy[i] <= event_copy;
+        entry_grid[i] <= event_bank;
+      end
+    end
+
+    // Symbols 0 and 1 learn both links from DMRS 2, the others only the later one
+    always_ff @(posedge clk) begin
+      if (push_here) begin
+        entry_bank_a[i] <= dmrs_bank;
+        entry_sequence_a[i] <= dmrs_sequence;
+      end else if (start_dmrs && waits_here && entry_symbol[i] < 4'd2) begin
+        entry_bank_a[i] <= event_bank;
+        entry_sequence_a[i] <= dmrs_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push_here) begin
+        entry_bank_b[i] <= dmrs_bank;
+        entry_sequence_b[i] <= dmrs_sequence;
+      end else if (start_dmrs && waits_here) begin
+        entry_bank_b[i] <= event_bank;
+        entry_sequence_b[i] <= dmrs_next;
+      end
+    end
+  end
+
+  // Head of the queue
+  logic       head_marker;
+  logic       head_end;
+  logic       head_discarded;
+  logic       head_startable;
+  logic       head_grid;
+  logic       head_aged;
+  logic       bank_a;
+  logic       bank_b;
+  logic       replaced_a;
+  logic       replaced_b;
+
+  assign head_marker = entry_marker[head];
+  assign head_end = entry_end[head];
+  assign head_discarded = entry_discarded[head];
+  assign head_grid = entry_grid[head];
+  assign head_aged = entry_closed[head] & entry_age[head][5];
+  assign bank_a = entry_bank_a[head];
+  assign bank_b = entry_bank_b[head];
+
+  // An estimate slot taken by a later DMRS symbol no longer holds ours, so we stop waiting on it
+  assign replaced_a = estimate_owner[bank_a] != entry_sequence_a[head];
+  assign replaced_b = estimate_owner[bank_b] != entry_sequence_b[head];
+
+  assign head_startable = ~entry_wait[head] & (estimate_confirmed[bank_b] | estimate_closed[bank_b] | replaced_b);
+
+  // Frame and cycle count
+  logic [LANES-1:0] lane_hit;
+  logic             decide;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 7'd1;
+    end
+  end
+
+  // The grid read goes out one cycle before the start, so we decide two cycles ahead
+  for (genvar i = 0; i < LANES; i++) begin : gen_lane_hit
+    assign lane_hit[i] = cycle_count[4:0] == lane_offset(i) - 5'd2;
+  end
+
+  assign decide = (state == RUN) & (|lane_hit);
+
+  // Walk over the allocated tones
+  logic        symbol_copy;
+  logic [63:0] symbol_alloc;
+  logic [5:0]  walk_rb;
+  logic [9:0]  walk_tone;
+  logic [3:0]  walk_offset;
+  logic [5:0]  next_rb;
+  logic        next_valid;
+  logic        search;
+  logic        search_pending;
+  logic [63:0] search_mask;
+  logic [6:0]  search_result;
+  logic        move;
+  logic        step;
+  logic        walk_last_rb;
+  logic        walk_last_symbol;
+  logic        ready;
+  logic        issue;
+
+  assign symbol_alloc = copy_alloc[symbol_copy];
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      search_mask[i] = (state == FIND) | (6'(i) > walk_rb);
+    end
+  end
+
+  assign search_result = lowest_rb(symbol_alloc & search_mask);
+  assign search = (state == FIND) | search_pending;
+
+  always_ff @(posedge clk) begin
+    if (search) begin
+      next_rb <= search_result[5:0];
+      next_valid <= search_result[6];
+    end
+  end
+
+  assign walk_last_rb = walk_offset == 4'd11;
+  assign walk_last_symbol = walk_last_rb & ~next_valid;
+  assign move = (state == MOVE) | (issue & walk_last_rb & next_valid);
+  assign step = issue & ~walk_last_rb;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_pending <= 1'b0;
+    end else begin
+      search_pending <= move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      walk_rb <= next_rb;
+      walk_tone <= {next_rb, 3'b000} + {1'b0, next_rb, 2'b00};
+      walk_offset <= 4'd0;
+    end else if (step) begin
+      walk_tone <= walk_tone + 10'd1;
+      walk_offset <= walk_offset + 4'd1;
+    end
+  end
+
+  // Readiness of the next tone
+  logic grid_ready;
+  logic estimate_ready_a;
+  logic estimate_ready_b;
+
+  assign grid_ready = (grid_final[head_grid] > walk_tone) | head_aged;
+  assign estimate_ready_a = (estimate_final[bank_a] > walk_tone[9:2]) | estimate_aged[bank_a] | replaced_a;
+  assign estimate_ready_b = (estimate_final[bank_b] > walk_tone[9:2]) | estimate_aged[bank_b] | replaced_b;
+  assign ready = grid_ready & estimate_ready_a & estimate_ready_b;
+  assign issue = decide & ready;
+
+  // Symbol state machine
+  logic start_symbol;
+  logic finish_symbol;
+  logic phase_wait;
+  logic new_slot;
+  logic fifo_empty;
+
+  assign start_symbol = (state == SELECT) & head_valid & ~head_marker & ~head_discarded & head_startable;
+  assign finish_symbol = (state == DRAIN) & fifo_empty & ~phase_wait;
+  assign pop = ((state == SELECT) & head_valid & (head_marker | head_discarded)) | finish_symbol;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= SELECT;
+    end else begin
+      case (state)
+        SELECT: begin
+          if (start_symbol) begin
+            state <= FIND;
+          end
+        end
+        FIND: begin
+          state <= MOVE;
+        end
+        MOVE: begin
+          state <= RUN;
+        end
+        RUN: begin
+          if (issue && walk_last_symbol) begin
+            state <= DRAIN;
+          end
+        end
+        default: begin
+          if (finish_symbol) begin
+            state <= SELECT;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_wait <= 1'b0;
+    end else if (issue && walk_last_symbol) begin
+      phase_wait <= 1'b1;
+    end else if (phase_updated) begin
+      phase_wait <= 1'b0;
+    end
+  end
+
+  // Per-symbol registers for all tones in flight
+  always_ff @(posedge clk) begin
+    if (start_symbol) begin
+      symbol_copy <= entry_copy[head];
+      symbol_slot <= entry_slot[head];
+      symbol_number <= entry_symbol[head];
+      symbol_sigma2 <= copy_sigma2[entry_copy[head]];
+      symbol_modulation <= copy_modulation[entry_copy[head]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_symbol) begin
+      case (entry_symbol[head])
+        4'd3, 4'd6, 4'd9: symbol_mode <= 2'd1;
+        4'd4, 4'd7, 4'd10: symbol_mode <= 2'd2;
+        default: symbol_mode <= 2'd0;
+      endcase
+    end
+  end
+
+  // Phase reset, slot done and discards
+  logic head_slot_done;
+
+  assign head_slot_done = pop & (head_marker | head_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      new_slot <= 1'b1;
+      phase_reset <= 1'b0;
+      slot_done <= 1'b0;
+      symbol_discarded <= 1'b0;
+    end else begin
+      if (head_slot_done) begin
+        new_slot <= 1'b1;
+      end else if (start_symbol) begin
+        new_slot <= 1'b0;
+      end
+      phase_reset <= start_symbol & new_slot;
+      slot_done <= head_slot_done;
+      symbol_discarded <= (state == SELECT) & head_valid & ~head_marker & head_discarded;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_slot_done) begin
+      slot_done_slot <= entry_slot[head];
+      slot_done_copy <= entry_copy[head];
+    end
+  end
+
+  assign slot_done_alloc = copy_alloc[slot_done_copy];
+
+  // Grid read in s0-1, start in s0
+  logic [LANES-1:0] start_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grid_read_valid <= 1'b0;
+      lane_start <= '0;
+    end else begin
+      grid_read_valid <= issue;
+      lane_start <= grid_read_valid ? start_select : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      grid_read_tone <= walk_tone;
+      grid_read_bank <= head_grid;
+      start_select <= lane_hit;
+    end
+  end
+
+  // Estimate reads in s0 to s0+3: Ha layer 0, Ha layer 1, Hb layer 0, Hb layer 1
+  logic [7:0] read_point;
+  logic       read_bank_a;
+  logic       read_bank_b;
+  logic [1:0] read_step;
+  logic       read_next;
+  logic       read_bank;
+  logic [8:0] read_offset;
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_point <= walk_tone[9:2];
+      read_bank_a <= bank_a;
+      read_bank_b <= bank_b;
+    end
+  end
+
+  assign read_next = grid_read_valid | (estimate_read_valid & (read_step != 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      estimate_read_valid <= 1'b0;
+      read_step <= '0;
+    end else begin
+      estimate_read_valid <= read_next;
+      if (read_next) begin
+        read_step <= read_step + 2'd1;
+      end
+    end
+  end
+
+  assign read_bank = read_step[1] ? read_bank_b : read_bank_a;
+  assign read_offset = {read_point, read_step[0]};
+
+  always_ff @(posedge clk) begin
+    if (read_next) begin
+      estimate_read_word <= {1'b0, read_offset} + (read_bank ? 10'd384 : 10'd0);
+    end
+  end
+
+  // Issued tones, popped by the output stage
+  logic [FIFO_DEPTH-1:0][9:0] fifo_tone;
+  logic [FIFO_DEPTH-1:0]      fifo_last_rb;
+  logic [FIFO_DEPTH-1:0]      fifo_last_symbol;
+  logic [FIFO_DEPTH-1:0][6:0] fifo_stamp;
+  logic [FIFO_BITS-1:0]       write_pointer;
+  logic [FIFO_BITS-1:0]       read_pointer;
+  logic [FIFO_BITS:0]         fifo_count;
+
+  assign fifo_empty = fifo_count == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (issue) begin
+        write_pointer <= (write_pointer == FIFO_BITS'(FIFO_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (tone_pop) begin
+        read_pointer <= (read_pointer == FIFO_BITS'(FIFO_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      if (issue && !tone_pop) begin
+        fifo_count <= fifo_count + 1'b1;
+      end else if (tone_pop && !issue) begin
+        fifo_count <= fifo_count - 1'b1;
+      end
+    end
+  end
+
+  // The stamp is the count in cycle s0, two cycles after the decision
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : gen_fifo
+    always_ff @(posedge clk) begin
+      if (issue && write_pointer == FIFO_BITS'(i)) begin
+        fifo_tone[i] <= walk_tone;
+        fifo_last_rb[i] <= walk_last_rb;
+        fifo_last_symbol[i] <= walk_last_symbol;
+        fifo_stamp[i] <= cycle_count + 7'd2;
+      end
+    end
+  end
+
+  assign tone_index = fifo_tone[read_pointer];
+  assign tone_last_rb = fifo_last_rb[read_pointer];
+  assign tone_last_symbol = fifo_last_symbol[read_pointer];
+  assign tone_stamp = fifo_stamp[read_pointer];
+
+endmodule
