@@ -1,0 +1,311 @@
+// Unit bench of the lane scheduler against a list of expected symbols
+`timescale 1ns/1ps
+module lane_scheduler_tb;
+  import evm_pkg::*;
+
+  localparam int LANES = 2;
+  localparam int START = 0;
+  localparam int CONFIRM = 1;
+  localparam int CLOSE = 2;
+  localparam int SLOT_END = 3;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #0.5 clk = ~clk;
+
+  logic             event_start = 1'b0;
+  logic             event_confirm = 1'b0;
+  logic             event_close = 1'b0;
+  logic             event_slot_end = 1'b0;
+  logic [4:0]       event_slot = '0;
+  logic [3:0]       event_symbol = '0;
+  logic             event_copy = 1'b0;
+  logic             event_bank = 1'b0;
+  logic             event_lost = 1'b0;
+  logic [1:0][63:0] copy_alloc = '0;
+  logic [1:0][31:0] copy_sigma2 = '0;
+  logic [1:0][1:0]  copy_modulation = '0;
+  logic [1:0][9:0]  grid_final = '0;
+  logic [1:0][7:0]  estimate_final = '0;
+  logic             grid_read_valid;
+  logic [9:0]       grid_read_tone;
+  logic             grid_read_bank;
+  logic             estimate_read_valid;
+  logic [9:0]       estimate_read_word;
+  logic [LANES-1:0] lane_start;
+  logic [1:0]       symbol_mode;
+  logic [31:0]      symbol_sigma2;
+  logic [1:0]       symbol_modulation;
+  logic [4:0]       symbol_slot;
+  logic [3:0]       symbol_number;
+  logic             tone_pop;
+  logic [9:0]       tone_index;
+  logic             tone_last_rb;
+  logic             tone_last_symbol;
+  logic [6:0]       tone_stamp;
+  logic [6:0]       cycle_count;
+  logic             phase_reset;
+  logic             phase_updated;
+  logic             slot_done;
+  logic [4:0]       slot_done_slot;
+  logic             slot_done_copy;
+  logic [63:0]      slot_done_alloc;
+  logic             symbol_discarded;
+
+  lane_scheduler #(.LANES(LANES)) dut (.*);
+
+  int errors = 0;
+  int checks = 0;
+  int cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 10) $display("MISMATCH cycle %0d: %s", cycle, text);
+  endtask
+
+  // Symbol events, one per cycle
+  task automatic send(input int kind, input int slot, input int symbol, input int copy, input int bank, input int lost);
+    @(negedge clk);
+    event_start = kind == START;
+    event_confirm = kind == CONFIRM;
+    event_close = kind == CLOSE;
+    event_slot_end = kind == SLOT_END;
+    event_slot = 5'(slot);
+    event_symbol = 4'(symbol);
+    event_copy = 1'(copy);
+    event_bank = 1'(bank);
+    event_lost = 1'(lost);
+    @(negedge clk);
+    event_start = 1'b0;
+    event_confirm = 1'b0;
+    event_close = 1'b0;
+    event_slot_end = 1'b0;
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // Expected processed symbols, in order
+  int expect_slot[$];
+  int expect_symbol[$];
+  int expect_copy[$];
+  int expect_bank_a[$];
+  int expect_bank_b[$];
+  int expect_slot_done[$];
+  int discards_expected = 0;
+  int discards_seen = 0;
+  int resets_seen = 0;
+
+  // Lane model: pop each tone LANE_OUT cycles after its start
+  int pop_due[$];
+  logic [63:0] alloc_now;
+  int tone_expected = -1;
+  int tone_count = 0;
+  int current_slot = -1;
+  int current_symbol = -1;
+  int last_start_cycle = -100;
+  int read_cycle = -100;
+  int read_bank_a;
+  int read_bank_b;
+  int bank_a_now;
+  int bank_b_now;
+  int read_point;
+
+  function automatic int next_tone(input logic [63:0] alloc, input int tone);
+    int t;
+    t = tone + 1;
+    while (t < 768 && !alloc[t / 12]) t++;
+    return t;
+  endfunction
+
+  assign tone_pop = pop_due.size() > 0 && pop_due[0] == cycle;
+
+  always @(posedge clk) begin
+    if (tone_pop) void'(pop_due.pop_front());
+  end
+
+  // Phase update 40 cycles after the last tone of a symbol leaves
+  int phase_due = -1;
+
+  assign phase_updated = cycle == phase_due;
+
+  always @(posedge clk) begin
+    if (tone_pop && tone_last_symbol) phase_due <= cycle + 40;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (phase_reset) resets_seen++;
+      if (symbol_discarded) discards_seen++;
+
+      if (slot_done) begin
+        checks++;
+        if (expect_slot_done.size() == 0) fail($sformatf("unexpected slot_done for slot %0d", slot_done_slot));
+        else begin
+          int s;
+          s = expect_slot_done.pop_front();
+          if (s != int'(slot_done_slot)) fail($sformatf("slot_done for slot %0d, expected %0d", slot_done_slot, s));
+          if (slot_done_alloc != copy_alloc[slot_done_copy]) fail("slot_done allocation");
+        end
+      end
+
+      // Grid read one cycle before a start
+      if (grid_read_valid) begin
+        checks++;
+        if (tone_expected < 0 || tone_expected >= 768) begin
+          if (expect_slot.size() == 0) begin
+            fail("tone issued with no symbol expected");
+          end else begin
+            current_slot = expect_slot.pop_front();
+            current_symbol = expect_symbol.pop_front();
+            alloc_now = copy_alloc[expect_copy.pop_front()];
+            bank_a_now = expect_bank_a.pop_front();
+            bank_b_now = expect_bank_b.pop_front();
+            tone_expected = next_tone(alloc_now, -1);
+          end
+        end
+        if (int'(symbol_slot) != current_slot || int'(symbol_number) != current_symbol) begin
+          fail($sformatf("symbol %0d/%0d issued, expected %0d/%0d", symbol_slot, symbol_number, current_slot, current_symbol));
+        end
+        if (int'(grid_read_tone) != tone_expected) fail($sformatf("tone %0d issued, expected %0d", grid_read_tone, tone_expected));
+        tone_expected = next_tone(alloc_now, tone_expected);
+        tone_count++;
+      end
+
+      // Start at the lane's offset, tones at least 16 cycles apart
+      if (lane_start != '0) begin
+        checks++;
+        if ($countones(lane_start) != 1) fail("more than one lane started");
+        if (lane_start[0] && cycle_count[4:0] != 5'd0) fail("lane 0 off its offset");
+        if (lane_start[1] && cycle_count[4:0] != 5'd16) fail("lane 1 off its offset");
+        if (cycle - last_start_cycle < 32 / LANES) fail("starts too close");
+        last_start_cycle = cycle;
+        pop_due.push_back(cycle + LANE_OUT);
+        read_cycle = cycle;
+        read_point = int'(grid_read_tone) / 4;
+        read_bank_a = bank_a_now;
+        read_bank_b = bank_b_now;
+      end
+
+      // Estimate words in s0 to s0+3
+      if (cycle >= read_cycle && cycle < read_cycle + 4) begin
+        int k;
+        int word;
+        k = cycle - read_cycle;
+        word = 384 * (k < 2 ? read_bank_a : read_bank_b) + 2 * read_point + (k % 2);
+        checks++;
+        if (!estimate_read_valid || int'(estimate_read_word) != word) begin
+          fail($sformatf("estimate read %0d word %0d, expected %0d", k, estimate_read_word, word));
+        end
+      end else if (estimate_read_valid) begin
+        fail("estimate read outside s0 to s0+3");
+      end
+    end
+  end
+
+  // DMRS k of a slot (symbol 3k+2) takes the estimate slot after the one before
+  task automatic expect_symbol_push(input int slot, input int symbol, input int copy, input int estimate_before);
+    int a;
+    int b;
+    a = symbol < 3 ? 0 : (symbol - 2) / 3;
+    b = symbol >= 12 ? 3 : (symbol + 1) / 3;
+    expect_slot.push_back(slot);
+    expect_symbol.push_back(symbol);
+    expect_copy.push_back(copy);
+    expect_bank_a.push_back(estimate_before ^ ((a + 1) % 2));
+    expect_bank_b.push_back(estimate_before ^ ((b + 1) % 2));
+  endtask
+
+  // A slot of symbols 0 to last with every tone final at once
+  task automatic full_slot(input int slot, input int copy, input int last, input int lost_dmrs, inout int bank_grid, inout int bank_estimate);
+    for (int s = 0; s <= last; s++) begin
+      logic dmrs;
+      dmrs = s == 2 || s == 5 || s == 8 || s == 11;
+      if (dmrs) begin
+        bank_estimate ^= 1;
+        send(START, slot, s, copy, bank_estimate, 0);
+        if (s != lost_dmrs) send(CONFIRM, slot, s, copy, bank_estimate, 0);
+        send(CLOSE, slot, s, copy, bank_estimate, s == lost_dmrs);
+      end else begin
+        bank_grid ^= 1;
+        send(START, slot, s, copy, bank_grid, 0);
+        send(CLOSE, slot, s, copy, bank_grid, 0);
+      end
+      idle(600);
+    end
+  endtask
+
+  int bank_grid = 1;
+  int bank_estimate = 1;
+  int timeout;
+
+  initial begin
+    copy_alloc[0] = 64'h0000_0000_0000_000a;
+    copy_alloc[1] = 64'h8000_0000_0000_0001;
+    copy_sigma2[0] = 32'd1000;
+    copy_sigma2[1] = 32'd77;
+    copy_modulation[0] = 2'd3;
+    copy_modulation[1] = 2'd1;
+    grid_final = {10'd768, 10'd768};
+    estimate_final = {8'd192, 8'd192};
+    idle(5);
+    rst_n = 1'b1;
+    idle(5);
+
+    // Whole slot, every symbol processed
+    for (int s = 0; s < 14; s++) begin
+      if (!(s == 2 || s == 5 || s == 8 || s == 11)) begin
+        expect_symbol_push(3, s, 0, bank_estimate);
+      end
+    end
+    expect_slot_done.push_back(3);
+    full_slot(3, 0, 13, -1, bank_grid, bank_estimate);
+    send(SLOT_END, 3, 13, 0, 0, 0);
+
+    // DMRS 5 lost: symbols 3 and 4 discarded, slot cut after symbol 9 so that 9 waits in vain
+    expect_symbol_push(4, 0, 1, bank_estimate);
+    expect_symbol_push(4, 1, 1, bank_estimate);
+    expect_symbol_push(4, 6, 1, bank_estimate);
+    expect_symbol_push(4, 7, 1, bank_estimate);
+    expect_slot_done.push_back(4);
+    discards_expected += 3;
+    full_slot(4, 1, 9, 5, bank_grid, bank_estimate);
+    send(SLOT_END, 4, 9, 1, 0, 0);
+
+    // Slot cut after symbol 1: both data symbols wait for DMRS 2 and are discarded
+    expect_slot_done.push_back(5);
+    discards_expected += 2;
+    full_slot(5, 0, 1, -1, bank_grid, bank_estimate);
+    send(SLOT_END, 5, 1, 0, 0, 0);
+
+    // Empty slot, only its end
+    expect_slot_done.push_back(6);
+    send(SLOT_END, 6, 0, 1, 0, 0);
+
+    timeout = 0;
+    while ((expect_slot_done.size() != 0 || expect_slot.size() != 0) && timeout < 20000) begin
+      idle(1);
+      timeout++;
+    end
+    idle(200);
+
+    checks++;
+    if (expect_slot.size() != 0) fail($sformatf("%0d symbols not processed", expect_slot.size()));
+    checks++;
+    if (expect_slot_done.size() != 0) fail($sformatf("%0d slot_done pulses missing", expect_slot_done.size()));
+    checks++;
+    if (discards_seen != discards_expected) fail($sformatf("%0d discards, expected %0d", discards_seen, discards_expected));
+    checks++;
+    if (resets_seen != 2) fail($sformatf("%0d phase resets, expected 2", resets_seen));
+    $display("%0d tones issued", tone_count);
+    $display("%0d passed, %0d failed", checks - errors, errors);
+    if (errors != 0) $display("BENCH FAIL");
+    else $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
