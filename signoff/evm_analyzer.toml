@@ -1,0 +1,2 @@
+include = "signoff/evm_analyzer.limits.toml"
+design = "design.json"
