@@ -1,0 +1,125 @@
+# Macro row along the north edge, pin channels, keep-outs and tap cells
+set run $::env(RUN_DIR)
+read_db $run/2_1_floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# The one instance of a master whose hierarchical name matches, with '.' or '/' as separator and brackets escaped or not
+proc find_macro {master_name path} {
+  set pattern "^[string map {. {[./]} [ {\\?\[} ] {\\?\]}} $path]\$"
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "$path ($master_name): [llength $found] instances found"
+  }
+  return [lindex $found 0]
+}
+
+# Row from west to east
+# Pins sit on the west edge of each macro, so R0 faces west and MY faces east.
+# A channel follows a macro whose pins face east, and two backs abut.
+set row [list \
+  [find_macro fakeram7_256x256 u_weight_store.u_sram.u_macro] R0 \
+  [find_macro fakeram7_256x256 u_grid_buffer.gen_bank[0].u_sram.u_macro] MY \
+  [find_macro fakeram7_256x256 u_grid_buffer.gen_bank[1].u_sram.u_macro] R0 \
+  [find_macro fakeram7_256x256 u_grid_buffer.gen_bank[2].u_sram.u_macro] MY \
+  [find_macro fakeram_256x128 u_estimate_buffer.gen_bank[0].u_sram.u_macro] R0 \
+  [find_macro fakeram_256x128 u_estimate_buffer.gen_bank[1].u_sram.u_macro] MY \
+  [find_macro fakeram_256x128 u_estimate_buffer.gen_bank[2].u_sram.u_macro] R0 \
+  [find_macro fakeram7_64x256 u_accumulator_store.u_sram.u_macro] MY]
+
+# Positions snap to 0.432 um, common to the site (0.054 um) and the M3 and M5 tracks.
+set grid 0.432
+set channel [expr {28 * $grid}]
+set row_width 0.0
+set channel_count 0
+foreach {inst orientation} $row {
+  set row_width [expr {$row_width + [[$inst getMaster] getWidth] / double($dbu)}]
+  if {$orientation eq "MY"} {
+    incr channel_count
+  }
+}
+set row_width [expr {$row_width + ($channel_count - 1) * $channel}]
+
+# The end channels take what the row leaves, and must be 10 um at least.
+set edge_gap [expr {$grid * floor(($core_right - $core_left - $row_width) / 2.0 / $grid)}]
+if {$edge_gap < 10.0} {
+  error [format "macro row of %.1f um does not fit the core of %.1f um with end channels" $row_width [expr {$core_right - $core_left}]]
+}
+
+set x [expr {$core_left + $edge_gap}]
+set channels [list [list $core_left [expr {$core_left + $edge_gap}] [lindex $row 0]]]
+set last_inst ""
+foreach {inst orientation} $row {
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $height}]] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $width}]
+  if {$orientation eq "MY"} {
+    lappend channels [list $x [expr {$x + $channel}] $inst]
+    set x [expr {$x + $channel}]
+  }
+}
+# The last macro's channel runs to the east core edge.
+lset channels end 1 $core_right
+
+# Rows that cross a rectangle lose the sites inside it
+proc cut_rows_inside {left bottom right top} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x1 [expr {round($left * $dbu)}]
+  set y1 [expr {round($bottom * $dbu)}]
+  set x2 [expr {round($right * $dbu)}]
+  set y2 [expr {round($top * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y1 || [$box yMax] > $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    set row_left [$box xMin]
+    set row_right [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x1 - $row_left) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_left $y $orientation HORIZONTAL $west_sites $site_width
+    }
+    set east_start [expr {$row_left + (($x2 - $row_left + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {($row_right - $east_start) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $y $orientation HORIZONTAL $east_sites $site_width
+    }
+  }
+}
+
+# Channel keep-outs
+# Cells stay out of each pin channel above a band at its mouth, where the channel has neither rows nor placement.
+# The band is softly blocked so that global placement leaves it free for repair buffers.
+set band 8.64
+foreach item $channels {
+  lassign $item left right inst
+  set bottom [expr {$core_top - [[$inst getMaster] getHeight] / double($dbu)}]
+  create_blockage -region [list $left [expr {$bottom + $band}] $right $core_top]
+  create_blockage -region [list $left $bottom $right [expr {$bottom + $band}]] -soft
+  cut_rows_inside $left [expr {$bottom + $band}] $right $core_top
+}
+
+# Rows stop 2 um short of every macro, and tap cells follow the kit's 25 um checkerboard.
+set tap_cell TAPCELL_ASAP7_75t_L
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 2 -halo_width_y 2
+
+write_db $run/2_2_macros.odb
