@@ -188,7 +188,6 @@ module lane_scheduler
   logic [QUEUE-1:0]      entry_grid;
   logic [QUEUE-1:0]      entry_bank_a;
   logic [QUEUE-1:0]      entry_bank_b;
-  logic [QUEUE-1:0][1:0] entry_sequence_a;
   logic [QUEUE-1:0][1:0] entry_sequence_b;
 
   logic [1:0] head;
@@ -309,10 +308,8 @@ module lane_scheduler
     always_ff @(posedge clk) begin
       if (push_here) begin
         entry_bank_a[i] <= dmrs_bank;
-        entry_sequence_a[i] <= dmrs_sequence;
       end else if (start_dmrs && waits_here && entry_symbol[i] < 4'd2) begin
         entry_bank_a[i] <= event_bank;
-        entry_sequence_a[i] <= dmrs_next;
       end
     end
 
@@ -336,8 +333,7 @@ module lane_scheduler
   logic       head_aged;
   logic       bank_a;
   logic       bank_b;
-  logic       replaced_a;
-  logic       replaced_b;
+  logic       replaced;
 
   assign head_marker = entry_marker[head];
   assign head_end = entry_end[head];
@@ -348,10 +344,9 @@ module lane_scheduler
   assign bank_b = entry_bank_b[head];
 
   // An estimate slot taken by a later DMRS symbol no longer holds ours, so we stop waiting on it
-  assign replaced_a = estimate_owner[bank_a] != entry_sequence_a[head];
-  assign replaced_b = estimate_owner[bank_b] != entry_sequence_b[head];
+  assign replaced = estimate_owner[bank_b] != entry_sequence_b[head];
 
-  assign head_startable = ~entry_wait[head] & (estimate_confirmed[bank_b] | estimate_closed[bank_b] | replaced_b);
+  assign head_startable = ~entry_wait[head] & (estimate_confirmed[bank_b] | estimate_closed[bank_b] | replaced);
 
   // Frame and cycle count
   logic [LANES-1:0] lane_hit;
@@ -433,15 +428,15 @@ module lane_scheduler
     end
   end
 
-  // Readiness of the next tone
+  // Readiness of the next tone. The earlier DMRS symbol closed before the data
+  // symbol started and long before the later one confirmed, so only the later
+  // one (the same one in single mode) is checked.
   logic grid_ready;
-  logic estimate_ready_a;
-  logic estimate_ready_b;
+  logic estimate_ready;
 
   assign grid_ready = (grid_final[head_grid] > walk_tone) | head_aged;
-  assign estimate_ready_a = (estimate_final[bank_a] > walk_tone[9:2]) | estimate_aged[bank_a] | replaced_a;
-  assign estimate_ready_b = (estimate_final[bank_b] > walk_tone[9:2]) | estimate_aged[bank_b] | replaced_b;
-  assign ready = grid_ready & estimate_ready_a & estimate_ready_b;
+  assign estimate_ready = (estimate_final[bank_b] > walk_tone[9:2]) | estimate_aged[bank_b] | replaced;
+  assign ready = grid_ready & estimate_ready;
   assign issue = decide & ready;
 
   // Symbol state machine

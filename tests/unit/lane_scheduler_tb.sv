@@ -66,6 +66,10 @@ module lane_scheduler_tb;
     if (errors <= 10) $display("MISMATCH cycle %0d: %s", cycle, text);
   endtask
 
+  // Close times per grid slot and estimate slot
+  int grid_closed_at[2] = '{1 << 30, 1 << 30};
+  int estimate_closed_at[2] = '{1 << 30, 1 << 30};
+
   // Symbol events, one per cycle
   task automatic send(input int kind, input int slot, input int symbol, input int copy, input int bank, input int lost);
     @(negedge clk);
@@ -78,6 +82,10 @@ module lane_scheduler_tb;
     event_copy = 1'(copy);
     event_bank = 1'(bank);
     event_lost = 1'(lost);
+    if (kind == START || kind == CLOSE) begin
+      if (symbol == 2 || symbol == 5 || symbol == 8 || symbol == 11) estimate_closed_at[bank] = kind == CLOSE ? cycle : 1 << 30;
+      else grid_closed_at[bank] = kind == CLOSE ? cycle : 1 << 30;
+    end
     @(negedge clk);
     event_start = 1'b0;
     event_confirm = 1'b0;
@@ -172,6 +180,12 @@ module lane_scheduler_tb;
           fail($sformatf("symbol %0d/%0d issued, expected %0d/%0d", symbol_slot, symbol_number, current_slot, current_symbol));
         end
         if (int'(grid_read_tone) != tone_expected) fail($sformatf("tone %0d issued, expected %0d", grid_read_tone, tone_expected));
+        if (grid_final[grid_read_bank] <= grid_read_tone && cycle - grid_closed_at[grid_read_bank] < 32) begin
+          fail($sformatf("tone %0d issued before its grid word", grid_read_tone));
+        end
+        if (estimate_final[bank_b_now] <= grid_read_tone[9:2] && cycle - estimate_closed_at[bank_b_now] < 32) begin
+          fail($sformatf("tone %0d issued before its estimates", grid_read_tone));
+        end
         tone_expected = next_tone(alloc_now, tone_expected);
         tone_count++;
       end
@@ -286,6 +300,63 @@ module lane_scheduler_tb;
     expect_slot_done.push_back(6);
     send(SLOT_END, 6, 0, 1, 0, 0);
 
+    // Estimates become final slowly, for single and interpolated symbols
+    for (int k = 0; k < 2; k++) begin
+      expect_symbol_push(7, 3 * k, 0, bank_estimate);
+      expect_symbol_push(7, 3 * k + 1, 0, bank_estimate);
+    end
+    expect_slot_done.push_back(7);
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 3 * k; s < 3 * k + 2; s++) begin
+        bank_grid ^= 1;
+        send(START, 7, s, 0, bank_grid, 0);
+        send(CLOSE, 7, s, 0, bank_grid, 0);
+      end
+      bank_estimate ^= 1;
+      estimate_final[bank_estimate] = '0;
+      send(START, 7, 3 * k + 2, 0, bank_estimate, 0);
+      send(CONFIRM, 7, 3 * k + 2, 0, bank_estimate, 0);
+      for (int m = 0; m < 12 - 6 * k; m++) begin
+        idle(40);
+        estimate_final[bank_estimate] = 8'(m + 1);
+      end
+      idle(300);
+
+      // The second DMRS symbol closes with its last points missing
+      send(CLOSE, 7, 3 * k + 2, 0, bank_estimate, 0);
+      idle(1000);
+    end
+    send(SLOT_END, 7, 5, 0, 0, 0);
+
+    // A slot that starts at symbol 12: every DMRS before it is lost, and the grid
+    // fills slowly up to RB 1, so that RB 3 waits for the close
+    expect_symbol_push(8, 12, 0, bank_estimate);
+    expect_slot_done.push_back(8);
+    discards_expected += 8;
+    for (int s = 0; s < 12; s++) begin
+      logic dmrs;
+      dmrs = s == 2 || s == 5 || s == 8 || s == 11;
+      if (dmrs) begin
+        bank_estimate ^= 1;
+        send(START, 8, s, 0, bank_estimate, 0);
+        send(CLOSE, 8, s, 0, bank_estimate, 1);
+      end else begin
+        bank_grid ^= 1;
+        send(START, 8, s, 0, bank_grid, 0);
+        send(CLOSE, 8, s, 0, bank_grid, 0);
+      end
+    end
+    bank_grid ^= 1;
+    grid_final[bank_grid] = '0;
+    send(START, 8, 12, 0, bank_grid, 0);
+    for (int t = 0; t < 24; t += 2) begin
+      idle(16);
+      grid_final[bank_grid] = 10'(t + 2);
+    end
+    idle(200);
+    send(CLOSE, 8, 12, 0, bank_grid, 0);
+    send(SLOT_END, 8, 12, 0, 0, 0);
+
     timeout = 0;
     while ((expect_slot_done.size() != 0 || expect_slot.size() != 0) && timeout < 20000) begin
       idle(1);
@@ -300,7 +371,7 @@ module lane_scheduler_tb;
     checks++;
     if (discards_seen != discards_expected) fail($sformatf("%0d discards, expected %0d", discards_seen, discards_expected));
     checks++;
-    if (resets_seen != 2) fail($sformatf("%0d phase resets, expected 2", resets_seen));
+    if (resets_seen != 4) fail($sformatf("%0d phase resets, expected 4", resets_seen));
     $display("%0d tones issued", tone_count);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) $display("BENCH FAIL");
