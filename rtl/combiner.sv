@@ -1,4 +1,11 @@
 // Eight receive streams into four beams
+//
+// We read the four beam words of the tone's RB in the four cycles after
+// accept_valid and keep them in one register per beam. Two complex
+// multiply-accumulates per cycle then run beam by beam, two streams per cycle,
+// so each beam takes four cycles and the tone sixteen. The accumulator of a
+// beam is rounded and saturated to 16 bits as the next beam starts, and all
+// four beams leave together COMBINER_LATENCY cycles after accept_valid.
 module combiner (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -30,15 +37,214 @@ module combiner (
   output logic                 beam_bank
 );
 
-  assign weight_read_valid = 1'b0;
-  assign weight_read_address = '0;
-  assign beam_valid = 1'b0;
-  assign beam_data = '0;
-  assign beam_tone = '0;
-  assign beam_symbol = '0;
-  assign beam_slot = '0;
-  assign beam_copy = 1'b0;
-  assign beam_dmrs = 1'b0;
-  assign beam_bank = 1'b0;
+  // Schedule control
+  logic       read_active;
+  logic [1:0] read_beam;
+  logic [1:0] load_valid;
+  logic [1:0] load_beam_delay;
+  logic [1:0] load_beam;
+  logic [2:0] accept_delay;
+  logic       op_active;
+  logic [3:0] op_step;
+  logic [3:0] stage_valid;
+  logic [2:0] stage_first;
+  logic [3:0] stage_last;
+  logic [3:0][1:0] stage_beam;
+  logic       in_flight;
+  logic       datapath_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+      read_beam <= 2'd0;
+      load_valid <= 2'b00;
+      accept_delay <= 3'b000;
+      op_active <= 1'b0;
+      op_step <= 4'd0;
+      stage_valid <= 4'b0000;
+      beam_valid <= 1'b0;
+    end else begin
+      if (accept_valid) begin
+        read_active <= 1'b1;
+      end else if (read_beam == 2'd3) begin
+        read_active <= 1'b0;
+      end
+      if (read_active) begin
+        read_beam <= read_beam + 2'd1;
+      end
+
+      load_valid <= {load_valid[0], read_active};
+      accept_delay <= {accept_delay[1:0], accept_valid};
+
+      if (accept_delay[2]) begin
+        op_active <= 1'b1;
+      end else if (op_step == 4'd15) begin
+        op_active <= 1'b0;
+      end
+      if (op_active) begin
+        op_step <= op_step + 4'd1;
+      end
+
+      stage_valid <= {stage_valid[2:0], op_active};
+      beam_valid <= stage_valid[3] & stage_last[3] & (stage_beam[3] == 2'd3);
+    end
+  end
+
+  // Beam index and flags travel with each multiply-accumulate
+  always_ff @(posedge datapath_clk) begin
+    load_beam_delay <= read_beam;
+    load_beam <= load_beam_delay;
+    stage_first <= {stage_first[1:0], op_step[1:0] == 2'd0};
+    stage_last <= {stage_last[2:0], op_step[1:0] == 2'd3};
+    stage_beam <= {stage_beam[2:0], op_step[3:2]};
+  end
+
+  // Coarse clock gate, open from accept_valid until the beams have left
+  assign in_flight = accept_valid | read_active | (|load_valid) | (|accept_delay) | op_active | (|stage_valid);
+
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (in_flight),
+    .test_enable(scan_en),
+    .gated_clk  (datapath_clk)
+  );
+
+  // Weight word addresses of the tone's RB
+  logic [5:0] read_rb;
+
+  always_ff @(posedge datapath_clk) begin
+    if (accept_valid) begin
+      read_rb <= rb_of_tone(accept_tone);
+    end
+  end
+
+  assign weight_read_valid = read_active;
+  assign weight_read_address = {read_rb, read_beam};
+
+  // Beam words and samples
+  logic [3:0][191:0] weight_word;
+  logic [191:0]      samples;
+
+  always_ff @(posedge datapath_clk) begin
+    if (load_valid[1]) begin
+      weight_word[load_beam] <= weight_read_data;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (accept_delay[2]) begin
+      samples <= accept_data;
+    end
+  end
+
+  // Tags, taken before the next tone can replace them
+  always_ff @(posedge datapath_clk) begin
+    if (op_active && op_step == 4'd11) begin
+      beam_tone <= accept_tone;
+      beam_symbol <= accept_symbol;
+      beam_slot <= accept_slot;
+      beam_copy <= accept_copy;
+      beam_dmrs <= accept_dmrs;
+      beam_bank <= accept_bank;
+    end
+  end
+
+  // Operand registers, streams 2j and 2j+1 of the current beam
+  logic [1:0][23:0] weight_operand;
+  logic [1:0][23:0] sample_operand;
+
+  always_ff @(posedge datapath_clk) begin
+    if (op_active) begin
+      for (int k = 0; k < 2; k++) begin
+        weight_operand[k] <= weight_word[op_step[3:2]][24 * (2 * op_step[1:0] + k) +: 24];
+        sample_operand[k] <= samples[24 * (2 * op_step[1:0] + k) +: 24];
+      end
+    end
+  end
+
+  // Multiply, first stage: each real product as two 12x6 halves
+  logic [1:0][3:0][17:0] product_high;
+  logic [1:0][3:0][17:0] product_low;
+
+  always_ff @(posedge datapath_clk) begin
+    if (stage_valid[0]) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int p = 0; p < 4; p++) begin
+          product_high[k][p] <= half_high(weight_operand[k][12 * p[1] +: 12], sample_operand[k][12 * p[0] + 6 +: 6]);
+          product_low[k][p] <= half_low(weight_operand[k][12 * p[1] +: 12], sample_operand[k][12 * p[0] +: 6]);
+        end
+      end
+    end
+  end
+
+  // Multiply, second stage: complex products
+  logic [1:0][24:0] product_i;
+  logic [1:0][24:0] product_q;
+
+  always_ff @(posedge datapath_clk) begin
+    if (stage_valid[1]) begin
+      for (int k = 0; k < 2; k++) begin
+        product_i[k] <= whole(product_high[k][0], product_low[k][0]) - whole(product_high[k][3], product_low[k][3]);
+        product_q[k] <= whole(product_high[k][1], product_low[k][1]) + whole(product_high[k][2], product_low[k][2]);
+      end
+    end
+  end
+
+  // Accumulate over the beam's four cycles
+  logic signed [27:0] accumulator_i;
+  logic signed [27:0] accumulator_q;
+  logic signed [27:0] base_i;
+  logic signed [27:0] base_q;
+
+  assign base_i = stage_first[2] ? 28'sd0 : accumulator_i;
+  assign base_q = stage_first[2] ? 28'sd0 : accumulator_q;
+
+  always_ff @(posedge datapath_clk) begin
+    if (stage_valid[2]) begin
+      accumulator_i <= base_i + 28'(signed'(product_i[0])) + 28'(signed'(product_i[1]));
+      accumulator_q <= base_q + 28'(signed'(product_q[0])) + 28'(signed'(product_q[1]));
+    end
+  end
+
+  // Round and saturate the finished beam
+  always_ff @(posedge datapath_clk) begin
+    if (stage_valid[3] && stage_last[3]) begin
+      beam_data[32 * stage_beam[3] +: 16] <= narrow(accumulator_i);
+      beam_data[32 * stage_beam[3] + 16 +: 16] <= narrow(accumulator_q);
+    end
+  end
+
+  // Tone index over 12 as a multiply and shift, exact below 1024
+  function automatic logic [5:0] rb_of_tone(input logic [9:0] tone);
+    rb_of_tone = 6'((19'(tone) * 19'd683) >> 13);
+  endfunction
+
+  // Products p of a complex pair: 0 is I*I, 1 is I*Q, 2 is Q*I, 3 is Q*Q
+  function automatic logic [17:0] half_high(input logic [11:0] weight, input logic [5:0] sample);
+    half_high = 18'(signed'(weight) * signed'(sample));
+  endfunction
+
+  function automatic logic [17:0] half_low(input logic [11:0] weight, input logic [5:0] sample);
+    half_low = 18'(signed'(weight) * signed'({1'b0, sample}));
+  endfunction
+
+  function automatic logic signed [24:0] whole(input logic [17:0] high, input logic [17:0] low);
+    whole = (25'(signed'(high)) <<< 6) + 25'(signed'(low));
+  endfunction
+
+  // nar(x, 11, 16): add 2^10, or 2^10 - 1 below zero, then shift
+  function automatic logic [15:0] narrow(input logic signed [27:0] value);
+    logic signed [27:0] rounded;
+    logic signed [16:0] shifted;
+    rounded = value + (value[27] ? 28'sd1023 : 28'sd1024);
+    shifted = 17'(rounded >>> 11);
+    if (shifted > 17'sd32767) begin
+      narrow = 16'h7fff;
+    end else if (shifted < -17'sd32768) begin
+      narrow = 16'h8000;
+    end else begin
+      narrow = shifted[15:0];
+    end
+  endfunction
 
 endmodule
