@@ -24,6 +24,7 @@ module lane_scheduler
   input  logic [3:0]           event_symbol,
   input  logic                 event_copy,
   input  logic                 event_bank,
+  input  logic                 event_dmrs,
   input  logic                 event_lost,
 
   // Configuration copies
@@ -114,14 +115,12 @@ module lane_scheduler
   state_t state;
 
   // Event decode
-  logic event_dmrs;
   logic start_data;
   logic start_dmrs;
   logic confirm_dmrs;
   logic close_data;
   logic close_dmrs;
 
-  assign event_dmrs = (event_symbol == 4'd2) | (event_symbol == 4'd5) | (event_symbol == 4'd8) | (event_symbol == 4'd11);
   assign start_data = event_start & ~event_dmrs;
   assign start_dmrs = event_start & event_dmrs;
   assign confirm_dmrs = event_confirm & event_dmrs;

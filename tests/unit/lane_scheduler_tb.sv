@@ -22,6 +22,7 @@ module lane_scheduler_tb;
   logic [3:0]       event_symbol = '0;
   logic             event_copy = 1'b0;
   logic             event_bank = 1'b0;
+  logic             event_dmrs = 1'b0;
   logic             event_lost = 1'b0;
   logic [1:0][63:0] copy_alloc = '0;
   logic [1:0][31:0] copy_sigma2 = '0;
@@ -82,6 +83,7 @@ module lane_scheduler_tb;
     event_copy = 1'(copy);
     event_bank = 1'(bank);
     event_lost = 1'(lost);
+    event_dmrs = symbol == 2 || symbol == 5 || symbol == 8 || symbol == 11;
     if (kind == START || kind == CLOSE) begin
       if (symbol == 2 || symbol == 5 || symbol == 8 || symbol == 11) estimate_closed_at[bank] = kind == CLOSE ? cycle : 1 << 30;
       else grid_closed_at[bank] = kind == CLOSE ? cycle : 1 << 30;
