@@ -1,4 +1,10 @@
 // Weight port loader and the weight SRAM
+//
+// We take weight beats only between slots, register each one at the port and
+// assemble three data beats into a 192-bit word, which is written one cycle
+// after its last beat. A header sets the word address, and every beat or
+// word that breaks the framing is counted and dropped. The combiner reads the
+// same SRAM, but only while the window is shut, so the two never meet.
 module weight_store (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -26,20 +32,111 @@ module weight_store (
   output logic                 status_weight_error
 );
 
+  // Window, shut from the cycle after a tone reaches the port
+  logic ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= ~slot_active & slot_combined & ~tone_valid;
+    end
+  end
+
+  // Falls with the reset input, before the synchronized reset arrives
+  assign weight_ready = ready & rst_n_raw;
+
+  // Port register
+  logic        beat_valid;
+  logic [63:0] beat_data;
+  logic        beat_first;
+  logic        beat_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= weight_valid & weight_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (weight_valid && weight_ready) begin
+      beat_data <= weight_data;
+      beat_first <= weight_first;
+      beat_last <= weight_last;
+    end
+  end
+
+  // Framing
+  logic        in_load;
+  logic [1:0]  part;
+  logic [7:0]  address;
+  logic [63:0] part0;
+  logic [63:0] part1;
+  logic        data_beat;
+  logic        word_done;
+
+  assign data_beat = beat_valid & ~beat_first & in_load;
+  assign word_done = data_beat & (part == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_load <= 1'b0;
+      part <= 2'd0;
+      status_weight_error <= 1'b0;
+    end else begin
+      status_weight_error <= 1'b0;
+      if (beat_valid && beat_first) begin
+        in_load <= ~beat_last;
+        part <= 2'd0;
+        status_weight_error <= part != 2'd0;
+      end else if (beat_valid && !in_load) begin
+        status_weight_error <= 1'b1;
+      end else if (data_beat) begin
+        part <= word_done ? 2'd0 : part + 2'd1;
+        if (beat_last) begin
+          in_load <= 1'b0;
+          part <= 2'd0;
+          status_weight_error <= ~word_done;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid && beat_first) begin
+      address <= beat_data[7:0];
+    end else if (word_done) begin
+      address <= address + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_beat && part == 2'd0) begin
+      part0 <= beat_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_beat && part == 2'd1) begin
+      part1 <= beat_data;
+    end
+  end
+
+  // SRAM, written in the cycle after the word's last beat
   logic [255:0] read_word;
 
   sram_256x256 u_sram (
     .clk    (clk),
     .scan_en(scan_en),
-    .ce     (weight_read_valid),
-    .we     (1'b0),
-    .addr   (weight_read_address),
-    .wdata  ('0),
+    .ce     (word_done | weight_read_valid),
+    .we     (word_done),
+    .addr   (word_done ? address : weight_read_address),
+    .wdata  ({64'd0, beat_data, part1, part0}),
     .rdata  (read_word)
   );
 
-  assign weight_ready = 1'b0;
   assign weight_read_data = read_word[191:0];
-  assign status_weight_error = 1'b0;
 
 endmodule
