@@ -1,4 +1,10 @@
 // Grid of two data symbols in three SRAMs
+//
+// Each data tone from the combiner is written at once as a full word of two
+// tones, with its even neighbour kept in a register so an odd tone does not
+// overwrite it. Reads come from the lane scheduler and always win, and the
+// write waits in a holding register until its SRAM is free. A valid bit per
+// word, kept in flip-flops, zeroes words that were never written.
 module grid_buffer (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -30,7 +36,211 @@ module grid_buffer (
   output logic [1:0][9:0]      grid_final
 );
 
-  assign grid_data = '0;
-  assign grid_final = '0;
+  // Grid slot owners, taken at a data symbol's START
+  logic [1:0]      take;
+  logic [1:0][8:0] owner;
+  logic            beam_owned;
+  logic            beam_write;
+
+  assign take[0] = event_start & ~event_dmrs & ~event_bank;
+  assign take[1] = event_start & ~event_dmrs & event_bank;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 2; g++) begin
+      if (take[g]) begin
+        owner[g] <= {event_slot, event_symbol};
+      end
+    end
+  end
+
+  // Beams of an older symbol in the same grid slot are dropped
+  assign beam_owned = owner[beam_bank] == {beam_slot, beam_symbol};
+  assign beam_write = beam_valid & ~beam_dmrs & beam_owned & ~take[beam_bank];
+
+  // Even neighbour of the next odd tone
+  logic         even_present;
+  logic [8:0]   even_tone;
+  logic         even_bank;
+  logic [127:0] even_data;
+  logic         pair;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      even_present <= 1'b0;
+    end else if (beam_write && !beam_tone[0]) begin
+      even_present <= 1'b1;
+    end else if (take[even_bank]) begin
+      even_present <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beam_write && !beam_tone[0]) begin
+      even_tone <= beam_tone[9:1];
+      even_bank <= beam_bank;
+      even_data <= beam_data;
+    end
+  end
+
+  assign pair = even_present & (even_bank == beam_bank) & (even_tone == beam_tone[9:1]);
+
+  // Read request register, next to the macros
+  logic       request_valid;
+  logic [9:0] request_word;
+  logic       request_slot;
+  logic [8:0] request_index;
+  logic       request_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= grid_read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grid_read_valid) begin
+      request_word <= word_address(grid_read_bank, grid_read_tone[9:1]);
+      request_slot <= grid_read_bank;
+      request_index <= grid_read_tone[9:1];
+      request_half <= grid_read_tone[0];
+    end
+  end
+
+  // Holding register of the write
+  logic         write_pending;
+  logic [9:0]   write_word;
+  logic         write_slot;
+  logic [9:0]   write_tone;
+  logic [255:0] write_data;
+  logic         write_go;
+
+  assign write_go = write_pending & ~(request_valid & (request_word[9:8] == write_word[9:8]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else if (beam_write) begin
+      write_pending <= 1'b1;
+    end else if (write_go || take[write_slot]) begin
+      write_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beam_write) begin
+      write_word <= word_address(beam_bank, beam_tone[9:1]);
+      write_slot <= beam_bank;
+      write_tone <= beam_tone;
+      if (beam_tone[0]) begin
+        write_data <= {beam_data, pair ? even_data : 128'd0};
+      end else begin
+        write_data <= {128'd0, beam_data};
+      end
+    end
+  end
+
+  // Valid bits, word 384 g + j at index [g][j]
+  logic [1:0][383:0] word_valid;
+  logic [8:0]        write_index;
+
+  assign write_index = write_tone[9:1];
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 2; g++) begin
+      for (int j = 0; j < 384; j++) begin
+        if (take[g] || (write_go && write_slot == 1'(g) && write_index == 9'(j))) begin
+          word_valid[g][j] <= ~take[g];
+        end
+      end
+    end
+  end
+
+  // Progress: tones below a new tone are final, the tone itself once written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grid_final <= '0;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        if (take[g]) begin
+          grid_final[g] <= 10'd0;
+        end else if (beam_write && beam_bank == 1'(g)) begin
+          grid_final[g] <= beam_tone;
+        end else if (write_go && write_slot == 1'(g)) begin
+          grid_final[g] <= write_tone + 10'd1;
+        end
+      end
+    end
+  end
+
+  // SRAM banks
+  logic [2:0][255:0] bank_rdata;
+
+  for (genvar k = 0; k < 3; k++) begin : gen_bank
+    logic read_here;
+    logic write_here;
+
+    assign read_here = request_valid & (request_word[9:8] == 2'(k));
+    assign write_here = write_go & (write_word[9:8] == 2'(k));
+
+    sram_256x256 u_sram (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .ce     (read_here | write_here),
+      .we     (write_here),
+      .addr   (read_here ? request_word[7:0] : write_word[7:0]),
+      .wdata  (write_data),
+      .rdata  (bank_rdata[k])
+    );
+  end
+
+  // Valid bit and half travel with the read to the capture
+  logic       read_valid_bit;
+  logic [1:0] read_bank;
+  logic       read_half;
+  logic [1:0] transport_valid;
+  logic       transport_bit;
+  logic [1:0] transport_bank;
+  logic       transport_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transport_valid <= 2'b00;
+    end else begin
+      transport_valid <= {transport_valid[0], request_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      read_valid_bit <= word_valid[request_slot][request_index];
+      read_bank <= request_word[9:8];
+      read_half <= request_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transport_valid[0]) begin
+      transport_bit <= read_valid_bit;
+      transport_bank <= read_bank;
+      transport_half <= read_half;
+    end
+  end
+
+  // Transport register: select the bank and the tone's half, zero if never written
+  logic [255:0] selected;
+
+  assign selected = bank_rdata[transport_bank];
+
+  always_ff @(posedge clk) begin
+    if (transport_valid[1]) begin
+      grid_data <= transport_bit ? (transport_half ? selected[255:128] : selected[127:0]) : 128'd0;
+    end
+  end
+
+  function automatic logic [9:0] word_address(input logic bank, input logic [8:0] index);
+    word_address = (bank ? 10'd384 : 10'd0) + 10'(index);
+  endfunction
 
 endmodule
