@@ -1,4 +1,9 @@
 // Channel estimates of two DMRS symbols in three SRAMs
+//
+// The estimator hands over a point as both layer words at once, and we
+// write them in the next two cycles in which the lanes do not read that
+// SRAM. A valid bit per point, kept in flip-flops, is set with the second
+// word and makes reads of points that never formed return zero.
 module estimate_buffer (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -22,7 +27,146 @@ module estimate_buffer (
   output logic [127:0]         est_data
 );
 
-  assign estimate_write_busy = 1'b0;
-  assign est_data = '0;
+  logic [1:0] take;
+
+  assign take[0] = event_start & event_dmrs & ~event_bank;
+  assign take[1] = event_start & event_dmrs & event_bank;
+
+  // Read request register, next to the macros
+  logic       request_valid;
+  logic [9:0] request_word;
+  logic       request_slot;
+  logic [7:0] request_point;
+  logic       read_slot;
+  logic [9:0] read_offset;
+
+  assign read_slot = estimate_read_word >= 10'd384;
+  assign read_offset = estimate_read_word - (read_slot ? 10'd384 : 10'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= estimate_read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (estimate_read_valid) begin
+      request_word <= estimate_read_word;
+      request_slot <= read_slot;
+      request_point <= read_offset[8:1];
+    end
+  end
+
+  // Holding register, layer 0 word first
+  logic         write_pending;
+  logic         write_layer;
+  logic         write_slot;
+  logic [7:0]   write_point;
+  logic [255:0] write_data;
+  logic [9:0]   write_word;
+  logic         write_go;
+  logic         write_done;
+
+  assign write_word = (write_slot ? 10'd384 : 10'd0) + {1'b0, write_point, write_layer};
+  assign write_go = write_pending & ~(request_valid & (request_word[9:8] == write_word[9:8]));
+  assign write_done = write_go & write_layer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      write_layer <= 1'b0;
+    end else if (estimate_write_valid) begin
+      write_pending <= 1'b1;
+      write_layer <= 1'b0;
+    end else if (take[write_slot]) begin
+      write_pending <= 1'b0;
+      write_layer <= 1'b0;
+    end else if (write_go) begin
+      write_pending <= ~write_layer;
+      write_layer <= ~write_layer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (estimate_write_valid) begin
+      write_slot <= estimate_write_bank;
+      write_point <= estimate_write_point;
+      write_data <= estimate_write_data;
+    end
+  end
+
+  assign estimate_write_busy = write_pending;
+
+  // Valid bits per point
+  logic [1:0][191:0] point_valid;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      for (int m = 0; m < 192; m++) begin
+        if (take[e] || (write_done && write_slot == 1'(e) && write_point == 8'(m))) begin
+          point_valid[e][m] <= ~take[e];
+        end
+      end
+    end
+  end
+
+  // SRAM banks
+  logic [2:0][127:0] bank_rdata;
+
+  for (genvar k = 0; k < 3; k++) begin : gen_bank
+    logic read_here;
+    logic write_here;
+
+    assign read_here = request_valid & (request_word[9:8] == 2'(k));
+    assign write_here = write_go & (write_word[9:8] == 2'(k));
+
+    sram_256x128 u_sram (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .ce     (read_here | write_here),
+      .we     (write_here),
+      .addr   (read_here ? request_word[7:0] : write_word[7:0]),
+      .wdata  (write_layer ? write_data[255:128] : write_data[127:0]),
+      .rdata  (bank_rdata[k])
+    );
+  end
+
+  // Valid bit and bank travel with the read to the capture
+  logic       read_valid_bit;
+  logic [1:0] read_bank;
+  logic [1:0] transport_valid;
+  logic       transport_bit;
+  logic [1:0] transport_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transport_valid <= 2'b00;
+    end else begin
+      transport_valid <= {transport_valid[0], request_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      read_valid_bit <= point_valid[request_slot][request_point];
+      read_bank <= request_word[9:8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transport_valid[0]) begin
+      transport_bit <= read_valid_bit;
+      transport_bank <= read_bank;
+    end
+  end
+
+  // Transport register, zero for a point that did not form
+  always_ff @(posedge clk) begin
+    if (transport_valid[1]) begin
+      est_data <= transport_bit ? bank_rdata[transport_bank] : 128'd0;
+    end
+  end
 
 endmodule
