@@ -1,0 +1,257 @@
+// Report readout of an ended slot.
+// We walk the slot's allocated RBs in increasing order, read each layer's
+// three accumulators from the store (zero for an RB that was not updated) and
+// send them as an entry of three beats, then a trailer. A cut ends the report
+// after the entry on the port. The slot's allocation and tag are captured at
+// slot_done, so its configuration copy is released at once.
+module report_readout (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         rst_n_raw,
+
+  // Ended slot
+  input  logic         slot_done,
+  input  logic [4:0]   slot_done_slot,
+  input  logic         slot_done_copy,
+  input  logic [63:0]  slot_done_alloc,
+  input  logic         report_needed,
+  input  logic [63:0]  updated_mask,
+  input  logic         cut,
+
+  // Accumulator store
+  output logic         read_valid,
+  output logic [5:0]   read_rb,
+  input  logic         read_grant,
+  input  logic         read_data_valid,
+  input  logic [255:0] read_data,
+
+  output logic [1:0]   copy_release,
+
+  // Report stream
+  output logic         report_valid,
+  input  logic         report_ready,
+  output logic [63:0]  report_data,
+  output logic         report_last,
+  output logic         report_dropped
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SELECT,
+    FETCH,
+    WAIT,
+    BEAT,
+    TRAILER
+  } state_t;
+
+  state_t state;
+
+  // Lowest set bit of the RBs still to report
+  function automatic logic [5:0] lowest(input logic [63:0] bits);
+    logic [5:0] index;
+    index = '0;
+    for (int i = 63; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 6'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // Ended slot, waiting while a cut report drains
+  logic [63:0] alloc_left;
+  logic [4:0]  pending_slot;
+  logic        pending;
+  logic        pending_cut;
+  logic        start;
+
+  assign start = pending & (state == IDLE);
+
+  always_ff @(posedge clk) begin
+    if (slot_done && report_needed) begin
+      pending_slot <= slot_done_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      pending_cut <= 1'b0;
+      copy_release <= '0;
+    end else begin
+      copy_release <= {slot_done & slot_done_copy, slot_done & ~slot_done_copy};
+      if (slot_done && report_needed) begin
+        pending <= 1'b1;
+        pending_cut <= 1'b0;
+      end else if (start) begin
+        pending <= 1'b0;
+      end else if (pending && cut) begin
+        pending_cut <= 1'b1;
+      end
+    end
+  end
+
+  // Entry and beat position
+  logic [4:0]   report_slot;
+  logic [5:0]   rb;
+  logic         layer;
+  logic [1:0]   beat;
+  logic [119:0] entry;
+  logic [8:0]   entries;
+  logic         cut_seen;
+  logic         dropped;
+  logic         beat_taken;
+  logic         entry_ready;
+  logic         rb_updated;
+
+  assign beat_taken = report_valid & report_ready;
+  assign rb_updated = updated_mask[rb];
+  assign entry_ready = ((state == FETCH) & ~rb_updated) | ((state == WAIT) & read_data_valid);
+  assign read_valid = (state == FETCH) & rb_updated & ~cut;
+  assign read_rb = rb;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      cut_seen <= 1'b0;
+      dropped <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= (alloc_left != '0 && !pending_cut && !cut) ? SELECT : TRAILER;
+            cut_seen <= 1'b0;
+            dropped <= pending_cut | cut;
+          end
+        end
+        SELECT, FETCH, WAIT: begin
+          if (cut) begin
+            state <= TRAILER;
+            dropped <= 1'b1;
+          end else if (state == SELECT) begin
+            state <= FETCH;
+          end else if (state == FETCH && rb_updated && read_grant) begin
+            state <= WAIT;
+          end else if (entry_ready) begin
+            state <= BEAT;
+          end
+        end
+        BEAT: begin
+          if (cut && !cut_seen) begin
+            cut_seen <= 1'b1;
+            dropped <= ~layer | (alloc_left != '0);
+          end
+          if (beat_taken && beat == 2'd2) begin
+            if (cut || cut_seen || (layer && alloc_left == '0)) begin
+              state <= TRAILER;
+            end else begin
+              state <= SELECT;
+            end
+          end
+        end
+        default: begin
+          if (beat_taken && report_last) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Walk over the allocated RBs
+  always_ff @(posedge clk) begin
+    if (slot_done && report_needed) begin
+      alloc_left <= slot_done_alloc;
+    end else if (state == SELECT && !layer) begin
+      alloc_left <= alloc_left & (alloc_left - 64'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SELECT && !layer) begin
+      rb <= lowest(alloc_left);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      layer <= 1'b0;
+    end else if (state == BEAT && beat_taken && beat == 2'd2) begin
+      layer <= ~layer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      report_slot <= pending_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == FETCH && !rb_updated) begin
+      entry <= '0;
+    end else if (state == WAIT && read_data_valid) begin
+      entry <= layer ? read_data[239:120] : read_data[119:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      entries <= '0;
+    end else if (state == BEAT && beat_taken && beat == 2'd2) begin
+      entries <= entries + 9'd1;
+    end
+  end
+
+  // Port registers
+  logic valid_register;
+  logic load_first;
+  logic load_next;
+  logic load_trailer;
+
+  assign load_first = entry_ready & ~cut;
+  assign load_next = (state == BEAT) & beat_taken & (beat != 2'd2);
+  assign load_trailer = (state == TRAILER) & ~valid_register;
+  assign report_valid = valid_register & rst_n_raw;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_register <= 1'b0;
+      report_dropped <= 1'b0;
+    end else begin
+      report_dropped <= load_trailer & dropped;
+      if (load_first || load_trailer) begin
+        valid_register <= 1'b1;
+      end else if (beat_taken && (beat == 2'd2 || report_last)) begin
+        valid_register <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_first) begin
+      beat <= 2'd0;
+    end else if (load_next) begin
+      beat <= beat + 2'd1;
+    end
+  end
+
+  // Entry values come from entry in the load cycle of the first beat
+  logic [119:0] values;
+
+  assign values = (state == WAIT) ? (layer ? read_data[239:120] : read_data[119:0])
+                : (state == FETCH) ? '0 : entry;
+
+  always_ff @(posedge clk) begin
+    if (load_first) begin
+      report_data <= {2'd0, 10'd0, report_slot, layer, rb, values[39:0]};
+      report_last <= 1'b0;
+    end else if (load_next) begin
+      report_data <= {beat + 2'd1, 10'd0, report_slot, layer, rb, (beat == 2'd0) ? values[79:40] : values[119:80]};
+    end else if (load_trailer) begin
+      report_data <= {2'd3, 10'd0, report_slot, 37'd0, dropped, entries};
+      report_last <= 1'b1;
+    end
+  end
+
+endmodule
