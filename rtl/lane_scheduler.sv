@@ -31,6 +31,7 @@ module lane_scheduler
   input  logic [1:0][63:0]     copy_alloc,
   input  logic [1:0][31:0]     copy_sigma2,
   input  logic [1:0][1:0]      copy_modulation,
+  input  logic [1:0][15:0]     copy_phase_gain,
 
   // Buffer progress
   input  logic [1:0][9:0]      grid_final,
@@ -48,6 +49,7 @@ module lane_scheduler
   output logic [1:0]           symbol_mode,
   output logic [31:0]          symbol_sigma2,
   output logic [1:0]           symbol_modulation,
+  output logic [15:0]          symbol_phase_gain,
   output logic [4:0]           symbol_slot,
   output logic [3:0]           symbol_number,
 
@@ -497,6 +499,7 @@ module lane_scheduler
       symbol_number <= entry_symbol[head];
       symbol_sigma2 <= copy_sigma2[entry_copy[head]];
       symbol_modulation <= copy_modulation[entry_copy[head]];
+      symbol_phase_gain <= copy_phase_gain[entry_copy[head]];
     end
   end
 

@@ -27,6 +27,7 @@ module lane_scheduler_tb;
   logic [1:0][63:0] copy_alloc = '0;
   logic [1:0][31:0] copy_sigma2 = '0;
   logic [1:0][1:0]  copy_modulation = '0;
+  logic [1:0][15:0] copy_phase_gain = '0;
   logic [1:0][9:0]  grid_final = '0;
   logic [1:0][7:0]  estimate_final = '0;
   logic             grid_read_valid;
@@ -38,6 +39,7 @@ module lane_scheduler_tb;
   logic [1:0]       symbol_mode;
   logic [31:0]      symbol_sigma2;
   logic [1:0]       symbol_modulation;
+  logic [15:0]      symbol_phase_gain;
   logic [4:0]       symbol_slot;
   logic [3:0]       symbol_number;
   logic             tone_pop;
@@ -113,6 +115,7 @@ module lane_scheduler_tb;
   // Lane model: pop each tone LANE_OUT cycles after its start
   int pop_due[$];
   logic [63:0] alloc_now;
+  int copy_now;
   int tone_expected = -1;
   int tone_count = 0;
   int current_slot = -1;
@@ -172,7 +175,8 @@ module lane_scheduler_tb;
           end else begin
             current_slot = expect_slot.pop_front();
             current_symbol = expect_symbol.pop_front();
-            alloc_now = copy_alloc[expect_copy.pop_front()];
+            copy_now = expect_copy.pop_front();
+            alloc_now = copy_alloc[copy_now];
             bank_a_now = expect_bank_a.pop_front();
             bank_b_now = expect_bank_b.pop_front();
             tone_expected = next_tone(alloc_now, -1);
@@ -180,6 +184,12 @@ module lane_scheduler_tb;
         end
         if (int'(symbol_slot) != current_slot || int'(symbol_number) != current_symbol) begin
           fail($sformatf("symbol %0d/%0d issued, expected %0d/%0d", symbol_slot, symbol_number, current_slot, current_symbol));
+        end
+        if (int'(symbol_mode) != (current_symbol % 3 == 0 && current_symbol % 12 != 0 ? 1 : current_symbol % 3 == 1 && current_symbol % 12 != 1 ? 2 : 0)) begin
+          fail($sformatf("mode %0d for symbol %0d", symbol_mode, current_symbol));
+        end
+        if (symbol_sigma2 != copy_sigma2[copy_now] || symbol_modulation != copy_modulation[copy_now] || symbol_phase_gain != copy_phase_gain[copy_now]) begin
+          fail("symbol registers differ from the copy");
         end
         if (int'(grid_read_tone) != tone_expected) fail($sformatf("tone %0d issued, expected %0d", grid_read_tone, tone_expected));
         if (grid_final[grid_read_bank] <= grid_read_tone && cycle - grid_closed_at[grid_read_bank] < 32) begin
@@ -266,6 +276,8 @@ module lane_scheduler_tb;
     copy_sigma2[1] = 32'd77;
     copy_modulation[0] = 2'd3;
     copy_modulation[1] = 2'd1;
+    copy_phase_gain[0] = 16'd5215;
+    copy_phase_gain[1] = 16'd300;
     grid_final = {10'd768, 10'd768};
     estimate_final = {8'd192, 8'd192};
     idle(5);
