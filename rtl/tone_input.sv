@@ -1,5 +1,15 @@
 // Tone port, acceptance checks, slot and symbol tracking
-module tone_input (
+//
+// We register the port, find the tone's RB in the next cycle and decide in
+// the cycle after that, so the slot and symbol state always reflects every
+// earlier decision. An accepted tone then waits in a holding register while
+// the symbol events it causes leave one per cycle, and is released with its
+// START, at least 16 cycles after the tone before it. Timers close symbols
+// and end slots, and each slot latches the committed configuration into one
+// of two copies.
+module tone_input
+  import evm_pkg::*;
+(
   input  logic                 clk,
   input  logic                 rst_n,
 
@@ -68,42 +78,621 @@ module tone_input (
   output logic                 status_slots_cut
 );
 
-  assign accept_valid = 1'b0;
-  assign accept_data = '0;
-  assign accept_tone = '0;
-  assign accept_symbol = '0;
-  assign accept_slot = '0;
-  assign accept_copy = 1'b0;
-  assign accept_dmrs = 1'b0;
-  assign accept_bank = 1'b0;
-  assign event_start = 1'b0;
-  assign event_confirm = 1'b0;
-  assign event_close = 1'b0;
-  assign event_slot_end = 1'b0;
-  assign event_slot = '0;
-  assign event_symbol = '0;
-  assign event_copy = 1'b0;
-  assign event_bank = 1'b0;
-  assign event_dmrs = 1'b0;
-  assign event_count = '0;
-  assign event_lost = 1'b0;
-  assign event_cut = 1'b0;
-  assign copy_alloc = '0;
-  assign copy_modulation = '0;
-  assign copy_sigma2 = '0;
-  assign copy_n_id = '0;
-  assign copy_n_scid = '0;
-  assign copy_first_rb = '0;
-  assign copy_phase_gain = '0;
-  assign copy_busy = '0;
-  assign readout_cut = 1'b0;
-  assign slot_active = 1'b0;
-  assign slot_combined = 1'b1;
-  assign status_accepted = 1'b0;
-  assign status_drop_unallocated = 1'b0;
-  assign status_drop_order = 1'b0;
-  assign status_tones_missing = 1'b0;
-  assign status_missing_amount = '0;
-  assign status_slots_cut = 1'b0;
+  localparam int RESET_IGNORE = 4;
+  localparam int SPACING = 16;
+  localparam int SYMBOL_LIMIT = 25_000;
+  localparam int SLOT_LIMIT = 75_814;
+  localparam int CONFIRM_TONES = 16;
+
+  // Tones are ignored for four cycles after reset
+  logic [2:0] ignore_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ignore_count <= 3'(RESET_IGNORE);
+    end else if (ignore_count != 3'd0) begin
+      ignore_count <= ignore_count - 3'd1;
+    end
+  end
+
+  // Port register, which keeps its tone while the check stage waits
+  logic         port_valid;
+  logic [191:0] port_data;
+  logic [4:0]   port_slot;
+  logic [3:0]   port_symbol;
+  logic [9:0]   port_index;
+  logic [4:0]   port_wait;
+  logic         port_hold;
+  logic         port_lost;
+  logic         stall;
+
+  assign port_hold = port_valid & stall;
+  assign port_lost = port_hold & tone_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= (tone_valid & (ignore_count == 3'd0)) | port_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tone_valid) begin
+      port_wait <= 5'd0;
+    end else if (port_hold && port_wait != 5'd31) begin
+      port_wait <= port_wait + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tone_valid) begin
+      port_data <= tone_data;
+      port_slot <= tone_slot;
+      port_symbol <= tone_symbol;
+      port_index <= tone_index;
+    end
+  end
+
+  // RB and range
+  logic         held_valid;
+  logic         check_valid;
+  logic [191:0] check_data;
+  logic [4:0]   check_slot;
+  logic [3:0]   check_symbol;
+  logic [9:0]   check_index;
+  logic [5:0]   check_rb;
+  logic         check_range;
+  logic [5:0]   port_rb;
+
+  assign port_rb = rb_of_tone(port_index);
+
+  // A tone waits here while the one before it is held or its events are pending
+  logic       busy;
+  logic [4:0] check_wait;
+
+  assign stall = check_valid & busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else if (!stall) begin
+      check_valid <= port_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      check_wait <= port_wait;
+    end else if (check_wait != 5'd31) begin
+      check_wait <= check_wait + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_valid && !stall) begin
+      check_data <= port_data;
+      check_slot <= port_slot;
+      check_symbol <= port_symbol;
+      check_index <= port_index;
+      check_rb <= port_rb;
+      check_range <= (port_slot <= 5'd19) & (port_symbol <= 4'd13) & (port_index <= 10'd767);
+    end
+  end
+
+  // Slot and symbol state
+  logic        slot_open;
+  logic [4:0]  slot_tag;
+  logic        slot_copy;
+  logic        started;
+  logic [3:0]  current_symbol;
+  logic        symbol_open;
+  logic [9:0]  last_tone;
+  logic [9:0]  current_count;
+  logic        current_bank;
+  logic        grid_last;
+  logic        estimate_last;
+  logic [5:0]  accept_age;
+  logic [4:0]  accept_gap;
+  logic [14:0] symbol_timer;
+  logic [16:0] slot_timer;
+  logic        symbol_expired;
+  logic        slot_expired;
+  logic        symbol_expired_check;
+  logic        slot_expired_check;
+
+  // Timers and ages count from a tone's arrival, so a waiting tone compares against more
+  assign symbol_expired = symbol_timer >= 15'(SYMBOL_LIMIT);
+  assign slot_expired = slot_timer >= 17'(SLOT_LIMIT);
+  assign symbol_expired_check = symbol_timer >= 15'(SYMBOL_LIMIT) + 15'(check_wait);
+  assign slot_expired_check = slot_timer >= 17'(SLOT_LIMIT) + 17'(check_wait);
+
+  // Holding register and the work it still has
+  logic         held_start;
+  logic         held_last;
+  logic [9:0]   held_count;
+  logic [191:0] held_data;
+  logic [9:0]   held_index;
+  logic [5:0]   held_rb;
+  logic         held_rb_end;
+  logic [3:0]   missing_next;
+  logic         missing_close;
+  logic         held_ready;
+  logic         held_known;
+
+  // Pending events, each with its own fields
+  logic        confirm_pending;
+  logic        close_pending;
+  logic [4:0]  close_slot;
+  logic [3:0]  close_symbol;
+  logic        close_copy;
+  logic        close_bank;
+  logic [9:0]  close_count;
+  logic        end_pending;
+  logic [4:0]  end_slot;
+  logic        end_copy;
+  logic        end_cut;
+
+  // Decision, in the order of the checks
+  logic        too_early;
+  logic        out_of_range;
+  logic        new_slot;
+  logic [63:0] decision_alloc;
+  logic        unallocated;
+  logic        symbol_live;
+  logic        later_symbol;
+  logic        out_of_order;
+  logic        accept_now;
+  logic        close_now;
+
+  assign too_early = accept_age < 6'(SPACING) + 6'(check_wait);
+  assign out_of_range = ~check_range;
+  assign new_slot = ~slot_open | slot_expired_check | (check_slot != slot_tag);
+  assign decision_alloc = new_slot ? config_alloc : copy_alloc[slot_copy];
+  assign unallocated = ~decision_alloc[check_rb];
+  assign symbol_live = symbol_open & ~symbol_expired_check;
+  assign later_symbol = new_slot | ~started | (check_symbol > current_symbol);
+  assign out_of_order = ~later_symbol & ~(check_symbol == current_symbol & symbol_live & check_index > last_tone);
+
+  logic decide;
+  logic opening;
+
+  assign busy = held_valid | confirm_pending | close_pending | end_pending;
+  assign decide = check_valid & ~busy & ~too_early & ~out_of_range;
+  assign opening = decide & new_slot;
+  assign accept_now = decide & ~unallocated & ~out_of_order;
+
+  // The open symbol closes when a later one or a new slot takes over
+  assign close_now = decide & symbol_open & (new_slot ? 1'b1 : (accept_now & later_symbol));
+
+  // Timers fire only in a cycle without a decision or held tone
+  logic quiet;
+  logic symbol_timeout;
+  logic slot_timeout;
+
+  assign quiet = ~check_valid & ~held_valid & ~close_pending & ~end_pending;
+  assign slot_timeout = quiet & slot_open & slot_expired;
+  assign symbol_timeout = quiet & symbol_open & symbol_expired & ~slot_timeout;
+
+  // Sequencer: one event per cycle, older causes first
+  logic emit_confirm;
+  logic emit_close;
+  logic emit_end;
+  logic emit_missing;
+  logic emit_accept;
+  logic [3:0] next_symbol;
+  logic       next_dmrs;
+  logic       next_bank;
+  logic       missing_bank;
+  logic       accept_closes;
+
+  assign emit_confirm = confirm_pending;
+  assign emit_close = ~confirm_pending & close_pending;
+  assign emit_end = ~confirm_pending & ~close_pending & end_pending;
+  assign held_ready = held_valid & ~confirm_pending & ~close_pending & ~end_pending;
+  assign emit_missing = held_ready & (missing_next != current_symbol) & held_start;
+  assign emit_accept = held_ready & ~emit_missing & held_known & (accept_gap >= 5'(SPACING));
+  assign accept_closes = emit_accept & held_last;
+
+  // Symbol that starts now, missing or with its first tone
+  assign next_symbol = emit_missing ? missing_next : current_symbol;
+  assign next_dmrs = dmrs_symbol(next_symbol);
+  assign next_bank = next_dmrs ? ~estimate_last : ~grid_last;
+  assign missing_bank = missing_close ? ~next_bank : next_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_open <= 1'b0;
+      slot_copy <= 1'b1;
+      started <= 1'b0;
+      symbol_open <= 1'b0;
+      grid_last <= 1'b1;
+      estimate_last <= 1'b1;
+      held_valid <= 1'b0;
+      confirm_pending <= 1'b0;
+      close_pending <= 1'b0;
+      end_pending <= 1'b0;
+      missing_close <= 1'b0;
+    end else begin
+
+      // Decision
+      if (opening) begin
+        slot_open <= 1'b1;
+        slot_copy <= ~slot_copy;
+        started <= 1'b0;
+        symbol_open <= 1'b0;
+        end_pending <= slot_open;
+      end
+      if (close_now) begin
+        close_pending <= 1'b1;
+      end
+      if (accept_now) begin
+        held_valid <= 1'b1;
+        held_start <= later_symbol;
+        if (later_symbol) begin
+          started <= 1'b1;
+          symbol_open <= 1'b1;
+          missing_next <= (new_slot | ~started) ? 4'd0 : current_symbol + 4'd1;
+          missing_close <= 1'b0;
+        end
+      end
+
+      // Timers
+      if (slot_timeout) begin
+        slot_open <= 1'b0;
+        symbol_open <= 1'b0;
+        close_pending <= symbol_open;
+        end_pending <= 1'b1;
+      end
+      if (symbol_timeout) begin
+        symbol_open <= 1'b0;
+        close_pending <= 1'b1;
+      end
+
+      // Sequencer
+      if (emit_confirm) begin
+        confirm_pending <= 1'b0;
+      end
+      if (emit_close) begin
+        close_pending <= 1'b0;
+      end
+      if (emit_end) begin
+        end_pending <= 1'b0;
+      end
+      if (emit_missing) begin
+        missing_close <= ~missing_close;
+        if (missing_close) begin
+          missing_next <= missing_next + 4'd1;
+        end else if (next_dmrs) begin
+          estimate_last <= next_bank;
+        end else begin
+          grid_last <= next_bank;
+        end
+      end
+      if (emit_accept) begin
+        held_valid <= 1'b0;
+        confirm_pending <= dmrs_symbol(current_symbol) & (held_count == 10'(CONFIRM_TONES));
+        if (held_start) begin
+          if (next_dmrs) begin
+            estimate_last <= next_bank;
+          end else begin
+            grid_last <= next_bank;
+          end
+        end
+        if (held_last) begin
+          symbol_open <= 1'b0;
+          close_pending <= 1'b1;
+          if (current_symbol == 4'd13) begin
+            slot_open <= 1'b0;
+            end_pending <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Symbol state of the decision
+  always_ff @(posedge clk) begin
+    if (opening) begin
+      slot_tag <= check_slot;
+    end
+    if (accept_now) begin
+      last_tone <= check_index;
+      if (later_symbol) begin
+        current_symbol <= check_symbol;
+        current_count <= 10'd1;
+        held_count <= 10'd1;
+      end else begin
+        current_count <= current_count + 10'd1;
+        held_count <= current_count + 10'd1;
+      end
+    end
+    if (emit_accept && held_start) begin
+      current_bank <= next_bank;
+    end
+  end
+
+  // Snapshots of the events still to leave
+  always_ff @(posedge clk) begin
+    if (close_now || slot_timeout || symbol_timeout) begin
+      close_slot <= slot_tag;
+      close_symbol <= current_symbol;
+      close_copy <= slot_copy;
+      close_bank <= current_bank;
+      close_count <= current_count;
+    end else if (accept_closes) begin
+      close_slot <= slot_tag;
+      close_symbol <= current_symbol;
+      close_copy <= slot_copy;
+      close_bank <= held_start ? next_bank : current_bank;
+      close_count <= held_count;
+    end
+    if (opening || slot_timeout) begin
+      end_slot <= slot_tag;
+      end_copy <= slot_copy;
+      end_cut <= 1'b1;
+    end else if (accept_closes) begin
+      end_slot <= slot_tag;
+      end_copy <= slot_copy;
+      end_cut <= 1'b0;
+    end
+  end
+
+  // Held tone
+  logic last_allocated;
+
+  assign last_allocated = held_rb_end & ~(|(copy_alloc[slot_copy] & above_rb(held_rb)));
+
+  always_ff @(posedge clk) begin
+    if (accept_now) begin
+      held_data <= check_data;
+      held_index <= check_index;
+      held_rb <= check_rb;
+      held_rb_end <= check_index == 10'(12 * check_rb + 11);
+    end
+  end
+
+  // The last-tone test needs the slot's copy, so it is ready one cycle after the decision
+  logic held_fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_fresh <= 1'b0;
+    end else begin
+      held_fresh <= accept_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_fresh) begin
+      held_last <= last_allocated;
+    end
+  end
+
+  // Spacing counters and timers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_age <= 6'(SPACING);
+      accept_gap <= 5'(SPACING);
+      symbol_timer <= '0;
+      slot_timer <= '0;
+    end else begin
+      if (accept_now) begin
+        accept_age <= 6'(check_wait) + 6'd1;
+      end else if (accept_age != 6'd63) begin
+        accept_age <= accept_age + 6'd1;
+      end
+
+      if (emit_accept) begin
+        accept_gap <= 5'd1;
+      end else if (accept_gap < 5'(SPACING)) begin
+        accept_gap <= accept_gap + 5'd1;
+      end
+
+      if (accept_now && later_symbol) begin
+        symbol_timer <= 15'(check_wait) + 15'd1;
+      end else if (!symbol_expired) begin
+        symbol_timer <= symbol_timer + 15'd1;
+      end
+
+      if (accept_now || opening) begin
+        slot_timer <= 17'(check_wait) + 17'd1;
+      end else if (!slot_expired) begin
+        slot_timer <= slot_timer + 17'd1;
+      end
+    end
+  end
+
+  // Held tone waits for its last-tone test
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_known <= 1'b0;
+    end else if (accept_now) begin
+      held_known <= 1'b0;
+    end else if (held_fresh) begin
+      held_known <= 1'b1;
+    end
+  end
+
+  // Accepted tone and symbol events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_valid <= 1'b0;
+      event_start <= 1'b0;
+      event_confirm <= 1'b0;
+      event_close <= 1'b0;
+      event_slot_end <= 1'b0;
+    end else begin
+      accept_valid <= emit_accept;
+      event_start <= (emit_missing & ~missing_close) | (emit_accept & held_start);
+      event_confirm <= emit_confirm;
+      event_close <= emit_close | (emit_missing & missing_close);
+      event_slot_end <= emit_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit_accept) begin
+      accept_data <= held_data;
+      accept_tone <= held_index;
+      accept_symbol <= current_symbol;
+      accept_slot <= slot_tag;
+      accept_copy <= slot_copy;
+      accept_dmrs <= dmrs_symbol(current_symbol);
+      accept_bank <= held_start ? next_bank : current_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit_confirm) begin
+      event_slot <= slot_tag;
+      event_symbol <= current_symbol;
+      event_copy <= slot_copy;
+      event_bank <= current_bank;
+      event_dmrs <= 1'b1;
+    end else if (emit_close) begin
+      event_slot <= close_slot;
+      event_symbol <= close_symbol;
+      event_copy <= close_copy;
+      event_bank <= close_bank;
+      event_dmrs <= dmrs_symbol(close_symbol);
+      event_count <= close_count;
+      event_lost <= dmrs_symbol(close_symbol) & (close_count < 10'(CONFIRM_TONES));
+    end else if (emit_end) begin
+      event_slot <= end_slot;
+      event_copy <= end_copy;
+      event_cut <= end_cut;
+    end else if (emit_missing || (emit_accept && held_start)) begin
+      event_slot <= slot_tag;
+      event_symbol <= next_symbol;
+      event_copy <= slot_copy;
+      event_bank <= emit_missing ? missing_bank : next_bank;
+      event_dmrs <= next_dmrs;
+      event_count <= 10'd0;
+      event_lost <= next_dmrs;
+    end
+  end
+
+  // Configuration copies, latched as a slot opens
+  logic [1:0] copy_take;
+
+  assign copy_take[0] = opening & slot_copy;
+  assign copy_take[1] = opening & ~slot_copy;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (copy_take[k]) begin
+        copy_alloc[k] <= config_alloc;
+        copy_modulation[k] <= config_modulation;
+        copy_sigma2[k] <= config_sigma2;
+        copy_n_id[k] <= config_n_id;
+        copy_n_scid[k] <= config_n_scid;
+        copy_first_rb[k] <= config_first_rb;
+        copy_phase_gain[k] <= config_phase_gain;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_busy <= 2'b00;
+      readout_cut <= 1'b0;
+    end else begin
+      copy_busy <= copy_take | (copy_busy & ~copy_release);
+      readout_cut <= |(copy_take & copy_busy);
+    end
+  end
+
+  // Allocated tones per copy, counted in the two cycles after the latch
+  logic [1:0]      count_stage;
+  logic            count_copy;
+  logic [7:0][3:0] group_count;
+  logic [1:0][9:0] copy_tones;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_stage <= 2'b00;
+    end else begin
+      count_stage <= {count_stage[0], opening};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (count_stage[0]) begin
+      for (int g = 0; g < 8; g++) begin
+        group_count[g] <= 4'($countones(copy_alloc[count_copy][8 * g +: 8]));
+      end
+    end
+    if (opening) begin
+      count_copy <= ~slot_copy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (count_stage[1]) begin
+      copy_tones[count_copy] <= 10'd12 * 10'(sum_groups(group_count));
+    end
+  end
+
+  // Status pulses; the missing amount follows its CLOSE by one cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_accepted <= 1'b0;
+      status_drop_unallocated <= 1'b0;
+      status_drop_order <= 1'b0;
+      status_tones_missing <= 1'b0;
+      status_slots_cut <= 1'b0;
+    end else begin
+      status_accepted <= accept_now;
+      status_drop_unallocated <= decide & unallocated;
+      status_drop_order <= (check_valid & ~busy & (too_early | out_of_range | (~unallocated & out_of_order)))
+                           | port_lost;
+      status_tones_missing <= event_close & (copy_tones[event_copy] != event_count);
+      status_slots_cut <= emit_end & end_cut;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_close) begin
+      status_missing_amount <= copy_tones[event_copy] - event_count;
+    end
+  end
+
+  // Weight window
+  logic [4:0] combined_gap;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      combined_gap <= 5'(COMBINER_LATENCY);
+    end else if (emit_accept) begin
+      combined_gap <= 5'd1;
+    end else if (combined_gap < 5'(COMBINER_LATENCY)) begin
+      combined_gap <= combined_gap + 5'd1;
+    end
+  end
+
+  assign slot_active = slot_open | port_valid | check_valid | held_valid;
+  assign slot_combined = combined_gap >= 5'(COMBINER_LATENCY);
+
+  function automatic logic dmrs_symbol(input logic [3:0] number);
+    dmrs_symbol = (number == 4'd2) | (number == 4'd5) | (number == 4'd8) | (number == 4'd11);
+  endfunction
+
+  // Tone index over 12 as a multiply and shift, exact below 1024
+  function automatic logic [5:0] rb_of_tone(input logic [9:0] tone);
+    rb_of_tone = 6'((19'(tone) * 19'd683) >> 13);
+  endfunction
+
+  // RBs above rb
+  function automatic logic [63:0] above_rb(input logic [5:0] rb);
+    above_rb = ~((64'd2 << rb) - 64'd1);
+  endfunction
+
+  function automatic logic [6:0] sum_groups(input logic [7:0][3:0] counts);
+    sum_groups = '0;
+    for (int g = 0; g < 8; g++) begin
+      sum_groups = sum_groups + 7'(counts[g]);
+    end
+  endfunction
 
 endmodule

@@ -1,7 +1,9 @@
 // Unit bench of the combiner against the reference model's beams
 module combiner_tb;
 
-  localparam int LATENCY = 24;
+  import evm_pkg::*;
+
+  localparam int LATENCY = COMBINER_LATENCY;
 
   logic clk = 1'b0;
   always #5 clk = ~clk;
@@ -155,9 +157,9 @@ module combiner_tb;
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS: combiner, %0d tones", count);
+      $display("PASS combiner_tb: %0d tones", count);
     end else begin
-      $display("FAIL: combiner, %0d errors", errors);
+      $display("FAIL combiner_tb: %0d errors", errors);
     end
     $finish;
   end

@@ -158,9 +158,9 @@ module estimate_buffer_tb;
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS: estimate buffer, %0d reads", reads_checked);
+      $display("PASS estimate_buffer_tb: %0d reads", reads_checked);
     end else begin
-      $display("FAIL: estimate buffer, %0d errors", errors);
+      $display("FAIL estimate_buffer_tb: %0d errors", errors);
     end
     $finish;
   end

@@ -187,9 +187,9 @@ module grid_buffer_tb;
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS: grid buffer, %0d reads", reads_checked);
+      $display("PASS grid_buffer_tb: %0d reads", reads_checked);
     end else begin
-      $display("FAIL: grid buffer, %0d errors", errors);
+      $display("FAIL grid_buffer_tb: %0d errors", errors);
     end
     $finish;
   end

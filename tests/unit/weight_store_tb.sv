@@ -138,9 +138,9 @@ module weight_store_tb;
     end
 
     if (errors == 0) begin
-      $display("PASS: weight store, %0d framing errors", error_count);
+      $display("PASS weight_store_tb: %0d framing errors", error_count);
     end else begin
-      $display("FAIL: weight store, %0d errors", errors);
+      $display("FAIL weight_store_tb: %0d errors", errors);
     end
     $finish;
   end
