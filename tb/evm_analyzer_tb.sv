@@ -594,7 +594,7 @@ module evm_analyzer_tb;
     if (random_cycles == 0) begin
       case (apb_state)
         0: begin
-          if (apb_queue.size() > 0) begin
+          if (apb_queue.size() > 0 && presetn === 1'b1) begin
             apb_current = apb_queue.pop_front();
             apb_addr = apb_current.address;
             apb_write = apb_current.write;
@@ -647,8 +647,9 @@ module evm_analyzer_tb;
     value = apb_captured_data;
     case (int'(apb_current.mode))
       APB_FLAGS: begin
-        report_check(value === {31'b0, report_dropped_seen},
-                     $sformatf("%s: FLAGS %h, expected %h", access, value, report_dropped_seen));
+        report_check(value === apb_current.low && value[0] === report_dropped_seen,
+                     $sformatf("%s: FLAGS %h, expected %h, truncated report seen %b", access, value,
+                               apb_current.low, report_dropped_seen));
       end
       APB_LATENCY, APB_LATENCY_FIGURES: begin
         report_check(value[16] === eq_seen && (!eq_seen || value[6:0] <= value[14:8]),

@@ -92,6 +92,7 @@ class Case:
         self.last_tone = -(1 << 30)
         self.weights = None
         self.release = 0
+        self.dropped = 0
 
     # Schedule and model actions
 
@@ -166,7 +167,7 @@ class Case:
     def status(self, cycle, address):
         """A status read, expected between the model's counts at its start and end."""
         if address == FLAGS:
-            return self.apb(cycle, Read(0, address, mode=APB_FLAGS), APB_CROSSING)
+            return self.apb(cycle, Read(0, address, low=self.dropped, mode=APB_FLAGS), APB_CROSSING)
         if address == LANE_LATENCY:
             return self.apb(cycle, Read(0, address, mode=APB_LATENCY), APB_CROSSING)
         access = Read(0, address, mask=0xFFFF)
@@ -579,6 +580,17 @@ def report_case():
     cycle = end + 200
     case.ready(cycle, 2, 160, 0x5a5a5a5)
     end = case.play(back_to_back(case.slot_tones(cfg, 6), cycle), 6)
+
+    # Slot 7's report still holds its configuration copy when slot 9 opens, after slot 8 that
+    # updates nothing, so slot 9 cuts it
+    case.ready(end + 1_000, 0)
+    cycle = end + 2_000
+    end = case.play(back_to_back(case.slot_tones(cfg, 7), cycle), 7)
+    lone = by_symbol(case.slot_tones(cfg, 8))[0][:12]
+    cycle = case.play(back_to_back(lone, end + 16), 8) + 300
+    case.ready(cycle + 300, 1)
+    end = case.play(back_to_back(case.slot_tones(cfg, 9), cycle), 9)
+    case.dropped = 1
     case.finish(end + 3_000)
     return case
 
@@ -710,8 +722,8 @@ def resets_case():
     timed = back_to_back(case.slot_tones(both, 3), cycle)
     end = case.play(timed, 3)
     apb_release = case.reset(timed[4 * 24][0] + 4, APB_DOMAIN, 60_000, offset_ps=313)
-    case.read(apb_release, ALLOC_LO)
-    case.status(apb_release, 0x040)
+    case.read(apb_release - 3, ALLOC_LO)
+    case.status(apb_release - 3, 0x040)
     case.configure(apb_release + 500, both)
 
     # Both resets together at the minimum length in mid-traffic
@@ -721,7 +733,7 @@ def resets_case():
     for cycle, symbol, index, value in timed:
         if cycle < reset_at:
             case.tone(cycle, 4, symbol, index, value)
-    case.read(release, ALLOC_LO)
+    case.read(release - 3, ALLOC_LO)
     committed = case.configure(release + 100, both)
     cycle = max(case.reload(release + 100, rbs), committed, release + RESEND) + 200
     end = case.play(back_to_back(case.slot_tones(both, 5), cycle), 5)
@@ -857,7 +869,7 @@ def apb_case():
     # An APB reset alone leaves the core with its set; the next core reset sends the cleared one
     apb_release = case.reset(end + 3_000, APB_DOMAIN, 50_000)
     for address in (ALLOC_LO, ALLOC_HI, NOISE_VAR):
-        case.read(apb_release, address)
+        case.read(apb_release - 3, address)
     cycle = apb_release + 1_000
     end = case.play(back_to_back(case.slot_tones(cfg, 3), cycle), 3)
     release = case.reset(end + 3_000, CORE, 100_000)
