@@ -47,7 +47,6 @@ APB_WRITE = int(6 * PCLK) + 1
 APB_CROSSING = int(14 * PCLK) + 1
 WINDOW_OPEN = 200
 RESEND = 800
-LOST_OUTPUT = 40_000
 QUIET_REPORT = 2_000
 TONE_IGNORED = 4
 ALL_RBS = (1 << 64) - 1
@@ -282,6 +281,7 @@ class Case:
         history = []
         report_times = []
         openings = []
+        largest = 0
         for cycle, priority, _, kind, payload in sorted(self.actions, key=lambda a: a[:3]):
             if kind == "tone":
                 copy_before = an.copy
@@ -289,6 +289,7 @@ class Case:
                 an.tone(cycle, *payload)
                 if an.copy != copy_before:
                     openings.append(cycle)
+                    largest = max(largest, bin(an.slot.config.alloc if an.slot else 0).count("1"))
             elif kind == "weights":
                 an.advance(cycle)
                 reports_before = len(an.reports)
@@ -312,7 +313,9 @@ class Case:
                 shadow.advance(cycle + 4 * SLOT_TIMEOUT)
                 started = len(eq_out)
                 eq_out += list(zip(shadow.eq[segment_eq:], shadow.eq_known[segment_eq:]))
-                produced = max([n for c, n in history if c <= cycle - LOST_OUTPUT] + [segment_eq])
+                # What the lanes can still hold back: two buffered symbols of the largest slot
+                backlog = 2 * 12 * largest * 16 + 2_000
+                produced = max([n for c, n in history if c <= cycle - backlog] + [segment_eq])
                 for report, known in zip(an.reports[segment_report:], an.report_known[segment_report:]):
                     report_out += [(data, last, known) for data, last in report]
                 partial = sum(len(an.reports[n - 1]) for n in recent)
@@ -321,6 +324,7 @@ class Case:
                 an.core_reset()
                 segment_eq, segment_report = len(an.eq), len(an.reports)
                 report_times = []
+                largest = 0
             else:
                 an.advance(cycle)
                 reports_before = len(an.reports)
