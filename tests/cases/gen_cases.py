@@ -164,14 +164,14 @@ class Case:
         return self.apb(cycle, Read(0, address, low=value, high=value, error=error), APB_WRITE)
 
     def status(self, cycle, address):
-        """A status read, expected between the model's counts at its start and end."""
+        """A status read, expected between the model's counts when it is queued and when it ends."""
         if address == FLAGS:
             return self.apb(cycle, Read(0, address, low=self.dropped, mode=APB_FLAGS), APB_CROSSING)
         if address == LANE_LATENCY:
             return self.apb(cycle, Read(0, address, mode=APB_LATENCY), APB_CROSSING)
         access = Read(0, address, mask=0xFFFF)
         start, end = self.apb(cycle, access, APB_CROSSING)
-        self.action(max(start - 300, self.release + 1), SAMPLE_ACTION, "low", (access, STATUS[address]))
+        self.action(max(cycle - 50, self.release + 1), SAMPLE_ACTION, "low", (access, STATUS[address]))
         self.action(end, SAMPLE_ACTION, "high", (access, STATUS[address]))
         return start, end
 
