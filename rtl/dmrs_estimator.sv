@@ -1,4 +1,11 @@
 // DMRS sequence, despreading and estimate writes
+//
+// We follow the accepted tones, not the beams, to drive the Gold sequence:
+// each DMRS symbol's START queues a sequence load, and each accepted tone 4m
+// queues point m, so the four sequence bits of a point are ready well before
+// its beams leave the combiner. On the beam side we hold the beams of tone 4m
+// until tone 4m+2 arrives, despread both into the point's two layer words and
+// hand them to the estimate buffer.
 module dmrs_estimator (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -8,6 +15,7 @@ module dmrs_estimator (
   input  logic                 accept_valid,
   input  logic [9:0]           accept_tone,
   input  logic                 accept_dmrs,
+  input  logic                 accept_bank,
 
   // Symbol events
   input  logic                 event_start,
@@ -42,10 +50,354 @@ module dmrs_estimator (
   output logic [1:0][7:0]      estimate_final
 );
 
-  assign estimate_write_valid = 1'b0;
-  assign estimate_write_bank = 1'b0;
-  assign estimate_write_point = '0;
-  assign estimate_write_data = '0;
-  assign estimate_final = '0;
+  localparam int QUEUE = 4;
+
+  // Sequence requests in order: a load per DMRS START, a point per tone 4m
+  typedef struct packed {
+    logic       load;
+    logic [4:0] slot;
+    logic [3:0] symbol;
+    logic       copy;
+    logic       bank;
+    logic [7:0] point;
+  } request_t;
+
+  request_t              load_request;
+  request_t              point_request;
+  request_t [QUEUE-1:0]  queue;
+  logic [2:0]            queue_count;
+  logic                  push_load;
+  logic                  push_point;
+  logic                  pop;
+
+  assign push_load = event_start & event_dmrs;
+  assign push_point = accept_valid & accept_dmrs & (accept_tone[1:0] == 2'd0);
+
+  assign load_request = '{load: 1'b1, slot: event_slot, symbol: event_symbol, copy: event_copy, bank: event_bank, point: 8'd0};
+  assign point_request = '{load: 1'b0, slot: 5'd0, symbol: 4'd0, copy: 1'b0, bank: accept_bank, point: accept_tone[9:2]};
+
+  // Sequence control
+  typedef enum logic [1:0] {
+    IDLE,
+    FACTORS,
+    PRODUCT,
+    SEEK
+  } state_t;
+
+  state_t      state;
+  logic        load;
+  logic        at_target;
+  logic [3:0]  sequence_bits;
+  logic        in_flight;
+  logic        datapath_clk;
+  logic [2:0]  form_stage;
+
+  assign pop = (state == IDLE) & (queue_count != 3'd0);
+
+  // Coarse clock gate, open while a request, a DMRS beam or a point is in flight
+  assign in_flight = push_load | push_point | (queue_count != 3'd0) | (state != IDLE)
+                     | (beam_valid & beam_dmrs) | (|form_stage);
+
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (in_flight),
+    .test_enable(scan_en),
+    .gated_clk  (datapath_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 3'd0;
+    end else begin
+      queue_count <= queue_count + 3'(push_load) + 3'(push_point) - 3'(pop);
+    end
+  end
+
+  // A START and its first tone can arrive together, the load goes first
+  always_ff @(posedge datapath_clk) begin
+    for (int k = 0; k < QUEUE; k++) begin
+      if (pop && k < QUEUE - 1) begin
+        queue[k] <= queue[k + 1];
+      end
+      if (push_load && 3'(k) == queue_count - 3'(pop)) begin
+        queue[k] <= load_request;
+      end
+      if (push_point && 3'(k) == queue_count - 3'(pop) + 3'(push_load)) begin
+        queue[k] <= point_request;
+      end
+    end
+  end
+
+  // c_init = 2^17 ((14 n_s + l + 1)(2 N_ID + 1) mod 2^14) + 2 N_ID + n_SCID
+  logic        active_copy;
+  logic [8:0]  symbol_factor;
+  logic [13:0] identity_factor;
+  logic [30:0] c_init;
+  logic [12:0] base;
+  logic [12:0] target;
+  logic        target_bank;
+  logic [7:0]  target_point;
+
+  always_ff @(posedge datapath_clk) begin
+    if (pop && queue[0].load) begin
+      active_copy <= queue[0].copy;
+      symbol_factor <= 9'(14 * queue[0].slot) + 9'(queue[0].symbol) + 9'd1;
+    end
+    if (state == FACTORS) begin
+      identity_factor <= {copy_n_id[active_copy][12:0], 1'b1};
+    end
+    if (state == PRODUCT) begin
+      c_init <= {14'(symbol_factor * identity_factor), copy_n_id[active_copy], copy_n_scid[active_copy]};
+      base <= 13'd12 * 13'(copy_first_rb[active_copy]);
+    end
+    if (pop && !queue[0].load) begin
+      target <= base + {3'd0, queue[0].point, 2'd0};
+      target_bank <= queue[0].bank;
+      target_point <= queue[0].point;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      load <= 1'b0;
+    end else begin
+      load <= state == PRODUCT;
+      case (state)
+        IDLE: begin
+          if (pop) begin
+            state <= queue[0].load ? FACTORS : SEEK;
+          end
+        end
+        FACTORS: begin
+          state <= PRODUCT;
+        end
+        PRODUCT: begin
+          state <= IDLE;
+        end
+        SEEK: begin
+          if (at_target && !load) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  gold_sequence u_gold_sequence (
+    .clk      (datapath_clk),
+    .load     (load),
+    .seek     (state == SEEK),
+    .c_init   (c_init),
+    .target   (target),
+    .at_target(at_target),
+    .bits     (sequence_bits)
+  );
+
+  // Sequence bits in request order; the head belongs to the held point
+  logic [QUEUE-1:0][3:0] result_bits;
+  logic [2:0]            result_count;
+  logic                  found;
+  logic                  release_held;
+
+  assign found = (state == SEEK) & at_target & ~load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_count <= 3'd0;
+    end else begin
+      result_count <= result_count + 3'(found) - 3'(release_held);
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    for (int k = 0; k < QUEUE; k++) begin
+      if (release_held && k < QUEUE - 1) begin
+        result_bits[k] <= result_bits[k + 1];
+      end
+      if (found && 3'(k) == result_count - 3'(release_held)) begin
+        result_bits[k] <= sequence_bits;
+      end
+    end
+  end
+
+  // Estimate slot owners, taken at a DMRS START
+  logic [1:0]      take;
+  logic [1:0][8:0] owner;
+  logic            dmrs_beam;
+  logic            owned;
+  logic [7:0]      beam_point;
+
+  assign take[0] = event_start & event_dmrs & ~event_bank;
+  assign take[1] = event_start & event_dmrs & event_bank;
+  assign dmrs_beam = beam_valid & beam_dmrs;
+  assign owned = dmrs_beam & (owner[beam_bank] == {beam_slot, beam_symbol}) & ~take[beam_bank];
+  assign beam_point = beam_tone[9:2];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (take[e]) begin
+        owner[e] <= {event_slot, event_symbol};
+      end
+    end
+  end
+
+  // Every DMRS beam of a tone 4m is held, also one of an older symbol, because
+  // each has its sequence bits in the queue. The next even DMRS beam releases it.
+  logic         held_valid;
+  logic         held_owned;
+  logic         held_bank;
+  logic [7:0]   held_point;
+  logic [127:0] held_beams;
+  logic         form;
+  logic [3:0]   form_bits;
+
+  assign release_held = held_valid & dmrs_beam & ~beam_tone[0];
+  assign form = owned & (beam_tone[1:0] == 2'd2) & held_valid & held_owned & (held_bank == beam_bank)
+                & (held_point == beam_point);
+  assign form_bits = result_bits[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_owned <= 1'b0;
+    end else if (dmrs_beam && beam_tone[1:0] == 2'd0) begin
+      held_valid <= 1'b1;
+      held_owned <= owned;
+    end else begin
+      if (release_held) begin
+        held_valid <= 1'b0;
+      end
+      if (take[held_bank]) begin
+        held_owned <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (dmrs_beam && beam_tone[1:0] == 2'd0) begin
+      held_bank <= beam_bank;
+      held_point <= beam_point;
+      held_beams <= beam_data;
+    end
+  end
+
+  // Despread, first stage: z0 + z1 and z0 - z1 for every beam
+  logic [3:0][18:0] sum_i;
+  logic [3:0][18:0] sum_q;
+  logic [3:0][18:0] difference_i;
+  logic [3:0][18:0] difference_q;
+  logic             form_bank;
+  logic [7:0]       form_point;
+
+  always_ff @(posedge datapath_clk) begin
+    if (form) begin
+      for (int b = 0; b < 4; b++) begin
+        sum_i[b] <= despread_i(held_beams[32 * b +: 32], form_bits[1:0]) + despread_i(beam_data[32 * b +: 32], form_bits[3:2]);
+        sum_q[b] <= despread_q(held_beams[32 * b +: 32], form_bits[1:0]) + despread_q(beam_data[32 * b +: 32], form_bits[3:2]);
+        difference_i[b] <= despread_i(held_beams[32 * b +: 32], form_bits[1:0]) - despread_i(beam_data[32 * b +: 32], form_bits[3:2]);
+        difference_q[b] <= despread_q(held_beams[32 * b +: 32], form_bits[1:0]) - despread_q(beam_data[32 * b +: 32], form_bits[3:2]);
+      end
+      form_bank <= beam_bank;
+      form_point <= beam_point;
+    end
+  end
+
+  // Second stage: nar(., 2, 16) into the two layer words
+  always_ff @(posedge datapath_clk) begin
+    if (form_stage[0]) begin
+      for (int b = 0; b < 4; b++) begin
+        estimate_write_data[32 * b +: 16] <= narrow(sum_i[b]);
+        estimate_write_data[32 * b + 16 +: 16] <= narrow(sum_q[b]);
+        estimate_write_data[128 + 32 * b +: 16] <= narrow(difference_i[b]);
+        estimate_write_data[128 + 32 * b + 16 +: 16] <= narrow(difference_q[b]);
+      end
+      estimate_write_bank <= form_bank;
+      estimate_write_point <= form_point;
+    end
+  end
+
+  // The point stays pending until the buffer has written both words
+  logic       pending;
+  logic       pending_bank;
+  logic [7:0] pending_point;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      form_stage <= 3'b000;
+      estimate_write_valid <= 1'b0;
+      pending <= 1'b0;
+    end else begin
+      form_stage <= {form_stage[1:0], form};
+      estimate_write_valid <= form_stage[0];
+      if (form) begin
+        pending <= 1'b1;
+      end else if ((form_stage == 3'b000 && !estimate_write_busy) || take[pending_bank]) begin
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (form) begin
+      pending_bank <= beam_bank;
+      pending_point <= beam_point;
+    end
+  end
+
+  // Points below (t + 2) / 4 are final once tone t of the symbol has arrived
+  logic [1:0][7:0] known;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      known <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (take[e]) begin
+          known[e] <= 8'd0;
+        end else if (owned && beam_bank == 1'(e)) begin
+          known[e] <= 8'((11'(beam_tone) + 11'd2) >> 2);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      estimate_final[e] = (pending && pending_bank == 1'(e)) ? pending_point : known[e];
+    end
+  end
+
+  // y conj(g) with g = (1 - 2 c0) + j (1 - 2 c1)
+  function automatic logic [18:0] despread_i(input logic [31:0] beam, input logic [1:0] code);
+    logic signed [18:0] part_i;
+    logic signed [18:0] part_q;
+    part_i = 19'(signed'(beam[15:0]));
+    part_q = 19'(signed'(beam[31:16]));
+    despread_i = (code[0] ? -part_i : part_i) + (code[1] ? -part_q : part_q);
+  endfunction
+
+  function automatic logic [18:0] despread_q(input logic [31:0] beam, input logic [1:0] code);
+    logic signed [18:0] part_i;
+    logic signed [18:0] part_q;
+    part_i = 19'(signed'(beam[15:0]));
+    part_q = 19'(signed'(beam[31:16]));
+    despread_q = (code[0] ? -part_q : part_q) - (code[1] ? -part_i : part_i);
+  endfunction
+
+  // nar(x, 2, 16): add 2, or 1 below zero, shift and saturate
+  function automatic logic [15:0] narrow(input logic [18:0] value);
+    logic signed [18:0] rounded;
+    logic signed [16:0] shifted;
+    rounded = signed'(value) + (value[18] ? 19'sd1 : 19'sd2);
+    shifted = 17'(rounded >>> 2);
+    if (shifted > 17'sd32767) begin
+      narrow = 16'h7fff;
+    end else if (shifted < -17'sd32768) begin
+      narrow = 16'h8000;
+    end else begin
+      narrow = shifted[15:0];
+    end
+  endfunction
 
 endmodule

@@ -12,7 +12,7 @@ declare -A sources=(
   [tone_input_tb]="$rtl/evm_pkg.sv $rtl/tone_input.sv"
   [combiner_tb]="$rtl/evm_pkg.sv $rtl/combiner.sv $rtl/clock_gate.sv $root/tb/cells/ICGx1_ASAP7_75t_L.sv"
   [weight_store_tb]="$rtl/weight_store.sv $sram"
-  [dmrs_estimator_tb]="$rtl/dmrs_estimator.sv $rtl/gold_sequence.sv $rtl/clock_gate.sv $root/tb/cells/ICGx1_ASAP7_75t_L.sv"
+  [dmrs_estimator_tb]="$rtl/evm_pkg.sv $rtl/dmrs_estimator.sv $rtl/gold_sequence.sv $rtl/clock_gate.sv $root/tb/cells/ICGx1_ASAP7_75t_L.sv"
   [grid_buffer_tb]="$rtl/grid_buffer.sv $sram"
   [estimate_buffer_tb]="$rtl/estimate_buffer.sv $sram"
 )
