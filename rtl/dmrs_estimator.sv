@@ -15,7 +15,6 @@ module dmrs_estimator (
   input  logic                 accept_valid,
   input  logic [9:0]           accept_tone,
   input  logic                 accept_dmrs,
-  input  logic                 accept_bank,
 
   // Symbol events
   input  logic                 event_start,
@@ -58,7 +57,6 @@ module dmrs_estimator (
     logic [4:0] slot;
     logic [3:0] symbol;
     logic       copy;
-    logic       bank;
     logic [7:0] point;
   } request_t;
 
@@ -73,8 +71,8 @@ module dmrs_estimator (
   assign push_load = event_start & event_dmrs;
   assign push_point = accept_valid & accept_dmrs & (accept_tone[1:0] == 2'd0);
 
-  assign load_request = '{load: 1'b1, slot: event_slot, symbol: event_symbol, copy: event_copy, bank: event_bank, point: 8'd0};
-  assign point_request = '{load: 1'b0, slot: 5'd0, symbol: 4'd0, copy: 1'b0, bank: accept_bank, point: accept_tone[9:2]};
+  assign load_request = '{load: 1'b1, slot: event_slot, symbol: event_symbol, copy: event_copy, point: 8'd0};
+  assign point_request = '{load: 1'b0, slot: 5'd0, symbol: 4'd0, copy: 1'b0, point: accept_tone[9:2]};
 
   // Sequence control
   typedef enum logic [1:0] {
@@ -135,8 +133,6 @@ module dmrs_estimator (
   logic [30:0] c_init;
   logic [12:0] base;
   logic [12:0] target;
-  logic        target_bank;
-  logic [7:0]  target_point;
 
   always_ff @(posedge datapath_clk) begin
     if (pop && queue[0].load) begin
@@ -152,8 +148,6 @@ module dmrs_estimator (
     end
     if (pop && !queue[0].load) begin
       target <= base + {3'd0, queue[0].point, 2'd0};
-      target_bank <= queue[0].bank;
-      target_point <= queue[0].point;
     end
   end
 

@@ -10,7 +10,6 @@ module dmrs_estimator_tb;
   logic         accept_valid = 1'b0;
   logic [9:0]   accept_tone = '0;
   logic         accept_dmrs = 1'b0;
-  logic         accept_bank = 1'b0;
   logic         event_start = 1'b0;
   logic [4:0]   event_slot = '0;
   logic [3:0]   event_symbol = '0;
@@ -192,7 +191,6 @@ module dmrs_estimator_tb;
           accept_valid = 1'b1;
           accept_tone = 10'(item.tone);
           accept_dmrs = item.kind == "A";
-          accept_bank = 1'(item.bank);
           item.cycle = cycle + COMBINER_LATENCY;
           beam_queue.push_back(item);
         end
