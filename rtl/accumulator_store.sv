@@ -1,7 +1,8 @@
 // Accumulator store: one word per RB, updated by read-modify-write.
 // A first update in the slot writes the sums in place. Any other update reads
 // the old word, adds with saturation and writes back four cycles after the
-// request. The readout reads between updates, and an update always wins.
+// request. The readout reads between updates. A read granted with an update
+// request still comes first, because the update reaches the SRAM a cycle later.
 module accumulator_store (
   input  logic         clk,
   input  logic         rst_n,
@@ -91,7 +92,7 @@ module accumulator_store (
   logic [5:0]   sram_address;
   logic         grant_delay;
 
-  assign read_grant = read_valid & ~busy & ~update_valid;
+  assign read_grant = read_valid & ~busy;
   assign sram_ce = issue | write_back | read_grant;
   assign sram_we = (issue & ~issue_add) | write_back;
   assign sram_address = (issue | write_back) ? address : read_rb;

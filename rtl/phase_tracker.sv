@@ -1,8 +1,8 @@
 // Common phase tracker of both layers.
-// An update divides each layer's sum_pi by its sum_dd with a restoring divider,
+// An update divides each layer's sum_pi by its sum_dd with a non-restoring divider,
 // one quotient bit per cycle, scales the step by the gain and adds it to theta.
 // A CORDIC, one iteration per cycle, then turns theta into cs and sn. Both
-// layers run side by side under one step counter, about 43 cycles in all.
+// layers run side by side under one step counter, about 42 cycles in all.
 module phase_tracker (
   input  logic               clk,
   input  logic               rst_n,
@@ -21,7 +21,6 @@ module phase_tracker (
 );
 
   // Steps after the start edge
-  localparam logic [5:0] StepNumerator = 6'd8;
   localparam logic [5:0] StepCompare = 6'd9;
   localparam logic [5:0] StepDivideFirst = 6'd10;
   localparam logic [5:0] StepDivideLast = 6'd26;
@@ -106,7 +105,7 @@ module phase_tracker (
         busy <= 1'b0;
       end else if (start) begin
         busy <= 1'b1;
-        step <= StepNumerator;
+        step <= StepCompare;
       end else if (busy) begin
         if (step == StepFold) begin
           busy <= 1'b0;
@@ -116,7 +115,6 @@ module phase_tracker (
     end
   end
 
-  logic enable_numerator;
   logic enable_compare;
   logic enable_divide;
   logic enable_clamp;
@@ -128,7 +126,6 @@ module phase_tracker (
   logic enable_cordic;
   logic enable_fold;
 
-  assign enable_numerator = busy & (step == StepNumerator);
   assign enable_compare = busy & (step == StepCompare);
   assign enable_divide = busy & (step >= StepDivideFirst) & (step <= StepDivideLast);
   assign enable_clamp = busy & (step == StepClamp);
@@ -164,55 +161,52 @@ module phase_tracker (
 
   for (genvar layer = 0; layer < 2; layer++) begin : gen_layer
 
-    // Operands in sign and magnitude
-    logic [39:0] pi_magnitude;
+    // rdiv(sum_pi * 2^14, sum_dd) as (2^15 |sum_pi| + sum_dd) div (2 sum_dd),
+    // with the numerator split at once into the partial remainder and the
+    // bits still to be shifted in
     logic        pi_negative;
     logic [39:0] dd;
     logic        dd_positive;
+    logic [39:0] numerator_high;
+    logic [40:0] divisor;
+
+    assign numerator_high = sum_pi[layer][39] ? {15'd0, sum_dd[layer][39:15]} - sum_pi[layer]
+                                              : {15'd0, sum_dd[layer][39:15]} + sum_pi[layer];
+    assign divisor = {dd, 1'b0};
 
     always_ff @(posedge clk) begin
       if (start) begin
-        pi_magnitude <= sum_pi[layer][39] ? 40'(-sum_pi[layer]) : 40'(sum_pi[layer]);
         pi_negative <= sum_pi[layer][39];
         dd <= sum_dd[layer];
         dd_positive <= ~sum_dd[layer][39] & (sum_dd[layer] != '0);
       end
     end
 
-    // rdiv(sum_pi * 2^14, sum_dd) as (2^15 |sum_pi| + sum_dd) div (2 sum_dd)
-    logic [54:0] numerator;
-    logic [40:0] divisor;
+    // A quotient of 2^17 or more saturates, so 17 quotient bits suffice.
+    // The division is non-restoring: the sign of the partial remainder picks
+    // the next add or subtract, which keeps the mux out of the carry path.
+    logic               overflow;
+    logic signed [42:0] partial;
+    logic        [16:0] quotient;
+    logic signed [42:0] shifted;
+    logic signed [42:0] next_partial;
 
-    assign divisor = {dd, 1'b0};
+    assign shifted = {partial[41:0], quotient[16]};
+    assign next_partial = partial[42] ? shifted + signed'({2'b00, divisor}) : shifted - signed'({2'b00, divisor});
 
     always_ff @(posedge clk) begin
-      if (enable_numerator) begin
-        numerator <= {pi_magnitude + {15'd0, dd[39:15]}, dd[14:0]};
+      if (start) begin
+        partial <= signed'({5'd0, numerator_high[39:2]});
+        quotient <= {numerator_high[1:0], sum_dd[layer][14:0]};
+      end else if (enable_divide) begin
+        partial <= next_partial;
+        quotient <= {quotient[15:0], ~next_partial[42]};
       end
     end
 
-    // A quotient of 2^17 or more saturates, so 17 quotient bits suffice
-    logic        overflow;
-    logic [40:0] partial;
-    logic [16:0] quotient;
-    logic [41:0] shifted;
-    logic [41:0] difference;
-
-    assign shifted = {partial, quotient[16]};
-    assign difference = shifted - {1'b0, divisor};
-
     always_ff @(posedge clk) begin
       if (enable_compare) begin
-        overflow <= {3'd0, numerator[54:17]} >= divisor;
-        partial <= {3'd0, numerator[54:17]};
-        quotient <= numerator[16:0];
-      end else if (enable_divide) begin
-        if (!difference[41]) begin
-          partial <= difference[40:0];
-        end else begin
-          partial <= shifted[40:0];
-        end
-        quotient <= {quotient[15:0], ~difference[41]};
+        overflow <= partial[40:0] >= divisor;
       end
     end
 

@@ -30,7 +30,7 @@ module accumulator_store_tb;
   int    count = 0;
   int    waited;
 
-  // Each update is read back; a read offered with the update must wait
+  // Each update is read back, with the read offered right after the update
   initial begin
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "FAIL accumulator_store_tb: no +vectors file");
@@ -50,11 +50,11 @@ module accumulator_store_tb;
       update_rb = 6'(rb);
       update_first = first[0];
       update_word = sums;
-      read_valid = 1'b1;
-      read_rb = 6'(rb);
       @(negedge clk);
       update_valid = 1'b0;
       update_word = 'x;
+      read_valid = 1'b1;
+      read_rb = 6'(rb);
       waited = 0;
       while (!read_grant) begin
         @(negedge clk);
@@ -63,7 +63,7 @@ module accumulator_store_tb;
       @(negedge clk);
       read_valid = 1'b0;
       @(negedge clk);
-      if (!read_data_valid || read_data !== {16'd0, expected} || (first == 0 && waited < 4)) begin
+      if (!read_data_valid || read_data !== {16'd0, expected} || (first == 0 && waited < 3) || (first != 0 && waited != 1)) begin
         if (errors < 10) begin
           $display("FAIL update %0d of RB %0d: %h, expected %h", count, rb, read_data[239:0], expected);
         end
