@@ -118,8 +118,12 @@ module report_readout (
     end else begin
       case (state)
         IDLE: begin
+          if (start && alloc_left != '0 && !pending_cut && !cut) begin
+            state <= SELECT;
+          end else if (start) begin
+            state <= TRAILER;
+          end
           if (start) begin
-            state <= (alloc_left != '0 && !pending_cut && !cut) ? SELECT : TRAILER;
             cut_seen <= 1'b0;
             dropped <= pending_cut | cut;
           end
