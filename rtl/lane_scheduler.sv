@@ -209,7 +209,7 @@ module lane_scheduler
   assign head_valid = queue_count != 3'd0;
 
   // A slot end marks its last queued symbol, or queues a marker of its own
-  assign newest_open = head_valid & ~entry_marker[newest] & ~entry_end[newest] & ~(pop & (head == newest));
+  assign newest_open = head_valid & ~entry_marker[newest] & ~entry_end[newest];
   assign mark_end = event_slot_end & newest_open;
   assign push_data = start_data & ~queue_full;
   assign push_marker = event_slot_end & ~newest_open & ~queue_full;
@@ -330,24 +330,20 @@ module lane_scheduler
   logic       head_end;
   logic       head_discarded;
   logic       head_startable;
-  logic       head_grid;
   logic       head_aged;
-  logic       bank_a;
-  logic       bank_b;
-  logic       replaced;
+  logic       head_bank_b;
+  logic       head_replaced;
 
   assign head_marker = entry_marker[head];
   assign head_end = entry_end[head];
   assign head_discarded = entry_discarded[head];
-  assign head_grid = entry_grid[head];
   assign head_aged = entry_closed[head] & entry_age[head][5];
-  assign bank_a = entry_bank_a[head];
-  assign bank_b = entry_bank_b[head];
+  assign head_bank_b = entry_bank_b[head];
 
   // An estimate slot taken by a later DMRS symbol no longer holds ours, so we stop waiting on it
-  assign replaced = estimate_owner[bank_b] != entry_sequence_b[head];
+  assign head_replaced = estimate_owner[head_bank_b] != entry_sequence_b[head];
 
-  assign head_startable = ~entry_wait[head] & (estimate_confirmed[bank_b] | estimate_closed[bank_b] | replaced);
+  assign head_startable = ~entry_wait[head] & (estimate_confirmed[head_bank_b] | estimate_closed[head_bank_b] | head_replaced);
 
   // Frame and cycle count
   logic [LANES-1:0] lane_hit;
@@ -432,13 +428,32 @@ module lane_scheduler
   // Readiness of the next tone. The earlier DMRS symbol closed before the data
   // symbol started and long before the later one confirmed, so only the later
   // one (the same one in single mode) is checked.
-  logic grid_ready;
-  logic estimate_ready;
+  logic       symbol_grid;
+  logic       symbol_bank_a;
+  logic       symbol_bank_b;
+  logic [1:0] symbol_sequence_b;
+  logic       grid_ready;
+  logic       estimate_ready;
 
-  assign grid_ready = (grid_final[head_grid] > walk_tone) | head_aged;
-  assign estimate_ready = (estimate_final[bank_b] > walk_tone[9:2]) | estimate_aged[bank_b] | replaced;
+  assign grid_ready = (grid_final[symbol_grid] > walk_tone) | head_aged;
+  assign estimate_ready = (estimate_final[symbol_bank_b] > walk_tone[9:2]) | estimate_aged[symbol_bank_b]
+                        | (estimate_owner[symbol_bank_b] != symbol_sequence_b);
   assign ready = grid_ready & estimate_ready;
-  assign issue = decide & ready;
+
+  // Readiness is registered to keep the compare off the wide issue enables.
+  // It is a cycle old at the decision, which only delays a tone, because the
+  // walk moves at most once in ten cycles and the progress counts only grow.
+  logic tone_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tone_ready <= 1'b0;
+    end else begin
+      tone_ready <= ready & (state == RUN);
+    end
+  end
+
+  assign issue = decide & tone_ready;
 
   // Symbol state machine
   logic start_symbol;
@@ -494,6 +509,10 @@ module lane_scheduler
   // Per-symbol registers for all tones in flight
   always_ff @(posedge clk) begin
     if (start_symbol) begin
+      symbol_grid <= entry_grid[head];
+      symbol_bank_a <= entry_bank_a[head];
+      symbol_bank_b <= head_bank_b;
+      symbol_sequence_b <= entry_sequence_b[head];
       symbol_copy <= entry_copy[head];
       symbol_slot <= entry_slot[head];
       symbol_number <= entry_symbol[head];
@@ -516,7 +535,8 @@ module lane_scheduler
   // Phase reset, slot done and discards
   logic head_slot_done;
 
-  assign head_slot_done = pop & (head_marker | head_end);
+  // The slot's last symbol may leave in the cycle in which its slot end arrives
+  assign head_slot_done = pop & (head_marker | head_end | (mark_end & (head == newest)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -561,27 +581,17 @@ module lane_scheduler
   always_ff @(posedge clk) begin
     if (issue) begin
       grid_read_tone <= walk_tone;
-      grid_read_bank <= head_grid;
       start_select <= lane_hit;
     end
   end
 
+  assign grid_read_bank = symbol_grid;
+
   // Estimate reads in s0 to s0+3: Ha layer 0, Ha layer 1, Hb layer 0, Hb layer 1
-  logic [7:0] read_point;
-  logic       read_bank_a;
-  logic       read_bank_b;
   logic [1:0] read_step;
   logic       read_next;
   logic       read_bank;
   logic [8:0] read_offset;
-
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      read_point <= walk_tone[9:2];
-      read_bank_a <= bank_a;
-      read_bank_b <= bank_b;
-    end
-  end
 
   assign read_next = grid_read_valid | (estimate_read_valid & (read_step != 2'd0));
 
@@ -597,8 +607,8 @@ module lane_scheduler
     end
   end
 
-  assign read_bank = read_step[1] ? read_bank_b : read_bank_a;
-  assign read_offset = {read_point, read_step[0]};
+  assign read_bank = read_step[1] ? symbol_bank_b : symbol_bank_a;
+  assign read_offset = {grid_read_tone[9:2], read_step[0]};
 
   always_ff @(posedge clk) begin
     if (read_next) begin
