@@ -109,13 +109,17 @@ proc cut_rows_inside {left bottom right top} {
 # Channel keep-outs
 # Cells stay out of each pin channel above a band at its mouth, where the channel has neither rows nor placement.
 # The band is softly blocked so that global placement leaves it free for repair buffers.
+# The band ends on a row boundary, so that no row runs into the blocked part.
 set band 8.64
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 foreach item $channels {
   lassign $item left right inst
   set bottom [expr {$core_top - [[$inst getMaster] getHeight] / double($dbu)}]
-  create_blockage -region [list $left [expr {$bottom + $band}] $right $core_top]
-  create_blockage -region [list $left $bottom $right [expr {$bottom + $band}]] -soft
-  cut_rows_inside $left [expr {$bottom + $band}] $right $core_top
+  set band_top [expr {$core_bottom + $row_height * ceil(($bottom + $band - $core_bottom) / $row_height - 1e-6)}]
+  create_blockage -region [list $left $band_top $right $core_top]
+  create_blockage -region [list $left $bottom $right $band_top] -soft
+  cut_rows_inside $left $band_top $right $core_top
 }
 
 # Rows stop 2 um short of every macro, and tap cells follow the kit's 25 um checkerboard.
