@@ -1,0 +1,217 @@
+# Global placement, scan stitching by location, electrical repair, legalization and the placed report
+set asap7 $::env(FLOW_HOME)/platforms/asap7
+set run $::env(RUN_DIR)
+read_db $run/2_5_scan.odb
+source flow/scripts/views.tcl
+source $asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Scan controls stay free here, so that shift paths are timed and get hold repair with the functional ones.
+set ::scan_controls_free 1
+read_sdc flow/constraints/func.sdc
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+write_db $run/3_1_global_place.odb
+
+# Scan chains
+set block [ord::get_db_block]
+
+# Clock port behind a clock pin, through clock gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set upstream ""
+    foreach candidate [[$driver getInst] getITerms] {
+      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {CLK A}} {
+        set upstream $candidate
+      }
+    }
+    if {$upstream eq ""} {
+      return ""
+    }
+    set net [$upstream getNet]
+  }
+  return ""
+}
+
+# Domain of every register, and the scan flops by domain
+set scan_flops [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set clock_pin [$inst findITerm CLK]
+  if {![$master isSequential] || $clock_pin eq "NULL"} {
+    continue
+  }
+  set root [clock_root $clock_pin]
+  set domain($inst) $root
+  if {[string match SDFH* [$master getName]]} {
+    if {![dict exists $scan_flops $root]} {
+      error "scan flop [$inst getName] is clocked from '$root'"
+    }
+    dict lappend scan_flops $root $inst
+  }
+}
+
+# A first synchronizer stage takes its D straight from a register of the other domain.
+proc first_stage {inst} {
+  global domain
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set source [$iterm getInst]
+    if {[$iterm isOutputSignal] && [info exists domain($source)] && $domain($source) ne $domain($inst)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Flops of one strip in a U: north along its west half, then south along its east half
+proc u_order {flops} {
+  set points {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend points [list $inst $x $y]
+  }
+  set points [lsort -integer -index 1 $points]
+  set half [expr {[llength $points] / 2}]
+  set ordered {}
+  foreach point [lsort -integer -increasing -index 2 [lrange $points 0 [expr {$half - 1}]]] {
+    lappend ordered [lindex $point 0]
+  }
+  foreach point [lsort -integer -decreasing -index 2 [lrange $points $half end]] {
+    lappend ordered [lindex $point 0]
+  }
+  return $ordered
+}
+
+# Net on an output pin, made if the pin is open
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Drivers that feed nothing any more, such as the tie buffers on the unstitched scan outputs
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      return
+    }
+    set upstream "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set upstream [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+# Strips of equal flop count from west to east, one chain each
+set chains {}
+set core_flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} [dict get $scan_flops clk]]
+set core_chains 8
+for {set i 0} {$i < $core_chains} {incr i} {
+  set first [expr {$i * [llength $core_flops] / $core_chains}]
+  set last [expr {($i + 1) * [llength $core_flops] / $core_chains - 1}]
+  lappend chains $i [u_order [lrange $core_flops $first $last]]
+}
+lappend chains 8 [u_order [dict get $scan_flops pclk]]
+
+set chain_report [open $run/3_place_scan_chains.txt w]
+foreach {index flops} $chains {
+  if {[llength $flops] == 0} {
+    error "scan chain $index has no flops"
+  }
+
+  # No chain ends on a first synchronizer stage, so the last flop trades places with the nearest one that is not.
+  if {[first_stage [lindex $flops end]]} {
+    for {set k [expr {[llength $flops] - 2}]} {$k >= 0 && [first_stage [lindex $flops $k]]} {incr k -1} {}
+    if {$k < 0} {
+      error "scan chain $index holds only first synchronizer stages"
+    }
+    set swap [lindex $flops $k]
+    lset flops $k [lindex $flops end]
+    lset flops end $swap
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $previous
+  }
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst QN]
+  }
+
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  remove_dead_drivers $old
+  $scan_out connect $previous
+  puts $chain_report "chain $index domain [expr {$index < 8 ? {clk} : {pclk}}] length [llength $flops] first [[lindex $flops 0] getName] last [[lindex $flops end] getName]"
+}
+close $chain_report
+
+# Electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+# Repair buffers on wires over the macro row land far from any row, hence the wide search.
+detailed_placement -max_displacement {2000 400}
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Placed report at the slow corner, with the SDC's derates and uncertainty
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $run/3_place_setup.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $run/3_place_hold.txt
+with_output_to_variable summary {
+  report_tns -digits 1
+  report_wns -digits 1
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_design_area
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+puts $summary
+set summary_file [open $run/3_place_summary.txt w]
+puts $summary_file $summary
+close $summary_file
+
+write_db $run/3_place.odb
+write_verilog $run/3_place.v
