@@ -1,0 +1,104 @@
+# Implementation flow of evm_analyzer: ORFS synthesis, then the project's own OpenROAD stages through placement
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+RTL_DIR ?= rtl
+
+RUN_DIR := build/flow/evm_analyzer
+LOG_DIR := $(RUN_DIR)/logs
+ORFS_WORK := $(CURDIR)/build/flow/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/evm_analyzer/base
+
+# The platform sets its own DONT_USE_CELLS after the design's, so ours goes on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) RTL_DIR=$(abspath $(RTL_DIR)) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+OPENROAD := RUN_DIR=$(RUN_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
+
+RTL := $(wildcard $(RTL_DIR)/*.sv)
+SDC := $(wildcard flow/constraints/*.sdc)
+FORCE:
+
+# A stamp holds the hash of its inputs and is rewritten only when that hash changes, so stages restart on content alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A stage runs one script and fails on any constraint name that matched nothing.
+define stage
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) $(1) 2>&1 | tee $(LOG_DIR)/$(notdir $(basename $(1))).log; test $${PIPESTATUS[0]} -eq 0
+	@! grep -E 'STA-[0-9]+\].*not found' $(LOG_DIR)/$(notdir $(basename $(1))).log
+endef
+SHELL := /bin/bash
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad signoff-early ci-flow
+
+# Synthesis
+$(RUN_DIR)/synth.stamp: flow/config.mk flow/scripts/synth.tcl $(SDC) $(RTL) FORCE
+	$(stamp)
+
+$(RUN_DIR)/1_synth.v: $(RUN_DIR)/synth.stamp
+	rm -rf $(ORFS_WORK)
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/evm_analyzer/base/synth_stat.txt $(RUN_DIR)/1_synth_stat.txt
+
+synth: $(RUN_DIR)/1_synth.v
+
+# Floorplan, macros, pins, power grid and scan swap
+$(RUN_DIR)/floorplan.stamp: flow/scripts/floorplan.tcl $(RUN_DIR)/1_synth.v FORCE
+	$(stamp)
+$(RUN_DIR)/2_1_floorplan.odb: $(RUN_DIR)/floorplan.stamp
+	$(call stage,flow/scripts/floorplan.tcl)
+
+$(RUN_DIR)/macros.stamp: flow/scripts/macros.tcl $(RUN_DIR)/2_1_floorplan.odb FORCE
+	$(stamp)
+$(RUN_DIR)/2_2_macros.odb: $(RUN_DIR)/macros.stamp
+	$(call stage,flow/scripts/macros.tcl)
+
+$(RUN_DIR)/pins.stamp: flow/scripts/pins.tcl $(RUN_DIR)/2_2_macros.odb FORCE
+	$(stamp)
+$(RUN_DIR)/2_3_pins.odb: $(RUN_DIR)/pins.stamp
+	$(call stage,flow/scripts/pins.tcl)
+
+$(RUN_DIR)/pdn.stamp: flow/scripts/pdn.tcl $(RUN_DIR)/2_3_pins.odb FORCE
+	$(stamp)
+$(RUN_DIR)/2_4_pdn.odb: $(RUN_DIR)/pdn.stamp
+	$(call stage,flow/scripts/pdn.tcl)
+
+$(RUN_DIR)/scan.stamp: flow/scripts/scan_swap.tcl $(RUN_DIR)/2_4_pdn.odb FORCE
+	$(stamp)
+$(RUN_DIR)/2_5_scan.odb: $(RUN_DIR)/scan.stamp
+	$(call stage,flow/scripts/scan_swap.tcl)
+
+floorplan: $(RUN_DIR)/2_5_scan.odb
+
+# Global placement through the placed report
+$(RUN_DIR)/place.stamp: flow/scripts/global_place.tcl flow/scripts/views.tcl $(SDC) $(RUN_DIR)/2_5_scan.odb FORCE
+	$(stamp)
+$(RUN_DIR)/3_place.odb: $(RUN_DIR)/place.stamp
+	$(call stage,flow/scripts/global_place.tcl)
+
+place: $(RUN_DIR)/3_place.odb
+
+# Checks of the placed design
+check-floorplan: $(RUN_DIR)/3_place.odb
+	ODB=$(RUN_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+# The check must reject a copy with one macro turned R180 and one west pin moved to the east edge.
+check-floorplan-bad: $(RUN_DIR)/3_place.odb
+	$(OPENROAD) tests/break_floorplan.tcl 2>&1 | tee $(LOG_DIR)/break_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+	if ODB=$(RUN_DIR)/3_place_broken.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a broken database"; exit 1; fi
+	grep -E '^FAIL macro orientation' $(LOG_DIR)/check_floorplan_bad.log
+	grep -E '^FAIL pins west' $(LOG_DIR)/check_floorplan_bad.log
+	@echo "check_floorplan rejects the broken database as it should"
+
+signoff-early: $(RUN_DIR)/3_place.odb
+	signoff run signoff/evm_analyzer.toml --early $(RUN_DIR)/3_place.odb --out build/signoff-early -j $(THREADS)
+
+ci-flow: synth floorplan place check-floorplan check-floorplan-bad signoff-early
