@@ -57,10 +57,20 @@ def random_tone(rng, scale):
     return y, ha, hb
 
 
-def tone_line(mode, sigma2, rotations, y, ha, hb):
+def count(coverage, values):
+    a, d, c = values["a"], values["d"], values["c"]
+    coverage["det clamped to 1"] += a * d - c[0] * c[0] - c[1] * c[1] <= 0
+    coverage["zero denominator"] += values["den0"] == 0 or values["den1"] == 0
+    coverage["SINR strictly between 0 and 65535"] += any(0 < value < 65535 for value in values["sinr"])
+    coverage["block shift above 0"] += values["sh"] > 0
+    coverage["saturated Xr"] += any(part in (LOW, FULL) for xr in values["Xr"] for part in xr)
+
+
+def tone_line(mode, sigma2, rotations, y, ha, hb, coverage):
     h = [tuple(model.interpolate(mode, ha[b][layer], hb[b][layer] if mode != "single" else None)
                for layer in range(2)) for b in range(4)]
     values = model.lane(y, h, sigma2, rotations)
+    count(coverage, values)
     fields = [
         pack(y),
         pack([ha[b][0] for b in range(4)]),
@@ -93,6 +103,23 @@ def batches(rng):
         for _ in range(8):
             tones = [random_tone(rng, None) for _ in range(rng.randint(4, 24))]
             batch(mode, sigma(rng), [rotation(rng), rotation(rng)], tones)
+
+    # Received QPSK pairs with noise, for SINRs in the middle of the range
+    for mode in MODES:
+        for noise in (4, 64, 1024):
+            tones = []
+            for _ in range(12):
+                _, ha, hb = random_tone(rng, 13)
+                h = [tuple(model.interpolate(mode, ha[b][layer], hb[b][layer] if mode != "single" else None)
+                           for layer in range(2)) for b in range(4)]
+                x = [(rng.choice((-1, 1)), rng.choice((-1, 1))) for _ in range(2)]
+                y = []
+                for b in range(4):
+                    value = model.cadd(model.cmul(h[b][0], x[0]), model.cmul(h[b][1], x[1]))
+                    value = (value[0] + rng.randint(-noise, noise), value[1] + rng.randint(-noise, noise))
+                    y.append(tuple(max(LOW, min(FULL, part)) for part in value))
+                tones.append((y, ha, hb))
+            batch(mode, noise * noise * 2 // 3, [rotation(rng), rotation(rng)], tones)
 
     # Noise variance zero and full scale
     for sigma2 in (0, 0xFFFFFFFF, 1):
@@ -160,6 +187,9 @@ def batches(rng):
 def main(path):
     rng = random.Random(59)
     lines = []
+    coverage = dict.fromkeys(("det clamped to 1", "zero denominator", "SINR strictly between 0 and 65535",
+                              "block shift above 0", "saturated Xr"), 0)
+    total = 0
     for mode, sigma2, rotations, tones, spacing in batches(rng):
         lines.append("batch {} {} {} {} {} {} {}".format(
             len(tones), mode, hexed(sigma2, 32),
@@ -167,10 +197,12 @@ def main(path):
             hexed(rotations[1][0], 16), hexed(rotations[1][1], 16)))
         for y, ha, hb in tones:
             gap = rng.choice(spacing) if spacing else 32
-            lines.append("{} {}".format(gap, tone_line(MODES[mode], sigma2, rotations, y, ha, hb)))
+            lines.append("{} {}".format(gap, tone_line(MODES[mode], sigma2, rotations, y, ha, hb, coverage)))
+            total += 1
     lines.append("end")
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines) + "\n")
+    print(f"lane_vectors: {total} tones, " + ", ".join(f"{name} {value}" for name, value in coverage.items()))
 
 
 if __name__ == "__main__":
