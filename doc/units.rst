@@ -56,12 +56,12 @@ Wrappers
 ``reset_sync``
   ``clk``, ``arst_n`` (the reset port), ``scan_mode`` in, ``rst_n`` out.
   Asynchronous assertion, release after two ``clk`` edges, bypassed by
-  ``scan_mode`` so that scan controls the reset directly.
+  ``scan_mode`` so that scan  controls the reset directly.
 
 SRAM wrappers
   ``clk``, ``scan_en``, ``ce``, ``we``, ``addr``, ``wdata`` in, ``rdata`` out.
   A request with ``ce`` = 1 in cycle ``t`` is sampled by the macro at edge
-  ``t+1`` (the wrapper gates the macro clock with ``ce``). For a read,
+  ``t+1`` (the wrapper gates  the macro clock with ``ce``). For a read,
   ``rdata`` comes from the capture register next to the macro and is valid in
   cycle ``t+2`` only. A write replaces the whole word.
 
@@ -69,6 +69,47 @@ Front end
 =========
 
 ``tone_input``
+  =========================== ===== ============================================
+  added signal                bits  meaning
+  =========================== ===== ============================================
+  ``event_start``             1     pulse, a ``START`` event
+  ``event_confirm``           1     pulse, a ``CONFIRM`` event
+  ``event_close``             1     pulse, a ``CLOSE`` event
+  ``event_slot_end``          1     pulse, a ``SLOT_END`` event
+  ``event_dmrs``              1     the event's symbol is a DMRS symbol
+  ``event_count``             10    accepted tones of a closed symbol
+  ``event_lost``              1     with ``CLOSE``, a lost DMRS symbol
+  ``event_cut``               1     with ``SLOT_END``, the slot was cut
+  ``copy_alloc``              2x64  allocation of each copy
+  ``copy_modulation``         2x2   modulation of each copy
+  ``copy_sigma2``             2x32  noise variance of each copy
+  ``copy_n_id``               2x16  ``N_ID`` of each copy
+  ``copy_n_scid``             2     ``n_SCID`` of each copy
+  ``copy_first_rb``           2x9   first RB of each copy
+  ``copy_phase_gain``         2x16  phase gain of each copy
+  ``copy_busy``               2     a slot holds the copy
+  ``copy_release``            2     input, pulse per copy from the measurement
+  ``readout_cut``             1     pulse as a slot takes a busy copy
+  ``slot_active``             1     a slot is open or a tone is in the port,
+                                    check or holding register
+  ``slot_combined``           1     ``COMBINER_LATENCY`` cycles have passed
+                                    since the last ``accept_valid``
+  ``status_accepted``         1     pulse, a tone accepted
+  ``status_drop_unallocated`` 1     pulse, a tone of an unallocated RB dropped
+  ``status_drop_order``       1     pulse, a tone dropped as early, out of
+                                    range or out of order
+  ``status_tones_missing``    1     pulse, a symbol closed with missing tones
+  ``status_missing_amount``   10    with ``status_tones_missing``, the count
+  ``status_slots_cut``        1     pulse, a slot ended before symbol 13 closed
+  =========================== ===== ============================================
+
+  The ``accept_*`` signals hold their values until the next
+  ``accept_valid``, and the combiner samples them up to 15 cycles after it.
+  ``accept_valid`` comes at the earliest five cycles after the tone is on
+  the port. A ``START`` of a symbol with an accepted first tone comes in the
+  same cycle as that tone's ``accept_valid``. The amount of missing tones
+  follows its ``CLOSE`` by one cycle.
+
   Registers the tone port, runs the checks of the plan in order, tracks the
   slot and its symbols, runs the symbol and slot timers, and holds the two
   configuration copies. For every accepted tone it drives, in one cycle:
@@ -112,6 +153,18 @@ Front end
   of the ended slot has left the combiner) open the weight window.
 
 ``combiner``
+  =========================== ===== ============================================
+  added signal                bits  meaning
+  =========================== ===== ============================================
+  ``weight_read_valid``       1     a weight read, in the four cycles after
+                                    ``accept_valid``
+  ``weight_read_address``     8     word ``4r+b``, beams in order
+  ``weight_read_data``        192   input, the word two cycles after its read
+  =========================== ===== ============================================
+
+  ``beam_valid`` comes ``COMBINER_LATENCY`` (24) cycles after
+  ``accept_valid``.
+
   Takes ``accept_*`` and, a fixed number of cycles later, drives
   ``beam_valid``, ``beam_data[127:0]`` (beam ``b``: I in ``32b+15:32b``, Q in
   ``32b+31:32b+16``) with the same tags (``beam_tone``, ``beam_symbol``,
@@ -119,11 +172,37 @@ Front end
   weight store over ``weight_read_*`` in the first four cycles of a tone.
 
 ``weight_store``
+  =========================== ===== ============================================
+  added signal                bits  meaning
+  =========================== ===== ============================================
+  ``rst_n_raw``               1     input, the ``rst_n`` port before its
+                                    synchronizer
+  ``tone_valid``              1     input, the ``tone_valid`` port
+  ``status_weight_error``     1     pulse, a beat or word discarded
+  =========================== ===== ============================================
+
+  ``weight_ready`` falls in the cycle after ``tone_valid`` or ``slot_active``
+  is seen, so a beat taken with a slot's first tone is written before that
+  tone's first weight read.
+
   The loader of the weight port and one ``sram_256x256``. The combiner's
   reads and the loader's writes never meet, because writes happen only while
   the window is open.
 
 ``dmrs_estimator``
+  =========================== ===== ============================================
+  added signal                bits  meaning
+  =========================== ===== ============================================
+  ``accept_valid``            1     input, the accepted tones, which place
+  ``accept_tone``             10    input, the sequence ahead of the beams
+  ``accept_dmrs``             1     input
+  ``estimate_write_valid``    1     pulse, one point for the estimate buffer
+  ``estimate_write_bank``     1     its estimate slot
+  ``estimate_write_point``    8     its point ``m``
+  ``estimate_write_data``     256   layer 0 word in 127:0, layer 1 in 255:128
+  ``estimate_write_busy``     1     input, the buffer still holds a write
+  =========================== ===== ============================================
+
   Takes the DMRS tones from the combiner's output, generates the sequence,
   despreads each point and writes its two words to the estimate buffer. It
   drives ``estimate_final[e]`` (8 bits per estimate slot): points below it
@@ -134,7 +213,7 @@ Front end
   path from the combiner's data tones. Each data tone is written at once as
   a full word: an even tone with zeros above it, an odd tone together with
   its even neighbour if that one was accepted, else with zeros below it.
-  ``grid_final[g]`` (10 bits per grid slot) gives the tones below which the
+  ``grid_final[g]`` (10 bits  per grid slot) gives the tones below which the
   symbol in grid slot ``g`` is final. The read port takes ``grid_read_valid``
   and ``grid_read_tone``/``grid_read_bank`` in cycle ``t`` and drives the
   tone's four beams on ``grid_data[127:0]`` in cycle ``t+4``, zero when the
@@ -142,6 +221,13 @@ Front end
   holding register.
 
 ``estimate_buffer``
+  =========================== ===== ============================================
+  added signal                bits  meaning
+  =========================== ===== ============================================
+  ``estimate_read_valid``     1     a read
+  ``estimate_read_word``      10    word ``384 e + 2 m + l``
+  =========================== ===== ============================================
+
   Three ``sram_256x128`` and the valid bits of both estimate slots. Write
   port from the estimator; read port like the grid's (``estimate_read_*`` in
   cycle ``t``, data on ``est_data[127:0]`` in cycle ``t+4``).
@@ -156,7 +242,7 @@ Lanes and control
   lanes. It runs the 32-cycle frame. For lane ``i`` at offset ``32 i / LANES``
   of the frame it looks at the next allocated tone of the current symbol. If
   the tone is final in the grid and in each estimate used (``grid_final``,
-  ``estimate_final``, or the symbol's ``CLOSE`` at least 32 cycles ago), and
+  ``estimate_final``, or the  symbol's ``CLOSE`` at least 32 cycles ago), and
   each DMRS symbol used has started in its slot and has been confirmed or
   has closed (the symbols that wait for a lost DMRS symbol are discarded at
   its ``CLOSE``, before this test can pass), it issues in cycle ``s0-1`` the grid read, in cycles
