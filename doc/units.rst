@@ -56,12 +56,12 @@ Wrappers
 ``reset_sync``
   ``clk``, ``arst_n`` (the reset port), ``scan_mode`` in, ``rst_n`` out.
   Asynchronous assertion, release after two ``clk`` edges, bypassed by
-  ``scan_mode`` so that scan  controls the reset directly.
+  ``scan_mode`` so that scan controls the reset directly.
 
 SRAM wrappers
   ``clk``, ``scan_en``, ``ce``, ``we``, ``addr``, ``wdata`` in, ``rdata`` out.
   A request with ``ce`` = 1 in cycle ``t`` is sampled by the macro at edge
-  ``t+1`` (the wrapper gates  the macro clock with ``ce``). For a read,
+  ``t+1`` (the wrapper gates the macro clock with ``ce``). For a read,
   ``rdata`` comes from the capture register next to the macro and is valid in
   cycle ``t+2`` only. A write replaces the whole word.
 
@@ -213,7 +213,7 @@ Front end
   path from the combiner's data tones. Each data tone is written at once as
   a full word: an even tone with zeros above it, an odd tone together with
   its even neighbour if that one was accepted, else with zeros below it.
-  ``grid_final[g]`` (10 bits  per grid slot) gives the tones below which the
+  ``grid_final[g]`` (10 bits per grid slot) gives the tones below which the
   symbol in grid slot ``g`` is final. The read port takes ``grid_read_valid``
   and ``grid_read_tone``/``grid_read_bank`` in cycle ``t`` and drives the
   tone's four beams on ``grid_data[127:0]`` in cycle ``t+4``, zero when the
@@ -242,7 +242,7 @@ Lanes and control
   lanes. It runs the 32-cycle frame. For lane ``i`` at offset ``32 i / LANES``
   of the frame it looks at the next allocated tone of the current symbol. If
   the tone is final in the grid and in each estimate used (``grid_final``,
-  ``estimate_final``, or the  symbol's ``CLOSE`` at least 32 cycles ago), and
+  ``estimate_final``, or the symbol's ``CLOSE`` at least 32 cycles ago), and
   each DMRS symbol used has started in its slot and has been confirmed or
   has closed (the symbols that wait for a lost DMRS symbol are discarded at
   its ``CLOSE``, before this test can pass), it issues in cycle ``s0-1`` the grid read, in cycles
