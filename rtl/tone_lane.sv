@@ -159,6 +159,17 @@ module tone_lane
     return x[17:0];
   endfunction
 
+  function automatic logic [35:0] leading_one(input logic [35:0] x);
+    logic [35:0] lead;
+    logic        above;
+    above = 1'b0;
+    for (int i = 35; i >= 0; i--) begin
+      lead[i] = x[i] & ~above;
+      above = above | x[i];
+    end
+    return lead;
+  endfunction
+
   function automatic logic [5:0] bit_length(input logic [35:0] x);
     logic [5:0] length;
     length = 6'd0;
@@ -717,30 +728,32 @@ module tone_lane
     end
   end
 
-  // Block shift from the leading one of A' | D'
+  // Block shift from the leading one of A' | D'. The rounding bias 2^(sh-1) is
+  // the leading one moved down by 16, so the narrowing needs no decoder.
 
-  logic [5:0] leading;
-  logic [4:0] sh;
+  logic [35:0] block_magnitude;
+  logic [5:0]  leading;
+  logic [4:0]  sh;
+  logic [19:0] block_bias;
 
-  assign leading = bit_length(sum[0] | sum[1]);
+  assign block_magnitude = sum[0] | sum[1];
+  assign leading = bit_length(block_magnitude);
 
   always_ff @(posedge lane_clk) begin
     if (tick[T_BLOCK_SHIFT]) begin
       sh <= (leading > 6'd16) ? 5'(leading - 6'd16) : 5'd0;
+      block_bias <= 20'(leading_one(block_magnitude) >> 16);
     end
   end
 
   // Block narrowing: rounding bias, shift by sh, saturation. Lanes 0 to 3 take
   // A', D', C.I, C.Q at T_SCALE_GRAM and M0.I, M0.Q, M1.I, M1.Q at T_SCALE_MATCH.
 
-  logic signed [35:0] block_bias;
   logic signed [36:0] block_biased [4];
   logic signed [36:0] block_shifted [4];
   logic        [32:0] sigma_biased;
   logic        [32:0] sigma_shifted;
   logic        [16:0] c_q_next;
-
-  assign block_bias = (sh == 5'd0) ? 36'sd0 : 36'sd1 <<< (sh - 5'd1);
 
   for (genvar k = 0; k < 4; k++) begin : gen_block
     logic signed [35:0] value;
@@ -800,8 +813,9 @@ module tone_lane
     end
   end
 
-  // Normalisation to 2^16 <= f < 2^17 and the seed: det clamps to 1, and a zero
-  // denominator is flagged and normalised as 1
+  // Normalisation to 2^16 <= f < 2^17 as rnd(x 2^16, p - 1), and the seed. det
+  // clamps to 1, and a zero denominator is flagged and normalised as 1. The
+  // rounding bias 2^(p-2) is the leading one moved down by one.
 
   logic               normalise_det;
   logic               normalise_0;
@@ -809,14 +823,17 @@ module tone_lane
   logic signed [35:0] normalise_input;
   logic               normalise_positive;
   logic        [5:0]  normalise_length;
+  logic        [31:0] normalise_lead;
   logic        [31:0] normalise_value;
-  logic        [5:0]  normalise_p;
+  logic        [30:0] normalise_bias;
+  logic        [4:0]  normalise_exponent;
   logic        [4:0]  normalise_amount;
   logic        [48:0] normalise_biased;
   logic        [17:0] normalise_shifted;
   logic        [16:0] normalise_f;
   logic        [16:0] normalise_seed;
   logic        [5:0]  p_det;
+  logic        [30:0] round_det;
   logic        [5:0]  p_0;
   logic        [5:0]  p_1;
   logic               zero_0;
@@ -828,17 +845,22 @@ module tone_lane
   assign normalise_input = normalise_det ? det : (normalise_0 ? 36'(den0) : 36'(den1));
   assign normalise_positive = (normalise_input > 36'sd0);
   assign normalise_length = normalise_positive ? bit_length(36'(normalise_input)) : 6'd1;
+  assign normalise_lead = normalise_positive ? 32'(leading_one(36'(normalise_input))) : 32'd1;
   assign normalise_f = normalise_shifted[17] ? 17'h1ffff : normalise_shifted[16:0];
   assign normalise_seed = seed(normalise_shifted[17] ? 6'd63 : normalise_shifted[15:10]);
 
   always_ff @(posedge lane_clk) begin
     if (normalise_det | normalise_0 | normalise_1) begin
       normalise_value <= normalise_positive ? normalise_input[31:0] : 32'd1;
-      normalise_p <= normalise_length;
+      normalise_bias <= 31'(normalise_lead >> 1);
+      normalise_exponent <= 5'(normalise_length - 6'd1);
     end
     if (tick[T_RECIP_DET_SEED + 1] | tick[T_RECIP_0_SEED + 1] | tick[T_RECIP_1_SEED + 1]) begin
-      normalise_biased <= {1'b0, normalise_value, 16'd0} + ((normalise_p < 6'd2) ? 49'd0 : 49'd1 << (normalise_p - 6'd2));
-      normalise_amount <= 5'(normalise_p - 6'd1);
+      normalise_biased <= {1'b0, normalise_value, 16'd0} + 49'(normalise_bias);
+      normalise_amount <= normalise_exponent;
+    end
+    if (tick[T_RECIP_DET_SEED + 1]) begin
+      round_det <= normalise_bias;
     end
     if (tick[T_RECIP_DET_SEED + 2] | tick[T_RECIP_0_SEED + 2] | tick[T_RECIP_1_SEED + 2]) begin
       normalise_shifted <= 18'(normalise_biased >> normalise_amount);
@@ -945,7 +967,8 @@ module tone_lane
     end
   end
 
-  // Adjugate: sum of three products, then nar(u, q, 18) as rnd(u 2^14, p - 1)
+  // Adjugate: sum of three products, then nar(u, q, 18) as rnd(u 2^14, p - 1),
+  // with the rounding bias 2^(p-2) of det's normalisation
 
   logic               adjugate_sum_load;
   logic               adjugate_bias_load;
@@ -955,7 +978,6 @@ module tone_lane
   logic signed [35:0] adjugate_third;
   logic signed [35:0] adjugate_sum;
   logic        [4:0]  adjugate_amount;
-  logic signed [50:0] adjugate_bias;
   logic signed [50:0] adjugate_biased;
   logic signed [50:0] adjugate_shifted;
   logic        [17:0] adjugate_narrow;
@@ -991,7 +1013,6 @@ module tone_lane
   end
 
   assign adjugate_amount = 5'(p_det - 6'd1);
-  assign adjugate_bias = (adjugate_amount == 5'd0) ? 51'sd0 : 51'sd1 <<< (adjugate_amount - 5'd1);
   assign adjugate_narrow = sat18(adjugate_shifted);
 
   always_ff @(posedge lane_clk) begin
@@ -999,7 +1020,7 @@ module tone_lane
       adjugate_sum <= adjugate_first - adjugate_second + adjugate_third;
     end
     if (adjugate_bias_load) begin
-      adjugate_biased <= (51'(adjugate_sum) <<< 14) + adjugate_bias - 51'(adjugate_sum[35] & (adjugate_amount != 5'd0));
+      adjugate_biased <= (51'(adjugate_sum) <<< 14) + 51'(round_det) - 51'(adjugate_sum[35] & (adjugate_amount != 5'd0));
     end
     if (adjugate_shift_load) begin
       adjugate_shifted <= adjugate_biased >>> adjugate_amount;
@@ -1085,8 +1106,9 @@ module tone_lane
   logic               full_1;
   logic        [5:0]  shift_0;
   logic        [5:0]  shift_1;
+  logic        [34:0] bias_0;
+  logic        [34:0] bias_1;
   logic signed [35:0] sinr_input;
-  logic        [5:0]  sinr_shift;
   logic        [35:0] sinr_biased;
   logic        [5:0]  sinr_amount;
   logic        [35:0] sinr_shifted;
@@ -1095,22 +1117,24 @@ module tone_lane
   assign k_0 = 8'sd29 + 8'(p_0) - 8'(p_det);
   assign k_1 = 8'sd29 + 8'(p_1) - 8'(p_det);
   assign sinr_input = tick[T_SINR_0 + 3] ? product[M_SINR_0] : product[M_SINR_1];
-  assign sinr_shift = tick[T_SINR_0 + 3] ? shift_0 : shift_1;
   assign sinr_narrow = usat16(51'($signed(sinr_shifted)) - 51'sd16);
 
-  // rnd(v, k) is 0 for every k >= 35, because v < 2^34
+  // rnd(v, k) is 0 for every k >= 35, because v < 2^34. For k <= 0 the shift and
+  // bias are don't-care, as the result is 65535.
   always_ff @(posedge lane_clk) begin
     if (tick[T_SINR_0 + 1]) begin
       full_0 <= zero_0 | (k_0 <= 8'sd0);
       shift_0 <= (k_0 > 8'sd35) ? 6'd35 : 6'(k_0);
+      bias_0 <= (k_0 > 8'sd35) ? 35'h4_0000_0000 : 35'd1 << (k_0 - 8'sd1);
     end
     if (tick[T_SINR_1 + 1]) begin
       full_1 <= zero_1 | (k_1 <= 8'sd0);
       shift_1 <= (k_1 > 8'sd35) ? 6'd35 : 6'(k_1);
+      bias_1 <= (k_1 > 8'sd35) ? 35'h4_0000_0000 : 35'd1 << (k_1 - 8'sd1);
     end
     if (tick[T_SINR_0 + 3] | tick[T_SINR_1 + 3]) begin
-      sinr_biased <= 36'(sinr_input) + (36'd1 << (sinr_shift - 6'd1));
-      sinr_amount <= sinr_shift;
+      sinr_biased <= 36'(sinr_input) + 36'(tick[T_SINR_0 + 3] ? bias_0 : bias_1);
+      sinr_amount <= tick[T_SINR_0 + 3] ? shift_0 : shift_1;
     end
     if (tick[T_SINR_0 + 4] | tick[T_SINR_1 + 4]) begin
       sinr_shifted <= sinr_biased >> sinr_amount;
