@@ -13,6 +13,7 @@
     "rtl/tone_input.sv",
     "rtl/combiner.sv",
     "rtl/weight_store.sv",
+    "rtl/gold_sequence.sv",
     "rtl/dmrs_estimator.sv",
     "rtl/grid_buffer.sv",
     "rtl/estimate_buffer.sv",
