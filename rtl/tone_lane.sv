@@ -305,7 +305,8 @@ module tone_lane
   logic [127:0] beams;
   logic [127:0] est_a0;
   logic [127:0] est_a1;
-  logic [127:0] est_b;
+  logic [127:0] est_b0;
+  logic [127:0] est_b1;
 
   always_ff @(posedge lane_clk) begin
     if (tick[T_BEAMS]) begin
@@ -317,47 +318,69 @@ module tone_lane
     if (tick[T_EST_A1]) begin
       est_a1 <= est_data;
     end
-    if (tick[T_EST_B0] | tick[T_EST_B1]) begin
-      est_b <= est_data;
+    if (tick[T_EST_B0]) begin
+      est_b0 <= est_data;
+    end
+    if (tick[T_EST_B1]) begin
+      est_b1 <= est_data;
     end
   end
 
-  // Interpolation, layer 0 then layer 1, on the eight parts of the four beams.
-  // Single mode takes P = Q = Ha: nar(3 Ha 21845, 16, 16) is Ha for every 16-bit Ha,
-  // so all modes share the path (2P + Q) 21845 = 5 (2P + Q) 4369.
+  // Interpolation of four parts a cycle: beams 0 and 1 of layer 0, then of layer 1,
+  // then beams 2 and 3 of layer 0 and of layer 1. The Gram and matched-filter
+  // operations read beams 2 and 3 two cycles after beams 0 and 1, so this costs
+  // no latency. Single mode takes P = Q = Ha: nar(3 Ha 21845, 16, 16) is Ha for
+  // every 16-bit Ha, so all modes share the path (2P + Q) 21845 = 5 (2P + Q) 4369.
 
+  logic               interpolate_layer1;
+  logic               interpolate_upper;
+  logic [127:0]       interpolate_a;
+  logic [127:0]       interpolate_b;
   logic signed [15:0] h0 [8];
   logic signed [15:0] h1 [8];
-  logic signed [19:0] times5 [8];
-  logic signed [32:0] times21845 [8];
+  logic signed [19:0] times5 [4];
+  logic signed [32:0] times21845 [4];
 
-  for (genvar i = 0; i < 8; i++) begin : gen_interpolate
+  assign interpolate_layer1 = tick[T_INTERPOLATE + 1] | tick[T_INTERPOLATE + 3];
+  assign interpolate_upper = tick[T_INTERPOLATE + 2] | tick[T_INTERPOLATE + 3];
+  assign interpolate_a = interpolate_layer1 ? est_a1 : est_a0;
+  assign interpolate_b = interpolate_layer1 ? est_b1 : est_b0;
+
+  for (genvar i = 0; i < 4; i++) begin : gen_interpolate
     logic signed [15:0] estimate_a;
     logic signed [15:0] estimate_b;
     logic signed [15:0] twice;
     logic signed [15:0] once;
     logic signed [32:0] rounded;
     logic signed [16:0] narrow;
+    logic        [15:0] interpolated;
 
-    assign estimate_a = tick[T_INTERPOLATE] ? est_a0[16*i +: 16] : est_a1[16*i +: 16];
-    assign estimate_b = est_b[16*i +: 16];
+    assign estimate_a = interpolate_upper ? interpolate_a[64 + 16*i +: 16] : interpolate_a[16*i +: 16];
+    assign estimate_b = interpolate_upper ? interpolate_b[64 + 16*i +: 16] : interpolate_b[16*i +: 16];
     assign twice = (mode == 2'd2) ? estimate_b : estimate_a;
     assign once = (mode == 2'd1) ? estimate_b : estimate_a;
     assign rounded = times21845[i] + (times21845[i][32] ? 33'sd32767 : 33'sd32768);
     assign narrow = 17'(rounded >>> 16);
+    assign interpolated = sat16(51'(narrow));
 
     always_ff @(posedge lane_clk) begin
-      if (tick[T_INTERPOLATE] | tick[T_INTERPOLATE + 1]) begin
+      if (tick[T_INTERPOLATE] | tick[T_INTERPOLATE + 1] | tick[T_INTERPOLATE + 2] | tick[T_INTERPOLATE + 3]) begin
         times5[i] <= (20'(twice) <<< 3) + (20'(twice) <<< 1) + (20'(once) <<< 2) + 20'(once);
       end
-      if (tick[T_INTERPOLATE + 1] | tick[T_INTERPOLATE + 2]) begin
+      if (tick[T_INTERPOLATE + 1] | tick[T_INTERPOLATE + 2] | tick[T_INTERPOLATE + 3] | tick[T_INTERPOLATE + 4]) begin
         times21845[i] <= 33'(times5[i]) + (33'(times5[i]) <<< 4) + (33'(times5[i]) <<< 8) + (33'(times5[i]) <<< 12);
       end
       if (tick[T_INTERPOLATE + 2]) begin
-        h0[i] <= sat16(51'(narrow));
+        h0[i] <= interpolated;
       end
       if (tick[T_INTERPOLATE + 3]) begin
-        h1[i] <= sat16(51'(narrow));
+        h1[i] <= interpolated;
+      end
+      if (tick[T_INTERPOLATE + 4]) begin
+        h0[i + 4] <= interpolated;
+      end
+      if (tick[T_INTERPOLATE + 5]) begin
+        h1[i + 4] <= interpolated;
       end
     end
   end

@@ -15,7 +15,8 @@ MAPPINGS = 3
 ROOT = Path(__file__).resolve().parent.parent
 DOC = ROOT / "doc" / "lane_schedule.rst"
 
-# First cycles of the interpolated estimates of layer 0 and 1 in lane registers
+# First cycles of the interpolated estimates of layer 0 and 1 in lane registers. Beams 2 and 3
+# come two cycles later, when a Gram or matched-filter operation reads them.
 H0_READY = 10
 H1_READY = 11
 
@@ -497,13 +498,18 @@ UNITS = {
 
 FIXED = [
     (3, "``grid_data`` into the beam register ``y``"),
-    (4, "``est_data``: Ha of layer 0"),
-    (5, "``est_data``: Ha of layer 1"),
-    (6, "``est_data``: Hb of layer 0"),
-    (7, "``est_data``: Hb of layer 1; interpolation of layer 0 starts"),
-    (8, "interpolation of layer 1 starts"),
-    (9, "``H0`` of all beams loaded"),
-    (10, "``H1`` of all beams loaded"),
+    (4, "``est_data``, Ha of layer 0"),
+    (5, "``est_data``, Ha of layer 1"),
+    (6, "``est_data``, Hb of layer 0"),
+    (7, "``est_data``, Hb of layer 1"),
+    (7, "interpolation of layer 0, beams 0 and 1"),
+    (8, "interpolation of layer 1, beams 0 and 1"),
+    (9, "interpolation of layer 0, beams 2 and 3"),
+    (9, "``H0`` of beams 0 and 1 loaded"),
+    (10, "interpolation of layer 1, beams 2 and 3"),
+    (10, "``H1`` of beams 0 and 1 loaded"),
+    (11, "``H0`` of beams 2 and 3 loaded"),
+    (12, "``H1`` of beams 2 and 3 loaded"),
 ]
 
 
@@ -557,8 +563,9 @@ def write_doc(schedule, nodes, complete, survey, bound):
         "",
         "The captures and the interpolation do not use a multiplier and run at",
         "fixed cycles. A register loaded in cycle ``t`` holds its value from",
-        "cycle ``t+1``. ``mode``, ``sigma2`` and the rotations must be stable",
-        "while a tone is in the lane.",
+        "cycle ``t+1``. The interpolation takes four parts a cycle, in three",
+        "stages. ``mode``, ``sigma2`` and the rotations must be stable while a",
+        "tone is in the lane.",
         "",
     ]
     lines += table(("cycle", "event"), FIXED + [
