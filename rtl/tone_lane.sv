@@ -257,7 +257,9 @@ module tone_lane
   logic       lane_enable;
   logic [1:0] live;
 
-  // The gate also opens in reset, so that the control registers see their synchronous reset
+  // The live bits keep the gate open up to cycle 63 of a tone, past the fall of
+  // out_valid. The gate also opens in reset, so that the control registers see
+  // their synchronous reset.
   assign lane_enable = start | live[0] | live[1] | ~rst_n;
 
   clock_gate u_clock_gate (
@@ -1170,7 +1172,7 @@ module tone_lane
     end
   end
 
-  // Result strobe; out_layer and out_sinr are valid in this cycle and change at fixed cycles before it
+  // Result strobe. out_layer and out_sinr are valid in its cycle and don't-care otherwise.
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
