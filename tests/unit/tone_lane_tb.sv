@@ -61,6 +61,17 @@ module tone_lane_tb;
   int failed = 0;
   int spurious = 0;
 
+  // The lane clock must stand still from cycle 64 of the last tone on
+  longint cycle_now = 0;
+  longint last_start = -1000;
+  int idle_edges = 0;
+
+  always @(posedge u_lane.lane_clk) begin
+    if (rst_n && cycle_now > last_start + 64) begin
+      idle_edges++;
+    end
+  end
+
   function automatic logic [127:0] noise();
     logic [127:0] word;
     for (int k = 0; k < 4; k++) begin
@@ -153,6 +164,7 @@ module tone_lane_tb;
     last = start_cycle[tones - 1] + LANE_OUT + 40;
     for (cycle = 0; cycle < last; cycle++) begin
       @(negedge clk);
+      cycle_now = cycle;
 
       // Outputs of this cycle
       if (out_valid) begin
@@ -180,7 +192,10 @@ module tone_lane_tb;
       end
       if (drive < tones && cycle >= start_cycle[drive]) begin
         case (cycle - start_cycle[drive])
-          0: start = 1'b1;
+          0: begin
+            start = 1'b1;
+            last_start = cycle;
+          end
           3: grid_data = beams[drive];
           4: est_data = estimate[drive][0];
           5: est_data = estimate[drive][1];
@@ -195,10 +210,16 @@ module tone_lane_tb;
     end
 
     failed += spurious + (tones - (result < tones ? result : tones));
-    if (failed == 0) begin
-      $display("PASS tone_lane_tb: %0d tones, out_valid %0d cycles after start", tones, LANE_OUT);
+    if (idle_edges == 0) begin
+      passed++;
     end else begin
-      $display("FAIL tone_lane_tb: %0d spurious out_valid", spurious);
+      $display("MISMATCH lane clock ran %0d times with no tone in flight", idle_edges);
+      failed++;
+    end
+    if (failed == 0) begin
+      $display("PASS tone_lane_tb: %0d tones, out_valid %0d cycles after start, no idle lane clock", tones, LANE_OUT);
+    end else begin
+      $display("FAIL tone_lane_tb: %0d spurious out_valid, %0d idle lane clock edges", spurious, idle_edges);
     end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
