@@ -1,6 +1,8 @@
 // Smoke run of the whole block: weights, one commit, one short slot, then a cut
 `timescale 1ns/1ps
-module evm_analyzer_smoke_tb;
+module evm_analyzer_smoke_tb #(
+  parameter int LANES = 2
+);
 
   localparam realtime CLK_HALF = 0.4705ns;
   localparam realtime PCLK_HALF = 5ns;
@@ -48,7 +50,7 @@ module evm_analyzer_smoke_tb;
   logic [8:0]   scan_in = '0;
   logic [8:0]   scan_out;
 
-  evm_analyzer dut (.*);
+  evm_analyzer #(.LANES(LANES)) dut (.*);
 
   always #(CLK_HALF) clk = ~clk;
 

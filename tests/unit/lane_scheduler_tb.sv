@@ -1,9 +1,10 @@
 // Unit bench of the lane scheduler against a list of expected symbols
 `timescale 1ns/1ps
-module lane_scheduler_tb;
+module lane_scheduler_tb #(
+  parameter int LANES = 2
+);
   import evm_pkg::*;
 
-  localparam int LANES = 2;
   localparam int START = 0;
   localparam int CONFIRM = 1;
   localparam int CLOSE = 2;
@@ -206,8 +207,9 @@ module lane_scheduler_tb;
       if (lane_start != '0) begin
         checks++;
         if ($countones(lane_start) != 1) fail("more than one lane started");
-        if (lane_start[0] && cycle_count[4:0] != 5'd0) fail("lane 0 off its offset");
-        if (lane_start[1] && cycle_count[4:0] != 5'd16) fail("lane 1 off its offset");
+        for (int i = 0; i < LANES; i++) begin
+          if (lane_start[i] && int'(cycle_count[4:0]) != (32 * i + LANES - 1) / LANES) fail($sformatf("lane %0d off its offset", i));
+        end
         if (cycle - last_start_cycle < 32 / LANES) fail("starts too close");
         last_start_cycle = cycle;
         pop_due.push_back(cycle + LANE_OUT);
@@ -341,6 +343,7 @@ module lane_scheduler_tb;
       idle(1000);
     end
     send(SLOT_END, 7, 5, 0, 0, 0);
+    idle(3000);
 
     // A slot that starts at symbol 12: every DMRS before it is lost, and the grid
     // fills slowly up to RB 1, so that RB 3 waits for the close
