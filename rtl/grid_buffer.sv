@@ -3,8 +3,9 @@
 // Each data tone from the combiner is written at once as a full word of two
 // tones, with its even neighbour kept in a register so an odd tone does not
 // overwrite it. Reads come from the lane scheduler and always win, and the
-// write waits in a holding register until its SRAM is free. A valid bit per
-// word, kept in flip-flops, zeroes words that were never written.
+// write waits in a holding register until its SRAM is free. Valid bits per
+// word, kept in flip-flops for the owner of each grid slot and for the symbol
+// before it, zero the words that were never written.
 module grid_buffer (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -84,12 +85,16 @@ module grid_buffer (
 
   assign pair = even_present & (even_bank == beam_bank) & (even_tone == beam_tone[9:1]);
 
-  // Read request register, next to the macros
+  // Read request register, next to the macros. A tone that is final in its
+  // grid slot is read for the symbol that owns the slot, any other tone for
+  // the symbol before it, whose last tones may still be read after the next
+  // symbol has taken the slot.
   logic       request_valid;
   logic [9:0] request_word;
   logic       request_slot;
   logic [8:0] request_index;
   logic       request_half;
+  logic       request_owner;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,6 +110,7 @@ module grid_buffer (
       request_slot <= grid_read_bank;
       request_index <= grid_read_tone[9:1];
       request_half <= grid_read_tone[0];
+      request_owner <= grid_read_tone < grid_final[grid_read_bank];
     end
   end
 
@@ -141,14 +147,18 @@ module grid_buffer (
     end
   end
 
-  // Valid bits, word 384 g + j at index [g][j]
+  // Valid bits of the owner and of the symbol before it, word 384 g + j at [g][j]
   logic [1:0][383:0] word_valid;
+  logic [1:0][383:0] previous_valid;
   logic [8:0]        write_index;
 
   assign write_index = write_tone[9:1];
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 2; g++) begin
+      if (take[g]) begin
+        previous_valid[g] <= word_valid[g];
+      end
       for (int j = 0; j < 384; j++) begin
         if (take[g] || (write_go && write_slot == 1'(g) && write_index == 9'(j))) begin
           word_valid[g][j] <= ~take[g];
@@ -214,7 +224,7 @@ module grid_buffer (
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      read_valid_bit <= word_valid[request_slot][request_index];
+      read_valid_bit <= request_owner ? word_valid[request_slot][request_index] : previous_valid[request_slot][request_index];
       read_bank <= request_word[9:8];
       read_half <= request_half;
     end

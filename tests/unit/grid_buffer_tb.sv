@@ -143,11 +143,61 @@ module grid_buffer_tb;
     repeat (8) @(negedge clk);
   endtask
 
-  // Every tone of a grid slot once the symbol is complete
+  // The last tones of a symbol are read after the next symbol has taken its
+  // grid slot, while that symbol's first tones arrive
+  logic [127:0] previous [768];
+
+  task automatic read_one(input logic bank, input int tone, input logic [127:0] data);
+    read_t item;
+    grid_read_valid = 1'b1;
+    grid_read_bank = bank;
+    grid_read_tone = 10'(tone);
+    item.due = cycle + 4;
+    item.bank = bank;
+    item.tone = 10'(tone);
+    item.data = data;
+    reads.push_back(item);
+    @(negedge clk);
+    grid_read_valid = 1'b0;
+  endtask
+
+  task automatic handover(input logic [4:0] slot, input logic [3:0] number, input logic bank, input int tail);
+    random_reads = 1'b0;
+    @(negedge clk);
+    for (int t = 0; t < 768 - tail; t++) begin
+      read_one(bank, t, content[bank][t]);
+    end
+    for (int t = 0; t < 768; t++) begin
+      previous[t] = content[bank][t];
+    end
+    start(slot, number, bank, 1'b0);
+    fork
+      for (int t = 0; t < 2 * tail; t++) begin
+        if (t % 7 != 3) begin
+          beam(slot, number, bank, 1'b0, t, 1'b1);
+        end
+        repeat (15) @(negedge clk);
+      end
+      for (int t = 768 - tail; t < 768; t++) begin
+        repeat (3) @(negedge clk);
+        read_one(bank, t, previous[t]);
+        repeat (12) @(negedge clk);
+      end
+    join
+    repeat (8) @(negedge clk);
+    for (int t = 0; t < int'(grid_final[bank]); t++) begin
+      read_one(bank, t, content[bank][t]);
+    end
+    repeat (6) @(negedge clk);
+    random_reads = 1'b1;
+  endtask
+
+  // Every final tone of a grid slot once the symbol is complete. Tones above
+  // the last one written read as the symbol before, so they are left out.
   task automatic read_all(input logic bank);
     random_reads = 1'b0;
     @(negedge clk);
-    for (int t = 0; t < 768; t++) begin
+    for (int t = 0; t < int'(grid_final[bank]); t++) begin
       read_t item;
       grid_read_valid = 1'b1;
       grid_read_bank = bank;
@@ -181,6 +231,9 @@ module grid_buffer_tb;
     symbol(5'd4, 4'd0, 1'b0, 5);
     read_all(1'b0);
     read_all(1'b1);
+    handover(5'd4, 4'd1, 1'b1, 40);
+    symbol(5'd4, 4'd3, 1'b0, 70);
+    handover(5'd4, 4'd4, 1'b0, 100);
 
     if (reads_checked < 4000) begin
       $display("FAIL: only %0d reads checked", reads_checked);
