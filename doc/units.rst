@@ -218,7 +218,10 @@ Front end
   and ``grid_read_tone``/``grid_read_bank`` in cycle ``t`` and drives the
   tone's four beams on ``grid_data[127:0]`` in cycle ``t+4``, zero when the
   word's valid bit was clear. Reads win over writes, and a write waits in a
-  holding register.
+  holding register. The valid bits of the symbol that held the grid slot
+  before its owner are kept, and a tone at or above ``grid_final`` of its
+  slot is read with them, so the last tones of a symbol still read correctly
+  after the next symbol has taken its slot.
 
 ``estimate_buffer``
   =========================== ===== ============================================
