@@ -14,7 +14,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) RTL_DIR=$(abspath $(RTL_DIR)) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
-OPENROAD := RUN_DIR=$(RUN_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
+OPENROAD := RUN_DIR=$(RUN_DIR) DONT_USE_CELLS='$(DONT_USE)' QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
 
 RTL := $(wildcard $(RTL_DIR)/*.sv)
 SDC := $(wildcard flow/constraints/*.sdc)
@@ -27,11 +27,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# A stage runs one script and fails on any constraint name that matched nothing.
+# A stage runs one script and fails on any constraint name or option that matched nothing.
 define stage
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) $(1) 2>&1 | tee $(LOG_DIR)/$(notdir $(basename $(1))).log; test $${PIPESTATUS[0]} -eq 0
-	@! grep -E 'STA-[0-9]+\].*not found' $(LOG_DIR)/$(notdir $(basename $(1))).log
+	@! grep -E 'STA-[0-9]+\].*(not found|no valid objects)' $(LOG_DIR)/$(notdir $(basename $(1))).log
 endef
 SHELL := /bin/bash
 
@@ -82,6 +82,7 @@ $(RUN_DIR)/place.stamp: flow/scripts/global_place.tcl flow/scripts/views.tcl $(S
 	$(stamp)
 $(RUN_DIR)/3_place.odb: $(RUN_DIR)/place.stamp
 	$(call stage,flow/scripts/global_place.tcl)
+	cp $(RUN_DIR)/3_place.png runs/evm_analyzer_place.png
 
 place: $(RUN_DIR)/3_place.odb
 

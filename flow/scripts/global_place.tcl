@@ -4,13 +4,14 @@ set run $::env(RUN_DIR)
 read_db $run/2_5_scan.odb
 source flow/scripts/views.tcl
 source $asap7/setRC.tcl
+# The platform's clock wire estimate assumes 51 ohm/um, while the tree runs on M5 with 19.
 set_wire_rc -clock -layer M5
 
 # Scan controls stay free here, so that shift paths are timed and get hold repair with the functional ones.
 set ::scan_controls_free 1
 read_sdc flow/constraints/func.sdc
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set_dont_use $::env(DONT_USE_CELLS)
 
 global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
 write_db $run/3_1_global_place.odb
@@ -194,8 +195,31 @@ repair_design
 # Repair buffers on wires over the macro row land far from any row, hence the wide search.
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
+
+# Gates: every endpoint constrained, both supplies whole and on every cell
+with_output_to_variable setup_problems {
+  check_setup -verbose
+}
+if {$setup_problems ne ""} {
+  puts $setup_problems
+  error "check_setup found unconstrained or unclocked paths"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  error "$open_supplies supply pins are unconnected"
+}
 
 # Placed report at the slow corner, with the SDC's derates and uncertainty
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $run/3_place_setup.txt
@@ -215,3 +239,4 @@ close $summary_file
 
 write_db $run/3_place.odb
 write_verilog $run/3_place.v
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $run/3_place.png
