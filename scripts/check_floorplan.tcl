@@ -318,6 +318,9 @@ for {set index 0} {$index < 9} {incr index} {
   }
   incr chained $length
   set first_stage 0
+  if {$last ne "" && [regexp {(^|[./])stage1($|\$)} [$last getName]]} {
+    set first_stage 1
+  }
   if {$last ne ""} {
     set d_net [[$last findITerm D] getNet]
     if {$d_net ne "NULL"} {

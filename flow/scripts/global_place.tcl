@@ -67,9 +67,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A first synchronizer stage takes its D straight from a register of the other domain.
+# A first synchronizer stage is stage1 of a sync_cell, or takes its D straight from a register of the other domain.
 proc first_stage {inst} {
   global domain
+  if {[regexp {(^|[./])stage1($|\$)} [$inst getName]]} {
+    return 1
+  }
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} {
     return 0
