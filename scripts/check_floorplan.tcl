@@ -256,7 +256,7 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Scan inputs behind a net, through buffers
+# Scan inputs and scan outputs behind a net, through buffers
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -275,7 +275,7 @@ proc scan_loads {net} {
       }
     }
     foreach bterm [$current getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[string match scan_out* [$bterm getName]]} {
         lappend found $bterm
       }
     }
