@@ -418,9 +418,21 @@ use, and each DMRS symbol takes the other estimate slot, missing symbols
 included. A discarded symbol frees its grid slot at once.
 
 A valid bit per grid word (two tones) and per estimate point, kept in
-flip-flops, is cleared when its slot is taken and set when the word or point
-is written, and a read of a word or point whose bit is clear returns zero.
-A grid word whose second tone is missing is written with zeros in that half.
+flip-flops, is set when the word or point is written, and a read of a word or
+point whose bit is clear returns zero. A grid word whose second tone is
+missing is written with zeros in that half.
+
+A grid word's bit is cleared by the read of its odd tone, which is the last
+read of the word, because both tones of a word lie in one RB. It is not
+cleared when the next symbol takes the slot: at the peak rate the next
+symbol takes the slot about 40 cycles before the last tones of the old one
+are read, and the old symbol's reads stay ahead of the new symbol's writes
+for every allocation of at least one RB. The bits of a grid slot are all
+cleared when its symbol is discarded, and at reset. An estimate slot's bits
+are cleared when the next DMRS symbol takes it, which is always long after
+its last reader has finished. A lost DMRS symbol's slot is marked lost until
+the slot is taken again, so that a point written after the close still reads
+as zero.
 
 The lanes take the data symbols in order. Tone ``t`` of data symbol ``s`` is
 read as soon as its grid word is final and the points that cover it are
