@@ -139,7 +139,7 @@ if {[llength $macros] == 8} {
 }
 judge "pin channels" $channel_ok "[join $channel_detail {, }] um, backs abutting"
 
-# Keep-outs: no standard cell within 2 um of a macro, nor in a channel more than 10 um above its mouth
+# Keep-outs: no standard cell within 2 um of a macro, nor in a pin channel (10 um at the row ends) more than 10 um above its mouth
 set keepouts {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -148,11 +148,14 @@ foreach inst $macros {
 }
 if {[llength $macros] == 8} {
   set band [expr {round(10 * $dbu)}]
-  set edges [list [$core xMin] [[[lindex $macros 0] getBBox] xMin] [lindex $macros 0]]
+  set end_channel [expr {round(10 * $dbu)}]
+  set west_pins [[[lindex $macros 0] getBBox] xMin]
+  set east_pins [[[lindex $macros 7] getBBox] xMax]
+  set edges [list [expr {$west_pins - $end_channel}] $west_pins [lindex $macros 0]]
   foreach {west east} {1 2 3 4 5 6} {
     lappend edges [[[lindex $macros $west] getBBox] xMax] [[[lindex $macros $east] getBBox] xMin] [lindex $macros $west]
   }
-  lappend edges [[[lindex $macros 7] getBBox] xMax] [$core xMax] [lindex $macros 7]
+  lappend edges $east_pins [expr {$east_pins + $end_channel}] [lindex $macros 7]
   foreach {left right inst} $edges {
     lappend keepouts [list "channel by [$inst getName]" $left [expr {[[$inst getBBox] yMin] + $band}] $right [$core yMax]]
   }

@@ -49,14 +49,14 @@ foreach {inst orientation} $row {
 }
 set row_width [expr {$row_width + ($channel_count - 1) * $channel}]
 
-# The end channels take what the row leaves, and must be 10 um at least.
+# The row is centred, and the space at each end must hold a channel of 10 um at least.
 set edge_gap [expr {$grid * floor(($core_right - $core_left - $row_width) / 2.0 / $grid)}]
 if {$edge_gap < 10.0} {
   error [format "macro row of %.1f um does not fit the core of %.1f um with end channels" $row_width [expr {$core_right - $core_left}]]
 }
 
 set x [expr {$core_left + $edge_gap}]
-set channels [list [list $core_left [expr {$core_left + $edge_gap}] [lindex $row 0]]]
+set channels [list [list [expr {max($core_left, $x - $channel)}] $x [lindex $row 0]]]
 set last_inst ""
 foreach {inst orientation} $row {
   set master [$inst getMaster]
@@ -70,8 +70,9 @@ foreach {inst orientation} $row {
     set x [expr {$x + $channel}]
   }
 }
-# The last macro's channel runs to the east core edge.
-lset channels end 1 $core_right
+# The row ends with a channel of its own or what is left up to the east core edge.
+set last_channel [lindex $channels end]
+lset channels end 1 [expr {min($core_right, [lindex $last_channel 0] + $channel)}]
 
 # Rows that cross a rectangle lose the sites inside it
 proc cut_rows_inside {left bottom right top} {
