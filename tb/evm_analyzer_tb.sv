@@ -24,7 +24,10 @@ module evm_analyzer_tb;
   localparam int APB_AFTER_CORE_RESET = 4;
 
   localparam int MISMATCH_LINES = 10;
-  localparam int APB_WAIT_LIMIT = 20000;
+  localparam int APB_WAIT_LIMIT = 2000;
+  localparam int QUIET_CYCLES = 2000;
+  localparam int LANES = 2;
+  localparam int EQ_SPACING = 32 / LANES;
 
   typedef struct packed {
     logic [4:0]  slot;
@@ -108,7 +111,9 @@ module evm_analyzer_tb;
   logic [8:0]   scan_in;
   logic [8:0]   scan_out;
 
-  evm_analyzer dut (
+  evm_analyzer #(
+    .LANES(LANES)
+  ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .pclk        (pclk),
@@ -161,6 +166,7 @@ module evm_analyzer_tb;
   int           clear_figure;
   int           passed;
   int           failed;
+  bit           finished;
 
   // Expected outputs
   eq_item_t     eq_expected[$];
@@ -213,6 +219,8 @@ module evm_analyzer_tb;
   bit           held_known;
   bit           hold_failed;
   bit           order_known;
+  bit           spacing_known;
+  int           eq_previous;
   logic [4:0]   order_slot;
   logic [13:0]  order_position;
   bit           report_waiting;
@@ -235,7 +243,7 @@ module evm_analyzer_tb;
       passed++;
     end else begin
       failed++;
-      if (failed <= MISMATCH_LINES) begin
+      if (failed <= MISMATCH_LINES && !finished) begin
         $display("MISMATCH cycle %0d: %s", cycle, message);
       end
     end
@@ -258,14 +266,23 @@ module evm_analyzer_tb;
     return 0;
   endfunction
 
+  // The simulator prints statistics after $finish whatever its argument, so a Verilator run
+  // stops without them and the verdict stays the last line
+  function automatic void end_simulation();
+`ifdef VERILATOR
+    $c("Verilated::threadContextp()->quiet(true);");
+    $c("Verilated::threadContextp()->gotFinish(true);");
+`else
+    $finish(0);
+`endif
+  endfunction
+
   function automatic int open_case(input string name);
     int file;
     file = $fopen({directory, "/", name}, "r");
     if (file == 0) begin
+      failed++;
       $display("MISMATCH: cannot read %s/%s", directory, name);
-      $display("0 passed, 1 failed");
-      $display("BENCH FAIL");
-      $finish;
     end
     return file;
   endfunction
@@ -341,6 +358,7 @@ module evm_analyzer_tb;
       eq_seen = 1'b0;
       report_waiting = 1'b0;
       order_known = 1'b0;
+      spacing_known = 1'b0;
       held_known = 1'b0;
       if (!level) begin
         core_reset_asserted = 1'b1;
@@ -471,6 +489,13 @@ module evm_analyzer_tb;
       end
       return;
     end
+
+    if (spacing_known && cycle - eq_previous < EQ_SPACING) begin
+      report_check(1'b0, $sformatf("eq_valid %0d cycles after the previous one, expected at least %0d",
+                                   cycle - eq_previous, EQ_SPACING));
+    end
+    spacing_known = 1'b1;
+    eq_previous = cycle;
 
     held_known = 1'b1;
     {held_layer0, held_layer1, held_sinr0, held_sinr1, held_slot, held_symbol, held_tone} =
@@ -690,7 +715,16 @@ module evm_analyzer_tb;
     $display("FIGURE %s %0d", name, worst);
   endtask
 
+  function automatic bit outputs_complete();
+    return segment == segments.size() - 1 && eq_index >= segments[segment].eq_end &&
+           report_index >= segments[segment].report_end;
+  endfunction
+
   task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
     close_segment();
     report_check(eq_index == eq_expected.size() && report_index == report_expected.size(),
                  $sformatf("run ended with %0d of %0d equalized tones and %0d of %0d report beats", eq_index,
@@ -714,7 +748,7 @@ module evm_analyzer_tb;
     end else begin
       $display("BENCH FAIL");
     end
-    $finish;
+    end_simulation();
   endtask
 
   // Schedule
@@ -726,6 +760,7 @@ module evm_analyzer_tb;
   int           event_kind;
   bit           event_ready;
   bit           finishing;
+  int           quiet_until;
 
   function automatic bit read_event();
     int n;
@@ -853,6 +888,8 @@ module evm_analyzer_tb;
     held_known = 1'b0;
     hold_failed = 1'b0;
     order_known = 1'b0;
+    spacing_known = 1'b0;
+    eq_previous = 0;
     report_waiting = 1'b0;
     stall_failed = 1'b0;
     unknown_failed = 1'b0;
@@ -861,6 +898,8 @@ module evm_analyzer_tb;
     last_sent_known = 1'b0;
     last_sent_slot = '0;
     finishing = 1'b0;
+    finished = 1'b0;
+    quiet_until = -1;
     for (int s = 0; s < 20; s++) begin
       for (int y = 0; y < 14; y++) begin
         dmrs_first[s][y] = -1;
@@ -901,6 +940,12 @@ module evm_analyzer_tb;
     load_expected();
     schedule_file = open_case("schedule.hex");
     tone_file = open_case("tones.hex");
+    if (failed > 0) begin
+      $display("0 passed, %0d failed", failed);
+      $display("BENCH FAIL");
+      end_simulation();
+      wait (1'b0);
+    end
 
     // Header: cycle limit, clear-time figure, reset levels at time 0
     if (!read_event() || event_kind != HEADER) begin
@@ -963,11 +1008,22 @@ module evm_analyzer_tb;
         high_pending = 1'b0;
       end
 
-      if (finishing && apb_queue.size() == 0 && apb_state == 0 && weight_queue.size() == 0 && !weight_active) begin
+      // The run ends when the schedule is done and every expected output has left, after a quiet
+      // spell in which a stray output would still be caught
+      if (finishing && apb_queue.size() == 0 && apb_state == 0 && weight_queue.size() == 0 && !weight_active &&
+          outputs_complete()) begin
+        if (quiet_until < 0) begin
+          quiet_until = cycle + QUIET_CYCLES;
+        end else if (cycle >= quiet_until) begin
+          finish_run();
+        end
+      end
+      if (!event_ready && !finishing) begin
+        report_check(1'b0, "schedule ended without a finish event");
         finish_run();
       end
-      if (cycle > cycle_limit || (!event_ready && !finishing)) begin
-        report_check(1'b0, $sformatf("watchdog: schedule not finished by cycle %0d", cycle));
+      if (cycle > cycle_limit) begin
+        report_check(1'b0, $sformatf("watchdog: run not finished by cycle %0d", cycle));
         finish_run();
       end
     end
