@@ -48,6 +48,10 @@ APB_CROSSING = int(14 * PCLK) + 1
 WINDOW_OPEN = 200
 RESEND = 800
 QUIET_REPORT = 2_000
+
+# Watchdog margin after the finish event: the clear time of two buffered symbols, the symbol-boundary
+# drain and a slow readout of the largest report all fit well within it
+DRAIN = 60_000
 TONE_IGNORED = 4
 ALL_RBS = (1 << 64) - 1
 
@@ -357,7 +361,7 @@ class Case:
         eq_out, report_out, segments = self.run_model()
         folder = folder / self.name
         folder.mkdir(parents=True, exist_ok=True)
-        limit = self.end + 200_000
+        limit = self.end + DRAIN
         lines = [GENERATED, "%x %x %x %x %x" % (0, HEADER, limit, self.clear_figure, self.reset_levels)]
         for cycle, _, kind, fields in sorted(self.events, key=lambda e: e[:2]):
             if kind == APB:
