@@ -3,7 +3,8 @@
 // The estimator hands over a point as both layer words at once, and we
 // write them in the next two cycles in which the lanes do not read that
 // SRAM. A valid bit per point, kept in flip-flops, is set with the second
-// word and makes reads of points that never formed return zero.
+// word and makes reads of points that never formed return zero. A slot whose
+// DMRS symbol was lost reads as zero until the next DMRS symbol takes it.
 module estimate_buffer (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -11,8 +12,10 @@ module estimate_buffer (
 
   // Symbol events
   input  logic                 event_start,
+  input  logic                 event_close,
   input  logic                 event_bank,
   input  logic                 event_dmrs,
+  input  logic                 event_lost,
 
   // Estimator writes
   input  logic                 estimate_write_valid,
@@ -31,6 +34,24 @@ module estimate_buffer (
 
   assign take[0] = event_start & event_dmrs & ~event_bank;
   assign take[1] = event_start & event_dmrs & event_bank;
+
+  // Lost DMRS symbols. The estimator may still write points of a lost symbol
+  // after its close, so the flag rather than the valid bits zeroes them.
+  logic [1:0] lost;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (take[e]) begin
+          lost[e] <= 1'b0;
+        end else if (event_close && event_dmrs && event_lost && event_bank == 1'(e)) begin
+          lost[e] <= 1'b1;
+        end
+      end
+    end
+  end
 
   // Read request register, next to the macros
   logic       request_valid;
@@ -150,7 +171,7 @@ module estimate_buffer (
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      read_valid_bit <= point_valid[request_slot][request_point];
+      read_valid_bit <= point_valid[request_slot][request_point] & ~lost[request_slot];
       read_bank <= request_word[9:8];
     end
   end

@@ -290,6 +290,7 @@ module evm_analyzer #(
   logic             estimate_read_valid;
   logic [9:0]       estimate_read_word;
   logic [127:0]     est_data;
+  logic [1:0]       grid_discard;
 
   dmrs_estimator u_dmrs_estimator (
     .clk                 (clk),
@@ -331,6 +332,7 @@ module evm_analyzer #(
     .event_symbol   (event_symbol),
     .event_bank     (event_bank),
     .event_dmrs     (event_dmrs),
+    .grid_discard   (grid_discard),
     .beam_valid     (beam_valid),
     .beam_data      (beam_data),
     .beam_tone      (beam_tone),
@@ -350,8 +352,10 @@ module evm_analyzer #(
     .rst_n               (core_reset_n),
     .scan_en             (scan_en),
     .event_start         (event_start),
+    .event_close         (event_close),
     .event_bank          (event_bank),
     .event_dmrs          (event_dmrs),
+    .event_lost          (event_lost),
     .estimate_write_valid(estimate_write_valid),
     .estimate_write_bank (estimate_write_bank),
     .estimate_write_point(estimate_write_point),
@@ -428,7 +432,8 @@ module evm_analyzer #(
     .slot_done_slot     (slot_done_slot),
     .slot_done_copy     (slot_done_copy),
     .slot_done_alloc    (slot_done_alloc),
-    .symbol_discarded   (status_symbols_discarded)
+    .symbol_discarded   (status_symbols_discarded),
+    .grid_discard       (grid_discard)
   );
 
   // Lanes

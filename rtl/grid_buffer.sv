@@ -3,9 +3,10 @@
 // Each data tone from the combiner is written at once as a full word of two
 // tones, with its even neighbour kept in a register so an odd tone does not
 // overwrite it. Reads come from the lane scheduler and always win, and the
-// write waits in a holding register until its SRAM is free. Valid bits per
-// word, kept in flip-flops for the owner of each grid slot and for the symbol
-// before it, zero the words that were never written.
+// write waits in a holding register until its SRAM is free. A valid bit per
+// word, kept in flip-flops, is set by the write and cleared by the read of the
+// word's odd tone, so words that the owner of a grid slot never wrote read as
+// zero even while the symbol before it is still being read.
 module grid_buffer (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -17,6 +18,9 @@ module grid_buffer (
   input  logic [3:0]           event_symbol,
   input  logic                 event_bank,
   input  logic                 event_dmrs,
+
+  // Discarded symbols, per grid slot
+  input  logic [1:0]           grid_discard,
 
   // Beams
   input  logic                 beam_valid,
@@ -54,9 +58,26 @@ module grid_buffer (
     end
   end
 
+  // A discarded owner writes nothing more until the next symbol takes its slot
+  logic [1:0] discarded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discarded <= '0;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        if (take[g]) begin
+          discarded[g] <= 1'b0;
+        end else if (grid_discard[g]) begin
+          discarded[g] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // Beams of an older symbol in the same grid slot are dropped
   assign beam_owned = owner[beam_bank] == {beam_slot, beam_symbol};
-  assign beam_write = beam_valid & ~beam_dmrs & beam_owned & ~take[beam_bank];
+  assign beam_write = beam_valid & ~beam_dmrs & beam_owned & ~take[beam_bank] & ~discarded[beam_bank];
 
   // Even neighbour of the next odd tone
   logic         even_present;
@@ -85,16 +106,12 @@ module grid_buffer (
 
   assign pair = even_present & (even_bank == beam_bank) & (even_tone == beam_tone[9:1]);
 
-  // Read request register, next to the macros. A tone that is final in its
-  // grid slot is read for the symbol that owns the slot, any other tone for
-  // the symbol before it, whose last tones may still be read after the next
-  // symbol has taken the slot.
+  // Read request register, next to the macros
   logic       request_valid;
   logic [9:0] request_word;
   logic       request_slot;
   logic [8:0] request_index;
   logic       request_half;
-  logic       request_owner;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,7 +127,6 @@ module grid_buffer (
       request_slot <= grid_read_bank;
       request_index <= grid_read_tone[9:1];
       request_half <= grid_read_tone[0];
-      request_owner <= grid_read_tone < grid_final[grid_read_bank];
     end
   end
 
@@ -129,7 +145,7 @@ module grid_buffer (
       write_pending <= 1'b0;
     end else if (beam_write) begin
       write_pending <= 1'b1;
-    end else if (write_go || take[write_slot]) begin
+    end else if (write_go || take[write_slot] || grid_discard[write_slot]) begin
       write_pending <= 1'b0;
     end
   end
@@ -147,21 +163,24 @@ module grid_buffer (
     end
   end
 
-  // Valid bits of the owner and of the symbol before it, word 384 g + j at [g][j]
+  // Valid bits, word 384 g + j at [g][j]. A read and a write never meet on
+  // one word, because a read holds back every write to its SRAM.
   logic [1:0][383:0] word_valid;
-  logic [1:0][383:0] previous_valid;
   logic [8:0]        write_index;
+  logic              clear_read;
 
   assign write_index = write_tone[9:1];
+  assign clear_read = request_valid & request_half;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 2; g++) begin
-      if (take[g]) begin
-        previous_valid[g] <= word_valid[g];
-      end
       for (int j = 0; j < 384; j++) begin
-        if (take[g] || (write_go && write_slot == 1'(g) && write_index == 9'(j))) begin
-          word_valid[g][j] <= ~take[g];
+        if (!rst_n || grid_discard[g]) begin
+          word_valid[g][j] <= 1'b0;
+        end else if (write_go && write_slot == 1'(g) && write_index == 9'(j)) begin
+          word_valid[g][j] <= 1'b1;
+        end else if (clear_read && request_slot == 1'(g) && request_index == 9'(j)) begin
+          word_valid[g][j] <= 1'b0;
         end
       end
     end
@@ -224,7 +243,7 @@ module grid_buffer (
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      read_valid_bit <= request_owner ? word_valid[request_slot][request_index] : previous_valid[request_slot][request_index];
+      read_valid_bit <= word_valid[request_slot][request_index];
       read_bank <= request_word[9:8];
       read_half <= request_half;
     end

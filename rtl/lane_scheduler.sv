@@ -70,7 +70,10 @@ module lane_scheduler
   output logic [4:0]           slot_done_slot,
   output logic                 slot_done_copy,
   output logic [63:0]          slot_done_alloc,
-  output logic                 symbol_discarded
+  output logic                 symbol_discarded,
+
+  // Grid slots of symbols discarded now
+  output logic [1:0]           grid_discard
 );
 
   localparam int QUEUE = 4;
@@ -190,6 +193,7 @@ module lane_scheduler
   logic [QUEUE-1:0]      entry_bank_a;
   logic [QUEUE-1:0]      entry_bank_b;
   logic [QUEUE-1:0][1:0] entry_sequence_b;
+  logic [QUEUE-1:0]      entry_discard;
 
   logic [1:0] head;
   logic [1:0] tail;
@@ -246,6 +250,7 @@ module lane_scheduler
     assign close_here = close_data & (newest == 2'(i)) & ~entry_marker[i] & ~entry_closed[i];
     assign lost_here = close_dmrs & event_lost & entry_valid[i] & ~entry_marker[i] & ~entry_wait[i]
                      & (entry_bank_b[i] == event_bank) & (entry_sequence_b[i] == estimate_owner[event_bank]);
+    assign entry_discard[i] = ((event_slot_end & waits_here) | lost_here) & ~entry_discarded[i];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -275,7 +280,7 @@ module lane_scheduler
         if (mark_end && newest == 2'(i)) begin
           entry_end[i] <= 1'b1;
         end
-        if ((event_slot_end && waits_here) || lost_here) begin
+        if (entry_discard[i]) begin
           entry_discarded[i] <= 1'b1;
         end
         if (start_dmrs && waits_here) begin
@@ -564,6 +569,20 @@ module lane_scheduler
   end
 
   assign slot_done_alloc = copy_alloc[slot_done_copy];
+
+  // A discarded symbol frees its grid slot at once, not when it leaves the queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grid_discard <= '0;
+    end else begin
+      grid_discard <= '0;
+      for (int i = 0; i < QUEUE; i++) begin
+        if (entry_discard[i]) begin
+          grid_discard[entry_grid[i]] <= 1'b1;
+        end
+      end
+    end
+  end
 
   // Grid read in s0-1, start in s0
   logic [LANES-1:0] start_select;

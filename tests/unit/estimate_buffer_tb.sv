@@ -6,8 +6,10 @@ module estimate_buffer_tb;
 
   logic         rst_n = 1'b0;
   logic         event_start = 1'b0;
+  logic         event_close = 1'b0;
   logic         event_bank = 1'b0;
   logic         event_dmrs = 1'b0;
+  logic         event_lost = 1'b0;
   logic         estimate_write_valid = 1'b0;
   logic         estimate_write_bank = 1'b0;
   logic [7:0]   estimate_write_point = '0;
@@ -121,6 +123,33 @@ module estimate_buffer_tb;
     final_points[~bank] = 0;
   endtask
 
+  // A lost DMRS symbol reads as zero, also for a point written after its close
+  task automatic lose(input logic bank);
+    random_reads = 1'b0;
+    @(negedge clk);
+    estimate_read_valid = 1'b0;
+    event_close = 1'b1;
+    event_bank = bank;
+    event_dmrs = 1'b1;
+    event_lost = 1'b1;
+    for (int w = 0; w < 384; w++) begin
+      content[384 * bank + w] = '0;
+    end
+    @(negedge clk);
+    event_close = 1'b0;
+    event_lost = 1'b0;
+    estimate_write_valid = 1'b1;
+    estimate_write_bank = bank;
+    estimate_write_point = 8'd3;
+    estimate_write_data = {8{$urandom}};
+    @(negedge clk);
+    estimate_write_valid = 1'b0;
+    while (estimate_write_busy) begin
+      @(negedge clk);
+    end
+    random_reads = 1'b1;
+  endtask
+
   task automatic read_all();
     random_reads = 1'b0;
     @(negedge clk);
@@ -151,6 +180,10 @@ module estimate_buffer_tb;
     read_all();
     symbol(1'b0, 20);
     symbol(1'b1, 90);
+    read_all();
+    lose(1'b1);
+    read_all();
+    symbol(1'b1, 60);
     read_all();
 
     if (reads_checked < 3000) begin

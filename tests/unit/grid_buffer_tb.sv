@@ -10,6 +10,7 @@ module grid_buffer_tb;
   logic [3:0]   event_symbol = '0;
   logic         event_bank = 1'b0;
   logic         event_dmrs = 1'b0;
+  logic [1:0]   grid_discard = '0;
   logic         beam_valid = 1'b0;
   logic [127:0] beam_data = '0;
   logic [9:0]   beam_tone = '0;
@@ -25,8 +26,24 @@ module grid_buffer_tb;
 
   grid_buffer u_grid_buffer (.*, .scan_en(1'b0));
 
-  // Reference content of both grid slots
+  // Reference content of both grid slots, as reads return it: a word is zero
+  // from reset, after the read of its odd tone and after a discard
   logic [127:0] content [2][768];
+  int           even_written [2] = '{-1, -1};
+  logic [1:0]   discarded = '0;
+
+  initial begin
+    for (int g = 0; g < 2; g++) begin
+      for (int t = 0; t < 768; t++) begin
+        content[g][t] = '0;
+      end
+    end
+  end
+
+  function automatic void clear_word(input logic bank, input logic [9:0] tone);
+    content[bank][{tone[9:1], 1'b0}] = '0;
+    content[bank][{tone[9:1], 1'b1}] = '0;
+  endfunction
   int errors = 0;
   int reads_checked = 0;
   int cycle = 0;
@@ -62,6 +79,9 @@ module grid_buffer_tb;
         item.tone = grid_read_tone;
         item.data = content[grid_read_bank][grid_read_tone];
         reads.push_back(item);
+        if (grid_read_tone[0]) begin
+          clear_word(grid_read_bank, grid_read_tone);
+        end
       end
     end
   end
@@ -98,9 +118,8 @@ module grid_buffer_tb;
     event_bank = bank;
     event_dmrs = dmrs;
     if (!dmrs) begin
-      for (int t = 0; t < 768; t++) begin
-        content[bank][t] = '0;
-      end
+      even_written[bank] = -1;
+      discarded[bank] = 1'b0;
     end
     @(negedge clk);
     event_start = 1'b0;
@@ -115,8 +134,14 @@ module grid_buffer_tb;
     beam_dmrs = dmrs;
     beam_tone = 10'(tone);
     beam_data = random_beams();
-    if (kept) begin
+    if (kept && !discarded[bank]) begin
       content[bank][tone] = beam_data;
+      if (tone % 2 == 0) begin
+        content[bank][tone + 1] = '0;
+        even_written[bank] = tone;
+      end else if (even_written[bank] != tone - 1) begin
+        content[bank][tone - 1] = '0;
+      end
     end
     @(negedge clk);
     beam_valid = 1'b0;
@@ -145,9 +170,7 @@ module grid_buffer_tb;
 
   // The last tones of a symbol are read after the next symbol has taken its
   // grid slot, while that symbol's first tones arrive
-  logic [127:0] previous [768];
-
-  task automatic read_one(input logic bank, input int tone, input logic [127:0] data);
+  task automatic read_one(input logic bank, input int tone);
     read_t item;
     grid_read_valid = 1'b1;
     grid_read_bank = bank;
@@ -155,8 +178,11 @@ module grid_buffer_tb;
     item.due = cycle + 4;
     item.bank = bank;
     item.tone = 10'(tone);
-    item.data = data;
+    item.data = content[bank][tone];
     reads.push_back(item);
+    if (tone % 2 == 1) begin
+      clear_word(bank, 10'(tone));
+    end
     @(negedge clk);
     grid_read_valid = 1'b0;
   endtask
@@ -165,10 +191,7 @@ module grid_buffer_tb;
     random_reads = 1'b0;
     @(negedge clk);
     for (int t = 0; t < 768 - tail; t++) begin
-      read_one(bank, t, content[bank][t]);
-    end
-    for (int t = 0; t < 768; t++) begin
-      previous[t] = content[bank][t];
+      read_one(bank, t);
     end
     start(slot, number, bank, 1'b0);
     fork
@@ -180,20 +203,42 @@ module grid_buffer_tb;
       end
       for (int t = 768 - tail; t < 768; t++) begin
         repeat (3) @(negedge clk);
-        read_one(bank, t, previous[t]);
+        read_one(bank, t);
         repeat (12) @(negedge clk);
       end
     join
     repeat (8) @(negedge clk);
     for (int t = 0; t < int'(grid_final[bank]); t++) begin
-      read_one(bank, t, content[bank][t]);
+      read_one(bank, t);
     end
     repeat (6) @(negedge clk);
     random_reads = 1'b1;
   endtask
 
-  // Every final tone of a grid slot once the symbol is complete. Tones above
-  // the last one written read as the symbol before, so they are left out.
+  // A discarded symbol reads as zero and writes nothing more
+  task automatic discard(input logic [4:0] slot, input logic [3:0] number, input logic bank);
+    random_reads = 1'b0;
+    @(negedge clk);
+    grid_read_valid = 1'b0;
+    grid_discard[bank] = 1'b1;
+    discarded[bank] = 1'b1;
+    for (int t = 0; t < 768; t++) begin
+      content[bank][t] = '0;
+    end
+    @(negedge clk);
+    grid_discard = '0;
+    for (int t = 700; t < 710; t++) begin
+      beam(slot, number, bank, 1'b0, t, 1'b1);
+      repeat (15) @(negedge clk);
+    end
+    for (int t = 0; t < 768; t++) begin
+      read_one(bank, t);
+    end
+    repeat (6) @(negedge clk);
+    random_reads = 1'b1;
+  endtask
+
+  // Every final tone of a grid slot once the symbol is complete
   task automatic read_all(input logic bank);
     random_reads = 1'b0;
     @(negedge clk);
@@ -207,6 +252,9 @@ module grid_buffer_tb;
       item.tone = 10'(t);
       item.data = content[bank][t];
       reads.push_back(item);
+      if (t % 2 == 1) begin
+        clear_word(bank, 10'(t));
+      end
       @(negedge clk);
     end
     grid_read_valid = 1'b0;
@@ -234,6 +282,10 @@ module grid_buffer_tb;
     handover(5'd4, 4'd1, 1'b1, 40);
     symbol(5'd4, 4'd3, 1'b0, 70);
     handover(5'd4, 4'd4, 1'b0, 100);
+    symbol(5'd4, 4'd6, 1'b1, 80);
+    discard(5'd4, 4'd6, 1'b1);
+    symbol(5'd4, 4'd9, 1'b1, 10);
+    read_all(1'b1);
 
     if (reads_checked < 4000) begin
       $display("FAIL: only %0d reads checked", reads_checked);

@@ -56,6 +56,7 @@ module lane_scheduler_tb #(
   logic             slot_done_copy;
   logic [63:0]      slot_done_alloc;
   logic             symbol_discarded;
+  logic [1:0]       grid_discard;
 
   lane_scheduler #(.LANES(LANES)) dut (.*);
 
@@ -111,6 +112,8 @@ module lane_scheduler_tb #(
   int expect_slot_done[$];
   int discards_expected = 0;
   int discards_seen = 0;
+  int grid_discards_seen = 0;
+  logic ended_before = 1'b0;
   int resets_seen = 0;
 
   // Lane model: pop each tone LANE_OUT cycles after its start
@@ -155,6 +158,11 @@ module lane_scheduler_tb #(
     if (rst_n) begin
       if (phase_reset) resets_seen++;
       if (symbol_discarded) discards_seen++;
+
+      // A discarded symbol's grid slot is freed in the cycle after the CLOSE or SLOT_END
+      grid_discards_seen += $countones(grid_discard);
+      if (grid_discard != '0 && !ended_before) fail("grid slot freed without a CLOSE or SLOT_END");
+      ended_before = event_close | event_slot_end;
 
       if (slot_done) begin
         checks++;
@@ -387,6 +395,8 @@ module lane_scheduler_tb #(
     if (expect_slot_done.size() != 0) fail($sformatf("%0d slot_done pulses missing", expect_slot_done.size()));
     checks++;
     if (discards_seen != discards_expected) fail($sformatf("%0d discards, expected %0d", discards_seen, discards_expected));
+    checks++;
+    if (grid_discards_seen != discards_expected) fail($sformatf("%0d grid slots freed, expected %0d", grid_discards_seen, discards_expected));
     checks++;
     if (resets_seen != 4) fail($sformatf("%0d phase resets, expected 4", resets_seen));
     $display("%0d tones issued", tone_count);
