@@ -274,6 +274,11 @@ module tone_input
   assign slot_timeout = quiet & slot_open & slot_expired;
   assign symbol_timeout = quiet & symbol_open & symbol_expired & ~slot_timeout;
 
+  // Symbol 13 ends its slot however it closes
+  logic last_timeout;
+
+  assign last_timeout = symbol_timeout & (current_symbol == 4'd13);
+
   // Sequencer: one event per cycle, older causes first
   logic emit_confirm;
   logic emit_close;
@@ -347,6 +352,10 @@ module tone_input
       if (symbol_timeout) begin
         symbol_open <= 1'b0;
         close_pending <= 1'b1;
+      end
+      if (last_timeout) begin
+        slot_open <= 1'b0;
+        end_pending <= 1'b1;
       end
 
       // Sequencer
@@ -431,7 +440,7 @@ module tone_input
       end_slot <= slot_tag;
       end_copy <= slot_copy;
       end_cut <= 1'b1;
-    end else if (accept_closes) begin
+    end else if (accept_closes || last_timeout) begin
       end_slot <= slot_tag;
       end_copy <= slot_copy;
       end_cut <= 1'b0;

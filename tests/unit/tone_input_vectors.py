@@ -168,6 +168,14 @@ def main(path):
     tone(4, 0, 760, gap=16)
     cycle += 30
 
+    # Symbol 13 that times out ends its slot uncut; the same tag then opens another
+    config(1 << 62)
+    tone(9, 12, 744, gap=16)
+    tone(9, 13, 744, gap=16)
+    tone(9, 13, 745, gap=25_010)
+    tone(9, 0, 744, gap=16)
+    cycle += 30
+
     # Opening tone of an unallocated RB, then the slot's tones
     config(1 << 1)
     tone(5, 0, 0, gap=16)
