@@ -78,13 +78,17 @@ module apb_registers (
   assign is_commit_write = is_commit & apb_write;
   assign is_status_read = is_status & ~apb_write;
 
-  logic setup;
+  logic start;
+  logic active;
   logic access;
   logic ready_register;
   logic immediate;
 
-  assign setup = apb_sel & ~apb_enable;
-  assign access = apb_sel & apb_enable & ~ready_register;
+  // A transfer starts in the first selected cycle after the last one ended.
+  // That is normally its setup phase, but a transfer whose setup fell inside
+  // the APB reset starts in its held access phase instead, one cycle late.
+  assign start = apb_sel & ~active & ~ready_register;
+  assign access = apb_sel & apb_enable & active & ~ready_register;
   assign immediate = is_error | ~(is_commit_write | is_status_read);
   assign apb_ready = ready_register & presetn_raw;
 
@@ -98,7 +102,7 @@ module apb_registers (
   logic [15:0] phase_gain;
   logic        write_strobe;
 
-  assign write_strobe = setup & apb_write & ~is_error;
+  assign write_strobe = start & apb_write & ~is_error;
 
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
@@ -332,7 +336,7 @@ module apb_registers (
   assign status_done = access & is_status_read & status_taken & status_idle;
 
   always_ff @(posedge pclk) begin
-    if (setup && is_status_read) begin
+    if (start && is_status_read) begin
       status_select <= 4'(apb_addr[6:2] - 5'h10);
     end
   end
@@ -403,11 +407,19 @@ module apb_registers (
   // Response registers
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
+      active <= 1'b0;
+    end else begin
+      active <= apb_sel & ~ready_register;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!presetn_sync) begin
       ready_register <= 1'b0;
       apb_slverr <= 1'b0;
     end else begin
-      ready_register <= (setup & immediate) | commit_done | status_done;
-      if (setup && immediate) begin
+      ready_register <= (start & immediate) | commit_done | status_done;
+      if (start && immediate) begin
         apb_slverr <= is_error;
       end else if (commit_done || status_done) begin
         apb_slverr <= 1'b0;
@@ -416,7 +428,7 @@ module apb_registers (
   end
 
   always_ff @(posedge pclk) begin
-    if (setup && immediate) begin
+    if (start && immediate) begin
       apb_rdata <= (apb_write || is_error) ? 32'd0 : read_value;
     end else if (status_done) begin
       apb_rdata <= status_value;

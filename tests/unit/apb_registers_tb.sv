@@ -130,6 +130,15 @@ module apb_registers_tb;
 
   logic [63:0] set_alloc;
 
+  // apb_ready must stay low until the synchronized APB reset has ended
+  int early_ready = 0;
+
+  always @(posedge pclk) begin
+    if (apb_ready && !presetn_sync) begin
+      early_ready++;
+    end
+  end
+
   initial begin
     presetn = 1'b0;
     rst_n_port = 1'b0;
@@ -279,6 +288,30 @@ module apb_registers_tb;
     read_expect(12'h010, 32'd0);
     read_expect(12'h018, 32'd0);
     read_expect(12'h048, 32'd2);
+
+    // An access set up in the first cycle after presetn rises, and a write set
+    // up inside the reset, complete once the synchronized reset has ended
+    @(negedge pclk);
+    presetn = 1'b0;
+    #45000;
+    @(negedge pclk);
+    presetn = 1'b1;
+    transfer(1'b0, 12'h000, 32'd0, value, error, cycles);
+    check(!error && value == 32'h45564d31, "read set up in the first cycle after the APB reset");
+    @(negedge pclk);
+    presetn = 1'b0;
+    #45000;
+    fork
+      transfer(1'b1, 12'h028, 32'h0000_2345, value, error, cycles);
+      begin
+        repeat (3) @(posedge pclk);
+        #2000;
+        presetn = 1'b1;
+      end
+    join
+    check(!error && cycles > 4, "write set up inside the APB reset completes after it");
+    read_expect(12'h028, 32'h0000_2345);
+    check(early_ready == 0, "apb_ready stays low while the synchronized APB reset is on");
 
     // A core reset now sends the cleared set
     core_reset(45);
