@@ -15,7 +15,7 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.evm_model import SLOT_TIMEOUT, SYMBOL_TIMEOUT, Analyzer, Config, pack_samples  # noqa: E402
+from model.evm_model import SLOT_TIMEOUT, SYMBOL_TIMEOUT, TONE_SPACING, Analyzer, Config, pack_samples  # noqa: E402
 from model.stimulus import make_channel, make_slot, make_weights, sigma2_for, weight_beats  # noqa: E402
 
 CASES = Path(__file__).resolve().parent
@@ -48,6 +48,11 @@ APB_CROSSING = int(14 * PCLK) + 1
 WINDOW_OPEN = 200
 RESEND = 800
 QUIET_REPORT = 2_000
+
+# Slots that follow each other leave this gap. With a small allocation the lanes still hold the last
+# two data symbols of a slot when the next slot's first two data symbols arrive at the peak rate, and
+# the grid has room for two, so back-to-back slots of fewer than four RBs overwrite unread tones.
+SLOT_GAP = 2_000
 
 # Watchdog margin after the finish event: the clear time of two buffered symbols, the symbol-boundary
 # drain and a slow readout of the largest report all fit well within it
@@ -509,7 +514,7 @@ def slots_case():
             case.write(cycle + 200, PHASE_GAIN, following.phase_gain)
             case.commit(cycle + 200)
             assert case.register_config() == following
-        cycle = case.play(back_to_back(tones, cycle), slot) + 16
+        cycle = case.play(back_to_back(tones, cycle), slot) + SLOT_GAP
     case.finish(cycle + 3_000)
     return case
 
@@ -571,10 +576,10 @@ def report_case():
     case.status(end - 2_000, FLAGS)
 
     # Slot 2: ready low past slot 3's first accumulator update, so its report is cut
-    cycle = end + 16
+    cycle = end + SLOT_GAP
     end = case.play(back_to_back(case.slot_tones(cfg, 2), cycle), 2)
     case.ready(end - 500, 0)
-    cycle = end + 16
+    cycle = end + SLOT_GAP
     case.ready(cycle + 8_000, 2, 200, 0x7654321)
     end = case.play(back_to_back(case.slot_tones(cfg, 3), cycle), 3)
 
@@ -595,7 +600,7 @@ def report_case():
     cycle = end + 2_000
     end = case.play(back_to_back(case.slot_tones(cfg, 7), cycle), 7)
     lone = by_symbol(case.slot_tones(cfg, 8))[0][:12]
-    cycle = case.play(back_to_back(lone, end + 16), 8) + 300
+    cycle = case.play(back_to_back(lone, end + SLOT_GAP), 8) + 300
     case.ready(cycle + 300, 1)
     end = case.play(back_to_back(case.slot_tones(cfg, 9), cycle), 9)
     case.dropped = 1
@@ -610,43 +615,52 @@ def malformed_case():
     cfg = config(case.rng, rbs, modulation=1, snr_db=28.0, weights=case.weights)
     cycle = case.start(cfg, rbs)
 
-    def slot(tag, change=None, spacing=16):
-        """One slot, changed by change(symbols) and sent from cycle; returns the last cycle."""
+    def slot(tag, change=None):
+        """One slot, changed by change(symbols) and sent from cycle; returns the last cycle.
+
+        Each symbol keeps the time of a full symbol, so missing tones leave idle cycles and later
+        symbols do not come sooner. The grid has room for only two data symbols, and a slot
+        compressed by its missing tones would overwrite tones that the lanes have not read yet.
+        """
         symbols = by_symbol(case.slot_tones(cfg, tag))
+        full = max(len(items) for items in symbols.values())
         if change is not None:
             change(symbols)
-        tones = [t for s in sorted(symbols) for t in symbols[s]]
-        return case.play(back_to_back(tones, cycle, spacing), tag)
+        period = TONE_SPACING * max([full] + [len(items) for items in symbols.values()])
+        timed = []
+        for s in sorted(symbols):
+            timed += back_to_back(symbols[s], cycle + s * period)
+        return case.play(timed, tag)
 
     # A missing DMRS tone (even, then odd)
     def dmrs_tone(symbols):
         del symbols[5][4]
         del symbols[8][7]
-    cycle = slot(1, dmrs_tone) + 16
+    cycle = slot(1, dmrs_tone) + SLOT_GAP
 
     # A missing DMRS symbol: its two data symbols are discarded
     def dmrs_symbol(symbols):
         del symbols[5]
-    cycle = slot(2, dmrs_symbol) + 16
+    cycle = slot(2, dmrs_symbol) + SLOT_GAP
 
     # A DMRS symbol with 10 tones is lost; one with exactly 16 is not
     def dmrs_short(symbols):
         symbols[8] = symbols[8][:10]
         symbols[11] = symbols[11][:16]
-    cycle = slot(3, dmrs_short) + 16
+    cycle = slot(3, dmrs_short) + SLOT_GAP
 
     # A missing data tone and a missing data symbol
     def data_missing(symbols):
         del symbols[3][17]
         del symbols[9]
-    cycle = slot(4, data_missing) + 16
+    cycle = slot(4, data_missing) + SLOT_GAP
 
     # Out of order: a swapped pair, a repeated tone and a tone of a closed symbol
     def disorder(symbols):
         symbols[4][19], symbols[4][20] = symbols[4][20], symbols[4][19]
         symbols[6].insert(5, symbols[6][4])
         symbols[7].insert(3, symbols[6][10])
-    cycle = slot(5, disorder) + 16
+    cycle = slot(5, disorder) + SLOT_GAP
 
     # Early, out-of-range and unallocated tones between the tones of a slot at twice the spacing
     symbols = by_symbol(case.slot_tones(cfg, 6))
@@ -658,7 +672,7 @@ def malformed_case():
               (timed[120][0] + 16, 6, timed[120][1], 12 * 30 + 3)]
     for when, tag, symbol, index in extras:
         insert_tone(case, when, tag, symbol, index, data)
-    cycle = end + 16
+    cycle = end + SLOT_GAP
 
     # Slots cut after symbol 1 and after symbol 7
     def first(count):
@@ -667,8 +681,8 @@ def malformed_case():
                 if s >= count:
                     del symbols[s]
         return keep
-    cycle = slot(7, first(2)) + 16
-    cycle = slot(8, first(8)) + 16
+    cycle = slot(7, first(2)) + SLOT_GAP
+    cycle = slot(8, first(8)) + SLOT_GAP
 
     # The last tone of symbol 13 lost: the symbol times out, the slot ends and the weight port opens
     def last_lost(symbols):
@@ -716,7 +730,7 @@ def resets_case():
     end = case.play(back_to_back(case.slot_tones(both, 1), cycle), 1)
 
     # Core reset alone in mid-traffic; tones go on through it and into its first cycle after
-    timed = back_to_back(case.slot_tones(both, 2), end + 16)
+    timed = back_to_back(case.slot_tones(both, 2), end + SLOT_GAP)
     reset_at = timed[8 * 24][0] + 4
     release = case.reset(reset_at, CORE, 100_000)
     for cycle, symbol, index, value in timed:
@@ -735,7 +749,7 @@ def resets_case():
     case.configure(apb_release + 500, both)
 
     # Both resets together at the minimum length in mid-traffic
-    timed = back_to_back(case.slot_tones(both, 4), end + 16)
+    timed = back_to_back(case.slot_tones(both, 4), end + SLOT_GAP)
     reset_at = timed[6 * 24][0] + 4
     release = case.reset(reset_at, BOTH, 40_000, offset_ps=577)
     for cycle, symbol, index, value in timed:
@@ -804,7 +818,7 @@ def limits_case():
     # No noise variance: the SINR denominators are zero
     silent = config(case.rng, rbs, modulation=3, sigma2=0)
     case.configure(cycle + 200, silent)
-    cycle = end + 16
+    cycle = end + SLOT_GAP
     end = case.play(back_to_back(case.slot_tones(silent, 2, snr_db=45.0), cycle), 2)
 
     # Parallel channels and no noise variance: the determinant stops at 1
@@ -812,7 +826,7 @@ def limits_case():
     case.configure(cycle + 200, clamped)
     channel = make_channel(case.rng)
     channel[..., 1] = channel[..., 0] * (-0.8 + 0.1j)
-    cycle = end + 16
+    cycle = end + SLOT_GAP
     end = case.play(back_to_back(case.slot_tones(clamped, 3, snr_db=50.0, channel=channel), cycle), 3)
 
     # Full-scale samples and weights over a full slot
@@ -824,7 +838,7 @@ def limits_case():
     # The largest noise variance
     loudest = config(case.rng, rbs, modulation=1, sigma2=0xFFFFFFFF, phase_gain=0)
     case.configure(cycle + 200, loudest)
-    cycle = end + 16
+    cycle = end + SLOT_GAP
     end = case.play(back_to_back(case.slot_tones(loudest, 5), cycle), 5)
     case.finish(end + 3_000)
     return case
