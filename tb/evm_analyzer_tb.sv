@@ -191,6 +191,8 @@ module evm_analyzer_tb;
   bit           apb_done;
   logic [31:0]  apb_captured_data;
   logic         apb_captured_error;
+  logic         apb_captured_core;
+  realtime      apb_setup_time;
   int           random_cycles;
   int           ready_mode;
   int           ready_threshold;
@@ -200,6 +202,7 @@ module evm_analyzer_tb;
   bit           core_reset_asserted;
   bit           apb_reset_asserted;
   bit           core_reset_done;
+  realtime      core_reset_time;
   bit           apb_reset_done;
 
   // Windowed checks of weight_ready
@@ -362,6 +365,7 @@ module evm_analyzer_tb;
       held_known = 1'b0;
       if (!level) begin
         core_reset_asserted = 1'b1;
+        core_reset_time = $realtime;
       end else if (core_reset_asserted) begin
         core_reset_done = 1'b1;
       end
@@ -471,6 +475,7 @@ module evm_analyzer_tb;
       apb_done = 1'b1;
       apb_captured_data = apb_rdata;
       apb_captured_error = apb_slverr;
+      apb_captured_core = rst_n;
     end
   end
 
@@ -628,6 +633,7 @@ module evm_analyzer_tb;
             apb_enable = 1'b0;
             apb_done = 1'b0;
             apb_wait = 0;
+            apb_setup_time = $realtime;
             apb_state = 1;
           end
         end
@@ -660,8 +666,12 @@ module evm_analyzer_tb;
     report_check(apb_captured_error === apb_current.error,
                  $sformatf("%s: slverr %b, expected %b", access, apb_captured_error, apb_current.error));
     if (apb_current.write) begin
-      if (int'(apb_current.mode) == APB_AFTER_CORE_RESET) begin
-        report_check(rst_n === 1'b1, $sformatf("%s completed while the core was in reset", access));
+      // The core takes the set two core cycles after the setup edge at the earliest. A core reset
+      // after that may find the acknowledge already on its way, and the commit may then end during
+      // the reset, so only a reset before it must hold the commit until the reset ends.
+      if (int'(apb_current.mode) == APB_AFTER_CORE_RESET &&
+          core_reset_time < apb_setup_time + 5.0 + 2.0 * period_ns) begin
+        report_check(apb_captured_core === 1'b1, $sformatf("%s completed while the core was in reset", access));
       end
       return;
     end
@@ -880,6 +890,8 @@ module evm_analyzer_tb;
     core_reset_asserted = 1'b0;
     apb_reset_asserted = 1'b0;
     core_reset_done = 1'b0;
+    core_reset_time = -1.0;
+    apb_setup_time = 0.0;
     apb_reset_done = 1'b0;
     low_until = 0;
     high_until = 0;
