@@ -28,6 +28,7 @@ module evm_analyzer_tb;
   localparam int QUIET_CYCLES = 2000;
   localparam int LANES = 2;
   localparam int EQ_SPACING = 32 / LANES;
+  localparam int SYMBOL_PERIOD = 37907;
 
   typedef struct packed {
     logic [4:0]  slot;
@@ -721,6 +722,8 @@ module evm_analyzer_tb;
       end
     end
     report_check(found, "no DMRS symbol closed two data symbols");
+    report_check(worst <= SYMBOL_PERIOD,
+                 $sformatf("two data symbols cleared %0d cycles after their DMRS symbol began, over a symbol period", worst));
     name = clear_figure == 1 ? "clear_cycles" : "clear_cycles_spread";
     $display("FIGURE %s %0d", name, worst);
   endtask
