@@ -130,12 +130,24 @@ module apb_registers_tb;
 
   logic [63:0] set_alloc;
 
-  // apb_ready must stay low until the synchronized APB reset has ended
-  int early_ready = 0;
+  // apb_ready must stay low until the synchronized APB reset has ended, and a
+  // COMMIT may complete while the core reset input is low only if the core
+  // took the set before the reset began
+  int          early_ready = 0;
+  int          commit_early = 0;
+  logic [63:0] commit_expected;
+  logic        taken_before_reset;
+
+  always @(negedge rst_n_port) begin
+    taken_before_reset = config_alloc == commit_expected;
+  end
 
   always @(posedge pclk) begin
     if (apb_ready && !presetn_sync) begin
       early_ready++;
+    end
+    if (apb_ready && apb_sel && apb_enable && apb_write && apb_addr == 12'h030 && !rst_n_port && !taken_before_reset) begin
+      commit_early++;
     end
   end
 
@@ -274,6 +286,26 @@ module apb_registers_tb;
     repeat (12) @(posedge pclk);
     check(!error && config_modulation == 2'd1 && config_alloc == set_alloc, "core reset during a COMMIT");
     $display("COMMIT with a core reset inside took %0d pclk cycles", cycles);
+
+    // A core reset starting anywhere in a COMMIT: the core ends up with the set
+    for (int delay = 0; delay < 90; delay += 3) begin
+      write_register(12'h010, 32'(delay));
+      commit_expected = {set_alloc[63:32], 32'(delay)};
+      fork
+        transfer(1'b1, 12'h030, 32'd1, value, error, cycles);
+        begin
+          @(posedge pclk);
+          #(delay * 1000);
+          rst_n_port = 1'b0;
+          #45000;
+          rst_n_port = 1'b1;
+        end
+      join
+      repeat (12) @(posedge pclk);
+      check(!error && config_alloc == commit_expected, $sformatf("core reset %0d ns into a COMMIT", delay));
+    end
+    check(commit_early == 0, "a COMMIT outlasts a core reset that came before the core took the set");
+    set_alloc = config_alloc;
 
     // An APB reset alone leaves the core and status untouched
     pulse(status_drop_order, 2);
