@@ -66,7 +66,16 @@ The stream has no back-pressure. The sender keeps to this contract:
 * each symbol brings every tone of the allocated RBs in increasing tone
   order, within 25,000 cycles of its first tone;
 * symbols come in increasing order within a slot, and slots follow each other
-  (any change of ``tone_slot`` starts a new slot).
+  (any change of ``tone_slot`` starts a new slot);
+* a symbol's first tone comes at least 2,048 cycles, and at least 16 cycles
+  times the number of allocated tones, after the first tone of the symbol
+  before it, in the same slot or the previous one, also when tones are
+  missing.
+
+The last rule keeps symbols at the spacing that the air interface gives them
+anyway (37,907 cycles), and allows the peak rate of 16 cycles a tone. With
+two grid slots, it keeps the reads of a buffered symbol ahead of the writes
+of the symbol that takes its slot.
 
 The block tolerates breaches as the plan describes under "Slots, symbols and
 missing input": a tone is dropped and counted, or missing tones are filled
@@ -219,7 +228,10 @@ Where requests meet
   either value.
 * Two APB writes to one register: the later wins. An APB access is served
   whole before the next.
-* A core reset during a COMMIT: the commit completes after the reset ends.
+* A core reset during a COMMIT: if the core has not taken the set when the
+  reset begins, the COMMIT completes after the reset ends. If it has, the
+  COMMIT may complete during the reset. Either way the core uses the set
+  after the reset, because the set is sent again.
 * An APB reset alone: registers take their reset values, status reads and
   the core are untouched, and the core keeps the set that it last took.
 * A core reset alone: the core's slots, buffers, counters and weights are

@@ -391,8 +391,9 @@ form is zero. When a symbol closes, its allocated tones that were not accepted
 are added to ``tones_missing``, for DMRS and data symbols alike.
 
 A DMRS symbol that closes with fewer than 16 accepted tones (odd tones
-included) is lost, and the lanes start no data symbol that uses a DMRS symbol
-before it has 16 accepted tones or has closed. The
+included), or with fewer than all its tones when the allocation is a single
+RB of 12 tones, is lost. The lanes start no data symbol that uses a DMRS
+symbol before it has that many accepted tones or has closed. The
 data symbols that wait for it (the two before it) are discarded without
 output and counted in ``symbols_discarded``. Its estimates read as zero for
 the data symbols after it.
@@ -419,15 +420,16 @@ included. A discarded symbol frees its grid slot at once.
 
 A valid bit per grid word (two tones) and per estimate point, kept in
 flip-flops, is set when the word or point is written, and a read of a word or
-point whose bit is clear returns zero. A grid word whose second tone is
-missing is written with zeros in that half.
+point whose bit is clear returns zero. A grid word whose first or second
+tone is missing is written with zeros in that half.
 
 A grid word's bit is cleared by the read of its odd tone, which is the last
 read of the word, because both tones of a word lie in one RB. It is not
 cleared when the next symbol takes the slot: at the peak rate the next
 symbol takes the slot about 40 cycles before the last tones of the old one
 are read, and the old symbol's reads stay ahead of the new symbol's writes
-for every allocation of at least one RB. The bits of a grid slot are all
+for every allocation, given the spacing of symbols in the input contract
+(``doc/interface.rst``, Tone stream). The bits of a grid slot are all
 cleared when its symbol is discarded, and at reset. An estimate slot's bits
 are cleared when the next DMRS symbol takes it, which is always long after
 its last reader has finished. A lost DMRS symbol's slot is marked lost until
@@ -442,11 +444,12 @@ later tone arrived or the symbol closed). Lane ``i`` starts at offset
 32-cycle frame, and the lanes take the allocated tones of a symbol in
 increasing order, so the output leaves in tone order.
 
-With two lanes, the two buffered symbols are cleared about 24,700 cycles
-after the DMRS symbol's first tone at the peak rate, and at most
-25,000 + 12,288 + 130 + 64 = 37,482 cycles after it when the DMRS symbol is
-spread over its 25,000 cycles (the 130 cycles are the symbol-boundary drain
-and phase update), which fits in one symbol period (37,907).
+With two lanes, the two buffered symbols are cleared about 25,000 cycles
+after the DMRS symbol's first tone at the peak rate, and at most about
+25,000 + 12,288 + 140 + 61 = 37,489 cycles after it when the DMRS symbol is
+spread over its 25,000 cycles (the 140 cycles are the estimate path, the
+symbol-boundary drain and the phase update), which fits in one symbol period
+(37,907). The testbench measures 24,992 and 37,488 cycles.
 
 Memories
 ========

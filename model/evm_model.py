@@ -618,7 +618,7 @@ class Analyzer:
         self._count("tones_missing", len(slot.tones) - len(symbol.beams))
         if symbol.number in DMRS_SYMBOLS:
             accepted = len(symbol.beams)
-            symbol.lost = accepted < LOST_DMRS_TONES
+            symbol.lost = accepted < min(LOST_DMRS_TONES, len(slot.tones))
             if not symbol.lost:
                 self._estimate(slot, symbol)
 
