@@ -201,6 +201,9 @@ module tone_input
   logic        symbol_expired_check;
   logic        slot_expired_check;
 
+  // DMRS tones for CONFIRM and for a symbol that is not lost, per copy
+  logic [1:0][4:0] confirm_tones;
+
   // Timers and ages count from a tone's arrival, so a waiting tone compares against more
   assign symbol_expired = symbol_timer >= 15'(SYMBOL_LIMIT);
   assign slot_expired = slot_timer >= 17'(SLOT_LIMIT);
@@ -380,7 +383,7 @@ module tone_input
       end
       if (emit_accept) begin
         held_valid <= 1'b0;
-        confirm_pending <= dmrs_symbol(current_symbol) & (held_count == 10'(CONFIRM_TONES));
+        confirm_pending <= dmrs_symbol(current_symbol) & (held_count == 10'(confirm_tones[slot_copy]));
         if (held_start) begin
           if (next_dmrs) begin
             estimate_last <= next_bank;
@@ -566,7 +569,7 @@ module tone_input
       event_bank <= close_bank;
       event_dmrs <= dmrs_symbol(close_symbol);
       event_count <= close_count;
-      event_lost <= dmrs_symbol(close_symbol) & (close_count < 10'(CONFIRM_TONES));
+      event_lost <= dmrs_symbol(close_symbol) & (close_count < 10'(confirm_tones[close_copy]));
     end else if (emit_end) begin
       event_slot <= end_slot;
       event_copy <= end_copy;
@@ -641,6 +644,11 @@ module tone_input
     if (count_stage[1]) begin
       copy_tones[count_copy] <= 10'd12 * 10'(sum_groups(group_count));
     end
+  end
+
+  // A single RB has only 12 tones, so its DMRS symbols need all of them
+  for (genvar k = 0; k < 2; k++) begin : gen_confirm_tones
+    assign confirm_tones[k] = (copy_tones[k] == 10'd12) ? 5'd12 : 5'(CONFIRM_TONES);
   end
 
   // Status pulses; the missing amount follows its CLOSE by one cycle

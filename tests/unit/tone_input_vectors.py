@@ -42,7 +42,8 @@ class Recorder(model.Analyzer):
         self.events.append(("S", slot.tag, symbol.number, slot.copy, symbol.bank, 0, 0))
 
     def _confirm(self, slot, symbol):
-        if symbol.number in model.DMRS_SYMBOLS and not symbol.confirmed and len(symbol.beams) >= 16:
+        needed = min(model.LOST_DMRS_TONES, len(slot.tones))
+        if symbol.number in model.DMRS_SYMBOLS and not symbol.confirmed and len(symbol.beams) >= needed:
             symbol.confirmed = True
             self.events.append(("F", slot.tag, symbol.number, slot.copy, symbol.bank, 0, 0))
 
