@@ -165,7 +165,9 @@ Registers
 The APB port (AMBA 3 APB) runs on ``pclk``. Accesses take at least two
 cycles. Addresses are byte addresses of 32-bit registers. An access to an
 unlisted address, or a write to a read-only register, completes with
-``apb_slverr`` = 1, and a write then changes nothing.
+``apb_slverr`` = 1, and a write then changes nothing. Unused register bits
+read as 0. An access whose setup phase falls within the APB reset, including
+its synchronizer, completes after the reset with at least one wait state.
 
 Configuration
 -------------

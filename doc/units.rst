@@ -137,11 +137,13 @@ Front end
   ``START``          a symbol starts, at or before its first tone's
                      ``accept_valid``; also for a symbol that is closed as
                      wholly missing, just before its ``CLOSE``
-  ``CONFIRM``        a DMRS symbol's 16th accepted tone
+  ``CONFIRM``        a DMRS symbol's 16th accepted tone (12th in a single-RB
+                     slot)
   ``CLOSE``          a symbol closes; ``event_count`` gives its accepted tones
                      and ``event_lost`` is set for a lost DMRS symbol
-  ``SLOT_END``       the slot has ended; ``event_cut`` is set if symbol 13 did
-                     not close
+  ``SLOT_END``       the slot has ended, also right after the ``CLOSE`` of
+                     symbol 13 however it closed; ``event_cut`` is set if
+                     symbol 13 did not close
   ================== ==========================================================
 
   A data symbol takes the grid slot that the previous data symbol did not
@@ -218,10 +220,12 @@ Front end
   and ``grid_read_tone``/``grid_read_bank`` in cycle ``t`` and drives the
   tone's four beams on ``grid_data[127:0]`` in cycle ``t+4``, zero when the
   word's valid bit was clear. Reads win over writes, and a write waits in a
-  holding register. The valid bits of the symbol that held the grid slot
-  before its owner are kept, and a tone at or above ``grid_final`` of its
-  slot is read with them, so the last tones of a symbol still read correctly
-  after the next symbol has taken its slot.
+  holding register. A word's valid bit is set by its write and cleared by
+  the read of its odd tone. All bits of a grid slot are cleared by
+  ``grid_discard`` (2 bits, one per grid slot, a pulse from the lane
+  scheduler in the cycle after the ``CLOSE`` or ``SLOT_END`` that discards
+  the slot's symbol) and at reset, and a discarded owner writes nothing more
+  until the next symbol takes the slot.
 
 ``estimate_buffer``
   =========================== ===== ============================================
@@ -233,7 +237,10 @@ Front end
 
   Three ``sram_256x128`` and the valid bits of both estimate slots. Write
   port from the estimator; read port like the grid's (``estimate_read_*`` in
-  cycle ``t``, data on ``est_data[127:0]`` in cycle ``t+4``).
+  cycle ``t``, data on ``est_data[127:0]`` in cycle ``t+4``). It also takes
+  ``event_close`` and ``event_lost``: a lost DMRS symbol's slot reads as zero
+  from the cycle after its ``CLOSE`` until the next DMRS symbol's ``START``
+  takes the slot.
 
 Lanes and control
 =================
