@@ -482,7 +482,8 @@ Address maps:
   ``120l+119:120l+80``. Bits 255:240 are zero.
 
 The kit ships no simulation model for ``fakeram7_64x256``, so
-``rtl/fakeram7_64x256.sv`` is the project's own. The views are typical only
+``tb/macros/fakeram7_64x256.sv`` is the project's own, and the project's
+models of the other two macros sit beside it. The views are typical only
 (clock to output 218 ps, setup and hold 50 ps), so sign-off derates them by
 10%.
 

@@ -112,9 +112,7 @@ module evm_analyzer_tb;
   logic [8:0]   scan_in;
   logic [8:0]   scan_out;
 
-  evm_analyzer #(
-    .LANES(LANES)
-  ) dut (
+  evm_analyzer dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .pclk        (pclk),
@@ -270,15 +268,8 @@ module evm_analyzer_tb;
     return 0;
   endfunction
 
-  // The simulator prints statistics after $finish whatever its argument, so a Verilator run
-  // stops without them and the verdict stays the last line
   function automatic void end_simulation();
-`ifdef VERILATOR
-    $c("Verilated::threadContextp()->quiet(true);");
-    $c("Verilated::threadContextp()->gotFinish(true);");
-`else
     $finish(0);
-`endif
   endfunction
 
   function automatic int open_case(input string name);
