@@ -103,3 +103,24 @@ signoff-early: $(RUN_DIR)/3_place.odb
 	signoff run signoff/evm_analyzer.toml --early $(RUN_DIR)/3_place.odb --out build/signoff-early -j $(THREADS)
 
 ci-flow: synth floorplan place check-floorplan check-floorplan-bad signoff-early
+
+# Checks of the model, the cases and the lane schedule
+.PHONY: ci check-model check-cases check-lane-schedule signoff-function
+
+check-model:
+	python3 model/test_model.py
+
+check-cases:
+	python3 tests/cases/gen_cases.py --check
+
+check-lane-schedule:
+	python3 scripts/check_lane_schedule.py
+
+# Lock, design description, bench and mutants in the sign-off tool
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+signoff-function:
+	signoff run signoff/evm_analyzer.toml --only $(SIGNOFF_FUNCTION) --out build/signoff-function
+
+# Everything that CI runs
+ci: check-model check-cases check-lane-schedule signoff-function ci-flow
+	@echo "ci: 5 passed, 0 failed"
