@@ -88,7 +88,7 @@ module dmrs_estimator (
   logic [3:0]  sequence_bits;
   logic        in_flight;
   logic        datapath_clk;
-  logic [2:0]  form_stage;
+  logic [3:0]  form_stage;
 
   assign pop = (state == IDLE) & (queue_count != 3'd0);
 
@@ -215,6 +215,22 @@ module dmrs_estimator (
     end
   end
 
+  // One copy of the head per beam for the despread fanout. Synthesis merges
+  // identical registers, so the copies carry keep.
+  logic [3:0][3:0] beam_code;
+
+  (* keep *)
+  always_ff @(posedge datapath_clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (release_held) begin
+        beam_code[b] <= result_bits[1];
+      end
+      if (found && result_count == 3'(release_held)) begin
+        beam_code[b] <= sequence_bits;
+      end
+    end
+  end
+
   // Estimate slot owners, taken at a DMRS START
   logic [1:0]      take;
   logic [1:0][8:0] owner;
@@ -276,38 +292,77 @@ module dmrs_estimator (
     end
   end
 
-  // Despread, first stage: z0 + z1 and z0 - z1 for every beam
-  logic [3:0][18:0] sum_i;
-  logic [3:0][18:0] sum_q;
-  logic [3:0][18:0] difference_i;
-  logic [3:0][18:0] difference_q;
+  // Despread, first stage: y conj(g) of both tones for every beam. The
+  // negations leave a +1 that the add cannot take, which rides along as a
+  // pending carry and is added in a later stage.
+  logic [3:0][18:0] held_i;
+  logic [3:0][18:0] held_q;
+  logic [3:0][18:0] next_i;
+  logic [3:0][18:0] next_q;
+  logic             held_carry_i;
+  logic             held_carry_q;
+  logic             next_carry_i;
+  logic             next_carry_q;
   logic             form_bank;
   logic [7:0]       form_point;
 
   always_ff @(posedge datapath_clk) begin
     if (form) begin
       for (int b = 0; b < 4; b++) begin
-        sum_i[b] <= despread_i(held_beams[32 * b +: 32], form_bits[1:0]) + despread_i(beam_data[32 * b +: 32], form_bits[3:2]);
-        sum_q[b] <= despread_q(held_beams[32 * b +: 32], form_bits[1:0]) + despread_q(beam_data[32 * b +: 32], form_bits[3:2]);
-        difference_i[b] <= despread_i(held_beams[32 * b +: 32], form_bits[1:0]) - despread_i(beam_data[32 * b +: 32], form_bits[3:2]);
-        difference_q[b] <= despread_q(held_beams[32 * b +: 32], form_bits[1:0]) - despread_q(beam_data[32 * b +: 32], form_bits[3:2]);
+        held_i[b] <= despread_i(held_beams[32 * b +: 32], beam_code[b][1:0]);
+        held_q[b] <= despread_q(held_beams[32 * b +: 32], beam_code[b][1:0]);
+        next_i[b] <= despread_i(beam_data[32 * b +: 32], beam_code[b][3:2]);
+        next_q[b] <= despread_q(beam_data[32 * b +: 32], beam_code[b][3:2]);
       end
+      held_carry_i <= form_bits[0] & form_bits[1];
+      held_carry_q <= form_bits[0] & ~form_bits[1];
+      next_carry_i <= form_bits[2] & form_bits[3];
+      next_carry_q <= form_bits[2] & ~form_bits[3];
       form_bank <= beam_bank;
       form_point <= beam_point;
     end
   end
 
-  // Second stage: nar(., 2, 16) into the two layer words
+  // Second stage: z0 + z1 and z0 - z1, each still short of one pending carry
+  logic [3:0][18:0] sum_i;
+  logic [3:0][18:0] sum_q;
+  logic [3:0][18:0] difference_i;
+  logic [3:0][18:0] difference_q;
+  logic             sum_carry_i;
+  logic             sum_carry_q;
+  logic             difference_carry_i;
+  logic             difference_carry_q;
+  logic             sum_bank;
+  logic [7:0]       sum_point;
+
   always_ff @(posedge datapath_clk) begin
     if (form_stage[0]) begin
       for (int b = 0; b < 4; b++) begin
-        estimate_write_data[32 * b +: 16] <= narrow(sum_i[b]);
-        estimate_write_data[32 * b + 16 +: 16] <= narrow(sum_q[b]);
-        estimate_write_data[128 + 32 * b +: 16] <= narrow(difference_i[b]);
-        estimate_write_data[128 + 32 * b + 16 +: 16] <= narrow(difference_q[b]);
+        sum_i[b] <= add_carry(held_i[b], next_i[b], held_carry_i);
+        sum_q[b] <= add_carry(held_q[b], next_q[b], held_carry_q);
+        difference_i[b] <= add_carry(held_i[b], ~next_i[b], ~next_carry_i);
+        difference_q[b] <= add_carry(held_q[b], ~next_q[b], ~next_carry_q);
       end
-      estimate_write_bank <= form_bank;
-      estimate_write_point <= form_point;
+      sum_carry_i <= next_carry_i;
+      sum_carry_q <= next_carry_q;
+      difference_carry_i <= held_carry_i;
+      difference_carry_q <= held_carry_q;
+      sum_bank <= form_bank;
+      sum_point <= form_point;
+    end
+  end
+
+  // Third stage: nar(., 2, 16) into the two layer words
+  always_ff @(posedge datapath_clk) begin
+    if (form_stage[1]) begin
+      for (int b = 0; b < 4; b++) begin
+        estimate_write_data[32 * b +: 16] <= narrow(sum_i[b], sum_carry_i);
+        estimate_write_data[32 * b + 16 +: 16] <= narrow(sum_q[b], sum_carry_q);
+        estimate_write_data[128 + 32 * b +: 16] <= narrow(difference_i[b], difference_carry_i);
+        estimate_write_data[128 + 32 * b + 16 +: 16] <= narrow(difference_q[b], difference_carry_q);
+      end
+      estimate_write_bank <= sum_bank;
+      estimate_write_point <= sum_point;
     end
   end
 
@@ -318,15 +373,15 @@ module dmrs_estimator (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      form_stage <= 3'b000;
+      form_stage <= 4'b0000;
       estimate_write_valid <= 1'b0;
       pending <= 1'b0;
     end else begin
-      form_stage <= {form_stage[1:0], form};
-      estimate_write_valid <= form_stage[0];
+      form_stage <= {form_stage[2:0], form};
+      estimate_write_valid <= form_stage[1];
       if (form) begin
         pending <= 1'b1;
-      end else if ((form_stage == 3'b000 && !estimate_write_busy) || take[pending_bank]) begin
+      end else if ((form_stage == 4'b0000 && !estimate_write_busy) || take[pending_bank]) begin
         pending <= 1'b0;
       end
     end
@@ -362,28 +417,39 @@ module dmrs_estimator (
     end
   end
 
-  // y conj(g) with g = (1 - 2 c0) + j (1 - 2 c1)
+  // y conj(g) with g = (1 - 2 c0) + j (1 - 2 c1), one short where both terms are negated
   function automatic logic [18:0] despread_i(input logic [31:0] beam, input logic [1:0] code);
-    logic signed [18:0] part_i;
-    logic signed [18:0] part_q;
+    logic [18:0] part_i;
+    logic [18:0] part_q;
     part_i = 19'(signed'(beam[15:0]));
     part_q = 19'(signed'(beam[31:16]));
-    despread_i = (code[0] ? -part_i : part_i) + (code[1] ? -part_q : part_q);
+    despread_i = add_carry(part_i ^ {19{code[0]}}, part_q ^ {19{code[1]}}, code[0] | code[1]);
   endfunction
 
   function automatic logic [18:0] despread_q(input logic [31:0] beam, input logic [1:0] code);
-    logic signed [18:0] part_i;
-    logic signed [18:0] part_q;
+    logic [18:0] part_i;
+    logic [18:0] part_q;
     part_i = 19'(signed'(beam[15:0]));
     part_q = 19'(signed'(beam[31:16]));
-    despread_q = (code[0] ? -part_q : part_q) - (code[1] ? -part_i : part_i);
+    despread_q = add_carry(part_q ^ {19{code[0]}}, part_i ^ {19{~code[1]}}, code[0] | ~code[1]);
   endfunction
 
-  // nar(x, 2, 16): add 2, or 1 below zero, shift and saturate
-  function automatic logic [15:0] narrow(input logic [18:0] value);
+  // a + b + carry as one adder, the carry entering through an extra low bit
+  function automatic logic [18:0] add_carry(input logic [18:0] a, input logic [18:0] b, input logic carry);
+    logic [19:0] total;
+    total = {a, carry} + {b, carry};
+    add_carry = total[19:1];
+  endfunction
+
+  // nar(x + carry, 2, 16): add 2, or 1 below zero, shift and saturate. The
+  // sign of x serves for that of x + carry, as they differ only where both
+  // round to zero.
+  function automatic logic [15:0] narrow(input logic [18:0] value, input logic carry);
+    logic [1:0]         bias;
     logic signed [18:0] rounded;
     logic signed [16:0] shifted;
-    rounded = signed'(value) + (value[18] ? 19'sd1 : 19'sd2);
+    bias = {1'b0, carry} + {1'b0, ~value[18]} + 2'd1;
+    rounded = signed'(value + 19'(bias));
     shifted = 17'(rounded >>> 2);
     if (shifted > 17'sd32767) begin
       narrow = 16'h7fff;
