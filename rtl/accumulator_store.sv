@@ -1,7 +1,7 @@
 // Accumulator store: one word per RB, updated by read-modify-write.
 // A first update in the slot writes the sums in place. Any other update reads
-// the old word, adds with saturation and writes back four cycles after the
-// request. The readout reads between updates. A read granted with an update
+// the old word, adds the low halves, then the high halves with saturation, and
+// writes back five cycles after the request. The readout reads between updates. A read granted with an update
 // request still comes first, because the update reaches the SRAM a cycle later.
 module accumulator_store (
   input  logic         clk,
@@ -26,7 +26,8 @@ module accumulator_store (
   logic         issue;
   logic         issue_add;
   logic         read_wait;
-  logic         add;
+  logic         add_low;
+  logic         add_high;
   logic         write_back;
   logic         busy;
   logic [5:0]   address;
@@ -37,38 +38,52 @@ module accumulator_store (
       issue <= 1'b0;
       issue_add <= 1'b0;
       read_wait <= 1'b0;
-      add <= 1'b0;
+      add_low <= 1'b0;
+      add_high <= 1'b0;
       write_back <= 1'b0;
     end else begin
       issue <= update_valid;
       issue_add <= update_valid & ~update_first;
       read_wait <= issue & issue_add;
-      add <= read_wait;
-      write_back <= add;
+      add_low <= read_wait;
+      add_high <= add_low;
+      write_back <= add_high;
     end
   end
 
-  assign busy = issue | read_wait | add | write_back;
+  assign busy = issue | read_wait | add_low | add_high | write_back;
 
-  // Saturating sums of the old word and the new sums
-  logic [239:0] sum_word;
+  // Each 40-bit field adds in two halves of 20 bits. The low halves and their
+  // carries are kept in the first cycle, and the high halves add the carry and
+  // saturate the whole field in the second.
+  logic [5:0]   carry;
+  logic [5:0]   next_carry;
+  logic [239:0] low_word;
+  logic [239:0] high_word;
 
   always_comb begin
-    for (int layer = 0; layer < 2; layer++) begin
-      logic [40:0]        error_sum;
-      logic [40:0]        signal_sum;
-      logic signed [40:0] cross_sum;
-      error_sum = {1'b0, read_data[120*layer +: 40]} + {1'b0, write_data[120*layer +: 40]};
-      signal_sum = {1'b0, read_data[120*layer+40 +: 40]} + {1'b0, write_data[120*layer+40 +: 40]};
-      cross_sum = signed'({read_data[120*layer+119], read_data[120*layer+80 +: 40]})
-                + signed'({write_data[120*layer+119], write_data[120*layer+80 +: 40]});
-      sum_word[120*layer +: 40] = error_sum[40] ? {40{1'b1}} : error_sum[39:0];
-      sum_word[120*layer+40 +: 40] = signal_sum[40] ? {40{1'b1}} : signal_sum[39:0];
-      if (cross_sum[40] != cross_sum[39]) begin
-        sum_word[120*layer+80 +: 40] = {cross_sum[40], {39{~cross_sum[40]}}};
+    for (int field = 0; field < 6; field++) begin
+      logic [20:0]        low_sum;
+      logic [20:0]        high_sum;
+      logic               saturate;
+      logic        [39:0] limit;
+      low_sum = {1'b0, read_data[40*field +: 20]} + {1'b0, write_data[40*field +: 20]};
+      low_word[40*field +: 40] = {write_data[40*field+20 +: 20], low_sum[19:0]};
+      next_carry[field] = low_sum[20];
+
+      // Fields 2 and 5 are the signed cross terms
+      if (field % 3 == 2) begin
+        high_sum = {read_data[40*field+39], read_data[40*field+20 +: 20]}
+                 + {write_data[40*field+39], write_data[40*field+20 +: 20]} + 21'(carry[field]);
+        saturate = high_sum[20] != high_sum[19];
+        limit = {high_sum[20], {39{~high_sum[20]}}};
       end else begin
-        sum_word[120*layer+80 +: 40] = cross_sum[39:0];
+        high_sum = {1'b0, read_data[40*field+20 +: 20]} + {1'b0, write_data[40*field+20 +: 20]}
+                 + 21'(carry[field]);
+        saturate = high_sum[20];
+        limit = {40{1'b1}};
       end
+      high_word[40*field +: 40] = saturate ? limit : {high_sum[19:0], write_data[40*field +: 20]};
     end
   end
 
@@ -79,10 +94,18 @@ module accumulator_store (
   end
 
   always_ff @(posedge clk) begin
+    if (add_low) begin
+      carry <= next_carry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (update_valid) begin
       write_data <= update_word;
-    end else if (add) begin
-      write_data <= sum_word;
+    end else if (add_low) begin
+      write_data <= low_word;
+    end else if (add_high) begin
+      write_data <= high_word;
     end
   end
 
