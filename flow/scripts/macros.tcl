@@ -36,7 +36,7 @@ set row [list \
   [find_macro fakeram_256x128 u_estimate_buffer.gen_bank[2].u_sram.u_macro] R0 \
   [find_macro fakeram7_64x256 u_accumulator_store.u_sram.u_macro] MY]
 
-# Positions snap to 0.432 um, common to the site (0.054 um) and the M3 and M5 tracks.
+# The row's start and the channel width are whole steps of 0.432 um, common to the site (0.054 um) and the M3 and M5 pitches.
 set grid 0.432
 set channel [expr {28 * $grid}]
 set row_width 0.0
@@ -57,7 +57,6 @@ if {$edge_gap < 10.0} {
 
 set x [expr {$core_left + $edge_gap}]
 set channels [list [list [expr {max($core_left, $x - $channel)}] $x [lindex $row 0]]]
-set last_inst ""
 foreach {inst orientation} $row {
   set master [$inst getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
@@ -70,9 +69,8 @@ foreach {inst orientation} $row {
     set x [expr {$x + $channel}]
   }
 }
-# The row ends with a channel of its own or what is left up to the east core edge.
-set last_channel [lindex $channels end]
-lset channels end 1 [expr {min($core_right, [lindex $last_channel 0] + $channel)}]
+# The last channel stops at the east core edge.
+lset channels end 1 [expr {min($core_right, [lindex $channels end 1])}]
 
 # Rows that cross a rectangle lose the sites inside it
 proc cut_rows_inside {left bottom right top} {
