@@ -8,14 +8,12 @@ read_lef $asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_64x256} {
   read_lef $asap7/lef/$macro.lef
 }
-source flow/scripts/views.tcl
 read_verilog $run/1_synth.v
 link_design evm_analyzer
 
 # Area after the scan swap
 # Every DFFHQN flop is counted as its SDFH twin of the same drive, which the scan stage puts in its place.
 set db [ord::get_db]
-set library [lindex [$db getLibs] 0]
 set cell_area 0.0
 set flop_count 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -1,5 +1,7 @@
 # Liberty views at the slow corner, LVT and SLVT, and the fakeram macros
 set asap7 $::env(FLOW_HOME)/platforms/asap7
+# The kit's SIMPLE libraries put timing groups on output pins, which STA reports on every read.
+suppress_message STA 1212
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     read_liberty [lindex [glob $asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*] 0]
