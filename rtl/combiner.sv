@@ -3,9 +3,10 @@
 // We read the four beam words of the tone's RB in the four cycles after
 // accept_valid and keep them in one register per beam. Two complex
 // multiply-accumulates per cycle then run beam by beam, two streams per cycle,
-// so each beam takes four cycles and the tone sixteen. The accumulator of a
-// beam is rounded and saturated to 16 bits as the next beam starts, and all
-// four beams leave together COMBINER_LATENCY cycles after accept_valid.
+// so each beam takes four cycles and the tone sixteen. The samples enter the
+// multipliers Booth coded, and the upper and lower halves of the products are
+// accumulated apart and joined once per beam before the rounding. All four
+// beams leave together COMBINER_LATENCY cycles after accept_valid.
 module combiner (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -46,10 +47,10 @@ module combiner (
   logic [2:0] accept_delay;
   logic       op_active;
   logic [3:0] op_step;
-  logic [3:0] stage_valid;
-  logic [2:0] stage_first;
-  logic [3:0] stage_last;
-  logic [3:0][1:0] stage_beam;
+  logic [4:0] stage_valid;
+  logic [1:0] stage_first;
+  logic [4:0] stage_last;
+  logic [4:0][1:0] stage_beam;
   logic       in_flight;
   logic       datapath_clk;
 
@@ -61,7 +62,7 @@ module combiner (
       accept_delay <= 3'b000;
       op_active <= 1'b0;
       op_step <= 4'd0;
-      stage_valid <= 4'b0000;
+      stage_valid <= 5'b00000;
       beam_valid <= 1'b0;
     end else begin
       if (accept_valid) begin
@@ -85,8 +86,8 @@ module combiner (
         op_step <= op_step + 4'd1;
       end
 
-      stage_valid <= {stage_valid[2:0], op_active};
-      beam_valid <= stage_valid[3] & stage_last[3] & (stage_beam[3] == 2'd3);
+      stage_valid <= {stage_valid[3:0], op_active};
+      beam_valid <= stage_valid[4] & stage_last[4] & (stage_beam[4] == 2'd3);
     end
   end
 
@@ -94,9 +95,9 @@ module combiner (
   always_ff @(posedge datapath_clk) begin
     load_beam_delay <= read_beam;
     load_beam <= load_beam_delay;
-    stage_first <= {stage_first[1:0], op_step[1:0] == 2'd0};
-    stage_last <= {stage_last[2:0], op_step[1:0] == 2'd3};
-    stage_beam <= {stage_beam[2:0], op_step[3:2]};
+    stage_first <= {stage_first[0], op_step[1:0] == 2'd0};
+    stage_last <= {stage_last[3:0], op_step[1:0] == 2'd3};
+    stage_beam <= {stage_beam[3:0], op_step[3:2]};
   end
 
   // Coarse clock gate, open from accept_valid until the beams have left
@@ -149,20 +150,25 @@ module combiner (
     end
   end
 
-  // Operand registers, streams 2j and 2j+1 of the current beam
-  logic [1:0][23:0] weight_operand;
-  logic [1:0][23:0] sample_operand;
+  // Operand registers, streams 2j and 2j+1 of the current beam, samples as
+  // six Booth digits per part
+  logic [1:0][23:0]          weight_operand;
+  logic [1:0][1:0][5:0][2:0] sample_digits;
 
   always_ff @(posedge datapath_clk) begin
     if (op_active) begin
       for (int k = 0; k < 2; k++) begin
         weight_operand[k] <= weight_word[op_step[3:2]][24 * (2 * op_step[1:0] + k) +: 24];
-        sample_operand[k] <= samples[24 * (2 * op_step[1:0] + k) +: 24];
+        for (int part = 0; part < 2; part++) begin
+          sample_digits[k][part] <= booth_digits(samples[24 * (2 * op_step[1:0] + k) + 12 * part +: 12]);
+        end
       end
     end
   end
 
-  // Multiply, first stage: each real product as two 12x6 halves
+  // Multiply, first stage: each real product as two 12x6 halves, three
+  // digits each. The halves differ from the plain split of the sample by 64 w
+  // when bit 5 is set, which cancels in the joined product.
   logic [1:0][3:0][17:0] product_high;
   logic [1:0][3:0][17:0] product_low;
 
@@ -170,47 +176,70 @@ module combiner (
     if (stage_valid[0]) begin
       for (int k = 0; k < 2; k++) begin
         for (int p = 0; p < 4; p++) begin
-          product_high[k][p] <= half_high(weight_operand[k][12 * p[1] +: 12], sample_operand[k][12 * p[0] + 6 +: 6]);
-          product_low[k][p] <= half_low(weight_operand[k][12 * p[1] +: 12], sample_operand[k][12 * p[0] +: 6]);
+          product_high[k][p] <= booth_half(weight_operand[k][12 * p[1] +: 12], sample_digits[k][p[0]][5:3]);
+          product_low[k][p] <= booth_half(weight_operand[k][12 * p[1] +: 12], sample_digits[k][p[0]][2:0]);
         end
       end
     end
   end
 
-  // Multiply, second stage: complex products
-  logic [1:0][24:0] product_i;
-  logic [1:0][24:0] product_q;
+  // Multiply, second stage: complex products, halves apart
+  logic [1:0][18:0] high_i;
+  logic [1:0][18:0] high_q;
+  logic [1:0][18:0] low_i;
+  logic [1:0][18:0] low_q;
 
   always_ff @(posedge datapath_clk) begin
     if (stage_valid[1]) begin
       for (int k = 0; k < 2; k++) begin
-        product_i[k] <= whole(product_high[k][0], product_low[k][0]) - whole(product_high[k][3], product_low[k][3]);
-        product_q[k] <= whole(product_high[k][1], product_low[k][1]) + whole(product_high[k][2], product_low[k][2]);
+        high_i[k] <= 19'(signed'(product_high[k][0])) - 19'(signed'(product_high[k][3]));
+        high_q[k] <= 19'(signed'(product_high[k][1])) + 19'(signed'(product_high[k][2]));
+        low_i[k] <= 19'(signed'(product_low[k][0])) - 19'(signed'(product_low[k][3]));
+        low_q[k] <= 19'(signed'(product_low[k][1])) + 19'(signed'(product_low[k][2]));
       end
     end
   end
 
-  // Accumulate over the beam's four cycles
-  logic signed [27:0] accumulator_i;
-  logic signed [27:0] accumulator_q;
-  logic signed [27:0] base_i;
-  logic signed [27:0] base_q;
+  // Accumulate both halves over the beam's four cycles. Each accumulator has
+  // its own copy of the first-cycle flag, kept apart in synthesis, so that
+  // the flag does not need a buffer tree ahead of the adders.
+  logic [3:0] accumulate_first;
 
-  assign base_i = stage_first[2] ? 28'sd0 : accumulator_i;
-  assign base_q = stage_first[2] ? 28'sd0 : accumulator_q;
+  (* keep *)
+  always_ff @(posedge datapath_clk) begin
+    accumulate_first <= {4{stage_first[1]}};
+  end
+
+  logic signed [21:0] accumulator_high_i;
+  logic signed [21:0] accumulator_high_q;
+  logic signed [21:0] accumulator_low_i;
+  logic signed [21:0] accumulator_low_q;
 
   always_ff @(posedge datapath_clk) begin
     if (stage_valid[2]) begin
-      accumulator_i <= base_i + 28'(signed'(product_i[0])) + 28'(signed'(product_i[1]));
-      accumulator_q <= base_q + 28'(signed'(product_q[0])) + 28'(signed'(product_q[1]));
+      accumulator_high_i <= accumulate(accumulator_high_i, accumulate_first[0], high_i);
+      accumulator_high_q <= accumulate(accumulator_high_q, accumulate_first[1], high_q);
+      accumulator_low_i <= accumulate(accumulator_low_i, accumulate_first[2], low_i);
+      accumulator_low_q <= accumulate(accumulator_low_q, accumulate_first[3], low_q);
     end
   end
 
-  // Round and saturate the finished beam
+  // Join the halves of the finished beam
+  logic signed [27:0] total_i;
+  logic signed [27:0] total_q;
+
   always_ff @(posedge datapath_clk) begin
     if (stage_valid[3] && stage_last[3]) begin
-      beam_data[32 * stage_beam[3] +: 16] <= narrow(accumulator_i);
-      beam_data[32 * stage_beam[3] + 16 +: 16] <= narrow(accumulator_q);
+      total_i <= (28'(accumulator_high_i) <<< 6) + 28'(accumulator_low_i);
+      total_q <= (28'(accumulator_high_q) <<< 6) + 28'(accumulator_low_q);
+    end
+  end
+
+  // Round and saturate
+  always_ff @(posedge datapath_clk) begin
+    if (stage_valid[4] && stage_last[4]) begin
+      beam_data[32 * stage_beam[4] +: 16] <= narrow(total_i);
+      beam_data[32 * stage_beam[4] + 16 +: 16] <= narrow(total_q);
     end
   end
 
@@ -220,16 +249,40 @@ module combiner (
   endfunction
 
   // Products p of a complex pair: 0 is I*I, 1 is I*Q, 2 is Q*I, 3 is Q*Q
-  function automatic logic [17:0] half_high(input logic [11:0] weight, input logic [5:0] sample);
-    half_high = 18'(signed'(weight) * signed'(sample));
+
+  // Radix-4 Booth digits of a 12-bit sample, each as negate, one and two,
+  // with one and two never set together
+  function automatic logic [5:0][2:0] booth_digits(input logic [11:0] sample);
+    logic [12:0] bits;
+    bits = {sample, 1'b0};
+    for (int j = 0; j < 6; j++) begin
+      booth_digits[j][2] = bits[2 * j + 2] & ~(bits[2 * j + 1] & bits[2 * j]);
+      booth_digits[j][1] = bits[2 * j + 1] ^ bits[2 * j];
+      booth_digits[j][0] = (bits[2 * j + 2] & ~bits[2 * j + 1] & ~bits[2 * j])
+                         | (~bits[2 * j + 2] & bits[2 * j + 1] & bits[2 * j]);
+    end
   endfunction
 
-  function automatic logic [17:0] half_low(input logic [11:0] weight, input logic [5:0] sample);
-    half_low = 18'(signed'(weight) * signed'({1'b0, sample}));
+  // Weight times three digits. A negated row is inverted and gets its +1 as
+  // a separate term, so that all rows go into one multi-operand add.
+  function automatic logic [17:0] booth_half(input logic [11:0] weight, input logic [2:0][2:0] digit);
+    logic [2:0][17:0] row;
+    logic [17:0]      correction;
+    correction = 18'd0;
+    for (int j = 0; j < 3; j++) begin
+      row[j] = ({18{digit[j][1]}} & 18'(signed'(weight))) | ({18{digit[j][0]}} & 18'(signed'({weight, 1'b0})));
+      row[j] = (row[j] ^ {18{digit[j][2]}}) << (2 * j);
+      correction[2 * j] = digit[j][2];
+    end
+    booth_half = row[0] + row[1] + row[2] + correction;
   endfunction
 
-  function automatic logic signed [24:0] whole(input logic [17:0] high, input logic [17:0] low);
-    whole = (25'(signed'(high)) <<< 6) + 25'(signed'(low));
+  // Accumulator start or sum with the two streams of the cycle
+  function automatic logic signed [21:0] accumulate(input logic signed [21:0] accumulator, input logic first,
+                                                    input logic [1:0][18:0] stream);
+    logic signed [21:0] base;
+    base = first ? 22'sd0 : accumulator;
+    accumulate = base + 22'(signed'(stream[0])) + 22'(signed'(stream[1]));
   endfunction
 
   // nar(x, 11, 16): add 2^10, or 2^10 - 1 below zero, then shift

@@ -5,6 +5,6 @@ package evm_pkg;
   localparam int LANE_OUT = 59;
 
   // Cycles from accept_valid to beam_valid in the combiner
-  localparam int COMBINER_LATENCY = 24;
+  localparam int COMBINER_LATENCY = 25;
 
 endpackage
