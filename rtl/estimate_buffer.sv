@@ -80,17 +80,18 @@ module estimate_buffer (
     end
   end
 
-  // Holding register, layer 0 word first
+  // Holding register, layer 0 word first, with the point's line of the
+  // address space worked out on the way in
   logic         write_pending;
   logic         write_layer;
   logic         write_slot;
-  logic [7:0]   write_point;
+  logic [8:0]   write_line;
   logic [255:0] write_data;
   logic [9:0]   write_word;
   logic         write_go;
   logic         write_done;
 
-  assign write_word = (write_slot ? 10'd384 : 10'd0) + {1'b0, write_point, write_layer};
+  assign write_word = {write_line, write_layer};
   assign write_go = write_pending & ~(request_valid & (request_word[9:8] == write_word[9:8]));
   assign write_done = write_go & write_layer;
 
@@ -113,7 +114,7 @@ module estimate_buffer (
   always_ff @(posedge clk) begin
     if (estimate_write_valid) begin
       write_slot <= estimate_write_bank;
-      write_point <= estimate_write_point;
+      write_line <= (estimate_write_bank ? 9'd192 : 9'd0) + 9'(estimate_write_point);
       write_data <= estimate_write_data;
     end
   end
@@ -126,7 +127,7 @@ module estimate_buffer (
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       for (int m = 0; m < 192; m++) begin
-        if (take[e] || (write_done && write_slot == 1'(e) && write_point == 8'(m))) begin
+        if (take[e] || (write_done && write_line == 9'(192 * e + m))) begin
           point_valid[e][m] <= ~take[e];
         end
       end
