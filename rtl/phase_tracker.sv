@@ -1,8 +1,8 @@
 // Common phase tracker of both layers.
 // An update divides each layer's sum_pi by its sum_dd with a non-restoring divider,
 // one quotient bit per cycle, scales the step by the gain and adds it to theta.
-// A CORDIC, one iteration per cycle, then turns theta into cs and sn. Both
-// layers run side by side under one step counter, about 42 cycles in all.
+// A CORDIC, one iteration per two cycles, then turns theta into cs and sn. Both
+// layers run side by side under one step counter, about 57 cycles in all.
 module phase_tracker (
   input  logic               clk,
   input  logic               rst_n,
@@ -20,18 +20,20 @@ module phase_tracker (
   output logic               phase_updated
 );
 
-  // Steps after the start edge
-  localparam logic [5:0] StepCompare = 6'd9;
-  localparam logic [5:0] StepDivideFirst = 6'd10;
-  localparam logic [5:0] StepDivideLast = 6'd26;
-  localparam logic [5:0] StepClamp = 6'd27;
-  localparam logic [5:0] StepPartials = 6'd28;
-  localparam logic [5:0] StepProduct = 6'd29;
-  localparam logic [5:0] StepRound = 6'd30;
-  localparam logic [5:0] StepTheta = 6'd31;
-  localparam logic [5:0] StepCordicFirst = 6'd32;
-  localparam logic [5:0] StepCordicLast = 6'd47;
-  localparam logic [5:0] StepFold = 6'd48;
+  // Steps after the start edge. CORDIC iteration i of 1 to 15 takes its
+  // shifted values in step 32 + 2 i and rotates in the step after, so i is
+  // step[4:1].
+  localparam logic [6:0] StepNumerator = 7'd9;
+  localparam logic [6:0] StepCompare = 7'd10;
+  localparam logic [6:0] StepDivideFirst = 7'd11;
+  localparam logic [6:0] StepDivideLast = 7'd27;
+  localparam logic [6:0] StepClamp = 7'd28;
+  localparam logic [6:0] StepPartials = 7'd29;
+  localparam logic [6:0] StepProduct = 7'd30;
+  localparam logic [6:0] StepRound = 7'd31;
+  localparam logic [6:0] StepTheta = 7'd32;
+  localparam logic [6:0] StepCordicFirst = 7'd33;
+  localparam logic [6:0] StepFold = 7'd64;
 
   // CORDIC values at theta = 0, the result of the loop for z = 0
   localparam logic signed [15:0] ZeroCos = 16'sd32766;
@@ -62,19 +64,15 @@ module phase_tracker (
     endcase
   endfunction
 
-  // rnd(value, i) for i from 1 to 15, as a shift and a carry
-  function automatic logic signed [16:0] round_shift(input logic signed [16:0] value, input logic [3:0] i);
-    logic signed [16:0] shifted;
-    logic        [16:0] below;
-    logic               half;
-    logic               rest;
-    logic               round_up;
-    shifted = value >>> i;
+  // rnd(value, i) for i from 1 to 15 is the shift plus this carry
+  function automatic logic round_carry(input logic signed [16:0] value, input logic [3:0] i);
+    logic [16:0] below;
+    logic        half;
+    logic        rest;
     below = (17'd1 << (i - 4'd1)) - 17'd1;
     half = value[5'(i) - 5'd1];
     rest = |(value & below);
-    round_up = half & (~value[16] | rest);
-    return shifted + signed'({16'd0, round_up});
+    return half & (~value[16] | rest);
   endfunction
 
   function automatic logic signed [15:0] saturate16(input logic signed [16:0] value);
@@ -89,7 +87,7 @@ module phase_tracker (
 
   // Step control
   logic       busy;
-  logic [5:0] step;
+  logic [6:0] step;
   logic       start;
 
   assign start = phase_sums_valid & ~busy & ~phase_reset;
@@ -105,27 +103,33 @@ module phase_tracker (
         busy <= 1'b0;
       end else if (start) begin
         busy <= 1'b1;
-        step <= StepCompare;
+        step <= StepNumerator;
       end else if (busy) begin
         if (step == StepFold) begin
           busy <= 1'b0;
         end
-        step <= step + 6'd1;
+        step <= step + 7'd1;
       end
     end
   end
 
-  logic enable_compare;
-  logic enable_divide;
-  logic enable_clamp;
-  logic enable_partials;
-  logic enable_product;
-  logic enable_round;
-  logic enable_theta;
-  logic enable_cordic_first;
-  logic enable_cordic;
-  logic enable_fold;
+  logic       enable_numerator;
+  logic       enable_compare;
+  logic       enable_divide;
+  logic       enable_clamp;
+  logic       enable_partials;
+  logic       enable_product;
+  logic       enable_round;
+  logic       enable_theta;
+  logic       enable_cordic_first;
+  logic       cordic_phase;
+  logic       enable_shift;
+  logic       enable_rotate;
+  logic       enable_fold;
+  logic [3:0] iteration;
 
+  assign iteration = step[4:1];
+  assign enable_numerator = busy & (step == StepNumerator);
   assign enable_compare = busy & (step == StepCompare);
   assign enable_divide = busy & (step >= StepDivideFirst) & (step <= StepDivideLast);
   assign enable_clamp = busy & (step == StepClamp);
@@ -134,7 +138,9 @@ module phase_tracker (
   assign enable_round = busy & (step == StepRound);
   assign enable_theta = busy & (step == StepTheta);
   assign enable_cordic_first = busy & (step == StepCordicFirst);
-  assign enable_cordic = busy & (step > StepCordicFirst) & (step <= StepCordicLast);
+  assign cordic_phase = busy & (step[6:5] == 2'b01) & (iteration != 4'd0);
+  assign enable_shift = cordic_phase & ~step[0];
+  assign enable_rotate = cordic_phase & step[0];
   assign enable_fold = busy & (step == StepFold);
 
   logic signed [39:0] sum_pi [2];
@@ -159,19 +165,28 @@ module phase_tracker (
     end
   end
 
+  // Angle of the next rotation, common to both layers
+  logic signed [19:0] angle;
+
+  always_ff @(posedge clk) begin
+    if (enable_shift) begin
+      angle <= arctangent(iteration);
+    end
+  end
+
   for (genvar layer = 0; layer < 2; layer++) begin : gen_layer
 
-    // rdiv(sum_pi * 2^14, sum_dd) as (2^15 |sum_pi| + sum_dd) div (2 sum_dd),
-    // with the numerator split at once into the partial remainder and the
-    // bits still to be shifted in
+    // rdiv(sum_pi * 2^14, sum_dd) as (2^15 |sum_pi| + sum_dd) div (2 sum_dd).
+    // The start takes sum_pi, with its bits inverted when negative, into the
+    // partial remainder. The numerator step then adds sum_dd / 2^15 and
+    // splits the numerator into the partial remainder and the bits still to
+    // be shifted in.
     logic        pi_negative;
     logic [39:0] dd;
     logic        dd_positive;
     logic [39:0] numerator_high;
     logic [40:0] divisor;
 
-    assign numerator_high = sum_pi[layer][39] ? {15'd0, sum_dd[layer][39:15]} - sum_pi[layer]
-                                              : {15'd0, sum_dd[layer][39:15]} + sum_pi[layer];
     assign divisor = {dd, 1'b0};
 
     always_ff @(posedge clk) begin
@@ -185,30 +200,70 @@ module phase_tracker (
     // A quotient of 2^17 or more saturates, so 17 quotient bits suffice.
     // The division is non-restoring: the sign of the partial remainder picks
     // the next add or subtract, which keeps the mux out of the carry path.
+    // The high half of each step is formed for both carries from the low half.
+    // The sign drives every operand bit, so it comes from two registers, and
+    // one holds it inverted so that synthesis does not merge them.
+    logic               subtract;
+    logic               remainder_negative;
+    logic               overflow_high;
+    logic               equal_high;
+    logic               overflow_low;
     logic               overflow;
     logic signed [42:0] partial;
     logic        [16:0] quotient;
-    logic signed [42:0] shifted;
+    logic        [42:0] shifted;
+    logic        [42:0] operand;
+    logic        [22:0] low_sum;
+    logic        [20:0] high_sum;
+    logic        [20:0] high_sum_carry;
     logic signed [42:0] next_partial;
 
+    assign numerator_high = {15'd0, dd[39:15]} + partial[39:0] + 40'(pi_negative);
     assign shifted = {partial[41:0], quotient[16]};
-    assign next_partial = partial[42] ? shifted + signed'({2'b00, divisor}) : shifted - signed'({2'b00, divisor});
+    assign operand = {{2'b00, divisor[40:22]} ^ {21{~remainder_negative}}, divisor[21:0] ^ {22{subtract}}};
+    assign low_sum = {1'b0, shifted[21:0]} + {1'b0, operand[21:0]} + 23'(subtract);
+    assign high_sum = shifted[42:22] + operand[42:22];
+    assign high_sum_carry = shifted[42:22] - ~operand[42:22];
+    assign next_partial = signed'({low_sum[22] ? high_sum_carry : high_sum, low_sum[21:0]});
 
     always_ff @(posedge clk) begin
       if (start) begin
+        partial <= signed'({3'd0, sum_pi[layer] ^ {40{sum_pi[layer][39]}}});
+      end else if (enable_numerator) begin
         partial <= signed'({5'd0, numerator_high[39:2]});
-        quotient <= {numerator_high[1:0], sum_dd[layer][14:0]};
       end else if (enable_divide) begin
         partial <= next_partial;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (enable_numerator) begin
+        subtract <= 1'b1;
+        remainder_negative <= 1'b0;
+      end else if (enable_divide) begin
+        subtract <= ~next_partial[42];
+        remainder_negative <= next_partial[42];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (enable_numerator) begin
+        quotient <= {numerator_high[1:0], dd[14:0]};
+      end else if (enable_divide) begin
         quotient <= {quotient[15:0], ~next_partial[42]};
       end
     end
 
+    // partial >= divisor, in halves
     always_ff @(posedge clk) begin
       if (enable_compare) begin
-        overflow <= partial[40:0] >= divisor;
+        overflow_high <= partial[40:20] > divisor[40:20];
+        equal_high <= partial[40:20] == divisor[40:20];
+        overflow_low <= partial[19:0] >= divisor[19:0];
       end
     end
+
+    assign overflow = overflow_high | (equal_high & overflow_low);
 
     // dq magnitude, 32767 or 32768 at most
     logic [15:0] limit;
@@ -228,37 +283,40 @@ module phase_tracker (
       end
     end
 
-    // dq times gain in two stages
-    logic [23:0] product_high;
-    logic [23:0] product_low;
-    logic [31:0] product;
+    // dq times gain from four partial products by gain nibble, with the
+    // rounding constant of nar(dq * gain, 14, 16) added in the sum
+    logic [19:0] product_part [4];
+    logic [32:0] product;
 
     always_ff @(posedge clk) begin
       if (enable_partials) begin
-        product_high <= dq_magnitude * gain[15:8];
-        product_low <= dq_magnitude * gain[7:0];
+        for (int k = 0; k < 4; k++) begin
+          product_part[k] <= dq_magnitude * gain[4*k +: 4];
+        end
       end
     end
 
     always_ff @(posedge clk) begin
       if (enable_product) begin
-        product <= {product_high, 8'd0} + {8'd0, product_low};
+        product <= 33'(product_part[0]) + (33'(product_part[1]) << 4) + (33'(product_part[2]) << 8)
+                 + (33'(product_part[3]) << 12) + 33'd8192;
       end
     end
 
-    // nar(dq * gain, 14, 16) and the theta update
+    // Theta update. The step is kept inverted when sum_pi is negative, so that
+    // theta takes an add with a carry in.
     logic [18:0] rounded;
-    logic [15:0] step_magnitude;
+    logic [15:0] step_value;
     logic [15:0] theta;
 
-    assign rounded = 19'((33'(product) + 33'd8192) >> 14);
+    assign rounded = product[32:14];
 
     always_ff @(posedge clk) begin
       if (enable_round) begin
         if (rounded > {3'd0, limit}) begin
-          step_magnitude <= limit;
+          step_value <= limit ^ {16{pi_negative}};
         end else begin
-          step_magnitude <= rounded[15:0];
+          step_value <= rounded[15:0] ^ {16{pi_negative}};
         end
       end
     end
@@ -267,26 +325,41 @@ module phase_tracker (
       if (phase_reset) begin
         theta <= '0;
       end else if (enable_theta) begin
-        if (pi_negative) begin
-          theta <= theta - step_magnitude;
-        end else begin
-          theta <= theta + step_magnitude;
-        end
+        theta <= theta + step_value + 16'(pi_negative);
       end
     end
 
-    // CORDIC in rotation mode
+    // CORDIC in rotation mode. The shift step keeps rnd(x, i) and rnd(y, i)
+    // as a shifted value and a carry, and the rotation takes the carry into
+    // its add; a subtraction takes the inverted value and the inverted carry.
+    // The rotation sense for x and y comes from two copies of the sign of z,
+    // one inverted so that synthesis does not merge them.
     logic signed [16:0] x;
     logic signed [16:0] y;
     logic signed [19:0] z;
+    logic               z_negative;
+    logic               z_positive;
     logic        [1:0]  quadrant;
-    logic signed [16:0] x_step;
-    logic signed [16:0] y_step;
-    logic signed [19:0] angle;
+    logic signed [16:0] x_shifted;
+    logic signed [16:0] y_shifted;
+    logic               x_carry;
+    logic               y_carry;
+    logic               x_carry_in;
+    logic               y_carry_in;
+    logic signed [19:0] next_z;
 
-    assign x_step = round_shift(x, step[3:0]);
-    assign y_step = round_shift(y, step[3:0]);
-    assign angle = arctangent(step[3:0]);
+    always_ff @(posedge clk) begin
+      if (enable_shift) begin
+        x_shifted <= x >>> iteration;
+        y_shifted <= y >>> iteration;
+        x_carry <= round_carry(x, iteration);
+        y_carry <= round_carry(y, iteration);
+      end
+    end
+
+    assign next_z = z[19] ? z + angle : z - angle;
+    assign x_carry_in = y_carry ^ z_positive;
+    assign y_carry_in = x_carry ^ z_negative;
 
     always_ff @(posedge clk) begin
       if (enable_cordic_first) begin
@@ -294,16 +367,21 @@ module phase_tracker (
         y <= FirstRotation;
         z <= signed'({2'b00, theta[13:0], 4'b0000}) - FirstAngle;
         quadrant <= theta[15:14];
-      end else if (enable_cordic) begin
-        if (z[19]) begin
-          x <= x + y_step;
-          y <= y - x_step;
-          z <= z + angle;
-        end else begin
-          x <= x - y_step;
-          y <= y + x_step;
-          z <= z - angle;
-        end
+      end else if (enable_rotate) begin
+        x <= x + (y_shifted ^ {17{z_positive}}) + 17'(x_carry_in);
+        y <= y + (x_shifted ^ {17{z_negative}}) + 17'(y_carry_in);
+        z <= next_z;
+      end
+    end
+
+    // z after the first step is negative unless theta[13:0] is 8192 or more
+    always_ff @(posedge clk) begin
+      if (enable_cordic_first) begin
+        z_negative <= ~theta[13];
+        z_positive <= theta[13];
+      end else if (enable_rotate) begin
+        z_negative <= next_z[19];
+        z_positive <= ~next_z[19];
       end
     end
 
