@@ -159,24 +159,31 @@ module tone_lane
     return x[17:0];
   endfunction
 
-  function automatic logic [35:0] leading_one(input logic [35:0] x);
-    logic [35:0] lead;
-    logic        above;
-    above = 1'b0;
-    for (int i = 35; i >= 0; i--) begin
-      lead[i] = x[i] & ~above;
-      above = above | x[i];
-    end
-    return lead;
+  function automatic logic [34:0] majority(input logic [34:0] x, input logic [34:0] y, input logic [34:0] z);
+    return (x & y) | (x & z) | (y & z);
   endfunction
 
+  // Bit i is set if any bit of x above i is set. For a one-hot x this is x - 1.
+  function automatic logic [35:0] any_above(input logic [35:0] x);
+    logic [35:0] above;
+    for (int i = 0; i < 36; i++) begin
+      above[i] = |(x >> (i + 1));
+    end
+    return above;
+  endfunction
+
+  function automatic logic [35:0] leading_one(input logic [35:0] x);
+    return x & ~any_above(x);
+  endfunction
+
+  // Encoder of the leading one, so that no priority chain forms
   function automatic logic [5:0] bit_length(input logic [35:0] x);
-    logic [5:0] length;
+    logic [35:0] lead;
+    logic [5:0]  length;
+    lead = leading_one(x);
     length = 6'd0;
     for (int i = 0; i < 36; i++) begin
-      if (x[i]) begin
-        length = 6'(i + 1);
-      end
+      length |= lead[i] ? 6'(i + 1) : 6'd0;
     end
     return length;
   endfunction
@@ -269,37 +276,47 @@ module tone_lane
     .gated_clk  (lane_clk)
   );
 
-  // Tone cycle counter and its decode
+  // Tone cycle tokens
 
-  logic [4:0]  count;
-  logic [4:0]  count_next;
-  logic [31:0] slot;
-  logic [63:0] tick;
+  logic [63:1] tick;
 
-  assign count_next = start ? 5'd1 : count + 5'd1;
-
-  // live[0] marks a tone in cycles 1 to 31 of its life, live[1] a tone in cycles 32 to 63
+  // One token a tone walks up tick, so that every decode is a register of its own.
+  // live[0] marks a tone in cycles 1 to 31 of its life, live[1] a tone in cycles 32 to 63.
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
-      count <= 5'd0;
-      slot <= 32'd0;
+      tick <= '0;
       live <= 2'b00;
     end else begin
-      count <= count_next;
-      slot <= 32'd1 << count_next;
+      tick <= {tick[62:1], start};
       if (start) begin
         live[0] <= 1'b1;
-      end else if (count == 5'd31) begin
+      end else if (tick[31]) begin
         live[0] <= 1'b0;
       end
-      if (count == 5'd31) begin
-        live[1] <= live[0];
+      if (tick[31] | tick[63]) begin
+        live[1] <= tick[31];
       end
     end
   end
 
-  for (genvar c = 0; c < 64; c++) begin : gen_tick
-    assign tick[c] = slot[c % 32] & live[c / 32];
+  // Tone parameters, stable while tones are in the lane, copied at each start for fanout
+
+  logic [1:0]  tone_mode;
+  logic [31:0] tone_sigma2;
+  logic [15:0] tone_cos0;
+  logic [15:0] tone_sin0;
+  logic [15:0] tone_cos1;
+  logic [15:0] tone_sin1;
+
+  always_ff @(posedge lane_clk) begin
+    if (start) begin
+      tone_mode <= mode;
+      tone_sigma2 <= sigma2;
+      tone_cos0 <= cos0;
+      tone_sin0 <= sin0;
+      tone_cos1 <= cos1;
+      tone_sin1 <= sin1;
+    end
   end
 
   // Bus captures
@@ -359,8 +376,8 @@ module tone_lane
 
     assign estimate_a = interpolate_upper ? interpolate_a[64 + 16*i +: 16] : interpolate_a[16*i +: 16];
     assign estimate_b = interpolate_upper ? interpolate_b[64 + 16*i +: 16] : interpolate_b[16*i +: 16];
-    assign twice = (mode == 2'd2) ? estimate_b : estimate_a;
-    assign once = (mode == 2'd1) ? estimate_b : estimate_a;
+    assign twice = (tone_mode == 2'd2) ? estimate_b : estimate_a;
+    assign once = (tone_mode == 2'd1) ? estimate_b : estimate_a;
     assign rounded = times21845[i] + (times21845[i][32] ? 33'sd32767 : 33'sd32768);
     assign narrow = 17'(rounded >>> 16);
     assign interpolated = sat16(51'(narrow));
@@ -654,13 +671,13 @@ module tone_lane
     // Derotation: X.I cs, X.Q sn, X.Q cs, X.I sn
     if (tick[T_DEROTATE_0]) begin
       operand_a[M_DEROTATE_0[0]] |= 18'(x0_i);
-      operand_b[M_DEROTATE_0[0]] |= 18'($signed(cos0));
+      operand_b[M_DEROTATE_0[0]] |= 18'($signed(tone_cos0));
       operand_a[M_DEROTATE_0[1]] |= 18'(x0_q);
-      operand_b[M_DEROTATE_0[1]] |= 18'($signed(sin0));
+      operand_b[M_DEROTATE_0[1]] |= 18'($signed(tone_sin0));
       operand_a[M_DEROTATE_0[2]] |= 18'(x0_q);
-      operand_b[M_DEROTATE_0[2]] |= 18'($signed(cos0));
+      operand_b[M_DEROTATE_0[2]] |= 18'($signed(tone_cos0));
       operand_a[M_DEROTATE_0[3]] |= 18'(x0_i);
-      operand_b[M_DEROTATE_0[3]] |= 18'($signed(sin0));
+      operand_b[M_DEROTATE_0[3]] |= 18'($signed(tone_sin0));
       issue[M_DEROTATE_0[0]] = 1'b1;
       issue[M_DEROTATE_0[1]] = 1'b1;
       issue[M_DEROTATE_0[2]] = 1'b1;
@@ -668,13 +685,13 @@ module tone_lane
     end
     if (tick[T_DEROTATE_1]) begin
       operand_a[M_DEROTATE_1[0]] |= 18'(x1_i);
-      operand_b[M_DEROTATE_1[0]] |= 18'($signed(cos1));
+      operand_b[M_DEROTATE_1[0]] |= 18'($signed(tone_cos1));
       operand_a[M_DEROTATE_1[1]] |= 18'(x1_q);
-      operand_b[M_DEROTATE_1[1]] |= 18'($signed(sin1));
+      operand_b[M_DEROTATE_1[1]] |= 18'($signed(tone_sin1));
       operand_a[M_DEROTATE_1[2]] |= 18'(x1_q);
-      operand_b[M_DEROTATE_1[2]] |= 18'($signed(cos1));
+      operand_b[M_DEROTATE_1[2]] |= 18'($signed(tone_cos1));
       operand_a[M_DEROTATE_1[3]] |= 18'(x1_i);
-      operand_b[M_DEROTATE_1[3]] |= 18'($signed(sin1));
+      operand_b[M_DEROTATE_1[3]] |= 18'($signed(tone_sin1));
       issue[M_DEROTATE_1[0]] = 1'b1;
       issue[M_DEROTATE_1[1]] = 1'b1;
       issue[M_DEROTATE_1[2]] = 1'b1;
@@ -717,6 +734,18 @@ module tone_lane
     logic signed [18:0] low_high;
     logic signed [18:0] high_low;
     logic signed [17:0] high_high;
+    logic        [35:0] outer;
+    logic        [35:0] middle_low;
+    logic        [35:0] middle_high;
+    logic        [35:0] row_sum;
+    logic        [35:0] row_carry;
+
+    // high_high and low_low do not overlap, so they join without an adder
+    assign outer = {high_high, low_low};
+    assign middle_low = 36'(low_high) <<< 9;
+    assign middle_high = 36'(high_low) <<< 9;
+    assign row_sum = outer ^ middle_low ^ middle_high;
+    assign row_carry = {majority(outer[34:0], middle_low[34:0], middle_high[34:0]), 1'b0};
 
     always_ff @(posedge lane_clk) begin
       if (issue[m]) begin
@@ -730,7 +759,7 @@ module tone_lane
         high_high <= $signed(left[17:9]) * $signed(right[17:9]);
       end
       if (product_load[m]) begin
-        product[m] <= (36'(high_high) <<< 18) + ((36'(low_high) + 36'(high_low)) <<< 9) + 36'(low_low);
+        product[m] <= row_sum + row_carry;
       end
     end
   end
@@ -739,16 +768,24 @@ module tone_lane
 
   logic signed [35:0] sum [8];
 
+  // The three terms meet in a carry-save row, so that one carry chain remains. A
+  // subtracted product enters inverted, with its +1 in the free low carry bit.
   for (genvar s = 0; s < 8; s++) begin : gen_sum
-    logic signed [35:0] base;
-    logic signed [35:0] second;
+    logic [35:0] base;
+    logic [35:0] first;
+    logic [35:0] second;
+    logic [35:0] row_sum;
+    logic [35:0] row_carry;
 
-    assign base = tick[SUM_START[s] + 3] ? (SUM_SIGMA[s] ? 36'(sigma2) : 36'sd0) : sum[s];
-    assign second = SUM_MINUS[s] ? -product[SUM_SECOND[s]] : product[SUM_SECOND[s]];
+    assign base = tick[SUM_START[s] + 3] ? (SUM_SIGMA[s] ? 36'(tone_sigma2) : 36'd0) : sum[s];
+    assign first = product[SUM_FIRST[s]];
+    assign second = SUM_MINUS[s] ? ~product[SUM_SECOND[s]] : product[SUM_SECOND[s]];
+    assign row_sum = base ^ first ^ second;
+    assign row_carry = {majority(base[34:0], first[34:0], second[34:0]), SUM_MINUS[s]};
 
     always_ff @(posedge lane_clk) begin
       if (tick[SUM_START[s] + 3] | tick[SUM_START[s] + 4] | tick[SUM_START[s] + 5] | tick[SUM_START[s] + 6]) begin
-        sum[s] <= base + product[SUM_FIRST[s]] + second;
+        sum[s] <= row_sum + row_carry;
       end
     end
   end
@@ -760,6 +797,7 @@ module tone_lane
   logic [5:0]  leading;
   logic [4:0]  sh;
   logic [19:0] block_bias;
+  logic [19:0] block_bias_less;
 
   assign block_magnitude = sum[0] | sum[1];
   assign leading = bit_length(block_magnitude);
@@ -768,10 +806,12 @@ module tone_lane
     if (tick[T_BLOCK_SHIFT]) begin
       sh <= (leading > 6'd16) ? 5'(leading - 6'd16) : 5'd0;
       block_bias <= 20'(leading_one(block_magnitude) >> 16);
+      block_bias_less <= 20'(any_above(block_magnitude) >> 16);
     end
   end
 
-  // Block narrowing: rounding bias, shift by sh, saturation. Lanes 0 to 3 take
+  // Block narrowing: rounding bias, shift by sh, saturation. A negative value takes
+  // the bias less one, which is zero along with the bias when sh is zero. Lanes 0 to 3 take
   // A', D', C.I, C.Q at T_SCALE_GRAM and M0.I, M0.Q, M1.I, M1.Q at T_SCALE_MATCH.
 
   logic signed [36:0] block_biased [4];
@@ -782,14 +822,12 @@ module tone_lane
 
   for (genvar k = 0; k < 4; k++) begin : gen_block
     logic signed [35:0] value;
-    logic               borrow;
 
     assign value = tick[T_SCALE_GRAM] ? sum[k] : sum[k+4];
-    assign borrow = value[35] & (sh != 5'd0);
 
     always_ff @(posedge lane_clk) begin
       if (tick[T_SCALE_GRAM] | tick[T_SCALE_MATCH]) begin
-        block_biased[k] <= 37'(value) + 37'(block_bias) - 37'(borrow);
+        block_biased[k] <= 37'(value) + 37'(value[35] ? block_bias_less : block_bias);
       end
       if (tick[T_SCALE_GRAM + 1] | tick[T_SCALE_MATCH + 1]) begin
         block_shifted[k] <= block_biased[k] >>> sh;
@@ -801,7 +839,7 @@ module tone_lane
 
   always_ff @(posedge lane_clk) begin
     if (tick[T_SCALE_GRAM]) begin
-      sigma_biased <= 33'(sigma2) + 33'(block_bias);
+      sigma_biased <= 33'(tone_sigma2) + 33'(block_bias);
     end
     if (tick[T_SCALE_GRAM + 1]) begin
       sigma_shifted <= sigma_biased >> sh;
@@ -827,10 +865,18 @@ module tone_lane
   logic signed [35:0] det;
   logic        [31:0] den0;
   logic        [31:0] den1;
+  logic        [35:0] det_negated;
+  logic        [35:0] det_sum;
+  logic        [35:0] det_carry;
+
+  // det = ~(~(a d) + cI^2 + cQ^2), one carry-save row and one carry chain
+  assign det_negated = ~product[M_DET[0]];
+  assign det_sum = det_negated ^ product[M_DET[1]] ^ product[M_DET[2]];
+  assign det_carry = {majority(det_negated[34:0], product[M_DET[1]][34:0], product[M_DET[2]][34:0]), 1'b0};
 
   always_ff @(posedge lane_clk) begin
     if (tick[T_DET + 3]) begin
-      det <= product[M_DET[0]] - product[M_DET[1]] - product[M_DET[2]];
+      det <= ~(det_sum + det_carry);
     end
     if (tick[T_DEN + 3]) begin
       den0 <= product[M_DEN[0]][31:0];
@@ -859,6 +905,7 @@ module tone_lane
   logic        [16:0] normalise_seed;
   logic        [5:0]  p_det;
   logic        [30:0] round_det;
+  logic        [30:0] round_det_less;
   logic        [5:0]  p_0;
   logic        [5:0]  p_1;
   logic               zero_0;
@@ -868,7 +915,7 @@ module tone_lane
   assign normalise_0 = tick[T_RECIP_0_SEED];
   assign normalise_1 = tick[T_RECIP_1_SEED];
   assign normalise_input = normalise_det ? det : (normalise_0 ? 36'(den0) : 36'(den1));
-  assign normalise_positive = (normalise_input > 36'sd0);
+  assign normalise_positive = ~normalise_input[35] & (|normalise_input);
   assign normalise_length = normalise_positive ? bit_length(36'(normalise_input)) : 6'd1;
   assign normalise_lead = normalise_positive ? 32'(leading_one(36'(normalise_input))) : 32'd1;
   assign normalise_f = normalise_shifted[17] ? 17'h1ffff : normalise_shifted[16:0];
@@ -886,6 +933,7 @@ module tone_lane
     end
     if (tick[T_RECIP_DET_SEED + 1]) begin
       round_det <= normalise_bias;
+      round_det_less <= 31'(any_above(36'(normalise_bias)));
     end
     if (tick[T_RECIP_DET_SEED + 2] | tick[T_RECIP_0_SEED + 2] | tick[T_RECIP_1_SEED + 2]) begin
       normalise_shifted <= 18'(normalise_biased >> normalise_amount);
@@ -1002,6 +1050,9 @@ module tone_lane
   logic signed [35:0] adjugate_second;
   logic signed [35:0] adjugate_third;
   logic signed [35:0] adjugate_sum;
+  logic        [35:0] adjugate_subtrahend;
+  logic        [35:0] adjugate_row_sum;
+  logic        [35:0] adjugate_row_carry;
   logic        [4:0]  adjugate_amount;
   logic signed [50:0] adjugate_biased;
   logic signed [50:0] adjugate_shifted;
@@ -1038,14 +1089,17 @@ module tone_lane
   end
 
   assign adjugate_amount = 5'(p_det - 6'd1);
+  assign adjugate_subtrahend = ~adjugate_second;
+  assign adjugate_row_sum = adjugate_first ^ adjugate_subtrahend ^ adjugate_third;
+  assign adjugate_row_carry = {majority(adjugate_first[34:0], adjugate_subtrahend[34:0], adjugate_third[34:0]), 1'b1};
   assign adjugate_narrow = sat18(adjugate_shifted);
 
   always_ff @(posedge lane_clk) begin
     if (adjugate_sum_load) begin
-      adjugate_sum <= adjugate_first - adjugate_second + adjugate_third;
+      adjugate_sum <= adjugate_row_sum + adjugate_row_carry;
     end
     if (adjugate_bias_load) begin
-      adjugate_biased <= (51'(adjugate_sum) <<< 14) + 51'(round_det) - 51'(adjugate_sum[35] & (adjugate_amount != 5'd0));
+      adjugate_biased <= (51'(adjugate_sum) <<< 14) + 51'(adjugate_sum[35] ? round_det_less : round_det);
     end
     if (adjugate_shift_load) begin
       adjugate_shifted <= adjugate_biased >>> adjugate_amount;
