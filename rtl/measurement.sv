@@ -1,9 +1,11 @@
 // Measurement: slicing, per-RB and per-symbol sums, accumulator updates.
 // Each tone is sliced in two cycles, and then one two-stage multiplier per
 // layer forms its eight products in eight consecutive cycles, which are
-// summed into the RB and symbol registers. After an RB's last tone its sums
-// go to the accumulator store, and after a symbol's last tone its phase sums
-// go to the phase tracker. Tones must come at least eight cycles apart.
+// summed into the RB and symbol registers, the low half of each sum in the
+// product's cycle and the high half with its carry one cycle later. After an
+// RB's last tone its sums go to the accumulator store, and after a symbol's
+// last tone its phase sums go to the phase tracker. Tones must come at least
+// ten cycles apart.
 module measurement (
   input  logic               clk,
   input  logic               rst_n,
@@ -53,13 +55,13 @@ module measurement (
 );
 
   // Tone pipeline, stage[k] is cycle k+1 after eq_valid
-  logic [11:0] stage;
+  logic [12:0] stage;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage <= '0;
     end else begin
-      stage <= {stage[10:0], eq_valid};
+      stage <= {stage[11:0], eq_valid};
     end
   end
 
@@ -140,7 +142,7 @@ module measurement (
   end
 
   // Products per layer, one per cycle:
-  // eI eI, eQ eQ, dI dI, dQ dQ, eI dI, eQ dQ, eQ dI, eI dQ
+  // eI eI, eQ eQ, dI dI, dQ dQ, eI dI, eQ dQ, eQ dI, eI (-dQ)
   logic [7:0] issue;
   logic [7:0] accumulate;
   logic       operand_load;
@@ -159,6 +161,30 @@ module measurement (
   logic        [39:0] rb_signal [2];
   logic signed [39:0] rb_cross [2];
 
+  // Sum controls, sums in the order error, signal, cross, dd, pi
+  logic [4:0] load_low;
+  logic [4:0] add_low;
+  logic [4:0] load_high;
+  logic [4:0] add_high;
+
+  assign load_low = {accumulate[6] & mac_first_symbol, accumulate[2] & mac_first_symbol,
+                     accumulate[4] & mac_first_rb, accumulate[2] & mac_first_rb, accumulate[0] & mac_first_rb};
+  assign add_low = {(accumulate[6] & ~mac_first_symbol) | accumulate[7],
+                    (accumulate[2] & ~mac_first_symbol) | accumulate[3],
+                    (accumulate[4] & ~mac_first_rb) | accumulate[5],
+                    (accumulate[2] & ~mac_first_rb) | accumulate[3],
+                    (accumulate[0] & ~mac_first_rb) | accumulate[1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_high <= '0;
+      add_high <= '0;
+    end else begin
+      load_high <= load_low;
+      add_high <= add_low;
+    end
+  end
+
   for (genvar layer = 0; layer < 2; layer++) begin : gen_layer
 
     logic signed [15:0] error_i;
@@ -170,6 +196,11 @@ module measurement (
     assign error_q = error[2*layer+1];
     assign decision_i = 16'(decision[2*layer]);
     assign decision_q = 16'(decision[2*layer+1]);
+
+    // The last product is eI (-dQ), so that sum_pi only adds
+    logic signed [15:0] negative_decision_q;
+
+    assign negative_decision_q = -decision_q;
 
     // Operand registers
     logic signed [15:0] operand_a;
@@ -184,74 +215,82 @@ module measurement (
         operand_b <= ({16{issue[0]}} & error_i)
                    | ({16{issue[1]}} & error_q)
                    | ({16{issue[2] | issue[4] | issue[6]}} & decision_i)
-                   | ({16{issue[3] | issue[5] | issue[7]}} & decision_q);
+                   | ({16{issue[3] | issue[5]}} & decision_q)
+                   | ({16{issue[7]}} & negative_decision_q);
       end
     end
 
-    // Multiplier, partial products by byte of operand b
-    logic signed [23:0] partial_high;
-    logic signed [24:0] partial_low;
+    // Multiplier, partial products by nibble of operand b
+    logic signed [19:0] partial_high;
+    logic signed [20:0] partial_low [3];
     logic signed [31:0] product;
 
     always_ff @(posedge clk) begin
       if (partial_load) begin
-        partial_high <= operand_a * signed'(operand_b[15:8]);
-        partial_low <= operand_a * signed'({1'b0, operand_b[7:0]});
+        partial_high <= operand_a * signed'(operand_b[15:12]);
+        for (int k = 0; k < 3; k++) begin
+          partial_low[k] <= operand_a * signed'({1'b0, operand_b[4*k +: 4]});
+        end
       end
     end
 
     always_ff @(posedge clk) begin
       if (product_load) begin
-        product <= (32'(partial_high) <<< 8) + 32'(partial_low);
+        product <= (32'(partial_high) <<< 12) + (32'(partial_low[2]) <<< 8) + (32'(partial_low[1]) <<< 4)
+                 + 32'(partial_low[0]);
       end
     end
 
-    // Sums over the RB and over the symbol
+    // Sums over the RB and over the symbol, in halves of 20 bits
     logic signed [39:0] term;
+    logic        [19:0] term_low;
+    logic        [19:0] term_high;
+    logic        [19:0] low [5];
+    logic        [19:0] high [5];
+    logic        [4:0]  carry;
 
     assign term = 40'(product);
+    assign term_low = term[19:0];
 
     always_ff @(posedge clk) begin
-      if (accumulate[0] && mac_first_rb) begin
-        rb_error[layer] <= term;
-      end else if (accumulate[0] || accumulate[1]) begin
-        rb_error[layer] <= rb_error[layer] + term;
+      if (|accumulate) begin
+        term_high <= term[39:20];
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (accumulate[2] && mac_first_rb) begin
-        rb_signal[layer] <= term;
-      end else if (accumulate[2] || accumulate[3]) begin
-        rb_signal[layer] <= rb_signal[layer] + term;
+    for (genvar index = 0; index < 5; index++) begin : gen_sum
+      logic [20:0] low_sum;
+
+      assign low_sum = {1'b0, low[index]} + {1'b0, term_low};
+
+      always_ff @(posedge clk) begin
+        if (load_low[index]) begin
+          low[index] <= term[19:0];
+        end else if (add_low[index]) begin
+          low[index] <= low_sum[19:0];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (add_low[index]) begin
+          carry[index] <= low_sum[20];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (load_high[index]) begin
+          high[index] <= term_high;
+        end else if (add_high[index]) begin
+          high[index] <= high[index] + term_high + 20'(carry[index]);
+        end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (accumulate[4] && mac_first_rb) begin
-        rb_cross[layer] <= term;
-      end else if (accumulate[4] || accumulate[5]) begin
-        rb_cross[layer] <= rb_cross[layer] + term;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (accumulate[2] && mac_first_symbol) begin
-        sum_dd[layer] <= term;
-      end else if (accumulate[2] || accumulate[3]) begin
-        sum_dd[layer] <= sum_dd[layer] + term;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (accumulate[6] && mac_first_symbol) begin
-        sum_pi[layer] <= term;
-      end else if (accumulate[6]) begin
-        sum_pi[layer] <= sum_pi[layer] + term;
-      end else if (accumulate[7]) begin
-        sum_pi[layer] <= sum_pi[layer] - term;
-      end
-    end
+    assign rb_error[layer] = {high[0], low[0]};
+    assign rb_signal[layer] = {high[1], low[1]};
+    assign rb_cross[layer] = {high[2], low[2]};
+    assign sum_dd[layer] = {high[3], low[3]};
+    assign sum_pi[layer] = {high[4], low[4]};
 
   end
 
@@ -279,7 +318,7 @@ module measurement (
       updated_mask <= '0;
     end else begin
       update_valid <= sums_done & mac_last_rb;
-      phase_sums_valid <= sums_done & mac_last_symbol;
+      phase_sums_valid <= stage[12] & mac_last_symbol;
       if (sums_done && mac_last_rb) begin
         mask_stale <= 1'b0;
         if (mask_stale) begin

@@ -1,8 +1,8 @@
 // Slicer of one part of an equalized symbol, in two register stages.
 // We fold a negative value v onto ~v, which slices to the mirrored level, so
-// only the thresholds 2u, 4u, ... above zero are compared. The second stage
-// forms the decision d and the error e = v - d. The value must hold for both
-// stages.
+// only the thresholds 2u, 4u, ... above zero are compared. The first stage
+// keeps the decision magnitude, and the second forms the decision d and the
+// error e = v - d. The value must hold for both stages.
 module slicer (
   input  logic               clk,
   input  logic               load_level,
@@ -48,20 +48,17 @@ module slicer (
     end
   end
 
-  logic [2:0] level_index;
-  logic       negative;
+  logic [12:0] magnitude;
+  logic        negative;
 
   always_ff @(posedge clk) begin
     if (load_level) begin
-      level_index <= index;
+      magnitude <= magnitude_of(modulation, index);
       negative <= value[15];
     end
   end
 
   // Decision and error
-  logic [12:0] magnitude;
-
-  assign magnitude = magnitude_of(modulation, level_index);
 
   always_ff @(posedge clk) begin
     if (load_decision) begin

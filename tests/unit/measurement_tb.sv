@@ -179,7 +179,7 @@ module measurement_tb;
         slots++;
       end else if (kind == "T") begin
         void'($fscanf(file, "%h %h %h %h %h", tone, layer0, layer1, last_rb, last_symbol));
-        repeat ($urandom_range(7, 15)) @(negedge clk);
+        repeat ($urandom_range(9, 15)) @(negedge clk);
         eq_valid = 1'b1;
         eq_tone = 10'(tone);
         eq_layer0 = layer0;
