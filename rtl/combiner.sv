@@ -236,10 +236,14 @@ module combiner (
   end
 
   // Round and saturate
+  // Each beam is written under a constant index, because the synthesis front
+  // end read a variable part-select on the left as a write of beam 0 alone.
   always_ff @(posedge datapath_clk) begin
-    if (stage_valid[4] && stage_last[4]) begin
-      beam_data[32 * stage_beam[4] +: 16] <= narrow(total_i);
-      beam_data[32 * stage_beam[4] + 16 +: 16] <= narrow(total_q);
+    for (int b = 0; b < 4; b++) begin
+      if (stage_valid[4] && stage_last[4] && stage_beam[4] == 2'(b)) begin
+        beam_data[32 * b +: 16] <= narrow(total_i);
+        beam_data[32 * b + 16 +: 16] <= narrow(total_q);
+      end
     end
   end
 
