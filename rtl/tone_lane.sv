@@ -34,70 +34,70 @@ module tone_lane
   localparam int M_GRAM_D [2] = '{2, 3};
   localparam int T_GRAM_CI = 14;
   localparam int M_GRAM_CI [2] = '{0, 1};
-  localparam int T_GRAM_CQ = 13;
+  localparam int T_GRAM_CQ = 14;
   localparam int M_GRAM_CQ [2] = '{4, 5};
-  localparam int T_MATCH_0I = 26;
-  localparam int M_MATCH_0I [2] = '{0, 1};
-  localparam int T_MATCH_0Q = 26;
-  localparam int M_MATCH_0Q [2] = '{4, 5};
-  localparam int T_MATCH_1I = 25;
-  localparam int M_MATCH_1I [2] = '{2, 3};
-  localparam int T_MATCH_1Q = 22;
-  localparam int M_MATCH_1Q [2] = '{4, 5};
-  localparam int T_BLOCK_SHIFT = 18;
-  localparam int T_SCALE_GRAM = 21;
-  localparam int T_SCALE_MATCH = 33;
-  localparam int T_DET = 24;
+  localparam int T_MATCH_0I = 27;
+  localparam int M_MATCH_0I [2] = '{4, 5};
+  localparam int T_MATCH_0Q = 27;
+  localparam int M_MATCH_0Q [2] = '{0, 1};
+  localparam int T_MATCH_1I = 19;
+  localparam int M_MATCH_1I [2] = '{4, 5};
+  localparam int T_MATCH_1Q = 23;
+  localparam int M_MATCH_1Q [2] = '{4, 3};
+  localparam int T_BLOCK_SHIFT = 19;
+  localparam int T_SCALE_GRAM = 22;
+  localparam int T_SCALE_MATCH = 35;
+  localparam int T_DET = 25;
   localparam int M_DET [3] = '{0, 1, 2};
-  localparam int T_DEN = 25;
+  localparam int T_DEN = 26;
   localparam int M_DEN [2] = '{0, 1};
-  localparam int T_RECIP_DET_SEED = 28;
-  localparam int T_RECIP_DET_G1 = 32;
+  localparam int T_RECIP_DET_SEED = 29;
+  localparam int T_RECIP_DET_G1 = 33;
   localparam int M_RECIP_DET_G1 = 0;
-  localparam int T_RECIP_DET_R1 = 36;
+  localparam int T_RECIP_DET_R1 = 37;
   localparam int M_RECIP_DET_R1 = 0;
-  localparam int T_RECIP_DET_G2 = 40;
+  localparam int T_RECIP_DET_G2 = 41;
   localparam int M_RECIP_DET_G2 = 0;
-  localparam int T_RECIP_DET_R2 = 44;
+  localparam int T_RECIP_DET_R2 = 45;
   localparam int M_RECIP_DET_R2 = 4;
-  localparam int T_RECIP_0_SEED = 29;
-  localparam int T_RECIP_0_G1 = 33;
+  localparam int T_RECIP_0_SEED = 30;
+  localparam int T_RECIP_0_G1 = 34;
   localparam int M_RECIP_0_G1 = 0;
-  localparam int T_RECIP_0_R1 = 37;
+  localparam int T_RECIP_0_R1 = 38;
   localparam int M_RECIP_0_R1 = 0;
-  localparam int T_RECIP_0_G2 = 41;
-  localparam int M_RECIP_0_G2 = 0;
+  localparam int T_RECIP_0_G2 = 42;
+  localparam int M_RECIP_0_G2 = 2;
   localparam int T_RECIP_0_R2 = 47;
   localparam int M_RECIP_0_R2 = 2;
-  localparam int T_RECIP_1_SEED = 30;
-  localparam int T_RECIP_1_G1 = 34;
+  localparam int T_RECIP_1_SEED = 31;
+  localparam int T_RECIP_1_G1 = 35;
   localparam int M_RECIP_1_G1 = 0;
-  localparam int T_RECIP_1_R1 = 38;
+  localparam int T_RECIP_1_R1 = 39;
   localparam int M_RECIP_1_R1 = 0;
-  localparam int T_RECIP_1_G2 = 42;
-  localparam int M_RECIP_1_G2 = 2;
-  localparam int T_RECIP_1_R2 = 49;
-  localparam int M_RECIP_1_R2 = 3;
-  localparam int T_ADJ_0I = 36;
+  localparam int T_RECIP_1_G2 = 43;
+  localparam int M_RECIP_1_G2 = 4;
+  localparam int T_RECIP_1_R2 = 48;
+  localparam int M_RECIP_1_R2 = 2;
+  localparam int T_ADJ_0I = 38;
   localparam int M_ADJ_0I [3] = '{3, 1, 2};
-  localparam int T_ADJ_0Q = 37;
+  localparam int T_ADJ_0Q = 39;
   localparam int M_ADJ_0Q [3] = '{3, 2, 1};
-  localparam int T_ADJ_1I = 38;
-  localparam int M_ADJ_1I [3] = '{1, 2, 3};
-  localparam int T_ADJ_1Q = 39;
-  localparam int M_ADJ_1Q [3] = '{0, 1, 2};
-  localparam int T_SCALE_0 = 49;
-  localparam int M_SCALE_0 [2] = '{2, 4};
-  localparam int T_SCALE_1 = 48;
+  localparam int T_ADJ_1I = 40;
+  localparam int M_ADJ_1I [3] = '{0, 2, 1};
+  localparam int T_ADJ_1Q = 41;
+  localparam int M_ADJ_1Q [3] = '{2, 1, 3};
+  localparam int T_SCALE_0 = 50;
+  localparam int M_SCALE_0 [2] = '{0, 4};
+  localparam int T_SCALE_1 = 49;
   localparam int M_SCALE_1 [2] = '{2, 3};
-  localparam int T_DEROTATE_0 = 53;
+  localparam int T_DEROTATE_0 = 54;
   localparam int M_DEROTATE_0 [4] = '{0, 1, 2, 3};
-  localparam int T_DEROTATE_1 = 52;
+  localparam int T_DEROTATE_1 = 53;
   localparam int M_DEROTATE_1 [4] = '{0, 1, 2, 3};
   localparam int T_SINR_0 = 51;
   localparam int M_SINR_0 = 0;
-  localparam int T_SINR_1 = 53;
-  localparam int M_SINR_1 = 4;
+  localparam int T_SINR_1 = 52;
+  localparam int M_SINR_1 = 0;
 
   // Fixed cycles of the bus captures and the interpolation
   localparam int T_BEAMS = 3;
@@ -764,28 +764,27 @@ module tone_lane
     end
   end
 
-  // Gram and matched-filter sums, the first product pair loading sigma2 or zero
+  // Gram and matched-filter sums, the first product pair adding to sigma2 or zero
 
   logic signed [35:0] sum [8];
 
-  // The three terms meet in a carry-save row, so that one carry chain remains. A
-  // subtracted product enters inverted, with its +1 in the free low carry bit.
+  // Each product pair is added in its own stage, and the sum takes the pair a cycle later
   for (genvar s = 0; s < 8; s++) begin : gen_sum
-    logic [35:0] base;
-    logic [35:0] first;
-    logic [35:0] second;
-    logic [35:0] row_sum;
-    logic [35:0] row_carry;
+    logic signed [35:0] pair;
+    logic signed [35:0] base;
 
-    assign base = tick[SUM_START[s] + 3] ? (SUM_SIGMA[s] ? 36'(tone_sigma2) : 36'd0) : sum[s];
-    assign first = product[SUM_FIRST[s]];
-    assign second = SUM_MINUS[s] ? ~product[SUM_SECOND[s]] : product[SUM_SECOND[s]];
-    assign row_sum = base ^ first ^ second;
-    assign row_carry = {majority(base[34:0], first[34:0], second[34:0]), SUM_MINUS[s]};
+    assign base = tick[SUM_START[s] + 4] ? (SUM_SIGMA[s] ? 36'(tone_sigma2) : 36'sd0) : sum[s];
 
     always_ff @(posedge lane_clk) begin
       if (tick[SUM_START[s] + 3] | tick[SUM_START[s] + 4] | tick[SUM_START[s] + 5] | tick[SUM_START[s] + 6]) begin
-        sum[s] <= row_sum + row_carry;
+        if (SUM_MINUS[s]) begin
+          pair <= product[SUM_FIRST[s]] - product[SUM_SECOND[s]];
+        end else begin
+          pair <= product[SUM_FIRST[s]] + product[SUM_SECOND[s]];
+        end
+      end
+      if (tick[SUM_START[s] + 4] | tick[SUM_START[s] + 5] | tick[SUM_START[s] + 6] | tick[SUM_START[s] + 7]) begin
+        sum[s] <= base + pair;
       end
     end
   end
@@ -1040,9 +1039,11 @@ module tone_lane
     end
   end
 
-  // Adjugate: sum of three products, then nar(u, q, 18) as rnd(u 2^14, p - 1),
-  // with the rounding bias 2^(p-2) of det's normalisation
+  // Adjugate: sum of three products through a registered carry-save row, then
+  // nar(u, q, 18) as rnd(u 2^14, p - 1), with the rounding bias 2^(p-2) of det's
+  // normalisation
 
+  logic               adjugate_row_load;
   logic               adjugate_sum_load;
   logic               adjugate_bias_load;
   logic               adjugate_shift_load;
@@ -1053,14 +1054,17 @@ module tone_lane
   logic        [35:0] adjugate_subtrahend;
   logic        [35:0] adjugate_row_sum;
   logic        [35:0] adjugate_row_carry;
+  logic        [35:0] adjugate_partial;
+  logic        [35:0] adjugate_carries;
   logic        [4:0]  adjugate_amount;
   logic signed [50:0] adjugate_biased;
   logic signed [50:0] adjugate_shifted;
   logic        [17:0] adjugate_narrow;
 
-  assign adjugate_sum_load = tick[T_ADJ_0I + 3] | tick[T_ADJ_0Q + 3] | tick[T_ADJ_1I + 3] | tick[T_ADJ_1Q + 3];
-  assign adjugate_bias_load = tick[T_ADJ_0I + 4] | tick[T_ADJ_0Q + 4] | tick[T_ADJ_1I + 4] | tick[T_ADJ_1Q + 4];
-  assign adjugate_shift_load = tick[T_ADJ_0I + 5] | tick[T_ADJ_0Q + 5] | tick[T_ADJ_1I + 5] | tick[T_ADJ_1Q + 5];
+  assign adjugate_row_load = tick[T_ADJ_0I + 3] | tick[T_ADJ_0Q + 3] | tick[T_ADJ_1I + 3] | tick[T_ADJ_1Q + 3];
+  assign adjugate_sum_load = tick[T_ADJ_0I + 4] | tick[T_ADJ_0Q + 4] | tick[T_ADJ_1I + 4] | tick[T_ADJ_1Q + 4];
+  assign adjugate_bias_load = tick[T_ADJ_0I + 5] | tick[T_ADJ_0Q + 5] | tick[T_ADJ_1I + 5] | tick[T_ADJ_1Q + 5];
+  assign adjugate_shift_load = tick[T_ADJ_0I + 6] | tick[T_ADJ_0Q + 6] | tick[T_ADJ_1I + 6] | tick[T_ADJ_1Q + 6];
 
   always_comb begin
     adjugate_first = '0;
@@ -1095,8 +1099,12 @@ module tone_lane
   assign adjugate_narrow = sat18(adjugate_shifted);
 
   always_ff @(posedge lane_clk) begin
+    if (adjugate_row_load) begin
+      adjugate_partial <= adjugate_row_sum;
+      adjugate_carries <= adjugate_row_carry;
+    end
     if (adjugate_sum_load) begin
-      adjugate_sum <= adjugate_row_sum + adjugate_row_carry;
+      adjugate_sum <= adjugate_partial + adjugate_carries;
     end
     if (adjugate_bias_load) begin
       adjugate_biased <= (51'(adjugate_sum) <<< 14) + 51'(adjugate_sum[35] ? round_det_less : round_det);
@@ -1104,16 +1112,16 @@ module tone_lane
     if (adjugate_shift_load) begin
       adjugate_shifted <= adjugate_biased >>> adjugate_amount;
     end
-    if (tick[T_ADJ_0I + 6]) begin
+    if (tick[T_ADJ_0I + 7]) begin
       uq0_i <= adjugate_narrow;
     end
-    if (tick[T_ADJ_0Q + 6]) begin
+    if (tick[T_ADJ_0Q + 7]) begin
       uq0_q <= adjugate_narrow;
     end
-    if (tick[T_ADJ_1I + 6]) begin
+    if (tick[T_ADJ_1I + 7]) begin
       uq1_i <= adjugate_narrow;
     end
-    if (tick[T_ADJ_1Q + 6]) begin
+    if (tick[T_ADJ_1Q + 7]) begin
       uq1_q <= adjugate_narrow;
     end
   end

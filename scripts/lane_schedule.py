@@ -20,6 +20,14 @@ DOC = ROOT / "doc" / "lane_schedule.rst"
 H0_READY = 10
 H1_READY = 11
 
+# Cycles from the start of a Gram or matched-filter operation to its sum in the lane register:
+# products of beam 3 in cycle start + 6, their pair sum, then the accumulation
+SUM_READY = 8
+
+# Cycles from the start of an adjugate operation to nar(u, q, 18) in its lane register:
+# products in cycle start + 3, carry-save row, sum, bias, shift, saturation
+ADJUGATE_READY = 8
+
 
 class Task:
     """One operation with a fixed reservation table relative to its start."""
@@ -67,16 +75,16 @@ def lane_tasks():
     match_names = [name for name, *_ in gram[4:]]
 
     tasks.append(Task("block_shift", "sh from the leading one of A' | D'",
-                      after=[("gram_a", 7), ("gram_d", 7)],
-                      within=[("gram_a", 35), ("gram_d", 35)]))
+                      after=[("gram_a", SUM_READY), ("gram_d", SUM_READY)],
+                      within=[("gram_a", SUM_READY + 28), ("gram_d", SUM_READY + 28)]))
     tasks.append(Task("scale_gram", "a, d, c, s2 = rnd(., sh) and saturate",
                       units=[("block_narrow", 0)],
-                      after=[("block_shift", 1)] + [(name, 7) for name in gram_names],
-                      within=[("block_shift", 31)] + [(name, 35) for name in gram_names]))
+                      after=[("block_shift", 1)] + [(name, SUM_READY) for name in gram_names],
+                      within=[("block_shift", 31)] + [(name, SUM_READY + 28) for name in gram_names]))
     tasks.append(Task("scale_match", "m0, m1 = nar(., sh, 18)",
                       units=[("block_narrow", 0)],
-                      after=[("block_shift", 1)] + [(name, 7) for name in match_names],
-                      within=[("block_shift", 31)] + [(name, 35) for name in match_names]))
+                      after=[("block_shift", 1)] + [(name, SUM_READY) for name in match_names],
+                      within=[("block_shift", 31)] + [(name, SUM_READY + 28) for name in match_names]))
 
     tasks.append(Task("det", "det = a d - c.I^2 - c.Q^2",
                       [(0, 0, "a", "d"), (1, 0, "cI", "cI"), (2, 0, "cQ", "cQ")],
@@ -111,15 +119,18 @@ def lane_tasks():
     for name, text, pairs in adjugate:
         products = [(role, 0, a, b) for role, (a, b) in enumerate(pairs)]
         tasks.append(Task(name, text + ", then nar(., q, 18)", products, [("adjugate_narrow", 3)],
-                          after=[("scale_gram", 3), ("scale_match", 3), ("recip_det_seed", -3)],
-                          within=[("scale_gram", 34), ("scale_match", 34), ("recip_det_seed", 27)]))
+                          after=[("scale_gram", 3), ("scale_match", 3), ("recip_det_seed", 5 - ADJUGATE_READY)],
+                          within=[("scale_gram", 34), ("scale_match", 34),
+                                  ("recip_det_seed", 34 - ADJUGATE_READY)]))
 
     for layer in range(2):
         tasks.append(Task(f"scale_{layer}", f"X{layer} = nar(nar(u{layer}, q, 18) r, 19, 16)",
                           [(0, 0, f"uq{layer}I", "r_det"), (1, 0, f"uq{layer}Q", "r_det")],
                           [("scale_narrow", 3)],
-                          after=[("recip_det_r2", 4), (f"adj_{layer}i", 7), (f"adj_{layer}q", 7)],
-                          within=[("recip_det_seed", 35), (f"adj_{layer}i", 38), (f"adj_{layer}q", 38)]))
+                          after=[("recip_det_r2", 4), (f"adj_{layer}i", ADJUGATE_READY),
+                                 (f"adj_{layer}q", ADJUGATE_READY)],
+                          within=[("recip_det_seed", 35), (f"adj_{layer}i", ADJUGATE_READY + 31),
+                                  (f"adj_{layer}q", ADJUGATE_READY + 31)]))
         tasks.append(Task(f"derotate_{layer}", f"Xr{layer} = X{layer} (cs, -sn), nar(., 15, 16)",
                           [(0, 0, f"X{layer}I", f"cos{layer}"), (1, 0, f"X{layer}Q", f"sin{layer}"),
                            (2, 0, f"X{layer}Q", f"cos{layer}"), (3, 0, f"X{layer}I", f"sin{layer}")],
@@ -490,7 +501,7 @@ UNITS = {
     "normalise": "p = bitlen, f and the seed, four stages",
     "correction": "g = nar(2^34 - f r, 17, 18), one stage",
     "refine": "r = usat(rnd(r g, 16), 17), one stage",
-    "adjugate_narrow": "sum of three products, then nar(., q, 18), four stages",
+    "adjugate_narrow": "sum of three products, then nar(., q, 18), five stages",
     "scale_narrow": "nar(., 19, 16) of two products, one stage",
     "derotate_narrow": "two sums, then nar(., 15, 16), two stages",
     "sinr_narrow": "rnd(v, k), subtraction of 16 and usat, three stages",
