@@ -28,75 +28,75 @@ module tone_lane
 
   // Reservation table, checked against scripts/lane_schedule.py by scripts/check_lane_schedule.py
   localparam int MULTIPLIERS = 6;
-  localparam int T_GRAM_A = 10;
+  localparam int T_GRAM_A = 11;
   localparam int M_GRAM_A [2] = '{0, 1};
-  localparam int T_GRAM_D = 11;
+  localparam int T_GRAM_D = 12;
   localparam int M_GRAM_D [2] = '{2, 3};
-  localparam int T_GRAM_CI = 14;
+  localparam int T_GRAM_CI = 15;
   localparam int M_GRAM_CI [2] = '{0, 1};
-  localparam int T_GRAM_CQ = 14;
+  localparam int T_GRAM_CQ = 15;
   localparam int M_GRAM_CQ [2] = '{4, 5};
-  localparam int T_MATCH_0I = 27;
+  localparam int T_MATCH_0I = 28;
   localparam int M_MATCH_0I [2] = '{4, 5};
-  localparam int T_MATCH_0Q = 27;
+  localparam int T_MATCH_0Q = 28;
   localparam int M_MATCH_0Q [2] = '{0, 1};
-  localparam int T_MATCH_1I = 19;
+  localparam int T_MATCH_1I = 20;
   localparam int M_MATCH_1I [2] = '{4, 5};
-  localparam int T_MATCH_1Q = 23;
+  localparam int T_MATCH_1Q = 24;
   localparam int M_MATCH_1Q [2] = '{4, 3};
-  localparam int T_BLOCK_SHIFT = 19;
-  localparam int T_SCALE_GRAM = 22;
-  localparam int T_SCALE_MATCH = 35;
-  localparam int T_DET = 25;
+  localparam int T_BLOCK_SHIFT = 20;
+  localparam int T_SCALE_GRAM = 23;
+  localparam int T_SCALE_MATCH = 36;
+  localparam int T_DET = 26;
   localparam int M_DET [3] = '{0, 1, 2};
-  localparam int T_DEN = 26;
+  localparam int T_DEN = 27;
   localparam int M_DEN [2] = '{0, 1};
-  localparam int T_RECIP_DET_SEED = 29;
-  localparam int T_RECIP_DET_G1 = 33;
+  localparam int T_RECIP_DET_SEED = 30;
+  localparam int T_RECIP_DET_G1 = 34;
   localparam int M_RECIP_DET_G1 = 0;
-  localparam int T_RECIP_DET_R1 = 37;
+  localparam int T_RECIP_DET_R1 = 38;
   localparam int M_RECIP_DET_R1 = 0;
-  localparam int T_RECIP_DET_G2 = 41;
+  localparam int T_RECIP_DET_G2 = 42;
   localparam int M_RECIP_DET_G2 = 0;
-  localparam int T_RECIP_DET_R2 = 45;
+  localparam int T_RECIP_DET_R2 = 46;
   localparam int M_RECIP_DET_R2 = 4;
-  localparam int T_RECIP_0_SEED = 30;
-  localparam int T_RECIP_0_G1 = 34;
+  localparam int T_RECIP_0_SEED = 31;
+  localparam int T_RECIP_0_G1 = 35;
   localparam int M_RECIP_0_G1 = 0;
-  localparam int T_RECIP_0_R1 = 38;
+  localparam int T_RECIP_0_R1 = 39;
   localparam int M_RECIP_0_R1 = 0;
-  localparam int T_RECIP_0_G2 = 42;
+  localparam int T_RECIP_0_G2 = 43;
   localparam int M_RECIP_0_G2 = 2;
-  localparam int T_RECIP_0_R2 = 47;
+  localparam int T_RECIP_0_R2 = 48;
   localparam int M_RECIP_0_R2 = 2;
-  localparam int T_RECIP_1_SEED = 31;
-  localparam int T_RECIP_1_G1 = 35;
+  localparam int T_RECIP_1_SEED = 32;
+  localparam int T_RECIP_1_G1 = 36;
   localparam int M_RECIP_1_G1 = 0;
-  localparam int T_RECIP_1_R1 = 39;
+  localparam int T_RECIP_1_R1 = 40;
   localparam int M_RECIP_1_R1 = 0;
-  localparam int T_RECIP_1_G2 = 43;
+  localparam int T_RECIP_1_G2 = 44;
   localparam int M_RECIP_1_G2 = 4;
-  localparam int T_RECIP_1_R2 = 48;
+  localparam int T_RECIP_1_R2 = 49;
   localparam int M_RECIP_1_R2 = 2;
-  localparam int T_ADJ_0I = 38;
+  localparam int T_ADJ_0I = 39;
   localparam int M_ADJ_0I [3] = '{3, 1, 2};
-  localparam int T_ADJ_0Q = 39;
+  localparam int T_ADJ_0Q = 40;
   localparam int M_ADJ_0Q [3] = '{3, 2, 1};
-  localparam int T_ADJ_1I = 40;
+  localparam int T_ADJ_1I = 41;
   localparam int M_ADJ_1I [3] = '{0, 2, 1};
-  localparam int T_ADJ_1Q = 41;
+  localparam int T_ADJ_1Q = 42;
   localparam int M_ADJ_1Q [3] = '{2, 1, 3};
-  localparam int T_SCALE_0 = 50;
+  localparam int T_SCALE_0 = 51;
   localparam int M_SCALE_0 [2] = '{0, 4};
-  localparam int T_SCALE_1 = 49;
+  localparam int T_SCALE_1 = 50;
   localparam int M_SCALE_1 [2] = '{2, 3};
-  localparam int T_DEROTATE_0 = 54;
+  localparam int T_DEROTATE_0 = 55;
   localparam int M_DEROTATE_0 [4] = '{0, 1, 2, 3};
-  localparam int T_DEROTATE_1 = 53;
+  localparam int T_DEROTATE_1 = 54;
   localparam int M_DEROTATE_1 [4] = '{0, 1, 2, 3};
-  localparam int T_SINR_0 = 51;
+  localparam int T_SINR_0 = 52;
   localparam int M_SINR_0 = 0;
-  localparam int T_SINR_1 = 52;
+  localparam int T_SINR_1 = 53;
   localparam int M_SINR_1 = 0;
 
   // Fixed cycles of the bus captures and the interpolation
@@ -301,7 +301,6 @@ module tone_lane
 
   // Tone parameters, stable while tones are in the lane, copied at each start for fanout
 
-  logic [1:0]  tone_mode;
   logic [31:0] tone_sigma2;
   logic [15:0] tone_cos0;
   logic [15:0] tone_sin0;
@@ -310,7 +309,6 @@ module tone_lane
 
   always_ff @(posedge lane_clk) begin
     if (start) begin
-      tone_mode <= mode;
       tone_sigma2 <= sigma2;
       tone_cos0 <= cos0;
       tone_sin0 <= sin0;
@@ -346,59 +344,74 @@ module tone_lane
   end
 
   // Interpolation of four parts a cycle: beams 0 and 1 of layer 0, then of layer 1,
-  // then beams 2 and 3 of layer 0 and of layer 1. The Gram and matched-filter
+  // then beams 2 and 3 of layer 0 and of layer 1. A first stage only picks the
+  // estimates, since its selects reach hundreds of bits. The Gram and matched-filter
   // operations read beams 2 and 3 two cycles after beams 0 and 1, so this costs
   // no latency. Single mode takes P = Q = Ha: nar(3 Ha 21845, 16, 16) is Ha for
   // every 16-bit Ha, so all modes share the path (2P + Q) 21845 = 5 (2P + Q) 4369.
 
   logic               interpolate_layer1;
   logic               interpolate_upper;
+  logic               twice_b;
+  logic               once_b;
   logic [127:0]       interpolate_a;
   logic [127:0]       interpolate_b;
   logic signed [15:0] h0 [8];
   logic signed [15:0] h1 [8];
+  logic signed [15:0] twice [4];
+  logic signed [15:0] once [4];
   logic signed [19:0] times5 [4];
   logic signed [32:0] times21845 [4];
 
-  assign interpolate_layer1 = tick[T_INTERPOLATE + 1] | tick[T_INTERPOLATE + 3];
-  assign interpolate_upper = tick[T_INTERPOLATE + 2] | tick[T_INTERPOLATE + 3];
+  // Selects one cycle ahead, so that they leave registers of their own
+  always_ff @(posedge lane_clk) begin
+    if (start) begin
+      twice_b <= (mode == 2'd2);
+      once_b <= (mode == 2'd1);
+    end
+    if (tick[T_INTERPOLATE - 1] | tick[T_INTERPOLATE] | tick[T_INTERPOLATE + 1] | tick[T_INTERPOLATE + 2]) begin
+      interpolate_layer1 <= tick[T_INTERPOLATE] | tick[T_INTERPOLATE + 2];
+      interpolate_upper <= tick[T_INTERPOLATE + 1] | tick[T_INTERPOLATE + 2];
+    end
+  end
+
   assign interpolate_a = interpolate_layer1 ? est_a1 : est_a0;
   assign interpolate_b = interpolate_layer1 ? est_b1 : est_b0;
 
   for (genvar i = 0; i < 4; i++) begin : gen_interpolate
     logic signed [15:0] estimate_a;
     logic signed [15:0] estimate_b;
-    logic signed [15:0] twice;
-    logic signed [15:0] once;
     logic signed [32:0] rounded;
     logic signed [16:0] narrow;
     logic        [15:0] interpolated;
 
     assign estimate_a = interpolate_upper ? interpolate_a[64 + 16*i +: 16] : interpolate_a[16*i +: 16];
     assign estimate_b = interpolate_upper ? interpolate_b[64 + 16*i +: 16] : interpolate_b[16*i +: 16];
-    assign twice = (tone_mode == 2'd2) ? estimate_b : estimate_a;
-    assign once = (tone_mode == 2'd1) ? estimate_b : estimate_a;
     assign rounded = times21845[i] + (times21845[i][32] ? 33'sd32767 : 33'sd32768);
     assign narrow = 17'(rounded >>> 16);
     assign interpolated = sat16(51'(narrow));
 
     always_ff @(posedge lane_clk) begin
       if (tick[T_INTERPOLATE] | tick[T_INTERPOLATE + 1] | tick[T_INTERPOLATE + 2] | tick[T_INTERPOLATE + 3]) begin
-        times5[i] <= (20'(twice) <<< 3) + (20'(twice) <<< 1) + (20'(once) <<< 2) + 20'(once);
+        twice[i] <= twice_b ? estimate_b : estimate_a;
+        once[i] <= once_b ? estimate_b : estimate_a;
       end
       if (tick[T_INTERPOLATE + 1] | tick[T_INTERPOLATE + 2] | tick[T_INTERPOLATE + 3] | tick[T_INTERPOLATE + 4]) begin
+        times5[i] <= (20'(twice[i]) <<< 3) + (20'(twice[i]) <<< 1) + (20'(once[i]) <<< 2) + 20'(once[i]);
+      end
+      if (tick[T_INTERPOLATE + 2] | tick[T_INTERPOLATE + 3] | tick[T_INTERPOLATE + 4] | tick[T_INTERPOLATE + 5]) begin
         times21845[i] <= 33'(times5[i]) + (33'(times5[i]) <<< 4) + (33'(times5[i]) <<< 8) + (33'(times5[i]) <<< 12);
       end
-      if (tick[T_INTERPOLATE + 2]) begin
+      if (tick[T_INTERPOLATE + 3]) begin
         h0[i] <= interpolated;
       end
-      if (tick[T_INTERPOLATE + 3]) begin
+      if (tick[T_INTERPOLATE + 4]) begin
         h1[i] <= interpolated;
       end
-      if (tick[T_INTERPOLATE + 4]) begin
+      if (tick[T_INTERPOLATE + 5]) begin
         h0[i + 4] <= interpolated;
       end
-      if (tick[T_INTERPOLATE + 5]) begin
+      if (tick[T_INTERPOLATE + 6]) begin
         h1[i + 4] <= interpolated;
       end
     end
@@ -768,12 +781,13 @@ module tone_lane
 
   logic signed [35:0] sum [8];
 
-  // Each product pair is added in its own stage, and the sum takes the pair a cycle later
+  // Each product pair is added in its own stage, and the sum takes the pair a cycle
+  // later. The first pair restarts the sum, chosen after the adders.
   for (genvar s = 0; s < 8; s++) begin : gen_sum
     logic signed [35:0] pair;
-    logic signed [35:0] base;
+    logic signed [35:0] restart;
 
-    assign base = tick[SUM_START[s] + 4] ? (SUM_SIGMA[s] ? 36'(tone_sigma2) : 36'sd0) : sum[s];
+    assign restart = SUM_SIGMA[s] ? 36'(tone_sigma2) + pair : pair;
 
     always_ff @(posedge lane_clk) begin
       if (tick[SUM_START[s] + 3] | tick[SUM_START[s] + 4] | tick[SUM_START[s] + 5] | tick[SUM_START[s] + 6]) begin
@@ -784,7 +798,7 @@ module tone_lane
         end
       end
       if (tick[SUM_START[s] + 4] | tick[SUM_START[s] + 5] | tick[SUM_START[s] + 6] | tick[SUM_START[s] + 7]) begin
-        sum[s] <= base + pair;
+        sum[s] <= tick[SUM_START[s] + 4] ? restart : sum[s] + pair;
       end
     end
   end
@@ -810,8 +824,10 @@ module tone_lane
   end
 
   // Block narrowing: rounding bias, shift by sh, saturation. A negative value takes
-  // the bias less one, which is zero along with the bias when sh is zero. Lanes 0 to 3 take
-  // A', D', C.I, C.Q at T_SCALE_GRAM and M0.I, M0.Q, M1.I, M1.Q at T_SCALE_MATCH.
+  // the bias less one, which is zero along with the bias when sh is zero. Lanes 0 to
+  // 3 take A', D', C.I, C.Q at T_SCALE_GRAM and M0.I, M0.Q, M1.I, M1.Q at
+  // T_SCALE_MATCH. Both sums of a lane are biased and the choice comes after the
+  // adders, since the select reaches hundreds of bits.
 
   logic signed [36:0] block_biased [4];
   logic signed [36:0] block_shifted [4];
@@ -820,13 +836,15 @@ module tone_lane
   logic        [16:0] c_q_next;
 
   for (genvar k = 0; k < 4; k++) begin : gen_block
-    logic signed [35:0] value;
+    logic signed [36:0] gram_biased;
+    logic signed [36:0] match_biased;
 
-    assign value = tick[T_SCALE_GRAM] ? sum[k] : sum[k+4];
+    assign gram_biased = 37'(sum[k]) + 37'(sum[k][35] ? block_bias_less : block_bias);
+    assign match_biased = 37'(sum[k+4]) + 37'(sum[k+4][35] ? block_bias_less : block_bias);
 
     always_ff @(posedge lane_clk) begin
       if (tick[T_SCALE_GRAM] | tick[T_SCALE_MATCH]) begin
-        block_biased[k] <= 37'(value) + 37'(value[35] ? block_bias_less : block_bias);
+        block_biased[k] <= tick[T_SCALE_GRAM] ? gram_biased : match_biased;
       end
       if (tick[T_SCALE_GRAM + 1] | tick[T_SCALE_MATCH + 1]) begin
         block_shifted[k] <= block_biased[k] >>> sh;
@@ -887,13 +905,14 @@ module tone_lane
   // clamps to 1, and a zero denominator is flagged and normalised as 1. The
   // rounding bias 2^(p-2) is the leading one moved down by one.
 
-  logic               normalise_det;
-  logic               normalise_0;
-  logic               normalise_1;
-  logic signed [35:0] normalise_input;
-  logic               normalise_positive;
-  logic        [5:0]  normalise_length;
-  logic        [31:0] normalise_lead;
+  logic signed [35:0] normalise_source [3];
+  logic        [2:0]  normalise_pick;
+  logic        [2:0]  normalise_positive;
+  logic        [5:0]  normalise_length [3];
+  logic        [31:0] normalise_lead [3];
+  logic        [31:0] normalise_value_next;
+  logic        [31:0] normalise_lead_next;
+  logic        [5:0]  normalise_length_next;
   logic        [31:0] normalise_value;
   logic        [30:0] normalise_bias;
   logic        [4:0]  normalise_exponent;
@@ -910,21 +929,38 @@ module tone_lane
   logic               zero_0;
   logic               zero_1;
 
-  assign normalise_det = tick[T_RECIP_DET_SEED];
-  assign normalise_0 = tick[T_RECIP_0_SEED];
-  assign normalise_1 = tick[T_RECIP_1_SEED];
-  assign normalise_input = normalise_det ? det : (normalise_0 ? 36'(den0) : 36'(den1));
-  assign normalise_positive = ~normalise_input[35] & (|normalise_input);
-  assign normalise_length = normalise_positive ? bit_length(36'(normalise_input)) : 6'd1;
-  assign normalise_lead = normalise_positive ? 32'(leading_one(36'(normalise_input))) : 32'd1;
+  // Each source has its own leading-one encoder, and the choice comes after them
+  assign normalise_source[0] = det;
+  assign normalise_source[1] = 36'(den0);
+  assign normalise_source[2] = 36'(den1);
+  assign normalise_pick = {tick[T_RECIP_1_SEED], tick[T_RECIP_0_SEED], tick[T_RECIP_DET_SEED]};
+
+  for (genvar j = 0; j < 3; j++) begin : gen_normalise
+    assign normalise_positive[j] = ~normalise_source[j][35] & (|normalise_source[j]);
+    assign normalise_length[j] = normalise_positive[j] ? bit_length(normalise_source[j]) : 6'd1;
+    assign normalise_lead[j] = normalise_positive[j] ? 32'(leading_one(normalise_source[j])) : 32'd1;
+  end
+
+  always_comb begin
+    normalise_value_next = '0;
+    normalise_lead_next = '0;
+    normalise_length_next = '0;
+    for (int j = 0; j < 3; j++) begin
+      if (normalise_pick[j]) begin
+        normalise_value_next |= normalise_positive[j] ? normalise_source[j][31:0] : 32'd1;
+        normalise_lead_next |= normalise_lead[j];
+        normalise_length_next |= normalise_length[j];
+      end
+    end
+  end
   assign normalise_f = normalise_shifted[17] ? 17'h1ffff : normalise_shifted[16:0];
   assign normalise_seed = seed(normalise_shifted[17] ? 6'd63 : normalise_shifted[15:10]);
 
   always_ff @(posedge lane_clk) begin
-    if (normalise_det | normalise_0 | normalise_1) begin
-      normalise_value <= normalise_positive ? normalise_input[31:0] : 32'd1;
-      normalise_bias <= 31'(normalise_lead >> 1);
-      normalise_exponent <= 5'(normalise_length - 6'd1);
+    if (|normalise_pick) begin
+      normalise_value <= normalise_value_next;
+      normalise_bias <= 31'(normalise_lead_next >> 1);
+      normalise_exponent <= 5'(normalise_length_next - 6'd1);
     end
     if (tick[T_RECIP_DET_SEED + 1] | tick[T_RECIP_0_SEED + 1] | tick[T_RECIP_1_SEED + 1]) begin
       normalise_biased <= {1'b0, normalise_value, 16'd0} + 49'(normalise_bias);
@@ -937,16 +973,16 @@ module tone_lane
     if (tick[T_RECIP_DET_SEED + 2] | tick[T_RECIP_0_SEED + 2] | tick[T_RECIP_1_SEED + 2]) begin
       normalise_shifted <= 18'(normalise_biased >> normalise_amount);
     end
-    if (normalise_det) begin
-      p_det <= normalise_length;
+    if (normalise_pick[0]) begin
+      p_det <= normalise_length[0];
     end
-    if (normalise_0) begin
-      p_0 <= normalise_length;
-      zero_0 <= ~normalise_positive;
+    if (normalise_pick[1]) begin
+      p_0 <= normalise_length[1];
+      zero_0 <= ~normalise_positive[1];
     end
-    if (normalise_1) begin
-      p_1 <= normalise_length;
-      zero_1 <= ~normalise_positive;
+    if (normalise_pick[2]) begin
+      p_1 <= normalise_length[2];
+      zero_1 <= ~normalise_positive[2];
     end
     if (tick[T_RECIP_DET_SEED + 3]) begin
       f_det <= normalise_f;
@@ -1196,6 +1232,7 @@ module tone_lane
   logic        [34:0] bias_0;
   logic        [34:0] bias_1;
   logic signed [35:0] sinr_input;
+  logic        [34:0] sinr_bias;
   logic        [35:0] sinr_biased;
   logic        [5:0]  sinr_amount;
   logic        [35:0] sinr_shifted;
@@ -1219,8 +1256,11 @@ module tone_lane
       shift_1 <= (k_1 > 8'sd35) ? 6'd35 : 6'(k_1);
       bias_1 <= (k_1 > 8'sd35) ? 35'h4_0000_0000 : 35'd1 << (k_1 - 8'sd1);
     end
+    if (tick[T_SINR_0 + 2] | tick[T_SINR_1 + 2]) begin
+      sinr_bias <= tick[T_SINR_0 + 2] ? bias_0 : bias_1;
+    end
     if (tick[T_SINR_0 + 3] | tick[T_SINR_1 + 3]) begin
-      sinr_biased <= 36'(sinr_input) + 36'(tick[T_SINR_0 + 3] ? bias_0 : bias_1);
+      sinr_biased <= 36'(sinr_input) + 36'(sinr_bias);
       sinr_amount <= tick[T_SINR_0 + 3] ? shift_0 : shift_1;
     end
     if (tick[T_SINR_0 + 4] | tick[T_SINR_1 + 4]) begin

@@ -17,8 +17,8 @@ DOC = ROOT / "doc" / "lane_schedule.rst"
 
 # First cycles of the interpolated estimates of layer 0 and 1 in lane registers. Beams 2 and 3
 # come two cycles later, when a Gram or matched-filter operation reads them.
-H0_READY = 10
-H1_READY = 11
+H0_READY = 11
+H1_READY = 12
 
 # Cycles from the start of a Gram or matched-filter operation to its sum in the lane register:
 # products of beam 3 in cycle start + 6, their pair sum, then the accumulation
@@ -516,11 +516,11 @@ FIXED = [
     (7, "interpolation of layer 0, beams 0 and 1"),
     (8, "interpolation of layer 1, beams 0 and 1"),
     (9, "interpolation of layer 0, beams 2 and 3"),
-    (9, "``H0`` of beams 0 and 1 loaded"),
     (10, "interpolation of layer 1, beams 2 and 3"),
-    (10, "``H1`` of beams 0 and 1 loaded"),
-    (11, "``H0`` of beams 2 and 3 loaded"),
-    (12, "``H1`` of beams 2 and 3 loaded"),
+    (10, "``H0`` of beams 0 and 1 loaded"),
+    (11, "``H1`` of beams 0 and 1 loaded"),
+    (12, "``H0`` of beams 2 and 3 loaded"),
+    (13, "``H1`` of beams 2 and 3 loaded"),
 ]
 
 
@@ -574,7 +574,7 @@ def write_doc(schedule, nodes, complete, survey, bound):
         "",
         "The captures and the interpolation do not use a multiplier and run at",
         "fixed cycles. A register loaded in cycle ``t`` holds its value from",
-        "cycle ``t+1``. The interpolation takes four parts a cycle, in three",
+        "cycle ``t+1``. The interpolation takes four parts a cycle, in four",
         "stages. ``mode``, ``sigma2`` and the rotations must be stable while a",
         "tone is in the lane.",
         "",
