@@ -446,10 +446,11 @@ increasing order, so the output leaves in tone order.
 
 With two lanes, the two buffered symbols are cleared about 25,000 cycles
 after the DMRS symbol's first tone at the peak rate, and at most about
-25,000 + 12,288 + 140 + 61 = 37,489 cycles after it when the DMRS symbol is
-spread over its 25,000 cycles (the 140 cycles are the estimate path, the
-symbol-boundary drain and the phase update), which fits in one symbol period
-(37,907). The testbench measures 24,992 and 37,488 cycles.
+25,000 + 12,288 + 155 + 62 = 37,505 cycles after it when the DMRS symbol is
+spread over its 25,000 cycles (the 155 cycles are the estimate path, the
+symbol-boundary drain and the phase update, and 62 is the lane latency),
+which fits in one symbol period (37,907). The testbench measures 25,009 and
+37,505 cycles.
 
 Memories
 ========

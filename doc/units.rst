@@ -164,7 +164,7 @@ Front end
   ``weight_read_data``        192   input, the word two cycles after its read
   =========================== ===== ============================================
 
-  ``beam_valid`` comes ``COMBINER_LATENCY`` (24) cycles after
+  ``beam_valid`` comes ``COMBINER_LATENCY`` (25) cycles after
   ``accept_valid``.
 
   Takes ``accept_*`` and, a fixed number of cycles later, drives
