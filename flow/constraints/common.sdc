@@ -1,4 +1,4 @@
-# Clocks, drivers, loads, port budgets and exceptions shared by the modes
+# Clocks, drivers, loads, port budgets and exceptions common to both modes
 
 # Clocks
 create_clock -name clk -period $core_period [get_ports clk]

@@ -194,7 +194,7 @@ close $chain_report
 # Electrical repair
 estimate_parasitics -placement
 buffer_ports
-# A shared tie net spans the die, so every load gets a tie cell of its own beside it.
+# A single tie net spans the die, so every load gets a tie cell of its own beside it.
 foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   repair_tie_fanout [lindex [get_lib_pins */$tie] 0]
 }
