@@ -101,10 +101,13 @@ module report_readout (
   logic         cut_seen;
   logic         dropped;
   logic         beat_taken;
+  logic         valid_register;
   logic         entry_ready;
   logic         rb_updated;
 
-  assign beat_taken = report_valid & report_ready;
+  // Taken beats are counted from the valid register, so that the raw reset
+  // reaches no flip-flop; the synchronized reset clears the readout anyway.
+  assign beat_taken = valid_register & report_ready;
   assign rb_updated = updated_mask[rb];
   assign entry_ready = ((state == FETCH) & ~rb_updated) | ((state == WAIT) & read_data_valid);
   assign read_valid = (state == FETCH) & rb_updated & ~cut;
@@ -208,7 +211,6 @@ module report_readout (
   end
 
   // Port registers
-  logic valid_register;
   logic load_first;
   logic load_next;
   logic load_trailer;

@@ -52,16 +52,19 @@ module weight_store (
   logic        beat_first;
   logic        beat_last;
 
+  // The loader looks at the ready register, not at the port, so that the raw
+  // reset reaches no flip-flop. A beat seen in the first cycle of a reset is
+  // cleared by the synchronized reset before it can leave the port register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= weight_valid & weight_ready;
+      beat_valid <= weight_valid & ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (weight_valid && weight_ready) begin
+    if (weight_valid && ready) begin
       beat_data <= weight_data;
       beat_first <= weight_first;
       beat_last <= weight_last;
