@@ -14,6 +14,7 @@ module evm_analyzer_tb;
   localparam int MARK = 7;
   localparam int SYNC = 8;
   localparam int CHECK = 9;
+  localparam int MODE = 10;
   localparam int FINISH = 15;
 
   // APB read checks
@@ -849,6 +850,9 @@ module evm_analyzer_tb;
         end else begin
           low_until = cycle + int'(field[1][31:0]);
         end
+      end
+      MODE: begin
+        scan_mode = field[0][0];
       end
       FINISH: begin
         finishing = 1'b1;
