@@ -5,6 +5,7 @@ import argparse
 import copy
 import dataclasses
 import filecmp
+import math
 import shutil
 import sys
 import tempfile
@@ -15,7 +16,8 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.evm_model import SLOT_TIMEOUT, SYMBOL_TIMEOUT, TONE_SPACING, Analyzer, Config, pack_samples  # noqa: E402
+from model.evm_model import (SLOT_TIMEOUT, SYMBOL_TIMEOUT, TONE_SPACING, Analyzer, Config, bitlen, cmul,  # noqa: E402
+                             dmrs_values, normalise, pack_samples, recip, rnd, usat)
 from model.stimulus import make_channel, make_slot, make_weights, sigma2_for, weight_beats  # noqa: E402
 
 CASES = Path(__file__).resolve().parent
@@ -949,6 +951,118 @@ def counters_case():
     return case
 
 
+def identity_words():
+    """Beam b is stream b at a weight of 2047 / 2048, which passes samples up to 1023 unchanged."""
+    return [pack_samples([(2047, 0) if s == b else (0, 0) for s in range(8)]) for _ in range(64) for b in range(4)]
+
+
+def four_squares(n):
+    """Four integers whose squares add up to n."""
+    for a in range(math.isqrt(n), -1, -1):
+        for b in range(min(a, math.isqrt(n - a * a)), -1, -1):
+            for c in range(min(b, math.isqrt(n - a * a - b * b)), -1, -1):
+                d = math.isqrt(n - a * a - b * b - c * c)
+                if a * a + b * b + c * c + d * d == n:
+                    return a, b, c, d
+    raise ValueError(n)
+
+
+# With these, the layer-0 SINR denominator s2 d is 135,726,079, whose top bits are 27 and 20 and whose
+# rounding to 17 bits falls just short of the next step
+EDGE_SIGMA2 = 9001
+EDGE_LAYER1_POWER = 6078
+
+
+def rounding_edge_tones(cfg, slot):
+    """DMRS symbol 2 of a slot whose points put the layer-0 SINR on a rounding step.
+
+    Layers 0 and 1 lie on beams 0 and 2 and on beams 1 and 3, so C is zero and det is (A + s2) d.
+    The layer-0 powers A are those at which a normalised denominator one count higher changes the
+    SINR, so that the rounding of the normalisation shows at the output.
+    """
+    d = EDGE_LAYER1_POWER + cfg.sigma2
+    den = cfg.sigma2 * d
+    p_den, f_den = normalise(den)
+    assert bitlen(den) == 28 and den >> 20 == 0x81
+    steps = (recip(f_den), recip(f_den + 1))
+    powers = []
+    for power in range((1 << 16) - cfg.sigma2):
+        p, f = normalise((power + cfg.sigma2) * d)
+        k = 29 + p_den - p
+        if len({usat(rnd(f * r, k) - 16, 16) for r in steps}) > 1:
+            powers.append(power)
+    layer1 = four_squares(EDGE_LAYER1_POWER)
+    g = dmrs_values(slot, 2, cfg.n_id, cfg.n_scid, cfg.first_rb)
+    tones = []
+    for n, t in enumerate(12 * rb + i for rb in range(64) if (cfg.alloc >> rb) & 1 for i in range(12)):
+        layer0 = four_squares(powers[(n // 4) % len(powers)])
+        h0 = [(layer0[0], layer0[1]), (0, 0), (layer0[2], layer0[3]), (0, 0)]
+        h1 = [(0, 0), (layer1[0], layer1[1]), (0, 0), (layer1[2], layer1[3])]
+        if t % 2:
+            samples = [(0, 0)] * 8
+        else:
+            sign = 1 if t % 4 == 0 else -1
+            beams = [cmul((h0[b][0] + sign * h1[b][0], h0[b][1] + sign * h1[b][1]), g[t]) for b in range(4)]
+            samples = beams + [(0, 0)] * 4
+        tones.append((2, t, pack_samples(samples)))
+    return tones
+
+
+def sequences_case():
+    case = Case("sequences", seed=47)
+    case.weights = identity_words()
+    twelve = config(case.rng, range(20, 32), modulation=1, snr_db=25.0)
+    edge = config(case.rng, range(0, 20), modulation=0, sigma2=EDGE_SIGMA2)
+    stall = config(case.rng, [40, 41], modulation=1, snr_db=24.0)
+    fill = config(case.rng, range(64), modulation=2, snr_db=30.0)
+    odd = config(case.rng, range(64), modulation=3, snr_db=28.0)
+    unallocated = config(case.rng, [63], modulation=0, snr_db=20.0)
+    cycle = case.start(twelve)
+
+    # The first slot after reset leaves symbol 13 in the second queue entry, and the next slot starts
+    # while the lanes still work on it, so its report and copy release come after the new slot's events
+    end = case.play(back_to_back(case.slot_tones(twelve, 1), cycle), 1)
+    case.configure(cycle + 200, edge)
+
+    # SINR denominators on a rounding edge, from DMRS symbol 2 and two data symbols of zeros
+    dmrs = rounding_edge_tones(edge, 2)
+    zeros = [(symbol, index, 0) for symbol in (0, 1) for _, index, _ in dmrs]
+    end = case.play(back_to_back(zeros + dmrs, end + TONE_SPACING), 2)
+    case.configure(end + 1_000, stall)
+
+    # A slot that opens at symbol 12 closes twelve symbols first, so its second tone waits in the
+    # check stage; a too early tone of symbol 13 comes to the port meanwhile and is dropped
+    symbols = by_symbol(case.slot_tones(stall, 3))
+    cycle = end + 10_000
+    timed = [(cycle, *symbols[12][0]), (cycle + 17, *symbols[12][1]), (cycle + 18, *symbols[13][0])]
+    timed += back_to_back(symbols[12][2:], cycle + 17 + TONE_SPACING)
+    timed += back_to_back(symbols[13], cycle + 2_400)
+    end = case.play(timed, 3)
+    case.configure(end + 1_000, fill)
+
+    # Every point of both estimate slots written, then DMRS symbols of odd tones alone, whose points
+    # did not form and read as zero. Symbols 3 and 4 get no tone, so four data symbols wait in the
+    # queue when DMRS symbol 5 starts; DMRS symbol 2 confirms late to keep the lanes on symbol 0 a
+    # while longer, and the slot ends in that time.
+    full = by_symbol(case.slot_tones(fill, 4))
+    end = case.play(back_to_back(full[2] + full[5], end + 3_000), 4)
+    case.configure(end + 1_000, odd)
+    symbols = by_symbol(case.slot_tones(odd, 5))
+    cycle = end + 30_000
+    timed = back_to_back(symbols[0] + symbols[1], cycle)
+    case.configure(cycle + 200, unallocated)
+    late = [t for t in symbols[2] if t[1] % 2]
+    timed += back_to_back(late[:16], cycle + 2 * 12_288, 4 * TONE_SPACING)
+    timed += back_to_back(late[16:], timed[-1][0] + TONE_SPACING)
+    timed += back_to_back([t for t in symbols[5] if t[1] % 2][:20], cycle + 3 * 12_288)
+    end = case.play(timed, 5)
+
+    # A tone of an RB that the next set leaves out ends the slot and opens one that takes nothing
+    end = case.play([(end + TONE_SPACING, 0, 0, 0)], 6)
+    case.finish(end + 45_000)
+    return case
+
+
 BUILDERS = [
     ("workload", lambda: workload_case()),
     ("spread", lambda: workload_case("spread", spread=True)),
@@ -961,6 +1075,7 @@ BUILDERS = [
     ("limits", limits_case),
     ("apb", apb_case),
     ("counters", counters_case),
+    ("sequences", sequences_case),
 ]
 
 
