@@ -102,7 +102,7 @@ check-floorplan-bad: $(RUN_DIR)/3_place.odb
 signoff-early: $(RUN_DIR)/3_place.odb
 	signoff run signoff/evm_analyzer.toml --early $(RUN_DIR)/3_place.odb --out build/signoff-early -j $(THREADS)
 
-ci-flow: synth floorplan place check-floorplan check-floorplan-bad signoff-early
+ci-flow: synth floorplan check-cells check-cells-bad place check-floorplan check-floorplan-bad signoff-early
 
 # Checks of the model, the cases and the lane schedule
 .PHONY: ci check-model check-cases check-lane-schedule signoff-function
@@ -124,3 +124,16 @@ signoff-function:
 # Everything that CI runs
 ci: check-model check-cases check-lane-schedule signoff-function ci-flow
 	@echo "ci: 5 passed, 0 failed"
+
+# Share of gated flip-flops and of SLVT cells, on the scan-swapped netlist
+.PHONY: check-cells check-cells-bad
+check-cells: $(RUN_DIR)/2_5_scan.odb
+	ODB=$(RUN_DIR)/2_5_scan.odb $(OPENROAD) scripts/check_cells.tcl 2>&1 | tee $(LOG_DIR)/check_cells.log; test $${PIPESTATUS[0]} -eq 0
+
+# The check must reject a copy in which 3,000 gated flip-flops take the free-running clock.
+check-cells-bad: $(RUN_DIR)/2_5_scan.odb
+	$(OPENROAD) tests/break_cells.tcl 2>&1 | tee $(LOG_DIR)/break_cells.log; test $${PIPESTATUS[0]} -eq 0
+	if ODB=$(RUN_DIR)/2_5_scan_ungated.odb $(OPENROAD) scripts/check_cells.tcl > $(LOG_DIR)/check_cells_bad.log 2>&1; then \
+	  echo "check_cells passed a broken database"; exit 1; fi
+	grep -E '^FAIL flops behind clock gates' $(LOG_DIR)/check_cells_bad.log
+	@echo "check_cells rejects the broken database as it should"

@@ -1,0 +1,76 @@
+# Share of flip-flops behind a clock gate and share of SLVT cells in a placed database
+set limit_gated 90.0
+set limit_slvt 32.0
+read_db $::env(ODB)
+set block [ord::get_db_block]
+
+# Walk from a clock pin up through buffers and inverters to the first gate or port
+proc gated {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 1
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+set flops 0
+set behind 0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+  if {[$master isSequential] && ![string match ICG* $name]} {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    incr flops
+    incr behind [gated $clock_pin]
+  }
+}
+
+if {$flops == 0 || $cells == 0} {
+  puts "FAIL no flip-flops or cells found in $::env(ODB)"
+  exit 1
+}
+set gated_pct [expr {100.0 * $behind / $flops}]
+set slvt_pct [expr {100.0 * $slvt / $cells}]
+set failed 0
+if {$gated_pct >= $limit_gated} {
+  puts [format "PASS flops behind clock gates %.1f%% (%d of %d, at least %.0f%%)" $gated_pct $behind $flops $limit_gated]
+} else {
+  puts [format "FAIL flops behind clock gates %.1f%% (%d of %d, at least %.0f%%)" $gated_pct $behind $flops $limit_gated]
+  set failed 1
+}
+if {$slvt_pct <= $limit_slvt} {
+  puts [format "PASS SLVT cells %.1f%% (%d of %d, at most %.0f%%)" $slvt_pct $slvt $cells $limit_slvt]
+} else {
+  puts [format "FAIL SLVT cells %.1f%% (%d of %d, at most %.0f%%)" $slvt_pct $slvt $cells $limit_slvt]
+  set failed 1
+}
+exit $failed
