@@ -12,4 +12,5 @@ that the stage does not give.
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 1   e736192    synthesis      \-      \-        \-     \-       \-    18,672   ``first_synthesis.rst``
 2   9f38110    global place   -271.6  -133.2    -264.0 \-       \-    21,694   ``first_placement.rst``
+3   04b5c77    global place   -218.4  -49.1     -259.0 \-       \-    21,110   ``second_placement.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
