@@ -82,7 +82,6 @@ $(RUN_DIR)/place.stamp: flow/scripts/global_place.tcl flow/scripts/views.tcl $(S
 	$(stamp)
 $(RUN_DIR)/3_place.odb: $(RUN_DIR)/place.stamp
 	$(call stage,flow/scripts/global_place.tcl)
-	cp $(RUN_DIR)/3_place.png runs/evm_analyzer_place.png
 
 place: $(RUN_DIR)/3_place.odb
 
