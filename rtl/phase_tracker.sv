@@ -2,7 +2,7 @@
 // An update divides each layer's sum_pi by its sum_dd with a non-restoring divider,
 // one quotient bit per cycle, scales the step by the gain and adds it to theta.
 // A CORDIC, one iteration per two cycles, then turns theta into cs and sn. Both
-// layers run side by side under one step counter, about 57 cycles in all.
+// layers run side by side under one step counter, about 58 cycles in all.
 module phase_tracker (
   input  logic               clk,
   input  logic               rst_n,
@@ -23,12 +23,13 @@ module phase_tracker (
   // Steps after the start edge. CORDIC iteration i of 1 to 15 takes its
   // shifted values in step 32 + 2 i and rotates in the step after, so i is
   // step[4:1].
-  localparam logic [6:0] StepNumerator = 7'd9;
-  localparam logic [6:0] StepCompare = 7'd10;
-  localparam logic [6:0] StepDivideFirst = 7'd11;
-  localparam logic [6:0] StepDivideLast = 7'd27;
-  localparam logic [6:0] StepClamp = 7'd28;
-  localparam logic [6:0] StepPartials = 7'd29;
+  localparam logic [6:0] StepNumerator = 7'd8;
+  localparam logic [6:0] StepCompare = 7'd9;
+  localparam logic [6:0] StepDivideFirst = 7'd10;
+  localparam logic [6:0] StepDivideLast = 7'd26;
+  localparam logic [6:0] StepClamp = 7'd27;
+  localparam logic [6:0] StepPartials = 7'd28;
+  localparam logic [6:0] StepPairs = 7'd29;
   localparam logic [6:0] StepProduct = 7'd30;
   localparam logic [6:0] StepRound = 7'd31;
   localparam logic [6:0] StepTheta = 7'd32;
@@ -118,6 +119,7 @@ module phase_tracker (
   logic       enable_divide;
   logic       enable_clamp;
   logic       enable_partials;
+  logic       enable_pairs;
   logic       enable_product;
   logic       enable_round;
   logic       enable_theta;
@@ -134,6 +136,7 @@ module phase_tracker (
   assign enable_divide = busy & (step >= StepDivideFirst) & (step <= StepDivideLast);
   assign enable_clamp = busy & (step == StepClamp);
   assign enable_partials = busy & (step == StepPartials);
+  assign enable_pairs = busy & (step == StepPairs);
   assign enable_product = busy & (step == StepProduct);
   assign enable_round = busy & (step == StepRound);
   assign enable_theta = busy & (step == StepTheta);
@@ -156,14 +159,6 @@ module phase_tracker (
   assign sin0 = sine[0];
   assign cos1 = cosine[1];
   assign sin1 = sine[1];
-
-  logic [15:0] gain;
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      gain <= phase_gain;
-    end
-  end
 
   // Angle of the next rotation, common to both layers
   logic signed [19:0] angle;
@@ -199,10 +194,10 @@ module phase_tracker (
 
     // A quotient of 2^17 or more saturates, so 17 quotient bits suffice.
     // The division is non-restoring: the sign of the partial remainder picks
-    // the next add or subtract, which keeps the mux out of the carry path.
-    // The high half of each step is formed for both carries from the low half.
-    // The sign drives every operand bit, so it comes from two registers, and
-    // one holds it inverted so that synthesis does not merge them.
+    // the next add or subtract. Both are formed from the partial remainder
+    // alone, each half for both carries from the low half, and the sign picks
+    // one at the end, so its fanout does not delay the adders. The sign comes
+    // from two registers, one inverted so that synthesis does not merge them.
     logic               subtract;
     logic               remainder_negative;
     logic               overflow_high;
@@ -212,19 +207,30 @@ module phase_tracker (
     logic signed [42:0] partial;
     logic        [16:0] quotient;
     logic        [42:0] shifted;
-    logic        [42:0] operand;
-    logic        [22:0] low_sum;
-    logic        [20:0] high_sum;
-    logic        [20:0] high_sum_carry;
+    logic        [42:0] divisor_wide;
+    logic        [22:0] add_low;
+    logic        [22:0] subtract_low;
+    logic        [20:0] add_high;
+    logic        [20:0] add_high_carry;
+    logic        [20:0] subtract_high;
+    logic        [20:0] subtract_high_carry;
+    logic        [42:0] add_result;
+    logic        [42:0] subtract_result;
     logic signed [42:0] next_partial;
 
     assign numerator_high = {15'd0, dd[39:15]} + partial[39:0] + 40'(pi_negative);
     assign shifted = {partial[41:0], quotient[16]};
-    assign operand = {{2'b00, divisor[40:22]} ^ {21{~remainder_negative}}, divisor[21:0] ^ {22{subtract}}};
-    assign low_sum = {1'b0, shifted[21:0]} + {1'b0, operand[21:0]} + 23'(subtract);
-    assign high_sum = shifted[42:22] + operand[42:22];
-    assign high_sum_carry = shifted[42:22] - ~operand[42:22];
-    assign next_partial = signed'({low_sum[22] ? high_sum_carry : high_sum, low_sum[21:0]});
+    assign divisor_wide = {2'b00, divisor};
+    assign add_low = {1'b0, shifted[21:0]} + {1'b0, divisor_wide[21:0]};
+    assign subtract_low = {1'b0, shifted[21:0]} + {1'b0, ~divisor_wide[21:0]} + 23'd1;
+    assign add_high = shifted[42:22] + divisor_wide[42:22];
+    assign add_high_carry = shifted[42:22] + divisor_wide[42:22] + 21'd1;
+    assign subtract_high = shifted[42:22] + ~divisor_wide[42:22];
+    assign subtract_high_carry = shifted[42:22] - divisor_wide[42:22];
+    assign add_result = {add_low[22] ? add_high_carry : add_high, add_low[21:0]};
+    assign subtract_result = {subtract_low[22] ? subtract_high_carry : subtract_high, subtract_low[21:0]};
+    assign next_partial = signed'({remainder_negative ? add_result[42:22] : subtract_result[42:22],
+                                   subtract ? subtract_result[21:0] : add_result[21:0]});
 
     always_ff @(posedge clk) begin
       if (start) begin
@@ -283,10 +289,19 @@ module phase_tracker (
       end
     end
 
-    // dq times gain from four partial products by gain nibble, with the
-    // rounding constant of nar(dq * gain, 14, 16) added in the sum
+    // dq times gain from four partial products by gain nibble, added in
+    // pairs, with the rounding constant of nar(dq * gain, 14, 16) added in
+    // the last sum. Each layer keeps its own copy of the gain.
+    logic [15:0] gain;
     logic [19:0] product_part [4];
+    logic [23:0] product_pair [2];
     logic [32:0] product;
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        gain <= phase_gain;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (enable_partials) begin
@@ -297,9 +312,15 @@ module phase_tracker (
     end
 
     always_ff @(posedge clk) begin
+      if (enable_pairs) begin
+        product_pair[0] <= 24'(product_part[0]) + (24'(product_part[1]) << 4);
+        product_pair[1] <= 24'(product_part[2]) + (24'(product_part[3]) << 4);
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (enable_product) begin
-        product <= 33'(product_part[0]) + (33'(product_part[1]) << 4) + (33'(product_part[2]) << 8)
-                 + (33'(product_part[3]) << 12) + 33'd8192;
+        product <= 33'(product_pair[0]) + (33'(product_pair[1]) << 8) + 33'd8192;
       end
     end
 
