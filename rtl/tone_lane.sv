@@ -1189,9 +1189,17 @@ module tone_lane
     end
   end
 
-  // Derotation: Xr.I = X.I cs + X.Q sn, Xr.Q = X.Q cs - X.I sn, then nar(., 15, 16)
+  // Derotation: Xr.I = X.I cs + X.Q sn, Xr.Q = X.Q cs - X.I sn, then nar(., 15, 16).
+  // Each sum is added in 18-bit halves, the upper half a cycle later with the
+  // registered carry, since the products arrive over long wires.
 
   logic               derotate_layer0;
+  logic        [18:0] derotate_low_i;
+  logic        [18:0] derotate_low_q;
+  logic        [17:0] derotate_first_i;
+  logic        [17:0] derotate_second_i;
+  logic        [17:0] derotate_first_q;
+  logic        [17:0] derotate_second_q;
   logic signed [35:0] derotate_i;
   logic signed [35:0] derotate_q;
   logic signed [35:0] derotate_i_rounded;
@@ -1206,17 +1214,31 @@ module tone_lane
   always_ff @(posedge lane_clk) begin
     if (tick[T_DEROTATE_0 + 3] | tick[T_DEROTATE_1 + 3]) begin
       if (derotate_layer0) begin
-        derotate_i <= product[M_DEROTATE_0[0]] + product[M_DEROTATE_0[1]];
-        derotate_q <= product[M_DEROTATE_0[2]] - product[M_DEROTATE_0[3]];
+        derotate_low_i <= 19'(product[M_DEROTATE_0[0]][17:0]) + 19'(product[M_DEROTATE_0[1]][17:0]);
+        derotate_low_q <= 19'(product[M_DEROTATE_0[2]][17:0]) + {1'b0, ~product[M_DEROTATE_0[3]][17:0]} + 19'd1;
+        derotate_first_i <= product[M_DEROTATE_0[0]][35:18];
+        derotate_second_i <= product[M_DEROTATE_0[1]][35:18];
+        derotate_first_q <= product[M_DEROTATE_0[2]][35:18];
+        derotate_second_q <= ~product[M_DEROTATE_0[3]][35:18];
       end else begin
-        derotate_i <= product[M_DEROTATE_1[0]] + product[M_DEROTATE_1[1]];
-        derotate_q <= product[M_DEROTATE_1[2]] - product[M_DEROTATE_1[3]];
+        derotate_low_i <= 19'(product[M_DEROTATE_1[0]][17:0]) + 19'(product[M_DEROTATE_1[1]][17:0]);
+        derotate_low_q <= 19'(product[M_DEROTATE_1[2]][17:0]) + {1'b0, ~product[M_DEROTATE_1[3]][17:0]} + 19'd1;
+        derotate_first_i <= product[M_DEROTATE_1[0]][35:18];
+        derotate_second_i <= product[M_DEROTATE_1[1]][35:18];
+        derotate_first_q <= product[M_DEROTATE_1[2]][35:18];
+        derotate_second_q <= ~product[M_DEROTATE_1[3]][35:18];
       end
     end
-    if (tick[T_DEROTATE_0 + 4]) begin
+    if (tick[T_DEROTATE_0 + 4] | tick[T_DEROTATE_1 + 4]) begin
+      derotate_i[17:0] <= derotate_low_i[17:0];
+      derotate_i[35:18] <= derotate_first_i + derotate_second_i + 18'(derotate_low_i[18]);
+      derotate_q[17:0] <= derotate_low_q[17:0];
+      derotate_q[35:18] <= derotate_first_q + derotate_second_q + 18'(derotate_low_q[18]);
+    end
+    if (tick[T_DEROTATE_0 + 5]) begin
       out_layer0 <= derotate_narrow;
     end
-    if (tick[T_DEROTATE_1 + 4]) begin
+    if (tick[T_DEROTATE_1 + 5]) begin
       out_layer1 <= derotate_narrow;
     end
   end

@@ -136,7 +136,7 @@ def lane_tasks():
                            (2, 0, f"X{layer}Q", f"cos{layer}"), (3, 0, f"X{layer}I", f"sin{layer}")],
                           [("derotate_narrow", 3)],
                           after=[(f"scale_{layer}", 4)], within=[(f"scale_{layer}", 35)],
-                          outputs=[(f"out_layer{layer}", 5)]))
+                          outputs=[(f"out_layer{layer}", 6)]))
         tasks.append(Task(f"sinr_{layer}", f"v = f r_{layer}, sinr{layer} = usat(rnd(v, k) - 16, 16)",
                           [(0, 0, "f_det", f"r_{layer}")], [("sinr_narrow", 3)],
                           after=[(f"recip_{layer}_r2", 4), ("recip_det_seed", 4)],
@@ -503,7 +503,7 @@ UNITS = {
     "refine": "r = usat(rnd(r g, 16), 17), one stage",
     "adjugate_narrow": "sum of three products, then nar(., q, 18), five stages",
     "scale_narrow": "nar(., 19, 16) of two products, one stage",
-    "derotate_narrow": "two sums, then nar(., 15, 16), two stages",
+    "derotate_narrow": "two sums in halves, then nar(., 15, 16), three stages",
     "sinr_narrow": "rnd(v, k), subtraction of 16 and usat, three stages",
 }
 
