@@ -200,14 +200,12 @@ module combiner (
     end
   end
 
-  // Accumulate both halves over the beam's four cycles. Each accumulator has
-  // its own copy of the first-cycle flag, kept apart in synthesis, so that
-  // the flag does not need a buffer tree ahead of the adders.
-  logic [3:0] accumulate_first;
+  // Accumulate both halves over the beam's four cycles. The first-cycle flag
+  // picks the sum after the adders, so its buffer tree runs beside them.
+  logic accumulate_first;
 
-  (* keep *)
   always_ff @(posedge datapath_clk) begin
-    accumulate_first <= {4{stage_first[1]}};
+    accumulate_first <= stage_first[1];
   end
 
   logic signed [21:0] accumulator_high_i;
@@ -217,10 +215,10 @@ module combiner (
 
   always_ff @(posedge datapath_clk) begin
     if (stage_valid[2]) begin
-      accumulator_high_i <= accumulate(accumulator_high_i, accumulate_first[0], high_i);
-      accumulator_high_q <= accumulate(accumulator_high_q, accumulate_first[1], high_q);
-      accumulator_low_i <= accumulate(accumulator_low_i, accumulate_first[2], low_i);
-      accumulator_low_q <= accumulate(accumulator_low_q, accumulate_first[3], low_q);
+      accumulator_high_i <= accumulate(accumulator_high_i, accumulate_first, high_i);
+      accumulator_high_q <= accumulate(accumulator_high_q, accumulate_first, high_q);
+      accumulator_low_i <= accumulate(accumulator_low_i, accumulate_first, low_i);
+      accumulator_low_q <= accumulate(accumulator_low_q, accumulate_first, low_q);
     end
   end
 
@@ -284,9 +282,11 @@ module combiner (
   // Accumulator start or sum with the two streams of the cycle
   function automatic logic signed [21:0] accumulate(input logic signed [21:0] accumulator, input logic first,
                                                     input logic [1:0][18:0] stream);
-    logic signed [21:0] base;
-    base = first ? 22'sd0 : accumulator;
-    accumulate = base + 22'(signed'(stream[0])) + 22'(signed'(stream[1]));
+    logic signed [21:0] start;
+    logic signed [21:0] sum;
+    start = 22'(signed'(stream[0])) + 22'(signed'(stream[1]));
+    sum = accumulator + 22'(signed'(stream[0])) + 22'(signed'(stream[1]));
+    accumulate = first ? start : sum;
   endfunction
 
   // nar(x, 11, 16): add 2^10, or 2^10 - 1 below zero, then shift
