@@ -1,8 +1,9 @@
 // Accumulator store: one word per RB, updated by read-modify-write.
 // A first update in the slot writes the sums in place. Any other update reads
-// the old word, adds the low halves, then the high halves with saturation, and
-// writes back five cycles after the request. The readout reads between updates. A read granted with an update
-// request still comes first, because the update reaches the SRAM a cycle later.
+// the old word, adds the low halves, then the high halves, saturates, and
+// writes back six cycles after the request. The readout reads between updates.
+// A read granted with an update request still comes first, because the update
+// reaches the SRAM a cycle later.
 module accumulator_store (
   input  logic         clk,
   input  logic         rst_n,
@@ -28,6 +29,7 @@ module accumulator_store (
   logic         read_wait;
   logic         add_low;
   logic         add_high;
+  logic         clamp;
   logic         write_back;
   logic         busy;
   logic [5:0]   address;
@@ -40,6 +42,7 @@ module accumulator_store (
       read_wait <= 1'b0;
       add_low <= 1'b0;
       add_high <= 1'b0;
+      clamp <= 1'b0;
       write_back <= 1'b0;
     end else begin
       issue <= update_valid;
@@ -47,26 +50,31 @@ module accumulator_store (
       read_wait <= issue & issue_add;
       add_low <= read_wait;
       add_high <= add_low;
-      write_back <= add_high;
+      clamp <= add_high;
+      write_back <= clamp;
     end
   end
 
-  assign busy = issue | read_wait | add_low | add_high | write_back;
+  assign busy = issue | read_wait | add_low | add_high | clamp | write_back;
 
   // Each 40-bit field adds in two halves of 20 bits. The low halves and their
-  // carries are kept in the first cycle, and the high halves add the carry and
-  // saturate the whole field in the second.
+  // carries are kept in the first cycle, the high halves add the carry in the
+  // second, and the third saturates the whole field.
   logic [5:0]   carry;
   logic [5:0]   next_carry;
+  logic [5:0]   next_overflow;
+  logic [1:0]   next_negative;
+  logic [5:0]   overflow;
+  logic [1:0]   negative;
   logic [239:0] low_word;
   logic [239:0] high_word;
+  logic [239:0] clamped_word;
 
   always_comb begin
     for (int field = 0; field < 6; field++) begin
-      logic [20:0]        low_sum;
-      logic [20:0]        high_sum;
-      logic               saturate;
-      logic        [39:0] limit;
+      logic [20:0] low_sum;
+      logic [20:0] high_sum;
+      logic [39:0] limit;
       low_sum = {1'b0, read_data[40*field +: 20]} + {1'b0, write_data[40*field +: 20]};
       low_word[40*field +: 40] = {write_data[40*field+20 +: 20], low_sum[19:0]};
       next_carry[field] = low_sum[20];
@@ -75,15 +83,17 @@ module accumulator_store (
       if (field % 3 == 2) begin
         high_sum = {read_data[40*field+39], read_data[40*field+20 +: 20]}
                  + {write_data[40*field+39], write_data[40*field+20 +: 20]} + 21'(carry[field]);
-        saturate = high_sum[20] != high_sum[19];
-        limit = {high_sum[20], {39{~high_sum[20]}}};
+        next_overflow[field] = high_sum[20] != high_sum[19];
+        next_negative[field / 3] = high_sum[20];
+        limit = {negative[field / 3], {39{~negative[field / 3]}}};
       end else begin
         high_sum = {1'b0, read_data[40*field+20 +: 20]} + {1'b0, write_data[40*field+20 +: 20]}
                  + 21'(carry[field]);
-        saturate = high_sum[20];
+        next_overflow[field] = high_sum[20];
         limit = {40{1'b1}};
       end
-      high_word[40*field +: 40] = saturate ? limit : {high_sum[19:0], write_data[40*field +: 20]};
+      high_word[40*field +: 40] = {high_sum[19:0], write_data[40*field +: 20]};
+      clamped_word[40*field +: 40] = overflow[field] ? limit : write_data[40*field +: 40];
     end
   end
 
@@ -100,12 +110,21 @@ module accumulator_store (
   end
 
   always_ff @(posedge clk) begin
+    if (add_high) begin
+      overflow <= next_overflow;
+      negative <= next_negative;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (update_valid) begin
       write_data <= update_word;
     end else if (add_low) begin
       write_data <= low_word;
     end else if (add_high) begin
       write_data <= high_word;
+    end else if (clamp) begin
+      write_data <= clamped_word;
     end
   end
 
