@@ -202,16 +202,23 @@ module measurement (
 
     assign negative_decision_q = -decision_q;
 
-    // Operand registers
+    // Operand registers. Operand a drives all four partial products, so a
+    // second register holds it inverted for the upper two, which keeps
+    // synthesis from merging the copies.
+    logic signed [15:0] operand_a_next;
     logic signed [15:0] operand_a;
+    logic signed [15:0] operand_a_inverted;
     logic signed [15:0] operand_b;
+
+    assign operand_a_next = ({16{issue[0] | issue[4] | issue[7]}} & error_i)
+                          | ({16{issue[1] | issue[5] | issue[6]}} & error_q)
+                          | ({16{issue[2]}} & decision_i)
+                          | ({16{issue[3]}} & decision_q);
 
     always_ff @(posedge clk) begin
       if (operand_load) begin
-        operand_a <= ({16{issue[0] | issue[4] | issue[7]}} & error_i)
-                   | ({16{issue[1] | issue[5] | issue[6]}} & error_q)
-                   | ({16{issue[2]}} & decision_i)
-                   | ({16{issue[3]}} & decision_q);
+        operand_a <= operand_a_next;
+        operand_a_inverted <= ~operand_a_next;
         operand_b <= ({16{issue[0]}} & error_i)
                    | ({16{issue[1]}} & error_q)
                    | ({16{issue[2] | issue[4] | issue[6]}} & decision_i)
@@ -224,13 +231,16 @@ module measurement (
     logic signed [19:0] partial_high;
     logic signed [20:0] partial_low [3];
     logic signed [31:0] product;
+    logic signed [15:0] operand_a_upper;
+
+    assign operand_a_upper = ~operand_a_inverted;
 
     always_ff @(posedge clk) begin
       if (partial_load) begin
-        partial_high <= operand_a * signed'(operand_b[15:12]);
-        for (int k = 0; k < 3; k++) begin
-          partial_low[k] <= operand_a * signed'({1'b0, operand_b[4*k +: 4]});
-        end
+        partial_high <= operand_a_upper * signed'(operand_b[15:12]);
+        partial_low[2] <= operand_a_upper * signed'({1'b0, operand_b[11:8]});
+        partial_low[1] <= operand_a * signed'({1'b0, operand_b[7:4]});
+        partial_low[0] <= operand_a * signed'({1'b0, operand_b[3:0]});
       end
     end
 
