@@ -16,8 +16,8 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.evm_model import (SLOT_TIMEOUT, SYMBOL_TIMEOUT, TONE_SPACING, Analyzer, Config, bitlen, cmul,  # noqa: E402
-                             dmrs_values, normalise, pack_samples, recip, rnd, usat)
+from model.evm_model import (DMRS_SYMBOLS, SLOT_TIMEOUT, SYMBOL_TIMEOUT, TONE_SPACING, Analyzer, Config,  # noqa: E402
+                             bitlen, cmul, dmrs_values, normalise, pack_samples, recip, rnd, usat)
 from model.stimulus import make_channel, make_slot, make_weights, sigma2_for, weight_beats  # noqa: E402
 
 CASES = Path(__file__).resolve().parent
@@ -845,8 +845,39 @@ def limits_case():
     case.configure(cycle + 200, loudest)
     cycle = end + SLOT_GAP
     end = case.play(back_to_back(case.slot_tones(loudest, 5), cycle), 5)
+
+    # The most negative channel estimates that the combiner allows, -16,376 against a bound of -16,384,
+    # so the interpolation's narrowing to 16 bits never clamps below. Layer 1 has no estimate, and
+    # the noise variance of 2^24 keeps d from narrowing to zero, which would zero both layers.
+    extreme = config(case.rng, large, modulation=0, sigma2=1 << 24, phase_gain=0)
+    case.configure(cycle + 200, extreme)
+    cycle = case.load(end + 1_000, extreme_estimate_words() * len(large), 4 * large[0]) + 1_000
+    end = case.play(back_to_back(extreme_estimate_tones(case.rng, extreme, 6), cycle), 6)
     case.finish(end + 3_000)
     return case
+
+
+def extreme_estimate_words():
+    """Every stream at a weight of -1 into beams 0 and 1 and of -j into beams 2 and 3."""
+    return [pack_samples([(-2048, 0) if b < 2 else (0, -2048)] * 8) for b in range(4)]
+
+
+def extreme_estimate_tones(rng, cfg, slot):
+    """Full-scale samples, equal on all streams, that follow the DMRS values on the even DMRS tones.
+
+    Each beam reaches 8 x 2047 in I and Q, and the layer-0 estimates come to -16,376 in I on beams
+    0 and 1 and in Q on beams 2 and 3. The data tones carry random QPSK signs.
+    """
+    tones = []
+    for symbol in range(14):
+        g = dmrs_values(slot, symbol, cfg.n_id, cfg.n_scid, cfg.first_rb)
+        for t in (12 * rb + i for rb in range(64) if (cfg.alloc >> rb) & 1 for i in range(12)):
+            if symbol in DMRS_SYMBOLS:
+                value = g[t] if t % 2 == 0 else (0, 0)
+            else:
+                value = tuple(int(v) for v in 1 - 2 * rng.integers(0, 2, 2))
+            tones.append((symbol, t, pack_samples([(2047 * value[0], 2047 * value[1])] * 8)))
+    return tones
 
 
 def apb_case():
