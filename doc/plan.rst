@@ -143,6 +143,11 @@ with the boost.
 A point forms only if both of its DMRS tones were accepted. A point that did
 not form reads as zero for both layers.
 
+Because a product of two 12-bit complex values has ``|I| + |Q|`` of at most
+``2^23``, a beam has ``|I| + |Q|`` of at most 32,768, and every estimate
+lies within 16,384. The saturation of ``H`` and of the interpolation never
+acts, and it stays in for the rule that every narrowing saturates.
+
 Tone lane
 =========
 

@@ -31,7 +31,7 @@ at commit eddf150, `place-3` is run 3 in `runs/README.rst`.
 | lane latency, every tone | one value, at most 64 cycles | 62 for every tone (min 62, max 62) | met | bench |
 | clear time of two buffered symbols | at most 37,907 cycles | 25,009 at the peak rate, 37,505 spread | met | bench |
 | RTL line and branch coverage | at least 90% | 98.9% lines, 98.0% branches | met | bench |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 (4 proved equivalent); one survivor, listed under Status | met | mutants |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 (4 proved equivalent); the survivor cannot be reached (Status) | met | mutants |
 | synthesized cells | about 50,000 (ceiling 100,000) | 136,915 | missed | place-3 |
 | starting utilization and outline | 53%, 2:1 | 52.45%, core 375.84 x 187.92 um | met (within 1 point) | place-3 |
 | setup at SS, placed, 5% OCV | worst slack no worse than -47 ps | see run 3 | open | place-3 |
@@ -58,8 +58,10 @@ Closed at this commit:
   tool's bench, coverage and mutant checks. Of the 50 mutants drawn, 49 are
   caught or proved equivalent. The survivor inverts bit 13 of the constant
   in the interpolation's saturation compare (``x < -32768``), which only an
-  interpolated estimate below -24,576 shows; the cases so far reach no such
-  estimate, and a slot with full-scale DMRS tones is being added.
+  interpolated estimate below -24,576 could show. No input reaches one:
+  a beam has ``|I| + |Q|`` of at most 32,768, so an estimate stays within
+  16,384 (plan, DMRS estimator). The limits run drives estimates to that
+  floor to show it.
 * Constraints by mode (`flow/constraints/`), ORFS synthesis with clock gates
   from register enables, and the project's own stages: floorplan, macro row,
   pins, power grid, scan swap, global placement with scan stitching (8 core
