@@ -831,6 +831,7 @@ module tone_lane
 
   logic signed [36:0] block_biased [4];
   logic signed [36:0] block_shifted [4];
+  logic        [18:0] sigma_low;
   logic        [32:0] sigma_biased;
   logic        [32:0] sigma_shifted;
   logic        [16:0] c_q_next;
@@ -854,9 +855,16 @@ module tone_lane
 
   assign c_q_next = sat17(51'(block_shifted[3]));
 
+  // sigma2 and the bias are stable a cycle before the narrowing, so the lower half
+  // is added then and the upper half takes its carry in the narrowing's first cycle.
+  // The schedule keeps scale_gram at least two cycles after block_shift for this.
   always_ff @(posedge lane_clk) begin
+    if (tick[T_SCALE_GRAM - 1]) begin
+      sigma_low <= 19'(tone_sigma2[17:0]) + 19'(block_bias[17:0]);
+    end
     if (tick[T_SCALE_GRAM]) begin
-      sigma_biased <= 33'(tone_sigma2) + 33'(block_bias);
+      sigma_biased[17:0] <= sigma_low[17:0];
+      sigma_biased[32:18] <= 15'(tone_sigma2[31:18]) + 15'(block_bias[19:18]) + 15'(sigma_low[18]);
     end
     if (tick[T_SCALE_GRAM + 1]) begin
       sigma_shifted <= sigma_biased >> sh;

@@ -79,7 +79,7 @@ def lane_tasks():
                       within=[("gram_a", SUM_READY + 28), ("gram_d", SUM_READY + 28)]))
     tasks.append(Task("scale_gram", "a, d, c, s2 = rnd(., sh) and saturate",
                       units=[("block_narrow", 0)],
-                      after=[("block_shift", 1)] + [(name, SUM_READY) for name in gram_names],
+                      after=[("block_shift", 2)] + [(name, SUM_READY) for name in gram_names],
                       within=[("block_shift", 31)] + [(name, SUM_READY + 28) for name in gram_names]))
     tasks.append(Task("scale_match", "m0, m1 = nar(., sh, 18)",
                       units=[("block_narrow", 0)],
