@@ -350,37 +350,34 @@ module phase_tracker (
       end
     end
 
-    // CORDIC in rotation mode. The shift step keeps rnd(x, i) and rnd(y, i)
-    // as a shifted value and a carry, and the rotation takes the carry into
-    // its add; a subtraction takes the inverted value and the inverted carry.
-    // The rotation sense for x and y comes from two copies of the sign of z,
-    // one inverted so that synthesis does not merge them.
+    // CORDIC in rotation mode. The shift step keeps rnd(y, i) and rnd(x, i)
+    // as a shifted value and a carry, both inverted where the rotation
+    // subtracts, so that the rotation is a plain add with a carry in.
     logic signed [16:0] x;
     logic signed [16:0] y;
     logic signed [19:0] z;
-    logic               z_negative;
-    logic               z_positive;
     logic        [1:0]  quadrant;
     logic signed [16:0] x_shifted;
     logic signed [16:0] y_shifted;
+    logic signed [16:0] x_operand;
+    logic signed [16:0] y_operand;
     logic               x_carry;
     logic               y_carry;
-    logic               x_carry_in;
-    logic               y_carry_in;
     logic signed [19:0] next_z;
+
+    assign x_shifted = x >>> iteration;
+    assign y_shifted = y >>> iteration;
 
     always_ff @(posedge clk) begin
       if (enable_shift) begin
-        x_shifted <= x >>> iteration;
-        y_shifted <= y >>> iteration;
-        x_carry <= round_carry(x, iteration);
-        y_carry <= round_carry(y, iteration);
+        x_operand <= y_shifted ^ {17{~z[19]}};
+        y_operand <= x_shifted ^ {17{z[19]}};
+        x_carry <= round_carry(y, iteration) ^ ~z[19];
+        y_carry <= round_carry(x, iteration) ^ z[19];
       end
     end
 
     assign next_z = z[19] ? z + angle : z - angle;
-    assign x_carry_in = y_carry ^ z_positive;
-    assign y_carry_in = x_carry ^ z_negative;
 
     always_ff @(posedge clk) begin
       if (enable_cordic_first) begin
@@ -389,20 +386,9 @@ module phase_tracker (
         z <= signed'({2'b00, theta[13:0], 4'b0000}) - FirstAngle;
         quadrant <= theta[15:14];
       end else if (enable_rotate) begin
-        x <= x + (y_shifted ^ {17{z_positive}}) + 17'(x_carry_in);
-        y <= y + (x_shifted ^ {17{z_negative}}) + 17'(y_carry_in);
+        x <= x + x_operand + 17'(x_carry);
+        y <= y + y_operand + 17'(y_carry);
         z <= next_z;
-      end
-    end
-
-    // z after the first step is negative unless theta[13:0] is 8192 or more
-    always_ff @(posedge clk) begin
-      if (enable_cordic_first) begin
-        z_negative <= ~theta[13];
-        z_positive <= theta[13];
-      end else if (enable_rotate) begin
-        z_negative <= next_z[19];
-        z_positive <= ~next_z[19];
       end
     end
 
