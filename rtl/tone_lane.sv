@@ -1263,6 +1263,9 @@ module tone_lane
   logic        [34:0] bias_1;
   logic signed [35:0] sinr_input;
   logic        [34:0] sinr_bias;
+  logic        [18:0] sinr_low;
+  logic        [17:0] sinr_input_high;
+  logic        [16:0] sinr_bias_high;
   logic        [35:0] sinr_biased;
   logic        [5:0]  sinr_amount;
   logic        [35:0] sinr_shifted;
@@ -1274,7 +1277,8 @@ module tone_lane
   assign sinr_narrow = usat16(51'($signed(sinr_shifted)) - 51'sd16);
 
   // rnd(v, k) is 0 for every k >= 35, because v < 2^34. For k <= 0 the shift and
-  // bias are don't-care, as the result is 65535.
+  // bias are don't-care, as the result is 65535. The bias is added in 18-bit halves,
+  // the upper half a cycle later with the registered carry.
   always_ff @(posedge lane_clk) begin
     if (tick[T_SINR_0 + 1]) begin
       full_0 <= zero_0 | (k_0 <= 8'sd0);
@@ -1290,16 +1294,22 @@ module tone_lane
       sinr_bias <= tick[T_SINR_0 + 2] ? bias_0 : bias_1;
     end
     if (tick[T_SINR_0 + 3] | tick[T_SINR_1 + 3]) begin
-      sinr_biased <= 36'(sinr_input) + 36'(sinr_bias);
-      sinr_amount <= tick[T_SINR_0 + 3] ? shift_0 : shift_1;
+      sinr_low <= 19'(sinr_input[17:0]) + 19'(sinr_bias[17:0]);
+      sinr_input_high <= sinr_input[35:18];
+      sinr_bias_high <= sinr_bias[34:18];
     end
     if (tick[T_SINR_0 + 4] | tick[T_SINR_1 + 4]) begin
+      sinr_biased[17:0] <= sinr_low[17:0];
+      sinr_biased[35:18] <= sinr_input_high + 18'(sinr_bias_high) + 18'(sinr_low[18]);
+      sinr_amount <= tick[T_SINR_0 + 4] ? shift_0 : shift_1;
+    end
+    if (tick[T_SINR_0 + 5] | tick[T_SINR_1 + 5]) begin
       sinr_shifted <= sinr_biased >> sinr_amount;
     end
-    if (tick[T_SINR_0 + 5]) begin
+    if (tick[T_SINR_0 + 6]) begin
       out_sinr0 <= full_0 ? 16'hffff : sinr_narrow;
     end
-    if (tick[T_SINR_1 + 5]) begin
+    if (tick[T_SINR_1 + 6]) begin
       out_sinr1 <= full_1 ? 16'hffff : sinr_narrow;
     end
   end

@@ -141,7 +141,7 @@ def lane_tasks():
                           [(0, 0, "f_det", f"r_{layer}")], [("sinr_narrow", 3)],
                           after=[(f"recip_{layer}_r2", 4), ("recip_det_seed", 4)],
                           within=[(f"recip_{layer}_seed", 31), ("recip_det_seed", 31)],
-                          outputs=[(f"out_sinr{layer}", 6)]))
+                          outputs=[(f"out_sinr{layer}", 7)]))
     return tasks
 
 
@@ -504,7 +504,7 @@ UNITS = {
     "adjugate_narrow": "sum of three products, then nar(., q, 18), five stages",
     "scale_narrow": "nar(., 19, 16) of two products, one stage",
     "derotate_narrow": "two sums in halves, then nar(., 15, 16), three stages",
-    "sinr_narrow": "rnd(v, k), subtraction of 16 and usat, three stages",
+    "sinr_narrow": "rnd(v, k) in halves, subtraction of 16 and usat, four stages",
 }
 
 FIXED = [
