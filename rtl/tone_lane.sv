@@ -80,12 +80,12 @@ module tone_lane
   localparam int M_RECIP_1_R2 = 2;
   localparam int T_ADJ_0I = 39;
   localparam int M_ADJ_0I [3] = '{3, 1, 2};
-  localparam int T_ADJ_0Q = 40;
+  localparam int T_ADJ_0Q = 42;
   localparam int M_ADJ_0Q [3] = '{3, 2, 1};
-  localparam int T_ADJ_1I = 41;
-  localparam int M_ADJ_1I [3] = '{0, 2, 1};
-  localparam int T_ADJ_1Q = 42;
-  localparam int M_ADJ_1Q [3] = '{2, 1, 3};
+  localparam int T_ADJ_1I = 40;
+  localparam int M_ADJ_1I [3] = '{1, 2, 3};
+  localparam int T_ADJ_1Q = 41;
+  localparam int M_ADJ_1Q [3] = '{0, 1, 2};
   localparam int T_SCALE_0 = 51;
   localparam int M_SCALE_0 [2] = '{0, 4};
   localparam int T_SCALE_1 = 50;
@@ -1085,9 +1085,11 @@ module tone_lane
 
   // Adjugate: sum of three products through a registered carry-save row, then
   // nar(u, q, 18) as rnd(u 2^14, p - 1), with the rounding bias 2^(p-2) of det's
-  // normalisation
+  // normalisation. The row is added in 18-bit halves, the upper half a cycle later
+  // with the registered carry.
 
   logic               adjugate_row_load;
+  logic               adjugate_low_load;
   logic               adjugate_sum_load;
   logic               adjugate_bias_load;
   logic               adjugate_shift_load;
@@ -1100,15 +1102,19 @@ module tone_lane
   logic        [35:0] adjugate_row_carry;
   logic        [35:0] adjugate_partial;
   logic        [35:0] adjugate_carries;
+  logic        [18:0] adjugate_low;
+  logic        [17:0] adjugate_partial_high;
+  logic        [17:0] adjugate_carries_high;
   logic        [4:0]  adjugate_amount;
   logic signed [50:0] adjugate_biased;
   logic signed [50:0] adjugate_shifted;
   logic        [17:0] adjugate_narrow;
 
   assign adjugate_row_load = tick[T_ADJ_0I + 3] | tick[T_ADJ_0Q + 3] | tick[T_ADJ_1I + 3] | tick[T_ADJ_1Q + 3];
-  assign adjugate_sum_load = tick[T_ADJ_0I + 4] | tick[T_ADJ_0Q + 4] | tick[T_ADJ_1I + 4] | tick[T_ADJ_1Q + 4];
-  assign adjugate_bias_load = tick[T_ADJ_0I + 5] | tick[T_ADJ_0Q + 5] | tick[T_ADJ_1I + 5] | tick[T_ADJ_1Q + 5];
-  assign adjugate_shift_load = tick[T_ADJ_0I + 6] | tick[T_ADJ_0Q + 6] | tick[T_ADJ_1I + 6] | tick[T_ADJ_1Q + 6];
+  assign adjugate_low_load = tick[T_ADJ_0I + 4] | tick[T_ADJ_0Q + 4] | tick[T_ADJ_1I + 4] | tick[T_ADJ_1Q + 4];
+  assign adjugate_sum_load = tick[T_ADJ_0I + 5] | tick[T_ADJ_0Q + 5] | tick[T_ADJ_1I + 5] | tick[T_ADJ_1Q + 5];
+  assign adjugate_bias_load = tick[T_ADJ_0I + 6] | tick[T_ADJ_0Q + 6] | tick[T_ADJ_1I + 6] | tick[T_ADJ_1Q + 6];
+  assign adjugate_shift_load = tick[T_ADJ_0I + 7] | tick[T_ADJ_0Q + 7] | tick[T_ADJ_1I + 7] | tick[T_ADJ_1Q + 7];
 
   always_comb begin
     adjugate_first = '0;
@@ -1147,8 +1153,14 @@ module tone_lane
       adjugate_partial <= adjugate_row_sum;
       adjugate_carries <= adjugate_row_carry;
     end
+    if (adjugate_low_load) begin
+      adjugate_low <= 19'(adjugate_partial[17:0]) + 19'(adjugate_carries[17:0]);
+      adjugate_partial_high <= adjugate_partial[35:18];
+      adjugate_carries_high <= adjugate_carries[35:18];
+    end
     if (adjugate_sum_load) begin
-      adjugate_sum <= adjugate_partial + adjugate_carries;
+      adjugate_sum[17:0] <= adjugate_low[17:0];
+      adjugate_sum[35:18] <= adjugate_partial_high + adjugate_carries_high + 18'(adjugate_low[18]);
     end
     if (adjugate_bias_load) begin
       adjugate_biased <= (51'(adjugate_sum) <<< 14) + 51'(adjugate_sum[35] ? round_det_less : round_det);
@@ -1156,16 +1168,16 @@ module tone_lane
     if (adjugate_shift_load) begin
       adjugate_shifted <= adjugate_biased >>> adjugate_amount;
     end
-    if (tick[T_ADJ_0I + 7]) begin
+    if (tick[T_ADJ_0I + 8]) begin
       uq0_i <= adjugate_narrow;
     end
-    if (tick[T_ADJ_0Q + 7]) begin
+    if (tick[T_ADJ_0Q + 8]) begin
       uq0_q <= adjugate_narrow;
     end
-    if (tick[T_ADJ_1I + 7]) begin
+    if (tick[T_ADJ_1I + 8]) begin
       uq1_i <= adjugate_narrow;
     end
-    if (tick[T_ADJ_1Q + 7]) begin
+    if (tick[T_ADJ_1Q + 8]) begin
       uq1_q <= adjugate_narrow;
     end
   end

@@ -25,8 +25,8 @@ H1_READY = 12
 SUM_READY = 8
 
 # Cycles from the start of an adjugate operation to nar(u, q, 18) in its lane register:
-# products in cycle start + 3, carry-save row, sum, bias, shift, saturation
-ADJUGATE_READY = 8
+# products in cycle start + 3, carry-save row, sum in two halves, bias, shift, saturation
+ADJUGATE_READY = 9
 
 
 class Task:
@@ -501,7 +501,7 @@ UNITS = {
     "normalise": "p = bitlen, f and the seed, four stages",
     "correction": "g = nar(2^34 - f r, 17, 18), one stage",
     "refine": "r = usat(rnd(r g, 16), 17), one stage",
-    "adjugate_narrow": "sum of three products, then nar(., q, 18), five stages",
+    "adjugate_narrow": "sum of three products in halves, then nar(., q, 18), six stages",
     "scale_narrow": "nar(., 19, 16) of two products, one stage",
     "derotate_narrow": "two sums in halves, then nar(., 15, 16), three stages",
     "sinr_narrow": "rnd(v, k) in halves, subtraction of 16 and usat, four stages",
