@@ -230,8 +230,14 @@ module measurement (
     // Multiplier, partial products by nibble of operand b
     logic signed [19:0] partial_high;
     logic signed [20:0] partial_low [3];
-    logic signed [31:0] product;
     logic signed [15:0] operand_a_upper;
+    logic        [21:0] product_sum;
+    logic        [19:0] product_low;
+    logic        [1:0]  product_carry;
+    logic               upper_0;
+    logic signed [4:0]  upper_1;
+    logic signed [8:0]  upper_2;
+    logic signed [11:0] upper_3;
 
     assign operand_a_upper = ~operand_a_inverted;
 
@@ -244,27 +250,34 @@ module measurement (
       end
     end
 
+    // The product's low 20 bits and their carry come first, and the high
+    // half adds the partials' upper bits with that carry a cycle later.
+    assign product_sum = {2'b00, partial_low[0][19:0]} + {2'b00, partial_low[1][15:0], 4'd0}
+                       + {2'b00, partial_low[2][11:0], 8'd0} + {2'b00, partial_high[7:0], 12'd0};
+
     always_ff @(posedge clk) begin
       if (product_load) begin
-        product <= (32'(partial_high) <<< 12) + (32'(partial_low[2]) <<< 8) + (32'(partial_low[1]) <<< 4)
-                 + 32'(partial_low[0]);
+        product_low <= product_sum[19:0];
+        product_carry <= product_sum[21:20];
+        upper_0 <= partial_low[0][20];
+        upper_1 <= partial_low[1][20:16];
+        upper_2 <= partial_low[2][20:12];
+        upper_3 <= partial_high[19:8];
       end
     end
 
     // Sums over the RB and over the symbol, in halves of 20 bits
-    logic signed [39:0] term;
-    logic        [19:0] term_low;
-    logic        [19:0] term_high;
-    logic        [19:0] low [5];
-    logic        [19:0] high [5];
-    logic        [4:0]  carry;
+    logic [19:0] term_low;
+    logic [19:0] term_high;
+    logic [19:0] low [5];
+    logic [19:0] high [5];
+    logic [4:0]  carry;
 
-    assign term = 40'(product);
-    assign term_low = term[19:0];
+    assign term_low = product_low;
 
     always_ff @(posedge clk) begin
       if (|accumulate) begin
-        term_high <= term[39:20];
+        term_high <= 20'(upper_3) + 20'(upper_2) + 20'(upper_1) + {20{upper_0}} + 20'(product_carry);
       end
     end
 
@@ -275,7 +288,7 @@ module measurement (
 
       always_ff @(posedge clk) begin
         if (load_low[index]) begin
-          low[index] <= term[19:0];
+          low[index] <= term_low;
         end else if (add_low[index]) begin
           low[index] <= low_sum[19:0];
         end
