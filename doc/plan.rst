@@ -451,11 +451,11 @@ increasing order, so the output leaves in tone order.
 
 With two lanes, the two buffered symbols are cleared about 25,000 cycles
 after the DMRS symbol's first tone at the peak rate, and at most about
-25,000 + 12,288 + 155 + 62 = 37,505 cycles after it when the DMRS symbol is
+25,000 + 12,288 + 155 + 63 = 37,506 cycles after it when the DMRS symbol is
 spread over its 25,000 cycles (the 155 cycles are the estimate path, the
-symbol-boundary drain and the phase update, and 62 is the lane latency),
-which fits in one symbol period (37,907). The testbench measures 25,009 and
-37,505 cycles.
+symbol-boundary drain and the phase update, and 63 is the lane latency),
+which fits in one symbol period (37,907). The testbench measures 25,010 and
+37,506 cycles.
 
 Memories
 ========

@@ -28,8 +28,8 @@ at commit eddf150, `place-3` is run 3 in `runs/README.rst`.
 | target | specification | result | status | run |
 |---|---|---|---|---|
 | every output bit-exact to the model | all twelve runs | 12 of 12 pass | met | bench |
-| lane latency, every tone | one value, at most 64 cycles | 62 for every tone (min 62, max 62) | met | bench |
-| clear time of two buffered symbols | at most 37,907 cycles | 25,009 at the peak rate, 37,505 spread | met | bench |
+| lane latency, every tone | one value, at most 64 cycles | 63 for every tone (min 63, max 63) | met | bench |
+| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | bench |
 | RTL line and branch coverage | at least 90% | 98.9% lines, 98.0% branches | met | bench |
 | mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 (4 proved equivalent); the survivor cannot be reached (Status) | met | mutants |
 | synthesized cells | about 50,000 (ceiling 100,000) | 136,915 | missed | place-3 |
