@@ -16,8 +16,8 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.evm_model import (DMRS_SYMBOLS, SLOT_TIMEOUT, SYMBOL_TIMEOUT, TONE_SPACING, Analyzer, Config,  # noqa: E402
-                             bitlen, cmul, dmrs_values, normalise, pack_samples, recip, rnd, usat)
+from model.evm_model import (DMRS_SYMBOLS, SLOT_TAGS, SLOT_TIMEOUT, SYMBOL_TIMEOUT, SYMBOLS, TONE_SPACING,  # noqa: E402
+                             Analyzer, Config, bitlen, cmul, dmrs_values, normalise, pack_samples, recip, rnd, usat)
 from model.stimulus import make_channel, make_slot, make_weights, sigma2_for, weight_beats  # noqa: E402
 
 CASES = Path(__file__).resolve().parent
@@ -55,6 +55,10 @@ QUIET_REPORT = 2_000
 # two data symbols of a slot when the next slot's first two data symbols arrive at the peak rate, and
 # the grid has room for two, so back-to-back slots of fewer than four RBs overwrite unread tones.
 SLOT_GAP = 2_000
+
+# A symbol's first tone follows the first tone of the symbol before it by at least this many cycles,
+# and by at least 16 cycles a tone of the allocation
+SYMBOL_SPACING = 2_048
 
 # Watchdog margin after the finish event: the clear time of two buffered symbols, the symbol-boundary
 # drain and a slow readout of the largest report all fit well within it
@@ -100,6 +104,8 @@ class Case:
         self.registers = dict.fromkeys(FIELD_MASK, 0)
         self.apb_free = 0
         self.last_tone = -(1 << 30)
+        self.sent = []
+        self.symbol_start = -(1 << 30)
         self.weights = None
         self.release = 0
         self.dropped = 0
@@ -117,6 +123,9 @@ class Case:
     def tone(self, cycle, slot, symbol, index, data, model=True):
         assert cycle > self.last_tone, "one tone per cycle, in cycle order"
         self.last_tone = cycle
+        self.sent.append((cycle, slot, symbol))
+        if slot < SLOT_TAGS and symbol < SYMBOLS:
+            self.symbol_start = cycle
         self.event(cycle, TONE)
         self.tones.append("%02x %x %03x %048x" % (slot & 31, symbol & 15, index & 1023, data))
         if model:
@@ -127,6 +136,10 @@ class Case:
         for cycle, symbol, index, data in timed:
             self.tone(cycle, slot, symbol, index, data)
         return timed[-1][0]
+
+    def after(self, cycle, period=SYMBOL_SPACING):
+        """The first cycle at or after cycle that may start the next slot."""
+        return max(cycle, self.symbol_start + period)
 
     def slot_tones(self, cfg, slot, snr_db=30.0, phase_step=0.004, channel=None):
         return make_slot(self.rng, cfg, slot, snr_db, phase_step, channel=channel)
@@ -296,11 +309,16 @@ class Case:
         report_times = []
         openings = []
         largest = 0
+        allocations = {}
         for cycle, priority, _, kind, payload in sorted(self.actions, key=lambda a: a[:3]):
             if kind == "tone":
                 copy_before = an.copy
                 reports_before = len(an.reports)
                 an.tone(cycle, *payload)
+                if an.slot is not None and an.slot.tag == payload[0]:
+                    allocations[cycle] = an.slot.config.alloc
+                else:
+                    allocations[cycle] = an.core_config.alloc
                 if an.copy != copy_before:
                     openings.append(cycle)
                     largest = max(largest, bin(an.slot.config.alloc if an.slot else 0).count("1"))
@@ -362,8 +380,35 @@ class Case:
         for start, taken in self.commits:
             assert not any(start - 20 <= c <= taken + 20 for c in openings), \
                 "%s: commit at %d meets a slot opening" % (self.name, start)
+        self.check_spacing(allocations)
         self.analyzer = an
         return eq_out, report_out, segments
+
+    def check_spacing(self, allocations):
+        """Fails on a symbol that starts too soon after the symbol before it."""
+        # A symbol's first tone must come at least 2,048 cycles, and at least 16 cycles times the
+        # allocated tones, after the first tone of the symbol before it, in the same slot or the
+        # previous one. A missing symbol keeps its time, so the minimum counts once per symbol
+        # number passed. Across slots we take the larger allocation of the two. Tones that come too
+        # early, out of order or out of range on purpose start no symbol and are left out.
+        tag = number = start = tones = None
+        previous = None
+        for cycle, slot, symbol in sorted(self.sent):
+            early = previous is not None and cycle - previous < TONE_SPACING
+            previous = cycle
+            if early or slot >= SLOT_TAGS or symbol >= SYMBOLS:
+                continue
+            if slot == tag and symbol <= number:
+                continue
+            count = 12 * bin(allocations.get(cycle, 0)).count("1")
+            if tag is not None:
+                steps = symbol - number if slot == tag else 1
+                wider = count if slot == tag else max(count, tones)
+                need = steps * max(SYMBOL_SPACING, TONE_SPACING * wider)
+                assert cycle - start >= need, \
+                    "%s: slot %d symbol %d starts %d cycles after slot %d symbol %d, needs %d" % (
+                        self.name, slot, symbol, cycle - start, tag, number, need)
+            tag, number, start, tones = slot, symbol, cycle, count
 
     # Files
 
@@ -404,8 +449,23 @@ def config(rng, rbs, modulation=3, snr_db=30.0, weights=None, **fields):
     return Config(**values)
 
 
-def back_to_back(tones, start, spacing=16):
-    return [(start + spacing * k, symbol, index, data) for k, (symbol, index, data) in enumerate(tones)]
+def back_to_back(tones, start, spacing=16, period=SYMBOL_SPACING):
+    """Tones at the given spacing, each later symbol at least period per symbol after the one before."""
+    timed = []
+    cycle = start
+    first, number = start, None
+    for symbol, index, data in tones:
+        if number is not None and symbol > number:
+            cycle = max(cycle, first + (symbol - number) * period)
+        if number is None or symbol > number:
+            first, number = cycle, symbol
+        timed.append((cycle, symbol, index, data))
+        cycle += spacing
+    return timed
+
+
+def symbol_period(cfg):
+    return max(SYMBOL_SPACING, TONE_SPACING * 12 * bin(cfg.alloc).count("1"))
 
 
 def by_symbol(tones):
@@ -485,7 +545,7 @@ def power_case():
     # The tag change ends the quarter slot, whose readout then comes before the idle window
     symbols = by_symbol(case.slot_tones(Config(alloc=ALL_RBS), 3))
     case.tone(after_quarter, 3, 3, 0, symbols[3][0][2])
-    window = after_quarter + 1_000
+    window = after_quarter + SYMBOL_SPACING
     for s in (4, 5):
         for k, (symbol, index, data) in enumerate(symbols[s]):
             case.tone(window + (s - 4) * period + 32 * k, 3, symbol, index, data)
@@ -537,7 +597,7 @@ def weights_case():
     case.weight_ready_low(cycle + 20, end - cycle - 20)
     case.weight_ready_rises(end, 2_000)
     taken = case.load(cycle + 2_000, other[12:16], 12, taken=end + WINDOW_OPEN + 13 + 20)
-    cycle = taken + 1_000
+    cycle = case.after(taken + 1_000)
     end = case.play(back_to_back(case.slot_tones(cfg, 2), cycle), 2)
 
     # Between slots: a plain load, an empty load, a wrap from 255 to 0, a weight_last off a word
@@ -553,7 +613,7 @@ def weights_case():
     interrupted += weight_beats(other[2:4], 2)
     cycle = case.load(cycle, None, beats=interrupted)
     case.status(cycle + 100, 0x058)
-    cycle += 1_500
+    cycle = case.after(cycle + 1_500)
     end = case.play(back_to_back(case.slot_tones(cfg, 3), cycle), 3)
 
     # After a core reset, beats before the first header are discarded and counted
@@ -562,7 +622,7 @@ def weights_case():
         case.beat(release + 400 + 2 * k, int(case.rng.integers(0, 1 << 63)), 0, k == 4)
     case.status(release + 750, 0x058)
     cycle = case.reload(release + 800, rbs)
-    cycle = max(cycle, release + RESEND) + 500
+    cycle = case.after(max(cycle, release + RESEND) + 500)
     end = case.play(back_to_back(case.slot_tones(cfg, 4), cycle), 4)
     case.finish(end + 3_000)
     return case
@@ -581,31 +641,31 @@ def report_case():
     case.status(end - 2_000, FLAGS)
 
     # Slot 2: ready low past slot 3's first accumulator update, so its report is cut
-    cycle = end + SLOT_GAP
+    cycle = case.after(end + SLOT_GAP)
     end = case.play(back_to_back(case.slot_tones(cfg, 2), cycle), 2)
     case.ready(end - 500, 0)
-    cycle = end + SLOT_GAP
+    cycle = case.after(end + SLOT_GAP)
     case.ready(cycle + 8_000, 2, 200, 0x7654321)
     end = case.play(back_to_back(case.slot_tones(cfg, 3), cycle), 3)
 
     # Slot 4: a slow reader with time to finish; slot 5 ends with its only symbol discarded and has no report
     case.ready(end - 100, 2, 40, 0x1010101)
-    cycle = end + 1_500
+    cycle = case.after(end + 1_500)
     end = case.play(back_to_back(case.slot_tones(cfg, 4), cycle), 4)
-    cycle = end + 1_500
+    cycle = case.after(end + 1_500)
     lone = by_symbol(case.slot_tones(cfg, 5))[0][:20]
     end = case.play(back_to_back(lone, cycle), 5)
-    cycle = end + 200
+    cycle = case.after(end + 200)
     case.ready(cycle, 2, 160, 0x5a5a5a5)
     end = case.play(back_to_back(case.slot_tones(cfg, 6), cycle), 6)
 
     # Slot 7's report still holds its configuration copy when slot 9 opens, after slot 8 that
     # updates nothing, so slot 9 cuts it
     case.ready(end + 1_000, 0)
-    cycle = end + 2_000
+    cycle = case.after(end + 2_000)
     end = case.play(back_to_back(case.slot_tones(cfg, 7), cycle), 7)
     lone = by_symbol(case.slot_tones(cfg, 8))[0][:12]
-    cycle = case.play(back_to_back(lone, end + SLOT_GAP), 8) + 300
+    cycle = case.after(case.play(back_to_back(lone, case.after(end + SLOT_GAP)), 8) + 300)
     case.ready(cycle + 300, 1)
     end = case.play(back_to_back(case.slot_tones(cfg, 9), cycle), 9)
     case.dropped = 1
@@ -623,15 +683,15 @@ def malformed_case():
     def slot(tag, change=None):
         """One slot, changed by change(symbols) and sent from cycle; returns the last cycle.
 
-        Each symbol keeps the time of a full symbol, so missing tones leave idle cycles and later
-        symbols do not come sooner. The grid has room for only two data symbols, and a slot
+        Each symbol keeps the time of a full symbol, and at least the symbol spacing, so missing
+        tones leave idle cycles and later symbols do not come sooner. The grid has room for only two data symbols, and a slot
         compressed by its missing tones would overwrite tones that the lanes have not read yet.
         """
         symbols = by_symbol(case.slot_tones(cfg, tag))
         full = max(len(items) for items in symbols.values())
         if change is not None:
             change(symbols)
-        period = TONE_SPACING * max([full] + [len(items) for items in symbols.values()])
+        period = max(SYMBOL_SPACING, TONE_SPACING * max([full] + [len(items) for items in symbols.values()]))
         timed = []
         for s in sorted(symbols):
             timed += back_to_back(symbols[s], cycle + s * period)
@@ -669,7 +729,7 @@ def malformed_case():
 
     # Early, out-of-range and unallocated tones between the tones of a slot at twice the spacing
     symbols = by_symbol(case.slot_tones(cfg, 6))
-    timed = back_to_back([t for s in sorted(symbols) for t in symbols[s]], cycle, 32)
+    timed = back_to_back([t for s in sorted(symbols) for t in symbols[s]], case.after(cycle), 32)
     end = case.play(timed, 6)
     data = timed[0][3]
     extras = [(timed[40][0] + 8, 6, timed[41][1], timed[41][2]), (timed[60][0] + 16, 25, timed[60][1], 0),
@@ -712,6 +772,7 @@ def insert_tone(case, cycle, slot, symbol, index, data):
     """Puts an extra tone into the schedule at its place in time."""
     position = sum(1 for c, _, kind, _ in case.events if kind == TONE and c < cycle)
     case.events.append((cycle, len(case.events), TONE, ()))
+    case.sent.append((cycle, slot, symbol))
     case.tones.insert(position, "%02x %x %03x %048x" % (slot & 31, symbol & 15, index & 1023, data))
     case.action(cycle, TONE_ACTION, "tone", (slot, symbol, index, data))
 
@@ -741,9 +802,10 @@ def resets_case():
     for cycle, symbol, index, value in timed:
         if cycle < release:
             case.tone(cycle, 2, symbol, index, value, model=cycle < reset_at)
-    case.tone(release, 2, 9, 0, data(), model=False)
+    following = next(t for t in timed if t[0] >= release)
+    case.tone(release, 2, following[1], following[2], data(), model=False)
     case.status(release, 0x040)
-    cycle = max(case.reload(release, rbs), release + RESEND) + 200
+    cycle = case.after(max(case.reload(release, rbs), release + RESEND) + 200)
 
     # APB reset alone in mid-traffic: the core keeps its set and its counters
     timed = back_to_back(case.slot_tones(both, 3), cycle)
@@ -754,7 +816,7 @@ def resets_case():
     case.configure(apb_release + 500, both)
 
     # Both resets together at the minimum length in mid-traffic
-    timed = back_to_back(case.slot_tones(both, 4), end + SLOT_GAP)
+    timed = back_to_back(case.slot_tones(both, 4), case.after(end + SLOT_GAP))
     reset_at = timed[6 * 24][0] + 4
     release = case.reset(reset_at, BOTH, 40_000, offset_ps=577)
     for cycle, symbol, index, value in timed:
@@ -762,7 +824,7 @@ def resets_case():
             case.tone(cycle, 4, symbol, index, value)
     case.read(release - 3, ALLOC_LO)
     committed = case.configure(release + 100, both)
-    cycle = max(case.reload(release + 100, rbs), committed, release + RESEND) + 200
+    cycle = case.after(max(case.reload(release + 100, rbs), committed, release + RESEND) + 200)
     end = case.play(back_to_back(case.slot_tones(both, 5), cycle), 5)
 
     # Core reset while a report waits for report_ready
@@ -784,7 +846,7 @@ def resets_case():
         case.tone(probe + 16, 10 + k % 5, 0, 72, data())
         case.status(probe + 100, 0x040)
         case.status(probe + 100, 0x044)
-        cycle = case.apb_free + 100
+        cycle = max(case.apb_free + 100, probe + SYMBOL_SPACING)
 
     # Core reset at each beat of a weight word, after one that ends the last probe slot; what
     # follows the reset is outside a load
@@ -801,7 +863,7 @@ def resets_case():
 
     # A clean slot to end with
     committed = case.configure(cycle, both)
-    cycle = max(case.reload(cycle, rbs), committed) + 200
+    cycle = case.after(max(case.reload(cycle, rbs), committed) + 200)
     end = case.play(back_to_back(case.slot_tones(both, 9), cycle), 9)
     case.finish(end + 3_000)
     return case
@@ -916,12 +978,12 @@ def apb_case():
     release = case.reset(cycle, CORE, 3_000_000)
     case.configure(cycle + 300, cfg, commit=False)
     case.commit(cycle + 300, mode=APB_AFTER_CORE_RESET, taken=release + 300)
-    cycle = max(case.reload(release, rbs), release + RESEND) + 200
+    cycle = case.after(max(case.reload(release, rbs), release + RESEND) + 200)
     end = case.play(back_to_back(case.slot_tones(cfg, 1), cycle), 1)
 
     # After a core reset the set is sent again
     release = case.reset(end + 3_000, CORE, 100_000)
-    cycle = max(case.reload(release + 100, rbs), release + RESEND) + 200
+    cycle = case.after(max(case.reload(release + 100, rbs), release + RESEND) + 200)
     end = case.play(back_to_back(case.slot_tones(cfg, 2), cycle), 2)
 
     # An APB reset alone leaves the core with its set; the next core reset sends the cleared one
@@ -931,7 +993,7 @@ def apb_case():
     cycle = apb_release + 1_000
     end = case.play(back_to_back(case.slot_tones(cfg, 3), cycle), 3)
     release = case.reset(end + 3_000, CORE, 100_000)
-    cycle = max(case.reload(release + 100, rbs), release + RESEND) + 200
+    cycle = case.after(max(case.reload(release + 100, rbs), release + RESEND) + 200)
     unallocated = by_symbol(case.slot_tones(cfg, 4))
     end = case.play(back_to_back(unallocated[0] + unallocated[1], cycle), 4)
     case.status(end + 500, 0x044)
@@ -962,7 +1024,7 @@ def counters_case():
     changed = config(case.rng, [13], modulation=0, snr_db=12.0, weights=case.weights)
     case.configure(cycle, changed, commit=False)
     release = case.reset(case.apb_free + 100, CORE, 45_000)
-    cycle = max(case.reload(release + 100, rbs), release + RESEND) + 200
+    cycle = case.after(max(case.reload(release + 100, rbs), release + RESEND) + 200)
     end = case.play(back_to_back(case.slot_tones(committed, 1), cycle), 1)
 
     # In scan mode the APB reset reaches the registers straight from its pin
@@ -977,8 +1039,8 @@ def counters_case():
     single = config(case.rng, [12], modulation=0, snr_db=20.0)
     cycle = case.configure(case.apb_free + 100, single) + 500
     for k in range(8_200):
-        case.tone(cycle + 32 * k, 2 + k % 2, 11, 12 * 12 + k % 12, 0)
-    case.finish(cycle + 32 * 8_200 + 1_000)
+        case.tone(cycle + SYMBOL_SPACING * k, 2 + k % 2, 11, 12 * 12 + k % 12, 0)
+    case.finish(cycle + SYMBOL_SPACING * 8_200 + 1_000)
     return case
 
 
@@ -1058,7 +1120,7 @@ def sequences_case():
     # SINR denominators on a rounding edge, from DMRS symbol 2 and two data symbols of zeros
     dmrs = rounding_edge_tones(edge, 2)
     zeros = [(symbol, index, 0) for symbol in (0, 1) for _, index, _ in dmrs]
-    end = case.play(back_to_back(zeros + dmrs, end + TONE_SPACING), 2)
+    end = case.play(back_to_back(zeros + dmrs, case.after(end + TONE_SPACING, symbol_period(edge))), 2)
     case.configure(end + 1_000, stall)
 
     # A slot that opens at symbol 12 closes twelve symbols first, so its second tone waits in the
@@ -1072,24 +1134,25 @@ def sequences_case():
     case.configure(end + 1_000, fill)
 
     # Every point of both estimate slots written, then DMRS symbols of odd tones alone, whose points
-    # did not form and read as zero. Symbols 3 and 4 get no tone, so four data symbols wait in the
-    # queue when DMRS symbol 5 starts; DMRS symbol 2 confirms late to keep the lanes on symbol 0 a
-    # while longer, and the slot ends in that time.
+    # did not form and read as zero. Symbols 3 and 4 get no tone but keep their time, so four data
+    # symbols wait in the queue when DMRS symbol 5 starts. DMRS symbol 2 confirms late to keep the
+    # lanes on symbol 0 a while longer.
     full = by_symbol(case.slot_tones(fill, 4))
-    end = case.play(back_to_back(full[2] + full[5], end + 3_000), 4)
+    period = symbol_period(fill)
+    end = case.play(back_to_back(full[2] + full[5], case.after(end + 3_000, period), period=period), 4)
     case.configure(end + 1_000, odd)
     symbols = by_symbol(case.slot_tones(odd, 5))
-    cycle = end + 30_000
+    cycle = case.after(end + 30_000, period)
     timed = back_to_back(symbols[0] + symbols[1], cycle)
     case.configure(cycle + 200, unallocated)
     late = [t for t in symbols[2] if t[1] % 2]
     timed += back_to_back(late[:16], cycle + 2 * 12_288, 4 * TONE_SPACING)
     timed += back_to_back(late[16:], timed[-1][0] + TONE_SPACING)
-    timed += back_to_back([t for t in symbols[5] if t[1] % 2][:20], cycle + 3 * 12_288)
+    timed += back_to_back([t for t in symbols[5] if t[1] % 2][:20], cycle + 5 * 12_288)
     end = case.play(timed, 5)
 
     # A tone of an RB that the next set leaves out ends the slot and opens one that takes nothing
-    end = case.play([(end + TONE_SPACING, 0, 0, 0)], 6)
+    end = case.play([(case.after(end + TONE_SPACING, period), 0, 0, 0)], 6)
     case.finish(end + 45_000)
     return case
 
