@@ -105,6 +105,7 @@ class Case:
         self.apb_free = 0
         self.last_tone = -(1 << 30)
         self.sent = []
+        self.spacing_until = None
         self.symbol_start = -(1 << 30)
         self.weights = None
         self.release = 0
@@ -394,6 +395,8 @@ class Case:
         tag = number = start = tones = None
         previous = None
         for cycle, slot, symbol in sorted(self.sent):
+            if self.spacing_until is not None and cycle >= self.spacing_until:
+                break
             early = previous is not None and cycle - previous < TONE_SPACING
             previous = cycle
             if early or slot >= SLOT_TAGS or symbol >= SYMBOLS:
@@ -1035,12 +1038,17 @@ def counters_case():
     for address in FIELD_MASK:
         case.read(apb_release + 200, address)
 
-    # Slots of a single tone of DMRS symbol 11 discard eight data symbols each, until the count stops
+    # Slots of a single tone of DMRS symbol 11 discard eight data symbols each, until the count stops.
+    # These tones come 32 cycles apart, which breaks the symbol spacing of the input contract on
+    # purpose and is left out of the spacing check: the rule keeps buffered data symbols ahead of
+    # the next writer, and these slots write nothing into the grid. At 2,048 cycles a slot the run
+    # would take about two minutes.
     single = config(case.rng, [12], modulation=0, snr_db=20.0)
     cycle = case.configure(case.apb_free + 100, single) + 500
+    case.spacing_until = cycle
     for k in range(8_200):
-        case.tone(cycle + SYMBOL_SPACING * k, 2 + k % 2, 11, 12 * 12 + k % 12, 0)
-    case.finish(cycle + SYMBOL_SPACING * 8_200 + 1_000)
+        case.tone(cycle + 2 * TONE_SPACING * k, 2 + k % 2, 11, 12 * 12 + k % 12, 0)
+    case.finish(cycle + 2 * TONE_SPACING * 8_200 + 1_000)
     return case
 
 
