@@ -1118,11 +1118,18 @@ def sequences_case():
     fill = config(case.rng, range(64), modulation=2, snr_db=30.0)
     odd = config(case.rng, range(64), modulation=3, snr_db=28.0)
     unallocated = config(case.rng, [63], modulation=0, snr_db=20.0)
-    cycle = case.start(twelve)
+    wide = config(case.rng, range(64), modulation=2, snr_db=27.0)
+    cycle = case.start(wide)
 
-    # The first slot after reset leaves symbol 13 in the second queue entry, and the next slot starts
-    # while the lanes still work on it, so its report and copy release come after the new slot's events
-    end = case.play(back_to_back(case.slot_tones(twelve, 1), cycle), 1)
+    # A full slot at the peak rate right after reset leaves symbol 13 in the second queue entry, and
+    # the lanes still work on symbol 12 when the next slot opens at symbol 1. Its missing symbol 0 and
+    # symbol 1 fill the queue to four entries, and symbol 13 must keep the copy of its own slot.
+    period = symbol_period(wide)
+    end = case.play(back_to_back(case.slot_tones(wide, 1), cycle, period=period), 1)
+    case.configure(cycle + 200, twelve)
+    symbols = by_symbol(case.slot_tones(twelve, 8))
+    cycle = case.after(end + TONE_SPACING, period)
+    end = case.play(back_to_back(symbols[1] + symbols[2], cycle), 8)
     case.configure(cycle + 200, edge)
 
     # SINR denominators on a rounding edge, from DMRS symbol 2 and two data symbols of zeros
@@ -1142,9 +1149,9 @@ def sequences_case():
     case.configure(end + 1_000, fill)
 
     # Every point of both estimate slots written, then DMRS symbols of odd tones alone, whose points
-    # did not form and read as zero. Symbols 3 and 4 get no tone but keep their time, so four data
-    # symbols wait in the queue when DMRS symbol 5 starts. DMRS symbol 2 confirms late to keep the
-    # lanes on symbol 0 a while longer.
+    # did not form and read as zero. DMRS symbol 2 confirms with its 16th tone just before symbol 3
+    # would be due, so the lanes are still on symbol 0 when symbol 4 comes and the missing symbol 3
+    # is queued with it, and four data symbols wait in the queue.
     full = by_symbol(case.slot_tones(fill, 4))
     period = symbol_period(fill)
     end = case.play(back_to_back(full[2] + full[5], case.after(end + 3_000, period), period=period), 4)
@@ -1154,9 +1161,10 @@ def sequences_case():
     timed = back_to_back(symbols[0] + symbols[1], cycle)
     case.configure(cycle + 200, unallocated)
     late = [t for t in symbols[2] if t[1] % 2]
-    timed += back_to_back(late[:16], cycle + 2 * 12_288, 4 * TONE_SPACING)
-    timed += back_to_back(late[16:], timed[-1][0] + TONE_SPACING)
-    timed += back_to_back([t for t in symbols[5] if t[1] % 2][:20], cycle + 5 * 12_288)
+    timed += back_to_back(late[:15], cycle + 2 * period, 48 * TONE_SPACING)
+    timed += back_to_back(late[15:16], cycle + 3 * period - TONE_SPACING)
+    timed += back_to_back(symbols[4], cycle + 4 * period)
+    timed += back_to_back([t for t in symbols[5] if t[1] % 2][:20], cycle + 5 * period)
     end = case.play(timed, 5)
 
     # A tone of an RB that the next set leaves out ends the slot and opens one that takes nothing
