@@ -25,10 +25,12 @@ export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram7_256x256.lib \
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 
-# Mapping for speed at this size: no adder map, ABC only once, with the speed script
+# Mapping for speed at this size: no adder map and ABC only once. ABC_AREA = 1 selects the
+# platform's script that maps against the clock period; the other one left ripple segments in the
+# lanes' 36-bit adds and placed at -218 ps, this one at -43 ps (runs/third_placement.rst).
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 0
+export ABC_AREA = 1
 
 # Clock gates from register enables, inserted ahead of flop mapping
 export SYNTH_SCRIPT = $(FLOW_DIR)/scripts/synth.tcl
