@@ -4,13 +4,15 @@ Runs
 
 One row per run of the flow that decided something. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, in ps.
-Area is standard-cell area in um2 (macros add 16,651 um2). A dash is a figure
+Area is standard-cell area in um2 (macros add 16,941 um2). A dash is a figure
 that the stage does not give.
 
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 #   commit     stage reached  WNS     TNS (ns)  hold   overflow DRC   area     record
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 1   e736192    synthesis      \-      \-        \-     \-       \-    18,672   ``first_synthesis.rst``
-2   9f38110    global place   -271.6  -133.2    -264.0 \-       \-    21,694   ``first_placement.rst``
-3   04b5c77    global place   -218.4  -49.1     -259.0 \-       \-    21,110   ``second_placement.rst``
+2   9f38110    global place   -271.6  -133.2    -264.0 \-       \-    21,404   ``first_placement.rst``
+3   04b5c77    global place   -218.4  -49.1     -259.0 \-       \-    20,821   ``second_placement.rst``
+4   8538478    global place   -156.3  -38.1     -259.2 \-       \-    21,351   ``third_placement.rst``
+5   8538478    global place   -43.1   -1.2      -254.5 \-       \-    20,982   ``third_placement.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
