@@ -14,14 +14,14 @@ figure                  run 4         run 5
 ======================= ============= =============
 ``ABC_AREA``            0             1
 cells after synthesis   136,359       142,108
-flip-flops              21,352        21,993
+flip-flops              21,993        21,993
 placed WNS (ps)         -156.3        -43.1
 placed TNS (ns)         -38.1         -1.2
 failing endpoints       \-            99
 standard-cell area      21,351 um2    20,982 um2
 SLVT share              \-            7.8%
 flops behind gates      \-            90.9%
-run time                about 45 min  40 min
+run time                50 min        40 min
 ======================= ============= =============
 
 Run 5 meets the trial's bound of -47 ps (5% of the period) at the slow
