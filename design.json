@@ -39,7 +39,7 @@
   "model": "model/evm_model.py",
   "macros": ["fakeram7_256x256", "fakeram_256x128", "fakeram7_64x256"],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc", "flow/constraints/shift.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

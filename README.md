@@ -11,33 +11,35 @@ chip carries 20 of them.
 
 ![placed block](runs/evm_analyzer_place.png)
 
-The picture is the placed block of run 3 (`runs/`): the eight SRAMs in one
-row along the north edge, the logic band below.
+The picture is the placed block of run 5 (`runs/README.rst`): the eight
+SRAMs in one row along the north edge as facing pairs, the logic band below,
+stream ports west, results east, APB, clocks and scan south.
 
 The block is **not signed off**. The RTL, the testbench and the flow through
-global placement exist at full size. Clock tree, routing, GDS and the full
-sign-off run are the next work, and the block is about 2.7 times the planned
-cell count.
+global placement exist at full size, and the placed trial meets its timing
+bound. Clock tree, routing, GDS and the full sign-off run are the next work,
+and the block is about 2.8 times the planned cell count.
 
 ## Targets and results
 
 Figures come from the runs named in the last column. `bench` is
-`signoff run signoff/evm_analyzer.toml --only lock,design,bench,coverage`
-at commit eddf150, `place-3` is run 3 in `runs/README.rst`.
+`signoff run signoff/evm_analyzer.toml --only lock,design,bench,coverage,mutants`
+on the RTL of commit 8538478, `place-5` is run 5 in `runs/README.rst` (the
+same RTL with the synthesis settings of this commit).
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
 | every output bit-exact to the model | all twelve runs | 12 of 12 pass | met | bench |
 | lane latency, every tone | one value, at most 64 cycles | 63 for every tone (min 63, max 63) | met | bench |
 | clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | bench |
-| RTL line and branch coverage | at least 90% | 98.9% lines, 98.0% branches | met | bench |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 (4 proved equivalent); the survivor cannot be reached (Status) | met | mutants |
-| synthesized cells | about 50,000 (ceiling 100,000) | 136,915 | missed | place-3 |
-| starting utilization and outline | 53%, 2:1 | 52.45%, core 375.84 x 187.92 um | met (within 1 point) | place-3 |
-| setup at SS, placed, 5% OCV | worst slack no worse than -47 ps | see run 3 | open | place-3 |
+| RTL line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | met | bench |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (5 others proved equivalent, 2 survivors under Status) | met | bench |
+| synthesized cells | about 50,000 (ceiling 100,000) | 142,108 | missed | place-5 |
+| starting utilization and outline | 53%, 2:1 | 52.59%, core 375.84 x 187.92 um | met (within 1 point) | place-5 |
+| setup at SS, placed trial, 5% OCV | worst slack no worse than -47 ps | -43.1 ps (TNS -1.2 ns, 99 endpoints) | met | place-5 |
 | setup and hold on the routed block, every mode and corner | slack >= 0 | not run | open | - |
-| SLVT share of cells | at most 32% | 4.9% (placed netlist of the first run) | met so far | place-2 |
-| flops behind clock gates | at least 90% | not measured | open | - |
+| SLVT share of cells | at most 32% | 7.8% | met so far | place-5 |
+| flops behind clock gates | at least 90% | 90.9% (19,989 of 21,997) | met so far | place-5 |
 | idle and quarter-load power | at most 15% and 40% of full load | not measured | open | - |
 | static IR drop per rail | at most 3% | not run | open | - |
 | DRC, LVS, antennas | clean | not run | open | - |
@@ -55,8 +57,8 @@ Closed at this commit:
   self-checks (`make check-model`).
 * The full RTL with `LANES = 2`, unit benches in `tests/unit/`, and the
   self-checking testbench with twelve runs, all passing in the sign-off
-  tool's bench, coverage and mutant checks. Of the 50 mutants drawn, 49 are
-  caught or proved equivalent. The survivor inverts bit 13 of the constant
+  tool's bench, coverage and mutant checks. Of the 50 mutants drawn, 48 are
+  caught or proved equivalent. One survivor inverts bit 13 of the constant
   in the interpolation's saturation compare (``x < -32768``), which only an
   interpolated estimate below -24,576 could show. No input reaches one:
   a beam has ``|I| + |Q|`` of at most 32,768, so an estimate stays within
@@ -65,25 +67,37 @@ Closed at this commit:
 * Constraints by mode (`flow/constraints/`), ORFS synthesis with clock gates
   from register enables, and the project's own stages: floorplan, macro row,
   pins, power grid, scan swap, global placement with scan stitching (8 core
-  chains, 1 APB chain), and the floorplan check (`scripts/check_floorplan.tcl`,
-  seen to reject a broken database by `make check-floorplan-bad`).
+  chains, 1 APB chain), the floorplan check (`scripts/check_floorplan.tcl`,
+  seen to reject a broken database by `make check-floorplan-bad`) and the
+  gated-flop and SLVT check (`scripts/check_cells.tcl`, seen to reject a
+  broken database by `make check-cells-bad`).
 
 Open:
 
-* Area. The plan budgeted about 52,000 cells; the block has 136,915. The lanes
-  (about 36,000 cells each) and the combiner, grid buffer, measurement and
-  estimator units are each two to four times their budget
+* Area. The plan budgeted about 52,000 cells; the block has 142,108. The
+  lanes (about 36,000 cells each) and the combiner, grid buffer,
+  measurement and estimator units are each two to four times their budget
   (`runs/first_synthesis.rst`).
-* Placed timing (run 3), then clock tree, routing, ECO, GDS and the full
-  sign-off in both modes.
-* Power ratios, the share of gated flops, IR drop, the scan shift simulation
-  and the four-state reset simulation: none has a script yet.
+* Clock tree, routing, ECO, GDS and the full sign-off in both modes. The
+  99 endpoints still short after placement are listed in
+  `runs/third_placement.rst`.
+* Power ratios, IR drop, the scan shift simulation and the four-state reset
+  simulation: none has a script yet.
+* Mutant survivors. The interpolation clamp constant cannot be reached (see
+  above). `lane_scheduler.queue_count[2]` stuck at 0 survives: the counter
+  wraps from 4 to 0 and back to 3 on the next pop, so it shows only if a
+  fifth push or a slot end comes while four symbols are queued, which no
+  case within the symbol spacing of the input contract has reached yet.
 * Known weaknesses: after a lost DMRS symbol, the data symbols after it
   interpolate with a zero estimate instead of using the next DMRS symbol
   alone; the sender must keep the symbol spacing of `doc/interface.rst`
   (Tone stream), or the two-slot grid overruns with small allocations; the
   synthesis front end mis-read one RTL construct (`runs/first_synthesis.rst`),
-  so every such construct stays out of the RTL.
+  so every such construct stays out of the RTL; a DMRS symbol whose 16th
+  tone comes late in its 25,000 cycles holds the buffered symbols' reads
+  back further than the spacing rule allows for, which no case tests; the
+  lane scheduler drops a fifth queued symbol, which the specification does
+  not cover.
 
 ## Layout of the repository
 
@@ -113,4 +127,5 @@ runs `make ci`: the model's self-checks, the check that the generated cases
 match their generator, the lane schedule check, `signoff run
 signoff/evm_analyzer.toml --only lock,design,bench,mutants`, and the flow
 through global placement with its checks and `signoff run --early` on the
-placed database. The flow takes about 45 minutes at 8 threads.
+placed database. A whole CI run took 57 minutes, most of it in the
+timing-driven global placement of 142,000 cells.
