@@ -35,7 +35,7 @@ define stage
 endef
 SHELL := /bin/bash
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad signoff-early ci-flow
+.PHONY: synth floorplan place cts grt route eco final gds check-floorplan check-floorplan-bad signoff-early ci-flow
 
 # Synthesis
 $(RUN_DIR)/synth.stamp: flow/config.mk flow/scripts/synth.tcl $(SDC) $(RTL) FORCE
@@ -85,6 +85,48 @@ $(RUN_DIR)/3_place.odb: $(RUN_DIR)/place.stamp
 
 place: $(RUN_DIR)/3_place.odb
 
+# Clock tree, with setup and hold repair on the built tree
+$(RUN_DIR)/cts.stamp: flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/repair_view.tcl flow/scripts/corners.tcl $(SDC) $(RUN_DIR)/3_place.odb FORCE
+	$(stamp)
+$(RUN_DIR)/4_cts.odb: $(RUN_DIR)/cts.stamp
+	$(call stage,flow/scripts/cts.tcl)
+
+cts: $(RUN_DIR)/4_cts.odb
+
+# Global route with repair, detailed route, the ECO on the routed database, fill and the final views
+$(RUN_DIR)/grt.stamp: flow/scripts/grt.tcl flow/scripts/repair_view.tcl flow/scripts/corners.tcl $(SDC) $(RUN_DIR)/4_cts.odb FORCE
+	$(stamp)
+$(RUN_DIR)/5_1_grt.odb: $(RUN_DIR)/grt.stamp
+	$(call stage,flow/scripts/grt.tcl)
+
+$(RUN_DIR)/route.stamp: flow/scripts/drt.tcl $(RUN_DIR)/5_1_grt.odb FORCE
+	$(stamp)
+$(RUN_DIR)/5_2_route.odb: $(RUN_DIR)/route.stamp
+	$(call stage,flow/scripts/drt.tcl)
+
+$(RUN_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/repair_view.tcl flow/scripts/corners.tcl $(SDC) $(RUN_DIR)/5_2_route.odb FORCE
+	$(stamp)
+$(RUN_DIR)/5_3_eco.odb: $(RUN_DIR)/eco.stamp
+	$(call stage,flow/scripts/eco.tcl)
+
+$(RUN_DIR)/final.stamp: flow/scripts/final.tcl $(SDC) $(RUN_DIR)/5_3_eco.odb FORCE
+	$(stamp)
+$(RUN_DIR)/6_final.odb: $(RUN_DIR)/final.stamp
+	$(call stage,flow/scripts/final.tcl)
+
+# The platform's stream-out merges the cells' GDS by its layer map; its .lyt finds the LEFs from the DEF's folder.
+$(RUN_DIR)/6_final.gds: $(RUN_DIR)/6_final.odb
+	mkdir -p $(ORFS_RESULTS)
+	cp $(RUN_DIR)/6_final.def $(ORFS_RESULTS)/6_final.def
+	$(ORFS) do-gds 2>&1 | tee $(LOG_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+grt: $(RUN_DIR)/5_1_grt.odb
+route: $(RUN_DIR)/5_2_route.odb
+eco: $(RUN_DIR)/5_3_eco.odb
+final: $(RUN_DIR)/6_final.odb
+gds: $(RUN_DIR)/6_final.gds
+
 # Checks of the placed design
 check-floorplan: $(RUN_DIR)/3_place.odb
 	ODB=$(RUN_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
@@ -116,13 +158,13 @@ check-lane-schedule:
 	python3 scripts/check_lane_schedule.py
 
 # Lock, design description, bench and mutants in the sign-off tool
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run signoff/evm_analyzer.toml --only $(SIGNOFF_FUNCTION) --out build/signoff-function
 
 # Everything that CI runs
-ci: check-model check-cases check-lane-schedule signoff-function ci-flow
-	@echo "ci: 5 passed, 0 failed"
+ci: check-model check-cases check-lane-schedule signoff-function ci-flow check-reset-x check-reset-x-bad
+	@echo "ci: 7 passed, 0 failed"
 
 # Share of gated flip-flops and of SLVT cells, on the scan-swapped netlist
 .PHONY: check-cells check-cells-bad
@@ -136,3 +178,6 @@ check-cells-bad: $(RUN_DIR)/2_5_scan.odb
 	  echo "check_cells passed a broken database"; exit 1; fi
 	grep -E '^FAIL flops behind clock gates' $(LOG_DIR)/check_cells_bad.log
 	@echo "check_cells rejects the broken database as it should"
+
+# The project's own checks, one file each
+include $(sort $(wildcard make/*.mk))

@@ -4,10 +4,12 @@
 module reset_x_tb;
 
   // Control outputs, checked on every core cycle from the settling bound on:
-  //   weight_ready, eq_valid, report_valid, report_last, apb_ready, apb_slverr.
+  //   weight_ready, eq_valid, report_valid, apb_ready, apb_slverr.
   // The data outputs come from datapath registers without reset and are defined only while their
   // qualifier is 1, so each is checked only then: eq_layer0 to eq_tone with eq_valid, report_data
-  // with report_valid and apb_rdata with apb_ready. scan_out is test data and is not checked.
+  // and report_last with report_valid, and apb_rdata with apb_ready. report_last marks the trailer
+  // beat and, like report_data, is defined only while report_valid is 1 (Interface, report stream).
+  // scan_out is test data and is not checked.
 
   localparam real CLK_HALF = 0.4705;
   localparam real PCLK_HALF = 5.0;
@@ -153,7 +155,6 @@ module reset_x_tb;
       sample($isunknown(weight_ready), 0);
       sample($isunknown(eq_valid), 1);
       sample($isunknown(report_valid), 2);
-      sample($isunknown(report_last), 3);
       sample($isunknown(apb_ready), 4);
       sample($isunknown(apb_slverr), 5);
 
@@ -162,6 +163,7 @@ module reset_x_tb;
         sample($isunknown({eq_layer0, eq_layer1, eq_sinr0, eq_sinr1, eq_slot, eq_symbol, eq_tone}), 6);
       end
       if (report_valid === 1'b1) begin
+        sample($isunknown(report_last), 3);
         sample($isunknown(report_data), 7);
       end
       if (apb_ready === 1'b1) begin
