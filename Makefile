@@ -179,5 +179,11 @@ check-cells-bad: $(RUN_DIR)/2_5_scan.odb
 	grep -E '^FAIL flops behind clock gates' $(LOG_DIR)/check_cells_bad.log
 	@echo "check_cells rejects the broken database as it should"
 
+
+# Feed points at the planned bumps for sign-off's IR drop, from the power grid; the result is committed.
+.PHONY: power-sources
+power-sources: $(RUN_DIR)/2_4_pdn.odb
+	ODB=$(RUN_DIR)/2_4_pdn.odb $(OPENROAD) scripts/bump_sources.tcl
+
 # The project's own checks, one file each
 include $(sort $(wildcard make/*.mk))

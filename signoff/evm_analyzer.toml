@@ -1,4 +1,4 @@
-include = "signoff/evm_analyzer.limits.toml"
+include = ["signoff/evm_analyzer.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -6,6 +6,12 @@ patience = 4
 synth = "build/flow/evm_analyzer/1_synth.v"
 odb = "build/flow/evm_analyzer/6_final.odb"
 gds = "build/flow/evm_analyzer/6_final.gds"
+
+# Power from the workload run's full-load window: two symbols at the peak allocation
+[power]
+workload = "test=power"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
 
 # Functional mode first: it is the main one
 [[mode]]

@@ -1,0 +1,87 @@
+# Clock tree from the south-centre clock ports, the SDC sourced again on the built tree, then setup
+# repair at the slow corner and hold repair at the fast one
+set asap7 $::env(FLOW_HOME)/platforms/asap7
+set run $::env(RUN_DIR)
+read_db $run/3_place.odb
+source flow/scripts/corners.tcl
+source $asap7/setRC.tcl
+# The platform's clock wire estimate assumes 51 ohm/um, while the tree runs on M5 with 19.
+set_wire_rc -clock -layer M5
+
+set ::scan_controls_free 1
+read_sdc flow/constraints/func.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# Each SRAM's clock pin hangs on its own clock gate, whose clock pin is a sink of the register tree,
+# so no separate macro tree may appear: the gate must drive the macro and nothing else.
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm clk] getNet]
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[$iterm getInst] getMaster]
+    } else {
+      incr loads
+    }
+  }
+  if {[llength $drivers] != 1 || ![string match ICG* [[lindex $drivers 0] getName]] || $loads != 1} {
+    error "the clock of [$inst getName] is not driven by a clock gate of its own"
+  }
+}
+
+repair_clock_inverters
+# LVT buffers of 12 drive strengths in the tree, a 16 at the root; clusters of at most 20 sinks
+# within 40 um keep the leaf slew under the clock-pin limit. The kit's clock inverters, which the
+# builder would take as dummy loads, have no layout view in the database.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_insertion_delay \
+  -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40
+
+# Port budgets follow the built tree, so the SDC is read again.
+source flow/scripts/repair_view.tcl
+source flow/scripts/clock_balance.tcl
+detailed_placement -max_displacement {2000 400}
+global_connect
+estimate_parasitics -placement
+write_db $run/4_1_tree.odb
+
+proc slack_summary {file} {
+  with_output_to_variable summary {
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_clock_skew -digits 1
+    report_design_area
+  }
+  puts $summary
+  set out [open $file w]
+  puts $out $summary
+  close $out
+}
+slack_summary $run/4_1_tree_summary.txt
+
+# Setup first, at the slow corner with a small margin for the routed wires
+repair_timing -setup -setup_margin 10 -repair_tns 100
+# Hold at every corner, with the kit's hold buffers freed; the APB clock's 300 ps hold uncertainty
+# needs long delay chains, which these cells give in fewer instances than buffers.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+set_dont_use $::env(DONT_USE_CELLS)
+detailed_placement -max_displacement {2000 400}
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+slack_summary $run/4_cts_summary.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $run/4_cts_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} -digits 1 > $run/4_cts_hold.txt
+
+write_db $run/4_cts.odb
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $run/4_cts.png

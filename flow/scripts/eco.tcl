@@ -1,0 +1,86 @@
+# ECO on the routed database: timing and electrical repair from extracted parasitics, then an
+# incremental route of the nets that changed
+set asap7 $::env(FLOW_HOME)/platforms/asap7
+set run $::env(RUN_DIR)
+read_db $run/5_2_route.odb
+source flow/scripts/corners.tcl
+source $asap7/setRC.tcl
+
+source flow/scripts/repair_view.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
+
+proc misses {} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  return [list $setup $hold $slew $cap]
+}
+lassign [misses] setup hold slew cap
+set report [open $run/5_3_eco.txt w]
+puts $report "before: worst setup [format %.1f [expr {$setup * 1e12}]] ps, worst hold [format %.1f [expr {$hold * 1e12}]] ps, slew misses $slew, capacitance misses $cap"
+
+# Only a routed database with misses is changed; otherwise it passes through as it is.
+if {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin 3
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  # Unchanged cells stay where they are; only new and resized ones are legalized.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Nets whose pins changed or moved lose their wires and are routed again.
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $run/5_3_congestion.rpt
+  detailed_route -output_drc $run/5_3_eco_drc.rpt -or_seed 1 -verbose 1
+  global_connect
+  puts $report "changed: $touched nets rerouted"
+
+  extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
+  lassign [misses] setup hold slew cap
+  puts $report "after: worst setup [format %.1f [expr {$setup * 1e12}]] ps, worst hold [format %.1f [expr {$hold * 1e12}]] ps, slew misses $slew, capacitance misses $cap"
+}
+close $report
+
+if {![design_is_routed]} {
+  error "unrouted nets remain after the ECO"
+}
+# Parasitics are extracted again at the final stage, so the database is written without them.
+write_db $run/5_3_eco.odb

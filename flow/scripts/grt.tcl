@@ -1,0 +1,61 @@
+# Global route, electrical and timing repair on routed estimates, antenna repair
+set asap7 $::env(FLOW_HOME)/platforms/asap7
+set run $::env(RUN_DIR)
+read_db $run/4_cts.odb
+source flow/scripts/corners.tcl
+source $asap7/setRC.tcl
+
+source flow/scripts/repair_view.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Signals on M2 to M7 and clocks from M4, with a quarter of each layer kept for the detailed router
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $run/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+proc slack_summary {file} {
+  with_output_to_variable summary {
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_design_area
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  puts $summary
+  set out [open $file w]
+  puts $out $summary
+  close $out
+}
+slack_summary $run/5_1_grt_before_repair.txt
+
+# Repairs move and add cells, so each is followed by legalization and an incremental route.
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $run/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $run/5_1_congestion_timing.rpt
+estimate_parasitics -global_routing
+
+# The kit's technology LEF has no antenna rules, so this finds nothing unless that changes.
+repair_antennas -iterations 3
+check_antennas
+
+global_connect
+check_placement -verbose
+slack_summary $run/5_1_grt_summary.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $run/5_1_grt_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} -digits 1 > $run/5_1_grt_hold.txt
+
+write_db $run/5_1_grt.odb
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $run/5_1_grt.png
