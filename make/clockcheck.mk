@@ -15,7 +15,10 @@ clock-ports-%:
 	ODB=$(CLOCK_ODB) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	  SPEF=$(CLOCK_SPEF_$(word 2,$(subst -, ,$*))) REPORT=$(CLOCK_DIR)/$*.txt \
 	  $(CLOCK_OPENROAD) scripts/check_clock_ports.tcl > $(CLOCK_DIR)/$*.log 2>&1; \
-	echo $$? > $(CLOCK_DIR)/$*.rc
+	status=$$?; \
+	if grep -qE 'STA-[0-9]+\].*(not found|no valid objects)' $(CLOCK_DIR)/$*.log; then \
+	  echo "FAIL cannot measure: the SDC or SPEF names objects that the database lacks" >> $(CLOCK_DIR)/$*.log; status=1; fi; \
+	echo $$status > $(CLOCK_DIR)/$*.rc
 
 check-clock-ports: $(addprefix clock-ports-,$(CLOCK_SESSIONS))
 	@failed=0; \
@@ -50,6 +53,12 @@ HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_OPENROAD := FINAL_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) $(CLOCK_OPENROAD) flow/scripts/handoff.tcl
 
+# A session fails on its exit status and on any name in the SDC or SPEF that the database lacks.
+define handoff_session
+$(2) $(HANDOFF_OPENROAD) > $(CLOCK_DIR)/handoff_$(1).log 2>&1 || { tail -5 $(CLOCK_DIR)/handoff_$(1).log; exit 1; }; \
+	! grep -E 'STA-[0-9]+\].*(not found|no valid objects)' $(CLOCK_DIR)/handoff_$(1).log
+endef
+
 .PHONY: handoff
 handoff:
 	@test -s $(FINAL_ODB) || { echo "FAIL handoff: $(FINAL_ODB) does not exist"; exit 1; }
@@ -60,12 +69,12 @@ handoff:
 	  cp $(FINAL_SPEF_$(corner)) $(HANDOFF_DIR)/evm_analyzer_$(corner).spef; \
 	  echo "$(corner) copied from $(FINAL_SPEF_$(corner))" >> $(CLOCK_DIR)/spef_origin.txt; \
 	else echo "$(corner) extracted with the kit's rule set" >> $(CLOCK_DIR)/spef_origin.txt; fi;)
-	HANDOFF_PART=views EXTRACT_CORNERS="$$(awk '$$2 == "extracted" {print $$1}' $(CLOCK_DIR)/spef_origin.txt)" \
-	  $(HANDOFF_OPENROAD) > $(CLOCK_DIR)/handoff_views.log 2>&1 || { tail -5 $(CLOCK_DIR)/handoff_views.log; exit 1; }
-	$(foreach mode,func shift,HANDOFF_PART=sdc MODE=$(mode) CORNER=slow \
-	  $(HANDOFF_OPENROAD) > $(CLOCK_DIR)/handoff_sdc_$(mode).log 2>&1 || { tail -5 $(CLOCK_DIR)/handoff_sdc_$(mode).log; exit 1; };)
-	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_PART=model CORNER=$(corner) MODEL_SDC=$(CLOCK_DIR)/func_model.sdc \
-	  $(HANDOFF_OPENROAD) > $(CLOCK_DIR)/handoff_model_$(corner).log 2>&1 || { tail -5 $(CLOCK_DIR)/handoff_model_$(corner).log; exit 1; };)
+	$(call handoff_session,views,HANDOFF_PART=views EXTRACT_CORNERS="$$(awk '$$2 == "extracted" {print $$1}' $(CLOCK_DIR)/spef_origin.txt)")
+	$(call handoff_session,sdc_func,HANDOFF_PART=sdc MODE=func CORNER=slow)
+	$(call handoff_session,sdc_shift,HANDOFF_PART=sdc MODE=shift CORNER=slow)
+	$(call handoff_session,model_slow,HANDOFF_PART=model CORNER=slow MODEL_SDC=$(CLOCK_DIR)/func_model.sdc)
+	$(call handoff_session,model_typical,HANDOFF_PART=model CORNER=typical MODEL_SDC=$(CLOCK_DIR)/func_model.sdc)
+	$(call handoff_session,model_fast,HANDOFF_PART=model CORNER=fast MODEL_SDC=$(CLOCK_DIR)/func_model.sdc)
 	@test -s $(FINAL_GDS) || { echo "FAIL handoff: $(FINAL_GDS) does not exist"; exit 1; }
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/evm_analyzer.gds
 	@{ echo "Hand-off views of evm_analyzer from $(FINAL_ODB)"; \
