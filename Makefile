@@ -86,7 +86,7 @@ $(RUN_DIR)/3_place.odb: $(RUN_DIR)/place.stamp
 place: $(RUN_DIR)/3_place.odb
 
 # Clock tree, with setup and hold repair on the built tree
-$(RUN_DIR)/cts.stamp: flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/repair_view.tcl flow/scripts/corners.tcl $(SDC) $(RUN_DIR)/3_place.odb FORCE
+$(RUN_DIR)/cts.stamp: flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/scan_reorder.tcl flow/scripts/repair_view.tcl flow/scripts/corners.tcl $(SDC) $(RUN_DIR)/3_place.odb FORCE
 	$(stamp)
 $(RUN_DIR)/4_cts.odb: $(RUN_DIR)/cts.stamp
 	$(call stage,flow/scripts/cts.tcl)
@@ -184,6 +184,38 @@ check-cells-bad: $(RUN_DIR)/2_5_scan.odb
 .PHONY: power-sources
 power-sources: $(RUN_DIR)/2_4_pdn.odb
 	ODB=$(RUN_DIR)/2_4_pdn.odb $(OPENROAD) scripts/bump_sources.tcl
+
+# Share of gated flip-flops and of SLVT cells on the final database
+.PHONY: check-cells-final
+check-cells-final: $(RUN_DIR)/6_final.odb
+	ODB=$(RUN_DIR)/6_final.odb $(OPENROAD) scripts/check_cells.tcl 2>&1 | tee $(LOG_DIR)/check_cells_final.log; test $${PIPESTATUS[0]} -eq 0
+
+# Sign-off of the final layout in both modes at every corner, then the project's own checks on it.
+# Every part runs; the summary names each miss, and only SIGNOFF PASS with every own check passed succeeds.
+.PHONY: signoff
+FINAL_V := $(RUN_DIR)/6_final.v
+FINAL_SPEF := $(RUN_DIR)/6_final.spef
+FINAL_OVERRIDES := XSIM_NETLIST=$(FINAL_V) SCAN_NETLIST=$(FINAL_V) SCAN_CHAINS=$(RUN_DIR)/4_cts_scan_chains.txt \
+  POWER_NETLIST=$(FINAL_V) POWER_ODB=$(RUN_DIR)/6_final.odb POWER_SPEF=$(FINAL_SPEF) CLOCK_ODB=$(RUN_DIR)/6_final.odb \
+  CLOCK_SPEF_slow=$(FINAL_SPEF) CLOCK_SPEF_typical=$(FINAL_SPEF) CLOCK_SPEF_fast=$(FINAL_SPEF)
+OWN_CHECKS := check-reset-x check-reset-x-bad check-scan check-scan-bad check-power-ratios check-power-ratios-bad \
+  check-cells-final check-cells-bad check-floorplan check-floorplan-bad check-clock-ports check-clock-ports-bad
+signoff: $(RUN_DIR)/6_final.gds
+	@mkdir -p build/own
+	ODB=$(RUN_DIR)/2_4_pdn.odb $(OPENROAD) scripts/bump_sources.tcl > build/own/power_sources.log 2>&1
+	git diff --exit-code signoff/power_sources.toml
+	-signoff run signoff/evm_analyzer.toml -j $(THREADS) 2>&1 | tee build/own/signoff.log
+	@echo "signoff: $$(tail -1 build/own/signoff.log)" > build/own/summary.txt
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $(FINAL_OVERRIDES) $$check > build/own/$$check.log 2>&1; then \
+	    echo "$$check: passed"; else echo "$$check: FAILED, see build/own/$$check.log"; fi; \
+	done >> build/own/summary.txt
+	@cat build/own/summary.txt
+	@grep -q '^signoff: SIGNOFF PASS$$' build/own/summary.txt && ! grep -q FAILED build/own/summary.txt
+
+# Hand-off views of the final layout
+handoff-views: $(RUN_DIR)/6_final.gds
+	$(MAKE) --no-print-directory FINAL_SPEF_slow=$(FINAL_SPEF) FINAL_SPEF_typical=$(FINAL_SPEF) FINAL_SPEF_fast=$(FINAL_SPEF) handoff
 
 # The project's own checks, one file each
 include $(sort $(wildcard make/*.mk))

@@ -48,6 +48,7 @@ source flow/scripts/repair_view.tcl
 source flow/scripts/clock_balance.tcl
 detailed_placement -max_displacement {2000 400}
 global_connect
+source flow/scripts/scan_reorder.tcl
 estimate_parasitics -placement
 write_db $run/4_1_tree.odb
 
