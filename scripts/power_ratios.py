@@ -2,6 +2,7 @@
 """Idle and quarter-load standard-cell power as shares of full load, from gate-level activity of the bench's power run."""
 import argparse
 import concurrent.futures
+import glob
 import gzip
 import hashlib
 import json
@@ -85,7 +86,7 @@ def simulate(binary, start, end, folder):
     raw = os.path.join(folder, f"{name}_raw.saif")
     log = os.path.join(folder, f"{name}.log")
     key = os.path.join(folder, f"{name}.sha256")
-    binary_key = digest([binary], "")
+    binary_key = digest([binary] + sorted(glob.glob("tests/cases/power/*")), "")
     if os.path.exists(raw) and os.path.exists(key) and open(key).read() == binary_key:
         return raw, None
     seconds = run([binary, "+test=power", "+period_ns=0.941", f"+power_start_ns={start}", f"+power_end_ns={end}",
