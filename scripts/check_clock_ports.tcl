@@ -196,6 +196,7 @@ foreach clock [get_clocks *] {
   set worst_name ""
   set inputs 0
   set outputs 0
+  set beyond 0
   foreach inst_name $ports {
     if {![dict exists $owner $inst_name] || [dict get $owner $inst_name] ne $name} {
       continue
@@ -204,6 +205,7 @@ foreach clock [get_clocks *] {
     lappend port_values $value
     incr inputs [dict exists $from_inputs $inst_name]
     incr outputs [dict exists $to_outputs $inst_name]
+    incr beyond [expr {abs($value - $mean) > $limit}]
     if {abs($value - $mean) >= $worst} {
       set worst [expr {abs($value - $mean)}]
       set worst_name $inst_name
@@ -221,7 +223,7 @@ foreach clock [get_clocks *] {
   figure [format "%s %s %s port register farthest from the mean: %.1f ps (%s at %.1f ps, limit %.1f ps)" $name $mode $corner \
     $worst $worst_name $worst_value $limit]
   judge "$name $mode $corner port registers near the mean" [expr {$worst <= $limit}] \
-    [format "%s is %.1f ps from the mean of %.1f ps, limit %.1f ps" $worst_name $worst $mean $limit]
+    [format "%s is %.1f ps from the mean of %.1f ps, limit %.1f ps, %d of %d beyond it" $worst_name $worst $mean $limit $beyond [llength $port_values]]
 
   # A gate's clock pin sits a stage above its flops, so the gates on port paths are listed but not judged.
   set gate_values {}
@@ -239,16 +241,17 @@ foreach clock [get_clocks *] {
   }
 }
 
-# Clock-pin slew: registers and clock gates, then the SRAM macros
-set slew_pins(cells) {}
+# Clock-pin slew at registers, clock gates and SRAM macros
+set slew_pins(registers) {}
+set slew_pins(gates) {}
 set slew_pins(macros) {}
 dict for {inst_name pin} $clock_pins {
-  lappend slew_pins([expr {[dict exists $macro_names $inst_name] ? "macros" : "cells"}]) $pin
+  lappend slew_pins([expr {[dict exists $macro_names $inst_name] ? "macros" : "registers"}]) $pin
 }
 dict for {inst_name pin} $gate_names {
-  lappend slew_pins(cells) $pin
+  lappend slew_pins(gates) $pin
 }
-foreach {group label} {cells "registers and clock gates" macros "SRAM macros"} {
+foreach {group label} {registers registers gates "clock gates" macros "SRAM macros"} {
   set worst -1.0
   set worst_pin ""
   foreach pin $slew_pins($group) {
@@ -266,6 +269,7 @@ foreach {group label} {cells "registers and clock gates" macros "SRAM macros"} {
     continue
   }
   figure [format "%s %s clock-pin slew at %s: %.1f ps at %s over %d pins" $mode $corner $label $worst $worst_pin [llength $slew_pins($group)]]
+  # The slew limit binds at the typical corner only.
   if {$corner eq "typical"} {
     judge "$mode $corner clock-pin slew at $label" [expr {$worst <= 60.0}] [format "%.1f ps at %s, limit 60 ps" $worst $worst_pin]
   }
