@@ -191,6 +191,6 @@ for {set index 0} {$index < 9} {incr index} {
       incr boundaries
     }
   }
-  puts $report "chain $index domain [expr {$index < 8 ? {clk} : {pclk}}] length [llength $order] clusters [dict size $clusters] changes of leaf [expr {$boundaries}] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+  puts $report "chain $index domain [expr {$index < 8 ? {clk} : {pclk}}] length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName] clusters [dict size $clusters] leaf_changes $boundaries"
 }
 close $report
