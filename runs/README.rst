@@ -15,4 +15,9 @@ that the stage does not give.
 3   04b5c77    global place   -218.4  -49.1     -259.0 \-       \-    20,821   ``second_placement.rst``
 4   8538478    global place   -156.3  -38.1     -259.2 \-       \-    21,351   ``third_placement.rst``
 5   8538478    global place   -43.1   -1.2      -254.5 \-       \-    20,982   ``third_placement.rst``
+6   \-         clock tree     -638.8  -796.1    \-     \-       \-    \-       ``clock_tree.rst``
+7   \-         clock tree     -503.2  -574.2    -356.2 \-       \-    \-       ``clock_tree.rst``
+8   b4ec53f    clock tree     -7.3    -0.0      -176.0 \-       \-    22,885   ``clock_tree.rst``
+9   b4ec53f    global route   -3.0    -0.0      3.1    0        \-    22,995   ``clock_tree.rst``
+10  \-         clock tree     -80.5   -1.4      \-     \-       \-    \-       ``clock_tree.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================

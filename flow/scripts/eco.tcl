@@ -33,6 +33,38 @@ if {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0} {
 
   remove_fillers
   global_route -start_incremental
+
+  # The SRAMs' clock gates drive their macros over wires of up to 80 um, with up to 560 ps of slew at
+  # global route. Each gate gets four times the drive and a buffer beside its macro's clock pin.
+  set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set sram_count 0
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm clk]
+    set gated_net [$clock_pin getNet]
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] swapMaster $sram_gate_master
+      }
+    }
+    set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$sram_count"]
+    set buffer_net [odb::dbNet_create $block "sram_clock_buffer_${sram_count}_net"]
+    $buffer_net setSigType CLOCK
+    set pin_box [$clock_pin getBBox]
+    $buffer setLocation [expr {[$pin_box xMin] - [$sram_buffer_master getWidth] - 540}] [expr {[$pin_box yMin] - 1080}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated_net
+    $clock_pin disconnect
+    $clock_pin connect $buffer_net
+    [$buffer findITerm Y] connect $buffer_net
+    incr sram_count
+  }
+  global_connect
+
+  # Repairs see the extracted parasitics, and new nets the resizer's own estimate.
   repair_design
   repair_timing -setup -setup_margin 0 -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
