@@ -63,6 +63,12 @@ scheme = "qualified"
 from = ["u_apb_registers.committed_*", "u_apb_registers.status_select", "u_apb_registers.status_value"]
 reason = "held data: the core loads the committed set and the selected count on the synchronized request, and the APB side reads the value after the synchronized acknowledge"
 
+# Report format
+[[allow]]
+what = "constant_output"
+names = ["report_data[52]", "report_data[53]", "report_data[54]", "report_data[55]", "report_data[56]", "report_data[57]", "report_data[58]", "report_data[59]", "report_data[60]", "report_data[61]"]
+reason = "bits 61 to 52 of every report beat are zero by the report format (Interface, Report stream)"
+
 # The kit's macros, taken with the kit's corrected models
 [[macro]]
 name = "fakeram7_256x256"
