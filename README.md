@@ -15,17 +15,21 @@ The picture is the placed block of run 5 (`runs/README.rst`): the eight
 SRAMs in one row along the north edge as facing pairs, the logic band below,
 stream ports west, results east, APB, clocks and scan south.
 
-The block is **not signed off**. The RTL, the testbench and the flow through
-global placement exist at full size, and the placed trial meets its timing
-bound. Clock tree, routing, GDS and the full sign-off run are the next work,
-and the block is about 2.8 times the planned cell count.
+The block is **not signed off**. The RTL, the testbench and the flow exist
+at full size. The flow now runs through the clock tree and global route
+with timing met on estimates, and detailed route, the ECO on the routed
+database, fill and GDS are scripted. No routed layout has come out of it
+yet, so the sign-off run on a layout is still to come. The block is about
+2.8 times the planned cell count, and idle power misses its target.
 
 ## Targets and results
 
 Figures come from the runs named in the last column. `bench` is
 `signoff run signoff/evm_analyzer.toml --only lock,design,bench,coverage,mutants`
-on the RTL of commit 8538478, `place-5` is run 5 in `runs/README.rst` (the
-same RTL with the synthesis settings of this commit).
+on the RTL of commit 8538478 (the RTL has not changed since). `place-5`,
+`cts-8` and `grt-9` are runs 5, 8 and 9 in `runs/README.rst`, `power` is
+`make check-power-ratios` on run 5's placed netlist (`runs/power_ratios.rst`)
+and `clock` is `make check-clock-ports` on run 8.
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
@@ -36,11 +40,14 @@ same RTL with the synthesis settings of this commit).
 | mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (5 others proved equivalent, 2 survivors under Status) | met | bench |
 | synthesized cells | about 50,000 (ceiling 100,000) | 142,108 | missed | place-5 |
 | starting utilization and outline | 53%, 2:1 | 52.59%, core 375.84 x 187.92 um | met (within 1 point) | place-5 |
-| setup at SS, placed trial, 5% OCV | worst slack no worse than -47 ps | -43.1 ps (TNS -1.2 ns, 99 endpoints) | met | place-5 |
-| setup and hold on the routed block, every mode and corner | slack >= 0 | not run | open | - |
+| setup at SS, 5% OCV | slack >= 0 | -3.0 ps at global route, after repair | open until routed | grt-9 |
+| hold at FF | slack >= 0 | +3.1 ps at global route, after repair | open until routed | grt-9 |
+| global route overflow | none | 0 on every layer, 22% of tracks used | met | grt-9 |
+| clock-pin slew at typical | at most 60 ps | 95 ps at flops, 325 ps at an SRAM | missed | clock |
+| port registers near the clock's mean | within 47 ps | 25 of 491 beyond, worst 71.8 ps (SS) | missed | clock |
 | SLVT share of cells | at most 32% | 7.8% | met so far | place-5 |
 | flops behind clock gates | at least 90% | 90.9% (19,989 of 21,997) | met so far | place-5 |
-| idle and quarter-load power | at most 15% and 40% of full load | not measured | open | - |
+| idle and quarter-load power | at most 15% and 40% of full load | 28.3% and 45.8% | missed | power |
 | static IR drop per rail | at most 3% | not run | open | - |
 | DRC, LVS, antennas | clean | not run | open | - |
 
@@ -67,22 +74,46 @@ Closed at this commit:
 * Constraints by mode (`flow/constraints/`), ORFS synthesis with clock gates
   from register enables, and the project's own stages: floorplan, macro row,
   pins, power grid, scan swap, global placement with scan stitching (8 core
-  chains, 1 APB chain), the floorplan check (`scripts/check_floorplan.tcl`,
-  seen to reject a broken database by `make check-floorplan-bad`) and the
-  gated-flop and SLVT check (`scripts/check_cells.tcl`, seen to reject a
-  broken database by `make check-cells-bad`).
+  chains, 1 APB chain), the clock tree with gate balancing and scan chains
+  stitched again by clock leaf (`flow/scripts/cts.tcl`,
+  `clock_balance.tcl`, `scan_reorder.tcl`), and global route with repair
+  (`flow/scripts/grt.tcl`). Detailed route, the ECO on the routed database,
+  fill, GDS (`drt.tcl`, `eco.tcl`, `final.tcl`, `make gds`) and the
+  hand-off views (`make handoff-views`) are written but have not yet run on
+  a routed database.
+* The project's own checks, each seen to fail on a bad input by its `-bad`
+  target: floorplan and starting utilization (`check-floorplan`), gated
+  flops and SLVT share (`check-cells`), the four-state reset run in Icarus
+  (`check-reset-x`, on the elaborated RTL and a gate netlist; passes), the
+  scan flush through all nine chains (`check-scan`, passes on the placed
+  netlist), the idle and quarter-load power ratios (`check-power-ratios`,
+  fails) and the clock check at the port registers (`check-clock-ports`,
+  fails). `make signoff` runs the sign-off command and all of these on the
+  final layout.
+* CI runs coverage in the function sign-off (`lock,design,bench,coverage,mutants`)
+  and the four-state reset check.
 
 Open:
 
+* Detailed route, ECO, GDS and the whole sign-off run in both modes at SS,
+  TT and FF. Detailed route of run 9's database (run 11, 12 threads) needed
+  45 GB and about half an hour per early iteration, and had not finished at
+  this commit. No `make signoff` from a clean checkout has been run.
+* Clock-pin slew and port-register spread (`runs/clock_tree.rst`). The
+  SRAMs' clock gates are ICGx1 placed up to 80 um from their macros; the
+  ECO stage upsizes them and adds a buffer at each macro, and the leaf
+  clusters of 20 sinks within 40 um are too large for 60 ps at typical.
+* Idle and quarter-load power (`runs/power_ratios.rst`): 1,723 flip-flops
+  that load every cycle, most of them the grid buffer's valid bits, need
+  enables in the RTL. RTL freeze is not declared, because this change is
+  due, and the outline is not fixed yet for the same reason.
 * Area. The plan budgeted about 52,000 cells; the block has 142,108. The
   lanes (about 36,000 cells each) and the combiner, grid buffer,
   measurement and estimator units are each two to four times their budget
   (`runs/first_synthesis.rst`).
-* Clock tree, routing, ECO, GDS and the full sign-off in both modes. The
-  99 endpoints still short after placement are listed in
-  `runs/third_placement.rst`.
-* Power ratios, IR drop, the scan shift simulation and the four-state reset
-  simulation: none has a script yet.
+* In shift mode the clock check's own sessions see only 2,008 of 22,005
+  registers clocked: with `scan_en` held at 1, OpenSTA disables the clock
+  gates' clock arc. The sign-off command times those registers itself.
 * Mutant survivors. The interpolation clamp constant cannot be reached (see
   above). `lane_scheduler.queue_count[2]` stuck at 0 survives: the counter
   wraps from 4 to 0 and back to 3 on the next pop, so it shows only if a
@@ -97,7 +128,9 @@ Open:
   tone comes late in its 25,000 cycles holds the buffered symbols' reads
   back further than the spacing rule allows for, which no case tests; the
   lane scheduler drops a fifth queued symbol, which the specification does
-  not cover.
+  not cover; `report_last` has no reset and is checked only while
+  `report_valid` is 1, as the interface defines it; Icarus cannot read the
+  RTL itself, so the four-state run uses Yosys's elaborated copy.
 
 ## Layout of the repository
 
@@ -109,7 +142,8 @@ Open:
 | `tb/` | the self-checking testbench, the SRAM and clock-gate simulation models |
 | `tests/` | generated bench cases with their generator, unit benches |
 | `flow/` | constraints by mode, ORFS settings and the project's own Tcl stages |
-| `scripts/` | the lane schedule generator and checks of the placed design |
+| `make/` | make targets of the project's own checks and the hand-off views |
+| `scripts/` | the lane schedule generator, the bump feed points and the project's own checks |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -125,7 +159,12 @@ with `read_slang`, Verilator, KLayout and Python 3 with NumPy.
 
 runs `make ci`: the model's self-checks, the check that the generated cases
 match their generator, the lane schedule check, `signoff run
-signoff/evm_analyzer.toml --only lock,design,bench,mutants`, and the flow
-through global placement with its checks and `signoff run --early` on the
-placed database. A whole CI run took 57 minutes, most of it in the
+signoff/evm_analyzer.toml --only lock,design,bench,coverage,mutants`, the
+flow through global placement with its checks and `signoff run --early` on
+the placed database, and the four-state reset check with its bad input. A
+whole CI run took 48 minutes at commit e2994f3, most of it in the
 timing-driven global placement of 142,000 cells.
+
+The layout and its sign-off are built by `make signoff` (flow through GDS,
+the sign-off command, then the project's own checks) and the hand-off views
+by `make handoff-views`. These take several hours and are not part of CI.
