@@ -104,19 +104,23 @@ $(RUN_DIR)/route.stamp: flow/scripts/drt.tcl $(RUN_DIR)/5_1_grt.odb FORCE
 $(RUN_DIR)/5_2_route.odb: $(RUN_DIR)/route.stamp
 	$(call stage,flow/scripts/drt.tcl)
 
-$(RUN_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/repair_view.tcl flow/scripts/corners.tcl $(SDC) $(RUN_DIR)/5_2_route.odb FORCE
+$(RUN_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_parasitics.tcl flow/scripts/repair_view.tcl flow/scripts/corners.tcl $(SDC) $(RUN_DIR)/5_2_route.odb FORCE
 	$(stamp)
 $(RUN_DIR)/5_3_eco.odb: $(RUN_DIR)/eco.stamp
+	$(call stage,flow/scripts/eco_parasitics.tcl)
 	$(call stage,flow/scripts/eco.tcl)
 
-$(RUN_DIR)/final.stamp: flow/scripts/final.tcl $(SDC) $(RUN_DIR)/5_3_eco.odb FORCE
+# FINAL_DB=5_2_route.odb takes the detailed route to the final stage without the ECO.
+FINAL_DB ?= 5_3_eco.odb
+export FINAL_DB
+$(RUN_DIR)/final.stamp: flow/scripts/final.tcl $(SDC) $(RUN_DIR)/$(FINAL_DB) FORCE
 	$(stamp)
 $(RUN_DIR)/6_final.odb: $(RUN_DIR)/final.stamp
 	$(call stage,flow/scripts/final.tcl)
 
 # The platform's stream-out merges the cells' GDS by its layer map; its .lyt finds the LEFs from the DEF's folder.
 $(RUN_DIR)/6_final.gds: $(RUN_DIR)/6_final.odb
-	mkdir -p $(ORFS_RESULTS)
+	mkdir -p $(ORFS_RESULTS) $(ORFS_WORK)/logs/asap7/evm_analyzer/base
 	cp $(RUN_DIR)/6_final.def $(ORFS_RESULTS)/6_final.def
 	$(ORFS) do-gds 2>&1 | tee $(LOG_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(ORFS_RESULTS)/6_final.gds $@
@@ -190,7 +194,7 @@ power-sources: $(RUN_DIR)/2_4_pdn.odb
 check-cells-final: $(RUN_DIR)/6_final.odb
 	ODB=$(RUN_DIR)/6_final.odb $(OPENROAD) scripts/check_cells.tcl 2>&1 | tee $(LOG_DIR)/check_cells_final.log; test $${PIPESTATUS[0]} -eq 0
 
-# Sign-off of the final layout in both modes at every corner, then the project's own checks on it.
+# Sign-off of the final layout in both modes at every corner, with the project's own checks on it alongside.
 # Every part runs; the summary names each miss, and only SIGNOFF PASS with every own check passed succeeds.
 .PHONY: signoff
 FINAL_V := $(RUN_DIR)/6_final.v
@@ -200,16 +204,19 @@ FINAL_OVERRIDES := XSIM_NETLIST=$(FINAL_V) SCAN_NETLIST=$(FINAL_V) SCAN_CHAINS=$
   CLOCK_SPEF_slow=$(FINAL_SPEF) CLOCK_SPEF_typical=$(FINAL_SPEF) CLOCK_SPEF_fast=$(FINAL_SPEF)
 OWN_CHECKS := check-reset-x check-reset-x-bad check-scan check-scan-bad check-power-ratios check-power-ratios-bad \
   check-cells-final check-cells-bad check-floorplan check-floorplan-bad check-clock-ports check-clock-ports-bad
+OWN_THREADS ?= 4
 signoff: $(RUN_DIR)/6_final.gds
 	@mkdir -p build/own
 	ODB=$(RUN_DIR)/2_4_pdn.odb $(OPENROAD) scripts/bump_sources.tcl > build/own/power_sources.log 2>&1
 	git diff --exit-code signoff/power_sources.toml
-	-signoff run signoff/evm_analyzer.toml -j $(THREADS) 2>&1 | tee build/own/signoff.log
-	@echo "signoff: $$(tail -1 build/own/signoff.log)" > build/own/summary.txt
-	@for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $(FINAL_OVERRIDES) $$check > build/own/$$check.log 2>&1; then \
+	signoff run signoff/evm_analyzer.toml -j $(THREADS) > build/own/signoff.log 2>&1 & \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory THREADS=$(OWN_THREADS) $(FINAL_OVERRIDES) $$check > build/own/$$check.log 2>&1; then \
 	    echo "$$check: passed"; else echo "$$check: FAILED, see build/own/$$check.log"; fi; \
-	done >> build/own/summary.txt
+	done > build/own/checks.txt; \
+	wait
+	@echo "signoff: $$(tail -1 build/own/signoff.log)" > build/own/summary.txt
+	@cat build/own/checks.txt >> build/own/summary.txt
 	@cat build/own/summary.txt
 	@grep -q '^signoff: SIGNOFF PASS$$' build/own/summary.txt && ! grep -q FAILED build/own/summary.txt
 
@@ -219,3 +226,9 @@ handoff-views: $(RUN_DIR)/6_final.gds
 
 # The project's own checks, one file each
 include $(sort $(wildcard make/*.mk))
+
+# The committed layout picture: the final database at 800 pixels, reduced to 64 colours
+.PHONY: layout-picture
+layout-picture: $(RUN_DIR)/6_final.odb
+	ODB=$(RUN_DIR)/6_final.odb PICTURE=$(RUN_DIR)/6_final_small.png $(OPENROAD) scripts/layout_picture.tcl
+	convert $(RUN_DIR)/6_final_small.png -colors 64 PNG8:runs/evm_analyzer_route.png

@@ -1,12 +1,19 @@
 # Fill, the final database, netlist and DEF, and parasitics for the hand-off
 set asap7 $::env(FLOW_HOME)/platforms/asap7
 set run $::env(RUN_DIR)
-read_db $run/5_3_eco.odb
+read_db $run/$::env(FINAL_DB)
 source flow/scripts/corners.tcl
 source $asap7/setRC.tcl
 
-# Decaps first, then fillers in the gaps they leave
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decaps first, then fillers in the gaps they leave. Each gap takes fill of its neighbours' flavour,
+# so both LVT and SLVT fill are offered.
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
