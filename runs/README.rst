@@ -20,4 +20,7 @@ that the stage does not give.
 8   b4ec53f    clock tree     -7.3    -0.0      -176.0 \-       \-    22,885   ``clock_tree.rst``
 9   b4ec53f    global route   -3.0    -0.0      3.1    0        \-    22,995   ``clock_tree.rst``
 10  \-         clock tree     -80.5   -1.4      \-     \-       \-    \-       ``clock_tree.rst``
+11  b4ec53f    detailed route \-      \-        \-     0        0     \-       ``first_route.rst``
+12  \-         ECO            -15.8   \-        -8.6   \-       \-    \-       ``first_route.rst``
+13  ca534f2    sign-off       -228.9  -0.5      -8.6   0        220   22,831   ``first_signoff.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
