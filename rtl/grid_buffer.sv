@@ -168,35 +168,61 @@ module grid_buffer (
   logic [1:0][383:0] word_valid;
   logic [8:0]        write_index;
   logic              clear_read;
+  logic [1:0][383:0] valid_set;
+  logic [1:0][383:0] valid_clear;
+  logic [1:0][23:0]  valid_load;
 
   assign write_index = write_tone[9:1];
   assign clear_read = request_valid & request_half;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int g = 0; g < 2; g++) begin
       for (int j = 0; j < 384; j++) begin
-        if (!rst_n || grid_discard[g]) begin
-          word_valid[g][j] <= 1'b0;
-        end else if (write_go && write_slot == 1'(g) && write_index == 9'(j)) begin
-          word_valid[g][j] <= 1'b1;
-        end else if (clear_read && request_slot == 1'(g) && request_index == 9'(j)) begin
-          word_valid[g][j] <= 1'b0;
+        valid_set[g][j] = write_go & (write_slot == 1'(g)) & (write_index == 9'(j));
+        valid_clear[g][j] = clear_read & (request_slot == 1'(g)) & (request_index == 9'(j));
+      end
+      for (int k = 0; k < 24; k++) begin
+        valid_load[g][k] = ~rst_n | grid_discard[g]
+                         | (write_go & (write_slot == 1'(g)) & (write_index[8:4] == 5'(k)))
+                         | (clear_read & (request_slot == 1'(g)) & (request_index[8:4] == 5'(k)));
+      end
+    end
+  end
+
+  // The bits load in groups of 16 words, and within a group the next value
+  // is logic rather than a priority chain. Synthesis then gives each group
+  // one clock gate instead of a gate per bit.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 2; g++) begin
+      for (int k = 0; k < 24; k++) begin
+        if (valid_load[g][k]) begin
+          for (int i = 0; i < 16; i++) begin
+            word_valid[g][16*k+i] <= rst_n & ~grid_discard[g]
+                                   & (valid_set[g][16*k+i] | (word_valid[g][16*k+i] & ~valid_clear[g][16*k+i]));
+          end
         end
       end
     end
   end
 
-  // Progress: tones below a new tone are final, the tone itself once written
+  // Progress: tones below a new tone are final, the tone itself once written.
+  // The reset sits inside the enable so that synthesis can gate the clock.
+  logic [1:0] final_load;
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      final_load[g] = ~rst_n | take[g] | (beam_write & (beam_bank == 1'(g))) | (write_go & (write_slot == 1'(g)));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      grid_final <= '0;
-    end else begin
-      for (int g = 0; g < 2; g++) begin
-        if (take[g]) begin
+    for (int g = 0; g < 2; g++) begin
+      if (final_load[g]) begin
+        if (!rst_n || take[g]) begin
           grid_final[g] <= 10'd0;
         end else if (beam_write && beam_bank == 1'(g)) begin
           grid_final[g] <= beam_tone;
-        end else if (write_go && write_slot == 1'(g)) begin
+        end else begin
           grid_final[g] <= write_tone + 10'd1;
         end
       end
