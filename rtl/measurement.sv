@@ -54,14 +54,21 @@ module measurement (
   output logic               report_dropped
 );
 
-  // Tone pipeline, stage[k] is cycle k+1 after eq_valid
+  // Tone pipeline, stage[k] is cycle k+1 after eq_valid. It holds while
+  // empty, and each reset below sits inside its enable, so that synthesis
+  // can gate the clock of an idle unit.
   logic [12:0] stage;
+  logic        tone_active;
+
+  assign tone_active = eq_valid | (|stage);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage <= '0;
-    end else begin
-      stage <= {stage[11:0], eq_valid};
+    if (!rst_n || tone_active) begin
+      if (!rst_n) begin
+        stage <= '0;
+      end else begin
+        stage <= {stage[11:0], eq_valid};
+      end
     end
   end
 
@@ -75,12 +82,14 @@ module measurement (
   logic       tone_last_symbol;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rb_start <= 1'b1;
-      symbol_start <= 1'b1;
-    end else if (eq_valid) begin
-      rb_start <= eq_last_rb | eq_last_symbol;
-      symbol_start <= eq_last_symbol;
+    if (!rst_n || eq_valid) begin
+      if (!rst_n) begin
+        rb_start <= 1'b1;
+        symbol_start <= 1'b1;
+      end else begin
+        rb_start <= eq_last_rb | eq_last_symbol;
+        symbol_start <= eq_last_symbol;
+      end
     end
   end
 
@@ -175,13 +184,17 @@ module measurement (
                     (accumulate[2] & ~mac_first_rb) | accumulate[3],
                     (accumulate[0] & ~mac_first_rb) | accumulate[1]};
 
+  // The controls of the high halves are already zero once the pipeline is
+  // empty, so they share its enable
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      load_high <= '0;
-      add_high <= '0;
-    end else begin
-      load_high <= load_low;
-      add_high <= add_low;
+    if (!rst_n || tone_active) begin
+      if (!rst_n) begin
+        load_high <= '0;
+        add_high <= '0;
+      end else begin
+        load_high <= load_low;
+        add_high <= add_low;
+      end
     end
   end
 
@@ -338,19 +351,24 @@ module measurement (
       update_valid <= 1'b0;
       phase_sums_valid <= 1'b0;
       mask_stale <= 1'b1;
-      updated_mask <= '0;
     end else begin
       update_valid <= sums_done & mac_last_rb;
       phase_sums_valid <= stage[12] & mac_last_symbol;
       if (sums_done && mac_last_rb) begin
         mask_stale <= 1'b0;
-        if (mask_stale) begin
-          updated_mask <= 64'd1 << mac_rb;
-        end else begin
-          updated_mask[mac_rb] <= 1'b1;
-        end
       end else if (slot_done) begin
         mask_stale <= 1'b1;
+      end
+    end
+  end
+
+  // The whole mask loads at each update, so that it needs one clock gate
+  always_ff @(posedge clk) begin
+    if (!rst_n || (sums_done && mac_last_rb)) begin
+      if (!rst_n) begin
+        updated_mask <= '0;
+      end else begin
+        updated_mask <= (mask_stale ? 64'd0 : updated_mask) | (64'd1 << mac_rb);
       end
     end
   end

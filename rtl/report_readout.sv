@@ -180,11 +180,18 @@ module report_readout (
     end
   end
 
+  // Each clear sits inside its register's enable so that synthesis can gate the clock
+  logic entry_sent;
+
+  assign entry_sent = (state == BEAT) & beat_taken & (beat == 2'd2);
+
   always_ff @(posedge clk) begin
-    if (start) begin
-      layer <= 1'b0;
-    end else if (state == BEAT && beat_taken && beat == 2'd2) begin
-      layer <= ~layer;
+    if (start || entry_sent) begin
+      if (start) begin
+        layer <= 1'b0;
+      end else begin
+        layer <= ~layer;
+      end
     end
   end
 
@@ -195,18 +202,22 @@ module report_readout (
   end
 
   always_ff @(posedge clk) begin
-    if (state == FETCH && !rb_updated) begin
-      entry <= '0;
-    end else if (state == WAIT && read_data_valid) begin
-      entry <= layer ? read_data[239:120] : read_data[119:0];
+    if (entry_ready) begin
+      if (state == FETCH) begin
+        entry <= '0;
+      end else begin
+        entry <= layer ? read_data[239:120] : read_data[119:0];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      entries <= '0;
-    end else if (state == BEAT && beat_taken && beat == 2'd2) begin
-      entries <= entries + 9'd1;
+    if (start || entry_sent) begin
+      if (start) begin
+        entries <= '0;
+      end else begin
+        entries <= entries + 9'd1;
+      end
     end
   end
 
@@ -249,14 +260,16 @@ module report_readout (
                 : (state == FETCH) ? '0 : entry;
 
   always_ff @(posedge clk) begin
-    if (load_first) begin
-      report_data <= {2'd0, 10'd0, report_slot, layer, rb, values[39:0]};
-      report_last <= 1'b0;
-    end else if (load_next) begin
-      report_data <= {beat + 2'd1, 10'd0, report_slot, layer, rb, (beat == 2'd0) ? values[79:40] : values[119:80]};
-    end else if (load_trailer) begin
-      report_data <= {2'd3, 10'd0, report_slot, 37'd0, dropped, entries};
-      report_last <= 1'b1;
+    if (load_first || load_next || load_trailer) begin
+      if (load_first) begin
+        report_data <= {2'd0, 10'd0, report_slot, layer, rb, values[39:0]};
+        report_last <= 1'b0;
+      end else if (load_next) begin
+        report_data <= {beat + 2'd1, 10'd0, report_slot, layer, rb, (beat == 2'd0) ? values[79:40] : values[119:80]};
+      end else begin
+        report_data <= {2'd3, 10'd0, report_slot, 37'd0, dropped, entries};
+        report_last <= 1'b1;
+      end
     end
   end
 
