@@ -104,38 +104,29 @@ module apb_registers (
 
   assign write_strobe = start & apb_write & ~is_error;
 
+  // Each reset sits inside its register's enable so that synthesis can gate the clock
   always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
-      alloc <= '0;
-      modulation <= '0;
-      sigma2 <= '0;
-      n_id <= '0;
-      n_scid <= 1'b0;
-      first_rb <= '0;
-      phase_gain <= '0;
-    end else if (write_strobe) begin
-      if (is_alloc_lo) begin
-        alloc[31:0] <= apb_wdata;
-      end
-      if (is_alloc_hi) begin
-        alloc[63:32] <= apb_wdata;
-      end
-      if (is_modulation) begin
-        modulation <= apb_wdata[1:0];
-      end
-      if (is_noise) begin
-        sigma2 <= apb_wdata;
-      end
-      if (is_dmrs) begin
-        n_id <= apb_wdata[15:0];
-        n_scid <= apb_wdata[16];
-      end
-      if (is_first_rb) begin
-        first_rb <= apb_wdata[8:0];
-      end
-      if (is_gain) begin
-        phase_gain <= apb_wdata[15:0];
-      end
+    if (!presetn_sync || (write_strobe && is_alloc_lo)) begin
+      alloc[31:0] <= presetn_sync ? apb_wdata : '0;
+    end
+    if (!presetn_sync || (write_strobe && is_alloc_hi)) begin
+      alloc[63:32] <= presetn_sync ? apb_wdata : '0;
+    end
+    if (!presetn_sync || (write_strobe && is_modulation)) begin
+      modulation <= presetn_sync ? apb_wdata[1:0] : '0;
+    end
+    if (!presetn_sync || (write_strobe && is_noise)) begin
+      sigma2 <= presetn_sync ? apb_wdata : '0;
+    end
+    if (!presetn_sync || (write_strobe && is_dmrs)) begin
+      n_id <= presetn_sync ? apb_wdata[15:0] : '0;
+      n_scid <= presetn_sync & apb_wdata[16];
+    end
+    if (!presetn_sync || (write_strobe && is_first_rb)) begin
+      first_rb <= presetn_sync ? apb_wdata[8:0] : '0;
+    end
+    if (!presetn_sync || (write_strobe && is_gain)) begin
+      phase_gain <= presetn_sync ? apb_wdata[15:0] : '0;
     end
   end
 
@@ -253,22 +244,24 @@ module apb_registers (
   end
 
   always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
-      committed_alloc <= '0;
-      committed_modulation <= '0;
-      committed_sigma2 <= '0;
-      committed_n_id <= '0;
-      committed_n_scid <= 1'b0;
-      committed_first_rb <= '0;
-      committed_phase_gain <= '0;
-    end else if (commit_launch) begin
-      committed_alloc <= alloc;
-      committed_modulation <= modulation;
-      committed_sigma2 <= sigma2;
-      committed_n_id <= n_id;
-      committed_n_scid <= n_scid;
-      committed_first_rb <= first_rb;
-      committed_phase_gain <= phase_gain;
+    if (!presetn_sync || commit_launch) begin
+      if (!presetn_sync) begin
+        committed_alloc <= '0;
+        committed_modulation <= '0;
+        committed_sigma2 <= '0;
+        committed_n_id <= '0;
+        committed_n_scid <= 1'b0;
+        committed_first_rb <= '0;
+        committed_phase_gain <= '0;
+      end else begin
+        committed_alloc <= alloc;
+        committed_modulation <= modulation;
+        committed_sigma2 <= sigma2;
+        committed_n_id <= n_id;
+        committed_n_scid <= n_scid;
+        committed_first_rb <= first_rb;
+        committed_phase_gain <= phase_gain;
+      end
     end
   end
 
@@ -293,23 +286,26 @@ module apb_registers (
     end
   end
 
+  // The reset sits inside the enable so that synthesis can gate the clock
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      config_alloc <= '0;
-      config_modulation <= '0;
-      config_sigma2 <= '0;
-      config_n_id <= '0;
-      config_n_scid <= 1'b0;
-      config_first_rb <= '0;
-      config_phase_gain <= '0;
-    end else if (commit_capture) begin
-      config_alloc <= committed_alloc;
-      config_modulation <= committed_modulation;
-      config_sigma2 <= committed_sigma2;
-      config_n_id <= committed_n_id;
-      config_n_scid <= committed_n_scid;
-      config_first_rb <= committed_first_rb;
-      config_phase_gain <= committed_phase_gain;
+    if (!rst_n || commit_capture) begin
+      if (!rst_n) begin
+        config_alloc <= '0;
+        config_modulation <= '0;
+        config_sigma2 <= '0;
+        config_n_id <= '0;
+        config_n_scid <= 1'b0;
+        config_first_rb <= '0;
+        config_phase_gain <= '0;
+      end else begin
+        config_alloc <= committed_alloc;
+        config_modulation <= committed_modulation;
+        config_sigma2 <= committed_sigma2;
+        config_n_id <= committed_n_id;
+        config_n_scid <= committed_n_scid;
+        config_first_rb <= committed_first_rb;
+        config_phase_gain <= committed_phase_gain;
+      end
     end
   end
 

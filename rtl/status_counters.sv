@@ -31,12 +31,15 @@ module status_counters (
   assign increment = {status_weight_error, status_slots_cut, status_symbols_discarded,
                       status_drop_order, status_drop_unallocated, status_accepted};
 
+  // Each reset sits inside its enable so that synthesis can gate the clock
   for (genvar i = 0; i < 6; i++) begin : gen_counter
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        count[i] <= '0;
-      end else if (increment[i] && count[i] != 16'hffff) begin
-        count[i] <= count[i] + 16'd1;
+      if (!rst_n || (increment[i] && count[i] != 16'hffff)) begin
+        if (!rst_n) begin
+          count[i] <= '0;
+        end else begin
+          count[i] <= count[i] + 16'd1;
+        end
       end
     end
   end
@@ -48,10 +51,12 @@ module status_counters (
   assign missing_sum = {1'b0, missing} + {7'd0, status_missing_amount};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      missing <= '0;
-    end else if (status_tones_missing) begin
-      missing <= missing_sum[16] ? 16'hffff : missing_sum[15:0];
+    if (!rst_n || status_tones_missing) begin
+      if (!rst_n) begin
+        missing <= '0;
+      end else begin
+        missing <= missing_sum[16] ? 16'hffff : missing_sum[15:0];
+      end
     end
   end
 
