@@ -93,23 +93,28 @@ module phase_tracker (
 
   assign start = phase_sums_valid & ~busy & ~phase_reset;
 
+  // The control holds between updates. Here and below each reset or load of
+  // a constant sits inside its register's enable so that synthesis can gate
+  // the clock.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy <= 1'b0;
-      step <= '0;
-      phase_updated <= 1'b0;
-    end else begin
-      phase_updated <= busy & ~phase_reset & (step == StepFold);
-      if (phase_reset) begin
+    if (!rst_n || start || busy || phase_updated) begin
+      if (!rst_n) begin
         busy <= 1'b0;
-      end else if (start) begin
-        busy <= 1'b1;
-        step <= StepNumerator;
-      end else if (busy) begin
-        if (step == StepFold) begin
+        step <= '0;
+        phase_updated <= 1'b0;
+      end else begin
+        phase_updated <= busy & ~phase_reset & (step == StepFold);
+        if (phase_reset) begin
           busy <= 1'b0;
+        end else if (start) begin
+          busy <= 1'b1;
+          step <= StepNumerator;
+        end else if (busy) begin
+          if (step == StepFold) begin
+            busy <= 1'b0;
+          end
+          step <= step + 7'd1;
         end
-        step <= step + 7'd1;
       end
     end
   end
@@ -233,22 +238,26 @@ module phase_tracker (
                                    subtract ? subtract_result[21:0] : add_result[21:0]});
 
     always_ff @(posedge clk) begin
-      if (start) begin
-        partial <= signed'({3'd0, sum_pi[layer] ^ {40{sum_pi[layer][39]}}});
-      end else if (enable_numerator) begin
-        partial <= signed'({5'd0, numerator_high[39:2]});
-      end else if (enable_divide) begin
-        partial <= next_partial;
+      if (start || enable_numerator || enable_divide) begin
+        if (start) begin
+          partial <= signed'({3'd0, sum_pi[layer] ^ {40{sum_pi[layer][39]}}});
+        end else if (enable_numerator) begin
+          partial <= signed'({5'd0, numerator_high[39:2]});
+        end else begin
+          partial <= next_partial;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (enable_numerator) begin
-        subtract <= 1'b1;
-        remainder_negative <= 1'b0;
-      end else if (enable_divide) begin
-        subtract <= ~next_partial[42];
-        remainder_negative <= next_partial[42];
+      if (enable_numerator || enable_divide) begin
+        if (enable_numerator) begin
+          subtract <= 1'b1;
+          remainder_negative <= 1'b0;
+        end else begin
+          subtract <= ~next_partial[42];
+          remainder_negative <= next_partial[42];
+        end
       end
     end
 
@@ -343,10 +352,12 @@ module phase_tracker (
     end
 
     always_ff @(posedge clk) begin
-      if (phase_reset) begin
-        theta <= '0;
-      end else if (enable_theta) begin
-        theta <= theta + step_value + 16'(pi_negative);
+      if (phase_reset || enable_theta) begin
+        if (phase_reset) begin
+          theta <= '0;
+        end else begin
+          theta <= theta + step_value + 16'(pi_negative);
+        end
       end
     end
 
@@ -380,15 +391,17 @@ module phase_tracker (
     assign next_z = z[19] ? z + angle : z - angle;
 
     always_ff @(posedge clk) begin
-      if (enable_cordic_first) begin
-        x <= FirstRotation;
-        y <= FirstRotation;
-        z <= signed'({2'b00, theta[13:0], 4'b0000}) - FirstAngle;
-        quadrant <= theta[15:14];
-      end else if (enable_rotate) begin
-        x <= x + x_operand + 17'(x_carry);
-        y <= y + y_operand + 17'(y_carry);
-        z <= next_z;
+      if (enable_cordic_first || enable_rotate) begin
+        if (enable_cordic_first) begin
+          x <= FirstRotation;
+          y <= FirstRotation;
+          z <= signed'({2'b00, theta[13:0], 4'b0000}) - FirstAngle;
+          quadrant <= theta[15:14];
+        end else begin
+          x <= x + x_operand + 17'(x_carry);
+          y <= y + y_operand + 17'(y_carry);
+          z <= next_z;
+        end
       end
     end
 
