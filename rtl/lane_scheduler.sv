@@ -166,14 +166,22 @@ module lane_scheduler
     end
   end
 
+  // Each clear of an age sits inside its enable so that synthesis can gate the clock
   for (genvar e = 0; e < 2; e++) begin : gen_estimate_age
+    logic age_clear;
+    logic age_count;
+
     assign estimate_aged[e] = estimate_closed[e] & estimate_age[e][5];
+    assign age_clear = close_dmrs & (event_bank == 1'(e));
+    assign age_count = estimate_closed[e] & ~estimate_age[e][5];
 
     always_ff @(posedge clk) begin
-      if (close_dmrs && event_bank == 1'(e)) begin
-        estimate_age[e] <= '0;
-      end else if (estimate_closed[e] && !estimate_age[e][5]) begin
-        estimate_age[e] <= estimate_age[e] + 6'd1;
+      if (age_clear || age_count) begin
+        if (age_clear) begin
+          estimate_age[e] <= '0;
+        end else begin
+          estimate_age[e] <= estimate_age[e] + 6'd1;
+        end
       end
     end
   end
@@ -293,10 +301,12 @@ module lane_scheduler
     end
 
     always_ff @(posedge clk) begin
-      if (close_here) begin
-        entry_age[i] <= '0;
-      end else if (entry_closed[i] && !entry_age[i][5]) begin
-        entry_age[i] <= entry_age[i] + 6'd1;
+      if (close_here || (entry_closed[i] && !entry_age[i][5])) begin
+        if (close_here) begin
+          entry_age[i] <= '0;
+        end else begin
+          entry_age[i] <= entry_age[i] + 6'd1;
+        end
       end
     end
 
@@ -420,13 +430,15 @@ module lane_scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (move) begin
-      walk_rb <= next_rb;
-      walk_tone <= {next_rb, 3'b000} + {1'b0, next_rb, 2'b00};
-      walk_offset <= 4'd0;
-    end else if (step) begin
-      walk_tone <= walk_tone + 10'd1;
-      walk_offset <= walk_offset + 4'd1;
+    if (move || step) begin
+      if (move) begin
+        walk_rb <= next_rb;
+        walk_tone <= {next_rb, 3'b000} + {1'b0, next_rb, 2'b00};
+        walk_offset <= 4'd0;
+      end else begin
+        walk_tone <= walk_tone + 10'd1;
+        walk_offset <= walk_offset + 4'd1;
+      end
     end
   end
 
@@ -527,13 +539,20 @@ module lane_scheduler
     end
   end
 
+  // The mode is decoded apart from its register, which keeps the register's enable
+  logic [1:0] head_mode;
+
+  always_comb begin
+    case (entry_symbol[head])
+      4'd3, 4'd6, 4'd9: head_mode = 2'd1;
+      4'd4, 4'd7, 4'd10: head_mode = 2'd2;
+      default: head_mode = 2'd0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (start_symbol) begin
-      case (entry_symbol[head])
-        4'd3, 4'd6, 4'd9: symbol_mode <= 2'd1;
-        4'd4, 4'd7, 4'd10: symbol_mode <= 2'd2;
-        default: symbol_mode <= 2'd0;
-      endcase
+      symbol_mode <= head_mode;
     end
   end
 
