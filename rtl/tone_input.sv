@@ -84,14 +84,18 @@ module tone_input
   localparam int SLOT_LIMIT = 75_814;
   localparam int CONFIRM_TONES = 16;
 
-  // Tones are ignored for four cycles after reset
+  // Tones are ignored for four cycles after reset. Here and in the counters
+  // below, each reset sits inside its register's enable so that synthesis
+  // can gate the clock once the count has settled.
   logic [2:0] ignore_count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ignore_count <= 3'(RESET_IGNORE);
-    end else if (ignore_count != 3'd0) begin
-      ignore_count <= ignore_count - 3'd1;
+    if (!rst_n || ignore_count != 3'd0) begin
+      if (!rst_n) begin
+        ignore_count <= 3'(RESET_IGNORE);
+      end else begin
+        ignore_count <= ignore_count - 3'd1;
+      end
     end
   end
 
@@ -118,10 +122,12 @@ module tone_input
   end
 
   always_ff @(posedge clk) begin
-    if (tone_valid) begin
-      port_wait <= 5'd0;
-    end else if (port_hold && port_wait != 5'd31) begin
-      port_wait <= port_wait + 5'd1;
+    if (tone_valid || (port_hold && port_wait != 5'd31)) begin
+      if (tone_valid) begin
+        port_wait <= 5'd0;
+      end else begin
+        port_wait <= port_wait + 5'd1;
+      end
     end
   end
 
@@ -483,33 +489,48 @@ module tone_input
 
   // Spacing counters and timers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      accept_age <= 6'(SPACING);
-      accept_gap <= 5'(SPACING);
-      symbol_timer <= '0;
-      slot_timer <= '0;
-    end else begin
-      if (accept_now) begin
+    if (!rst_n || accept_now || accept_age != 6'd63) begin
+      if (!rst_n) begin
+        accept_age <= 6'(SPACING);
+      end else if (accept_now) begin
         accept_age <= 6'(check_wait) + 6'd1;
-      end else if (accept_age != 6'd63) begin
+      end else begin
         accept_age <= accept_age + 6'd1;
       end
+    end
+  end
 
-      if (emit_accept) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n || emit_accept || accept_gap < 5'(SPACING)) begin
+      if (!rst_n) begin
+        accept_gap <= 5'(SPACING);
+      end else if (emit_accept) begin
         accept_gap <= 5'd1;
-      end else if (accept_gap < 5'(SPACING)) begin
+      end else begin
         accept_gap <= accept_gap + 5'd1;
       end
+    end
+  end
 
-      if (accept_now && later_symbol) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n || (accept_now && later_symbol) || !symbol_expired) begin
+      if (!rst_n) begin
+        symbol_timer <= '0;
+      end else if (accept_now && later_symbol) begin
         symbol_timer <= 15'(check_wait) + 15'd1;
-      end else if (!symbol_expired) begin
+      end else begin
         symbol_timer <= symbol_timer + 15'd1;
       end
+    end
+  end
 
-      if (accept_now || opening) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n || accept_now || opening || !slot_expired) begin
+      if (!rst_n) begin
+        slot_timer <= '0;
+      end else if (accept_now || opening) begin
         slot_timer <= 17'(check_wait) + 17'd1;
-      end else if (!slot_expired) begin
+      end else begin
         slot_timer <= slot_timer + 17'd1;
       end
     end
@@ -679,12 +700,14 @@ module tone_input
   logic [4:0] combined_gap;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      combined_gap <= 5'(COMBINER_LATENCY);
-    end else if (emit_accept) begin
-      combined_gap <= 5'd1;
-    end else if (combined_gap < 5'(COMBINER_LATENCY)) begin
-      combined_gap <= combined_gap + 5'd1;
+    if (!rst_n || emit_accept || combined_gap < 5'(COMBINER_LATENCY)) begin
+      if (!rst_n) begin
+        combined_gap <= 5'(COMBINER_LATENCY);
+      end else if (emit_accept) begin
+        combined_gap <= 5'd1;
+      end else begin
+        combined_gap <= combined_gap + 5'd1;
+      end
     end
   end
 
