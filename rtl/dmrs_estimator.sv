@@ -397,14 +397,13 @@ module dmrs_estimator (
   // Points below (t + 2) / 4 are final once tone t of the symbol has arrived
   logic [1:0][7:0] known;
 
+  // The reset sits inside the enable so that synthesis can gate the clock
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      known <= '0;
-    end else begin
-      for (int e = 0; e < 2; e++) begin
-        if (take[e]) begin
+    for (int e = 0; e < 2; e++) begin
+      if (!rst_n || take[e] || (owned && beam_bank == 1'(e))) begin
+        if (!rst_n || take[e]) begin
           known[e] <= 8'd0;
-        end else if (owned && beam_bank == 1'(e)) begin
+        end else begin
           known[e] <= 8'((11'(beam_tone) + 11'd2) >> 2);
         end
       end

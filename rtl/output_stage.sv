@@ -123,18 +123,21 @@ module output_stage #(
 
   assign latency = cycle_count - eq_stamp;
 
+  // The reset sits inside the enable so that synthesis can gate the clock
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      latency_min <= '0;
-      latency_max <= '0;
-      latency_seen <= 1'b0;
-    end else if (eq_valid) begin
-      latency_seen <= 1'b1;
-      if (!latency_seen || latency < latency_min) begin
-        latency_min <= latency;
-      end
-      if (!latency_seen || latency > latency_max) begin
-        latency_max <= latency;
+    if (!rst_n || eq_valid) begin
+      if (!rst_n) begin
+        latency_min <= '0;
+        latency_max <= '0;
+        latency_seen <= 1'b0;
+      end else begin
+        latency_seen <= 1'b1;
+        if (!latency_seen || latency < latency_min) begin
+          latency_min <= latency;
+        end
+        if (!latency_seen || latency > latency_max) begin
+          latency_max <= latency;
+        end
       end
     end
   end
