@@ -121,14 +121,36 @@ module estimate_buffer (
 
   assign estimate_write_busy = write_pending;
 
-  // Valid bits per point
+  // Valid bits per point. They load in groups of 16 points, and within a
+  // group the next value is logic rather than a priority chain. Synthesis
+  // then gives each group one clock gate instead of a gate per bit.
   logic [1:0][191:0] point_valid;
+  logic [1:0][191:0] point_set;
+  logic [1:0][11:0]  point_load;
+  logic              line_slot;
+  logic [8:0]        line_point;
+
+  assign line_slot = write_line >= 9'd192;
+  assign line_point = write_line - (line_slot ? 9'd192 : 9'd0);
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      for (int m = 0; m < 192; m++) begin
+        point_set[e][m] = write_done & (write_line == 9'(192 * e + m));
+      end
+      for (int k = 0; k < 12; k++) begin
+        point_load[e][k] = take[e] | (write_done & (line_slot == 1'(e)) & (line_point[8:4] == 5'(k)));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      for (int m = 0; m < 192; m++) begin
-        if (take[e] || (write_done && write_line == 9'(192 * e + m))) begin
-          point_valid[e][m] <= ~take[e];
+      for (int k = 0; k < 12; k++) begin
+        if (point_load[e][k]) begin
+          for (int i = 0; i < 16; i++) begin
+            point_valid[e][16*k+i] <= ~take[e] & (point_set[e][16*k+i] | point_valid[e][16*k+i]);
+          end
         end
       end
     end
