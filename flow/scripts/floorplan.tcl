@@ -1,4 +1,4 @@
-# Floorplan: outline from the scan-swapped cell area at 53% utilization, 2:1, long axis west to east
+# Floorplan: the frozen outline, 2:1, long axis west to east
 set asap7 $::env(FLOW_HOME)/platforms/asap7
 set run $::env(RUN_DIR)
 
@@ -28,10 +28,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts [format "Cell area after the scan swap %.1f um2 with %d flops" $cell_area $flop_count]
 
 # Core outline
-# The height is a whole number of 2.16 um steps, which keeps the rows (0.27 um) and the M4 tracks (0.048 um) in phase.
-set utilization 0.53
+# The outline is frozen at the size that 53% gave before the register enables (run 13). The height is a
+# whole number of 2.16 um steps, which keeps the rows (0.27 um) and the M4 tracks (0.048 um) in phase.
 set step 2.16
-set core_height [expr {$step * round(sqrt($cell_area / $utilization / 2.0) / $step)}]
+set core_height [expr {87 * $step}]
 set core_width [expr {2.0 * $core_height}]
 puts [format "Core %.2f x %.2f um, utilization %.2f%%" $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 

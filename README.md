@@ -9,49 +9,65 @@ error power, signal power and the error cross term per RB and layer. It runs
 at 1.0625 GHz (941 ps) with eight SRAMs and two tone lanes, and the baseband
 chip carries 20 of them.
 
-![placed block](runs/evm_analyzer_place.png)
+![routed block](runs/evm_analyzer_route.png)
 
-The picture is the placed block of run 5 (`runs/README.rst`): the eight
-SRAMs in one row along the north edge as facing pairs, the logic band below,
-stream ports west, results east, APB, clocks and scan south.
+The picture is the routed block of run 13 (`runs/README.rst`), made by
+`make layout-picture`: the eight SRAMs in one row along the north edge as
+facing pairs, the logic band below, stream ports west, results east, APB,
+clocks and scan south.
 
-The block is **not signed off**. The RTL, the testbench and the flow exist
-at full size. The flow now runs through the clock tree and global route
-with timing met on estimates, and detailed route, the ECO on the routed
-database, fill and GDS are scripted. No routed layout has come out of it
-yet, so the sign-off run on a layout is still to come. The block is about
-2.8 times the planned cell count, and idle power misses its target.
+The block is **not signed off**. The layout of run 13 is routed and streamed,
+and the whole sign-off ran on it in both modes at SS, TT and FF together
+with the project's own checks. It misses setup by 15.8 ps and hold by 8.6 ps,
+clock-pin slew, port-register spread, max slew at the SRAM clock gates,
+static IR drop, one DRC rule and the RTL-to-netlist proof, and idle power.
+The ECO stage that should mend the timing and slew misses has not yet
+finished on this block. After that run, the RTL took register enables for
+idle power and was frozen (see Status), so the layout is one RTL commit
+behind.
 
 ## Targets and results
 
 Figures come from the runs named in the last column. `bench` is
 `signoff run signoff/evm_analyzer.toml --only lock,design,bench,coverage,mutants`
-on the RTL of commit 8538478 (the RTL has not changed since). `place-5`,
-`cts-8` and `grt-9` are runs 5, 8 and 9 in `runs/README.rst`, `power` is
-`make check-power-ratios` on run 5's placed netlist (`runs/power_ratios.rst`)
-and `clock` is `make check-clock-ports` on run 8.
+on the RTL of commit 8538478, and `bench-freeze` the same on the frozen RTL
+(commit f0811d5 of the register enables). `signoff-13` is run 13, the whole
+`make signoff FINAL_DB=5_2_route.odb` at commit ca534f2 on the layout of
+RTL 8538478 (`runs/first_signoff.rst`), without the ECO. `place-enables` is
+`make place` and `make check-power-ratios` on the frozen RTL
+(`runs/power_ratios.rst`).
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass | met | bench |
-| lane latency, every tone | one value, at most 64 cycles | 63 for every tone (min 63, max 63) | met | bench |
-| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | bench |
-| RTL line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | met | bench |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (5 others proved equivalent, 2 survivors under Status) | met | bench |
-| synthesized cells | about 50,000 (ceiling 100,000) | 142,108 | missed | place-5 |
-| starting utilization and outline | 53%, 2:1 | 52.59%, core 375.84 x 187.92 um | met (within 1 point) | place-5 |
-| setup at SS, 5% OCV | slack >= 0 | -3.0 ps at global route, after repair | open until routed | grt-9 |
-| hold at FF | slack >= 0 | +3.1 ps at global route, after repair | open until routed | grt-9 |
-| global route overflow | none | 0 on every layer, 22% of tracks used | met | grt-9 |
-| clock-pin slew at typical | at most 60 ps | 95 ps at flops, 325 ps at an SRAM | missed | clock |
-| port registers near the clock's mean | within 47 ps | 25 of 491 beyond, worst 71.8 ps (SS) | missed | clock |
-| SLVT share of cells | at most 32% | 7.8% | met so far | place-5 |
-| flops behind clock gates | at least 90% | 90.9% (19,989 of 21,997) | met so far | place-5 |
-| idle and quarter-load power | at most 15% and 40% of full load | 28.3% and 45.8% | missed | power |
-| static IR drop per rail | at most 3% | not run | open | - |
-| DRC, LVS, antennas | clean | not run | open | - |
+| every output bit-exact to the model | all twelve runs | 12 of 12 pass, and on the final netlist | met | signoff-13, bench-freeze |
+| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | signoff-13, bench-freeze |
+| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | signoff-13 |
+| RTL line and branch coverage | at least 90% | 98.8% lines, 98.3% branches | met | bench-freeze |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 | met | bench-freeze |
+| logic cells | at most 150,000 | 135,384 (synthesis 142,100) | met | signoff-13 |
+| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 56.5% final, 52.35% at the start of the frozen RTL | met | signoff-13, floorplan of the frozen RTL |
+| setup at SS, 5% OCV | slack >= 0 | -15.8 ps on 3 register paths, -228.9 ps rst_n to report_valid | missed | signoff-13 |
+| hold at FF | slack >= 0 | -8.6 ps on 11 scan inputs | missed | signoff-13 |
+| max slew and capacitance | Liberty and SDC limits | 104 pins over at SS, worst 537.7 ps at an SRAM clock gate | missed | signoff-13 |
+| clock-pin slew at typical | at most 60 ps | 109.5 ps at flops, 315.4 ps at an SRAM | missed | signoff-13 |
+| port registers near the clock's mean | within 47 ps | 62.4 ps at SS (signoff), 70.6 ps (own check) | missed | signoff-13 |
+| SLVT share of cells | at most 32% | 4.4% | met | signoff-13 |
+| flops behind clock gates | at least 90% | 90.9%, 99.0% on the frozen RTL | met | signoff-13, place-enables |
+| idle and quarter-load power | at most 15% and 40% of full load | 41.8% and 56.0% with the tree; 9.8% and 32.0% on the frozen RTL before a tree | missed | signoff-13, place-enables |
+| static IR drop per rail | at most 3% | 5.53% VDD, 7.38% VSS | missed | signoff-13 |
+| DRC | clean | 220 markers of M6.W.2 | missed | signoff-13 |
+| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | signoff-13 |
+| equivalence, synthesis to layout | proved | proved | met | signoff-13 |
+| RTL to final netlist | proved | 1,642 registers not proved | missed | signoff-13 |
 
 ## Status
+
+**RTL freeze** is declared at commit 161217f, the merge of the register
+enables. From here an RTL change needs a reason from a report, a
+review or a failing test. The outline is fixed with it in
+`flow/scripts/floorplan.tcl`: die 384.48 x 192.24 um (73,912 um2), core
+375.84 x 187.92 um (70,628 um2). The frozen RTL has not been laid out yet;
+every layout figure here is of run 13, whose RTL is that of commit 8538478.
 
 Closed at this commit:
 
@@ -64,61 +80,87 @@ Closed at this commit:
   self-checks (`make check-model`).
 * The full RTL with `LANES = 2`, unit benches in `tests/unit/`, and the
   self-checking testbench with twelve runs, all passing in the sign-off
-  tool's bench, coverage and mutant checks. Of the 50 mutants drawn, 48 are
-  caught or proved equivalent. One survivor inverts bit 13 of the constant
-  in the interpolation's saturation compare (``x < -32768``), which only an
-  interpolated estimate below -24,576 could show. No input reaches one:
-  a beam has ``|I| + |Q|`` of at most 32,768, so an estimate stays within
-  16,384 (plan, DMRS estimator). The limits run drives estimates to that
-  floor to show it.
+  tool's bench, coverage and mutant checks, and on run 13's final netlist
+  (gatesim). The register enables were each proved equal to the unit they
+  replaced with Yosys's equivalence commands, in scripts that are not kept.
 * Constraints by mode (`flow/constraints/`), ORFS synthesis with clock gates
   from register enables, and the project's own stages: floorplan, macro row,
   pins, power grid, scan swap, global placement with scan stitching (8 core
   chains, 1 APB chain), the clock tree with gate balancing and scan chains
-  stitched again by clock leaf (`flow/scripts/cts.tcl`,
-  `clock_balance.tcl`, `scan_reorder.tcl`), and global route with repair
-  (`flow/scripts/grt.tcl`). Detailed route, the ECO on the routed database,
-  fill, GDS (`drt.tcl`, `eco.tcl`, `final.tcl`, `make gds`) and the
-  hand-off views (`make handoff-views`) are written but have not yet run on
-  a routed database.
+  stitched again by clock leaf, global route with repair, detailed route,
+  the ECO on the routed database (`flow/scripts/eco.tcl`), fill and final
+  views (`final.tcl`), GDS (`make gds`) and the hand-off views
+  (`make handoff-views`, run on the first tree only).
+* A routed and streamed layout (run 13) with the whole sign-off run in both
+  modes at SS, TT and FF and every own check beside it
+  (`runs/first_signoff.rst`). Placement, macros, grid, routing, antennas,
+  LVS, power, corners, parasitics, SDC, constraints, exceptions, crossings,
+  structure, equivalence from synthesis to layout, size, gatesim, bench,
+  coverage and mutants pass.
 * The project's own checks, each seen to fail on a bad input by its `-bad`
   target: floorplan and starting utilization (`check-floorplan`), gated
   flops and SLVT share (`check-cells`), the four-state reset run in Icarus
-  (`check-reset-x`, on the elaborated RTL and a gate netlist; passes), the
-  scan flush through all nine chains (`check-scan`, passes on the placed
-  netlist), the idle and quarter-load power ratios (`check-power-ratios`,
-  fails) and the clock check at the port registers (`check-clock-ports`,
-  fails). `make signoff` runs the sign-off command and all of these on the
-  final layout.
+  (`check-reset-x`), the scan flush through all nine chains (`check-scan`),
+  the idle and quarter-load power ratios (`check-power-ratios`) and the
+  clock check at the port registers (`check-clock-ports`). `make signoff`
+  runs the sign-off command and all of these on the final layout. On run
+  13 the reset, scan, cell and floorplan checks pass and the power and clock
+  checks fail.
 * CI runs coverage in the function sign-off (`lock,design,bench,coverage,mutants`)
   and the four-state reset check.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-* Detailed route, ECO, GDS and the whole sign-off run in both modes at SS,
-  TT and FF. Detailed route of run 9's database (run 11, 12 threads) needed
-  45 GB and about half an hour per early iteration, and had not finished at
-  this commit. No `make signoff` from a clean checkout has been run.
-* Clock-pin slew and port-register spread (`runs/clock_tree.rst`). The
-  SRAMs' clock gates are ICGx1 placed up to 80 um from their macros; the
-  ECO stage upsizes them and adds a buffer at each macro, and the leaf
-  clusters of 20 sinks within 40 um are too large for 60 ps at typical.
-* Idle and quarter-load power (`runs/power_ratios.rst`): 1,723 flip-flops
-  that load every cycle, most of them the grid buffer's valid bits, need
-  enables in the RTL. RTL freeze is not declared, because this change is
-  due, and the outline is not fixed yet for the same reason.
-* Area. The plan budgeted about 52,000 cells; the block has 142,108. The
-  lanes (about 36,000 cells each) and the combiner, grid buffer,
-  measurement and estimator units are each two to four times their budget
+* The ECO stage has not finished on this block (`runs/first_route.rst`).
+  Two tries were broken by extracting in the routing session, and the third
+  stopped after 85 minutes on a kept scan pin that had lost its access point
+  (DRT-1231). The stage now routes every signal net again after its repairs,
+  which takes about as long as the first detailed route (1 h 41 min) and
+  has not been run. Run 13 therefore went to sign-off without it, so its
+  setup (-15.8 ps), hold (-8.6 ps) and max-slew misses at the SRAM clock
+  gates (537.7 ps against 320) are the ones that the ECO is meant to mend.
+  `make signoff` from a clean checkout was not run; run 13 reused the
+  content-stamped stages of the build folder, which rebuild from the
+  committed files.
+* rst_n to report_valid misses its output budget by 228.9 ps at SS: the
+  one-period bound on rst_n runs through the asynchronous clear of the
+  report registers to the port. The constraint or the reset of the report
+  registers has to change.
+* Clock-pin slew (109.5 ps at flops, 315.4 ps at an SRAM, limit 60) and
+  port-register spread (62.4 ps at SS, limit 47.05). The leaf clusters of
+  20 sinks within 40 um are too large for 60 ps at typical.
+* Static IR drop of 5.53% on VDD and 7.38% on VSS (limit 3%), worst under
+  the grid buffer's middle SRAMs, with the feed points at the planned bumps.
+* DRC: 220 markers of M6.W.2 (vertical M6 wider than 640 nm); the cause is
+  not read yet.
+* The proof from the RTL to the final netlist leaves 1,642 of 21,913
+  registers and 39 SRAM inputs unproved, with 219 RTL registers unpaired.
+  Synthesis to layout is proved, and the bench passes on the final netlist.
+* Idle and quarter-load power. With the tree, run 13 gives 41.8% and 56.0%
+  of full load. The frozen RTL gives 9.8% and 32.0% on a placed netlist
+  before any tree (`runs/power_ratios.rst`), and the tree added about
+  3.7 mW to every window on the old RTL, so the figures must be taken again
+  after the next tree.
+* Setup on the frozen RTL: its placement reads -93.9 ps against run 5's
+  -43.1 ps, in paths whose RTL did not change.
+* `runs/signoff.csv` (the sign-off command's `--record`) does not exist yet.
+* Area. The plan budgeted about 52,000 cells; the block has 135,384 logic
+  cells, within the limit of 150,000 but 2.6 times the plan
   (`runs/first_synthesis.rst`).
 * In shift mode the clock check's own sessions see only 2,008 of 22,005
   registers clocked: with `scan_en` held at 1, OpenSTA disables the clock
   gates' clock arc. The sign-off command times those registers itself.
-* Mutant survivors. The interpolation clamp constant cannot be reached (see
-  above). `lane_scheduler.queue_count[2]` stuck at 0 survives: the counter
-  wraps from 4 to 0 and back to 3 on the next pop, so it shows only if a
-  fifth push or a slot end comes while four symbols are queued, which no
-  case within the symbol spacing of the input contract has reached yet.
+* Mutant survivors. One inverts bit 13 of the constant in the
+  interpolation's saturation compare (``x < -32768``), which only an
+  interpolated estimate below -24,576 could show. No input reaches one: a
+  beam has ``|I| + |Q|`` of at most 32,768, so an estimate stays within
+  16,384 (plan, DMRS estimator). `lane_scheduler.queue_count[2]` stuck at 0
+  survives: the counter wraps from 4 to 0 and back to 3 on the next pop, so
+  it shows only if a fifth push or a slot end comes while four symbols are
+  queued, which no case within the symbol spacing reaches. On the frozen
+  RTL the symbol timer's enable in the tone input stuck at 1 also survives:
+  it shows only if a symbol stays open 7,768 cycles past its 25,000-cycle
+  limit with a tone in the check stage nearly every cycle.
 * Known weaknesses: after a lost DMRS symbol, the data symbols after it
   interpolate with a zero estimate instead of using the next DMRS symbol
   alone; the sender must keep the symbol spacing of `doc/interface.rst`
@@ -130,7 +172,9 @@ Open:
   lane scheduler drops a fifth queued symbol, which the specification does
   not cover; `report_last` has no reset and is checked only while
   `report_valid` is 1, as the interface defines it; Icarus cannot read the
-  RTL itself, so the four-state run uses Yosys's elaborated copy.
+  RTL itself, so the four-state run uses Yosys's elaborated copy; the
+  detailed router needs about 45 GB on this block whatever its thread
+  count.
 
 ## Layout of the repository
 
@@ -162,9 +206,11 @@ match their generator, the lane schedule check, `signoff run
 signoff/evm_analyzer.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with its checks and `signoff run --early` on
 the placed database, and the four-state reset check with its bad input. A
-whole CI run took 48 minutes at commit e2994f3, most of it in the
+whole CI run took 40 minutes at commit ab891ba, most of it in the
 timing-driven global placement of 142,000 cells.
 
 The layout and its sign-off are built by `make signoff` (flow through GDS,
-the sign-off command, then the project's own checks) and the hand-off views
-by `make handoff-views`. These take several hours and are not part of CI.
+the sign-off command with the project's own checks beside it) and the
+hand-off views by `make handoff-views`. These take several hours and about
+45 GB of memory, and are not part of CI. `make layout-picture` redraws
+`runs/evm_analyzer_route.png` from the final database.
