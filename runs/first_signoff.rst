@@ -34,7 +34,8 @@ clocks       clock-pin slew 109.5 ps at TT (limit 60), port registers 62.4 ps fr
              the mean at SS (limit 47.05)
 electrical   104 pins over the slew limit at SS, worst 537.7 ps at an SRAM clock gate
 ir           5.53% on VDD, 7.38% on VSS (limit 3%)
-drc          220 markers of M6.W.2, other rules clean on 156 of 780 windows
+drc          220 markers of M6.W.2 on the M6 pads of the grid's M5-to-M8 stacks,
+             other rules clean on 156 of 780 windows
 rtl          1,642 registers and 39 SRAM inputs not proved equal to the RTL
 record       no runs/signoff.csv
 ============ ========================================================================
@@ -50,8 +51,8 @@ shift  +2389   +3407   +3971   +7.5    +2.5    -8.6
 ====== ======= ======= ======= ======= ======= =======
 
 The func setup figures at SS and TT are the path from rst_n through the
-asynchronous clear of the report registers to report_valid, which the
-output budget times after the one-period bound on rst_n. Among registers the
+gate that forces report_valid low during reset, which the one-period bound
+on rst_n and the 400 ps output budget leave 105 ps for at SS. Among registers the
 worst setup at SS is -15.8 ps (u_combiner.beam_data[34] to
 u_dmrs_estimator.next_i[35]).
 

@@ -122,17 +122,20 @@ Open, each with its figure in `signoff/pending`:
   `make signoff` from a clean checkout was not run; run 13 reused the
   content-stamped stages of the build folder, which rebuild from the
   committed files.
-* rst_n to report_valid misses its output budget by 228.9 ps at SS: the
-  one-period bound on rst_n runs through the asynchronous clear of the
-  report registers to the port. The constraint or the reset of the report
-  registers has to change.
+* rst_n to report_valid misses by 228.9 ps at SS. The reset input forces
+  report_valid low through one gate (design review, first round, item 7),
+  and the one-period bound on rst_n, counted from the clock's mean arrival
+  of 436 ps and less the 400 ps output budget, leaves 105 ps for a path of
+  334 ps. The bound on this reset-to-output path has to be set apart from
+  the bound to the synchronizers.
 * Clock-pin slew (109.5 ps at flops, 315.4 ps at an SRAM, limit 60) and
   port-register spread (62.4 ps at SS, limit 47.05). The leaf clusters of
   20 sinks within 40 um are too large for 60 ps at typical.
 * Static IR drop of 5.53% on VDD and 7.38% on VSS (limit 3%), worst under
   the grid buffer's middle SRAMs, with the feed points at the planned bumps.
-* DRC: 220 markers of M6.W.2 (vertical M6 wider than 640 nm); the cause is
-  not read yet.
+* DRC: 220 markers of M6.W.2 (M6 taller than 640 nm). Each is the M6 pad
+  of a power-grid via stack from M5 to M8, 1.536 um tall under a 1.6 um M8
+  strap (`flow/scripts/pdn.tcl`); the stacks need a smaller array.
 * The proof from the RTL to the final netlist leaves 1,642 of 21,913
   registers and 39 SRAM inputs unproved, with 219 RTL registers unpaired.
   Synthesis to layout is proved, and the bench passes on the final netlist.
