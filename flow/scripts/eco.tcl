@@ -63,8 +63,11 @@ if {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0} {
     }
   }
 
-  # Nets whose pins changed or moved lose their wires, and so do the nets of cells within 3 um of a
-  # changed cell. A kept scan pin beside a new cell lost its access point in run 12 (DRT-1231).
+  # Nets whose pins changed or moved lose their wires, and so do the nets of the cells that abut a
+  # changed cell in its row. A kept scan pin beside a new cell lost its access point in run 12
+  # (DRT-1231). Run 15's try took every cell within 3 um as well, some 10,000 nets, and its first
+  # routing pass left 12,016 violations on the full die; a pin that still loses its access point
+  # is handled by the retry below.
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -72,7 +75,7 @@ if {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0} {
       lappend changed $inst
     }
   }
-  set near 3000
+  set near_x 100
   set bucket 10000
   set buckets [dict create]
   foreach inst [$block getInsts] {
@@ -83,10 +86,10 @@ if {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0} {
   foreach inst $changed {
     dict set victims [$inst getName] $inst
     set box [$inst getBBox]
-    set left [expr {[$box xMin] - $near}]
-    set bottom [expr {[$box yMin] - $near}]
-    set right [expr {[$box xMax] + $near}]
-    set top [expr {[$box yMax] + $near}]
+    set left [expr {[$box xMin] - $near_x}]
+    set bottom [expr {[$box yMin] + 1}]
+    set right [expr {[$box xMax] + $near_x}]
+    set top [expr {[$box yMax] - 1}]
     for {set bx [expr {$left / $bucket - 1}]} {$bx <= $right / $bucket} {incr bx} {
       for {set by [expr {$bottom / $bucket - 1}]} {$by <= $top / $bucket} {incr by} {
         if {![dict exists $buckets "$bx,$by"]} {
@@ -111,6 +114,8 @@ if {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0} {
       }
     }
   }
+  puts $report "to route: [llength $changed] cells new, moved or resized, [dict size $victims] cells with their neighbours, $touched net wires removed"
+  flush $report
   global_route -end_incremental -congestion_report_file $run/5_3_congestion.rpt
 
   # A pin that still has no access point takes its net's wires with it, and the route runs again.
@@ -119,7 +124,7 @@ if {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0} {
     if {![catch {detailed_route -output_drc $run/5_3_eco_drc.rpt -or_seed 1 -verbose 1} message]} {
       break
     }
-    if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> pin_inst pin_name]} {
+    if {$attempt > 8 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> pin_inst pin_name]} {
       error "ECO route failed: $message"
     }
     set net [[[$block findInst $pin_inst] findITerm $pin_name] getNet]

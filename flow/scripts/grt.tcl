@@ -42,6 +42,10 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 set_dont_use $::env(DONT_USE_CELLS)
+# Hold buffers come after the first electrical repair, and in run 15 one of them drove 13 loads at
+# 342.6 ps of slew (limit 320) at sign-off. A second repair after hold, with a tenth of the limit
+# kept for extraction, takes those nets as well.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $run/5_1_congestion_timing.rpt
