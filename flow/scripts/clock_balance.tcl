@@ -89,9 +89,6 @@ set balance_block [ord::get_db_block]
 set balance_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 # Delay of that buffer at the slow corner, about
 set balance_buffer_delay 35
-# Enable slack kept after a move, in ps: run 15's enable paths lost 16 ps from the tree stage's
-# estimate to sign-off's extraction.
-set balance_enable_margin 40
 set balance_gates {}
 foreach inst [$balance_block getInsts] {
   if {[balance_is_gate $inst]} {
@@ -117,16 +114,6 @@ for {set depth 0} {$depth <= $balance_max_depth} {incr depth} {
       continue
     }
 
-    # The gate's enable is checked against its own clock, so every picosecond that its clock moves
-    # ahead comes off the enable path's slack. The move may take no more than that slack less a
-    # margin for the routed wires: in run 15, _254062_ moved 149 ps ahead of an enable path that had
-    # no such slack and ended at -97.3 ps at SS.
-    set allowed [expr {[get_property [sta::find_pin [$gate getName]/ENA] slack_max] - $balance_enable_margin}]
-    if {$allowed < $balance_buffer_delay} {
-      puts $balance_report "  [$gate getName]: registers [format %.1f $excess] ps late, left in place: enable slack allows [format %.1f $allowed] ps"
-      continue
-    }
-
     # Earlier nets of the same tree, up to the gate above or the root buffer, with their arrival
     set clock_pin [$gate findITerm CLK]
     set best ""
@@ -145,13 +132,13 @@ for {set depth 0} {$depth <= $balance_max_depth} {incr depth} {
       set earlier [lindex [balance_slow_latency [sta::find_pin [[$driver getInst] getName]/A]] 1]
       set gain [expr {$here - $earlier - $balance_buffer_delay}]
       set error [expr {abs($excess - $gain)}]
-      if {$error < $best_error && $gain < $excess + 15 && $gain <= $allowed} {
+      if {$error < $best_error && $gain < $excess + 15} {
         set best $net
         set best_error $error
       }
     }
     if {$best ne ""} {
-      puts $balance_report "  [$gate getName]: registers [format %.1f $excess] ps late, clock from [$best getName] instead of [[$clock_pin getNet] getName], enable slack allows [format %.1f $allowed] ps"
+      puts $balance_report "  [$gate getName]: registers [format %.1f $excess] ps late, clock from [$best getName] instead of [[$clock_pin getNet] getName]"
       # A buffer beside the earlier net's driver takes the long wire, so that net's load barely changes.
       set driver_inst [[balance_driver $best] getInst]
       lassign [$driver_inst getLocation] x y
