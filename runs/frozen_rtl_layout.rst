@@ -199,6 +199,44 @@ route's first pass, at 47 GB. It was stopped there, because its remaining
 passes would not have finished in the time available, so the ECO has no
 routed result yet.
 
+A second ECO try on the same route (commit 8d81ffb, 6 threads, a scratch
+build folder) took only the nets of the 96 changed cells and of the 107
+cells that abut them in their rows, 432 nets in all, off the routing. The
+router's first pass still covered the whole die: it took 59 minutes at
+45 GB and left 4,705 violations, against 12,016 with every cell within
+3 um. Its second pass was a full-die pass as well (4,171 violations at
+30% after 17 minutes) and was stopped there to free the memory for the
+next run's detailed route. In this router an ECO's route therefore costs
+about as much as the first route's passes, whatever the number of nets.
+
+Tries on run 15's tree
+======================
+
+Each ran in a scratch build folder from run 15's files, at 2 to 6 threads.
+
+Enable slack in the gate balancing. The clock tree stage from run 15's
+placement, with each gate's move limited to its enable slack less 40 ps
+(commit 8d81ffb), left seven gates in place (``_254062_`` among them, at
+-9.2 ps of enable slack before any move) and moved three large ones only
+part of the way: the two lane gates and ``_253766_``, the lane
+scheduler's. Those registers then came up to 420 ps after the rest at SS
+(``u_lane_scheduler.symbol_phase_gain[15]`` at 816 ps, against about 400).
+The stage ended at -78.6 ps of setup and -187.9 ps of hold after 5,799
+hold buffers, against -86.2 and +8.3 ps with 4,890 in run 15, so the limit
+was taken out again (commit 7487141). The enable slack that the balancing
+sees comes before setup repair, which in run 15 recovered every other
+enable that the moves had made negative, so it does not tell which gate
+will fail.
+
+Undoing one gate's move. On run 15's tree, ``_254062_``'s clock pin was put
+back on its own leaf net. Its enable then met at +13.7 ps, but the
+registers behind it came 134 ps later, and the enable of ``_253742_`` fell
+to -169.8 ps, ``u_tone_input.accept_age[5]`` to -140.5 ps and hold into
+``u_tone_input.held_data[20]`` to -124.4 ps, all at placement estimates.
+The tone input's gates take their enables from registers behind one
+another, so they have to stay at one latency; what is too long is the
+enable logic of ``_254062_``, about 600 ps from ``check_wait`` at SS.
+
 What was not run
 ================
 

@@ -130,8 +130,11 @@ Open, each with its figure in `signoff/pending`:
   `u_tone_input.check_wait[2]` to the enable of clock gate `_254062_`. The
   gate balancing took that gate's clock up the tree to about 200 ps while
   the tone input's registers arrive near 610 ps, so the enable path has
-  about 400 ps less than a period. The balancing has to weigh a gate's
-  enable path before it moves the gate.
+  about 400 ps less than a period. Limiting each move to the gate's enable
+  slack, and undoing this one move, were both tried on run 15's tree and
+  made timing worse elsewhere (`runs/frozen_rtl_layout.rst`, tries on run
+  15's tree): the tone input's gates take their enables from registers
+  behind one another, and this enable has about 600 ps of logic.
 * Port-register spread: `u_tone_input.port_wait[0:4]` sit 117.3 ps after
   the mean at SS and 90.8 ps at TT (limit 47.05), behind a gate branch
   that arrives late, and two more registers miss at SS. Early registers
