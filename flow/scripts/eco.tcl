@@ -1,5 +1,11 @@
-# ECO on the routed database: timing and electrical repair from extracted parasitics, then an
-# incremental route of the nets that changed
+# ECO on the routed database: timing and electrical repair from extracted parasitics by swapping
+# cells for their twins of the other threshold voltage, which have the same outline and pins, so
+# that every wire stays as routed and no routing runs.
+#
+# A rerouting ECO was given up for now. In this router the first passes of any incremental route
+# cover the whole die: on run 16's route, 401 nets taken off the wiring cost 29 minutes and 4,149
+# violations in the first pass and 31 minutes in the second, and the third stopped with DRT-1231
+# (scan pins of unchanged flops without an access point), an hour into the route.
 set asap7 $::env(FLOW_HOME)/platforms/asap7
 set run $::env(RUN_DIR)
 read_db $run/5_2_route.odb
@@ -9,8 +15,7 @@ source $asap7/setRC.tcl
 source flow/scripts/repair_view.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Parasitics come from a session of their own (eco_parasitics.tcl). Extracting in this one left the
-# router with two million violations on wiring that had not changed.
+# Parasitics come from a session of their own (eco_parasitics.tcl).
 foreach corner {slow fast} {
   read_spef -corner $corner $run/5_2_route.spef
 }
@@ -22,128 +27,133 @@ proc misses {} {
   set cap [sta::max_capacitance_violation_count]
   return [list $setup $hold $slew $cap]
 }
-lassign [misses] setup hold slew cap
+proc misses_text {} {
+  lassign [misses] setup hold slew cap
+  return "worst setup [format %.1f [expr {$setup * 1e12}]] ps, worst hold [format %.1f [expr {$hold * 1e12}]] ps, slew misses $slew, capacitance misses $cap"
+}
 set report [open $run/5_3_eco.txt w]
-puts $report "before: worst setup [format %.1f [expr {$setup * 1e12}]] ps, worst hold [format %.1f [expr {$hold * 1e12}]] ps, slew misses $slew, capacitance misses $cap"
+puts $report "before: [misses_text]"
 flush $report
 
-# Only a routed database with misses is changed; otherwise it passes through as it is.
-if {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0} {
-  set block [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+set block [ord::get_db_block]
+set db [ord::get_db]
 
-  remove_fillers
-  global_route -start_incremental
-
-  # Repairs see the extracted parasitics, and new nets the resizer's own estimate.
-  repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 3
-  set_dont_use $::env(DONT_USE_CELLS)
-  source flow/scripts/crossing_unchain.tcl
-  file delete $run/5_3_crossing.txt
-  sta::worst_slack_cmd max
-  crossing_unchain $run/5_3_crossing.txt
-
-  # Unchanged cells stay where they are; only new and resized ones are legalized.
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      $inst setPlacementStatus LOCKED
-    }
+# The twin of a master at the other threshold voltage, or "" where the kit has none
+proc eco_twin {master to} {
+  set name [$master getName]
+  if {$to eq "SL" && [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
+  } elseif {$to eq "L" && [regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} twin]} {
+  } else {
+    return ""
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  set found [[ord::get_db] findMaster $twin]
+  if {$found eq "NULL" || [$found getWidth] != [$master getWidth] || [$found getHeight] != [$master getHeight]} {
+    return ""
   }
-
-  # Nets whose pins changed or moved lose their wires, and so do the nets of the cells that abut a
-  # changed cell in its row. A kept scan pin beside a new cell lost its access point in run 12
-  # (DRT-1231). Run 15's try took every cell within 3 um as well, some 10,000 nets, and its first
-  # routing pass left 12,016 violations on the full die; a pin that still loses its access point
-  # is handled by the retry below.
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] || $name in $::crossing_moved} {
-      lappend changed $inst
-    }
-  }
-  set near_x 100
-  set bucket 10000
-  set buckets [dict create]
-  foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    dict lappend buckets "[expr {$x / $bucket}],[expr {$y / $bucket}]" $inst
-  }
-  set victims [dict create]
-  foreach inst $changed {
-    dict set victims [$inst getName] $inst
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] - $near_x}]
-    set bottom [expr {[$box yMin] + 1}]
-    set right [expr {[$box xMax] + $near_x}]
-    set top [expr {[$box yMax] - 1}]
-    for {set bx [expr {$left / $bucket - 1}]} {$bx <= $right / $bucket} {incr bx} {
-      for {set by [expr {$bottom / $bucket - 1}]} {$by <= $top / $bucket} {incr by} {
-        if {![dict exists $buckets "$bx,$by"]} {
-          continue
-        }
-        foreach other [dict get $buckets "$bx,$by"] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] >= $left && [$other_box xMin] <= $right && [$other_box yMax] >= $bottom && [$other_box yMin] <= $top} {
-            dict set victims [$other getName] $other
-          }
-        }
-      }
-    }
-  }
-  set touched 0
-  dict for {name inst} $victims {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
-      }
-    }
-  }
-  puts $report "to route: [llength $changed] cells new, moved or resized, [dict size $victims] cells with their neighbours, $touched net wires removed"
-  flush $report
-  global_route -end_incremental -congestion_report_file $run/5_3_congestion.rpt
-
-  # A pin that still has no access point takes its net's wires with it, and the route runs again.
-  set rerouted $touched
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $run/5_3_eco_drc.rpt -or_seed 1 -verbose 1} message]} {
-      break
-    }
-    if {$attempt > 8 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> pin_inst pin_name]} {
-      error "ECO route failed: $message"
-    }
-    set net [[[$block findInst $pin_inst] findITerm $pin_name] getNet]
-    puts $report "route $attempt stopped at $pin_inst/$pin_name, net [$net getName] routed again"
-    flush $report
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-  # Rerouted nets can break the antenna rule again: repair and route once more in the same session.
-  if {[check_antennas]} {
-    repair_antennas
-    detailed_route -output_drc $run/5_3_eco_drc.rpt -or_seed 1 -verbose 1
-  }
-  global_connect
-  puts $report "changed: [llength $changed] cells new, moved or resized, $rerouted net wires removed and routed again, [llength [$block getInsts]] instances"
-  flush $report
+  return $found
 }
+
+proc eco_inst_of {pin_name} {
+  set cut [string last / $pin_name]
+  return [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Setup: threshold-voltage swaps alone
+lassign [misses] setup hold slew cap
+if {$setup < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+}
+
+# Slew: a driver whose output misses the limit takes its SLVT twin, whose drive is stronger.
+set slew_swaps 0
+with_output_to_variable slew_text {
+  report_check_types -max_slew -violators
+}
+foreach line [split $slew_text \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [eco_inst_of [get_full_name $driver]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set twin [eco_twin [$inst getMaster] SL]
+    if {$twin ne ""} {
+      $inst swapMaster $twin
+      incr slew_swaps
+    }
+  }
+}
+puts $report "slew: $slew_swaps drivers took their SLVT twin"
+
+# Hold: cells on failing hold paths at the fast corner take their LVT twin where setup has 40 ps.
+set hold_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  if {[sta::worst_slack_cmd min] >= 2e-12} {
+    break
+  }
+  set swapped 0
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -slack_max 2] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [eco_inst_of [get_full_name $pin]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set twin [eco_twin [$inst getMaster] L]
+      if {$twin eq "" || [get_property $pin slack_max] < 40} {
+        continue
+      }
+      $inst swapMaster $twin
+      incr swapped
+    }
+  }
+  incr hold_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+puts $report "hold: $hold_swaps cells took their LVT twin"
+
+# The swaps must have left every cell where it was, with the same outline and no new or lost cell.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "the ECO added [$inst getName], which would need routing"
+  }
+  lassign [dict get $before $name] master location
+  if {$location ne [$inst getLocation]} {
+    error "the ECO moved $name"
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    set old [$db findMaster $master]
+    if {[$old getWidth] != [[$inst getMaster] getWidth]} {
+      error "the ECO changed the outline of $name"
+    }
+    incr changed
+  }
+}
+if {[llength [$block getInsts]] != [dict size $before]} {
+  error "the ECO removed cells"
+}
+puts $report "changed: $changed cells swapped to their other threshold voltage, [dict size $before] instances, no wire changed"
+puts $report "resizer view: [misses_text]"
+flush $report
 
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"
@@ -158,6 +168,5 @@ write_spef $run/5_3_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $run/5_3_eco.spef
 }
-lassign [misses] setup hold slew cap
-puts $report "after: worst setup [format %.1f [expr {$setup * 1e12}]] ps, worst hold [format %.1f [expr {$hold * 1e12}]] ps, slew misses $slew, capacitance misses $cap"
+puts $report "after: [misses_text]"
 close $report
