@@ -58,6 +58,11 @@ proc eco_inst_of {pin_name} {
   return [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$cut - 1}]]]
 }
 
+# A master swap calls the global router's change hooks, which crash unless its incremental state
+# exists (run 16), so that state is set up; the changed nets keep their guides and wires, and the
+# incremental route is never ended, since nothing is to be routed again.
+global_route -start_incremental
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
