@@ -101,6 +101,7 @@ foreach line [split $slew_text \n] {
   }
 }
 puts $report "slew: $slew_swaps drivers took their SLVT twin"
+flush $report
 
 # Hold: cells on failing hold paths at the fast corner take their LVT twin where setup has 40 ps.
 set hold_swaps 0
@@ -108,24 +109,30 @@ for {set round 1} {$round <= 4} {incr round} {
   if {[sta::worst_slack_cmd min] >= 2e-12} {
     break
   }
-  set swapped 0
+  # The paths are read to the end before any swap, since a swap invalidates them (run 16 crashed
+  # in path expansion when it swapped while reading).
+  set candidates [dict create]
   foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -slack_max 2] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} {
         continue
       }
-      set inst [eco_inst_of [get_full_name $pin]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set twin [eco_twin [$inst getMaster] L]
-      if {$twin eq "" || [get_property $pin slack_max] < 40} {
-        continue
-      }
-      $inst swapMaster $twin
-      incr swapped
+      dict set candidates [get_full_name $pin] 1
     }
+  }
+  set swapped 0
+  foreach pin_name [dict keys $candidates] {
+    set inst [eco_inst_of $pin_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set twin [eco_twin [$inst getMaster] L]
+    if {$twin eq "" || [get_property [sta::find_pin $pin_name] slack_max] < 40} {
+      continue
+    }
+    $inst swapMaster $twin
+    incr swapped
   }
   incr hold_swaps $swapped
   if {$swapped == 0} {
@@ -133,6 +140,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 puts $report "hold: $hold_swaps cells took their LVT twin"
+flush $report
 
 # The swaps must have left every cell where it was, with the same outline and no new or lost cell.
 set changed 0
