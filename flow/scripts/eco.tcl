@@ -1,6 +1,7 @@
 # ECO on the routed database: timing and electrical repair from extracted parasitics by swapping
 # cells for their twins of the other threshold voltage, which have the same outline and pins, so
-# that every wire stays as routed and no routing runs.
+# that every wire stays as routed and no routing runs. Setup paths take SLVT cells, slew misses a
+# stronger SLVT driver, hold paths LVT cells, each only where the other check keeps a margin.
 #
 # A rerouting ECO was given up for now. In this router the first passes of any incremental route
 # cover the whole die: on run 16's route, 401 nets taken off the wiring cost 29 minutes and 4,149
@@ -68,12 +69,53 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Setup: threshold-voltage swaps alone
-lassign [misses] setup hold slew cap
-if {$setup < 0} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+# Setup: cells on failing paths at the slow corner take their SLVT twin where hold keeps 20 ps.
+# The resizer's own VT-swap move was tried in run 16 and left the view at -580.6 ps with unrouted
+# nets, so the swaps are made here one by one. Each round reads its paths to the end before any
+# swap, since a swap invalidates them.
+proc eco_swap_on_paths {delay corner to guard guard_limit} {
+  set candidates [dict create]
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 300 -slack_max 0] {
+    # The clock tree ahead of the startpoint is left alone.
+    set start [get_full_name [get_property $path startpoint]]
+    set data 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      if {!$data} {
+        set data [expr {$name eq $start}]
+        continue
+      }
+      if {[get_property $pin direction] eq "output"} {
+        dict set candidates $name 1
+      }
+    }
+  }
+  set swapped 0
+  foreach pin_name [dict keys $candidates] {
+    set inst [eco_inst_of $pin_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set twin [eco_twin [$inst getMaster] $to]
+    if {$twin eq "" || [get_property [sta::find_pin $pin_name] $guard] < $guard_limit} {
+      continue
+    }
+    $inst swapMaster $twin
+    incr swapped
+  }
+  return $swapped
 }
+set setup_swaps 0
+for {set round 1} {$round <= 4 && [sta::worst_slack_cmd max] < 0} {incr round} {
+  set swapped [eco_swap_on_paths max slow SL slack_min 20]
+  incr setup_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+puts $report "setup: $setup_swaps cells took their SLVT twin"
+flush $report
 
 # Slew: a driver whose output misses the limit takes its SLVT twin, whose drive is stronger.
 set slew_swaps 0
@@ -103,37 +145,10 @@ foreach line [split $slew_text \n] {
 puts $report "slew: $slew_swaps drivers took their SLVT twin"
 flush $report
 
-# Hold: cells on failing hold paths at the fast corner take their LVT twin where setup has 40 ps.
+# Hold: cells on failing hold paths at the fast corner take their LVT twin where setup keeps 40 ps.
 set hold_swaps 0
-for {set round 1} {$round <= 4} {incr round} {
-  if {[sta::worst_slack_cmd min] >= 2e-12} {
-    break
-  }
-  # The paths are read to the end before any swap, since a swap invalidates them (run 16 crashed
-  # in path expansion when it swapped while reading).
-  set candidates [dict create]
-  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -slack_max 2] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      dict set candidates [get_full_name $pin] 1
-    }
-  }
-  set swapped 0
-  foreach pin_name [dict keys $candidates] {
-    set inst [eco_inst_of $pin_name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set twin [eco_twin [$inst getMaster] L]
-    if {$twin eq "" || [get_property [sta::find_pin $pin_name] slack_max] < 40} {
-      continue
-    }
-    $inst swapMaster $twin
-    incr swapped
-  }
+for {set round 1} {$round <= 4 && [sta::worst_slack_cmd min] < 0} {incr round} {
+  set swapped [eco_swap_on_paths min fast L slack_max 40]
   incr hold_swaps $swapped
   if {$swapped == 0} {
     break
@@ -165,7 +180,7 @@ if {[llength [$block getInsts]] != [dict size $before]} {
   error "the ECO removed cells"
 }
 puts $report "changed: $changed cells swapped to their other threshold voltage, [dict size $before] instances, no wire changed"
-puts $report "resizer view: [misses_text]"
+puts $report "own view: [misses_text]"
 flush $report
 
 if {![design_is_routed]} {
