@@ -11,54 +11,57 @@ chip carries 20 of them.
 
 ![routed block](runs/evm_analyzer_route.png)
 
-The picture is the routed block of run 15 (`runs/README.rst`), made by
-`make layout-picture`: the eight SRAMs in one row along the north edge as
+The picture is the routed block of run 16 (`runs/README.rst`), drawn by
+`scripts/layout_picture.tcl` as `make layout-picture` does: the eight SRAMs in one row along the north edge as
 facing pairs, the logic band below, stream ports west, results east, APB,
 clocks and scan south.
 
-The block is **not signed off**. Run 15 laid out the frozen RTL from an
-empty build folder, routed it with no DRC marker and streamed it, and the
-whole sign-off ran on it in both modes at SS, TT and FF with the project's
-own checks beside it. DRC, LVS, IR drop, hold at every corner, clock-pin
-slew and the crossings now pass. It misses setup at SS by 97.3 ps on the
-enable of one clock gate, max slew on 20 pins by up to 22.6 ps, the spread
-of seven port registers, idle and quarter-load power, and the
-RTL-to-netlist proof. The ECO stage did not run before this sign-off.
+The block is **not signed off**. Run 16 built the frozen RTL from a fresh
+clone into an empty build folder with `make signoff`: synthesis through
+detailed route in one call, then the ECO stage, which stopped in its
+incremental route and was rewritten as threshold-voltage swaps on the
+routed wiring, the final stage, GDS and the whole sign-off in both modes at
+SS, TT and FF with the project's own checks beside it. It took five make
+calls in the same build folder (`runs/clean_checkout.rst`). The verdict is
+`SIGNOFF OPEN`: DRC, LVS, IR drop, clock-pin slew and the crossings pass,
+and setup at SS misses by 88.3 ps on the enable of one clock gate, hold at
+FF by 1.5 ps on one scan input, max slew on 20 pins by up to 25.6 ps, and
+the spread of seven port registers; idle and quarter-load power and the
+RTL-to-netlist proof are open too.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `signoff-15` is run 15
-(`runs/frozen_rtl_layout.rst`): the flow at commits 00babe0 to 132c64b on
-the frozen RTL, then `make signoff FINAL_DB=5_2_route.odb
-SIGNOFF_ARGS=--record`, which took the detailed route without the ECO to
-the final stage, the sign-off command (60 minutes at `-j 12`) and the
-project's own checks. `bench-freeze` is `signoff run
+Figures come from the runs named in the last column. `signoff-16` is run 16
+(`runs/clean_checkout.rst`): `make signoff THREADS=12 SIGNOFF_ARGS=--record`
+in a fresh clone at commit 7487141 through detailed route, then the same
+command at commit fb36562 for the ECO, the final stage, GDS, the sign-off
+command (47 minutes at `-j 12`) and the project's own checks. `bench-freeze` is `signoff run
 signoff/evm_analyzer.toml --only lock,design,bench,coverage,mutants` on the
 frozen RTL with the cases of commit 00babe0. `place-enables` is `make place`
 and `make check-power-ratios` on the frozen RTL (`runs/power_ratios.rst`).
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass, and on the final netlist | met | signoff-15 |
-| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | signoff-15 |
-| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | signoff-15 |
-| RTL line and branch coverage | at least 90% | 98.8% lines, 98.3% branches | met | signoff-15 |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 | met | signoff-15 |
-| logic cells | at most 150,000 | 134,530 (synthesis 141,077) | met | signoff-15 |
-| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 52.40% at the start, 57% routed | met | signoff-15 |
-| setup at SS, 5% OCV | slack >= 0 | -97.3 ps on 44 endpoints, worst at the enable of clock gate `_254062_` | missed | signoff-15 |
-| hold at FF | slack >= 0 | +0.2 ps, and met at SS and TT | met | signoff-15 |
-| max slew and capacitance | Liberty and SDC limits | 20 pins over at SS, worst 342.6 ps (limit 320) | missed | signoff-15 |
-| clock-pin slew at typical | at most 60 ps | met at every register pin (sign-off; own check 56.4 ps at flops, 70.6 ps at a clock gate) | met | signoff-15 |
-| port registers near the clock's mean | within 47.05 ps | 117.3 ps at SS on 7 of 479, 90.8 ps at TT | missed | signoff-15 |
-| SLVT share of cells | at most 32% | 8.9% | met | signoff-15 |
-| flops behind clock gates | at least 90% | 98.9% | met | signoff-15 |
-| idle and quarter-load power | at most 15% and 40% of full load | 39.1% and 54.1%; 9.8% and 32.0% before a tree | missed | signoff-15, place-enables |
-| static IR drop per rail | at most 3% | 1.56% VDD, 1.70% VSS | met | signoff-15 |
-| DRC | clean | clean, 258 rules | met | signoff-15 |
-| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | signoff-15 |
-| equivalence, synthesis to layout | proved | proved | met | signoff-15 |
-| RTL to final netlist | proved | 99 of 22,136 registers differ | missed | signoff-15 |
+| every output bit-exact to the model | all twelve runs | 12 of 12 pass, and on the final netlist | met | signoff-16 |
+| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | signoff-16 |
+| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | signoff-16 |
+| RTL line and branch coverage | at least 90% | 98.8% lines, 98.3% branches | met | signoff-16 |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 | met | signoff-16 |
+| logic cells | at most 150,000 | 134,530 (synthesis 141,077) | met | signoff-16 |
+| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 52.40% at the start, 57% routed | met | signoff-16 |
+| setup at SS, 5% OCV | slack >= 0 | -88.3 ps on 2 endpoints, worst at the enable of clock gate `_254062_` | missed | signoff-16 |
+| hold at FF | slack >= 0 | -1.5 ps on one scan input, and met at SS and TT | missed | signoff-16 |
+| max slew and capacitance | Liberty and SDC limits | 18 pins over at SS and 20 at FF, worst 345.6 ps (limit 320); capacitance met | missed | signoff-16 |
+| clock-pin slew at typical | at most 60 ps | met at every register pin (sign-off; own check 56.4 ps at flops, 70.6 ps at a clock gate) | met | signoff-16 |
+| port registers near the clock's mean | within 47.05 ps | 114.2 ps at SS on 7 of 479, 87.1 ps at TT | missed | signoff-16 |
+| SLVT share of cells | at most 32% | 9.0% | met | signoff-16 |
+| flops behind clock gates | at least 90% | 98.9% | met | signoff-16 |
+| idle and quarter-load power | at most 15% and 40% of full load | 39.1% and 54.1%; 9.8% and 32.0% before a tree | missed | signoff-16, place-enables |
+| static IR drop per rail | at most 3% | 1.56% VDD, 1.70% VSS | met | signoff-16 |
+| DRC | clean | clean, 258 rules | met | signoff-16 |
+| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | signoff-16 |
+| equivalence, synthesis to layout | proved | proved | met | signoff-16 |
+| RTL to final netlist | proved | 99 of 22,136 registers differ | missed | signoff-16 |
 
 ## Status
 
@@ -66,8 +69,9 @@ and `make check-power-ratios` on the frozen RTL (`runs/power_ratios.rst`).
 enables. From here an RTL change needs a reason from a report, a
 review or a failing test. The outline is fixed with it in
 `flow/scripts/floorplan.tcl`: die 384.48 x 192.24 um (73,912 um2), core
-375.84 x 187.92 um (70,628 um2). Every layout figure here is of run 15, the
-frozen RTL built with the flow files of commit 132c64b.
+375.84 x 187.92 um (70,628 um2). Every layout figure here is of run 16, the
+frozen RTL built from a fresh clone with the flow files of commit 7487141
+and the ECO stage of commit fb36562.
 
 Closed at this commit:
 
@@ -80,7 +84,7 @@ Closed at this commit:
   self-checks (`make check-model`).
 * The full RTL with `LANES = 2`, unit benches in `tests/unit/`, and the
   self-checking testbench with twelve runs, all passing in the sign-off
-  tool's bench, coverage and mutant checks, and on run 15's final netlist
+  tool's bench, coverage and mutant checks, and on run 16's final netlist
   (gatesim). The register enables were each proved equal to the unit they
   replaced with Yosys's equivalence commands, in scripts that are not kept.
 * Constraints by mode (`flow/constraints/`), ORFS synthesis with clock gates
@@ -91,14 +95,20 @@ Closed at this commit:
   the ECO on the routed database (`flow/scripts/eco.tcl`), fill and final
   views (`final.tcl`), GDS (`make gds`) and the hand-off views
   (`make handoff-views`, run on the first tree only).
-* A routed and streamed layout of the frozen RTL (run 15) with the whole
-  sign-off run in both modes at SS, TT and FF and every own check beside it
-  (`runs/frozen_rtl_layout.rst`). Placement, macros, grid, routing,
+* A routed and streamed layout of the frozen RTL built from a fresh clone
+  by `make signoff` (run 16), with the ECO stage on the routed database and
+  the whole sign-off run in both modes at SS, TT and FF and every own check
+  beside it (`runs/clean_checkout.rst`). Placement, macros, grid, routing,
   antennas, DRC, LVS, IR drop, power, corners, parasitics, SDC,
   constraints, exceptions, crossings, structure, equivalence from synthesis
-  to layout, size, gatesim, bench, coverage and mutants pass, and so do
-  hold and clock-pin slew. `runs/signoff.csv` holds run 15's figures for
-  the record check.
+  to layout, size, gatesim, bench, coverage and mutants pass, and so does
+  clock-pin slew. `runs/signoff.csv` holds run 16's figures for the record
+  check.
+* The ECO stage (`flow/scripts/eco.tcl`) swaps cells for their twins of the
+  other threshold voltage on the failing setup, slew and hold paths, on
+  the routed wiring, and fails if any cell was added, moved or changed
+  outline. On run 16 it took setup from 44 failing endpoints at -90.7 ps to
+  2 at -88.3 ps.
 * The project's own checks, each seen to fail on a bad input by its `-bad`
   target: floorplan and starting utilization (`check-floorplan`), gated
   flops and SLVT share (`check-cells`), the four-state reset run in Icarus
@@ -106,7 +116,7 @@ Closed at this commit:
   the idle and quarter-load power ratios (`check-power-ratios`) and the
   clock check at the port registers (`check-clock-ports`). `make signoff`
   runs the sign-off command and all of these on the final layout. On run
-  15 the reset, scan, cell and floorplan checks pass and the power and clock
+  16 the reset, scan, cell and floorplan checks pass and the power and clock
   checks fail. The scan flush could not run at first on run 15, because the
   clock tree stage now uses ICGx2 to ICGx5, which had no simulation model;
   `tb/cells/` has them now and the flush and its bad input were run again
@@ -116,46 +126,55 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-* The ECO stage has not finished a run whose result was signed off. Run 15's
-  detailed route took 1 h 56 min at 14 threads and peaked at 47.8 GB, and the
-  sign-off was run on it without the ECO to save time. The
-  max-slew misses (20 pins, worst 342.6 ps at a hold buffer) are what the ECO
-  is meant to mend. A later ECO try on the same route repaired them in the
-  resizer's view and left -72.6 ps at one gate enable, but its incremental
-  route still had 12,016 violations after its first 25-minute pass and was
-  stopped (`runs/frozen_rtl_layout.rst`). `make signoff` from a clean checkout in one command was
-  not run; run 15 built every stage from an empty build folder, in three
-  make calls.
-* Setup at SS: -97.3 ps on 44 endpoints (0.82 ns in all), worst from
+* One `make signoff` from a clean checkout has not run to the end. Run 16's
+  first call, in a fresh clone, went from synthesis through detailed route
+  (1 h 41 min at 12 threads, 47.8 GB) and stopped in the ECO stage's
+  incremental route: each of its passes covered the whole die (29 and 31
+  minutes), and the third stopped with DRT-1231 on scan pins of unchanged
+  flops. The ECO stage was rewritten to swap threshold voltages on the
+  routed wiring, and four more calls in the same build folder took the run
+  to the end (`runs/clean_checkout.rst`). The ECO cannot add a buffer, so
+  slew and hold misses that need one stay; a rerouting ECO needs a router
+  mode that leaves the rest of the wiring alone, such as routing the
+  changed nets with the others held as fixed wiring.
+* Setup at SS: -88.3 ps on 2 endpoints (0.097 ns in all), worst from
   `u_tone_input.check_wait[2]` to the enable of clock gate `_254062_`. The
-  gate balancing took that gate's clock up the tree to about 200 ps while
-  the tone input's registers arrive near 610 ps, so the enable path has
-  about 400 ps less than a period. Limiting each move to the gate's enable
+  gate balancing took that gate's clock up the tree to 173 ps at SS while
+  the register that drives its enable logic is clocked at 560 ps, so the
+  enable path has about 390 ps less than a period. Limiting each move to the gate's enable
   slack, and undoing this one move, were both tried on run 15's tree and
   made timing worse elsewhere (`runs/frozen_rtl_layout.rst`, tries on run
   15's tree): the tone input's gates take their enables from registers
   behind one another, and this enable has about 600 ps of logic.
-* Port-register spread: `u_tone_input.port_wait[0:4]` sit 117.3 ps after
-  the mean at SS and 90.8 ps at TT (limit 47.05), behind a gate branch
+* Hold at FF: -1.5 ps on one endpoint in both modes, from
+  `u_grid_buffer.read_half` to the scan input of
+  `u_grid_buffer.gen_bank[0].u_sram.rdata[85]`. Run 15 had +0.2 ps there;
+  the second electrical repair after hold repair at global route (commit
+  8d81ffb) took the margin. The ECO's hold swaps found no SLVT cell on the
+  path to slow down.
+* Port-register spread: `u_tone_input.port_wait[0:4]` sit 114.2 ps after
+  the mean at SS and 87.1 ps at TT (limit 47.05), behind a gate branch
   that arrives late, and two more registers miss at SS. Early registers
   are delayed by buffer chains; a late one cannot be moved earlier without
   leaving its gate.
-* Max slew: 20 pins at SS and 14 at FF over 320 ps, worst 342.6 ps.
-* Idle and quarter-load power: 39.1% and 54.1% of full load on run 15. The
-  clock network draws 4.90 of the 5.76 mW idle, in the tree above the gates,
+* Max slew: 18 pins at SS, 17 at TT and 20 at FF over 320 ps, worst
+  345.6 ps at FF, all on the B inputs of one net whose driver the ECO made
+  SLVT; the wire itself needs a buffer.
+* Idle and quarter-load power: 39.1% and 54.1% of full load on run 16. The
+  clock network draws 4.90 of the 5.75 mW idle, in the tree above the gates,
   so gating the registers alone is not enough.
 * The proof from the RTL to the final netlist leaves 99 of 22,136 registers
   differing, from the tone lanes' `once_b` and `twice_b` on, because
-  synthesis recodes `symbol_mode` one-hot and drops constant flops. A
+  synthesis recodes `symbol_mode` one-hot and drops constant flops (runs 15 and 16). A
   synthesis that keeps the encoding and the constant flops leaves 21
   registers undecided, but it placed at -166.2 ps on a tone lane's carry
   chain, so it is not taken (`runs/frozen_rtl_layout.rst`). Synthesis to
   layout is proved, and the bench passes on the final netlist.
 * Area. The plan budgeted about 52,000 cells; the block has 134,530 logic
   cells, within the limit of 150,000 but 2.6 times the plan
-  (`runs/first_synthesis.rst`, run 15).
+  (`runs/first_synthesis.rst`, run 16).
 * In shift mode the clock check's own sessions see only 244 of 22,023
-  registers clocked (run 15): with `scan_en` held at 1, OpenSTA disables the clock
+  registers clocked (run 16): with `scan_en` held at 1, OpenSTA disables the clock
   gates' clock arc. The sign-off command times those registers itself.
 * Mutant survivors. One inverts bit 13 of the constant in the
   interpolation's saturation compare (``x < -32768``), which only an
@@ -182,7 +201,7 @@ Open, each with its figure in `signoff/pending`:
   `report_valid` is 1, as the interface defines it; Icarus cannot read the
   RTL itself, so the four-state run uses Yosys's elaborated copy; the
   detailed router needs about 45 GB on this block whatever its thread
-  count, and run 15's peaked at 47.8 GB at 14 threads, into swap.
+  count: runs 15 and 16 peaked at 47.8 GB, at 14 and 12 threads.
 
 ## Layout of the repository
 
@@ -218,9 +237,9 @@ whole CI run took 40 minutes at commit ab891ba, most of it in the
 timing-driven global placement of 142,000 cells.
 
 The layout and its sign-off are built by `make signoff` (flow through GDS,
-the sign-off command with the project's own checks beside it) and the
-hand-off views by `make handoff-views`. These take several hours and about
-48 GB of memory, and are not part of CI. `make layout-picture` redraws
-`runs/evm_analyzer_route.png` from the final database (with
-`FINAL_DB=5_2_route.odb` when the final stage took the route without the
-ECO, since otherwise make builds the ECO first).
+with the ECO stage, then the sign-off command with the project's own checks
+beside it) and the hand-off views by `make handoff-views`. These take about
+five hours and about 48 GB of memory, and are not part of CI: run 16's
+detailed route took 1 h 41 min and its sign-off 47 minutes at 12 threads.
+`make layout-picture` redraws `runs/evm_analyzer_route.png` from the final
+database.
