@@ -78,9 +78,13 @@ The last try swapped 62 cells on setup paths to SLVT (where hold keeps
 because those cells are LVT already. Re-extracted after the ECO, the
 layout reads -88.3 ps of setup, -1.5 ps of hold and 20 slew misses, against
 -90.7 ps, -1.5 ps and 22 before it. Within the session the timing view read
--958.8 ps after the first round of swaps, so the later rounds were judged
-on a wrong view. That is a weakness of the stage: each round should read
-the parasitics again. The remaining slew misses are on 20 B inputs of one
+-958.8 ps after the first round of swaps, because a swap drops the
+parasitics of the nets on the swapped cell, so the later rounds were
+judged on a wrong view. After the sign-off the stage was changed to read
+the route's SPEF again after each round, and run on the same route in a
+scratch build folder: it made the same 64 swaps, and its own view then read
+-88.3 ps, -1.5 ps and 20 slew misses, as the extraction does. That
+version of the stage was not part of the signed-off run. The remaining slew misses are on 20 B inputs of one
 net, at up to 345.7 ps, and only a buffer, and so a reroute, can mend them.
 
 .. image:: evm_analyzer_route.png

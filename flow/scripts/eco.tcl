@@ -21,6 +21,15 @@ foreach corner {slow fast} {
   read_spef -corner $corner $run/5_2_route.spef
 }
 
+# A swap drops the parasitics of the nets on the swapped cell, and the timer then falls back to
+# wire-load models: run 16's view read -958.8 ps after the first round of swaps. The wiring does not
+# change, so the route's SPEF is read again after each round.
+proc eco_reload_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RUN_DIR)/5_2_route.spef
+  }
+}
+
 proc misses {} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
@@ -109,6 +118,7 @@ proc eco_swap_on_paths {delay corner to guard guard_limit} {
 set setup_swaps 0
 for {set round 1} {$round <= 4 && [sta::worst_slack_cmd max] < 0} {incr round} {
   set swapped [eco_swap_on_paths max slow SL slack_min 20]
+  eco_reload_parasitics
   incr setup_swaps $swapped
   if {$swapped == 0} {
     break
@@ -142,6 +152,7 @@ foreach line [split $slew_text \n] {
     }
   }
 }
+eco_reload_parasitics
 puts $report "slew: $slew_swaps drivers took their SLVT twin"
 flush $report
 
@@ -149,6 +160,7 @@ flush $report
 set hold_swaps 0
 for {set round 1} {$round <= 4 && [sta::worst_slack_cmd min] < 0} {incr round} {
   set swapped [eco_swap_on_paths min fast L slack_max 40]
+  eco_reload_parasitics
   incr hold_swaps $swapped
   if {$swapped == 0} {
     break
