@@ -77,7 +77,7 @@ The last try swapped 62 cells on setup paths to SLVT (where hold keeps
 20 ps) and 2 slew-miss drivers to SLVT. It swapped no cell on hold paths,
 because those cells are LVT already. Re-extracted after the ECO, the
 layout reads -88.3 ps of setup, -1.5 ps of hold and 20 slew misses, against
--90.7 ps, -1.5 ps and 22 before it. Within the session the timing view read
+-90.7 ps, -1.5 ps and 22 before it. Within the stage, the timing view read
 -958.8 ps after the first round of swaps, because a swap drops the
 parasitics of the nets on the swapped cell, so the later rounds were
 judged on a wrong view. After the sign-off the stage was changed to read
