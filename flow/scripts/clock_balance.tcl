@@ -97,6 +97,57 @@ foreach inst [$balance_block getInsts] {
 }
 set balance_max_depth [tcl::mathfunc::max {*}[lmap entry $balance_gates {lindex $entry 1}]]
 
+# Tree buffers that feed balance buffers step up this ladder while their loads see more slew than
+# the target at the slow corner. In run 16 one BUFx8 took 66 balance buffers (161 fF, 269.5 ps of
+# slew, 152 ps of delay), and the ungated registers went from 307 to 451 ps of latency during the
+# balancing, which the gates high in the tree then missed on their enables.
+set balance_ladder {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set balance_slew_target 70.0
+proc balance_upsize {report} {
+  global balance_block balance_ladder balance_slew_target
+  for {set step 0} {$step < [llength $balance_ladder]} {incr step} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set nets [dict create]
+    foreach inst [$balance_block getInsts] {
+      if {[string match clock_balance_* [$inst getName]]} {
+        set net [[$inst findITerm A] getNet]
+        dict set nets [$net getName] $net
+      }
+    }
+    set swaps {}
+    dict for {name net} $nets {
+      set driver [balance_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      set at [lsearch -exact $balance_ladder [[$inst getMaster] getName]]
+      if {$at < 0 || $at == [llength $balance_ladder] - 1} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+      if {$worst > $balance_slew_target} {
+        lappend swaps [list $inst [lindex $balance_ladder [expr {$at + 1}]] $name $worst]
+      }
+    }
+    if {[llength $swaps] == 0} {
+      return
+    }
+    foreach swap $swaps {
+      lassign $swap inst bigger name worst
+      puts $report "  [$inst getName] on $name at [format %.1f $worst] ps: [[$inst getMaster] getName] to $bigger"
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+    }
+  }
+}
+
 set balance_report [open $::env(RUN_DIR)/4_1_clock_balance.txt w]
 set balance_moved 0
 for {set depth 0} {$depth <= $balance_max_depth} {incr depth} {
@@ -154,6 +205,7 @@ for {set depth 0} {$depth <= $balance_max_depth} {incr depth} {
       incr balance_moved
     }
   }
+  balance_upsize $balance_report
 }
 estimate_parasitics -placement
 lassign [balance_measure] targets means
