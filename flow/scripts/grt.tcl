@@ -32,6 +32,10 @@ proc slack_summary {file} {
 slack_summary $run/5_1_grt_before_repair.txt
 
 # Repairs move and add cells, so each is followed by legalization and an incremental route.
+# A fanout limit for the repair only: in run 16 one buffer drove 49 reset gates spread over 20 um,
+# whose far inputs saw 334.4 ps of slew at SS once routed (limit 320) where global route's estimate
+# was under the limit with a tenth kept. The limit splits such nets before any wire is drawn.
+set_max_fanout 32 [current_design]
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
@@ -49,6 +53,17 @@ repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $run/5_1_congestion_timing.rpt
+estimate_parasitics -global_routing
+
+# The second electrical repair took hold at FF from +10.0 to -3.0 ps in run 16 (-1.5 ps after
+# detailed route, on a scan input). Hold is repaired once more on the final estimate, with less
+# margin, so that the last buffers are few and short.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $run/5_1_congestion_hold.rpt
 estimate_parasitics -global_routing
 
 # Crossing paths are judged on the routed estimate after a full timing update. Judged straight
