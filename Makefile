@@ -194,8 +194,9 @@ power-sources: $(RUN_DIR)/2_4_pdn.odb
 check-cells-final: $(RUN_DIR)/6_final.odb
 	ODB=$(RUN_DIR)/6_final.odb $(OPENROAD) scripts/check_cells.tcl 2>&1 | tee $(LOG_DIR)/check_cells_final.log; test $${PIPESTATUS[0]} -eq 0
 
-# Sign-off of the final layout in both modes at every corner, with the project's own checks on it alongside.
-# Every part runs; the summary names each miss, and only SIGNOFF PASS with every own check passed succeeds.
+# Sign-off of the final layout in both modes at every corner, with the project's own checks and the
+# hand-off views on it alongside. Every part runs; the summary names each miss, and only SIGNOFF PASS
+# with every own check passed and every view written succeeds.
 .PHONY: signoff
 FINAL_V := $(RUN_DIR)/6_final.v
 FINAL_SPEF := $(RUN_DIR)/6_final.spef
@@ -212,7 +213,7 @@ signoff: $(RUN_DIR)/6_final.gds
 	ODB=$(RUN_DIR)/2_4_pdn.odb $(OPENROAD) scripts/bump_sources.tcl > build/own/power_sources.log 2>&1
 	git diff --exit-code signoff/power_sources.toml
 	signoff run signoff/evm_analyzer.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/own/signoff.log 2>&1 & \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) handoff-views; do \
 	  if $(MAKE) --no-print-directory THREADS=$(OWN_THREADS) $(FINAL_OVERRIDES) $$check > build/own/$$check.log 2>&1; then \
 	    echo "$$check: passed"; else echo "$$check: FAILED, see build/own/$$check.log"; fi; \
 	done > build/own/checks.txt; \
