@@ -174,5 +174,10 @@ on run 15's route, whose first pass took 59 minutes at 6 threads.
 What was not run
 ================
 
-The hand-off views were not written from this layout. A rerouting ECO has
-no routed result on this block, and the ECO stage cannot add buffers.
+The hand-off views were not written by the run. After it, ``make handoff``
+with the final SPEF given for all three corners wrote all twelve files of
+the manifest from this layout in 10 minutes at 4 threads, with each timing
+model from a session that loaded its own corner alone (clock to output of
+the first output arc 1,172 ps at SS, 809 ps at TT and 611 ps at FF); those
+files are not kept. A rerouting ECO has no routed result on this block,
+and the ECO stage cannot add buffers.
