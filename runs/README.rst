@@ -26,4 +26,5 @@ that the stage does not give.
 14  1b1d8ad    global route   -136.7  -10.7     -51.8  0        \-    \-       ``frozen_rtl_layout.rst``
 15  132c64b    sign-off       -97.3   -0.8      +0.2   0        0     22,836   ``frozen_rtl_layout.rst``
 16  fb36562    sign-off       -88.3   -0.1      -1.5   0        0     22,841   ``clean_checkout.rst``
+17  b2cad97    sign-off       -31.0   -0.0      -6.2   0        0     22,732   ``one_call.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================

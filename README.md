@@ -11,57 +11,58 @@ chip carries 20 of them.
 
 ![routed block](runs/evm_analyzer_route.png)
 
-The picture is the routed block of run 16 (`runs/README.rst`), drawn by
+The picture is the routed block of run 17 (`runs/README.rst`), drawn by
 `scripts/layout_picture.tcl` as `make layout-picture` does: the eight SRAMs in one row along the north edge as
 facing pairs, the logic band below, stream ports west, results east, APB,
 clocks and scan south.
 
-The block is **not signed off**. Run 16 built the frozen RTL from a fresh
-clone into an empty build folder with `make signoff`: synthesis through
-detailed route in one call, then the ECO stage, which stopped in its
-incremental route and was rewritten as threshold-voltage swaps on the
-routed wiring, the final stage, GDS and the whole sign-off in both modes at
-SS, TT and FF with the project's own checks beside it. It took five make
-calls in the same build folder (`runs/clean_checkout.rst`). The verdict is
-`SIGNOFF OPEN`: DRC, LVS, IR drop, clock-pin slew and the crossings pass,
-and setup at SS misses by 88.3 ps on the enable of one clock gate, hold at
-FF by 1.5 ps on one scan input, max slew on 20 pins by up to 25.6 ps, and
-the spread of seven port registers; idle and quarter-load power and the
-RTL-to-netlist proof are open too.
+The block is **not signed off**. Run 17 built the frozen RTL from a fresh
+clone into an empty build folder with one call of `make signoff`:
+synthesis, the floorplan, placement, the clock tree, global and detailed
+route, the ECO stage on the routed database, the final stage, GDS, the
+whole sign-off in both modes at SS, TT and FF, the project's own checks
+and the hand-off views (`runs/one_call.rst`). DRC, LVS, IR drop, max slew
+and capacitance and the crossings pass. Setup at SS misses by 31.0 ps on
+the enable of one clock gate, hold at FF by 6.2 ps on 11 endpoints,
+clock-pin slew at TT by 2.3 ps on 10 register pins, and five port
+registers sit too far from the clock's mean; idle and quarter-load power
+and the RTL-to-netlist proof are open too. The sign-off verdict of that run
+is `SIGNOFF FAIL` only because the electrical row of `signoff/pending` named
+misses that the run no longer had; the row is removed.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `signoff-16` is run 16
-(`runs/clean_checkout.rst`): `make signoff THREADS=12 SIGNOFF_ARGS=--record`
-in a fresh clone at commit 7487141 through detailed route, then the same
-command at commit fb36562 for the ECO, the final stage, GDS, the sign-off
-command (47 minutes at `-j 12`) and the project's own checks. `bench-freeze` is `signoff run
+Figures come from the runs named in the last column. `signoff-17` is run 17
+(`runs/one_call.rst`): `make signoff THREADS=12 SIGNOFF_ARGS=--record` in a
+fresh clone at commit b2cad97, one call from synthesis to the sign-off
+command (44 minutes at `-j 12`), the project's own checks and the hand-off
+views. `bench-freeze` is `signoff run
 signoff/evm_analyzer.toml --only lock,design,bench,coverage,mutants` on the
 frozen RTL with the cases of commit 00babe0. `place-enables` is `make place`
 and `make check-power-ratios` on the frozen RTL (`runs/power_ratios.rst`).
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass, and on the final netlist | met | signoff-16 |
-| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | signoff-16 |
-| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | signoff-16 |
-| RTL line and branch coverage | at least 90% | 98.8% lines, 98.3% branches | met | signoff-16 |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 | met | signoff-16 |
-| logic cells | at most 150,000 | 134,530 (synthesis 141,077) | met | signoff-16 |
-| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 52.40% at the start, 57% routed | met | signoff-16 |
-| setup at SS, 5% OCV | slack >= 0 | -88.3 ps on 2 endpoints, worst at the enable of clock gate `_254062_` | missed | signoff-16 |
-| hold at FF | slack >= 0 | -1.5 ps on one scan input, and met at SS and TT | missed | signoff-16 |
-| max slew and capacitance | Liberty and SDC limits | 18 pins over at SS and 20 at FF, worst 345.6 ps (limit 320); capacitance met | missed | signoff-16 |
-| clock-pin slew at typical | at most 60 ps | met at every register pin (sign-off; own check 56.4 ps at flops, 70.6 ps at a clock gate) | met | signoff-16 |
-| port registers near the clock's mean | within 47.05 ps | 114.2 ps at SS on 7 of 479, 87.1 ps at TT | missed | signoff-16 |
-| SLVT share of cells | at most 32% | 9.0% | met | signoff-16 |
-| flops behind clock gates | at least 90% | 98.9% | met | signoff-16 |
-| idle and quarter-load power | at most 15% and 40% of full load | 39.1% and 54.1%; 9.8% and 32.0% before a tree | missed | signoff-16, place-enables |
-| static IR drop per rail | at most 3% | 1.56% VDD, 1.70% VSS | met | signoff-16 |
-| DRC | clean | clean, 258 rules | met | signoff-16 |
-| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | signoff-16 |
-| equivalence, synthesis to layout | proved | proved | met | signoff-16 |
-| RTL to final netlist | proved | 99 of 22,136 registers differ | missed | signoff-16 |
+| every output bit-exact to the model | all twelve runs | 12 of 12 pass, and on the final netlist | met | signoff-17 |
+| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | signoff-17 |
+| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | signoff-17 |
+| RTL line and branch coverage | at least 90% | 98.8% lines, 98.3% branches | met | signoff-17 |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 | met | signoff-17 |
+| logic cells | at most 150,000 | 134,530 (synthesis 141,077) | met | signoff-17 |
+| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 52.40% at the start, 56.4% routed | met | signoff-17 |
+| setup at SS, 5% OCV | slack >= 0 | -31.0 ps on 2 endpoints, worst at the enable of clock gate `_254062_` | missed | signoff-17 |
+| hold at FF | slack >= 0 | -6.2 ps on 11 endpoints, worst from the input `tone_valid`, and met at SS and TT | missed | signoff-17 |
+| max slew and capacitance | Liberty and SDC limits | no pin over; worst slew 306.5 ps at SS (limit 320), capacitance 17.95 fF (limit 23.04) | met | signoff-17 |
+| clock-pin slew at typical | at most 60 ps | 62.3 ps on 10 of 22,015 register pins (sign-off; own check 73.0 ps at a clock gate) | missed | signoff-17 |
+| port registers near the clock's mean | within 47.05 ps | 97.3 ps at SS, 84.2 ps at TT, on 5 of 479 | missed | signoff-17 |
+| SLVT share of cells | at most 32% | 9.0% | met | signoff-17 |
+| flops behind clock gates | at least 90% | 98.9% | met | signoff-17 |
+| idle and quarter-load power | at most 15% and 40% of full load | 38.3% and 53.4%; 9.8% and 32.0% before a tree | missed | signoff-17, place-enables |
+| static IR drop per rail | at most 3% | 1.58% VDD, 1.73% VSS | met | signoff-17 |
+| DRC | clean | clean, 258 rules | met | signoff-17 |
+| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | signoff-17 |
+| equivalence, synthesis to layout | proved | proved | met | signoff-17 |
+| RTL to final netlist | proved | 99 of 22,136 registers differ | missed | signoff-17 |
 
 ## Status
 
@@ -69,9 +70,8 @@ and `make check-power-ratios` on the frozen RTL (`runs/power_ratios.rst`).
 enables. From here an RTL change needs a reason from a report, a
 review or a failing test. The outline is fixed with it in
 `flow/scripts/floorplan.tcl`: die 384.48 x 192.24 um (73,912 um2), core
-375.84 x 187.92 um (70,628 um2). Every layout figure here is of run 16, the
-frozen RTL built from a fresh clone with the flow files of commit 7487141
-and the ECO stage of commit fb36562.
+375.84 x 187.92 um (70,628 um2). Every layout figure here is of run 17, the
+frozen RTL built from a fresh clone at commit b2cad97 by one make call.
 
 Closed at this commit:
 
@@ -84,7 +84,7 @@ Closed at this commit:
   self-checks (`make check-model`).
 * The full RTL with `LANES = 2`, unit benches in `tests/unit/`, and the
   self-checking testbench with twelve runs, all passing in the sign-off
-  tool's bench, coverage and mutant checks, and on run 16's final netlist
+  tool's bench, coverage and mutant checks, and on run 17's final netlist
   (gatesim). The register enables were each proved equal to the unit they
   replaced with Yosys's equivalence commands, in scripts that are not kept.
 * Constraints by mode (`flow/constraints/`), ORFS synthesis with clock gates
@@ -94,21 +94,29 @@ Closed at this commit:
   stitched again by clock leaf, global route with repair, detailed route,
   the ECO on the routed database (`flow/scripts/eco.tcl`), fill and final
   views (`final.tcl`), GDS (`make gds`) and the hand-off views
-  (`make handoff-views`, run on the first tree only).
-* A routed and streamed layout of the frozen RTL built from a fresh clone
-  by `make signoff` (run 16), with the ECO stage on the routed database and
-  the whole sign-off run in both modes at SS, TT and FF and every own check
-  beside it (`runs/clean_checkout.rst`). Placement, macros, grid, routing,
-  antennas, DRC, LVS, IR drop, power, corners, parasitics, SDC,
+  (`make handoff-views`, also run by `make signoff`).
+* One `make signoff` from a clean checkout runs to the end: run 17 built
+  the frozen RTL from a fresh clone into an empty build folder in one call
+  (4 h 39 min at 12 threads, 2 h 5 min of it in detailed route at a peak of
+  47.8 GB), with the ECO stage on the routed database, the whole sign-off
+  in both modes at SS, TT and FF, every own check and the hand-off views
+  (`runs/one_call.rst`). Placement, macros, grid, routing, antennas, DRC,
+  LVS, IR drop, max slew and capacitance, power, corners, parasitics, SDC,
   constraints, exceptions, crossings, structure, equivalence from synthesis
-  to layout, size, gatesim, bench, coverage and mutants pass, and so does
-  clock-pin slew. `runs/signoff.csv` holds run 16's figures for the record
-  check.
+  to layout, size, gatesim, bench, coverage and mutants pass.
+  `runs/signoff.csv` holds run 17's figures for the record check.
+* The clock gate balancing steps up the tree buffers that feed its balance
+  buffers (commit 3a3b35c); in run 17 the ungated registers sit at 384 ps
+  at SS instead of 451, and setup at SS went from -88.3 to -31.0 ps. Global
+  route repairs with a fanout limit of 32 (commit 46b44a7): run 17's route
+  had 4 slew misses, which the ECO mended, against 22 on run 16's route.
 * The ECO stage (`flow/scripts/eco.tcl`) swaps cells for their twins of the
   other threshold voltage on the failing setup, slew and hold paths, on
   the routed wiring, and fails if any cell was added, moved or changed
   outline. On run 16 it took setup from 44 failing endpoints at -90.7 ps to
-  2 at -88.3 ps.
+  2 at -88.3 ps; on run 17 it swapped 30 cells, took setup from -33.5 to
+  -31.0 ps and hold from -3.7 to -2.2 ps in its own view, and mended the 4
+  slew misses of the route.
 * The project's own checks, each seen to fail on a bad input by its `-bad`
   target: floorplan and starting utilization (`check-floorplan`), gated
   flops and SLVT share (`check-cells`), the four-state reset run in Icarus
@@ -116,7 +124,7 @@ Closed at this commit:
   the idle and quarter-load power ratios (`check-power-ratios`) and the
   clock check at the port registers (`check-clock-ports`). `make signoff`
   runs the sign-off command and all of these on the final layout. On run
-  16 the reset, scan, cell and floorplan checks pass and the power and clock
+  17 the reset, scan, cell and floorplan checks pass and the power and clock
   checks fail. The scan flush could not run at first on run 15, because the
   clock tree stage now uses ICGx2 to ICGx5, which had no simulation model;
   `tb/cells/` has them now and the flush and its bad input were run again
@@ -126,55 +134,45 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-* One `make signoff` from a clean checkout has not run to the end. Run 16's
-  first call, in a fresh clone, went from synthesis through detailed route
-  (1 h 41 min at 12 threads, 47.8 GB) and stopped in the ECO stage's
-  incremental route: each of its passes covered the whole die (29 and 31
-  minutes), and the third stopped with DRT-1231 on scan pins of unchanged
-  flops. The ECO stage was rewritten to swap threshold voltages on the
-  routed wiring, and four more calls in the same build folder took the run
-  to the end (`runs/clean_checkout.rst`). The ECO cannot add a buffer, so
-  slew and hold misses that need one stay; a rerouting ECO needs a router
-  mode that leaves the rest of the wiring alone, such as routing the
-  changed nets with the others held as fixed wiring.
-* Setup at SS: -88.3 ps on 2 endpoints (0.097 ns in all), worst from
-  `u_tone_input.check_wait[2]` to the enable of clock gate `_254062_`. The
-  gate balancing took that gate's clock up the tree to 173 ps at SS while
-  the register that drives its enable logic is clocked at 560 ps, so the
-  enable path has about 390 ps less than a period. Limiting each move to the gate's enable
-  slack, and undoing this one move, were both tried on run 15's tree and
-  made timing worse elsewhere (`runs/frozen_rtl_layout.rst`, tries on run
-  15's tree): the tone input's gates take their enables from registers
-  behind one another, and this enable has about 600 ps of logic.
-* Hold at FF: -1.5 ps on one endpoint in both modes, from
-  `u_grid_buffer.read_half` to the scan input of
-  `u_grid_buffer.gen_bank[0].u_sram.rdata[85]`. Run 15 had +0.2 ps there;
-  the second electrical repair after hold repair at global route (commit
-  8d81ffb) took the margin. The ECO's hold swaps found no SLVT cell on the
-  path to slow down.
-* Port-register spread: `u_tone_input.port_wait[0:4]` sit 114.2 ps after
-  the mean at SS and 87.1 ps at TT (limit 47.05), behind a gate branch
-  that arrives late, and two more registers miss at SS. Early registers
+* Setup at SS: -31.0 ps on 2 endpoints (0.044 ns in all), worst from
+  `u_tone_input.check_wait[1]` to the enable of clock gate `_254062_`
+  (run 17). The gate balancing takes that gate's clock up the tree, early,
+  while the registers that drive its enable logic sit behind other gates,
+  and the enable has about 600 ps of logic. Limiting each move to the
+  gate's enable slack, and undoing this one move, were both tried on run
+  15's tree and made timing worse elsewhere (`runs/frozen_rtl_layout.rst`,
+  tries on run 15's tree).
+* Hold at FF: -6.2 ps on 11 endpoints in both modes (run 17), worst from
+  the input `tone_valid` to `u_tone_input.port_wait[2]` and `[3]` and clock
+  gate `_254053_`, then internal paths at -2.2 ps. Global route's last hold
+  repair kept 8 ps, and the route took 13.4 ps off its estimate. The ECO
+  cannot add a buffer; a rerouting ECO needs a router mode that leaves the
+  rest of the wiring alone, such as routing the changed nets with the
+  others held as fixed wiring, since every incremental detailed route on
+  this block covered the whole die (`runs/clean_checkout.rst`).
+* Port-register spread: `u_tone_input.port_wait[0]` and four more sit up
+  to 97.3 ps from the mean at SS, 84.2 ps at TT and 79.1 ps at FF (limit
+  47.05), behind a gate branch that arrives late (run 17). Early registers
   are delayed by buffer chains; a late one cannot be moved earlier without
   leaving its gate.
-* Max slew: 18 pins at SS, 17 at TT and 20 at FF over 320 ps, worst
-  345.6 ps at FF, all on the B inputs of one net whose driver the ECO made
-  SLVT; the wire itself needs a buffer.
-* Idle and quarter-load power: 39.1% and 54.1% of full load on run 16. The
-  clock network draws 4.90 of the 5.75 mW idle, in the tree above the gates,
+* Clock-pin slew at TT: 62.3 ps on 10 of 22,015 register pins (limit 60),
+  worst `gen_lane[1].u_tone_lane.tone_cos1[2]` (run 17; run 16 met it at
+  56.4 ps). The tree stage's slew repair aims at 62 ps at SS.
+* Idle and quarter-load power: 38.3% and 53.4% of full load on run 17. The
+  clock network draws 4.72 of the 5.58 mW idle, in the tree above the gates,
   so gating the registers alone is not enough.
 * The proof from the RTL to the final netlist leaves 99 of 22,136 registers
   differing, from the tone lanes' `once_b` and `twice_b` on, because
-  synthesis recodes `symbol_mode` one-hot and drops constant flops (runs 15 and 16). A
+  synthesis recodes `symbol_mode` one-hot and drops constant flops (runs 15 to 17). A
   synthesis that keeps the encoding and the constant flops leaves 21
   registers undecided, but it placed at -166.2 ps on a tone lane's carry
   chain, so it is not taken (`runs/frozen_rtl_layout.rst`). Synthesis to
   layout is proved, and the bench passes on the final netlist.
 * Area. The plan budgeted about 52,000 cells; the block has 134,530 logic
   cells, within the limit of 150,000 but 2.6 times the plan
-  (`runs/first_synthesis.rst`, run 16).
+  (`runs/first_synthesis.rst`, run 17).
 * In shift mode the clock check's own sessions see only 244 of 22,023
-  registers clocked (run 16): with `scan_en` held at 1, OpenSTA disables the clock
+  registers clocked (runs 16 and 17): with `scan_en` held at 1, OpenSTA disables the clock
   gates' clock arc. The sign-off command times those registers itself.
 * Mutant survivors. One inverts bit 13 of the constant in the
   interpolation's saturation compare (``x < -32768``), which only an
@@ -236,10 +234,11 @@ the placed database, and the four-state reset check with its bad input. A
 whole CI run took 40 minutes at commit ab891ba, most of it in the
 timing-driven global placement of 142,000 cells.
 
-The layout and its sign-off are built by `make signoff` (flow through GDS,
-with the ECO stage, then the sign-off command with the project's own checks
-beside it) and the hand-off views by `make handoff-views`. These take about
-five hours and about 48 GB of memory, and are not part of CI: run 16's
-detailed route took 1 h 41 min and its sign-off 47 minutes at 12 threads.
+The layout and its sign-off are built by `make signoff`: the flow through
+GDS with the ECO stage, then the sign-off command with the project's own
+checks and the hand-off views (`make handoff-views`, into `build/handoff/`)
+beside it. It takes about five hours and about 48 GB of memory and is not
+part of CI: in run 17, one call from a fresh clone, the detailed route
+took 2 h 5 min and the sign-off 44 minutes at 12 threads.
 `make layout-picture` redraws `runs/evm_analyzer_route.png` from the final
 database.
