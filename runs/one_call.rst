@@ -87,7 +87,8 @@ The sign-off command ran on the final layout at ``-j 12`` (16:46 to
 ``SIGNOFF FAIL``: 23 checks pass, rtl, slack and clocks are open, and
 electrical fails only because its pending row names misses that are gone
 (no pin over the slew or capacitance limit at any corner); the row is
-removed after this run. The lock check did not apply in the clone's
+removed after this run. With the row removed, ``signoff run --only
+electrical`` on the same layout passed all 13 items (466 s). The lock check did not apply in the clone's
 folder, where the command found no lock to compare with; CI compares it.
 The record check wrote the run's figures to ``runs/signoff.csv``
 (``--record``).
