@@ -163,12 +163,38 @@ check-lane-schedule:
 
 # Lock, design description, bench and mutants in the sign-off tool
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
+SIGNOFF_FUNCTION_ARGS ?=
 signoff-function:
-	signoff run signoff/evm_analyzer.toml --only $(SIGNOFF_FUNCTION) --out build/signoff-function
+	signoff run signoff/evm_analyzer.toml --only $(SIGNOFF_FUNCTION) --out build/signoff-function $(SIGNOFF_FUNCTION_ARGS)
 
-# Everything that CI runs
-ci: check-model check-cases check-lane-schedule signoff-function ci-flow check-reset-x check-reset-x-bad
-	@echo "ci: 7 passed, 0 failed"
+# Everything that CI runs. The function sign-off and the flow share no file, so they run side by side,
+# with CI_FUNCTION_CORES for the sign-off tool and THREADS for each OpenROAD stage; each part writes its
+# own log under build/ci and its time in build/ci/times.txt, and every part runs even when another fails.
+CI_FUNCTION_CORES ?= 6
+CI_PARTS := ci-checks ci-function ci-flow-netlist
+.PHONY: $(CI_PARTS) ci-checks ci-function ci-flow-netlist
+ci:
+	@mkdir -p build/ci
+	@rm -f build/ci/times.txt build/ci/failed.txt
+	@for part in $(CI_PARTS); do \
+	  ( start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$part > build/ci/$$part.log 2>&1; then verdict=passed; \
+	    else verdict=FAILED; echo $$part >> build/ci/failed.txt; fi; \
+	    echo "$$part: $$verdict in $$(( $$(date +%s) - start )) s" >> build/ci/times.txt ) & \
+	done; wait
+	@cat build/ci/times.txt
+	@if [ -e build/ci/failed.txt ]; then for part in $$(cat build/ci/failed.txt); do \
+	  echo "==== $$part: last lines of build/ci/$$part.log"; tail -40 build/ci/$$part.log; done; \
+	  echo "ci: $$(wc -l < build/ci/failed.txt) of 3 parts failed"; exit 1; fi
+	@echo "ci: 3 parts passed (model, cases, lane schedule; function sign-off; flow, placed checks, four-state reset)"
+
+ci-checks: check-model check-cases check-lane-schedule
+ci-function:
+	$(MAKE) --no-print-directory signoff-function SIGNOFF_FUNCTION_ARGS="-j $(CI_FUNCTION_CORES)"
+# The four-state reset runs on the placed netlist, so it follows the flow.
+ci-flow-netlist:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory check-reset-x check-reset-x-bad
 
 # Share of gated flip-flops and of SLVT cells, on the scan-swapped netlist
 .PHONY: check-cells check-cells-bad

@@ -14,6 +14,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# SRAM clock nets: each runs about 82 um up a pin channel that has no rows, from the SRAM gate at the
+# channel mouth to the clock pin at the macro's far corner, into 25 fF of pin. On minimum-width wire that
+# gave 184.4 ps of slew at TT in run 17. A non-default rule gives the vertical run and its jogs the next
+# width of each layer's width table, 0.12 um on M5 and 0.16 um on M6 and M7 (five times the minimum),
+# at the wide-wire spacing of 0.072 um; M4, where the pin sits among the data pins, keeps the minimum.
+create_ndr -name sram_clock -width {M5 0.12 M6 0.16 M7 0.16} -spacing {M5 0.072 M6 0.072 M7 0.072}
+set sram_clock_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set net [[$inst findITerm clk] getNet]
+    assign_ndr -ndr sram_clock -net [$net getName]
+    lappend sram_clock_nets $net
+  }
+}
+if {[llength $sram_clock_nets] != 8} {
+  error "[llength $sram_clock_nets] SRAM clock nets found, not 8"
+}
+
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $run/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -94,6 +112,18 @@ check_placement -verbose
 slack_summary $run/5_1_grt_summary.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $run/5_1_grt_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} -digits 1 > $run/5_1_grt_hold.txt
+
+# Slew at each SRAM clock pin on the routed estimate, slow corner
+set out [open $run/5_1_sram_clock.txt w]
+foreach net $sram_clock_nets {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      puts $out [format "%s %.1f ps at SS" [$iterm getName /] [expr {[get_property $pin slew_max] * 1.0}]]
+    }
+  }
+}
+close $out
 
 write_db $run/5_1_grt.odb
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $run/5_1_grt.png
