@@ -191,9 +191,10 @@ ci:
 ci-checks: check-model check-cases check-lane-schedule
 ci-function:
 	$(MAKE) --no-print-directory signoff-function SIGNOFF_FUNCTION_ARGS="-j $(CI_FUNCTION_CORES)"
-# The four-state reset runs on the placed netlist, so it follows the flow.
+# Inside the flow, the cell checks run beside placement and the placed checks beside one another, as their
+# files allow. The four-state reset runs on the placed netlist, so it follows the flow.
 ci-flow-netlist:
-	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory -j 4 ci-flow
 	$(MAKE) --no-print-directory check-reset-x check-reset-x-bad
 
 # Share of gated flip-flops and of SLVT cells, on the scan-swapped netlist
