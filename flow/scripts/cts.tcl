@@ -140,6 +140,14 @@ source flow/scripts/port_balance.tcl
 
 write_db $run/4_1_tree.odb
 
+# The port budgets count from the register nearest the clock's mean, which the SDC picks when it is
+# read. The balancing, slew and port steps above move every register, so the view is read again on
+# the finished tree. Read only before them, run 26's repairs worked to a reference register that a
+# fresh reading no longer picks: on its clock tree database, read afresh, 337 endpoints from the
+# tone, weight, scan and report ports missed hold by up to 47.3 ps, where the stage had reported
+# +10.5 ps.
+source flow/scripts/repair_view.tcl
+
 proc slack_summary {file} {
   with_output_to_variable summary {
     report_worst_slack -max -digits 1
@@ -160,8 +168,13 @@ slack_summary $run/4_1_tree_summary.txt
 repair_timing -setup -setup_margin 10 -repair_tns 100
 # Hold at every corner, with the kit's hold buffers freed; the APB clock's 300 ps hold uncertainty
 # needs long delay chains, which these cells give in fewer instances than buffers.
+# Global route repairs hold to 20 ps on its own estimate, which reads hold about 11 ps worse than
+# placement's (run 26's clock tree database, worst -47.3 ps on placement estimates, -58.1 ps on
+# global route's). At 15 ps here, run 26's global route found 12,433 endpoints under its 20 ps,
+# and its repair, which routes again after each change, ran for over an hour. The margin here is
+# therefore 30 ps, so that the buffers go in on placement estimates.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_timing -hold -hold_margin 30 -max_buffer_percent 30
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/scripts/crossing_unchain.tcl
 file delete $run/4_crossing.txt
