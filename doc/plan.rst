@@ -638,7 +638,14 @@ since all later latencies are measured on it.
 The SRAM clocks are an early branch. Each SRAM gate sits at the mouth of
 its pin channel and takes its clock from the net of its unit's branch that
 puts the macro's clock pin about 60 ps ahead of the unit's registers at FF.
-The gate at the channel mouth drives the pin. The macros hold their inputs
+The gate at the channel mouth drives the pin over about 82 um of wire up the
+channel, which has no rows for a buffer nearer the pin. That wire has a
+non-default rule: 0.12 um on M5 and 0.16 um on M6 and M7, the next widths
+in those layers' width tables and five times the minimum, at the wide-wire
+spacing of 0.072 um, while M4, where the pin sits among the data pins,
+keeps the minimum width. At the minimum width the wire's resistance of
+about 1.6 kOhm into the pin's 25 fF gave 184.4 ps of slew at TT (run 17);
+at five times the width it is about 0.33 kOhm. The macros hold their inputs
 50 ps (55 ps with the derate) against paths of some 30 ps at FF, so an
 early clock meets hold without padding, and the setup on the input pins
 keeps about 780 ps at SS. A late macro clock would have raised the hold
@@ -665,6 +672,9 @@ clock-pin slew at registers         50 ps at TT  the limit is 60 ps at TT; the f
                                                  and buffer-bound ones by about 0.66
 SRAM clock lead at FF               40 to 75 ps  55 ps of hold and 8 ps of uncertainty
                                                  less a path of about 30 ps
+SRAM clock-pin slew                 60 ps at TT  the registers' limit; 0.33 kOhm of wide
+                                                 wire into 25 fF plus the gate's own
+                                                 edge
 =================================== ============ =========================================
 
 The first tree built this way (run 22, ``runs/unit_clock_tree.rst``) put

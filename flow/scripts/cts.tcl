@@ -168,13 +168,11 @@ slack_summary $run/4_1_tree_summary.txt
 repair_timing -setup -setup_margin 10 -repair_tns 100
 # Hold at every corner, with the kit's hold buffers freed; the APB clock's 300 ps hold uncertainty
 # needs long delay chains, which these cells give in fewer instances than buffers.
-# Global route repairs hold to 20 ps on its own estimate, which reads hold about 11 ps worse than
-# placement's (run 26's clock tree database, worst -47.3 ps on placement estimates, -58.1 ps on
-# global route's). At 15 ps here, run 26's global route found 12,433 endpoints under its 20 ps,
-# and its repair, which routes again after each change, ran for over an hour. The margin here is
-# therefore 30 ps, so that the buffers go in on placement estimates.
+# At 30 ps here (run 28) the repair stopped short (RSZ-0064) at -268.8 ps on the APB scan chain,
+# whose 300 ps hold uncertainty asks for 330 ps of delay on each link; at 15 ps it met its margin
+# in run 26.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 30 -max_buffer_percent 30
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/scripts/crossing_unchain.tcl
 file delete $run/4_crossing.txt

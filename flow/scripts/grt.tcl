@@ -64,8 +64,15 @@ global_route -end_incremental -congestion_report_file $run/5_1_congestion_design
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 5 -repair_tns 100
+# Hold margins on this estimate. On run 17 the route's loss against the fitted estimate averaged
+# -0.2 ps with a standard deviation of 2.7 ps over the 22,341 FF hold endpoints under 30 ps, and its
+# worst internal loss was 17.2 ps (runs/layer_rc_fit.rst). Margins of 20 and 18 ps then cover the
+# worst case, but on run 26's tree, where the clock tree stage repairs to 15 ps on placement
+# estimates, 10,981 endpoints sit between 15 and 20 ps on this estimate, and the repair at 20 ps
+# ran for over 90 minutes on them without finishing (run 27). 15 ps is 5.6 deviations of the loss
+# and leaves about 1,000 endpoints to repair here.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 30
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 set_dont_use $::env(DONT_USE_CELLS)
 # Hold buffers come after the first electrical repair, and in run 15 one of them drove 13 loads at
 # 342.6 ps of slew (limit 320) at sign-off. A second repair after hold, with a tenth of the limit
@@ -77,14 +84,13 @@ global_route -end_incremental -congestion_report_file $run/5_1_congestion_timing
 estimate_parasitics -global_routing
 
 # The second electrical repair took hold at FF from +10.0 to -3.0 ps in run 16 (-1.5 ps after
-# detailed route, on a scan input). Hold is repaired once more on the final estimate, with less
-# margin, so that the last buffers are few and short. On run 17's netlist the route took up to
-# 17.2 ps of hold off the fitted estimate on register-to-register paths at FF, hence 18 ps. The paths
-# from tone_valid lost up to 26.7 ps, 10.3 ps of it because the repair view took the input delay from
-# another register than sign-off did; with the port registers balanced to the mean that difference
-# should shrink, and the routed hold of those paths is read again with each run.
+# detailed route, on a scan input). Hold is repaired once more on the final estimate, at the same
+# margin. The paths from tone_valid lost up to 26.7 ps in run 17, 10.3 ps of it because the repair
+# view took the input delay from another register than sign-off did; the clock tree stage now
+# reads its view on the finished tree and balances the port registers to the mean, and the routed
+# hold of those paths is read again with each run.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 18 -max_buffer_percent 30
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
