@@ -39,7 +39,12 @@ estimates, inside both limits, but its tree sits far above its latency
 budget and took 10,806 hold buffers (`runs/unit_clock_tree.rst`). Run 26,
 from a clone of commit 0ed90ca, placed at +8.5 ps and met setup (+11.3 ps)
 and hold (+10.5 ps) at the clock tree stage with its port registers within
-20 ps of the mean at SS; it was still in global route at this commit.
+20 ps of the mean at SS. Run 29 took run 26's placement through the clock
+tree stage and global route of commit c970049, which read the timing view
+again on the finished tree and repair hold to 15 ps in both stages: global
+route ended without overflow at +6.3 ps of setup and +15.0 ps of hold with
+11,296 hold buffers, none on SRAM inputs, and its detailed route was
+running at this commit (`runs/hold_margins.rst`).
 Synthesis now keeps the RTL's state encodings and maps to a fixed required
 time, and the RTL-to-netlist check proves every register on run 23's
 floorplan (`runs/rtl_proof.rst`, `runs/abc_required_time.rst`). No layout
@@ -268,8 +273,10 @@ Open, each with its figure in `signoff/pending`:
   not cover; `report_last` has no reset and is checked only while
   `report_valid` is 1, as the interface defines it; Icarus cannot read the
   RTL itself, so the four-state run uses Yosys's elaborated copy; the
-  detailed router needs about 45 GB on this block whatever its thread
-  count: runs 15 and 16 peaked at 47.8 GB, at 14 and 12 threads.
+  detailed router needs about 48 GB on this block whatever its thread
+  count or allocator, since it keeps a whole batch of up to 1,024 worker
+  regions until the batch ends (`runs/hold_margins.rst`); nothing else of
+  size can run beside it on this 48 GB machine.
 
 ## Layout of the repository
 
@@ -300,9 +307,11 @@ runs `make ci`: the model's self-checks, the check that the generated cases
 match their generator, the lane schedule check, `signoff run
 signoff/evm_analyzer.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with its checks and `signoff run --early` on
-the placed database, and the four-state reset check with its bad input. A
-whole CI run took 40 minutes at commit ab891ba, most of it in the
-timing-driven global placement of 142,000 cells.
+the placed database, and the four-state reset check with its bad input.
+The function sign-off, the small checks and the flow run side by side,
+each with its log and time in `build/ci/`. A whole CI run from a fresh
+clone took 34 minutes at commit 383c88b (`runs/hold_margins.rst`, CI
+time), most of it in the timing-driven global placement of 142,000 cells.
 
 The layout and its sign-off are built by `make signoff`: the flow through
 GDS with the ECO stage, then the sign-off command with the project's own
