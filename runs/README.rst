@@ -38,7 +38,7 @@ that the stage does not give.
 26  0ed90ca    clock tree     +11.3   0.0       +10.5  \-       \-    23,062   ``unit_clock_tree.rst``
 27  6b60ddd    global route   +3.0    0.0       -61.6  0        \-    23,062   ``hold_margins.rst``
 28  dc6d25d    clock tree     -3.0    -0.0      -268.8 \-       \-    24,492   ``hold_margins.rst``
-29  c970049    global route   +6.3    0.0       +15.0  0        \-    23,341   ``hold_margins.rst``
+29  c970049    sign-off       -47.0   -0.9      -9.5   0        0     23,177   ``hold_margins.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 
 Other records: ``idle_clock_power.rst`` splits run 17's idle clock power

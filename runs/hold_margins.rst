@@ -104,6 +104,83 @@ estimate. That estimate prices each layer at the one resistance per um of
 it most likely does not price the rule's width; the routed extraction will
 show the rule's effect.
 
+Run 29: route and sign-off
+==========================
+
+Run 29's detailed route (``make route THREADS=12``) took 1 h 52 min 39 s
+and ended clean after six passes (44,938, 6,237, 4,010, 137, 8 and 0
+violations). Its peak was 47.8 GB by the router's count and 48.9 GB
+(``VmHWM``) by the process's, with up to 6 GB in swap. For time, the
+route went to the final stage without the ECO stage
+(``make gds FINAL_DB=5_2_route.odb``), and ``make signoff THREADS=12
+FINAL_DB=5_2_route.odb SIGNOFF_ARGS=--record`` ran on it after the
+checkout was moved to commit 25b3f90, whose flow inputs equal c970049's.
+
+The sign-off command's verdict is ``SIGNOFF FAIL``. It passes the
+RTL-to-netlist proof (``rtl``), power, IR drop, DRC, LVS, the port
+registers of ``clocks`` at every corner, crossings, gate-level simulation,
+equivalence from synthesis to layout, and the rest, and misses three
+groups:
+
+=============== ==================================================================
+check           run 29
+=============== ==================================================================
+slack, setup    -47.0 ps at SS in func on 74 endpoints (0.876 ns in all), worst
+                ``u_estimate_buffer.write_layer`` to ``wd_in[66]`` of estimate
+                SRAM bank 2
+slack, hold     -9.5 ps at FF in func and shift on 15 endpoints inside
+                ``gen_lane[1].u_tone_lane``; -0.6 ps at SS on one
+electrical      max slew at SS on 8 pins, worst ``_144067_/A`` at 368.9 ps
+                (limit 320)
+clocks          clock-pin slew at TT 71.2 ps on 2 of 21,978 register pins,
+                ``u_estimate_buffer.lost[0]`` (limit 60)
+=============== ==================================================================
+
+The setup misses come from the SRAM clock's lead. In the worst path the
+launching register is clocked at 538 ps at SS and the SRAM pin at
+1,281 - 941 = 340 ps, 198 ps ahead of it: the SRAM gate takes its clock
+above three of the branch's delay buffers and its branch tree, where the
+plan budgets a lead of 40 to 75 ps at FF. With 737 ps of data path, most
+of it the fanout of ``write_layer`` to the three banks, and 50 ps of
+library setup, the path misses by 47.0 ps.
+
+The ECO stage (``make eco THREADS=4``) was run on the same route beside
+the sign-off. In its own view on the route's extraction it took setup
+from -42.2 to +0.5 ps with 163 SLVT swaps, left hold at -7.7 ps (no LVT
+swap kept setup's 40 ps guard) and the three slew misses it saw (no
+stronger twin). It was not taken to the final stage or signed off.
+
+The own checks on the final layout: the four-state reset, the scan flush,
+the power ratios, the gated-flop share and the floorplan pass with their
+bad inputs. The power ratios at TT from the bench windows:
+
+=============== =========== ========= =========== ================
+window          std cells   clock     macros      share of full
+=============== =========== ========= =========== ================
+full            12.939 mW   4.888 mW  1.609 mW    100%
+quarter         4.418 mW    1.985 mW  1.176 mW    34.1% (limit 40)
+idle            1.599 mW    0.967 mW  1.031 mW    12.4% (limit 15)
+=============== =========== ========= =========== ================
+
+The own clock check (``check-clock-ports``) failed: clock-pin slew at TT
+of 70.6 ps at a register, 73.1 ps at a clock gate and 181.8 ps at an SRAM
+(shift mode; limit 60 ps). Its port-register figures are wrong in this
+version of the check: read with the scan controls free, it counts all
+21,644 registers of ``clk`` as port registers, since ``scan_en`` reaches
+every scan flop, and so reports 2,693 of them more than 47 ps from the
+mean at SS, where the sign-off command counts 481 port registers, all
+within 28.0 ps. The hand-off views, which ``make signoff`` writes after
+the own checks, had not finished when the work stopped, so ``make
+signoff`` gave no summary line; its sign-off verdict and own checks above
+are read from ``build/own``.
+
+The SRAM clock pins did not gain from the non-default rule. The router ran
+the 82 um vertical run of estimate SRAM bank 2's clock on M3 at minimum
+width, between M2 jogs at the gate and an M4 stub at the pin, and the
+rule widens only M5 to M7; the pin sees 164.4 ps of slew at SS in
+sign-off's path. Widening M3 as well (0.09 um is the next entry of its
+width table), or keeping the net off M3, is the next step.
+
 Detailed-route memory
 =====================
 

@@ -11,79 +11,70 @@ chip carries 20 of them.
 
 ![routed block](runs/evm_analyzer_route.png)
 
-The picture is the routed block of run 17 (`runs/README.rst`), drawn by
-`scripts/layout_picture.tcl` as `make layout-picture` does: the eight SRAMs in one row along the north edge as
-facing pairs, the logic band below, stream ports west, results east, APB,
-clocks and scan south.
+The picture is the routed block of run 29 (`runs/hold_margins.rst`), drawn
+by `scripts/layout_picture.tcl` as `make layout-picture` does: the eight
+SRAMs in one row along the north edge as facing pairs, the logic band
+below, stream ports west, results east, APB, clocks and scan south.
 
-The block is **not signed off**. Run 17 built the frozen RTL from a fresh
-clone into an empty build folder with one call of `make signoff`:
-synthesis, the floorplan, placement, the clock tree, global and detailed
-route, the ECO stage on the routed database, the final stage, GDS, the
-whole sign-off in both modes at SS, TT and FF, the project's own checks
-and the hand-off views (`runs/one_call.rst`). DRC, LVS, IR drop, max slew
-and capacitance and the crossings pass. Setup at SS misses by 31.0 ps on
-the enable of one clock gate, hold at FF by 6.2 ps on 11 endpoints,
-clock-pin slew at TT by 2.3 ps on 10 register pins, and five port
-registers sit too far from the clock's mean; idle and quarter-load power
-and the RTL-to-netlist proof are open too. The sign-off verdict of that run
-is `SIGNOFF FAIL` only because the electrical row of `signoff/pending` named
-misses that the run no longer had; the row is removed.
+The block is **not signed off**. Run 29 is the first routed layout of the
+three-level clock structure (a short tree from `clk` to one gate per unit
+and to an always-on gate, and below each of those a branch with the
+unit's register-enable and SRAM gates). It took run 26's placement of
+commit 0ed90ca, built from a clone into an empty build folder, through the
+clock tree stage, global and detailed route of commit c970049, to the
+final stage without the ECO stage, and `make signoff` ran on it at commit
+25b3f90. The sign-off command's verdict is `SIGNOFF FAIL`:
 
-Since run 17 the clock has been rebuilt in three levels: a short tree from
-`clk` to one gate per unit and to an always-on gate, and below each of
-those a branch with the unit's register-enable and SRAM gates. Run 22
-took that RTL (commit cbf8579) to the clock tree stage, where idle and
-quarter-load power read 12.4% and 34.3% of full load on placement
-estimates, inside both limits, but its tree sits far above its latency
-budget and took 10,806 hold buffers (`runs/unit_clock_tree.rst`). Run 26,
-from a clone of commit 0ed90ca, placed at +8.5 ps and met setup (+11.3 ps)
-and hold (+10.5 ps) at the clock tree stage with its port registers within
-20 ps of the mean at SS. Run 29 took run 26's placement through the clock
-tree stage and global route of commit c970049, which read the timing view
-again on the finished tree and repair hold to 15 ps in both stages: global
-route ended without overflow at +6.3 ps of setup and +15.0 ps of hold with
-11,296 hold buffers, none on SRAM inputs, and its detailed route was
-running at this commit (`runs/hold_margins.rst`).
-Synthesis now keeps the RTL's state encodings and maps to a fixed required
-time, and the RTL-to-netlist check proves every register on run 23's
-floorplan (`runs/rtl_proof.rst`, `runs/abc_required_time.rst`). No layout
-with these changes has been routed or signed off, so the layout figures
-below stay run 17's, on the frozen RTL of commit b2cad97.
+* passed: the RTL-to-netlist proof, equivalence from synthesis to layout,
+  gate-level simulation, DRC, LVS, IR drop, power, crossings, the port
+  registers at every corner, and the rest;
+* missed: setup at SS by 47.0 ps on 74 endpoints, at the write data of
+  estimate SRAM bank 2, whose clock comes 198 ps ahead of the registers
+  that launch it; hold at FF by 9.5 ps on 15 endpoints in one tone lane;
+  max slew at SS on 8 pins (368.9 ps, limit 320); clock-pin slew at TT on 2
+  register pins (71.2 ps, limit 60).
+
+The idle and quarter-load power ratios, open since run 17, are met on the
+routed layout: 12.4% and 34.1% of full-load standard-cell power (limits
+15% and 40%). The ECO stage on the same route reached +0.5 ps of setup in
+its own view, but left hold at -7.7 ps and was not signed off. Run 17 (the
+frozen RTL with one clock tree to every gate, `runs/one_call.rst`) remains
+the last layout built from a fresh clone in one `make signoff` call.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `signoff-17` is run 17
-(`runs/one_call.rst`): `make signoff THREADS=12 SIGNOFF_ARGS=--record` in a
-fresh clone at commit b2cad97, one call from synthesis to the sign-off
-command (44 minutes at `-j 12`), the project's own checks and the hand-off
-views. `bench-freeze` is `signoff run
-signoff/evm_analyzer.toml --only lock,design,bench,coverage,mutants` on the
-frozen RTL with the cases of commit 00babe0. `place-enables` is `make place`
-and `make check-power-ratios` on the frozen RTL (`runs/power_ratios.rst`).
+Figures come from the runs named in the last column. `signoff-29` is run 29
+(`runs/hold_margins.rst`): run 26's placement of commit 0ed90ca (from a
+clone into an empty build folder), the clock tree stage, global and
+detailed route of commit c970049, the final stage on the detailed route
+without the ECO stage, and `make signoff THREADS=12
+FINAL_DB=5_2_route.odb SIGNOFF_ARGS=--record` at commit 25b3f90, whose
+flow inputs equal c970049's; `runs/signoff.csv` holds its figures.
+`signoff-17` is run 17 (`runs/one_call.rst`), the frozen RTL in one
+`make signoff` call from a fresh clone at commit b2cad97.
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass, and on the final netlist | met | signoff-17 |
-| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | signoff-17 |
-| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | signoff-17 |
-| RTL line and branch coverage | at least 90% | 98.8% lines, 98.3% branches | met | signoff-17 |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 | met | signoff-17 |
-| logic cells | at most 150,000 | 134,530 (synthesis 141,077); 142,104 in run 23's synthesis of the current RTL | met | signoff-17, run 23 |
-| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 52.40% at the start, 56.4% routed | met | signoff-17 |
-| setup at SS, 5% OCV | slack >= 0 | -31.0 ps on 2 endpoints, worst at the enable of clock gate `_254062_` | missed | signoff-17 |
-| hold at FF | slack >= 0 | -6.2 ps on 11 endpoints, worst from the input `tone_valid`, and met at SS and TT | missed | signoff-17 |
-| max slew and capacitance | Liberty and SDC limits | no pin over; worst slew 306.5 ps at SS (limit 320), capacitance 17.95 fF (limit 23.04) | met | signoff-17 |
-| clock-pin slew at typical | at most 60 ps | 62.3 ps on 10 of 22,015 register pins (sign-off; own check 73.0 ps at a clock gate) | missed | signoff-17 |
-| port registers near the clock's mean | within 47.05 ps | 97.3 ps at SS, 84.2 ps at TT, on 5 of 479 | missed | signoff-17 |
-| SLVT share of cells | at most 32% | 9.0% | met | signoff-17 |
-| flops behind clock gates | at least 90% | 98.9% | met | signoff-17 |
-| idle and quarter-load power | at most 15% and 40% of full load | 38.3% and 53.4% on run 17's final layout; 12.4% and 34.3% on run 22's clock tree database, placement estimates | missed on a routed layout | signoff-17, run 22 |
-| static IR drop per rail | at most 3% | 1.58% VDD, 1.73% VSS | met | signoff-17 |
-| DRC | clean | clean, 258 rules | met | signoff-17 |
-| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | signoff-17 |
-| equivalence, synthesis to layout | proved | proved | met | signoff-17 |
-| RTL to final netlist | proved | 99 of 22,136 registers differ on run 17; all 22,068 proved on run 23's floorplan | missed on a final layout | signoff-17, run 23 |
+| every output bit-exact to the model | all twelve runs | 12 of 12 pass, on the synthesised and the final netlist | met | signoff-29 |
+| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | signoff-29 |
+| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | signoff-29 |
+| RTL line and branch coverage | at least 90% | 98.8% lines, 98.3% branches | met | signoff-29 |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 | met | signoff-29 |
+| logic cells | at most 150,000 | 142,418 (148,945 from synthesis with buffers and ties) | met | signoff-29 |
+| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed | met | signoff-29 |
+| setup at SS, 5% OCV | slack >= 0 | -47.0 ps on 74 endpoints, worst at the write data of estimate SRAM bank 2 | missed | signoff-29 |
+| hold at FF | slack >= 0 | -9.5 ps on 15 endpoints in `gen_lane[1].u_tone_lane`; -0.6 ps on one at SS | missed | signoff-29 |
+| max slew and capacitance | Liberty and SDC limits | slew 368.9 ps at SS on `_144067_/A`, 8 pins over 320; capacitance 18.47 fF (limit 23.04) | missed | signoff-29 |
+| clock-pin slew at typical | at most 60 ps | 71.2 ps on 2 of 21,978 register pins (`u_estimate_buffer.lost[0]`) | missed | signoff-29 |
+| port registers near the clock's mean | within 47.05 ps | 28.0 ps at SS, 24.9 ps at TT, 23.1 ps at FF, none of 481 over | met | signoff-29 |
+| SLVT share of cells | at most 32% | 8.2% | met | signoff-29 |
+| flops behind clock gates | at least 90% | 99.6% | met | signoff-29 |
+| idle and quarter-load power | at most 15% and 40% of full load | 12.4% and 34.1% of 12.939 mW | met | signoff-29 |
+| static IR drop per rail | at most 3% | 0.55% VDD, 0.71% VSS | met | signoff-29 |
+| DRC | clean | clean, 258 rules | met | signoff-29 |
+| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | signoff-29 |
+| equivalence, synthesis to layout | proved | proved, 21,990 registers | met | signoff-29 |
+| RTL to final netlist | proved | all 22,072 registers, 217 outputs and 1,750 macro inputs proved | met | signoff-29 |
 
 ## Status
 
@@ -91,8 +82,10 @@ and `make check-power-ratios` on the frozen RTL (`runs/power_ratios.rst`).
 enables. From here an RTL change needs a reason from a report, a
 review or a failing test. The outline is fixed with it in
 `flow/scripts/floorplan.tcl`: die 384.48 x 192.24 um (73,912 um2), core
-375.84 x 187.92 um (70,628 um2). Every layout figure here is of run 17, the
-frozen RTL built from a fresh clone at commit b2cad97 by one make call.
+375.84 x 187.92 um (70,628 um2). The layout figures in the table are of
+run 29, the first routed layout of the three-level clock structure; the
+RTL changed after freeze for that structure, with the power-ratio check of
+run 17 as its reason.
 
 Closed at this commit:
 
@@ -190,65 +183,40 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-* Setup at SS: -31.0 ps on 2 endpoints (0.044 ns in all), worst from
-  `u_tone_input.check_wait[1]` to the enable of clock gate `_254062_`
-  (run 17). The gate balancing takes that gate's clock up the tree, early,
-  while the registers that drive its enable logic sit behind other gates,
-  and the enable has about 600 ps of logic. Limiting each move to the
-  gate's enable slack, and undoing this one move, were both tried on run
-  15's tree and made timing worse elsewhere (`runs/frozen_rtl_layout.rst`,
-  tries on run 15's tree).
-* Hold at FF: -6.2 ps on 11 endpoints in both modes (run 17), worst from
-  the input `tone_valid` to `u_tone_input.port_wait[2]` and `[3]` and clock
-  gate `_254053_`, then internal paths at -2.2 ps. Global route's last hold
-  repair kept 8 ps, and the route took 13.4 ps off its estimate. The
-  estimate is now fitted to run 17's extraction and the last hold repair
-  keeps 18 ps, which on run 17's netlist leaves only the three
-  `tone_valid` paths short if each endpoint keeps its loss (*Wire
-  parasitics fitted to the routed extraction*); no run has been made with
-  them yet. The ECO
-  cannot add a buffer; a rerouting ECO needs a router mode that leaves the
-  rest of the wiring alone, such as routing the changed nets with the
-  others held as fixed wiring, since every incremental detailed route on
-  this block covered the whole die (`runs/clean_checkout.rst`).
-* Port-register spread: `u_tone_input.port_wait[0]` and four more sit up
-  to 97.3 ps from the mean at SS, 84.2 ps at TT and 79.1 ps at FF (limit
-  47.05), behind a gate branch that arrives late (run 17). Early registers
-  are delayed by buffer chains; a late one cannot be moved earlier without
-  leaving its gate.
-* Clock-pin slew at TT: 62.3 ps on 10 of 22,015 register pins (limit 60),
-  worst `gen_lane[1].u_tone_lane.tone_cos1[2]` (run 17; run 16 met it at
-  56.4 ps). The tree stage's slew repair aims at 62 ps at SS.
-* Idle and quarter-load power: 38.3% and 53.4% of full load on run 17,
-  where the tree above the gates drew 4.47 of the 5.58 mW idle. The unit
-  clock structure reads 12.4% and 34.3% at the clock tree stage of run 22;
-  a routed layout with it has not been measured.
-* The unit clock tree of run 22 puts the registers at 547 ps at SS against
-  a budget of about 250 ps, the unit gates at 218 ps against 100 ps, and
-  port registers up to 76 ps from the mean; it took 10,806 hold buffers,
-  3,385 of them on scan inputs. The balancing delays every branch to the
-  latest one, and the scan chains still cross unit branches.
-* SRAM clock-pin slew: 184.4 ps at TT on run 17, where each SRAM gate at
-  its channel mouth drives 82 um of wire to a 25 fF pin. Rows at the
-  channel heads for a buffer beside the pin were tried twice: softly
-  blocked they took 199 repair buffers in placement, and hard-blocked their
-  taps failed the placement check, so they are out again (commit 0ed90ca).
-* Placement of the current RTL (run 23) misses setup by 10.0 ps on the
-  estimate buffer's SRAM write data, which the early SRAM clocks make
-  harder.
-* The proof from the RTL to the final netlist left 99 of 22,136 registers
-  differing on run 17, because synthesis recoded `symbol_mode` one-hot and
-  dropped constant flops. Synthesis now keeps the encodings, the RTL
-  declares no constant register and ABC maps to a fixed required time; on
-  run 23's floorplan the check proves all 22,068 registers. It has not run
-  on a final layout.
-* Area. The plan budgeted about 52,000 cells; the block has 134,530 logic
-  cells, within the limit of 150,000 but 2.6 times the plan
-  (`runs/first_synthesis.rst`, run 17).
-* In shift mode the clock check's own sessions saw only 244 of 22,023
-  registers clocked (runs 16 and 17): with `scan_en` held at 1, OpenSTA disables the clock
-  gates' clock arc. The check now reads each mode with both scan controls
-  free, as the flow's stages do; it has not run on a layout since.
+* Setup at SS: -47.0 ps on 74 endpoints (run 29), worst at the write data
+  of estimate SRAM bank 2. That macro's clock comes about 198 ps ahead of
+  the estimate buffer's registers at SS, since its gate takes the clock
+  above the branch's delay buffers, where the plan budgets 40 to 75 ps at
+  FF; the ECO stage's VT swaps reached +0.5 ps in its own view on the same
+  route, but that database was not signed off.
+* Hold at FF: -9.5 ps on 15 endpoints inside `gen_lane[1].u_tone_lane`,
+  and -0.6 ps at SS on one (run 29). Global route kept 15 ps on its
+  estimate; the route took more than that off these endpoints, and the
+  ECO stage's LVT swaps found no cell with setup to spare.
+* Max slew at SS on 8 pins, worst 368.9 ps (limit 320), and clock-pin slew
+  at TT of 71.2 ps on 2 register pins (run 29).
+* SRAM clock-pin slew: 164.4 ps at SS on estimate SRAM bank 2 (run 29).
+  The wide-wire rule of global route covers M5 to M7, and the router ran
+  the 82 um vertical run on M3 at minimum width; that is the third try,
+  after two with rows at the channel heads (commit 0ed90ca), and the own
+  clock check still misses it.
+* The clock tree is over its latency budget: the registers sit at 486 ps at
+  SS against about 250, and global route left 11,296 hold buffers (run 29).
+* Release: no layout of the current flow has been built in one `make
+  signoff` call from a fresh clone; run 29 was built in stages from run
+  26's placement.
+* Area. The plan budgeted about 52,000 cells; the block has 142,418 logic
+  cells, within the limit of 150,000 but 2.7 times the plan
+  (`runs/first_synthesis.rst`, run 29).
+* The own clock check (`check-clock-ports`) now reads each mode with both
+  scan controls free, since with `scan_en` held at 1 OpenSTA disables the
+  clock gates' clock arc (runs 16 and 17 saw only 244 registers clocked in
+  shift). Read so, it counts every register as a port register, because
+  `scan_en` reaches every scan flop, and on run 29 it reported 2,693 of
+  21,644 registers more than 47 ps from the mean at SS, where the sign-off
+  command finds 481 port registers within 28.0 ps. The check must leave
+  the scan and reset controls out of the port sources; until then its
+  port-register figures are not a measure.
 * Mutant survivors. One inverts bit 13 of the constant in the
   interpolation's saturation compare (``x < -32768``), which only an
   interpolated estimate below -24,576 could show. No input reaches one: a
