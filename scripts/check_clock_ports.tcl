@@ -155,9 +155,25 @@ set data_pins {}
 foreach pin [all_registers -data_pins] {
   dict set data_pins [get_full_name $pin] 1
 }
+# The scan controls and the reset pins are no data ports: with both scan controls free, scan_en
+# reaches the scan enable of every scan flop, and the reset pins reach every register through the
+# scan_mode bypass, so that run 29's reading counted all 21,644 registers as port registers.
+set control_ports {scan_en scan_mode rst_n presetn}
+set data_inputs {}
+set controls_found 0
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] in $control_ports} {
+    incr controls_found
+  } else {
+    lappend data_inputs $port
+  }
+}
+if {$controls_found != [llength $control_ports]} {
+  give_up "$controls_found of the control ports $control_ports found among the inputs"
+}
 set from_inputs {}
 set gates_from_inputs {}
-foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
   set inst_name [get_full_name [$pin instance]]
   if {[dict exists $data_pins [get_full_name $pin]]} {
     dict set from_inputs $inst_name 1
