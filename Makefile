@@ -104,7 +104,7 @@ $(RUN_DIR)/route.stamp: flow/scripts/drt.tcl $(RUN_DIR)/5_1_grt.odb FORCE
 $(RUN_DIR)/5_2_route.odb: $(RUN_DIR)/route.stamp
 	$(call stage,flow/scripts/drt.tcl)
 
-$(RUN_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/layer_rc.tcl flow/scripts/crossing_unchain.tcl flow/scripts/eco_parasitics.tcl flow/scripts/repair_view.tcl flow/scripts/corners.tcl $(SDC) $(RUN_DIR)/5_2_route.odb FORCE
+$(RUN_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/cut_rc.tcl flow/scripts/layer_rc.tcl flow/scripts/crossing_unchain.tcl flow/scripts/eco_parasitics.tcl flow/scripts/repair_view.tcl flow/scripts/corners.tcl $(SDC) $(RUN_DIR)/5_2_route.odb FORCE
 	$(stamp)
 $(RUN_DIR)/5_3_eco.odb: $(RUN_DIR)/eco.stamp
 	$(call stage,flow/scripts/eco_parasitics.tcl)
@@ -113,7 +113,7 @@ $(RUN_DIR)/5_3_eco.odb: $(RUN_DIR)/eco.stamp
 # FINAL_DB=5_2_route.odb takes the detailed route to the final stage without the ECO.
 FINAL_DB ?= 5_3_eco.odb
 export FINAL_DB
-$(RUN_DIR)/final.stamp: flow/scripts/final.tcl flow/scripts/layer_rc.tcl $(SDC) $(RUN_DIR)/$(FINAL_DB) FORCE
+$(RUN_DIR)/final.stamp: flow/scripts/final.tcl flow/scripts/cut_rc.tcl flow/scripts/layer_rc.tcl $(SDC) $(RUN_DIR)/$(FINAL_DB) FORCE
 	$(stamp)
 $(RUN_DIR)/6_final.odb: $(RUN_DIR)/final.stamp
 	$(call stage,flow/scripts/final.tcl)

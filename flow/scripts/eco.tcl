@@ -203,6 +203,7 @@ write_db $run/5_3_eco.odb
 
 # Timing after the ECO, from extraction once the database is written. The SPEF is read back into
 # both corners, since the extraction itself annotates only one of them.
+source flow/scripts/cut_rc.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
 write_spef $run/5_3_eco.spef

@@ -28,6 +28,7 @@ set ::scan_controls_free 0
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 set_propagated_clock [all_clocks]
+source flow/scripts/cut_rc.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
 write_spef $run/6_final.spef

@@ -33,6 +33,7 @@ if {$part eq "views"} {
     if {$routed == 0} {
       error "[file tail $::env(FINAL_ODB)] has no routed net to extract"
     }
+    source flow/scripts/cut_rc.tcl
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
     foreach corner $spef_corners {
