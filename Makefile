@@ -35,7 +35,7 @@ define stage
 endef
 SHELL := /bin/bash
 
-.PHONY: synth floorplan place cts grt route eco final gds check-floorplan check-floorplan-bad signoff-early ci-flow
+.PHONY: synth floorplan place cts grt route eco-route eco final gds check-floorplan check-floorplan-bad signoff-early ci-flow
 
 # Synthesis
 $(RUN_DIR)/synth.stamp: flow/config.mk flow/scripts/synth.tcl $(SDC) $(RTL) FORCE
@@ -104,10 +104,17 @@ $(RUN_DIR)/route.stamp: flow/scripts/drt.tcl $(RUN_DIR)/5_1_grt.odb FORCE
 $(RUN_DIR)/5_2_route.odb: $(RUN_DIR)/route.stamp
 	$(call stage,flow/scripts/drt.tcl)
 
-$(RUN_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/cut_rc.tcl flow/scripts/layer_rc.tcl flow/scripts/crossing_unchain.tcl flow/scripts/eco_parasitics.tcl flow/scripts/repair_view.tcl flow/scripts/corners.tcl $(SDC) $(RUN_DIR)/5_2_route.odb FORCE
+# The ECO in two rounds: cells added and routed incrementally (eco_route.tcl), then swaps (eco.tcl).
+ECO_VIEW := flow/scripts/eco_view.tcl flow/scripts/cut_rc.tcl flow/scripts/layer_rc.tcl flow/scripts/crossing_unchain.tcl flow/scripts/repair_view.tcl flow/scripts/corners.tcl $(SDC)
+$(RUN_DIR)/eco_route.stamp: flow/scripts/eco_route.tcl flow/scripts/eco_parasitics.tcl $(ECO_VIEW) $(RUN_DIR)/5_2_route.odb FORCE
+	$(stamp)
+$(RUN_DIR)/5_3_eco_route.odb: $(RUN_DIR)/eco_route.stamp
+	$(call stage,flow/scripts/eco_parasitics.tcl)
+	$(call stage,flow/scripts/eco_route.tcl)
+
+$(RUN_DIR)/eco.stamp: flow/scripts/eco.tcl $(ECO_VIEW) $(RUN_DIR)/5_3_eco_route.odb FORCE
 	$(stamp)
 $(RUN_DIR)/5_3_eco.odb: $(RUN_DIR)/eco.stamp
-	$(call stage,flow/scripts/eco_parasitics.tcl)
 	$(call stage,flow/scripts/eco.tcl)
 
 # FINAL_DB=5_2_route.odb takes the detailed route to the final stage without the ECO.
@@ -127,6 +134,7 @@ $(RUN_DIR)/6_final.gds: $(RUN_DIR)/6_final.odb
 
 grt: $(RUN_DIR)/5_1_grt.odb
 route: $(RUN_DIR)/5_2_route.odb
+eco-route: $(RUN_DIR)/5_3_eco_route.odb
 eco: $(RUN_DIR)/5_3_eco.odb
 final: $(RUN_DIR)/6_final.odb
 gds: $(RUN_DIR)/6_final.gds
