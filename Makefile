@@ -104,18 +104,19 @@ $(RUN_DIR)/route.stamp: flow/scripts/drt.tcl $(RUN_DIR)/5_1_grt.odb FORCE
 $(RUN_DIR)/5_2_route.odb: $(RUN_DIR)/route.stamp
 	$(call stage,flow/scripts/drt.tcl)
 
-# The ECO in two rounds: cells added and routed incrementally (eco_route.tcl), then swaps (eco.tcl).
+# The ECO: swaps on the routed database with no wire changed (eco.tcl), from its extraction
 ECO_VIEW := flow/scripts/eco_view.tcl flow/scripts/cut_rc.tcl flow/scripts/layer_rc.tcl flow/scripts/crossing_unchain.tcl flow/scripts/repair_view.tcl flow/scripts/corners.tcl $(SDC)
-$(RUN_DIR)/eco_route.stamp: flow/scripts/eco_route.tcl flow/scripts/eco_parasitics.tcl $(ECO_VIEW) $(RUN_DIR)/5_2_route.odb FORCE
-	$(stamp)
-$(RUN_DIR)/5_3_eco_route.odb: $(RUN_DIR)/eco_route.stamp
-	$(call stage,flow/scripts/eco_parasitics.tcl)
-	$(call stage,flow/scripts/eco_route.tcl)
-
-$(RUN_DIR)/eco.stamp: flow/scripts/eco.tcl $(ECO_VIEW) $(RUN_DIR)/5_3_eco_route.odb FORCE
+$(RUN_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_parasitics.tcl $(ECO_VIEW) $(RUN_DIR)/5_2_route.odb FORCE
 	$(stamp)
 $(RUN_DIR)/5_3_eco.odb: $(RUN_DIR)/eco.stamp
+	$(call stage,flow/scripts/eco_parasitics.tcl)
 	$(call stage,flow/scripts/eco.tcl)
+
+# Cells added and routed incrementally on the routed database (eco_route.tcl). It is outside the
+# chain of stages: on run 29's route its detailed route stopped with DRT-1231 (runs/eco_rounds.rst).
+$(RUN_DIR)/5_3_eco_route.odb: $(RUN_DIR)/5_2_route.odb flow/scripts/eco_route.tcl $(ECO_VIEW)
+	$(call stage,flow/scripts/eco_parasitics.tcl)
+	$(call stage,flow/scripts/eco_route.tcl)
 
 # FINAL_DB=5_2_route.odb takes the detailed route to the final stage without the ECO.
 FINAL_DB ?= 5_3_eco.odb

@@ -1,11 +1,15 @@
-# ECO round 2: swaps on round 1's routed result, with no wire changed.
+# ECO on the routed database: swaps, with no wire changed.
 #
 # Cells take their twins of the other threshold voltage, which have the same outline and pins:
-# SLVT on failing setup paths, on the drivers of slew misses and on the clock drivers of pins over
-# the clock-pin slew target, LVT on failing hold paths, each only where the other check keeps a
+# SLVT on the clock drivers of pins over the clock-pin slew bound, on failing setup paths and on
+# the drivers of slew misses, LVT on failing hold paths, each only where the other check keeps a
 # margin. The stage fails if any cell was added, moved or changed outline.
-set ::eco_db $::env(RUN_DIR)/5_3_eco_route.odb
-set ::eco_spef $::env(RUN_DIR)/5_3_eco_route.spef
+#
+# Misses that no swap can mend need cells added and routed (eco_route.tcl, outside the chain of
+# stages): on run 29's route the router's incremental pass covered the whole die at the memory of a
+# full route and stopped with DRT-1231 on a pin that the ECO had not touched (runs/eco_rounds.rst).
+set ::eco_db $::env(RUN_DIR)/5_2_route.odb
+set ::eco_spef $::env(RUN_DIR)/5_2_route.spef
 set ::eco_report $::env(RUN_DIR)/5_3_eco.txt
 source flow/scripts/eco_view.tcl
 
@@ -68,6 +72,7 @@ for {set round 1} {$round <= 6 && [sta::worst_slack_cmd max] * 1e12 < $::eco_set
 
 # Slew: the driver of each pin still over the limit takes its SLVT twin.
 set late_slew_swaps 0
+set slew_drivers {}
 foreach miss [eco_slew_misses] {
   lassign $miss pin_name slew
   foreach driver [get_pins -of_objects [get_nets -of_objects [sta::find_pin $pin_name]] -filter "direction == output"] {
@@ -75,6 +80,10 @@ foreach miss [eco_slew_misses] {
     if {$inst eq "NULL"} {
       continue
     }
+    if {[dict exists $slew_drivers [$inst getName]]} {
+      continue
+    }
+    dict set slew_drivers [$inst getName] 1
     set twin [eco_twin [$inst getMaster] SL]
     if {$twin ne ""} {
       $inst swapMaster $twin
@@ -86,6 +95,142 @@ foreach miss [eco_slew_misses] {
 }
 eco_reload_parasitics
 note "slew: $late_slew_swaps drivers took their SLVT twin after the route"
+
+# Hold by the capture clock: the route's hold misses sit where the capture register's clock comes
+# late through a long wire below a balance buffer (run 29: 49 ps at FF in clock_balance_223 against
+# 22 ps in its launching register's). LVT is the slowest flavour in the library set, so no data
+# cell can be slowed; instead the clock cells between the capture register and its unit gate take
+# their SLVT twin, which brings that register's clock earlier. A clock cell is swapped only where
+# every register below it keeps 8 ps of setup at its data pin and 8 ps of hold at its outputs, since
+# the earlier clock takes setup from the paths into those registers and hold from the paths out; one
+# swap moves a clock by 2 to 5 ps at FF (run 30). With 20 and 15 ps, run 30 stopped at -4.0 ps.
+set ::eco_clock_hold_setup_guard 8.0
+set ::eco_clock_hold_hold_guard 8.0
+set ends {}
+proc eco_db_to_sta_name {name} {
+  return [string map {\\[ [ \\] ]} $name]
+}
+proc eco_is_register {master} {
+  return [expr {[string match SDF* $master] || [string match DFF* $master]}]
+}
+# Clock cells from a register's clock pin up to, not including, its unit gate
+proc eco_clock_cells_above {inst} {
+  set cells {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL"} {
+    set driver ""
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver [$load getInst]
+      }
+    }
+    if {$driver eq "" || [string match u_clock_units.* [$driver getName]]} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend cells $driver
+      set iterm [$driver findITerm A]
+    } elseif {[string match ICG* $master]} {
+      lappend cells $driver
+      set iterm [$driver findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $cells
+}
+# The worst setup slack at the data pins and hold slack at the outputs of the registers below a cell
+proc eco_below_margins {cell} {
+  set setup 1e9
+  set hold 1e9
+  set front [list $cell]
+  set count 0
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$out getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set sink [$load getInst]
+          set master [[$sink getMaster] getName]
+          if {[string match BUF* $master] || [string match ICG* $master]} {
+            lappend next $sink
+          } elseif {[eco_is_register $master]} {
+            incr count
+            set name [eco_db_to_sta_name [$sink getName]]
+            foreach term [$sink getITerms] {
+              set pin [sta::find_pin $name/[[$term getMTerm] getName]]
+              if {$pin eq "NULL" || $pin eq ""} {
+                continue
+              }
+              set pin_name [[$term getMTerm] getName]
+              if {$pin_name eq "D"} {
+                set setup [expr {min($setup, [get_property $pin slack_max])}]
+              } elseif {$pin_name in {Q QN}} {
+                set hold [expr {min($hold, [get_property $pin slack_min])}]
+              }
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [list $setup $hold $count]
+}
+set clock_hold_swaps 0
+for {set round 1} {$round <= 6 && [sta::worst_slack_cmd min] * 1e12 < $::eco_hold_target} {incr round} {
+  # Each miss swaps one cell a round, the one nearest its capture register that passes the guard,
+  # so that the guard is read again before a second swap on the same clock path. Only the part of
+  # the capture clock that the launching register does not share moves the skew.
+  set cells {}
+  set seen 0
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 -slack_max $::eco_hold_target] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+  }
+  foreach end $ends {
+    lassign $end end_name start_name
+    incr seen
+    set capture [eco_inst_of $end_name]
+    set launch [eco_inst_of $start_name]
+    if {$capture eq "NULL" || ![eco_is_register [[$capture getMaster] getName]]} {
+      continue
+    }
+    set shared {}
+    if {$launch ne "NULL" && [eco_is_register [[$launch getMaster] getName]]} {
+      foreach cell [eco_clock_cells_above $launch] {
+        dict set shared [$cell getName] 1
+      }
+    }
+    foreach cell [eco_clock_cells_above $capture] {
+      if {[dict exists $shared [$cell getName]] || [eco_twin [$cell getMaster] SL] eq ""} {
+        continue
+      }
+      lassign [eco_below_margins $cell] setup hold registers
+      if {$setup >= $::eco_clock_hold_setup_guard && $hold >= $::eco_clock_hold_hold_guard} {
+        dict set cells [$cell getName] $cell
+        break
+      }
+    }
+  }
+  set ends {}
+  dict for {name cell} $cells {
+    $cell swapMaster [eco_twin [$cell getMaster] SL]
+  }
+  set count [dict size $cells]
+  eco_reload_parasitics
+  incr clock_hold_swaps $count
+  note "hold round $round by the capture clock: $seen endpoints under $::eco_hold_target ps, $count clock cells took their SLVT twin, [misses_text]"
+  if {$count == 0} {
+    break
+  }
+}
 
 # Hold: LVT where setup keeps 40 ps
 set hold_swaps 0

@@ -1,12 +1,15 @@
-# ECO round 1 on the routed database: cells added where no swap can help, and routed.
+# ECO on the routed database: cells added where no swap can help, and routed.
 #
 # Buffers go in front of hold endpoints that miss at the fast corner (run 29: a flop's QN straight
 # into the next flop's SI, 8.7 ps short), and beside the driver of a net whose slew still misses
 # after its driver took the SLVT twin (run 29: 368.9 ps at the far end of a scan flop's QN net,
 # limit 320). The new cells are legalized with every other cell locked, the wires of the touched nets
-# are destroyed, and the global and detailed routers run incrementally. The router's first pass
-# still covers the whole die, at the memory of a full route. Round 2 (eco.tcl) swaps cells on the
-# result.
+# are destroyed, and the global and detailed routers run incrementally.
+#
+# The stage is outside the chain of stages (make eco-route). On run 29's route the router's passes
+# covered the whole die at the memory of a full route (49.0 GB at 12 threads), found 2,737
+# violations after the first and 2,603 after the second, and stopped 78 minutes in with DRT-1231 on
+# a pin that the ECO had not touched (runs/eco_rounds.rst).
 set ::eco_db $::env(RUN_DIR)/5_2_route.odb
 set ::eco_spef $::env(RUN_DIR)/5_2_route.spef
 set ::eco_report $::env(RUN_DIR)/5_3_eco_route.txt
