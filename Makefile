@@ -114,7 +114,9 @@ $(RUN_DIR)/5_3_eco.odb: $(RUN_DIR)/eco.stamp
 
 # Cells added and routed incrementally on the routed database (eco_route.tcl). It is outside the
 # chain of stages: on run 29's route its detailed route stopped with DRT-1231 (runs/eco_rounds.rst).
-$(RUN_DIR)/5_3_eco_route.odb: $(RUN_DIR)/5_2_route.odb flow/scripts/eco_route.tcl $(ECO_VIEW)
+$(RUN_DIR)/eco_route.stamp: flow/scripts/eco_route.tcl flow/scripts/eco_parasitics.tcl $(ECO_VIEW) $(RUN_DIR)/5_2_route.odb FORCE
+	$(stamp)
+$(RUN_DIR)/5_3_eco_route.odb: $(RUN_DIR)/eco_route.stamp
 	$(call stage,flow/scripts/eco_parasitics.tcl)
 	$(call stage,flow/scripts/eco_route.tcl)
 
