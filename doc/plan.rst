@@ -677,6 +677,16 @@ SRAM clock-pin slew                 60 ps at TT  the registers' limit; 0.33 kOhm
                                                  edge
 =================================== ============ =========================================
 
+After detailed routing, the ECO stage (``flow/scripts/eco.tcl``) may give
+clock cells their SLVT twins, which have the same outline and pins: the
+driver of each register or clock-gate clock pin over 68 ps at SS (60 ps at
+TT over the factor 0.88 of wire-bound slews), and, for a hold miss at FF,
+the clock cell nearest the capture register that the launching register
+does not share, where every register below it keeps 8 ps of setup and hold.
+On run 29's route it swapped 20 clock drivers for slew and 32 clock cells
+for hold (``runs/eco_rounds.rst``). Routing is not changed, so a slew or hold
+miss that needs a new cell stays for the next route.
+
 The first tree built this way (run 22, ``runs/unit_clock_tree.rst``) put
 the unit gates at about 218 ps and the registers at a mean of 547 ps, well
 above these budgets, and the record gives the causes.

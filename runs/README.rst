@@ -39,6 +39,7 @@ that the stage does not give.
 27  6b60ddd    global route   +3.0    0.0       -61.6  0        \-    23,062   ``hold_margins.rst``
 28  dc6d25d    clock tree     -3.0    -0.0      -268.8 \-       \-    24,492   ``hold_margins.rst``
 29  c970049    sign-off       -47.0   -0.9      -9.5   0        0     23,177   ``hold_margins.rst``
+30  652f970    sign-off       +3.6    0.0       -0.8   0        0     23,177   ``eco_rounds.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 
 Other records: ``idle_clock_power.rst`` splits run 17's idle clock power

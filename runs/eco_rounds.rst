@@ -1,0 +1,174 @@
+==============================================================
+ECO on run 29's route: cut resistances, a routed ECO and swaps
+==============================================================
+
+Run 30 is run 29's detailed route (``runs/hold_margins.rst``) taken through
+a new ECO stage, the final stage and ``make signoff``. The stages before the
+ECO are run 29's and were not run again. The ECO sessions ran in a scratch
+clone of the flow on a hard link of run 29's ``5_2_route.odb``.
+
+The ECO view read sign-off's figures only after a fix
+=====================================================
+
+Run 29's ECO view read setup -42.2 ps and hold -7.7 ps on the route where
+the sign-off command read -47.0 and -9.5 ps. The technology LEF gives the
+cut layers no resistance, so OpenRCX counted every via at 0 ohm in the
+ECO's, the final stage's and the hand-off views' extraction, where
+sign-off's extraction sets them. ``flow/scripts/cut_rc.tcl`` now sets the
+platform's own cut resistances (its ``setRC.tcl``, 17.2 ohm on V1 to V3,
+11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8) before each extraction.
+With them the ECO view of the same route read -47.0 ps and -9.5 ps, and
+the same 8 slew misses, as sign-off did.
+
+The same view found why run 29's ECO had left slew and hold alone: it
+looked each cell up in the database by its timing name, and the database
+spells brackets with a backslash, so every cell with a bracket in its name
+was skipped. The helpers now take the instance from the timer.
+
+A routed ECO
+============
+
+Swaps cannot mend the rest of run 29's misses: the worst hold paths run
+from a flop's QN straight into the next flop's SI pin, or through one gate,
+and LVT is the slowest flavour in the library set; the worst slew pin
+(``_144067_/A``, 368.9 ps) is at the far end of a scan flop's QN net, and
+its driver's SLVT twin brings it only to 326.8 ps. ``eco_route.tcl`` adds
+cells for them and routes them:
+
+* a BUFx4f at the driver of each net whose slew still misses by more than
+  5 ps once its driver has taken its SLVT twin (1 net);
+* BUFx2 cells in front of each hold endpoint under 3 ps at FF, one at a
+  time until the endpoint reads 3 ps or has three (27 endpoints, 29
+  buffers, 8.3 to 15.7 ps before routing);
+* legalization of the 30 new cells with every other cell locked (largest
+  move 1.1 um), the wires of the 58 touched nets destroyed, and the global
+  and detailed routers run incrementally.
+
+At 12 threads the detailed router's passes covered the whole die, not the
+touched nets' regions:
+
+=========== =============== ============= ===========================
+pass        violations      time          memory (router's count)
+=========== =============== ============= ===========================
+first       2,737           32 min 30 s   47.8 GB peak
+second      2,603           about 34 min  46.9 GB
+third       stopped         3 min in      DRT-1231
+=========== =============== ============= ===========================
+
+The violations are metal spacing on M1 (859) and M2 (1,739), with a few
+shorts and end-of-line faults on M2 to M4; run 29's full route had ended
+with none. The third pass stopped with DRT-1231 (``Pin
+gen_lane[0].u_tone_lane.round_det[3]$_DFFE_PP_/D does not have access
+point``), a pin of a net that the ECO had not touched, after 1 h 17 min 54 s
+in all and 49.0 GB of resident memory with up to 10 GB in swap. The passes
+did not converge the way run 29's full route did (44,938, 6,237, 4,010,
+137, 8, 0). The stage stays in the repository as ``make eco-route``,
+outside the chain of stages; what caused the spacing faults on untouched
+wiring was not found.
+
+The swap ECO
+============
+
+``flow/scripts/eco.tcl`` now works on the route's extraction (with the cut
+resistances) and changes no wire. In order:
+
+#. the driver of each register or clock-gate clock pin over 68 ps at SS
+   takes its SLVT twin (60 ps at TT over the factor 0.88 of wire-bound
+   slews, the plan's "Clock tree");
+#. cells on setup paths under 2 ps at SS take their SLVT twin where hold
+   keeps 20 ps, up to six rounds;
+#. the driver of each slew miss takes its SLVT twin;
+#. hold by the capture clock: on each hold path under 3 ps at FF, the clock
+   cell nearest the capture register that its launching register does not
+   share takes its SLVT twin, where every register below that cell keeps
+   8 ps of setup at its data pin and 8 ps of hold at its outputs; one cell
+   per path a round, up to six rounds;
+#. cells on hold paths take their LVT twin where setup keeps 40 ps.
+
+The stage's report (``5_3_eco.txt``), in its own view at SS and FF:
+
+=============================== ============ =========== ============
+step                            setup (SS)   hold (FF)   slew misses
+=============================== ============ =========== ============
+route (run 29)                  -47.0 ps     -9.5 ps     8
+20 clock drivers                -47.0 ps     -9.5 ps     8
+292 cells on setup paths        +3.6 ps      -9.6 ps     8
+2 slew drivers                  +3.6 ps      -9.6 ps     1
+32 capture-clock cells, five    +3.6 ps      -0.8 ps     1
+rounds (13, 7, 6, 4, 2)
+LVT on hold paths (none kept    +3.6 ps      -0.8 ps     1
+setup's 40 ps)
+=============================== ============ =========== ============
+
+346 cells changed their threshold voltage and no wire changed; the stage
+took 21 min at 4 threads and 22.5 GB. A first version of the capture-clock
+step, which swapped every unshared clock cell that kept 20 ps of setup and
+15 ps of hold below it in one round, stopped at -4.0 ps after 28 swaps;
+the guard of 8 ps and one cell a path per round reached -0.8 ps.
+
+Run 30: final stage and sign-off
+================================
+
+The checkout of run 29 was moved to commit 652f970, the ECO stage's
+outputs were placed in its build folder (the same script on the same
+database), and ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` ran the
+final stage, the GDS, the sign-off command and the own checks. The
+stages before the ECO were not run again: their content stamps matched.
+
+The sign-off command's verdict is ``SIGNOFF OPEN``: 24 checks pass and
+three are open on their ``signoff/pending`` rows.
+
+=============== ==================================================================
+check           run 30
+=============== ==================================================================
+slack, setup    met: +3.6 ps at SS, +153.8 ps at TT, +231.9 ps at FF in func;
+                +3.30 ns at SS in shift
+slack, hold     -0.8 ps at FF in func and shift on 2 of 46,098 endpoints,
+                ``adjugate_carries[17]`` to ``adjugate_low[18]`` and
+                ``normalise_biased[46]`` into the scan input of
+                ``product[2][8]`` of ``gen_lane[1].u_tone_lane``; +0.3 ps at SS,
+                +4.0 ps at TT
+electrical      max slew at SS 326.8 ps on ``_144067_/A`` (limit 320); at TT and
+                FF at most 279.5 ps; capacitance at most 18.47 fF (limit 23.04)
+clocks          clock-pin slew at TT 69.4 ps on 2 of 21,978 register pins,
+                ``u_estimate_buffer.lost[0]`` (limit 60); port registers within
+                27.4 ps of the mean at SS, 24.6 at TT, 22.9 at FF
+=============== ==================================================================
+
+Power, IR drop (0.56% VDD, 0.72% VSS), DRC (258 rules), LVS, the
+RTL-to-netlist proof (22,072 registers), equivalence from synthesis to
+layout, gate-level simulation of all twelve runs on both netlists, and
+the rest pass.
+
+The own checks, run by ``make signoff`` on the final layout:
+
+=================== ==========================================================
+check               run 30
+=================== ==========================================================
+check-reset-x       passed, and its bad input failed as it should
+check-scan          could not run: the netlist has ``ICGx1_ASAP7_75t_SL`` clock
+                    gates, for which ``tb/cells`` had no model; with the models
+                    of commit f32f361 it was run again on the same netlist:
+                    all nine chains flush (21,974 scan flops), and its broken
+                    copy fails as it should
+check-power-ratios  passed: idle 12.4% and quarter load 34.2% of 12.970 mW of
+                    full-load standard-cell power at TT (limits 15% and 40%)
+check-cells-final   passed: 99.6% of flops gated, 8.4% SLVT cells
+check-floorplan     passed
+check-clock-ports   failed on clock-pin slew at TT: 69.4 ps at a register, 71.4
+                    ps at a clock gate, 182.2 ps at estimate SRAM bank 1 (limit
+                    60); its port-register part, now without the scan and reset
+                    controls as sources, finds 481 port registers within 27.4
+                    ps of the mean at SS
+handoff-views       passed
+=================== ==========================================================
+
+What is left needs cells added and routed: buffers in front of the two
+hold endpoints and at the slew net's driver, and a driver nearer the
+clock pins of ``u_estimate_buffer.lost[0]``. The routed ECO above is the
+way in once its detailed route converges; what makes the router find
+spacing faults on untouched wiring is the first thing to find. The other
+way is to close them before the route: a larger hold margin in global
+route on the endpoints of the tone lanes, a fanout or length limit on
+scan-flop output nets, and a slew target on that clock net in the tree
+stage; each costs a new route of about two hours.

@@ -11,70 +11,74 @@ chip carries 20 of them.
 
 ![routed block](runs/evm_analyzer_route.png)
 
-The picture is the routed block of run 29 (`runs/hold_margins.rst`), drawn
+The picture is the routed block of run 30 (`runs/eco_rounds.rst`), drawn
 by `scripts/layout_picture.tcl` as `make layout-picture` does: the eight
 SRAMs in one row along the north edge as facing pairs, the logic band
 below, stream ports west, results east, APB, clocks and scan south.
 
-The block is **not signed off**. Run 29 is the first routed layout of the
-three-level clock structure (a short tree from `clk` to one gate per unit
+The block is **not signed off**. Run 30 is run 29's detailed route (the
+three-level clock structure: a short tree from `clk` to one gate per unit
 and to an always-on gate, and below each of those a branch with the
-unit's register-enable and SRAM gates). It took run 26's placement of
-commit 0ed90ca, built from a clone into an empty build folder, through the
-clock tree stage, global and detailed route of commit c970049, to the
-final stage without the ECO stage, and `make signoff` ran on it at commit
-25b3f90. The sign-off command's verdict is `SIGNOFF FAIL`:
+unit's register-enable and SRAM gates) taken through the ECO stage, the
+final stage and `make signoff` of commit 652f970. The stages before the
+ECO are run 29's (run 26's placement of commit 0ed90ca, the clock tree,
+global and detailed route of commit c970049) and were not run again. The
+sign-off command's verdict is `SIGNOFF OPEN`: every check passes but
+three, each of which stands in `signoff/pending` with its figure:
 
-* passed: the RTL-to-netlist proof, equivalence from synthesis to layout,
-  gate-level simulation, DRC, LVS, IR drop, power, crossings, the port
-  registers at every corner, and the rest;
-* missed: setup at SS by 47.0 ps on 74 endpoints, at the write data of
-  estimate SRAM bank 2, whose clock comes 198 ps ahead of the registers
-  that launch it; hold at FF by 9.5 ps on 15 endpoints in one tone lane;
-  max slew at SS on 8 pins (368.9 ps, limit 320); clock-pin slew at TT on 2
-  register pins (71.2 ps, limit 60).
+* hold at FF: -0.8 ps on 2 of 46,098 endpoints in one tone lane;
+* max slew at SS: 326.8 ps on one pin, `_144067_/A`, at the far end of a
+  scan flop's output net (limit 320);
+* clock-pin slew at TT: 69.4 ps on 2 register pins,
+  `u_estimate_buffer.lost[0]` (limit 60).
 
-The idle and quarter-load power ratios, open since run 17, are met on the
-routed layout: 12.4% and 34.1% of full-load standard-cell power (limits
-15% and 40%). The ECO stage on the same route reached +0.5 ps of setup in
-its own view, but left hold at -7.7 ps and was not signed off. Run 17 (the
-frozen RTL with one clock tree to every gate, `runs/one_call.rst`) remains
-the last layout built from a fresh clone in one `make signoff` call.
+Setup is met at every corner (+3.6 ps at SS). The ECO stage now reads
+extraction with the platform's cut resistances, with which its view read
+sign-off's figures on run 29's route, and mends hold partly by the capture
+clock; a routed ECO for the last misses stopped in its detailed route
+(`runs/eco_rounds.rst`). The idle and quarter-load power ratios are met:
+12.4% and 34.2% of full-load standard-cell power. Of the own checks, the
+clock check misses clock-pin slew at registers, clock gates and SRAM pins,
+and the others pass; the scan flush could not run in the `make signoff`
+call for lack of a model of the SLVT clock gate, and passed when run again
+on the same netlist with the models of commit f32f361. Run 17 (the frozen
+RTL with one clock tree to every gate, `runs/one_call.rst`) remains the
+last layout built from a fresh clone in one `make signoff` call.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `signoff-29` is run 29
-(`runs/hold_margins.rst`): run 26's placement of commit 0ed90ca (from a
-clone into an empty build folder), the clock tree stage, global and
-detailed route of commit c970049, the final stage on the detailed route
-without the ECO stage, and `make signoff THREADS=12
-FINAL_DB=5_2_route.odb SIGNOFF_ARGS=--record` at commit 25b3f90, whose
-flow inputs equal c970049's; `runs/signoff.csv` holds its figures.
-`signoff-17` is run 17 (`runs/one_call.rst`), the frozen RTL in one
-`make signoff` call from a fresh clone at commit b2cad97.
+Figures come from the runs named in the last column. `signoff-30` is run 30
+(`runs/eco_rounds.rst`): run 29's detailed route (run 26's placement of
+commit 0ed90ca, built from a clone into an empty build folder, and the
+clock tree stage, global and detailed route of commit c970049,
+`runs/hold_margins.rst`), then the ECO stage, the final stage and `make
+signoff THREADS=12 SIGNOFF_ARGS=--record` of commit 652f970, whose flow
+inputs before the ECO equal c970049's; `runs/signoff.csv` holds its
+figures. `signoff-17` is run 17 (`runs/one_call.rst`), the frozen RTL in
+one `make signoff` call from a fresh clone at commit b2cad97.
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass, on the synthesised and the final netlist | met | signoff-29 |
-| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | signoff-29 |
-| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | signoff-29 |
-| RTL line and branch coverage | at least 90% | 98.8% lines, 98.3% branches | met | signoff-29 |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 | met | signoff-29 |
-| logic cells | at most 150,000 | 142,418 (148,945 from synthesis with buffers and ties) | met | signoff-29 |
-| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed | met | signoff-29 |
-| setup at SS, 5% OCV | slack >= 0 | -47.0 ps on 74 endpoints, worst at the write data of estimate SRAM bank 2 | missed | signoff-29 |
-| hold at FF | slack >= 0 | -9.5 ps on 15 endpoints in `gen_lane[1].u_tone_lane`; -0.6 ps on one at SS | missed | signoff-29 |
-| max slew and capacitance | Liberty and SDC limits | slew 368.9 ps at SS on `_144067_/A`, 8 pins over 320; capacitance 18.47 fF (limit 23.04) | missed | signoff-29 |
-| clock-pin slew at typical | at most 60 ps | 71.2 ps on 2 of 21,978 register pins (`u_estimate_buffer.lost[0]`) | missed | signoff-29 |
-| port registers near the clock's mean | within 47.05 ps | 28.0 ps at SS, 24.9 ps at TT, 23.1 ps at FF, none of 481 over | met | signoff-29 |
-| SLVT share of cells | at most 32% | 8.2% | met | signoff-29 |
-| flops behind clock gates | at least 90% | 99.6% | met | signoff-29 |
-| idle and quarter-load power | at most 15% and 40% of full load | 12.4% and 34.1% of 12.939 mW | met | signoff-29 |
-| static IR drop per rail | at most 3% | 0.55% VDD, 0.71% VSS | met | signoff-29 |
-| DRC | clean | clean, 258 rules | met | signoff-29 |
-| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | signoff-29 |
-| equivalence, synthesis to layout | proved | proved, 21,990 registers | met | signoff-29 |
-| RTL to final netlist | proved | all 22,072 registers, 217 outputs and 1,750 macro inputs proved | met | signoff-29 |
+| every output bit-exact to the model | all twelve runs | 12 of 12 pass, on the synthesised and the final netlist | met | signoff-30 |
+| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | signoff-30 |
+| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | signoff-30 |
+| RTL line and branch coverage | at least 90% | 98.8% lines, 98.3% branches | met | signoff-30 |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 | met | signoff-30 |
+| logic cells | at most 150,000 | 142,418 (148,945 from synthesis with buffers and ties) | met | signoff-30 |
+| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed | met | signoff-30 |
+| setup at SS, 5% OCV | slack >= 0 | +3.6 ps in func (TT +153.8, FF +231.9); shift +3.30 ns | met | signoff-30 |
+| hold at FF | slack >= 0 | -0.8 ps on 2 of 46,098 endpoints in `gen_lane[1].u_tone_lane`; SS +0.3 ps, TT +4.0 ps | missed | signoff-30 |
+| max slew and capacitance | Liberty and SDC limits | slew 326.8 ps at SS on one pin, `_144067_/A` (limit 320); capacitance 18.47 fF (limit 23.04) | missed | signoff-30 |
+| clock-pin slew at typical | at most 60 ps | 69.4 ps on 2 of 21,978 register pins (`u_estimate_buffer.lost[0]`) | missed | signoff-30 |
+| port registers near the clock's mean | within 47.05 ps | 27.4 ps at SS, 24.6 ps at TT, 22.9 ps at FF, none of 481 over | met | signoff-30 |
+| SLVT share of cells | at most 32% | 8.4% | met | signoff-30 |
+| flops behind clock gates | at least 90% | 99.6% | met | signoff-30 |
+| idle and quarter-load power | at most 15% and 40% of full load | 12.4% and 34.2% of 12.970 mW | met | signoff-30 |
+| static IR drop per rail | at most 3% | 0.56% VDD, 0.72% VSS | met | signoff-30 |
+| DRC | clean | clean, 258 rules | met | signoff-30 |
+| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | signoff-30 |
+| equivalence, synthesis to layout | proved | proved, 21,990 registers | met | signoff-30 |
+| RTL to final netlist | proved | all 22,072 registers, 217 outputs and 1,750 macro inputs proved | met | signoff-30 |
 
 ## Status
 
@@ -83,7 +87,7 @@ enables. From here an RTL change needs a reason from a report, a
 review or a failing test. The outline is fixed with it in
 `flow/scripts/floorplan.tcl`: die 384.48 x 192.24 um (73,912 um2), core
 375.84 x 187.92 um (70,628 um2). The layout figures in the table are of
-run 29, the first routed layout of the three-level clock structure; the
+run 30, run 29's route of the three-level clock structure after the ECO; the
 RTL changed after freeze for that structure, with the power-ratio check of
 run 17 as its reason.
 
@@ -117,20 +121,29 @@ Closed at this commit:
   (`runs/one_call.rst`). Placement, macros, grid, routing, antennas, DRC,
   LVS, IR drop, max slew and capacitance, power, corners, parasitics, SDC,
   constraints, exceptions, crossings, structure, equivalence from synthesis
-  to layout, size, gatesim, bench, coverage and mutants pass.
-  `runs/signoff.csv` holds run 17's figures for the record check.
+  to layout, size, gatesim, bench, coverage and mutants passed there.
+  `runs/signoff.csv` now holds run 30's figures for the record check.
 * The clock gate balancing steps up the tree buffers that feed its balance
   buffers (commit 3a3b35c); in run 17 the ungated registers sit at 384 ps
   at SS instead of 451, and setup at SS went from -88.3 to -31.0 ps. Global
   route repairs with a fanout limit of 32 (commit 46b44a7): run 17's route
   had 4 slew misses, which the ECO mended, against 22 on run 16's route.
 * The ECO stage (`flow/scripts/eco.tcl`) swaps cells for their twins of the
-  other threshold voltage on the failing setup, slew and hold paths, on
-  the routed wiring, and fails if any cell was added, moved or changed
-  outline. On run 16 it took setup from 44 failing endpoints at -90.7 ps to
-  2 at -88.3 ps; on run 17 it swapped 30 cells, took setup from -33.5 to
-  -31.0 ps and hold from -3.7 to -2.2 ps in its own view, and mended the 4
-  slew misses of the route.
+  other threshold voltage on the routed wiring and fails if any cell was
+  added, moved or changed outline: SLVT on the clock drivers of pins over
+  the clock-pin slew bound, on failing setup paths and on drivers of slew
+  misses, SLVT on the clock cells that only the capture register of a hold
+  miss uses, where the registers below keep 8 ps of setup and hold, and
+  LVT on failing hold paths. On run 29's route (run 30) it swapped 346
+  cells and took setup from -47.0 to +3.6 ps, hold from -9.5 to -0.8 ps and
+  slew misses from 8 to 1 (`runs/eco_rounds.rst`).
+* Extraction in the ECO, final and hand-off stages uses the platform's cut
+  resistances (`flow/scripts/cut_rc.tcl`), which the technology LEF lacks;
+  with them the ECO's view of run 29's route read setup -47.0 ps and hold
+  -9.5 ps, as the sign-off command did, where it had read -42.2 and -7.7.
+* The own clock check's port-register part leaves the scan and reset
+  controls out of its sources and finds the sign-off command's 481 port
+  registers (at most 27.4 ps from the mean at SS on run 30).
 * The project's own checks, each seen to fail on a bad input by its `-bad`
   target: floorplan and starting utilization (`check-floorplan`), gated
   flops and SLVT share (`check-cells`), the four-state reset run in Icarus
@@ -138,11 +151,12 @@ Closed at this commit:
   the idle and quarter-load power ratios (`check-power-ratios`) and the
   clock check at the port registers (`check-clock-ports`). `make signoff`
   runs the sign-off command and all of these on the final layout. On run
-  17 the reset, scan, cell and floorplan checks pass and the power and clock
-  checks fail. The scan flush could not run at first on run 15, because the
-  clock tree stage now uses ICGx2 to ICGx5, which had no simulation model;
-  `tb/cells/` has them now and the flush and its bad input were run again
-  on the same netlist.
+  30 the reset, scan, power, cell and floorplan checks pass and the clock
+  check fails on clock-pin slew. The scan flush could not run at first on
+  run 15, because the clock tree stage then used ICGx2 to ICGx5, and again
+  on run 30, whose ECO gives clock gates their SLVT twin, for lack of
+  simulation models; `tb/cells/` has them now, and each time the flush and
+  its bad input were run again on the same netlist.
 * CI runs coverage in the function sign-off (`lock,design,bench,coverage,mutants`)
   and the four-state reset check.
 * The reset and commit crossing changed after run 17 (design review rows 22
@@ -183,40 +197,45 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending`:
 
-* Setup at SS: -47.0 ps on 74 endpoints (run 29), worst at the write data
-  of estimate SRAM bank 2. That macro's clock comes about 198 ps ahead of
-  the estimate buffer's registers at SS, since its gate takes the clock
-  above the branch's delay buffers, where the plan budgets 40 to 75 ps at
-  FF; the ECO stage's VT swaps reached +0.5 ps in its own view on the same
-  route, but that database was not signed off.
-* Hold at FF: -9.5 ps on 15 endpoints inside `gen_lane[1].u_tone_lane`,
-  and -0.6 ps at SS on one (run 29). Global route kept 15 ps on its
-  estimate; the route took more than that off these endpoints, and the
-  ECO stage's LVT swaps found no cell with setup to spare.
-* Max slew at SS on 8 pins, worst 368.9 ps (limit 320), and clock-pin slew
-  at TT of 71.2 ps on 2 register pins (run 29).
-* SRAM clock-pin slew: 164.4 ps at SS on estimate SRAM bank 2 (run 29).
-  The wide-wire rule of global route covers M5 to M7, and the router ran
-  the 82 um vertical run on M3 at minimum width; that is the third try,
-  after two with rows at the channel heads (commit 0ed90ca), and the own
-  clock check still misses it.
+* Hold at FF: -0.8 ps on 2 endpoints inside `gen_lane[1].u_tone_lane`
+  (run 30): a flop's QN into the next flop's D through one gate, and a
+  flop's QN straight into a scan input. LVT is the slowest flavour in the
+  library set, and the capture-clock swaps stopped at the 8 ps guard.
+  Global route kept 15 ps on its estimate, and the route took up to
+  24.5 ps off these endpoints (run 29).
+* Max slew at SS: 326.8 ps on `_144067_/A` (limit 320, run 30), at the far
+  end of the QN net of `u_grid_buffer.write_data[156]`, whose driver is
+  SLVT already.
+* Clock-pin slew at TT: 69.4 ps on 2 register pins (limit 60, run 30); the
+  slew is wire-bound (76.5 ps at SS). The ECO gave 20 clock drivers their
+  SLVT twin, and these pins went from 71.2 to 69.4 ps.
+* All three need a cell added and routed. The routed ECO
+  (`flow/scripts/eco_route.tcl`, `make eco-route`, outside the chain of
+  stages) puts BUFx2 cells in front of the hold endpoints and a BUFx4f at
+  the slew net's driver, but on run 29's route its incremental detailed
+  route covered the whole die at 49 GB, reported 2,737 and then 2,603
+  violations on wiring it had not touched, and stopped with DRT-1231 after
+  78 minutes (`runs/eco_rounds.rst`). The cause of those violations was not
+  found.
+* SRAM clock-pin slew: 182.2 ps at TT on estimate SRAM bank 1 (run 30),
+  which the own clock check misses. The wide-wire rule of global route
+  covers M5 to M7, and the router ran the 82 um vertical run on M3 at
+  minimum width; that is the third try, after two with rows at the channel
+  heads (commit 0ed90ca).
+* The SRAM clocks lead by more at SS than the plan's 40 to 75 ps at FF: on
+  run 29's route estimate SRAM bank 2 was clocked 198 ps ahead of its
+  launching register at SS, since about 63 ps of its path is wire, which
+  does not slow down with the corner. Setup at those inputs is met after
+  the ECO's swaps (+3.6 ps), with little to spare.
 * The clock tree is over its latency budget: the registers sit at 486 ps at
-  SS against about 250, and global route left 11,296 hold buffers (run 29).
+  SS against about 250 (485.8 ps in run 30), and global route left 11,296
+  hold buffers (run 29).
 * Release: no layout of the current flow has been built in one `make
-  signoff` call from a fresh clone; run 29 was built in stages from run
-  26's placement.
+  signoff` call from a fresh clone; run 30 was built in stages from run
+  26's placement and run 29's route.
 * Area. The plan budgeted about 52,000 cells; the block has 142,418 logic
   cells, within the limit of 150,000 but 2.7 times the plan
   (`runs/first_synthesis.rst`, run 29).
-* The own clock check (`check-clock-ports`) now reads each mode with both
-  scan controls free, since with `scan_en` held at 1 OpenSTA disables the
-  clock gates' clock arc (runs 16 and 17 saw only 244 registers clocked in
-  shift). Read so, it counts every register as a port register, because
-  `scan_en` reaches every scan flop, and on run 29 it reported 2,693 of
-  21,644 registers more than 47 ps from the mean at SS, where the sign-off
-  command finds 481 port registers within 28.0 ps. The check must leave
-  the scan and reset controls out of the port sources; until then its
-  port-register figures are not a measure.
 * Mutant survivors. One inverts bit 13 of the constant in the
   interpolation's saturation compare (``x < -32768``), which only an
   interpolated estimate below -24,576 could show. No input reaches one: a
