@@ -23,7 +23,7 @@ the same 8 slew misses, as sign-off did.
 The same view found why run 29's ECO had left slew and hold alone: it
 looked each cell up in the database by its timing name, and the database
 spells brackets with a backslash, so every cell with a bracket in its name
-was skipped. The helpers now take the instance from the timer.
+was skipped. The procedures now take the instance from the timer.
 
 A routed ECO
 ============
