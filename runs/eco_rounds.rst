@@ -39,13 +39,15 @@ cells for them and routes them:
   5 ps once its driver has taken its SLVT twin (1 net);
 * BUFx2 cells in front of each hold endpoint under 3 ps at FF, one at a
   time until the endpoint reads 3 ps or has three (27 endpoints, 29
-  buffers, 8.3 to 15.7 ps before routing);
+  buffers, 3.3 to 15.7 ps before routing);
 * legalization of the 30 new cells with every other cell locked (largest
   move 1.1 um), the wires of the 58 touched nets destroyed, and the global
   and detailed routers run incrementally.
 
-At 12 threads the detailed router's passes covered the whole die, not the
-touched nets' regions:
+A first attempt at 8 threads, with both ECO rounds in one session, was
+stopped at a fifth of the router's first pass (47.4 GB by then) to split
+the stages. At 12 threads the detailed router's passes covered the whole
+die, not the touched nets' regions:
 
 =========== =============== ============= ===========================
 pass        violations      time          memory (router's count)
