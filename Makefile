@@ -14,7 +14,19 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) RTL_DIR=$(abspath $(RTL_DIR)) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
-OPENROAD := RUN_DIR=$(RUN_DIR) DONT_USE_CELLS='$(DONT_USE)' QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
+OPENROAD_ENV := RUN_DIR=$(RUN_DIR) DONT_USE_CELLS='$(DONT_USE)' QT_QPA_PLATFORM=offscreen
+OPENROAD := $(OPENROAD_ENV) openroad -no_init -exit -threads $(THREADS)
+
+# Thread counts pinned for the stages after placement, since a stage repeats exactly at a fixed count
+# and its threads may change its result: the counts at which run 29 built its tree and global route (10)
+# and its detailed route (12), and run 30 its ECO (4). Synthesis, the floorplan and placement gave the
+# same databases at 8 and 10 threads (CI and run 29), and take THREADS.
+CTS_THREADS := 10
+GRT_THREADS := 10
+DRT_THREADS := 12
+ECO_THREADS := 4
+FINAL_THREADS := 12
+
 
 RTL := $(wildcard $(RTL_DIR)/*.sv)
 SDC := $(wildcard flow/constraints/*.sdc)
@@ -27,10 +39,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# A stage runs one script and fails on any constraint name or option that matched nothing.
+# A stage runs one script, at the given thread count or THREADS, and fails on any constraint name or
+# option that matched nothing.
 define stage
 	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) $(1) 2>&1 | tee $(LOG_DIR)/$(notdir $(basename $(1))).log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD_ENV) openroad -no_init -exit -threads $(or $(2),$(THREADS)) $(1) 2>&1 | tee $(LOG_DIR)/$(notdir $(basename $(1))).log; test $${PIPESTATUS[0]} -eq 0
 	@! grep -E 'STA-[0-9]+\].*(not found|no valid objects)' $(LOG_DIR)/$(notdir $(basename $(1))).log
 endef
 SHELL := /bin/bash
@@ -89,7 +102,7 @@ place: $(RUN_DIR)/3_place.odb
 $(RUN_DIR)/cts.stamp: flow/scripts/cts.tcl flow/scripts/layer_rc.tcl flow/scripts/crossing_unchain.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_slew.tcl flow/scripts/port_balance.tcl flow/scripts/scan_reorder.tcl flow/scripts/repair_view.tcl flow/scripts/hold_buffers.tcl flow/scripts/corners.tcl $(SDC) $(RUN_DIR)/3_place.odb FORCE
 	$(stamp)
 $(RUN_DIR)/4_cts.odb: $(RUN_DIR)/cts.stamp
-	$(call stage,flow/scripts/cts.tcl)
+	$(call stage,flow/scripts/cts.tcl,$(CTS_THREADS))
 
 cts: $(RUN_DIR)/4_cts.odb
 
@@ -97,20 +110,20 @@ cts: $(RUN_DIR)/4_cts.odb
 $(RUN_DIR)/grt.stamp: flow/scripts/grt.tcl flow/scripts/layer_rc.tcl flow/scripts/crossing_unchain.tcl flow/scripts/repair_view.tcl flow/scripts/hold_buffers.tcl flow/scripts/corners.tcl $(SDC) $(RUN_DIR)/4_cts.odb FORCE
 	$(stamp)
 $(RUN_DIR)/5_1_grt.odb: $(RUN_DIR)/grt.stamp
-	$(call stage,flow/scripts/grt.tcl)
+	$(call stage,flow/scripts/grt.tcl,$(GRT_THREADS))
 
 $(RUN_DIR)/route.stamp: flow/scripts/drt.tcl $(RUN_DIR)/5_1_grt.odb FORCE
 	$(stamp)
 $(RUN_DIR)/5_2_route.odb: $(RUN_DIR)/route.stamp
-	$(call stage,flow/scripts/drt.tcl)
+	$(call stage,flow/scripts/drt.tcl,$(DRT_THREADS))
 
 # The ECO: swaps on the routed database with no wire changed (eco.tcl), from its extraction
 ECO_VIEW := flow/scripts/eco_view.tcl flow/scripts/cut_rc.tcl flow/scripts/layer_rc.tcl flow/scripts/crossing_unchain.tcl flow/scripts/repair_view.tcl flow/scripts/corners.tcl $(SDC)
 $(RUN_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_parasitics.tcl $(ECO_VIEW) $(RUN_DIR)/5_2_route.odb FORCE
 	$(stamp)
 $(RUN_DIR)/5_3_eco.odb: $(RUN_DIR)/eco.stamp
-	$(call stage,flow/scripts/eco_parasitics.tcl)
-	$(call stage,flow/scripts/eco.tcl)
+	$(call stage,flow/scripts/eco_parasitics.tcl,$(ECO_THREADS))
+	$(call stage,flow/scripts/eco.tcl,$(ECO_THREADS))
 
 # Cells added and routed incrementally on the routed database (eco_route.tcl). It is outside the
 # chain of stages: on run 29's route its detailed route stopped with DRT-1231 (runs/eco_rounds.rst).
@@ -126,7 +139,7 @@ export FINAL_DB
 $(RUN_DIR)/final.stamp: flow/scripts/final.tcl flow/scripts/cut_rc.tcl flow/scripts/layer_rc.tcl $(SDC) $(RUN_DIR)/$(FINAL_DB) FORCE
 	$(stamp)
 $(RUN_DIR)/6_final.odb: $(RUN_DIR)/final.stamp
-	$(call stage,flow/scripts/final.tcl)
+	$(call stage,flow/scripts/final.tcl,$(FINAL_THREADS))
 
 # The platform's stream-out merges the cells' GDS by its layer map; its .lyt finds the LEFs from the DEF's folder.
 $(RUN_DIR)/6_final.gds: $(RUN_DIR)/6_final.odb
