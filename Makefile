@@ -25,8 +25,8 @@ CTS_THREADS := 10
 GRT_THREADS := 10
 DRT_THREADS := 12
 ECO_THREADS := 4
+ECO_ROUTE_THREADS := 12
 FINAL_THREADS := 12
-
 
 RTL := $(wildcard $(RTL_DIR)/*.sv)
 SDC := $(wildcard flow/constraints/*.sdc)
@@ -125,16 +125,17 @@ $(RUN_DIR)/5_3_eco.odb: $(RUN_DIR)/eco.stamp
 	$(call stage,flow/scripts/eco_parasitics.tcl,$(ECO_THREADS))
 	$(call stage,flow/scripts/eco.tcl,$(ECO_THREADS))
 
-# Cells added and routed incrementally on the routed database (eco_route.tcl). It is outside the
-# chain of stages: on run 29's route its detailed route stopped with DRT-1231 (runs/eco_rounds.rst).
-$(RUN_DIR)/eco_route.stamp: flow/scripts/eco_route.tcl flow/scripts/eco_parasitics.tcl $(ECO_VIEW) $(RUN_DIR)/5_2_route.odb FORCE
+# Cells added where no swap helps, routed with every other wire held (eco_route.tcl), on the swapped database
+$(RUN_DIR)/eco_route.stamp: flow/scripts/eco_route.tcl flow/scripts/eco_route_drt.tcl flow/scripts/eco_route_report.tcl $(ECO_VIEW) $(RUN_DIR)/5_3_eco.odb FORCE
 	$(stamp)
-$(RUN_DIR)/5_3_eco_route.odb: $(RUN_DIR)/eco_route.stamp
-	$(call stage,flow/scripts/eco_parasitics.tcl)
-	$(call stage,flow/scripts/eco_route.tcl)
+$(RUN_DIR)/5_4_eco_route.odb: $(RUN_DIR)/eco_route.stamp
+	$(call stage,flow/scripts/eco_route.tcl,$(ECO_ROUTE_THREADS))
+	$(call stage,flow/scripts/eco_route_drt.tcl,$(ECO_ROUTE_THREADS))
+	$(call stage,flow/scripts/eco_route_report.tcl,$(ECO_ROUTE_THREADS))
 
-# FINAL_DB=5_2_route.odb takes the detailed route to the final stage without the ECO.
-FINAL_DB ?= 5_3_eco.odb
+# FINAL_DB=5_2_route.odb takes the detailed route to the final stage without the ECO, and
+# FINAL_DB=5_3_eco.odb with the swaps only.
+FINAL_DB ?= 5_4_eco_route.odb
 export FINAL_DB
 $(RUN_DIR)/final.stamp: flow/scripts/final.tcl flow/scripts/cut_rc.tcl flow/scripts/layer_rc.tcl $(SDC) $(RUN_DIR)/$(FINAL_DB) FORCE
 	$(stamp)
@@ -150,7 +151,7 @@ $(RUN_DIR)/6_final.gds: $(RUN_DIR)/6_final.odb
 
 grt: $(RUN_DIR)/5_1_grt.odb
 route: $(RUN_DIR)/5_2_route.odb
-eco-route: $(RUN_DIR)/5_3_eco_route.odb
+eco-route: $(RUN_DIR)/5_4_eco_route.odb
 eco: $(RUN_DIR)/5_3_eco.odb
 final: $(RUN_DIR)/6_final.odb
 gds: $(RUN_DIR)/6_final.gds

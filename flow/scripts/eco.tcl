@@ -5,9 +5,7 @@
 # the drivers of slew misses, LVT on failing hold paths, each only where the other check keeps a
 # margin. The stage fails if any cell was added, moved or changed outline.
 #
-# Misses that no swap can mend need cells added and routed (eco_route.tcl, outside the chain of
-# stages): on run 29's route the router's incremental pass covered the whole die at the memory of a
-# full route and stopped with DRT-1231 on a pin that the ECO had not touched (runs/eco_rounds.rst).
+# Misses that no swap can mend get cells added and routed in the next stage (eco_route.tcl).
 set ::eco_db $::env(RUN_DIR)/5_2_route.odb
 set ::eco_spef $::env(RUN_DIR)/5_2_route.spef
 set ::eco_report $::env(RUN_DIR)/5_3_eco.txt
