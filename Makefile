@@ -91,7 +91,15 @@ $(RUN_DIR)/2_5_scan.odb: $(RUN_DIR)/scan.stamp
 floorplan: $(RUN_DIR)/2_5_scan.odb
 
 # Global placement through the placed report
-$(RUN_DIR)/place.stamp: flow/scripts/global_place.tcl flow/scripts/layer_rc.tcl flow/scripts/views.tcl $(SDC) $(RUN_DIR)/2_5_scan.odb FORCE
+# CI places with PLACE_TIMING_DRIVEN=0. The mode is a file in the placement's stamp, so that a build
+# folder placed one way is placed again for the other.
+PLACE_TIMING_DRIVEN ?= 1
+export PLACE_TIMING_DRIVEN
+$(RUN_DIR)/place_mode.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo "PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(RUN_DIR)/place.stamp: flow/scripts/global_place.tcl flow/scripts/layer_rc.tcl flow/scripts/views.tcl $(SDC) $(RUN_DIR)/2_5_scan.odb $(RUN_DIR)/place_mode.txt FORCE
 	$(stamp)
 $(RUN_DIR)/3_place.odb: $(RUN_DIR)/place.stamp
 	$(call stage,flow/scripts/global_place.tcl)
@@ -219,7 +227,7 @@ ci-function:
 # Inside the flow, the cell checks run beside placement and the placed checks beside one another, as their
 # files allow. The four-state reset runs on the placed netlist, so it follows the flow.
 ci-flow-netlist:
-	$(MAKE) --no-print-directory -j 4 ci-flow
+	$(MAKE) --no-print-directory -j 4 ci-flow PLACE_TIMING_DRIVEN=0
 	$(MAKE) --no-print-directory check-reset-x check-reset-x-bad
 
 # Share of gated flip-flops and of SLVT cells, on the scan-swapped netlist

@@ -12,7 +12,13 @@ read_sdc flow/constraints/func.sdc
 
 set_dont_use $::env(DONT_USE_CELLS)
 
-global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+# CI places without the timing-driven mode, which takes about 22 of the 23 minutes at 8 threads; the
+# checks that CI makes on the placed design do not depend on it.
+if {$::env(PLACE_TIMING_DRIVEN)} {
+  global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+} else {
+  global_placement -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+}
 write_db $run/3_1_global_place.odb
 
 # Scan chains
