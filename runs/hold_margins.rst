@@ -236,3 +236,32 @@ whole run                        49 min 1 s       34 min 24 s
 ================================ ================ ================
 
 Global placement of the 142,000 cells is most of the rest, at 8 threads.
+
+CI placement without the timing-driven mode
+===========================================
+
+Global placement alone (the ``global_placement`` command on
+``2_5_scan.odb`` at 8 threads, in a session of its own) took 63 s without
+``-timing_driven``, against about 22 min 40 s with it in CI's run at
+commit 383c88b. CI now places with ``PLACE_TIMING_DRIVEN=0``, and
+``make signoff`` keeps the timing-driven placement. The mode is a file in
+the placement's stamp, so a build folder placed one way is placed again
+for the other. What CI checks on the placed design (unconstrained
+endpoints and unmatched constraints, macros, supplies, the floorplan and
+scan targets, the early sign-off, the four-state reset on the placed
+netlist) does not depend on the mode. CI's placement is slower to close
+(worst setup -226.4 ps at SS in its summary, against -10.0 ps with the
+timing-driven mode), which CI does not judge.
+
+================================ ================ ================
+part                             commit 383c88b   commit 0c37beb
+================================ ================ ================
+model, cases, lane schedule      15 s             17 s
+function sign-off                396 s            408 s
+flow, placed checks, reset       2,063 s          1,053 s
+================================ ================ ================
+
+The run at the new commit was ``bash .ci/run`` on a fresh clone with an
+empty environment but for ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
+``PYTHON_EXE``, while run 31's routed ECO shared the machine; the flow
+part's placement after the global placement took 9 min there.

@@ -296,9 +296,11 @@ signoff/evm_analyzer.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with its checks and `signoff run --early` on
 the placed database, and the four-state reset check with its bad input.
 The function sign-off, the small checks and the flow run side by side,
-each with its log and time in `build/ci/`. A whole CI run from a fresh
-clone took 34 minutes at commit 383c88b (`runs/hold_margins.rst`, CI
-time), most of it in the timing-driven global placement of 142,000 cells.
+each with its log and time in `build/ci/`. CI places without the
+timing-driven mode (`PLACE_TIMING_DRIVEN=0`), which took about 22 of the
+23 minutes of global placement; `make signoff` keeps it. A whole CI run
+from a fresh clone took 17 min 33 s at commit 0c37beb, against 34 minutes
+at commit 383c88b (`runs/hold_margins.rst`, CI time).
 
 The layout and its sign-off are built by `make signoff`: the flow through
 GDS with the ECO stage, then the sign-off command with the project's own
