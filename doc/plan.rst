@@ -684,8 +684,16 @@ TT over the factor 0.88 of wire-bound slews), and, for a hold miss at FF,
 the clock cell nearest the capture register that the launching register
 does not share, where every register below it keeps 8 ps of setup and hold.
 On run 29's route it swapped 20 clock drivers for slew and 32 clock cells
-for hold (``runs/eco_rounds.rst``). Routing is not changed, so a slew or hold
-miss that needs a new cell stays for the next route.
+for hold (``runs/eco_rounds.rst``). It changes no wire. The routed ECO
+after it (``flow/scripts/eco_route.tcl``) adds the cells that no swap can
+give: a clock buffer at the centre of register clock pins that still read
+over 68 ps at SS, BUFx2 cells in front of hold endpoints under 3 ps at FF,
+and a BUFx4f at the driver of a net whose far loads still miss the slew
+limit. Its detailed route holds every net more than 2 um from a new cell
+as fixed wiring, so that the rest of the route stays as it was. On run
+30's database it added one cell of each kind for slew and clock and two for
+hold, and took the two register pins of ``u_estimate_buffer.lost`` from
+76.5 to 10.7 ps at SS.
 
 The first tree built this way (run 22, ``runs/unit_clock_tree.rst``) put
 the unit gates at about 218 ps and the registers at a mean of 547 ps, well

@@ -1,9 +1,10 @@
-==============================================================
-ECO on run 29's route: cut resistances, a routed ECO and swaps
-==============================================================
+===============================================================================
+ECO on run 29's route: cut resistances, swaps and a routed ECO with held wiring
+===============================================================================
 
 Run 30 is run 29's detailed route (``runs/hold_margins.rst``) taken through
-a new ECO stage, the final stage and ``make signoff``. The stages before the
+a new ECO stage, the final stage and ``make signoff``; run 31 adds the
+routed ECO with held wiring to the chain. The stages before the
 ECO are run 29's and were not run again. The ECO sessions ran in a scratch
 clone of the flow on a hard link of run 29's ``5_2_route.odb``.
 
@@ -25,24 +26,25 @@ looked each cell up in the database by its timing name, and the database
 spells brackets with a backslash, so every cell with a bracket in its name
 was skipped. The procedures now take the instance from the timer.
 
-A routed ECO
-============
+A routed ECO, first form
+========================
 
 Swaps cannot mend the rest of run 29's misses: the worst hold paths run
 from a flop's QN straight into the next flop's SI pin, or through one gate,
 and LVT is the slowest flavour in the library set; the worst slew pin
 (``_144067_/A``, 368.9 ps) is at the far end of a scan flop's QN net, and
-its driver's SLVT twin brings it only to 326.8 ps. ``eco_route.tcl`` adds
-cells for them and routes them:
+its driver's SLVT twin brings it only to 326.8 ps. The first form of
+``eco_route.tcl`` added cells for them on run 29's route, before the swaps,
+and routed them:
 
-* a BUFx4f at the driver of each net whose slew still misses by more than
-  5 ps once its driver has taken its SLVT twin (1 net);
+* a BUFx4f at the driver of each net whose slew still missed by more than
+  5 ps once its driver had taken its SLVT twin (1 net);
 * BUFx2 cells in front of each hold endpoint under 3 ps at FF, one at a
-  time until the endpoint reads 3 ps or has three (27 endpoints, 29
+  time until the endpoint read 3 ps or had three (27 endpoints, 29
   buffers, 3.3 to 15.7 ps before routing);
 * legalization of the 30 new cells with every other cell locked (largest
   move 1.1 um), the wires of the 58 touched nets destroyed, and the global
-  and detailed routers run incrementally.
+  and detailed routers run incrementally, in one session.
 
 A first attempt at 8 threads, with both ECO rounds in one session, was
 stopped at a fifth of the router's first pass (47.4 GB by then) to split
@@ -64,9 +66,99 @@ gen_lane[0].u_tone_lane.round_det[3]$_DFFE_PP_/D does not have access
 point``), a pin of a net that the ECO had not touched, after 1 h 17 min 54 s
 in all and 49.0 GB of resident memory with up to 10 GB in swap. The passes
 did not converge the way run 29's full route did (44,938, 6,237, 4,010,
-137, 8, 0). The stage stays in the repository as ``make eco-route``,
-outside the chain of stages; what caused the spacing faults on untouched
-wiring was not found.
+137, 8, 0).
+
+The router reads a routed database back as wiring of its own, and its
+first three passes then run in its incremental mode over every region of
+the die. A check of the untouched route in a fresh session
+(``drt::check_drc`` over a box of 40 x 40 um at (60, 60) um, 32 s, 9.8 GB)
+found 21 markers there (spacing, end-of-line keep-out, corner spacing and
+one minimum width, each naming one net), which the full route had not
+reported; whether they are faults of the layout or of reading it back was
+not settled (the sign-off DRC passes on the same layout). The whole-die
+check was stopped at 45 GB.
+
+The routed ECO with held wiring
+===============================
+
+The routed ECO now follows the swap ECO (``eco.tcl`` writes
+``5_3_eco.odb``; ``eco_route.tcl``, ``eco_route_drt.tcl`` and
+``eco_route_report.tcl`` write ``5_4_eco_route.odb``, which the final
+stage reads), so that it meets only what the swaps leave:
+
+* slew: the loads of a missing net more than 20 um from its driver go
+  behind a BUFx4f placed at the driver;
+* clock-pin slew: register clock pins over 68 ps at SS are grouped by net,
+  and each group gets a BUFx4f SLVT clock buffer at its centre;
+* hold: BUFx2 cells in front of each endpoint under 3 ps at FF, where the
+  endpoint keeps 25 ps of setup at SS.
+
+The detailed route runs in a session of its own and routes only the
+touched nets. Every routed net with no shape within 2 um of a new cell is
+held: its wiring is copied into special wiring (each segment's drawn box
+with a shape type other than NONE, so that the router adds no end
+extension, and each via at its origin), its own wire is detached, its
+global-route guides are dropped and its pins' preferred access points
+cleared. The router reads special wiring as fixed shapes and rips none of
+it up. After the route the special wiring is removed and each held net
+gets its own wire back, unchanged.
+
+The way there, on run 30's database (``5_3_eco.odb`` of run 30):
+
+=============================================== ===================================
+attempt                                         result
+=============================================== ===================================
+every net held, route in the ECO's session      2 shorts on M2 stayed through
+                                                every pass from the second on;
+                                                stopped by hand
+nets within 2 um of a new cell free             0 violations after 4 passes, then
+                                                signal 11 while the router wrote
+                                                its access points back
+                                                (``dbITerm::setAccessPoint``)
+the same, route in a session of its own         the same crash
+held pins' access points cleared                0 violations, database written
+=============================================== ===================================
+
+The router had read access points from the database for the pins of the
+held nets, skipped those pins in its own pin access, and destroyed the
+database objects behind them when it rewrote their cells' access
+patterns; writing them back then crashed. Without them the pins of held
+nets keep no preferred access point, which no later stage reads. The
+held nets' guides are dropped because the router also reads the guides of
+special nets and stopped on them (DRT-0218, a guide not connected to the
+design).
+
+On run 30's database the routed ECO added four cells, and its view of the
+extracted result (the ECO view, which reads a route as the sign-off
+command does):
+
+================================================ ==============================
+step                                             result
+================================================ ==============================
+slew                                             ``_144067_/A`` (326.8 ps) behind
+                                                 a BUFx4f at the driver of its
+                                                 net
+clock-pin slew                                   ``u_estimate_buffer.lost[0]``
+                                                 and ``lost[1]`` behind a BUFx4f
+                                                 at (100.26, 90.99) um: 10.7 ps
+                                                 at SS after the route, from
+                                                 76.5
+hold                                             one BUFx2 each in front of the
+                                                 two endpoints at -0.8 ps (7.7
+                                                 and 9.7 ps before routing)
+rerouted nets                                    8, and 673 nets free near the
+                                                 new cells
+held                                             166,772 nets, 3,032,526 shapes
+detailed route                                   75, 23, 23, 0 violations in 4
+                                                 passes, 8 min at 12 threads,
+                                                 23.0 GB peak
+after                                            setup +3.6 ps at SS, hold +0.3
+                                                 ps at SS and +3.1 ps at FF, no
+                                                 slew or capacitance miss
+================================================ ==============================
+
+The placement session took 2 min 19 s (6.1 GB), the route session 12 min
+(23.6 GB), the report session about 4 min.
 
 The swap ECO
 ============
@@ -174,3 +266,43 @@ way is to close them before the route: a larger hold margin in global
 route on the endpoints of the tone lanes, a fanout or length limit on
 scan-flop output nets, and a slew target on that clock net in the tree
 stage; each costs a new route of about two hours.
+
+Run 31: the routed ECO in the chain, and sign-off
+=================================================
+
+Run 31 is ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` of commit
+a4656f6 in a fresh clone whose build folder held run 29's stages through
+the detailed route (hard links; their content stamps matched, so none ran
+again). The call ran the swap ECO, the routed ECO, the final stage, the
+GDS, the sign-off command, the own checks and the hand-off views, from
+14:37 to 16:12. The swap ECO's ``5_3_eco.odb`` came out byte for byte as
+run 30's, and the routed ECO's ``5_4_eco_route.odb`` as the one of the
+trial on run 30's database.
+
+The sign-off command's verdict is ``SIGNOFF PASS``: 27 checks pass, and
+lock, frozen, antenna, rebuilt, levels, faults and record have nothing to
+judge in this call.
+
+=============== =============================================== ===============================
+check           run 31                                          run 30
+=============== =============================================== ===============================
+setup (func)    +3.6 ps at SS, +154.8 at TT, +232.0 at FF        +3.6 / +153.8 / +231.9 ps
+hold (func)     +0.3 ps at SS, +4.0 at TT, +3.1 at FF            +0.3 / +4.0 / -0.8 ps
+max slew        316.0 ps at SS (``_269640_/ENA``, limit 320)     326.8 ps
+clock-pin slew  53.5 ps at TT, no register pin over 60           69.4 ps on 2 pins
+port registers  27.4 ps from the mean at SS (limit 47.05)        27.4 ps
+IR drop         0.56% VDD, 0.72% VSS                             the same
+=============== =============================================== ===============================
+
+The own checks pass but the clock check: reset-x, scan (nine chains), the
+power ratios, cells and floorplan each pass and fail on their bad inputs,
+and the hand-off views were written. ``check-clock-ports`` fails on
+clock-pin slew at TT at a clock gate (71.4 ps at ``_269640_/CLK``) and at
+the SRAMs (182.2 ps at estimate SRAM bank 1), as in run 30; its register
+pins read 53.5 ps and its port registers 27.4 ps from the mean at SS.
+
+Hold has 0.3 ps to spare at SS, at ``u_estimate_buffer.write_data[59]``,
+and max slew 4 ps at the enable of the clock gate ``_269640_``. Both are
+exact in the ECO's view, which reads the route as the sign-off command
+does, and the flow repeats them: every stage after placement runs at a
+pinned thread count.

@@ -11,74 +11,63 @@ chip carries 20 of them.
 
 ![routed block](runs/evm_analyzer_route.png)
 
-The picture is the routed block of run 30 (`runs/eco_rounds.rst`), drawn
+The picture is the routed block of run 31 (`runs/eco_rounds.rst`), drawn
 by `scripts/layout_picture.tcl` as `make layout-picture` does: the eight
 SRAMs in one row along the north edge as facing pairs, the logic band
 below, stream ports west, results east, APB, clocks and scan south.
 
-The block is **not signed off**. Run 30 is run 29's detailed route (the
+The sign-off command gives `SIGNOFF PASS` on run 31, with 27 checks
+passed. The block is not signed off yet, since that takes one `make
+signoff` from a clean checkout with every own check passing: run 31 was
+built in stages, and the own clock check misses clock-pin slew at one
+clock gate (71.4 ps at TT) and at the SRAM clock pins (182.2 ps). Run 31
+is `make signoff` of commit a4656f6 on run 29's detailed route (the
 three-level clock structure: a short tree from `clk` to one gate per unit
 and to an always-on gate, and below each of those a branch with the
-unit's register-enable and SRAM gates) taken through the ECO stage, the
-final stage and `make signoff` of commit 652f970. The stages before the
-ECO are run 29's (run 26's placement of commit 0ed90ca, the clock tree,
-global and detailed route of commit c970049) and were not run again. The
-sign-off command's verdict is `SIGNOFF OPEN`: every check passes but
-three, each of which stands in `signoff/pending` with its figure:
-
-* hold at FF: -0.8 ps on 2 of 46,098 endpoints in one tone lane;
-* max slew at SS: 326.8 ps on one pin, `_144067_/A`, at the far end of a
-  scan flop's output net (limit 320);
-* clock-pin slew at TT: 69.4 ps on 2 register pins,
-  `u_estimate_buffer.lost[0]` (limit 60).
-
-Setup is met at every corner (+3.6 ps at SS). The ECO stage now reads
-extraction with the platform's cut resistances, with which its view read
-sign-off's figures on run 29's route, and mends hold partly by the capture
-clock; a routed ECO for the last misses stopped in its detailed route
-(`runs/eco_rounds.rst`). The idle and quarter-load power ratios are met:
-12.4% and 34.2% of full-load standard-cell power. Of the own checks, the
-clock check misses clock-pin slew at registers, clock gates and SRAM pins,
-and the others pass; the scan flush could not run in the `make signoff`
-call for lack of a model of the SLVT clock gate, and passed when run again
-on the same netlist with the models of commit f32f361. Run 17 (the frozen
-RTL with one clock tree to every gate, `runs/one_call.rst`) remains the
-last layout built from a fresh clone in one `make signoff` call.
+unit's register-enable and SRAM gates). The stages before the ECO are run
+29's (run 26's placement of commit 0ed90ca, the clock tree, global and
+detailed route of commit c970049) and were not run again, since their
+content stamps matched. The call ran the swap ECO, the routed ECO, the
+final stage, the GDS, the sign-off command, the own checks and the
+hand-off views. Setup is met with 3.6 ps to spare at SS and hold with
+0.3 ps at SS. Run 17 (`runs/one_call.rst`) remains the last layout built
+from a fresh clone in one `make signoff` call.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `signoff-30` is run 30
+Figures come from the runs named in the last column. `signoff-31` is run 31
 (`runs/eco_rounds.rst`): run 29's detailed route (run 26's placement of
 commit 0ed90ca, built from a clone into an empty build folder, and the
 clock tree stage, global and detailed route of commit c970049,
-`runs/hold_margins.rst`), then the ECO stage, the final stage and `make
-signoff THREADS=12 SIGNOFF_ARGS=--record` of commit 652f970, whose flow
-inputs before the ECO equal c970049's; `runs/signoff.csv` holds its
-figures. `signoff-17` is run 17 (`runs/one_call.rst`), the frozen RTL in
-one `make signoff` call from a fresh clone at commit b2cad97.
+`runs/hold_margins.rst`), then the swap ECO, the routed ECO, the final
+stage and `make signoff THREADS=12 SIGNOFF_ARGS=--record` of commit
+a4656f6, whose flow inputs before the ECO equal c970049's;
+`runs/signoff.csv` holds its figures. `signoff-17` is run 17
+(`runs/one_call.rst`), the frozen RTL in one `make signoff` call from a
+fresh clone at commit b2cad97.
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass, on the synthesised and the final netlist | met | signoff-30 |
-| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | signoff-30 |
-| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | signoff-30 |
-| RTL line and branch coverage | at least 90% | 98.8% lines, 98.3% branches | met | signoff-30 |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 | met | signoff-30 |
-| logic cells | at most 150,000 | 142,418 (148,945 from synthesis with buffers and ties) | met | signoff-30 |
-| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed | met | signoff-30 |
-| setup at SS, 5% OCV | slack >= 0 | +3.6 ps in func (TT +153.8, FF +231.9); shift +3.30 ns | met | signoff-30 |
-| hold at FF | slack >= 0 | -0.8 ps on 2 of 46,098 endpoints in `gen_lane[1].u_tone_lane`; SS +0.3 ps, TT +4.0 ps | missed | signoff-30 |
-| max slew and capacitance | Liberty and SDC limits | slew 326.8 ps at SS on one pin, `_144067_/A` (limit 320); capacitance 18.47 fF (limit 23.04) | missed | signoff-30 |
-| clock-pin slew at typical | at most 60 ps | 69.4 ps on 2 of 21,978 register pins (`u_estimate_buffer.lost[0]`) | missed | signoff-30 |
-| port registers near the clock's mean | within 47.05 ps | 27.4 ps at SS, 24.6 ps at TT, 22.9 ps at FF, none of 481 over | met | signoff-30 |
-| SLVT share of cells | at most 32% | 8.4% | met | signoff-30 |
-| flops behind clock gates | at least 90% | 99.6% | met | signoff-30 |
-| idle and quarter-load power | at most 15% and 40% of full load | 12.4% and 34.2% of 12.970 mW | met | signoff-30 |
-| static IR drop per rail | at most 3% | 0.56% VDD, 0.72% VSS | met | signoff-30 |
-| DRC | clean | clean, 258 rules | met | signoff-30 |
-| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | signoff-30 |
-| equivalence, synthesis to layout | proved | proved, 21,990 registers | met | signoff-30 |
-| RTL to final netlist | proved | all 22,072 registers, 217 outputs and 1,750 macro inputs proved | met | signoff-30 |
+| every output bit-exact to the model | all twelve runs | 12 of 12 pass, on the synthesised and the final netlist | met | signoff-31 |
+| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | signoff-31 |
+| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | signoff-31 |
+| RTL line and branch coverage | at least 90% | 98.8% lines, 98.3% branches | met | signoff-31 |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 | met | signoff-31 |
+| logic cells | at most 150,000 | 142,418 (148,945 from synthesis with buffers and ties) | met | signoff-31 |
+| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed | met | signoff-31 |
+| setup at SS, 5% OCV | slack >= 0 | +3.6 ps in func (TT +154.8, FF +232.0); shift +3.30 ns | met | signoff-31 |
+| hold at every corner | slack >= 0 | +3.1 ps at FF, +0.3 ps at SS, +4.0 ps at TT | met | signoff-31 |
+| max slew and capacitance | Liberty and SDC limits | slew 316.0 ps at SS (limit 320); capacitance 18.47 fF (limit 23.04) | met | signoff-31 |
+| clock-pin slew at typical | at most 60 ps | 53.5 ps at the 21,978 register pins; 71.4 ps at one clock gate and 182.2 ps at the SRAM clock pins (own check) | met at registers, missed at a gate and the SRAMs | signoff-31 |
+| port registers near the clock's mean | within 47.05 ps | 27.4 ps at SS, 24.6 ps at TT, 22.9 ps at FF, none of 481 over | met | signoff-31 |
+| SLVT share of cells | at most 32% | 8.4% | met | signoff-31 |
+| flops behind clock gates | at least 90% | 99.6% | met | signoff-31 |
+| idle and quarter-load power | at most 15% and 40% of full load | 12.4% and 34.2% of 12.970 mW | met | signoff-31 |
+| static IR drop per rail | at most 3% | 0.56% VDD, 0.72% VSS | met | signoff-31 |
+| DRC | clean | clean, 258 rules | met | signoff-31 |
+| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | signoff-31 |
+| equivalence, synthesis to layout | proved | proved, 21,990 registers | met | signoff-31 |
+| RTL to final netlist | proved | all 22,072 registers, 217 outputs and 1,750 macro inputs proved | met | signoff-31 |
 
 ## Status
 
@@ -87,8 +76,8 @@ enables. From here an RTL change needs a reason from a report, a
 review or a failing test. The outline is fixed with it in
 `flow/scripts/floorplan.tcl`: die 384.48 x 192.24 um (73,912 um2), core
 375.84 x 187.92 um (70,628 um2). The layout figures in the table are of
-run 30, run 29's route of the three-level clock structure after the ECO; the
-RTL changed after freeze for that structure, with the power-ratio check of
+run 31, run 29's route of the three-level clock structure after both ECO
+stages; the RTL changed after freeze for that structure, with the power-ratio check of
 run 17 as its reason.
 
 Closed at this commit:
@@ -122,7 +111,7 @@ Closed at this commit:
   LVS, IR drop, max slew and capacitance, power, corners, parasitics, SDC,
   constraints, exceptions, crossings, structure, equivalence from synthesis
   to layout, size, gatesim, bench, coverage and mutants passed there.
-  `runs/signoff.csv` now holds run 30's figures for the record check.
+  `runs/signoff.csv` now holds run 31's figures for the record check.
 * The clock gate balancing steps up the tree buffers that feed its balance
   buffers (commit 3a3b35c); in run 17 the ungated registers sit at 384 ps
   at SS instead of 451, and setup at SS went from -88.3 to -31.0 ps. Global
@@ -134,16 +123,32 @@ Closed at this commit:
   the clock-pin slew bound, on failing setup paths and on drivers of slew
   misses, SLVT on the clock cells that only the capture register of a hold
   miss uses, where the registers below keep 8 ps of setup and hold, and
-  LVT on failing hold paths. On run 29's route (run 30) it swapped 346
-  cells and took setup from -47.0 to +3.6 ps, hold from -9.5 to -0.8 ps and
-  slew misses from 8 to 1 (`runs/eco_rounds.rst`).
+  LVT on failing hold paths. On run 29's route (runs 30 and 31) it swapped
+  346 cells and took setup from -47.0 to +3.6 ps, hold from -9.5 to -0.8 ps
+  and slew misses from 8 to 1 (`runs/eco_rounds.rst`).
+* The routed ECO (`flow/scripts/eco_route.tcl`, `eco_route_drt.tcl` and
+  `eco_route_report.tcl`) follows the swaps in the chain and adds what no
+  swap can give: a clock buffer at the centre of register clock pins over
+  68 ps at SS, BUFx2 cells in front of hold endpoints under 3 ps at FF, and
+  a BUFx4f at the driver of a net whose far loads miss the slew limit. Its
+  detailed route runs in a session of its own and holds every net more than
+  2 um from a new cell as fixed special wiring, then gives each its own wire
+  back. On run 31 it added four cells, routed 8 nets clean in four passes
+  (8 min, 23 GB) and took hold to +0.3 ps, the slew pin under the limit and
+  the two clock pins of `u_estimate_buffer.lost` from 76.5 to 10.7 ps at SS.
+  The first form, an incremental route of the whole die, stopped with
+  DRT-1231 after 78 minutes at 49 GB (`runs/eco_rounds.rst`).
+* The stages after placement run at pinned thread counts (the Makefile's
+  `*_THREADS`), the counts of run 29's tree, global and detailed route and
+  of run 30's ECO, so that `make signoff` at any `THREADS` repeats them; run
+  31's swap ECO gave run 30's database byte for byte.
 * Extraction in the ECO, final and hand-off stages uses the platform's cut
   resistances (`flow/scripts/cut_rc.tcl`), which the technology LEF lacks;
   with them the ECO's view of run 29's route read setup -47.0 ps and hold
   -9.5 ps, as the sign-off command did, where it had read -42.2 and -7.7.
 * The own clock check's port-register part leaves the scan and reset
   controls out of its sources and finds the sign-off command's 481 port
-  registers (at most 27.4 ps from the mean at SS on run 30).
+  registers (at most 27.4 ps from the mean at SS on run 31).
 * The project's own checks, each seen to fail on a bad input by its `-bad`
   target: floorplan and starting utilization (`check-floorplan`), gated
   flops and SLVT share (`check-cells`), the four-state reset run in Icarus
@@ -151,14 +156,15 @@ Closed at this commit:
   the idle and quarter-load power ratios (`check-power-ratios`) and the
   clock check at the port registers (`check-clock-ports`). `make signoff`
   runs the sign-off command and all of these on the final layout. On run
-  30 the reset, scan, power, cell and floorplan checks pass and the clock
-  check fails on clock-pin slew. The scan flush could not run at first on
+  31 the reset, scan, power, cell and floorplan checks pass and the clock
+  check fails on clock-pin slew at a clock gate and the SRAMs. The scan flush could not run at first on
   run 15, because the clock tree stage then used ICGx2 to ICGx5, and again
   on run 30, whose ECO gives clock gates their SLVT twin, for lack of
   simulation models; `tb/cells/` has them now, and each time the flush and
   its bad input were run again on the same netlist.
 * CI runs coverage in the function sign-off (`lock,design,bench,coverage,mutants`)
-  and the four-state reset check.
+  and the four-state reset check, in 17 min 33 s from a fresh clone at
+  commit 0c37beb, with the placement's timing-driven mode off in CI.
 * The reset and commit crossing changed after run 17 (design review rows 22
   and 23): the tone input waits 61 cycles after a core reset, and the core
   takes a committed set only while it sees the APB side out of reset. The
@@ -195,29 +201,14 @@ Closed at this commit:
   hand-off views with the layout and with sign-off timing (`make
   compare-views`), on run 17's views.
 
-Open, each with its figure in `signoff/pending`:
+Open (the own clock check has its row in `signoff/pending`):
 
-* Hold at FF: -0.8 ps on 2 endpoints inside `gen_lane[1].u_tone_lane`
-  (run 30): a flop's QN into the next flop's D through one gate, and a
-  flop's QN straight into a scan input. LVT is the slowest flavour in the
-  library set, and the capture-clock swaps stopped at the 8 ps guard.
-  Global route kept 15 ps on its estimate, and the route took up to
-  24.5 ps off these endpoints (run 29).
-* Max slew at SS: 326.8 ps on `_144067_/A` (limit 320, run 30), at the far
-  end of the QN net of `u_grid_buffer.write_data[156]`, whose driver is
-  SLVT already.
-* Clock-pin slew at TT: 69.4 ps on 2 register pins (limit 60, run 30); the
-  slew is wire-bound (76.5 ps at SS). The ECO gave 20 clock drivers their
-  SLVT twin, and these pins went from 71.2 to 69.4 ps.
-* All three need a cell added and routed. The routed ECO
-  (`flow/scripts/eco_route.tcl`, `make eco-route`, outside the chain of
-  stages) puts BUFx2 cells in front of the hold endpoints and a BUFx4f at
-  the slew net's driver, but on run 29's route its incremental detailed
-  route covered the whole die at 49 GB, reported 2,737 and then 2,603
-  violations on wiring it had not touched, and stopped with DRT-1231 after
-  78 minutes (`runs/eco_rounds.rst`). The cause of those violations was not
-  found.
-* SRAM clock-pin slew: 182.2 ps at TT on estimate SRAM bank 1 (run 30),
+* Clock-pin slew at TT at one clock gate: 71.4 ps at `_269640_/CLK` (run
+  31), which the own clock check misses; the sign-off command judges the
+  register pins, which pass at 53.5 ps. The routed ECO buffers register
+  clock pins only, since a buffer ahead of a gate delays its whole branch
+  against the rest of the tree.
+* SRAM clock-pin slew: 182.2 ps at TT on estimate SRAM bank 1 (run 31),
   which the own clock check misses. The wide-wire rule of global route
   covers M5 to M7, and the router ran the 82 um vertical run on M3 at
   minimum width; that is the third try, after two with rows at the channel
@@ -226,13 +217,20 @@ Open, each with its figure in `signoff/pending`:
   run 29's route estimate SRAM bank 2 was clocked 198 ps ahead of its
   launching register at SS, since about 63 ps of its path is wire, which
   does not slow down with the corner. Setup at those inputs is met after
-  the ECO's swaps (+3.6 ps), with little to spare.
+  the ECO's swaps (+3.6 ps in run 31), with little to spare.
 * The clock tree is over its latency budget: the registers sit at 486 ps at
   SS against about 250 (485.8 ps in run 30), and global route left 11,296
   hold buffers (run 29).
+* Thin margins in run 31: hold has 0.3 ps to spare at SS (at
+  `u_estimate_buffer.write_data[59]`) and max slew 4 ps (316.0 ps at the
+  enable of the clock gate `_269640_`). Both read the same in the ECO's
+  view and in the sign-off command, and the pinned thread counts repeat
+  them, but any change before the route moves them.
 * Release: no layout of the current flow has been built in one `make
-  signoff` call from a fresh clone; run 30 was built in stages from run
-  26's placement and run 29's route.
+  signoff` call from a fresh clone into an empty build folder; run 31 was
+  built in stages from run 26's placement and run 29's route. Such a call
+  takes about 5 h 20 min at the pinned thread counts (run 29's stages and
+  run 31).
 * Area. The plan budgeted about 52,000 cells; the block has 142,418 logic
   cells, within the limit of 150,000 but 2.7 times the plan
   (`runs/first_synthesis.rst`, run 29).
