@@ -17,10 +17,12 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_H
 OPENROAD_ENV := RUN_DIR=$(RUN_DIR) DONT_USE_CELLS='$(DONT_USE)' QT_QPA_PLATFORM=offscreen
 OPENROAD := $(OPENROAD_ENV) openroad -no_init -exit -threads $(THREADS)
 
-# Thread counts pinned for the stages after placement, since a stage repeats exactly at a fixed count
-# and its threads may change its result: the counts at which run 29 built its tree and global route (10)
-# and its detailed route (12), and run 30 its ECO (4). Synthesis, the floorplan and placement gave the
-# same databases at 8 and 10 threads (CI and run 29), and take THREADS.
+# Thread counts pinned for every stage after synthesis, since a stage repeats exactly at a fixed count
+# and its threads may change its result: at 8 threads placement flipped one cell that it left unflipped
+# at 10. These are the counts at which run 29 built its floorplan (8), the other floorplan stages,
+# placement, tree and global route (10) and its detailed route (12), and run 30 its ECO (4).
+FLOORPLAN_THREADS := 8
+PLACE_THREADS := 10
 CTS_THREADS := 10
 GRT_THREADS := 10
 DRT_THREADS := 12
@@ -66,27 +68,27 @@ synth: $(RUN_DIR)/1_synth.v
 $(RUN_DIR)/floorplan.stamp: flow/scripts/floorplan.tcl $(RUN_DIR)/1_synth.v FORCE
 	$(stamp)
 $(RUN_DIR)/2_1_floorplan.odb: $(RUN_DIR)/floorplan.stamp
-	$(call stage,flow/scripts/floorplan.tcl)
+	$(call stage,flow/scripts/floorplan.tcl,$(FLOORPLAN_THREADS))
 
 $(RUN_DIR)/macros.stamp: flow/scripts/macros.tcl $(RUN_DIR)/2_1_floorplan.odb FORCE
 	$(stamp)
 $(RUN_DIR)/2_2_macros.odb: $(RUN_DIR)/macros.stamp
-	$(call stage,flow/scripts/macros.tcl)
+	$(call stage,flow/scripts/macros.tcl,$(PLACE_THREADS))
 
 $(RUN_DIR)/pins.stamp: flow/scripts/pins.tcl $(RUN_DIR)/2_2_macros.odb FORCE
 	$(stamp)
 $(RUN_DIR)/2_3_pins.odb: $(RUN_DIR)/pins.stamp
-	$(call stage,flow/scripts/pins.tcl)
+	$(call stage,flow/scripts/pins.tcl,$(PLACE_THREADS))
 
 $(RUN_DIR)/pdn.stamp: flow/scripts/pdn.tcl $(RUN_DIR)/2_3_pins.odb FORCE
 	$(stamp)
 $(RUN_DIR)/2_4_pdn.odb: $(RUN_DIR)/pdn.stamp
-	$(call stage,flow/scripts/pdn.tcl)
+	$(call stage,flow/scripts/pdn.tcl,$(PLACE_THREADS))
 
 $(RUN_DIR)/scan.stamp: flow/scripts/scan_swap.tcl $(RUN_DIR)/2_4_pdn.odb FORCE
 	$(stamp)
 $(RUN_DIR)/2_5_scan.odb: $(RUN_DIR)/scan.stamp
-	$(call stage,flow/scripts/scan_swap.tcl)
+	$(call stage,flow/scripts/scan_swap.tcl,$(PLACE_THREADS))
 
 floorplan: $(RUN_DIR)/2_5_scan.odb
 
@@ -102,7 +104,7 @@ $(RUN_DIR)/place_mode.txt: FORCE
 $(RUN_DIR)/place.stamp: flow/scripts/global_place.tcl flow/scripts/layer_rc.tcl flow/scripts/views.tcl $(SDC) $(RUN_DIR)/2_5_scan.odb $(RUN_DIR)/place_mode.txt FORCE
 	$(stamp)
 $(RUN_DIR)/3_place.odb: $(RUN_DIR)/place.stamp
-	$(call stage,flow/scripts/global_place.tcl)
+	$(call stage,flow/scripts/global_place.tcl,$(PLACE_THREADS))
 
 place: $(RUN_DIR)/3_place.odb
 
