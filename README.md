@@ -138,10 +138,12 @@ Closed at this commit:
   the two clock pins of `u_estimate_buffer.lost` from 76.5 to 10.7 ps at SS.
   The first form, an incremental route of the whole die, stopped with
   DRT-1231 after 78 minutes at 49 GB (`runs/eco_rounds.rst`).
-* The stages after placement run at pinned thread counts (the Makefile's
-  `*_THREADS`), the counts of run 29's tree, global and detailed route and
-  of run 30's ECO, so that `make signoff` at any `THREADS` repeats them; run
-  31's swap ECO gave run 30's database byte for byte.
+* Every stage after synthesis runs at a pinned thread count (the
+  Makefile's `*_THREADS`), the counts at which run 29 built its floorplan,
+  placement, tree, global and detailed route and run 30 its ECO, so that
+  `make signoff` at any `THREADS` repeats them. Placement at 8 threads had
+  flipped one cell against run 29's at 10; run 31's swap ECO gave run 30's
+  database byte for byte.
 * Extraction in the ECO, final and hand-off stages uses the platform's cut
   resistances (`flow/scripts/cut_rc.tcl`), which the technology LEF lacks;
   with them the ECO's view of run 29's route read setup -47.0 ps and hold
