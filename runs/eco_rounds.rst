@@ -304,5 +304,7 @@ pins read 53.5 ps and its port registers 27.4 ps from the mean at SS.
 Hold has 0.3 ps to spare at SS, at ``u_estimate_buffer.write_data[59]``,
 and max slew 4 ps at the enable of the clock gate ``_269640_``. Both are
 exact in the ECO's view, which reads the route as the sign-off command
-does, and the flow repeats them: every stage after placement runs at a
-pinned thread count.
+does, and the flow repeats them: every stage after synthesis runs at a
+pinned thread count. Placement run again at 10 threads on run 29's
+``2_5_scan.odb`` gave run 29's ``3_place.odb`` byte for byte, where CI's
+at 8 threads had flipped one cell (``_206750_``, FS for S).

@@ -142,8 +142,9 @@ Closed at this commit:
   Makefile's `*_THREADS`), the counts at which run 29 built its floorplan,
   placement, tree, global and detailed route and run 30 its ECO, so that
   `make signoff` at any `THREADS` repeats them. Placement at 8 threads had
-  flipped one cell against run 29's at 10; run 31's swap ECO gave run 30's
-  database byte for byte.
+  flipped one cell against run 29's at 10, and placement at 10 threads from
+  run 29's scan-swapped database gave run 29's `3_place.odb` byte for byte,
+  as run 31's swap ECO gave run 30's database.
 * Extraction in the ECO, final and hand-off stages uses the platform's cut
   resistances (`flow/scripts/cut_rc.tcl`), which the technology LEF lacks;
   with them the ECO's view of run 29's route read setup -47.0 ps and hold
