@@ -312,18 +312,24 @@ at 8 threads had flipped one cell (``_206750_``, FS for S).
 ``make compare-views`` on run 31's hand-off views: the GDS, the netlist
 and the SPEF of each corner equal their sources, and the LEF abstract has
 all 570 pins of the database with the same layers and rectangles and
-covers every layer that the block uses. ``compare-liberty`` fails with 30
-failures: the Liberty models have no arc at all for 214 inputs
+covers every layer that the block uses. ``compare-liberty`` first failed
+with 30 failures: the Liberty models had no arc at all for 214 inputs
 (``tone_data``, ``tone_slot``, ``tone_symbol``, ``tone_index``,
 ``scan_in[0]``, ``scan_in[2]`` and ``rst_n``), where run 17's lacked only
 ``scan_en`` and ``scan_mode``. In the model's timing session,
-``report_checks -from tone_data[0]`` finds no path, and neither does
+``report_checks -from tone_data[0]`` found no path, and neither did
 ``report_checks -through`` the enable of the clock gate ``_269798_``,
 which clocks the tone input's port registers and is enabled from
-``tone_valid``; the clock reaches the registers. The sign-off command
-times the same paths (tone stream setup +94.7 ps at SS) with its own copy
-of the kit's sequential Liberty, in which the ICG cells' clock arc has no
-``when`` condition on ``ENA`` and ``SE``; the hand-off session reads the
-kit's Liberty as it is. The mend is not made yet. The arcs that the models
-do have follow the sign-off within the clock driver and the OCV, as in run
-17 (``doc/integration.rst``).
+``tone_valid``. The kit's ICG cells condition their clock arc on ``ENA``
+and ``SE`` (``when : "(ENA) + (!ENA * SE)"``); with a session that read a
+copy of the sequential Liberty without that condition, the same query
+found the paths (``_269798_/ENA`` at +128.5 ps at SS). ``handoff.tcl`` now
+writes such a copy at run time for the model and SDC sessions. With it,
+the models of run 31's layout have arcs for every input but ``scan_en``
+and ``scan_mode``, and ``compare-liberty`` compares 186 arcs with no
+failure; its bad input still fails as it should.
+
+The flow's own timing view still reads the kit's ICG Liberty as it is,
+so it has not timed or repaired those paths since the three-level clock
+structure went in; the sign-off command, which times them with its own
+copy, passes them in run 31.

@@ -47,9 +47,28 @@ if {$part eq "views"} {
 set corner $::env(CORNER)
 set process [dict get {slow SS typical TT fast FF} $corner]
 suppress_message STA 1212
+
+# The kit's ICG cells condition their clock arc on ENA and SE. With that condition the timer found
+# no path into the registers behind a gate enabled from an input, such as the tone input's port
+# registers, and run 31's models had no arc for 214 inputs. The session reads a run-time copy of
+# the sequential Liberty without the condition.
+set liberty_copies [file join [file dirname $out] handoff_liberty]
+file mkdir $liberty_copies
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*] 0]
+    set lib [lindex [glob $asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*] 0]
+    if {$group eq "SEQ"} {
+      set text [exec zcat -f $lib]
+      set conditions [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+      if {$conditions == 0} {
+        error "[file tail $lib] has no ICG clock arc condition to take out"
+      }
+      set lib $liberty_copies/asap7sc7p5t_SEQ_${vt}_${process}.lib
+      set copy [open $lib w]
+      puts -nonewline $copy $text
+      close $copy
+    }
+    read_liberty $lib
   }
 }
 foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_64x256} {

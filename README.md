@@ -203,10 +203,14 @@ Closed at this commit:
 * Integration notes (`doc/integration.rst`) and comparisons of the
   hand-off views with the layout and with sign-off timing (`make
   compare-views`), on run 31's views. The GDS, netlist and SPEF copies
-  equal their sources and the LEF abstract matches the layout's pins and
-  layers; the timing models fail (below). The slack of each port interface
-  comes from `scripts/interface_slack.py`, which gives run 17's published
-  table again from its sign-off folder.
+  equal their sources, the LEF abstract matches the layout's pins and
+  layers, and the timing models' 186 compared arcs follow the sign-off
+  timing within the clock driver and the OCV. The model sessions read a
+  run-time copy of the kit's sequential Liberty without the ICG clock arc's
+  condition on the enables: with it, the models had no arc for 214 inputs,
+  the tone stream's among them. The slack of each port interface comes
+  from `scripts/interface_slack.py`, which gives run 17's published table
+  again from its sign-off folder.
 
 Open (the own clock check has its row in `signoff/pending`):
 
@@ -215,15 +219,12 @@ Open (the own clock check has its row in `signoff/pending`):
   register pins, which pass at 53.5 ps. The routed ECO buffers register
   clock pins only, since a buffer ahead of a gate delays its whole branch
   against the rest of the tree.
-* Timing models of the hand-off: run 31's Liberty models have no arc for
-  214 inputs (`tone_data`, `tone_slot`, `tone_symbol`, `tone_index`,
-  `scan_in[0]`, `scan_in[2]` and `rst_n`), which run 17's had, so `make
-  compare-views` fails in `compare-liberty`. The tone input's port
-  registers are clocked through a clock gate enabled from `tone_valid`,
-  and the model's timing session, with the kit's ICG Liberty and its
-  conditioned clock arc, finds no path into them, while the sign-off
-  command times them (+94.7 ps of setup at SS). No cause was found for
-  `rst_n`.
+* The flow's own timing view reads the kit's ICG Liberty as it is, so it
+  finds no path into registers behind a clock gate enabled from an input
+  (the tone input's port registers), which the sign-off command times
+  with the condition taken out. The flow repairs none of those paths; in
+  run 31 the tone stream's inputs pass sign-off with 94.7 ps of setup at
+  SS and 22.9 ps of hold at FF.
 * SRAM clock-pin slew: 182.2 ps at TT on estimate SRAM bank 1 (run 31),
   which the own clock check misses. The wide-wire rule of global route
   covers M5 to M7, and the router ran the 82 um vertical run on M3 at
