@@ -236,7 +236,7 @@ Open (the own clock check has its row in `signoff/pending`):
   does not slow down with the corner. Setup at those inputs is met after
   the ECO's swaps (+3.6 ps in run 31), with little to spare.
 * The clock tree is over its latency budget: the registers sit at 486 ps at
-  SS against about 250 (485.8 ps in run 30), and global route left 11,296
+  SS against about 250 (485.7 ps in run 31), and global route left 11,296
   hold buffers (run 29).
 * Thin margins in run 31: hold has 0.3 ps to spare at SS (at
   `u_estimate_buffer.write_data[59]`) and max slew 4 ps (316.0 ps at the
