@@ -695,6 +695,36 @@ as fixed wiring, so that the rest of the route stays as it was. On run
 hold, and took the two register pins of ``u_estimate_buffer.lost`` from
 76.5 to 10.7 ps at SS.
 
+As built
+--------
+
+The tree as built misses most of these budgets. ``make clock-levels``
+(``scripts/clock_levels.tcl``) reads the late arrivals on the final layout
+of run 31 in ``func``, with its extraction:
+
+=================================== ============ ================================
+quantity                            budget       run 31
+=================================== ============ ================================
+``clk`` to the unit gates           100 ps       170 to 255 ps
+unit gate to its registers (mean)   150 ps       266 to 412 ps
+registers within a unit             40 ps        55 to 181 ps
+registers, mean                     about 250 ps 486 ps
+port registers from the mean        47.05 ps     27.4 ps
+clock-pin slew at registers         50 ps at TT  53.5 ps at TT
+SRAM clock lead at FF               40 to 75 ps  50 to 123 ps (125 to 253 at SS)
+SRAM clock-pin slew                 60 ps at TT  102 to 182 ps at TT
+=================================== ============ ================================
+
 The first tree built this way (run 22, ``runs/unit_clock_tree.rst``) put
-the unit gates at about 218 ps and the registers at a mean of 547 ps, well
-above these budgets, and the record gives the causes.
+the unit gates at about 218 ps and the registers at a mean of 547 ps, and
+that record gives the causes. Hold is met within a unit through hold
+buffers rather than skew (11,296 after global route in run 29), and the
+port registers, which the sign-off command judges, stay within their
+bound.
+
+The SRAM clock-pin slew has a cause of its own. The global router gives
+the clock layers (M4 to M7) only to clock nets that drive no register or
+macro clock pin. An SRAM clock net drives the macro's clock pin, so it
+takes the signal layers, and the router ran each 82 um vertical run on M3
+at minimum width, where the wide-wire rule gives no width. The rule
+therefore never applied, and the pins see the minimum-width slew.

@@ -32,6 +32,16 @@ check-clock-ports: $(addprefix clock-ports-,$(CLOCK_SESSIONS))
 	if [ $$failed -ne 0 ]; then echo "check_clock_ports: missed, see $(CLOCK_DIR)/*.log"; exit 1; fi; \
 	echo "check_clock_ports: every item met in func and shift at slow, typical and fast"
 
+# Latency by level of the clock structure and the SRAM clocks' lead, on the final layout in func
+.PHONY: clock-levels
+clock-levels: $(RUN_DIR)/6_final.odb
+	@mkdir -p build/clocklevels
+	for corner in slow typical fast; do \
+	  ODB=$(RUN_DIR)/6_final.odb SPEF=$(RUN_DIR)/6_final.spef CORNER=$$corner REPORT=build/clocklevels/$$corner.txt \
+	    $(CLOCK_OPENROAD) scripts/clock_levels.tcl > build/clocklevels/$$corner.log 2>&1 || { tail -3 build/clocklevels/$$corner.log; exit 1; }; \
+	done
+	cat build/clocklevels/slow.txt build/clocklevels/typical.txt build/clocklevels/fast.txt
+
 # The check must reject a copy in which delay cells hold back the clock of one port register.
 check-clock-ports-bad:
 	@mkdir -p $(CLOCK_DIR)
