@@ -600,6 +600,8 @@ so 53% asks for about 69,900 um2 of core. The core is 375.84 x 187.92 um
 (70,628 um2, 6,960 sites by 696 rows), and the die adds 2.16 um north and
 south and 4.32 um west and east, 384.48 x 192.24 um (73,912 um2). The
 outline is fixed at RTL freeze, and the locked limits carry the die area.
+The clock tree, the hold buffers and the repairs take the routed layout of
+run 31 to 57.0% of the core.
 
 Macros stay upright (R0 or MY), because their pins are M4 stubs on one
 vertical edge. All eight form one row along the north edge, flush with it, in
@@ -616,9 +618,29 @@ and the M3 and M5 pitches). It has no rows except in a band of 8.64 um at its
 mouth, which is softly blocked for repair buffers. The SRAM gates sit at the
 mouths, 82 um below the macros' clock pins at the channel heads.
 
-The power grid uses the kit's M1 and M2 rails, M5 and M6 straps and a mesh
-on M8 and M9, fed at supply bumps on a 50 um pitch per rail. Signals route on
-M1 to M7. Static IR drop is at most 3% per rail.
+The power grid uses the kit's M1 and M2 rails, straps on M5 to M7 and a
+mesh on M8 and M9, fed at supply bumps on a 50 um pitch per rail. Signals
+route on M1 to M7. Static IR drop is at most 3% per rail.
+
+======== ================ ========= =========================================
+layer    width            pitch     note
+======== ================ ========= =========================================
+M1, M2   0.018 um         0.54 um   the rows' rails
+M5       0.12 um          5.4 um    0.216 um at 2.7 um over the macros
+M6       0.288 um         5.4 um    runs on over the macros' M4 rails
+M7       0.544 um         10.8 um   carries M6 up to M8, over the SRAMs too
+M8, M9   1.8 um           6.0 um    one strap of each net in every 6 um
+======== ================ ========= =========================================
+
+The upper layers are sized from the drop. M8 and M9 have the sheet
+resistance of M7, and with 1.6 um straps every 25 um most of an early
+run's drop sat in them, so they are now nearly half filled. Without M7 the
+SRAMs' current ran sideways along M6 to the nearest stack beside the macro
+row, which gave 38.7 mV at a grid buffer SRAM. The vias from M6 to M9 use
+a cut pitch of 0.114 um, since the default arrays break the deck's via
+spacing. At the IR analysis's 53.6 mW (40.6 mW of it in the SRAMs, the
+specification's figures) run 31 drops 0.56% on ``VDD`` and 0.72% on
+``VSS``, which leaves the chip's own grid most of the 3%.
 
 Clock tree
 ==========
