@@ -749,4 +749,9 @@ the clock layers (M4 to M7) only to clock nets that drive no register or
 macro clock pin. An SRAM clock net drives the macro's clock pin, so it
 takes the signal layers, and the router ran each 82 um vertical run on M3
 at minimum width, where the wide-wire rule gives no width. The rule
-therefore never applied, and the pins see the minimum-width slew.
+therefore never applied, and the pins see the minimum-width slew. Routed
+on M7 in a trial, the same nets read 60 to 110 ps at TT, because the
+flow's extraction has one width per layer and gives wide wire the
+resistance of minimum width (``runs/clock_pin_slew.rst``). The 0.33 kOhm
+of the budget above is therefore not what the checks read, and the pins
+need a shorter wire.

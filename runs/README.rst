@@ -46,6 +46,9 @@ that the stage does not give.
 Other records: ``idle_clock_power.rst`` splits run 17's idle clock power
 by part of the clock tree, from its final layout, without a run of the
 flow.
+``clock_pin_slew.rst`` reroutes the SRAM and clock-gate nets that miss the
+clock-pin slew limit on a copy of run 31's route, as trials outside the
+chain.
 
 The wire parasitics that placement, the clock tree stage and global route
 estimate were fitted to run 17's extraction without a new run, and global

@@ -58,7 +58,7 @@ fresh clone at commit b2cad97.
 | setup at SS, 5% OCV | slack >= 0 | +3.6 ps in func (TT +154.8, FF +232.0); shift +3.30 ns | met | signoff-31 |
 | hold at every corner | slack >= 0 | +3.1 ps at FF, +0.3 ps at SS, +4.0 ps at TT | met | signoff-31 |
 | max slew and capacitance | Liberty and SDC limits | slew 316.0 ps at SS (limit 320); capacitance 18.47 fF (limit 23.04) | met | signoff-31 |
-| clock-pin slew at typical | at most 60 ps | 53.5 ps at the 21,978 register pins; 71.4 ps at one clock gate and 182.2 ps at the SRAM clock pins (own check) | met at registers, missed at a gate and the SRAMs | signoff-31 |
+| clock-pin slew at typical | at most 60 ps | 53.5 ps at the 21,978 register pins; up to 71.4 ps at 14 clock gates and 182.2 ps at the SRAM clock pins (own check) | met at registers, missed at gates and the SRAMs | signoff-31 |
 | port registers near the clock's mean | within 47.05 ps | 27.4 ps at SS, 24.6 ps at TT, 22.9 ps at FF, none of 481 over | met | signoff-31 |
 | SLVT share of cells | at most 32% | 8.4% | met | signoff-31 |
 | flops behind clock gates | at least 90% | 99.6% | met | signoff-31 |
@@ -214,22 +214,32 @@ Closed at this commit:
 
 Open (the own clock check has its row in `signoff/pending`):
 
-* Clock-pin slew at TT at one clock gate: 71.4 ps at `_269640_/CLK` (run
-  31), which the own clock check misses; the sign-off command judges the
-  register pins, which pass at 53.5 ps. The routed ECO buffers register
-  clock pins only, since a buffer ahead of a gate delays its whole branch
-  against the rest of the tree.
+* Clock-pin slew at TT at 14 clock gates, worst 71.4 ps at
+  `_269640_/CLK` (run 31), which the own clock check misses; the sign-off
+  command judges the register pins, which pass at 53.5 ps. Each is a
+  one-load net of 60 to 90 um of minimum-width M4 and M5 from a balance or
+  slew buffer, and the ECO's swap rule (68 ps at SS) misses them, since
+  they scale by 0.90 from SS to TT. Trials on run 31's route
+  (`runs/clock_pin_slew.rst`) took 17 of the 18 nets near the limit to
+  26.2 to 52.3 ps on M6 and M7 with LVT drivers, moving their branches by
+  up to 10 ps, but no detailed route of them was run to the end.
 * The flow's own timing view reads the kit's ICG Liberty as it is, so it
   finds no path into registers behind a clock gate enabled from an input
   (the tone input's port registers), which the sign-off command times
   with the condition taken out. The flow repairs none of those paths; in
   run 31 the tone stream's inputs pass sign-off with 94.7 ps of setup at
   SS and 22.9 ps of hold at FF.
-* SRAM clock-pin slew: 182.2 ps at TT on estimate SRAM bank 1 (run 31),
-  which the own clock check misses. The wide-wire rule of global route
-  covers M5 to M7, and the router ran the 82 um vertical run on M3 at
-  minimum width; that is the third try, after two with rows at the channel
-  heads (commit 0ed90ca).
+* SRAM clock-pin slew: 102 to 182 ps at TT (run 31), which the own clock
+  check misses. The global router gives the clock layers only to clock
+  nets that drive no clock pin, so the 82 um run up each channel went on
+  M3 at minimum width, outside the wide-wire rule. Rerouted on M7 it reads
+  60 to 110 ps, since the flow's extraction gives wide wire the resistance
+  of minimum width, and the earlier SRAM clocks then break setup into the
+  estimate banks at SS (`runs/clock_pin_slew.rst`). Four attempts have
+  missed: two with rows at the channel heads (up to commit 0ed90ca), the
+  wide-wire rule and the reroute on M7. Meeting 60 ps
+  needs a shorter wire, that is a clock buffer site near each pin or the
+  pins at the channel mouths, with a new route.
 * The SRAM clocks lead by more at SS than the plan's 40 to 75 ps at FF: on
   run 29's route estimate SRAM bank 2 was clocked 198 ps ahead of its
   launching register at SS, since about 63 ps of its path is wire, which
