@@ -35,6 +35,19 @@ foreach name $eco_rerouted {
   dict set rerouted $name 1
 }
 
+# With no new cell and no net to route the router finds no guides and stops (DRT-0626, run 32), so
+# the swapped route goes on as it is, with its own extraction.
+if {![dict size $rerouted] && ![llength $eco_new_cells]} {
+  note "detailed route: no new cell and no net to route, the route is unchanged"
+  write_db $run/5_4_eco_route.odb
+  source flow/scripts/cut_rc.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
+  write_spef $run/5_4_eco_route.spef
+  close $report
+  exit
+}
+
 # A held segment keeps its drawn box, with a shape type other than NONE so that the router adds no
 # end extension to it, and a via keeps its definition and origin. The held net's global-route
 # guides are dropped, since the router reads the guides of special nets too and stops on them
