@@ -41,6 +41,7 @@ that the stage does not give.
 29  c970049    sign-off       -47.0   -0.9      -9.5   0        0     23,177   ``hold_margins.rst``
 30  652f970    sign-off       +3.6    0.0       -0.8   0        0     23,177   ``eco_rounds.rst``
 31  a4656f6    sign-off       +3.6    0.0       +0.3   0        0     23,177   ``eco_rounds.rst``
+32  95d51f1    sign-off       +8.9    0.0       +3.0   0        0     23,184   ``fresh_clone.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 
 Other records: ``idle_clock_power.rst`` splits run 17's idle clock power

@@ -11,63 +11,60 @@ chip carries 20 of them.
 
 ![routed block](runs/evm_analyzer_route.png)
 
-The picture is the routed block of run 31 (`runs/eco_rounds.rst`), drawn
-by `scripts/layout_picture.tcl` as `make layout-picture` does: the eight
-SRAMs in one row along the north edge as facing pairs, the logic band
+The picture is the routed block of run 32 (`runs/fresh_clone.rst`),
+drawn by `scripts/layout_picture.tcl` as `make layout-picture` does: the
+eight SRAMs in one row along the north edge as facing pairs, the logic band
 below, stream ports west, results east, APB, clocks and scan south.
 
-The sign-off command gives `SIGNOFF PASS` on run 31, with 27 checks
-passed. The block is not signed off yet, since that takes one `make
-signoff` from a clean checkout with every own check passing: run 31 was
-built in stages, and the own clock check misses clock-pin slew at one
-clock gate (71.4 ps at TT) and at the SRAM clock pins (182.2 ps). Run 31
-is `make signoff` of commit a4656f6 on run 29's detailed route (the
-three-level clock structure: a short tree from `clk` to one gate per unit
-and to an always-on gate, and below each of those a branch with the
-unit's register-enable and SRAM gates). The stages before the ECO are run
-29's (run 26's placement of commit 0ed90ca, the clock tree, global and
-detailed route of commit c970049) and were not run again, since their
-content stamps matched. The call ran the swap ECO, the routed ECO, the
-final stage, the GDS, the sign-off command, the own checks and the
-hand-off views. Setup is met with 3.6 ps to spare at SS and hold with
-0.3 ps at SS. Run 17 (`runs/one_call.rst`) remains the last layout built
-from a fresh clone in one `make signoff` call.
+The sign-off command gives `SIGNOFF PASS` on run 32, with 27 checks
+passed. Run 32 built commit 0991ae5 from a fresh clone into an empty build
+folder with one `make signoff`. That call stopped in the routed ECO,
+which had nothing to add after the swaps and whose router then found no
+guides. Commit 95d51f1 passes the route on unchanged in that case, and
+`make signoff THREADS=12 SIGNOFF_ARGS=--record` resumed at that commit;
+the stages before the routed ECO kept their content stamps and did not
+run again. Setup is met with 8.9 ps to spare at SS and hold with 3.0 ps
+at FF.
+
+The block is not signed off and release 1.0 is not made. The own clock
+check misses clock-pin slew at TT at 18 clock gates (worst 80.2 ps) and
+at the eight SRAM clock pins (102 to 199 ps), against 60 ps, after four
+attempts at the SRAMs (Status, Open). The release also needs one `make signoff`
+call that runs from a fresh clone to the end, and `signoff run --release`
+on its build; run 32 took two calls.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `signoff-31` is run 31
-(`runs/eco_rounds.rst`): run 29's detailed route (run 26's placement of
-commit 0ed90ca, built from a clone into an empty build folder, and the
-clock tree stage, global and detailed route of commit c970049,
-`runs/hold_margins.rst`), then the swap ECO, the routed ECO, the final
-stage and `make signoff THREADS=12 SIGNOFF_ARGS=--record` of commit
-a4656f6, whose flow inputs before the ECO equal c970049's;
-`runs/signoff.csv` holds its figures. `signoff-17` is run 17
-(`runs/one_call.rst`), the frozen RTL in one `make signoff` call from a
-fresh clone at commit b2cad97.
+Figures come from the runs named in the last column. `signoff-32` is run
+32 (`runs/fresh_clone.rst`): commit 0991ae5 from a fresh clone through the
+swap ECO, then commit 95d51f1 from the routed ECO on, with `make signoff
+THREADS=12 SIGNOFF_ARGS=--record`; `runs/signoff.csv` holds its figures.
+`signoff-17` is run 17 (`runs/one_call.rst`),
+the frozen RTL in one `make signoff` call from a fresh clone at commit
+b2cad97.
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass, on the synthesised and the final netlist | met | signoff-31 |
-| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | signoff-31 |
-| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | signoff-31 |
-| RTL line and branch coverage | at least 90% | 98.8% lines, 98.3% branches | met | signoff-31 |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 | met | signoff-31 |
-| logic cells | at most 150,000 | 142,418 (148,945 from synthesis with buffers and ties) | met | signoff-31 |
-| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed | met | signoff-31 |
-| setup at SS, 5% OCV | slack >= 0 | +3.6 ps in func (TT +154.8, FF +232.0); shift +3.30 ns | met | signoff-31 |
-| hold at every corner | slack >= 0 | +3.1 ps at FF, +0.3 ps at SS, +4.0 ps at TT | met | signoff-31 |
-| max slew and capacitance | Liberty and SDC limits | slew 316.0 ps at SS (limit 320); capacitance 18.47 fF (limit 23.04) | met | signoff-31 |
-| clock-pin slew at typical | at most 60 ps | 53.5 ps at the 21,978 register pins; up to 71.4 ps at 14 clock gates and 182.2 ps at the SRAM clock pins (own check) | met at registers, missed at gates and the SRAMs | signoff-31 |
-| port registers near the clock's mean | within 47.05 ps | 27.4 ps at SS, 24.6 ps at TT, 22.9 ps at FF, none of 481 over | met | signoff-31 |
-| SLVT share of cells | at most 32% | 8.4% | met | signoff-31 |
-| flops behind clock gates | at least 90% | 99.6% | met | signoff-31 |
-| idle and quarter-load power | at most 15% and 40% of full load | 12.4% and 34.2% of 12.970 mW | met | signoff-31 |
-| static IR drop per rail | at most 3% | 0.56% VDD, 0.72% VSS | met | signoff-31 |
-| DRC | clean | clean, 258 rules | met | signoff-31 |
-| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | signoff-31 |
-| equivalence, synthesis to layout | proved | proved, 21,990 registers | met | signoff-31 |
-| RTL to final netlist | proved | all 22,072 registers, 217 outputs and 1,750 macro inputs proved | met | signoff-31 |
+| every output bit-exact to the model | all twelve runs | 12 of 12 pass, on the synthesised and the final netlist | met | signoff-32 |
+| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | signoff-32 |
+| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | signoff-32 |
+| RTL line and branch coverage | at least 90% | 98.8% lines, 98.3% branches | met | signoff-32 |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 | met | signoff-32 |
+| logic cells | at most 150,000 | 142,418 (148,945 from synthesis with buffers and ties) | met | signoff-32 |
+| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed | met | signoff-32 |
+| setup at SS, 5% OCV | slack >= 0 | +8.9 ps in func (TT +160.8, FF +236.2); shift +3.29 ns | met | signoff-32 |
+| hold at every corner | slack >= 0 | +3.0 ps at FF, +5.9 ps at SS, +7.5 ps at TT | met | signoff-32 |
+| max slew and capacitance | Liberty and SDC limits | slew 314.2 ps at SS (limit 320); capacitance 18.62 fF (limit 23.04) | met | signoff-32 |
+| clock-pin slew at typical | at most 60 ps | 54.8 ps at the 21,978 register pins; up to 80.2 ps at 18 clock gates and 102 to 199 ps at the SRAM clock pins (own check) | met at registers, missed at gates and the SRAMs | signoff-32 |
+| port registers near the clock's mean | within 47.05 ps | 33.0 ps at SS, 27.6 ps at TT, 25.6 ps at FF, none of 481 over | met | signoff-32 |
+| SLVT share of cells | at most 32% | 8.4% | met | signoff-32 |
+| flops behind clock gates | at least 90% | 99.6% | met | signoff-32 |
+| idle and quarter-load power | at most 15% and 40% of full load | 12.5% and 34.2% of 12.960 mW | met | signoff-32 |
+| static IR drop per rail | at most 3% | 0.58% VDD, 0.73% VSS | met | signoff-32 |
+| DRC | clean | clean, 258 rules | met | signoff-32 |
+| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | signoff-32 |
+| equivalence, synthesis to layout | proved | proved, 21,990 registers | met | signoff-32 |
+| RTL to final netlist | proved | all 22,072 registers, 217 outputs and 1,750 macro inputs proved | met | signoff-32 |
 
 ## Status
 
@@ -76,8 +73,8 @@ enables. From here an RTL change needs a reason from a report, a
 review or a failing test. The outline is fixed with it in
 `flow/scripts/floorplan.tcl`: die 384.48 x 192.24 um (73,912 um2), core
 375.84 x 187.92 um (70,628 um2). The layout figures in the table are of
-run 31, run 29's route of the three-level clock structure after both ECO
-stages; the RTL changed after freeze for that structure, with the power-ratio check of
+run 32, the three-level clock structure from a fresh clone; the RTL
+changed after freeze for that structure, with the power-ratio check of
 run 17 as its reason.
 
 Closed at this commit:
@@ -111,7 +108,7 @@ Closed at this commit:
   LVS, IR drop, max slew and capacitance, power, corners, parasitics, SDC,
   constraints, exceptions, crossings, structure, equivalence from synthesis
   to layout, size, gatesim, bench, coverage and mutants passed there.
-  `runs/signoff.csv` now holds run 31's figures for the record check.
+  `runs/signoff.csv` now holds run 32's figures for the record check.
 * The clock gate balancing steps up the tree buffers that feed its balance
   buffers (commit 3a3b35c); in run 17 the ungated registers sit at 384 ps
   at SS instead of 451, and setup at SS went from -88.3 to -31.0 ps. Global
@@ -137,21 +134,26 @@ Closed at this commit:
   (8 min, 23 GB) and took hold to +0.3 ps, the slew pin under the limit and
   the two clock pins of `u_estimate_buffer.lost` from 76.5 to 10.7 ps at SS.
   The first form, an incremental route of the whole die, stopped with
-  DRT-1231 after 78 minutes at 49 GB (`runs/eco_rounds.rst`).
+  DRT-1231 after 78 minutes at 49 GB (`runs/eco_rounds.rst`). On run 32
+  the swaps left it nothing to add, and since commit 95d51f1 it then
+  passes the route on unchanged, where the router had stopped for lack of
+  guides.
 * Every stage after synthesis runs at a pinned thread count (the
   Makefile's `*_THREADS`), the counts at which run 29 built its floorplan,
   placement, tree, global and detailed route and run 30 its ECO, so that
-  `make signoff` at any `THREADS` repeats them. Placement at 8 threads had
-  flipped one cell against run 29's at 10, and placement at 10 threads from
-  run 29's scan-swapped database gave run 29's `3_place.odb` byte for byte,
-  as run 31's swap ECO gave run 30's database.
+  `make signoff` at any `THREADS` runs them alike. They do not make the
+  placement exactly repeatable: placement at 10 threads from run 29's
+  scan-swapped database once gave run 29's `3_place.odb` byte for byte,
+  but run 32's flipped one cell (`_206750_`), as CI's at 8 threads had,
+  and its route then differed from run 29's everywhere
+  (`runs/fresh_clone.rst`).
 * Extraction in the ECO, final and hand-off stages uses the platform's cut
   resistances (`flow/scripts/cut_rc.tcl`), which the technology LEF lacks;
   with them the ECO's view of run 29's route read setup -47.0 ps and hold
   -9.5 ps, as the sign-off command did, where it had read -42.2 and -7.7.
 * The own clock check's port-register part leaves the scan and reset
   controls out of its sources and finds the sign-off command's 481 port
-  registers (at most 27.4 ps from the mean at SS on run 31).
+  registers (at most 33.0 ps from the mean at SS on run 32).
 * The project's own checks, each seen to fail on a bad input by its `-bad`
   target: floorplan and starting utilization (`check-floorplan`), gated
   flops and SLVT share (`check-cells`), the four-state reset run in Icarus
@@ -159,8 +161,8 @@ Closed at this commit:
   the idle and quarter-load power ratios (`check-power-ratios`) and the
   clock check at the port registers (`check-clock-ports`). `make signoff`
   runs the sign-off command and all of these on the final layout. On run
-  31 the reset, scan, power, cell and floorplan checks pass and the clock
-  check fails on clock-pin slew at a clock gate and the SRAMs. The scan flush could not run at first on
+  32 the reset, scan, power, cell and floorplan checks pass and the clock
+  check fails on clock-pin slew at clock gates and the SRAMs. The scan flush could not run at first on
   run 15, because the clock tree stage then used ICGx2 to ICGx5, and again
   on run 30, whose ECO gives clock gates their SLVT twin, for lack of
   simulation models; `tb/cells/` has them now, and each time the flush and
@@ -214,9 +216,10 @@ Closed at this commit:
 
 Open (the own clock check has its row in `signoff/pending`):
 
-* Clock-pin slew at TT at 14 clock gates, worst 71.4 ps at
-  `_269640_/CLK` (run 31), which the own clock check misses; the sign-off
-  command judges the register pins, which pass at 53.5 ps. Each is a
+* Clock-pin slew at TT at 18 clock gates, worst 80.2 ps at the gate of
+  grid SRAM bank 2 (run 32; 14 gates and 71.4 ps in run 31), which the own
+  clock check misses; the sign-off command judges the register pins, which
+  pass at 54.8 ps. Most are a
   one-load net of 60 to 90 um of minimum-width M4 and M5 from a balance or
   slew buffer, and the ECO's swap rule (68 ps at SS) misses them, since
   they scale by 0.90 from SS to TT. Trials on run 31's route
@@ -229,7 +232,7 @@ Open (the own clock check has its row in `signoff/pending`):
   with the condition taken out. The flow repairs none of those paths; in
   run 31 the tone stream's inputs pass sign-off with 94.7 ps of setup at
   SS and 22.9 ps of hold at FF.
-* SRAM clock-pin slew: 102 to 182 ps at TT (run 31), which the own clock
+* SRAM clock-pin slew: 102 to 199 ps at TT (run 32), which the own clock
   check misses. The global router gives the clock layers only to clock
   nets that drive no clock pin, so the 82 um run up each channel went on
   M3 at minimum width, outside the wide-wire rule. Rerouted on M7 it reads
@@ -244,20 +247,22 @@ Open (the own clock check has its row in `signoff/pending`):
   run 29's route estimate SRAM bank 2 was clocked 198 ps ahead of its
   launching register at SS, since about 63 ps of its path is wire, which
   does not slow down with the corner. Setup at those inputs is met after
-  the ECO's swaps (+3.6 ps in run 31), with little to spare.
-* The clock tree is over its latency budget: the registers sit at 486 ps at
-  SS against about 250 (485.7 ps in run 31), and global route left 11,296
-  hold buffers (run 29).
-* Thin margins in run 31: hold has 0.3 ps to spare at SS (at
-  `u_estimate_buffer.write_data[59]`) and max slew 4 ps (316.0 ps at the
-  enable of the clock gate `_269640_`). Both read the same in the ECO's
-  view and in the sign-off command, and the pinned thread counts repeat
-  them, but any change before the route moves them.
+  the ECO's swaps, with little to spare in run 31 (+3.6 ps); in run 32 the
+  worst setup path (+8.9 ps) lies inside tone lane 0.
+* The clock tree is over its latency budget: the registers sit at 487 ps at
+  SS against about 250 (486.7 ps in run 32), and global route left 11,408
+  hold buffers (run 32). The plan's clock tree section gives the tree as
+  built against each budget (`make clock-levels`).
+* Thin margins in run 32: hold has 3.0 ps to spare at FF (inside tone
+  lane 0) and max slew 5.8 ps (314.2 ps at the enable of the clock gate
+  `_269485_`). Run 31, from run 29's route, had 0.3 ps of hold at SS, so a
+  one-cell change in placement moves these margins by a few ps.
 * Release: no layout of the current flow has been built in one `make
-  signoff` call from a fresh clone into an empty build folder; run 31 was
-  built in stages from run 26's placement and run 29's route. Such a call
-  takes about 5 h 20 min at the pinned thread counts (run 29's stages and
-  run 31).
+  signoff` call from a fresh clone to the end. Run 32 started as that call
+  at commit 0991ae5, stopped in the routed ECO, and was resumed after the
+  fix (`runs/fresh_clone.rst`). A call from synthesis to the hand-off
+  views takes about 5 h 20 min at the pinned thread counts (run 32: 3 h 52
+  min to the routed ECO, 1 h 15 min from there).
 * Area. The plan budgeted about 52,000 cells; the block has 142,418 logic
   cells, within the limit of 150,000 but 2.7 times the plan
   (`runs/first_synthesis.rst`, run 29).
