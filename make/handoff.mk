@@ -65,3 +65,50 @@ compare-copies-bad:
 	cat $(COMPARE_DIR)/copies_bad.txt
 	grep -E '^FAIL netlist: .* in 1 place\(s\) of [0-9]+ lines, first at [0-9]+: "BUFx4_ASAP7_75t_L' $(COMPARE_DIR)/copies_bad.txt
 	@echo "compare_copies rejects the changed netlist as it should"
+
+# Run-dependent figures of the integration notes from one build folder (RUN), with its views compared
+# again; the reports are looked for first, so that a missing one stops the target before the sessions.
+INTEGRATION_DIR ?= build/integration
+INTEGRATION_THREADS ?= 2
+INTEGRATION_PARTS := compare-lef compare-lef-bad compare-liberty compare-liberty-bad compare-copies compare-copies-bad
+INTEGRATION_VIEWS = HANDOFF_VIEWS=$(RUN)/handoff HANDOFF_SIGNOFF=$(RUN)/signoff/evm_analyzer \
+  FINAL_ODB=$(RUN)/flow/evm_analyzer/6_final.odb FINAL_GDS=$(RUN)/flow/evm_analyzer/6_final.gds \
+  COMPARE_DIR=$(INTEGRATION_DIR)/handoff_compare CLOCK_THREADS=$(INTEGRATION_THREADS)
+.PHONY: integration-figures integration-figures-bad
+integration-figures:
+	@test -n "$(RUN)" || { echo "FAIL integration-figures: name the build folder with RUN=<folder>"; exit 1; }
+	python3 scripts/integration_figures.py --inputs $(RUN)
+	@mkdir -p $(INTEGRATION_DIR)/handoff_compare
+	@rm -f $(INTEGRATION_DIR)/times.txt $(INTEGRATION_DIR)/figures.txt
+	@for part in $(INTEGRATION_PARTS); do \
+	  start=$$(date +%s); \
+	  if ! $(MAKE) --no-print-directory $$part $(INTEGRATION_VIEWS) > $(INTEGRATION_DIR)/$$part.log 2>&1; then \
+	    tail -5 $(INTEGRATION_DIR)/$$part.log; echo "FAIL integration-figures: $$part, see $(INTEGRATION_DIR)/$$part.log"; exit 1; fi; \
+	  echo "$$part: $$(( $$(date +%s) - start )) s" | tee -a $(INTEGRATION_DIR)/times.txt; \
+	done
+	@start=$$(date +%s); \
+	python3 scripts/integration_figures.py $(RUN) --compare $(INTEGRATION_DIR)/handoff_compare > $(INTEGRATION_DIR)/figures.txt; \
+	status=$$?; echo "figures: $$(( $$(date +%s) - start )) s" | tee -a $(INTEGRATION_DIR)/times.txt; \
+	cat $(INTEGRATION_DIR)/figures.txt; exit $$status
+
+# The target must stop on a build folder without the sign-off's report.json, and the figures on a clock
+# check report without the pclk port registers; the second reuses the comparisons of integration-figures.
+INTEGRATION_BAD := build/integration_bad
+integration-figures-bad:
+	@test -n "$(RUN)" || { echo "FAIL integration-figures-bad: name the build folder with RUN=<folder>"; exit 1; }
+	@test -s $(INTEGRATION_DIR)/handoff_compare/liberty.txt || { echo "FAIL integration-figures-bad: run integration-figures first"; exit 1; }
+	rm -rf $(INTEGRATION_BAD)
+	mkdir -p $(INTEGRATION_BAD)/no_report/signoff/evm_analyzer $(INTEGRATION_BAD)/no_figure/clockcheck
+	for entry in $(RUN)/*; do [ "$${entry##*/}" = signoff ] || ln -s $$(realpath $$entry) $(INTEGRATION_BAD)/no_report/; done
+	for entry in $(RUN)/signoff/evm_analyzer/*; do [ "$${entry##*/}" = report.json ] || ln -s $$(realpath $$entry) $(INTEGRATION_BAD)/no_report/signoff/evm_analyzer/; done
+	if $(MAKE) --no-print-directory integration-figures RUN=$(INTEGRATION_BAD)/no_report INTEGRATION_DIR=$(INTEGRATION_BAD)/figures \
+	  > $(INTEGRATION_BAD)/no_report.log 2>&1; then echo "integration-figures passed a build folder without report.json"; exit 1; fi
+	grep -E '^FAIL integration_figures: .*/no_report lacks signoff/evm_analyzer/report\.json$$' $(INTEGRATION_BAD)/no_report.log
+	! test -e $(INTEGRATION_BAD)/figures/compare-lef.log
+	for entry in $(RUN)/*; do [ "$${entry##*/}" = clockcheck ] || ln -s $$(realpath $$entry) $(INTEGRATION_BAD)/no_figure/; done
+	for entry in $(RUN)/clockcheck/*; do [ "$${entry##*/}" = func-typical.txt ] || ln -s $$(realpath $$entry) $(INTEGRATION_BAD)/no_figure/clockcheck/; done
+	grep -v '^pclk func typical port registers:' $(RUN)/clockcheck/func-typical.txt > $(INTEGRATION_BAD)/no_figure/clockcheck/func-typical.txt
+	if python3 scripts/integration_figures.py $(INTEGRATION_BAD)/no_figure --compare $(INTEGRATION_DIR)/handoff_compare \
+	  > $(INTEGRATION_BAD)/no_figure.log 2>&1; then echo "integration_figures passed a clock report without the pclk port registers"; exit 1; fi
+	grep -E '^FAIL integration_figures: no pclk port registers in .*/no_figure/clockcheck/func-typical\.txt$$' $(INTEGRATION_BAD)/no_figure.log
+	@echo "integration-figures rejects both broken build folders as it should"
