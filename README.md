@@ -204,13 +204,16 @@ Closed at this commit:
   `runs/idle_clock_power.rst`).
 * Integration notes (`doc/integration.rst`) and comparisons of the
   hand-off views with the layout and with sign-off timing (`make
-  compare-views`), on run 31's views. The GDS, netlist and SPEF copies
+  compare-views`), on run 32's views. The GDS, netlist and SPEF copies
   equal their sources, the LEF abstract matches the layout's pins and
   layers, and the timing models' 186 compared arcs follow the sign-off
-  timing within the clock driver and the OCV. The model sessions read a
-  run-time copy of the kit's sequential Liberty without the ICG clock arc's
-  condition on the enables: with it, the models had no arc for 214 inputs,
-  the tone stream's among them. The slack of each port interface comes
+  timing within the clock driver and the OCV. `make integration-figures
+  RUN=<build folder>` runs the comparisons at 2 threads and prints every
+  run-dependent figure and table of the notes from that folder, and fails
+  on a missing report or figure (`make integration-figures-bad`). The
+  model sessions read a run-time copy of the kit's sequential Liberty
+  without the ICG clock arc's condition on the enables: with it, the
+  models had no arc for 214 inputs, the tone stream's among them. The slack of each port interface comes
   from `scripts/interface_slack.py`, which gives run 17's published table
   again from its sign-off folder.
 
@@ -230,8 +233,8 @@ Open (the own clock check has its row in `signoff/pending`):
   finds no path into registers behind a clock gate enabled from an input
   (the tone input's port registers), which the sign-off command times
   with the condition taken out. The flow repairs none of those paths; in
-  run 31 the tone stream's inputs pass sign-off with 94.7 ps of setup at
-  SS and 22.9 ps of hold at FF.
+  run 32 the tone stream's inputs pass sign-off with 97.1 ps of setup at
+  SS and 26.0 ps of hold at FF.
 * SRAM clock-pin slew: 102 to 199 ps at TT (run 32), which the own clock
   check misses. The global router gives the clock layers only to clock
   nets that drive no clock pin, so the 82 um run up each channel went on
