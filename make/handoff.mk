@@ -70,11 +70,12 @@ compare-copies-bad:
 # again; the reports are looked for first, so that a missing one stops the target before the sessions.
 INTEGRATION_DIR ?= build/integration
 INTEGRATION_THREADS ?= 2
-INTEGRATION_PARTS := compare-lef compare-lef-bad compare-liberty compare-liberty-bad compare-copies compare-copies-bad
+INTEGRATION_PARTS := compare-lef compare-lef-bad compare-liberty compare-liberty-bad compare-copies compare-copies-bad \
+  integration-clock-slew
 INTEGRATION_VIEWS = HANDOFF_VIEWS=$(RUN)/handoff HANDOFF_SIGNOFF=$(RUN)/signoff/evm_analyzer \
   FINAL_ODB=$(RUN)/flow/evm_analyzer/6_final.odb FINAL_GDS=$(RUN)/flow/evm_analyzer/6_final.gds \
   COMPARE_DIR=$(INTEGRATION_DIR)/handoff_compare CLOCK_THREADS=$(INTEGRATION_THREADS)
-.PHONY: integration-figures integration-figures-bad
+.PHONY: integration-figures integration-figures-bad integration-clock-slew
 integration-figures:
 	@test -n "$(RUN)" || { echo "FAIL integration-figures: name the build folder with RUN=<folder>"; exit 1; }
 	python3 scripts/integration_figures.py --inputs $(RUN)
@@ -87,9 +88,20 @@ integration-figures:
 	  echo "$$part: $$(( $$(date +%s) - start )) s" | tee -a $(INTEGRATION_DIR)/times.txt; \
 	done
 	@start=$$(date +%s); \
-	python3 scripts/integration_figures.py $(RUN) --compare $(INTEGRATION_DIR)/handoff_compare > $(INTEGRATION_DIR)/figures.txt; \
+	python3 scripts/integration_figures.py $(RUN) --work $(INTEGRATION_DIR) > $(INTEGRATION_DIR)/figures.txt; \
 	status=$$?; echo "figures: $$(( $$(date +%s) - start )) s" | tee -a $(INTEGRATION_DIR)/times.txt; \
 	cat $(INTEGRATION_DIR)/figures.txt; exit $$status
+
+# The own clock check at TT on the run's final layout, for the number of clock pins over the slew limit.
+# Its verdict belongs to the own check, so only a failed measurement stops the figures here.
+integration-clock-slew:
+	@mkdir -p $(INTEGRATION_DIR)
+	@rm -f $(INTEGRATION_DIR)/clock_slew_typical.txt
+	-ODB=$(FINAL_ODB) SPEF=$(RUN)/flow/evm_analyzer/6_final.spef MODE=func CORNER=typical REPORT=$(INTEGRATION_DIR)/clock_slew_typical.txt \
+	  $(CLOCK_OPENROAD) scripts/check_clock_ports.tcl > $(INTEGRATION_DIR)/clock_slew_typical.log 2>&1
+	! grep -E 'FAIL cannot measure|STA-[0-9]+\].*(not found|no valid objects)' $(INTEGRATION_DIR)/clock_slew_typical.log
+	test -s $(INTEGRATION_DIR)/clock_slew_typical.txt
+	cat $(INTEGRATION_DIR)/clock_slew_typical.txt
 
 # The target must stop on a build folder without the sign-off's report.json, and the figures on a clock
 # check report without the pclk port registers; the second reuses the comparisons of integration-figures.
@@ -108,7 +120,7 @@ integration-figures-bad:
 	for entry in $(RUN)/*; do [ "$${entry##*/}" = clockcheck ] || ln -s $$(realpath $$entry) $(INTEGRATION_BAD)/no_figure/; done
 	for entry in $(RUN)/clockcheck/*; do [ "$${entry##*/}" = func-typical.txt ] || ln -s $$(realpath $$entry) $(INTEGRATION_BAD)/no_figure/clockcheck/; done
 	grep -v '^pclk func typical port registers:' $(RUN)/clockcheck/func-typical.txt > $(INTEGRATION_BAD)/no_figure/clockcheck/func-typical.txt
-	if python3 scripts/integration_figures.py $(INTEGRATION_BAD)/no_figure --compare $(INTEGRATION_DIR)/handoff_compare \
+	if python3 scripts/integration_figures.py $(INTEGRATION_BAD)/no_figure --work $(INTEGRATION_DIR) \
 	  > $(INTEGRATION_BAD)/no_figure.log 2>&1; then echo "integration_figures passed a clock report without the pclk port registers"; exit 1; fi
 	grep -E '^FAIL integration_figures: no pclk port registers in .*/no_figure/clockcheck/func-typical\.txt$$' $(INTEGRATION_BAD)/no_figure.log
 	@echo "integration-figures rejects both broken build folders as it should"

@@ -273,11 +273,13 @@ dict for {inst_name pin} $gate_names {
 foreach {group label} {registers registers gates "clock gates" macros "SRAM macros"} {
   set worst -1.0
   set worst_pin ""
+  set slews {}
   foreach pin $slew_pins($group) {
     set slew [get_property $pin slew_max]
     if {![finite $slew]} {
       give_up "no slew at [get_full_name $pin]"
     }
+    lappend slews $slew
     if {$slew > $worst} {
       set worst $slew
       set worst_pin [get_full_name $pin]
@@ -288,6 +290,9 @@ foreach {group label} {registers registers gates "clock gates" macros "SRAM macr
     continue
   }
   figure [format "%s %s clock-pin slew at %s: %.1f ps at %s over %d pins" $mode $corner $label $worst $worst_pin [llength $slew_pins($group)]]
+  set over [llength [lmap slew $slews {if {$slew > 60.0} { set slew } else continue}]]
+  figure [format "%s %s clock-pin slew at %s above 60 ps: %d of %d pins, all pins %.1f to %.1f ps" $mode $corner $label \
+    $over [llength $slews] [tcl::mathfunc::min {*}$slews] $worst]
   # The slew limit binds at the typical corner only.
   if {$corner eq "typical"} {
     judge "$mode $corner clock-pin slew at $label" [expr {$worst <= 60.0}] [format "%.1f ps at %s, limit 60 ps" $worst $worst_pin]

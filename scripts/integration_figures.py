@@ -12,6 +12,7 @@ CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 INPUTS = [
     "flow/evm_analyzer/6_final.odb",
     "flow/evm_analyzer/6_final.gds",
+    "flow/evm_analyzer/6_final.spef",
     "flow/evm_analyzer/4_cts_scan_chains.txt",
     "handoff/MANIFEST.txt",
     "handoff/evm_analyzer.gds",
@@ -47,7 +48,9 @@ INPUTS = [
     "own/power_sources.log",
     "power/power_ratios.txt",
 ]
-COMPARE_OUTPUTS = ["lef.txt", "lef_bad.txt", "liberty.txt", "liberty_bad.txt", "copies.txt", "copies_bad.txt"]
+OUTPUTS = ["handoff_compare/lef.txt", "handoff_compare/lef_bad.txt", "handoff_compare/liberty.txt",
+           "handoff_compare/liberty_bad.txt", "handoff_compare/copies.txt", "handoff_compare/copies_bad.txt",
+           "clock_slew_typical.txt"]
 
 INTERFACE_NAMES = {
     "tone": "tone stream", "weight": "weight port", "eq": "equalized tones", "report": "report stream",
@@ -144,10 +147,13 @@ def signoff_summary(run, report):
     for corner in ("SS", "TT", "FF"):
         print(f"worst hold path at {corner}: {item(report, 'slack', f'hold/func/{corner}')['text']}")
     print(f"worst setup path at SS: {item(report, 'slack', 'setup/func/SS')['text']}")
-    slew = item(report, "electrical", "slew/func/SS")["text"]
-    worst = find(r"worst (\S+) ([\d.]+) ns \(at most ([\d.]+)\)", slew, "the electrical check", "worst slew")
-    value, limit = float(worst.group(2)) * 1000, float(worst.group(3)) * 1000
-    print(f"max slew: {value:.1f} ps at SS at {worst.group(1)}, limit {limit:.0f} ps, {limit - value:.1f} ps to spare")
+    slews = []
+    for corner in ("SS", "TT", "FF"):
+        text = item(report, "electrical", f"slew/func/{corner}")["text"]
+        worst = find(r"worst (\S+) ([\d.]+) ns \(at most ([\d.]+)\)", text, "the electrical check", "worst slew")
+        slews.append((float(worst.group(2)) * 1000, float(worst.group(3)) * 1000, corner, worst.group(1)))
+    value, limit, corner, pin = max(slews)
+    print(f"max slew: {value:.1f} ps at {corner} at {pin}, limit {limit:.0f} ps, {limit - value:.1f} ps to spare")
     capacitance = max((item(report, "electrical", f"capacitance/func/{corner}")["text"] for corner in ("SS", "TT", "FF")),
                       key=lambda text: float(find(r"worst \S+ ([\d.]+) fF", text, "the electrical check", "capacitance").group(1)))
     print(f"max capacitance: {capacitance}")
@@ -503,7 +509,7 @@ def latency(run, report):
 
 
 # Items the notes list as open
-def open_items(run, report):
+def open_items(run, work):
     heading("Open items")
     text = read(run / "clockcheck/func-typical.txt")
     for kind in ("registers", "clock gates", "SRAM macros"):
@@ -511,11 +517,17 @@ def open_items(run, report):
     for line in re.findall(r"^FAIL .*$", text, re.M):
         print(line)
 
+    # The same check again on the final layout, with the count over the limit
+    source = work / "clock_slew_typical.txt"
+    text = read(source)
+    for kind in ("registers", "clock gates", "SRAM macros"):
+        print(find(rf"^func typical clock-pin slew at {kind} above 60 ps: .*$", text, source, f"count at {kind}", re.M).group(0))
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("run", type=Path, help="the build folder of one run")
-    parser.add_argument("--compare", type=Path, help="the folder of make compare-views' reports on that run")
+    parser.add_argument("--work", type=Path, help="the folder of make integration-figures with its comparisons of that run")
     parser.add_argument("--inputs", action="store_true", help="only check that every report the figures need is there")
     parser.add_argument("--instances", type=int, default=20)
     args = parser.parse_args()
@@ -526,24 +538,25 @@ def main():
     if args.inputs:
         print(f"integration_figures: every report is in {args.run}")
         return
-    if args.compare is None:
-        fail("name the comparison reports with --compare")
-    missing = [name for name in COMPARE_OUTPUTS if not (args.compare / name).is_file()]
+    if args.work is None:
+        fail("name the folder of the comparisons with --work")
+    missing = [name for name in OUTPUTS if not (args.work / name).is_file()]
     if missing:
-        fail(f"{args.compare} lacks {', '.join(missing)}")
+        fail(f"{args.work} lacks {', '.join(missing)}")
+    compare = args.work / "handoff_compare"
 
     report = json.loads(read(args.run / "signoff/evm_analyzer/report.json"))
     print(f"Figures of {args.run.resolve()}")
     signoff_summary(args.run, report)
-    lef = views(args.run, args.compare)
+    lef = views(args.run, compare)
     outline(args.run, report, lef)
     port_slack(args.run)
-    liberty = timing_model(args.run, args.compare)
+    liberty = timing_model(args.run, compare)
     clocks(args.run, liberty)
     scan(args.run, report)
     power(args.run, report, args.instances)
     latency(args.run, report)
-    open_items(args.run, report)
+    open_items(args.run, args.work)
 
 
 if __name__ == "__main__":
