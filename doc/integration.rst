@@ -450,16 +450,12 @@ Resting on estimates:
 
 Open in run 32, as the project overview lists them under Status:
 
-* Clock-pin slew at TT misses the 60 ps limit at clock gates and at the
-  SRAM clock pins, which the project's own clock check judges. Its worst
-  gate pin is 80.2 ps at the gate of grid SRAM bank 2 and its worst SRAM pin
-  198.6 ps at grid SRAM bank 1. The register pins pass at 54.8 ps. The
-  check names only the worst pin of each kind. The count of 18 gate pins
-  over 60 ps and the SRAM range of 102.3 to 198.6 ps were read with
-  ``flow/scripts/clock_slew_measure.tcl`` on run 32's final layout (run
-  record "Layout from a fresh clone") and are not in the build's own
-  reports. Run 31 had 14 gates over, at worst 71.4 ps, and 182.2 ps at the
-  SRAMs.
+* Clock-pin slew at TT misses the 60 ps limit at 18 of the 488 clock-gate
+  clock pins, worst 80.2 ps at the gate of grid SRAM bank 2, and at all
+  eight SRAM clock pins, 102.3 to 198.6 ps with the worst at grid SRAM
+  bank 1. The project's own clock check judges these pins, and the
+  register pins pass at 54.8 ps. Run 31 had 14 gates over, at worst
+  71.4 ps, and 182.2 ps at the SRAMs.
 * Hold has 3.0 ps to spare at FF, inside tone lane 0, and max slew 5.8 ps
   (314.2 ps at the enable of clock gate ``_269485_``), both on paths inside
   the block. Run 31 had 0.3 ps of hold at SS, so a small change in the
@@ -497,22 +493,26 @@ every figure of the text, each with its source, into
 for stops it the same way. The times of each part go to
 ``build/integration/times.txt``. On run 32's build folder they were:
 
-======================= ======== ==================================================
-part                    time (s) what it does
-======================= ======== ==================================================
-``compare-lef``         91       abstract against the final database
-``compare-lef-bad``     95       a broken abstract, which must fail
-``compare-liberty``     408      models at SS, TT and FF against the sign-off paths
-``compare-liberty-bad`` 168      a broken slow model, which must fail
-``compare-copies``      12       GDS, netlist and SPEF against their sources
-``compare-copies-bad``  1        a changed netlist, which must fail
-figures                 1        ``scripts/integration_figures.py``
-======================= ======== ==================================================
+========================== ======== ==================================================
+part                       time (s) what it does
+========================== ======== ==================================================
+``compare-lef``            97       abstract against the final database
+``compare-lef-bad``        97       a broken abstract, which must fail
+``compare-liberty``        452      models at SS, TT and FF against the sign-off paths
+``compare-liberty-bad``    161      a broken slow model, which must fail
+``compare-copies``         11       GDS, netlist and SPEF against their sources
+``compare-copies-bad``     1        a changed netlist, which must fail
+``integration-clock-slew`` 104      the own clock check's TT session on the final layout
+figures                    1        ``scripts/integration_figures.py``
+========================== ======== ==================================================
 
-The whole target took 12 min 57 s. The figures it printed are the ones in
-this document, all but the count of clock gates over the slew limit and
-the SRAM range (Estimates and open items), which need a timing session of
-their own. An earlier ``make compare-views`` on the same folder gave the
+``integration-clock-slew`` runs the own clock check's session at TT on the
+final layout again. The check now also gives the number of pins over the
+limit and the range of each kind, which a build folder made before that
+change lacks, run 32's among them. Its slew verdict fails as the own check
+does, and only a failed measurement stops the target. The whole target
+took 15 min 24 s on run 32, and the figures it printed are the ones in this
+document. An earlier ``make compare-views`` on the same folder gave the
 same reports.
 
 ``make integration-figures-bad RUN=$RUN``, after a run of
