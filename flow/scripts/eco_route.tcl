@@ -212,6 +212,11 @@ foreach net [$block getNets] {
 note "round 1: $added cells added, [dict size $rerouted] nets to route again"
 global_route -end_incremental
 
+# Clock-gate nets above M5, off unless ECO_GATE_SLEW is 1
+if {[info exists ::env(ECO_GATE_SLEW)] && $::env(ECO_GATE_SLEW)} {
+  source flow/scripts/eco_gate_slew.tcl
+}
+
 # The detailed route runs in a session of its own (eco_route_drt.tcl), with no timing view and no
 # incremental global route: in this session the router crashed on run 30's database while writing
 # its access points back (signal 11 in dbITerm::setAccessPoint), after its passes had ended clean.
