@@ -131,6 +131,150 @@ Not run
 * The trials start from the final route, not from ``5_3_eco.odb`` as the
   routed ECO does.
 
+Gate step in the routed ECO on run 32
+=====================================
+
+The step proposed under "What follows" is now ``flow/scripts/eco_gate_slew.tcl``.
+``eco_route.tcl`` sources it after its own global route when ``ECO_GATE_SLEW``
+is 1, and it is off by default, so the chain is unchanged. The stage's stamp
+hashes neither the switch nor the new script, so a run with the switch must
+remove ``eco_route.stamp`` first. The ECO's view has
+SS and FF only, so the step judges at SS. On run 32 the one-load gate nets go
+from SS to TT by a factor of 0.86 to 0.95, so it takes every gate clock pin
+over 63 ps at SS: each pin over 60 ps at TT reads at least 63.2 ps there, and
+each one-load pin over 55 ps at TT at least 64.5 ps. Each net loses its wire,
+M2 to M5 leave the global router's capacity over the box of its two pins grown
+by two gcells (0.57 um) each way, and an SLVT driver gets its LVT twin. Since
+the router keeps the outer ring of a region at full capacity, a growth of two
+gcells takes the layers out over the pins' own gcells and one gcell around
+them, so a net whose pins share a row also goes up.
+
+We ran it on run 32's final route, ``5_4_eco_route.odb`` with its extraction,
+copied into a build folder of its own as the stage's input ``5_3_eco.odb``.
+Run 32's routed ECO added nothing, so this is the input it had with the route
+it kept. ``eco_route.tcl`` ran with ``ECO_GATE_SLEW=1`` and
+``eco_clock_slew_drt.tcl`` with a bound of 20 passes, both at 3 threads. The
+stage's own checks found nothing to add, as in run 32.
+
+Selection and global route
+--------------------------
+
+The step took 29 nets: the 27 one-load nets over 55 ps at TT and two more
+under the SS bound (``_269532_`` at 55.0 ps and ``_269503_`` at 52.9 ps at TT).
+21 drivers took their LVT twin, and 8 were LVT already. The worst gate pin,
+``u_grid_buffer.gen_bank[2].u_sram.u_clock_gate.u_icg/CLK`` at 80.2 ps, was
+left alone. Its net ``clock_slew_net_20114339`` feeds the gates of grid SRAM
+banks 1 and 2, so it has two loads, and moving it moves both SRAM clocks.
+
+The global router routed only the 29 nets without wires (2,523 um, 11 s). In
+every one the guides left M2 to M5 in the pin gcells only and ran on M6 and
+M7. The session took 3 min 20 s and 6.1 GB.
+
+Detailed route
+--------------
+
+The router held 167,519 nets (3,074,404 shapes) and freed none, since the step
+adds no cell. It was clean after its second pass.
+
+====== =========================== ============ ============
+pass   violations after it         time         peak memory
+====== =========================== ============ ============
+0      16 (15 shorts on M6, 1      9 min 7 s    17.4 GB
+       recheck)
+1      0                           10 min 18 s  18.5 GB
+====== =========================== ============ ============
+
+The whole session, with holding and extraction, took 22 min 1 s and peaked at
+18.9 GB of resident memory. The DRC report is empty and every net is routed.
+
+Result
+------
+
+Figures at TT unless named otherwise. The view's setup and hold are
+``eco_route_report.tcl`` on each database. "Measure" differences are
+``clock_slew_measure.tcl`` against the same script on run 32's route, with
+``GATES`` set to the 29 gates and the SRAM gate above. "Kept SLVT" is the
+routed result with ``clock_balance_237`` back on its SLVT cell, a swap made
+after the route and outside the step (see below).
+
+=================================== =========== ============= =============
+item                                run 32      gate step     kept SLVT at
+                                                              ``_269640_``
+=================================== =========== ============= =============
+gate clock pins over 60 ps          18          3             3
+worst gate clock pin                80.2        80.2          80.2
+the 29 gate pins                    52.9-77.8   30.6-68.9     30.6-67.1
+``_269640_/CLK``                    55.9        68.9          66.5
+``_269731_/CLK``                    77.8        67.1          67.1
+register clock pins, worst          54.8        54.8          54.8
+branch shift at TT                  0           -8.3 to +7.1  -8.3 to +3.1
+branch shift at SS                  0           -8.2 to +10.2 -8.2 to +4.6
+branch shift at FF                  0           -9.7 to +5.3  -9.7 to +3.1
+view: worst setup at SS             +8.9        +10.2         +10.2
+view: worst hold at FF              +3.0        -1.9          +0.5
+measure: worst hold at SS           +5.9        +4.9          +4.9
+=================================== =========== ============= =============
+
+Slews and shifts are in ps, a branch's shift being that of the mean latency
+of the registers below its gate. The measure's own worst setup at SS moved by
++6.8 ps (+21.5 ps with the SLVT cell kept), but it runs through paths that the
+view cuts (-401.7 ps on run 32), so only the view's figure is a slack. 27 of
+the 29 gate pins read 30.6 to 52.8 ps.
+The register pins keep their worst of 54.8 ps, and the own check
+(``make check-clock-ports``, with ``CLOCK_ODB`` and the three
+``CLOCK_SPEF_`` variables on the step's files) still fails at TT, on the gate
+pins with 80.2 ps at the SRAM gate of grid bank 2 and on the SRAM pins with
+198.6 ps at grid bank 1. The port registers pass in both modes at every
+corner. The farthest is 32.4 ps from the mean in func at SS (limit 47.0 ps),
+against 33.0 ps when the check runs on run 32's route the same way, which
+fails on the same two pins.
+
+Two nets came out slower
+------------------------
+
+``clock_balance_net_237`` (``_269640_``) and ``clock_balance_net_318``
+(``_269731_``) start side by side at x = 114 um and both run east at y = 86 to
+101 um. Both were on M6 already in run 32. After the step they have 51 and 43 vias
+against 11 to 23 in the other 27 nets, and 1.79 and 1.86 kOhm against 1.02 to
+1.33 kOhm. Net 318 also runs beside itself, with 8.6 fF of coupling between
+two of its own runs. With every other wire held, the first pass's 15 shorts on
+M6 could be cleared only by moving the new nets, and we read these two
+detours as the router's way of doing so. The DRC report of the first pass was
+not kept, so the shorts' places are not known.
+
+The hold miss at FF comes from the first of them. The worst path is the scan
+path from ``gen_lane[0].u_tone_lane.beams[41]`` into
+``u_grid_buffer.grid_data[115]``, whose clock comes through ``_269640_``. Its
+slack at FF fell from +4.0 ps on run 32 to -1.9 ps, and the routed ECO's hold
+repair had already run when the step shifted the branch.
+
+The LVT twin
+------------
+
+We measured the route with all 21 swapped drivers on SLVT as well. Then 20
+of their branches come 4.5 to 12.1 ps earlier at TT, against -8.3 to +0.7 ps
+with the LVT twin, and at SS and FF the twin is nearer to run 32 too (at SS
+``_269761_`` reads +4.6 ps either way). The exception is
+``clock_balance_237``, whose slower wire had already made its branch late.
+With SLVT its branch is +3.1 ps at TT instead of +7.1, and hold at FF comes
+back to +0.5 ps. The step itself swaps every SLVT driver, since which choice
+keeps a branch in step is known only after the route.
+
+Failed and not run
+------------------
+
+* A second route was tried with the held wiring on M6 and M7 inside the gate
+  nets' guides left free (224 nets), so that the router could move it instead
+  of the two nets. It reached 29.5 GB within 7 minutes of its first pass and
+  was stopped, and that change was not kept.
+* The gate item still fails on the two-load net of the grid SRAM gates and on
+  ``_269640_`` and ``_269731_``. No route was tried in which the held
+  neighbours of these two nets lose their wires and are routed with them.
+* Hold is not repaired after the step. Run in the chain, the step would leave
+  run 32 with -1.9 ps of hold at FF.
+* The sign-off command was not run on the result. The "kept SLVT" database is
+  a trial only.
+
 What follows
 ============
 
@@ -140,9 +284,11 @@ clock buffer near each macro's clock pin, or macro orientations that put
 the pin at the mouth. Either is a floorplan change with a new route, and
 the SRAM gates then need a later tap to keep setup into the estimate banks.
 
-For the gates, a step in the routed ECO before its incremental global
-route: judge clock-gate and register pins at TT, and for each one-load
-clock net over about 55 ps destroy its wire, take M2 to M5 out over its
-pins grown by at least one gcell each way, give an SLVT driver back its LVT
-cell, and route it with the stage's other nets. The branch shifts of up to
-10 ps must then be checked against hold.
+For the gates, the step in the routed ECO brings 27 of its 29 nets to 30.6
+to 52.8 ps in a clean route at 3 threads and under 19 GB, but it is not yet
+fit for the chain. The two nets that the router took round held wiring need
+their held neighbours on M6 and M7 to lose their wires and be routed with
+them, which the held-wiring scheme of the routed ECO does not offer yet. Hold
+must be repaired after the step, not before it. The two-load net ahead of the
+grid SRAM gates belongs with the SRAM item, since moving it moves two SRAM
+clocks.
