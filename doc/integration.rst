@@ -15,7 +15,11 @@ clone"), unless another run is named. The sign-off command passes run 32
 with 27 checks. Setup is met with 8.9 ps to spare at SS and hold with
 3.0 ps at FF. Run 32 is not the release, since it took two calls of ``make
 signoff``, and the own clock check misses clock-pin slew at clock gates and
-at the SRAMs (Estimates and open items). ``make integration-figures``
+at the SRAMs (Estimates and open items). Release 1.0 is run 33, one call
+from a fresh clone, whose route took run 29's course, so that its layout
+and every sign-off figure equal run 31's (setup +3.6 ps at SS, hold
++0.3 ps at SS and +3.1 ps at FF). The tables below have not been made
+again from run 33's build folder. ``make integration-figures``
 compares run 32's hand-off views again and prints every run-dependent
 figure and table of this document from its build folder (Regenerating the
 figures). Run 31, from run 29's route, has the same synthesized netlist

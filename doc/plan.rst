@@ -601,7 +601,7 @@ so 53% asks for about 69,900 um2 of core. The core is 375.84 x 187.92 um
 south and 4.32 um west and east, 384.48 x 192.24 um (73,912 um2). The
 outline is fixed at RTL freeze, and the locked limits carry the die area.
 The clock tree, the hold buffers and the repairs take the routed layout of
-run 31 to 57.0% of the core.
+release 1.0 (run 33) to 57.0% of the core.
 
 Macros stay upright (R0 or MY), because their pins are M4 stubs on one
 vertical edge. All eight form one row along the north edge, flush with it, in
@@ -639,7 +639,7 @@ SRAMs' current ran sideways along M6 to the nearest stack beside the macro
 row, which gave 38.7 mV at a grid buffer SRAM. The vias from M6 to M9 use
 a cut pitch of 0.114 um, since the default arrays break the deck's via
 spacing. At the IR analysis's 53.6 mW (40.6 mW of it in the SRAMs, the
-specification's figures) run 31 drops 0.56% on ``VDD`` and 0.72% on
+specification's figures) release 1.0 drops 0.56% on ``VDD`` and 0.72% on
 ``VSS``, which leaves the chip's own grid most of the 3%.
 
 Clock tree
@@ -722,10 +722,11 @@ As built
 
 The tree as built misses most of these budgets. ``make clock-levels``
 (``scripts/clock_levels.tcl``) reads the late arrivals on the final layout
-of run 31 in ``func``, with its extraction:
+of release 1.0 (run 33, whose layout equals run 31's) in ``func``, with
+its extraction:
 
 =================================== ============ ================================
-quantity                            budget       run 31
+quantity                            budget       run 33
 =================================== ============ ================================
 ``clk`` to the unit gates           100 ps       170 to 255 ps
 unit gate to its registers (mean)   150 ps       266 to 412 ps

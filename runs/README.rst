@@ -42,6 +42,7 @@ that the stage does not give.
 30  652f970    sign-off       +3.6    0.0       -0.8   0        0     23,177   ``eco_rounds.rst``
 31  a4656f6    sign-off       +3.6    0.0       +0.3   0        0     23,177   ``eco_rounds.rst``
 32  95d51f1    sign-off       +8.9    0.0       +3.0   0        0     23,184   ``fresh_clone.rst``
+33  8f97751    sign-off       +3.6    0.0       +0.3   0        0     23,177   ``release.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 
 Other records: ``idle_clock_power.rst`` splits run 17's idle clock power

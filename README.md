@@ -11,60 +11,60 @@ chip carries 20 of them.
 
 ![routed block](runs/evm_analyzer_route.png)
 
-The picture is the routed block of run 32 (`runs/fresh_clone.rst`),
+The picture is the routed block of release 1.0 (run 33, `runs/release.rst`),
 drawn by `scripts/layout_picture.tcl` as `make layout-picture` does: the
 eight SRAMs in one row along the north edge as facing pairs, the logic band
 below, stream ports west, results east, APB, clocks and scan south.
 
-The sign-off command gives `SIGNOFF PASS` on run 32, with 27 checks
-passed. Run 32 built commit 0991ae5 from a fresh clone into an empty build
-folder with one `make signoff`. That call stopped in the routed ECO,
-which had nothing to add after the swaps and whose router then found no
-guides. Commit 95d51f1 passes the route on unchanged in that case, and
-`make signoff THREADS=12 SIGNOFF_ARGS=--record` resumed at that commit;
-the stages before the routed ECO kept their content stamps and did not
-run again. Setup is met with 8.9 ps to spare at SS and hold with 3.0 ps
-at FF.
+Release 1.0 is commit 8f97751. Run 33 built it from a fresh clone into an
+empty build folder with one call of `make signoff THREADS=12
+SIGNOFF_ARGS=--release`, from synthesis to the hand-off views, in 6 h 32 min.
+The sign-off command gives `SIGNOFF PASS` with the release bars applied:
+28 checks pass, among them the record check, which found the run's
+figures within its bounds of run 32's in `runs/signoff.csv`. Setup is
+met with 3.6 ps to spare at SS and hold with 0.3 ps at SS.
 
-The block is not signed off and release 1.0 is not made. The own clock
-check misses clock-pin slew at TT at 18 clock gates (worst 80.2 ps) and
-at the eight SRAM clock pins (102 to 199 ps), against 60 ps, after four
-attempts at the SRAMs (Status, Open). The release also needs one `make signoff`
-call that runs from a fresh clone to the end, and `signoff run --release`
-on its build; run 32 took two calls.
+The block is not signed off. The own clock check misses clock-pin slew at
+TT at the clock gates (worst 71.4 ps at `_269640_`, and 14 gates over
+60 ps as counted on run 31's equal layout) and at the eight SRAM clock
+pins (102 to 182 ps), against 60 ps. Each kind has had four
+attempts, so the release goes ahead with the item open in
+`signoff/pending`, and its cause is under Status, Open. Every other own
+check passes.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `signoff-32` is run
-32 (`runs/fresh_clone.rst`): commit 0991ae5 from a fresh clone through the
-swap ECO, then commit 95d51f1 from the routed ECO on, with `make signoff
-THREADS=12 SIGNOFF_ARGS=--record`; `runs/signoff.csv` holds its figures.
-`signoff-17` is run 17 (`runs/one_call.rst`),
-the frozen RTL in one `make signoff` call from a fresh clone at commit
-b2cad97.
+Figures come from the runs named in the last column. `release-33` is run
+33 (`runs/release.rst`), release 1.0: commit 8f97751 in one `make signoff`
+call from a fresh clone. Its route equals run 29's, which run 31 took
+through the same ECO stages, so its layout equals run 31's
+(`runs/eco_rounds.rst`). `signoff-32` is run 32 (`runs/fresh_clone.rst`),
+a route of its own from commit 0991ae5, resumed at the routed ECO after
+commit 95d51f1; `runs/signoff.csv` holds its figures, against which the
+release's record check compared.
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass, on the synthesised and the final netlist | met | signoff-32 |
-| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | signoff-32 |
-| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | signoff-32 |
-| RTL line and branch coverage | at least 90% | 98.8% lines, 98.3% branches | met | signoff-32 |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 | met | signoff-32 |
-| logic cells | at most 150,000 | 142,418 (148,945 from synthesis with buffers and ties) | met | signoff-32 |
-| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed | met | signoff-32 |
-| setup at SS, 5% OCV | slack >= 0 | +8.9 ps in func (TT +160.8, FF +236.2); shift +3.29 ns | met | signoff-32 |
-| hold at every corner | slack >= 0 | +3.0 ps at FF, +5.9 ps at SS, +7.5 ps at TT | met | signoff-32 |
-| max slew and capacitance | Liberty and SDC limits | slew 314.2 ps at SS (limit 320); capacitance 18.62 fF (limit 23.04) | met | signoff-32 |
-| clock-pin slew at typical | at most 60 ps | 54.8 ps at the 21,978 register pins; up to 80.2 ps at 18 clock gates and 102 to 199 ps at the SRAM clock pins (own check) | met at registers, missed at gates and the SRAMs | signoff-32 |
-| port registers near the clock's mean | within 47.05 ps | 33.0 ps at SS, 27.6 ps at TT, 25.6 ps at FF, none of 481 over | met | signoff-32 |
-| SLVT share of cells | at most 32% | 8.4% | met | signoff-32 |
-| flops behind clock gates | at least 90% | 99.6% | met | signoff-32 |
-| idle and quarter-load power | at most 15% and 40% of full load | 12.5% and 34.2% of 12.960 mW | met | signoff-32 |
-| static IR drop per rail | at most 3% | 0.58% VDD, 0.73% VSS | met | signoff-32 |
-| DRC | clean | clean, 258 rules | met | signoff-32 |
-| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | signoff-32 |
-| equivalence, synthesis to layout | proved | proved, 21,990 registers | met | signoff-32 |
-| RTL to final netlist | proved | all 22,072 registers, 217 outputs and 1,750 macro inputs proved | met | signoff-32 |
+| every output bit-exact to the model | all twelve runs | 12 of 12 pass, on the synthesised and the final netlist | met | release-33 |
+| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | release-33 |
+| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | release-33 |
+| RTL line and branch coverage | at least 90% | 98.8% lines, 98.3% branches | met | release-33 |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 | met | release-33 |
+| logic cells | at most 150,000 | 142,418 (148,945 from synthesis with buffers and ties) | met | release-33 |
+| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed | met | release-33 |
+| setup at SS, 5% OCV | slack >= 0 | +3.6 ps in func (TT +154.8, FF +232.0); shift +3.30 ns | met | release-33 |
+| hold at every corner | slack >= 0 | +0.3 ps at SS, +4.0 ps at TT, +3.1 ps at FF | met | release-33 |
+| max slew and capacitance | Liberty and SDC limits | slew 316.0 ps at SS (limit 320); capacitance 18.47 fF (limit 23.04) | met | release-33 |
+| clock-pin slew at typical | at most 60 ps | 53.5 ps at the 21,978 register pins; up to 71.4 ps at the clock gates (14 over 60 ps on run 31's equal layout) and 102 to 182 ps at the SRAM clock pins (own check) | met at registers, missed at gates and the SRAMs | release-33 |
+| port registers near the clock's mean | within 47.05 ps | 27.4 ps at SS, 24.5 ps at TT, 22.9 ps at FF, none of 481 over | met | release-33 |
+| SLVT share of cells | at most 32% | 8.4% | met | release-33 |
+| flops behind clock gates | at least 90% | 99.6% | met | release-33 |
+| idle and quarter-load power | at most 15% and 40% of full load | 12.4% and 34.2% of 12.970 mW | met | release-33 |
+| static IR drop per rail | at most 3% | 0.56% VDD, 0.72% VSS | met | release-33 |
+| DRC | clean | clean, 258 rules | met | release-33 |
+| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | release-33 |
+| equivalence, synthesis to layout | proved | proved, 21,990 registers | met | release-33 |
+| RTL to final netlist | proved | all 22,072 registers, 217 outputs and 1,750 macro inputs proved | met | release-33 |
 
 ## Status
 
@@ -73,7 +73,7 @@ enables. From here an RTL change needs a reason from a report, a
 review or a failing test. The outline is fixed with it in
 `flow/scripts/floorplan.tcl`: die 384.48 x 192.24 um (73,912 um2), core
 375.84 x 187.92 um (70,628 um2). The layout figures in the table are of
-run 32, the three-level clock structure from a fresh clone; the RTL
+run 33, release 1.0, with the three-level clock structure; the RTL
 changed after freeze for that structure, with the power-ratio check of
 run 17 as its reason.
 
@@ -99,16 +99,14 @@ Closed at this commit:
   the ECO on the routed database (`flow/scripts/eco.tcl`), fill and final
   views (`final.tcl`), GDS (`make gds`) and the hand-off views
   (`make handoff-views`, also run by `make signoff`).
-* One `make signoff` from a clean checkout runs to the end: run 17 built
-  the frozen RTL from a fresh clone into an empty build folder in one call
-  (4 h 39 min at 12 threads, 2 h 5 min of it in detailed route at a peak of
-  47.8 GB), with the ECO stage on the routed database, the whole sign-off
-  in both modes at SS, TT and FF, every own check and the hand-off views
-  (`runs/one_call.rst`). Placement, macros, grid, routing, antennas, DRC,
-  LVS, IR drop, max slew and capacitance, power, corners, parasitics, SDC,
-  constraints, exceptions, crossings, structure, equivalence from synthesis
-  to layout, size, gatesim, bench, coverage and mutants passed there.
-  `runs/signoff.csv` now holds run 32's figures for the record check.
+* Release 1.0: one `make signoff THREADS=12 SIGNOFF_ARGS=--release` from
+  a fresh clone of commit 8f97751 into an empty build folder ran to the
+  end in 6 h 32 min (run 33, `runs/release.rst`), with the swap ECO and
+  the routed ECO on the routed database, the whole sign-off in both modes
+  at SS, TT and FF under the release bars, every own check and the
+  hand-off views. The detailed route took 2 h 25 min at a peak of 47.8 GB.
+  `runs/signoff.csv` holds run 32's figures, which the release's record
+  check compared with its own.
 * The clock gate balancing steps up the tree buffers that feed its balance
   buffers (commit 3a3b35c); in run 17 the ungated registers sit at 384 ps
   at SS instead of 451, and setup at SS went from -88.3 to -31.0 ps. Global
@@ -146,22 +144,23 @@ Closed at this commit:
   scan-swapped database once gave run 29's `3_place.odb` byte for byte,
   but run 32's flipped one cell (`_206750_`), as CI's at 8 threads had,
   and its route then differed from run 29's everywhere
-  (`runs/fresh_clone.rst`).
+  (`runs/fresh_clone.rst`). Run 33 placed as run 32 did and still
+  routed as run 29 did (Repeatability, under Open).
 * Extraction in the ECO, final and hand-off stages uses the platform's cut
   resistances (`flow/scripts/cut_rc.tcl`), which the technology LEF lacks;
   with them the ECO's view of run 29's route read setup -47.0 ps and hold
   -9.5 ps, as the sign-off command did, where it had read -42.2 and -7.7.
 * The own clock check's port-register part leaves the scan and reset
   controls out of its sources and finds the sign-off command's 481 port
-  registers (at most 33.0 ps from the mean at SS on run 32).
+  registers (at most 27.4 ps from the mean at SS in the release).
 * The project's own checks, each seen to fail on a bad input by its `-bad`
   target: floorplan and starting utilization (`check-floorplan`), gated
   flops and SLVT share (`check-cells`), the four-state reset run in Icarus
   (`check-reset-x`), the scan flush through all nine chains (`check-scan`),
   the idle and quarter-load power ratios (`check-power-ratios`) and the
   clock check at the port registers (`check-clock-ports`). `make signoff`
-  runs the sign-off command and all of these on the final layout. On run
-  32 the reset, scan, power, cell and floorplan checks pass and the clock
+  runs the sign-off command and all of these on the final layout. In the
+  release run the reset, scan, power, cell and floorplan checks pass and the clock
   check fails on clock-pin slew at clock gates and the SRAMs. The scan flush could not run at first on
   run 15, because the clock tree stage then used ICGx2 to ICGx5, and again
   on run 30, whose ECO gives clock gates their SLVT twin, for lack of
@@ -169,7 +168,10 @@ Closed at this commit:
   its bad input were run again on the same netlist.
 * CI runs coverage in the function sign-off (`lock,design,bench,coverage,mutants`)
   and the four-state reset check, in 17 min 33 s from a fresh clone at
-  commit 0c37beb, with the placement's timing-driven mode off in CI.
+  commit 0c37beb, with the placement's timing-driven mode off in CI. The
+  landing of commit 8f97751 took 1544 s in CI, over the 20 minutes aimed
+  at; its longest part, the flow through placement, took 1179 s in a
+  local run at commit 6fd9e28.
 * The reset and commit crossing changed after run 17 (design review rows 22
   and 23): the tone input waits 61 cycles after a core reset, and the core
   takes a committed set only while it sees the APB side out of reset. The
@@ -204,7 +206,8 @@ Closed at this commit:
   `runs/idle_clock_power.rst`).
 * Integration notes (`doc/integration.rst`) and comparisons of the
   hand-off views with the layout and with sign-off timing (`make
-  compare-views`), on run 32's views. The GDS, netlist and SPEF copies
+  compare-views`), on run 32's views; they were not made again on the
+  release's views. The GDS, netlist and SPEF copies
   equal their sources, the LEF abstract matches the layout's pins and
   layers, and the timing models' 186 compared arcs follow the sign-off
   timing within the clock driver and the OCV. `make integration-figures
@@ -219,23 +222,29 @@ Closed at this commit:
 
 Open (the own clock check has its row in `signoff/pending`):
 
-* Clock-pin slew at TT at 18 clock gates, worst 80.2 ps at the gate of
-  grid SRAM bank 2 (run 32; 14 gates and 71.4 ps in run 31), which the own
-  clock check misses; the sign-off command judges the register pins, which
-  pass at 54.8 ps. Most are a
-  one-load net of 60 to 90 um of minimum-width M4 and M5 from a balance or
-  slew buffer, and the ECO's swap rule (68 ps at SS) misses them, since
-  they scale by 0.90 from SS to TT. Trials on run 31's route
-  (`runs/clock_pin_slew.rst`) took 17 of the 18 nets near the limit to
-  26.2 to 52.3 ps on M6 and M7 with LVT drivers, moving their branches by
-  up to 10 ps, but no detailed route of them was run to the end.
+* Clock-pin slew at TT at clock gates, which the own clock check misses;
+  the sign-off command judges the register pins, which pass. Most of the
+  gates over 60 ps sit on a one-load net of 60 to 90 um of minimum-width
+  M4 and M5 from a balance or slew buffer, and the ECO's swap rule (68 ps
+  at SS) misses them, since they scale by 0.90 from SS to TT. Four
+  attempts have missed: the swap rule, moving the driver to the gate
+  (hold at FF -7.4 ps), a wide-wire rule (711 violations after the
+  router's first pass), and the routed ECO's optional gate step
+  (`ECO_GATE_SLEW=1`, `flow/scripts/eco_gate_slew.tcl`, off in the
+  chain). On run 32's route that step took 29 nets to M6 and M7 in a
+  clean route (22 min, 18.9 GB at 3 threads) and 18 gates over 60 ps to
+  3, but two nets detoured round held wiring to 67 to 69 ps and hold at
+  FF fell from +3.0 to -1.9 ps; the worst gate, 80.2 ps at grid SRAM
+  bank 2, is fed by a two-load net that also clocks bank 1's gate
+  (`runs/clock_pin_slew.rst`).
 * The flow's own timing view reads the kit's ICG Liberty as it is, so it
   finds no path into registers behind a clock gate enabled from an input
   (the tone input's port registers), which the sign-off command times
   with the condition taken out. The flow repairs none of those paths; in
   run 32 the tone stream's inputs pass sign-off with 97.1 ps of setup at
   SS and 26.0 ps of hold at FF.
-* SRAM clock-pin slew: 102 to 199 ps at TT (run 32), which the own clock
+* SRAM clock-pin slew: 102 to 182 ps at TT in the release (102 to 199 ps
+  in run 32), which the own clock
   check misses. The global router gives the clock layers only to clock
   nets that drive no clock pin, so the 82 um run up each channel went on
   M3 at minimum width, outside the wide-wire rule. Rerouted on M7 it reads
@@ -250,22 +259,28 @@ Open (the own clock check has its row in `signoff/pending`):
   run 29's route estimate SRAM bank 2 was clocked 198 ps ahead of its
   launching register at SS, since about 63 ps of its path is wire, which
   does not slow down with the corner. Setup at those inputs is met after
-  the ECO's swaps, with little to spare in run 31 (+3.6 ps); in run 32 the
-  worst setup path (+8.9 ps) lies inside tone lane 0.
+  the ECO's swaps, with little to spare in the release (+3.6 ps, as in
+  run 31); in run 32 the worst setup path (+8.9 ps) lies inside tone lane
+  0.
 * The clock tree is over its latency budget: the registers sit at 487 ps at
-  SS against about 250 (486.7 ps in run 32), and global route left 11,408
-  hold buffers (run 32). The plan's clock tree section gives the tree as
+  SS against about 250 (485.7 ps in the release, 486.7 ps in run 32), and
+  global route left 11,296 hold buffers (11,408 in run 32). The plan's clock tree section gives the tree as
   built against each budget (`make clock-levels`).
-* Thin margins in run 32: hold has 3.0 ps to spare at FF (inside tone
-  lane 0) and max slew 5.8 ps (314.2 ps at the enable of the clock gate
-  `_269485_`). Run 31, from run 29's route, had 0.3 ps of hold at SS, so a
-  one-cell change in placement moves these margins by a few ps.
-* Release: no layout of the current flow has been built in one `make
-  signoff` call from a fresh clone to the end. Run 32 started as that call
-  at commit 0991ae5, stopped in the routed ECO, and was resumed after the
-  fix (`runs/fresh_clone.rst`). A call from synthesis to the hand-off
-  views takes about 5 h 20 min at the pinned thread counts (run 32: 3 h 52
-  min to the routed ECO, 1 h 15 min from there).
+* Thin margins in the release: hold has 0.3 ps to spare at SS (at
+  `u_estimate_buffer.write_data[59]`) and 3.1 ps at FF, and max slew 4.0
+  ps (316.0 ps at the enable of the clock gate `_269640_`). Run 32, whose
+  route differs, had 5.9 ps of hold at SS, 3.0 ps at FF and 5.8 ps of
+  slew, so a change in global route moves these margins by a few ps. A
+  chip-level run that times the block flat with other parasitics for its
+  port nets can read the block's internal hold somewhat differently, and
+  must check it.
+* Repeatability. At the pinned thread counts run 33's `3_place.odb`
+  equals run 32's byte for byte, and its clock tree database differs from
+  run 32's in 8 bytes with the same figures. From global route on, run 33
+  followed run 29's course (the same extraction after detailed route and
+  after the routed ECO as runs 29 and 31), and run 32 a course of its own
+  (`runs/release.rst`). Which course a run takes is not known before its
+  global route.
 * Area. The plan budgeted about 52,000 cells; the block has 142,418 logic
   cells, within the limit of 150,000 but 2.7 times the plan
   (`runs/first_synthesis.rst`, run 29).
