@@ -9,22 +9,22 @@ edge, and has its APB port, clocks, resets and scan on the south edge. The
 baseband chip places 20 instances. This document gives the chip team what
 it needs to place, connect, time and power them.
 
-Every figure here comes from run 32, the layout with the three-level clock
-structure built from a fresh clone (run record "Layout from a fresh
-clone"), unless another run is named. The sign-off command passes run 32
-with 27 checks. Setup is met with 8.9 ps to spare at SS and hold with
-3.0 ps at FF. Run 32 is not the release, since it took two calls of ``make
-signoff``, and the own clock check misses clock-pin slew at clock gates and
-at the SRAMs (Estimates and open items). Release 1.0 is run 33, one call
-from a fresh clone, whose route took run 29's course, so that its layout
-and every sign-off figure equal run 31's (setup +3.6 ps at SS, hold
-+0.3 ps at SS and +3.1 ps at FF). The tables below have not been made
-again from run 33's build folder. ``make integration-figures``
-compares run 32's hand-off views again and prints every run-dependent
-figure and table of this document from its build folder (Regenerating the
-figures). Run 31, from run 29's route, has the same synthesized netlist
-and floorplan, and its figures are given where they help to judge a
-margin.
+Every figure here comes from run 33, the release run of 1.0 (release
+commit 8f97751), unless another run is named. Run 33 built the block in
+one call of ``make signoff`` from a fresh clone (run record "Release 1.0,
+one call from a fresh clone"), and the sign-off command passes it with 28
+checks under its release bars. Setup is met with 3.6 ps to spare at SS,
+and hold with 0.3 ps at SS and 3.1 ps at FF. The own clock check misses
+clock-pin slew at clock gates and at the SRAMs (Estimates and open items).
+Run 33's route took run 29's course, so its layout and every sign-off
+figure equal run 31's. The tables and the run-dependent figures of the
+text come from ``make integration-figures RUN=<release build>`` on run 33,
+which compares the release's hand-off views again and prints them from its
+build folder (Regenerating the figures). Run 32, the layout built from a
+fresh clone before the release (run record "Layout from a fresh clone"),
+has the same synthesized netlist and floorplan but a route of its own, and
+its figures are given where they help to judge a margin. Figures named for
+run 17, run 31 or run 32 were not made again on run 33.
 
 Hand-off views
 ==============
@@ -32,10 +32,10 @@ Hand-off views
 ``make handoff-views`` (also run by ``make signoff``) writes the views into
 ``build/handoff`` from the final database, ``6_final.odb``. ``make
 compare-views`` compares them with the layout and with the sign-off of the
-same layout. The last column gives run 32's result.
+same layout. The last column gives run 33's result.
 
 ============================ ====================================== ================================== ==================================
-view                         how it is made                         compared with                      run 32
+view                         how it is made                         compared with                      run 33
 ============================ ====================================== ================================== ==================================
 ``evm_analyzer.gds``         the platform's stream-out of the       the flow's ``6_final.gds``,        equal
                              final DEF                              byte by byte (``compare-copies``)
@@ -93,9 +93,9 @@ from y 2.151 to 190.089 um: 62 for ``VDD`` and 63 for ``VSS``, on a 6 um
 pitch per net with the nets alternating every 3 um.
 
 The obstruction is one rectangle on every layer from M1 to M9 (and on the
-threshold-voltage layers), from the origin to 384.48 x 191.843 um. It leaves
-a strip of 0.397 um along the north edge open (0.517 um in run 31, whose
-obstruction ended at 191.723 um). ``compare-lef`` found no
+threshold-voltage layers), from the origin to 384.48 x 191.723 um. It leaves
+a strip of 0.517 um along the north edge open (0.397 um in run 32, whose
+obstruction ended at 191.843 um). ``compare-lef`` found no
 shape of the block outside the obstruction and pins on any of the nine
 layers it uses (M1 to M9, with M8 and M9 holding the power grid only), so a
 chip wire in that strip cannot touch the block.
@@ -143,26 +143,27 @@ every output carries 4 fF. ``clk`` has 30 ps of setup and 8 ps of hold
 uncertainty, ``pclk`` 0.3 ns. In ``shift`` every budget is 4 ns on a 10 ns
 period.
 
-The slack that the block leaves on each interface in run 32, from the
+The slack that the block leaves on each interface in run 33, from the
 sign-off's endpoint lists in functional mode (``scripts/interface_slack.py``):
 
 ================ ========= ======== ======== ========
 interface        setup SS  hold SS  setup FF hold FF
 ================ ========= ======== ======== ========
-tone stream      97.1      59.3     252.2    26.0
-weight port      83.6      69.1     292.9    33.3
-equalized tones  182.4     71.5     318.8    25.1
-report stream    35.1      69.5     236.2    26.3
-APB              3,294.2   309.0    4,475.5  15.0
-scan (func)      182.9     44.8     325.9    20.9
+tone stream      94.7      53.7     249.7    22.9
+weight port      92.1      55.3     299.6    22.0
+equalized tones  181.6     78.9     315.5    28.0
+report stream    13.6      78.5     232.0    27.3
+APB              3,299.2   320.0    4,478.1  18.9
+scan (func)      164.5     43.3     318.1    14.2
 ================ ========= ======== ======== ========
 
 The figures are in ps, the worst over every endpoint whose worst path
 starts or ends at a port of the interface. The APB row holds the APB chain's
 ``scan_in[8]`` and ``scan_out[8]``. The report stream has the least setup to
-spare at SS, 35.1 ps from ``report_ready`` (13.6 ps in run 31), and the
-least hold is 15.0 ps at FF from ``scan_in[8]`` into the first register of
-the APB chain. Run 17's tone stream had missed hold at FF by 6.2 ps from
+spare at SS, 13.6 ps from ``report_ready`` (35.1 ps in run 32), and the
+least hold is 14.2 ps at FF from ``scan_in[7]`` into the scan input of
+``u_output_stage.transport_layer0[2]`` (15.0 ps in run 32, from
+``scan_in[8]``). Run 17's tone stream had missed hold at FF by 6.2 ps from
 ``tone_valid``.
 
 Timing model
@@ -173,7 +174,7 @@ final netlist, the extraction and the functional constraints, one session
 per corner. The timer counts a port's driving cell into the arrivals it
 starts, and that includes the clock port, whose driver would then sit in
 every arc. ``flow/scripts/handoff.tcl`` therefore reads a copy of the
-functional SDC with every ``set_driving_cell`` taken out. In run 32 that
+functional SDC with every ``set_driving_cell`` taken out. In run 33 that
 copy (``build/clockcheck/func_model.sdc``) has no ``set_driving_cell``, so
 the models are free of the clock driver, as they should be. The SDC files
 of the hand-off keep the drivers (342 lines in ``evm_analyzer_func.sdc``),
@@ -195,8 +196,8 @@ are known. The model is written without the 5% OCV derates, since
 estimated as 5% of the data path and of the capture clock path). The
 sign-off also clocks the block through the ``BUFx2`` driver of the clock
 port, which in the chip is the chip's own tree, so it stays in ``rest``. At
-SS the sign-off's setup path reports show that driver as 45.1 ps late at the
-launch and 38.9 ps early at the capture at ``clk`` (26.1 and 22.5 ps at FF).
+SS the sign-off's setup path reports show that driver as 44.7 ps late at the
+launch and 38.6 ps early at the capture at ``clk`` (25.8 and 22.2 ps at FF).
 It adds to the output arrivals and subtracts from the input setup, so
 ``rest`` is about +45 ps on outputs and -39 ps on inputs at SS when the
 model is right.
@@ -205,7 +206,7 @@ The kit's ICG cells condition their clock arc (``CLK`` to ``GCLK``) on
 ``ENA`` and ``SE``. With that condition the timer found no path into the
 registers behind a gate enabled from an input: the tone input's port
 registers are clocked through a gate enabled from ``tone_valid``, and
-models written so had no arc for 214 inputs (``tone_data``,
+run 31's models, written so, had no arc for 214 inputs (``tone_data``,
 ``tone_slot``, ``tone_symbol``, ``tone_index``, ``scan_in[0]``,
 ``scan_in[2]`` and ``rst_n``), on which ``compare-liberty`` failed. The
 model sessions therefore read a run-time copy of the kit's sequential
@@ -216,37 +217,37 @@ times the block's netlist and SPEF flat. With the kit's ICG Liberty as it
 is, such a run finds no path into those port registers, so it must read the
 ICG cells without the condition, as the sign-off does.
 
-Run 32, one rising transition per port, in ps (``build/integration/handoff_compare/liberty.txt`` holds every port, transition and corner):
+Run 33, one rising transition per port, in ps (``build/integration/handoff_compare/liberty.txt`` holds every port, transition and corner):
 
 =============== ====== ================ ======= ======== ========== ====== ======
 port            corner arc              model   sign-off difference ocv    rest
 =============== ====== ================ ======= ======== ========== ====== ======
-tone_valid      SS     setup            -120.6  -117.2   3.5        38.5   -35.1
-tone_valid      FF     setup            -89.9   -85.1    4.9        21.8   -16.9
-tone_data[0]    SS     setup            -262.4  -266.8   -4.4       30.8   -35.1
-tone_data[0]    FF     setup            -175.8  -170.2   5.6        18.0   -12.4
-weight_valid    SS     setup            -111.0  -115.5   -4.5       30.3   -34.7
-weight_valid    FF     setup            -84.5   -79.4    5.1        17.4   -12.3
-report_ready    SS     setup            -54.0   -50.8    3.2        39.1   -35.8
-apb_sel         SS     setup (pclk)     1356.7  1407.7   51.0       81.4   -30.4
-scan_in[0]      SS     setup            -224.7  -226.3   -1.6       33.9   -35.5
-eq_valid        SS     clk to output    669.2   748.0    78.9       35.6   43.2
-eq_valid        FF     clk to output    387.6   424.1    36.5       20.2   16.3
-eq_layer0[0]    SS     clk to output    614.4   690.3    75.9       32.9   43.0
-report_data[0]  SS     clk to output    652.0   729.8    77.8       34.8   43.0
-apb_rdata[0]    SS     pclk to output   1161.2  1261.2   100.0      60.1   40.0
-scan_out[0]     SS     clk to output    670.0   748.4    78.3       35.6   42.7
+tone_valid      SS     setup            -116.8  -113.5   3.3        38.3   -35.1
+tone_valid      FF     setup            -88.4   -82.1    6.3        21.6   -15.3
+tone_data[0]    SS     setup            -264.5  -268.7   -4.3       30.8   -35.1
+tone_data[0]    FF     setup            -177.3  -171.7   5.6        18.1   -12.4
+weight_valid    SS     setup            -117.6  -122.8   -5.2       29.5   -34.7
+weight_valid    FF     setup            -90.3   -85.8    4.5        16.8   -12.3
+report_ready    SS     setup            -34.7   -29.5    5.1        40.7   -35.6
+apb_sel         SS     setup (pclk)     1351.1  1401.5   50.5       80.9   -30.5
+scan_in[0]      SS     setup            -215.1  -217.4   -2.2       33.3   -35.5
+eq_valid        SS     clk to output    676.3   755.5    79.2       36.0   43.2
+eq_valid        FF     clk to output    392.7   429.5    36.8       20.5   16.3
+eq_layer0[0]    SS     clk to output    616.7   692.7    76.0       33.0   43.0
+report_data[0]  SS     clk to output    657.7   735.8    78.1       35.0   43.0
+apb_rdata[0]    SS     pclk to output   1154.9  1254.8   99.9       59.8   40.2
+scan_out[0]     SS     clk to output    662.5   740.5    77.9       35.3   42.7
 =============== ====== ================ ======= ======== ========== ====== ======
 
 ``compare-liberty`` compared 186 arcs at SS, TT and FF and found no
-failure. At SS, ``rest`` is -37.0 to -34.0 ps on the ``clk`` inputs and
+failure. At SS, ``rest`` is -37.0 to -33.9 ps on the ``clk`` inputs and
 +42.6 to +43.6 ps on the ``clk`` outputs, within about 5 ps of the clock
-driver, and -32.1 to -30.2 and +39.1 to +40.0 ps on the ``pclk`` ports. At
-FF it is -16.9 to -11.9 ps on inputs and +16.0 to +16.7 ps on outputs. The
+driver, and -32.1 to -30.3 and +39.2 to +40.2 ps on the ``pclk`` ports. At
+FF it is -15.3 to -12.0 ps on inputs and +16.0 to +16.7 ps on outputs. The
 models therefore follow the sign-off timing of the layout once the driver is
 set aside. What they leave out is the OCV. At SS the sign-off arrival at an
-output is up to 78.9 ps later than the model's on the ``clk`` ports and
-100.0 ps on the ``pclk`` ports, the OCV and the driver together. The chip
+output is up to 79.3 ps later than the model's on the ``clk`` ports and
+99.9 ps on the ``pclk`` ports, the OCV and the driver together. The chip
 must therefore derate the model's arcs by 5% late and early
 (``set_timing_derate -cell_delay`` and ``-cell_check`` on the instances)
 or time against the block budgets, which the sign-off met with OCV.
@@ -270,7 +271,7 @@ What was not compared:
 Clocks
 ======
 
-Insertion delay in run 32, in ps. The mean is over all registers (21,644 on
+Insertion delay in run 33, in ps. The mean is over all registers (21,644 on
 ``clk`` and 334 on ``pclk``), as the budgets use it. The port registers are
 the 481 registers on ``clk`` port paths and the 183 on ``pclk``, from the
 project's clock check. The model columns are the ``min_clock_tree_path`` and
@@ -279,26 +280,26 @@ project's clock check. The model columns are the ``min_clock_tree_path`` and
 ===== ====== ====== ================= ============== ============
 clock corner mean   all registers     port registers model arcs
 ===== ====== ====== ================= ============== ============
-clk   SS     486.7  379.3 to 617.5    453.8 to 516.0 294.3, 593.0
-clk   TT     357.3  280.6 to 455.5    329.7 to 383.0 229.6, 439.1
-clk   FF     285.0  225.2 to 368.3    259.4 to 308.6 193.0, 359.1
-pclk  SS     192.6  97.7 to 218.5     97.7 to 197.6  58.5, 189.0
-pclk  TT     142.4  72.8 to 161.2     72.8 to 145.0  47.8, 143.3
-pclk  FF     114.3  59.1 to 128.8     59.1 to 115.4  42.2, 117.5
+clk   SS     485.7  374.2 to 614.3    458.3 to 512.4 297.0, 589.6
+clk   TT     356.4  276.3 to 455.2    331.8 to 380.1 231.4, 438.6
+clk   FF     284.1  221.3 to 368.6    261.2 to 305.9 194.3, 359.3
+pclk  SS     191.9  97.3 to 218.0     97.3 to 198.1  58.0, 188.3
+pclk  TT     141.6  72.2 to 160.6     72.2 to 145.4  47.2, 142.6
+pclk  FF     113.4  58.4 to 128.2     58.4 to 115.7  41.5, 116.8
 ===== ====== ====== ================= ============== ============
 
 The register figures include the 5% OCV derates and the ``BUFx2`` driver of
 the sign-off, the model arcs neither. The sign-off finds every ``clk`` port
-register within 33.0 ps of the mean at SS (27.6 ps at TT, 25.6 ps at FF)
+register within 27.4 ps of the mean at SS (24.5 ps at TT, 22.9 ps at FF)
 against its limit of 47.05 ps, and the ``pclk`` port registers within
-94.9 ps against 500 ps.
+94.6 ps against 500 ps.
 
 The budgets count from the mean over all registers, so the chip's tree must
 deliver the edge at the block's clock pin earlier than at its own
 neighbouring registers by that mean insertion delay, at every corner. The
 model's ``max_clock_tree_path`` is the latest register, not the mean. A
-clock tree builder that balances the pin to it puts the block 106 ps late
-at SS (593.0 against 486.7 ps), which the input budgets cannot absorb. The
+clock tree builder that balances the pin to it puts the block 104 ps late
+at SS (589.6 against 485.7 ps), which the input budgets cannot absorb. The
 chip should set the block's insertion delay to the mean in the table
 instead.
 
@@ -364,38 +365,38 @@ chain clock   length  ports
 Chain 8 holds the APB registers.
 
 A full load takes 2,706 shift cycles, 27.1 us at 100 MHz. Four flip-flops of
-21,978 are outside the chains. In run 32 the project's flush simulation
+21,978 are outside the chains. In run 33 the project's flush simulation
 shifted two random start states through all nine chains of the final
 netlist, and every chain matched. The sign-off found shift setup met by
-3,294 ps at SS (from ``apb_addr[5]``) and shift hold by 5.9 ps at SS and
-3.0 ps at FF, on the same endpoints as in ``func``.
+3,299 ps at SS (from ``apb_addr[5]``) and shift hold by 0.3 ps at SS and
+3.1 ps at FF, on the same endpoints as in ``func``.
 
 Power
 =====
 
 Power at TT (0.7 V) from the testbench's activity windows of two symbols
-each (71.3 us), on run 32's final netlist and extraction, as the project's
+each (71.3 us), on run 33's final netlist and extraction, as the project's
 power-ratio check of that run reported it, in mW:
 
 ============ ========== ============= ====== ============== ====== ======
 window       sequential combinational clock  standard cells macros total
 ============ ========== ============= ====== ============== ====== ======
-full load    2.751      5.308         4.902  12.960         1.609  14.569
-quarter load 0.856      1.584         1.998  4.437          1.176  5.613
-idle         0.221      0.418         0.979  1.618          1.031  2.649
+full load    2.750      5.309         4.911  12.970         1.609  14.579
+quarter load 0.856      1.585         1.996  4.437          1.176  5.612
+idle         0.221      0.420         0.973  1.613          1.031  2.644
 ============ ========== ============= ====== ============== ====== ======
 
-Idle standard-cell power is 12.5% and quarter load 34.2% of full load,
+Idle standard-cell power is 12.4% and quarter load 34.2% of full load,
 against limits of 15% and 40%. In run 17, with one clock tree down to
 every gate, they were 38.3% and 53.4%.
 
 The macro figures above come from the fakeram views, which are typical only
 and estimates. For the IR analysis the specification takes 6 mW for each
 256x256 SRAM, 4 mW for each 256x128 and 3 mW for the 64x256, 39 mW in all
-for the four, three and one of them. The sign-off's IR analysis of run 32
+for the four, three and one of them. The sign-off's IR analysis of run 33
 used 53.61 mW for the block (the power run's full-load window at TT),
-40.63 mW of it in the macros, and found a static drop of 0.58% (4.07 mV)
-on ``VDD`` and 0.73% (5.11 mV) on ``VSS`` against the 3% limit. Both worst
+40.63 mW of it in the macros, and found a static drop of 0.56% (3.9 mV)
+on ``VDD`` and 0.72% (5.01 mV) on ``VSS`` against the 3% limit. Both worst
 points lie beside clock buffers at about (131, 54) um. The drops
 of the block and of the chip grid add, so the chip's grid must keep its own
 drop at the feed points within what the chip's limit leaves after these
@@ -407,19 +408,19 @@ models them as points on the straps under 16 um pads on a 50 um grid: 32
 and 21 ``VSS`` pads half a pitch away (x = 29.3 + 50k um for k = 0 to 6,
 y = 50, 100 and 150 um), with 460 ``VDD`` and 285 ``VSS`` points in all
 (``signoff/power_sources.toml``, generated by ``make power-sources``). Run
-32's grid gave the same points, and its IR analysis used all of them. The
+33's grid gave the same points, and its IR analysis used all of them. The
 chip must feed the block at those places or denser, or the block's drop
 figures no longer hold.
 
-For 20 instances at TT the testbench windows of run 32 give 291.4 mW at
-full load, 112.3 mW at quarter load and 53.0 mW idle. At the IR analysis's
+For 20 instances at TT the testbench windows of run 33 give 291.6 mW at
+full load, 112.2 mW at quarter load and 52.9 mW idle. At the IR analysis's
 load they draw 1,072 mW.
 
 Lane latency and the lane schedule
 ==================================
 
 Every tone takes exactly 63 cycles from the cycle in which its grid word is
-presented to the SRAM to its cycle on ``eq_valid``. On run 32's final
+presented to the SRAM to its cycle on ``eq_valid``. On run 33's final
 netlist the workload and spread runs, from all four start states, measured
 63 as the smallest and the largest latency, as the RTL runs did, and the
 other ten runs pass on that netlist without reporting it. The
@@ -452,20 +453,21 @@ Resting on estimates:
   delays, so glitch power is left out. The IR drop is static, with ideal
   supplies at the feed points.
 
-Open in run 32, as the project overview lists them under Status:
+Open in run 33, as the project overview lists them under Status:
 
-* Clock-pin slew at TT misses the 60 ps limit at 18 of the 488 clock-gate
-  clock pins, worst 80.2 ps at the gate of grid SRAM bank 2, and at all
-  eight SRAM clock pins, 102.3 to 198.6 ps with the worst at grid SRAM
-  bank 1. The project's own clock check judges these pins, and the
-  register pins pass at 54.8 ps. Run 31 had 14 gates over, at worst
-  71.4 ps, and 182.2 ps at the SRAMs.
-* Hold has 3.0 ps to spare at FF, inside tone lane 0, and max slew 5.8 ps
-  (314.2 ps at the enable of clock gate ``_269485_``), both on paths inside
-  the block. Run 31 had 0.3 ps of hold at SS, so a small change in the
-  layout moves these margins by a few ps.
-* The block has not been built in one ``make signoff`` call from a clean
-  checkout in this form. Run 32 took two calls.
+* Clock-pin slew at TT misses the 60 ps limit at 14 of the 488 clock-gate
+  clock pins, worst 71.4 ps at clock gate ``_269640_``, and at all eight
+  SRAM clock pins, 101.8 to 182.2 ps with the worst at estimate SRAM
+  bank 1. The project's own clock check judges these pins. The register
+  pins pass, none of the 21,978 over the limit, at 5.6 to 53.5 ps. Run 32
+  had 18 gates over, at worst 80.2 ps at the gate of grid SRAM bank 2,
+  102.3 to 198.6 ps at the SRAMs and 54.8 ps at the registers.
+* Hold has 0.3 ps to spare at SS (from the DMRS estimator into
+  ``u_estimate_buffer.write_data[59]``) and 3.1 ps at FF. Max slew has
+  4.0 ps to spare (316.0 ps at the enable of clock gate ``_269640_``).
+  Both are on paths inside the block. Run 32, whose route differs, had
+  5.9 ps of hold at SS, 3.0 ps at FF and 5.8 ps of slew, so a small change
+  in the layout moves these margins by a few ps.
 
 Regenerating the figures
 ========================
@@ -480,9 +482,9 @@ to ``build/handoff_compare``. For another build folder, name it::
 
 where ``$RUN`` is that run's ``build`` folder. The slack of each interface
 comes from ``python3 scripts/interface_slack.py
-$RUN/signoff/evm_analyzer/timing/func``, which gives run 17's, run 31's and
-run 32's tables from their sign-off folders. The power, IR, scan and
-clock-spread figures come from the run's own reports (``own``,
+$RUN/signoff/evm_analyzer/timing/func``, which gives run 17's, run 31's,
+run 32's and run 33's tables from their sign-off folders. The power, IR,
+scan and clock-spread figures come from the run's own reports (``own``,
 ``clockcheck``, ``power``, ``flow/evm_analyzer/4_cts_scan_chains.txt`` and
 the sign-off's ``report.json``).
 
@@ -495,29 +497,32 @@ prints every run-dependent table of this document in its final form and
 every figure of the text, each with its source, into
 ``build/integration/figures.txt``. A report without a figure that it looks
 for stops it the same way. The times of each part go to
-``build/integration/times.txt``. On run 32's build folder they were:
+``build/integration/times.txt``. On run 33's build folder, on a machine
+that was running other jobs at the same time, they were:
 
 ========================== ======== ==================================================
 part                       time (s) what it does
 ========================== ======== ==================================================
-``compare-lef``            97       abstract against the final database
-``compare-lef-bad``        97       a broken abstract, which must fail
-``compare-liberty``        452      models at SS, TT and FF against the sign-off paths
-``compare-liberty-bad``    161      a broken slow model, which must fail
+``compare-lef``            115      abstract against the final database
+``compare-lef-bad``        119      a broken abstract, which must fail
+``compare-liberty``        614      models at SS, TT and FF against the sign-off paths
+``compare-liberty-bad``    199      a broken slow model, which must fail
 ``compare-copies``         11       GDS, netlist and SPEF against their sources
 ``compare-copies-bad``     1        a changed netlist, which must fail
-``integration-clock-slew`` 104      the own clock check's TT session on the final layout
+``integration-clock-slew`` 102      the own clock check's TT session on the final layout
 figures                    1        ``scripts/integration_figures.py``
 ========================== ======== ==================================================
 
 ``integration-clock-slew`` runs the own clock check's session at TT on the
 final layout again. The check now also gives the number of pins over the
 limit and the range of each kind, which a build folder made before that
-change lacks, run 32's among them. Its slew verdict fails as the own check
-does, and only a failed measurement stops the target. The whole target
-took 15 min 24 s on run 32, and the figures it printed are the ones in this
-document. An earlier ``make compare-views`` on the same folder gave the
-same reports.
+change lacks. Run 32's and run 33's lack them, since the release commit
+predates the change, so the counts in Estimates and open items come from
+this session. The session's slew verdict fails as the own check does, and
+only a failed measurement stops the target. The whole target
+took 20 min 2 s on run 33 at 2 threads, and the figures it printed are the
+ones in this document. On run 32 it took 15 min 24 s, and an earlier
+``make compare-views`` on that folder gave the same reports.
 
 ``make integration-figures-bad RUN=$RUN``, after a run of
 ``integration-figures``, must see it fail twice: on a copy of the build

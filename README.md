@@ -206,8 +206,8 @@ Closed at this commit:
   `runs/idle_clock_power.rst`).
 * Integration notes (`doc/integration.rst`) and comparisons of the
   hand-off views with the layout and with sign-off timing (`make
-  compare-views`), on run 32's views; they were not made again on the
-  release's views. The GDS, netlist and SPEF copies
+  compare-views`), on run 33's views (the release), made with `make
+  integration-figures`. The GDS, netlist and SPEF copies
   equal their sources, the LEF abstract matches the layout's pins and
   layers, and the timing models' 186 compared arcs follow the sign-off
   timing within the clock driver and the OCV. `make integration-figures
