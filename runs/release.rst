@@ -96,8 +96,11 @@ check-clock-ports   failed on clock-pin slew at TT: 71.4 ps at ``_269640_/CLK``
 handoff-views       passed: every view written
 =================== ==========================================================
 
-Not run on run 33: ``make compare-views`` and ``make integration-figures``,
-so the integration notes' tables stay run 32's.
+``make integration-figures RUN=<run 33's build folder>`` ran after the call,
+from commit 263893d at 2 threads (20 min on a busy machine). It compared the
+hand-off views again and gave the tables of the integration notes, among
+them 14 of 488 clock-gate pins over 60 ps at TT, all 8 SRAM clock pins over
+(101.8 to 182.2 ps) and no register pin over (5.6 to 53.5 ps).
 
 Time and memory
 ===============
