@@ -50,7 +50,7 @@ define stage
 endef
 SHELL := /bin/bash
 
-.PHONY: synth floorplan place cts grt route eco-route eco final gds check-floorplan check-floorplan-bad signoff-early ci-flow
+.PHONY: synth floorplan place cts grt route eco-route eco final gds check-floorplan check-floorplan-bad check-power-grid check-power-grid-bad signoff-early ci-flow
 
 # Synthesis
 $(RUN_DIR)/synth.stamp: flow/config.mk flow/scripts/synth.tcl $(SDC) $(RTL) FORCE
@@ -182,7 +182,20 @@ check-floorplan-bad: $(RUN_DIR)/3_place.odb
 signoff-early: $(RUN_DIR)/3_place.odb
 	signoff run signoff/evm_analyzer.toml --early $(RUN_DIR)/3_place.odb --out build/signoff-early -j $(THREADS)
 
-ci-flow: synth floorplan check-cells check-cells-bad place check-floorplan check-floorplan-bad signoff-early
+# Supply connectivity of the placed design, from the M9 pins down to every cell
+check-power-grid: $(RUN_DIR)/3_place.odb
+	ODB=$(RUN_DIR)/3_place.odb $(OPENROAD) scripts/check_power_grid.tcl 2>&1 | tee $(LOG_DIR)/check_power_grid.log; test $${PIPESTATUS[0]} -eq 0
+
+# The check must reject a copy with one cell half a row off its rails and another with VDD open.
+check-power-grid-bad: $(RUN_DIR)/3_place.odb
+	$(OPENROAD) tests/break_power_grid.tcl 2>&1 | tee $(LOG_DIR)/break_power_grid.log; test $${PIPESTATUS[0]} -eq 0
+	if ODB=$(RUN_DIR)/3_place_unpowered.odb $(OPENROAD) scripts/check_power_grid.tcl > $(LOG_DIR)/check_power_grid_bad.log 2>&1; then \
+	  echo "check_power_grid passed a broken database"; exit 1; fi
+	grep -E '^FAIL supply pins connected: 1 open' $(LOG_DIR)/check_power_grid_bad.log
+	grep -E '^FAIL grid VDD' $(LOG_DIR)/check_power_grid_bad.log
+	@echo "check_power_grid rejects the broken database as it should"
+
+ci-flow: synth floorplan check-cells check-cells-bad place check-floorplan check-floorplan-bad check-power-grid check-power-grid-bad signoff-early
 
 # Checks of the model, the cases and the lane schedule
 .PHONY: ci check-model check-cases check-lane-schedule signoff-function
@@ -227,9 +240,12 @@ ci-checks: check-model check-cases check-lane-schedule
 ci-function:
 	$(MAKE) --no-print-directory signoff-function SIGNOFF_FUNCTION_ARGS="-j $(CI_FUNCTION_CORES)"
 # Inside the flow, the cell checks run beside placement and the placed checks beside one another, as their
-# files allow. The four-state reset runs on the placed netlist, so it follows the flow.
+# files allow. The four-state reset runs on the placed netlist, so it starts once placement is done.
 ci-flow-netlist:
-	$(MAKE) --no-print-directory -j 4 ci-flow PLACE_TIMING_DRIVEN=0
+	$(MAKE) --no-print-directory -j 4 ci-flow ci-reset-x PLACE_TIMING_DRIVEN=0
+
+.PHONY: ci-reset-x
+ci-reset-x: $(RUN_DIR)/3_place.odb
 	$(MAKE) --no-print-directory check-reset-x check-reset-x-bad
 
 # Share of gated flip-flops and of SLVT cells, on the scan-swapped netlist
@@ -266,7 +282,8 @@ FINAL_OVERRIDES := XSIM_NETLIST=$(FINAL_V) SCAN_NETLIST=$(FINAL_V) SCAN_CHAINS=$
   POWER_NETLIST=$(FINAL_V) POWER_ODB=$(RUN_DIR)/6_final.odb POWER_SPEF=$(FINAL_SPEF) CLOCK_ODB=$(RUN_DIR)/6_final.odb \
   CLOCK_SPEF_slow=$(FINAL_SPEF) CLOCK_SPEF_typical=$(FINAL_SPEF) CLOCK_SPEF_fast=$(FINAL_SPEF)
 OWN_CHECKS := check-reset-x check-reset-x-bad check-scan check-scan-bad check-power-ratios check-power-ratios-bad \
-  check-cells-final check-cells-bad check-floorplan check-floorplan-bad check-clock-ports check-clock-ports-bad
+  check-cells-final check-cells-bad check-floorplan check-floorplan-bad check-power-grid check-power-grid-bad \
+  check-clock-ports check-clock-ports-bad
 OWN_THREADS ?= 4
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_ARGS ?=
