@@ -36,9 +36,23 @@ proc always_open {gate} {
   return 0
 }
 
-# Walk from a clock pin up through buffers, inverters and always-open gates to the first gate or port
+# Walk from a clock net up through buffers, inverters and always-open gates to the first gate or port.
+# Before the tree is built one net feeds thousands of flops, so each net is walked once.
+set gated_nets [dict create]
 proc gated {iterm} {
+  global gated_nets
   set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set key [$net getId]
+  if {![dict exists $gated_nets $key]} {
+    dict set gated_nets $key [gated_walk $net]
+  }
+  return [dict get $gated_nets $key]
+}
+
+proc gated_walk {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach candidate [$net getITerms] {
