@@ -101,7 +101,7 @@ $(RUN_DIR)/place_mode.txt: FORCE
 	@mkdir -p $(dir $@)
 	@echo "PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(RUN_DIR)/place.stamp: flow/scripts/global_place.tcl flow/scripts/layer_rc.tcl flow/scripts/views.tcl $(SDC) $(RUN_DIR)/2_5_scan.odb $(RUN_DIR)/place_mode.txt FORCE
+$(RUN_DIR)/place.stamp: flow/scripts/global_place.tcl flow/scripts/legalize.tcl flow/scripts/layer_rc.tcl flow/scripts/views.tcl $(SDC) $(RUN_DIR)/2_5_scan.odb $(RUN_DIR)/place_mode.txt FORCE
 	$(stamp)
 $(RUN_DIR)/3_place.odb: $(RUN_DIR)/place.stamp
 	$(call stage,flow/scripts/global_place.tcl,$(PLACE_THREADS))
@@ -117,7 +117,7 @@ $(RUN_DIR)/4_cts.odb: $(RUN_DIR)/cts.stamp
 cts: $(RUN_DIR)/4_cts.odb
 
 # Global route with repair, detailed route, the ECO on the routed database, fill and the final views
-$(RUN_DIR)/grt.stamp: flow/scripts/grt.tcl flow/scripts/layer_rc.tcl flow/scripts/crossing_unchain.tcl flow/scripts/repair_view.tcl flow/scripts/hold_buffers.tcl flow/scripts/corners.tcl $(SDC) $(RUN_DIR)/4_cts.odb FORCE
+$(RUN_DIR)/grt.stamp: flow/scripts/grt.tcl flow/scripts/legalize.tcl flow/scripts/layer_rc.tcl flow/scripts/crossing_unchain.tcl flow/scripts/repair_view.tcl flow/scripts/hold_buffers.tcl flow/scripts/corners.tcl $(SDC) $(RUN_DIR)/4_cts.odb FORCE
 	$(stamp)
 $(RUN_DIR)/5_1_grt.odb: $(RUN_DIR)/grt.stamp
 	$(call stage,flow/scripts/grt.tcl,$(GRT_THREADS))

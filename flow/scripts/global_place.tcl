@@ -5,6 +5,7 @@ read_db $run/2_5_scan.odb
 source flow/scripts/views.tcl
 source $asap7/setRC.tcl
 source flow/scripts/layer_rc.tcl
+source flow/scripts/legalize.tcl
 
 # Scan controls stay free here, so that shift paths are timed and get hold repair with the functional ones.
 set ::scan_controls_free 1
@@ -205,41 +206,7 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 }
 repair_design
 
-# Cells over a macro or a hard-blocked channel go straight below it before legalization. Global
-# placement and the repair buffers on wires over the macro row leave some 1,800 of them there, and
-# the legalizer's search from there, up to 87 um, took 6 to 9 minutes of the stage.
-set dbu [$block getDbUnitsPerMicron]
-set halo [expr {2 * $dbu}]
-set keepouts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend keepouts [list [expr {[$box xMin] - $halo}] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax] [expr {[$box yMin] - $halo}]]
-  }
-}
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box yMin]]
-  }
-}
-set lowered 0
-foreach inst [$block getInsts] {
-  if {[$inst isFixed]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  foreach keepout $keepouts {
-    lassign $keepout left bottom right top floor
-    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
-      $inst setLocation $x [expr {$floor - [[$inst getMaster] getHeight]}]
-      incr lowered
-      break
-    }
-  }
-}
-puts "$lowered cells moved below the macro row before legalization"
-detailed_placement -max_displacement {2000 400}
+legalize
 optimize_mirroring
 global_connect
 check_placement -verbose

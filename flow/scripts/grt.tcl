@@ -5,6 +5,7 @@ read_db $run/4_cts.odb
 source flow/scripts/corners.tcl
 source $asap7/setRC.tcl
 source flow/scripts/layer_rc.tcl
+source flow/scripts/legalize.tcl
 
 source flow/scripts/repair_view.tcl
 source flow/scripts/hold_buffers.tcl
@@ -59,7 +60,7 @@ slack_summary $run/5_1_grt_before_repair.txt
 set_max_fanout 32 [current_design]
 repair_design
 global_route -start_incremental
-detailed_placement -max_displacement {2000 400}
+legalize
 global_route -end_incremental -congestion_report_file $run/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 
@@ -79,7 +80,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # kept for extraction, takes those nets as well.
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
-detailed_placement -max_displacement {2000 400}
+legalize
 global_route -end_incremental -congestion_report_file $run/5_1_congestion_timing.rpt
 estimate_parasitics -global_routing
 
@@ -93,7 +94,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-detailed_placement -max_displacement {2000 400}
+legalize
 global_route -end_incremental -congestion_report_file $run/5_1_congestion_hold.rpt
 estimate_parasitics -global_routing
 
@@ -104,7 +105,7 @@ file delete $run/5_1_crossing.txt
 sta::worst_slack_cmd max
 if {[crossing_unchain $run/5_1_crossing.txt] > 0} {
   global_route -start_incremental
-  detailed_placement -max_displacement {2000 400}
+  legalize
   global_route -end_incremental -congestion_report_file $run/5_1_congestion_crossing.rpt
   estimate_parasitics -global_routing
 }
