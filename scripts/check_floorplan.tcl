@@ -50,14 +50,14 @@ set macros [lmap item [lsort -integer -index 1 $macros] {lindex $item 0}]
 judge "macro count" [expr {[llength $macros] == 8}] "[llength $macros] of 8"
 
 set expected {
-  fakeram7_256x256 {^u_weight_store[./]u_sram[./]u_macro$} R0
-  fakeram7_256x256 {^u_grid_buffer[./]gen_bank\\?\[0\\?\][./]u_sram[./]u_macro$} MY
-  fakeram7_256x256 {^u_grid_buffer[./]gen_bank\\?\[1\\?\][./]u_sram[./]u_macro$} R0
-  fakeram7_256x256 {^u_grid_buffer[./]gen_bank\\?\[2\\?\][./]u_sram[./]u_macro$} MY
-  fakeram_256x128 {^u_estimate_buffer[./]gen_bank\\?\[0\\?\][./]u_sram[./]u_macro$} R0
-  fakeram_256x128 {^u_estimate_buffer[./]gen_bank\\?\[1\\?\][./]u_sram[./]u_macro$} MY
-  fakeram_256x128 {^u_estimate_buffer[./]gen_bank\\?\[2\\?\][./]u_sram[./]u_macro$} R0
-  fakeram7_64x256 {^u_accumulator_store[./]u_sram[./]u_macro$} MY
+  fakeram7_256x256 {^u_weight_store[./]u_sram[./]u_macro$} MX
+  fakeram7_256x256 {^u_grid_buffer[./]gen_bank\\?\[0\\?\][./]u_sram[./]u_macro$} R180
+  fakeram7_256x256 {^u_grid_buffer[./]gen_bank\\?\[1\\?\][./]u_sram[./]u_macro$} MX
+  fakeram7_256x256 {^u_grid_buffer[./]gen_bank\\?\[2\\?\][./]u_sram[./]u_macro$} R180
+  fakeram_256x128 {^u_estimate_buffer[./]gen_bank\\?\[0\\?\][./]u_sram[./]u_macro$} MX
+  fakeram_256x128 {^u_estimate_buffer[./]gen_bank\\?\[1\\?\][./]u_sram[./]u_macro$} R180
+  fakeram_256x128 {^u_estimate_buffer[./]gen_bank\\?\[2\\?\][./]u_sram[./]u_macro$} MX
+  fakeram7_64x256 {^u_accumulator_store[./]u_sram[./]u_macro$} R180
 }
 set order_ok 1
 set orientation_ok 1
@@ -79,13 +79,19 @@ judge "macro order" $order_ok [join [lmap item $order_detail {lindex $item 0}] "
 judge "macro orientation" $orientation_ok [join [lmap item $order_detail {lindex $item 1}] " "]
 
 set grid [[ord::get_db_tech] getManufacturingGrid]
+# Flush means within half an M4 track of the top edge, where a turned macro's pins stay on the tracks.
 set flush_ok 1
+set flush_tops {}
 set legal_ok 1
 set legal_detail "inside the core, on the manufacturing grid, fixed, no overlap"
 foreach inst $macros {
   set box [$inst getBBox]
-  if {[$box yMax] != [$core yMax]} {
+  set gap [expr {[$core yMax] - [$box yMax]}]
+  if {$gap < 0 || $gap > round(0.024 * $dbu)} {
     set flush_ok 0
+  }
+  if {[um [$box yMax]] ni $flush_tops} {
+    lappend flush_tops [um [$box yMax]]
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     set legal_ok 0
@@ -111,7 +117,7 @@ foreach a $macros {
     }
   }
 }
-judge "macro row flush north" $flush_ok "top edges at [um [$core yMax]] um"
+judge "macro row flush north" $flush_ok "top edges at [join [lsort -real $flush_tops] {, }] um, core top at [um [$core yMax]] um"
 judge "macro legality" $legal_ok $legal_detail
 
 # Pin channels: 10 to 15 um between facing pairs, and at least 10 um at the row ends

@@ -116,8 +116,8 @@ for {set round 1} {$round <= $slew_rounds} {incr round} {
     }
     set master [[$driver getMaster] getName]
     set step [lsearch -exact $slew_gate_ladder $master]
-    # The wire up an SRAM's pin channel has no rows beside it, so only a stronger gate at the
-    # channel's mouth helps. A buffer there drove the same wire and added a stage each round (run 15).
+    # An SRAM clock net is its gate's alone, so only a stronger gate helps. When the clock pin sat 82 um
+    # up the channel, a buffer at the mouth drove the same wire and added a stage each round (run 15).
     if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock] && ($step < 0 || $step == [llength $slew_gate_ladder] - 1)} {
       continue
     }

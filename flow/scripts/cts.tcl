@@ -36,8 +36,8 @@ foreach inst [$block getInsts] {
 
 # Each SRAM's clock gate moves to the mouth of the channel that holds the macro's clock pin, at three
 # drive strengths. Placed by its enable logic, a gate drove up to 90 um of wire with ICGx1 (537.7 ps
-# of slew at the SRAM in run 13, limit 320). The channels have rows only at their mouths, so the
-# slew repair after the tree adds a buffer for the wire up the channel.
+# of slew at the SRAM in run 13, limit 320). The macros are turned so that the clock pin sits at the
+# mouth too (macros.tcl), some 5 um of wire from the gate.
 set sram_gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {

@@ -21,8 +21,8 @@ global_route -start_incremental
 # SLVT twin, before the setup and hold swaps, which then see the new clock arrivals.
 set clock_pins [concat [all_registers -clock_pins] \
   [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]]
-# The SRAM clock pins are left out: their slew comes from the wire up the pin channel, and a
-# stronger gate would bring the macro clock earlier still, against the write data's setup.
+# The SRAM clock pins are left out: a stronger gate would bring the macro clock earlier still,
+# against the write data's setup.
 set cell_clock_pins {}
 foreach pin $clock_pins {
   if {![[[eco_inst_of [get_full_name $pin]] getMaster] isBlock]} {

@@ -14,18 +14,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# SRAM clock nets: each runs about 82 um up a pin channel that has no rows, from the SRAM gate at the
-# channel mouth to the clock pin at the macro's far corner, into 25 fF of pin. On minimum-width wire that
-# gave 184.4 ps of slew at TT in run 17. A non-default rule gives the vertical run and its jogs the next
-# width of each layer's width table, 0.12 um on M5 and 0.16 um on M6 and M7 (five times the minimum),
-# at the wide-wire spacing of 0.072 um; M4, where the pin sits among the data pins, keeps the minimum.
-create_ndr -name sram_clock -width {M5 0.12 M6 0.16 M7 0.16} -spacing {M5 0.072 M6 0.072 M7 0.072}
+# SRAM clock nets: with the macros turned so that the clock pin sits at the channel's mouth
+# (macros.tcl), each runs a few um from the SRAM gate to the pin and needs no rule of its own. The
+# wide rule that the 82 um run up the channel had bought nothing under the extraction, which gives
+# wide wire minimum-width resistance (runs/clock_pin_slew.rst).
 set sram_clock_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set net [[$inst findITerm clk] getNet]
-    assign_ndr -ndr sram_clock -net [$net getName]
-    lappend sram_clock_nets $net
+    lappend sram_clock_nets [[$inst findITerm clk] getNet]
   }
 }
 if {[llength $sram_clock_nets] != 8} {

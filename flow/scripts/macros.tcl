@@ -24,17 +24,20 @@ proc find_macro {master_name path} {
 }
 
 # Row from west to east
-# Pins sit on the west edge of each macro, so R0 faces west and MY faces east.
+# Pins sit on the west edge of each macro, with the clock pin at its top, so MX faces west and R180
+# faces east, both with the clock pin at the bottom, at the channel's mouth. Upright (R0 and MY), the
+# clock pin sat 82 um up the channel from the nearest row, and no wire from there met the clock-pin
+# slew limit (182.2 ps at TT in run 31, runs/clock_pin_slew.rst).
 # A channel follows a macro whose pins face east, and two backs abut.
 set row [list \
-  [find_macro fakeram7_256x256 u_weight_store.u_sram.u_macro] R0 \
-  [find_macro fakeram7_256x256 u_grid_buffer.gen_bank[0].u_sram.u_macro] MY \
-  [find_macro fakeram7_256x256 u_grid_buffer.gen_bank[1].u_sram.u_macro] R0 \
-  [find_macro fakeram7_256x256 u_grid_buffer.gen_bank[2].u_sram.u_macro] MY \
-  [find_macro fakeram_256x128 u_estimate_buffer.gen_bank[0].u_sram.u_macro] R0 \
-  [find_macro fakeram_256x128 u_estimate_buffer.gen_bank[1].u_sram.u_macro] MY \
-  [find_macro fakeram_256x128 u_estimate_buffer.gen_bank[2].u_sram.u_macro] R0 \
-  [find_macro fakeram7_64x256 u_accumulator_store.u_sram.u_macro] MY]
+  [find_macro fakeram7_256x256 u_weight_store.u_sram.u_macro] MX \
+  [find_macro fakeram7_256x256 u_grid_buffer.gen_bank[0].u_sram.u_macro] R180 \
+  [find_macro fakeram7_256x256 u_grid_buffer.gen_bank[1].u_sram.u_macro] MX \
+  [find_macro fakeram7_256x256 u_grid_buffer.gen_bank[2].u_sram.u_macro] R180 \
+  [find_macro fakeram_256x128 u_estimate_buffer.gen_bank[0].u_sram.u_macro] MX \
+  [find_macro fakeram_256x128 u_estimate_buffer.gen_bank[1].u_sram.u_macro] R180 \
+  [find_macro fakeram_256x128 u_estimate_buffer.gen_bank[2].u_sram.u_macro] MX \
+  [find_macro fakeram7_64x256 u_accumulator_store.u_sram.u_macro] R180]
 
 # The row's start and the channel width are whole steps of 0.432 um, common to the site (0.054 um) and the M3 and M5 pitches.
 set grid 0.432
@@ -43,7 +46,7 @@ set row_width 0.0
 set channel_count 0
 foreach {inst orientation} $row {
   set row_width [expr {$row_width + [[$inst getMaster] getWidth] / double($dbu)}]
-  if {$orientation eq "MY"} {
+  if {$orientation eq "R180"} {
     incr channel_count
   }
 }
@@ -61,10 +64,13 @@ foreach {inst orientation} $row {
   set master [$inst getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
-  place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $height}]] -orientation $orientation
+  # Turned over, a macro flush with the core's top edge has its M4 pins half a track off the grid, and
+  # place_macro then lifts it 0.024 um out of the core. It sits that much below the edge instead.
+  set top [expr {$orientation in {MX R180} ? $core_top - 0.024 : $core_top}]
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$top - $height}]] -orientation $orientation
   $inst setPlacementStatus FIRM
   set x [expr {$x + $width}]
-  if {$orientation eq "MY"} {
+  if {$orientation eq "R180"} {
     lappend channels [list $x [expr {$x + $channel}] $inst]
     set x [expr {$x + $channel}]
   }
