@@ -603,10 +603,20 @@ outline is fixed at RTL freeze, and the locked limits carry the die area.
 The clock tree, the hold buffers and the repairs take the routed layout of
 release 1.0 (run 33) to 57.0% of the core.
 
-Macros stay upright (R0 or MY), because their pins are M4 stubs on one
-vertical edge. All eight form one row along the north edge, flush with it, in
-data-flow order from west to east, as facing pairs across shared pin
-channels: weights, grid 0 facing grid 1, grid 2 facing estimates 0,
+Macros keep their pin edge vertical, because their pins are M4 stubs on
+one vertical edge, and they are turned over (MX facing west, R180 facing
+east), so that the clock pin, at one end of that edge, sits at the mouth of
+its channel. Release 1.0 (run 33) was built with the macros upright (R0 and
+MY), the clock pins 82 um up the channels from the nearest row, and there
+they read 102 to 182 ps at TT against the 60 ps limit. Turned over, run 34's
+global-route estimate gives them 55.1 to 55.7 ps at SS. The read data pins
+then sit at the channel heads, up to 84 um from the capture registers at the
+mouths, and placement spreads those registers (setup -183.1 ps after
+placement in run 34), which the clock tree stage and global route repair to
++5.8 ps. A turned macro sits 0.024 um below the core's top edge, since
+flush with it the M4 pins would lie half a track off the grid. All eight
+form one row along the north edge, in data-flow order from west to east,
+as facing pairs across shared pin channels: weights, grid 0 facing grid 1, grid 2 facing estimates 0,
 estimates 1 facing estimates 2, accumulators. The logic band below, about
 65 um high, follows the data flow: tone input and combiner at the west, the
 estimator, the lanes in the middle, measurement and the output stage at the
@@ -616,7 +626,8 @@ at the south centre.
 Each pin channel is 12.096 um wide (28 steps of 0.432 um, common to the site
 and the M3 and M5 pitches). It has no rows except in a band of 8.64 um at its
 mouth, which is softly blocked for repair buffers. The SRAM gates sit at the
-mouths, 82 um below the macros' clock pins at the channel heads.
+mouths, about 5 um of wire from the macros' clock pins (82 um in the
+release's upright row).
 
 The power grid uses the kit's M1 and M2 rails, straps on M5 to M7 and a
 mesh on M8 and M9, fed at supply bumps on a 50 um pitch per rail. Signals
@@ -660,15 +671,12 @@ since all later latencies are measured on it.
 The SRAM clocks are an early branch. Each SRAM gate sits at the mouth of
 its pin channel and takes its clock from the net of its unit's branch that
 puts the macro's clock pin about 60 ps ahead of the unit's registers at FF.
-The gate at the channel mouth drives the pin over about 82 um of wire up the
-channel, which has no rows for a buffer nearer the pin. That wire has a
-non-default rule: 0.12 um on M5 and 0.16 um on M6 and M7, the next widths
-in those layers' width tables and five times the minimum, at the wide-wire
-spacing of 0.072 um, while M4, where the pin sits among the data pins,
-keeps the minimum width. At the minimum width the wire's resistance of
-about 1.6 kOhm into the pin's 25 fF gave 184.4 ps of slew at TT (run 17);
-at five times the width it is about 0.33 kOhm. The macros hold their inputs
-50 ps (55 ps with the derate) against paths of some 30 ps at FF, so an
+With the macros turned over, the clock pin is at the mouth too, and the gate
+drives it over about 5 um of minimum-width wire. In release 1.0 the pin sat
+at the channel head, 82 um up a channel without rows. That wire's
+resistance of about 1.6 kOhm into the pin's 25 fF gave 184.4 ps of slew at
+TT in run 17, and a wide-wire rule on it bought nothing (below). The macros
+hold their inputs 50 ps (55 ps with the derate) against paths of some 30 ps at FF, so an
 early clock meets hold without padding, and the setup on the input pins
 keeps about 780 ps at SS. A late macro clock would have raised the hold
 requirement by its lateness.
@@ -694,9 +702,8 @@ clock-pin slew at registers         50 ps at TT  the limit is 60 ps at TT; the f
                                                  and buffer-bound ones by about 0.66
 SRAM clock lead at FF               40 to 75 ps  55 ps of hold and 8 ps of uncertainty
                                                  less a path of about 30 ps
-SRAM clock-pin slew                 60 ps at TT  the registers' limit; 0.33 kOhm of wide
-                                                 wire into 25 fF plus the gate's own
-                                                 edge
+SRAM clock-pin slew                 60 ps at TT  the registers' limit; about 5 um of wire
+                                                 into 25 fF, so the gate's own edge
 =================================== ============ =========================================
 
 After detailed routing, the ECO stage (``flow/scripts/eco.tcl``) may give
@@ -745,8 +752,8 @@ buffers rather than skew (11,296 after global route in run 29), and the
 port registers, which the sign-off command judges, stay within their
 bound.
 
-The SRAM clock-pin slew has a cause of its own. The global router gives
-the clock layers (M4 to M7) only to clock nets that drive no register or
+In release 1.0 the SRAM clock-pin slew had a cause of its own. The global
+router gives the clock layers (M4 to M7) only to clock nets that drive no register or
 macro clock pin. An SRAM clock net drives the macro's clock pin, so it
 takes the signal layers, and the router ran each 82 um vertical run on M3
 at minimum width, where the wide-wire rule gives no width. The rule
@@ -754,5 +761,5 @@ therefore never applied, and the pins see the minimum-width slew. Routed
 on M7 in a trial, the same nets read 60 to 110 ps at TT, because the
 flow's extraction has one width per layer and gives wide wire the
 resistance of minimum width (``runs/clock_pin_slew.rst``). The 0.33 kOhm
-of the budget above is therefore not what the checks read, and the pins
-need a shorter wire.
+that the wide rule was to give is therefore not what the checks read,
+and the pins needed a shorter wire, which the turned macros give.

@@ -43,6 +43,8 @@ that the stage does not give.
 31  a4656f6    sign-off       +3.6    0.0       +0.3   0        0     23,177   ``eco_rounds.rst``
 32  95d51f1    sign-off       +8.9    0.0       +3.0   0        0     23,184   ``fresh_clone.rst``
 33  8f97751    sign-off       +3.6    0.0       +0.3   0        0     23,177   ``release.rst``
+34  5c7857b    global route   +5.8    0.0       +15.0  0        \-    23,190   ``clock_pin_slew.rst``
+35  01302f9    clock tree     +11.3   0.0       -204.4 \-       \-    23,083   ``clock_pin_slew.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 
 Other records: ``idle_clock_power.rst`` splits run 17's idle clock power
@@ -50,7 +52,10 @@ by part of the clock tree, from its final layout, without a run of the
 flow.
 ``clock_pin_slew.rst`` reroutes the SRAM and clock-gate nets that miss the
 clock-pin slew limit on a copy of run 31's route, as trials outside the
-chain.
+chain, and records runs 34 (the turned macro row) and 35 (the gate nets
+halved in the tree stage), both from run 33's earlier stages.
+``ci_time.rst`` finds where CI spent its time after release 1.0 and
+records the fixes, without a run of the flow past placement.
 
 The wire parasitics that placement, the clock tree stage and global route
 estimate were fitted to run 17's extraction without a new run, and global

@@ -275,6 +275,112 @@ Failed and not run
 * The sign-off command was not run on the result. The "kept SLVT" database is
   a trial only.
 
+Macro row turned over (run 34)
+==============================
+
+The fifth attempt at the SRAM pins shortens the wire. The fakeram's clock
+pin sits at the top of its pin edge, 83.7 um above the macro's lower edge,
+and the macros stand on the north edge, so upright (R0 and MY) every clock
+pin was at the head of its channel. Turned over (MX facing west, R180
+facing east) the pin edge stays vertical and the clock pin comes to the
+mouth, 0.26 um above the macro's lower edge, where the SRAM gate already
+sits. The read data pins go to the channel heads instead, and the write
+data, address and enables come nearer the mouth.
+
+Run 34 took run 33's synthesis and floorplan database and ran the macro,
+pin, power grid, scan swap, placement, tree and global route stages of the
+turned row at the pinned thread counts. In that run ``place_macro`` lifted
+each turned macro 0.024 um above the core's top edge, where its M4 pins
+land on the tracks; ``check_floorplan.tcl`` failed it for leaving the
+core, and commit 5c7857b now places the turned macros 0.024 um below the
+edge instead. The 0.024 um does not change the figures below.
+
+================================ ============== ==============
+figure                           run 33         run 34
+================================ ============== ==============
+setup after placement            +8.5 ps        -183.1 ps
+setup after the tree stage       +11.8 ps       -40.0 ps
+hold after the tree stage        +10.5 ps       +11.7 ps
+global route overflow            0              0
+global route wire                1,458,175 um   1,508,650 um
+setup after global route         +6.3 ps        +5.8 ps
+hold after global route          +15.0 ps       +15.0 ps
+hold buffers (SRAM inputs)       11,296 (0)     10,902 (142)
+cell area after global route     23,341 um2     23,190 um2
+SRAM clock pins, estimate at SS  118.2 to       55.1 to
+                                 192.4 ps       55.7 ps
+================================ ============== ==============
+
+The SRAM figures are the route estimate at SS that ``grt.tcl`` writes
+(``5_1_sram_clock.txt``); the gate drives about 5 um of wire into the
+pin's 25 fF. The TT figure is known only after detailed route and
+extraction. So short a net is bound by the gate's own edge, which the plan
+scales by about 0.66 from SS to TT, so we expect some 37 ps there.
+
+Placement paid for the data pins at the channel heads. The grid capture
+registers, which sat at the channel mouths (y 90.5 to 104.0 um in run 33),
+spread over y 2.2 to 188.7 um and far to the west and east, since their
+SRAM pins are now 47 to 84 um up the channels and global placement pulls
+them towards the nearest rows at that height. The worst path after
+placement ran from ``u_grid_buffer.transport_bank[1]`` through the read
+multiplexers to ``grid_data[8]``. The tree stage's setup repair took it
+back, and its worst path (-40.0 ps) is a crossing from
+``status_request`` into its synchronizer, which global route's repair
+met. After global route the block has run 33's setup and hold with 394
+fewer hold buffers, 142 of them now on SRAM input paths, because the SRAM
+clocks arrive earlier and the tap search gives leads of 16.6 to 57.6 ps at
+FF against its 60 ps aim.
+
+Not run: detailed route, the ECO stages and the sign-off command. The
+early sign-off passes on run 34's placement, and so does the floorplan
+check except for the 0.024 um lift that commit 5c7857b removes.
+
+Gate nets halved in the tree stage (run 35)
+===========================================
+
+The fifth attempt at the gates works where the long nets are made. The
+balancing step in ``clock_balance.tcl`` gives a register-enable gate that
+takes an earlier tap a BUFx6f beside the tap's driver, and that buffer then
+drives the whole wire to the gate. A probe with the flow's timing view read
+every gate clock pin of run 33 at SS on the tree stage's placement estimate
+and after the route (``6_final.spef``). All 14 pins over 60 ps at TT are
+one-load nets of 68 to 96 um, 13 of them from such a balance buffer; the
+estimate gave them 43.5 to 61.7 ps at SS, under the slew step's 62 ps
+target, and the route 63.4 to 79.3 ps. Over all 433 one-load gate nets the
+routed slew was 0.75 to 1.68 times the estimate, so no target on the
+estimate separates them.
+
+Commit 01302f9 (branch ``gate-wire``) puts the balance buffer halfway between the tap's
+driver and the gate, and ``clock_slew.tcl`` splits every buffer-driven net
+with one to three loads that reaches over 70 um, whatever its estimate.
+Run 35 ran the tree stage and global route of that commit on run 33's
+placement, with the legalization of ``flow/scripts/legalize.tcl`` in
+global route.
+
+================================== ============ ============
+tree stage, placement estimate     run 33       run 35
+================================== ============ ============
+one-load gate nets over 70 um      91           0
+longest one-load gate net          96.0 um      68.7 um
+gate clock pins over 50 ps at SS   65           14
+worst gate clock pin at SS         61.7 ps      55.9 ps
+slew buffers added                 216          95
+latest unit branch at SS           470.8 ps     487.8 ps
+setup after the tree stage         +11.8 ps     +11.3 ps
+hold after the tree stage          +10.5 ps     -204.4 ps
+================================== ============ ============
+
+The hold miss is new. The stage's hold repair stopped (RSZ-0064) at
+-203.4 ps after 674 buffers, on the APB scan chain
+(``status_select[1]`` into ``committed_sigma2[11]/SI``), whose 300 ps hold
+uncertainty asks for about 330 ps of delay a link; in run 33 the same
+repair met its 15 ps margin. We have not found why the changed clk branches
+stop the repair on a pclk chain. Global route of run 35 was still in its hold repair when this record was written, after setup repair to +5.5 ps.
+
+Not run: detailed route, the ECO stages and the own clock check, so the
+routed slew of the gate pins is not known. The change is kept on its own
+branch (``gate-wire``) and is not in the flow at this commit.
+
 What follows
 ============
 

@@ -32,6 +32,15 @@ attempts, so the release goes ahead with the item open in
 `signoff/pending`, and its cause is under Status, Open. Every other own
 check passes.
 
+The flow at this commit has changed since the release, and no run has
+taken it past global route yet. The macro row is turned over so that each
+SRAM clock pin sits at its channel's mouth (run 34: 55.1 to 55.7 ps at SS
+on the global-route estimate, where run 33's route estimate gave 118 to
+192 ps), and legalization lowers the cells left over the macro row before
+it searches for sites, which takes the legalization after placement from
+6 to 9 minutes to 7 s (`runs/ci_time.rst`). The next release run must show
+these on a routed and signed-off layout.
+
 ## Targets and results
 
 Figures come from the runs named in the last column. `release-33` is run
@@ -157,8 +166,10 @@ Closed at this commit:
   target: floorplan and starting utilization (`check-floorplan`), gated
   flops and SLVT share (`check-cells`), the four-state reset run in Icarus
   (`check-reset-x`), the scan flush through all nine chains (`check-scan`),
-  the idle and quarter-load power ratios (`check-power-ratios`) and the
-  clock check at the port registers (`check-clock-ports`). `make signoff`
+  the idle and quarter-load power ratios (`check-power-ratios`), the
+  clock check at the port registers (`check-clock-ports`) and the supply
+  connectivity of the placed design (`check-power-grid`, which the
+  placement stage ran itself up to release 1.0). `make signoff`
   runs the sign-off command and all of these on the final layout. In the
   release run the reset, scan, power, cell and floorplan checks pass and the clock
   check fails on clock-pin slew at clock gates and the SRAMs. The scan flush could not run at first on
@@ -166,18 +177,19 @@ Closed at this commit:
   on run 30, whose ECO gives clock gates their SLVT twin, for lack of
   simulation models; `tb/cells/` has them now, and each time the flush and
   its bad input were run again on the same netlist.
-* CI runs coverage in the function sign-off (`lock,design,bench,coverage,mutants`)
-  and the four-state reset check, in 17 min 33 s from a fresh clone at
-  commit 0c37beb, with the placement's timing-driven mode off in CI. The
-  landing of commit 8f97751 took 1544 s in CI, over the 20 minutes aimed
-  at; its longest part, the flow through placement, took 1179 s in a
-  local run at commit 6fd9e28.
+* CI runs coverage in the function sign-off (`lock,design,bench,coverage,mutants`),
+  the flow through placement with its checks, the early sign-off and the
+  four-state reset check, in 15 min 35 s from a fresh clone at commit
+  58530d3 (`runs/ci_time.rst`). The release's landing took 1,601 s in CI;
+  legalization from over the macro row, the supply check inside the
+  placement stage and a gated-flop check that walked each clock net once
+  per flop took most of that, and each is now fixed.
 * The reset and commit crossing changed after run 17 (design review rows 22
   and 23): the tone input waits 61 cycles after a core reset, and the core
   takes a committed set only while it sees the APB side out of reset. The
-  RTL bench, coverage, mutants and the four-state reset check on RTL have
-  run on it; synthesis, the crossing check and gatesim need a new layout
-  and have not.
+  RTL bench, coverage, mutants and the four-state reset check on RTL ran
+  on it, and so did synthesis, the crossing check and gatesim in the
+  release's sign-off (run 33).
 
 * The three-level clock structure (`rtl/clock_units.sv`; the plan,
   "Clocks, resets and modes" and "Clock tree"): one gate per unit whose
@@ -236,7 +248,13 @@ Open (the own clock check has its row in `signoff/pending`):
   3, but two nets detoured round held wiring to 67 to 69 ps and hold at
   FF fell from +3.0 to -1.9 ps; the worst gate, 80.2 ps at grid SRAM
   bank 2, is fed by a two-load net that also clocks bank 1's gate
-  (`runs/clock_pin_slew.rst`).
+  (`runs/clock_pin_slew.rst`). A fifth attempt works in the tree stage,
+  where those nets are made: the balance buffer goes halfway to its gate
+  and every buffer-driven net of one to three loads over 70 um is split
+  (commit 01302f9, branch `gate-wire`, not in the flow). On run 33's
+  placement (run 35) it leaves no one-load gate net over 70 um (91 before),
+  but the stage's hold repair then stops at -204.4 ps on the APB scan chain,
+  which it met in run 33; the cause is not yet known.
 * The flow's own timing view reads the kit's ICG Liberty as it is, so it
   finds no path into registers behind a clock gate enabled from an input
   (the tone input's port registers), which the sign-off command times
@@ -252,9 +270,13 @@ Open (the own clock check has its row in `signoff/pending`):
   of minimum width, and the earlier SRAM clocks then break setup into the
   estimate banks at SS (`runs/clock_pin_slew.rst`). Four attempts have
   missed: two with rows at the channel heads (up to commit 0ed90ca), the
-  wide-wire rule and the reroute on M7. Meeting 60 ps
-  needs a shorter wire, that is a clock buffer site near each pin or the
-  pins at the channel mouths, with a new route.
+  wide-wire rule and the reroute on M7. The fifth turns the macro row over,
+  so that each clock pin sits at its channel's mouth, about 5 um from its
+  gate. Run 34 took it to global route with no overflow, setup +5.8 ps and
+  hold +15.0 ps, and 55.1 to 55.7 ps at the SRAM clock pins at SS on the
+  route estimate; the read data pins moved to the channel heads, which
+  cost placement 183 ps of setup that the later repairs recovered
+  (`runs/clock_pin_slew.rst`). It has not been routed or signed off.
 * The SRAM clocks lead by more at SS than the plan's 40 to 75 ps at FF: on
   run 29's route estimate SRAM bank 2 was clocked 198 ps ahead of its
   launching register at SS, since about 63 ps of its path is wire, which
@@ -344,11 +366,14 @@ signoff/evm_analyzer.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with its checks and `signoff run --early` on
 the placed database, and the four-state reset check with its bad input.
 The function sign-off, the small checks and the flow run side by side,
-each with its log and time in `build/ci/`. CI places without the
-timing-driven mode (`PLACE_TIMING_DRIVEN=0`), which took about 22 of the
-23 minutes of global placement; `make signoff` keeps it. A whole CI run
-from a fresh clone took 17 min 33 s at commit 0c37beb, against 34 minutes
-at commit 383c88b (`runs/hold_margins.rst`, CI time).
+each with its log and time in `build/ci/`, and inside the flow the cell
+checks run beside placement and the placed checks (floorplan, supply
+connectivity, early sign-off, four-state reset) beside one another. CI
+places without the timing-driven mode (`PLACE_TIMING_DRIVEN=0`), which
+took about 22 of the 23 minutes of global placement; `make signoff` keeps
+it. A whole CI run from a fresh clone took 15 min 35 s at commit 58530d3,
+against 26 min 35 s at commit 263893d on a busier machine and 1,601 s in
+CI at the release's landing (`runs/ci_time.rst`).
 
 The layout and its sign-off are built by `make signoff`: the flow through
 GDS with the ECO stage, then the sign-off command with the project's own
