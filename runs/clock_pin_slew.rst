@@ -375,7 +375,12 @@ The hold miss is new. The stage's hold repair stopped (RSZ-0064) at
 (``status_select[1]`` into ``committed_sigma2[11]/SI``), whose 300 ps hold
 uncertainty asks for about 330 ps of delay a link; in run 33 the same
 repair met its 15 ps margin. We have not found why the changed clk branches
-stop the repair on a pclk chain. Global route of run 35 was still in its hold repair when this record was written, after setup repair to +5.5 ps.
+stop the repair on a pclk chain. The same repair on run 35's tree
+database, run again with ``-verbose``, ran some 9,900 iterations with the
+worst endpoint stuck at -203.4 ps, and with ``-max_iterations 40000`` it
+ended the same way. Global route of run 35 repaired setup to +5.5 ps and
+was stopped during its hold repair, after 45 minutes, to leave memory for
+run 34's detailed route.
 
 Not run: detailed route, the ECO stages and the own clock check, so the
 routed slew of the gate pins is not known. The change is kept on its own
