@@ -394,6 +394,9 @@ extraction. The wire from the channel mouth must get shorter: a site for a
 clock buffer near each macro's clock pin, or macro orientations that put
 the pin at the mouth. Either is a floorplan change with a new route, and
 the SRAM gates then need a later tap to keep setup into the estimate banks.
+Run 34 takes the second, and its global route keeps run 33's setup, so the
+tap search of the tree stage already gives the later taps. It must now be
+routed and signed off in a full run.
 
 For the gates, the step in the routed ECO brings 27 of its 29 nets to 30.6
 to 52.8 ps in a clean route at 3 threads and under 19 GB, but it is not yet
@@ -402,4 +405,6 @@ their held neighbours on M6 and M7 to lose their wires and be routed with
 them, which the held-wiring scheme of the routed ECO does not offer yet. Hold
 must be repaired after the step, not before it. The two-load net ahead of the
 grid SRAM gates belongs with the SRAM item, since moving it moves two SRAM
-clocks.
+clocks. Run 35 shortens the nets where they are made, but before it can
+join the flow the tree stage's hold repair must finish on the APB scan chain
+with it.
