@@ -43,7 +43,7 @@ that the stage does not give.
 31  a4656f6    sign-off       +3.6    0.0       +0.3   0        0     23,177   ``eco_rounds.rst``
 32  95d51f1    sign-off       +8.9    0.0       +3.0   0        0     23,184   ``fresh_clone.rst``
 33  8f97751    sign-off       +3.6    0.0       +0.3   0        0     23,177   ``release.rst``
-34  5c7857b    global route   +5.8    0.0       +15.0  0        \-    23,190   ``clock_pin_slew.rst``
+34  5c7857b    detail route   +5.8    0.0       +15.0  0        0     23,190   ``clock_pin_slew.rst``
 35  01302f9    clock tree     +11.3   0.0       -204.4 \-       \-    23,083   ``clock_pin_slew.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 

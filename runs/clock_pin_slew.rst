@@ -331,9 +331,52 @@ fewer hold buffers, 142 of them now on SRAM input paths, because the SRAM
 clocks arrive earlier and the tap search gives leads of 16.6 to 57.6 ps at
 FF against its 60 ps aim.
 
-Not run: detailed route, the ECO stages and the sign-off command. The
-early sign-off passes on run 34's placement, and so does the floorplan
-check except for the 0.024 um lift that commit 5c7857b removes.
+The detailed route of run 34 (``drt.tcl`` at 12 threads on the global
+route above) followed run 33's course pass by pass:
+
+============ ============ ============
+violations   run 33       run 34
+============ ============ ============
+after pass 0 44,938       44,187
+after pass 1 6,237        6,395
+after pass 2 4,010        3,984
+after pass 3 137          153
+after pass 4 8            8
+after pass 5 0            0
+============ ============ ============
+
+It was clean after six passes in 2 h 40 min 42 s (run 33: 2 h 25 min 21 s)
+at a peak of 47.8 GB, with up to 7.0 GB in swap. We extracted it with
+``eco_parasitics.tcl`` and ran the own clock check's func sessions on it
+(``make clock-ports-func-<corner>`` with ``CLOCK_ODB`` and the SPEF on
+``5_2_route``), before any ECO stage:
+
+============================== ================= =================
+func, after detailed route     run 34 at TT      run 34 at SS
+============================== ================= =================
+SRAM clock pins                36.8 to 38.0 ps   54.2 to 55.5 ps
+gate clock pins over 60 ps     4 of 486          11 of 486
+worst gate clock pin           95.1 ps           99.9 ps
+register pins over 60 ps       19 of 21,978      45 of 21,978
+worst register clock pin       64.1 ps           71.0 ps
+port register from the mean    67.8 ps           90.8 ps
+============================== ================= =================
+
+The SRAM clock pins meet the limit with 22 ps to spare at TT, where the
+release read 101.8 to 182.2 ps. The turned row brings two new misses,
+both at the scattered capture registers: the port register farthest from
+the mean is ``u_grid_buffer.gen_bank[0].u_sram.capture[33]`` (67.8 ps at
+TT against 47.0 ps), and the worst register clock pin is a capture
+register of estimate bank 2 (64.1 ps). The worst gate pin is
+``clone_1__269555_/CLK``. The release's figures are after the ECO stages,
+which give slow clock drivers their SLVT twins, so these are not yet
+comparable with them. The capture registers must stay at the channel
+mouths, for instance in a placement region there, before the turned row
+can go into a release.
+
+Not run: the ECO stages and the sign-off command. The early sign-off passes
+on run 34's placement, and so does the floorplan check except for the
+0.024 um lift that commit 5c7857b removes.
 
 Gate nets halved in the tree stage (run 35)
 ===========================================

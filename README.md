@@ -33,10 +33,13 @@ attempts, so the release goes ahead with the item open in
 check passes.
 
 The flow at this commit has changed since the release, and no run has
-taken it past global route yet. The macro row is turned over so that each
-SRAM clock pin sits at its channel's mouth (run 34: 55.1 to 55.7 ps at SS
-on the global-route estimate, where run 33's route estimate gave 118 to
-192 ps), and legalization lowers the cells left over the macro row before
+taken it through the ECO stages and sign-off yet. The macro row is turned
+over so that each SRAM clock pin sits at its channel's mouth: after run
+34's clean detailed route the SRAM clock pins read 36.8 to 38.0 ps at TT,
+where the release read 101.8 to 182.2 ps, but the scattered capture
+registers now miss the port-register bound (67.8 ps from the mean at TT)
+and 19 register clock pins read over 60 ps (`runs/clock_pin_slew.rst`).
+Legalization lowers the cells left over the macro row before
 it searches for sites, which takes the legalization after placement from
 6 to 9 minutes to 7 s (`runs/ci_time.rst`). The next release run must show
 these on a routed and signed-off layout.
@@ -270,13 +273,16 @@ Open (the own clock check has its row in `signoff/pending`):
   of minimum width, and the earlier SRAM clocks then break setup into the
   estimate banks at SS (`runs/clock_pin_slew.rst`). Four attempts have
   missed: two with rows at the channel heads (up to commit 0ed90ca), the
-  wide-wire rule and the reroute on M7. The fifth turns the macro row over,
-  so that each clock pin sits at its channel's mouth, about 5 um from its
-  gate. Run 34 took it to global route with no overflow, setup +5.8 ps and
-  hold +15.0 ps, and 55.1 to 55.7 ps at the SRAM clock pins at SS on the
-  route estimate; the read data pins moved to the channel heads, which
-  cost placement 183 ps of setup that the later repairs recovered
-  (`runs/clock_pin_slew.rst`). It has not been routed or signed off.
+  wide-wire rule and the reroute on M7. The fifth, in the flow at this
+  commit, turns the macro row over, so that each clock pin sits at its
+  channel's mouth, about 5 um from its gate. Run 34 took it to a clean
+  detailed route (setup +5.8 ps and hold +15.0 ps after global route), and
+  the own clock check then reads 36.8 to 38.0 ps at the SRAM clock pins at
+  TT. The read data pins moved to the channel heads, and placement spread
+  the capture registers, which now miss the port-register bound (67.8 ps
+  from the mean at TT, 90.8 ps at SS, before the ECO stages) and put 19
+  register clock pins over 60 ps. They must be kept at the channel mouths
+  before the turned row can be released (`runs/clock_pin_slew.rst`).
 * The SRAM clocks lead by more at SS than the plan's 40 to 75 ps at FF: on
   run 29's route estimate SRAM bank 2 was clocked 198 ps ahead of its
   launching register at SS, since about 63 ps of its path is wire, which
