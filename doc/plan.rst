@@ -609,11 +609,13 @@ east), so that the clock pin, at one end of that edge, sits at the mouth of
 its channel. Release 1.0 (run 33) was built with the macros upright (R0 and
 MY), the clock pins 82 um up the channels from the nearest row, and there
 they read 102 to 182 ps at TT against the 60 ps limit. Turned over, run 34's
-global-route estimate gives them 55.1 to 55.7 ps at SS. The read data pins
+global-route estimate gives them 55.1 to 55.7 ps at SS, and its routed
+extraction 36.8 to 38.0 ps at TT. The read data pins
 then sit at the channel heads, up to 84 um from the capture registers at the
 mouths, and placement spreads those registers (setup -183.1 ps after
 placement in run 34), which the clock tree stage and global route repair to
-+5.8 ps. A turned macro sits 0.024 um below the core's top edge, since
++5.8 ps. Spread, they miss the port-register bound after the route (67.8
+ps from the mean at TT in run 34), so they are to be kept at the mouths. A turned macro sits 0.024 um below the core's top edge, since
 flush with it the M4 pins would lie half a track off the grid. All eight
 form one row along the north edge, in data-flow order from west to east,
 as facing pairs across shared pin channels: weights, grid 0 facing grid 1, grid 2 facing estimates 0,
