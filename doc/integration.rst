@@ -304,8 +304,9 @@ chip should set the block's insertion delay to the mean in the table
 instead.
 
 ``clk`` and ``pclk`` are asynchronous. Every path between them is a held
-crossing bounded by ``set_max_delay -ignore_clock_latency`` of one
-destination period, so the chip's trees need no relation between them.
+crossing bounded by ``set_max_delay -ignore_clock_latency`` of one core
+period (941 ps) in both directions, so the chip's trees need no relation
+between them.
 
 Resets
 ======

@@ -70,7 +70,10 @@ The stream has no back-pressure. The sender keeps to this contract:
 * a symbol's first tone comes at least 2,048 cycles, and at least 16 cycles
   times the number of allocated tones, after the first tone of the symbol
   before it, in the same slot or the previous one, also when tones are
-  missing.
+  missing. A symbol that brings no tone keeps its place, so the next
+  symbol's first tone comes one such spacing later for each symbol number
+  passed. Where the symbol before is in the previous slot, the spacing uses
+  the larger of the two slots' allocations.
 
 The last rule keeps symbols at the spacing that the air interface gives them
 anyway (37,907 cycles), and allows the peak rate of 16 cycles a tone. With
@@ -79,7 +82,10 @@ of the symbol that takes its slot.
 
 The block tolerates breaches as the plan describes under "Slots, symbols and
 missing input": a tone is dropped and counted, or missing tones are filled
-with zeros, and output still leaves in symbol order.
+with zeros, and output still leaves in symbol order. A tone that comes
+25,000 or more cycles after its symbol's first accepted tone finds the
+symbol closed, and one that comes 75,814 or more cycles after the slot's
+last accepted tone finds the slot ended.
 
 A tone that arrives while the core is in reset, or up to 62 cycles after
 the cycle in which ``rst_n`` rises, is ignored and not counted. From 64
@@ -96,9 +102,10 @@ Equalized tones
 Each allocated tone of each produced data symbol leaves once, as a one-cycle
 ``eq_valid`` with both layers. Tones of a symbol leave in increasing
 ``eq_tone`` order, symbols in increasing order, and slots in arrival order.
-Consecutive tones are at least 32 / ``LANES`` cycles apart. DMRS symbols and
-discarded symbols produce no output. When ``eq_valid`` is 0 the other
-``eq_*`` outputs hold their last value.
+Consecutive tones are at least 16 cycles apart with two lanes and 10 with
+three (lane offsets 0, 11 and 22). DMRS symbols and discarded symbols produce
+no output. When ``eq_valid`` is 0 the other ``eq_*`` outputs hold their last
+value.
 
 Weight load
 ===========
@@ -111,16 +118,21 @@ Words are written at consecutive addresses, wrapping from 255 to 0, and bits
 255:192 of every word are zero. A header with ``weight_last`` = 1 is an empty
 load. A full table is one header and 768 data beats.
 
-``weight_ready`` is 1 only between slots: from reset, or from the cycle after
-the last tone of a slot has been combined, until the cycle after the first
-tone of the next slot is accepted. Within that window it also follows
-``weight_valid``, two or three cycles late as it rises and two cycles late
-as it falls. The first beat of a load therefore waits up to three cycles,
-and ``weight_ready`` stays 1 in the two cycles after ``weight_valid`` falls
-although nothing is offered then. A source must raise ``weight_valid``
-without waiting for ``weight_ready``. A slot uses the weights as stored when
-its first tone is accepted. A load may span several such windows, in which
-case the words written in each window take effect from the next slot.
+``weight_ready`` is 1 only between slots. The window opens at reset, and once
+a slot has ended and 25 cycles have passed since its last tone was accepted,
+where a tone is accepted five or more cycles after it is on the port. It shuts
+in the cycle after the tone that opens the next slot arrives, whether or not
+that tone is allocated. Any other tone on the port also shuts it from the next
+cycle while the tone is checked, for up to three cycles, even one that is then
+dropped by check 1 or 2 of the plan's tone acceptance or ignored after a core
+reset. Within the window ``weight_ready`` also follows ``weight_valid``, two
+or three cycles late as it rises and two cycles late as it falls. The first
+beat of a load therefore waits up to three cycles, and ``weight_ready`` stays
+1 in the two cycles after ``weight_valid`` falls although nothing is offered
+then. A source must raise ``weight_valid`` without waiting for
+``weight_ready``. A slot uses the weights as stored when its first tone is
+accepted. A load may span several such windows, in which case the words
+written in each window take effect from the next slot.
 
 Rules at the edges of a load:
 
@@ -221,7 +233,7 @@ address name               function
 0x048   DROP_ORDER         tones too early, out of range, out of order
 0x04C   TONES_MISSING      missing tones filled with zero
 0x050   SYMBOLS_DISCARDED  data symbols discarded
-0x054   SLOTS_CUT          slots that ended before symbol 13 closed
+0x054   SLOTS_CUT          slots ended by another tag or time-out
 0x058   WEIGHT_ERRORS      discarded weight beats and words
 0x05C   FLAGS              bit 0 report_dropped (sticky)
 0x060   LANE_LATENCY       6:0 smallest and 14:8 largest lane latency
@@ -240,6 +252,8 @@ Where requests meet
   update wins and the entry is dropped.
 * A status read and a counter increment in the same cycle: the read returns
   either value.
+* A status read and a core reset: the read completes with the counter's
+  value from before the reset or from after it.
 * Two APB writes to one register: the later wins. An APB access is served
   whole before the next.
 * A core reset during a COMMIT: if the core has not taken the set when the
@@ -255,6 +269,9 @@ Where requests meet
   COMMIT access that the master keeps up through the reset is served again
   after it, as an access whose setup fell within the reset, and then sends
   the reset values.
+* An APB reset while the set is sent again after a core reset: the core is
+  left with the set sent again or with the reset values (nothing
+  allocated), whole.
 * A core reset alone: the core's slots, buffers, counters and weights are
   lost; the APB registers keep their values and the set is sent again.
 * The set sent again after a core reset and the first tones after it: the

@@ -384,8 +384,9 @@ Closing a symbol
 
 A symbol that has started closes when its last allocated tone is accepted,
 when a tone of a later symbol of the same slot is accepted, when its slot
-ends, or 25,000 cycles after its first accepted tone. Allocated tones that
-were not accepted by then are missing.
+ends, or 25,000 cycles after its first accepted tone, so a tone that comes
+25,000 or more cycles after that finds it closed. Allocated tones that were
+not accepted by then are missing.
 
 A symbol of the slot that got no tone at all, but lies before a symbol that
 did, is also closed, as a symbol whose tones are all missing. Symbols after
@@ -396,24 +397,26 @@ form is zero. When a symbol closes, its allocated tones that were not accepted
 are added to ``tones_missing``, for DMRS and data symbols alike.
 
 A DMRS symbol that closes with fewer than 16 accepted tones (odd tones
-included), or with fewer than all its tones when the allocation is a single
-RB of 12 tones, is lost. The lanes start no data symbol that uses a DMRS
-symbol before it has that many accepted tones or has closed. The
-data symbols that wait for it (the two before it) are discarded without
-output and counted in ``symbols_discarded``. Its estimates read as zero for
-the data symbols after it.
+included), or fewer than 12 when the allocation is a single RB, is lost. The
+lanes start no data symbol that uses a DMRS symbol before it has that many
+accepted tones or has closed. The data symbols that wait for it (the two
+before it) are discarded without output and counted in ``symbols_discarded``.
+Its estimates read as zero for the data symbols after it.
 
 Ending a slot
 -------------
 
 A slot ends when symbol 13 closes, when a tone with another slot tag opens a
 new slot, or after 75,814 cycles (two symbol periods) without an accepted
-tone. When it ends, every open symbol closes, and data symbols that wait for
-a DMRS symbol that will not come are discarded and counted. Symbols that have
-their estimates are still equalized. A slot that ends before symbol 13 closes
-is counted in ``slots_cut``. Its report is sent if any RB was updated, and
-then its configuration copy is free. The weight port opens once the last
-tone of the slot has been combined.
+tone, so a tone that comes 75,814 or more cycles after the last accepted one
+finds the slot ended. When it ends, every open symbol closes, and data symbols
+that wait for a DMRS symbol that will not come are discarded and counted.
+Symbols that have their estimates are still equalized. A slot that ends by
+another slot tag or by its 75,814 cycles is counted in ``slots_cut``, also
+when that closes its symbol 13. One that ends because symbol 13 closes, by its
+last tone or its own time-out, is not. Either way the slot's report is sent if
+any RB was updated, and then its configuration copy is free. The weight port
+opens once the last tone of the slot has been combined.
 
 Buffering and scheduling
 ========================
@@ -442,7 +445,7 @@ the slot is taken again, so that a point written after the close still reads
 as zero.
 
 The lanes take the data symbols in order. Tone ``t`` of data symbol ``s`` is
-read as soon as its grid word is final and the points that cover it are
+read as soon as the tone is final in the grid and the points that cover it are
 final in every estimate it uses (written, or known to be missing because a
 later tone arrived or the symbol closed). Lane ``i`` starts at offset
 ``32 i / LANES`` (0 and 16 for two lanes, 0, 11 and 22 for three) of a

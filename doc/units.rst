@@ -103,7 +103,7 @@ Front end
                                     range or out of order
   ``status_tones_missing``    1     pulse, a symbol closed with missing tones
   ``status_missing_amount``   10    with ``status_tones_missing``, the count
-  ``status_slots_cut``        1     pulse, a slot ended before symbol 13 closed
+  ``status_slots_cut``        1     pulse, a slot ended by another tag or time-out
   =========================== ===== ============================================
 
   The ``accept_*`` signals hold their values until the next
