@@ -164,11 +164,16 @@ module tone_input
 
   assign port_rb = rb_of_tone(port_index);
 
-  // A tone waits here while the one before it is held or its events are pending
+  // A tone waits here while the one before it is held or its events are pending.
+  // A tone that fails check 1 or 2 is dropped at once instead, as those checks
+  // read no slot state. After a late slot opening the held tone can lag its
+  // arrival by some 30 cycles, and a waiting extra tone would then push the
+  // next tone out of the port register.
   logic       busy;
+  logic       stateless_drop;
   logic [4:0] check_wait;
 
-  assign stall = check_valid & busy;
+  assign stall = check_valid & busy & ~stateless_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -264,6 +269,7 @@ module tone_input
   logic        close_now;
 
   assign out_of_range = ~check_range;
+  assign stateless_drop = check_valid & (too_early | out_of_range);
   assign new_slot = ~slot_open | slot_expired_check | (check_slot != slot_tag);
   // The RB's bit of each set first, so that new_slot only picks between two bits
   assign config_bit = config_alloc[check_rb];
@@ -728,8 +734,7 @@ module tone_input
     end else begin
       status_accepted <= accept_now;
       status_drop_unallocated <= decide & unallocated;
-      status_drop_order <= (check_valid & ~busy & (too_early | out_of_range | (~unallocated & out_of_order)))
-                           | port_lost;
+      status_drop_order <= stateless_drop | (check_valid & ~busy & ~unallocated & out_of_order) | port_lost;
       status_tones_missing <= event_close & ({copy_tones[event_copy], 2'b00} != event_count);
       status_slots_cut <= emit_end & end_cut;
     end
@@ -765,7 +770,7 @@ module tone_input
   assign accept_next = emit_accept;
   assign point_next = emit_accept & dmrs_symbol(current_symbol) & (held_index[1:0] == 2'd0);
   assign event_next = emit_confirm | emit_close | emit_end | emit_missing | (emit_accept & held_start);
-  assign status_next = (check_valid & ~busy) | port_lost | event_close | emit_end;
+  assign status_next = (check_valid & ~busy) | stateless_drop | port_lost | event_close | emit_end;
 
   function automatic logic dmrs_symbol(input logic [3:0] number);
     dmrs_symbol = (number == 4'd2) | (number == 4'd5) | (number == 4'd8) | (number == 4'd11);
