@@ -110,8 +110,11 @@ module output_stage #(
     end
   end
 
+  // The reset asserts asynchronously, so transport_valid can still be 1 at the
+  // first edge of a reset. The load takes rst_n too, to keep eq_* at their last
+  // values while eq_valid falls.
   always_ff @(posedge clk) begin
-    if (transport_valid) begin
+    if (rst_n && transport_valid) begin
       eq_layer0 <= transport_layer0;
       eq_layer1 <= transport_layer1;
       eq_sinr0 <= transport_sinr0;
