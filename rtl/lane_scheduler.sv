@@ -159,7 +159,11 @@ module lane_scheduler
   assign dmrs_next = dmrs_sequence + 2'd1;
 
   always_ff @(posedge clk) begin
-    if (start_dmrs) begin
+    if (!rst_n) begin
+      dmrs_sequence <= '0;
+      dmrs_bank <= 1'b0;
+      estimate_owner <= '0;
+    end else if (start_dmrs) begin
       dmrs_sequence <= dmrs_next;
       dmrs_bank <= event_bank;
       estimate_owner[event_bank] <= dmrs_next;
