@@ -241,10 +241,15 @@ module dmrs_estimator (
   assign owned = dmrs_beam & (owner[beam_bank] == {beam_slot, beam_symbol}) & ~take[beam_bank];
   assign beam_point = beam_tone[9:2];
 
+  // No tone has slot 31 or symbol 15, so the reset value owns nothing
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (take[e]) begin
-        owner[e] <= {event_slot, event_symbol};
+    if (!rst_n) begin
+      owner <= '1;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (take[e]) begin
+          owner[e] <= {event_slot, event_symbol};
+        end
       end
     end
   end

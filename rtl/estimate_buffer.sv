@@ -142,7 +142,7 @@ module estimate_buffer (
         point_set[e][m] = write_done & (write_line == 9'(192 * e + m));
       end
       for (int k = 0; k < 12; k++) begin
-        point_load[e][k] = take[e] | (write_done & (line_slot == 1'(e)) & (line_point[8:4] == 5'(k)));
+        point_load[e][k] = ~rst_n | take[e] | (write_done & (line_slot == 1'(e)) & (line_point[8:4] == 5'(k)));
       end
     end
   end
@@ -152,7 +152,7 @@ module estimate_buffer (
       for (int k = 0; k < 12; k++) begin
         if (point_load[e][k]) begin
           for (int i = 0; i < 16; i++) begin
-            point_valid[e][16*k+i] <= ~take[e] & (point_set[e][16*k+i] | point_valid[e][16*k+i]);
+            point_valid[e][16*k+i] <= rst_n & ~take[e] & (point_set[e][16*k+i] | point_valid[e][16*k+i]);
           end
         end
       end

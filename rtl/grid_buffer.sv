@@ -53,10 +53,15 @@ module grid_buffer (
   assign take[0] = event_start & ~event_dmrs & ~event_bank;
   assign take[1] = event_start & ~event_dmrs & event_bank;
 
+  // No tone has slot 31 or symbol 15, so the reset value owns nothing
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++) begin
-      if (take[g]) begin
-        owner[g] <= {event_slot, event_symbol};
+    if (!rst_n) begin
+      owner <= '1;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        if (take[g]) begin
+          owner[g] <= {event_slot, event_symbol};
+        end
       end
     end
   end

@@ -194,8 +194,8 @@ module lane_scheduler
     assign age_count = estimate_closed[e] & ~estimate_age[e][5];
 
     always_ff @(posedge clk) begin
-      if (age_clear || age_count) begin
-        if (age_clear) begin
+      if (!rst_n || age_clear || age_count) begin
+        if (!rst_n || age_clear) begin
           estimate_age[e] <= '0;
         end else begin
           estimate_age[e] <= estimate_age[e] + 6'd1;
@@ -319,8 +319,8 @@ module lane_scheduler
     end
 
     always_ff @(posedge clk) begin
-      if (close_here || (entry_closed[i] && !entry_age[i][5])) begin
-        if (close_here) begin
+      if (!rst_n || close_here || (entry_closed[i] && !entry_age[i][5])) begin
+        if (!rst_n || close_here) begin
           entry_age[i] <= '0;
         end else begin
           entry_age[i] <= entry_age[i] + 6'd1;
@@ -428,7 +428,10 @@ module lane_scheduler
   assign search = (state == FIND) | search_pending;
 
   always_ff @(posedge clk) begin
-    if (search) begin
+    if (!rst_n) begin
+      next_rb <= '0;
+      next_valid <= 1'b0;
+    end else if (search) begin
       next_rb <= search_result[5:0];
       next_valid <= search_result[6];
     end
@@ -448,8 +451,12 @@ module lane_scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (move || step) begin
-      if (move) begin
+    if (!rst_n || move || step) begin
+      if (!rst_n) begin
+        walk_rb <= '0;
+        walk_tone <= '0;
+        walk_offset <= '0;
+      end else if (move) begin
         walk_rb <= next_rb;
         walk_tone <= {next_rb, 3'b000} + {1'b0, next_rb, 2'b00};
         walk_offset <= 4'd0;

@@ -186,7 +186,9 @@ module report_readout (
 
   // Walk over the allocated RBs
   always_ff @(posedge clk) begin
-    if (slot_done && report_needed) begin
+    if (!rst_n) begin
+      alloc_left <= '0;
+    end else if (slot_done && report_needed) begin
       alloc_left <= slot_done_alloc;
     end else if (state == SELECT && !layer) begin
       alloc_left <= alloc_left & (alloc_left - 64'd1);
@@ -194,7 +196,9 @@ module report_readout (
   end
 
   always_ff @(posedge clk) begin
-    if (state == SELECT && !layer) begin
+    if (!rst_n) begin
+      rb <= '0;
+    end else if (state == SELECT && !layer) begin
       rb <= lowest(alloc_left);
     end
   end
@@ -205,8 +209,8 @@ module report_readout (
   assign entry_sent = (state == BEAT) & beat_taken & (beat == 2'd2);
 
   always_ff @(posedge clk) begin
-    if (start || entry_sent) begin
-      if (start) begin
+    if (!rst_n || start || entry_sent) begin
+      if (!rst_n || start) begin
         layer <= 1'b0;
       end else begin
         layer <= ~layer;
@@ -231,8 +235,8 @@ module report_readout (
   end
 
   always_ff @(posedge clk) begin
-    if (start || entry_sent) begin
-      if (start) begin
+    if (!rst_n || start || entry_sent) begin
+      if (!rst_n || start) begin
         entries <= '0;
       end else begin
         entries <= entries + 9'd1;
@@ -268,7 +272,7 @@ module report_readout (
   end
 
   always_ff @(posedge clk) begin
-    if (load_first) begin
+    if (!rst_n || load_first) begin
       beat <= 2'd0;
     end else if (load_next) begin
       beat <= beat + 2'd1;
@@ -292,15 +296,22 @@ module report_readout (
       if (load_first) begin
         report_beat <= 2'd0;
         report_fields <= {report_slot, layer, rb, values[39:0]};
-        report_last <= 1'b0;
       end else if (load_next) begin
         report_beat <= beat + 2'd1;
         report_fields <= {report_slot, layer, rb, (beat == 2'd0) ? values[79:40] : values[119:80]};
       end else begin
         report_beat <= 2'd3;
         report_fields <= {report_slot, 37'd0, dropped, entries};
-        report_last <= 1'b1;
       end
+    end
+  end
+
+  // The trailer flag also ends the readout and clears the valid register
+  always_ff @(posedge clk) begin
+    if (!rst_n || load_first) begin
+      report_last <= 1'b0;
+    end else if (load_trailer) begin
+      report_last <= 1'b1;
     end
   end
 

@@ -342,6 +342,7 @@ module tone_input
       confirm_pending <= 1'b0;
       close_pending <= 1'b0;
       end_pending <= 1'b0;
+      missing_next <= 4'd0;
       missing_close <= 1'b0;
     end else begin
 
@@ -443,6 +444,15 @@ module tone_input
     end
     if (emit_accept && held_start) begin
       current_bank <= next_bank;
+    end
+
+    // Reset last, so that it overrides the loads above
+    if (!rst_n) begin
+      slot_tag <= '0;
+      last_tone <= '0;
+      current_symbol <= '0;
+      current_count <= '0;
+      current_bank <= 1'b0;
     end
   end
 

@@ -129,7 +129,9 @@ module weight_store (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid && beat_first) begin
+    if (!rst_n) begin
+      address <= 8'd0;
+    end else if (beat_valid && beat_first) begin
       address <= beat_data[7:0];
     end else if (word_done) begin
       address <= address + 8'd1;
