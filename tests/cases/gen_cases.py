@@ -1451,6 +1451,61 @@ def sequences_case():
     return case
 
 
+# Copies of tones that come too early while a slot that opened late is still sending its missing
+# symbols, so that the port, check and holding stages are full
+
+COPY_RBS = (4, 9, 34, 46)
+
+
+def copy_slot(case, cfg, tag, cycle, first, copies, later=()):
+    """One slot from symbol first at 16 cycles a tone, with copies of its tones put in between.
+
+    Each copy is (position, delay, tag) and repeats tone position of symbol first delay cycles after
+    it, or before it when delay is negative. The symbols in later follow at the symbol spacing.
+    Returns the first tone's cycle of the last symbol sent.
+    """
+    symbols = by_symbol(case.slot_tones(cfg, tag))
+    timed = [(cycle + TONE_SPACING * k, tag, *tone) for k, tone in enumerate(symbols[first])]
+    for position, delay, copy_tag in copies:
+        timed.append((timed[position][0] + delay, copy_tag, *timed[position][2:]))
+    start = cycle
+    for symbol in later:
+        start += symbol_period(cfg)
+        timed += [(when, tag, *tone) for when, *tone in back_to_back(symbols[symbol], start)]
+    for when, slot, symbol, index, data in sorted(timed):
+        case.tone(when, slot, symbol, index, data)
+    return start
+
+
+def early_case():
+    case = Case("early", seed=53)
+    case.weights = make_weights(np.random.default_rng(153))
+    cfg = config(case.rng, COPY_RBS, modulation=2, snr_db=28.0, weights=case.weights)
+    cycle = case.start(cfg, COPY_RBS)
+
+    # Slots from DMRS symbol 11. The tone at position p and the one after it come again under slot
+    # tag 19, d1 and d2 cycles after them, in a Latin square over p = 21..25, d1 = 8..12 and d2 = 6..10.
+    plans = []
+    for row in range(5):
+        for column in range(5):
+            position = 21 + row
+            plans.append((11, [(position, 8 + column, 19), (position + 1, 6 + (row + column) % 5, 19)]))
+
+    # Slots from data symbol 10. Around the even tone at position t, the tone before it comes again
+    # e1 cycles ahead of it and the tone after it e2 cycles behind it, both under the slot's own tag.
+    for step in range(15):
+        position, ahead, behind = 2 * (5 + step), 1 + step, 15 - (4 * step) % 15
+        plans.append((10, [(position - 1, TONE_SPACING - ahead, None), (position + 1, behind - TONE_SPACING, None)]))
+
+    for number, (first, copies) in enumerate(plans):
+        tag = 1 + number % 2
+        copies = [(position, delay, tag if other is None else other) for position, delay, other in copies]
+        start = copy_slot(case, cfg, tag, cycle, first, copies, later=range(first + 1, 13))
+        cycle = case.after(start + SLOT_GAP)
+    case.finish(cycle)
+    return case
+
+
 BUILDERS = [
     ("workload", lambda: workload_case()),
     ("spread", lambda: workload_case("spread", spread=True)),
@@ -1464,6 +1519,7 @@ BUILDERS = [
     ("apb", apb_case),
     ("counters", counters_case),
     ("sequences", sequences_case),
+    ("early", early_case),
 ]
 
 
