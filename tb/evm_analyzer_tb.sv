@@ -16,6 +16,7 @@ module evm_analyzer_tb;
   localparam int CHECK = 9;
   localparam int MODE = 10;
   localparam int FOLLOW = 11;
+  localparam int RESET_BEFORE_EQ = 12;
   localparam int FINISH = 15;
 
   // APB read checks
@@ -206,6 +207,11 @@ module evm_analyzer_tb;
   realtime      core_reset_time;
   bit           apb_reset_done;
 
+  // Core reset due in the cycle before the next eq_valid
+  bit           eq_reset_armed;
+  int           eq_reset_hold_ps;
+  int           eq_reset_cycle;
+
   // Windowed checks of weight_ready
   int           low_until;
   int           high_until;
@@ -356,7 +362,6 @@ module evm_analyzer_tb;
       report_waiting = 1'b0;
       order_known = 1'b0;
       spacing_known = 1'b0;
-      held_known = 1'b0;
       if (!level) begin
         core_reset_asserted = 1'b1;
         core_reset_time = $realtime;
@@ -478,13 +483,18 @@ module evm_analyzer_tb;
     logic [13:0] position;
     string message;
 
+    // The outputs hold through core resets too. Each change is reported, and the changed values
+    // are held from then on.
     if (eq_valid !== 1'b1) begin
       if (held_known && {eq_layer0, eq_layer1, eq_sinr0, eq_sinr1, eq_slot, eq_symbol, eq_tone} !==
           {held_layer0, held_layer1, held_sinr0, held_sinr1, held_slot, held_symbol, held_tone}) begin
-        if (!hold_failed) begin
-          report_check(1'b0, "eq outputs changed while eq_valid was 0");
-        end
+        report_check(1'b0, $sformatf("eq outputs changed while eq_valid was 0%s: slot %0d symbol %0d tone %0d layers %h %h sinr %h %h, held slot %0d symbol %0d tone %0d layers %h %h sinr %h %h",
+                                     rst_n === 1'b1 ? "" : " in a core reset", eq_slot, eq_symbol, eq_tone,
+                                     eq_layer0, eq_layer1, eq_sinr0, eq_sinr1, held_slot, held_symbol, held_tone,
+                                     held_layer0, held_layer1, held_sinr0, held_sinr1));
         hold_failed = 1'b1;
+        {held_layer0, held_layer1, held_sinr0, held_sinr1, held_slot, held_symbol, held_tone} =
+            {eq_layer0, eq_layer1, eq_sinr0, eq_sinr1, eq_slot, eq_symbol, eq_tone};
       end
       return;
     end
@@ -492,6 +502,15 @@ module evm_analyzer_tb;
     if (spacing_known && cycle - eq_previous < EQ_SPACING) begin
       report_check(1'b0, $sformatf("eq_valid %0d cycles after the previous one, expected at least %0d",
                                    cycle - eq_previous, EQ_SPACING));
+    end
+
+    // At the peak rate the next tone leaves EQ_SPACING cycles after this one, and the reset falls
+    // at the falling edge in the cycle before it
+    if (eq_reset_armed) begin
+      report_check(spacing_known && cycle - eq_previous == EQ_SPACING,
+                   "eq_valid not at the peak rate when a reset before it was due");
+      eq_reset_armed = 1'b0;
+      eq_reset_cycle = cycle + EQ_SPACING - 1;
     end
     spacing_known = 1'b1;
     eq_previous = cycle;
@@ -894,6 +913,10 @@ module evm_analyzer_tb;
         hold_event = event_cycle;
         hold_limit = cycle + int'(field[1][31:0]);
       end
+      RESET_BEFORE_EQ: begin
+        eq_reset_armed = 1'b1;
+        eq_reset_hold_ps = int'(field[0][31:0]);
+      end
       FINISH: begin
         finishing = 1'b1;
       end
@@ -931,6 +954,9 @@ module evm_analyzer_tb;
     core_reset_time = -1.0;
     apb_setup_time = 0.0;
     apb_reset_done = 1'b0;
+    eq_reset_armed = 1'b0;
+    eq_reset_hold_ps = 0;
+    eq_reset_cycle = -1;
     low_until = 0;
     high_until = 0;
     high_pending = 1'b0;
@@ -1034,6 +1060,10 @@ module evm_analyzer_tb;
           weight_active = 1'b0;
           weight_taken = 1'b0;
         end
+      end
+
+      if (cycle == eq_reset_cycle) begin
+        schedule_reset(1, 1'b0, 0, eq_reset_hold_ps);
       end
 
       run_events();

@@ -1506,6 +1506,67 @@ def early_case():
     return case
 
 
+# Core resets that fall in the cycle before an eq_valid at the peak rate
+
+RESET_BEFORE_EQ = 12
+
+# The bench resets at the second eq_valid after the event at the latest, so the reset has ended this
+# many cycles after the event
+RESET_BEFORE_EQ_END = 100
+
+
+def reset_before_eq(case, cycle, hold_ps):
+    """Has the bench assert a core reset in the cycle before the next eq_valid after cycle.
+
+    Tones may go on into the reset, and the model takes none of them from cycle on. Returns the
+    cycle from which the reset has surely ended.
+    """
+    release = cycle + RESET_BEFORE_EQ_END
+    case.event(cycle, RESET_BEFORE_EQ, hold_ps)
+    case.event(release + 1, SYNC)
+    case.release = release
+    case.action(cycle, RESET_ACTION, "core_reset", (False, release))
+    return release
+
+
+def peak_until(case, cfg, slot, start, until):
+    """A slot at the peak rate from start; the model takes its tones up to cycle until."""
+    timed = back_to_back(case.slot_tones(cfg, slot), start, period=symbol_period(cfg))
+    for cycle, symbol, index, data in timed:
+        if cycle >= until + 40:
+            break
+        case.tone(cycle, slot, symbol, index, data, model=cycle < until)
+
+
+def hold_case():
+    case = Case("hold", seed=59)
+    case.weights = make_weights(np.random.default_rng(159))
+    wide = config(case.rng, range(64), modulation=3, snr_db=30.0, weights=case.weights)
+    narrow = config(case.rng, [20, 21, 22, 40], modulation=1, snr_db=26.0, weights=case.weights)
+    cycle = case.start(wide)
+
+    # All 64 RBs: the reset comes while symbol 0 leaves at the pace of DMRS symbol 2
+    period = symbol_period(wide)
+    reset_at = cycle + 2 * period + 6_000
+    peak_until(case, wide, 1, cycle, reset_at)
+    release = reset_before_eq(case, reset_at, 40_000)
+    committed = case.configure(release + 100, narrow)
+    loaded = case.reload(release + 100, [20, 21, 22, 40])
+    cycle = case.after(max(committed, loaded, release + RESEND) + 200, period)
+
+    # Four RBs: the reset comes while symbol 7 leaves, after DMRS symbol 8 has closed
+    period = symbol_period(narrow)
+    reset_at = cycle + 8 * period + 1_500
+    peak_until(case, narrow, 2, cycle, reset_at)
+    release = reset_before_eq(case, reset_at, 40_000)
+
+    # A whole slot after the reset
+    cycle = case.after(max(case.reload(release + 100, [20, 21, 22, 40]), release + RESEND) + 200, period)
+    end = case.play(back_to_back(case.slot_tones(narrow, 3), cycle, period=period), 3)
+    case.finish(end + 3_000)
+    return case
+
+
 BUILDERS = [
     ("workload", lambda: workload_case()),
     ("spread", lambda: workload_case("spread", spread=True)),
@@ -1520,6 +1581,7 @@ BUILDERS = [
     ("counters", counters_case),
     ("sequences", sequences_case),
     ("early", early_case),
+    ("hold", hold_case),
 ]
 
 
