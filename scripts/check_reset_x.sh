@@ -16,7 +16,7 @@ for tool in yosys iverilog vvp timeout; do
 done
 
 macros=(tb/macros/fakeram7_256x256.sv tb/macros/fakeram_256x128.sv tb/macros/fakeram7_64x256.sv)
-for file in tb/reset_x_tb.sv tb/cells/ICGx1_ASAP7_75t_L.sv "${macros[@]}"; do
+for file in tb/reset_x_tb.sv tests/cases/reset_x/{schedule,tones,eq,report}.hex tb/cells/ICGx1_ASAP7_75t_L.sv "${macros[@]}"; do
   test -f $file || fail "missing $file"
 done
 

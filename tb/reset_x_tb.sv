@@ -1,4 +1,5 @@
-// Four-state reset run of evm_analyzer: no control output may be X or Z once reset has settled
+// Four-state reset run of evm_analyzer: no control output may be X or Z once reset has settled, and a
+// slot sent after both resets must leave as the model's case tests/cases/reset_x gives it
 `timescale 1ns/100fs
 
 module reset_x_tb;
@@ -10,6 +11,8 @@ module reset_x_tb;
   // and report_last with report_valid, and apb_rdata with apb_ready. report_last marks the trailer
   // beat and, like report_data, is defined only while report_valid is 1 (Interface, report stream).
   // scan_out is test data and is not checked.
+  // After the reads the run drives the case's APB writes, its weight load and then its tones, and
+  // compares every eq_valid and report beat with the case.
 
   localparam real CLK_HALF = 0.4705;
   localparam real PCLK_HALF = 5.0;
@@ -21,6 +24,16 @@ module reset_x_tb;
   localparam int RESET_PCLK_CYCLES = 8;
   localparam int IDLE_CYCLES = 400;
   localparam int APB_WAIT_LIMIT = 100;
+
+  // Case files and their event kinds
+  localparam string CASE_FOLDER = "tests/cases/reset_x";
+  localparam int TONE = 1;
+  localparam int WEIGHT = 2;
+  localparam int APB = 3;
+  localparam int CASE_LIMIT = 4096;
+  localparam int WEIGHT_WAIT_LIMIT = 100;
+  localparam int DRAIN_CYCLES = 3000;
+  localparam int MISMATCH_LINES = 5;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -137,6 +150,31 @@ module reset_x_tb;
   int               apb_timeouts = 0;
   string            failed_names = "";
 
+  // The case
+  int               tone_count = 0;
+  int               tone_cycle [CASE_LIMIT];
+  logic [4:0]       tone_slots [CASE_LIMIT];
+  logic [3:0]       tone_symbols [CASE_LIMIT];
+  logic [9:0]       tone_indices [CASE_LIMIT];
+  logic [191:0]     tone_values [CASE_LIMIT];
+  int               beat_count = 0;
+  logic [65:0]      beats [CASE_LIMIT];
+  int               write_count = 0;
+  logic [43:0]      writes [CASE_LIMIT];
+  int               eq_count = 0;
+  logic [144:0]     eq_expected [CASE_LIMIT];
+  int               report_count = 0;
+  logic [64:0]      report_expected [CASE_LIMIT];
+  int               case_errors = 0;
+
+  // Outputs of the slot
+  logic             comparing = 1'b0;
+  int               eq_seen = 0;
+  int               eq_wrong = 0;
+  int               report_seen = 0;
+  int               report_wrong = 0;
+  int               weight_timeouts = 0;
+
   task automatic sample(input logic unknown, input int port);
     samples++;
     if (unknown) begin
@@ -170,15 +208,45 @@ module reset_x_tb;
         sample($isunknown(apb_rdata), 8);
       end
     end
+    if (comparing) begin
+      compare_outputs();
+    end
   end
 
-  // APB read, inputs change on the falling edge
-  task automatic apb_read(input logic [11:0] address);
+  // Outputs against the case, in order; a beat is taken at the rising edge after this sample
+  task automatic compare_outputs();
+    logic [144:0] got;
+    if (eq_valid === 1'b1) begin
+      got = {eq_slot, eq_symbol, eq_tone, eq_layer0, eq_layer1, eq_sinr0, eq_sinr1};
+      if (eq_seen >= eq_count || got !== eq_expected[eq_seen]) begin
+        eq_wrong++;
+        if (eq_wrong <= MISMATCH_LINES) begin
+          $display("XSIM eq %0d at %0.3f ns: %h, expected %h", eq_seen, $realtime, got,
+                   eq_seen < eq_count ? eq_expected[eq_seen] : 'x);
+        end
+      end
+      eq_seen++;
+    end
+    if (report_valid === 1'b1 && report_ready === 1'b1) begin
+      if (report_seen >= report_count || {report_last, report_data} !== report_expected[report_seen]) begin
+        report_wrong++;
+        if (report_wrong <= MISMATCH_LINES) begin
+          $display("XSIM report beat %0d at %0.3f ns: %b %h, expected %h", report_seen, $realtime,
+                   report_last, report_data, report_seen < report_count ? report_expected[report_seen] : 'x);
+        end
+      end
+      report_seen++;
+    end
+  endtask
+
+  // APB access, inputs change on the falling edge
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] value);
     int wait_cycles;
     @(negedge pclk);
     apb_sel = 1'b1;
-    apb_write = 1'b0;
+    apb_write = write;
     apb_addr = address;
+    apb_wdata = value;
     @(negedge pclk);
     apb_enable = 1'b1;
     wait_cycles = 0;
@@ -189,15 +257,160 @@ module reset_x_tb;
     apb_accesses++;
     if (apb_ready !== 1'b1) begin
       apb_timeouts++;
-      $display("XSIM APB read of 0x%03x did not complete within %0d pclk cycles", address, APB_WAIT_LIMIT);
+      $display("XSIM APB %s of 0x%03x did not complete within %0d pclk cycles", write ? "write" : "read",
+               address, APB_WAIT_LIMIT);
     end
     @(posedge pclk);
     @(negedge pclk);
     apb_sel = 1'b0;
     apb_enable = 1'b0;
+    apb_write = 1'b0;
   endtask
 
-  // Reset, idle, then reads of ID, TONES_ACCEPTED and an unlisted address
+  // Icarus allows no output arguments in a function, so this is a task
+  task automatic next_line(input int file, output string line, output bit found);
+    found = 1'b0;
+    while (!found && $fgets(line, file) > 0) begin
+      found = line.len() > 1 && line.substr(0, 0) != "#";
+    end
+  endtask
+
+  task automatic read_case();
+    int           file;
+    int           tones;
+    string        line;
+    logic [191:0] f [10];
+    int           n;
+    bit           found;
+
+    // The schedule: APB writes, weight beats and tone cycles; the first line is the header
+    tones = 0;
+    file = $fopen({CASE_FOLDER, "/schedule.hex"}, "r");
+    if (file == 0) begin
+      case_errors++;
+    end else begin
+      next_line(file, line, found);
+      next_line(file, line, found);
+      while (found) begin
+        for (int k = 0; k < 10; k++) begin
+          f[k] = '0;
+        end
+        n = $sscanf(line, "%h %h %h %h %h %h", f[0], f[1], f[2], f[3], f[4], f[5]);
+        if (f[1] == TONE && tone_count < CASE_LIMIT) begin
+          tone_cycle[tone_count] = f[0];
+          tone_count++;
+        end else if (f[1] == WEIGHT && beat_count < CASE_LIMIT) begin
+          beats[beat_count] = {f[2][0], f[3][0], f[4][63:0]};
+          beat_count++;
+        end else if (f[1] == APB && f[2][0] && write_count < CASE_LIMIT) begin
+          writes[write_count] = {f[3][11:0], f[4][31:0]};
+          write_count++;
+        end
+        next_line(file, line, found);
+      end
+      $fclose(file);
+    end
+
+    file = $fopen({CASE_FOLDER, "/tones.hex"}, "r");
+    if (file == 0) begin
+      case_errors++;
+    end else begin
+      next_line(file, line, found);
+      while (found && tones < tone_count) begin
+        n = $sscanf(line, "%h %h %h %h", f[0], f[1], f[2], f[3]);
+        tone_slots[tones] = f[0][4:0];
+        tone_symbols[tones] = f[1][3:0];
+        tone_indices[tones] = f[2][9:0];
+        tone_values[tones] = f[3];
+        tones++;
+        next_line(file, line, found);
+      end
+      $fclose(file);
+    end
+    if (tones != tone_count) begin
+      case_errors++;
+    end
+
+    file = $fopen({CASE_FOLDER, "/eq.hex"}, "r");
+    if (file == 0) begin
+      case_errors++;
+    end else begin
+      next_line(file, line, found);
+      while (found && eq_count < CASE_LIMIT) begin
+        n = $sscanf(line, "%h %h %h %h %h %h %h %h", f[0], f[1], f[2], f[3], f[4], f[5], f[6], f[7]);
+        eq_expected[eq_count] = {f[0][4:0], f[1][3:0], f[2][9:0], f[3][31:0], f[4][31:0], f[5][15:0], f[6][15:0]};
+        eq_count++;
+        next_line(file, line, found);
+      end
+      $fclose(file);
+    end
+
+    file = $fopen({CASE_FOLDER, "/report.hex"}, "r");
+    if (file == 0) begin
+      case_errors++;
+    end else begin
+      next_line(file, line, found);
+      while (found && report_count < CASE_LIMIT) begin
+        n = $sscanf(line, "%h %h %h", f[0], f[1], f[2]);
+        report_expected[report_count] = {f[0][0], f[1][63:0]};
+        report_count++;
+        next_line(file, line, found);
+      end
+      $fclose(file);
+    end
+    if (case_errors > 0 || tone_count == 0 || beat_count == 0 || write_count == 0 || eq_count == 0) begin
+      case_errors++;
+      $display("XSIM cannot read the case in %s", CASE_FOLDER);
+    end
+  endtask
+
+  // Beats change at the falling edge and are taken at the rising edge after a sample with weight_ready
+  task automatic send_weights();
+    int wait_cycles;
+    for (int k = 0; k < beat_count; k++) begin
+      @(negedge clk);
+      {weight_first, weight_last, weight_data} = beats[k];
+      weight_valid = 1'b1;
+      wait_cycles = 0;
+      while (weight_ready !== 1'b1 && wait_cycles < WEIGHT_WAIT_LIMIT) begin
+        @(negedge clk);
+        wait_cycles++;
+      end
+      if (weight_ready !== 1'b1) begin
+        weight_timeouts++;
+        $display("XSIM weight beat %0d not taken within %0d cycles", k, WEIGHT_WAIT_LIMIT);
+        k = beat_count;
+      end
+      @(posedge clk);
+    end
+    @(negedge clk);
+    weight_valid = 1'b0;
+    weight_first = 1'b0;
+    weight_last = 1'b0;
+  endtask
+
+  // Tones keep the case's cycle spacing from the first one
+  task automatic send_tones();
+    @(negedge clk);
+    for (int k = 0; k < tone_count; k++) begin
+      if (k > 0) begin
+        if (tone_cycle[k] - tone_cycle[k - 1] < 2) begin
+          $display("XSIM tones of the case closer than two cycles");
+          case_errors++;
+        end
+        repeat (tone_cycle[k] - tone_cycle[k - 1] - 1) @(negedge clk);
+      end
+      tone_valid = 1'b1;
+      tone_slot = tone_slots[k];
+      tone_symbol = tone_symbols[k];
+      tone_index = tone_indices[k];
+      tone_data = tone_values[k];
+      @(negedge clk);
+      tone_valid = 1'b0;
+    end
+  endtask
+
+  // Reset, idle, then reads of ID, TONES_ACCEPTED and an unlisted address, then the case's slot
   initial begin
     for (int port = 0; port < PORTS; port++) begin
       port_unknowns[port] = 0;
@@ -211,18 +424,30 @@ module reset_x_tb;
     presetn = 1'b1;
 
     repeat (IDLE_CYCLES) @(posedge clk);
-    apb_read(12'h000);
-    apb_read(12'h040);
-    apb_read(12'h100);
+    apb_access(1'b0, 12'h000, '0);
+    apb_access(1'b0, 12'h040, '0);
+    apb_access(1'b0, 12'h100, '0);
     repeat (32) @(posedge clk);
+
+    // Configuration and COMMIT, the weight load, then the slot
+    read_case();
+    comparing = 1'b1;
+    for (int k = 0; k < write_count; k++) begin
+      apb_access(1'b1, writes[k][43:32], writes[k][31:0]);
+    end
+    send_weights();
+    repeat (200) @(posedge clk);
+    send_tones();
+    repeat (DRAIN_CYCLES) @(posedge clk);
+    comparing = 1'b0;
     checking = 1'b0;
 
     $display("XSIM settling bound %0.1f ns", SETTLE);
     $display("XSIM core cycles checked %0d", cycles);
     $display("XSIM samples %0d", samples);
     $display("XSIM unknown samples %0d", unknowns);
-    $display("XSIM APB reads %0d", apb_accesses);
-    $display("XSIM APB reads timed out %0d", apb_timeouts);
+    $display("XSIM APB accesses %0d", apb_accesses);
+    $display("XSIM APB accesses timed out %0d", apb_timeouts);
     for (int port = 0; port < PORTS; port++) begin
       if (port_unknowns[port] > 0) begin
         $display("XSIM %s unknown in %0d samples from %0.3f ns", port_name(port), port_unknowns[port], port_first[port]);
@@ -234,6 +459,22 @@ module reset_x_tb;
     end
     if (cycles == 0) begin
       failed_names = {failed_names, " no cycles checked"};
+    end
+    $display("XSIM eq outputs %0d of %0d, %0d wrong", eq_seen, eq_count, eq_wrong);
+    $display("XSIM report beats %0d of %0d, %0d wrong", report_seen, report_count, report_wrong);
+    if (case_errors > 0) begin
+      failed_names = {failed_names, " case"};
+    end
+    if (weight_timeouts > 0) begin
+      failed_names = {failed_names, " weight load"};
+    end
+    if (eq_seen == 0) begin
+      failed_names = {failed_names, " eq_valid never rose"};
+    end else if (eq_wrong > 0 || eq_seen != eq_count) begin
+      failed_names = {failed_names, " eq outputs"};
+    end
+    if (report_wrong > 0 || report_seen != report_count) begin
+      failed_names = {failed_names, " report beats"};
     end
     if (failed_names == "") begin
       $display("XSIM PASS");

@@ -1567,6 +1567,23 @@ def hold_case():
     return case
 
 
+def reset_x_case():
+    """The slot that the four-state reset check sends once both resets have ended.
+
+    That check drives the schedule's APB writes, then its weight beats, then its tones with their
+    spacing kept, each step after the one before is done, and ignores every other event.
+    """
+    case = Case("reset_x", seed=61)
+    case.weights = make_weights(np.random.default_rng(161))
+    rbs = [17]
+    cfg = config(case.rng, rbs, modulation=1, snr_db=26.0, weights=case.weights)
+    cycle = case.start(cfg, rbs)
+    end = case.play(back_to_back(case.slot_tones(cfg, 5), cycle), 5)
+    case.end = end + 3_000
+    case.event(case.end, FINISH)
+    return case
+
+
 BUILDERS = [
     ("workload", lambda: workload_case()),
     ("spread", lambda: workload_case("spread", spread=True)),
@@ -1582,6 +1599,7 @@ BUILDERS = [
     ("sequences", sequences_case),
     ("early", early_case),
     ("hold", hold_case),
+    ("reset_x", reset_x_case),
 ]
 
 
