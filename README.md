@@ -99,9 +99,10 @@ Closed at this commit:
 * The bit-exact reference model and stimulus generator (`model/`), with
   self-checks (`make check-model`).
 * The full RTL with `LANES = 2`, unit benches in `tests/unit/`, and the
-  self-checking testbench with twelve runs, all passing in the sign-off
-  tool's bench, coverage and mutant checks, and on run 17's final netlist
-  (gatesim). The register enables were each proved equal to the unit they
+  self-checking testbench with fourteen runs. The twelve from `workload`
+  to `sequences` pass in the sign-off tool's bench, coverage and mutant
+  checks, and on run 17's final netlist (gatesim), and `early` and `hold`
+  fail on this RTL (Open). The register enables were each proved equal to the unit they
   replaced with Yosys's equivalence commands, in scripts that are not kept.
 * Constraints by mode (`flow/constraints/`), ORFS synthesis with clock gates
   from register enables, and the project's own stages: floorplan, macro row,
@@ -236,6 +237,19 @@ Closed at this commit:
   again from its sign-off folder.
 
 Open (the own clock check has its row in `signoff/pending`):
+
+* Two bench runs and the four-state reset check fail on this RTL:
+  * `early`, where a tone copy that comes too early, while a slot opened
+    at symbol 10 or 11 still sends its missing symbols, pushes the next
+    tone out of the tone input's port register and is then taken itself,
+    so symbols 9 and 10 leave with wrong estimates or without a tone;
+  * `hold`, where a core reset that falls in the cycle before an
+    `eq_valid` lets the east-edge registers load that tone while
+    `eq_valid` goes to 0;
+  * `check-reset-x`, whose RTL run now commits a set, loads weights and
+    sends one slot after both resets, and from the unknown start no tone
+    leaves, because the lane scheduler's `dmrs_sequence`, `dmrs_bank` and
+    `estimate_owner` take no reset.
 
 * Clock-pin slew at TT at clock gates, which the own clock check misses;
   the sign-off command judges the register pins, which pass. Most of the
