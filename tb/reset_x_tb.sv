@@ -1,5 +1,4 @@
-// Four-state reset run of evm_analyzer: no control output may be X or Z once reset has settled, and a
-// slot sent after both resets must leave as the model's case tests/cases/reset_x gives it
+// Four-state reset run of evm_analyzer: no control output X or Z once reset has settled, and one slot as the model gives it
 `timescale 1ns/100fs
 
 module reset_x_tb;
@@ -33,6 +32,7 @@ module reset_x_tb;
   localparam int CASE_LIMIT = 4096;
   localparam int WEIGHT_WAIT_LIMIT = 100;
   localparam int DRAIN_CYCLES = 3000;
+  localparam int QUIET_CYCLES = 200;
   localparam int MISMATCH_LINES = 5;
 
   logic         clk = 1'b0;
@@ -438,7 +438,10 @@ module reset_x_tb;
     send_weights();
     repeat (200) @(posedge clk);
     send_tones();
-    repeat (DRAIN_CYCLES) @(posedge clk);
+    for (int k = 0; k < DRAIN_CYCLES && (eq_seen < eq_count || report_seen < report_count); k++) begin
+      @(posedge clk);
+    end
+    repeat (QUIET_CYCLES) @(posedge clk);
     comparing = 1'b0;
     checking = 1'b0;
 
