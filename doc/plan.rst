@@ -436,8 +436,8 @@ are read, and the old symbol's reads stay ahead of the new symbol's writes
 for every allocation, given the spacing of symbols in the input contract
 (``doc/interface.rst``, Tone stream). The bits of a grid slot are all
 cleared when its symbol is discarded, and at reset. An estimate slot's bits
-are cleared at reset and when the next DMRS symbol takes it, which is always
-long after its last reader has finished. A lost DMRS symbol's slot is marked lost until
+are cleared at reset and when the next DMRS symbol takes it, long after
+its last reader has finished. A lost DMRS symbol's slot is marked lost until
 the slot is taken again, so that a point written after the close still reads
 as zero.
 
