@@ -1451,6 +1451,139 @@ def sequences_case():
     return case
 
 
+# Copies of tones that come too early while a slot that opened late is still sending its missing
+# symbols, so that the port, check and holding stages are full
+
+COPY_RBS = (4, 9, 34, 46)
+
+
+def copy_slot(case, cfg, tag, cycle, first, copies, later=()):
+    """One slot from symbol first at 16 cycles a tone, with copies of its tones put in between.
+
+    Each copy is (position, delay, tag) and repeats tone position of symbol first delay cycles after
+    it, or before it when delay is negative. The symbols in later follow at the symbol spacing.
+    Returns the first tone's cycle of the last symbol sent.
+    """
+    symbols = by_symbol(case.slot_tones(cfg, tag))
+    timed = [(cycle + TONE_SPACING * k, tag, *tone) for k, tone in enumerate(symbols[first])]
+    for position, delay, copy_tag in copies:
+        timed.append((timed[position][0] + delay, copy_tag, *timed[position][2:]))
+    start = cycle
+    for symbol in later:
+        start += symbol_period(cfg)
+        timed += [(when, tag, *tone) for when, *tone in back_to_back(symbols[symbol], start)]
+    for when, slot, symbol, index, data in sorted(timed):
+        case.tone(when, slot, symbol, index, data)
+    return start
+
+
+def early_case():
+    case = Case("early", seed=53)
+    case.weights = make_weights(np.random.default_rng(153))
+    cfg = config(case.rng, COPY_RBS, modulation=2, snr_db=28.0, weights=case.weights)
+    cycle = case.start(cfg, COPY_RBS)
+
+    # Slots from DMRS symbol 11. The tone at position p and the one after it come again under slot
+    # tag 19, d1 and d2 cycles after them, in a Latin square over p = 21..25, d1 = 8..12 and d2 = 6..10.
+    plans = []
+    for row in range(5):
+        for column in range(5):
+            position = 21 + row
+            plans.append((11, [(position, 8 + column, 19), (position + 1, 6 + (row + column) % 5, 19)]))
+
+    # Slots from data symbol 10. Around the even tone at position t, the tone before it comes again
+    # e1 cycles ahead of it and the tone after it e2 cycles behind it, both under the slot's own tag.
+    for step in range(15):
+        position, ahead, behind = 2 * (5 + step), 1 + step, 15 - (4 * step) % 15
+        plans.append((10, [(position - 1, TONE_SPACING - ahead, None), (position + 1, behind - TONE_SPACING, None)]))
+
+    for number, (first, copies) in enumerate(plans):
+        tag = 1 + number % 2
+        copies = [(position, delay, tag if other is None else other) for position, delay, other in copies]
+        start = copy_slot(case, cfg, tag, cycle, first, copies, later=range(first + 1, 13))
+        cycle = case.after(start + SLOT_GAP)
+    case.finish(cycle)
+    return case
+
+
+# Core resets that fall in the cycle before an eq_valid at the peak rate
+
+RESET_BEFORE_EQ = 12
+
+# The bench resets at the second eq_valid after the event at the latest, so the reset has ended this
+# many cycles after the event
+RESET_BEFORE_EQ_END = 100
+
+
+def reset_before_eq(case, cycle, hold_ps):
+    """Has the bench assert a core reset in the cycle before the next eq_valid after cycle.
+
+    Tones may go on into the reset, and the model takes none of them from cycle on. Returns the
+    cycle from which the reset has surely ended.
+    """
+    release = cycle + RESET_BEFORE_EQ_END
+    case.event(cycle, RESET_BEFORE_EQ, hold_ps)
+    case.event(release + 1, SYNC)
+    case.release = release
+    case.action(cycle, RESET_ACTION, "core_reset", (False, release))
+    return release
+
+
+def peak_until(case, cfg, slot, start, until):
+    """A slot at the peak rate from start; the model takes its tones up to cycle until."""
+    timed = back_to_back(case.slot_tones(cfg, slot), start, period=symbol_period(cfg))
+    for cycle, symbol, index, data in timed:
+        if cycle >= until + 40:
+            break
+        case.tone(cycle, slot, symbol, index, data, model=cycle < until)
+
+
+def hold_case():
+    case = Case("hold", seed=59)
+    case.weights = make_weights(np.random.default_rng(159))
+    wide = config(case.rng, range(64), modulation=3, snr_db=30.0, weights=case.weights)
+    narrow = config(case.rng, [20, 21, 22, 40], modulation=1, snr_db=26.0, weights=case.weights)
+    cycle = case.start(wide)
+
+    # All 64 RBs: the reset comes while symbol 0 leaves at the pace of DMRS symbol 2
+    period = symbol_period(wide)
+    reset_at = cycle + 2 * period + 6_000
+    peak_until(case, wide, 1, cycle, reset_at)
+    release = reset_before_eq(case, reset_at, 40_000)
+    committed = case.configure(release + 100, narrow)
+    loaded = case.reload(release + 100, [20, 21, 22, 40])
+    cycle = case.after(max(committed, loaded, release + RESEND) + 200, period)
+
+    # Four RBs: the reset comes while symbol 7 leaves, after DMRS symbol 8 has closed
+    period = symbol_period(narrow)
+    reset_at = cycle + 8 * period + 1_500
+    peak_until(case, narrow, 2, cycle, reset_at)
+    release = reset_before_eq(case, reset_at, 40_000)
+
+    # A whole slot after the reset
+    cycle = case.after(max(case.reload(release + 100, [20, 21, 22, 40]), release + RESEND) + 200, period)
+    end = case.play(back_to_back(case.slot_tones(narrow, 3), cycle, period=period), 3)
+    case.finish(end + 3_000)
+    return case
+
+
+def reset_x_case():
+    """The slot that the four-state reset check sends once both resets have ended.
+
+    That check drives the schedule's APB writes, then its weight beats, then its tones with their
+    spacing kept, each step after the one before is done, and ignores every other event.
+    """
+    case = Case("reset_x", seed=61)
+    case.weights = make_weights(np.random.default_rng(161))
+    rbs = [17]
+    cfg = config(case.rng, rbs, modulation=1, snr_db=26.0, weights=case.weights)
+    cycle = case.start(cfg, rbs)
+    end = case.play(back_to_back(case.slot_tones(cfg, 5), cycle), 5)
+    case.end = end + 3_000
+    case.event(case.end, FINISH)
+    return case
+
+
 BUILDERS = [
     ("workload", lambda: workload_case()),
     ("spread", lambda: workload_case("spread", spread=True)),
@@ -1464,6 +1597,9 @@ BUILDERS = [
     ("apb", apb_case),
     ("counters", counters_case),
     ("sequences", sequences_case),
+    ("early", early_case),
+    ("hold", hold_case),
+    ("reset_x", reset_x_case),
 ]
 
 
