@@ -1579,14 +1579,10 @@ def reset_x_case():
     cfg = config(case.rng, rbs, modulation=1, snr_db=26.0, weights=case.weights)
     cycle = case.start(cfg, rbs)
 
-    # Symbols 0 to 2 only, since the netlist run in Icarus takes about a minute per 2,500 cycles. A tone
-    # of the next slot ends the slot a spacing after DMRS 2, so symbols 0 and 1 leave and the report
-    # follows.
-    timed = back_to_back([tone for tone in case.slot_tones(cfg, 5) if tone[0] <= 2], cycle)
-    case.play(timed, 5)
-    ending = [tone for tone in case.slot_tones(cfg, 6) if tone[0] == 0][0]
-    end = timed[-1][0] - 11 * 16 + SYMBOL_SPACING
-    case.tone(end, 6, *ending)
+    # The slot opens at DMRS symbol 11 and brings symbol 12 a spacing later, since the netlist run in
+    # Icarus takes about a minute per thousand cycles. It stays open, so no report follows.
+    timed = back_to_back([tone for tone in case.slot_tones(cfg, 5) if tone[0] in (11, 12)], cycle)
+    end = case.play(timed, 5)
     case.end = end + 3_000
     case.event(case.end, FINISH)
     return case
