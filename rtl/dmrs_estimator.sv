@@ -17,11 +17,13 @@ module dmrs_estimator (
 
   // Symbol events
   input  logic                 event_start,
+  input  logic                 event_close,
   input  logic [4:0]           event_slot,
   input  logic [3:0]           event_symbol,
   input  logic                 event_copy,
   input  logic                 event_bank,
   input  logic                 event_dmrs,
+  input  logic                 event_empty,
 
   // Configuration copies
   input  logic [1:0][15:0]     copy_n_id,
@@ -43,6 +45,12 @@ module dmrs_estimator (
   output logic [7:0]           estimate_write_point,
   output logic [255:0]         estimate_write_data,
   input  logic                 estimate_write_busy,
+
+  // Points cleared in one estimate slot, from estimate_clear_low up to estimate_clear_high
+  output logic                 estimate_clear,
+  output logic                 estimate_clear_bank,
+  output logic [7:0]           estimate_clear_low,
+  output logic [7:0]           estimate_clear_high,
 
   // Progress per estimate slot
   output logic [1:0][7:0]      estimate_final,
@@ -71,7 +79,7 @@ module dmrs_estimator (
   logic                  push_point;
   logic                  pop;
 
-  assign push_load = event_start & event_dmrs;
+  assign push_load = event_start & event_dmrs & ~event_empty;
   assign push_point = accept_valid & accept_dmrs & (accept_tone[1:0] == 2'd0);
 
   assign load_request = '{load: 1'b1, slot: event_slot, symbol: event_symbol, copy: event_copy, point: 8'd0};
@@ -228,15 +236,15 @@ module dmrs_estimator (
     end
   end
 
-  // Estimate slot owners, taken at a DMRS START
+  // Estimate slot owners, taken at the START of a DMRS symbol with tones
   logic [1:0]      take;
   logic [1:0][8:0] owner;
   logic            dmrs_beam;
   logic            owned;
   logic [7:0]      beam_point;
 
-  assign take[0] = event_start & event_dmrs & ~event_bank;
-  assign take[1] = event_start & event_dmrs & event_bank;
+  assign take[0] = event_start & event_dmrs & ~event_empty & ~event_bank;
+  assign take[1] = event_start & event_dmrs & ~event_empty & event_bank;
   assign dmrs_beam = beam_valid & beam_dmrs;
   assign owned = dmrs_beam & (owner[beam_bank] == {beam_slot, beam_symbol}) & ~take[beam_bank];
   assign beam_point = beam_tone[9:2];
@@ -393,7 +401,7 @@ module dmrs_estimator (
         if (!rst_n || take[e]) begin
           known[e] <= 8'd0;
         end else begin
-          known[e] <= 8'((11'(beam_tone) + 11'd2) >> 2);
+          known[e] <= beam_known;
         end
       end
     end
@@ -405,8 +413,41 @@ module dmrs_estimator (
     end
   end
 
-  assign busy = in_flight | load | estimate_write_valid | pending | event_start | beam_valid;
-  assign write_next = form_stage[1];
+  // A slot keeps the points of its previous DMRS symbol, because the last data
+  // symbols that use it may still be read after the next DMRS symbol takes the
+  // slot. The new symbol clears each point that it passes without forming it,
+  // and at its CLOSE every point it has not reached. The clear lands one cycle
+  // after the progress, before any read that the progress allows.
+  logic       close_dmrs;
+  logic       clear_next;
+  logic [7:0] beam_known;
+
+  assign close_dmrs = event_close & event_dmrs & ~event_empty;
+  assign clear_next = close_dmrs | owned;
+  assign beam_known = 8'((11'(beam_tone) + 11'd2) >> 2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      estimate_clear <= 1'b0;
+    end else begin
+      estimate_clear <= clear_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_dmrs) begin
+      estimate_clear_bank <= event_bank;
+      estimate_clear_low <= known[event_bank];
+      estimate_clear_high <= 8'd192;
+    end else if (owned) begin
+      estimate_clear_bank <= beam_bank;
+      estimate_clear_low <= known[beam_bank];
+      estimate_clear_high <= beam_known - 8'(form);
+    end
+  end
+
+  assign busy = in_flight | load | estimate_write_valid | pending | event_start | beam_valid | estimate_clear;
+  assign write_next = form_stage[1] | clear_next;
 
   // y conj(g) with g = (1 - 2 c0) + j (1 - 2 c1), one short where both terms are negated
   function automatic logic [18:0] despread_i(input logic [31:0] beam, input logic [1:0] code);

@@ -3,8 +3,9 @@
 // The estimator hands over a point as both layer words at once, and we
 // write them in the next two cycles in which the lanes do not read that
 // SRAM. A valid bit per point, kept in flip-flops, is set with the second
-// word and makes reads of points that never formed return zero. A slot whose
-// DMRS symbol was lost reads as zero until the next DMRS symbol takes it.
+// word and makes reads of points that never formed return zero. A new DMRS
+// symbol clears the bits as it passes them, not as it takes the slot. The
+// lane scheduler zeroes the reads of a lost DMRS symbol's estimates itself.
 module estimate_buffer (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -12,10 +13,9 @@ module estimate_buffer (
 
   // Symbol events
   input  logic                 event_start,
-  input  logic                 event_close,
   input  logic                 event_bank,
   input  logic                 event_dmrs,
-  input  logic                 event_lost,
+  input  logic                 event_empty,
 
   // Estimator writes
   input  logic                 estimate_write_valid,
@@ -23,10 +23,15 @@ module estimate_buffer (
   input  logic [7:0]           estimate_write_point,
   input  logic [255:0]         estimate_write_data,
   output logic                 estimate_write_busy,
+  input  logic                 estimate_clear,
+  input  logic                 estimate_clear_bank,
+  input  logic [7:0]           estimate_clear_low,
+  input  logic [7:0]           estimate_clear_high,
 
   // Read port
   input  logic                 estimate_read_valid,
   input  logic [9:0]           estimate_read_word,
+  input  logic                 estimate_read_zero,
   output logic [127:0]         est_data,
 
   // Clock request
@@ -35,29 +40,12 @@ module estimate_buffer (
 
   logic [1:0] take;
 
-  assign take[0] = event_start & event_dmrs & ~event_bank;
-  assign take[1] = event_start & event_dmrs & event_bank;
-
-  // Lost DMRS symbols. The estimator may still write points of a lost symbol
-  // after its close, so the flag rather than the valid bits zeroes them.
-  logic [1:0] lost;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lost <= '0;
-    end else begin
-      for (int e = 0; e < 2; e++) begin
-        if (take[e]) begin
-          lost[e] <= 1'b0;
-        end else if (event_close && event_dmrs && event_lost && event_bank == 1'(e)) begin
-          lost[e] <= 1'b1;
-        end
-      end
-    end
-  end
+  assign take[0] = event_start & event_dmrs & ~event_empty & ~event_bank;
+  assign take[1] = event_start & event_dmrs & ~event_empty & event_bank;
 
   // Read request register, next to the macros
   logic       request_valid;
+  logic       request_zero;
   logic [9:0] request_word;
   logic       request_slot;
   logic [7:0] request_point;
@@ -77,6 +65,7 @@ module estimate_buffer (
 
   always_ff @(posedge clk) begin
     if (estimate_read_valid) begin
+      request_zero <= estimate_read_zero;
       request_word <= estimate_read_word;
       request_slot <= read_slot;
       request_point <= read_offset[8:1];
@@ -129,6 +118,7 @@ module estimate_buffer (
   // then gives each group one clock gate instead of a gate per bit.
   logic [1:0][191:0] point_valid;
   logic [1:0][191:0] point_set;
+  logic [1:0][191:0] point_clear;
   logic [1:0][11:0]  point_load;
   logic              line_slot;
   logic [8:0]        line_point;
@@ -140,9 +130,13 @@ module estimate_buffer (
     for (int e = 0; e < 2; e++) begin
       for (int m = 0; m < 192; m++) begin
         point_set[e][m] = write_done & (write_line == 9'(192 * e + m));
+        point_clear[e][m] = estimate_clear & (estimate_clear_bank == 1'(e))
+                          & (8'(m) >= estimate_clear_low) & (8'(m) < estimate_clear_high);
       end
       for (int k = 0; k < 12; k++) begin
-        point_load[e][k] = take[e] | (write_done & (line_slot == 1'(e)) & (line_point[8:4] == 5'(k)));
+        point_load[e][k] = ~rst_n | (write_done & (line_slot == 1'(e)) & (line_point[8:4] == 5'(k)))
+                         | (estimate_clear & (estimate_clear_bank == 1'(e))
+                            & (estimate_clear_low < 8'(16 * k + 16)) & (estimate_clear_high > 8'(16 * k)));
       end
     end
   end
@@ -152,7 +146,7 @@ module estimate_buffer (
       for (int k = 0; k < 12; k++) begin
         if (point_load[e][k]) begin
           for (int i = 0; i < 16; i++) begin
-            point_valid[e][16*k+i] <= ~take[e] & (point_set[e][16*k+i] | point_valid[e][16*k+i]);
+            point_valid[e][16*k+i] <= rst_n & (point_set[e][16*k+i] | (point_valid[e][16*k+i] & ~point_clear[e][16*k+i]));
           end
         end
       end
@@ -197,7 +191,7 @@ module estimate_buffer (
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      read_valid_bit <= point_valid[request_slot][request_point] & ~lost[request_slot];
+      read_valid_bit <= point_valid[request_slot][request_point] & ~request_zero;
       read_bank <= request_word[9:8];
     end
   end

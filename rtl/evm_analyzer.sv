@@ -203,6 +203,7 @@ module evm_analyzer #(
   logic             event_copy;
   logic             event_bank;
   logic             event_dmrs;
+  logic             event_empty;
   logic             event_lost;
   logic [1:0][63:0] copy_alloc;
   logic [1:0][1:0]  copy_modulation;
@@ -211,8 +212,6 @@ module evm_analyzer #(
   logic [1:0]       copy_n_scid;
   logic [1:0][8:0]  copy_first_rb;
   logic [1:0][15:0] copy_phase_gain;
-  logic [1:0]       copy_release;
-  logic             readout_cut;
   logic             slot_active;
   logic             slot_combined;
 
@@ -249,6 +248,7 @@ module evm_analyzer #(
     .event_copy             (event_copy),
     .event_bank             (event_bank),
     .event_dmrs             (event_dmrs),
+    .event_empty            (event_empty),
     .event_count            (),
     .event_lost             (event_lost),
     .event_cut              (),
@@ -259,9 +259,6 @@ module evm_analyzer #(
     .copy_n_scid            (copy_n_scid),
     .copy_first_rb          (copy_first_rb),
     .copy_phase_gain        (copy_phase_gain),
-    .copy_busy              (),
-    .copy_release           (copy_release),
-    .readout_cut            (readout_cut),
     .slot_active            (slot_active),
     .slot_combined          (slot_combined),
     .status_accepted        (status_accepted),
@@ -349,9 +346,15 @@ module evm_analyzer #(
   logic             grid_read_valid;
   logic [9:0]       grid_read_tone;
   logic             grid_read_bank;
+  logic             grid_read_empty;
   logic [127:0]     grid_data;
   logic             estimate_read_valid;
   logic [9:0]       estimate_read_word;
+  logic             estimate_read_zero;
+  logic             estimate_clear;
+  logic             estimate_clear_bank;
+  logic [7:0]       estimate_clear_low;
+  logic [7:0]       estimate_clear_high;
   logic [127:0]     est_data;
   logic [1:0]       grid_discard;
 
@@ -362,11 +365,13 @@ module evm_analyzer #(
     .accept_tone         (accept_tone),
     .accept_dmrs         (accept_dmrs),
     .event_start         (event_start),
+    .event_close         (event_close),
     .event_slot          (event_slot),
     .event_symbol        (event_symbol),
     .event_copy          (event_copy),
     .event_bank          (event_bank),
     .event_dmrs          (event_dmrs),
+    .event_empty         (event_empty),
     .copy_n_id           (copy_n_id),
     .copy_n_scid         (copy_n_scid),
     .copy_first_rb       (copy_first_rb),
@@ -382,6 +387,10 @@ module evm_analyzer #(
     .estimate_write_point(estimate_write_point),
     .estimate_write_data (estimate_write_data),
     .estimate_write_busy (estimate_write_busy),
+    .estimate_clear      (estimate_clear),
+    .estimate_clear_bank (estimate_clear_bank),
+    .estimate_clear_low  (estimate_clear_low),
+    .estimate_clear_high (estimate_clear_high),
     .estimate_final      (estimate_final),
     .busy                (dmrs_busy),
     .write_next          (estimate_write_next)
@@ -396,6 +405,7 @@ module evm_analyzer #(
     .event_symbol   (event_symbol),
     .event_bank     (event_bank),
     .event_dmrs     (event_dmrs),
+    .event_empty    (event_empty),
     .grid_discard   (grid_discard),
     .beam_valid     (beam_valid),
     .beam_data      (beam_data),
@@ -407,6 +417,7 @@ module evm_analyzer #(
     .grid_read_valid(grid_read_valid),
     .grid_read_bank (grid_read_bank),
     .grid_read_tone (grid_read_tone),
+    .grid_read_empty(grid_read_empty),
     .grid_data      (grid_data),
     .grid_final     (grid_final),
     .busy           (grid_busy)
@@ -417,17 +428,21 @@ module evm_analyzer #(
     .rst_n               (core_reset_n),
     .scan_en             (scan_en),
     .event_start         (event_start),
-    .event_close         (event_close),
     .event_bank          (event_bank),
     .event_dmrs          (event_dmrs),
-    .event_lost          (event_lost),
+    .event_empty         (event_empty),
     .estimate_write_valid(estimate_write_valid),
     .estimate_write_bank (estimate_write_bank),
     .estimate_write_point(estimate_write_point),
     .estimate_write_data (estimate_write_data),
     .estimate_write_busy (estimate_write_busy),
+    .estimate_clear      (estimate_clear),
+    .estimate_clear_bank (estimate_clear_bank),
+    .estimate_clear_low  (estimate_clear_low),
+    .estimate_clear_high (estimate_clear_high),
     .estimate_read_valid (estimate_read_valid),
     .estimate_read_word  (estimate_read_word),
+    .estimate_read_zero  (estimate_read_zero),
     .est_data            (est_data),
     .busy                (estimate_busy)
   );
@@ -449,7 +464,6 @@ module evm_analyzer #(
   logic             phase_updated;
   logic             slot_done;
   logic [4:0]       slot_done_slot;
-  logic             slot_done_copy;
   logic [63:0]      slot_done_alloc;
 
   lane_scheduler #(
@@ -467,6 +481,7 @@ module evm_analyzer #(
     .event_copy         (event_copy),
     .event_bank         (event_bank),
     .event_dmrs         (event_dmrs),
+    .event_empty        (event_empty),
     .event_lost         (event_lost),
     .copy_alloc         (copy_alloc),
     .copy_sigma2        (copy_sigma2),
@@ -477,8 +492,10 @@ module evm_analyzer #(
     .grid_read_valid    (grid_read_valid),
     .grid_read_tone     (grid_read_tone),
     .grid_read_bank     (grid_read_bank),
+    .grid_read_empty    (grid_read_empty),
     .estimate_read_valid(estimate_read_valid),
     .estimate_read_word (estimate_read_word),
+    .estimate_read_zero (estimate_read_zero),
     .lane_start         (lane_start),
     .symbol_mode        (symbol_mode),
     .symbol_sigma2      (symbol_sigma2),
@@ -496,7 +513,6 @@ module evm_analyzer #(
     .phase_updated      (phase_updated),
     .slot_done          (slot_done),
     .slot_done_slot     (slot_done_slot),
-    .slot_done_copy     (slot_done_copy),
     .slot_done_alloc    (slot_done_alloc),
     .symbol_discarded   (status_symbols_discarded),
     .grid_discard       (grid_discard),
@@ -648,10 +664,7 @@ module evm_analyzer #(
     .read_data       (read_data),
     .slot_done       (slot_done),
     .slot_done_slot  (slot_done_slot),
-    .slot_done_copy  (slot_done_copy),
     .slot_done_alloc (slot_done_alloc),
-    .readout_cut     (readout_cut),
-    .copy_release    (copy_release),
     .report_valid    (report_valid),
     .report_ready    (report_ready),
     .report_data     (report_data),

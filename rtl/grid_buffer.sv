@@ -18,6 +18,7 @@ module grid_buffer (
   input  logic [3:0]           event_symbol,
   input  logic                 event_bank,
   input  logic                 event_dmrs,
+  input  logic                 event_empty,
 
   // Discarded symbols, per grid slot
   input  logic [1:0]           grid_discard,
@@ -35,6 +36,7 @@ module grid_buffer (
   input  logic                 grid_read_valid,
   input  logic                 grid_read_bank,
   input  logic [9:0]           grid_read_tone,
+  input  logic                 grid_read_empty,
   output logic [127:0]         grid_data,
 
   // Progress per grid slot
@@ -44,14 +46,14 @@ module grid_buffer (
   output logic                 busy
 );
 
-  // Grid slot owners, taken at a data symbol's START
+  // Grid slot owners, taken at the START of a data symbol with tones
   logic [1:0]      take;
   logic [1:0][8:0] owner;
   logic            beam_owned;
   logic            beam_write;
 
-  assign take[0] = event_start & ~event_dmrs & ~event_bank;
-  assign take[1] = event_start & ~event_dmrs & event_bank;
+  assign take[0] = event_start & ~event_dmrs & ~event_empty & ~event_bank;
+  assign take[1] = event_start & ~event_dmrs & ~event_empty & event_bank;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 2; g++) begin
@@ -111,6 +113,7 @@ module grid_buffer (
 
   // Read request register, next to the macros
   logic       request_valid;
+  logic       request_empty;
   logic [9:0] request_word;
   logic       request_slot;
   logic [8:0] request_index;
@@ -126,6 +129,7 @@ module grid_buffer (
 
   always_ff @(posedge clk) begin
     if (grid_read_valid) begin
+      request_empty <= grid_read_empty;
       request_word <= word_address(grid_read_bank, grid_read_tone[9:1]);
       request_slot <= grid_read_bank;
       request_index <= grid_read_tone[9:1];
@@ -176,7 +180,7 @@ module grid_buffer (
   logic [1:0][23:0]  valid_load;
 
   assign write_index = write_tone[9:1];
-  assign clear_read = request_valid & request_half;
+  assign clear_read = request_valid & ~request_empty & request_half;
 
   always_comb begin
     for (int g = 0; g < 2; g++) begin
@@ -272,7 +276,7 @@ module grid_buffer (
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      read_valid_bit <= word_valid[request_slot][request_index];
+      read_valid_bit <= word_valid[request_slot][request_index] & ~request_empty;
       read_bank <= request_word[9:8];
       read_half <= request_half;
     end

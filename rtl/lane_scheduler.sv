@@ -28,6 +28,7 @@ module lane_scheduler
   input  logic                 event_copy,
   input  logic                 event_bank,
   input  logic                 event_dmrs,
+  input  logic                 event_empty,
   input  logic                 event_lost,
 
   // Configuration copies
@@ -44,8 +45,10 @@ module lane_scheduler
   output logic                 grid_read_valid,
   output logic [9:0]           grid_read_tone,
   output logic                 grid_read_bank,
+  output logic                 grid_read_empty,
   output logic                 estimate_read_valid,
   output logic [9:0]           estimate_read_word,
+  output logic                 estimate_read_zero,
 
   // Lanes and the symbol in flight
   output logic [LANES-1:0]     lane_start,
@@ -71,7 +74,6 @@ module lane_scheduler
   // Slot end and status
   output logic                 slot_done,
   output logic [4:0]           slot_done_slot,
-  output logic                 slot_done_copy,
   output logic [63:0]          slot_done_alloc,
   output logic                 symbol_discarded,
 
@@ -89,7 +91,8 @@ module lane_scheduler
   output logic                 status_next
 );
 
-  localparam int QUEUE = 4;
+  localparam int QUEUE = 8;
+  localparam int QUEUE_BITS = $clog2(QUEUE);
   localparam int FIFO_DEPTH = LANES * ((LANE_OUT + 3 + 31) / 32);
   localparam int FIFO_BITS = $clog2(FIFO_DEPTH);
 
@@ -139,12 +142,15 @@ module lane_scheduler
   logic confirm_dmrs;
   logic close_data;
   logic close_dmrs;
+  logic close_empty_dmrs;
 
+  // A DMRS symbol without tones takes no estimate slot, so only its CLOSE counts
   assign start_data = event_start & ~event_dmrs;
-  assign start_dmrs = event_start & event_dmrs;
+  assign start_dmrs = event_start & event_dmrs & ~event_empty;
   assign confirm_dmrs = event_confirm & event_dmrs;
   assign close_data = event_close & ~event_dmrs;
-  assign close_dmrs = event_close & event_dmrs;
+  assign close_dmrs = event_close & event_dmrs & ~event_empty;
+  assign close_empty_dmrs = event_close & event_dmrs & event_empty;
 
   // Estimate slots and their DMRS owners
   logic [1:0]      dmrs_sequence;
@@ -180,6 +186,17 @@ module lane_scheduler
     end
   end
 
+  // The data symbols that follow a lost DMRS symbol read its estimates as zero
+  logic dmrs_lost;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dmrs_lost <= 1'b0;
+    end else if (close_dmrs || close_empty_dmrs) begin
+      dmrs_lost <= event_lost;
+    end
+  end
+
   // Each clear of an age sits inside its enable so that synthesis can gate the clock
   for (genvar e = 0; e < 2; e++) begin : gen_estimate_age
     logic age_clear;
@@ -204,7 +221,8 @@ module lane_scheduler
   logic [QUEUE-1:0]      entry_valid;
   logic [QUEUE-1:0]      entry_marker;
   logic [QUEUE-1:0]      entry_end;
-  logic [QUEUE-1:0]      entry_discarded;
+  logic [QUEUE-1:0]      entry_empty;
+  logic [QUEUE-1:0]      entry_zero_a;
   logic [QUEUE-1:0]      entry_wait;
   logic [QUEUE-1:0]      entry_closed;
   logic [QUEUE-1:0][5:0] entry_age;
@@ -217,25 +235,37 @@ module lane_scheduler
   logic [QUEUE-1:0][1:0] entry_sequence_b;
   logic [QUEUE-1:0]      entry_discard;
 
-  logic [1:0] head;
-  logic [1:0] tail;
-  logic [1:0] newest;
-  logic [2:0] queue_count;
-  logic       queue_full;
-  logic       head_valid;
-  logic       pop;
-  logic       newest_open;
-  logic       mark_end;
-  logic       push_data;
-  logic       push_marker;
-  logic       push;
+  logic [QUEUE_BITS-1:0] head;
+  logic [QUEUE_BITS-1:0] tail;
+  logic [QUEUE_BITS-1:0] newest;
+  logic [QUEUE_BITS-1:0] kept_newest;
+  logic [QUEUE_BITS-1:0] push_slot;
+  logic [QUEUE_BITS:0]   queue_count;
+  logic [QUEUE_BITS:0]   discard_count;
+  logic [QUEUE_BITS:0]   kept_count;
+  logic                  queue_full;
+  logic                  head_valid;
+  logic                  pop;
+  logic                  newest_open;
+  logic                  mark_end;
+  logic                  push_data;
+  logic                  push_marker;
+  logic                  push;
 
-  assign newest = tail - 2'd1;
-  assign queue_full = queue_count[2];
-  assign head_valid = queue_count != 3'd0;
+  // Discarded symbols are always the newest entries, because a DMRS symbol
+  // closes before the next symbol starts and a slot end discards only the
+  // symbols after its last DMRS START. They leave the queue at once, which
+  // keeps room for the symbols of a slot that opens late.
+  assign discard_count = ($bits(discard_count))'($countones(entry_discard));
+  assign kept_count = queue_count - discard_count;
+  assign newest = tail - 1'b1;
+  assign kept_newest = tail - 1'b1 - discard_count[QUEUE_BITS-1:0];
+  assign push_slot = tail - discard_count[QUEUE_BITS-1:0];
+  assign queue_full = kept_count == ($bits(kept_count))'(QUEUE);
+  assign head_valid = queue_count != '0;
 
-  // A slot end marks its last queued symbol, or queues a marker of its own
-  assign newest_open = head_valid & ~entry_marker[newest] & ~entry_end[newest];
+  // A slot end marks its last kept symbol, or queues a marker of its own
+  assign newest_open = (kept_count != '0) & ~entry_marker[kept_newest] & ~entry_end[kept_newest];
   assign mark_end = event_slot_end & newest_open;
   assign push_data = start_data & ~queue_full;
   assign push_marker = event_slot_end & ~newest_open & ~queue_full;
@@ -247,17 +277,11 @@ module lane_scheduler
       tail <= '0;
       queue_count <= '0;
     end else begin
-      if (push) begin
-        tail <= tail + 2'd1;
-      end
+      tail <= push_slot + QUEUE_BITS'(push);
       if (pop) begin
-        head <= head + 2'd1;
+        head <= head + 1'b1;
       end
-      if (push && !pop) begin
-        queue_count <= queue_count + 3'd1;
-      end else if (pop && !push) begin
-        queue_count <= queue_count - 3'd1;
-      end
+      queue_count <= kept_count + ($bits(queue_count))'(push) - ($bits(queue_count))'(pop);
     end
   end
 
@@ -267,19 +291,19 @@ module lane_scheduler
     logic lost_here;
     logic close_here;
 
-    assign push_here = push && tail == 2'(i);
+    assign push_here = push && push_slot == QUEUE_BITS'(i);
     assign waits_here = entry_valid[i] & entry_wait[i];
-    assign close_here = close_data & (newest == 2'(i)) & ~entry_marker[i] & ~entry_closed[i];
+    assign close_here = close_data & (newest == QUEUE_BITS'(i)) & ~entry_marker[i] & ~entry_closed[i];
     assign lost_here = close_dmrs & event_lost & entry_valid[i] & ~entry_marker[i] & ~entry_wait[i]
                      & (entry_bank_b[i] == event_bank) & (entry_sequence_b[i] == estimate_owner[event_bank]);
-    assign entry_discard[i] = ((event_slot_end & waits_here) | lost_here) & ~entry_discarded[i];
+    assign entry_discard[i] = ((event_slot_end | close_empty_dmrs) & waits_here) | lost_here;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_valid[i] <= 1'b0;
       end else if (push_here) begin
         entry_valid[i] <= 1'b1;
-      end else if (pop && head == 2'(i)) begin
+      end else if (entry_discard[i] || (pop && head == QUEUE_BITS'(i))) begin
         entry_valid[i] <= 1'b0;
       end
     end
@@ -289,21 +313,16 @@ module lane_scheduler
       if (!rst_n) begin
         entry_marker[i] <= 1'b0;
         entry_end[i] <= 1'b0;
-        entry_discarded[i] <= 1'b0;
         entry_wait[i] <= 1'b0;
         entry_closed[i] <= 1'b0;
       end else if (push_here) begin
         entry_marker[i] <= push_marker;
         entry_end[i] <= 1'b0;
-        entry_discarded[i] <= 1'b0;
         entry_wait[i] <= push_data & (event_symbol < 4'd12);
         entry_closed[i] <= 1'b0;
       end else begin
-        if (mark_end && newest == 2'(i)) begin
+        if (mark_end && kept_newest == QUEUE_BITS'(i)) begin
           entry_end[i] <= 1'b1;
-        end
-        if (entry_discard[i]) begin
-          entry_discarded[i] <= 1'b1;
         end
         if (start_dmrs && waits_here) begin
           entry_wait[i] <= 1'b0;
@@ -331,6 +350,7 @@ module lane_scheduler
         entry_symbol[i] <= event_symbol;
         entry_copy[i] <= event_copy;
         entry_grid[i] <= event_bank;
+        entry_empty[i] <= event_empty;
       end
     end
 
@@ -338,8 +358,10 @@ module lane_scheduler
     always_ff @(posedge clk) begin
       if (push_here) begin
         entry_bank_a[i] <= dmrs_bank;
+        entry_zero_a[i] <= dmrs_lost;
       end else if (start_dmrs && waits_here && entry_symbol[i] < 4'd2) begin
         entry_bank_a[i] <= event_bank;
+        entry_zero_a[i] <= 1'b0;
       end
     end
 
@@ -357,7 +379,6 @@ module lane_scheduler
   // Head of the queue
   logic       head_marker;
   logic       head_end;
-  logic       head_discarded;
   logic       head_startable;
   logic       head_aged;
   logic       head_bank_b;
@@ -365,7 +386,6 @@ module lane_scheduler
 
   assign head_marker = entry_marker[head];
   assign head_end = entry_end[head];
-  assign head_discarded = entry_discarded[head];
   assign head_aged = entry_closed[head] & entry_age[head][5];
   assign head_bank_b = entry_bank_b[head];
 
@@ -394,7 +414,6 @@ module lane_scheduler
   assign decide = (state == RUN) & (|lane_hit);
 
   // Walk over the allocated tones
-  logic        symbol_copy;
   logic [63:0] symbol_alloc;
   logic [5:0]  walk_rb;
   logic [9:0]  walk_tone;
@@ -411,8 +430,6 @@ module lane_scheduler
   logic        walk_last_symbol;
   logic        ready;
   logic        issue;
-
-  assign symbol_alloc = copy_alloc[symbol_copy];
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -460,13 +477,15 @@ module lane_scheduler
   // symbol started and long before the later one confirmed, so only the later
   // one (the same one in single mode) is checked.
   logic       symbol_grid;
+  logic       symbol_empty;
+  logic       symbol_zero_a;
   logic       symbol_bank_a;
   logic       symbol_bank_b;
   logic [1:0] symbol_sequence_b;
   logic       grid_ready;
   logic       estimate_ready;
 
-  assign grid_ready = (grid_final[symbol_grid] > walk_tone) | head_aged;
+  assign grid_ready = (grid_final[symbol_grid] > walk_tone) | head_aged | symbol_empty;
   assign estimate_ready = (estimate_final[symbol_bank_b] > walk_tone[9:2]) | estimate_aged[symbol_bank_b]
                         | (estimate_owner[symbol_bank_b] != symbol_sequence_b);
   assign ready = grid_ready & estimate_ready;
@@ -493,9 +512,9 @@ module lane_scheduler
   logic new_slot;
   logic fifo_empty;
 
-  assign start_symbol = (state == SELECT) & head_valid & ~head_marker & ~head_discarded & head_startable;
+  assign start_symbol = (state == SELECT) & head_valid & ~head_marker & head_startable;
   assign finish_symbol = (state == DRAIN) & fifo_empty & ~phase_wait;
-  assign pop = ((state == SELECT) & head_valid & (head_marker | head_discarded)) | finish_symbol;
+  assign pop = ((state == SELECT) & head_valid & head_marker) | finish_symbol;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -537,14 +556,17 @@ module lane_scheduler
     end
   end
 
-  // Per-symbol registers for all tones in flight
+  // Per-symbol registers for all tones in flight. The allocation is kept here,
+  // so a later slot may take the configuration copy while the symbol runs.
   always_ff @(posedge clk) begin
     if (start_symbol) begin
       symbol_grid <= entry_grid[head];
+      symbol_empty <= entry_empty[head];
+      symbol_zero_a <= entry_zero_a[head];
       symbol_bank_a <= entry_bank_a[head];
       symbol_bank_b <= head_bank_b;
       symbol_sequence_b <= entry_sequence_b[head];
-      symbol_copy <= entry_copy[head];
+      symbol_alloc <= copy_alloc[entry_copy[head]];
       symbol_slot <= entry_slot[head];
       symbol_number <= entry_symbol[head];
       symbol_sigma2 <= copy_sigma2[entry_copy[head]];
@@ -571,12 +593,24 @@ module lane_scheduler
   end
 
   // Phase reset, slot done and discards
-  logic head_slot_done;
+  logic                head_slot_done;
+  logic [QUEUE_BITS:0] discard_left;
+  logic [QUEUE_BITS:0] discard_total;
 
-  assign status_next = (state == SELECT) & head_valid & ~head_marker & head_discarded;
+  // Two symbols can be discarded in one cycle, and each is counted in a cycle of its own
+  assign discard_total = discard_left + discard_count;
+  assign status_next = discard_total != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard_left <= '0;
+    end else begin
+      discard_left <= discard_total - ($bits(discard_total))'(status_next);
+    end
+  end
 
   // The slot's last symbol may leave in the cycle in which its slot end arrives
-  assign head_slot_done = pop & (head_marker | head_end | (mark_end & (head == newest)));
+  assign head_slot_done = pop & (head_marker | head_end | (mark_end & (head == kept_newest)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -599,20 +633,24 @@ module lane_scheduler
   always_ff @(posedge clk) begin
     if (head_slot_done) begin
       slot_done_slot <= entry_slot[head];
-      slot_done_copy <= entry_copy[head];
     end
   end
 
-  assign slot_done_alloc = copy_alloc[slot_done_copy];
+  // A slot with an update has started a symbol, and the last one that started is its own
+  assign slot_done_alloc = symbol_alloc;
 
-  // A discarded symbol frees its grid slot at once, not when it leaves the queue
+  // A discarded symbol with tones frees its grid slot at once
+  logic [QUEUE-1:0] discard_grid;
+
+  assign discard_grid = entry_discard & ~entry_empty;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grid_discard <= '0;
     end else begin
       grid_discard <= '0;
       for (int i = 0; i < QUEUE; i++) begin
-        if (entry_discard[i]) begin
+        if (discard_grid[i]) begin
           grid_discard[entry_grid[i]] <= 1'b1;
         end
       end
@@ -635,6 +673,7 @@ module lane_scheduler
   always_ff @(posedge clk) begin
     if (issue) begin
       grid_read_tone <= walk_tone;
+      grid_read_empty <= symbol_empty;
       start_select <= lane_hit;
     end
   end
@@ -676,7 +715,7 @@ module lane_scheduler
   end
 
   assign busy = (state != SELECT) | start_symbol | pop | (|estimate_counting) | (|entry_counting) | search_pending
-              | tone_ready | phase_reset | slot_done | symbol_discarded | (|grid_discard) | grid_read_valid
+              | tone_ready | phase_reset | slot_done | symbol_discarded | (discard_left != '0) | (|grid_discard) | grid_read_valid
               | (|lane_start) | estimate_read_valid | ~fifo_empty | phase_wait
               | event_start | event_confirm | event_close | event_slot_end;
   assign start_next = grid_read_valid ? start_select : '0;
@@ -684,13 +723,14 @@ module lane_scheduler
   assign slot_done_next = head_slot_done;
   assign grid_read_next = issue;
   assign estimate_read_next = read_next;
-  assign discard_next = |entry_discard;
+  assign discard_next = |discard_grid;
   assign read_bank = read_step[1] ? symbol_bank_b : symbol_bank_a;
   assign read_offset = {grid_read_tone[9:2], read_step[0]};
 
   always_ff @(posedge clk) begin
     if (read_next) begin
       estimate_read_word <= {1'b0, read_offset} + (read_bank ? 10'd384 : 10'd0);
+      estimate_read_zero <= ~read_step[1] & symbol_zero_a;
     end
   end
 

@@ -3,7 +3,7 @@
 // three accumulators from the store (zero for an RB that was not updated) and
 // send them as an entry of three beats, then a trailer. A cut ends the report
 // after the entry on the port. The slot's allocation and tag are captured at
-// slot_done, so its configuration copy is released at once.
+// slot_done, so the readout holds no configuration copy.
 module report_readout (
   input  logic         clk,
   input  logic         rst_n,
@@ -12,7 +12,6 @@ module report_readout (
   // Ended slot
   input  logic         slot_done,
   input  logic [4:0]   slot_done_slot,
-  input  logic         slot_done_copy,
   input  logic [63:0]  slot_done_alloc,
   input  logic         report_needed,
   input  logic [63:0]  updated_mask,
@@ -24,8 +23,6 @@ module report_readout (
   input  logic         read_grant,
   input  logic         read_data_valid,
   input  logic [255:0] read_data,
-
-  output logic [1:0]   copy_release,
 
   // Report stream
   output logic         report_valid,
@@ -96,9 +93,7 @@ module report_readout (
     if (!rst_n) begin
       pending <= 1'b0;
       pending_cut <= 1'b0;
-      copy_release <= '0;
     end else begin
-      copy_release <= {slot_done & slot_done_copy, slot_done & ~slot_done_copy};
       if (slot_done && report_needed) begin
         pending <= 1'b1;
         pending_cut <= 1'b0;
@@ -250,7 +245,7 @@ module report_readout (
   assign load_trailer = (state == TRAILER) & ~valid_register;
   assign report_valid = valid_register & rst_n_raw;
   assign status_next = load_trailer & dropped;
-  assign busy = (state != IDLE) | pending | valid_register | (|copy_release) | report_dropped | slot_done;
+  assign busy = (state != IDLE) | pending | valid_register | report_dropped | slot_done;
   assign fetching = (state == SELECT) | (state == FETCH) | (state == WAIT);
 
   always_ff @(posedge clk) begin

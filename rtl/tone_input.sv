@@ -51,6 +51,7 @@ module tone_input
   output logic                 event_copy,
   output logic                 event_bank,
   output logic                 event_dmrs,
+  output logic                 event_empty,
   output logic [9:0]           event_count,
   output logic                 event_lost,
   output logic                 event_cut,
@@ -63,9 +64,6 @@ module tone_input
   output logic [1:0]           copy_n_scid,
   output logic [1:0][8:0]      copy_first_rb,
   output logic [1:0][15:0]     copy_phase_gain,
-  output logic [1:0]           copy_busy,
-  input  logic [1:0]           copy_release,
-  output logic                 readout_cut,
 
   // Weight window
   output logic                 slot_active,
@@ -307,7 +305,6 @@ module tone_input
   logic [3:0] next_symbol;
   logic       next_dmrs;
   logic       next_bank;
-  logic       missing_bank;
   logic       accept_closes;
 
   assign emit_confirm = confirm_pending;
@@ -322,7 +319,6 @@ module tone_input
   assign next_symbol = emit_missing ? missing_next : current_symbol;
   assign next_dmrs = dmrs_symbol(next_symbol);
   assign next_bank = next_dmrs ? ~estimate_last : ~grid_last;
-  assign missing_bank = missing_close ? ~next_bank : next_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -391,10 +387,6 @@ module tone_input
         missing_close <= ~missing_close;
         if (missing_close) begin
           missing_next <= missing_next + 4'd1;
-        end else if (next_dmrs) begin
-          estimate_last <= next_bank;
-        end else begin
-          grid_last <= next_bank;
         end
       end
       if (emit_accept) begin
@@ -627,12 +619,14 @@ module tone_input
       event_copy <= slot_copy;
       event_bank <= current_bank;
       event_dmrs <= 1'b1;
+      event_empty <= 1'b0;
     end else if (emit_close) begin
       event_slot <= close_slot;
       event_symbol <= close_symbol;
       event_copy <= close_copy;
       event_bank <= close_bank;
       event_dmrs <= dmrs_symbol(close_symbol);
+      event_empty <= 1'b0;
       event_count <= close_count;
       event_lost <= dmrs_symbol(close_symbol) & (close_count < 10'(confirm_tones[close_copy]));
     end else if (emit_end) begin
@@ -643,8 +637,9 @@ module tone_input
       event_slot <= slot_tag;
       event_symbol <= next_symbol;
       event_copy <= slot_copy;
-      event_bank <= emit_missing ? missing_bank : next_bank;
+      event_bank <= next_bank;
       event_dmrs <= next_dmrs;
+      event_empty <= emit_missing;
       event_count <= 10'd0;
       event_lost <= next_dmrs;
     end
@@ -667,16 +662,6 @@ module tone_input
         copy_first_rb[k] <= config_first_rb;
         copy_phase_gain[k] <= config_phase_gain;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      copy_busy <= 2'b00;
-      readout_cut <= 1'b0;
-    end else begin
-      copy_busy <= copy_take | (copy_busy & ~copy_release);
-      readout_cut <= |(copy_take & copy_busy);
     end
   end
 

@@ -24,6 +24,7 @@ module lane_scheduler_tb #(
   logic             event_copy = 1'b0;
   logic             event_bank = 1'b0;
   logic             event_dmrs = 1'b0;
+  logic             event_empty = 1'b0;
   logic             event_lost = 1'b0;
   logic [1:0][63:0] copy_alloc = '0;
   logic [1:0][31:0] copy_sigma2 = '0;
@@ -34,8 +35,10 @@ module lane_scheduler_tb #(
   logic             grid_read_valid;
   logic [9:0]       grid_read_tone;
   logic             grid_read_bank;
+  logic             grid_read_empty;
   logic             estimate_read_valid;
   logic [9:0]       estimate_read_word;
+  logic             estimate_read_zero;
   logic [LANES-1:0] lane_start;
   logic [1:0]       symbol_mode;
   logic [31:0]      symbol_sigma2;
@@ -53,10 +56,20 @@ module lane_scheduler_tb #(
   logic             phase_updated;
   logic             slot_done;
   logic [4:0]       slot_done_slot;
-  logic             slot_done_copy;
   logic [63:0]      slot_done_alloc;
   logic             symbol_discarded;
   logic [1:0]       grid_discard;
+  logic             frame_clk;
+  logic             busy;
+  logic [LANES-1:0] start_next;
+  logic             phase_reset_next;
+  logic             slot_done_next;
+  logic             grid_read_next;
+  logic             estimate_read_next;
+  logic             discard_next;
+  logic             status_next;
+
+  assign frame_clk = clk;
 
   lane_scheduler #(.LANES(LANES)) dut (.*);
 
@@ -171,7 +184,7 @@ module lane_scheduler_tb #(
           int s;
           s = expect_slot_done.pop_front();
           if (s != int'(slot_done_slot)) fail($sformatf("slot_done for slot %0d, expected %0d", slot_done_slot, s));
-          if (slot_done_alloc != copy_alloc[slot_done_copy]) fail("slot_done allocation");
+          if (slot_done_alloc != alloc_now) fail("slot_done allocation");
         end
       end
 
