@@ -20,6 +20,7 @@ module combiner (
   input  logic                 accept_copy,
   input  logic                 accept_dmrs,
   input  logic                 accept_bank,
+  input  logic [9:0]           accept_rank,
 
   // Weight reads
   output logic                 weight_read_valid,
@@ -35,6 +36,7 @@ module combiner (
   output logic                 beam_copy,
   output logic                 beam_dmrs,
   output logic                 beam_bank,
+  output logic [9:0]           beam_rank,
 
   // Clock requests
   output logic                 busy,
@@ -146,6 +148,7 @@ module combiner (
       beam_copy <= accept_copy;
       beam_dmrs <= accept_dmrs;
       beam_bank <= accept_bank;
+      beam_rank <= accept_rank;
     end
   end
 

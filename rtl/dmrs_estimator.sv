@@ -29,6 +29,7 @@ module dmrs_estimator (
   input  logic [1:0][15:0]     copy_n_id,
   input  logic [1:0]           copy_n_scid,
   input  logic [1:0][8:0]      copy_first_rb,
+  input  logic [1:0][7:0]      copy_points,
 
   // Beams
   input  logic                 beam_valid,
@@ -38,6 +39,7 @@ module dmrs_estimator (
   input  logic [4:0]           beam_slot,
   input  logic                 beam_dmrs,
   input  logic                 beam_bank,
+  input  logic [9:0]           beam_rank,
 
   // Estimate writes
   output logic                 estimate_write_valid,
@@ -247,7 +249,7 @@ module dmrs_estimator (
   assign take[1] = event_start & event_dmrs & ~event_empty & event_bank;
   assign dmrs_beam = beam_valid & beam_dmrs;
   assign owned = dmrs_beam & (owner[beam_bank] == {beam_slot, beam_symbol}) & ~take[beam_bank];
-  assign beam_point = beam_tone[9:2];
+  assign beam_point = beam_rank[9:2];
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
@@ -415,16 +417,17 @@ module dmrs_estimator (
 
   // A slot keeps the points of its previous DMRS symbol, because the last data
   // symbols that use it may still be read after the next DMRS symbol takes the
-  // slot. The new symbol clears each point that it passes without forming it,
-  // and at its CLOSE every point it has not reached. The clear lands one cycle
-  // after the progress, before any read that the progress allows.
+  // slot. The new symbol clears each of its own points that it passes without
+  // forming it, and at its CLOSE those it has not reached, so the points past
+  // its allocation stay as they were. The clear lands one cycle after the
+  // progress, before any read that the progress allows.
   logic       close_dmrs;
   logic       clear_next;
   logic [7:0] beam_known;
 
   assign close_dmrs = event_close & event_dmrs & ~event_empty;
   assign clear_next = close_dmrs | owned;
-  assign beam_known = 8'((11'(beam_tone) + 11'd2) >> 2);
+  assign beam_known = 8'((11'(beam_rank) + 11'd2) >> 2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -438,7 +441,7 @@ module dmrs_estimator (
     if (close_dmrs) begin
       estimate_clear_bank <= event_bank;
       estimate_clear_low <= known[event_bank];
-      estimate_clear_high <= 8'd192;
+      estimate_clear_high <= copy_points[event_copy];
     end else if (owned) begin
       estimate_clear_bank <= beam_bank;
       estimate_clear_low <= known[beam_bank];

@@ -194,6 +194,7 @@ module evm_analyzer #(
   logic             accept_copy;
   logic             accept_dmrs;
   logic             accept_bank;
+  logic [9:0]       accept_rank;
   logic             event_start;
   logic             event_confirm;
   logic             event_close;
@@ -212,6 +213,7 @@ module evm_analyzer #(
   logic [1:0]       copy_n_scid;
   logic [1:0][8:0]  copy_first_rb;
   logic [1:0][15:0] copy_phase_gain;
+  logic [1:0][7:0]  copy_points;
   logic             slot_active;
   logic             slot_combined;
 
@@ -239,6 +241,7 @@ module evm_analyzer #(
     .accept_copy            (accept_copy),
     .accept_dmrs            (accept_dmrs),
     .accept_bank            (accept_bank),
+    .accept_rank            (accept_rank),
     .event_start            (event_start),
     .event_confirm          (event_confirm),
     .event_close            (event_close),
@@ -259,6 +262,7 @@ module evm_analyzer #(
     .copy_n_scid            (copy_n_scid),
     .copy_first_rb          (copy_first_rb),
     .copy_phase_gain        (copy_phase_gain),
+    .copy_points            (copy_points),
     .slot_active            (slot_active),
     .slot_combined          (slot_combined),
     .status_accepted        (status_accepted),
@@ -285,6 +289,7 @@ module evm_analyzer #(
   logic [4:0]   beam_slot;
   logic         beam_dmrs;
   logic         beam_bank;
+  logic [9:0]   beam_rank;
 
   combiner u_combiner (
     .clk                (combiner_clk),
@@ -297,6 +302,7 @@ module evm_analyzer #(
     .accept_copy        (accept_copy),
     .accept_dmrs        (accept_dmrs),
     .accept_bank        (accept_bank),
+    .accept_rank        (accept_rank),
     .weight_read_valid  (weight_read_valid),
     .weight_read_address(weight_read_address),
     .weight_read_data   (weight_read_data),
@@ -308,6 +314,7 @@ module evm_analyzer #(
     .beam_copy          (),
     .beam_dmrs          (beam_dmrs),
     .beam_bank          (beam_bank),
+    .beam_rank          (beam_rank),
     .busy               (combiner_busy),
     .weight_reading     (weight_reading),
     .beam_next          (beam_next)
@@ -344,8 +351,9 @@ module evm_analyzer #(
   logic [1:0][7:0]  estimate_final;
   logic [1:0][9:0]  grid_final;
   logic             grid_read_valid;
-  logic [9:0]       grid_read_tone;
-  logic             grid_read_bank;
+  logic [9:0]       grid_base;
+  logic [9:0]       grid_read_word;
+  logic             grid_read_half;
   logic             grid_read_empty;
   logic [127:0]     grid_data;
   logic             estimate_read_valid;
@@ -357,6 +365,9 @@ module evm_analyzer #(
   logic [7:0]       estimate_clear_high;
   logic [127:0]     est_data;
   logic [1:0]       grid_discard;
+  logic             grid_sweep;
+  logic [9:0]       grid_sweep_start;
+  logic [9:0]       grid_sweep_end;
 
   dmrs_estimator u_dmrs_estimator (
     .clk                 (dmrs_estimator_clk),
@@ -375,6 +386,7 @@ module evm_analyzer #(
     .copy_n_id           (copy_n_id),
     .copy_n_scid         (copy_n_scid),
     .copy_first_rb       (copy_first_rb),
+    .copy_points         (copy_points),
     .beam_valid          (beam_valid),
     .beam_data           (beam_data),
     .beam_tone           (beam_tone),
@@ -382,6 +394,7 @@ module evm_analyzer #(
     .beam_slot           (beam_slot),
     .beam_dmrs           (beam_dmrs),
     .beam_bank           (beam_bank),
+    .beam_rank           (beam_rank),
     .estimate_write_valid(estimate_write_valid),
     .estimate_write_bank (estimate_write_bank),
     .estimate_write_point(estimate_write_point),
@@ -406,7 +419,11 @@ module evm_analyzer #(
     .event_bank     (event_bank),
     .event_dmrs     (event_dmrs),
     .event_empty    (event_empty),
+    .grid_base      (grid_base),
     .grid_discard   (grid_discard),
+    .grid_sweep     (grid_sweep),
+    .grid_sweep_start(grid_sweep_start),
+    .grid_sweep_end (grid_sweep_end),
     .beam_valid     (beam_valid),
     .beam_data      (beam_data),
     .beam_tone      (beam_tone),
@@ -414,9 +431,10 @@ module evm_analyzer #(
     .beam_slot      (beam_slot),
     .beam_dmrs      (beam_dmrs),
     .beam_bank      (beam_bank),
+    .beam_rank      (beam_rank),
     .grid_read_valid(grid_read_valid),
-    .grid_read_bank (grid_read_bank),
-    .grid_read_tone (grid_read_tone),
+    .grid_read_word (grid_read_word),
+    .grid_read_half (grid_read_half),
     .grid_read_empty(grid_read_empty),
     .grid_data      (grid_data),
     .grid_final     (grid_final),
@@ -487,11 +505,13 @@ module evm_analyzer #(
     .copy_sigma2        (copy_sigma2),
     .copy_modulation    (copy_modulation),
     .copy_phase_gain    (copy_phase_gain),
+    .copy_points        (copy_points),
     .grid_final         (grid_final),
     .estimate_final     (estimate_final),
     .grid_read_valid    (grid_read_valid),
-    .grid_read_tone     (grid_read_tone),
-    .grid_read_bank     (grid_read_bank),
+    .grid_base          (grid_base),
+    .grid_read_word     (grid_read_word),
+    .grid_read_half     (grid_read_half),
     .grid_read_empty    (grid_read_empty),
     .estimate_read_valid(estimate_read_valid),
     .estimate_read_word (estimate_read_word),
@@ -516,6 +536,9 @@ module evm_analyzer #(
     .slot_done_alloc    (slot_done_alloc),
     .symbol_discarded   (status_symbols_discarded),
     .grid_discard       (grid_discard),
+    .grid_sweep         (grid_sweep),
+    .grid_sweep_start   (grid_sweep_start),
+    .grid_sweep_end     (grid_sweep_end),
     .busy               (scheduler_busy),
     .start_next         (start_next),
     .phase_reset_next   (phase_reset_next),

@@ -1,12 +1,15 @@
-// Grid of two data symbols in three SRAMs
+// Grid of buffered data symbols in three SRAMs
 //
-// Each data tone from the combiner is written at once as a full word of two
-// tones, with its even neighbour kept in a register so an odd tone does not
-// overwrite it. Reads come from the lane scheduler and always win, and the
-// write waits in a holding register until its SRAM is free. A valid bit per
-// word, kept in flip-flops, is set by the write and cleared by the read of the
-// word's odd tone, so words that the owner of a grid slot never wrote read as
-// zero even while the symbol before it is still being read.
+// The 768 words form a ring, and each data symbol with tones fills as many
+// words as its allocation has tone pairs, from the base that the lane
+// scheduler gives it, in the order of its allocated tones. Each data tone from
+// the combiner is written at once as a full word of two tones, with its even
+// neighbour kept in a register so an odd tone does not overwrite it. Reads
+// come from the lane scheduler and always win, and the write waits in a
+// holding register until its SRAM is free. A valid bit per word, kept in
+// flip-flops, is set by the write and cleared by the read of the word's odd
+// tone, so words that a symbol never wrote read as zero. The two grid slots
+// now only name the two newest data symbols for their owners and progress.
 module grid_buffer (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -19,9 +22,13 @@ module grid_buffer (
   input  logic                 event_bank,
   input  logic                 event_dmrs,
   input  logic                 event_empty,
+  input  logic [9:0]           grid_base,
 
-  // Discarded symbols, per grid slot
+  // Discarded symbols, per grid slot, and the ring words that they took
   input  logic [1:0]           grid_discard,
+  input  logic                 grid_sweep,
+  input  logic [9:0]           grid_sweep_start,
+  input  logic [9:0]           grid_sweep_end,
 
   // Beams
   input  logic                 beam_valid,
@@ -31,11 +38,12 @@ module grid_buffer (
   input  logic [4:0]           beam_slot,
   input  logic                 beam_dmrs,
   input  logic                 beam_bank,
+  input  logic [9:0]           beam_rank,
 
   // Read port
   input  logic                 grid_read_valid,
-  input  logic                 grid_read_bank,
-  input  logic [9:0]           grid_read_tone,
+  input  logic [9:0]           grid_read_word,
+  input  logic                 grid_read_half,
   input  logic                 grid_read_empty,
   output logic [127:0]         grid_data,
 
@@ -49,6 +57,7 @@ module grid_buffer (
   // Grid slot owners, taken at the START of a data symbol with tones
   logic [1:0]      take;
   logic [1:0][8:0] owner;
+  logic [1:0][9:0] base;
   logic            beam_owned;
   logic            beam_write;
 
@@ -59,6 +68,7 @@ module grid_buffer (
     for (int g = 0; g < 2; g++) begin
       if (take[g]) begin
         owner[g] <= {event_slot, event_symbol};
+        base[g] <= grid_base;
       end
     end
   end
@@ -115,8 +125,6 @@ module grid_buffer (
   logic       request_valid;
   logic       request_empty;
   logic [9:0] request_word;
-  logic       request_slot;
-  logic [8:0] request_index;
   logic       request_half;
 
   always_ff @(posedge clk) begin
@@ -130,10 +138,8 @@ module grid_buffer (
   always_ff @(posedge clk) begin
     if (grid_read_valid) begin
       request_empty <= grid_read_empty;
-      request_word <= word_address(grid_read_bank, grid_read_tone[9:1]);
-      request_slot <= grid_read_bank;
-      request_index <= grid_read_tone[9:1];
-      request_half <= grid_read_tone[0];
+      request_word <= grid_read_word;
+      request_half <= grid_read_half;
     end
   end
 
@@ -159,7 +165,7 @@ module grid_buffer (
 
   always_ff @(posedge clk) begin
     if (beam_write) begin
-      write_word <= word_address(beam_bank, beam_tone[9:1]);
+      write_word <= ring_word(base[beam_bank], beam_rank[9:1]);
       write_slot <= beam_bank;
       write_tone <= beam_tone;
       if (beam_tone[0]) begin
@@ -170,29 +176,66 @@ module grid_buffer (
     end
   end
 
-  // Valid bits, word 384 g + j at [g][j]. A read and a write never meet on
-  // one word, because a read holds back every write to its SRAM.
-  logic [1:0][383:0] word_valid;
-  logic [8:0]        write_index;
+  // Valid bits, one per ring word. A read and a write never meet on one word,
+  // because a read holds back every write to its SRAM.
+  logic [767:0]      word_valid;
   logic              clear_read;
-  logic [1:0][383:0] valid_set;
-  logic [1:0][383:0] valid_clear;
-  logic [1:0][23:0]  valid_load;
+  logic [767:0]      valid_set;
+  logic [767:0]      valid_clear;
+  logic [47:0]       valid_load;
 
-  assign write_index = write_tone[9:1];
   assign clear_read = request_valid & ~request_empty & request_half;
 
+  // Sweep of the words of discarded symbols, at most one group of 16 words a
+  // cycle. A full ring takes 48 cycles, and its words are not written again
+  // before the ring comes round.
+  logic        sweep_active;
+  logic [9:0]  sweep_word;
+  logic [9:0]  sweep_left;
+  logic [4:0]  sweep_span;
+  logic [4:0]  sweep_step;
+  logic [15:0] sweep_mask;
+
+  assign sweep_span = 5'd16 - 5'(sweep_word[3:0]);
+  assign sweep_step = (sweep_left < 10'(sweep_span)) ? 5'(sweep_left) : sweep_span;
+
   always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      for (int j = 0; j < 384; j++) begin
-        valid_set[g][j] = write_go & (write_slot == 1'(g)) & (write_index == 9'(j));
-        valid_clear[g][j] = clear_read & (request_slot == 1'(g)) & (request_index == 9'(j));
-      end
-      for (int k = 0; k < 24; k++) begin
-        valid_load[g][k] = ~rst_n | grid_discard[g]
-                         | (write_go & (write_slot == 1'(g)) & (write_index[8:4] == 5'(k)))
-                         | (clear_read & (request_slot == 1'(g)) & (request_index[8:4] == 5'(k)));
-      end
+    for (int i = 0; i < 16; i++) begin
+      sweep_mask[i] = (5'(i) >= 5'(sweep_word[3:0])) & (5'(i) < 5'(sweep_word[3:0]) + sweep_step);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b0;
+    end else if (grid_sweep) begin
+      sweep_active <= 1'b1;
+    end else if (sweep_active && sweep_left == 10'(sweep_step)) begin
+      sweep_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grid_sweep) begin
+      sweep_word <= grid_sweep_start;
+      sweep_left <= (grid_sweep_end == grid_sweep_start) ? 10'd768 : ring_distance(grid_sweep_start, grid_sweep_end);
+    end else if (sweep_active) begin
+      sweep_word <= ring_word(sweep_word, 9'(sweep_step));
+      sweep_left <= sweep_left - 10'(sweep_step);
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 768; j++) begin
+      valid_set[j] = write_go & (write_word == 10'(j));
+      valid_clear[j] = (clear_read & (request_word == 10'(j)))
+                     | (sweep_active & (sweep_word[9:4] == 6'(j / 16)) & sweep_mask[j % 16]);
+    end
+    for (int k = 0; k < 48; k++) begin
+      valid_load[k] = ~rst_n
+                    | (write_go & (write_word[9:4] == 6'(k)))
+                    | (clear_read & (request_word[9:4] == 6'(k)))
+                    | (sweep_active & (sweep_word[9:4] == 6'(k)));
     end
   end
 
@@ -200,13 +243,10 @@ module grid_buffer (
   // is logic rather than a priority chain. Synthesis then gives each group
   // one clock gate instead of a gate per bit.
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++) begin
-      for (int k = 0; k < 24; k++) begin
-        if (valid_load[g][k]) begin
-          for (int i = 0; i < 16; i++) begin
-            word_valid[g][16*k+i] <= rst_n & ~grid_discard[g]
-                                   & (valid_set[g][16*k+i] | (word_valid[g][16*k+i] & ~valid_clear[g][16*k+i]));
-          end
+    for (int k = 0; k < 48; k++) begin
+      if (valid_load[k]) begin
+        for (int i = 0; i < 16; i++) begin
+          word_valid[16*k+i] <= rst_n & (valid_set[16*k+i] | (word_valid[16*k+i] & ~valid_clear[16*k+i]));
         end
       end
     end
@@ -276,7 +316,7 @@ module grid_buffer (
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      read_valid_bit <= word_valid[request_slot][request_index] & ~request_empty;
+      read_valid_bit <= word_valid[request_word] & ~request_empty;
       read_bank <= request_word[9:8];
       read_half <= request_half;
     end
@@ -301,10 +341,17 @@ module grid_buffer (
     end
   end
 
-  assign busy = write_pending | request_valid | (|transport_valid) | (beam_valid & ~beam_dmrs) | grid_read_valid;
+  assign busy = write_pending | request_valid | (|transport_valid) | (beam_valid & ~beam_dmrs) | grid_read_valid
+              | sweep_active;
 
-  function automatic logic [9:0] word_address(input logic bank, input logic [8:0] index);
-    word_address = (bank ? 10'd384 : 10'd0) + 10'(index);
+  function automatic logic [9:0] ring_word(input logic [9:0] start, input logic [8:0] offset);
+    logic [10:0] sum;
+    sum = 11'(start) + 11'(offset);
+    ring_word = (sum >= 11'd768) ? 10'(sum - 11'd768) : 10'(sum);
+  endfunction
+
+  function automatic logic [9:0] ring_distance(input logic [9:0] start, input logic [9:0] finish);
+    ring_distance = (finish >= start) ? finish - start : finish + 10'd768 - start;
   endfunction
 
 endmodule

@@ -36,15 +36,17 @@ module lane_scheduler
   input  logic [1:0][31:0]     copy_sigma2,
   input  logic [1:0][1:0]      copy_modulation,
   input  logic [1:0][15:0]     copy_phase_gain,
+  input  logic [1:0][7:0]      copy_points,
 
   // Buffer progress
   input  logic [1:0][9:0]      grid_final,
   input  logic [1:0][7:0]      estimate_final,
 
-  // Buffer reads
+  // Buffer reads, and the ring word at which the next data symbol starts
+  output logic [9:0]           grid_base,
   output logic                 grid_read_valid,
-  output logic [9:0]           grid_read_tone,
-  output logic                 grid_read_bank,
+  output logic [9:0]           grid_read_word,
+  output logic                 grid_read_half,
   output logic                 grid_read_empty,
   output logic                 estimate_read_valid,
   output logic [9:0]           estimate_read_word,
@@ -77,8 +79,11 @@ module lane_scheduler
   output logic [63:0]          slot_done_alloc,
   output logic                 symbol_discarded,
 
-  // Grid slots of symbols discarded now
+  // Grid slots of symbols discarded now, and their ring words
   output logic [1:0]           grid_discard,
+  output logic                 grid_sweep,
+  output logic [9:0]           grid_sweep_start,
+  output logic [9:0]           grid_sweep_end,
 
   // Clock requests
   output logic                 busy,
@@ -230,6 +235,7 @@ module lane_scheduler
   logic [QUEUE-1:0][3:0] entry_symbol;
   logic [QUEUE-1:0]      entry_copy;
   logic [QUEUE-1:0]      entry_grid;
+  logic [QUEUE-1:0][9:0] entry_base;
   logic [QUEUE-1:0]      entry_bank_a;
   logic [QUEUE-1:0]      entry_bank_b;
   logic [QUEUE-1:0][1:0] entry_sequence_b;
@@ -351,6 +357,7 @@ module lane_scheduler
         entry_copy[i] <= event_copy;
         entry_grid[i] <= event_bank;
         entry_empty[i] <= event_empty;
+        entry_base[i] <= grid_base;
       end
     end
 
@@ -373,6 +380,20 @@ module lane_scheduler
         entry_bank_b[i] <= event_bank;
         entry_sequence_b[i] <= dmrs_next;
       end
+    end
+  end
+
+  // Ring of grid words. Each data symbol with tones takes the next two words
+  // for every four allocated tones, from grid_base on.
+  logic [8:0] start_words;
+
+  assign start_words = {copy_points[event_copy], 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grid_base <= '0;
+    end else if (start_data && !event_empty) begin
+      grid_base <= ring_word(grid_base, start_words);
     end
   end
 
@@ -417,6 +438,7 @@ module lane_scheduler
   logic [63:0] symbol_alloc;
   logic [5:0]  walk_rb;
   logic [9:0]  walk_tone;
+  logic [9:0]  walk_rank;
   logic [3:0]  walk_offset;
   logic [5:0]  next_rb;
   logic        next_valid;
@@ -473,10 +495,22 @@ module lane_scheduler
     end
   end
 
+  // Rank of the next tone among the symbol's allocated tones
+  always_ff @(posedge clk) begin
+    if (start_symbol || issue) begin
+      if (start_symbol) begin
+        walk_rank <= '0;
+      end else begin
+        walk_rank <= walk_rank + 10'd1;
+      end
+    end
+  end
+
   // Readiness of the next tone. The earlier DMRS symbol closed before the data
   // symbol started and long before the later one confirmed, so only the later
   // one (the same one in single mode) is checked.
   logic       symbol_grid;
+  logic [9:0] symbol_base;
   logic       symbol_empty;
   logic       symbol_zero_a;
   logic       symbol_bank_a;
@@ -486,7 +520,7 @@ module lane_scheduler
   logic       estimate_ready;
 
   assign grid_ready = (grid_final[symbol_grid] > walk_tone) | head_aged | symbol_empty;
-  assign estimate_ready = (estimate_final[symbol_bank_b] > walk_tone[9:2]) | estimate_aged[symbol_bank_b]
+  assign estimate_ready = (estimate_final[symbol_bank_b] > walk_rank[9:2]) | estimate_aged[symbol_bank_b]
                         | (estimate_owner[symbol_bank_b] != symbol_sequence_b);
   assign ready = grid_ready & estimate_ready;
 
@@ -561,6 +595,7 @@ module lane_scheduler
   always_ff @(posedge clk) begin
     if (start_symbol) begin
       symbol_grid <= entry_grid[head];
+      symbol_base <= entry_base[head];
       symbol_empty <= entry_empty[head];
       symbol_zero_a <= entry_zero_a[head];
       symbol_bank_a <= entry_bank_a[head];
@@ -647,6 +682,7 @@ module lane_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grid_discard <= '0;
+      grid_sweep <= 1'b0;
     end else begin
       grid_discard <= '0;
       for (int i = 0; i < QUEUE; i++) begin
@@ -654,6 +690,16 @@ module lane_scheduler
           grid_discard[entry_grid[i]] <= 1'b1;
         end
       end
+      grid_sweep <= |discard_grid;
+    end
+  end
+
+  // The discarded symbols are the newest, so their words run from the base of
+  // the oldest of them to the ring's next free word
+  always_ff @(posedge clk) begin
+    if (|discard_grid) begin
+      grid_sweep_start <= entry_base[push_slot];
+      grid_sweep_end <= grid_base;
     end
   end
 
@@ -670,15 +716,17 @@ module lane_scheduler
     end
   end
 
+  logic [9:0] read_rank;
+
   always_ff @(posedge clk) begin
     if (issue) begin
-      grid_read_tone <= walk_tone;
+      grid_read_word <= ring_word(symbol_base, walk_rank[9:1]);
+      grid_read_half <= walk_rank[0];
       grid_read_empty <= symbol_empty;
+      read_rank <= walk_rank;
       start_select <= lane_hit;
     end
   end
-
-  assign grid_read_bank = symbol_grid;
 
   // Estimate reads in s0 to s0+3: Ha layer 0, Ha layer 1, Hb layer 0, Hb layer 1
   logic [1:0] read_step;
@@ -725,7 +773,7 @@ module lane_scheduler
   assign estimate_read_next = read_next;
   assign discard_next = |discard_grid;
   assign read_bank = read_step[1] ? symbol_bank_b : symbol_bank_a;
-  assign read_offset = {grid_read_tone[9:2], read_step[0]};
+  assign read_offset = {read_rank[9:2], read_step[0]};
 
   always_ff @(posedge clk) begin
     if (read_next) begin
@@ -785,5 +833,11 @@ module lane_scheduler
   assign tone_last_rb = fifo_last_rb[read_pointer];
   assign tone_last_symbol = fifo_last_symbol[read_pointer];
   assign tone_stamp = 7'(fifo_stamp[read_pointer]) << STAMP_ZEROS;
+
+  function automatic logic [9:0] ring_word(input logic [9:0] start, input logic [8:0] offset);
+    logic [10:0] sum;
+    sum = 11'(start) + 11'(offset);
+    ring_word = (sum >= 11'd768) ? 10'(sum - 11'd768) : 10'(sum);
+  endfunction
 
 endmodule

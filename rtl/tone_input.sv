@@ -35,6 +35,7 @@ module tone_input
   output logic                 accept_valid,
   output logic [191:0]         accept_data,
   output logic [9:0]           accept_tone,
+  output logic [9:0]           accept_rank,
   output logic [3:0]           accept_symbol,
   output logic [4:0]           accept_slot,
   output logic                 accept_copy,
@@ -64,6 +65,7 @@ module tone_input
   output logic [1:0]           copy_n_scid,
   output logic [1:0][8:0]      copy_first_rb,
   output logic [1:0][15:0]     copy_phase_gain,
+  output logic [1:0][7:0]      copy_points,
 
   // Weight window
   output logic                 slot_active,
@@ -229,6 +231,7 @@ module tone_input
   logic [191:0] held_data;
   logic [9:0]   held_index;
   logic [5:0]   held_rb;
+  logic [3:0]   held_offset;
   logic         held_rb_end;
   logic [3:0]   missing_next;
   logic         missing_close;
@@ -468,6 +471,7 @@ module tone_input
       held_data <= check_data;
       held_index <= check_index;
       held_rb <= check_rb;
+      held_offset <= 4'(check_index - 10'(12 * check_rb));
       held_rb_end <= check_index == 10'(12 * check_rb + 11);
     end
   end
@@ -486,6 +490,35 @@ module tone_input
   always_ff @(posedge datapath_clk) begin
     if (held_fresh) begin
       held_last <= last_allocated;
+    end
+  end
+
+  // Rank of the tone among the allocated tones of its symbol, which places it
+  // in the grid and the estimate store. The allocated RBs below it are counted
+  // in groups of eight in the cycle after the decision and summed in the next.
+  logic            held_ranked;
+  logic [7:0][3:0] rank_groups;
+  logic [6:0]      held_rank_rb;
+  logic [63:0]     below_mask;
+
+  assign below_mask = copy_alloc[slot_copy] & ((64'd1 << held_rb) - 64'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_ranked <= 1'b0;
+    end else begin
+      held_ranked <= held_fresh;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (held_fresh) begin
+      for (int g = 0; g < 8; g++) begin
+        rank_groups[g] <= 4'($countones(below_mask[8 * g +: 8]));
+      end
+    end
+    if (held_ranked) begin
+      held_rank_rb <= sum_groups(rank_groups);
     end
   end
 
@@ -572,13 +605,13 @@ module tone_input
     end
   end
 
-  // Held tone waits for its last-tone test
+  // Held tone waits for its last-tone test and its rank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_known <= 1'b0;
     end else if (accept_now) begin
       held_known <= 1'b0;
-    end else if (held_fresh) begin
+    end else if (held_ranked) begin
       held_known <= 1'b1;
     end
   end
@@ -604,6 +637,7 @@ module tone_input
     if (emit_accept) begin
       accept_data <= held_data;
       accept_tone <= held_index;
+      accept_rank <= {held_rank_rb, 3'b000} + {1'b0, held_rank_rb, 2'b00} + 10'(held_offset);
       accept_symbol <= current_symbol;
       accept_slot <= slot_tag;
       accept_copy <= slot_copy;
@@ -695,6 +729,10 @@ module tone_input
     if (count_stage[1]) begin
       copy_tones[count_copy] <= 8'd3 * 8'(sum_groups(group_count));
     end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : gen_copy_points
+    assign copy_points[k] = copy_tones[k];
   end
 
   // A single RB has only 12 tones, so its DMRS symbols need all of them

@@ -33,8 +33,13 @@ module lane_scheduler_tb #(
   logic [1:0][9:0]  grid_final = '0;
   logic [1:0][7:0]  estimate_final = '0;
   logic             grid_read_valid;
-  logic [9:0]       grid_read_tone;
-  logic             grid_read_bank;
+  logic [1:0][7:0]  copy_points;
+  logic [9:0]       grid_base;
+  logic [9:0]       grid_read_word;
+  logic             grid_read_half;
+  logic             grid_sweep;
+  logic [9:0]       grid_sweep_start;
+  logic [9:0]       grid_sweep_end;
   logic             grid_read_empty;
   logic             estimate_read_valid;
   logic [9:0]       estimate_read_word;
@@ -88,6 +93,14 @@ module lane_scheduler_tb #(
   int grid_closed_at[2] = '{1 << 30, 1 << 30};
   int estimate_closed_at[2] = '{1 << 30, 1 << 30};
 
+  assign copy_points[0] = 8'(3 * $countones(copy_alloc[0]));
+  assign copy_points[1] = 8'(3 * $countones(copy_alloc[1]));
+
+  // Ring base and grid slot of each data symbol, as the scheduler should hand them out
+  int ring = 0;
+  int base_of[int];
+  int bank_of[int];
+
   // Symbol events, one per cycle
   task automatic send(input int kind, input int slot, input int symbol, input int copy, input int bank, input int lost);
     @(negedge clk);
@@ -101,6 +114,11 @@ module lane_scheduler_tb #(
     event_bank = 1'(bank);
     event_lost = 1'(lost);
     event_dmrs = symbol == 2 || symbol == 5 || symbol == 8 || symbol == 11;
+    if (kind == START && !event_dmrs) begin
+      base_of[16 * slot + symbol] = ring;
+      bank_of[16 * slot + symbol] = bank;
+      ring = (ring + 6 * $countones(copy_alloc[copy])) % 768;
+    end
     if (kind == START || kind == CLOSE) begin
       if (symbol == 2 || symbol == 5 || symbol == 8 || symbol == 11) estimate_closed_at[bank] = kind == CLOSE ? cycle : 1 << 30;
       else grid_closed_at[bank] = kind == CLOSE ? cycle : 1 << 30;
@@ -144,6 +162,9 @@ module lane_scheduler_tb #(
   int bank_a_now;
   int bank_b_now;
   int read_point;
+  int rank_now;
+  int base_now;
+  int grid_bank_now;
 
   function automatic int next_tone(input logic [63:0] alloc, input int tone);
     int t;
@@ -202,6 +223,9 @@ module lane_scheduler_tb #(
             bank_a_now = expect_bank_a.pop_front();
             bank_b_now = expect_bank_b.pop_front();
             tone_expected = next_tone(alloc_now, -1);
+            rank_now = 0;
+            base_now = base_of[16 * current_slot + current_symbol];
+            grid_bank_now = bank_of[16 * current_slot + current_symbol];
           end
         end
         if (int'(symbol_slot) != current_slot || int'(symbol_number) != current_symbol) begin
@@ -213,13 +237,18 @@ module lane_scheduler_tb #(
         if (symbol_sigma2 != copy_sigma2[copy_now] || symbol_modulation != copy_modulation[copy_now] || symbol_phase_gain != copy_phase_gain[copy_now]) begin
           fail("symbol registers differ from the copy");
         end
-        if (int'(grid_read_tone) != tone_expected) fail($sformatf("tone %0d issued, expected %0d", grid_read_tone, tone_expected));
-        if (grid_final[grid_read_bank] <= grid_read_tone && cycle - grid_closed_at[grid_read_bank] < 32) begin
-          fail($sformatf("tone %0d issued before its grid word", grid_read_tone));
+        if (int'(grid_read_word) != (base_now + rank_now / 2) % 768 || int'(grid_read_half) != rank_now % 2) begin
+          fail($sformatf("word %0d half %0d read for tone %0d, expected %0d half %0d", grid_read_word, grid_read_half,
+                         tone_expected, (base_now + rank_now / 2) % 768, rank_now % 2));
         end
-        if (estimate_final[bank_b_now] <= grid_read_tone[9:2] && cycle - estimate_closed_at[bank_b_now] < 32) begin
-          fail($sformatf("tone %0d issued before its estimates", grid_read_tone));
+        if (grid_final[grid_bank_now] <= tone_expected && cycle - grid_closed_at[grid_bank_now] < 32) begin
+          fail($sformatf("tone %0d issued before its grid word", tone_expected));
         end
+        if (estimate_final[bank_b_now] <= rank_now / 4 && cycle - estimate_closed_at[bank_b_now] < 32) begin
+          fail($sformatf("tone %0d issued before its estimates", tone_expected));
+        end
+        read_point = rank_now / 4;
+        rank_now++;
         tone_expected = next_tone(alloc_now, tone_expected);
         tone_count++;
       end
@@ -235,7 +264,6 @@ module lane_scheduler_tb #(
         last_start_cycle = cycle;
         pop_due.push_back(cycle + LANE_OUT);
         read_cycle = cycle;
-        read_point = int'(grid_read_tone) / 4;
         read_bank_a = bank_a_now;
         read_bank_b = bank_b_now;
       end
