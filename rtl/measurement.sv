@@ -345,11 +345,9 @@ module measurement (
   logic        sums_done;
   logic [63:0] updated_mask;
   logic        mask_stale;
-  logic        new_slot_update;
 
   assign sums_done = accumulate[7];
   assign phase_sums_next = stage[12] & mac_last_symbol;
-  assign new_slot_update = sums_done & mac_last_rb & mask_stale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -397,7 +395,8 @@ module measurement (
     .slot_done_alloc(slot_done_alloc),
     .report_needed  (~mask_stale),
     .updated_mask   (updated_mask),
-    .cut            (new_slot_update),
+    .update_now     (sums_done & mac_last_rb),
+    .update_rb      (mac_rb),
     .read_valid     (read_valid),
     .read_rb        (read_rb),
     .read_grant     (read_grant),

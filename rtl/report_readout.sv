@@ -1,9 +1,10 @@
 // Report readout of an ended slot.
 // We walk the slot's allocated RBs in increasing order, read each layer's
 // three accumulators from the store (zero for an RB that was not updated) and
-// send them as an entry of three beats, then a trailer. A cut ends the report
-// after the entry on the port. The slot's allocation and tag are captured at
-// slot_done, so the readout holds no configuration copy.
+// send them as an entry of three beats, then a trailer. The slot's allocation,
+// updated RBs and tag are captured at slot_done. An update of the next slot
+// to an RB that is still to be read cuts the report after the entry on the
+// port, because the update writes over that RB's word.
 module report_readout (
   input  logic         clk,
   input  logic         rst_n,
@@ -15,7 +16,8 @@ module report_readout (
   input  logic [63:0]  slot_done_alloc,
   input  logic         report_needed,
   input  logic [63:0]  updated_mask,
-  input  logic         cut,
+  input  logic         update_now,
+  input  logic [5:0]   update_rb,
 
   // Accumulator store
   output logic         read_valid,
@@ -76,6 +78,8 @@ module report_readout (
 
   // Ended slot, waiting while a cut report drains
   logic [63:0] alloc_left;
+  logic [63:0] report_mask;
+  logic        cut;
   logic [4:0]  pending_slot;
   logic        pending;
   logic        pending_cut;
@@ -86,6 +90,7 @@ module report_readout (
   always_ff @(posedge clk) begin
     if (slot_done && report_needed) begin
       pending_slot <= slot_done_slot;
+      report_mask <= updated_mask;
     end
   end
 
@@ -122,7 +127,7 @@ module report_readout (
   // Taken beats are counted from the valid register, so that the raw reset
   // reaches no flip-flop; the synchronized reset clears the readout anyway.
   assign beat_taken = valid_register & report_ready;
-  assign rb_updated = updated_mask[rb];
+  assign rb_updated = report_mask[rb];
   assign entry_ready = ((state == FETCH) & ~rb_updated) | ((state == WAIT) & read_data_valid);
   assign read_valid = (state == FETCH) & rb_updated & ~cut;
   assign read_rb = rb;
@@ -176,6 +181,26 @@ module report_readout (
           end
         end
       endcase
+    end
+  end
+
+  // RBs still to be read: those not yet selected, and the current one until
+  // its layer 1 words are in entry. The test is registered, a cycle ahead of
+  // the update, to keep the 64-way select off the state enables. The update's
+  // RB is steady by then, and an RB only ever goes from unread to read.
+  logic current_unread;
+  logic reading;
+  logic update_unread;
+
+  assign current_unread = (state == FETCH) | (state == WAIT) | ((state == BEAT) & ~layer) | ((state == SELECT) & layer);
+  assign reading = pending | (state == SELECT) | (state == FETCH) | (state == WAIT) | (state == BEAT);
+  assign cut = update_now & update_unread;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_unread <= 1'b0;
+    end else begin
+      update_unread <= reading & (alloc_left[update_rb] | (current_unread & (update_rb == rb)));
     end
   end
 
