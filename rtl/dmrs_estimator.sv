@@ -244,12 +244,14 @@ module dmrs_estimator (
   logic            dmrs_beam;
   logic            owned;
   logic [7:0]      beam_point;
+  logic [7:0]      beam_known;
 
   assign take[0] = event_start & event_dmrs & ~event_empty & ~event_bank;
   assign take[1] = event_start & event_dmrs & ~event_empty & event_bank;
   assign dmrs_beam = beam_valid & beam_dmrs;
   assign owned = dmrs_beam & (owner[beam_bank] == {beam_slot, beam_symbol}) & ~take[beam_bank];
   assign beam_point = beam_rank[9:2];
+  assign beam_known = 8'((11'(beam_rank) + 11'd2) >> 2);
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
@@ -423,11 +425,9 @@ module dmrs_estimator (
   // progress, before any read that the progress allows.
   logic       close_dmrs;
   logic       clear_next;
-  logic [7:0] beam_known;
 
   assign close_dmrs = event_close & event_dmrs & ~event_empty;
   assign clear_next = close_dmrs | owned;
-  assign beam_known = 8'((11'(beam_rank) + 11'd2) >> 2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -495,17 +495,6 @@ module lane_scheduler
     end
   end
 
-  // Rank of the next tone among the symbol's allocated tones
-  always_ff @(posedge clk) begin
-    if (start_symbol || issue) begin
-      if (start_symbol) begin
-        walk_rank <= '0;
-      end else begin
-        walk_rank <= walk_rank + 10'd1;
-      end
-    end
-  end
-
   // Readiness of the next tone. The earlier DMRS symbol closed before the data
   // symbol started and long before the later one confirmed, so only the later
   // one (the same one in single mode) is checked.
@@ -607,6 +596,17 @@ module lane_scheduler
       symbol_sigma2 <= copy_sigma2[entry_copy[head]];
       symbol_modulation <= copy_modulation[entry_copy[head]];
       symbol_phase_gain <= copy_phase_gain[entry_copy[head]];
+    end
+  end
+
+  // Rank of the next tone among the symbol's allocated tones
+  always_ff @(posedge clk) begin
+    if (start_symbol || issue) begin
+      if (start_symbol) begin
+        walk_rank <= '0;
+      end else begin
+        walk_rank <= walk_rank + 10'd1;
+      end
     end
   end
 
