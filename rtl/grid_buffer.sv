@@ -1,15 +1,12 @@
 // Grid of buffered data symbols in three SRAMs
 //
-// The 768 words form a ring, and each data symbol with tones fills as many
-// words as its allocation has tone pairs, from the base that the lane
-// scheduler gives it, in the order of its allocated tones. Each data tone from
-// the combiner is written at once as a full word of two tones, with its even
-// neighbour kept in a register so an odd tone does not overwrite it. Reads
-// come from the lane scheduler and always win, and the write waits in a
-// holding register until its SRAM is free. A valid bit per word, kept in
-// flip-flops, is set by the write and cleared by the read of the word's odd
-// tone, so words that a symbol never wrote read as zero. The two grid slots
-// now only name the two newest data symbols for their owners and progress.
+// The 768 words form a ring, and each data symbol with tones fills one word
+// per two allocated tones, in tone order, from the base that the lane
+// scheduler gives it. Each data tone is written at once as a full word, with
+// its even neighbour kept in a register, and waits in a holding register
+// while a read uses its SRAM. A valid bit per word is set by the write and
+// cleared by the read of the odd tone, so words that a symbol never wrote
+// read as zero.
 module grid_buffer (
   input  logic                 clk,
   input  logic                 rst_n,

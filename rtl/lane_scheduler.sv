@@ -671,7 +671,7 @@ module lane_scheduler
     end
   end
 
-  // A slot with an update has started a symbol, and the last one that started is its own
+  // A slot that updated an RB started a symbol, and the last symbol started is its own
   assign slot_done_alloc = symbol_alloc;
 
   // A discarded symbol with tones frees its grid slot at once
