@@ -73,9 +73,11 @@ The stream has no back-pressure. The sender keeps to this contract:
   missing.
 
 The last rule keeps symbols at the spacing that the air interface gives them
-anyway (37,907 cycles), and allows the peak rate of 16 cycles a tone. With
-two grid slots, it keeps the reads of a buffered symbol ahead of the writes
-of the symbol that takes its slot.
+anyway (37,907 cycles), and allows the peak rate of 16 cycles a tone. The
+grid is a ring of two full symbols that each symbol fills by its allocated
+tones, and the rule keeps the reads of every buffered symbol ahead of the
+writes that reuse its words, also when the allocation changes from one slot
+to the next.
 
 The block tolerates breaches as the plan describes under "Slots, symbols and
 missing input": a tone is dropped and counted, or missing tones are filled
@@ -236,8 +238,9 @@ Where requests meet
   cycle.
 * A COMMIT and a slot opening in the same core cycle: the slot takes the set
   that was committed before.
-* The next slot's first accumulator update and an unsent report entry: the
-  update wins and the entry is dropped.
+* An accumulator update of the next slot and an unsent report entry of the
+  same RB: the update wins, and that entry and the rest of the report are
+  dropped.
 * A status read and a counter increment in the same cycle: the read returns
   either value.
 * Two APB writes to one register: the later wins. An APB access is served

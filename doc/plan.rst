@@ -348,12 +348,17 @@ increasing order, layer 0 then layer 1, three beats (error, signal, cross),
 and then one trailer beat with ``report_last``. An allocated RB that was
 never updated reports zero. The beat formats are in ``doc/interface.rst``.
 
-At the peak rate the next slot's first update comes about one symbol arrival
-(12,000 cycles) after the readout starts. If an entry is still unsent then,
-the readout finishes the entry it is sending, drops the rest, sets the sticky
-``report_dropped`` bit and ends with a trailer that carries the truncated
-flag. The same happens when a new slot needs the configuration copy that the
-readout still holds.
+The readout takes the slot's allocation, updated RBs and tag when the slot's
+last symbol has left the lanes, so it holds no configuration copy. The next
+slot's updates write over the words of the accumulator store. If one comes
+for an RB whose entries are still unsent, the readout finishes the entry it
+is sending, drops the rest, sets the sticky ``report_dropped`` bit and ends
+with a trailer that carries the truncated flag. At the peak rate of a full
+allocation the next slot's first update comes about one symbol arrival
+(12,000 cycles) after the readout starts. When the lanes are behind at a slot
+boundary, the next slot's first update can come a few hundred cycles after
+it, and the report is cut if that update falls on an RB the readout has not
+reached yet (for example a next slot of RB 63 alone).
 
 Slots, symbols and missing input
 ================================
@@ -376,8 +381,13 @@ applies:
    order, or its symbol has already closed (``drop_order``).
 
 A new slot latches the committed configuration into one of two copies,
-alternating, and tags everything of the slot with the copy's index. If that
-copy is still held by an older slot's readout, the readout is cut as above.
+alternating, and tags everything of the slot with the copy's index. The lane
+scheduler keeps the allocation of the symbol in the lanes, so a slot two
+openings later can take the copy while an older symbol is still processed.
+A queued symbol reads the rest of its set from the copy when it starts,
+which comes first: at the peak rate symbol 13 starts about 13,000 cycles
+after its first tone, and two openings after it take at least
+12,288 + 2,048 = 14,336 cycles.
 
 Closing a symbol
 ----------------
@@ -388,8 +398,9 @@ ends, or 25,000 cycles after its first accepted tone. Allocated tones that
 were not accepted by then are missing.
 
 A symbol of the slot that got no tone at all, but lies before a symbol that
-did, is also closed, as a symbol whose tones are all missing. Symbols after
-the last one that started are never produced.
+did, is also closed, as a symbol whose tones are all missing. It takes no
+room in the grid or the estimate store. Symbols after the last one that
+started are never produced.
 
 A missing data tone is equalized from zero samples. A DMRS point that did not
 form is zero. When a symbol closes, its allocated tones that were not accepted
@@ -411,38 +422,61 @@ new slot, or after 75,814 cycles (two symbol periods) without an accepted
 tone. When it ends, every open symbol closes, and data symbols that wait for
 a DMRS symbol that will not come are discarded and counted. Symbols that have
 their estimates are still equalized. A slot that ends before symbol 13 closes
-is counted in ``slots_cut``. Its report is sent if any RB was updated, and
-then its configuration copy is free. The weight port opens once the last
-tone of the slot has been combined.
+is counted in ``slots_cut``. Its report is sent if any RB was updated. The
+weight port opens once the last tone of the slot has been combined.
 
 Buffering and scheduling
 ========================
 
-The grid holds two data symbols and the estimate store two DMRS symbols.
-Each data symbol takes the grid slot that the data symbol before it did not
-use, and each DMRS symbol takes the other estimate slot, missing symbols
-included. A discarded symbol frees its grid slot at once.
+The grid is a ring of 768 words of two tones, the room of two full symbols.
+Each data symbol with tones takes the next 6 words per allocated RB, from
+where the data symbol before it ended, and its allocated tone of rank ``k``
+(counted in tone order over the allocated RBs only) lies in word ``k/2`` of
+that range. A full symbol takes 384 words, and a symbol of one RB 6. The
+estimate store holds two DMRS symbols, and each DMRS symbol with tones takes
+the estimate slot that the one before it did not use. Its points lie by rank
+in the same way, so a DMRS symbol of one RB uses the first three points of
+its slot. A symbol without tones takes no room in either.
 
-A valid bit per grid word (two tones) and per estimate point, kept in
-flip-flops, is set when the word or point is written, and a read of a word or
-point whose bit is clear returns zero. A grid word whose first or second
-tone is missing is written with zeros in that half.
+A valid bit per grid word and per estimate point, kept in flip-flops, is set
+when the word or point is written, and a read of a word or point whose bit is
+clear returns zero. A grid word whose first or second tone is missing is
+written with zeros in that half.
 
 A grid word's bit is cleared by the read of its odd tone, which is the last
-read of the word, because both tones of a word lie in one RB. It is not
-cleared when the next symbol takes the slot: at the peak rate the next
-symbol takes the slot about 40 cycles before the last tones of the old one
-are read, and the old symbol's reads stay ahead of the new symbol's writes
-for every allocation, given the spacing of symbols in the input contract
-(``doc/interface.rst``, Tone stream). The bits of a grid slot are all
-cleared when its symbol is discarded, and at reset. An estimate slot's bits
-are cleared when the next DMRS symbol takes it, which is always long after
-its last reader has finished. A lost DMRS symbol's slot is marked lost until
-the slot is taken again, so that a point written after the close still reads
-as zero.
+read of the word, because both tones of a word lie in one RB. A word is
+written again only once 768 words of later symbols have been placed, and the
+lanes read it before then. With a full allocation that is the symbol two data
+symbols later, as with two fixed slots: at the peak rate it starts about 40
+cycles before the last tones of the old symbol are read, and it writes the
+old symbol's first words first. When the allocation shrinks from one slot to
+the next, the new symbols land in the first words of the last full symbols,
+which the lanes read first. For example, at the peak rate a full slot's
+symbol 12 is still being read when the next slot's first symbol arrives,
+12,304 cycles after symbol 13's. A next slot of RB 63 alone then sends a
+symbol every 2,048 cycles. Its symbols 0, 1, 3, 4 and 6 take the 30 words
+after symbol 13's, which held the start of symbol 12, and wait there while
+the lanes finish symbol 13, about 13,000 cycles. The words of a discarded
+data symbol are cleared by a sweep of one 16-word group a cycle, at most 48
+cycles, long before the ring comes back to them. Every bit is cleared at
+reset.
 
-The lanes take the data symbols in order. Tone ``t`` of data symbol ``s`` is
-read as soon as its grid word is final and the points that cover it are
+A DMRS symbol clears the bit of each of its points that it passes without
+forming it, and at its close those it has not reached. The points past its
+progress, and past its allocation, keep the bits of the DMRS symbol before
+it, because the last data symbols that use that one may still be read: in
+the example above the next slot's DMRS 5 takes the slot while symbol 13
+still reads the points of DMRS 11. The data symbols that follow a lost DMRS
+symbol are marked in the lane scheduler, which zeroes their reads of its
+estimates.
+
+The lanes take the data symbols in order, from a queue of up to eight
+symbols and slot-end markers. In the example above it holds symbol 13 and
+the next slot's symbols 0, 1, 3, 4 and 6. A discarded symbol leaves the
+queue at once. The discarded symbols are always the newest ones, because a
+DMRS symbol closes before the next symbol starts and a slot end discards
+only the symbols after its last DMRS symbol. Tone ``t`` of data symbol ``s``
+is read as soon as its grid word is final and the points that cover it are
 final in every estimate it uses (written, or known to be missing because a
 later tone arrived or the symbol closed). Lane ``i`` starts at offset
 ``32 i / LANES`` (0 and 16 for two lanes, 0, 11 and 22 for three) of a
@@ -467,7 +501,7 @@ register next to the macro.
 ============ ==================== ====== =================================
 instance     macro                count  content
 ============ ==================== ====== =================================
-grid         ``fakeram7_256x256``  3     2 symbols x 384 words (two tones)
+grid         ``fakeram7_256x256``  3     ring of 768 words (two tones)
 estimates    ``fakeram_256x128``   3     2 DMRS symbols x 192 points x 2
 weights      ``fakeram7_256x256``  1     64 RBs x 4 beams
 accumulators ``fakeram7_64x256``   1     64 RBs
@@ -475,13 +509,16 @@ accumulators ``fakeram7_64x256``   1     64 RBs
 
 Address maps:
 
-* Grid: word ``w = 384 g + t/2`` for grid slot ``g`` and tone ``t``, in SRAM
-  ``w / 256`` at address ``w mod 256``. Tone ``2j`` lies in bits 127:0 and
-  ``2j+1`` in bits 255:128. Within a tone, beam ``b`` has I in bits
-  ``32b+15:32b`` and Q in ``32b+31:32b+16``.
-* Estimates: word ``w = 384 e + 2m + l`` for estimate slot ``e``, point
-  ``m`` and layer ``l``, in SRAM ``w / 256`` at address ``w mod 256``. Beam
-  ``b`` lies as in a grid tone.
+* Grid: word ``w = (b + k/2) mod 768`` for tone ``t`` of a symbol whose
+  range starts at word ``b``, with rank ``k = 12 a + t mod 12`` and ``a`` the
+  allocated RBs below the tone's RB, in SRAM ``w / 256`` at address
+  ``w mod 256``. A tone of even rank lies in bits 127:0 and one of odd rank
+  in bits 255:128. Within a tone, beam ``b`` has I in bits ``32b+15:32b``
+  and Q in ``32b+31:32b+16``.
+* Estimates: word ``w = 384 e + 2p + l`` for estimate slot ``e``, layer
+  ``l`` and a point of rank ``p = k/4`` (``k`` the rank of its tone
+  ``4m``), in SRAM ``w / 256`` at address ``w mod 256``. Beam ``b`` lies as
+  in a grid tone.
 * Weights: word ``4r+b``, weight ``s`` in bits ``24s+23:24s``.
 * Accumulators: word ``r``. Layer ``l`` has error power in bits
   ``120l+39:120l``, signal power in ``120l+79:120l+40`` and the cross term in

@@ -80,6 +80,8 @@ Front end
   ``event_close``             1     pulse, a ``CLOSE`` event
   ``event_slot_end``          1     pulse, a ``SLOT_END`` event
   ``event_dmrs``              1     the event's symbol is a DMRS symbol
+  ``event_empty``             1     with ``START`` and ``CLOSE``, a symbol
+                                    closed as wholly missing
   ``event_count``             10    accepted tones of a closed symbol
   ``event_lost``              1     with ``CLOSE``, a lost DMRS symbol
   ``event_cut``               1     with ``SLOT_END``, the slot was cut
@@ -90,9 +92,7 @@ Front end
   ``copy_n_scid``             2     ``n_SCID`` of each copy
   ``copy_first_rb``           2x9   first RB of each copy
   ``copy_phase_gain``         2x16  phase gain of each copy
-  ``copy_busy``               2     a slot holds the copy
-  ``copy_release``            2     input, pulse per copy from the measurement
-  ``readout_cut``             1     pulse as a slot takes a busy copy
+  ``copy_points``             2x8   allocated tones of each copy over 4
   ``slot_active``             1     a slot is open or a tone is in the port,
                                     check or holding register
   ``slot_combined``           1     ``COMBINER_LATENCY`` cycles have passed
@@ -108,7 +108,7 @@ Front end
 
   The ``accept_*`` signals hold their values until the next
   ``accept_valid``, and the combiner samples them up to 15 cycles after it.
-  ``accept_valid`` comes at the earliest five cycles after the tone is on
+  ``accept_valid`` comes at the earliest six cycles after the tone is on
   the port. A ``START`` of a symbol with an accepted first tone comes in the
   same cycle as that tone's ``accept_valid``. The amount of missing tones
   follows its ``CLOSE`` by one cycle.
@@ -123,6 +123,7 @@ Front end
   ``accept_valid``   1     an accepted tone, at least 16 cycles apart
   ``accept_data``    192   ``tone_data``
   ``accept_tone``    10    tone index
+  ``accept_rank``    10    rank among the symbol's allocated tones
   ``accept_symbol``  4
   ``accept_slot``    5     slot tag
   ``accept_copy``    1     configuration copy of the slot
@@ -149,13 +150,13 @@ Front end
                      symbol 13 did not close
   ================== ==========================================================
 
-  A data symbol takes the grid slot that the previous data symbol did not
-  take, and a DMRS symbol the estimate slot that the previous DMRS symbol
-  did not take. ``copy_busy`` of each copy is set when a slot takes it and
-  cleared by ``copy_release`` from the measurement unit. ``readout_cut``
-  tells the measurement unit that a new slot has taken the copy of the
-  report it is sending. ``slot_active`` and ``slot_combined`` (the last tone
-  of the ended slot has left the combiner) open the weight window.
+  A data symbol with tones takes the grid slot that the previous one did not
+  take, and a DMRS symbol with tones the estimate slot that the previous one
+  did not take. A symbol without tones takes neither, and ``event_bank``
+  means nothing for it. The rank of a tone is ``12 a + t mod 12``, with
+  ``a`` the RBs of the slot's copy below the tone's RB, and is counted in the
+  two cycles after the decision. ``slot_active`` and ``slot_combined`` (the
+  last tone of the ended slot has left the combiner) open the weight window.
 
 ``combiner``
   =========================== ===== ============================================
@@ -173,7 +174,7 @@ Front end
   Takes ``accept_*`` and, a fixed number of cycles later, drives
   ``beam_valid``, ``beam_data[127:0]`` (beam ``b``: I in ``32b+15:32b``, Q in
   ``32b+31:32b+16``) with the same tags (``beam_tone``, ``beam_symbol``,
-  ``beam_slot``, ``beam_copy``, ``beam_dmrs``, ``beam_bank``). It reads the
+  ``beam_slot``, ``beam_copy``, ``beam_dmrs``, ``beam_bank``, ``beam_rank``). It reads the
   weight store over ``weight_read_*`` in the first four cycles of a tone.
 
 ``weight_store``
@@ -203,56 +204,86 @@ Front end
   ``accept_dmrs``             1     input
   ``estimate_write_valid``    1     pulse, one point for the estimate buffer
   ``estimate_write_bank``     1     its estimate slot
-  ``estimate_write_point``    8     its point ``m``
+  ``estimate_write_point``    8     the rank of its point
   ``estimate_write_data``     256   layer 0 word in 127:0, layer 1 in 255:128
   ``estimate_write_busy``     1     input, the buffer still holds a write
+  ``estimate_clear``          1     pulse, clear points of one estimate slot
+  ``estimate_clear_bank``     1     that slot
+  ``estimate_clear_low``      8     first point rank cleared
+  ``estimate_clear_high``     8     point rank after the last one cleared
   =========================== ===== ============================================
 
   Takes the DMRS tones from the combiner's output, generates the sequence,
   despreads each point and writes its two words to the estimate buffer. It
-  drives ``estimate_final[e]`` (8 bits per estimate slot): points below it
-  are final, that is written or known to be missing.
+  drives ``estimate_final[e]`` (8 bits per estimate slot): points of lower
+  rank are final, that is written or known to be missing. Each owned beam
+  clears the points that its progress passes without forming them, and a
+  DMRS symbol's ``CLOSE`` clears those of its points it has not reached, up
+  to ``copy_points``. A clear comes in the cycle after the progress.
 
 ``grid_buffer``
-  Three ``sram_256x256``, the valid bits of both grid slots, and the write
-  path from the combiner's data tones. Each data tone is written at once as
-  a full word: an even tone with zeros above it, an odd tone together with
-  its even neighbour if that one was accepted, else with zeros below it.
-  ``grid_final[g]`` (10 bits per grid slot) gives the tones below which the
-  symbol in grid slot ``g`` is final. The read port takes ``grid_read_valid``
-  and ``grid_read_tone``/``grid_read_bank`` in cycle ``t`` and drives the
-  tone's four beams on ``grid_data[127:0]`` in cycle ``t+4``, zero when the
-  word's valid bit was clear. Reads win over writes, and a write waits in a
-  holding register. A word's valid bit is set by its write and cleared by
-  the read of its odd tone. All bits of a grid slot are cleared by
-  ``grid_discard`` (2 bits, one per grid slot, a pulse from the lane
+  =========================== ===== ============================================
+  added signal                bits  meaning
+  =========================== ===== ============================================
+  ``grid_base``               10    input, ring word of the next data symbol
+  ``grid_read_word``          10    input, ring word of a read
+  ``grid_read_half``          1     input, odd rank
+  ``grid_read_empty``         1     input, the read is of a symbol without
+                                    tones and returns zero
+  ``grid_sweep``              1     input, pulse, clear the words from
+  ``grid_sweep_start``        10    input, this ring word
+  ``grid_sweep_end``          10    input, up to this one (all 768 if equal)
+  =========================== ===== ============================================
+
+  Three ``sram_256x256``, the valid bits of the 768 ring words, and the write
+  path from the combiner's data tones. A data symbol with tones takes a grid
+  slot at its ``START``, which records the symbol as its owner, its base
+  ``grid_base`` and its write progress. A tone of rank ``k`` is written to
+  ring word ``(base + k/2) mod 768``, at once as a full word: an even tone
+  with zeros above it, an odd tone together with its even neighbour if that
+  one was accepted, else with zeros below it. ``grid_final[g]`` (10 bits per
+  grid slot) gives the tones below which the symbol in grid slot ``g`` is
+  final. The read port takes ``grid_read_valid`` with the word and half in
+  cycle ``t`` and drives the tone's four beams on ``grid_data[127:0]`` in
+  cycle ``t+4``, zero when the word's valid bit was clear. Reads win over
+  writes, and a write waits in a holding register. A word's valid bit is set
+  by its write and cleared by the read of its odd tone, by a sweep and at
+  reset. ``grid_discard`` (2 bits, one per grid slot, a pulse from the lane
   scheduler in the cycle after the ``CLOSE`` or ``SLOT_END`` that discards
-  the slot's symbol) and at reset, and a discarded owner writes nothing more
-  until the next symbol takes the slot.
+  the slot's symbol) comes with ``grid_sweep`` over the discarded symbols'
+  words. The sweep clears one 16-word group a cycle, and a discarded owner
+  writes nothing more until the next symbol takes its slot.
 
 ``estimate_buffer``
   =========================== ===== ============================================
   added signal                bits  meaning
   =========================== ===== ============================================
   ``estimate_read_valid``     1     a read
-  ``estimate_read_word``      10    word ``384 e + 2 m + l``
+  ``estimate_read_word``      10    word ``384 e + 2 p + l``, ``p`` the point's
+                                    rank
+  ``estimate_read_zero``      1     the read returns zero
   =========================== ===== ============================================
 
   Three ``sram_256x128`` and the valid bits of both estimate slots. Write
   port from the estimator; read port like the grid's (``estimate_read_*`` in
-  cycle ``t``, data on ``est_data[127:0]`` in cycle ``t+4``). It also takes
-  ``event_close`` and ``event_lost``: a lost DMRS symbol's slot reads as zero
-  from the cycle after its ``CLOSE`` until the next DMRS symbol's ``START``
-  takes the slot.
+  cycle ``t``, data on ``est_data[127:0]`` in cycle ``t+4``). A point's bit
+  is set with its second word and cleared by ``estimate_clear`` and at
+  reset, not when a DMRS symbol takes the slot.
 
 Lanes and control
 =================
 
 ``lane_scheduler``
-  Keeps the queue of data symbols (up to four entries) from the symbol
+  Keeps the queue of data symbols (up to eight entries) from the symbol
   events, works out for each its DMRS symbols, estimate slots and
   interpolation mode, discards symbols as the plan says, and drives the
-  lanes. It runs the 32-cycle frame. For lane ``i`` at offset ``32 i / LANES``
+  lanes. It hands out the ring words of the grid: each data symbol with
+  tones gets ``grid_base`` at its ``START``, which then moves on by
+  ``2 copy_points`` words. A discarded symbol leaves the queue in the cycle
+  of its discard and is counted in a cycle of its own. The data symbols
+  after a lost DMRS symbol read its estimates with ``estimate_read_zero``,
+  and those of a symbol without tones read the grid with
+  ``grid_read_empty``. It runs the 32-cycle frame. For lane ``i`` at offset ``32 i / LANES``
   of the frame it looks at the next allocated tone of the current symbol. If
   the tone is final in the grid and in each estimate used (``grid_final``,
   ``estimate_final``, or the symbol's ``CLOSE`` at least 32 cycles ago), and
@@ -269,8 +300,8 @@ Lanes and control
   waits until the tone has left the lanes and ``phase_updated`` has pulsed
   before it starts the next symbol. At the first processed symbol of a slot
   it pulses ``phase_reset``. When a slot has no more symbols to process it
-  pulses ``slot_done`` to the measurement unit with the slot's tag, copy and
-  allocation. It keeps each issued tone's index and a read time stamp in a
+  pulses ``slot_done`` to the measurement unit with the slot's tag and the
+  allocation, which it latches from the copy as each symbol starts. It keeps each issued tone's index and a read time stamp in a
   small FIFO that the output stage pops in order.
 
 ``tone_lane``
@@ -293,7 +324,7 @@ Lanes and control
   Slices each equalized tone from the output stage, sums per RB and per
   symbol, updates the accumulator store once per RB and symbol, delivers
   the phase sums after a symbol's last tone, and runs the readout after
-  ``slot_done``. It drives the report port and ``copy_release``.
+  ``slot_done``. It drives the report port.
 
 ``accumulator_store``
   One ``sram_64x256`` and its read-modify-write path.
@@ -327,12 +358,13 @@ gate                        registers below it          opens in the cycle befor
                                                                                       ``weight_ready``, a registered
                                                                                       beat, a weight read
 ``u_gate_grid_buffer``      grid buffer, its SRAMs      a data beam, a grid read,     a write waits, a read is on its way
-                                                        a symbol event, a discard     to the transport register
+                                                        a symbol event, a discard     to the transport register, a sweep
+                                                                                      runs
 ``u_gate_dmrs_estimator``   ``dmrs_estimator``          a DMRS beam, the tone ``4m``  a request is queued, the sequence
                                                         of a DMRS symbol, a symbol    loads or seeks, a point forms or
                                                         event                         waits for its write
-``u_gate_estimate_buffer``  estimate buffer, its SRAMs  a point write, an estimate    a write waits, a read is on its way
-                                                        read, a symbol event          to the transport register
+``u_gate_estimate_buffer``  estimate buffer, its SRAMs  a point write or clear, an    a write waits, a read is on its way
+                                                        estimate read, a symbol event to the transport register
 ``u_gate_lane_scheduler``   ``lane_scheduler`` but      a symbol event                any state but a SELECT that waits
                             its frame counter                                         for an event, an age counts, issued
                                                                                       tones are in the lanes
