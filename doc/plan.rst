@@ -457,9 +457,11 @@ symbol 12 is still being read when the next slot's first symbol arrives,
 symbol every 2,048 cycles. Its symbols 0, 1, 3, 4 and 6 take the 30 words
 after symbol 13's, which held the start of symbol 12, and wait there while
 the lanes finish symbol 13, about 13,000 cycles. The words of a discarded
-data symbol are cleared by a sweep of one 16-word group a cycle, at most 48
-cycles, long before the ring comes back to them. Every bit is cleared at
-reset.
+data symbol are cleared by a sweep of one 16-word group a cycle. When the
+discarded symbols filled more than half the ring, the next symbol takes
+some of their words, but its first write comes at least 26 cycles after the
+discard and moves on by at most one word in 16 cycles, while the sweep
+clears 384 words in 25 cycles. Every bit is cleared at reset.
 
 A DMRS symbol clears the bit of each of its points that it passes without
 forming it, and at its close those it has not reached. The points past its

@@ -183,9 +183,11 @@ module grid_buffer (
 
   assign clear_read = request_valid & ~request_empty & request_half;
 
-  // Sweep of the words of discarded symbols, at most one group of 16 words a
-  // cycle. A full ring takes 48 cycles, and its words are not written again
-  // before the ring comes round.
+  // Sweep of the words of discarded symbols, one group of 16 words a cycle.
+  // When they filled more than half the ring, the next symbol takes some of
+  // their words, but its first write comes at least 26 cycles after the
+  // discard and then moves on by at most a word in 16 cycles, while the sweep
+  // clears 384 words in 25 cycles.
   logic        sweep_active;
   logic [9:0]  sweep_word;
   logic [9:0]  sweep_left;
