@@ -1451,6 +1451,119 @@ def sequences_case():
     return case
 
 
+def full_slot_then(case, full, following, cycle):
+    """Slot 4 at the peak rate, with following committed during it. Returns symbol 13's first cycle."""
+    period = symbol_period(full)
+    case.play(back_to_back(case.slot_tones(full, 4), cycle, period=period), 4)
+    case.configure(cycle + 200, following)
+    return cycle + 13 * period
+
+
+def handover_case():
+    case = Case("handover", seed=53)
+    case.weights = make_weights(np.random.default_rng(153))
+    full = config(case.rng, range(64), modulation=3, snr_db=30.0, weights=case.weights)
+    last = config(case.rng, [63], modulation=1, snr_db=26.0, weights=case.weights)
+    cycle = case.start(full)
+
+    # The lanes still read slot 4's symbols 12 and 13 when slot 5 opens in RB 63, the last RB they read
+    started = full_slot_then(case, full, last, cycle)
+    first = started + symbol_period(full) + TONE_SPACING
+    end = case.play(back_to_back(case.slot_tones(last, 5), first), 5)
+    case.finish(end + 3_000)
+    return case
+
+
+def copies_case():
+    case = Case("copies", seed=59)
+    case.weights = make_weights(np.random.default_rng(159))
+    full = config(case.rng, range(64), modulation=2, snr_db=28.0, weights=case.weights)
+    single = config(case.rng, [0], modulation=0, snr_db=22.0, weights=case.weights)
+    cycle = case.start(full)
+
+    # Slot 5 brings symbol 0 alone, so slot 6 takes the configuration copy of slot 4 while slot 4's
+    # symbol 13 is still in the lanes
+    started = full_slot_then(case, full, single, cycle)
+    first = started + symbol_period(full) + TONE_SPACING
+    case.play(back_to_back(by_symbol(case.slot_tones(single, 5))[0], first), 5)
+    end = case.play(back_to_back(case.slot_tones(single, 6), first + 2_248), 6)
+    case.finish(end + 3_000)
+    return case
+
+
+def empty_case(name, seed, rbs):
+    case = Case(name, seed=seed)
+    case.weights = make_weights(np.random.default_rng(100 + seed))
+    cfg = config(case.rng, rbs, modulation=3, snr_db=30.0, weights=case.weights)
+    cycle = case.start(cfg, rbs)
+
+    # DMRS symbol 5 lacks the four tones of its highest point, so it closes only when symbol 7 comes
+    # two spacings later, and symbols 3 and 4 wait for it. Symbol 6 brings no tone.
+    symbols = by_symbol(case.slot_tones(cfg, 1))
+    highest = symbols[5][-1][1] // 4
+    symbols[5] = [tone for tone in symbols[5] if tone[1] // 4 < highest]
+    del symbols[6]
+    period = symbol_period(cfg)
+    timed = []
+    for symbol in sorted(symbols):
+        timed += back_to_back(symbols[symbol], cycle + symbol * period)
+    end = case.play(timed, 1)
+    case.finish(end + 3_000)
+    return case
+
+
+def discard_case():
+    case = Case("discard", seed=71)
+    case.weights = make_weights(np.random.default_rng(171))
+    rbs = [18, 50]
+    cfg = config(case.rng, rbs, modulation=1, snr_db=26.0, weights=case.weights)
+    cycle = case.start(cfg, rbs)
+
+    # Symbol 13 gets five tones and then a sixth just before its time-out, which ends the slot. Just
+    # after the time-out a tone of symbol 3 with the same tag opens a new slot, whose missing symbols
+    # 0 and 1 take both grid slots and are discarded at once. Each pair of offsets keeps the two
+    # tones 16 cycles apart.
+    for tag, period, before, after in ((5, 26_000, 4, 12), (6, SYMBOL_SPACING, 12, 4), (7, SYMBOL_SPACING, 8, 8)):
+        symbols = by_symbol(case.slot_tones(cfg, tag))
+        timed = back_to_back([tone for s in range(13) for tone in symbols[s]], cycle, period=period)
+        first = cycle + 13 * period
+        timed += back_to_back(symbols[13][:5], first)
+        timeout = first + SYMBOL_TIMEOUT
+        timed.append((timeout - before, *symbols[13][5]))
+        timed.append((timeout + after, *symbols[3][0]))
+        end = case.play(timed, tag)
+        cycle = end + 3_000
+    case.finish(end + 3_000)
+    return case
+
+
+def queue_case():
+    case = Case("queue", seed=73)
+    case.weights = make_weights(np.random.default_rng(173))
+    openings = ((7, [33, 34]), (4, [9]), (10, [20, 40, 41, 60]))
+    configs = [config(case.rng, rbs, modulation=k, snr_db=24.0 + 2 * k, weights=case.weights)
+               for k, (_, rbs) in enumerate(openings)]
+    cycle = case.start(configs[0], openings[0][1])
+
+    # Slot 9 at the peak rate holds its symbol 13 open for want of the last tone. Slot 17 opens later
+    # in the slot with its first symbol at the spacing that each symbol before it would have taken,
+    # so slot 9's symbol 13 and slot 17's discarded symbols are queued ahead of its own.
+    for k, (opening, rbs) in enumerate(openings):
+        if k > 0:
+            case.configure(cycle, configs[k])
+            release = case.reset(case.apb_free + 100, CORE, 100_000)
+            cycle = case.after(max(case.reload(release + 100, rbs), release + RESEND) + 200)
+        symbols = by_symbol(case.slot_tones(configs[k], 9))
+        timed = back_to_back([tone for s in range(14) for tone in symbols[s]][:-1], cycle)
+        first = timed[-1][0] - TONE_SPACING * (len(symbols[13]) - 2) + (opening + 1) * SYMBOL_SPACING
+        case.play(timed, 9)
+        symbols = by_symbol(case.slot_tones(configs[k], 17))
+        end = case.play(back_to_back([tone for s in range(opening, 14) for tone in symbols[s]], first), 17)
+        cycle = end + 10_000
+    case.finish(cycle)
+    return case
+
+
 BUILDERS = [
     ("workload", lambda: workload_case()),
     ("spread", lambda: workload_case("spread", spread=True)),
@@ -1464,6 +1577,12 @@ BUILDERS = [
     ("apb", apb_case),
     ("counters", counters_case),
     ("sequences", sequences_case),
+    ("handover", handover_case),
+    ("copies", copies_case),
+    ("empty", lambda: empty_case("empty", 61, range(64))),
+    ("empty_40", lambda: empty_case("empty_40", 67, range(12, 52))),
+    ("discard", discard_case),
+    ("queue", queue_case),
 ]
 
 
