@@ -24,6 +24,7 @@ module evm_analyzer_tb;
   localparam int APB_LATENCY = 2;
   localparam int APB_LATENCY_FIGURES = 3;
   localparam int APB_AFTER_CORE_RESET = 4;
+  localparam int APB_FLAGS_SEEN = 5;
 
   localparam int MISMATCH_LINES = 10;
   localparam int APB_WAIT_LIMIT = 2000;
@@ -679,6 +680,10 @@ module evm_analyzer_tb;
         report_check(value === apb_current.low && value[0] === report_dropped_seen,
                      $sformatf("%s: FLAGS %h, expected %h, truncated report seen %b", access, value,
                                apb_current.low, report_dropped_seen));
+      end
+      APB_FLAGS_SEEN: begin
+        report_check(value === {31'd0, report_dropped_seen},
+                     $sformatf("%s: FLAGS %h, truncated report seen %b", access, value, report_dropped_seen));
       end
       APB_LATENCY, APB_LATENCY_FIGURES: begin
         report_check(value[16] === eq_seen && (!eq_seen || value[6:0] <= value[14:8]),
