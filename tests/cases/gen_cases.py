@@ -1540,10 +1540,11 @@ def discard_case():
     # Symbol 13 gets five tones and then a sixth just before its time-out, which ends the slot. Just
     # after the time-out a tone of symbol 3 with the same tag opens a new slot, whose missing symbols
     # 0 and 1 take both grid slots and are discarded at once. Each pair of offsets keeps the two
-    # tones 16 cycles apart.
+    # tones 16 cycles apart. The first slot spaces its symbols 26,000 cycles apart, the others at
+    # the minimum spacing.
     for tag, period, before, after in ((5, 26_000, 4, 12), (6, SYMBOL_SPACING, 12, 4), (7, SYMBOL_SPACING, 8, 8)):
         symbols = by_symbol(case.slot_tones(cfg, tag))
-        timed = back_to_back([tone for s in range(13) for tone in symbols[s]], cycle, period=period)
+        timed = back_to_back([tone for symbol in range(13) for tone in symbols[symbol]], cycle, period=period)
         first = cycle + 13 * period
         timed += back_to_back(symbols[13][:5], first)
         timeout = first + SYMBOL_TIMEOUT
@@ -1568,15 +1569,17 @@ def queue_case():
     # so slot 9's symbol 13 and slot 17's discarded symbols are queued ahead of its own.
     for k, (opening, rbs) in enumerate(openings):
         if k > 0:
+            # A core reset between the openings, so that symbols lost in one cannot shift the next
             case.configure(cycle, configs[k])
             release = case.reset(case.apb_free + 100, CORE, 100_000)
             cycle = case.after(max(case.reload(release + 100, rbs), release + RESEND) + 200)
-        symbols = by_symbol(case.slot_tones(configs[k], 9))
-        timed = back_to_back([tone for s in range(14) for tone in symbols[s]][:-1], cycle)
-        first = timed[-1][0] - TONE_SPACING * (len(symbols[13]) - 2) + (opening + 1) * SYMBOL_SPACING
+        timed = back_to_back(case.slot_tones(configs[k], 9)[:-1], cycle)
+        started = next(when for when, symbol, _, _ in timed if symbol == 13)
         case.play(timed, 9)
         symbols = by_symbol(case.slot_tones(configs[k], 17))
-        end = case.play(back_to_back([tone for s in range(opening, 14) for tone in symbols[s]], first), 17)
+        later = [tone for symbol in range(opening, 14) for tone in symbols[symbol]]
+        end = case.play(back_to_back(later, started + (opening + 1) * SYMBOL_SPACING), 17)
+        case.status(end + 3_000, 0x050)
         cycle = end + 10_000
     case.finish(cycle)
     return case
