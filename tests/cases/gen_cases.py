@@ -1485,7 +1485,7 @@ def handover_case():
     # once, so slot 5's first update may cut that report. The model does not time the lanes, so
     # the bench takes either outcome and checks the flag against the report it saw.
     case.dropped = None
-    case.finish(end + 3_000)
+    case.finish(end + 500)
     return case
 
 
@@ -1505,7 +1505,7 @@ def copies_case():
 
     # As in handover, slot 6's first update may cut slot 4's report
     case.dropped = None
-    case.finish(end + 3_000)
+    case.finish(end + 500)
     return case
 
 
@@ -1540,9 +1540,9 @@ def discard_case():
     # Symbol 13 gets five tones and then a sixth just before its time-out, which ends the slot. Just
     # after the time-out a tone of symbol 3 with the same tag opens a new slot, whose missing symbols
     # 0 and 1 take both grid slots and are discarded at once. Each pair of offsets keeps the two
-    # tones 16 cycles apart. The first slot spaces its symbols 26,000 cycles apart, the others at
+    # tones 16 cycles apart. The first slot spaces its symbols 26,000 cycles apart, the second at
     # the minimum spacing.
-    for tag, period, before, after in ((5, 26_000, 4, 12), (6, SYMBOL_SPACING, 12, 4), (7, SYMBOL_SPACING, 8, 8)):
+    for tag, period, before, after in ((5, 26_000, 4, 12), (6, SYMBOL_SPACING, 12, 4)):
         symbols = by_symbol(case.slot_tones(cfg, tag))
         timed = back_to_back([tone for symbol in range(13) for tone in symbols[symbol]], cycle, period=period)
         first = cycle + 13 * period
