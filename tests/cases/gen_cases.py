@@ -101,12 +101,11 @@ class Read:
 
 
 class Case:
-    def __init__(self, name, seed, clear_figure=0, reset_levels=0, spaced_openings=False):
+    def __init__(self, name, seed, clear_figure=0, reset_levels=0):
         self.name = name
         self.rng = np.random.default_rng(seed)
         self.clear_figure = clear_figure
         self.reset_levels = reset_levels
-        self.spaced_openings = spaced_openings
         self.events = []
         self.tones = []
         self.actions = []
@@ -118,6 +117,7 @@ class Case:
         self.last_tone = -(1 << 30)
         self.sent = []
         self.spacing_until = None
+        self.spaced_from = None
         self.symbol_start = -(1 << 30)
         self.weights = None
         self.release = 0
@@ -446,8 +446,8 @@ class Case:
         # A symbol's first tone must come at least 2,048 cycles, and at least 16 cycles times the
         # allocated tones, after the first tone of the symbol before it, in the same slot or the
         # previous one. A missing symbol keeps its time, so the minimum counts once per symbol
-        # number passed. Across slots we take the larger allocation of the two, and with
-        # spaced_openings a slot that opens at symbol s counts s + 1 spacings, since its skipped
+        # number passed. Across slots we take the larger allocation of the two, and from
+        # spaced_from on a slot that opens at symbol s counts s + 1 spacings, since its skipped
         # symbols keep their times too. Tones that come too early, out of order or out of range on
         # purpose start no symbol and are left out.
         tag = number = start = tones = None
@@ -468,7 +468,8 @@ class Case:
                 if slot == tag:
                     steps = symbol - number
                 else:
-                    steps = symbol + 1 if self.spaced_openings else 1
+                    spaced = self.spaced_from is not None and cycle >= self.spaced_from
+                    steps = symbol + 1 if spaced else 1
                 wider = count if slot == tag else max(count, tones)
                 need = steps * max(SYMBOL_SPACING, TONE_SPACING * wider)
                 assert cycle - start >= need, \
@@ -579,6 +580,8 @@ def workload_case(name="workload", spread=False):
     else:
         timed = back_to_back(tones, cycle)
     end = case.play(timed, 7)
+    if not spread:
+        end = copy_handover(case, cfg, cycle)
     case.finish(end + 4_000, figures=True)
     return case
 
@@ -646,7 +649,7 @@ def slots_case():
             case.commit(cycle + 200)
             assert case.register_config() == following
         cycle = case.play(back_to_back(tones, cycle), slot) + SLOT_GAP
-    case.finish(cycle + 3_000)
+    grid_handover(case, cycle + 3_000)
     return case
 
 
@@ -699,7 +702,7 @@ def weights_case():
     cycle = case.after(max(cycle, release + RESEND) + 500)
     end = case.play(back_to_back(case.slot_tones(cfg, 4), cycle), 4)
     end = idle_loads(case, end)
-    case.finish(end + 3_000)
+    late_openings(case, end + 3_000)
     return case
 
 
@@ -803,7 +806,7 @@ def report_case():
     case.ready(cycle + 300, 1)
     end = case.play(back_to_back(case.slot_tones(cfg, 9), cycle), 9)
     case.dropped = 1
-    case.finish(end + 3_000)
+    timeout_discard(case, end + 3_000)
     return case
 
 
@@ -913,7 +916,7 @@ def malformed_case():
     # No input after symbol 6: the slot ends two symbol periods after its last tone
     end = slot(10, first(7))
     case.status(end + SLOT_TIMEOUT - 2_000, 0x054)
-    case.finish(end + SLOT_TIMEOUT + 2_000)
+    empty_symbol(case, end + SLOT_TIMEOUT + 2_000, 67, range(12, 52))
     return case
 
 
@@ -1137,7 +1140,7 @@ def limits_case():
     case.configure(cycle + 200, extreme)
     cycle = case.load(end + 1_000, extreme_estimate_words() * len(large), 4 * large[0]) + 1_000
     end = case.play(back_to_back(extreme_estimate_tones(case.rng, extreme, 6), cycle), 6)
-    case.finish(end + 3_000)
+    empty_symbol(case, end + 3_000, 61, range(64))
     return case
 
 
@@ -1461,81 +1464,88 @@ def sequences_case():
     return case
 
 
-def full_slot_then(case, full, following, cycle):
-    """Slot 4 at the peak rate, with following committed during it. Returns symbol 13's first cycle."""
-    period = symbol_period(full)
-    case.play(back_to_back(case.slot_tones(full, 4), cycle, period=period), 4)
-    case.configure(cycle + 200, following)
-    return cycle + 13 * period
+def copy_handover(case, full, cycle):
+    """After the full slot 7 from cycle, slot 9 takes its configuration copy. Returns the last cycle."""
+    # Slot 8 brings symbol 0 alone, so the next opening takes copy 0 again while the lanes still
+    # read slot 7's symbol 13
+    single = config(case.rng, [0], modulation=0, snr_db=22.0, weights=case.weights)
+    case.configure(cycle + 200, single)
+    case.spaced_from = cycle
+    first = cycle + 14 * symbol_period(full) + TONE_SPACING
+    case.play(back_to_back(by_symbol(case.slot_tones(single, 8))[0], first), 8)
+    end = case.play(back_to_back(case.slot_tones(single, 9), first + 2_248), 9)
+
+    # Slot 9's first update comes a few hundred cycles after slot 7's readout starts and may cut
+    # it. The model does not time the lanes, so the bench takes a whole report or a cut one and
+    # checks the flag against the report it saw.
+    case.dropped = None
+    return end
 
 
-def handover_case():
-    case = Case("handover", seed=53, spaced_openings=True)
-    case.weights = make_weights(np.random.default_rng(153))
+def segment(case, cycle, seed):
+    """Ends the run so far with its status reads and a core reset. Returns the first cycle after it.
+
+    What follows draws from a generator of its own and loads weights of its own.
+    """
+    end = case.all_status(cycle)[1]
+    release = case.reset(end + 100, CORE, 100_000)
+    case.rng = np.random.default_rng(seed)
+    case.weights = make_weights(np.random.default_rng(100 + seed))
+    case.dropped = 0
+    case.spaced_from = release
+    return release
+
+
+def set_up(case, release, cfg, rbs=None):
+    """Commits cfg and loads the weights of rbs after a core reset. Returns the first cycle for tones."""
+    committed = case.configure(release + 100, cfg)
+    loaded = case.reload(release + 100, rbs)
+    return case.after(max(loaded, committed, release + RESEND) + 200, symbol_period(cfg))
+
+
+def grid_handover(case, cycle):
+    """A full slot at the peak rate, and a slot of RB 63 alone at the spacing after it."""
+    release = segment(case, cycle, 53)
     full = config(case.rng, range(64), modulation=3, snr_db=30.0, weights=case.weights)
     last = config(case.rng, [63], modulation=1, snr_db=26.0, weights=case.weights)
-    cycle = case.start(full)
+    cycle = set_up(case, release, full)
 
     # The lanes still read slot 4's symbols 12 and 13 when slot 5 opens in RB 63, the last RB they read
-    started = full_slot_then(case, full, last, cycle)
-    first = started + symbol_period(full) + TONE_SPACING
-    end = case.play(back_to_back(case.slot_tones(last, 5), first), 5)
+    period = symbol_period(full)
+    case.play(back_to_back(case.slot_tones(full, 4), cycle, period=period), 4)
+    case.configure(cycle + 200, last)
+    end = case.play(back_to_back(case.slot_tones(last, 5), cycle + 14 * period + TONE_SPACING), 5)
 
-    # Slot 5's first symbols are buffered when slot 4's readout starts, and the lanes take them at
-    # once, so slot 5's first update may cut that report. The model does not time the lanes, so
-    # the bench takes either outcome and checks the flag against the report it saw.
+    # Slot 5's update of RB 63 comes while slot 4's readout is still short of that RB
     case.dropped = None
     case.finish(end + 500)
-    return case
 
 
-def copies_case():
-    case = Case("copies", seed=59, spaced_openings=True)
-    case.weights = make_weights(np.random.default_rng(159))
-    full = config(case.rng, range(64), modulation=2, snr_db=28.0, weights=case.weights)
-    single = config(case.rng, [0], modulation=0, snr_db=22.0, weights=case.weights)
-    cycle = case.start(full)
-
-    # Slot 5 brings symbol 0 alone, so slot 6 takes the configuration copy of slot 4 while slot 4's
-    # symbol 13 is still in the lanes
-    started = full_slot_then(case, full, single, cycle)
-    first = started + symbol_period(full) + TONE_SPACING
-    case.play(back_to_back(by_symbol(case.slot_tones(single, 5))[0], first), 5)
-    end = case.play(back_to_back(case.slot_tones(single, 6), first + 2_248), 6)
-
-    # As in handover, slot 6's first update may cut slot 4's report
-    case.dropped = None
-    case.finish(end + 500)
-    return case
-
-
-def empty_case(name, seed, rbs):
-    case = Case(name, seed=seed, spaced_openings=True)
-    case.weights = make_weights(np.random.default_rng(100 + seed))
+def empty_symbol(case, cycle, seed, rbs):
+    """DMRS symbol 5 without its highest point and symbol 6 without tones, up to symbol 8."""
+    release = segment(case, cycle, seed)
     cfg = config(case.rng, rbs, modulation=3, snr_db=30.0, weights=case.weights)
-    cycle = case.start(cfg, rbs)
+    cycle = set_up(case, release, cfg, rbs)
 
-    # DMRS symbol 5 lacks the four tones of its highest point, so it closes only when symbol 7 comes
-    # two spacings later, and symbols 3 and 4 wait for it. Symbol 6 brings no tone.
+    # DMRS symbol 5 closes only when symbol 7 comes two spacings later, and symbols 3 and 4 wait for
+    # it. The slot stays open after symbol 8, since symbols 6 and 7 are the last to show the fault.
     symbols = by_symbol(case.slot_tones(cfg, 1))
     highest = symbols[5][-1][1] // 4
     symbols[5] = [tone for tone in symbols[5] if tone[1] // 4 < highest]
-    del symbols[6]
     period = symbol_period(cfg)
     timed = []
-    for symbol in sorted(symbols):
+    for symbol in (0, 1, 2, 3, 4, 5, 7, 8):
         timed += back_to_back(symbols[symbol], cycle + symbol * period)
     end = case.play(timed, 1)
     case.finish(end + 3_000)
-    return case
 
 
-def discard_case():
-    case = Case("discard", seed=71, spaced_openings=True)
-    case.weights = make_weights(np.random.default_rng(171))
+def timeout_discard(case, cycle):
+    """Late tones of symbol 13 around its time-out, and a new slot of the same tag right after it."""
     rbs = [18, 50]
+    release = segment(case, cycle, 71)
     cfg = config(case.rng, rbs, modulation=1, snr_db=26.0, weights=case.weights)
-    cycle = case.start(cfg, rbs)
+    cycle = set_up(case, release, cfg, rbs)
 
     # Symbol 13 gets five tones and then a sixth just before its time-out, which ends the slot. Just
     # after the time-out a tone of symbol 3 with the same tag opens a new slot, whose missing symbols
@@ -1553,26 +1563,23 @@ def discard_case():
         end = case.play(timed, tag)
         cycle = end + 3_000
     case.finish(end + 3_000)
-    return case
 
 
-def queue_case():
-    case = Case("queue", seed=73, spaced_openings=True)
-    case.weights = make_weights(np.random.default_rng(173))
+def late_openings(case, cycle):
+    """Slots that open in symbols 7, 4 and 10 while the slot before holds its symbol 13 open."""
     openings = ((7, [33, 34]), (4, [9]), (10, [20, 40, 41, 60]))
+    release = segment(case, cycle, 73)
     configs = [config(case.rng, rbs, modulation=k, snr_db=24.0 + 2 * k, weights=case.weights)
                for k, (_, rbs) in enumerate(openings)]
-    cycle = case.start(configs[0], openings[0][1])
 
     # Slot 9 at the peak rate holds its symbol 13 open for want of the last tone. Slot 17 opens later
     # in the slot with its first symbol at the spacing that each symbol before it would have taken,
     # so slot 9's symbol 13 and slot 17's discarded symbols are queued ahead of its own.
     for k, (opening, rbs) in enumerate(openings):
+        # A core reset before each opening, so that symbols lost in one cannot shift the next
         if k > 0:
-            # A core reset between the openings, so that symbols lost in one cannot shift the next
-            case.configure(cycle, configs[k])
             release = case.reset(case.apb_free + 100, CORE, 100_000)
-            cycle = case.after(max(case.reload(release + 100, rbs), release + RESEND) + 200)
+        cycle = set_up(case, release, configs[k], rbs)
         timed = back_to_back(case.slot_tones(configs[k], 9)[:-1], cycle)
         started = next(when for when, symbol, _, _ in timed if symbol == 13)
         case.play(timed, 9)
@@ -1582,8 +1589,6 @@ def queue_case():
         case.status(end + 3_000, 0x050)
         cycle = end + 10_000
     case.finish(cycle)
-    return case
-
 
 BUILDERS = [
     ("workload", lambda: workload_case()),
@@ -1598,12 +1603,6 @@ BUILDERS = [
     ("apb", apb_case),
     ("counters", counters_case),
     ("sequences", sequences_case),
-    ("handover", handover_case),
-    ("copies", copies_case),
-    ("empty", lambda: empty_case("empty", 61, range(64))),
-    ("empty_40", lambda: empty_case("empty_40", 67, range(12, 52))),
-    ("discard", discard_case),
-    ("queue", queue_case),
 ]
 
 
