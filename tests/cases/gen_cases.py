@@ -702,7 +702,7 @@ def weights_case():
     cycle = case.after(max(cycle, release + RESEND) + 500)
     end = case.play(back_to_back(case.slot_tones(cfg, 4), cycle), 4)
     end = idle_loads(case, end)
-    late_openings(case, end + 3_000)
+    empty_symbol(case, end + 3_000, 67, range(12, 52))
     return case
 
 
@@ -916,7 +916,7 @@ def malformed_case():
     # No input after symbol 6: the slot ends two symbol periods after its last tone
     end = slot(10, first(7))
     case.status(end + SLOT_TIMEOUT - 2_000, 0x054)
-    empty_symbol(case, end + SLOT_TIMEOUT + 2_000, 67, range(12, 52))
+    late_openings(case, end + SLOT_TIMEOUT + 2_000)
     return case
 
 
@@ -1522,19 +1522,19 @@ def grid_handover(case, cycle):
 
 
 def empty_symbol(case, cycle, seed, rbs):
-    """DMRS symbol 5 without its highest point and symbol 6 without tones, up to symbol 8."""
+    """DMRS symbol 5 without its highest point and symbol 6 without tones, up to symbol 7."""
     release = segment(case, cycle, seed)
     cfg = config(case.rng, rbs, modulation=3, snr_db=30.0, weights=case.weights)
     cycle = set_up(case, release, cfg, rbs)
 
     # DMRS symbol 5 closes only when symbol 7 comes two spacings later, and symbols 3 and 4 wait for
-    # it. The slot stays open after symbol 8, since symbols 6 and 7 are the last to show the fault.
+    # it. The slot stays open after symbol 7, whose first tone is the one that overwrites symbol 4.
     symbols = by_symbol(case.slot_tones(cfg, 1))
     highest = symbols[5][-1][1] // 4
     symbols[5] = [tone for tone in symbols[5] if tone[1] // 4 < highest]
     period = symbol_period(cfg)
     timed = []
-    for symbol in (0, 1, 2, 3, 4, 5, 7, 8):
+    for symbol in (0, 1, 2, 3, 4, 5, 7):
         timed += back_to_back(symbols[symbol], cycle + symbol * period)
     end = case.play(timed, 1)
     case.finish(end + 3_000)
