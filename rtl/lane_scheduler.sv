@@ -247,9 +247,9 @@ module lane_scheduler
   logic [QUEUE_BITS-1:0] kept_newest;
   logic [QUEUE_BITS-1:0] push_slot;
   logic [QUEUE_BITS:0]   queue_count;
+  logic [QUEUE_BITS:0]   wait_count;
   logic [QUEUE_BITS:0]   discard_count;
   logic [QUEUE_BITS:0]   kept_count;
-  logic                  queue_full;
   logic                  head_valid;
   logic                  pop;
   logic                  newest_open;
@@ -261,20 +261,21 @@ module lane_scheduler
   // Discarded symbols are always the newest entries, because a DMRS symbol
   // closes before the next symbol starts and a slot end discards only the
   // symbols after its last DMRS START. They leave the queue at once, which
-  // keeps room for the symbols of a slot that opens late.
+  // keeps room for the symbols of a slot that opens late. A slot end discards
+  // exactly the waiting entries, so its marker takes their count from a
+  // register, and the count of the discards themselves only reaches D inputs.
   assign discard_count = ($bits(discard_count))'($countones(entry_discard));
-  assign kept_count = queue_count - discard_count;
+  assign kept_count = queue_count - wait_count;
   assign newest = tail - 1'b1;
-  assign kept_newest = tail - 1'b1 - discard_count[QUEUE_BITS-1:0];
-  assign push_slot = tail - discard_count[QUEUE_BITS-1:0];
-  assign queue_full = kept_count == ($bits(kept_count))'(QUEUE);
+  assign kept_newest = tail - 1'b1 - wait_count[QUEUE_BITS-1:0];
+  assign push_slot = event_slot_end ? tail - wait_count[QUEUE_BITS-1:0] : tail;
   assign head_valid = queue_count != '0;
 
   // A slot end marks its last kept symbol, or queues a marker of its own
   assign newest_open = (kept_count != '0) & ~entry_marker[kept_newest] & ~entry_end[kept_newest];
   assign mark_end = event_slot_end & newest_open;
-  assign push_data = start_data & ~queue_full;
-  assign push_marker = event_slot_end & ~newest_open & ~queue_full;
+  assign push_data = start_data & (queue_count != ($bits(queue_count))'(QUEUE));
+  assign push_marker = event_slot_end & ~newest_open & (kept_count != ($bits(kept_count))'(QUEUE));
   assign push = push_data | push_marker;
 
   always_ff @(posedge clk) begin
@@ -283,11 +284,22 @@ module lane_scheduler
       tail <= '0;
       queue_count <= '0;
     end else begin
-      tail <= push_slot + QUEUE_BITS'(push);
+      tail <= tail - discard_count[QUEUE_BITS-1:0] + QUEUE_BITS'(push);
       if (pop) begin
         head <= head + 1'b1;
       end
-      queue_count <= kept_count + ($bits(queue_count))'(push) - ($bits(queue_count))'(pop);
+      queue_count <= queue_count - discard_count + ($bits(queue_count))'(push) - ($bits(queue_count))'(pop);
+    end
+  end
+
+  // Entries waiting for their later DMRS symbol to start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+    end else if (start_dmrs || event_slot_end || close_empty_dmrs) begin
+      wait_count <= '0;
+    end else if (push_data && event_symbol < 4'd12) begin
+      wait_count <= wait_count + 1'b1;
     end
   end
 
