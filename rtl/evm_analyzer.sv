@@ -194,6 +194,7 @@ module evm_analyzer #(
   logic             accept_copy;
   logic             accept_dmrs;
   logic             accept_bank;
+  logic [9:0]       accept_rank;
   logic             event_start;
   logic             event_confirm;
   logic             event_close;
@@ -203,6 +204,7 @@ module evm_analyzer #(
   logic             event_copy;
   logic             event_bank;
   logic             event_dmrs;
+  logic             event_empty;
   logic             event_lost;
   logic [1:0][63:0] copy_alloc;
   logic [1:0][1:0]  copy_modulation;
@@ -211,8 +213,7 @@ module evm_analyzer #(
   logic [1:0]       copy_n_scid;
   logic [1:0][8:0]  copy_first_rb;
   logic [1:0][15:0] copy_phase_gain;
-  logic [1:0]       copy_release;
-  logic             readout_cut;
+  logic [1:0][7:0]  copy_points;
   logic             slot_active;
   logic             slot_combined;
 
@@ -240,6 +241,7 @@ module evm_analyzer #(
     .accept_copy            (accept_copy),
     .accept_dmrs            (accept_dmrs),
     .accept_bank            (accept_bank),
+    .accept_rank            (accept_rank),
     .event_start            (event_start),
     .event_confirm          (event_confirm),
     .event_close            (event_close),
@@ -249,6 +251,7 @@ module evm_analyzer #(
     .event_copy             (event_copy),
     .event_bank             (event_bank),
     .event_dmrs             (event_dmrs),
+    .event_empty            (event_empty),
     .event_count            (),
     .event_lost             (event_lost),
     .event_cut              (),
@@ -259,9 +262,7 @@ module evm_analyzer #(
     .copy_n_scid            (copy_n_scid),
     .copy_first_rb          (copy_first_rb),
     .copy_phase_gain        (copy_phase_gain),
-    .copy_busy              (),
-    .copy_release           (copy_release),
-    .readout_cut            (readout_cut),
+    .copy_points            (copy_points),
     .slot_active            (slot_active),
     .slot_combined          (slot_combined),
     .status_accepted        (status_accepted),
@@ -288,6 +289,7 @@ module evm_analyzer #(
   logic [4:0]   beam_slot;
   logic         beam_dmrs;
   logic         beam_bank;
+  logic [9:0]   beam_rank;
 
   combiner u_combiner (
     .clk                (combiner_clk),
@@ -300,6 +302,7 @@ module evm_analyzer #(
     .accept_copy        (accept_copy),
     .accept_dmrs        (accept_dmrs),
     .accept_bank        (accept_bank),
+    .accept_rank        (accept_rank),
     .weight_read_valid  (weight_read_valid),
     .weight_read_address(weight_read_address),
     .weight_read_data   (weight_read_data),
@@ -311,6 +314,7 @@ module evm_analyzer #(
     .beam_copy          (),
     .beam_dmrs          (beam_dmrs),
     .beam_bank          (beam_bank),
+    .beam_rank          (beam_rank),
     .busy               (combiner_busy),
     .weight_reading     (weight_reading),
     .beam_next          (beam_next)
@@ -347,13 +351,23 @@ module evm_analyzer #(
   logic [1:0][7:0]  estimate_final;
   logic [1:0][9:0]  grid_final;
   logic             grid_read_valid;
-  logic [9:0]       grid_read_tone;
-  logic             grid_read_bank;
+  logic [9:0]       grid_base;
+  logic [9:0]       grid_read_word;
+  logic             grid_read_half;
+  logic             grid_read_empty;
   logic [127:0]     grid_data;
   logic             estimate_read_valid;
   logic [9:0]       estimate_read_word;
+  logic             estimate_read_zero;
+  logic             estimate_clear;
+  logic             estimate_clear_bank;
+  logic [7:0]       estimate_clear_low;
+  logic [7:0]       estimate_clear_high;
   logic [127:0]     est_data;
   logic [1:0]       grid_discard;
+  logic             grid_sweep;
+  logic [9:0]       grid_sweep_start;
+  logic [9:0]       grid_sweep_end;
 
   dmrs_estimator u_dmrs_estimator (
     .clk                 (dmrs_estimator_clk),
@@ -362,14 +376,17 @@ module evm_analyzer #(
     .accept_tone         (accept_tone),
     .accept_dmrs         (accept_dmrs),
     .event_start         (event_start),
+    .event_close         (event_close),
     .event_slot          (event_slot),
     .event_symbol        (event_symbol),
     .event_copy          (event_copy),
     .event_bank          (event_bank),
     .event_dmrs          (event_dmrs),
+    .event_empty         (event_empty),
     .copy_n_id           (copy_n_id),
     .copy_n_scid         (copy_n_scid),
     .copy_first_rb       (copy_first_rb),
+    .copy_points         (copy_points),
     .beam_valid          (beam_valid),
     .beam_data           (beam_data),
     .beam_tone           (beam_tone),
@@ -377,11 +394,16 @@ module evm_analyzer #(
     .beam_slot           (beam_slot),
     .beam_dmrs           (beam_dmrs),
     .beam_bank           (beam_bank),
+    .beam_rank           (beam_rank),
     .estimate_write_valid(estimate_write_valid),
     .estimate_write_bank (estimate_write_bank),
     .estimate_write_point(estimate_write_point),
     .estimate_write_data (estimate_write_data),
     .estimate_write_busy (estimate_write_busy),
+    .estimate_clear      (estimate_clear),
+    .estimate_clear_bank (estimate_clear_bank),
+    .estimate_clear_low  (estimate_clear_low),
+    .estimate_clear_high (estimate_clear_high),
     .estimate_final      (estimate_final),
     .busy                (dmrs_busy),
     .write_next          (estimate_write_next)
@@ -396,7 +418,12 @@ module evm_analyzer #(
     .event_symbol   (event_symbol),
     .event_bank     (event_bank),
     .event_dmrs     (event_dmrs),
+    .event_empty    (event_empty),
+    .grid_base      (grid_base),
     .grid_discard   (grid_discard),
+    .grid_sweep     (grid_sweep),
+    .grid_sweep_start(grid_sweep_start),
+    .grid_sweep_end (grid_sweep_end),
     .beam_valid     (beam_valid),
     .beam_data      (beam_data),
     .beam_tone      (beam_tone),
@@ -404,9 +431,11 @@ module evm_analyzer #(
     .beam_slot      (beam_slot),
     .beam_dmrs      (beam_dmrs),
     .beam_bank      (beam_bank),
+    .beam_rank      (beam_rank),
     .grid_read_valid(grid_read_valid),
-    .grid_read_bank (grid_read_bank),
-    .grid_read_tone (grid_read_tone),
+    .grid_read_word (grid_read_word),
+    .grid_read_half (grid_read_half),
+    .grid_read_empty(grid_read_empty),
     .grid_data      (grid_data),
     .grid_final     (grid_final),
     .busy           (grid_busy)
@@ -417,17 +446,21 @@ module evm_analyzer #(
     .rst_n               (core_reset_n),
     .scan_en             (scan_en),
     .event_start         (event_start),
-    .event_close         (event_close),
     .event_bank          (event_bank),
     .event_dmrs          (event_dmrs),
-    .event_lost          (event_lost),
+    .event_empty         (event_empty),
     .estimate_write_valid(estimate_write_valid),
     .estimate_write_bank (estimate_write_bank),
     .estimate_write_point(estimate_write_point),
     .estimate_write_data (estimate_write_data),
     .estimate_write_busy (estimate_write_busy),
+    .estimate_clear      (estimate_clear),
+    .estimate_clear_bank (estimate_clear_bank),
+    .estimate_clear_low  (estimate_clear_low),
+    .estimate_clear_high (estimate_clear_high),
     .estimate_read_valid (estimate_read_valid),
     .estimate_read_word  (estimate_read_word),
+    .estimate_read_zero  (estimate_read_zero),
     .est_data            (est_data),
     .busy                (estimate_busy)
   );
@@ -449,7 +482,6 @@ module evm_analyzer #(
   logic             phase_updated;
   logic             slot_done;
   logic [4:0]       slot_done_slot;
-  logic             slot_done_copy;
   logic [63:0]      slot_done_alloc;
 
   lane_scheduler #(
@@ -467,18 +499,23 @@ module evm_analyzer #(
     .event_copy         (event_copy),
     .event_bank         (event_bank),
     .event_dmrs         (event_dmrs),
+    .event_empty        (event_empty),
     .event_lost         (event_lost),
     .copy_alloc         (copy_alloc),
     .copy_sigma2        (copy_sigma2),
     .copy_modulation    (copy_modulation),
     .copy_phase_gain    (copy_phase_gain),
+    .copy_points        (copy_points),
     .grid_final         (grid_final),
     .estimate_final     (estimate_final),
     .grid_read_valid    (grid_read_valid),
-    .grid_read_tone     (grid_read_tone),
-    .grid_read_bank     (grid_read_bank),
+    .grid_base          (grid_base),
+    .grid_read_word     (grid_read_word),
+    .grid_read_half     (grid_read_half),
+    .grid_read_empty    (grid_read_empty),
     .estimate_read_valid(estimate_read_valid),
     .estimate_read_word (estimate_read_word),
+    .estimate_read_zero (estimate_read_zero),
     .lane_start         (lane_start),
     .symbol_mode        (symbol_mode),
     .symbol_sigma2      (symbol_sigma2),
@@ -496,10 +533,12 @@ module evm_analyzer #(
     .phase_updated      (phase_updated),
     .slot_done          (slot_done),
     .slot_done_slot     (slot_done_slot),
-    .slot_done_copy     (slot_done_copy),
     .slot_done_alloc    (slot_done_alloc),
     .symbol_discarded   (status_symbols_discarded),
     .grid_discard       (grid_discard),
+    .grid_sweep         (grid_sweep),
+    .grid_sweep_start   (grid_sweep_start),
+    .grid_sweep_end     (grid_sweep_end),
     .busy               (scheduler_busy),
     .start_next         (start_next),
     .phase_reset_next   (phase_reset_next),
@@ -648,10 +687,7 @@ module evm_analyzer #(
     .read_data       (read_data),
     .slot_done       (slot_done),
     .slot_done_slot  (slot_done_slot),
-    .slot_done_copy  (slot_done_copy),
     .slot_done_alloc (slot_done_alloc),
-    .readout_cut     (readout_cut),
-    .copy_release    (copy_release),
     .report_valid    (report_valid),
     .report_ready    (report_ready),
     .report_data     (report_data),

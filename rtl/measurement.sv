@@ -42,10 +42,7 @@ module measurement (
   // Slot end and configuration copies
   input  logic               slot_done,
   input  logic [4:0]         slot_done_slot,
-  input  logic               slot_done_copy,
   input  logic [63:0]        slot_done_alloc,
-  input  logic               readout_cut,
-  output logic [1:0]         copy_release,
 
   // Report stream
   output logic               report_valid,
@@ -348,11 +345,9 @@ module measurement (
   logic        sums_done;
   logic [63:0] updated_mask;
   logic        mask_stale;
-  logic        new_slot_update;
 
   assign sums_done = accumulate[7];
   assign phase_sums_next = stage[12] & mac_last_symbol;
-  assign new_slot_update = sums_done & mac_last_rb & mask_stale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -397,17 +392,16 @@ module measurement (
     .rst_n_raw      (rst_n_raw),
     .slot_done      (slot_done),
     .slot_done_slot (slot_done_slot),
-    .slot_done_copy (slot_done_copy),
     .slot_done_alloc(slot_done_alloc),
     .report_needed  (~mask_stale),
     .updated_mask   (updated_mask),
-    .cut            (readout_cut | new_slot_update),
+    .update_now     (sums_done & mac_last_rb),
+    .update_rb      (mac_rb),
     .read_valid     (read_valid),
     .read_rb        (read_rb),
     .read_grant     (read_grant),
     .read_data_valid(read_data_valid),
     .read_data      (read_data),
-    .copy_release   (copy_release),
     .report_valid   (report_valid),
     .report_ready   (report_ready),
     .report_data    (report_data),

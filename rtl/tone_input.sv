@@ -35,6 +35,7 @@ module tone_input
   output logic                 accept_valid,
   output logic [191:0]         accept_data,
   output logic [9:0]           accept_tone,
+  output logic [9:0]           accept_rank,
   output logic [3:0]           accept_symbol,
   output logic [4:0]           accept_slot,
   output logic                 accept_copy,
@@ -51,6 +52,7 @@ module tone_input
   output logic                 event_copy,
   output logic                 event_bank,
   output logic                 event_dmrs,
+  output logic                 event_empty,
   output logic [9:0]           event_count,
   output logic                 event_lost,
   output logic                 event_cut,
@@ -63,9 +65,7 @@ module tone_input
   output logic [1:0]           copy_n_scid,
   output logic [1:0][8:0]      copy_first_rb,
   output logic [1:0][15:0]     copy_phase_gain,
-  output logic [1:0]           copy_busy,
-  input  logic [1:0]           copy_release,
-  output logic                 readout_cut,
+  output logic [1:0][7:0]      copy_points,
 
   // Weight window
   output logic                 slot_active,
@@ -236,6 +236,7 @@ module tone_input
   logic [191:0] held_data;
   logic [9:0]   held_index;
   logic [5:0]   held_rb;
+  logic [3:0]   held_offset;
   logic         held_rb_end;
   logic [3:0]   missing_next;
   logic         missing_close;
@@ -313,7 +314,6 @@ module tone_input
   logic [3:0] next_symbol;
   logic       next_dmrs;
   logic       next_bank;
-  logic       missing_bank;
   logic       accept_closes;
 
   assign emit_confirm = confirm_pending;
@@ -328,7 +328,6 @@ module tone_input
   assign next_symbol = emit_missing ? missing_next : current_symbol;
   assign next_dmrs = dmrs_symbol(next_symbol);
   assign next_bank = next_dmrs ? ~estimate_last : ~grid_last;
-  assign missing_bank = missing_close ? ~next_bank : next_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -398,10 +397,6 @@ module tone_input
         missing_close <= ~missing_close;
         if (missing_close) begin
           missing_next <= missing_next + 4'd1;
-        end else if (next_dmrs) begin
-          estimate_last <= next_bank;
-        end else begin
-          grid_last <= next_bank;
         end
       end
       if (emit_accept) begin
@@ -492,6 +487,7 @@ module tone_input
       held_data <= check_data;
       held_index <= check_index;
       held_rb <= check_rb;
+      held_offset <= 4'(check_index - 10'(12 * check_rb));
       held_rb_end <= check_index == 10'(12 * check_rb + 11);
     end
   end
@@ -510,6 +506,35 @@ module tone_input
   always_ff @(posedge datapath_clk) begin
     if (held_fresh) begin
       held_last <= last_allocated;
+    end
+  end
+
+  // Rank of the tone among the allocated tones of its symbol, which places it
+  // in the grid and the estimate store. The allocated RBs below it are counted
+  // in groups of eight in the cycle after the decision and summed in the next.
+  logic            held_ranked;
+  logic [7:0][3:0] rank_groups;
+  logic [6:0]      held_rank_rb;
+  logic [63:0]     below_mask;
+
+  assign below_mask = copy_alloc[slot_copy] & ((64'd1 << held_rb) - 64'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_ranked <= 1'b0;
+    end else begin
+      held_ranked <= held_fresh;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (held_fresh) begin
+      for (int g = 0; g < 8; g++) begin
+        rank_groups[g] <= 4'($countones(below_mask[8 * g +: 8]));
+      end
+    end
+    if (held_ranked) begin
+      held_rank_rb <= sum_groups(rank_groups);
     end
   end
 
@@ -596,13 +621,13 @@ module tone_input
     end
   end
 
-  // Held tone waits for its last-tone test
+  // Held tone waits for its last-tone test and its rank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_known <= 1'b0;
     end else if (accept_now) begin
       held_known <= 1'b0;
-    end else if (held_fresh) begin
+    end else if (held_ranked) begin
       held_known <= 1'b1;
     end
   end
@@ -628,6 +653,7 @@ module tone_input
     if (emit_accept) begin
       accept_data <= held_data;
       accept_tone <= held_index;
+      accept_rank <= {held_rank_rb, 3'b000} + {1'b0, held_rank_rb, 2'b00} + 10'(held_offset);
       accept_symbol <= current_symbol;
       accept_slot <= slot_tag;
       accept_copy <= slot_copy;
@@ -643,12 +669,14 @@ module tone_input
       event_copy <= slot_copy;
       event_bank <= current_bank;
       event_dmrs <= 1'b1;
+      event_empty <= 1'b0;
     end else if (emit_close) begin
       event_slot <= close_slot;
       event_symbol <= close_symbol;
       event_copy <= close_copy;
       event_bank <= close_bank;
       event_dmrs <= dmrs_symbol(close_symbol);
+      event_empty <= 1'b0;
       event_count <= close_count;
       event_lost <= dmrs_symbol(close_symbol) & (close_count < 10'(confirm_tones[close_copy]));
     end else if (emit_end) begin
@@ -659,8 +687,9 @@ module tone_input
       event_slot <= slot_tag;
       event_symbol <= next_symbol;
       event_copy <= slot_copy;
-      event_bank <= emit_missing ? missing_bank : next_bank;
+      event_bank <= next_bank;
       event_dmrs <= next_dmrs;
+      event_empty <= emit_missing;
       event_count <= 10'd0;
       event_lost <= next_dmrs;
     end
@@ -683,16 +712,6 @@ module tone_input
         copy_first_rb[k] <= config_first_rb;
         copy_phase_gain[k] <= config_phase_gain;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      copy_busy <= 2'b00;
-      readout_cut <= 1'b0;
-    end else begin
-      copy_busy <= copy_take | (copy_busy & ~copy_release);
-      readout_cut <= |(copy_take & copy_busy);
     end
   end
 
@@ -726,6 +745,10 @@ module tone_input
     if (count_stage[1]) begin
       copy_tones[count_copy] <= 8'd3 * 8'(sum_groups(group_count));
     end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : gen_copy_points
+    assign copy_points[k] = copy_tones[k];
   end
 
   // A single RB has only 12 tones, so its DMRS symbols need all of them
