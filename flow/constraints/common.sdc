@@ -83,11 +83,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Each reset is timed from its own clock so that no input goes without a delay.
 set_input_delay {*}$core_side 0 [get_ports rst_n]
 set_input_delay {*}$apb_side 0 [get_ports presetn]
-# rst_n asserts at any time and is released through reset_sync, so one core period bounds its spread to the synchronizer and the ready gates.
+# rst_n asserts at any time and is released through reset_sync. One core period bounds its spread to the
+# synchronizer, and to weight_ready and report_valid, which it forces low through one gate each, so that
+# neither is 1 at the first clock edge of a reset.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-# rst_n also forces weight_ready and report_valid low through one gate each. That path only has to settle
-# while the reset is asserted, so it gets two periods, since one left 105 ps after the output budget.
-set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {weight_ready report_valid}]
 # presetn is released through its own reset_sync, so one APB period bounds its spread likewise.
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn]
 # Assertion is asynchronous and release is synchronized, so no hold relation holds at the reset ports.
