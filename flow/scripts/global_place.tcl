@@ -13,12 +13,73 @@ read_sdc flow/constraints/func.sdc
 
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Capture registers at the channel mouths
+# Turned over, each SRAM has its read data pins at the head of its channel, up to 84 um above the nearest
+# row, and global placement pulls the capture registers towards the rows at that height at the ends of the
+# die, far from their clock. So they are set out first in a block under the macro beside its channel's
+# mouth, held there while the rest is placed, and freed for legalization.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set block_width [expr {round(30.0 * $dbu)}]
+set halo [expr {round(2.0 * $dbu)}]
+set capture_insts {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set members {}
+  set pin_x ""
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_x [lindex [$iterm getAvgXY] 1]
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+        lappend members [$load getInst]
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    error "no capture register on the outputs of [$macro getName]"
+  }
+
+  # The block spans the macro's side of the mouth, about 60% full
+  set box [$macro getBBox]
+  set pitch [expr {$site_width * int(ceil(1.6 * [[[lindex $members 0] getMaster] getWidth] / double($site_width)))}]
+  set per_row [expr {$block_width / $pitch}]
+  if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+    set left [expr {$pin_x - $per_row * $pitch}]
+  } else {
+    set left $pin_x
+  }
+  set left [expr {[$core xMin] + $site_width * (($left - [$core xMin]) / $site_width)}]
+  set left [expr {max([$core xMin], min($left, [$core xMax] - $per_row * $pitch))}]
+  set top_row [expr {[$core yMin] + $row_height * (([$box yMin] - $halo - [$core yMin]) / $row_height - 1)}]
+  set index 0
+  foreach inst $members {
+    $inst setLocation [expr {$left + ($index % $per_row) * $pitch}] [expr {$top_row - ($index / $per_row) * $row_height}]
+    $inst setPlacementStatus FIRM
+    lappend capture_insts $inst
+    incr index
+  }
+  puts [format "capture registers of %s: %d below x %.2f to %.2f um, y down from %.2f um" [$macro getName] [llength $members] \
+    [expr {$left / $dbu}] [expr {($left + $per_row * $pitch) / $dbu}] [expr {$top_row / $dbu}]]
+}
+
 # CI places without the timing-driven mode, which takes about 22 of the 23 minutes at 8 threads; the
 # checks that CI makes on the placed design do not depend on it.
 if {$::env(PLACE_TIMING_DRIVEN)} {
   global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
 } else {
   global_placement -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+}
+foreach inst $capture_insts {
+  $inst setPlacementStatus PLACED
 }
 write_db $run/3_1_global_place.odb
 
