@@ -80,12 +80,14 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Asynchronous resets
-# Each reset is timed from its own clock so that no input goes without a delay.
-set_input_delay {*}$core_side 0 [get_ports rst_n]
+# Each reset is timed from its own clock so that no input goes without a delay. rst_n counts from the
+# clock's edge rather than from the mean arrival, because its bound below ignores clock latency: with a
+# reference pin the mean arrival would count at its start and nowhere at its end.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay {*}$apb_side 0 [get_ports presetn]
 # rst_n asserts at any time and is released through reset_sync. One core period bounds its spread to the
 # synchronizer, and to weight_ready and report_valid, which it forces low through one gate each, so that
-# neither is 1 at the first clock edge of a reset.
+# the receiver sees neither at 1 at the first edge of a reset.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # presetn is released through its own reset_sync, so one APB period bounds its spread likewise.
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn]

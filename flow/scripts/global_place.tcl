@@ -48,10 +48,10 @@ foreach macro [$block getInsts] {
     error "no capture register on the outputs of [$macro getName]"
   }
 
-  # The block spans the macro's side of the mouth, about 60% full
+  # The block lies under the macro from its pin edge, at most 30 um wide and about 60% full
   set box [$macro getBBox]
   set pitch [expr {$site_width * int(ceil(1.6 * [[[lindex $members 0] getMaster] getWidth] / double($site_width)))}]
-  set per_row [expr {$block_width / $pitch}]
+  set per_row [expr {min($block_width, [$box getDX]) / $pitch}]
   if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
     set left [expr {$pin_x - $per_row * $pitch}]
   } else {
