@@ -916,7 +916,7 @@ def malformed_case():
     # No input after symbol 6: the slot ends two symbol periods after its last tone
     end = slot(10, first(7))
     case.status(end + SLOT_TIMEOUT - 2_000, 0x054)
-    late_openings(case, end + SLOT_TIMEOUT + 2_000)
+    empty_symbol(case, end + SLOT_TIMEOUT + 2_000, 61, range(64))
     return case
 
 
@@ -1140,7 +1140,7 @@ def limits_case():
     case.configure(cycle + 200, extreme)
     cycle = case.load(end + 1_000, extreme_estimate_words() * len(large), 4 * large[0]) + 1_000
     end = case.play(back_to_back(extreme_estimate_tones(case.rng, extreme, 6), cycle), 6)
-    empty_symbol(case, end + 3_000, 61, range(64))
+    late_openings(case, end + 3_000)
     return case
 
 
