@@ -99,10 +99,10 @@ Closed at this commit:
 * The bit-exact reference model and stimulus generator (`model/`), with
   self-checks (`make check-model`).
 * The full RTL with `LANES = 2`, unit benches in `tests/unit/`, and the
-  self-checking testbench with eighteen runs. The twelve from `workload`
-  to `sequences` pass in the sign-off tool's bench, coverage and mutant
-  checks, and on run 17's final netlist (gatesim), and the other six fail
-  on this RTL (Open). The register enables were each proved equal to the unit they
+  self-checking testbench with twelve runs. Up to the buffer ownership
+  parts added at their ends (Open), all twelve pass in the sign-off tool's
+  bench, coverage and mutant checks, and on run 17's final netlist
+  (gatesim). The register enables were each proved equal to the unit they
   replaced with Yosys's equivalence commands, in scripts that are not kept.
 * Constraints by mode (`flow/constraints/`), ORFS synthesis with clock gates
   from register enables, and the project's own stages: floorplan, macro row,
@@ -238,25 +238,25 @@ Closed at this commit:
 
 Open (the own clock check has its row in `signoff/pending`):
 
-* Six bench runs fail on this RTL, because a grid slot, an estimate slot,
-  a configuration copy or a queue entry is taken while an older symbol
-  still needs it:
-  * `handover`, where a slot of RB 63 opens at the spacing after a full
-    slot at the peak rate, and its first symbols overwrite the last RB of
-    symbols 12 and 13, which the lanes have not yet read;
-  * `copies`, where a slot of RB 0 takes the configuration copy of a full
-    slot whose symbol 13 is still in the lanes, so that symbol and its
-    report follow RB 0;
-  * `empty` (64 RBs) and `empty_40` (40 RBs), where DMRS symbol 5 lacks its
-    highest point and symbol 6 has no tones, and symbol 7 overwrites symbol
-    4 before it is read;
-  * `discard`, where a new slot's discarded symbols clear the grid slot
+* Six bench runs fail on this RTL in parts added at their ends, because a
+  grid slot, an estimate slot, a configuration copy or a queue entry is
+  taken while an older symbol still needs it. Each part follows a core
+  reset, except in `workload`, which reuses its own full slot:
+  * `workload`, whose full slot is followed by a slot of RB 0 that takes
+    its configuration copy while its symbol 13 is still in the lanes, so
+    that symbol and its report follow RB 0;
+  * `slots`, with a full slot at the peak rate and then a slot of RB 63,
+    whose first symbols overwrite the last RB of symbols 12 and 13 before
+    the lanes read it;
+  * `malformed` (64 RBs) and `weights` (40 RBs), where DMRS symbol 5 lacks
+    its highest point and symbol 6 has no tones, and symbol 7 overwrites
+    symbol 4 before it is read;
+  * `report`, where a new slot's discarded symbols clear the grid slot
     from which the previous slot's symbol 13 still reads a late tone;
-  * `queue`, where a slot that opens in symbol 4, 7 or 10 while the
+  * `limits`, where a slot that opens in symbol 4, 7 or 10 while the
     previous slot's symbol 13 is open loses the symbols that the full queue
     drops, and after openings in 7 and 10 the previous symbol 13 reads its
     last word with the estimate slot that a skipped DMRS symbol has taken.
-
 * Clock-pin slew at TT at clock gates, which the own clock check misses;
   the sign-off command judges the register pins, which pass. Most of the
   gates over 60 ps sit on a one-load net of 60 to 90 um of minimum-width
