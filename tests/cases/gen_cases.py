@@ -649,7 +649,7 @@ def slots_case():
             case.commit(cycle + 200)
             assert case.register_config() == following
         cycle = case.play(back_to_back(tones, cycle), slot) + SLOT_GAP
-    grid_handover(case, cycle + 3_000)
+    case.finish(grid_handover(case, cycle + 3_000) + 500)
     return case
 
 
@@ -702,7 +702,7 @@ def weights_case():
     cycle = case.after(max(cycle, release + RESEND) + 500)
     end = case.play(back_to_back(case.slot_tones(cfg, 4), cycle), 4)
     end = idle_loads(case, end)
-    empty_symbol(case, end + 3_000, 67, range(12, 52))
+    case.finish(late_openings(case, end + 3_000))
     return case
 
 
@@ -806,7 +806,8 @@ def report_case():
     case.ready(cycle + 300, 1)
     end = case.play(back_to_back(case.slot_tones(cfg, 9), cycle), 9)
     case.dropped = 1
-    timeout_discard(case, end + 3_000)
+    end = empty_symbol(case, end + 3_000, 61, range(64))
+    case.finish(empty_symbol(case, end + 3_000, 67, range(12, 52)) + 3_000)
     return case
 
 
@@ -916,7 +917,7 @@ def malformed_case():
     # No input after symbol 6: the slot ends two symbol periods after its last tone
     end = slot(10, first(7))
     case.status(end + SLOT_TIMEOUT - 2_000, 0x054)
-    empty_symbol(case, end + SLOT_TIMEOUT + 2_000, 61, range(64))
+    case.finish(end + SLOT_TIMEOUT + 2_000)
     return case
 
 
@@ -1140,7 +1141,7 @@ def limits_case():
     case.configure(cycle + 200, extreme)
     cycle = case.load(end + 1_000, extreme_estimate_words() * len(large), 4 * large[0]) + 1_000
     end = case.play(back_to_back(extreme_estimate_tones(case.rng, extreme, 6), cycle), 6)
-    late_openings(case, end + 3_000)
+    case.finish(timeout_discard(case, end + 3_000) + 3_000)
     return case
 
 
@@ -1504,7 +1505,7 @@ def set_up(case, release, cfg, rbs=None):
 
 
 def grid_handover(case, cycle):
-    """A full slot at the peak rate, and a slot of RB 63 alone at the spacing after it."""
+    """A full slot at the peak rate and a slot of RB 63 alone at the spacing. Returns the last cycle."""
     release = segment(case, cycle, 53)
     full = config(case.rng, range(64), modulation=3, snr_db=30.0, weights=case.weights)
     last = config(case.rng, [63], modulation=1, snr_db=26.0, weights=case.weights)
@@ -1518,11 +1519,11 @@ def grid_handover(case, cycle):
 
     # Slot 5's update of RB 63 comes while slot 4's readout is still short of that RB
     case.dropped = None
-    case.finish(end + 500)
+    return end
 
 
 def empty_symbol(case, cycle, seed, rbs):
-    """DMRS symbol 5 without its highest point and symbol 6 without tones, up to symbol 7."""
+    """DMRS symbol 5 without its highest point and symbol 6 without tones. Returns the last cycle."""
     release = segment(case, cycle, seed)
     cfg = config(case.rng, rbs, modulation=3, snr_db=30.0, weights=case.weights)
     cycle = set_up(case, release, cfg, rbs)
@@ -1536,12 +1537,11 @@ def empty_symbol(case, cycle, seed, rbs):
     timed = []
     for symbol in (0, 1, 2, 3, 4, 5, 7):
         timed += back_to_back(symbols[symbol], cycle + symbol * period)
-    end = case.play(timed, 1)
-    case.finish(end + 3_000)
+    return case.play(timed, 1)
 
 
 def timeout_discard(case, cycle):
-    """Late tones of symbol 13 around its time-out, and a new slot of the same tag right after it."""
+    """Late tones of symbol 13 around its time-out and a new slot of the same tag. Returns the last cycle."""
     rbs = [18, 50]
     release = segment(case, cycle, 71)
     cfg = config(case.rng, rbs, modulation=1, snr_db=26.0, weights=case.weights)
@@ -1562,11 +1562,11 @@ def timeout_discard(case, cycle):
         timed.append((timeout + after, *symbols[3][0]))
         end = case.play(timed, tag)
         cycle = end + 3_000
-    case.finish(end + 3_000)
+    return end
 
 
 def late_openings(case, cycle):
-    """Slots that open in symbols 7, 4 and 10 while the slot before holds its symbol 13 open."""
+    """Slots opening in symbols 7, 4 and 10 while symbol 13 before them is open. Returns a free cycle."""
     openings = ((7, [33, 34]), (4, [9]), (10, [20, 40, 41, 60]))
     release = segment(case, cycle, 73)
     configs = [config(case.rng, rbs, modulation=k, snr_db=24.0 + 2 * k, weights=case.weights)
@@ -1588,7 +1588,8 @@ def late_openings(case, cycle):
         end = case.play(back_to_back(later, started + (opening + 1) * SYMBOL_SPACING), 17)
         case.status(end + 3_000, 0x050)
         cycle = end + 10_000
-    case.finish(cycle)
+    return cycle
+
 
 BUILDERS = [
     ("workload", lambda: workload_case()),

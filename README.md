@@ -238,8 +238,8 @@ Closed at this commit:
 
 Open (the own clock check has its row in `signoff/pending`):
 
-* Six bench runs fail on this RTL in parts added at their ends, because a
-  grid slot, an estimate slot, a configuration copy or a queue entry is
+* Five bench runs fail on this RTL in parts added at their ends, because
+  a grid slot, an estimate slot, a configuration copy or a queue entry is
   taken while an older symbol still needs it. Each part follows a core
   reset, except in `workload`, which reuses its own full slot:
   * `workload`, whose full slot is followed by a slot of RB 0 that takes
@@ -248,12 +248,12 @@ Open (the own clock check has its row in `signoff/pending`):
   * `slots`, with a full slot at the peak rate and then a slot of RB 63,
     whose first symbols overwrite the last RB of symbols 12 and 13 before
     the lanes read it;
-  * `malformed` (64 RBs) and `weights` (40 RBs), where DMRS symbol 5 lacks
-    its highest point and symbol 6 has no tones, and symbol 7 overwrites
-    symbol 4 before it is read;
-  * `report`, where a new slot's discarded symbols clear the grid slot
+  * `report`, at 64 and at 40 RBs, where DMRS symbol 5 lacks its highest
+    point and symbol 6 has no tones, and symbol 7 overwrites symbol 4
+    before it is read;
+  * `limits`, where a new slot's discarded symbols clear the grid slot
     from which the previous slot's symbol 13 still reads a late tone;
-  * `limits`, where a slot that opens in symbol 4, 7 or 10 while the
+  * `weights`, where a slot that opens in symbol 4, 7 or 10 while the
     previous slot's symbol 13 is open loses the symbols that the full queue
     drops, and after openings in 7 and 10 the previous symbol 13 reads its
     last word with the estimate slot that a skipped DMRS symbol has taken.
