@@ -806,8 +806,7 @@ def report_case():
     case.ready(cycle + 300, 1)
     end = case.play(back_to_back(case.slot_tones(cfg, 9), cycle), 9)
     case.dropped = 1
-    end = empty_symbol(case, end + 3_000, 61, range(64))
-    case.finish(empty_symbol(case, end + 3_000, 67, range(12, 52)) + 3_000)
+    case.finish(empty_symbol(case, end + 3_000, 61, range(64)) + 3_000)
     return case
 
 
@@ -917,7 +916,7 @@ def malformed_case():
     # No input after symbol 6: the slot ends two symbol periods after its last tone
     end = slot(10, first(7))
     case.status(end + SLOT_TIMEOUT - 2_000, 0x054)
-    case.finish(end + SLOT_TIMEOUT + 2_000)
+    case.finish(empty_symbol(case, end + SLOT_TIMEOUT + 2_000, 67, range(12, 52)) + 3_000)
     return case
 
 

@@ -238,7 +238,7 @@ Closed at this commit:
 
 Open (the own clock check has its row in `signoff/pending`):
 
-* Five bench runs fail on this RTL in parts added at their ends, because
+* Six bench runs fail on this RTL in parts added at their ends, because
   a grid slot, an estimate slot, a configuration copy or a queue entry is
   taken while an older symbol still needs it. Each part follows a core
   reset, except in `workload`, which reuses its own full slot:
@@ -248,9 +248,9 @@ Open (the own clock check has its row in `signoff/pending`):
   * `slots`, with a full slot at the peak rate and then a slot of RB 63,
     whose first symbols overwrite the last RB of symbols 12 and 13 before
     the lanes read it;
-  * `report`, at 64 and at 40 RBs, where DMRS symbol 5 lacks its highest
-    point and symbol 6 has no tones, and symbol 7 overwrites symbol 4
-    before it is read;
+  * `report` (64 RBs) and `malformed` (40 RBs), where DMRS symbol 5 lacks
+    its highest point and symbol 6 has no tones, and symbol 7 overwrites
+    symbol 4 before it is read;
   * `limits`, where a new slot's discarded symbols clear the grid slot
     from which the previous slot's symbol 13 still reads a late tone;
   * `weights`, where a slot that opens in symbol 4, 7 or 10 while the
