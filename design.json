@@ -35,7 +35,7 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": {"top": "evm_analyzer_tb", "files": ["tb/evm_analyzer_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 30, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=spread", "+test=power", "+test=slots", "+test=weights", "+test=report", "+test=malformed", "+test=resets", "+test=limits", "+test=apb", "+test=counters", "+test=sequences", "+test=early", "+test=hold"]},
+  "bench": {"top": "evm_analyzer_tb", "files": ["tb/evm_analyzer_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 30, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=spread", "+test=power", "+test=slots", "+test=weights", "+test=report", "+test=malformed", "+test=resets", "+test=limits", "+test=apb", "+test=counters", "+test=sequences"]},
   "spec": "doc/plan.rst",
   "model": "model/evm_model.py",
   "macros": ["fakeram7_256x256", "fakeram_256x128", "fakeram7_64x256"],

@@ -449,7 +449,8 @@ class Case:
         # number passed. Across slots we take the larger allocation of the two, and from
         # spaced_from on a slot that opens at symbol s counts s + 1 spacings, since its skipped
         # symbols keep their times too. Tones that come too early, out of order or out of range on
-        # purpose start no symbol and are left out.
+        # purpose start no symbol and are left out. A core reset leaves no symbol before the next.
+        resets = sorted(cycle for cycle, _, _, kind, _ in self.actions if kind == "core_reset")
         tag = number = start = tones = None
         previous = None
         for cycle, slot, symbol in sorted(self.sent):
@@ -457,6 +458,8 @@ class Case:
                 break
             if cycle in ignored:
                 continue
+            if start is not None and any(start < reset <= cycle for reset in resets):
+                tag = number = start = tones = None
             early = previous is not None and cycle - previous < TONE_SPACING
             previous = cycle
             if early or slot >= SLOT_TAGS or symbol >= SYMBOLS:
@@ -1033,7 +1036,7 @@ def resets_case():
     cycle = case.after(max(case.reload(cycle, rbs), committed) + 200)
     end = case.play(back_to_back(case.slot_tones(both, 9), cycle), 9)
     end = first_slots(case, end)
-    case.finish(end + 3_000)
+    case.finish(resets_before_eq(case, end + 3_000) + 3_000)
     return case
 
 
@@ -1303,7 +1306,7 @@ def apb_case():
         probes += 1
         cycle = max(case.apb_free + 100, probe + SYMBOL_SPACING)
     release = case.reset(cycle, CORE, 45_000)
-    case.finish(release + RESEND)
+    case.finish(early_copies(case, release + RESEND))
     return case
 
 
@@ -1490,11 +1493,15 @@ def copy_slot(case, cfg, tag, cycle, first, copies, later=()):
     return start
 
 
-def early_case():
-    case = Case("early", seed=53)
-    case.weights = make_weights(np.random.default_rng(153))
+def early_copies(case, cycle):
+    """Copies around tones of slots that open at symbols 10 and 11. Returns the last cycle."""
+    release = segment(case, cycle, 79)
     cfg = config(case.rng, COPY_RBS, modulation=2, snr_db=28.0, weights=case.weights)
-    cycle = case.start(cfg, COPY_RBS)
+    cycle = set_up(case, release, cfg, COPY_RBS)
+
+    # Forty such slots at the spacing that their skipped symbols would keep would take a million
+    # cycles, so they follow each other at one spacing, a breach that the block tolerates.
+    case.spaced_from = None
 
     # Slots from DMRS symbol 11. The tone at position p and the one after it come again under slot
     # tag 19, d1 and d2 cycles after them, in a Latin square over p = 21..25, d1 = 8..12 and d2 = 6..10.
@@ -1515,8 +1522,7 @@ def early_case():
         copies = [(position, delay, tag if other is None else other) for position, delay, other in copies]
         start = copy_slot(case, cfg, tag, cycle, first, copies, later=range(first + 1, 13))
         cycle = case.after(start + SLOT_GAP)
-    case.finish(cycle)
-    return case
+    return cycle
 
 
 # Core resets that fall in the cycle before an eq_valid at the peak rate
@@ -1551,12 +1557,12 @@ def peak_until(case, cfg, slot, start, until):
         case.tone(cycle, slot, symbol, index, data, model=cycle < until)
 
 
-def hold_case():
-    case = Case("hold", seed=59)
-    case.weights = make_weights(np.random.default_rng(159))
+def resets_before_eq(case, cycle):
+    """Core resets in the cycle before an eq_valid, at 64 and at four RBs. Returns the last cycle."""
+    release = segment(case, cycle, 83)
     wide = config(case.rng, range(64), modulation=3, snr_db=30.0, weights=case.weights)
     narrow = config(case.rng, [20, 21, 22, 40], modulation=1, snr_db=26.0, weights=case.weights)
-    cycle = case.start(wide)
+    cycle = set_up(case, release, wide)
 
     # All 64 RBs: the reset comes while symbol 0 leaves at the pace of DMRS symbol 2
     period = symbol_period(wide)
@@ -1575,9 +1581,7 @@ def hold_case():
 
     # A whole slot after the reset
     cycle = case.after(max(case.reload(release + 100, [20, 21, 22, 40]), release + RESEND) + 200, period)
-    end = case.play(back_to_back(case.slot_tones(narrow, 3), cycle, period=period), 3)
-    case.finish(end + 3_000)
-    return case
+    return case.play(back_to_back(case.slot_tones(narrow, 3), cycle, period=period), 3)
 
 
 def reset_x_case():
@@ -1741,8 +1745,6 @@ BUILDERS = [
     ("apb", apb_case),
     ("counters", counters_case),
     ("sequences", sequences_case),
-    ("early", early_case),
-    ("hold", hold_case),
     ("reset_x", reset_x_case),
 ]
 
