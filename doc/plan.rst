@@ -349,7 +349,8 @@ and then one trailer beat with ``report_last``. An allocated RB that was
 never updated reports zero. The beat formats are in ``doc/interface.rst``.
 
 The readout takes the slot's allocation, updated RBs and tag when the slot's
-last symbol has left the lanes, so it holds no configuration copy. The next
+last symbol has left the lanes, so it holds no configuration copy and a
+report is never cut for one. The next
 slot's updates write over the words of the accumulator store. If one comes
 for an RB whose entries are still unsent, the readout finishes the entry it
 is sending, drops the rest, sets the sticky ``report_dropped`` bit and ends
