@@ -122,19 +122,21 @@ load. A full table is one header and 768 data beats.
 
 ``weight_ready`` is 1 only between slots. The window opens at reset, and once
 a slot has ended and 25 cycles have passed since its last tone was accepted,
-where a tone is accepted five or more cycles after it is on the port. It shuts
-in the cycle after the tone that opens the next slot arrives, whether or not
-that tone is allocated. Any other tone on the port also shuts it from the next
-cycle while the tone is checked, for up to three cycles, even one that is then
-dropped by check 1 or 2 of the plan's tone acceptance or ignored after a core
-reset. Within the window ``weight_ready`` also follows ``weight_valid``, two
-or three cycles late as it rises and two cycles late as it falls. The first
-beat of a load therefore waits up to three cycles, and ``weight_ready`` stays
-1 in the two cycles after ``weight_valid`` falls although nothing is offered
-then. A source must raise ``weight_valid`` without waiting for
-``weight_ready``. A slot uses the weights as stored when its first tone is
-accepted. A load may span several such windows, in which case the words
-written in each window take effect from the next slot.
+so 31 cycles after that tone is on the port at the earliest. A tone is
+accepted six cycles after it is on the port, or later while the tone input
+still sends the events of a slot that opened late. It shuts in the cycle after
+the tone that opens the next slot arrives, whether or not that tone is
+allocated. Any other tone on the port also shuts it from the next cycle while
+the tone is checked, for up to three cycles, even one that is then dropped by
+check 1 or 2 of the plan's tone acceptance or ignored after a core reset.
+Within the window ``weight_ready`` also follows ``weight_valid``, two or three
+cycles late as it rises and two cycles late as it falls. The first beat of a
+load therefore waits up to three cycles, and ``weight_ready`` stays 1 in the
+two cycles after ``weight_valid`` falls although nothing is offered then. A
+source must raise ``weight_valid`` without waiting for ``weight_ready``. A
+slot uses the weights as stored when its first tone is accepted. A load may
+span several such windows, in which case the words written in each window take
+effect from the next slot.
 
 Rules at the edges of a load:
 
