@@ -14,6 +14,7 @@ module accumulator_store_tb;
   logic         read_grant;
   logic         read_data_valid;
   logic [255:0] read_data;
+  logic         unit_busy;
 
   accumulator_store u_accumulator_store (
     .scan_en(1'b0),

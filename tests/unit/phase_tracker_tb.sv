@@ -17,6 +17,7 @@ module phase_tracker_tb;
   logic signed [15:0] cos1;
   logic signed [15:0] sin1;
   logic               phase_updated;
+  logic               unit_busy;
 
   phase_tracker u_phase_tracker (.*);
 
