@@ -33,6 +33,7 @@ module output_stage_tb;
   logic [6:0]             latency_min;
   logic [6:0]             latency_max;
   logic                   latency_seen;
+  logic                   busy;
 
   output_stage #(.LANES(LANES)) u_output_stage (.*);
 
