@@ -26,6 +26,7 @@ module apb_registers_tb;
   logic        config_n_scid;
   logic [8:0]  config_first_rb;
   logic [15:0] config_phase_gain;
+  logic        config_allocated;
   logic        status_accepted = 1'b0;
   logic        status_drop_unallocated = 1'b0;
   logic        status_drop_order = 1'b0;
@@ -55,6 +56,7 @@ module apb_registers_tb;
 
   apb_registers u_apb_registers (
     .presetn_raw(presetn),
+    .status_clk (clk),
     .*
   );
 
