@@ -28,18 +28,20 @@ module measurement_tb;
   logic [255:0]       read_data;
   logic               slot_done;
   logic [4:0]         slot_done_slot;
-  logic               slot_done_copy;
   logic [63:0]        slot_done_alloc;
-  logic               readout_cut;
-  logic [1:0]         copy_release;
   logic               report_valid;
   logic               report_ready;
   logic [63:0]        report_data;
   logic               report_last;
   logic               report_dropped;
+  logic               busy;
+  logic               readout_busy;
+  logic               phase_sums_next;
+  logic               readout_status_next;
 
   measurement u_measurement (
-    .rst_n_raw(rst_n),
+    .readout_clk(clk),
+    .rst_n_raw  (rst_n),
     .*
   );
 
@@ -68,7 +70,6 @@ module measurement_tb;
   int     beats_seen = 0;
   int     dropped_seen = 0;
   int     entry_beats = 0;
-  int     releases = 0;
   logic   stall = 1'b0;
 
   // Report monitor
@@ -85,9 +86,6 @@ module measurement_tb;
       held_valid = report_valid & ~report_ready;
       held_data = report_data;
       held_last = report_last;
-      if (copy_release != 2'b00) begin
-        releases++;
-      end
       if (report_dropped) begin
         dropped_seen++;
       end
@@ -149,7 +147,6 @@ module measurement_tb;
   int    last_rb;
   int    last_symbol;
   logic [39:0] expected_sums [4];
-  logic  copy = 1'b0;
   int    slots = 0;
   int    symbols = 0;
   int    timeout;
@@ -167,7 +164,6 @@ module measurement_tb;
     rst_n = 1'b0;
     eq_valid = 1'b0;
     slot_done = 1'b0;
-    readout_cut = 1'b0;
     modulation = 2'd0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -215,11 +211,9 @@ module measurement_tb;
         end
         slot_done = 1'b1;
         slot_done_slot = 5'(tag);
-        slot_done_copy = copy;
         slot_done_alloc = alloc;
         @(negedge clk);
         slot_done = 1'b0;
-        copy = ~copy;
 
         // The next slot's first update comes long after the readout starts
         if (stall_left == 0) begin
@@ -247,10 +241,6 @@ module measurement_tb;
     if (expected_reports.size() != 0) begin
       errors++;
       $display("FAIL %0d reports not sent", expected_reports.size());
-    end
-    if (releases != slots) begin
-      errors++;
-      $display("FAIL %0d copy releases for %0d slots", releases, slots);
     end
     if (dropped_seen != 3) begin
       errors++;
