@@ -18,21 +18,27 @@ module weight_store_tb;
   logic [7:0]   weight_read_address = '0;
   logic [191:0] weight_read_data;
   logic         status_weight_error;
+  logic         busy;
+  logic         status_next;
 
-  weight_store u_weight_store (.*, .scan_en(1'b0));
+  weight_store u_weight_store (.*, .port_clk(clk), .scan_en(1'b0));
 
   int errors = 0;
   int error_count = 0;
   logic window_before = 1'b0;
+  logic offered = 1'b0;
 
-  // Count errors since reset and check weight_ready against the window of the cycle before
+  // Count errors since reset and check weight_ready against the window of the
+  // cycle before and the beat offered two cycles before. The clock is ungated
+  // here, so ready follows weight_valid by exactly two cycles.
   always @(posedge clk) begin
     if (!rst_n) begin
       error_count = 0;
     end else if (status_weight_error) begin
       error_count++;
     end
-    window_before <= rst_n & ~slot_active & slot_combined & ~tone_valid;
+    window_before <= rst_n & ~slot_active & slot_combined & ~tone_valid & offered;
+    offered <= rst_n & weight_valid;
   end
 
   always @(negedge clk) begin

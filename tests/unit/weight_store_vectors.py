@@ -50,8 +50,9 @@ def main(path):
             for _ in range(rng.randint(0, 5)):
                 beat(rng.getrandbits(64), False, False)
         else:
+            # No tones follow, so the release cycle changes nothing here
             lines.append("R")
-            analyzer.core_reset()
+            analyzer.core_reset(0)
             beat(rng.getrandbits(64), False, False)
             load(address, 3 * rng.randint(1, 4))
     load(250, 30)
