@@ -17,6 +17,7 @@ module combiner_tb;
   logic         accept_copy = 1'b0;
   logic         accept_dmrs = 1'b0;
   logic         accept_bank = 1'b0;
+  logic [9:0]   accept_rank = '0;
   logic         weight_read_valid;
   logic [7:0]   weight_read_address;
   logic [191:0] weight_read_data;
@@ -28,8 +29,12 @@ module combiner_tb;
   logic         beam_copy;
   logic         beam_dmrs;
   logic         beam_bank;
+  logic [9:0]   beam_rank;
+  logic         busy;
+  logic         weight_reading;
+  logic         beam_next;
 
-  combiner u_combiner (.*, .scan_en(1'b0));
+  combiner u_combiner (.*);
 
   logic [191:0] words [256];
   logic [191:0] capture;
@@ -52,6 +57,7 @@ module combiner_tb;
   typedef struct {
     int           due;
     logic [9:0]   tone;
+    logic [9:0]   rank;
     logic [3:0]   symbol;
     logic [4:0]   slot;
     logic [2:0]   flags;
@@ -76,8 +82,8 @@ module combiner_tb;
           $display("FAIL: tone %0d beams %h, expected %h", head.tone, beam_data, head.beams);
           errors++;
         end
-        if (beam_tone !== head.tone || beam_symbol !== head.symbol || beam_slot !== head.slot
-            || {beam_copy, beam_dmrs, beam_bank} !== head.flags) begin
+        if (beam_tone !== head.tone || beam_rank !== head.rank || beam_symbol !== head.symbol
+            || beam_slot !== head.slot || {beam_copy, beam_dmrs, beam_bank} !== head.flags) begin
           $display("FAIL: tone %0d tags differ", head.tone);
           errors++;
         end
@@ -136,11 +142,13 @@ module combiner_tb;
       accept_valid = 1'b1;
       accept_tone = tone;
       accept_data = data;
+      accept_rank = 10'($urandom_range(767));
       accept_symbol = 4'($urandom_range(13));
       accept_slot = 5'($urandom_range(19));
       {accept_copy, accept_dmrs, accept_bank} = 3'($urandom);
       item.due = cycle + LATENCY;
       item.tone = tone;
+      item.rank = accept_rank;
       item.symbol = accept_symbol;
       item.slot = accept_slot;
       item.flags = {accept_copy, accept_dmrs, accept_bank};
