@@ -20,6 +20,7 @@ module tone_input_tb;
   logic         accept_valid;
   logic [191:0] accept_data;
   logic [9:0]   accept_tone;
+  logic [9:0]   accept_rank;
   logic [3:0]   accept_symbol;
   logic [4:0]   accept_slot;
   logic         accept_copy;
@@ -34,6 +35,7 @@ module tone_input_tb;
   logic         event_copy;
   logic         event_bank;
   logic         event_dmrs;
+  logic         event_empty;
   logic [9:0]   event_count;
   logic         event_lost;
   logic         event_cut;
@@ -44,9 +46,7 @@ module tone_input_tb;
   logic [1:0]       copy_n_scid;
   logic [1:0][8:0]  copy_first_rb;
   logic [1:0][15:0] copy_phase_gain;
-  logic [1:0]       copy_busy;
-  logic [1:0]       copy_release = '0;
-  logic             readout_cut;
+  logic [1:0][7:0]  copy_points;
   logic             slot_active;
   logic             slot_combined;
   logic             status_accepted;
@@ -55,8 +55,13 @@ module tone_input_tb;
   logic             status_tones_missing;
   logic [9:0]       status_missing_amount;
   logic             status_slots_cut;
+  logic             datapath_busy;
+  logic             accept_next;
+  logic             point_next;
+  logic             event_next;
+  logic             status_next;
 
-  tone_input u_tone_input (.*);
+  tone_input u_tone_input (.*, .datapath_clk(clk));
 
   typedef struct {
     int           cycle;
@@ -75,6 +80,8 @@ module tone_input_tb;
     int           index;
     int           copy;
     int           bank;
+    int           rank;
+    int           points;
     logic [191:0] data;
   } accept_t;
 
@@ -86,6 +93,7 @@ module tone_input_tb;
     int    bank;
     int    count;
     int    flag;
+    int    empty;
   } event_t;
 
   stimulus_t stimuli [$];
@@ -130,13 +138,19 @@ module tone_input_tb;
           fail($sformatf("event %s without a model event", kind));
         end else begin
           head = events.pop_front();
+
+          // The bank of a symbol without tones means nothing
           if (kind != head.kind || int'(event_slot) != head.slot || int'(event_copy) != head.copy
-              || (kind != "E" && (int'(event_symbol) != head.symbol || int'(event_bank) != head.bank))
+              || (kind != "E" && (int'(event_symbol) != head.symbol || int'(event_empty) != head.empty
+                                  || event_dmrs !== (head.symbol inside {2, 5, 8, 11})
+                                  || (head.empty == 0 && int'(event_bank) != head.bank)))
               || (kind == "C" && (int'(event_count) != head.count || int'(event_lost) != head.flag))
               || (kind == "E" && int'(event_cut) != head.flag)) begin
-            fail($sformatf("event %s slot %0d symbol %0d copy %0d bank %0d count %0d lost %0d cut %0d, expected %s %0d %0d %0d %0d %0d %0d",
-                           kind, event_slot, event_symbol, event_copy, event_bank, event_count, event_lost, event_cut,
-                           head.kind, head.slot, head.symbol, head.copy, head.bank, head.count, head.flag));
+            fail($sformatf({"event %s slot %0d symbol %0d copy %0d bank %0d empty %0d count %0d lost %0d cut %0d,",
+                            " expected %s %0d %0d %0d %0d %0d %0d %0d"},
+                           kind, event_slot, event_symbol, event_copy, event_bank, event_empty, event_count,
+                           event_lost, event_cut, head.kind, head.slot, head.symbol, head.copy, head.bank,
+                           head.empty, head.count, head.flag));
           end
           if (kind == "S") begin
             started_slot = int'(event_slot);
@@ -167,6 +181,13 @@ module tone_input_tb;
           end
           if (accept_dmrs !== (head.symbol inside {2, 5, 8, 11})) begin
             fail("accept_dmrs wrong");
+          end
+          if (int'(accept_rank) != head.rank) begin
+            fail($sformatf("tone %0d rank %0d, expected %0d", accept_tone, accept_rank, head.rank));
+          end
+          if (int'(copy_points[accept_copy]) != head.points) begin
+            fail($sformatf("copy %0d has %0d points, expected %0d", accept_copy, copy_points[accept_copy],
+                           head.points));
           end
           accepted_seen++;
         end
@@ -218,12 +239,12 @@ module tone_input_tb;
       end else if (kind == "D") begin
         void'($fscanf(file, "%d", end_cycle));
       end else if (kind == "A") begin
-        void'($fscanf(file, "%d %d %d %d %d %h", accepted.slot, accepted.symbol, accepted.index,
-                      accepted.copy, accepted.bank, accepted.data));
+        void'($fscanf(file, "%d %d %d %d %d %d %d %h", accepted.slot, accepted.symbol, accepted.index,
+                      accepted.copy, accepted.bank, accepted.rank, accepted.points, accepted.data));
         accepts.push_back(accepted);
       end else if (kind == "V") begin
-        void'($fscanf(file, "%s %d %d %d %d %d %d", event_item.kind, event_item.slot, event_item.symbol,
-                      event_item.copy, event_item.bank, event_item.count, event_item.flag));
+        void'($fscanf(file, "%s %d %d %d %d %d %d %d", event_item.kind, event_item.slot, event_item.symbol,
+                      event_item.copy, event_item.bank, event_item.count, event_item.flag, event_item.empty));
         events.push_back(event_item);
       end else if (kind == "S") begin
         void'($fscanf(file, "%d %d %d %d %d", final_counts[0], final_counts[1], final_counts[2],

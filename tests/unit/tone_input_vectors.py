@@ -33,33 +33,38 @@ class Recorder(model.Analyzer):
             return
         symbol.started = True
         symbol.confirmed = False
-        if symbol.number in model.DMRS_SYMBOLS:
+        symbol.empty = not symbol.beams
+
+        # A symbol without tones takes no slot, so its bank means nothing
+        if symbol.empty:
+            symbol.bank = 0
+        elif symbol.number in model.DMRS_SYMBOLS:
             self.estimate_last ^= 1
             symbol.bank = self.estimate_last
         else:
             self.grid_last ^= 1
             symbol.bank = self.grid_last
-        self.events.append(("S", slot.tag, symbol.number, slot.copy, symbol.bank, 0, 0))
+        self.events.append(("S", slot.tag, symbol.number, slot.copy, symbol.bank, 0, 0, int(symbol.empty)))
 
     def _confirm(self, slot, symbol):
         needed = min(model.LOST_DMRS_TONES, len(slot.tones))
         if symbol.number in model.DMRS_SYMBOLS and not symbol.confirmed and len(symbol.beams) >= needed:
             symbol.confirmed = True
-            self.events.append(("F", slot.tag, symbol.number, slot.copy, symbol.bank, 0, 0))
+            self.events.append(("F", slot.tag, symbol.number, slot.copy, symbol.bank, 0, 0, 0))
 
     def _close(self, slot, symbol):
         self._start(slot, symbol)
         self._confirm(slot, symbol)
         super()._close(slot, symbol)
         self.events.append(("C", slot.tag, symbol.number, slot.copy, symbol.bank,
-                            len(symbol.beams), int(symbol.lost)))
+                            len(symbol.beams), int(symbol.lost), int(symbol.empty)))
 
     def _end_slot(self, cut):
         slot = self.slot
         if slot.open_symbol is not None:
             self._close(slot, slot.open_symbol)
         super()._end_slot(cut)
-        self.events.append(("E", slot.tag, 0, slot.copy, 0, 0, int(cut)))
+        self.events.append(("E", slot.tag, 0, slot.copy, 0, 0, int(cut), 0))
 
     def tone(self, cycle, slot, symbol, index, data192):
         accepted = self.status["tones_accepted"]
@@ -70,7 +75,10 @@ class Recorder(model.Analyzer):
                 current = self._last_slot
             target = current.symbols[symbol]
             self._start(current, target)
-            self.accepted.append((slot, symbol, index, current.copy, target.bank, data192))
+            alloc = current.config.alloc
+            rank = 12 * bin(alloc & ((1 << (index // 12)) - 1)).count("1") + index % 12
+            points = 3 * bin(alloc).count("1")
+            self.accepted.append((slot, symbol, index, current.copy, target.bank, rank, points, data192))
             self._confirm(current, target)
 
     def _open_slot(self, tag, cycle):
@@ -111,16 +119,19 @@ def main(path):
                                        status["drop_order"], status["tones_missing"],
                                        status["slots_cut"])
 
+    # The bench holds rst_n low for six cycles. The model counts from the
+    # port's release, two cycles ahead of the synchronized rst_n here, and its
+    # two cycles at the bound (60 and 61 after rst_n rises) get no tones.
     def reset():
         nonlocal cycle
         recorder.advance(cycle)
         lines.append("R {} {}".format(cycle, counts()))
-        recorder.core_reset()
         cycle += 6
-        # Tones in the four cycles after reset are ignored
-        for k in range(4):
-            lines.append("T {} 0 0 {} {}".format(cycle + k, k, hexed(0, 192)))
-        cycle += 10
+        recorder.core_reset(cycle - 2)
+        for offset in (0, 1, 2, 3, 31, 59):
+            recorder.tone(cycle + offset, 0, 0, offset, 0)
+            lines.append("T {} 0 0 {} {}".format(cycle + offset, offset, hexed(0, 192)))
+        cycle += 62
 
     # A clean slot with two RBs, every symbol
     alloc = (1 << 3) | (1 << 40)
@@ -184,6 +195,9 @@ def main(path):
     symbol_tones(5, 2, 1 << 1, keep=0.5)
     reset()
 
+    # First tone past the ignored span, on the RB of the set sent again
+    tone(0, 0, 12)
+
     # After reset: slots at random with random breaches
     for slot in range(6, 14):
         alloc = rng.getrandbits(64) & rng.getrandbits(64) & rng.getrandbits(64)
@@ -225,9 +239,9 @@ def main(path):
     lines.append("D {}".format(cycle))
 
     for item in recorder.accepted:
-        lines.append("A {} {} {} {} {} {}".format(*item[:5], hexed(item[5], 192)))
-    for kind, slot, symbol, copy, bank, count, flag in recorder.events:
-        lines.append("V {} {} {} {} {} {} {}".format(kind, slot, symbol, copy, bank, count, flag))
+        lines.append("A {} {} {} {} {} {} {} {}".format(*item[:7], hexed(item[7], 192)))
+    for item in recorder.events:
+        lines.append("V {} {} {} {} {} {} {} {}".format(*item))
     lines.append("S {}".format(counts()))
     Path(path).write_text("\n".join(lines) + "\n")
 
