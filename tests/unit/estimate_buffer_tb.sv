@@ -1,4 +1,4 @@
-// Unit bench of the estimate buffer: point writes, valid bits and read timing
+// Unit bench of the estimate buffer: point writes, clears, valid bits and read timing
 module estimate_buffer_tb;
 
   logic clk = 1'b0;
@@ -6,27 +6,46 @@ module estimate_buffer_tb;
 
   logic         rst_n = 1'b0;
   logic         event_start = 1'b0;
-  logic         event_close = 1'b0;
   logic         event_bank = 1'b0;
   logic         event_dmrs = 1'b0;
-  logic         event_lost = 1'b0;
+  logic         event_empty = 1'b0;
   logic         estimate_write_valid = 1'b0;
   logic         estimate_write_bank = 1'b0;
   logic [7:0]   estimate_write_point = '0;
   logic [255:0] estimate_write_data = '0;
   logic         estimate_write_busy;
+  logic         estimate_clear = 1'b0;
+  logic         estimate_clear_bank = 1'b0;
+  logic [7:0]   estimate_clear_low = '0;
+  logic [7:0]   estimate_clear_high = '0;
   logic         estimate_read_valid = 1'b0;
   logic [9:0]   estimate_read_word = '0;
+  logic         estimate_read_zero = 1'b0;
   logic [127:0] est_data;
+  logic         busy;
 
   estimate_buffer u_estimate_buffer (.*, .scan_en(1'b0));
 
-  // Reference words of both estimate slots, and the points known final
+  // Reference words of both estimate slots and the valid bit of each point.
+  // A START leaves both as they are.
   logic [127:0] content [768];
-  int final_points [2] = '{0, 0};
+  bit           point_valid [2][192];
+  int final_points [2] = '{192, 192};
   int errors = 0;
   int reads_checked = 0;
+  int zero_reads = 0;
   int cycle = 0;
+
+  initial begin
+    for (int w = 0; w < 768; w++) begin
+      content[w] = '0;
+    end
+    for (int e = 0; e < 2; e++) begin
+      for (int p = 0; p < 192; p++) begin
+        point_valid[e][p] = 1'b0;
+      end
+    end
+  end
 
   typedef struct {
     int           due;
@@ -39,7 +58,19 @@ module estimate_buffer_tb;
     cycle <= cycle + 1;
   end
 
-  // Reads of final points at random, as the lanes issue them
+  function automatic void issue_read(input int word, input logic zero);
+    read_t item;
+    item.word = word;
+    item.due = cycle + 4;
+    item.data = (zero || !point_valid[word / 384][(word % 384) / 2]) ? '0 : content[word];
+    estimate_read_valid = 1'b1;
+    estimate_read_word = 10'(word);
+    estimate_read_zero = zero;
+    reads.push_back(item);
+  endfunction
+
+  // Reads of final points at random, as the lanes issue them, some of them
+  // zeroed as for the symbols after a lost DMRS symbol
   logic random_reads = 1'b0;
   always @(negedge clk) begin
     if (random_reads) begin
@@ -47,13 +78,8 @@ module estimate_buffer_tb;
       estimate_read_valid = 1'b0;
       e = $urandom_range(1);
       if ($urandom_range(1) == 0 && final_points[e] != 0) begin
-        read_t item;
-        item.word = 384 * e + 2 * $urandom_range(final_points[e] - 1) + $urandom_range(1);
-        item.due = cycle + 4;
-        item.data = content[item.word];
-        estimate_read_valid = 1'b1;
-        estimate_read_word = 10'(item.word);
-        reads.push_back(item);
+        issue_read(384 * e + 2 * $urandom_range(final_points[e] - 1) + $urandom_range(1),
+                   $urandom_range(15) == 0);
       end
     end
   end
@@ -66,27 +92,64 @@ module estimate_buffer_tb;
         $display("FAIL: word %0d read %h, expected %h", item.word, est_data, item.data);
         errors++;
       end
+      if (item.data == '0) begin
+        zero_reads++;
+      end
       reads_checked++;
     end
   end
 
-  task automatic start(input logic bank);
+  task automatic start(input logic bank, input logic empty);
     event_start = 1'b1;
     event_bank = bank;
     event_dmrs = 1'b1;
-    for (int w = 0; w < 384; w++) begin
-      content[384 * bank + w] = '0;
-    end
-    final_points[bank] = 0;
+    event_empty = empty;
     @(negedge clk);
     event_start = 1'b0;
+    event_empty = 1'b0;
   endtask
 
-  // One DMRS symbol: points in increasing order, some that never form
-  task automatic symbol(input logic bank, input int density);
-    start(bank);
-    for (int m = 0; m < 192; m++) begin
+  task automatic clear(input logic bank, input int low, input int high);
+    estimate_clear = 1'b1;
+    estimate_clear_bank = bank;
+    estimate_clear_low = 8'(low);
+    estimate_clear_high = 8'(high);
+    for (int p = low; p < high; p++) begin
+      point_valid[bank][p] = 1'b0;
+    end
+    @(negedge clk);
+    estimate_clear = 1'b0;
+  endtask
+
+  task automatic read_all(input logic zero_bank, input logic zero);
+    random_reads = 1'b0;
+    @(negedge clk);
+    for (int w = 0; w < 768; w++) begin
+      issue_read(w, zero && (w / 384 == int'(zero_bank)));
+      @(negedge clk);
+    end
+    estimate_read_valid = 1'b0;
+    estimate_read_zero = 1'b0;
+    repeat (6) @(negedge clk);
+    random_reads = 1'b1;
+  endtask
+
+  // One DMRS symbol of the given points: points in increasing order, some that
+  // never form and are cleared as the symbol passes them or at its CLOSE
+  task automatic symbol(input logic bank, input int points, input int density);
+    int skipped;
+    start(bank, 1'b0);
+    final_points[bank] = 0;
+    skipped = 0;
+
+    // The points of the symbol before still read as they were
+    read_all(bank, 1'b0);
+    for (int m = 0; m < points; m++) begin
       if ($urandom_range(99) < density) begin
+        if (skipped < m) begin
+          clear(bank, skipped, m);
+          final_points[bank] = m;
+        end
         estimate_write_valid = 1'b1;
         estimate_write_bank = bank;
         estimate_write_point = 8'(m);
@@ -97,75 +160,65 @@ module estimate_buffer_tb;
         content[384 * bank + 2 * m + 1] = estimate_write_data[255:128];
         @(negedge clk);
         estimate_write_valid = 1'b0;
+
+        // A symbol without tones takes no slot, so the write goes on
+        if ($urandom_range(9) == 0) begin
+          start(bank, 1'b1);
+        end
         while (estimate_write_busy) begin
           @(negedge clk);
         end
+        point_valid[bank][m] = 1'b1;
         final_points[bank] = m + 1;
+        skipped = m + 1;
         repeat ($urandom_range(14, 30)) @(negedge clk);
-      end else begin
-        final_points[bank] = m + 1;
       end
     end
-    // A late write for the slot is dropped when the next symbol takes it
+    if (skipped < points) begin
+      clear(bank, skipped, points);
+    end
+    final_points[bank] = 192;
+
+    // A late write for the other slot, to a point that its last symbol
+    // cleared, is dropped when the next symbol takes that slot. The read
+    // holds back the second word until the take.
+    random_reads = 1'b0;
+    @(negedge clk);
+    estimate_read_valid = 1'b0;
+    clear(~bank, 7, 8);
     estimate_write_valid = 1'b1;
     estimate_write_bank = ~bank;
     estimate_write_point = 8'd7;
     @(negedge clk);
     estimate_write_valid = 1'b0;
-    random_reads = 1'b0;
     estimate_read_valid = 1'b1;
-    estimate_read_word = 10'(384 * (~bank));
+    estimate_read_word = bank ? 10'd0 : 10'd384;
     @(negedge clk);
     estimate_read_valid = 1'b0;
-    start(~bank);
+    start(~bank, 1'b0);
     repeat (8) @(negedge clk);
     random_reads = 1'b1;
-    final_points[~bank] = 0;
   endtask
 
-  // A lost DMRS symbol reads as zero, also for a point written after its close
+  // The estimates of a lost DMRS symbol read as zero for the symbols that
+  // use it, also for a point written after its close
   task automatic lose(input logic bank);
     random_reads = 1'b0;
     @(negedge clk);
     estimate_read_valid = 1'b0;
-    event_close = 1'b1;
-    event_bank = bank;
-    event_dmrs = 1'b1;
-    event_lost = 1'b1;
-    for (int w = 0; w < 384; w++) begin
-      content[384 * bank + w] = '0;
-    end
-    @(negedge clk);
-    event_close = 1'b0;
-    event_lost = 1'b0;
     estimate_write_valid = 1'b1;
     estimate_write_bank = bank;
     estimate_write_point = 8'd3;
     estimate_write_data = {8{$urandom}};
+    content[384 * bank + 6] = estimate_write_data[127:0];
+    content[384 * bank + 7] = estimate_write_data[255:128];
     @(negedge clk);
     estimate_write_valid = 1'b0;
     while (estimate_write_busy) begin
       @(negedge clk);
     end
-    random_reads = 1'b1;
-  endtask
-
-  task automatic read_all();
-    random_reads = 1'b0;
-    @(negedge clk);
-    for (int w = 0; w < 768; w++) begin
-      read_t item;
-      estimate_read_valid = 1'b1;
-      estimate_read_word = 10'(w);
-      item.due = cycle + 4;
-      item.word = w;
-      item.data = content[w];
-      reads.push_back(item);
-      @(negedge clk);
-    end
-    estimate_read_valid = 1'b0;
-    repeat (6) @(negedge clk);
-    random_reads = 1'b1;
+    point_valid[bank][3] = 1'b1;
+    read_all(bank, 1'b1);
   endtask
 
   initial begin
@@ -174,24 +227,24 @@ module estimate_buffer_tb;
     repeat (2) @(negedge clk);
     random_reads = 1'b1;
 
-    symbol(1'b0, 100);
-    read_all();
-    symbol(1'b1, 70);
-    read_all();
-    symbol(1'b0, 20);
-    symbol(1'b1, 90);
-    read_all();
+    symbol(1'b0, 192, 100);
+    read_all(1'b0, 1'b0);
+    symbol(1'b1, 150, 70);
+    read_all(1'b0, 1'b0);
+    symbol(1'b0, 15, 20);
+    symbol(1'b1, 192, 90);
+    read_all(1'b0, 1'b0);
     lose(1'b1);
-    read_all();
-    symbol(1'b1, 60);
-    read_all();
+    read_all(1'b0, 1'b0);
+    symbol(1'b1, 3, 60);
+    read_all(1'b0, 1'b0);
 
     if (reads_checked < 3000) begin
       $display("FAIL: only %0d reads checked", reads_checked);
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS estimate_buffer_tb: %0d reads", reads_checked);
+      $display("PASS estimate_buffer_tb: %0d reads, %0d of them zero", reads_checked, zero_reads);
     end else begin
       $display("FAIL estimate_buffer_tb: %0d errors", errors);
     end
