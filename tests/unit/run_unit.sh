@@ -11,6 +11,7 @@ rtl=$root/rtl
 declare -A sources=(
   [sram_wrapper_tb]="$rtl/sram_256x256.sv $rtl/sram_256x128.sv $rtl/sram_64x256.sv $rtl/clock_gate.sv $cells"
   [phase_tracker_tb]="$rtl/phase_tracker.sv"
+  [tone_lane_tb]="$rtl/evm_pkg.sv $rtl/tone_lane.sv"
   [slicer_tb]="$rtl/slicer.sv"
   [accumulator_store_tb]="$rtl/accumulator_store.sv $rtl/sram_64x256.sv $rtl/clock_gate.sv $cells"
   [measurement_tb]="$rtl/measurement.sv $rtl/slicer.sv $rtl/report_readout.sv $rtl/accumulator_store.sv $rtl/sram_64x256.sv $rtl/clock_gate.sv $cells"
@@ -20,12 +21,13 @@ declare -A sources=(
 
 declare -A vectors=(
   [phase_tracker_tb]=phase_vectors.py
+  [tone_lane_tb]=../cases/lane_vectors.py
   [slicer_tb]=slicer_vectors.py
   [accumulator_store_tb]=accumulator_vectors.py
   [measurement_tb]=measurement_vectors.py
 )
 
-benches=${*:-sram_wrapper_tb phase_tracker_tb slicer_tb accumulator_store_tb measurement_tb output_stage_tb apb_registers_tb}
+benches=${*:-sram_wrapper_tb phase_tracker_tb tone_lane_tb slicer_tb accumulator_store_tb measurement_tb output_stage_tb apb_registers_tb}
 failed=0
 
 for bench in $benches; do

@@ -22,25 +22,28 @@ module tone_lane_tb;
   logic [31:0]  out_layer1;
   logic [15:0]  out_sinr0;
   logic [15:0]  out_sinr1;
+  logic         busy;
+  logic         result_next;
 
   tone_lane u_lane (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (1'b0),
-    .start     (start),
-    .grid_data (grid_data),
-    .est_data  (est_data),
-    .mode      (mode),
-    .sigma2    (sigma2),
-    .cos0      (cos0),
-    .sin0      (sin0),
-    .cos1      (cos1),
-    .sin1      (sin1),
-    .out_valid (out_valid),
-    .out_layer0(out_layer0),
-    .out_layer1(out_layer1),
-    .out_sinr0 (out_sinr0),
-    .out_sinr1 (out_sinr1)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (start),
+    .grid_data  (grid_data),
+    .est_data   (est_data),
+    .mode       (mode),
+    .sigma2     (sigma2),
+    .cos0       (cos0),
+    .sin0       (sin0),
+    .cos1       (cos1),
+    .sin1       (sin1),
+    .out_valid  (out_valid),
+    .out_layer0 (out_layer0),
+    .out_layer1 (out_layer1),
+    .out_sinr0  (out_sinr0),
+    .out_sinr1  (out_sinr1),
+    .busy       (busy),
+    .result_next(result_next)
   );
 
   // Tones in bench order, with the cycle of their start
@@ -61,15 +64,19 @@ module tone_lane_tb;
   int failed = 0;
   int spurious = 0;
 
-  // The lane clock must stand still from cycle 64 of the last tone on
+  // The lane clock must stand still from cycle 64 of the last tone on. The
+  // lane runs below its unit gate, whose enable register samples the start
+  // and busy of the cycle before each edge.
   longint cycle_now = 0;
   longint last_start = -1000;
   int idle_edges = 0;
+  logic gate_open = 1'b0;
 
-  always @(posedge u_lane.lane_clk) begin
-    if (rst_n && cycle_now > last_start + 64) begin
+  always @(posedge clk) begin
+    if (rst_n && gate_open && cycle_now > last_start + 64) begin
       idle_edges++;
     end
+    gate_open <= start | busy;
   end
 
   function automatic logic [127:0] noise();
