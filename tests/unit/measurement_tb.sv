@@ -69,6 +69,7 @@ module measurement_tb;
   int     reports_seen = 0;
   int     beats_seen = 0;
   int     dropped_seen = 0;
+  int     cuts_expected = 0;
   int     entry_beats = 0;
   logic   stall = 1'b0;
 
@@ -140,6 +141,8 @@ module measurement_tb;
   logic [63:0] alloc;
   int    mod;
   int    stalled;
+  int    cut;
+  logic [63:0] beat;
   int    stall_left = 0;
   int    tone;
   logic [31:0] layer0;
@@ -220,16 +223,17 @@ module measurement_tb;
           repeat (2500) @(negedge clk);
         end
       end else if (kind == "R") begin
-        void'($fscanf(file, "%h", stalled));
+        void'($fscanf(file, "%h", cut));
         beats = {};
-        while ($fscanf(file, "%h", held_data) == 1) begin
-          beats.push_back(held_data);
-          if (held_data[63:62] == 2'd3) begin
+        while ($fscanf(file, "%h", beat) == 1) begin
+          beats.push_back(beat);
+          if (beat[63:62] == 2'd3) begin
             break;
           end
         end
         expected_reports.push_back(beats);
-        expected_cut.push_back(stalled != 0);
+        expected_cut.push_back(cut != 0);
+        cuts_expected += int'(cut != 0);
       end
     end
 
@@ -242,12 +246,13 @@ module measurement_tb;
       errors++;
       $display("FAIL %0d reports not sent", expected_reports.size());
     end
-    if (dropped_seen != 3) begin
+    if (dropped_seen != cuts_expected) begin
       errors++;
-      $display("FAIL %0d report_dropped pulses, expected 3", dropped_seen);
+      $display("FAIL %0d report_dropped pulses, expected %0d", dropped_seen, cuts_expected);
     end
     if (errors == 0) begin
-      $display("PASS measurement_tb: %0d slots, %0d symbols, %0d reports (3 cut)", slots, symbols, reports_seen);
+      $display("PASS measurement_tb: %0d slots, %0d symbols, %0d reports (%0d cut)", slots, symbols, reports_seen,
+               cuts_expected);
     end else begin
       $display("FAIL measurement_tb: %0d errors", errors);
     end

@@ -44,14 +44,35 @@ def main(path):
             symbols = 0
         slots.append([index % 20, alloc, rng.randrange(4), symbols, 0, False])
 
-    # A readout stalled into the next slot's first symbol is cut after its
-    # first entry. Stalled into the slot after that, the waiting report of the
-    # next slot is cut before any entry.
+    def rbs_of(*numbers):
+        return sum(1 << rb for rb in numbers)
+
+    # An update of the next slot cuts a report only on an RB still to be read.
+    # Slot 10's readout waits on its first entry, RB 5, into slot 11's first
+    # symbol, which updates RB 5, so the report ends after that entry.
+    slots[10][1] = rbs_of(5, 20, 40)
+    slots[11][1] = rbs_of(5, 30)
     slots[10][4] = 1
     slots[10][5] = True
+
+    # Slot 17's readout waits into slot 19. Slot 18 updates RB 16, which cuts
+    # it after its first entry, and slot 19 updates RB 30 while slot 18's
+    # report still waits, which cuts that one before any entry.
+    slots[17][1] = rbs_of(16, 58, 61)
+    slots[18][1] = rbs_of(16, 30)
+    slots[19][1] = rbs_of(30, 45)
     slots[17][4] = slots[18][3] + 1
     slots[17][5] = True
     slots[18][5] = True
+
+    # Slot 20's readout waits into slot 22, and neither slot 21 nor 22 touches
+    # its RBs, so it is sent whole. Slot 22 updates RB 40 while slot 21's
+    # report waits, which cuts that one before any entry.
+    slots[20][1] = rbs_of(2, 3)
+    slots[21][1] = rbs_of(40, 41)
+    slots[22][1] = rbs_of(40, 50)
+    slots[20][4] = slots[21][3] + 1
+    slots[21][5] = True
 
     for tag, alloc, modulation, symbols, stalled, cut in slots:
         rbs = [rb for rb in range(64) if (alloc >> rb) & 1]
