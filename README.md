@@ -323,6 +323,15 @@ Open (the own clock check has its row in `signoff/pending`):
   frozen RTL, is now caught by `test=malformed`: out-of-range tones in
   every cycle keep a symbol open until its 15-bit timer would wrap, and the
   late last tone that follows must be dropped (19 of 20 control mutants).
+* The measurement unit bench fails in one case, and with it
+  `tests/unit/run_unit.sh`. When a slot ends while the previous slot's
+  report is still on the port, the readout loads the new slot's RBs into
+  the walk and the mask of the report in progress, so an update of the
+  slot after them on one of the new RBs cuts that report. The plan
+  (Readout) cuts a report only for an RB whose entries are still unsent.
+  In the bench, tag 0's report of RBs 2 and 3 waits on its first beat
+  through the next slot and ends after one entry with the dropped flag
+  when the slot after that updates RB 40. Every other unit bench passes.
 * Known weaknesses: after a lost DMRS symbol, the data symbols after it
   interpolate with a zero estimate instead of using the next DMRS symbol
   alone; the sender must keep the symbol spacing of `doc/interface.rst`
