@@ -28,18 +28,20 @@ module measurement_tb;
   logic [255:0]       read_data;
   logic               slot_done;
   logic [4:0]         slot_done_slot;
-  logic               slot_done_copy;
   logic [63:0]        slot_done_alloc;
-  logic               readout_cut;
-  logic [1:0]         copy_release;
   logic               report_valid;
   logic               report_ready;
   logic [63:0]        report_data;
   logic               report_last;
   logic               report_dropped;
+  logic               busy;
+  logic               readout_busy;
+  logic               phase_sums_next;
+  logic               readout_status_next;
 
   measurement u_measurement (
-    .rst_n_raw(rst_n),
+    .readout_clk(clk),
+    .rst_n_raw  (rst_n),
     .*
   );
 
@@ -67,8 +69,8 @@ module measurement_tb;
   int     reports_seen = 0;
   int     beats_seen = 0;
   int     dropped_seen = 0;
+  int     cuts_expected = 0;
   int     entry_beats = 0;
-  int     releases = 0;
   logic   stall = 1'b0;
 
   // Report monitor
@@ -85,9 +87,6 @@ module measurement_tb;
       held_valid = report_valid & ~report_ready;
       held_data = report_data;
       held_last = report_last;
-      if (copy_release != 2'b00) begin
-        releases++;
-      end
       if (report_dropped) begin
         dropped_seen++;
       end
@@ -142,6 +141,8 @@ module measurement_tb;
   logic [63:0] alloc;
   int    mod;
   int    stalled;
+  int    cut;
+  logic [63:0] beat;
   int    stall_left = 0;
   int    tone;
   logic [31:0] layer0;
@@ -149,7 +150,6 @@ module measurement_tb;
   int    last_rb;
   int    last_symbol;
   logic [39:0] expected_sums [4];
-  logic  copy = 1'b0;
   int    slots = 0;
   int    symbols = 0;
   int    timeout;
@@ -167,7 +167,6 @@ module measurement_tb;
     rst_n = 1'b0;
     eq_valid = 1'b0;
     slot_done = 1'b0;
-    readout_cut = 1'b0;
     modulation = 2'd0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -215,27 +214,26 @@ module measurement_tb;
         end
         slot_done = 1'b1;
         slot_done_slot = 5'(tag);
-        slot_done_copy = copy;
         slot_done_alloc = alloc;
         @(negedge clk);
         slot_done = 1'b0;
-        copy = ~copy;
 
         // The next slot's first update comes long after the readout starts
         if (stall_left == 0) begin
           repeat (2500) @(negedge clk);
         end
       end else if (kind == "R") begin
-        void'($fscanf(file, "%h", stalled));
+        void'($fscanf(file, "%h", cut));
         beats = {};
-        while ($fscanf(file, "%h", held_data) == 1) begin
-          beats.push_back(held_data);
-          if (held_data[63:62] == 2'd3) begin
+        while ($fscanf(file, "%h", beat) == 1) begin
+          beats.push_back(beat);
+          if (beat[63:62] == 2'd3) begin
             break;
           end
         end
         expected_reports.push_back(beats);
-        expected_cut.push_back(stalled != 0);
+        expected_cut.push_back(cut != 0);
+        cuts_expected += int'(cut != 0);
       end
     end
 
@@ -248,16 +246,13 @@ module measurement_tb;
       errors++;
       $display("FAIL %0d reports not sent", expected_reports.size());
     end
-    if (releases != slots) begin
+    if (dropped_seen != cuts_expected) begin
       errors++;
-      $display("FAIL %0d copy releases for %0d slots", releases, slots);
-    end
-    if (dropped_seen != 3) begin
-      errors++;
-      $display("FAIL %0d report_dropped pulses, expected 3", dropped_seen);
+      $display("FAIL %0d report_dropped pulses, expected %0d", dropped_seen, cuts_expected);
     end
     if (errors == 0) begin
-      $display("PASS measurement_tb: %0d slots, %0d symbols, %0d reports (3 cut)", slots, symbols, reports_seen);
+      $display("PASS measurement_tb: %0d slots, %0d symbols, %0d reports (%0d cut)", slots, symbols, reports_seen,
+               cuts_expected);
     end else begin
       $display("FAIL measurement_tb: %0d errors", errors);
     end
