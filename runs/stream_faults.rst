@@ -1,0 +1,140 @@
+==========================================================
+Faults under the tone stream contract and the reset bound
+==========================================================
+
+Inputs within the tone stream contract, and some of the breaches that the
+plan says the block tolerates, gave wrong or lost outputs on the RTL of
+commit 07b05a3, the RTL of release 1.0 with the turned macro row's flow.
+Four faults came from buffers that a new symbol, slot or queue entry took
+while an older symbol still needed them, one from the tone input's port
+register, one from the output registers at a core reset and one from
+control registers without a reset. A fifth constraint item, the bound from
+``rst_n`` to ``weight_ready`` and ``report_valid``, had been eased to two
+core periods. Each fault has a bench part that fails on 07b05a3 and passes
+after its mend. This record gives the causes, the tests and the runs.
+
+Faults and their tests
+======================
+
+The bench keeps its twelve runs, since the sign-off's design check allows
+no more. Each new part sits at the end of a run, after that run's status
+reads and a core reset, with its own generator and weights, so the first
+mismatch of a run on 07b05a3 belongs to its part. The failing lines are
+from the bench built as the sign-off builds it, with ``LANES = 2``.
+
+=== ============= ======================================= ==========================================
+#   run           input                                   first failing line on 07b05a3
+=== ============= ======================================= ==========================================
+1a  ``slots``     a full slot at the peak rate, then a    slot 4 symbol 12 tone 756 got
+                  slot of RB 63 alone at the spacing      ``fbbef388 f3040779``, expected
+                                                          ``12adf4a9 f51800a5``
+1b  ``workload``  a full slot, a slot of symbol 0 of RB   the report covers RB 0 alone, and symbol
+                  0 alone, and a slot of RB 0 2,248       13 stops after tone 119
+                  cycles after it
+2   ``report``,   DMRS symbol 5 without its highest       slot 1 symbol 4 tone 0 got ``0d0afe51``,
+    ``malformed`` point, symbol 6 without tones, at 64    expected ``0d5fef90`` (64 RBs), and tone
+                  and at 40 RBs                           144 at 40 RBs
+3   ``limits``    symbol 13's sixth tone just before its  tone 221 leaves with zero samples and
+                  time-out, a new slot at symbol 3 just   the right SINR, in both slots
+                  after it
+4   ``weights``   slots that open in symbols 7, 4 and 10  symbols 6 and 7 lost after the opening
+                  while the previous symbol 13 is open    in 7, ``SYMBOLS_DISCARDED`` 3 where 4
+5   ``apb``       copies of tones under another tag, or   slot 1 symbol 9 tone 54 SINR ``0000``,
+                  the slot's own, 1 to 15 cycles from     expected ``14cf``
+                  tones of slots opened at 10 and 11
+6   ``resets``    a core reset in the cycle before an     eq outputs change while ``eq_valid`` is
+                  ``eq_valid``, at 64 and at four RBs     0, at slot 1 symbol 0 tone 356
+7   four-state    a slot opened at DMRS symbol 11 after   ``XSIM FAIL eq_valid never rose``, 0 of
+    check         both resets, from an unknown start      36 tones
+=== ============= ======================================= ==========================================
+
+Causes and mends
+================
+
+1. At the peak rate the lanes drain at every symbol boundary and symbols 9
+   and 10 wait for DMRS symbol 11, so a full slot's symbol 12 is still read
+   after the next slot's first symbol arrives. Two fixed grid slots let a
+   symbol of another allocation write where the old one had not yet read.
+   The grid is now a ring of 768 words that each symbol with tones fills by
+   rank among its allocated tones, so a small symbol lands in words that a
+   full one has read first. Estimate points lie by rank too, and a DMRS
+   symbol clears only the points it passes. The lane walk and the report
+   keep the symbol's own allocation, so a slot two openings later can take
+   its configuration copy, and the copy cut is gone.
+2. A symbol closed with no tone took a grid slot and an estimate slot. Such
+   a symbol now takes no room, and its reads return zero.
+3. A discard cleared every valid bit of its grid slot, while the previous
+   slot's symbol 13 still read from it. A discard now sweeps only its own
+   words, 16 a cycle.
+4. The symbol queue held four entries and dropped a START when full, and a
+   discarded entry left only from the head. The queue holds eight, and
+   discarded symbols, always the newest, leave at once.
+5. After a late slot opening the held tone trails its arrival by 25 to 31
+   cycles, so a tone that failed check 1 waited in the check stage and the
+   next tone met a full port register. Tones that fail check 1 or 2 are now
+   dropped in the check stage at once.
+6. The reset asserts asynchronously, so ``transport_valid`` was still 1 at
+   the first edge of a reset and the east-edge registers loaded. The load
+   now also needs the synchronized reset.
+7. ``dmrs_sequence``, ``dmrs_bank`` and ``estimate_owner`` took no reset, and
+   the first DMRS START wrote an unknown owner. Every control register of
+   the RTL now takes the synchronized reset (owners, valid bits, walk and
+   readout pointers, counts, the tone input's slot state and
+   ``report_last``).
+
+The four-state check now commits a set, loads weights and sends a slot
+after both resets, and compares every output with the model. Its first
+slot, a whole one-RB slot of 28,000 cycles, took the placed netlist of run
+36 10 min 37 s in Icarus and ran into the 600 s limit of ``vvp``; symbols 0
+to 2 with a closing tone still took 10 min 21 s. The slot now opens at DMRS
+symbol 11 and brings symbol 12, which leaves 36 tones within about 3,600
+cycles.
+
+After the mends the function sign-off (``make signoff-function`` at commit
+af35db5, 3 jobs) passes: 12 runs, lane latency 63 for every tone, clear
+times 25,010 and 37,506 cycles, 98.9% of lines and 98.3% of branches, and
+28 of 30 and 19 of 20 control mutants caught. Two survivors are new: bit 1
+of ``grid_sweep_start`` and ``push_here`` of queue entry 5. The twelve runs
+take about 45 s together, over the sign-off's advice of 40 s, and the
+mutant check 1,478 s at 3 jobs.
+
+The reset bound
+===============
+
+The SDC gave the path from ``rst_n`` through the forcing gates to
+``weight_ready`` and ``report_valid`` two core periods, since one period
+had missed by 105 ps in run 13, and the flow's own timing view set a false
+path on every setup path from the reset ports, so no stage repaired it.
+With one period, run 36's tree read -474.6 ps at ``report_valid`` at SS,
+where the path itself takes 417.7 ps:
+
+::
+
+     0.0  597.8 v input external delay
+     2.4  600.2 v rst_n (in)
+    48.2  648.5 v input10962/Y (BUFx2_ASAP7_75t_L)
+    ...
+    55.8 1014.7 v output11458/Y (BUFx2_ASAP7_75t_L)
+          941.0   max_delay
+         -400.0   output external delay
+         -474.6   slack (VIOLATED)
+
+``rst_n`` had its input delay on the mean-arrival reference pin, and
+``set_max_delay -ignore_clock_latency`` drops clock latency but keeps the
+reference pin's arrival as part of the input delay, so the mean arrival
+(597.8 ps) counted at the start of the path and nowhere at its end. The
+input delay of ``rst_n`` now counts from the clock's edge, and the single
+bound of one core period from ``rst_n`` covers the synchronizer and both
+outputs. On the same tree the paths then read +123.3 ps
+(``report_valid``) and +158.5 ps (``weight_ready``) at SS. The flow's false
+path from the reset ports now ends at register data pins and clock gate
+enables, which they reach only through the scan bypass in shift, and
+leaves the forcing gates timed. The early sign-off passes with it
+(``constrained``, 19 of 19).
+
+Not run
+=======
+
+No layout of the mended RTL has been detailed-routed or signed off.
+Gatesim, equivalence and every layout check of the sign-off ran last on
+release 1.0's RTL.
