@@ -1,10 +1,11 @@
-// Report readout of an ended slot.
-// We walk the slot's allocated RBs in increasing order, read each layer's
-// three accumulators from the store (zero for an RB that was not updated) and
-// send them as an entry of three beats, then a trailer. The slot's allocation,
-// updated RBs and tag are captured at slot_done. An update of the next slot
-// to an RB that is still to be read cuts the report after the entry on the
-// port, because the update writes over that RB's word.
+// Report readout of ended slots.
+// We walk a slot's allocated RBs in increasing order, read each layer's three
+// accumulators from the store (zero for an RB that was not updated) and send
+// them as an entry of three beats, then a trailer. A slot that ends while the
+// previous report is still out waits with its own allocation, updated RBs and
+// tag, and takes them into the walk when that report's trailer has gone. An
+// update to an RB that a report has still to send cuts that report, because
+// the update writes over the RB's word.
 module report_readout (
   input  logic         clk,
   input  logic         rst_n,
@@ -76,13 +77,16 @@ module report_readout (
     return {group, group_index[group]};
   endfunction
 
-  // Ended slot, waiting while a cut report drains
+  // Ended slot, waiting for the report before it
   logic [63:0] alloc_left;
   logic [63:0] report_mask;
   logic        cut;
+  logic [63:0] pending_alloc;
+  logic [63:0] pending_mask;
   logic [4:0]  pending_slot;
   logic        pending;
   logic        pending_cut;
+  logic        waiting_cut;
   logic        start;
 
   assign start = pending & (state == IDLE);
@@ -90,7 +94,18 @@ module report_readout (
   always_ff @(posedge clk) begin
     if (slot_done && report_needed) begin
       pending_slot <= slot_done_slot;
-      report_mask <= updated_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (slot_done && report_needed)) begin
+      if (!rst_n) begin
+        pending_alloc <= '0;
+        pending_mask <= '0;
+      end else begin
+        pending_alloc <= slot_done_alloc;
+        pending_mask <= updated_mask;
+      end
     end
   end
 
@@ -104,7 +119,7 @@ module report_readout (
         pending_cut <= 1'b0;
       end else if (start) begin
         pending <= 1'b0;
-      end else if (pending && cut) begin
+      end else if (waiting_cut) begin
         pending_cut <= 1'b1;
       end
     end
@@ -140,14 +155,14 @@ module report_readout (
     end else begin
       case (state)
         IDLE: begin
-          if (start && alloc_left != '0 && !pending_cut && !cut) begin
+          if (start && pending_alloc != '0 && !pending_cut && !waiting_cut) begin
             state <= SELECT;
           end else if (start) begin
             state <= TRAILER;
           end
           if (start) begin
             cut_seen <= 1'b0;
-            dropped <= pending_cut | cut;
+            dropped <= pending_cut | waiting_cut;
           end
         end
         SELECT, FETCH, WAIT: begin
@@ -185,22 +200,29 @@ module report_readout (
   end
 
   // RBs still to be read: those not yet selected, and the current one until
-  // its layer 1 words are in entry. The test is registered, a cycle ahead of
-  // the update, to keep the 64-way select off the state enables. The update's
-  // RB is steady by then, and an RB only ever goes from unread to read.
+  // its layer 1 words are in entry. Both tests are registered, a cycle ahead
+  // of the update, to keep the 64-way selects off the state enables. The
+  // update's RB is steady by then, and an RB only ever goes from unread to
+  // read, except at start, where the waiting report's test moves over to the
+  // walk.
   logic current_unread;
   logic reading;
   logic update_unread;
+  logic waiting_unread;
 
   assign current_unread = (state == FETCH) | (state == WAIT) | ((state == BEAT) & ~layer) | ((state == SELECT) & layer);
-  assign reading = pending | (state == SELECT) | (state == FETCH) | (state == WAIT) | (state == BEAT);
+  assign reading = (state == SELECT) | (state == FETCH) | (state == WAIT) | (state == BEAT);
   assign cut = update_now & update_unread;
+  assign waiting_cut = update_now & waiting_unread;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_unread <= 1'b0;
+      waiting_unread <= 1'b0;
     end else begin
-      update_unread <= reading & (alloc_left[update_rb] | (current_unread & (update_rb == rb)));
+      update_unread <= start ? pending_alloc[update_rb]
+                     : reading & (alloc_left[update_rb] | (current_unread & (update_rb == rb)));
+      waiting_unread <= pending & ~start & pending_alloc[update_rb];
     end
   end
 
@@ -208,8 +230,8 @@ module report_readout (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_left <= '0;
-    end else if (slot_done && report_needed) begin
-      alloc_left <= slot_done_alloc;
+    end else if (start) begin
+      alloc_left <= pending_alloc;
     end else if (state == SELECT && !layer) begin
       alloc_left <= alloc_left & (alloc_left - 64'd1);
     end
@@ -241,6 +263,7 @@ module report_readout (
   always_ff @(posedge clk) begin
     if (start) begin
       report_slot <= pending_slot;
+      report_mask <= pending_mask;
     end
   end
 
