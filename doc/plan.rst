@@ -354,7 +354,9 @@ report is never cut for one. The next
 slot's updates write over the words of the accumulator store. If one comes
 for an RB whose entries are still unsent, the readout finishes the entry it
 is sending, drops the rest, sets the sticky ``report_dropped`` bit and ends
-with a trailer that carries the truncated flag. At the peak rate of a full
+with a trailer that carries the truncated flag. A report that is cut while it
+still waits for the one before it is sent as its trailer alone, with the
+truncated flag set and no entries. At the peak rate of a full
 allocation the next slot's first update comes about one symbol arrival
 (12,000 cycles) after the readout starts. When the lanes are behind at a slot
 boundary, the next slot's first update can come a few hundred cycles after
