@@ -233,6 +233,14 @@ Closed at this commit:
   models had no arc for 214 inputs, the tone stream's among them. The slack of each port interface comes
   from `scripts/interface_slack.py`, which gives run 17's published table
   again from its sign-off folder.
+* A slot that ends while the previous report is still on the port waits
+  in registers of its own (`pending_alloc`, `pending_mask`,
+  `pending_slot`) and moves into the walk when that report's trailer has
+  gone, so the report on the port is walked and cut against its own RBs.
+  Every update is tested against both reports. The measurement unit bench,
+  which failed on this, now passes with every other unit bench, and the
+  twelve bench runs, coverage (98.9% lines, 98.3% branches) and mutants
+  (28 of 30, 19 of 20 control) pass.
 
 Open (the own clock check has its row in `signoff/pending`):
 
@@ -323,15 +331,6 @@ Open (the own clock check has its row in `signoff/pending`):
   frozen RTL, is now caught by `test=malformed`: out-of-range tones in
   every cycle keep a symbol open until its 15-bit timer would wrap, and the
   late last tone that follows must be dropped (19 of 20 control mutants).
-* The measurement unit bench fails in one case, and with it
-  `tests/unit/run_unit.sh`. When a slot ends while the previous slot's
-  report is still on the port, the readout loads the new slot's RBs into
-  the walk and the mask of the report in progress, so an update of the
-  slot after them on one of the new RBs cuts that report. The plan
-  (Readout) cuts a report only for an RB whose entries are still unsent.
-  In the bench, tag 0's report of RBs 2 and 3 waits on its first beat
-  through the next slot and ends after one entry with the dropped flag
-  when the slot after that updates RB 40. Every other unit bench passes.
 * Known weaknesses: after a lost DMRS symbol, the data symbols after it
   interpolate with a zero estimate instead of using the next DMRS symbol
   alone; the sender must keep the symbol spacing of `doc/interface.rst`
@@ -341,8 +340,12 @@ Open (the own clock check has its row in `signoff/pending`):
   tone comes late in its 25,000 cycles holds the buffered symbols' reads
   back further than the spacing rule allows for, which no case tests; the
   lane scheduler drops a fifth queued symbol, which the specification does
-  not cover; `report_last` has no reset and is checked only while
-  `report_valid` is 1, as the interface defines it; Icarus cannot read the
+  not cover; the readout holds one waiting report, so a slot that ends
+  while the report on the port is held back and another report waits
+  takes the waiting one's place, and that report is lost without a
+  trailer or a `report_dropped` pulse (the specification sets no bound on
+  how long `report_ready` may stay low); `report_last` has no reset and is
+  checked only while `report_valid` is 1, as the interface defines it; Icarus cannot read the
   RTL itself, so the four-state run uses Yosys's elaborated copy; the
   detailed router needs about 48 GB on this block whatever its thread
   count or allocator, since it keeps a whole batch of up to 1,024 worker
