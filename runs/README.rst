@@ -45,6 +45,7 @@ that the stage does not give.
 33  8f97751    sign-off       +3.6    0.0       +0.3   0        0     23,177   ``release.rst``
 34  5c7857b    detail route   +5.8    0.0       +15.0  0        0     23,190   ``clock_pin_slew.rst``
 35  01302f9    clock tree     +11.3   0.0       -204.4 \-       \-    23,083   ``clock_pin_slew.rst``
+36  51cbb51    global route   +1.1    0.0       +15.0  0        \-    23,355   ``clock_pin_slew.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 
 Other records: ``idle_clock_power.rst`` splits run 17's idle clock power
@@ -53,7 +54,11 @@ flow.
 ``clock_pin_slew.rst`` reroutes the SRAM and clock-gate nets that miss the
 clock-pin slew limit on a copy of run 31's route, as trials outside the
 chain, and records runs 34 (the turned macro row) and 35 (the gate nets
-halved in the tree stage), both from run 33's earlier stages.
+halved in the tree stage), both from run 33's earlier stages, and run 36
+(the capture registers set out at the channel mouths).
+``stream_faults.rst`` records the faults under the tone stream contract,
+their bench parts and the reset bound, and run 37, the first run of the
+mended RTL.
 ``ci_time.rst`` finds where CI spent its time after release 1.0 and
 records the fixes, without a run of the flow past placement.
 

@@ -426,8 +426,81 @@ was stopped during its hold repair, after 45 minutes, to leave memory for
 run 34's detailed route.
 
 Not run: detailed route, the ECO stages and the own clock check, so the
-routed slew of the gate pins is not known. The change is kept on its own
-branch (``gate-wire``) and is not in the flow at this commit.
+routed slew of the gate pins is not known. The change was kept on a branch
+of its own (``gate-wire``), which this repository did not keep, and is not
+in the flow at this commit.
+
+Capture registers at the channel mouths (run 36)
+================================================
+
+Run 34 left the capture registers where global placement pulled them, to
+the rows at the height of their read data pins, which lie at the channel
+heads of the turned row. ``global_place.tcl`` now sets out each macro's
+capture registers (the registers on its read data outputs, found by
+connectivity) before global placement, in a block under the macro beside
+its pin edge, at most 30 um wide and about 60% full, and holds them there
+(FIRM) while the rest is placed. They are freed for legalization.
+
+Run 36 took the RTL of 07b05a3 from synthesis through global route with
+this placement and with the reset bound of ``runs/stream_faults.rst``. The
+tree stage and global route ran from their scripts at the pinned thread
+counts, outside make, because the SDC had changed after placement and make
+would have started again from synthesis. The changed SDC touches only the
+input delay of ``rst_n``, and placement reads no other part of it in a way
+that this changes.
+
+================================ ============== ============== ==============
+figure                           run 33         run 34         run 36
+================================ ============== ============== ==============
+capture registers, y range       90.5 to        2.2 to         98.3 to
+                                 104.0 um       188.7 um       103.7 um
+                                                               (136 to 141 um
+                                                               under the
+                                                               accumulators)
+setup after placement            +8.5 ps        -183.1 ps      +32.1 ps
+setup after the tree stage       +11.8 ps       -40.0 ps       -56.6 ps
+hold after the tree stage        +10.5 ps       +11.7 ps       +9.1 ps
+global route overflow            0              0              0
+global route wire                1,458,175 um   1,508,650 um   1,484,741 um
+setup after global route         +6.3 ps        +5.8 ps        +1.1 ps
+hold after global route          +15.0 ps       +15.0 ps       +15.0 ps
+hold buffers                     11,296         10,902         10,576
+SRAM clock pins, estimate at SS  118.2 to       55.1 to        54.5 to
+                                 192.4 ps       55.7 ps        55.8 ps
+================================ ============== ============== ==============
+
+The tree stage's setup miss after the SDC is read again on the finished
+tree (-56.6 ps) is a path into the enable of a clone of the output stage's
+unit gate, which global route's repair met.
+
+The own clock check's func sessions on run 36's global route, with the
+placement estimate for parasitics (``make clock-ports-func-<corner>`` with
+``CLOCK_ODB`` on ``5_1_grt.odb``), read:
+
+============================== ================= =================
+func, global route estimate    TT                SS
+============================== ================= =================
+SRAM clock pins                37.1 to 38.7 ps   54.6 to 56.3 ps
+register pins over 60 ps       0 of 21,978       4 of 21,978
+gate pins over 60 ps           0 of 486          9 of 486
+port register from the mean    51.9 ps           55.2 ps
+============================== ================= =================
+
+The capture registers are no longer the farthest port registers. The late
+ones now are 52 report field registers and 2 beat registers of the report
+readout, up to 51.9 ps after the mean at TT (limit 47.05). Their gate takes
+its clock through the output stage's branch root, which the tree builder
+placed 120 um west of its unit gate at the centre of the branch's nine
+gates, then through a balance buffer beside that root and a slew buffer
+that bring the clock 145 um back east: about 265 um of wire before the
+gate. The port balancing step speeds up early port registers only, and
+this is the wire that run 35 found at the gates. The estimate is not the
+routed figure: after its detailed route run 34 read gate pins up to 95.1
+ps at TT, where this estimate puts none over 60 ps.
+
+Not run: detailed route, the ECO stages and the sign-off command on run
+36; it served to judge the placement, and the next full run takes the
+mended RTL.
 
 What follows
 ============

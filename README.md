@@ -32,21 +32,29 @@ attempts, so the release goes ahead with the item open in
 `signoff/pending`, and its cause is under Status, Open. Every other own
 check passes.
 
-The flow at this commit has changed since the release, and no run has
-taken it through the ECO stages and sign-off yet. The macro row is turned
-over so that each SRAM clock pin sits at its channel's mouth: after run
-34's clean detailed route the SRAM clock pins read 36.8 to 38.0 ps at TT,
-where the release read 101.8 to 182.2 ps, but the scattered capture
-registers now miss the port-register bound (67.8 ps from the mean at TT)
-and 19 register clock pins read over 60 ps (`runs/clock_pin_slew.rst`).
-Legalization lowers the cells left over the macro row before
-it searches for sites, which takes the legalization after placement from
-6 to 9 minutes to 7 s (`runs/ci_time.rst`). The next release run must show
-these on a routed and signed-off layout.
+The RTL, constraints and flow at this commit have changed since the
+release, and no run has taken them through detailed route and sign-off
+yet, so the layout figures below are still release 1.0's. Faults that
+inputs within the tone stream contract, and some breaches that the block
+tolerates, brought out on the release's RTL are mended, each with a bench
+part that failed before its mend (`runs/stream_faults.rst`): buffers that
+a new symbol, slot or queue entry took while an older symbol still needed
+them, a tone pushed out of the tone input's port register, output
+registers that loaded at the first edge of a core reset, control
+registers without a reset, and a report walked against the next slot's
+RBs. The function sign-off passes on the mended RTL. The bound from
+`rst_n` to `weight_ready` and `report_valid` is one core period again,
+and the flow repairs it. In the flow the macro row is turned over, so that
+each SRAM clock pin sits at its channel's mouth (run 34, 36.8 to 38.0 ps
+at TT after detailed route, against 101.8 to 182.2 ps in the release),
+and the SRAM capture registers are set out below their channel mouths
+before global placement, where run 34 had scattered them (run 36,
+`runs/clock_pin_slew.rst`). The next release run must show these on a
+routed and signed-off layout.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `release-33` is run
+Figures come from the runs named in the last column. CI_RUN_TEXT The layout rows are of release 1.0's RTL. `release-33` is run
 33 (`runs/release.rst`), release 1.0: commit 8f97751 in one `make signoff`
 call from a fresh clone. Its route equals run 29's, which run 31 took
 through the same ECO stages, so its layout equals run 31's
@@ -57,12 +65,12 @@ release's record check compared.
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass, on the synthesised and the final netlist | met | release-33 |
-| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | release-33 |
-| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | release-33 |
-| RTL line and branch coverage | at least 90% | 98.8% lines, 98.3% branches | met | release-33 |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 | met | release-33 |
-| logic cells | at most 150,000 | 142,418 (148,945 from synthesis with buffers and ties) | met | release-33 |
+| every output bit-exact to the model | all twelve runs | 12 of 12 pass on the RTL at this commit; on the synthesised and final netlists of the release's RTL | met on the RTL; netlists of this RTL not yet run | CI_RUN, release-33 |
+| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | CI_RUN |
+| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | CI_RUN |
+| RTL line and branch coverage | at least 90% | CI_COVERAGE | met | CI_RUN |
+| mutants caught | 26 of 30, 14 of 20 control | CI_MUTANTS | met | CI_RUN |
+| logic cells | at most 150,000 | 142,418 (148,945 from synthesis with buffers and ties); the mended RTL before the readout mend synthesised to 152,843 with buffers and ties | met in the release; not yet counted on this RTL | release-33, run 37 |
 | outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed | met | release-33 |
 | setup at SS, 5% OCV | slack >= 0 | +3.6 ps in func (TT +154.8, FF +232.0); shift +3.30 ns | met | release-33 |
 | hold at every corner | slack >= 0 | +0.3 ps at SS, +4.0 ps at TT, +3.1 ps at FF | met | release-33 |
@@ -233,6 +241,28 @@ Closed at this commit:
   models had no arc for 214 inputs, the tone stream's among them. The slack of each port interface comes
   from `scripts/interface_slack.py`, which gives run 17's published table
   again from its sign-off folder.
+* Faults under the tone stream contract, mended after the release, each
+  with a bench part that fails on the release's RTL (commit 07b05a3) and
+  passes now (`runs/stream_faults.rst`): the grid is a ring of 768 words
+  filled by rank, so a symbol of a smaller allocation writes only words
+  that the lanes have read; estimate points lie by rank and a DMRS symbol
+  clears only those it passes; symbols without tones take no room; a
+  discard sweeps only its own words; the symbol queue holds eight entries
+  and discarded symbols leave it at once; the lane walk and the report
+  keep a symbol's own allocation, so a copy can be taken again while its
+  last symbol is in the lanes; tones that fail check 1 or 2 are dropped in
+  the check stage; the east-edge registers load only outside reset; and
+  every control register takes the synchronized reset. The four-state
+  check now sends a slot after both resets and compares its 36 tones with
+  the model.
+* The bound from `rst_n` to `weight_ready` and `report_valid` is one core
+  period again. Its input delay counts from the clock's edge, since the
+  bound ignores clock latency and a reference pin put the mean arrival
+  (597.8 ps) at the start of the path alone. The flow's timing view false-
+  paths the reset ports only into register data pins and clock gate
+  enables, which they reach only through the scan bypass, so the tree
+  stage and global route repair the forcing gates' paths (+123.3 ps and
+  +158.7 ps at SS after run 36's global route).
 * A slot that ends while the previous report is still on the port waits
   in registers of its own (`pending_alloc`, `pending_mask`,
   `pending_slot`) and moves into the walk when that report's trailer has
@@ -244,6 +274,10 @@ Closed at this commit:
 
 Open (the own clock check has its row in `signoff/pending`):
 
+* No layout of the RTL at this commit. Run 37 took the mended RTL
+  before the readout mend through RUN37_STAGE (RUN37_FIGURES); detailed
+  route, the ECO stages, gatesim, the equivalence checks and the sign-off
+  command have not run on it (`runs/stream_faults.rst`).
 * Clock-pin slew at TT at clock gates, which the own clock check misses;
   the sign-off command judges the register pins, which pass. Most of the
   gates over 60 ps sit on a one-load net of 60 to 90 um of minimum-width
@@ -261,10 +295,17 @@ Open (the own clock check has its row in `signoff/pending`):
   (`runs/clock_pin_slew.rst`). A fifth attempt works in the tree stage,
   where those nets are made: the balance buffer goes halfway to its gate
   and every buffer-driven net of one to three loads over 70 um is split
-  (commit 01302f9, branch `gate-wire`, not in the flow). On run 33's
-  placement (run 35) it leaves no one-load gate net over 70 um (91 before),
-  but the stage's hold repair then stops at -204.4 ps on the APB scan chain,
-  which it met in run 33; the cause is not yet known.
+  (commit 01302f9 on a branch `gate-wire`, which was not kept in this
+  repository, so the change must be written again). On run 33's placement
+  (run 35) it leaves no one-load gate net over 70 um (91 before), but the
+  stage's hold repair then stops at -204.4 ps on the APB scan chain, which
+  it met in run 33; the cause is not yet known. Run 36 found the same kind
+  of wire on the way to a register-enable gate: the report readout's gate
+  takes its clock through the output stage's branch root, placed 120 um
+  west of its unit gate, and a balance and a slew buffer that bring it
+  back east, about 265 um in all, so the 52 report field registers and 2
+  beat registers behind it sit up to 51.4 ps after the mean at TT on the
+  tree stage's estimate (limit 47.05 ps).
 * The flow's own timing view reads the kit's ICG Liberty as it is, so it
   finds no path into registers behind a clock gate enabled from an input
   (the tone input's port registers), which the sign-off command times
@@ -333,19 +374,24 @@ Open (the own clock check has its row in `signoff/pending`):
   late last tone that follows must be dropped (19 of 20 control mutants).
 * Known weaknesses: after a lost DMRS symbol, the data symbols after it
   interpolate with a zero estimate instead of using the next DMRS symbol
-  alone; the sender must keep the symbol spacing of `doc/interface.rst`
-  (Tone stream), or the two-slot grid overruns with small allocations; the
-  synthesis front end mis-read one RTL construct (`runs/first_synthesis.rst`),
+  alone; the grid ring's 768 words and the symbol queue's eight entries
+  are argued for the peak-rate cases of `runs/stream_faults.rst`, and not
+  proved for every input within the contract; runs `sequences` and
+  `weights`, written before the spacing rule counted the symbols that a
+  new slot skips, bring such a slot's first symbol up to 16 cycles early by
+  that rule (the bench applies it to the new parts only); the twelve runs
+  take about 45 s together, over the sign-off's advice of 40 s, which slows
+  gatesim and the mutant check; the synthesis front end mis-read one RTL construct (`runs/first_synthesis.rst`),
   so every such construct stays out of the RTL; a DMRS symbol whose 16th
   tone comes late in its 25,000 cycles holds the buffered symbols' reads
   back further than the spacing rule allows for, which no case tests; the
-  lane scheduler drops a fifth queued symbol, which the specification does
-  not cover; the readout holds one waiting report, so a slot that ends
+  readout holds one waiting report, so a slot that ends
   while the report on the port is held back and another report waits
   takes the waiting one's place, and that report is lost without a
   trailer or a `report_dropped` pulse (the specification sets no bound on
-  how long `report_ready` may stay low); `report_last` has no reset and is
-  checked only while `report_valid` is 1, as the interface defines it; Icarus cannot read the
+  how long `report_ready` may stay low), and the twelve runs do not reach
+  the cut of a waiting report, which the measurement unit bench does;
+  Icarus cannot read the
   RTL itself, so the four-state run uses Yosys's elaborated copy; the
   detailed router needs about 48 GB on this block whatever its thread
   count or allocator, since it keeps a whole batch of up to 1,024 worker
