@@ -583,7 +583,9 @@ def workload_case(name="workload", spread=False):
     else:
         timed = back_to_back(tones, cycle)
     end = case.play(timed, 7)
-    if not spread:
+    if spread:
+        end = queued_copy(case, end + 4_000)
+    else:
         end = copy_handover(case, cfg, cycle)
     case.finish(end + 4_000, figures=True)
     return case
@@ -1143,7 +1145,7 @@ def limits_case():
     case.configure(cycle + 200, extreme)
     cycle = case.load(end + 1_000, extreme_estimate_words() * len(large), 4 * large[0]) + 1_000
     end = case.play(back_to_back(extreme_estimate_tones(case.rng, extreme, 6), cycle), 6)
-    case.finish(timeout_discard(case, end + 3_000) + 3_000)
+    case.finish(swept_words(case, timeout_discard(case, end + 3_000) + 3_000) + 3_000)
     return case
 
 
@@ -1704,6 +1706,44 @@ def timeout_discard(case, cycle):
         end = case.play(timed, tag)
         cycle = end + 3_000
     return end
+
+
+def swept_words(case, cycle):
+    """Swept words of a cut slot, taken again by a symbol that leaves two unwritten. Returns the last cycle."""
+    rbs = range(16, 48)
+    release = segment(case, cycle, 89)
+    cfg = config(case.rng, rbs, modulation=2, snr_db=28.0, weights=case.weights)
+    cycle = set_up(case, release, cfg, rbs)
+
+    # Slot 2 brings symbols 0 and 1 into words 0 to 383, and slot 3 cuts it, so both are discarded
+    # and their words swept from word 0. Slot 3's symbols 0 and 1 take words 384 to 767 and its
+    # symbol 3 starts again at word 0, but without its first four tones. Words 0 and 1 are then
+    # never written by symbol 3 and must read as zero, not as slot 2's symbol 0.
+    period = symbol_period(cfg)
+    cut = by_symbol(case.slot_tones(cfg, 2))
+    case.play(back_to_back(cut[0] + cut[1], cycle, period=period), 2)
+    symbols = by_symbol(case.slot_tones(cfg, 3))
+    symbols[3] = symbols[3][4:]
+    tones = [tone for symbol in sorted(symbols) for tone in symbols[symbol]]
+    return case.play(back_to_back(tones, cycle + 2 * period, period=period), 3)
+
+
+def queued_copy(case, cycle):
+    """A symbol 13 in queue entry 5 that starts after the next slot opens. Returns the last cycle."""
+    release = segment(case, cycle, 97)
+    full = config(case.rng, range(64), modulation=3, snr_db=30.0, weights=case.weights)
+    single = config(case.rng, [0], modulation=1, snr_db=24.0, weights=case.weights)
+    cycle = set_up(case, release, full)
+
+    # Slot 3 opens at symbol 6 at the peak rate. Its data symbols 0 to 4 bring no tones and leave
+    # the queue at once, so after the core reset its six data symbols take entries 0 to 5. Slot 4 opens
+    # in RB 0 while the lanes still read symbol 12, and symbol 13 must then start with slot 3's copy.
+    period = symbol_period(full)
+    later = [tone for tone in case.slot_tones(full, 3) if tone[0] >= 6]
+    case.play(back_to_back(later, cycle, period=period), 3)
+    case.configure(cycle + 200, single)
+    first13 = cycle + 7 * period
+    return case.play(back_to_back(case.slot_tones(single, 4), first13 + period + TONE_SPACING), 4)
 
 
 def late_openings(case, cycle):
