@@ -1710,36 +1710,38 @@ def timeout_discard(case, cycle):
 
 def swept_words(case, cycle):
     """Swept words of a cut slot, taken again by a symbol that leaves two unwritten. Returns the last cycle."""
-    rbs = range(16, 48)
+    rbs = range(24, 40)
     release = segment(case, cycle, 89)
     cfg = config(case.rng, rbs, modulation=2, snr_db=28.0, weights=case.weights)
     cycle = set_up(case, release, cfg, rbs)
 
-    # Slot 2 brings symbols 0 and 1 into words 0 to 383, and slot 3 cuts it, so both are discarded
-    # and their words swept from word 0. Slot 3's symbols 0 and 1 take words 384 to 767 and its
-    # symbol 3 starts again at word 0, but without its first four tones. Words 0 and 1 are then
-    # never written by symbol 3 and must read as zero, not as slot 2's symbol 0.
+    # Slot 2 brings symbols 0 and 1 into words 0 to 191, and slot 3 cuts it, so both are discarded
+    # and their words swept from word 0. Slot 3's symbol 9 is the eighth data symbol after the reset
+    # and starts again at word 0, but without its first four tones. Words 0 and 1 are then never
+    # written by symbol 9 and must read as zero, not as slot 2's symbol 0.
     period = symbol_period(cfg)
     cut = by_symbol(case.slot_tones(cfg, 2))
     case.play(back_to_back(cut[0] + cut[1], cycle, period=period), 2)
     symbols = by_symbol(case.slot_tones(cfg, 3))
-    symbols[3] = symbols[3][4:]
+    symbols[9] = symbols[9][4:]
     tones = [tone for symbol in sorted(symbols) for tone in symbols[symbol]]
     return case.play(back_to_back(tones, cycle + 2 * period, period=period), 3)
 
 
 def queued_copy(case, cycle):
     """A symbol 13 in queue entry 5 that starts after the next slot opens. Returns the last cycle."""
+    rbs = range(20, 31)
     release = segment(case, cycle, 97)
-    full = config(case.rng, range(64), modulation=3, snr_db=30.0, weights=case.weights)
+    wide = config(case.rng, rbs, modulation=3, snr_db=30.0, weights=case.weights)
     single = config(case.rng, [0], modulation=1, snr_db=24.0, weights=case.weights)
-    cycle = set_up(case, release, full)
+    cycle = set_up(case, release, wide, list(rbs) + [0])
 
-    # Slot 3 opens at symbol 6 at the peak rate. Its data symbols 0 to 4 bring no tones and leave
-    # the queue at once, so after the core reset its six data symbols take entries 0 to 5. Slot 4 opens
+    # Slot 3 opens at symbol 6 at the peak rate, with 11 RBs so that the lanes take a symbol period
+    # per symbol and stay a symbol behind. Its data symbols 0 to 4 bring no tones and leave the
+    # queue at once, so after the core reset its six data symbols take entries 0 to 5. Slot 4 opens
     # in RB 0 while the lanes still read symbol 12, and symbol 13 must then start with slot 3's copy.
-    period = symbol_period(full)
-    later = [tone for tone in case.slot_tones(full, 3) if tone[0] >= 6]
+    period = symbol_period(wide)
+    later = [tone for tone in case.slot_tones(wide, 3) if tone[0] >= 6]
     case.play(back_to_back(later, cycle, period=period), 3)
     case.configure(cycle + 200, single)
     first13 = cycle + 7 * period
