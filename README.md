@@ -323,6 +323,14 @@ Open (the own clock check has its row in `signoff/pending`):
   frozen RTL, is now caught by `test=malformed`: out-of-range tones in
   every cycle keep a symbol open until its 15-bit timer would wrap, and the
   late last tone that follows must be dropped (19 of 20 control mutants).
+  On the current RTL two more survived and are now caught. Bit 1 of the
+  grid sweep's start inverted fails `test=limits`, where a cut slot's two
+  symbols are swept from word 0 and a later symbol on word 0 lacks its
+  first four tones. The copy tag of queue entry 5 loaded off its push fails
+  `test=spread`, where a slot opening at symbol 6 puts its symbol 13 in
+  entry 5 and the next slot opens before that symbol starts. The function
+  sign-off then catches 29 of 30 mutants and 20 of 20 control mutants, and
+  only the interpolation constant survives.
 * The measurement unit bench fails in one case, and with it
   `tests/unit/run_unit.sh`. When a slot ends while the previous slot's
   report is still on the port, the readout loads the new slot's RBs into
