@@ -364,14 +364,13 @@ Open (the own clock check has its row in `signoff/pending`):
   interpolation's saturation compare (``x < -32768``), which only an
   interpolated estimate below -24,576 could show. No input reaches one: a
   beam has ``|I| + |Q|`` of at most 32,768, so an estimate stays within
-  16,384 (plan, DMRS estimator). `lane_scheduler.queue_count[2]` stuck at 0
-  survives: the counter wraps from 4 to 0 and back to 3 on the next pop, so
-  it shows only if a fifth push or a slot end comes while four symbols are
-  queued, which no case within the symbol spacing reaches. The symbol
-  timer's enable in the tone input stuck at 1, a third survivor on the
-  frozen RTL, is now caught by `test=malformed`: out-of-range tones in
-  every cycle keep a symbol open until its 15-bit timer would wrap, and the
-  late last tone that follows must be dropped (19 of 20 control mutants).
+  16,384 (plan, DMRS estimator). On the mended RTL two more survived at
+  first and are now caught: bit 1 of the grid sweep's start inverted fails
+  `test=limits`, where a cut slot's two symbols are swept from word 0 and a
+  later symbol on word 0 lacks its first four tones, and the copy tag of
+  queue entry 5 loaded off its push fails `test=spread`, where a slot that
+  opens at symbol 6 puts its symbol 13 in entry 5 and the next slot opens
+  before that symbol starts. CI_MUTANT_SENTENCE
 * Known weaknesses: after a lost DMRS symbol, the data symbols after it
   interpolate with a zero estimate instead of using the next DMRS symbol
   alone; the grid ring's 768 words and the symbol queue's eight entries
