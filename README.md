@@ -375,7 +375,12 @@ Open (the own clock check has its row in `signoff/pending`):
   interpolate with a zero estimate instead of using the next DMRS symbol
   alone; the grid ring's 768 words and the symbol queue's eight entries
   are argued for the peak-rate cases of `runs/stream_faults.rst`, and not
-  proved for every input within the contract; runs `sequences` and
+  proved for every input within the contract; a discard's sweep starts
+  at the base of the queue's tail entry, which after an empty or lost
+  DMRS symbol is an older symbol's, so it also clears words that the lanes
+  have already read (in `test=malformed` words 72 to 167 where 144 to 167
+  were discarded), which changes no output in any run and is argued, not
+  proved, to change none within the contract; runs `sequences` and
   `weights`, written before the spacing rule counted the symbols that a
   new slot skips, bring such a slot's first symbol up to 16 cycles early by
   that rule (the bench applies it to the new parts only); the twelve runs
