@@ -11,6 +11,10 @@ foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_64x256} {
 read_verilog $run/1_synth.v
 link_design evm_analyzer
 
+# ABC's buffers go, as placement buffers for slew, load and fanout on the placed wires
+source flow/scripts/views.tcl
+remove_buffers
+
 # Area after the scan swap
 # Every DFFHQN flop is counted as its SDFH twin of the same drive, which the scan stage puts in its place.
 set db [ord::get_db]
