@@ -91,12 +91,30 @@ symbol 11 and brings symbol 12, which leaves 36 tones within about 3,600
 cycles.
 
 After the mends the function sign-off (``make signoff-function`` at commit
-af35db5, 3 jobs) passes: 12 runs, lane latency 63 for every tone, clear
+af35db5, 3 jobs) passed: 12 runs, lane latency 63 for every tone, clear
 times 25,010 and 37,506 cycles, 98.9% of lines and 98.3% of branches, and
-28 of 30 and 19 of 20 control mutants caught. Two survivors are new: bit 1
-of ``grid_sweep_start`` and ``push_here`` of queue entry 5. The twelve runs
-take about 45 s together, over the sign-off's advice of 40 s, and the
-mutant check 1,478 s at 3 jobs.
+28 of 30 and 19 of 20 control mutants caught, in 1,478 s for the mutants.
+Two survivors were new: bit 1 of ``grid_sweep_start`` and ``push_here`` of
+queue entry 5. Two more parts answer them. In ``limits`` a cut slot's two
+symbols of 16 RBs are swept from word 0 and a later symbol lands on word 0
+without its first four tones, which must read as zero; in ``spread`` a slot
+of 11 RBs that opens at symbol 6 puts its symbol 13 in entry 5, and the
+next slot opens before that symbol starts. A copy of the RTL with each
+mutant fails its part (``limits``: slot 3 symbol 9 tone 288 reads slot 2's
+old tones; ``spread``: symbol 13 starts with the next slot's copy) and
+passes the other. The twelve runs take about 45 s together, over the
+sign-off's advice of 40 s.
+
+The repaired unit benches (``tests/unit/``, which no check of CI or the
+sign-off runs) found one more fault, in the report readout. Since a report
+is cut only by an update of an unsent RB, a report held on the port can
+outlive the next slot's end, and the readout then loaded the new slot's
+RBs into the walk and the mask of the report in progress. An ended slot's
+report now waits in registers of its own (``pending_alloc``,
+``pending_mask``) and moves into the walk when the trailer before it has
+gone, and every update is tested against both reports. The measurement
+unit bench failed on it (tag 0's report of RBs 2 and 3 ended after one
+entry with the dropped flag when slot 22 updated RB 40) and passes now.
 
 The reset bound
 ===============
@@ -131,6 +149,51 @@ path from the reset ports now ends at register data pins and clock gate
 enables, which they reach only through the scan bypass in shift, and
 leaves the forcing gates timed. The early sign-off passes with it
 (``constrained``, 19 of 19).
+
+Starting utilization
+====================
+
+The mends grew the cell area by about 570 um2 (a generic ASAP7 mapping of
+each changed module: lane scheduler +198, grid buffer +117, report readout
++113, estimate buffer +69, tone input +67 um2). CI's floorplan check then
+read 54.10% at the start against 53% +- 1 (``bash .ci/run`` at commit
+4ee862d). That figure counted the 6,729 buffers that ABC leaves in the
+synthesised netlist, about 390 um2, which ORFS's own floorplan removes and
+which the project's floorplan had kept. ``floorplan.tcl`` now removes them
+before the scan swap, and placement's electrical repair buffers the placed
+wires. Run 37's synthesis then starts at 53.36%.
+
+Run 37: the mended RTL through the tree stage
+=============================================
+
+Run 37 took the RTL of commit 954c314 (every mend but the readout's, with
+the flow of run 36 and ABC's buffers still in) from synthesis in make at
+the pinned thread counts. Synthesis gave 152,843 cells with buffers and
+ties, against 148,953 for the RTL of 07b05a3 (run 36).
+
+================================ ============== ==============
+figure                           run 36         run 37
+================================ ============== ==============
+setup after placement            +32.1 ps       +20.8 ps
+setup after the tree stage       -56.6 ps       -5.3 ps
+hold after the tree stage        +9.1 ps        -175.9 ps
+hold buffers after the tree      9,933          9,831
+================================ ============== ==============
+
+The tree stage's hold repair stopped with RSZ-0064 at -178.2 ps, on the
+APB scan chain, as run 35's did on run 33's placement:
+
+::
+
+    u_apb_registers.committed_alloc[15]/QN -> hold20140 -> hold12426
+      -> hold20141 -> u_apb_registers.committed_alloc[22]/SI
+    clock uncertainty 300.0, slack -169.5 (VIOLATED)
+
+Each link of that chain needs about ten HB4 cells at FF for the 300 ps hold
+uncertainty of ``pclk``, and the repair stops after three on this link with
+no reason given. Run 36, on the RTL of 07b05a3, met the same repair. The
+cause is not known yet. Global route started its own hold repair on this
+database and had not finished when this record was written.
 
 Not run
 =======

@@ -54,7 +54,7 @@ routed and signed-off layout.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. CI_RUN_TEXT The layout rows are of release 1.0's RTL. `release-33` is run
+Figures come from the runs named in the last column. `ci-9b95b6d` is `bash .ci/run` from a fresh clone of commit 9b95b6d, whose function sign-off ran the twelve bench runs, coverage and mutants on the RTL at this commit. The layout rows are of release 1.0's RTL. `release-33` is run
 33 (`runs/release.rst`), release 1.0: commit 8f97751 in one `make signoff`
 call from a fresh clone. Its route equals run 29's, which run 31 took
 through the same ECO stages, so its layout equals run 31's
@@ -65,13 +65,13 @@ release's record check compared.
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass on the RTL at this commit; on the synthesised and final netlists of the release's RTL | met on the RTL; netlists of this RTL not yet run | CI_RUN, release-33 |
-| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | CI_RUN |
-| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | CI_RUN |
-| RTL line and branch coverage | at least 90% | CI_COVERAGE | met | CI_RUN |
-| mutants caught | 26 of 30, 14 of 20 control | CI_MUTANTS | met | CI_RUN |
+| every output bit-exact to the model | all twelve runs | 12 of 12 pass on the RTL at this commit; on the synthesised and final netlists of the release's RTL | met on the RTL; netlists of this RTL not yet run | ci-9b95b6d, release-33 |
+| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | ci-9b95b6d |
+| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | ci-9b95b6d |
+| RTL line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | met | ci-9b95b6d |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 | met | ci-9b95b6d |
 | logic cells | at most 150,000 | 142,418 (148,945 from synthesis with buffers and ties); the mended RTL before the readout mend synthesised to 152,843 with buffers and ties | met in the release; not yet counted on this RTL | release-33, run 37 |
-| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed | met | release-33 |
+| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed; 53.38% at the start for the RTL at this commit, without ABC's buffers | met | release-33, ci-9b95b6d |
 | setup at SS, 5% OCV | slack >= 0 | +3.6 ps in func (TT +154.8, FF +232.0); shift +3.30 ns | met | release-33 |
 | hold at every corner | slack >= 0 | +0.3 ps at SS, +4.0 ps at TT, +3.1 ps at FF | met | release-33 |
 | max slew and capacitance | Liberty and SDC limits | slew 316.0 ps at SS (limit 320); capacitance 18.47 fF (limit 23.04) | met | release-33 |
@@ -95,7 +95,9 @@ review or a failing test. The outline is fixed with it in
 375.84 x 187.92 um (70,628 um2). The layout figures in the table are of
 run 33, release 1.0, with the three-level clock structure; the RTL
 changed after freeze for that structure, with the power-ratio check of
-run 17 as its reason.
+run 17 as its reason, and after the release for the faults of
+`runs/stream_faults.rst`, each with a bench part that failed as its
+reason.
 
 Closed at this commit:
 
@@ -275,9 +277,13 @@ Closed at this commit:
 Open (the own clock check has its row in `signoff/pending`):
 
 * No layout of the RTL at this commit. Run 37 took the mended RTL
-  before the readout mend through RUN37_STAGE (RUN37_FIGURES); detailed
-  route, the ECO stages, gatesim, the equivalence checks and the sign-off
-  command have not run on it (`runs/stream_faults.rst`).
+  before the readout mend through the tree stage (setup -5.3 ps), where
+  the hold repair stopped at -178.2 ps on the APB scan chain, as run 35's
+  did; its global route was still repairing hold when this was written.
+  The cause of the stop is not known, and run 36 on the release's RTL met
+  the same repair. Detailed route, the ECO stages, gatesim, the
+  equivalence checks and the sign-off command have not run on the mended
+  RTL (`runs/stream_faults.rst`).
 * Clock-pin slew at TT at clock gates, which the own clock check misses;
   the sign-off command judges the register pins, which pass. Most of the
   gates over 60 ps sit on a one-load net of 60 to 90 um of minimum-width
@@ -370,7 +376,10 @@ Open (the own clock check has its row in `signoff/pending`):
   later symbol on word 0 lacks its first four tones, and the copy tag of
   queue entry 5 loaded off its push fails `test=spread`, where a slot that
   opens at symbol 6 puts its symbol 13 in entry 5 and the next slot opens
-  before that symbol starts. CI_MUTANT_SENTENCE
+  before that symbol starts.
+  The function sign-off of `bash .ci/run` at commit 9b95b6d catches 29
+  of 30 mutants and 20 of 20 control mutants, and only the interpolation
+  constant survives.
 * Known weaknesses: after a lost DMRS symbol, the data symbols after it
   interpolate with a zero estimate instead of using the next DMRS symbol
   alone; the grid ring's 768 words and the symbol queue's eight entries
@@ -438,9 +447,12 @@ checks run beside placement and the placed checks (floorplan, supply
 connectivity, early sign-off, four-state reset) beside one another. CI
 places without the timing-driven mode (`PLACE_TIMING_DRIVEN=0`), which
 took about 22 of the 23 minutes of global placement; `make signoff` keeps
-it. A whole CI run from a fresh clone took 15 min 35 s at commit 58530d3,
-against 26 min 35 s at commit 263893d on a busier machine and 1,601 s in
-CI at the release's landing (`runs/ci_time.rst`).
+it. A whole CI run from a fresh clone took 23 min 30 s at commit 9b95b6d
+while two layout runs shared the machine (load about 19), with the flow
+part at 1,409 s and the function sign-off at 990 s; at commit 58530d3 it
+took 15 min 35 s (`runs/ci_time.rst`). The four-state check now sends a
+slot after both resets, which takes the placed netlist about 1.5 minutes
+in Icarus.
 
 The layout and its sign-off are built by `make signoff`: the flow through
 GDS with the ECO stage, then the sign-off command with the project's own
