@@ -46,6 +46,8 @@ that the stage does not give.
 34  5c7857b    detail route   +5.8    0.0       +15.0  0        0     23,190   ``clock_pin_slew.rst``
 35  01302f9    clock tree     +11.3   0.0       -204.4 \-       \-    23,083   ``clock_pin_slew.rst``
 36  51cbb51    global route   +1.1    0.0       +15.0  0        \-    23,355   ``clock_pin_slew.rst``
+37  954c314    clock tree     -5.3    -0.0      -175.9 \-       \-    23,768   ``stream_faults.rst``
+38  9b95b6d    global place   +27.6   0.0       -259.0 \-       \-    21,793   ``stream_faults.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 
 Other records: ``idle_clock_power.rst`` splits run 17's idle clock power
@@ -57,8 +59,8 @@ chain, and records runs 34 (the turned macro row) and 35 (the gate nets
 halved in the tree stage), both from run 33's earlier stages, and run 36
 (the capture registers set out at the channel mouths).
 ``stream_faults.rst`` records the faults under the tone stream contract,
-their bench parts and the reset bound, and run 37, the first run of the
-mended RTL.
+their bench parts and the reset bound, run 37, the first run of the
+mended RTL, and run 38, its placement without ABC's buffers.
 ``ci_time.rst`` finds where CI spent its time after release 1.0 and
 records the fixes, without a run of the flow past placement.
 

@@ -161,7 +161,12 @@ read 54.10% at the start against 53% +- 1 (``bash .ci/run`` at commit
 synthesised netlist, about 390 um2, which ORFS's own floorplan removes and
 which the project's floorplan had kept. ``floorplan.tcl`` now removes them
 before the scan swap, and placement's electrical repair buffers the placed
-wires. Run 37's synthesis then starts at 53.36%.
+wires. Run 37's synthesis then starts at 53.36%, and CI at commit 9b95b6d
+(with the readout mend) at 53.38%. Run 38 placed commit 9b95b6d with the
+timing-driven mode: setup +27.6 ps after placement (run 37, with the
+buffers kept, +20.8 ps), and a placed cell area of 21,793 um2 against
+21,770 um2, since the repair put 5,243 buffers back where the placed wires
+need them.
 
 Run 37: the mended RTL through the tree stage
 =============================================

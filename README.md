@@ -54,8 +54,11 @@ routed and signed-off layout.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `ci-9b95b6d` is `bash .ci/run` from a fresh clone of commit 9b95b6d, whose function sign-off ran the twelve bench runs, coverage and mutants on the RTL at this commit. The layout rows are of release 1.0's RTL. `release-33` is run
-33 (`runs/release.rst`), release 1.0: commit 8f97751 in one `make signoff`
+Figures come from the runs named in the last column. `ci-9b95b6d` is `bash
+.ci/run` from a fresh clone of commit 9b95b6d, whose function sign-off ran
+the twelve bench runs, coverage and mutants on the RTL at this commit. The
+layout rows are of release 1.0's RTL. `release-33` is run 33
+(`runs/release.rst`), release 1.0: commit 8f97751 in one `make signoff`
 call from a fresh clone. Its route equals run 29's, which run 31 took
 through the same ECO stages, so its layout equals run 31's
 (`runs/eco_rounds.rst`). `signoff-32` is run 32 (`runs/fresh_clone.rst`),
@@ -376,10 +379,9 @@ Open (the own clock check has its row in `signoff/pending`):
   later symbol on word 0 lacks its first four tones, and the copy tag of
   queue entry 5 loaded off its push fails `test=spread`, where a slot that
   opens at symbol 6 puts its symbol 13 in entry 5 and the next slot opens
-  before that symbol starts.
-  The function sign-off of `bash .ci/run` at commit 9b95b6d catches 29
-  of 30 mutants and 20 of 20 control mutants, and only the interpolation
-  constant survives.
+  before that symbol starts. The function sign-off of `bash .ci/run` at
+  commit 9b95b6d catches 29 of 30 mutants and 20 of 20 control mutants,
+  and only the interpolation constant survives.
 * Known weaknesses: after a lost DMRS symbol, the data symbols after it
   interpolate with a zero estimate instead of using the next DMRS symbol
   alone; the grid ring's 768 words and the symbol queue's eight entries
