@@ -46,7 +46,7 @@ that the stage does not give.
 34  5c7857b    detail route   +5.8    0.0       +15.0  0        0     23,190   ``clock_pin_slew.rst``
 35  01302f9    clock tree     +11.3   0.0       -204.4 \-       \-    23,083   ``clock_pin_slew.rst``
 36  51cbb51    global route   +1.1    0.0       +15.0  0        \-    23,355   ``clock_pin_slew.rst``
-37  954c314    clock tree     -5.3    -0.0      -175.9 \-       \-    23,768   ``stream_faults.rst``
+37  954c314    global route   +5.5    0.0       +15.0  0        \-    23,972   ``stream_faults.rst``
 38  9b95b6d    global place   +27.6   0.0       -259.0 \-       \-    21,793   ``stream_faults.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 

@@ -183,6 +183,14 @@ setup after placement            +32.1 ps       +20.8 ps
 setup after the tree stage       -56.6 ps       -5.3 ps
 hold after the tree stage        +9.1 ps        -175.9 ps
 hold buffers after the tree      9,933          9,831
+global route overflow            0              0
+global route wire                1,484,741 um   1,522,564 um
+setup after global route         +1.1 ps        +5.5 ps
+hold after global route          +15.0 ps       +15.0 ps
+hold buffers after global route  10,576         11,375
+cell area after global route     23,355 um2     23,972 um2
+SRAM clock pins, estimate at SS  54.5 to        54.7 to
+                                 55.8 ps        56.3 ps
 ================================ ============== ==============
 
 The tree stage's hold repair stopped with RSZ-0064 at -178.2 ps, on the
@@ -196,9 +204,11 @@ APB scan chain, as run 35's did on run 33's placement:
 
 Each link of that chain needs about ten HB4 cells at FF for the 300 ps hold
 uncertainty of ``pclk``, and the repair stops after three on this link with
-no reason given. Run 36, on the RTL of 07b05a3, met the same repair. The
-cause is not known yet. Global route started its own hold repair on this
-database and had not finished when this record was written.
+no reason given. Run 36, on the RTL of 07b05a3, met the same repair, and
+the setup slack at the chain's driver is +816.1 ps, so setup does not hold
+the repair back. Global route's hold repair then met it: hold is +15.0 ps
+after global route, with 1,544 more hold buffers than after the tree. Why
+the tree stage's repair stops is not known.
 
 Not run
 =======

@@ -280,11 +280,10 @@ Closed at this commit:
 Open (the own clock check has its row in `signoff/pending`):
 
 * No layout of the RTL at this commit. Run 37 took the mended RTL
-  before the readout mend through the tree stage (setup -5.3 ps), where
-  the hold repair stopped at -178.2 ps on the APB scan chain, as run 35's
-  did; its global route was still repairing hold when this was written.
-  The cause of the stop is not known, and run 36 on the release's RTL met
-  the same repair. Detailed route, the ECO stages, gatesim, the
+  before the readout mend through global route: no overflow, setup +5.5
+  ps, hold +15.0 ps, 11,375 hold buffers. On the way the tree stage's hold
+  repair stopped at -178.2 ps on the APB scan chain, as run 35's did, and
+  global route's repair then met it; why the first stops is not known. Detailed route, the ECO stages, gatesim, the
   equivalence checks and the sign-off command have not run on the mended
   RTL (`runs/stream_faults.rst`).
 * Clock-pin slew at TT at clock gates, which the own clock check misses;
