@@ -111,10 +111,14 @@ Closed at this commit:
   findings (`doc/design_review.rst`).
 * The bit-exact reference model and stimulus generator (`model/`), with
   self-checks (`make check-model`).
-* The full RTL with `LANES = 2`, unit benches in `tests/unit/`, and the
-  self-checking testbench with twelve runs, which pass in the sign-off
-  tool's bench, coverage and mutant checks. The register enables were each proved equal to the unit they
-  replaced with Yosys's equivalence commands, in scripts that are not kept.
+* The full RTL with `LANES = 2`, unit benches in `tests/unit/`
+  (`run_front.sh`, `run_unit.sh` and `run_top.sh`, which no check of CI
+  or the sign-off runs; all pass on the RTL at this commit, and
+  `tone_lane_tb` is now in `run_unit.sh`), and the self-checking testbench
+  with twelve runs, which pass in the sign-off tool's bench, coverage and
+  mutant checks (ci-9b95b6d). The register enables were each proved equal
+  to the unit they replaced with Yosys's equivalence commands, in scripts
+  that are not kept.
 * Constraints by mode (`flow/constraints/`), ORFS synthesis with clock gates
   from register enables, and the project's own stages: floorplan, macro row,
   pins, power grid, scan swap, global placement with scan stitching (8 core
