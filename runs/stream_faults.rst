@@ -210,6 +210,14 @@ the repair back. Global route's hold repair then met it: hold is +15.0 ps
 after global route, with 1,544 more hold buffers than after the tree. Why
 the tree stage's repair stops is not known.
 
+The own clock check's func session at TT on run 37's global route, with
+the placement estimate, reads 37.1 to 38.8 ps at the SRAM clock pins, no
+register pin (worst 57.8 ps) and no gate pin (worst 54.4 ps) over 60 ps,
+and four port registers beyond the bound, all of ``eq_tone`` in the output
+stage, up to 58.0 ps after the mean (limit 47.05). In run 36 the late ones
+were the report readout's, so which group runs late follows the
+placement.
+
 Not run
 =======
 

@@ -287,7 +287,10 @@ Open (the own clock check has its row in `signoff/pending`):
   before the readout mend through global route: no overflow, setup +5.5
   ps, hold +15.0 ps, 11,375 hold buffers. On the way the tree stage's hold
   repair stopped at -178.2 ps on the APB scan chain, as run 35's did, and
-  global route's repair then met it; why the first stops is not known. Detailed route, the ECO stages, gatesim, the
+  global route's repair then met it; why the first stops is not known.
+  On its global route estimate at TT four `eq_tone` port registers sit up
+  to 58.0 ps after the clock's mean (limit 47.05 ps), which the sign-off's
+  clock check would fail; run 36's late group was the report readout's. Detailed route, the ECO stages, gatesim, the
   equivalence checks and the sign-off command have not run on the mended
   RTL (`runs/stream_faults.rst`).
 * Clock-pin slew at TT at clock gates, which the own clock check misses;
