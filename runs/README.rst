@@ -47,7 +47,7 @@ that the stage does not give.
 35  01302f9    clock tree     +11.3   0.0       -204.4 \-       \-    23,083   ``clock_pin_slew.rst``
 36  51cbb51    global route   +1.1    0.0       +15.0  0        \-    23,355   ``clock_pin_slew.rst``
 37  954c314    global route   +5.5    0.0       +15.0  0        \-    23,972   ``stream_faults.rst``
-38  9b95b6d    global place   +27.6   0.0       -259.0 \-       \-    21,793   ``stream_faults.rst``
+38  9b95b6d    clock tree     -86.5   -0.1      +10.7  \-       \-    23,813   ``stream_faults.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 
 Other records: ``idle_clock_power.rst`` splits run 17's idle clock power

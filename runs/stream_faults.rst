@@ -166,7 +166,10 @@ wires. Run 37's synthesis then starts at 53.36%, and CI at commit 9b95b6d
 timing-driven mode: setup +27.6 ps after placement (run 37, with the
 buffers kept, +20.8 ps), and a placed cell area of 21,793 um2 against
 21,770 um2, since the repair put 5,243 buffers back where the placed wires
-need them.
+need them. Its tree stage met hold (+10.7 ps, 9,708 hold buffers) without
+the stop of run 37, and read setup -86.5 ps (TNS -0.1 ns) once the SDC was
+read again on the finished tree, which global route's repair is left to
+meet; the global route of run 38 has not run.
 
 Run 37: the mended RTL through the tree stage
 =============================================

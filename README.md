@@ -300,7 +300,10 @@ Open (the own clock check has its row in `signoff/pending`):
   global route's repair then met it; why the first stops is not known.
   On its global route estimate at TT four `eq_tone` port registers sit up
   to 58.0 ps after the clock's mean (limit 47.05 ps), which the sign-off's
-  clock check would fail; run 36's late group was the report readout's. Detailed route, the ECO stages, gatesim, the
+  clock check would fail; run 36's late group was the report readout's.
+  Run 38 placed the RTL at this commit without ABC's buffers (setup +27.6
+  ps) and built its tree, whose hold repair met (+10.7 ps) with setup at
+  -86.5 ps for global route to repair; its global route has not run. Detailed route, the ECO stages, gatesim, the
   equivalence checks and the sign-off command have not run on the mended
   RTL (`runs/stream_faults.rst`).
 * Clock-pin slew at TT at clock gates, which the own clock check misses;
