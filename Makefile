@@ -129,7 +129,7 @@ $(RUN_DIR)/5_2_route.odb: $(RUN_DIR)/route.stamp
 
 # The ECO: swaps on the routed database with no wire changed (eco.tcl), from its extraction
 ECO_VIEW := flow/scripts/eco_view.tcl flow/scripts/cut_rc.tcl flow/scripts/layer_rc.tcl flow/scripts/crossing_unchain.tcl flow/scripts/repair_view.tcl flow/scripts/corners.tcl $(SDC)
-$(RUN_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_parasitics.tcl $(ECO_VIEW) $(RUN_DIR)/5_2_route.odb FORCE
+$(RUN_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_port_skew.tcl flow/scripts/eco_parasitics.tcl $(ECO_VIEW) $(RUN_DIR)/5_2_route.odb FORCE
 	$(stamp)
 $(RUN_DIR)/5_3_eco.odb: $(RUN_DIR)/eco.stamp
 	$(call stage,flow/scripts/eco_parasitics.tcl,$(ECO_THREADS))

@@ -182,6 +182,9 @@ proc eco_below_margins {cell} {
   }
   return [list $setup $hold $count]
 }
+# Late port registers, with the procedures above
+source flow/scripts/eco_port_skew.tcl
+
 set clock_hold_swaps 0
 for {set round 1} {$round <= 6 && [sta::worst_slack_cmd min] * 1e12 < $::eco_hold_target} {incr round} {
   # Each miss swaps one cell a round, the one nearest its capture register that passes the guard,
