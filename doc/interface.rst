@@ -252,9 +252,9 @@ Where requests meet
   cycle.
 * A COMMIT and a slot opening in the same core cycle: the slot takes the set
   that was committed before.
-* An accumulator update of the next slot and an unsent report entry of the
-  same RB: the update wins, and that entry and the rest of the report are
-  dropped.
+* An accumulator update of the next slot and a report that has still to
+  read an entry of the same RB: the update wins, and the report is cut as
+  the plan describes under "Readout".
 * A status read and a counter increment in the same cycle: the read returns
   either value.
 * A status read and a core reset: the read completes with the counter's

@@ -350,13 +350,22 @@ never updated reports zero. The beat formats are in ``doc/interface.rst``.
 
 The readout takes the slot's allocation, updated RBs and tag when the slot's
 last symbol has left the lanes, so it holds no configuration copy and a
-report is never cut for one. The next
-slot's updates write over the words of the accumulator store. If one comes
-for an RB whose entries are still unsent, the readout finishes the entry it
-is sending, drops the rest, sets the sticky ``report_dropped`` bit and ends
-with a trailer that carries the truncated flag. A report that is cut while it
-still waits for the one before it is sent as its trailer alone, with the
-truncated flag set and no entries. At the peak rate of a full
+report is never cut for one. It reads an RB's word of the accumulator
+store once for each of the RB's two entries, and it holds the entry's three
+values from that read until the entry's last beat is taken.
+
+The next slot's updates write over the words of the store. An update cuts
+the report if its RB still has an entry to be read: an allocated RB that the
+readout has not reached, or the RB in progress before its layer 1 entry has
+been read. The test is registered, so it uses the readout's position in the
+cycle before the update. When a report is cut, an entry already on the port
+is still sent whole, since its values are held, and no further entry is
+sent. The trailer follows. It carries the truncated flag, and the sticky
+``report_dropped`` bit is set, if any entry of the report was left unsent.
+An update of an RB whose two entries have both been read, such as the RB
+whose layer 1 entry is on the port, does not cut the report. A report that
+is cut while it still waits for the one before it is sent as its trailer
+alone, with the truncated flag set and no entries. At the peak rate of a full
 allocation the next slot's first update comes about one symbol arrival
 (12,000 cycles) after the readout starts. When the lanes are behind at a slot
 boundary, the next slot's first update can come a few hundred cycles after
@@ -448,7 +457,11 @@ its slot. A symbol without tones takes no room in either.
 A valid bit per grid word and per estimate point, kept in flip-flops, is set
 when the word or point is written, and a read of a word or point whose bit is
 clear returns zero. A grid word whose first or second tone is missing is
-written with zeros in that half.
+written with zeros in that half. A data symbol without tones is still read
+tone by tone, by rank from the ring's next free word, where the next data
+symbol with tones will start. These reads return zero regardless of the
+valid bits and clear none of them, so the symbol that later fills those
+words keeps its bits.
 
 A grid word's bit is cleared by the read of its odd tone, which is the last
 read of the word, because both tones of a word lie in one RB. A word is
@@ -463,12 +476,24 @@ symbol 12 is still being read when the next slot's first symbol arrives,
 12,304 cycles after symbol 13's. A next slot of RB 63 alone then sends a
 symbol every 2,048 cycles. Its symbols 0, 1, 3, 4 and 6 take the 30 words
 after symbol 13's, which held the start of symbol 12, and wait there while
-the lanes finish symbol 13, about 13,000 cycles. The words of a discarded
-data symbol are cleared by a sweep of one 16-word group a cycle. When the
-discarded symbols filled more than half the ring, the next symbol takes
-some of their words, but its first write comes at least 26 cycles after the
-discard and moves on by at most one word in 16 cycles, while the sweep
-clears 384 words in 25 cycles. Every bit is cleared at reset.
+the lanes finish symbol 13, about 13,000 cycles.
+
+The words of discarded data symbols are cleared by a sweep. It runs through
+the ring in increasing word order (word 767 is followed by word 0), from the
+first word of the oldest discarded symbol up to the ring's next free word,
+which it leaves alone. When the discarded symbols fill the whole ring, the
+two words are the same and the sweep covers all 768 words. In each cycle it
+clears what is left of one group of 16 words (words ``16g`` to ``16g+15``).
+Where the range starts or ends inside a group, the words of that group
+outside the range are masked, because they can belong to symbols that are
+kept. A range of 384 words therefore takes 24 cycles if it
+starts on a group boundary and 25 if it does not. When the discarded
+symbols filled more than half the ring, the next symbol takes some of their
+words. It starts at the ring's next free word and wraps into the range at
+its first word, and it takes at most 384 words, so the words it shares with
+the range are among the first 384 that the sweep clears. Its first write
+comes at least 26 cycles after the discard, while the sweep clears those 384
+words in 25 cycles. Every grid bit is cleared at reset.
 
 A DMRS symbol clears the bit of each of its points that it passes without
 forming it, and at its close those it has not reached. The points past its
