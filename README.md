@@ -284,15 +284,14 @@ Closed at this commit:
 Open (the own clock check has its row in `signoff/pending`):
 
 * The review of the buffer ownership changes (design review rows 24 to
-  31) found faults that are not fixed yet: a late 16th DMRS tone, a
+  28) found faults that are not fixed yet: a late 16th DMRS tone, a
   tolerated breach, lets the lanes fall two symbols behind and overruns
   the ring (row 24); a queued slot's copy can be taken by a slot two
   openings later if slots of one symbol are allowed (row 25); a full slot
   followed by a slot of RB 63 cuts the full slot's report even with
   `report_ready` at 1 (row 26); a third ended report has no outcome while
   `report_ready` is held low (row 27); a tone still in the combiner at a
-  discard sets a valid bit after the sweep (row 28); and three points the
-  documents leave open (rows 29 to 31).
+  discard sets a valid bit after the sweep (row 28).
 * No layout of the RTL at this commit. Run 37 took the mended RTL
   before the readout mend through global route: no overflow, setup +5.5
   ps, hold +15.0 ps, 11,375 hold buffers. On the way the tree stage's hold
