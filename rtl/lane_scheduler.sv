@@ -262,12 +262,14 @@ module lane_scheduler
   logic                  push_marker;
   logic                  push;
 
-  // Discarded symbols are always the newest entries, because a DMRS symbol
-  // closes before the next symbol starts and a slot end discards only the
-  // symbols after its last DMRS START. They leave the queue at once, which
-  // keeps room for the symbols of a slot that opens late. A slot end discards
-  // exactly the waiting entries, so its marker takes their count from a
-  // register, and the count of the discards themselves only reaches D inputs.
+  // A slot end and the CLOSE of a DMRS symbol without tones discard the
+  // entries that wait, which are those queued since the last DMRS START. A
+  // lost DMRS symbol's CLOSE discards the entries that its START linked, and
+  // nothing is queued between the two. Discarded symbols are therefore always
+  // the newest entries. They leave the queue at once, which keeps room for
+  // the symbols of a slot that opens late. A slot end discards exactly the
+  // waiting entries, so its marker takes their count from a register, and the
+  // count of the discards themselves only reaches D inputs.
   assign discard_count = ($bits(discard_count))'($countones(entry_discard));
   assign kept_count = queue_count - wait_count;
   assign newest = tail - 1'b1;
@@ -304,6 +306,17 @@ module lane_scheduler
       wait_count <= '0;
     end else if (push_data && event_symbol < 4'd12) begin
       wait_count <= wait_count + 1'b1;
+    end
+  end
+
+  // First ring word of the oldest waiting entry. A DMRS START leaves it alone,
+  // so up to that symbol's CLOSE it also starts the entries that the START
+  // linked, and every discard sweeps from here without a select over the queue.
+  logic [9:0] discard_base;
+
+  always_ff @(posedge clk) begin
+    if (push_data && event_symbol < 4'd12 && wait_count == '0) begin
+      discard_base <= grid_base;
     end
   end
 
@@ -718,10 +731,11 @@ module lane_scheduler
   end
 
   // The discarded symbols are the newest, so their words run from the base of
-  // the oldest of them to the ring's next free word
+  // the oldest of them to the ring's next free word. One without tones has the
+  // base of the next one with tones.
   always_ff @(posedge clk) begin
     if (|discard_grid) begin
-      grid_sweep_start <= entry_base[push_slot];
+      grid_sweep_start <= discard_base;
       grid_sweep_end <= grid_base;
     end
   end

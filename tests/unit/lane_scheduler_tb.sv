@@ -101,8 +101,21 @@ module lane_scheduler_tb #(
   int base_of[int];
   int bank_of[int];
 
+  // Symbols that wait for their later DMRS symbol, those that its START linked,
+  // and the sweeps that their discards should give
+  int waiting[$];
+  int linked[$];
+  int sweep_start[$];
+  int sweep_end[$];
+
+  function automatic void expect_sweep(input int first);
+    sweep_start.push_back(base_of[first]);
+    sweep_end.push_back(ring);
+  endfunction
+
   // Symbol events, one per cycle
-  task automatic send(input int kind, input int slot, input int symbol, input int copy, input int bank, input int lost);
+  task automatic send(input int kind, input int slot, input int symbol, input int copy, input int bank, input int lost,
+                      input bit empty = 1'b0);
     @(negedge clk);
     event_start = kind == START;
     event_confirm = kind == CONFIRM;
@@ -113,13 +126,33 @@ module lane_scheduler_tb #(
     event_copy = 1'(copy);
     event_bank = 1'(bank);
     event_lost = 1'(lost);
+    event_empty = empty;
     event_dmrs = symbol == 2 || symbol == 5 || symbol == 8 || symbol == 11;
     if (kind == START && !event_dmrs) begin
       base_of[16 * slot + symbol] = ring;
       bank_of[16 * slot + symbol] = bank;
       ring = (ring + 6 * $countones(copy_alloc[copy])) % 768;
+      if (symbol < 12) waiting.push_back(16 * slot + symbol);
     end
-    if (kind == START || kind == CLOSE) begin
+
+    // Every discard here takes symbols with tones, so each gives a sweep
+    if (kind == START && event_dmrs && !empty) begin
+      linked = waiting;
+      waiting.delete();
+    end
+    if (kind == CLOSE && event_dmrs) begin
+      if (!empty && lost && linked.size() != 0) expect_sweep(linked[0]);
+      if (empty && waiting.size() != 0) begin
+        expect_sweep(waiting[0]);
+        waiting.delete();
+      end
+      linked.delete();
+    end
+    if (kind == SLOT_END && waiting.size() != 0) begin
+      expect_sweep(waiting[0]);
+      waiting.delete();
+    end
+    if ((kind == START || kind == CLOSE) && !empty) begin
       if (symbol == 2 || symbol == 5 || symbol == 8 || symbol == 11) estimate_closed_at[bank] = kind == CLOSE ? cycle : 1 << 30;
       else grid_closed_at[bank] = kind == CLOSE ? cycle : 1 << 30;
     end
@@ -128,6 +161,7 @@ module lane_scheduler_tb #(
     event_confirm = 1'b0;
     event_close = 1'b0;
     event_slot_end = 1'b0;
+    event_empty = 1'b0;
   endtask
 
   task automatic idle(input int cycles);
@@ -206,6 +240,23 @@ module lane_scheduler_tb #(
           s = expect_slot_done.pop_front();
           if (s != int'(slot_done_slot)) fail($sformatf("slot_done for slot %0d, expected %0d", slot_done_slot, s));
           if (slot_done_alloc != alloc_now) fail("slot_done allocation");
+        end
+      end
+
+      // Sweep of the discarded symbols' words, in the cycle after their discard
+      if (grid_sweep) begin
+        checks++;
+        if (sweep_start.size() == 0) begin
+          fail("sweep without a discard");
+        end else begin
+          int first;
+          int last;
+          first = sweep_start.pop_front();
+          last = sweep_end.pop_front();
+          if (int'(grid_sweep_start) != first || int'(grid_sweep_end) != last) begin
+            fail($sformatf("sweep of words %0d up to %0d, expected %0d up to %0d", grid_sweep_start, grid_sweep_end,
+                           first, last));
+          end
         end
       end
 
@@ -422,6 +473,30 @@ module lane_scheduler_tb #(
     idle(200);
     send(CLOSE, 8, 12, 0, bank_grid, 0);
     send(SLOT_END, 8, 12, 0, 0, 0);
+    idle(3000);
+
+    // DMRS 5 without tones discards symbols 3 and 4, and the slot end symbols 6 and 7
+    expect_symbol_push(9, 0, 1, bank_estimate);
+    expect_symbol_push(9, 1, 1, bank_estimate);
+    expect_slot_done.push_back(9);
+    discards_expected += 4;
+    full_slot(9, 1, 2, -1, bank_grid, bank_estimate);
+    for (int s = 3; s < 5; s++) begin
+      bank_grid ^= 1;
+      send(START, 9, s, 1, bank_grid, 0);
+      send(CLOSE, 9, s, 1, bank_grid, 0);
+      idle(600);
+    end
+    send(START, 9, 5, 1, bank_estimate ^ 1, 1, 1'b1);
+    send(CLOSE, 9, 5, 1, bank_estimate ^ 1, 1, 1'b1);
+    idle(600);
+    for (int s = 6; s < 8; s++) begin
+      bank_grid ^= 1;
+      send(START, 9, s, 1, bank_grid, 0);
+      send(CLOSE, 9, s, 1, bank_grid, 0);
+      idle(600);
+    end
+    send(SLOT_END, 9, 7, 1, 0, 0);
 
     timeout = 0;
     while ((expect_slot_done.size() != 0 || expect_slot.size() != 0) && timeout < 20000) begin
@@ -439,7 +514,9 @@ module lane_scheduler_tb #(
     checks++;
     if (grid_discards_seen != discards_expected) fail($sformatf("%0d grid slots freed, expected %0d", grid_discards_seen, discards_expected));
     checks++;
-    if (resets_seen != 4) fail($sformatf("%0d phase resets, expected 4", resets_seen));
+    if (sweep_start.size() != 0) fail($sformatf("%0d sweeps missing", sweep_start.size()));
+    checks++;
+    if (resets_seen != 5) fail($sformatf("%0d phase resets, expected 5", resets_seen));
     $display("%0d tones issued", tone_count);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) $display("BENCH FAIL");
