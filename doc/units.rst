@@ -251,8 +251,10 @@ Front end
   reset. ``grid_discard`` (2 bits, one per grid slot, a pulse from the lane
   scheduler in the cycle after the ``CLOSE`` or ``SLOT_END`` that discards
   the slot's symbol) comes with ``grid_sweep`` over the discarded symbols'
-  words. The sweep clears one 16-word group a cycle, and a discarded owner
-  writes nothing more until the next symbol takes its slot.
+  words. The sweep clears one 16-word group a cycle. A beam of a discarded
+  owner that reaches the grid in the cycle of its ``grid_discard`` or later
+  is dropped, until the next symbol takes the slot, so no tone that is still
+  in the combiner at the discard sets a bit after the sweep.
 
 ``estimate_buffer``
   =========================== ===== ============================================

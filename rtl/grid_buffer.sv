@@ -92,9 +92,12 @@ module grid_buffer (
     end
   end
 
-  // Beams of an older symbol in the same grid slot are dropped
+  // Beams of an older symbol in the same grid slot are dropped. So is a beam
+  // that meets its owner's discard, because its write would come after the
+  // holding register was cleared and could set a bit that the sweep has passed.
   assign beam_owned = owner[beam_bank] == {beam_slot, beam_symbol};
-  assign beam_write = beam_valid & ~beam_dmrs & beam_owned & ~take[beam_bank] & ~discarded[beam_bank];
+  assign beam_write = beam_valid & ~beam_dmrs & beam_owned & ~take[beam_bank] & ~discarded[beam_bank]
+                    & ~grid_discard[beam_bank];
 
   // Even neighbour of the next odd tone
   logic         even_present;

@@ -316,8 +316,9 @@ module grid_buffer_tb;
   endtask
 
   // A discarded symbol writes nothing more, and the sweep clears its words
-  // and no others
-  task automatic discard(input logic [4:0] slot, input logic [3:0] number, input logic bank);
+  // and no others. A beam of the symbol's tone meet, if given, reaches the
+  // grid in the cycle of the discard and must be dropped as well.
+  task automatic discard(input logic [4:0] slot, input logic [3:0] number, input logic bank, input int meet = -1);
     int first;
     int count;
     random_reads = 1'b0;
@@ -334,7 +335,18 @@ module grid_buffer_tb;
       word_valid[(first + k) % 768] = 1'b0;
     end
     next_base = first;
+    if (meet >= 0) begin
+      beam_valid = 1'b1;
+      beam_slot = slot;
+      beam_symbol = number;
+      beam_bank = bank;
+      beam_dmrs = 1'b0;
+      beam_tone = 10'(meet);
+      beam_rank = 10'(rank_of(owner_alloc[bank], meet));
+      beam_data = random_beams();
+    end
     @(negedge clk);
+    beam_valid = 1'b0;
     grid_discard = '0;
     grid_sweep = 1'b0;
     for (int t = 700; t < 710; t++) begin
@@ -398,6 +410,16 @@ module grid_buffer_tb;
     read_all(1'b1);
     symbol(5'd5, 4'd0, 1'b0, 64'd1 << 63, 100);
     read_all(1'b0);
+
+    // The last tone of a one-RB symbol reaches the grid in the cycle of its
+    // discard, on a word of the sweep's first group
+    next_base = (next_base + 15) / 16 * 16 % 768;
+    start(5'd5, 4'd1, 1'b1, 1'b0, 1'b0, 64'd1 << 20);
+    for (int t = 240; t < 251; t++) begin
+      beam(5'd5, 4'd1, 1'b1, 1'b0, t, 1'b1);
+      repeat (15) @(negedge clk);
+    end
+    discard(5'd5, 4'd1, 1'b1, 251);
 
     if (reads_checked < 4000 || empty_reads == 0) begin
       $display("FAIL: only %0d reads checked, %0d of them empty", reads_checked, empty_reads);
