@@ -280,18 +280,27 @@ Closed at this commit:
   which failed on this, now passes with every other unit bench, and the
   twelve bench runs, coverage (98.9% lines, 98.3% branches) and mutants
   (28 of 30, 19 of 20 control) pass.
+* Every discard sweeps from the first word of the oldest discarded symbol,
+  which the lane scheduler takes into `discard_base` as the first waiting
+  symbol is queued. A lost DMRS symbol or one without tones
+  used to sweep from the base of the queue's tail entry, an older
+  symbol's, and so cleared words of kept symbols. A beam that reaches the
+  grid in the cycle of its symbol's discard is now dropped like the later
+  ones (design review row 28). The lane scheduler and grid buffer unit
+  benches check both and failed before the mends. The sign-off's bench,
+  coverage (98.9% lines, 98.3% branches) and mutant checks (29 of 30, 20
+  of 20 control) pass on this RTL.
 
 Open (the own clock check has its row in `signoff/pending`):
 
 * The review of the buffer ownership changes (design review rows 24 to
-  28) found faults that are not fixed yet: a late 16th DMRS tone, a
+  27) found faults that are not fixed yet: a late 16th DMRS tone, a
   tolerated breach, lets the lanes fall two symbols behind and overruns
   the ring (row 24); a queued slot's copy can be taken by a slot two
   openings later if slots of one symbol are allowed (row 25); a full slot
   followed by a slot of RB 63 cuts the full slot's report even with
   `report_ready` at 1 (row 26); a third ended report has no outcome while
-  `report_ready` is held low (row 27); a tone still in the combiner at a
-  discard sets a valid bit after the sweep (row 28).
+  `report_ready` is held low (row 27).
 * No layout of the RTL at this commit. Run 37 took the mended RTL
   before the readout mend through global route: no overflow, setup +5.5
   ps, hold +15.0 ps, 11,375 hold buffers. On the way the tree stage's hold
@@ -404,12 +413,11 @@ Open (the own clock check has its row in `signoff/pending`):
   interpolate with a zero estimate instead of using the next DMRS symbol
   alone; the grid ring's 768 words and the symbol queue's eight entries
   are argued for the peak-rate cases of `runs/stream_faults.rst`, and not
-  proved for every input within the contract; a discard's sweep starts
-  at the base of the queue's tail entry, which after an empty or lost
-  DMRS symbol is an older symbol's, so it also clears words that the lanes
-  have already read (in `test=malformed` words 72 to 167 where 144 to 167
-  were discarded), which changes no output in any run and is argued, not
-  proved, to change none within the contract; runs `sequences` and
+  proved for every input within the contract; a discard that comes while
+  the sweep of an earlier one runs restarts the sweep and leaves the rest
+  of the earlier range valid, and only the spacing rule keeps two discards
+  of symbols with tones some 2,000 cycles apart, against a sweep of at most
+  49 cycles; runs `sequences` and
   `weights`, written before the spacing rule counted the symbols that a
   new slot skips, bring such a slot's first symbol up to 16 cycles early by
   that rule (the bench applies it to the new parts only); the twelve runs
