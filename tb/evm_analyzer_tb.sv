@@ -169,6 +169,7 @@ module evm_analyzer_tb;
   int           clear_figure;
   int           passed;
   int           failed;
+  int           segment_failed;
   bit           finished;
 
   // Expected outputs
@@ -254,7 +255,8 @@ module evm_analyzer_tb;
       passed++;
     end else begin
       failed++;
-      if (failed <= MISMATCH_LINES && !finished) begin
+      segment_failed++;
+      if (segment_failed <= MISMATCH_LINES && !finished) begin
         $display("MISMATCH cycle %0d: %s", cycle, message);
       end
     end
@@ -617,7 +619,8 @@ module evm_analyzer_tb;
     report_beats = expected.last ? 0 : report_beats + 1;
   endtask
 
-  // Comparison restarts after a core reset
+  // Comparison restarts after a core reset. Each segment prints its own first mismatches, so that
+  // a fault in one part of a run does not use up the lines of the parts after it.
   task automatic close_segment();
     report_check(eq_index >= segments[segment].eq_min,
                  $sformatf("%0d equalized tones before the reset, expected at least %0d", eq_index,
@@ -625,6 +628,10 @@ module evm_analyzer_tb;
     report_check(report_index >= segments[segment].report_min,
                  $sformatf("%0d report beats before the reset, expected at least %0d", report_index,
                            segments[segment].report_min));
+    if (segment_failed > 0) begin
+      $display("MISMATCH segment %0d: %0d checks failed", segment, segment_failed);
+    end
+    segment_failed = 0;
     eq_index = segments[segment].eq_end;
     report_index = segments[segment].report_end;
     report_beats = 0;
@@ -938,6 +945,7 @@ module evm_analyzer_tb;
     cycle = 0;
     passed = 0;
     failed = 0;
+    segment_failed = 0;
     segment = 0;
     eq_index = 0;
     report_index = 0;
