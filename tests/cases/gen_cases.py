@@ -654,7 +654,11 @@ def slots_case():
             case.commit(cycle + 200)
             assert case.register_config() == following
         cycle = case.play(back_to_back(tones, cycle), slot) + SLOT_GAP
-    case.finish(grid_handover(case, cycle + 3_000) + 500)
+    end = grid_handover(case, cycle + 3_000)
+
+    # The same handover with the RB 63 slot's DMRS symbol 5 lost, which discards symbols 3 and 4 while
+    # symbols 0 and 1 wait in the grid
+    case.finish(discard_behind(case, end + 3_000, 59, (11, 12), 0, [63], 5, 5) + 500)
     return case
 
 
@@ -1661,6 +1665,34 @@ def grid_handover(case, cycle):
     end = case.play(back_to_back(case.slot_tones(last, 5), cycle + 14 * period + TONE_SPACING), 5)
 
     # Slot 5's update of RB 63 comes while slot 4's readout is still short of that RB
+    case.dropped = None
+    return end
+
+
+def discard_behind(case, cycle, seed, tags, opening, rbs, dmrs, kept):
+    """A 64-RB slot at the peak rate from symbol opening, then a slot of rbs with a short DMRS symbol.
+
+    The second slot follows at the spacing, and its DMRS symbol dmrs brings only its first kept tones.
+    Returns the last cycle.
+    """
+    release = segment(case, cycle, seed)
+    full = config(case.rng, range(64), modulation=3, snr_db=30.0, weights=case.weights)
+    small = config(case.rng, rbs, modulation=1, snr_db=26.0, weights=case.weights)
+    cycle = set_up(case, release, full)
+
+    # The lanes are still on the 64-RB slot's symbol 13, or just past it, when the short DMRS symbol
+    # closes. The two data symbols before it are discarded and swept while the kept symbols before
+    # them still wait in the grid.
+    period = symbol_period(full)
+    tones = [tone for tone in case.slot_tones(full, tags[0]) if tone[0] >= opening]
+    case.play(back_to_back(tones, cycle, period=period), tags[0])
+    case.configure(cycle + 200, small)
+    symbols = by_symbol(case.slot_tones(small, tags[1]))
+    symbols[dmrs] = symbols[dmrs][:kept]
+    tones = [tone for symbol in sorted(symbols) for tone in symbols[symbol]]
+    end = case.play(back_to_back(tones, cycle + (14 - opening) * period + TONE_SPACING), tags[1])
+
+    # The small slot's first update may cut the 64-RB slot's report, as in the grid handover
     case.dropped = None
     return end
 
