@@ -925,7 +925,13 @@ def malformed_case():
     # No input after symbol 6: the slot ends two symbol periods after its last tone
     end = slot(10, first(7))
     case.status(end + SLOT_TIMEOUT - 2_000, 0x054)
-    case.finish(empty_symbol(case, end + SLOT_TIMEOUT + 2_000, 67, range(12, 52)) + 3_000)
+    cycle = end + SLOT_TIMEOUT + 2_000
+
+    # Mid-slot discards while the lanes are a 64-RB symbol behind: DMRS symbol 5 of RB 63 without
+    # tones, and DMRS symbol 8 of eight RBs without tones, which closes before symbol 4 has been read
+    cycle = discard_behind(case, cycle, 63, (12, 13), 9, [63], 5, 0) + 3_000
+    cycle = discard_behind(case, cycle, 69, (14, 15), 9, range(56, 64), 8, 0) + 3_000
+    case.finish(empty_symbol(case, cycle, 67, range(12, 52)) + 3_000)
     return case
 
 
