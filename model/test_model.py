@@ -152,6 +152,32 @@ for accepted, lost in ((15, True), (16, False)):
     check("DMRS symbol with %d accepted tones %s" % (accepted, "is lost" if lost else "is kept"), passed,
           "symbols %s, status %s" % (symbols, analyzer.status))
 
+# With one RB a DMRS symbol is lost below 12 tones
+single = Config(**{**small.__dict__, "alloc": 1 << 63})
+lone = make_slot(rng, single, 3, 40, 0.0)
+for accepted, lost in ((11, True), (12, False)):
+    symbol5 = [tone for tone in lone if tone[0] == 5][:accepted]
+    kept = sorted([tone for tone in lone if tone[0] != 5] + symbol5, key=lambda tone: (tone[0], tone[1]))
+    analyzer = run(single, schedule(kept, 500, period=2_048), weights)
+    symbols = sorted({eq["symbol"] for eq in analyzer.eq})
+    expected = [0, 1, 6, 7, 9, 10, 12, 13] if lost else [0, 1, 3, 4, 6, 7, 9, 10, 12, 13]
+    check("one-RB DMRS symbol with %d tones %s" % (accepted, "is lost" if lost else "is kept"),
+          symbols == expected and analyzer.status["symbols_discarded"] == 2 * lost,
+          "symbols %s, status %s" % (symbols, analyzer.status))
+
+# DMRS symbol 8 without tones discards symbols 6 and 7, and reads as zero for 9 and 10
+kept = [tone for tone in tones if tone[0] != 8]
+analyzer = run(small, schedule(kept, 500), weights, trace=True)
+symbols = sorted({eq["symbol"] for eq in analyzer.eq})
+t = analyzer.eq[-1]["tone"]
+h11 = analyzer.trace[(3, 11, 4 * (t // 4))]["H"]
+h9 = analyzer.trace[(3, 9, t)]["H"]
+zero_read = all(h9[b][l] == interpolate("near_a", (0, 0), h11[b][l]) for b in range(4) for l in range(2))
+check("DMRS symbol without tones discards the two symbols before it",
+      symbols == [0, 1, 3, 4, 9, 10, 12, 13] and zero_read and analyzer.status["symbols_discarded"] == 2
+      and analyzer.status["tones_missing"] == allocated,
+      "symbols %s, status %s" % (symbols, analyzer.status))
+
 # Slot timeout after symbol 3 discards it, since DMRS symbol 5 will not come
 kept = [tone for tone in tones if tone[0] <= 3]
 analyzer = run(small, schedule(kept, 500), weights)
