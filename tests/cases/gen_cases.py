@@ -1618,6 +1618,28 @@ def reset_x_case():
 
 
 
+def handover_case():
+    """A 64-RB slot at the peak rate from symbol 9, then a slot of RBs 54 to 63 at the spacing.
+
+    The input keeps the tone stream contract, but the lanes are then so far behind that DMRS symbol 8
+    arrives while symbols 3 and 4 still have to read DMRS symbol 2, whose estimate slot it takes. The
+    RTL fails it, so it stays out of the twelve runs and is run by name.
+    """
+    case = Case("handover", seed=57)
+    case.weights = make_weights(np.random.default_rng(157))
+    full = config(case.rng, range(64), modulation=3, snr_db=30.0, weights=case.weights)
+    small = config(case.rng, range(54, 64), modulation=1, snr_db=26.0, weights=case.weights)
+    cycle = case.start(full)
+    period = symbol_period(full)
+    tones = [tone for tone in case.slot_tones(full, 4) if tone[0] >= 9]
+    case.play(back_to_back(tones, cycle, period=period), 4)
+    case.configure(cycle + 200, small)
+    end = case.play(back_to_back(case.slot_tones(small, 5), cycle + 5 * period + TONE_SPACING), 5)
+    case.dropped = None
+    case.finish(end + 3_000)
+    return case
+
+
 def copy_handover(case, full, cycle):
     """After the full slot 7 from cycle, slot 9 takes its configuration copy. Returns the last cycle."""
     # Slot 8 brings symbol 0 alone, so the next opening takes copy 0 again while the lanes still
@@ -1826,6 +1848,7 @@ BUILDERS = [
     ("counters", counters_case),
     ("sequences", sequences_case),
     ("reset_x", reset_x_case),
+    ("handover", handover_case),
 ]
 
 
