@@ -68,7 +68,7 @@ release's record check compared.
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass on the RTL at this commit; on the synthesised and final netlists of the release's RTL | met on the RTL; netlists of this RTL not yet run | ci-9b95b6d, release-33 |
+| every output bit-exact to the model | all twelve runs | 10 of 12 pass on the RTL at this commit, and `slots` and `malformed` fail their mid-slot discard parts (Open); 12 of 12 before those parts, and on the synthesised and final netlists of the release's RTL | missed on the RTL; netlists of this RTL not yet run | ci-9b95b6d, release-33 |
 | lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | ci-9b95b6d |
 | clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | ci-9b95b6d |
 | RTL line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | met | ci-9b95b6d |
@@ -283,6 +283,26 @@ Closed at this commit:
 
 Open (the own clock check has its row in `signoff/pending`):
 
+* A discard in mid-slot, by a lost DMRS symbol or one without tones,
+  starts its sweep at the base of the queue's tail entry, which is an
+  older symbol's. The sweep then clears words of kept symbols, and where
+  that base lies inside the discarded range it leaves some of theirs,
+  which no part checks. Behind a 64-RB slot at the peak rate
+  the kept symbols are still unread, and they leave as zeros: the last
+  part of `test=slots` (RB 63, DMRS symbol 5 with five tones, 60 failed
+  checks) and two parts of `test=malformed` (DMRS symbol 5 of RB 63 and
+  DMRS symbol 8 of RBs 56 to 63, both without tones, 69 and 210 failed
+  checks) fail on the RTL at this commit.
+* The estimate store holds two DMRS symbols, and an input within the tone
+  stream contract can need three. After a 64-RB slot at the peak rate,
+  a slot of 6 to 13 RBs at its minimum spacing keeps the lanes so far
+  behind that its DMRS symbol 8 takes the estimate slot of DMRS symbol 2
+  while symbols 3 and 4 still read it (4, 5, 14, 16 and 32 RBs were also
+  tried and pass). The case `tests/cases/handover` shows it with 10 RBs
+  (`+test=handover`, 891 failed checks). It is not one of the twelve
+  runs. For the same reason a lost DMRS symbol 8 or 11 with tones
+  cannot test the sweep alone, so the `malformed` part brings no tones in
+  DMRS symbol 8.
 * The review of the buffer ownership changes (design review rows 24 to
   28) found faults that are not fixed yet: a late 16th DMRS tone, a
   tolerated breach, lets the lanes fall two symbols behind and overruns
@@ -404,12 +424,7 @@ Open (the own clock check has its row in `signoff/pending`):
   interpolate with a zero estimate instead of using the next DMRS symbol
   alone; the grid ring's 768 words and the symbol queue's eight entries
   are argued for the peak-rate cases of `runs/stream_faults.rst`, and not
-  proved for every input within the contract; a discard's sweep starts
-  at the base of the queue's tail entry, which after an empty or lost
-  DMRS symbol is an older symbol's, so it also clears words that the lanes
-  have already read (in `test=malformed` words 72 to 167 where 144 to 167
-  were discarded), which changes no output in any run and is argued, not
-  proved, to change none within the contract; runs `sequences` and
+  proved for every input within the contract; runs `sequences` and
   `weights`, written before the spacing rule counted the symbols that a
   new slot skips, bring such a slot's first symbol up to 16 cycles early by
   that rule (the bench applies it to the new parts only); the twelve runs
