@@ -654,7 +654,11 @@ def slots_case():
             case.commit(cycle + 200)
             assert case.register_config() == following
         cycle = case.play(back_to_back(tones, cycle), slot) + SLOT_GAP
-    case.finish(grid_handover(case, cycle + 3_000) + 500)
+    end = grid_handover(case, cycle + 3_000)
+
+    # The same handover with the RB 63 slot's DMRS symbol 5 lost, which discards symbols 3 and 4 while
+    # symbols 0 and 1 wait in the grid
+    case.finish(discard_behind(case, end + 3_000, 59, (11, 12), 0, [63], 5, 5) + 500)
     return case
 
 
@@ -921,7 +925,13 @@ def malformed_case():
     # No input after symbol 6: the slot ends two symbol periods after its last tone
     end = slot(10, first(7))
     case.status(end + SLOT_TIMEOUT - 2_000, 0x054)
-    case.finish(empty_symbol(case, end + SLOT_TIMEOUT + 2_000, 67, range(12, 52)) + 3_000)
+    cycle = end + SLOT_TIMEOUT + 2_000
+
+    # Mid-slot discards while the lanes are a 64-RB symbol behind: DMRS symbol 5 of RB 63 without
+    # tones, and DMRS symbol 8 of eight RBs without tones, which closes before symbol 4 has been read
+    cycle = discard_behind(case, cycle, 63, (12, 13), 9, [63], 5, 0) + 3_000
+    cycle = discard_behind(case, cycle, 69, (14, 15), 9, range(56, 64), 8, 0) + 3_000
+    case.finish(empty_symbol(case, cycle, 67, range(12, 52)) + 3_000)
     return case
 
 
@@ -1608,6 +1618,28 @@ def reset_x_case():
 
 
 
+def handover_case():
+    """A 64-RB slot at the peak rate from symbol 9, then a slot of RBs 54 to 63 at the spacing.
+
+    The input keeps the tone stream contract, but the lanes are then so far behind that DMRS symbol 8
+    arrives while symbols 3 and 4 still have to read DMRS symbol 2, whose estimate slot it takes. The
+    RTL fails it, so it stays out of the twelve runs and is run by name.
+    """
+    case = Case("handover", seed=57)
+    case.weights = make_weights(np.random.default_rng(157))
+    full = config(case.rng, range(64), modulation=3, snr_db=30.0, weights=case.weights)
+    small = config(case.rng, range(54, 64), modulation=1, snr_db=26.0, weights=case.weights)
+    cycle = case.start(full)
+    period = symbol_period(full)
+    tones = [tone for tone in case.slot_tones(full, 4) if tone[0] >= 9]
+    case.play(back_to_back(tones, cycle, period=period), 4)
+    case.configure(cycle + 200, small)
+    end = case.play(back_to_back(case.slot_tones(small, 5), cycle + 5 * period + TONE_SPACING), 5)
+    case.dropped = None
+    case.finish(end + 3_000)
+    return case
+
+
 def copy_handover(case, full, cycle):
     """After the full slot 7 from cycle, slot 9 takes its configuration copy. Returns the last cycle."""
     # Slot 8 brings symbol 0 alone, so the next opening takes copy 0 again while the lanes still
@@ -1661,6 +1693,34 @@ def grid_handover(case, cycle):
     end = case.play(back_to_back(case.slot_tones(last, 5), cycle + 14 * period + TONE_SPACING), 5)
 
     # Slot 5's update of RB 63 comes while slot 4's readout is still short of that RB
+    case.dropped = None
+    return end
+
+
+def discard_behind(case, cycle, seed, tags, opening, rbs, dmrs, kept):
+    """A 64-RB slot at the peak rate from symbol opening, then a slot of rbs with a short DMRS symbol.
+
+    The second slot follows at the spacing, and its DMRS symbol dmrs brings only its first kept tones.
+    Returns the last cycle.
+    """
+    release = segment(case, cycle, seed)
+    full = config(case.rng, range(64), modulation=3, snr_db=30.0, weights=case.weights)
+    small = config(case.rng, rbs, modulation=1, snr_db=26.0, weights=case.weights)
+    cycle = set_up(case, release, full)
+
+    # The lanes are still on the 64-RB slot's symbol 13, or just past it, when the short DMRS symbol
+    # closes. The two data symbols before it are discarded and swept while the kept symbols before
+    # them still wait in the grid.
+    period = symbol_period(full)
+    tones = [tone for tone in case.slot_tones(full, tags[0]) if tone[0] >= opening]
+    case.play(back_to_back(tones, cycle, period=period), tags[0])
+    case.configure(cycle + 200, small)
+    symbols = by_symbol(case.slot_tones(small, tags[1]))
+    symbols[dmrs] = symbols[dmrs][:kept]
+    tones = [tone for symbol in sorted(symbols) for tone in symbols[symbol]]
+    end = case.play(back_to_back(tones, cycle + (14 - opening) * period + TONE_SPACING), tags[1])
+
+    # The small slot's first update may cut the 64-RB slot's report, as in the grid handover
     case.dropped = None
     return end
 
@@ -1788,6 +1848,7 @@ BUILDERS = [
     ("counters", counters_case),
     ("sequences", sequences_case),
     ("reset_x", reset_x_case),
+    ("handover", handover_case),
 ]
 
 
