@@ -116,6 +116,52 @@ gone, and every update is tested against both reports. The measurement
 unit bench failed on it (tag 0's report of RBs 2 and 3 ended after one
 entry with the dropped flag when slot 22 updated RB 40) and passes now.
 
+The sweep's start after a mid-slot discard
+==========================================
+
+Mend 3 was right only at a slot end. The sweep started at the base of the
+queue entry at ``push_slot``, which is the oldest discarded entry only when
+a slot end discards the waiting entries. When a lost DMRS symbol or a DMRS
+symbol without tones discards in mid-slot, ``push_slot`` is the tail, an
+entry that holds the base of a symbol eight pushes older. The sweep then
+cleared words of kept symbols and left words of discarded ones valid. The
+twelve runs passed, since the words they cleared had been read already
+(``test=malformed`` swept words 72 to 168 for symbols at 144 and 156).
+Behind a 64-RB slot at the peak rate the kept symbols are still unread, and
+they left as zeros. Three new parts fail on the RTL of 9b95b6d:
+
+=============== ========================================== =============================================
+run             input                                      first failing line on 9b95b6d
+=============== ========================================== =============================================
+``slots``       a full slot at the peak rate, then a slot  slot 12 symbol 0 tone 756 layers
+                of RB 63 whose DMRS symbol 5 brings five   ``00000000 00000000``, expected ``052dfb6c
+                tones (60 failed checks)                   f0970529``
+``malformed``   a 64-RB slot from symbol 9, then a slot    slot 13 symbol 0 tone 756 layers zero,
+                of RB 63 whose DMRS symbol 5 has no tones  expected ``0ed70f18 04f10f0a``
+                (69 failed checks)
+``malformed``   the same, then RBs 56 to 63 with DMRS      slot 15 symbol 4 tone 697 layers zero,
+                symbol 8 without tones (210 failed checks) expected ``0f8a0518 fb400f46``
+=============== ========================================== =============================================
+
+A register ``discard_base`` now takes ``grid_base`` when the first waiting
+entry is queued after a DMRS START, and the sweep starts there for every
+kind of discard. Nothing is queued between a DMRS symbol's START and its
+CLOSE, so at a lost symbol's CLOSE it still holds the first word of the
+entries linked to it. The same review of the grid found that a beam that
+reaches the grid in the cycle of its owner's discard was written in the
+cycle of the sweep's first group, where the set won over the clear; the
+write now also needs the discard to be 0 (design review row 28, with a
+part in the grid buffer's unit bench).
+
+With both mends the twelve runs pass, with the lane scheduler and grid
+buffer unit benches and the four-state check on the RTL. While building the
+DMRS 8 part the bench found a fault that these mends do not touch: after a
+64-RB slot at the peak rate, a slot of 6 to 13 RBs at its minimum spacing
+keeps the lanes so far behind that its DMRS symbol 8 takes the estimate slot
+of DMRS symbol 2 while symbols 3 and 4 still read it, since the store holds
+two DMRS symbols. The case ``tests/cases/handover`` (10 RBs) fails with 891
+checks and is run by name, outside the twelve runs. It is open.
+
 The reset bound
 ===============
 
