@@ -1,11 +1,14 @@
-// Channel estimates of two DMRS symbols in three SRAMs
+// Channel estimates of the DMRS symbols in three SRAMs
 //
-// The estimator hands over a point as both layer words at once, and we
-// write them in the next two cycles in which the lanes do not read that
-// SRAM. A valid bit per point, kept in flip-flops, is set with the second
-// word and makes reads of points that never formed return zero. A new DMRS
-// symbol clears the bits as it passes them, not as it takes the slot. The
-// lane scheduler zeroes the reads of a lost DMRS symbol's estimates itself.
+// The 384 points form a ring, and each DMRS symbol with tones fills one
+// point per four allocated tones, in rank order, from the base that the lane
+// scheduler gives it. The estimator hands over a point as both layer words
+// at once, and we write them in the next two cycles in which the lanes do
+// not read that SRAM. A valid bit per point, kept in flip-flops, is set with
+// the second word, so reads of points that never formed return zero. A new
+// DMRS symbol clears the bits of its points as it passes them rather than at
+// its START, and the lane scheduler zeroes the reads of a lost DMRS symbol's
+// estimates itself.
 module estimate_buffer (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -16,6 +19,7 @@ module estimate_buffer (
   input  logic                 event_bank,
   input  logic                 event_dmrs,
   input  logic                 event_empty,
+  input  logic [8:0]           estimate_base,
 
   // Estimator writes
   input  logic                 estimate_write_valid,
@@ -43,17 +47,21 @@ module estimate_buffer (
   assign take[0] = event_start & event_dmrs & ~event_empty & ~event_bank;
   assign take[1] = event_start & event_dmrs & ~event_empty & event_bank;
 
+  // First ring point of the DMRS symbol in each estimate slot
+  logic [1:0][8:0] base;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (take[e]) begin
+        base[e] <= estimate_base;
+      end
+    end
+  end
+
   // Read request register, next to the macros
   logic       request_valid;
   logic       request_zero;
   logic [9:0] request_word;
-  logic       request_slot;
-  logic [7:0] request_point;
-  logic       read_slot;
-  logic [9:0] read_offset;
-
-  assign read_slot = estimate_read_word >= 10'd384;
-  assign read_offset = estimate_read_word - (read_slot ? 10'd384 : 10'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,13 +75,11 @@ module estimate_buffer (
     if (estimate_read_valid) begin
       request_zero <= estimate_read_zero;
       request_word <= estimate_read_word;
-      request_slot <= read_slot;
-      request_point <= read_offset[8:1];
     end
   end
 
-  // Holding register, layer 0 word first, with the point's line of the
-  // address space worked out on the way in
+  // Holding register, layer 0 word first, with the point's place in the
+  // ring worked out on the way in
   logic         write_pending;
   logic         write_layer;
   logic         write_slot;
@@ -106,48 +112,69 @@ module estimate_buffer (
   always_ff @(posedge clk) begin
     if (estimate_write_valid) begin
       write_slot <= estimate_write_bank;
-      write_line <= (estimate_write_bank ? 9'd192 : 9'd0) + 9'(estimate_write_point);
+      write_line <= ring_point(base[estimate_write_bank], estimate_write_point);
       write_data <= estimate_write_data;
     end
   end
 
   assign estimate_write_busy = write_pending;
 
-  // Valid bits per point. They load in groups of 16 points, and within a
-  // group the next value is logic rather than a priority chain. Synthesis
-  // then gives each group one clock gate instead of a gate per bit.
-  logic [1:0][191:0] point_valid;
-  logic [1:0][191:0] point_set;
-  logic [1:0][191:0] point_clear;
-  logic [1:0][11:0]  point_load;
-  logic              line_slot;
-  logic [8:0]        line_point;
+  // Clears in ring points. The register puts them a cycle behind the
+  // estimator's, which is harmless because the first read that a step of the
+  // progress allows samples the bits four cycles after it. A symbol's range
+  // can run past point 383 into point 0, and then its clears wrap too.
+  logic [9:0] clear_low_sum;
+  logic [9:0] clear_high_sum;
+  logic       clear_valid;
+  logic       clear_wrap;
+  logic [8:0] clear_start;
+  logic [8:0] clear_end;
 
-  assign line_slot = write_line >= 9'd192;
-  assign line_point = write_line - (line_slot ? 9'd192 : 9'd0);
+  assign clear_low_sum = 10'(base[estimate_clear_bank]) + 10'(estimate_clear_low);
+  assign clear_high_sum = 10'(base[estimate_clear_bank]) + 10'(estimate_clear_high);
 
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      for (int m = 0; m < 192; m++) begin
-        point_set[e][m] = write_done & (write_line == 9'(192 * e + m));
-        point_clear[e][m] = estimate_clear & (estimate_clear_bank == 1'(e))
-                          & (8'(m) >= estimate_clear_low) & (8'(m) < estimate_clear_high);
-      end
-      for (int k = 0; k < 12; k++) begin
-        point_load[e][k] = ~rst_n | (write_done & (line_slot == 1'(e)) & (line_point[8:4] == 5'(k)))
-                         | (estimate_clear & (estimate_clear_bank == 1'(e))
-                            & (estimate_clear_low < 8'(16 * k + 16)) & (estimate_clear_high > 8'(16 * k)));
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= estimate_clear & (estimate_clear_low < estimate_clear_high);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      for (int k = 0; k < 12; k++) begin
-        if (point_load[e][k]) begin
-          for (int i = 0; i < 16; i++) begin
-            point_valid[e][16*k+i] <= rst_n & (point_set[e][16*k+i] | (point_valid[e][16*k+i] & ~point_clear[e][16*k+i]));
-          end
+    if (estimate_clear) begin
+      clear_start <= ring_point(base[estimate_clear_bank], estimate_clear_low);
+      clear_end <= ring_point(base[estimate_clear_bank], estimate_clear_high);
+      clear_wrap <= (clear_low_sum < 10'd384) & (clear_high_sum >= 10'd384);
+    end
+  end
+
+  // Valid bits per point. They load in groups of 16 points, and within a
+  // group the next value is logic rather than a priority chain. Synthesis
+  // then gives each group one clock gate instead of a gate per bit.
+  logic [383:0] point_valid;
+  logic [383:0] point_set;
+  logic [383:0] point_clear;
+  logic [23:0]  point_load;
+
+  always_comb begin
+    for (int m = 0; m < 384; m++) begin
+      point_set[m] = write_done & (write_line == 9'(m));
+      point_clear[m] = clear_valid & (clear_wrap ? (9'(m) >= clear_start) | (9'(m) < clear_end)
+                                                 : (9'(m) >= clear_start) & (9'(m) < clear_end));
+    end
+    for (int k = 0; k < 24; k++) begin
+      point_load[k] = ~rst_n | (write_done & (write_line[8:4] == 5'(k)))
+                    | (clear_valid & (clear_wrap ? (clear_start < 9'(16 * k + 16)) | (clear_end > 9'(16 * k))
+                                                 : (clear_start < 9'(16 * k + 16)) & (clear_end > 9'(16 * k))));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 24; k++) begin
+      if (point_load[k]) begin
+        for (int i = 0; i < 16; i++) begin
+          point_valid[16*k+i] <= rst_n & (point_set[16*k+i] | (point_valid[16*k+i] & ~point_clear[16*k+i]));
         end
       end
     end
@@ -191,7 +218,7 @@ module estimate_buffer (
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      read_valid_bit <= point_valid[request_slot][request_point] & ~request_zero;
+      read_valid_bit <= point_valid[request_word[9:1]] & ~request_zero;
       read_bank <= request_word[9:8];
     end
   end
@@ -210,6 +237,13 @@ module estimate_buffer (
     end
   end
 
-  assign busy = write_pending | request_valid | (|transport_valid) | estimate_write_valid | estimate_read_valid;
+  assign busy = write_pending | request_valid | (|transport_valid) | estimate_write_valid | estimate_read_valid
+              | estimate_clear;
+
+  function automatic logic [8:0] ring_point(input logic [8:0] start, input logic [7:0] offset);
+    logic [9:0] sum;
+    sum = 10'(start) + 10'(offset);
+    ring_point = (sum >= 10'd384) ? 9'(sum - 10'd384) : 9'(sum);
+  endfunction
 
 endmodule

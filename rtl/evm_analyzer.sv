@@ -352,6 +352,7 @@ module evm_analyzer #(
   logic [1:0][9:0]  grid_final;
   logic             grid_read_valid;
   logic [9:0]       grid_base;
+  logic [8:0]       estimate_base;
   logic [9:0]       grid_read_word;
   logic             grid_read_half;
   logic             grid_read_empty;
@@ -449,6 +450,7 @@ module evm_analyzer #(
     .event_bank          (event_bank),
     .event_dmrs          (event_dmrs),
     .event_empty         (event_empty),
+    .estimate_base       (estimate_base),
     .estimate_write_valid(estimate_write_valid),
     .estimate_write_bank (estimate_write_bank),
     .estimate_write_point(estimate_write_point),
@@ -510,6 +512,7 @@ module evm_analyzer #(
     .estimate_final     (estimate_final),
     .grid_read_valid    (grid_read_valid),
     .grid_base          (grid_base),
+    .estimate_base      (estimate_base),
     .grid_read_word     (grid_read_word),
     .grid_read_half     (grid_read_half),
     .grid_read_empty    (grid_read_empty),

@@ -1,11 +1,11 @@
 // Lane scheduler: data symbol queue, tone readiness and lane starts
 //
 // We keep the data symbols that have started in a small in-order queue and
-// follow the symbol events to learn which DMRS symbols and estimate slots
-// each one uses, and which must be discarded. The head symbol is walked over
-// its allocated tones in increasing order, and at each lane's offset in the
-// 32-cycle frame the next tone starts on that lane once its grid word and
-// estimates are final. Between symbols we drain the lanes and wait for the
+// follow the symbol events to learn which DMRS symbols each one uses, where
+// their estimates lie, and which symbols must be discarded. The head symbol
+// is walked over its allocated tones in increasing order, and at each lane's
+// offset in the 32-cycle frame the next tone starts on that lane once its
+// grid word and estimates are final. Between symbols we drain the lanes and wait for the
 // phase update, and a slot-end marker in the queue keeps slot_done in order.
 // The frame counter runs on the always-on clock, so the lanes keep their
 // offsets while the rest of the scheduler is stopped.
@@ -42,8 +42,9 @@ module lane_scheduler
   input  logic [1:0][9:0]      grid_final,
   input  logic [1:0][7:0]      estimate_final,
 
-  // Buffer reads, and the ring word at which the next data symbol starts
+  // Buffer reads, and where the next data and DMRS symbols start in their rings
   output logic [9:0]           grid_base,
+  output logic [8:0]           estimate_base,
   output logic                 grid_read_valid,
   output logic [9:0]           grid_read_word,
   output logic                 grid_read_half,
@@ -157,10 +158,12 @@ module lane_scheduler
   assign close_dmrs = event_close & event_dmrs & ~event_empty;
   assign close_empty_dmrs = event_close & event_dmrs & event_empty;
 
-  // Estimate slots and their DMRS owners
+  // Estimate slots and their DMRS owners. A slot tracks the progress of one
+  // DMRS symbol, while its estimates lie in the ring from its own base.
   logic [1:0]      dmrs_sequence;
   logic [1:0]      dmrs_next;
   logic            dmrs_bank;
+  logic [8:0]      dmrs_base;
   logic [1:0][1:0] estimate_owner;
   logic [1:0]      estimate_confirmed;
   logic [1:0]      estimate_closed;
@@ -173,11 +176,23 @@ module lane_scheduler
     if (!rst_n) begin
       dmrs_sequence <= '0;
       dmrs_bank <= 1'b0;
+      dmrs_base <= '0;
       estimate_owner <= '0;
     end else if (start_dmrs) begin
       dmrs_sequence <= dmrs_next;
       dmrs_bank <= event_bank;
+      dmrs_base <= estimate_base;
       estimate_owner[event_bank] <= dmrs_next;
+    end
+  end
+
+  // Ring of estimate points. Each DMRS symbol with tones takes the next
+  // copy_points points from estimate_base on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      estimate_base <= '0;
+    end else if (start_dmrs) begin
+      estimate_base <= ring_point(estimate_base, copy_points[event_copy]);
     end
   end
 
@@ -240,7 +255,8 @@ module lane_scheduler
   logic [QUEUE-1:0]      entry_copy;
   logic [QUEUE-1:0]      entry_grid;
   logic [QUEUE-1:0][9:0] entry_base;
-  logic [QUEUE-1:0]      entry_bank_a;
+  logic [QUEUE-1:0][8:0] entry_point_a;
+  logic [QUEUE-1:0][8:0] entry_point_b;
   logic [QUEUE-1:0]      entry_bank_b;
   logic [QUEUE-1:0][1:0] entry_sequence_b;
   logic [QUEUE-1:0]      entry_discard;
@@ -393,19 +409,21 @@ module lane_scheduler
     // Symbols 0 and 1 learn both links from DMRS 2, the others only the later one
     always_ff @(posedge clk) begin
       if (push_here) begin
-        entry_bank_a[i] <= dmrs_bank;
+        entry_point_a[i] <= dmrs_base;
         entry_zero_a[i] <= dmrs_lost;
       end else if (start_dmrs && waits_here && entry_symbol[i] < 4'd2) begin
-        entry_bank_a[i] <= event_bank;
+        entry_point_a[i] <= estimate_base;
         entry_zero_a[i] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
       if (push_here) begin
+        entry_point_b[i] <= dmrs_base;
         entry_bank_b[i] <= dmrs_bank;
         entry_sequence_b[i] <= dmrs_sequence;
       end else if (start_dmrs && waits_here) begin
+        entry_point_b[i] <= estimate_base;
         entry_bank_b[i] <= event_bank;
         entry_sequence_b[i] <= dmrs_next;
       end
@@ -538,7 +556,8 @@ module lane_scheduler
   logic [9:0] symbol_base;
   logic       symbol_empty;
   logic       symbol_zero_a;
-  logic       symbol_bank_a;
+  logic [8:0] symbol_point_a;
+  logic [8:0] symbol_point_b;
   logic       symbol_bank_b;
   logic [1:0] symbol_sequence_b;
   logic       grid_ready;
@@ -623,7 +642,8 @@ module lane_scheduler
       symbol_base <= entry_base[head];
       symbol_empty <= entry_empty[head];
       symbol_zero_a <= entry_zero_a[head];
-      symbol_bank_a <= entry_bank_a[head];
+      symbol_point_a <= entry_point_a[head];
+      symbol_point_b <= entry_point_b[head];
       symbol_bank_b <= head_bank_b;
       symbol_sequence_b <= entry_sequence_b[head];
       symbol_alloc <= copy_alloc[entry_copy[head]];
@@ -768,8 +788,7 @@ module lane_scheduler
   // Estimate reads in s0 to s0+3: Ha layer 0, Ha layer 1, Hb layer 0, Hb layer 1
   logic [1:0] read_step;
   logic       read_next;
-  logic       read_bank;
-  logic [8:0] read_offset;
+  logic [8:0] read_point;
 
   assign read_next = grid_read_valid | (estimate_read_valid & (read_step != 2'd0));
 
@@ -809,12 +828,11 @@ module lane_scheduler
   assign grid_read_next = issue;
   assign estimate_read_next = read_next;
   assign discard_next = |discard_grid;
-  assign read_bank = read_step[1] ? symbol_bank_b : symbol_bank_a;
-  assign read_offset = {read_rank[9:2], read_step[0]};
+  assign read_point = read_step[1] ? symbol_point_b : symbol_point_a;
 
   always_ff @(posedge clk) begin
     if (read_next) begin
-      estimate_read_word <= {1'b0, read_offset} + (read_bank ? 10'd384 : 10'd0);
+      estimate_read_word <= {ring_point(read_point, read_rank[9:2]), read_step[0]};
       estimate_read_zero <= ~read_step[1] & symbol_zero_a;
     end
   end
@@ -875,6 +893,12 @@ module lane_scheduler
     logic [10:0] sum;
     sum = 11'(start) + 11'(offset);
     ring_word = (sum >= 11'd768) ? 10'(sum - 11'd768) : 10'(sum);
+  endfunction
+
+  function automatic logic [8:0] ring_point(input logic [8:0] start, input logic [7:0] offset);
+    logic [9:0] sum;
+    sum = 10'(start) + 10'(offset);
+    ring_point = (sum >= 10'd384) ? 9'(sum - 10'd384) : 9'(sum);
   endfunction
 
 endmodule

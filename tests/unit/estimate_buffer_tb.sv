@@ -1,4 +1,4 @@
-// Unit bench of the estimate buffer: point writes, clears, valid bits and read timing
+// Unit bench of the estimate buffer: ring points, writes, clears, valid bits and read timing
 module estimate_buffer_tb;
 
   logic clk = 1'b0;
@@ -9,6 +9,7 @@ module estimate_buffer_tb;
   logic         event_bank = 1'b0;
   logic         event_dmrs = 1'b0;
   logic         event_empty = 1'b0;
+  logic [8:0]   estimate_base = '0;
   logic         estimate_write_valid = 1'b0;
   logic         estimate_write_bank = 1'b0;
   logic [7:0]   estimate_write_point = '0;
@@ -26,11 +27,14 @@ module estimate_buffer_tb;
 
   estimate_buffer u_estimate_buffer (.*, .scan_en(1'b0));
 
-  // Reference words of both estimate slots and the valid bit of each point.
-  // A START leaves both as they are.
+  // Reference words and valid bits of the ring, and the range of the DMRS
+  // symbol in each estimate slot. A START leaves the words and bits as they are.
   logic [127:0] content [768];
-  bit           point_valid [2][192];
-  int final_points [2] = '{192, 192};
+  bit           point_valid [384];
+  int ring = 0;
+  int base [2] = '{0, 0};
+  int range [2] = '{0, 0};
+  int final_points [2] = '{0, 0};
   int errors = 0;
   int reads_checked = 0;
   int zero_reads = 0;
@@ -40,12 +44,22 @@ module estimate_buffer_tb;
     for (int w = 0; w < 768; w++) begin
       content[w] = '0;
     end
-    for (int e = 0; e < 2; e++) begin
-      for (int p = 0; p < 192; p++) begin
-        point_valid[e][p] = 1'b0;
-      end
+    for (int p = 0; p < 384; p++) begin
+      point_valid[p] = 1'b0;
     end
   end
+
+  function automatic int point_of(input logic bank, input int rank);
+    return (base[bank] + rank) % 384;
+  endfunction
+
+  function automatic int word_of(input logic bank, input int rank, input int layer);
+    return 2 * point_of(bank, rank) + layer;
+  endfunction
+
+  function automatic bit in_range(input logic bank, input int word);
+    return (word / 2 - base[bank] + 384) % 384 < range[bank];
+  endfunction
 
   typedef struct {
     int           due;
@@ -62,7 +76,7 @@ module estimate_buffer_tb;
     read_t item;
     item.word = word;
     item.due = cycle + 4;
-    item.data = (zero || !point_valid[word / 384][(word % 384) / 2]) ? '0 : content[word];
+    item.data = (zero || !point_valid[word / 2]) ? '0 : content[word];
     estimate_read_valid = 1'b1;
     estimate_read_word = 10'(word);
     estimate_read_zero = zero;
@@ -78,8 +92,7 @@ module estimate_buffer_tb;
       estimate_read_valid = 1'b0;
       e = $urandom_range(1);
       if ($urandom_range(1) == 0 && final_points[e] != 0) begin
-        issue_read(384 * e + 2 * $urandom_range(final_points[e] - 1) + $urandom_range(1),
-                   $urandom_range(15) == 0);
+        issue_read(word_of(1'(e), $urandom_range(final_points[e] - 1), $urandom_range(1)), $urandom_range(15) == 0);
       end
     end
   end
@@ -99,11 +112,19 @@ module estimate_buffer_tb;
     end
   end
 
-  task automatic start(input logic bank, input logic empty);
+  // A DMRS symbol with tones takes its points from the ring's next free one,
+  // as the lane scheduler hands them out
+  task automatic start(input logic bank, input logic empty, input int points);
     event_start = 1'b1;
     event_bank = bank;
     event_dmrs = 1'b1;
     event_empty = empty;
+    estimate_base = 9'(ring);
+    if (!empty) begin
+      base[bank] = ring;
+      range[bank] = points;
+      ring = (ring + points) % 384;
+    end
     @(negedge clk);
     event_start = 1'b0;
     event_empty = 1'b0;
@@ -115,7 +136,7 @@ module estimate_buffer_tb;
     estimate_clear_low = 8'(low);
     estimate_clear_high = 8'(high);
     for (int p = low; p < high; p++) begin
-      point_valid[bank][p] = 1'b0;
+      point_valid[point_of(bank, p)] = 1'b0;
     end
     @(negedge clk);
     estimate_clear = 1'b0;
@@ -125,7 +146,7 @@ module estimate_buffer_tb;
     random_reads = 1'b0;
     @(negedge clk);
     for (int w = 0; w < 768; w++) begin
-      issue_read(w, zero && (w / 384 == int'(zero_bank)));
+      issue_read(w, zero && in_range(zero_bank, w));
       @(negedge clk);
     end
     estimate_read_valid = 1'b0;
@@ -138,7 +159,7 @@ module estimate_buffer_tb;
   // never form and are cleared as the symbol passes them or at its CLOSE
   task automatic symbol(input logic bank, input int points, input int density);
     int skipped;
-    start(bank, 1'b0);
+    start(bank, 1'b0, points);
     final_points[bank] = 0;
     skipped = 0;
 
@@ -156,19 +177,19 @@ module estimate_buffer_tb;
         for (int k = 0; k < 8; k++) begin
           estimate_write_data[32 * k +: 32] = $urandom;
         end
-        content[384 * bank + 2 * m] = estimate_write_data[127:0];
-        content[384 * bank + 2 * m + 1] = estimate_write_data[255:128];
+        content[word_of(bank, m, 0)] = estimate_write_data[127:0];
+        content[word_of(bank, m, 1)] = estimate_write_data[255:128];
         @(negedge clk);
         estimate_write_valid = 1'b0;
 
         // A symbol without tones takes no slot, so the write goes on
         if ($urandom_range(9) == 0) begin
-          start(bank, 1'b1);
+          start(bank, 1'b1, 0);
         end
         while (estimate_write_busy) begin
           @(negedge clk);
         end
-        point_valid[bank][m] = 1'b1;
+        point_valid[point_of(bank, m)] = 1'b1;
         final_points[bank] = m + 1;
         skipped = m + 1;
         repeat ($urandom_range(14, 30)) @(negedge clk);
@@ -177,11 +198,12 @@ module estimate_buffer_tb;
     if (skipped < points) begin
       clear(bank, skipped, points);
     end
-    final_points[bank] = 192;
+    final_points[bank] = points;
 
     // A late write for the other slot, to a point that its last symbol
     // cleared, is dropped when the next symbol takes that slot. The read
-    // holds back the second word until the take.
+    // holds back the second word until the take. That take gets no points,
+    // and the next symbol in the slot takes the same base again.
     random_reads = 1'b0;
     @(negedge clk);
     estimate_read_valid = 1'b0;
@@ -192,10 +214,10 @@ module estimate_buffer_tb;
     @(negedge clk);
     estimate_write_valid = 1'b0;
     estimate_read_valid = 1'b1;
-    estimate_read_word = bank ? 10'd0 : 10'd384;
+    estimate_read_word = 10'(word_of(~bank, 7, 0));
     @(negedge clk);
     estimate_read_valid = 1'b0;
-    start(~bank, 1'b0);
+    start(~bank, 1'b0, 0);
     repeat (8) @(negedge clk);
     random_reads = 1'b1;
   endtask
@@ -210,14 +232,14 @@ module estimate_buffer_tb;
     estimate_write_bank = bank;
     estimate_write_point = 8'd3;
     estimate_write_data = {8{$urandom}};
-    content[384 * bank + 6] = estimate_write_data[127:0];
-    content[384 * bank + 7] = estimate_write_data[255:128];
+    content[word_of(bank, 3, 0)] = estimate_write_data[127:0];
+    content[word_of(bank, 3, 1)] = estimate_write_data[255:128];
     @(negedge clk);
     estimate_write_valid = 1'b0;
     while (estimate_write_busy) begin
       @(negedge clk);
     end
-    point_valid[bank][3] = 1'b1;
+    point_valid[point_of(bank, 3)] = 1'b1;
     read_all(bank, 1'b1);
   endtask
 
@@ -225,8 +247,12 @@ module estimate_buffer_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
+
+    // Slot 1 takes base 0 before its first symbol, so the first late write has a place
+    start(1'b1, 1'b0, 0);
     random_reads = 1'b1;
 
+    // The fourth symbol runs past point 383 into point 0
     symbol(1'b0, 192, 100);
     read_all(1'b0, 1'b0);
     symbol(1'b1, 150, 70);
@@ -237,6 +263,16 @@ module estimate_buffer_tb;
     lose(1'b1);
     read_all(1'b0, 1'b0);
     symbol(1'b1, 3, 60);
+    read_all(1'b0, 1'b0);
+
+    // Clears across point 383: the CLOSE of a symbol that formed no point, and
+    // then points passed without forming them
+    symbol(1'b0, 192, 100);
+    symbol(1'b1, 40, 0);
+    read_all(1'b0, 1'b0);
+    symbol(1'b0, 60, 25);
+    symbol(1'b1, 192, 100);
+    symbol(1'b0, 150, 30);
     read_all(1'b0, 1'b0);
 
     if (reads_checked < 3000) begin

@@ -35,6 +35,7 @@ module lane_scheduler_tb #(
   logic             grid_read_valid;
   logic [1:0][7:0]  copy_points;
   logic [9:0]       grid_base;
+  logic [8:0]       estimate_base;
   logic [9:0]       grid_read_word;
   logic             grid_read_half;
   logic             grid_sweep;
@@ -96,10 +97,13 @@ module lane_scheduler_tb #(
   assign copy_points[0] = 8'(3 * $countones(copy_alloc[0]));
   assign copy_points[1] = 8'(3 * $countones(copy_alloc[1]));
 
-  // Ring base and grid slot of each data symbol, as the scheduler should hand them out
+  // Ring base and grid slot of each data symbol, and the first ring point of
+  // each DMRS symbol with tones, as the scheduler should hand them out
   int ring = 0;
   int base_of[int];
   int bank_of[int];
+  int points_ring = 0;
+  int point_of[int];
 
   // Symbols that wait for their later DMRS symbol, those that its START linked,
   // and the sweeps that their discards should give
@@ -133,6 +137,11 @@ module lane_scheduler_tb #(
       bank_of[16 * slot + symbol] = bank;
       ring = (ring + 6 * $countones(copy_alloc[copy])) % 768;
       if (symbol < 12) waiting.push_back(16 * slot + symbol);
+    end
+
+    if (kind == START && event_dmrs && !empty) begin
+      point_of[16 * slot + symbol] = points_ring;
+      points_ring = (points_ring + 3 * $countones(copy_alloc[copy])) % 384;
     end
 
     // Every discard here takes symbols with tones, so each gives a sweep
@@ -172,7 +181,8 @@ module lane_scheduler_tb #(
   int expect_slot[$];
   int expect_symbol[$];
   int expect_copy[$];
-  int expect_bank_a[$];
+  int expect_dmrs_a[$];
+  int expect_dmrs_b[$];
   int expect_bank_b[$];
   int expect_slot_done[$];
   int discards_expected = 0;
@@ -191,9 +201,10 @@ module lane_scheduler_tb #(
   int current_symbol = -1;
   int last_start_cycle = -100;
   int read_cycle = -100;
-  int read_bank_a;
-  int read_bank_b;
-  int bank_a_now;
+  int read_point_a;
+  int read_point_b;
+  int point_a_now;
+  int point_b_now;
   int bank_b_now;
   int read_point;
   int rank_now;
@@ -271,7 +282,8 @@ module lane_scheduler_tb #(
             current_symbol = expect_symbol.pop_front();
             copy_now = expect_copy.pop_front();
             alloc_now = copy_alloc[copy_now];
-            bank_a_now = expect_bank_a.pop_front();
+            point_a_now = point_of[16 * current_slot + expect_dmrs_a.pop_front()];
+            point_b_now = point_of[16 * current_slot + expect_dmrs_b.pop_front()];
             bank_b_now = expect_bank_b.pop_front();
             tone_expected = next_tone(alloc_now, -1);
             rank_now = 0;
@@ -315,8 +327,8 @@ module lane_scheduler_tb #(
         last_start_cycle = cycle;
         pop_due.push_back(cycle + LANE_OUT);
         read_cycle = cycle;
-        read_bank_a = bank_a_now;
-        read_bank_b = bank_b_now;
+        read_point_a = point_a_now;
+        read_point_b = point_b_now;
       end
 
       // Estimate words in s0 to s0+3
@@ -324,7 +336,7 @@ module lane_scheduler_tb #(
         int k;
         int word;
         k = cycle - read_cycle;
-        word = 384 * (k < 2 ? read_bank_a : read_bank_b) + 2 * read_point + (k % 2);
+        word = 2 * (((k < 2 ? read_point_a : read_point_b) + read_point) % 384) + (k % 2);
         checks++;
         if (!estimate_read_valid || int'(estimate_read_word) != word) begin
           fail($sformatf("estimate read %0d word %0d, expected %0d", k, estimate_read_word, word));
@@ -335,7 +347,8 @@ module lane_scheduler_tb #(
     end
   end
 
-  // DMRS k of a slot (symbol 3k+2) takes the estimate slot after the one before
+  // DMRS k of a slot (symbol 3k+2) takes the estimate slot after the one before,
+  // and its points lie in the ring from where those of the one before ended
   task automatic expect_symbol_push(input int slot, input int symbol, input int copy, input int estimate_before);
     int a;
     int b;
@@ -344,7 +357,8 @@ module lane_scheduler_tb #(
     expect_slot.push_back(slot);
     expect_symbol.push_back(symbol);
     expect_copy.push_back(copy);
-    expect_bank_a.push_back(estimate_before ^ ((a + 1) % 2));
+    expect_dmrs_a.push_back(3 * a + 2);
+    expect_dmrs_b.push_back(3 * b + 2);
     expect_bank_b.push_back(estimate_before ^ ((b + 1) % 2));
   endtask
 
