@@ -449,10 +449,11 @@ Each data symbol with tones takes the next 6 words per allocated RB, from
 where the data symbol before it ended, and its allocated tone of rank ``k``
 (counted in tone order over the allocated RBs only) lies in word ``k/2`` of
 that range. A full symbol takes 384 words, and a symbol of one RB 6. The
-estimate store holds two DMRS symbols, and each DMRS symbol with tones takes
-the estimate slot that the one before it did not use. Its points lie by rank
-in the same way, so a DMRS symbol of one RB uses the first three points of
-its slot. A symbol without tones takes no room in either.
+estimate store is a ring of 384 points in the same way, the room of two full
+DMRS symbols. Each DMRS symbol with tones takes the next 3 points per
+allocated RB, from where the DMRS symbol before it ended, and its point of
+rank ``p`` (``p = k/4``, with ``k`` the rank of the point's tone ``4m``) lies
+in point ``p`` of that range. A symbol without tones takes no room in either.
 
 A valid bit per grid word and per estimate point, kept in flip-flops, is set
 when the word or point is written, and a read of a word or point whose bit is
@@ -496,13 +497,22 @@ comes at least 26 cycles after the discard, while the sweep clears those 384
 words in 25 cycles. Every grid bit is cleared at reset.
 
 A DMRS symbol clears the bit of each of its points that it passes without
-forming it, and at its close those it has not reached. The points past its
-progress, and past its allocation, keep the bits of the DMRS symbol before
-it, because the last data symbols that use that one may still be read: in
-the example above the next slot's DMRS 5 takes the slot while symbol 13
-still reads the points of DMRS 11. The data symbols that follow a lost DMRS
-symbol are marked in the lane scheduler, which zeroes their reads of its
-estimates. Every estimate bit is cleared at reset.
+forming it, and at its close those it has not reached. The points of its
+range past its progress keep the bits of the older DMRS symbol that lay
+there, because the last data symbols that use that one may still be read.
+A point is written again only once 384 points of later DMRS symbols have
+been placed, and the lanes read it before then. With a full allocation
+that is the DMRS symbol two later, as with two fixed slots. When the
+allocation shrinks, the new DMRS symbols take the points of the last full
+DMRS symbol but one, whose data symbols have all been read. For example,
+after a full slot at the peak rate a slot of RBs 54 to 63 at its minimum
+spacing keeps the lanes about 13,000 cycles behind. Its DMRS 2 and 5 arrive
+while symbol 13 still reads the points of the full slot's DMRS 11, and its
+DMRS 8 before symbols 3 and 4 have read those of DMRS 2 and 5. At 30 points
+each, its four DMRS symbols take the 120 points after the 192 of DMRS 11 and
+write none of the points that are still to be read. The data symbols that
+follow a lost DMRS symbol are marked in the lane scheduler, which zeroes
+their reads of its estimates. Every estimate bit is cleared at reset.
 
 The lanes take the data symbols in order, from a queue of up to eight
 symbols and slot-end markers. In the example above it holds symbol 13 and
@@ -536,7 +546,7 @@ register next to the macro.
 instance     macro                count  content
 ============ ==================== ====== =================================
 grid         ``fakeram7_256x256``  3     ring of 768 words (two tones)
-estimates    ``fakeram_256x128``   3     2 DMRS symbols x 192 points x 2
+estimates    ``fakeram_256x128``   3     ring of 384 points (two layers)
 weights      ``fakeram7_256x256``  1     64 RBs x 4 beams
 accumulators ``fakeram7_64x256``   1     64 RBs
 ============ ==================== ====== =================================
@@ -549,10 +559,10 @@ Address maps:
   ``w mod 256``. A tone of even rank lies in bits 127:0 and one of odd rank
   in bits 255:128. Within a tone, beam ``b`` has I in bits ``32b+15:32b``
   and Q in ``32b+31:32b+16``.
-* Estimates: word ``w = 384 e + 2p + l`` for estimate slot ``e``, layer
-  ``l`` and a point of rank ``p = k/4`` (``k`` the rank of its tone
-  ``4m``), in SRAM ``w / 256`` at address ``w mod 256``. Beam ``b`` lies as
-  in a grid tone.
+* Estimates: word ``w = 2 ((q + p) mod 384) + l`` for layer ``l`` and the
+  point of rank ``p`` of a DMRS symbol whose range starts at point ``q``,
+  in SRAM ``w / 256`` at address ``w mod 256``. Beam ``b`` lies as in a grid
+  tone.
 * Weights: word ``4r+b``, weight ``s`` in bits ``24s+23:24s``.
 * Accumulators: word ``r``. Layer ``l`` has error power in bits
   ``120l+39:120l``, signal power in ``120l+79:120l+40`` and the cross term in

@@ -260,14 +260,18 @@ Front end
   =========================== ===== ============================================
   added signal                bits  meaning
   =========================== ===== ============================================
+  ``estimate_base``           9     input, ring point of the next DMRS symbol
   ``estimate_read_valid``     1     a read
-  ``estimate_read_word``      10    word ``384 e + 2 p + l``, ``p`` the point's
-                                    rank
+  ``estimate_read_word``      10    word ``2 p + l``, ``p`` the ring point
   ``estimate_read_zero``      1     the read returns zero
   =========================== ===== ============================================
 
-  Three ``sram_256x128`` and the valid bits of both estimate slots. Write
-  port from the estimator; read port like the grid's (``estimate_read_*`` in
+  Three ``sram_256x128`` and the valid bits of the 384 ring points. A DMRS
+  symbol with tones takes an estimate slot at its ``START``, which records
+  its base ``estimate_base``. The point of rank ``p`` is written to ring
+  point ``(base + p) mod 384``, and a clear, which the estimator gives in
+  ranks of one slot, is turned into a range of ring points and applied one
+  cycle later. The read port is like the grid's (``estimate_read_*`` in
   cycle ``t``, data on ``est_data[127:0]`` in cycle ``t+4``). A point's bit
   is set with its second word and cleared by ``estimate_clear`` and at
   reset, not when a DMRS symbol takes the slot.
@@ -281,7 +285,11 @@ Lanes and control
   interpolation mode, discards symbols as the plan says, and drives the
   lanes. It hands out the ring words of the grid: each data symbol with
   tones gets ``grid_base`` at its ``START``, which then moves on by
-  ``2 copy_points`` words. A discarded symbol leaves the queue in the cycle
+  ``2 copy_points`` words. The estimate points are handed out in the same
+  way, each DMRS symbol with tones getting ``estimate_base``, which then
+  moves on by ``copy_points`` points. Every queued symbol keeps the base of
+  both DMRS symbols it uses and reads ring point ``(base + k/4) mod 384`` of
+  each for its tone of rank ``k``. A discarded symbol leaves the queue in the cycle
   of its discard and is counted in a cycle of its own. The data symbols
   after a lost DMRS symbol read its estimates with ``estimate_read_zero``,
   and those of a symbol without tones read the grid with
@@ -366,7 +374,8 @@ gate                        registers below it          opens in the cycle befor
                                                         of a DMRS symbol, a symbol    loads or seeks, a point forms or
                                                         event                         waits for its write
 ``u_gate_estimate_buffer``  estimate buffer, its SRAMs  a point write or clear, an    a write waits, a read is on its way
-                                                        estimate read, a symbol event to the transport register
+                                                        estimate read, a symbol event to the transport register, a clear
+                                                                                      is on its way to the valid bits
 ``u_gate_lane_scheduler``   ``lane_scheduler`` but      a symbol event                any state but a SELECT that waits
                             its frame counter                                         for an event, an age counts, issued
                                                                                       tones are in the lanes
