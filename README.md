@@ -68,7 +68,7 @@ release's record check compared.
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass on the RTL at this commit; the case `handover`, outside the twelve runs, fails (Open); on the synthesised and final netlists of the release's RTL | met in the twelve runs; the handover case missed; netlists of this RTL not yet run | ci-CIRUN, release-33 |
+| every output bit-exact to the model | all twelve runs | 12 of 12 pass on the RTL at this commit, and so does the case `handover`, outside the twelve runs; on the synthesised and final netlists of the release's RTL | met in the twelve runs and the handover case; netlists of this RTL not yet run | ci-CIRUN, release-33 |
 | lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | ci-9b95b6d |
 | clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | ci-9b95b6d |
 | RTL line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | met | ci-9b95b6d |
@@ -290,19 +290,25 @@ Closed at this commit:
   benches check both and failed before the mends. The sign-off's bench,
   coverage (98.9% lines, 98.3% branches) and mutant checks (29 of 30, 20
   of 20 control) pass on this RTL.
+* The estimate store is a ring of 384 points, filled by rank like the
+  grid's ring of words. Each DMRS symbol with tones takes the next 3
+  points per allocated RB from `estimate_base`, and every queued symbol
+  keeps the first ring point of both DMRS symbols it uses. With two fixed
+  estimate slots, a slot of 6 to 13 RBs at its minimum spacing behind a
+  64-RB slot at the peak rate had its DMRS symbol 8 overwrite DMRS symbol
+  2 while symbols 3 and 4 still had to read it (design review row 33). The
+  case `tests/cases/handover` (10 RBs, `+test=handover`, run by name)
+  failed 891 checks and now passes all 4484, and the twelve runs give the
+  same outputs in the same cycles as before. The estimate buffer and lane
+  scheduler unit benches model the ring. The sign-off's bench, coverage
+  (98.9% lines, 98.3% branches) and mutant checks (29 of 30, 19 of 20
+  control) pass on this RTL. The control mutant that survives stops a
+  group of valid bits from loading for a clear that does not wrap, and so
+  no bench run reads a point whose bit only such a clear removes. The
+  estimate buffer unit bench catches that mutant.
 
 Open (the own clock check has its row in `signoff/pending`):
 
-* The estimate store holds two DMRS symbols, and an input within the tone
-  stream contract can need three. After a 64-RB slot at the peak rate,
-  a slot of 6 to 13 RBs at its minimum spacing keeps the lanes so far
-  behind that its DMRS symbol 8 takes the estimate slot of DMRS symbol 2
-  while symbols 3 and 4 still read it (4, 5, 14, 16 and 32 RBs were also
-  tried and pass). The case `tests/cases/handover` shows it with 10 RBs
-  (`+test=handover`, 891 failed checks). It is not one of the twelve
-  runs. For the same reason a lost DMRS symbol 8 or 11 with tones
-  cannot test the sweep alone, so the `malformed` part brings no tones in
-  DMRS symbol 8.
 * The review of the buffer ownership changes (design review rows 24 to
   27) found faults that are not fixed yet: a late 16th DMRS tone, a
   tolerated breach, lets the lanes fall two symbols behind and overruns
