@@ -119,6 +119,32 @@ for gain in (0, 5215):
 check("phase loop reduces the error of symbol 13", evms[1] < 0.3 * evms[0],
       "EVM %.2f%% without, %.2f%% with" % (100 * evms[0], 100 * evms[1]))
 
+# A small slot behind a 64-RB slot reads the DMRS symbols of its own slot, as it does alone
+full = Config(**{**small.__dict__, "alloc": (1 << 64) - 1})
+handover = Config(**{**small.__dict__, "alloc": ((1 << 10) - 1) << 54, "modulation": 1})
+stream = np.random.default_rng(13)
+late = [tone for tone in make_slot(stream, full, 4, 40, 0.0) if tone[0] >= 9]
+truth = {}
+behind = schedule(late, 500, period=12_288)
+following = schedule(make_slot(stream, handover, 5, 40, 0.005, truth=truth), behind[-1][0] + 16, period=2_048)
+analyzer = Analyzer()
+for beat in weight_beats(weights):
+    analyzer.weight_beat(*beat)
+analyzer.commit(full)
+for cycle, symbol, index, data in behind:
+    analyzer.tone(cycle, 4, symbol, index, data)
+analyzer.commit(handover)
+for cycle, symbol, index, data in following:
+    analyzer.tone(cycle, 5, symbol, index, data)
+analyzer.advance(following[-1][0] + SLOT_TIMEOUT + 1)
+alone = run(handover, following, weights, slot=5)
+kept = [eq for eq in analyzer.eq if eq["slot"] == 5]
+wrong = sum(nearest(complex(eq["l%di" % l], eq["l%dq" % l]) / 4096, 1) != truth[(eq["symbol"], eq["tone"])][l]
+            for eq in kept for l in range(2))
+check("a 10-RB slot behind a 64-RB slot equalizes as it does alone",
+      kept == alone.eq and len(kept) == 10 * 120 and wrong == 0,
+      "%d tones, %d wrong decisions" % (len(kept), wrong))
+
 # Missing tones of a data symbol and a wholly missing first symbol
 tones = make_slot(rng, small, 3, 40, 0.0)
 removed = {(1, 17), (1, 24)}

@@ -656,9 +656,15 @@ def slots_case():
         cycle = case.play(back_to_back(tones, cycle), slot) + SLOT_GAP
     end = grid_handover(case, cycle + 3_000)
 
-    # The same handover with the RB 63 slot's DMRS symbol 5 lost, which discards symbols 3 and 4 while
-    # symbols 0 and 1 wait in the grid
-    case.finish(discard_behind(case, end + 3_000, 59, (11, 12), 0, [63], 5, 5) + 500)
+    # The estimate store behind a 64-RB slot again, with 13 RBs at the foot of the band and six RBs
+    # spread over it. The lanes end the 13-RB slot about 6,000 cycles after its last tone, and its
+    # report must be out before the next core reset.
+    end = estimate_handover(case, end + 3_000, 37, range(13))
+    end = estimate_handover(case, end + 8_000, 41, [0, 13, 26, 38, 51, 63])
+
+    # A handover to RB 63 whose DMRS symbol 5 is lost, which discards symbols 3 and 4 while symbols
+    # 0 and 1 wait in the grid
+    case.finish(discard_behind(case, end + 3_000, 59, (11, 12), 9, [63], 5, 5) + 500)
     return case
 
 
@@ -1617,29 +1623,6 @@ def reset_x_case():
     return case
 
 
-
-def handover_case():
-    """A 64-RB slot at the peak rate from symbol 9, then a slot of RBs 54 to 63 at the spacing.
-
-    The input keeps the tone stream contract, but the lanes are then so far behind that DMRS symbol 8
-    arrives while symbols 3 and 4 still have to read DMRS symbol 2, whose estimate slot it takes. The
-    RTL fails it, so it stays out of the twelve runs and is run by name.
-    """
-    case = Case("handover", seed=57)
-    case.weights = make_weights(np.random.default_rng(157))
-    full = config(case.rng, range(64), modulation=3, snr_db=30.0, weights=case.weights)
-    small = config(case.rng, range(54, 64), modulation=1, snr_db=26.0, weights=case.weights)
-    cycle = case.start(full)
-    period = symbol_period(full)
-    tones = [tone for tone in case.slot_tones(full, 4) if tone[0] >= 9]
-    case.play(back_to_back(tones, cycle, period=period), 4)
-    case.configure(cycle + 200, small)
-    end = case.play(back_to_back(case.slot_tones(small, 5), cycle + 5 * period + TONE_SPACING), 5)
-    case.dropped = None
-    case.finish(end + 3_000)
-    return case
-
-
 def copy_handover(case, full, cycle):
     """After the full slot 7 from cycle, slot 9 takes its configuration copy. Returns the last cycle."""
     # Slot 8 brings symbol 0 alone, so the next opening takes copy 0 again while the lanes still
@@ -1680,19 +1663,51 @@ def set_up(case, release, cfg, rbs=None):
 
 
 def grid_handover(case, cycle):
-    """A full slot at the peak rate and a slot of RB 63 alone at the spacing. Returns the last cycle."""
+    """Slots of 64, 10, 64 and 1 RBs, the full ones at the peak rate. Returns the last cycle."""
     release = segment(case, cycle, 53)
     full = config(case.rng, range(64), modulation=3, snr_db=30.0, weights=case.weights)
+    handover = config(case.rng, range(54, 64), modulation=1, snr_db=26.0, weights=case.weights)
+    again = config(case.rng, range(64), modulation=2, snr_db=28.0, weights=case.weights)
     last = config(case.rng, [63], modulation=1, snr_db=26.0, weights=case.weights)
     cycle = set_up(case, release, full)
 
-    # The lanes still read slot 4's symbols 12 and 13 when slot 5 opens in RB 63, the last RB they read
+    # Slot 2 opens at symbol 9 and leaves the lanes a full symbol behind, so that slot 3's DMRS
+    # symbol 8 arrives while symbols 3 and 4 still read DMRS symbols 2 and 5
     period = symbol_period(full)
-    case.play(back_to_back(case.slot_tones(full, 4), cycle, period=period), 4)
+    tones = [tone for tone in case.slot_tones(full, 2) if tone[0] >= 9]
+    case.play(back_to_back(tones, cycle, period=period), 2)
+    case.configure(cycle + 200, handover)
+    timed = back_to_back(case.slot_tones(handover, 3), cycle + 5 * period + TONE_SPACING)
+    case.play(timed, 3)
+    case.configure(timed[0][0] + 200, again)
+
+    # Slot 4 is full again and opens one full spacing after slot 3's symbol 13. Its DMRS symbols
+    # follow the small ones in the estimate store.
+    cycle = next(when for when, symbol, _, _ in timed if symbol == 13) + period
+    case.play(back_to_back(case.slot_tones(again, 4), cycle, period=period), 4)
     case.configure(cycle + 200, last)
+
+    # The lanes still read slot 4's symbols 12 and 13 when slot 5 opens in RB 63, the last RB they read
     end = case.play(back_to_back(case.slot_tones(last, 5), cycle + 14 * period + TONE_SPACING), 5)
 
-    # Slot 5's update of RB 63 comes while slot 4's readout is still short of that RB
+    # A small slot's first update may cut the report of the full slot before it
+    case.dropped = None
+    return end
+
+
+def estimate_handover(case, cycle, seed, rbs):
+    """A 64-RB slot at the peak rate from symbol 9, then a slot of rbs at the spacing. Returns the last cycle."""
+    release = segment(case, cycle, seed)
+    full = config(case.rng, range(64), modulation=3, snr_db=30.0, weights=case.weights)
+    small = config(case.rng, rbs, modulation=2, snr_db=28.0, weights=case.weights)
+    cycle = set_up(case, release, full)
+
+    period = symbol_period(full)
+    tones = [tone for tone in case.slot_tones(full, 6) if tone[0] >= 9]
+    case.play(back_to_back(tones, cycle, period=period), 6)
+    case.configure(cycle + 200, small)
+    timed = back_to_back(case.slot_tones(small, 7), cycle + 5 * period + TONE_SPACING, period=symbol_period(small))
+    end = case.play(timed, 7)
     case.dropped = None
     return end
 
@@ -1848,7 +1863,6 @@ BUILDERS = [
     ("counters", counters_case),
     ("sequences", sequences_case),
     ("reset_x", reset_x_case),
-    ("handover", handover_case),
 ]
 
 
