@@ -68,7 +68,7 @@ release's record check compared.
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass on the RTL at this commit; the case `handover`, outside the twelve runs, fails (Open); on the synthesised and final netlists of the release's RTL | met in the twelve runs; the handover case missed; netlists of this RTL not yet run | ci-CIRUN, release-33 |
+| every output bit-exact to the model | all twelve runs | 11 of 12 pass on the RTL at this commit; `slots` fails in its three estimate store handover parts (Open); on the synthesised and final netlists of the release's RTL | met in 11 runs; `slots` missed; netlists of this RTL not yet run | ci-CIRUN, release-33 |
 | lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | ci-9b95b6d |
 | clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | ci-9b95b6d |
 | RTL line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | met | ci-9b95b6d |
@@ -298,10 +298,10 @@ Open (the own clock check has its row in `signoff/pending`):
   a slot of 6 to 13 RBs at its minimum spacing keeps the lanes so far
   behind that its DMRS symbol 8 takes the estimate slot of DMRS symbol 2
   while symbols 3 and 4 still read it (4, 5, 14, 16 and 32 RBs were also
-  tried and pass). The case `tests/cases/handover` shows it with 10 RBs
-  (`+test=handover`, 891 failed checks). It is not one of the twelve
-  runs. For the same reason a lost DMRS symbol 8 or 11 with tones
-  cannot test the sweep alone, so the `malformed` part brings no tones in
+  tried and pass). The `slots` run shows it behind three 64-RB slots
+  from symbol 9, with RBs 54 to 63, RBs 0 to 12 and six RBs spread over
+  the band (999, 1005 and 352 failed checks). For the same reason a
+  lost DMRS symbol 8 or 11 with tones cannot test the sweep alone, so the `malformed` part brings no tones in
   DMRS symbol 8.
 * The review of the buffer ownership changes (design review rows 24 to
   27) found faults that are not fixed yet: a late 16th DMRS tone, a
