@@ -301,8 +301,8 @@ Open (the own clock check has its row in `signoff/pending`):
   tried and pass). The `slots` run shows it behind three 64-RB slots
   from symbol 9, with RBs 54 to 63, RBs 0 to 12 and six RBs spread over
   the band (999, 1005 and 352 failed checks). For the same reason a
-  lost DMRS symbol 8 or 11 with tones cannot test the sweep alone, so the `malformed` part brings no tones in
-  DMRS symbol 8.
+  lost DMRS symbol 8 or 11 with tones cannot test the sweep alone, so
+  the `malformed` part brings no tones in DMRS symbol 8.
 * The review of the buffer ownership changes (design review rows 24 to
   27) found faults that are not fixed yet: a late 16th DMRS tone, a
   tolerated breach, lets the lanes fall two symbols behind and overruns
