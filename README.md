@@ -68,7 +68,7 @@ release's record check compared.
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass on the RTL at this commit, and so does the case `handover`, outside the twelve runs; on the synthesised and final netlists of the release's RTL | met in the twelve runs and the handover case; netlists of this RTL not yet run | ci-CIRUN, release-33 |
+| every output bit-exact to the model | all twelve runs | 12 of 12 pass on the RTL at this commit, with the mid-slot discard and estimate store handover parts that fail on the RTL before their mends; on the synthesised and final netlists of the release's RTL | met on the RTL; netlists of this RTL not yet run | ci-CIRUN, release-33 |
 | lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | ci-9b95b6d |
 | clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | ci-9b95b6d |
 | RTL line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | met | ci-9b95b6d |
@@ -297,9 +297,10 @@ Closed at this commit:
   estimate slots, a slot of 6 to 13 RBs at its minimum spacing behind a
   64-RB slot at the peak rate had its DMRS symbol 8 overwrite DMRS symbol
   2 while symbols 3 and 4 still had to read it (design review row 33). The
-  case `tests/cases/handover` (10 RBs, `+test=handover`, run by name)
-  failed 891 checks and now passes all 4484, and the twelve runs give the
-  same outputs in the same cycles as before. The estimate buffer and lane
+  three handover parts of `test=slots` (RBs 54 to 63, RBs 0 to 12 and six
+  RBs spread over the band, each behind a 64-RB slot from symbol 9) failed
+  999, 1,005 and 352 checks before the ring and pass with it, and the
+  other runs give the same outputs in the same cycles as before. The estimate buffer and lane
   scheduler unit benches model the ring. The sign-off's bench, coverage
   (98.9% lines, 98.3% branches) and mutant checks (29 of 30, 19 of 20
   control) pass on this RTL. The control mutant that survives stops a
