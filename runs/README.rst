@@ -47,7 +47,7 @@ that the stage does not give.
 35  01302f9    clock tree     +11.3   0.0       -204.4 \-       \-    23,083   ``clock_pin_slew.rst``
 36  51cbb51    global route   +1.1    0.0       +15.0  0        \-    23,355   ``clock_pin_slew.rst``
 37  954c314    global route   +5.5    0.0       +15.0  0        \-    23,972   ``stream_faults.rst``
-38  9b95b6d    clock tree     -86.5   -0.1      +10.7  \-       \-    23,813   ``stream_faults.rst``
+38  9b95b6d    global route   +5.8    0.0       +15.0  0        \-    23,962   ``stream_faults.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 
 Other records: ``idle_clock_power.rst`` splits run 17's idle clock power
@@ -60,7 +60,9 @@ halved in the tree stage), both from run 33's earlier stages, and run 36
 (the capture registers set out at the channel mouths).
 ``stream_faults.rst`` records the faults under the tone stream contract,
 their bench parts and the reset bound, run 37, the first run of the
-mended RTL, and run 38, its placement without ABC's buffers.
+mended RTL, run 38, its placement without ABC's buffers taken to global
+route and a detailed route that was stopped, and run 39, the RTL with the
+sweep and estimate store mends.
 ``ci_time.rst`` finds where CI spent its time after release 1.0 and
 records the fixes, without a run of the flow past placement.
 

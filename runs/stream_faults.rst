@@ -215,7 +215,7 @@ buffers kept, +20.8 ps), and a placed cell area of 21,793 um2 against
 need them. Its tree stage met hold (+10.7 ps, 9,708 hold buffers) without
 the stop of run 37, and read setup -86.5 ps (TNS -0.1 ns) once the SDC was
 read again on the finished tree, which global route's repair is left to
-meet; the global route of run 38 has not run.
+meet (see Run 38 below).
 
 Run 37: the mended RTL through the tree stage
 =============================================
@@ -266,6 +266,46 @@ and four port registers beyond the bound, all of ``eq_tone`` in the output
 stage, up to 58.0 ps after the mean (limit 47.05). In run 36 the late ones
 were the report readout's, so which group runs late follows the
 placement.
+
+Run 38: the mended RTL to global route
+======================================
+
+Run 38 went on from its tree stage with the global route stage of commit
+9b95b6d at its pinned 10 threads. The repair met setup, and the own clock
+check's sessions on the global route database, with the placement
+estimate, found every clock-pin and port-register figure within its bound:
+
+=============================== ============ ============ ============
+figure                          SS           TT           FF
+=============================== ============ ============ ============
+port register farthest from     41.7 ps      30.3 ps      25.3 ps
+the mean (limit 47.05)
+clock-pin slew, registers       61.6 ps      54.4 ps      51.7 ps
+clock-pin slew, clock gates     61.8 ps      54.0 ps      51.0 ps
+clock-pin slew, SRAMs           54.5 to      37.0 to      28.0 to
+                                56.3 ps      38.7 ps      29.6 ps
+=============================== ============ ============ ============
+
+The limit on clock-pin slew is 60 ps at TT only. Global route gave no
+overflow, 1,497,128 um of wire, setup +5.8 ps, hold +15.0 ps, 10,716 hold
+buffers and 23,962 um2 of cells. The worst port register at SS,
+``gen_lane[0].u_tone_lane.sigma_low[6]``, sits 5.3 ps inside the bound, so
+the swap ECO gained a step for late port registers
+(``flow/scripts/eco_port_skew.tcl``, commit b4f795c). The clock cells
+between a late port register and its unit gate take their SLVT twin under
+the guards of the hold swaps by the capture clock, to a bound of 41 ps. On
+run 37's global route database, in a trial view with placement parasitics
+in place of the stage's SPEF, 222 port registers read over 41 ps at SS
+(546.8 ps against a mean of 479.3 ps); seven rounds swapped 28 clock cells,
+left 39.5 ps at SS and 42.0 ps at FF, and took setup from -18.1 to -7.8 ps.
+The step has not run on a routed database.
+
+The detailed route of run 38 started at 12 threads. Its first pass took
+1 h 13 min and left 45,012 violations at a peak of 47.0 GB. Beside bench
+jobs the machine then swapped (7 GB), and the second pass ran at a third of
+its usual rate. It was stopped at 20% of that pass, since the mid-slot
+sweep and estimate store faults had been found and mended meanwhile, so a
+route of commit 9b95b6d could no longer sign off the RTL at main.
 
 Not run
 =======
