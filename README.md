@@ -39,24 +39,31 @@ inputs within the tone stream contract, and some breaches that the block
 tolerates, brought out on the release's RTL are mended, each with a bench
 part that failed before its mend (`runs/stream_faults.rst`): buffers that
 a new symbol, slot or queue entry took while an older symbol still needed
-them, a tone pushed out of the tone input's port register, output
+them, a discard's sweep that started at another symbol's words, an
+estimate store of two fixed slots that a small slot behind a full one
+overran, a tone pushed out of the tone input's port register, output
 registers that loaded at the first edge of a core reset, control
 registers without a reset, and a report walked against the next slot's
 RBs. The function sign-off passes on the mended RTL. The bound from
 `rst_n` to `weight_ready` and `report_valid` is one core period again,
 and the flow repairs it. In the flow the macro row is turned over, so that
-each SRAM clock pin sits at its channel's mouth (run 34, 36.8 to 38.0 ps
-at TT after detailed route, against 101.8 to 182.2 ps in the release),
-and the SRAM capture registers are set out below their channel mouths
-before global placement, where run 34 had scattered them (run 36,
-`runs/clock_pin_slew.rst`). The next release run must show these on a
-routed and signed-off layout.
+each SRAM clock pin sits at its channel's mouth, the SRAM capture
+registers are set out below their channel mouths before global placement
+(`runs/clock_pin_slew.rst`), and the swap ECO brings late port registers
+toward the clock's mean. On run 38's global route (the RTL before the
+sweep and estimate store mends) the own clock check's estimate finds every
+clock pin under 60 ps at TT (SRAMs 37.0 to 38.7 ps) and every port
+register within 41.7 ps of the mean at SS (limit 47.05). Run 39 takes the
+RTL at this commit through global route (Status, Open); its detailed
+route, ECO stages and sign-off are still to run.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `ci-9b95b6d` is `bash
-.ci/run` from a fresh clone of commit 9b95b6d, whose function sign-off ran
-the twelve bench runs, coverage and mutants on the RTL at this commit. The
+Figures come from the runs named in the last column. `ci-CIRUN` is `bash
+.ci/run` from a fresh clone of commit CIRUN, whose function sign-off ran
+the twelve bench runs, coverage and mutants on the RTL at this commit, and
+`ci-9b95b6d` the same at commit 9b95b6d. `run-39` is run 39's synthesis
+and floorplan of the RTL at this commit (`runs/stream_faults.rst`). The
 layout rows are of release 1.0's RTL. `release-33` is run 33
 (`runs/release.rst`), release 1.0: commit 8f97751 in one `make signoff`
 call from a fresh clone. Its route equals run 29's, which run 31 took
@@ -73,8 +80,8 @@ release's record check compared.
 | clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | ci-9b95b6d |
 | RTL line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | met | ci-9b95b6d |
 | mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 | met | ci-9b95b6d |
-| logic cells | at most 150,000 | 142,418 (148,945 from synthesis with buffers and ties); the mended RTL before the readout mend synthesised to 152,843 with buffers and ties | met in the release; not yet counted on this RTL | release-33, run 37 |
-| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed; 53.38% at the start for the RTL at this commit, without ABC's buffers | met | release-33, ci-9b95b6d |
+| logic cells | at most 150,000 | 147,445 on the RTL at this commit (154,381 from synthesis with buffers and ties), by the sign-off's size check; 142,418 in the release | met | run-39, release-33 |
+| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed; 53.70% at the start for the RTL at this commit, without ABC's buffers | met | release-33, run-39 |
 | setup at SS, 5% OCV | slack >= 0 | +3.6 ps in func (TT +154.8, FF +232.0); shift +3.30 ns | met | release-33 |
 | hold at every corner | slack >= 0 | +0.3 ps at SS, +4.0 ps at TT, +3.1 ps at FF | met | release-33 |
 | max slew and capacitance | Liberty and SDC limits | slew 316.0 ps at SS (limit 320); capacitance 18.47 fF (limit 23.04) | met | release-33 |
