@@ -1682,9 +1682,13 @@ def grid_handover(case, cycle):
     case.configure(timed[0][0] + 200, again)
 
     # Slot 4 is full again and opens one full spacing after slot 3's symbol 13. Its DMRS symbols
-    # follow the small ones in the estimate store.
+    # follow the small ones in the estimate store, so DMRS symbol 11 lands on ring points 120 to
+    # 311 that DMRS symbol 5 formed. Symbol 11 misses point 8 (ring point 128, the first of a group
+    # of 16), which it clears in passing, and its last point 191 (ring point 311), which it clears
+    # at its close. Symbols 9, 10, 12 and 13 must read both as zero, not as DMRS symbol 5's.
     cycle = next(when for when, symbol, _, _ in timed if symbol == 13) + period
-    case.play(back_to_back(case.slot_tones(again, 4), cycle, period=period), 4)
+    tones = [tone for tone in case.slot_tones(again, 4) if tone[0] != 11 or tone[1] // 4 not in (8, 191)]
+    case.play(back_to_back(tones, cycle, period=period), 4)
     case.configure(cycle + 200, last)
 
     # The lanes still read slot 4's symbols 12 and 13 when slot 5 opens in RB 63, the last RB they read
