@@ -301,12 +301,15 @@ Closed at this commit:
   RBs spread over the band, each behind a 64-RB slot from symbol 9) failed
   999, 1,005 and 352 checks before the ring and pass with it, and the
   other runs give the same outputs in the same cycles as before. The estimate buffer and lane
-  scheduler unit benches model the ring. The sign-off's bench, coverage
-  (98.9% lines, 98.3% branches) and mutant checks (29 of 30, 19 of 20
-  control) pass on this RTL. The control mutant that survives stops a
-  group of valid bits from loading for a clear that does not wrap, and so
-  no bench run reads a point whose bit only such a clear removes. The
-  estimate buffer unit bench catches that mutant.
+  scheduler unit benches model the ring. In the grid handover of
+  `test=slots`, DMRS symbol 11 of the second full slot misses one point in
+  mid-symbol and its last point, both on ring points that DMRS symbol 5
+  formed, so symbols 9, 10, 12 and 13 must read zero estimates there. This
+  part catches the control mutant that stops a group of valid bits from
+  loading for a clear that does not wrap. With it,
+  `signoff run signoff/evm_analyzer.toml --only bench,coverage,mutants`
+  on the RTL at this commit passes those three checks with 98.9% lines,
+  98.3% branches and 29 of 30 mutants caught, 20 of 20 control.
 
 Open (the own clock check has its row in `signoff/pending`):
 
