@@ -1,6 +1,7 @@
 # Implementation flow of evm_analyzer: ORFS synthesis, then the project's own OpenROAD stages through placement
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 THREADS ?= 8
 RTL_DIR ?= rtl
 
