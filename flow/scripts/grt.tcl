@@ -96,15 +96,17 @@ estimate_parasitics -global_routing
 
 # Crossing paths are judged on the routed estimate after a full timing update. Judged straight
 # after the hold repair, the clock tree stage saw one of the three that failed (run 15).
+# The router's incremental state is opened before the unchaining, which makes gates and nets in the
+# database: a net made outside it crashed the legalization after it (signal 11 in addDirtyNet, run 39).
 source flow/scripts/crossing_unchain.tcl
 file delete $run/5_1_crossing.txt
 sta::worst_slack_cmd max
+global_route -start_incremental
 if {[crossing_unchain $run/5_1_crossing.txt] > 0} {
-  global_route -start_incremental
   legalize
-  global_route -end_incremental -congestion_report_file $run/5_1_congestion_crossing.rpt
-  estimate_parasitics -global_routing
 }
+global_route -end_incremental -congestion_report_file $run/5_1_congestion_crossing.rpt
+estimate_parasitics -global_routing
 
 # The kit's technology LEF has no antenna rules, so this finds nothing unless that changes.
 repair_antennas -iterations 3
