@@ -48,6 +48,7 @@ that the stage does not give.
 36  51cbb51    global route   +1.1    0.0       +15.0  0        \-    23,355   ``clock_pin_slew.rst``
 37  954c314    global route   +5.5    0.0       +15.0  0        \-    23,972   ``stream_faults.rst``
 38  9b95b6d    global route   +5.8    0.0       +15.0  0        \-    23,962   ``stream_faults.rst``
+39  f1c83cf    global route   +1.9    0.0       +15.0  0        \-    24,223   ``stream_faults.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 
 Other records: ``idle_clock_power.rst`` splits run 17's idle clock power

@@ -307,6 +307,49 @@ its usual rate. It was stopped at 20% of that pass, since the mid-slot
 sweep and estimate store faults had been found and mended meanwhile, so a
 route of commit 9b95b6d could no longer sign off the RTL at main.
 
+Run 39: the RTL with the sweep and estimate store mends
+=======================================================
+
+Run 39 built commit f1c83cf (the RTL at this commit) from synthesis in make
+at the pinned thread counts. The sign-off's size check on its synthesis
+(``signoff run --only size``) counts 147,445 cells, buffers and ties aside,
+against 150,000 (154,381 with them), and the floorplan starts at 53.70%.
+
+================================ ============== ==============
+figure                           run 38         run 39
+================================ ============== ==============
+setup after placement            +27.6 ps       +2.5 ps
+setup after the tree stage       -86.5 ps       -77.2 ps
+hold after the tree stage        +10.7 ps       -181.6 ps
+hold buffers after the tree      9,708          9,090
+port registers after the tree,   429.6 to       442.4 to
+placement estimate at SS         488.8 ps       506.0 ps
+(mean)                           (447.1)        (463.8)
+================================ ============== ==============
+
+The tree stage's hold repair stopped (RSZ-0064) after 477 buffers at
+-181.4 ps, at ``u_apb_registers.committed_alloc[45]/SI`` on the APB scan
+chain, as run 37's did and run 38's did not; the cause is still not known.
+Global route's repair met setup (+5.8 ps) and started on that hold. The
+stage then stopped with signal 11 in the router's dirty-net callback, in
+the legalization after ``crossing_unchain`` had copied the first-stage
+gates of the status and commit request synchronizers onto new nets (-18.2
+and -7.1 ps). Those nets were made while the router had no incremental
+state, and the path had not been taken since the stage was last changed,
+because runs 36 to 38 changed no crossing path there. The state now opens
+before the unchaining (commit d6d85ce), and global route ran again from the
+tree stage's database. It met both, with no overflow, setup +1.9 ps, hold
++15.0 ps (the APB chain's miss repaired with 842 hold buffers), 10,572
+hold buffers and 24,223 um2 of cells, and the unchaining changed the same
+two crossing paths without a crash. The own clock
+check's sessions on that database, with the placement estimate, read the
+worst port register 31.0 ps from the mean at TT and 42.2 ps at SS
+(``sinr_bias_high[5]`` of lane 0, limit 47.05), and clock-pin slew at TT
+at most 53.0 ps at the registers, 54.7 ps at the gates and 37.0 to 38.8 ps
+at the SRAMs. Detailed route, the ECO stages and the sign-off have not run
+on run 39; its databases are kept in the build folder, outside the
+repository.
+
 Not run
 =======
 

@@ -53,16 +53,16 @@ registers are set out below their channel mouths before global placement
 toward the clock's mean. On run 38's global route (the RTL before the
 sweep and estimate store mends) the own clock check's estimate finds every
 clock pin under 60 ps at TT (SRAMs 37.0 to 38.7 ps) and every port
-register within 41.7 ps of the mean at SS (limit 47.05). Run 39 takes the
-RTL at this commit through global route (Status, Open); its detailed
-route, ECO stages and sign-off are still to run.
+register within 41.7 ps of the mean at SS (limit 47.05), and run 39's
+global route of the RTL at this commit reads the same (42.2 ps at SS); its
+detailed route, ECO stages and sign-off are still to run (Status, Open).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `ci-CIRUN` is `bash
-.ci/run` from a fresh clone of commit CIRUN, whose function sign-off ran
-the twelve bench runs, coverage and mutants on the RTL at this commit, and
-`ci-9b95b6d` the same at commit 9b95b6d. `run-39` is run 39's synthesis
+Figures come from the runs named in the last column. `ci-cd3b4c9` is `bash
+.ci/run` from a fresh clone of commit cd3b4c9, whose function sign-off ran
+the twelve bench runs, coverage and mutants on the RTL at this commit.
+`run-39` is run 39's synthesis
 and floorplan of the RTL at this commit (`runs/stream_faults.rst`). The
 layout rows are of release 1.0's RTL. `release-33` is run 33
 (`runs/release.rst`), release 1.0: commit 8f97751 in one `make signoff`
@@ -75,11 +75,11 @@ release's record check compared.
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass on the RTL at this commit, with the mid-slot discard and estimate store handover parts that fail on the RTL before their mends; on the synthesised and final netlists of the release's RTL | met on the RTL; netlists of this RTL not yet run | ci-CIRUN, release-33 |
-| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | ci-9b95b6d |
-| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | ci-9b95b6d |
-| RTL line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | met | ci-9b95b6d |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 | met | ci-9b95b6d |
+| every output bit-exact to the model | all twelve runs | 12 of 12 pass on the RTL at this commit, with the mid-slot discard and estimate store handover parts that fail on the RTL before their mends; on the synthesised and final netlists of the release's RTL | met on the RTL; netlists of this RTL not yet run | ci-cd3b4c9, release-33 |
+| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | ci-cd3b4c9 |
+| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | ci-cd3b4c9 |
+| RTL line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | met | ci-cd3b4c9 |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 | met | ci-cd3b4c9 |
 | logic cells | at most 150,000 | 147,445 on the RTL at this commit (154,381 from synthesis with buffers and ties), by the sign-off's size check; 142,418 in the release | met | run-39, release-33 |
 | outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed; 53.70% at the start for the RTL at this commit, without ABC's buffers | met | release-33, run-39 |
 | setup at SS, 5% OCV | slack >= 0 | +3.6 ps in func (TT +154.8, FF +232.0); shift +3.30 ns | met | release-33 |
@@ -123,7 +123,7 @@ Closed at this commit:
   or the sign-off runs; all pass on the RTL at this commit, and
   `tone_lane_tb` is now in `run_unit.sh`), and the self-checking testbench
   with twelve runs, which pass in the sign-off tool's bench, coverage and
-  mutant checks (ci-9b95b6d). The register enables were each proved equal
+  mutant checks (ci-cd3b4c9). The register enables were each proved equal
   to the unit they replaced with Yosys's equivalence commands, in scripts
   that are not kept.
 * Constraints by mode (`flow/constraints/`), ORFS synthesis with clock gates
@@ -328,19 +328,28 @@ Open (the own clock check has its row in `signoff/pending`):
   followed by a slot of RB 63 cuts the full slot's report even with
   `report_ready` at 1 (row 26); a third ended report has no outcome while
   `report_ready` is held low (row 27).
-* No layout of the RTL at this commit. Run 37 took the mended RTL
-  before the readout mend through global route: no overflow, setup +5.5
-  ps, hold +15.0 ps, 11,375 hold buffers. On the way the tree stage's hold
-  repair stopped at -178.2 ps on the APB scan chain, as run 35's did, and
-  global route's repair then met it; why the first stops is not known.
-  On its global route estimate at TT four `eq_tone` port registers sit up
-  to 58.0 ps after the clock's mean (limit 47.05 ps), which the sign-off's
-  clock check would fail; run 36's late group was the report readout's.
-  Run 38 placed the RTL at this commit without ABC's buffers (setup +27.6
-  ps) and built its tree, whose hold repair met (+10.7 ps) with setup at
-  -86.5 ps for global route to repair; its global route has not run. Detailed route, the ECO stages, gatesim, the
+* No layout of the RTL at this commit has been detailed-routed or signed
+  off. Run 38 (commit 9b95b6d, before the sweep and estimate store mends)
+  reached global route with no overflow, setup +5.8 ps and hold +15.0 ps,
+  and the own clock check's estimate there found every clock pin under 60
+  ps at TT and every port register within 41.7 ps of the mean at SS. Its
+  detailed route was stopped in its second pass, which ran at a third of
+  its usual rate with the machine swapping beside bench jobs, once the RTL
+  had changed. Run 39 takes the RTL at this commit through placement
+  (setup +2.5 ps) and the tree stage, whose hold repair stopped again
+  (RSZ-0064) at -181.6 ps on the APB scan chain
+  (`u_apb_registers.committed_alloc[45]/SI`), as run 37's did, and then
+  global route at commit d6d85ce: no overflow, setup +1.9 ps, hold +15.0
+  ps, 10,572 hold buffers, and on the own clock check's estimate every
+  clock pin under 60 ps at TT and every port register within 42.2 ps of
+  the mean at SS. Global route had first crashed (signal 11) on nets that
+  the crossing unchaining made outside the router's incremental state,
+  which now opens before it. The swap ECO's step for late port registers
+  (`flow/scripts/eco_port_skew.tcl`) has run only in a trial view of run
+  37's global route. Detailed route, the ECO stages, gatesim, the
   equivalence checks and the sign-off command have not run on the mended
-  RTL (`runs/stream_faults.rst`).
+  RTL (`runs/stream_faults.rst`). Why the tree stage's hold repair stops
+  on the APB chain is not known.
 * Clock-pin slew at TT at clock gates, which the own clock check misses;
   the sign-off command judges the register pins, which pass. Most of the
   gates over 60 ps sit on a one-load net of 60 to 90 um of minimum-width
@@ -448,8 +457,9 @@ Open (the own clock check has its row in `signoff/pending`):
   `weights`, written before the spacing rule counted the symbols that a
   new slot skips, bring such a slot's first symbol up to 16 cycles early by
   that rule (the bench applies it to the new parts only); the twelve runs
-  take about 45 s together, over the sign-off's advice of 40 s, which slows
-  gatesim and the mutant check; the synthesis front end mis-read one RTL construct (`runs/first_synthesis.rst`),
+  took 70.7 s together in ci-cd3b4c9, beside a layout run (about 45 s at
+  commit 9b95b6d on a quieter machine), over the sign-off's advice of 40 s,
+  which slows gatesim and the mutant check; the synthesis front end mis-read one RTL construct (`runs/first_synthesis.rst`),
   so every such construct stays out of the RTL; a DMRS symbol whose 16th
   tone comes late in its 25,000 cycles holds the buffered symbols' reads
   back further than the spacing rule allows for, which no case tests; the
