@@ -73,7 +73,11 @@ The stream has no back-pressure. The sender keeps to this contract:
   missing. A symbol that brings no tone keeps its place, so the next
   symbol's first tone comes one such spacing later for each symbol number
   passed. Where the symbol before is in the previous slot, the spacing uses
-  the larger of the two slots' allocations.
+  the larger of the two slots' allocations, and it is counted from the
+  previous slot's last symbol that brought tones: the new slot's first
+  symbol comes one spacing after that symbol's first tone, plus one for each
+  symbol number that the new slot skips before it. Symbol numbers of the
+  previous slot after its last symbol with tones count for nothing.
 
 The last rule keeps symbols at the spacing that the air interface gives them
 anyway (37,907 cycles), and allows the peak rate of 16 cycles a tone. The
