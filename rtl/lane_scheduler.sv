@@ -159,7 +159,11 @@ module lane_scheduler
   assign close_empty_dmrs = event_close & event_dmrs & event_empty;
 
   // Estimate slots and their DMRS owners. A slot tracks the progress of one
-  // DMRS symbol, while its estimates lie in the ring from its own base.
+  // DMRS symbol, while its estimates lie in the ring from its own base. The
+  // tone input alternates the banks of DMRS symbols with tones from bank 0
+  // after reset, and each of them counts the sequence up by one, so bank 0
+  // only ever holds odd sequences and bank 1 even ones. The reset link
+  // (bank 1, sequence 0) keeps to that.
   logic [1:0]      dmrs_sequence;
   logic [1:0]      dmrs_next;
   logic            dmrs_bank;
@@ -175,9 +179,9 @@ module lane_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dmrs_sequence <= '0;
-      dmrs_bank <= 1'b0;
+      dmrs_bank <= 1'b1;
       dmrs_base <= '0;
-      estimate_owner <= '0;
+      estimate_owner <= {2'd0, 2'd3};
     end else if (start_dmrs) begin
       dmrs_sequence <= dmrs_next;
       dmrs_bank <= event_bank;
@@ -417,11 +421,15 @@ module lane_scheduler
       end
     end
 
+    // A symbol queued after a lost DMRS symbol, with or without tones, has
+    // nothing to wait for in it. Its link takes the sequence of the wrong
+    // parity for the bank, which no owner ever matches, so the link never
+    // holds it, whatever DMRS symbol started last.
     always_ff @(posedge clk) begin
       if (push_here) begin
         entry_point_b[i] <= dmrs_base;
         entry_bank_b[i] <= dmrs_bank;
-        entry_sequence_b[i] <= dmrs_sequence;
+        entry_sequence_b[i] <= {dmrs_sequence[1], dmrs_sequence[0] ^ dmrs_lost};
       end else if (start_dmrs && waits_here) begin
         entry_point_b[i] <= estimate_base;
         entry_bank_b[i] <= event_bank;
