@@ -218,9 +218,14 @@ Configuration registers change nothing in the core until COMMIT is written.
 The write to COMMIT completes (``apb_ready``) only when the core has taken
 the set, so a commit written while the core is in reset waits until the core
 is out of reset. The core applies the committed set from the next slot that
-opens. After each core reset the last committed set is sent again without a
-write. Until the first commit after ``presetn`` the core uses the reset values
-(nothing allocated).
+opens. It takes no new set while the lanes still hold queued symbols of a
+slot older than the newest one that latched a set, because their set lies
+in the copy that the next set would take. A COMMIT then waits until the
+lanes have started those symbols, at most about the time they take to catch
+up with the input (up to about 13,000 cycles, 12 us, after a full slot at
+the peak rate). After each core reset the last committed set is sent again
+without a write. Until the first commit after ``presetn`` the core uses the
+reset values (nothing allocated).
 
 Status
 ------
@@ -250,8 +255,8 @@ Where requests meet
 * A tone that opens a slot and a weight beat in the same cycle: the beat is
   taken, and its word counts for the new slot only if it completes in that
   cycle.
-* A COMMIT and a slot opening in the same core cycle: the slot takes the set
-  that was committed before.
+* A COMMIT and a slot opening in the same core cycle: the core takes the set
+  in a later cycle, and the slot takes the set that was committed before.
 * An accumulator update of the next slot and a report that has still to
   read an entry of the same RB: the update wins, and the report is cut as
   the plan describes under "Readout".

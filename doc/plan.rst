@@ -392,14 +392,30 @@ applies:
 5. it is not after the last accepted position of its slot in (symbol, tone)
    order, or its symbol has already closed (``drop_order``).
 
-A new slot latches the committed configuration into one of two copies,
-alternating, and tags everything of the slot with the copy's index. The lane
-scheduler keeps the allocation of the symbol in the lanes, so a slot two
-openings later can take the copy while an older symbol is still processed.
-A queued symbol reads the rest of its set from the copy when it starts,
-which comes first: at the peak rate symbol 13 starts about 13,000 cycles
-after its first tone, and two openings after it take at least
-12,288 + 2,048 = 14,336 cycles.
+The tone input keeps two configuration copies and tags everything of a slot
+with the index of the copy it uses. A slot that opens with no set committed
+since the last latch shares the copy of the slot before it. Otherwise it
+latches the committed set into the other copy. A queued symbol reads its
+set from its copy when it starts, and the lane scheduler then keeps the
+symbol's allocation, noise variance, modulation and phase gain for as long
+as its tones are in the lanes. A copy is therefore in use while the open
+slot uses it or a queued symbol or slot-end marker of an older slot refers
+to it, and neither the symbol in the lanes nor the readout needs one.
+
+The core takes a new set from COMMIT only while the copy that the next slot
+would latch (the one that the open or newest slot does not use) is free, and
+never in the cycle in which a slot opens. Until then the COMMIT write waits.
+Only an opening takes a copy, so that copy stays free until the next slot
+opens, and a new slot always finds its copy free. For example, a full slot
+at the peak rate is followed at one spacing by a slot of RB 63 with symbols
+0 to 2 at the minimum spacing, and then by two slots of one RB. The RB 63
+slot opens while the full slot's symbol 13 is still queued, so a set
+committed after that is taken only when symbol 13 starts, a few hundred
+cycles later, and the next slot latches it into the full slot's copy. A set
+committed after that opening waits until the RB 63 symbols have started,
+about 13,000 cycles after they arrived. The slot that opens meanwhile shares
+the copy of the slot before it, and the waiting set applies from the first
+slot that opens after it was taken.
 
 Closing a symbol
 ----------------
@@ -644,8 +660,10 @@ the crossing handshakes.
 
 Configuration crosses from ``pclk`` to ``clk`` as held data qualified by a
 synchronized request toggle, and the core answers with an acknowledge
-toggle. The ``pclk`` side keeps the last committed set in registers that only
-``presetn`` clears, and sends it again after every core reset. Status reads
+toggle once it has taken the set, which it may hold back as Tone acceptance
+describes. A core reset empties the queue, so the set sent again after it is
+never held. The ``pclk`` side keeps the last committed set in registers that
+only ``presetn`` clears, and sends it again after every core reset. Status reads
 cross the other way by the same request and acknowledge scheme. A reset of
 either domain clears both sides of each handshake.
 

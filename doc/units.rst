@@ -93,6 +93,7 @@ Front end
   ``copy_first_rb``           2x9   first RB of each copy
   ``copy_phase_gain``         2x16  phase gain of each copy
   ``copy_points``             2x8   allocated tones of each copy over 4
+  ``commit_hold``             1     the core may take no new set now
   ``slot_active``             1     a slot is open or a tone is in the port,
                                     check or holding register
   ``slot_combined``           1     ``COMBINER_LATENCY`` cycles have passed
@@ -312,7 +313,9 @@ Lanes and control
   it pulses ``phase_reset``. When a slot has no more symbols to process it
   pulses ``slot_done`` to the measurement unit with the slot's tag and the
   allocation, which it latches from the copy as each symbol starts. It keeps each issued tone's index and a read time stamp in a
-  small FIFO that the output stage pops in order.
+  small FIFO that the output stage pops in order. ``copy_queued`` marks
+  each configuration copy that a queued symbol or slot-end marker still
+  refers to, not counting the symbol in the lanes.
 
 ``tone_lane``
   As in ``doc/lane_schedule.rst``: ``start`` in cycle ``s0``, result on
@@ -343,7 +346,9 @@ Lanes and control
   The APB slave on ``pclk``, the configuration registers, the commit and
   resend handshake into the core, the committed set on the core side
   (``config_*``), and the status counters with their read handshake. The
-  counters take one-cycle increment pulses from the other units.
+  counters take one-cycle increment pulses from the other units. The core
+  side takes no set while ``commit_hold`` is 1, and pulses ``config_taken``
+  to the tone input when it takes one.
 
 Clock gating
 ============
@@ -407,9 +412,9 @@ set and loads its first tone at the end of ``c+1``. The enable register for
 that edge samples its request in ``c``, while ``config_alloc`` still holds
 the old set. The request therefore also takes ``committed_allocated`` under
 the capture, a bit that the ``pclk`` side stores with the committed set and
-that the core reads like the rest of the held data. A slot that opens in
-``c`` itself takes the old set, as its decision reads ``config_alloc``
-before the load.
+that the core reads like the rest of the held data. No slot opens in ``c``
+itself, because ``commit_hold`` holds the capture back in the cycle of an
+opening.
 
 Always-on set
 -------------

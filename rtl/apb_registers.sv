@@ -2,6 +2,7 @@
 // Configuration writes land in pclk registers. COMMIT copies them into the
 // committed set and toggles a request into the core, which takes the set and
 // toggles an acknowledge back, and only then does the COMMIT write complete.
+// The core holds a request back while the tone input cannot take a new set.
 // The committed set is sent again after every core reset. Status reads cross
 // the same way and hold apb_ready low until the value has arrived.
 module apb_registers (
@@ -30,6 +31,8 @@ module apb_registers (
   output logic        config_n_scid,
   output logic [8:0]  config_first_rb,
   output logic [15:0] config_phase_gain,
+  output logic        config_taken,
+  input  logic        commit_hold,
 
   // Status increments and lane latency
   input  logic        status_accepted,
@@ -295,12 +298,13 @@ module apb_registers (
 
   // An APB reset clears the request while commit_seen may still be 1, so the
   // capture is taken only while the core sees the APB side out of reset
-  assign commit_capture = (commit_request_core ^ commit_seen) & handshake_reset_core;
+  assign commit_capture = (commit_request_core ^ commit_seen) & handshake_reset_core & ~commit_hold;
+  assign config_taken = commit_capture;
 
   always_ff @(posedge clk) begin
     if (!handshake_reset_core) begin
       commit_seen <= 1'b0;
-    end else begin
+    end else if (commit_capture) begin
       commit_seen <= commit_request_core;
     end
   end

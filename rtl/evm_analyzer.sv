@@ -133,6 +133,8 @@ module evm_analyzer #(
   logic        config_n_scid;
   logic [8:0]  config_first_rb;
   logic [15:0] config_phase_gain;
+  logic        config_taken;
+  logic        commit_hold;
 
   // Status increments
   logic       status_accepted;
@@ -171,6 +173,8 @@ module evm_analyzer #(
     .config_n_scid           (config_n_scid),
     .config_first_rb         (config_first_rb),
     .config_phase_gain       (config_phase_gain),
+    .config_taken            (config_taken),
+    .commit_hold             (commit_hold),
     .status_accepted         (status_accepted),
     .status_drop_unallocated (status_drop_unallocated),
     .status_drop_order       (status_drop_order),
@@ -214,6 +218,7 @@ module evm_analyzer #(
   logic [1:0][8:0]  copy_first_rb;
   logic [1:0][15:0] copy_phase_gain;
   logic [1:0][7:0]  copy_points;
+  logic [1:0]       copy_queued;
   logic             slot_active;
   logic             slot_combined;
 
@@ -233,6 +238,8 @@ module evm_analyzer #(
     .config_n_scid          (config_n_scid),
     .config_first_rb        (config_first_rb),
     .config_phase_gain      (config_phase_gain),
+    .config_taken           (config_taken),
+    .commit_hold            (commit_hold),
     .accept_valid           (accept_valid),
     .accept_data            (accept_data),
     .accept_tone            (accept_tone),
@@ -263,6 +270,7 @@ module evm_analyzer #(
     .copy_first_rb          (copy_first_rb),
     .copy_phase_gain        (copy_phase_gain),
     .copy_points            (copy_points),
+    .copy_queued            (copy_queued),
     .slot_active            (slot_active),
     .slot_combined          (slot_combined),
     .status_accepted        (status_accepted),
@@ -508,6 +516,7 @@ module evm_analyzer #(
     .copy_modulation    (copy_modulation),
     .copy_phase_gain    (copy_phase_gain),
     .copy_points        (copy_points),
+    .copy_queued        (copy_queued),
     .grid_final         (grid_final),
     .estimate_final     (estimate_final),
     .grid_read_valid    (grid_read_valid),

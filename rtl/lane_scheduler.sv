@@ -37,6 +37,7 @@ module lane_scheduler
   input  logic [1:0][1:0]      copy_modulation,
   input  logic [1:0][15:0]     copy_phase_gain,
   input  logic [1:0][7:0]      copy_points,
+  output logic [1:0]           copy_queued,
 
   // Buffer progress
   input  logic [1:0][9:0]      grid_final,
@@ -437,6 +438,18 @@ module lane_scheduler
       end
     end
   end
+
+  // Copies that queued symbols and slot-end markers still refer to. The
+  // symbol in the lanes has its own registers and needs none.
+  logic [QUEUE-1:0] entry_queued;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE; i++) begin
+      entry_queued[i] = entry_valid[i] & ((state == SELECT) | (head != QUEUE_BITS'(i)));
+    end
+  end
+
+  assign copy_queued = {|(entry_queued & entry_copy), |(entry_queued & ~entry_copy)};
 
   // Ring of grid words. Each data symbol with tones takes the next two words
   // for every four allocated tones, from grid_base on.

@@ -5,9 +5,10 @@
 // earlier decision. An accepted tone then waits in a holding register while
 // the symbol events it causes leave one per cycle, and is released with its
 // START, at least 16 cycles after the tone before it. Timers close symbols
-// and end slots, and each slot latches the committed configuration into one
-// of two copies. Only the accepted tones' payload runs on the datapath clock,
-// so tones of unallocated RBs are still checked and counted while it is off.
+// and end slots. A slot latches a newly committed configuration into one of
+// two copies, or shares the copy of the slot before it. Only the accepted
+// tones' payload runs on the datapath clock, so tones of unallocated RBs are
+// still checked and counted while it is off.
 module tone_input
   import evm_pkg::*;
 (
@@ -30,6 +31,8 @@ module tone_input
   input  logic                 config_n_scid,
   input  logic [8:0]           config_first_rb,
   input  logic [15:0]          config_phase_gain,
+  input  logic                 config_taken,
+  output logic                 commit_hold,
 
   // Accepted tones
   output logic                 accept_valid,
@@ -66,6 +69,7 @@ module tone_input
   output logic [1:0][8:0]      copy_first_rb,
   output logic [1:0][15:0]     copy_phase_gain,
   output logic [1:0][7:0]      copy_points,
+  input  logic [1:0]           copy_queued,
 
   // Weight window
   output logic                 slot_active,
@@ -206,6 +210,7 @@ module tone_input
   logic        slot_open;
   logic [4:0]  slot_tag;
   logic        slot_copy;
+  logic        config_fresh;
   logic        started;
   logic [3:0]  current_symbol;
   logic        symbol_open;
@@ -348,7 +353,7 @@ module tone_input
       // Decision
       if (opening) begin
         slot_open <= 1'b1;
-        slot_copy <= ~slot_copy;
+        slot_copy <= slot_copy ^ config_fresh;
         started <= 1'b0;
         symbol_open <= 1'b0;
         end_pending <= slot_open;
@@ -695,11 +700,30 @@ module tone_input
     end
   end
 
-  // Configuration copies, latched as a slot opens
+  // Configuration copies. A slot that opens with no set taken since the last
+  // latch shares the copy of the slot before it, and otherwise latches the
+  // set into the other copy.
   logic [1:0] copy_take;
 
-  assign copy_take[0] = opening & slot_copy;
-  assign copy_take[1] = opening & ~slot_copy;
+  always_ff @(posedge clk) begin
+    if (!rst_n || config_taken) begin
+      config_fresh <= 1'b1;
+    end else if (opening) begin
+      config_fresh <= 1'b0;
+    end
+  end
+
+  assign copy_take[0] = opening & config_fresh & slot_copy;
+  assign copy_take[1] = opening & config_fresh & ~slot_copy;
+
+  // The core takes no new set while the copy that the next slot would latch
+  // is still needed by the queued symbols or the slot end of an older slot,
+  // or in the cycle of an opening, which may move the next slot's copy.
+  logic other_copy;
+
+  assign other_copy = ~slot_copy;
+  assign commit_hold = opening | copy_queued[other_copy] | (end_pending & (end_copy == other_copy))
+                     | (event_slot_end & (event_copy == other_copy));
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
@@ -726,7 +750,7 @@ module tone_input
     if (!rst_n) begin
       count_stage <= 2'b00;
     end else begin
-      count_stage <= {count_stage[0], opening};
+      count_stage <= {count_stage[0], |copy_take};
     end
   end
 
