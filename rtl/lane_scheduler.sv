@@ -37,6 +37,7 @@ module lane_scheduler
   input  logic [1:0][1:0]      copy_modulation,
   input  logic [1:0][15:0]     copy_phase_gain,
   input  logic [1:0][7:0]      copy_points,
+  output logic [1:0]           copy_queued,
 
   // Buffer progress
   input  logic [1:0][9:0]      grid_final,
@@ -159,7 +160,11 @@ module lane_scheduler
   assign close_empty_dmrs = event_close & event_dmrs & event_empty;
 
   // Estimate slots and their DMRS owners. A slot tracks the progress of one
-  // DMRS symbol, while its estimates lie in the ring from its own base.
+  // DMRS symbol, while its estimates lie in the ring from its own base. The
+  // tone input alternates the banks of DMRS symbols with tones from bank 0
+  // after reset, and each of them counts the sequence up by one, so bank 0
+  // only ever holds odd sequences and bank 1 even ones. The reset link
+  // (bank 1, sequence 0) keeps to that.
   logic [1:0]      dmrs_sequence;
   logic [1:0]      dmrs_next;
   logic            dmrs_bank;
@@ -175,9 +180,9 @@ module lane_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dmrs_sequence <= '0;
-      dmrs_bank <= 1'b0;
+      dmrs_bank <= 1'b1;
       dmrs_base <= '0;
-      estimate_owner <= '0;
+      estimate_owner <= {2'd0, 2'd3};
     end else if (start_dmrs) begin
       dmrs_sequence <= dmrs_next;
       dmrs_bank <= event_bank;
@@ -417,11 +422,15 @@ module lane_scheduler
       end
     end
 
+    // A symbol queued after a lost DMRS symbol, with or without tones, has
+    // nothing to wait for in it. Its link takes the sequence of the wrong
+    // parity for the bank, which no owner ever matches, so the link never
+    // holds it, whatever DMRS symbol started last.
     always_ff @(posedge clk) begin
       if (push_here) begin
         entry_point_b[i] <= dmrs_base;
         entry_bank_b[i] <= dmrs_bank;
-        entry_sequence_b[i] <= dmrs_sequence;
+        entry_sequence_b[i] <= {dmrs_sequence[1], dmrs_sequence[0] ^ dmrs_lost};
       end else if (start_dmrs && waits_here) begin
         entry_point_b[i] <= estimate_base;
         entry_bank_b[i] <= event_bank;
@@ -429,6 +438,18 @@ module lane_scheduler
       end
     end
   end
+
+  // Copies that queued symbols and slot-end markers still refer to. The
+  // symbol in the lanes has its own registers and needs none.
+  logic [QUEUE-1:0] entry_queued;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE; i++) begin
+      entry_queued[i] = entry_valid[i] & ((state == SELECT) | (head != QUEUE_BITS'(i)));
+    end
+  end
+
+  assign copy_queued = {|(entry_queued & entry_copy), |(entry_queued & ~entry_copy)};
 
   // Ring of grid words. Each data symbol with tones takes the next two words
   // for every four allocated tones, from grid_base on.
