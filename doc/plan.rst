@@ -352,7 +352,10 @@ The readout takes the slot's allocation, updated RBs and tag when the slot's
 last symbol has left the lanes, so it holds no configuration copy and a
 report is never cut for one. It reads an RB's word of the accumulator
 store once for each of the RB's two entries, and it holds the entry's three
-values from that read until the entry's last beat is taken.
+values from that read until the entry's last beat is taken. With
+``report_ready`` at 1 an entry takes seven cycles (select, read, two cycles
+of read latency and three beats), so a report of 64 updated RBs has read its
+last entry 896 cycles after the slot has left the lanes.
 
 The next slot's updates write over the words of the store. An update cuts
 the report if its RB still has an entry to be read: an allocated RB that the
@@ -365,12 +368,18 @@ sent. The trailer follows. It carries the truncated flag, and the sticky
 An update of an RB whose two entries have both been read, such as the RB
 whose layer 1 entry is on the port, does not cut the report. A report that
 is cut while it still waits for the one before it is sent as its trailer
-alone, with the truncated flag set and no entries. At the peak rate of a full
-allocation the next slot's first update comes about one symbol arrival
-(12,000 cycles) after the readout starts. When the lanes are behind at a slot
-boundary, the next slot's first update can come a few hundred cycles after
-it, and the report is cut if that update falls on an RB the readout has not
-reached yet (for example a next slot of RB 63 alone).
+alone, with the truncated flag set and no entries.
+
+To keep the next slot's updates behind the readout, the lanes start the
+first symbol of a slot no earlier than H = 704 cycles after the slot before
+it has left the lanes, when that slot has a report. The symbol's first
+update comes at least 256 cycles after it starts (11 tone spacings of 16
+cycles to its first RB's last tone, the lane latency of 63, and 17 cycles to
+issue the first tone and measure the RB), so H = 896 - 256 = 640 would just
+do, and we add 64 cycles of margin. With three lanes the tones are 10 or 11
+cycles apart and H is 763. The hold is counted from the slot's end in the
+lanes, never from the readout's progress, so a low ``report_ready`` never
+stalls the lanes, and a report can be cut only while ``report_ready`` is low.
 
 Slots, symbols and missing input
 ================================
@@ -477,7 +486,7 @@ symbol 12 is still being read when the next slot's first symbol arrives,
 12,304 cycles after symbol 13's. A next slot of RB 63 alone then sends a
 symbol every 2,048 cycles. Its symbols 0, 1, 3, 4 and 6 take the 30 words
 after symbol 13's, which held the start of symbol 12, and wait there while
-the lanes finish symbol 13, about 13,000 cycles.
+the lanes finish symbol 13 and hold for the readout, about 13,700 cycles.
 
 The words of discarded data symbols are cleared by a sweep. It runs through
 the ring in increasing word order (word 767 is followed by word 0), from the
@@ -506,7 +515,7 @@ that is the DMRS symbol two later, as with two fixed slots. When the
 allocation shrinks, the new DMRS symbols take the points of the last full
 DMRS symbol but one, whose data symbols have all been read. For example,
 after a full slot at the peak rate a slot of RBs 54 to 63 at its minimum
-spacing keeps the lanes about 13,000 cycles behind. Its DMRS 2 and 5 arrive
+spacing keeps the lanes about 13,700 cycles behind. Its DMRS 2 and 5 arrive
 while symbol 13 still reads the points of the full slot's DMRS 11, and its
 DMRS 8 before symbols 3 and 4 have read those of DMRS 2 and 5. At 30 points
 each, its four DMRS symbols take the 120 points after the 192 of DMRS 11 and

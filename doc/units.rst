@@ -308,7 +308,8 @@ Lanes and control
   Per symbol it holds ``mode``, ``sigma2``, the modulation, the slot tag and
   the symbol number for all tones in flight. After a symbol's last tone it
   waits until the tone has left the lanes and ``phase_updated`` has pulsed
-  before it starts the next symbol. At the first processed symbol of a slot
+  before it starts the next symbol. After a slot with a report it holds back
+  the next slot's first symbol for the readout (the plan, Readout). At the first processed symbol of a slot
   it pulses ``phase_reset``. When a slot has no more symbols to process it
   pulses ``slot_done`` to the measurement unit with the slot's tag and the
   allocation, which it latches from the copy as each symbol starts. It keeps each issued tone's index and a read time stamp in a
@@ -378,7 +379,8 @@ gate                        registers below it          opens in the cycle befor
                                                                                       is on its way to the valid bits
 ``u_gate_lane_scheduler``   ``lane_scheduler`` but      a symbol event                any state but a SELECT that waits
                             its frame counter                                         for an event, an age counts, issued
-                                                                                      tones are in the lanes
+                                                                                      tones are in the lanes, the hold
+                                                                                      after a slot end counts
 ``u_gate_lane[i]``          ``gen_lane[i]``             the lane's ``start``          a tone is live in the lane
 ``u_gate_phase_tracker``    ``phase_tracker``           ``phase_reset``, the phase    an update runs
                                                         sums

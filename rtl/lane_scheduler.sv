@@ -589,8 +589,9 @@ module lane_scheduler
   logic phase_wait;
   logic new_slot;
   logic fifo_empty;
+  logic holding;
 
-  assign start_symbol = (state == SELECT) & head_valid & ~head_marker & head_startable;
+  assign start_symbol = (state == SELECT) & head_valid & ~head_marker & head_startable & ~holding;
   assign finish_symbol = (state == DRAIN) & fifo_empty & ~phase_wait;
   assign pop = ((state == SELECT) & head_valid & head_marker) | finish_symbol;
 
@@ -727,6 +728,30 @@ module lane_scheduler
     end
   end
 
+  // Hold after a slot with a report. The next slot's first symbol waits so that its first RB
+  // update comes after the readout has read all 64 RBs with report_ready at 1 (896 cycles from
+  // slot_done), with 64 cycles to spare. A slot had a report exactly when one of its symbols started.
+  localparam int FIRST_UPDATE = 80 + 11 * 32 / LANES;
+  localparam int HOLD = 896 + 64 - FIRST_UPDATE;
+
+  logic [9:0] hold_count;
+  logic       hold_load;
+
+  assign hold_load = head_slot_done & ~new_slot;
+  assign holding = hold_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || hold_load || holding) begin
+      if (!rst_n) begin
+        hold_count <= '0;
+      end else if (hold_load) begin
+        hold_count <= 10'(HOLD);
+      end else begin
+        hold_count <= hold_count - 10'd1;
+      end
+    end
+  end
+
   // A slot that updated an RB started a symbol, and the last symbol started is its own
   assign slot_done_alloc = symbol_alloc;
 
@@ -821,7 +846,7 @@ module lane_scheduler
   assign busy = (state != SELECT) | start_symbol | pop | (|estimate_counting) | (|entry_counting) | search_pending
               | tone_ready | phase_reset | slot_done | symbol_discarded | (discard_left != '0) | (|grid_discard) | grid_read_valid
               | (|lane_start) | estimate_read_valid | ~fifo_empty | phase_wait
-              | event_start | event_confirm | event_close | event_slot_end;
+              | event_start | event_confirm | event_close | event_slot_end | holding;
   assign start_next = grid_read_valid ? start_select : '0;
   assign phase_reset_next = start_symbol & new_slot;
   assign slot_done_next = head_slot_done;
