@@ -366,9 +366,7 @@ is still sent whole, since its values are held, and no further entry is
 sent. The trailer follows. It carries the truncated flag, and the sticky
 ``report_dropped`` bit is set, if any entry of the report was left unsent.
 An update of an RB whose two entries have both been read, such as the RB
-whose layer 1 entry is on the port, does not cut the report. A report that
-is cut while it still waits for the one before it is sent as its trailer
-alone, with the truncated flag set and no entries.
+whose layer 1 entry is on the port, does not cut the report.
 
 To keep the next slot's updates behind the readout, the lanes start the
 first symbol of a slot no earlier than H = 704 cycles after the slot before
@@ -380,6 +378,21 @@ do, and we add 64 cycles of margin. With three lanes the tones are 10 or 11
 cycles apart and H is 763. The hold is counted from the slot's end in the
 lanes, never from the readout's progress, so a low ``report_ready`` never
 stalls the lanes, and a report can be cut only while ``report_ready`` is low.
+
+A slot that ends while a report is still out waits with its allocation,
+updated RBs and tag. A report that is cut while it waits (by an update of
+one of its RBs) is sent as its trailer alone, with the truncated flag set
+and no entries. When another slot with a report ends while one waits, the
+waiting report is cut in the same way: ``report_dropped`` is set, its
+trailer joins a queue of up to 16 trailers, and the new slot's report waits
+in its place. Reports and trailers leave in slot order, first the report on
+the port, then the queued trailers, oldest first, and then the waiting
+report. A trailer that finds 16 already queued is lost, and only
+``report_dropped`` records it. For example, with ``report_ready`` low and
+three slots of one RB each, the first report stays on the port, the second
+waits and is cut when the third ends. When ``report_ready`` rises, the first
+report leaves whole, then the second slot's trailer alone, and then the
+third report whole.
 
 Slots, symbols and missing input
 ================================
@@ -447,8 +460,8 @@ Symbols that have their estimates are still equalized. A slot that ends by
 another slot tag or by its 75,814 cycles is counted in ``slots_cut``, also
 when that closes its symbol 13. One that ends because symbol 13 closes, by its
 last tone or its own time-out, is not. Either way the slot's report is sent if
-any RB was updated. The weight port opens once the last tone of the slot has
-been combined.
+any RB was updated, whole or cut as described under Readout. The weight port
+opens once the last tone of the slot has been combined.
 
 Buffering and scheduling
 ========================

@@ -3,9 +3,10 @@
 // accumulators from the store (zero for an RB that was not updated) and send
 // them as an entry of three beats, then a trailer. A slot that ends while the
 // previous report is still out waits with its own allocation, updated RBs and
-// tag, and takes them into the walk when that report's trailer has gone. An
-// update to an RB that a report has still to send cuts that report, because
-// the update writes over the RB's word.
+// tag. If a further slot ends first, the waiting report is cut to its trailer,
+// which joins a queue of up to 16 tags that are sent before the next report
+// starts. An update to an RB that a report has still to send cuts that report,
+// because the update writes over the RB's word.
 module report_readout (
   input  logic         clk,
   input  logic         rst_n,
@@ -89,7 +90,40 @@ module report_readout (
   logic        waiting_cut;
   logic        start;
 
-  assign start = pending & (state == IDLE);
+  // Trailers of waiting reports cut by a later slot end, oldest at trailer_head.
+  // A trailer is queued only when a new report takes the waiting place, so
+  // pending stays set, and keeps the clock, until the queue has emptied.
+  logic [15:0][4:0] trailer_slot;
+  logic [3:0]       trailer_head;
+  logic [4:0]       trailer_count;
+  logic             trailer_push;
+  logic             trailer_pop;
+  logic             replaced;
+
+  assign trailer_pop = (state == IDLE) & (trailer_count != '0);
+  assign start = pending & (state == IDLE) & (trailer_count == '0);
+  assign replaced = slot_done & report_needed & pending & ~start;
+
+  // A full queue loses the trailer, and only report_dropped records the cut
+  assign trailer_push = replaced & ~trailer_count[4];
+
+  always_ff @(posedge clk) begin
+    if (trailer_push) begin
+      trailer_slot[trailer_head + trailer_count[3:0]] <= pending_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trailer_head <= '0;
+      trailer_count <= '0;
+    end else begin
+      if (trailer_pop) begin
+        trailer_head <= trailer_head + 4'd1;
+      end
+      trailer_count <= trailer_count + 5'(trailer_push) - 5'(trailer_pop);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (slot_done && report_needed) begin
@@ -157,12 +191,14 @@ module report_readout (
         IDLE: begin
           if (start && pending_alloc != '0 && !pending_cut && !waiting_cut) begin
             state <= SELECT;
-          end else if (start) begin
+          end else if (start || trailer_pop) begin
             state <= TRAILER;
           end
           if (start) begin
             cut_seen <= 1'b0;
             dropped <= pending_cut | waiting_cut;
+          end else if (trailer_pop) begin
+            dropped <= 1'b1;
           end
         end
         SELECT, FETCH, WAIT: begin
@@ -264,6 +300,8 @@ module report_readout (
     if (start) begin
       report_slot <= pending_slot;
       report_mask <= pending_mask;
+    end else if (trailer_pop) begin
+      report_slot <= trailer_slot[trailer_head];
     end
   end
 
@@ -278,8 +316,8 @@ module report_readout (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start || entry_sent) begin
-      if (!rst_n || start) begin
+    if (!rst_n || start || trailer_pop || entry_sent) begin
+      if (!rst_n || start || trailer_pop) begin
         entries <= '0;
       end else begin
         entries <= entries + 9'd1;
@@ -296,7 +334,7 @@ module report_readout (
   assign load_next = (state == BEAT) & beat_taken & (beat != 2'd2);
   assign load_trailer = (state == TRAILER) & ~valid_register;
   assign report_valid = valid_register & rst_n_raw;
-  assign status_next = load_trailer & dropped;
+  assign status_next = (load_trailer & dropped) | replaced;
   assign busy = (state != IDLE) | pending | valid_register | report_dropped | slot_done;
   assign fetching = (state == SELECT) | (state == FETCH) | (state == WAIT);
 
