@@ -1054,6 +1054,7 @@ def resets_case():
     cycle = case.after(max(case.reload(cycle, rbs), committed) + 200)
     end = case.play(back_to_back(case.slot_tones(both, 9), cycle), 9)
     end = first_slots(case, end)
+    end = toneless_dmrs(case, end + 3_000)
     case.finish(resets_before_eq(case, end + 3_000) + 3_000)
     return case
 
@@ -1641,13 +1642,13 @@ def copy_handover(case, full, cycle):
     return end
 
 
-def segment(case, cycle, seed):
+def segment(case, cycle, seed, which=CORE, hold_ps=100_000):
     """Ends the run so far with its status reads and a core reset. Returns the first cycle after it.
 
     What follows draws from a generator of its own and loads weights of its own.
     """
     end = case.all_status(cycle)[1]
-    release = case.reset(end + 100, CORE, 100_000)
+    release = case.reset(end + 100, which, hold_ps)
     case.rng = np.random.default_rng(seed)
     case.weights = make_weights(np.random.default_rng(100 + seed))
     case.dropped = 0
@@ -1851,6 +1852,36 @@ def late_openings(case, cycle):
         case.status(end + 3_000, 0x050)
         cycle = end + 10_000
     return cycle
+
+
+def toneless_dmrs(case, cycle):
+    """Slots whose DMRS symbols close without tones, after resets and in mid-slot. Returns the last cycle."""
+    # First slots after a reset: slot 0 from symbol 12 after both resets at their minimum length,
+    # slot 1 from symbol 13 after a core reset alone, with symbol 12 closed without tones, and slot 2
+    # from symbol 3, which reads DMRS symbol 2 as zero beside DMRS symbol 5. No DMRS symbol has
+    # started since the reset, and no data symbol may wait for one.
+    openings = ((191, BOTH, 40_000, [40, 41], 0, (12, 13)), (193, CORE, 100_000, [63], 1, (13,)),
+                (197, CORE, 100_000, [0], 2, (3, 4, 5)))
+    for seed, which, hold_ps, rbs, tag, numbers in openings:
+        release = segment(case, cycle, seed, which, hold_ps)
+        cfg = config(case.rng, rbs, modulation=tag, snr_db=26.0, weights=case.weights)
+        start = set_up(case, release, cfg, rbs)
+        tones = [tone for tone in case.slot_tones(cfg, tag) if tone[0] in numbers]
+        cycle = case.play(back_to_back(tones, start), tag) + 3_000
+
+    # In mid-slot: DMRS symbols 5 and 11 bring no tones after DMRS symbols 2 and 8 have started.
+    # Symbols 3, 4, 9 and 10 are discarded, 6 and 7 read zero for DMRS symbol 5 beside DMRS symbol 8,
+    # and 12 and 13 read zero. Slot 4 then opens at symbol 12 after slot 3, 13 spacings after its
+    # symbol 13, and reads zero too.
+    release = segment(case, cycle, 199)
+    rbs = [17, 18]
+    cfg = config(case.rng, rbs, modulation=2, snr_db=28.0, weights=case.weights)
+    start = set_up(case, release, cfg, rbs)
+    timed = back_to_back([tone for tone in case.slot_tones(cfg, 3) if tone[0] not in (5, 11)], start)
+    case.play(timed, 3)
+    start = next(when for when, symbol, _, _ in timed if symbol == 13) + 13 * SYMBOL_SPACING
+    tones = [tone for tone in case.slot_tones(cfg, 4) if tone[0] >= 12]
+    return case.play(back_to_back(tones, start), 4)
 
 
 BUILDERS = [
