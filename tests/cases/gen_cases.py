@@ -229,7 +229,7 @@ class Case:
             return self.apb(cycle, Read(0, LANE_LATENCY, mode=APB_LATENCY_FIGURES), APB_CROSSING)
         return self.status(cycle, LANE_LATENCY)
 
-    def configure(self, cycle, cfg, commit=True, taken=None, held=False):
+    def configure(self, cycle, cfg, commit=True, taken=None, held=False, window=None):
         values = {ALLOC_LO: cfg.alloc & 0xFFFFFFFF, ALLOC_HI: cfg.alloc >> 32,
                   MODULATION: cfg.modulation, NOISE_VAR: cfg.sigma2,
                   DMRS_ID: cfg.n_id | (cfg.n_scid << 16), FIRST_RB: cfg.first_rb,
@@ -237,7 +237,7 @@ class Case:
         for address, value in values.items():
             self.write(cycle, address, value)
         if commit:
-            return self.commit(cycle, taken=taken, held=held)
+            return self.commit(cycle, taken=taken, held=held, window=window)
         return self.apb_free
 
     def register_config(self):
@@ -246,14 +246,25 @@ class Case:
                       sigma2=r[NOISE_VAR], n_id=r[DMRS_ID] & 0xFFFF, n_scid=(r[DMRS_ID] >> 16) & 1,
                       first_rb=r[FIRST_RB] & 0x1FF, phase_gain=r[PHASE_GAIN] & 0xFFFF)
 
-    def commit(self, cycle, mode=APB_RANGE, taken=None, held=False):
+    def commit(self, cycle, mode=APB_RANGE, taken=None, held=False, window=None):
+        """A COMMIT written at cycle. The model takes the set at taken, by default when the access ends.
+
+        A commit that the core holds back until the lanes free a configuration copy gives the window
+        (first, last) of cycles in which the core may take the set, first None for the access's start,
+        and the model takes it at last. No slot may open in the window unless the set is the one that
+        the core already has.
+        """
         start, end = self.apb(cycle, Read(1, COMMIT, 1, mode=mode), APB_CROSSING)
+        if window is not None:
+            window = (start if window[0] is None else window[0], window[1])
         if taken is None:
-            taken = end
+            taken = end if window is None else window[1]
         self.apb_free = max(self.apb_free, taken)
+        number = None
         if not held:
-            self.commits.append((start, taken))
-        self.action(taken, COMMIT_ACTION, "commit", self.register_config())
+            number = len(self.commits)
+            self.commits.append(window or (start, taken))
+        self.action(taken, COMMIT_ACTION, "commit", (self.register_config(), number))
         return taken
 
     # Resets
@@ -348,6 +359,7 @@ class Case:
         history = []
         report_times = []
         openings = []
+        repeated = set()
         ignored = set()
         largest = 0
         allocations = {}
@@ -376,7 +388,10 @@ class Case:
             elif kind == "commit":
                 an.advance(cycle)
                 reports_before = len(an.reports)
-                an.commit(payload)
+                config, number = payload
+                if config == an.core_config:
+                    repeated.add(number)
+                an.commit(config)
             elif kind == "hold":
                 an.advance(cycle)
                 reports_before = len(an.reports)
@@ -434,8 +449,8 @@ class Case:
             later = [c for c in openings if c > offered]
             assert not later or later[0] > taken + margin, \
                 "%s: load offered at %d meets the slot opening at %d" % (self.name, offered, later[0])
-        for start, taken in self.commits:
-            assert not any(start - 20 <= c <= taken + 20 for c in openings), \
+        for number, (start, taken) in enumerate(self.commits):
+            assert number in repeated or not any(start - 20 <= c <= taken + 20 for c in openings), \
                 "%s: commit at %d meets a slot opening" % (self.name, start)
         self.check_spacing(allocations, ignored)
         self.analyzer = an
@@ -584,7 +599,7 @@ def workload_case(name="workload", spread=False):
         timed = back_to_back(tones, cycle)
     end = case.play(timed, 7)
     if spread:
-        end = queued_copy(case, end + 4_000)
+        end = held_commit(case, queued_copy(case, end + 4_000) + 3_000)
     else:
         end = copy_handover(case, cfg, cycle)
     case.finish(end + 4_000, figures=True)
@@ -1317,7 +1332,7 @@ def apb_case():
         case.apb(issue, Read(1, COMMIT, 1), APB_CROSSING)
         release = case.reset(issue + k, APB_DOMAIN, 40_000, in_access=True)
         case.apb_free = release + APB_CROSSING
-        case.action(case.apb_free, COMMIT_ACTION, "commit", Config())
+        case.action(case.apb_free, COMMIT_ACTION, "commit", (Config(), None))
         probe = issue + k + 20
         case.tone(probe, 6 + probes % 12, 0, 396, probe_data())
         case.tone(probe + 16, 6 + probes % 12, 0, 360, probe_data())
@@ -1882,6 +1897,56 @@ def toneless_dmrs(case, cycle):
     start = next(when for when, symbol, _, _ in timed if symbol == 13) + 13 * SYMBOL_SPACING
     tones = [tone for tone in case.slot_tones(cfg, 4) if tone[0] >= 12]
     return case.play(back_to_back(tones, start), 4)
+
+
+def held_commit(case, cycle):
+    """Commits that wait for a configuration copy while a queued slot still uses it. Returns the last cycle."""
+    release = segment(case, cycle, 181)
+    full = config(case.rng, range(64), modulation=3, snr_db=30.0, weights=case.weights)
+    edge = config(case.rng, [63], modulation=1, snr_db=26.0, weights=case.weights, phase_gain=9000)
+    other = config(case.rng, [30], modulation=2, snr_db=24.0, weights=case.weights, phase_gain=3000)
+    start = set_up(case, release, full)
+
+    # Slot 14 runs from symbol 9 at the peak rate, and its symbols 9 and 10 wait for DMRS symbol 11,
+    # so the lanes end its symbol 13 more than 24,576 cycles after that symbol's first tone. Slot
+    # 15, committed during slot 14, brings symbols 0 to 2 of RB 63 and waits in the queue.
+    period = symbol_period(full)
+    tones = [tone for tone in case.slot_tones(full, 14) if tone[0] >= 9]
+    case.play(back_to_back(tones, start, period=period), 14)
+    case.configure(start + 200, edge)
+    first13 = start + 4 * period
+    opened = first13 + period + TONE_SPACING
+    symbols = by_symbol(case.slot_tones(edge, 15))
+    case.play(back_to_back(symbols[0] + symbols[1] + symbols[2], opened), 15)
+
+    # The two lanes take at most a tone per 16 cycles, so slot 15's symbols cannot start before
+    # first13 + 2 * period, and its copy is busy until then. Slot 14's copy is free once its symbol
+    # 13 and slot end have left the queue, which may come at about the same time. The lanes reach
+    # slot 15 within about a thousand cycles of that bound, so both copies are free long before
+    # first13 + 3 * period. The model takes each set at the end of its window.
+    freed = first13 + 3 * period
+
+    # The set committed after slot 15 opens repeats slot 15's, because it may be taken before or
+    # after slots 16 and 17 open, and they use the same values either way. Slot 16 brings symbol 0
+    # alone and is discarded when slot 17 opens.
+    case.configure(opened + 200, edge, window=(None, freed))
+    second = opened + 3 * SYMBOL_SPACING
+    case.play(back_to_back(by_symbol(case.slot_tones(edge, 16))[0], second), 16)
+
+    # The set of RB 30, written after slot 16 opens, would fill slot 15's copy, so the core holds it
+    # back until slot 15's symbols have started. Slot 17 opens before that with slot 15's values,
+    # and slot 18 is the first to use the new set. Its window ends after the repeated set's, which
+    # it follows on the APB.
+    case.configure(second + 200, other, window=(first13 + 2 * period, freed + 2 * SYMBOL_SPACING))
+    third = second + SYMBOL_SPACING
+    timed = back_to_back(case.slot_tones(edge, 17), third)
+    case.play(timed, 17)
+    fourth = timed[-1][0] - 11 * TONE_SPACING + SYMBOL_SPACING
+    end = case.play(back_to_back(case.slot_tones(other, 18), fourth), 18)
+
+    # Slot 15's first update may cut slot 14's report, as in the grid handover
+    case.dropped = None
+    return end
 
 
 BUILDERS = [
