@@ -18,6 +18,7 @@ SYMBOL_TIMEOUT = 25_000
 SLOT_TIMEOUT = 75_814
 LOST_DMRS_TONES = 16
 COUNTER_MAX = 65535
+QUEUED_TRAILERS = 16
 
 # After a core reset, tones are checked from this many cycles after the cycle in which rst_n rises
 RESET_TONES = 64
@@ -444,6 +445,25 @@ class _Slot:
         return self.words[4 * rb:4 * rb + 4]
 
 
+class _Report:
+    def __init__(self, slot):
+        self.tag = slot.tag
+        self.rbs = slot.rbs
+        self.words = {rb: slot.accumulators.get(rb, [0] * 6) for rb in slot.rbs}
+        self.known = slot.known
+        self.sent = None
+
+    def beats(self):
+        entries = 2 * len(self.rbs) if self.sent is None else self.sent
+        beats = []
+        for n in range(entries):
+            rb, layer = self.rbs[n // 2], n % 2
+            for kind in range(3):
+                beats.append((entry_beat(kind, self.tag, layer, rb, self.words[rb][3 * layer + kind]), 0))
+        beats.append((trailer_beat(self.tag, self.sent is not None, entries), 1))
+        return beats
+
+
 class Analyzer:
     """The block at its ports, driven one event at a time.
 
@@ -452,6 +472,12 @@ class Analyzer:
     trace on, trace holds the lane values per (slot, symbol, tone), the
     despreading per (slot, DMRS symbol, 4m) and the phase update per
     (slot, symbol, None), so a later slot with the same tag replaces them.
+
+    report_ready is the level at the report port: True, False, or None while
+    it toggles at random. Reports leave whole while it is True. While it is
+    False they are held in the readout, where a later slot's update of an RB
+    still to be read cuts them. While it is None they leave whole too, but
+    report_loose marks them, since a cut then depends on lane timing.
     """
 
     def __init__(self, trace=False):
@@ -461,6 +487,8 @@ class Analyzer:
         self.eq_known = []
         self.reports = []
         self.report_known = []
+        self.report_loose = []
+        self._report_ready = True
         self.apb_config = Config()
         self.core_config = Config()
         self.words = [0] * WORDS
@@ -480,6 +508,10 @@ class Analyzer:
         self.address = 0
         self.parts = []
         self.word_known = [False] * WORDS
+        self.report_dropped = False
+        self.on_port = None
+        self.waiting = None
+        self.trailers = []
 
     @property
     def weights_known(self):
@@ -728,6 +760,7 @@ class Analyzer:
         # Accumulator store
         for rb, sums in rb_sums.items():
             slot.accumulators[rb] = accumulate(slot.accumulators.get(rb), sums)
+            self._update_cuts(rb)
 
         # Phase tracker
         update = {"sum_pi": sum_pi, "sum_dd": sum_dd, "dq": [], "theta": [], "cs": [], "sn": []}
@@ -743,16 +776,54 @@ class Analyzer:
 
     # Readout
 
+    @property
+    def report_ready(self):
+        return self._report_ready
+
+    @report_ready.setter
+    def report_ready(self, level):
+        self._report_ready = level
+        if level is not False:
+            self._drain()
+
     def _report(self, slot):
         if not slot.accumulators:
             return
-        beats = []
-        for rb in slot.rbs:
-            word = slot.accumulators.get(rb, [0] * 6)
-            for layer in range(2):
-                for kind in range(3):
-                    beats.append((entry_beat(kind, slot.tag, layer, rb, word[3 * layer + kind]), 0))
-        beats.append((trailer_beat(slot.tag, False, 2 * len(slot.rbs)), 1))
-        self.reports.append(beats)
-        self.report_known.append(slot.known)
+        report = _Report(slot)
+        if self._report_ready is not False:
+            self._drain()
+            self._send(report)
+        elif self.on_port is None:
+            self.on_port = report
+        elif self.waiting is None:
+            self.waiting = report
+        else:
+            # A third report cuts the waiting one down to its trailer
+            if self.waiting.sent is None:
+                self.waiting.sent = 0
+            self.report_dropped = True
+            if len(self.trailers) < QUEUED_TRAILERS:
+                self.trailers.append(self.waiting)
+            self.waiting = report
 
+    def _update_cuts(self, rb):
+        # A held readout has the first entry of its report on the port and has read nothing beyond it
+        if self.on_port is not None and self.on_port.sent is None and rb in self.on_port.rbs:
+            self.on_port.sent = 1
+            self.report_dropped = True
+        if self.waiting is not None and self.waiting.sent is None and rb in self.waiting.rbs:
+            self.waiting.sent = 0
+            self.report_dropped = True
+
+    def _drain(self):
+        for report in [self.on_port] + self.trailers + [self.waiting]:
+            if report is not None:
+                self._send(report)
+        self.on_port = None
+        self.waiting = None
+        self.trailers = []
+
+    def _send(self, report):
+        self.reports.append(report.beats())
+        self.report_known.append(report.known)
+        self.report_loose.append(self._report_ready is None and report.sent is None)

@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.evm_model import (ATAN, CONSTELLATION_ENERGY, RESET_TONES, SLICER, SLOT_TIMEOUT,
                              SYMBOL_TIMEOUT, Analyzer, Config, bitlen, cordic,
-                             interpolate, nar, rdiv, recip, rnd, sat, usat)
+                             interpolate, nar, rdiv, recip, rnd, sat, trailer_beat, usat)
 from model.stimulus import (make_slot, make_weights, qam, schedule, sigma2_for,
                             weight_beats)
 
@@ -277,6 +277,58 @@ analyzer.tone(1_000_000 + RESET_TONES, 3, 0, 0, 0)
 check("tones after a core reset",
       sum(ignored.values()) == 0 and analyzer.slot is not None and analyzer.slot.tag == 3,
       "status %s" % ignored)
+
+# Reports held back by report_ready
+
+def held_reports(plans, symbols=14):
+    """One-RB slots, (tag, rb) each, sent with report_ready low, which rises after the last one ends."""
+    analyzer = Analyzer()
+    for beat in weight_beats(weights):
+        analyzer.weight_beat(*beat)
+    analyzer.report_ready = False
+    cycle = 500
+    for tag, rb in plans:
+        cfg = Config(**{**small.__dict__, "alloc": 1 << rb})
+        analyzer.commit(cfg)
+        tones = [tone for tone in make_slot(rng, cfg, tag, 40, 0.0) if tone[0] < symbols]
+        timed = schedule(tones, cycle, period=2_048)
+        for when, symbol, index, data in timed:
+            analyzer.tone(when, tag, symbol, index, data)
+        cycle = timed[-1][0] + 4_000
+    analyzer.advance(cycle + SLOT_TIMEOUT)
+    leaving = len(analyzer.reports)
+    analyzer.report_ready = True
+    return analyzer, leaving
+
+
+def shape(report):
+    """Tag, entries sent and truncated flag from the trailer."""
+    trailer = report[-1][0]
+    return (trailer >> 47) & 31, trailer & 511, (trailer >> 9) & 1
+
+
+analyzer, leaving = held_reports([(7, 8), (8, 29), (9, 50)])
+shapes = [shape(report) for report in analyzer.reports]
+check("a third report cuts the waiting one down to its trailer",
+      leaving == 0 and shapes == [(7, 2, 0), (8, 0, 1), (9, 2, 0)] and len(analyzer.reports[1]) == 1
+      and analyzer.reports[1][0] == (trailer_beat(8, True, 0), 1) and analyzer.report_dropped,
+      "reports %s, %d before report_ready rose" % (shapes, leaving))
+
+analyzer, _ = held_reports([(7, 29), (8, 29), (9, 29)])
+shapes = [shape(report) for report in analyzer.reports]
+first = [((data >> 40) & 63, (data >> 46) & 1, data >> 62) for data, _ in analyzer.reports[0][:-1]]
+check("updates of the same RB cut the report on the port after its first entry",
+      shapes == [(7, 1, 1), (8, 0, 1), (9, 2, 0)] and first == [(29, 0, 0), (29, 0, 1), (29, 0, 2)]
+      and analyzer.report_dropped,
+      "reports %s" % shapes)
+
+# Twenty slots: one report on the port, 16 trailers, two trailers lost and the last report waiting
+analyzer, _ = held_reports([(tag, 3 * tag) for tag in range(20)], symbols=3)
+shapes = [shape(report) for report in analyzer.reports]
+expected = [(0, 2, 0)] + [(tag, 0, 1) for tag in range(1, 17)] + [(19, 2, 0)]
+check("at most 16 trailers of cut reports queue, later ones are lost",
+      shapes == expected and analyzer.report_dropped and analyzer.status["slots_cut"] == 20,
+      "reports %s" % shapes)
 
 if failures:
     print("%d of the checks failed" % len(failures))
