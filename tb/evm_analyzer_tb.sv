@@ -25,7 +25,6 @@ module evm_analyzer_tb;
   localparam int APB_LATENCY = 2;
   localparam int APB_LATENCY_FIGURES = 3;
   localparam int APB_AFTER_CORE_RESET = 4;
-  localparam int APB_FLAGS_SEEN = 5;
 
   localparam int MISMATCH_LINES = 10;
   localparam int APB_WAIT_LIMIT = 2000;
@@ -49,6 +48,7 @@ module evm_analyzer_tb;
     logic        last;
     logic [63:0] data;
     logic        care;
+    logic        cut;
   } report_item_t;
 
   typedef struct packed {
@@ -310,7 +310,7 @@ module evm_analyzer_tb;
     file = open_case("report.hex");
     while (next_line(file, line)) begin
       n = $sscanf(line, "%h %h %h", f[0], f[1], f[2]);
-      report_expected.push_back('{last: f[0][0], data: f[1][63:0], care: f[2][0]});
+      report_expected.push_back('{last: f[0][0], data: f[1][63:0], care: f[2][0], cut: f[2][1]});
     end
     $fclose(file);
 
@@ -592,7 +592,8 @@ module evm_analyzer_tb;
 
     if (report_last === 1'b1 && !expected.last) begin
 
-      // Truncated report: a prefix of whole entries and a trailer with the dropped flag
+      // Truncated report: a prefix of whole entries and a trailer with the dropped flag, accepted
+      // only where report_ready toggled at random while the report was read
       trailer = report_index;
       while (trailer < report_expected.size() && !report_expected[trailer].last) begin
         trailer++;
@@ -600,6 +601,9 @@ module evm_analyzer_tb;
       entries = report_beats / 3;
       truncated = report_expected[trailer].data;
       truncated[9:0] = {1'b1, 9'(entries)};
+      report_check(report_expected[trailer].cut,
+                   $sformatf("report of slot %0d cut after %0d entries, expected whole", report_data[51:47],
+                             entries));
       report_check(report_beats % 3 == 0 && report_data === truncated,
                    $sformatf("truncated report trailer %h after %0d beats, expected %h", report_data,
                              report_beats, truncated));
@@ -706,10 +710,6 @@ module evm_analyzer_tb;
         report_check(value === apb_current.low && value[0] === report_dropped_seen,
                      $sformatf("%s: FLAGS %h, expected %h, truncated report seen %b", access, value,
                                apb_current.low, report_dropped_seen));
-      end
-      APB_FLAGS_SEEN: begin
-        report_check(value === {31'd0, report_dropped_seen},
-                     $sformatf("%s: FLAGS %h, truncated report seen %b", access, value, report_dropped_seen));
       end
       APB_LATENCY, APB_LATENCY_FIGURES: begin
         report_check(value[16] === eq_seen && (!eq_seen || value[6:0] <= value[14:8]),
