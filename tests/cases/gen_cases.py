@@ -844,8 +844,39 @@ def report_case():
     case.ready(cycle + 300, 1)
     end = case.play(back_to_back(case.slot_tones(cfg, 9), cycle), 9)
     case.dropped = 1
-    case.finish(empty_symbol(case, end + 3_000, 61, range(64)) + 3_000)
+    end = empty_symbol(case, end + 3_000, 61, range(64))
+
+    # Three reports behind a report_ready held low, on three RBs and then all on one RB
+    end = held_reports(case, end + 3_000, 67, [8, 29, 50])
+    case.finish(held_reports(case, end + 3_000, 71, [29, 29, 29]) + 3_000)
     return case
+
+
+def held_reports(case, cycle, seed, rbs):
+    """Slots 7, 8 and 9 of one RB each, rbs in turn, with report_ready low until they have all ended.
+
+    Each slot brings symbols 0 to 2 and ends with the next tag, slot 9 with a tone of slot 10 in an
+    RB that it does not take. Slot 9's end cuts slot 8's waiting report down to its trailer. When
+    the slots share an RB, slot 8's first update also cuts slot 7's report after the entry on the
+    port. Returns the last cycle.
+    """
+    release = segment(case, cycle, seed)
+    configs = [config(case.rng, [rb], modulation=1, snr_db=26.0, weights=case.weights) for rb in rbs]
+    cycle = set_up(case, release, configs[0], sorted(set(rbs)))
+    case.ready(cycle - 100, 0)
+    for k, tag in enumerate((7, 8, 9)):
+        if k > 0:
+            case.configure(cycle - 1_800, configs[k])
+        symbols = by_symbol(case.slot_tones(configs[k], tag))
+        end = case.play(back_to_back(symbols[0] + symbols[1] + symbols[2], cycle), tag)
+        cycle = case.after(end + SLOT_GAP)
+    outside = 12 * ((rbs[-1] + 32) % 64)
+    case.tone(cycle, 10, 0, outside, 0)
+
+    # The lanes are done with slot 9 a few hundred cycles after this tone
+    case.ready(cycle + 4_000, 1)
+    case.dropped = 1
+    return cycle + 4_000
 
 
 def malformed_case():
