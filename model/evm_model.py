@@ -791,7 +791,6 @@ class Analyzer:
             return
         report = _Report(slot)
         if self._report_ready is not False:
-            self._drain()
             self._send(report)
         elif self.on_port is None:
             self.on_port = report
