@@ -226,6 +226,17 @@ module tone_input
   // DMRS tones for CONFIRM and for a symbol that is not lost, per copy
   logic [1:0][4:0] confirm_tones;
 
+  // Run of missing tones from rank run_rank, and whether it can still end late
+  logic        run_armed;
+  logic [5:0]  run_rank;
+  logic        run_late;
+  logic        late_now;
+  logic        late_next;
+  logic        symbol_late;
+  logic        held_below;
+  logic        confirm_now;
+  logic [9:0]  held_rank;
+
   assign symbol_expired = symbol_timer >= 15'(SYMBOL_LIMIT);
   assign slot_expired = slot_timer >= 17'(SLOT_LIMIT);
 
@@ -251,6 +262,7 @@ module tone_input
   logic        close_copy;
   logic        close_bank;
   logic [9:0]  close_count;
+  logic        close_late;
   logic        end_pending;
   logic [4:0]  end_slot;
   logic        end_copy;
@@ -401,7 +413,7 @@ module tone_input
       end
       if (emit_accept) begin
         held_valid <= 1'b0;
-        confirm_pending <= dmrs_symbol(current_symbol) & (held_count == 10'(confirm_tones[slot_copy]));
+        confirm_pending <= dmrs_symbol(current_symbol) & confirm_now;
         if (held_start) begin
           if (next_dmrs) begin
             estimate_last <= next_bank;
@@ -459,12 +471,14 @@ module tone_input
       close_copy <= slot_copy;
       close_bank <= current_bank;
       close_count <= current_count;
+      close_late <= symbol_late | (close_now ? late_now : run_armed);
     end else if (accept_closes) begin
       close_slot <= slot_tag;
       close_symbol <= current_symbol;
       close_copy <= slot_copy;
       close_bank <= held_start ? next_bank : current_bank;
       close_count <= held_count;
+      close_late <= late_next;
     end
     if (opening || slot_timeout) begin
       end_slot <= slot_tag;
@@ -537,6 +551,8 @@ module tone_input
       held_rank_rb <= sum_groups(rank_groups);
     end
   end
+
+  assign held_rank = {held_rank_rb, 3'b000} + {1'b0, held_rank_rb, 2'b00} + 10'(held_offset);
 
   // Spacing counters and timers
   always_ff @(posedge clk) begin
@@ -653,7 +669,7 @@ module tone_input
     if (emit_accept) begin
       accept_data <= held_data;
       accept_tone <= held_index;
-      accept_rank <= {held_rank_rb, 3'b000} + {1'b0, held_rank_rb, 2'b00} + 10'(held_offset);
+      accept_rank <= held_rank;
       accept_symbol <= current_symbol;
       accept_slot <= slot_tag;
       accept_copy <= slot_copy;
@@ -678,7 +694,7 @@ module tone_input
       event_dmrs <= dmrs_symbol(close_symbol);
       event_empty <= 1'b0;
       event_count <= close_count;
-      event_lost <= dmrs_symbol(close_symbol) & (close_count < 10'(confirm_tones[close_copy]));
+      event_lost <= dmrs_symbol(close_symbol) & ((close_count < 10'(confirm_tones[close_copy])) | close_late);
     end else if (emit_end) begin
       event_slot <= end_slot;
       event_copy <= end_copy;
@@ -754,6 +770,52 @@ module tone_input
   // A single RB has only 12 tones, so its DMRS symbols need all of them
   for (genvar k = 0; k < 2; k++) begin : gen_confirm_tones
     assign confirm_tones[k] = ({copy_tones[k], 2'b00} == 10'd12) ? 5'd12 : 5'(CONFIRM_TONES);
+  end
+
+  // Late runs of missing tones. A run from rank a below A that ends more than
+  // D(a) = 2 S - 640 - 16 (n - a) cycles after the first tone makes the symbol
+  // lost, with S = max(2048, 16 n) and A = n + 39 - S / 16 (39 from 128 tones
+  // on, n - 89 below). run_base + a is D(a) / 16.
+  logic [9:0] slot_tones;
+  logic       slot_wide;
+  logic [9:0] run_base;
+  logic [9:0] run_limit;
+
+  assign slot_tones = {copy_tones[slot_copy], 2'b00};
+  assign slot_wide = slot_tones >= 10'd128;
+  assign run_base = slot_wide ? slot_tones - 10'd40 : 10'd216 - slot_tones;
+
+  // The timer less the tone's wait is the run's end, as for the symbol time-out
+  assign run_limit = run_base + 10'(run_rank) + 10'(check_wait[4]);
+  assign late_now = run_armed & (symbol_timer > {1'b0, run_limit, check_wait[3:0]});
+
+  // The held tone ends the run unless it has rank run_rank
+  assign late_next = ~held_start & (symbol_late | (run_late & (held_rank != 10'(run_rank))));
+
+  // Below rank A - 1 a run below A can still start
+  assign held_below = slot_wide ? (held_rank < 10'd38) : (held_rank + 10'd90 < slot_tones);
+
+  // CONFIRM once the symbol has its tones, no run below A is open and none ended late
+  assign confirm_now = (held_count >= 10'(confirm_tones[slot_copy])) & ~held_below & ~late_next
+                     & ~((held_count > 10'(confirm_tones[slot_copy])) & ~run_armed);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_armed <= 1'b0;
+      symbol_late <= 1'b0;
+    end else if (emit_accept) begin
+      run_armed <= held_below;
+      symbol_late <= late_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit_accept) begin
+      run_rank <= 6'(held_rank + 10'd1);
+    end
+    if (decide) begin
+      run_late <= late_now;
+    end
   end
 
   // Status pulses; the missing amount follows its CLOSE by one cycle
