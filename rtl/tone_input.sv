@@ -226,15 +226,12 @@ module tone_input
   // DMRS tones for CONFIRM and for a symbol that is not lost, per copy
   logic [1:0][4:0] confirm_tones;
 
-  // Run of missing tones from rank run_rank, and whether it can still end late
-  logic        run_armed;
-  logic [5:0]  run_rank;
-  logic        run_late;
+  // Late 16th DMRS tone
+  logic        tone_late;
   logic        late_now;
-  logic        late_next;
-  logic        symbol_late;
-  logic        held_below;
-  logic        confirm_now;
+  logic        confirm_count;
+  logic        lost_now;
+  logic        symbol_lost;
   logic [9:0]  held_rank;
 
   assign symbol_expired = symbol_timer >= 15'(SYMBOL_LIMIT);
@@ -262,7 +259,6 @@ module tone_input
   logic        close_copy;
   logic        close_bank;
   logic [9:0]  close_count;
-  logic        close_late;
   logic        end_pending;
   logic [4:0]  end_slot;
   logic        end_copy;
@@ -413,7 +409,7 @@ module tone_input
       end
       if (emit_accept) begin
         held_valid <= 1'b0;
-        confirm_pending <= dmrs_symbol(current_symbol) & confirm_now;
+        confirm_pending <= dmrs_symbol(current_symbol) & confirm_count & ~lost_now;
         if (held_start) begin
           if (next_dmrs) begin
             estimate_last <= next_bank;
@@ -471,14 +467,12 @@ module tone_input
       close_copy <= slot_copy;
       close_bank <= current_bank;
       close_count <= current_count;
-      close_late <= symbol_late | (close_now ? late_now : run_armed);
     end else if (accept_closes) begin
       close_slot <= slot_tag;
       close_symbol <= current_symbol;
       close_copy <= slot_copy;
       close_bank <= held_start ? next_bank : current_bank;
       close_count <= held_count;
-      close_late <= late_next;
     end
     if (opening || slot_timeout) begin
       end_slot <= slot_tag;
@@ -694,7 +688,7 @@ module tone_input
       event_dmrs <= dmrs_symbol(close_symbol);
       event_empty <= 1'b0;
       event_count <= close_count;
-      event_lost <= dmrs_symbol(close_symbol) & ((close_count < 10'(confirm_tones[close_copy])) | close_late);
+      event_lost <= dmrs_symbol(close_symbol) & ((close_count < 10'(confirm_tones[close_copy])) | symbol_lost);
     end else if (emit_end) begin
       event_slot <= end_slot;
       event_copy <= end_copy;
@@ -772,49 +766,32 @@ module tone_input
     assign confirm_tones[k] = ({copy_tones[k], 2'b00} == 10'd12) ? 5'd12 : 5'(CONFIRM_TONES);
   end
 
-  // Late runs of missing tones. A run from rank a below A that ends more than
-  // D(a) = 2 S - 640 - 16 (n - a) cycles after the first tone makes the symbol
-  // lost, with S = max(2048, 16 n) and A = n + 39 - S / 16 (39 from 128 tones
-  // on, n - 89 below). run_base + a is D(a) / 16.
-  logic [9:0] slot_tones;
-  logic       slot_wide;
-  logic [9:0] run_base;
-  logic [9:0] run_limit;
+  // Late 16th DMRS tone. When the 16th tone has a rank above 15 and comes more
+  // than T = 2 S - 16 n - 256 cycles after the first, we mark the symbol lost
+  // instead of confirming it, because the lanes would start too late to read
+  // the two data symbols before it. T / 64 is n / 4 - 4 from 128 tones on and
+  // 60 - n / 4 below. The tone's wait fills the low bits, so the timer is
+  // compared from the tone's arrival.
+  logic [7:0] late_limit;
 
-  assign slot_tones = {copy_tones[slot_copy], 2'b00};
-  assign slot_wide = slot_tones >= 10'd128;
-  assign run_base = slot_wide ? slot_tones - 10'd40 : 10'd216 - slot_tones;
+  assign late_limit = (copy_tones[slot_copy] >= 8'd32) ? copy_tones[slot_copy] - 8'd4 : 8'd60 - copy_tones[slot_copy];
+  assign late_now = symbol_timer > {1'b0, late_limit, 1'b0, check_wait};
+  assign confirm_count = held_count == 10'(confirm_tones[slot_copy]);
+  assign lost_now = tone_late & confirm_count & (held_rank > 10'd15);
 
-  // The timer less the tone's wait is the run's end, as for the symbol time-out
-  assign run_limit = run_base + 10'(run_rank) + 10'(check_wait[4]);
-  assign late_now = run_armed & (symbol_timer > {1'b0, run_limit, check_wait[3:0]});
-
-  // The held tone ends the run unless it has rank run_rank
-  assign late_next = ~held_start & (symbol_late | (run_late & (held_rank != 10'(run_rank))));
-
-  // Below rank A - 1 a run below A can still start
-  assign held_below = slot_wide ? (held_rank < 10'd38) : (held_rank + 10'd90 < slot_tones);
-
-  // CONFIRM once the symbol has its tones, no run below A is open and none ended late
-  assign confirm_now = (held_count >= 10'(confirm_tones[slot_copy])) & ~held_below & ~late_next
-                     & ~((held_count > 10'(confirm_tones[slot_copy])) & ~run_armed);
-
+  // No tone is released while a CLOSE waits, so symbol_lost still belongs to
+  // the closing symbol when the CLOSE leaves.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run_armed <= 1'b0;
-      symbol_late <= 1'b0;
-    end else if (emit_accept) begin
-      run_armed <= held_below;
-      symbol_late <= late_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (emit_accept) begin
-      run_rank <= 6'(held_rank + 10'd1);
-    end
-    if (decide) begin
-      run_late <= late_now;
+      tone_late <= 1'b0;
+      symbol_lost <= 1'b0;
+    end else begin
+      if (decide) begin
+        tone_late <= late_now;
+      end
+      if (emit_accept) begin
+        symbol_lost <= lost_now | (symbol_lost & ~held_start);
+      end
     end
   end
 
