@@ -420,37 +420,37 @@ form is zero. When a symbol closes, its allocated tones that were not accepted
 are added to ``tones_missing``, for DMRS and data symbols alike.
 
 A DMRS symbol that closes with fewer than 16 accepted tones (odd tones
-included), or fewer than 12 when the allocation is a single RB, is lost. It
-is also lost when a run of missing tones near its start ends late, as below.
-The data symbols that wait for a lost DMRS symbol (the two before it) are
-discarded without output and counted in ``symbols_discarded``, and its
-estimates read as zero for the data symbols after it.
+included), or fewer than 12 when the allocation is a single RB, is lost. The
+lanes start no data symbol that uses a DMRS symbol before it has that many
+accepted tones or has closed. The data symbols that wait for it (the two
+before it) are discarded without output and counted in ``symbols_discarded``.
+Its estimates read as zero for the data symbols after it.
 
-The late rule bounds how long the lanes can wait for the DMRS symbol's
-estimates, because they still have to read the two data symbols before it
-ahead of the symbols that take their grid words. Let ``n`` be the number
-of allocated tones, ``S = max(2048, 16 n)`` the symbol spacing and
-``A = n + 39 - S/16``, which is 39 for 128 tones or more and ``n - 89``
-below that, so the rule never applies to 89 tones or fewer. Ranks count the
-allocated tones in tone order, as in the grid's address map. A run of
-missing tones starts at rank ``a`` when that rank is missing and every lower
-rank was accepted or lies in an earlier run that has ended. The run ends at
-the symbol's next accepted tone, or at its close if that comes first. If
-``a < A`` and the run ends more than ``D(a) = 2 S - 640 - 16 (n - a)``
-cycles after the symbol's first accepted tone, the symbol is lost. A run
-that starts at rank ``A`` or above never makes it lost. The tone that ends a
-run is accepted and counted as usual.
+A DMRS symbol is also lost when its 16th accepted tone comes late after a
+missing tone. Let ``n`` be the number of allocated tones,
+``S = max(2048, 16 n)`` the symbol spacing and ``T = 2 S - 16 n - 256``,
+which is ``16 n - 256`` from 128 tones on and ``3840 - 16 n`` below. Ranks
+count the allocated tones in tone order, as in the grid's address map. If the
+16th accepted tone has a rank above 15 (a tone before it is missing) and
+comes more than ``T`` cycles after the symbol's first accepted tone, the
+symbol is lost. The decision is made as that tone is accepted, where the
+lanes would otherwise start on the data symbols that wait for it, so none of
+their output has left. The tone itself is accepted and counted as usual.
+With a single RB the 12 tones needed are all the tones, so the rule never
+applies, and input without missing tones never meets it either.
 
-For example, with all 64 RBs (``n = 768``, ``S = 12,288``, ``A = 39``), take
-a DMRS symbol that brings tones 0 to 14 at 16 cycles and then tone 767,
-12,272 cycles after its first tone. It has 16 accepted tones, but its run
-from rank 15 ends after ``D(15) = 11,888`` cycles, so it is lost.
+The bound keeps the lanes' start early enough to read both buffered data
+symbols before the symbol two data symbols later writes their grid words,
+which it can do from ``2 S + 32`` cycles after the DMRS symbol's first tone.
+With the 16th tone at ``T`` the first read of the older symbol comes by about
+``T + 16 n + 163 = 2 S - 93`` cycles.
 
-The lanes start no data symbol that uses a DMRS symbol until that symbol
-has 16 accepted tones (12 for a single RB) and an accepted tone of rank
-``A - 1`` or above, or until it has closed. No run below ``A`` is open by
-then, so a DMRS symbol that the lanes have started to use never becomes
-lost.
+For example, with all 64 RBs (``n = 768``, ``S = 12,288``, ``T = 12,032``),
+take a DMRS symbol that brings tones 0 to 14 at 16 cycles and then tone 767,
+12,272 cycles after its first tone. Its 16th accepted tone has rank 767 and
+comes after ``T``, so the symbol is lost. The two data symbols before it are
+discarded and counted, and the two after it read its estimates as zero. With
+tone 767 at 12,032 cycles the symbol is kept.
 
 Ending a slot
 -------------
@@ -494,15 +494,16 @@ A grid word's bit is cleared by the read of its odd tone, which is the last
 read of the word, because both tones of a word lie in one RB. A word is
 written again only once 768 words of later symbols have been placed, and the
 lanes read it before then. With a full allocation that is the symbol two data
-symbols later, as with two fixed slots: at the peak rate it starts about 600
-to 700 cycles before the last tones of the old symbol are read, and it writes
-the old symbol's first words first. When the allocation shrinks from one slot
-to the next, the new symbols land in the first words of the last full
-symbols, which the lanes read first. For example, at the peak rate a full
-slot's symbol 12 is still being read when the next slot's first symbol
-arrives, 12,304 cycles after symbol 13's. A next slot of RB 63 alone then
-sends a symbol every 2,048 cycles. Its symbols 0, 1, 3, 4 and 6 take the 30
-words after symbol 13's, which held the start of symbol 12, and wait there
+symbols later, as with two fixed slots: at the peak rate it starts 211 cycles
+before the last tones of the old symbol are read when that is the first of the
+two data symbols before a DMRS symbol, and 339 cycles before when it is the
+second. It writes the old symbol's first words first. When the allocation
+shrinks from one slot to the next, the new symbols land in the first words of
+the last full symbols, which the lanes read first. For example, at the peak
+rate a full slot's symbol 12 is still being read when the next slot's first
+symbol arrives, 12,304 cycles after symbol 13's. A next slot of RB 63 alone
+then sends a symbol every 2,048 cycles. Its symbols 0, 1, 3, 4 and 6 take the
+30 words after symbol 13's, which held the start of symbol 12, and wait there
 while the lanes finish symbol 13, about 13,000 cycles.
 
 The words of discarded data symbols are cleared by a sweep. It runs through
@@ -553,14 +554,13 @@ later tone arrived or the symbol closed). Lane ``i`` starts at offset
 32-cycle frame, and the lanes take the allocated tones of a symbol in
 increasing order, so the output leaves in tone order.
 
-With two lanes and a full allocation at the peak rate, the lanes start the
-two data symbols before a DMRS symbol once its tone of rank 38 has arrived,
-608 cycles after its first tone, and clear them about 25,400 cycles after
-that first tone. When the DMRS symbol is spread over its 25,000 cycles they
-are cleared at most about 25,000 + 12,288 + 155 + 63 = 37,506 cycles after
-it (the 155 cycles are the estimate path, the symbol-boundary drain and the
-phase update, and 63 is the lane latency), which fits in one symbol period
-(37,907). The testbench measures 25,378 and 37,506 cycles.
+With two lanes, the two buffered symbols are cleared about 25,000 cycles
+after the DMRS symbol's first tone at the peak rate, and at most about
+25,000 + 12,288 + 155 + 63 = 37,506 cycles after it when the DMRS symbol is
+spread over its 25,000 cycles (the 155 cycles are the estimate path, the
+symbol-boundary drain and the phase update, and 63 is the lane latency),
+which fits in one symbol period (37,907). The testbench measures 25,010 and
+37,506 cycles.
 
 Memories
 ========

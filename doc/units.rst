@@ -141,9 +141,10 @@ Front end
   ``START``          a symbol starts, at or before its first tone's
                      ``accept_valid``; also for a symbol that is closed as
                      wholly missing, just before its ``CLOSE``
-  ``CONFIRM``        a DMRS symbol has 16 accepted tones (12 in a single-RB
-                     slot), one of rank ``A - 1`` or above and no late run
-                     of missing tones (the plan's late rule)
+  ``CONFIRM``        a DMRS symbol's 16th accepted tone (12th in a single-RB
+                     slot), unless that tone makes the symbol lost (a late
+                     tone after a missing one); the ``CLOSE`` then has
+                     ``event_lost`` set
   ``CLOSE``          a symbol closes; ``event_count`` gives its accepted tones
                      and ``event_lost`` is set for a lost DMRS symbol
   ``SLOT_END``       the slot has ended, also right after the ``CLOSE`` of
