@@ -206,6 +206,7 @@ module evm_analyzer #(
   logic             event_dmrs;
   logic             event_empty;
   logic             event_lost;
+  logic             event_shed;
   logic [1:0][63:0] copy_alloc;
   logic [1:0][1:0]  copy_modulation;
   logic [1:0][31:0] copy_sigma2;
@@ -254,6 +255,7 @@ module evm_analyzer #(
     .event_empty            (event_empty),
     .event_count            (),
     .event_lost             (event_lost),
+    .event_shed             (event_shed),
     .event_cut              (),
     .copy_alloc             (copy_alloc),
     .copy_modulation        (copy_modulation),
@@ -503,6 +505,7 @@ module evm_analyzer #(
     .event_dmrs         (event_dmrs),
     .event_empty        (event_empty),
     .event_lost         (event_lost),
+    .event_shed         (event_shed),
     .copy_alloc         (copy_alloc),
     .copy_sigma2        (copy_sigma2),
     .copy_modulation    (copy_modulation),

@@ -30,6 +30,7 @@ module lane_scheduler
   input  logic                 event_dmrs,
   input  logic                 event_empty,
   input  logic                 event_lost,
+  input  logic                 event_shed,
 
   // Configuration copies
   input  logic [1:0][63:0]     copy_alloc,
@@ -340,6 +341,7 @@ module lane_scheduler
     logic push_here;
     logic waits_here;
     logic lost_here;
+    logic shed_here;
     logic close_here;
 
     assign push_here = push && push_slot == QUEUE_BITS'(i);
@@ -347,7 +349,11 @@ module lane_scheduler
     assign close_here = close_data & (newest == QUEUE_BITS'(i)) & ~entry_marker[i] & ~entry_closed[i];
     assign lost_here = close_dmrs & event_lost & entry_valid[i] & ~entry_marker[i] & ~entry_wait[i]
                      & (entry_bank_b[i] == event_bank) & (entry_sequence_b[i] == estimate_owner[event_bank]);
-    assign entry_discard[i] = ((event_slot_end | close_empty_dmrs) & waits_here) | lost_here;
+    // A shed takes the newest entry that the DMRS symbol's START linked, unless it is the head
+    assign shed_here = close_dmrs & event_shed & entry_valid[i] & ~entry_marker[i] & ~entry_wait[i]
+                     & (newest == QUEUE_BITS'(i)) & (head != QUEUE_BITS'(i))
+                     & (entry_bank_b[i] == event_bank) & (entry_sequence_b[i] == estimate_owner[event_bank]);
+    assign entry_discard[i] = ((event_slot_end | close_empty_dmrs) & waits_here) | lost_here | shed_here;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -752,10 +758,15 @@ module lane_scheduler
 
   // The discarded symbols are the newest, so their words run from the base of
   // the oldest of them to the ring's next free word. One without tones has the
-  // base of the next one with tones.
+  // base of the next one with tones. Between sweeps the start follows the
+  // newest data symbol's base, which is where a shed symbol's words begin.
   always_ff @(posedge clk) begin
-    if (|discard_grid) begin
+    if (|discard_grid && !event_shed) begin
       grid_sweep_start <= discard_base;
+    end else if (start_data) begin
+      grid_sweep_start <= grid_base;
+    end
+    if (|discard_grid) begin
       grid_sweep_end <= grid_base;
     end
   end

@@ -55,6 +55,7 @@ module tone_input
   output logic                 event_empty,
   output logic [9:0]           event_count,
   output logic                 event_lost,
+  output logic                 event_shed,
   output logic                 event_cut,
 
   // Configuration copies
@@ -232,6 +233,7 @@ module tone_input
   logic        confirm_count;
   logic        lost_now;
   logic        symbol_lost;
+  logic        symbol_shed;
   logic [9:0]  held_rank;
 
   assign symbol_expired = symbol_timer >= 15'(SYMBOL_LIMIT);
@@ -649,12 +651,15 @@ module tone_input
       event_start <= 1'b0;
       event_confirm <= 1'b0;
       event_close <= 1'b0;
+      event_shed <= 1'b0;
       event_slot_end <= 1'b0;
     end else begin
       accept_valid <= emit_accept;
       event_start <= (emit_missing & ~missing_close) | (emit_accept & held_start);
       event_confirm <= emit_confirm;
       event_close <= emit_close | (emit_missing & missing_close);
+      event_shed <= emit_close & dmrs_symbol(close_symbol) & symbol_shed
+                  & (close_count != {copy_tones[close_copy], 2'b00});
       event_slot_end <= emit_end;
     end
   end
@@ -779,18 +784,25 @@ module tone_input
   assign confirm_count = held_count == 10'(confirm_tones[slot_copy]);
   assign lost_now = tone_late & confirm_count & (held_rank > 10'd15);
 
-  // No tone is released while a CLOSE waits, so symbol_lost still belongs to
-  // the closing symbol when the CLOSE leaves.
+  // A late 16th tone of rank 15 keeps the symbol, and the lanes start on the
+  // older of the two data symbols before it. If tones then turn out missing,
+  // they cannot also read the newer one before its words are written again,
+  // so the CLOSE asks the lane scheduler to shed it (event_shed).
+  //
+  // No tone is released while a CLOSE waits, so symbol_lost and symbol_shed
+  // still belong to the closing symbol when the CLOSE leaves.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tone_late <= 1'b0;
       symbol_lost <= 1'b0;
+      symbol_shed <= 1'b0;
     end else begin
       if (decide) begin
         tone_late <= late_now;
       end
       if (emit_accept) begin
         symbol_lost <= lost_now | (symbol_lost & ~held_start);
+        symbol_shed <= (tone_late & confirm_count & ~lost_now) | (symbol_shed & ~held_start);
       end
     end
   end
