@@ -452,6 +452,27 @@ comes after ``T``, so the symbol is lost. The two data symbols before it are
 discarded and counted, and the two after it read its estimates as zero. With
 tone 767 at 12,032 cycles the symbol is kept.
 
+A 16th accepted tone of rank 15 (no missing tone before it) that comes after
+``T`` keeps the symbol, and the lanes start on the older of the two data
+symbols before it at that tone. They must, because the remaining tones may
+still come within the symbol's 25,000 cycles and the lanes then follow them
+as they arrive. If the symbol then closes with fewer accepted tones than
+allocated, its points past rank 15 become final only at the close, and the
+lanes cannot read both data symbols before the symbol two data symbols later
+writes the newer one's grid words. The newer data symbol is therefore shed.
+It is discarded at the close and counted in ``symbols_discarded``, and the
+older one is produced with the missing points read as zero. The DMRS symbol
+itself is not lost, so the data symbols after it use its points as usual.
+Like the rule above, this never applies to a single RB or to input without
+missing tones.
+
+For example, with all 64 RBs take a DMRS symbol that brings tones 0 to 3 at
+its start and tones 4 to 15 at 16 cycles up to 12,272 cycles, and no other
+tone before the next symbol arrives at 12,288 cycles. Its 16th tone came
+after ``T = 12,032`` and it closes with 752 tones missing, so the data
+symbol just before it is discarded and counted, and the one before that is
+produced.
+
 Ending a slot
 -------------
 
@@ -509,7 +530,9 @@ while the lanes finish symbol 13, about 13,000 cycles.
 The words of discarded data symbols are cleared by a sweep. It runs through
 the ring in increasing word order (word 767 is followed by word 0), from the
 first word of the oldest discarded symbol up to the ring's next free word,
-which it leaves alone. When the discarded symbols fill the whole ring, the
+which it leaves alone. A shed symbol is swept from its own first word, so the
+sweep misses the words of the data symbol before it, which the lanes are
+still reading. When the discarded symbols fill the whole ring, the
 two words are the same and the sweep covers all 768 words. In each cycle it
 clears what is left of one group of 16 words (words ``16g`` to ``16g+15``).
 Where the range starts or ends inside a group, the words of that group
@@ -546,7 +569,8 @@ symbols and slot-end markers. In the example above it holds symbol 13 and
 the next slot's symbols 0, 1, 3, 4 and 6. A discarded symbol leaves the
 queue at once. The discarded symbols are always the newest ones, because a
 DMRS symbol closes before the next symbol starts and a slot end discards
-only the symbols after its last DMRS symbol. Tone ``t`` of data symbol ``s``
+only the symbols after its last DMRS symbol. A shed takes the newest alone,
+while the one before it stays in the lanes. Tone ``t`` of data symbol ``s``
 is read as soon as the tone is final in the grid and the points that cover it are
 final in every estimate it uses (written, or known to be missing because a
 later tone arrived or the symbol closed). Lane ``i`` starts at offset

@@ -84,6 +84,8 @@ Front end
                                     closed as wholly missing
   ``event_count``             10    accepted tones of a closed symbol
   ``event_lost``              1     with ``CLOSE``, a lost DMRS symbol
+  ``event_shed``              1     pulse with ``CLOSE``, a kept DMRS symbol
+                                    whose newer data symbol before it is shed
   ``event_cut``               1     with ``SLOT_END``, the slot was cut
   ``copy_alloc``              2x64  allocation of each copy
   ``copy_modulation``         2x2   modulation of each copy
@@ -145,8 +147,10 @@ Front end
                      slot), unless that tone makes the symbol lost (a late
                      tone after a missing one); the ``CLOSE`` then has
                      ``event_lost`` set
-  ``CLOSE``          a symbol closes; ``event_count`` gives its accepted tones
-                     and ``event_lost`` is set for a lost DMRS symbol
+  ``CLOSE``          a symbol closes; ``event_count`` gives its accepted tones,
+                     ``event_lost`` is set for a lost DMRS symbol and
+                     ``event_shed`` when the newer data symbol before a kept
+                     DMRS symbol is shed
   ``SLOT_END``       the slot has ended, also right after the ``CLOSE`` of
                      symbol 13 however it closed; ``event_cut`` is set if
                      symbol 13 did not close
@@ -292,7 +296,11 @@ Lanes and control
   moves on by ``copy_points`` points. Every queued symbol keeps the base of
   both DMRS symbols it uses and reads ring point ``(base + k/4) mod 384`` of
   each for its tone of rank ``k``. A discarded symbol leaves the queue in the cycle
-  of its discard and is counted in a cycle of its own. The data symbols
+  of its discard and is counted in a cycle of its own. At a ``CLOSE`` with
+  ``event_shed`` it discards the newest entry that the DMRS symbol's
+  ``START`` linked, unless that entry is the head. Between sweeps
+  ``grid_sweep_start`` follows ``grid_base`` at each data ``START``, so the
+  sweep of a shed symbol starts at its own first word. The data symbols
   after a lost DMRS symbol read its estimates with ``estimate_read_zero``,
   and those of a symbol without tones read the grid with
   ``grid_read_empty``. It runs the 32-cycle frame. For lane ``i`` at offset ``32 i / LANES``
