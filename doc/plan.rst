@@ -464,6 +464,53 @@ accepted tones or has closed. The data symbols that wait for it (the two
 before it) are discarded without output and counted in ``symbols_discarded``.
 Its estimates read as zero for the data symbols after it.
 
+A DMRS symbol is also lost when its 16th accepted tone comes late after a
+missing tone. Let ``n`` be the number of allocated tones,
+``S = max(2048, 16 n)`` the symbol spacing and ``T = 2 S - 16 n - 256``,
+which is ``16 n - 256`` from 128 tones on and ``3840 - 16 n`` below. Ranks
+count the allocated tones in tone order, as in the grid's address map. If the
+16th accepted tone has a rank above 15 (a tone before it is missing) and
+comes more than ``T`` cycles after the symbol's first accepted tone, the
+symbol is lost. The decision is made as that tone is accepted, where the
+lanes would otherwise start on the data symbols that wait for it, so none of
+their output has left. The tone itself is accepted and counted as usual.
+With a single RB the 12 tones needed are all the tones, so the rule never
+applies, and input without missing tones never meets it either.
+
+The bound keeps the lanes' start early enough to read both buffered data
+symbols before the symbol two data symbols later writes their grid words,
+which it can do from ``2 S + 32`` cycles after the DMRS symbol's first tone.
+With the 16th tone at ``T`` the first read of the older symbol comes by about
+``T + 16 n + 163 = 2 S - 93`` cycles.
+
+For example, with all 64 RBs (``n = 768``, ``S = 12,288``, ``T = 12,032``),
+take a DMRS symbol that brings tones 0 to 14 at 16 cycles and then tone 767,
+12,272 cycles after its first tone. Its 16th accepted tone has rank 767 and
+comes after ``T``, so the symbol is lost. The two data symbols before it are
+discarded and counted, and the two after it read its estimates as zero. With
+tone 767 at 12,032 cycles the symbol is kept.
+
+A 16th accepted tone of rank 15 (no missing tone before it) that comes after
+``T`` keeps the symbol, and the lanes start on the older of the two data
+symbols before it at that tone. They must, because the remaining tones may
+still come within the symbol's 25,000 cycles and the lanes then follow them
+as they arrive. If the symbol then closes with fewer accepted tones than
+allocated, its points past rank 15 become final only at the close, and the
+lanes cannot read both data symbols before the symbol two data symbols later
+writes the newer one's grid words. The newer data symbol is therefore shed.
+It is discarded at the close and counted in ``symbols_discarded``, and the
+older one is produced with the missing points read as zero. The DMRS symbol
+itself is not lost, so the data symbols after it use its points as usual.
+Like the rule above, this never applies to a single RB or to input without
+missing tones.
+
+For example, with all 64 RBs take a DMRS symbol that brings tones 0 to 3 at
+its start and tones 4 to 15 at 16 cycles up to 12,272 cycles, and no other
+tone before the next symbol arrives at 12,288 cycles. Its 16th tone came
+after ``T = 12,032`` and it closes with 752 tones missing, so the data
+symbol just before it is discarded and counted, and the one before that is
+produced.
+
 Ending a slot
 -------------
 
@@ -506,21 +553,25 @@ A grid word's bit is cleared by the read of its odd tone, which is the last
 read of the word, because both tones of a word lie in one RB. A word is
 written again only once 768 words of later symbols have been placed, and the
 lanes read it before then. With a full allocation that is the symbol two data
-symbols later, as with two fixed slots: at the peak rate it starts about 40
-cycles before the last tones of the old symbol are read, and it writes the
-old symbol's first words first. When the allocation shrinks from one slot to
-the next, the new symbols land in the first words of the last full symbols,
-which the lanes read first. For example, at the peak rate a full slot's
-symbol 12 is still being read when the next slot's first symbol arrives,
-12,304 cycles after symbol 13's. A next slot of RB 63 alone then sends a
-symbol every 2,048 cycles. Its symbols 0, 1, 3, 4 and 6 take the 30 words
-after symbol 13's, which held the start of symbol 12, and wait there while
-the lanes finish symbol 13 and hold for the readout, about 13,700 cycles.
+symbols later, as with two fixed slots: at the peak rate it starts 211 cycles
+before the last tones of the old symbol are read when that is the first of the
+two data symbols before a DMRS symbol, and 339 cycles before when it is the
+second. It writes the old symbol's first words first. When the allocation
+shrinks from one slot to the next, the new symbols land in the first words of
+the last full symbols, which the lanes read first. For example, at the peak
+rate a full slot's symbol 12 is still being read when the next slot's first
+symbol arrives, 12,304 cycles after symbol 13's. A next slot of RB 63 alone
+then sends a symbol every 2,048 cycles. Its symbols 0, 1, 3, 4 and 6 take the
+30 words after symbol 13's, which held the start of symbol 12, and wait there
+while the lanes finish symbol 13 and hold for the readout, about 13,700
+cycles.
 
 The words of discarded data symbols are cleared by a sweep. It runs through
 the ring in increasing word order (word 767 is followed by word 0), from the
 first word of the oldest discarded symbol up to the ring's next free word,
-which it leaves alone. When the discarded symbols fill the whole ring, the
+which it leaves alone. A shed symbol is swept from its own first word, so the
+sweep misses the words of the data symbol before it, which the lanes are
+still reading. When the discarded symbols fill the whole ring, the
 two words are the same and the sweep covers all 768 words. In each cycle it
 clears what is left of one group of 16 words (words ``16g`` to ``16g+15``).
 Where the range starts or ends inside a group, the words of that group
@@ -557,7 +608,8 @@ symbols and slot-end markers. In the example above it holds symbol 13 and
 the next slot's symbols 0, 1, 3, 4 and 6. A discarded symbol leaves the
 queue at once. The discarded symbols are always the newest ones, because a
 DMRS symbol closes before the next symbol starts and a slot end discards
-only the symbols after its last DMRS symbol. Tone ``t`` of data symbol ``s``
+only the symbols after its last DMRS symbol. A shed takes the newest alone,
+while the one before it stays in the lanes. Tone ``t`` of data symbol ``s``
 is read as soon as the tone is final in the grid and the points that cover it are
 final in every estimate it uses (written, or known to be missing because a
 later tone arrived or the symbol closed). Lane ``i`` starts at offset

@@ -58,6 +58,7 @@ module tone_input
   output logic                 event_empty,
   output logic [9:0]           event_count,
   output logic                 event_lost,
+  output logic                 event_shed,
   output logic                 event_cut,
 
   // Configuration copies
@@ -230,6 +231,15 @@ module tone_input
 
   // DMRS tones for CONFIRM and for a symbol that is not lost, per copy
   logic [1:0][4:0] confirm_tones;
+
+  // Late 16th DMRS tone
+  logic        tone_late;
+  logic        late_now;
+  logic        confirm_count;
+  logic        lost_now;
+  logic        symbol_lost;
+  logic        symbol_shed;
+  logic [9:0]  held_rank;
 
   assign symbol_expired = symbol_timer >= 15'(SYMBOL_LIMIT);
   assign slot_expired = slot_timer >= 17'(SLOT_LIMIT);
@@ -406,7 +416,7 @@ module tone_input
       end
       if (emit_accept) begin
         held_valid <= 1'b0;
-        confirm_pending <= dmrs_symbol(current_symbol) & (held_count == 10'(confirm_tones[slot_copy]));
+        confirm_pending <= dmrs_symbol(current_symbol) & confirm_count & ~lost_now;
         if (held_start) begin
           if (next_dmrs) begin
             estimate_last <= next_bank;
@@ -543,6 +553,8 @@ module tone_input
     end
   end
 
+  assign held_rank = {held_rank_rb, 3'b000} + {1'b0, held_rank_rb, 2'b00} + 10'(held_offset);
+
   // Spacing counters and timers
   always_ff @(posedge clk) begin
     if (!rst_n || accept_now || accept_age != 6'd63) begin
@@ -644,12 +656,15 @@ module tone_input
       event_start <= 1'b0;
       event_confirm <= 1'b0;
       event_close <= 1'b0;
+      event_shed <= 1'b0;
       event_slot_end <= 1'b0;
     end else begin
       accept_valid <= emit_accept;
       event_start <= (emit_missing & ~missing_close) | (emit_accept & held_start);
       event_confirm <= emit_confirm;
       event_close <= emit_close | (emit_missing & missing_close);
+      event_shed <= emit_close & dmrs_symbol(close_symbol) & symbol_shed
+                  & (close_count != {copy_tones[close_copy], 2'b00});
       event_slot_end <= emit_end;
     end
   end
@@ -658,7 +673,7 @@ module tone_input
     if (emit_accept) begin
       accept_data <= held_data;
       accept_tone <= held_index;
-      accept_rank <= {held_rank_rb, 3'b000} + {1'b0, held_rank_rb, 2'b00} + 10'(held_offset);
+      accept_rank <= held_rank;
       accept_symbol <= current_symbol;
       accept_slot <= slot_tag;
       accept_copy <= slot_copy;
@@ -683,7 +698,7 @@ module tone_input
       event_dmrs <= dmrs_symbol(close_symbol);
       event_empty <= 1'b0;
       event_count <= close_count;
-      event_lost <= dmrs_symbol(close_symbol) & (close_count < 10'(confirm_tones[close_copy]));
+      event_lost <= dmrs_symbol(close_symbol) & ((close_count < 10'(confirm_tones[close_copy])) | symbol_lost);
     end else if (emit_end) begin
       event_slot <= end_slot;
       event_copy <= end_copy;
@@ -778,6 +793,42 @@ module tone_input
   // A single RB has only 12 tones, so its DMRS symbols need all of them
   for (genvar k = 0; k < 2; k++) begin : gen_confirm_tones
     assign confirm_tones[k] = ({copy_tones[k], 2'b00} == 10'd12) ? 5'd12 : 5'(CONFIRM_TONES);
+  end
+
+  // Late 16th DMRS tone. When the 16th tone has a rank above 15 and comes more
+  // than T = 2 S - 16 n - 256 cycles after the first, we mark the symbol lost
+  // instead of confirming it, because the lanes would start too late to read
+  // the two data symbols before it. T / 64 is n / 4 - 4 from 128 tones on and
+  // 60 - n / 4 below. The tone's wait fills the low bits, so the timer is
+  // compared from the tone's arrival.
+  logic [7:0] late_limit;
+
+  assign late_limit = (copy_tones[slot_copy] >= 8'd32) ? copy_tones[slot_copy] - 8'd4 : 8'd60 - copy_tones[slot_copy];
+  assign late_now = symbol_timer > {1'b0, late_limit, 1'b0, check_wait};
+  assign confirm_count = held_count == 10'(confirm_tones[slot_copy]);
+  assign lost_now = tone_late & confirm_count & (held_rank > 10'd15);
+
+  // A late 16th tone of rank 15 keeps the symbol, and the lanes start on the
+  // older of the two data symbols before it. If tones then turn out missing,
+  // they cannot also read the newer one before its words are written again,
+  // so the CLOSE asks the lane scheduler to shed it (event_shed).
+  //
+  // No tone is released while a CLOSE waits, so symbol_lost and symbol_shed
+  // still belong to the closing symbol when the CLOSE leaves.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tone_late <= 1'b0;
+      symbol_lost <= 1'b0;
+      symbol_shed <= 1'b0;
+    end else begin
+      if (decide) begin
+        tone_late <= late_now;
+      end
+      if (emit_accept) begin
+        symbol_lost <= lost_now | (symbol_lost & ~held_start);
+        symbol_shed <= (tone_late & confirm_count & ~lost_now) | (symbol_shed & ~held_start);
+      end
+    end
   end
 
   // Status pulses; the missing amount follows its CLOSE by one cycle
