@@ -54,6 +54,10 @@ module apb_registers_tb;
     .rst_n    (rst_n)
   );
 
+  // The core never holds a commit back here
+  logic config_taken;
+  logic commit_hold = 1'b0;
+
   apb_registers u_apb_registers (
     .presetn_raw(presetn),
     .status_clk (clk),

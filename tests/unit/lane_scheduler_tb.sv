@@ -26,6 +26,8 @@ module lane_scheduler_tb #(
   logic             event_dmrs = 1'b0;
   logic             event_empty = 1'b0;
   logic             event_lost = 1'b0;
+  logic             event_shed = 1'b0;
+  logic [1:0]       copy_queued;
   logic [1:0][63:0] copy_alloc = '0;
   logic [1:0][31:0] copy_sigma2 = '0;
   logic [1:0][1:0]  copy_modulation = '0;

@@ -38,6 +38,7 @@ module tone_input_tb;
   logic         event_empty;
   logic [9:0]   event_count;
   logic         event_lost;
+  logic         event_shed;
   logic         event_cut;
   logic [1:0][63:0] copy_alloc;
   logic [1:0][1:0]  copy_modulation;
@@ -60,6 +61,11 @@ module tone_input_tb;
   logic             point_next;
   logic             event_next;
   logic             status_next;
+  logic             commit_hold;
+
+  // Every slot takes a newly committed set, as with alternating copies, and no copy is queued
+  logic             config_taken = 1'b1;
+  logic [1:0]       copy_queued = 2'b00;
 
   tone_input u_tone_input (.*, .datapath_clk(clk));
 
