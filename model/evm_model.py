@@ -14,10 +14,16 @@ SYMBOLS = 14
 DMRS_SYMBOLS = (2, 5, 8, 11)
 DATA_SYMBOLS = (0, 1, 3, 4, 6, 7, 9, 10, 12, 13)
 TONE_SPACING = 16
+SYMBOL_SPACING = 2048
 SYMBOL_TIMEOUT = 25_000
 SLOT_TIMEOUT = 75_814
 LOST_DMRS_TONES = 16
 COUNTER_MAX = 65535
+
+# A DMRS symbol is also lost when a run of its missing tones that starts below rank A ends more than
+# D(a) cycles after its first accepted tone
+LATE_RUN_RANKS = 39
+LATE_RUN_MARGIN = 640
 
 # After a core reset, tones are checked from this many cycles after the cycle in which rst_n rises
 RESET_TONES = 64
@@ -419,6 +425,8 @@ class _Symbol:
         self.beams = {}
         self.closed = False
         self.lost = False
+        self.late = False
+        self.last_rank = -1
         self.points = None
 
 
@@ -430,6 +438,7 @@ class _Slot:
         self.words = words
         self.rbs = [rb for rb in range(RBS) if (config.alloc >> rb) & 1]
         self.tones = [12 * rb + i for rb in self.rbs for i in range(12)]
+        self.ranks = {t: k for k, t in enumerate(self.tones)}
         self.last_tone = self.tones[-1] if self.tones else None
         self.known = all(known[4 * rb + b] for rb in self.rbs for b in range(BEAMS))
         self.symbols = {}
@@ -466,6 +475,7 @@ class Analyzer:
         self.words = [0] * WORDS
         self.word_known = [False] * WORDS
         self.cycle = None
+        self.event_cycle = None
         self.tones_from = None
         self._reset_core()
 
@@ -548,6 +558,7 @@ class Analyzer:
             when, kind = min(events)
             if when > cycle:
                 break
+            self.event_cycle = when
             if kind == "symbol":
                 self._close_and_continue(slot, slot.open_symbol)
             else:
@@ -555,6 +566,7 @@ class Analyzer:
 
     def tone(self, cycle, slot, symbol, index, data192):
         self.advance(cycle)
+        self.event_cycle = cycle
         if self.tones_from is not None and cycle < self.tones_from:
             return
 
@@ -600,6 +612,8 @@ class Analyzer:
             current.open_symbol = current.symbols[symbol]
         target = current.symbols[symbol]
         target.beams[index] = combine(current.rb_words(rb), data192)
+        if symbol in DMRS_SYMBOLS:
+            self._end_run(current, target, current.ranks[index])
 
         if index == current.last_tone:
             self._close_and_continue(current, target)
@@ -630,9 +644,23 @@ class Analyzer:
         self._count("tones_missing", len(slot.tones) - len(symbol.beams))
         if symbol.number in DMRS_SYMBOLS:
             accepted = len(symbol.beams)
-            symbol.lost = accepted < min(LOST_DMRS_TONES, len(slot.tones))
+            if accepted:
+                self._end_run(slot, symbol, len(slot.tones))
+            symbol.lost = accepted < min(LOST_DMRS_TONES, len(slot.tones)) or symbol.late
             if not symbol.lost:
                 self._estimate(slot, symbol)
+
+    def _end_run(self, slot, symbol, rank):
+        """Ends the run of missing tones below rank, if any, at the current event."""
+        first = symbol.last_rank + 1
+        symbol.last_rank = rank
+        n = len(slot.tones)
+        spacing = max(SYMBOL_SPACING, TONE_SPACING * n)
+        if first >= rank or first >= n + LATE_RUN_RANKS - spacing // TONE_SPACING:
+            return
+        bound = 2 * spacing - LATE_RUN_MARGIN - TONE_SPACING * (n - first)
+        if self.event_cycle - symbol.first_cycle > bound:
+            symbol.late = True
 
     def _close_and_continue(self, slot, symbol):
         self._close(slot, symbol)

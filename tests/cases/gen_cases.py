@@ -16,8 +16,9 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.evm_model import (DMRS_SYMBOLS, RESET_TONES, SLOT_TAGS, SLOT_TIMEOUT, SYMBOL_TIMEOUT, SYMBOLS,  # noqa: E402
-                             TONE_SPACING, Analyzer, Config, bitlen, cmul, dmrs_values, normalise, pack_samples, recip, rnd, usat)
+from model.evm_model import (DMRS_SYMBOLS, LATE_RUN_MARGIN, RESET_TONES, SLOT_TAGS, SLOT_TIMEOUT,  # noqa: E402
+                             SYMBOL_TIMEOUT, SYMBOLS, TONE_SPACING, Analyzer, Config, bitlen, cmul, dmrs_values,
+                             normalise, pack_samples, recip, rnd, usat)
 from model.stimulus import make_channel, make_slot, make_weights, sigma2_for, weight_beats  # noqa: E402
 
 CASES = Path(__file__).resolve().parent
@@ -536,6 +537,11 @@ def back_to_back(tones, start, spacing=16, period=SYMBOL_SPACING):
 
 def symbol_period(cfg):
     return max(SYMBOL_SPACING, TONE_SPACING * 12 * bin(cfg.alloc).count("1"))
+
+
+def late_bound(cfg, first):
+    """Latest end of a run of missing DMRS tones from rank first, in cycles after the symbol's first tone."""
+    return 2 * symbol_period(cfg) - LATE_RUN_MARGIN - TONE_SPACING * (12 * bin(cfg.alloc).count("1") - first)
 
 
 def by_symbol(tones):
@@ -1461,9 +1467,10 @@ def sequences_case():
     case.configure(end + 1_000, fill)
 
     # Every point of both estimate slots written, then DMRS symbols of odd tones alone, whose points
-    # did not form and read as zero. DMRS symbol 2 confirms with its 16th tone just before symbol 3
-    # would be due, so the lanes are still on symbol 0 when symbol 4 comes and the missing symbol 3
-    # is queued with it, and four data symbols wait in the queue.
+    # did not form and read as zero. DMRS symbol 2 confirms with tone 39, its first tone of rank 38 or
+    # above, just before symbol 3 would be due, so the lanes are still on symbol 0 when symbol 4 comes
+    # and the missing symbol 3 is queued with it, and four data symbols wait in the queue. Tones 31 to
+    # 39 each end a run of one missing even tone exactly at the late-run bound, so the symbol is kept.
     full = by_symbol(case.slot_tones(fill, 4))
     period = symbol_period(fill)
     end = case.play(back_to_back(full[2] + full[5], case.after(end + 3_000, period), period=period), 4)
@@ -1474,7 +1481,7 @@ def sequences_case():
     case.configure(cycle + 200, unallocated)
     late = [t for t in symbols[2] if t[1] % 2]
     timed += back_to_back(late[:15], cycle + 2 * period, 48 * TONE_SPACING)
-    timed += back_to_back(late[15:16], cycle + 3 * period - TONE_SPACING)
+    timed += back_to_back(late[15:20], cycle + 2 * period + late_bound(odd, 30), 2 * TONE_SPACING)
     timed += back_to_back(symbols[4], cycle + 4 * period)
     timed += back_to_back([t for t in symbols[5] if t[1] % 2][:20], cycle + 5 * period)
     end = case.play(timed, 5)
