@@ -943,6 +943,10 @@ def malformed_case():
     # tones, and DMRS symbol 8 of eight RBs without tones, which closes before symbol 4 has been read
     cycle = discard_behind(case, cycle, 63, (12, 13), 9, [63], 5, 0) + 3_000
     cycle = discard_behind(case, cycle, 69, (14, 15), 9, range(56, 64), 8, 0) + 3_000
+
+    # The next core reset waits for more than the model's backlog of two full symbols, so that every
+    # output of the late DMRS slot is required
+    cycle = late_dmrs_runs(case, cycle, 91) + 30_000
     case.finish(empty_symbol(case, cycle, 67, range(12, 52)) + 3_000)
     return case
 
@@ -1749,6 +1753,31 @@ def discard_behind(case, cycle, seed, tags, opening, rbs, dmrs, kept):
     # The small slot's first update may cut the 64-RB slot's report, as in the grid handover
     case.dropped = None
     return end
+
+
+def late_dmrs_runs(case, cycle, seed):
+    """A 64-RB slot at the peak rate whose DMRS symbols 2, 8 and 11 bring tones 0 to 14 and then tone 767.
+
+    Returns the last cycle.
+    """
+    release = segment(case, cycle, seed)
+    cfg = config(case.rng, range(64), modulation=2, snr_db=28.0, weights=case.weights)
+    cycle = set_up(case, release, cfg)
+
+    # Tone 767 ends a run of missing tones from rank 15, whose bound is 11,888 cycles. In DMRS
+    # symbols 2 and 11 it comes 12,272 cycles after tone 0, so both are lost. Symbols 0, 1, 9 and 10
+    # are discarded, and symbols 3, 4, 12 and 13 read them as zero. In DMRS symbol 8 it comes exactly
+    # at the bound, and symbols 6 and 7 must be read whole before symbols 9 and 10 take their words.
+    period = symbol_period(cfg)
+    timed = []
+    for symbol, items in sorted(by_symbol(case.slot_tones(cfg, 16)).items()):
+        start = cycle + symbol * period
+        if symbol in (2, 8, 11):
+            last = late_bound(cfg, 15) if symbol == 8 else period - TONE_SPACING
+            timed += back_to_back(items[:15], start) + [(start + last, *items[-1])]
+        else:
+            timed += back_to_back(items, start)
+    return case.play(timed, 16)
 
 
 def empty_symbol(case, cycle, seed, rbs):
