@@ -20,10 +20,9 @@ SLOT_TIMEOUT = 75_814
 LOST_DMRS_TONES = 16
 COUNTER_MAX = 65535
 
-# A DMRS symbol is also lost when a run of its missing tones that starts below rank A ends more than
-# D(a) cycles after its first accepted tone
-LATE_RUN_RANKS = 39
-LATE_RUN_MARGIN = 640
+# A DMRS symbol is also lost when its 16th accepted tone follows a missing tone and comes more than
+# late_limit(n) cycles after its first accepted tone
+LATE_DMRS_MARGIN = 256
 
 # After a core reset, tones are checked from this many cycles after the cycle in which rst_n rises
 RESET_TONES = 64
@@ -407,6 +406,12 @@ def trailer_beat(slot, dropped, entries):
 
 # Slot and symbol state
 
+def late_limit(tones):
+    """Cycles from a DMRS symbol's first accepted tone by which a 16th of rank 16 or above must come."""
+    spacing = max(SYMBOL_SPACING, TONE_SPACING * tones)
+    return 2 * spacing - TONE_SPACING * tones - LATE_DMRS_MARGIN
+
+
 @dataclass(frozen=True)
 class Config:
     alloc: int = 0
@@ -426,7 +431,6 @@ class _Symbol:
         self.closed = False
         self.lost = False
         self.late = False
-        self.last_rank = -1
         self.points = None
 
 
@@ -475,7 +479,6 @@ class Analyzer:
         self.words = [0] * WORDS
         self.word_known = [False] * WORDS
         self.cycle = None
-        self.event_cycle = None
         self.tones_from = None
         self._reset_core()
 
@@ -558,7 +561,6 @@ class Analyzer:
             when, kind = min(events)
             if when > cycle:
                 break
-            self.event_cycle = when
             if kind == "symbol":
                 self._close_and_continue(slot, slot.open_symbol)
             else:
@@ -566,7 +568,6 @@ class Analyzer:
 
     def tone(self, cycle, slot, symbol, index, data192):
         self.advance(cycle)
-        self.event_cycle = cycle
         if self.tones_from is not None and cycle < self.tones_from:
             return
 
@@ -612,8 +613,9 @@ class Analyzer:
             current.open_symbol = current.symbols[symbol]
         target = current.symbols[symbol]
         target.beams[index] = combine(current.rb_words(rb), data192)
-        if symbol in DMRS_SYMBOLS:
-            self._end_run(current, target, current.ranks[index])
+        if symbol in DMRS_SYMBOLS and len(target.beams) == LOST_DMRS_TONES \
+                and current.ranks[index] >= LOST_DMRS_TONES:
+            target.late = cycle - target.first_cycle > late_limit(len(current.tones))
 
         if index == current.last_tone:
             self._close_and_continue(current, target)
@@ -644,23 +646,9 @@ class Analyzer:
         self._count("tones_missing", len(slot.tones) - len(symbol.beams))
         if symbol.number in DMRS_SYMBOLS:
             accepted = len(symbol.beams)
-            if accepted:
-                self._end_run(slot, symbol, len(slot.tones))
             symbol.lost = accepted < min(LOST_DMRS_TONES, len(slot.tones)) or symbol.late
             if not symbol.lost:
                 self._estimate(slot, symbol)
-
-    def _end_run(self, slot, symbol, rank):
-        """Ends the run of missing tones below rank, if any, at the current event."""
-        first = symbol.last_rank + 1
-        symbol.last_rank = rank
-        n = len(slot.tones)
-        spacing = max(SYMBOL_SPACING, TONE_SPACING * n)
-        if first >= rank or first >= n + LATE_RUN_RANKS - spacing // TONE_SPACING:
-            return
-        bound = 2 * spacing - LATE_RUN_MARGIN - TONE_SPACING * (n - first)
-        if self.event_cycle - symbol.first_cycle > bound:
-            symbol.late = True
 
     def _close_and_continue(self, slot, symbol):
         self._close(slot, symbol)

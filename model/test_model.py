@@ -191,17 +191,17 @@ for accepted, lost in ((11, True), (12, False)):
           symbols == expected and analyzer.status["symbols_discarded"] == 2 * lost,
           "symbols %s, status %s" % (symbols, analyzer.status))
 
-# Late runs of missing DMRS tones
+# A DMRS symbol whose 16th accepted tone follows a missing tone and comes late
 late_rng = np.random.default_rng(19)
 
 
-def late_dmrs(rbs, timing):
-    """A slot of rbs 4,096 cycles a symbol, DMRS symbol 5 reduced to (rank, offset) pairs."""
+def late_dmrs(rbs, timing, period=4_096):
+    """A slot of rbs at period cycles a symbol, DMRS symbol 5 reduced to (rank, offset) pairs."""
     cfg = Config(**{**small.__dict__, "alloc": sum(1 << rb for rb in rbs)})
     slot_tones = make_slot(late_rng, cfg, 3, 40, 0.0)
-    timed = schedule([tone for tone in slot_tones if tone[0] != 5], 500, period=4_096)
+    timed = schedule([tone for tone in slot_tones if tone[0] != 5], 500, period=period)
     dmrs = [tone for tone in slot_tones if tone[0] == 5]
-    timed += [(500 + 5 * 4_096 + offset, *dmrs[rank]) for rank, offset in timing]
+    timed += [(500 + 5 * period + offset, *dmrs[rank]) for rank, offset in timing]
     analyzer = run(cfg, sorted(timed), weights, trace=True)
     return analyzer, sorted({eq["symbol"] for eq in analyzer.eq})
 
@@ -213,33 +213,34 @@ def reads_zero(analyzer):
     return all(h6[b][l] == interpolate("near_a", (0, 0), h8[b][l]) for b in range(4) for l in range(2))
 
 
-every = [0, 1, 3, 4, 6, 7, 9, 10, 12, 13]
-without = [0, 1, 6, 7, 9, 10, 12, 13]
-
-# Eight RBs (S = 2,048, A = 7): ranks 0 to 3, then ranks 84 to 95 from D(4) = 1,984 cycles on
-for delay, lost in ((1_984, False), (1_985, True)):
-    timing = [(rank, 16 * rank) for rank in range(4)] + [(84 + k, delay + 16 * k) for k in range(12)]
-    analyzer, symbols = late_dmrs(range(20, 28), timing)
+def late_check(name, rbs, timing, lost, period=4_096):
+    analyzer, symbols = late_dmrs(rbs, timing, period)
     status = analyzer.status
-    passed = (symbols == (without if lost else every) and status["symbols_discarded"] == 2 * lost
-              and (not lost or reads_zero(analyzer))
-              and status["tones_accepted"] == 13 * 96 + 16 and status["tones_missing"] == 80)
-    check("run of missing DMRS tones from rank 4 that ends %d cycles after the first %s"
-          % (delay, "is lost" if lost else "is kept"),
-          passed, "symbols %s, status %s" % (symbols, status))
+    n = 12 * len(rbs)
+    passed = (symbols == ([0, 1, 6, 7, 9, 10, 12, 13] if lost else [0, 1, 3, 4, 6, 7, 9, 10, 12, 13])
+              and status["symbols_discarded"] == 2 * lost and (not lost or reads_zero(analyzer))
+              and status["tones_accepted"] == 13 * n + len(timing) and status["tones_missing"] == n - len(timing))
+    check("%s %s" % (name, "is lost" if lost else "is kept"), passed, "symbols %s, status %s" % (symbols, status))
 
-# Eleven RBs (S = 2,112, A = 39): ranks 0 to a - 1 alone, so the run from a ends when symbol 6 closes it
-for first, lost in ((38, True), (39, False)):
-    analyzer, symbols = late_dmrs(range(40, 51), [(rank, 16 * rank) for rank in range(first)])
-    check("run of missing DMRS tones from rank %d to the close %s" % (first, "is lost" if lost else "is kept"),
-          symbols == (without if lost else every) and analyzer.status["symbols_discarded"] == 2 * lost,
-          "symbols %s, status %s" % (symbols, analyzer.status))
 
-# Seven RBs (84 tones): no run can lose the symbol, however late it ends
-analyzer, symbols = late_dmrs(range(7), [(rank, 16 * rank) for rank in range(16)])
-check("run of missing DMRS tones with 84 allocated tones is kept",
-      symbols == every and analyzer.status["symbols_discarded"] == 0,
-      "symbols %s, status %s" % (symbols, analyzer.status))
+# 64 RBs (T = 12,032): ranks 0 to 14 at 16 cycles, then rank 767
+for offset, lost in ((12_032, False), (12_033, True)):
+    late_check("64-RB DMRS symbol with rank 767 as its 16th tone {:,} cycles after its first".format(offset),
+               range(64), [(rank, 16 * rank) for rank in range(15)] + [(767, offset)], lost, period=12_288)
+
+# 64 RBs: ranks 0 to 15 and nothing else, the last 20,240 cycles after the first
+late_check("64-RB DMRS symbol with ranks 0 to 15 late", range(64),
+           [(0, 0)] + [(rank, 20_000 + 16 * rank) for rank in range(1, 16)], False, period=24_576)
+
+# Ten RBs (T = 1,920): rank 15 missing, rank 16 as the 16th tone, then ranks 17 to 30
+for offset, lost in ((1_920, False), (1_921, True)):
+    late_check("10-RB DMRS symbol with rank 16 as its 16th tone {:,} cycles after its first".format(offset),
+               range(30, 40), [(rank, 16 * rank) for rank in range(15)]
+               + [(rank, offset + 16 * (rank - 16)) for rank in range(16, 31)], lost)
+
+# One RB: its 12th tone may come at any time
+late_check("one-RB DMRS symbol with its last tone 20,000 cycles after its first", [63],
+           [(rank, 16 * rank) for rank in range(11)] + [(11, 20_000)], False, period=24_576)
 
 # DMRS symbol 8 without tones discards symbols 6 and 7, and reads as zero for 9 and 10
 kept = [tone for tone in tones if tone[0] != 8]

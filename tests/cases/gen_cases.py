@@ -16,9 +16,9 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.evm_model import (DMRS_SYMBOLS, LATE_RUN_MARGIN, RESET_TONES, SLOT_TAGS, SLOT_TIMEOUT,  # noqa: E402
-                             SYMBOL_TIMEOUT, SYMBOLS, TONE_SPACING, Analyzer, Config, bitlen, cmul, dmrs_values,
-                             normalise, pack_samples, recip, rnd, usat)
+from model.evm_model import (DMRS_SYMBOLS, RESET_TONES, SLOT_TAGS, SLOT_TIMEOUT, SYMBOL_TIMEOUT, SYMBOLS,  # noqa: E402
+                             TONE_SPACING, Analyzer, Config, bitlen, cmul, dmrs_values, late_limit, normalise,
+                             pack_samples, recip, rnd, usat)
 from model.stimulus import make_channel, make_slot, make_weights, sigma2_for, weight_beats  # noqa: E402
 
 CASES = Path(__file__).resolve().parent
@@ -537,11 +537,6 @@ def back_to_back(tones, start, spacing=16, period=SYMBOL_SPACING):
 
 def symbol_period(cfg):
     return max(SYMBOL_SPACING, TONE_SPACING * 12 * bin(cfg.alloc).count("1"))
-
-
-def late_bound(cfg, first):
-    """Latest end of a run of missing DMRS tones from rank first, in cycles after the symbol's first tone."""
-    return 2 * symbol_period(cfg) - LATE_RUN_MARGIN - TONE_SPACING * (12 * bin(cfg.alloc).count("1") - first)
 
 
 def by_symbol(tones):
@@ -1471,10 +1466,11 @@ def sequences_case():
     case.configure(end + 1_000, fill)
 
     # Every point of both estimate slots written, then DMRS symbols of odd tones alone, whose points
-    # did not form and read as zero. DMRS symbol 2 confirms with tone 39, its first tone of rank 38 or
-    # above, just before symbol 3 would be due, so the lanes are still on symbol 0 when symbol 4 comes
-    # and the missing symbol 3 is queued with it, and four data symbols wait in the queue. Tones 31 to
-    # 39 each end a run of one missing even tone exactly at the late-run bound, so the symbol is kept.
+    # did not form and read as zero. DMRS symbol 2 confirms with its 16th tone, tone 31, at the latest
+    # cycle that keeps a symbol with missing tones before its 16th (12,032 cycles after its first
+    # tone). The lanes then stop on symbol 0 at point 8, which becomes final only when symbol 4 closes
+    # DMRS symbol 2, so the missing symbol 3 is queued with symbol 4 and four data symbols wait in the
+    # queue.
     full = by_symbol(case.slot_tones(fill, 4))
     period = symbol_period(fill)
     end = case.play(back_to_back(full[2] + full[5], case.after(end + 3_000, period), period=period), 4)
@@ -1485,7 +1481,7 @@ def sequences_case():
     case.configure(cycle + 200, unallocated)
     late = [t for t in symbols[2] if t[1] % 2]
     timed += back_to_back(late[:15], cycle + 2 * period, 48 * TONE_SPACING)
-    timed += back_to_back(late[15:20], cycle + 2 * period + late_bound(odd, 30), 2 * TONE_SPACING)
+    timed += back_to_back(late[15:16], cycle + 2 * period + late_limit(12 * 64))
     timed += back_to_back(symbols[4], cycle + 4 * period)
     timed += back_to_back([t for t in symbols[5] if t[1] % 2][:20], cycle + 5 * period)
     end = case.play(timed, 5)
@@ -1756,24 +1752,22 @@ def discard_behind(case, cycle, seed, tags, opening, rbs, dmrs, kept):
 
 
 def late_dmrs_runs(case, cycle, seed):
-    """A 64-RB slot at the peak rate whose DMRS symbols 2, 8 and 11 bring tones 0 to 14 and then tone 767.
-
-    Returns the last cycle.
-    """
+    """A 64-RB slot at the peak rate whose DMRS symbols 2, 8 and 11 miss tones. Returns the last cycle."""
     release = segment(case, cycle, seed)
     cfg = config(case.rng, range(64), modulation=2, snr_db=28.0, weights=case.weights)
     cycle = set_up(case, release, cfg)
 
-    # Tone 767 ends a run of missing tones from rank 15, whose bound is 11,888 cycles. In DMRS
-    # symbols 2 and 11 it comes 12,272 cycles after tone 0, so both are lost. Symbols 0, 1, 9 and 10
-    # are discarded, and symbols 3, 4, 12 and 13 read them as zero. In DMRS symbol 8 it comes exactly
-    # at the bound, and symbols 6 and 7 must be read whole before symbols 9 and 10 take their words.
+    # DMRS symbols 2, 8 and 11 bring tones 0 to 14 and then tone 767, their 16th tone, which must
+    # come within 12,032 cycles of tone 0. In symbols 2 and 11 it comes 12,272 cycles after tone 0,
+    # so both are lost. Symbols 0, 1, 9 and 10 are discarded, and symbols 3, 4, 12 and 13 read them
+    # as zero. In symbol 8 it comes exactly at the limit, so the lanes start symbols 6 and 7 only
+    # then, and both must be read whole before symbols 9 and 10 take their words.
     period = symbol_period(cfg)
     timed = []
     for symbol, items in sorted(by_symbol(case.slot_tones(cfg, 16)).items()):
         start = cycle + symbol * period
         if symbol in (2, 8, 11):
-            last = late_bound(cfg, 15) if symbol == 8 else period - TONE_SPACING
+            last = late_limit(12 * 64) if symbol == 8 else period - TONE_SPACING
             timed += back_to_back(items[:15], start) + [(start + last, *items[-1])]
         else:
             timed += back_to_back(items, start)
