@@ -939,9 +939,9 @@ def malformed_case():
     cycle = discard_behind(case, cycle, 63, (12, 13), 9, [63], 5, 0) + 3_000
     cycle = discard_behind(case, cycle, 69, (14, 15), 9, range(56, 64), 8, 0) + 3_000
 
-    # The next core reset waits for more than the model's backlog of two full symbols, so that every
-    # output of the late DMRS slot is required
-    cycle = late_dmrs_runs(case, cycle, 91) + 30_000
+    # The next core reset waits for more than the model's backlog of two full symbols after DMRS
+    # symbol 5 of the second slot closes, so that every output of both slots is required
+    cycle = late_dmrs_runs(case, cycle, 91) + 5_000
     case.finish(empty_symbol(case, cycle, 67, range(12, 52)) + 3_000)
     return case
 
@@ -1752,7 +1752,7 @@ def discard_behind(case, cycle, seed, tags, opening, rbs, dmrs, kept):
 
 
 def late_dmrs_runs(case, cycle, seed):
-    """A 64-RB slot at the peak rate whose DMRS symbols 2, 8 and 11 miss tones. Returns the last cycle."""
+    """Two 64-RB slots at the peak rate whose DMRS symbols miss tones. Returns the last cycle."""
     release = segment(case, cycle, seed)
     cfg = config(case.rng, range(64), modulation=2, snr_db=28.0, weights=case.weights)
     cycle = set_up(case, release, cfg)
@@ -1771,7 +1771,18 @@ def late_dmrs_runs(case, cycle, seed):
             timed += back_to_back(items[:15], start) + [(start + last, *items[-1])]
         else:
             timed += back_to_back(items, start)
-    return case.play(timed, 16)
+    case.play(timed, 16)
+
+    # The next slot stops after symbol 7, and its DMRS symbol 5 brings tones 0 to 15 alone. It is
+    # kept. The lanes read symbol 3 past tone 15 only once symbol 6 closes DMRS symbol 5, so they
+    # reach symbol 4 only some 60 cycles before symbol 7 overwrites its first words.
+    symbols = by_symbol(case.slot_tones(cfg, 17))
+    symbols[5] = symbols[5][:16]
+    cycle += 14 * period + TONE_SPACING
+    timed = []
+    for symbol in range(8):
+        timed += back_to_back(symbols[symbol], cycle + symbol * period)
+    return case.play(timed, 17)
 
 
 def empty_symbol(case, cycle, seed, rbs):
