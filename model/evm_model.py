@@ -21,7 +21,9 @@ LOST_DMRS_TONES = 16
 COUNTER_MAX = 65535
 
 # A DMRS symbol is also lost when its 16th accepted tone follows a missing tone and comes more than
-# late_limit(n) cycles after its first accepted tone
+# late_limit(n) cycles after its first accepted tone. When that tone comes as late but has rank 15,
+# the symbol is kept, and if it then closes with a missing tone the data symbol just before it is
+# discarded instead.
 LATE_DMRS_MARGIN = 256
 
 # After a core reset, tones are checked from this many cycles after the cycle in which rst_n rises
@@ -407,7 +409,7 @@ def trailer_beat(slot, dropped, entries):
 # Slot and symbol state
 
 def late_limit(tones):
-    """Cycles from a DMRS symbol's first accepted tone by which a 16th of rank 16 or above must come."""
+    """Cycles from a DMRS symbol's first accepted tone by which its 16th accepted tone must come."""
     spacing = max(SYMBOL_SPACING, TONE_SPACING * tones)
     return 2 * spacing - TONE_SPACING * tones - LATE_DMRS_MARGIN
 
@@ -431,6 +433,8 @@ class _Symbol:
         self.closed = False
         self.lost = False
         self.late = False
+        self.late_start = False
+        self.drops_previous = False
         self.points = None
 
 
@@ -613,9 +617,12 @@ class Analyzer:
             current.open_symbol = current.symbols[symbol]
         target = current.symbols[symbol]
         target.beams[index] = combine(current.rb_words(rb), data192)
-        if symbol in DMRS_SYMBOLS and len(target.beams) == LOST_DMRS_TONES \
-                and current.ranks[index] >= LOST_DMRS_TONES:
-            target.late = cycle - target.first_cycle > late_limit(len(current.tones))
+        if symbol in DMRS_SYMBOLS and len(target.beams) == LOST_DMRS_TONES:
+            overdue = cycle - target.first_cycle > late_limit(len(current.tones))
+            if current.ranks[index] >= LOST_DMRS_TONES:
+                target.late = overdue
+            else:
+                target.late_start = overdue
 
         if index == current.last_tone:
             self._close_and_continue(current, target)
@@ -647,6 +654,7 @@ class Analyzer:
         if symbol.number in DMRS_SYMBOLS:
             accepted = len(symbol.beams)
             symbol.lost = accepted < min(LOST_DMRS_TONES, len(slot.tones)) or symbol.late
+            symbol.drops_previous = symbol.late_start and accepted < len(slot.tones)
             if not symbol.lost:
                 self._estimate(slot, symbol)
 
@@ -696,7 +704,7 @@ class Analyzer:
                     if not final:
                         return
                     self._count("symbols_discarded")
-                elif dmrs.lost:
+                elif dmrs.lost or (dmrs.drops_previous and number == wait - 1):
                     self._count("symbols_discarded")
                 else:
                     self._equalise_symbol(slot, symbol)

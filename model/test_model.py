@@ -195,11 +195,11 @@ for accepted, lost in ((11, True), (12, False)):
 late_rng = np.random.default_rng(19)
 
 
-def late_dmrs(rbs, timing, period=4_096):
+def late_dmrs(rbs, timing, period=4_096, without=()):
     """A slot of rbs at period cycles a symbol, DMRS symbol 5 reduced to (rank, offset) pairs."""
     cfg = Config(**{**small.__dict__, "alloc": sum(1 << rb for rb in rbs)})
     slot_tones = make_slot(late_rng, cfg, 3, 40, 0.0)
-    timed = schedule([tone for tone in slot_tones if tone[0] != 5], 500, period=period)
+    timed = schedule([tone for tone in slot_tones if tone[0] != 5 and tone[0] not in without], 500, period=period)
     dmrs = [tone for tone in slot_tones if tone[0] == 5]
     timed += [(500 + 5 * period + offset, *dmrs[rank]) for rank, offset in timing]
     analyzer = run(cfg, sorted(timed), weights, trace=True)
@@ -228,10 +228,6 @@ for offset, lost in ((12_032, False), (12_033, True)):
     late_check("64-RB DMRS symbol with rank 767 as its 16th tone {:,} cycles after its first".format(offset),
                range(64), [(rank, 16 * rank) for rank in range(15)] + [(767, offset)], lost, period=12_288)
 
-# 64 RBs: ranks 0 to 15 and nothing else, the last 20,240 cycles after the first
-late_check("64-RB DMRS symbol with ranks 0 to 15 late", range(64),
-           [(0, 0)] + [(rank, 20_000 + 16 * rank) for rank in range(1, 16)], False, period=24_576)
-
 # Ten RBs (T = 1,920): rank 15 missing, rank 16 as the 16th tone, then ranks 17 to 30
 for offset, lost in ((1_920, False), (1_921, True)):
     late_check("10-RB DMRS symbol with rank 16 as its 16th tone {:,} cycles after its first".format(offset),
@@ -241,6 +237,70 @@ for offset, lost in ((1_920, False), (1_921, True)):
 # One RB: its 12th tone may come at any time
 late_check("one-RB DMRS symbol with its last tone 20,000 cycles after its first", [63],
            [(rank, 16 * rank) for rank in range(11)] + [(11, 20_000)], False, period=24_576)
+
+# A DMRS symbol whose 16th accepted tone has rank 15 and comes late keeps its place, but when it
+# closes with a missing tone, symbol 4 is discarded in place of the symbol
+def late_start_check(name, rbs, timing, discarded, period=12_288, without=()):
+    analyzer, symbols = late_dmrs(rbs, timing, period, without)
+    status = analyzer.status
+    n = 12 * len(rbs)
+    first = min(eq["tone"] for eq in analyzer.eq)
+    h5 = analyzer.trace[(3, 5, 4 * (first // 4))]["H"]
+    h8 = analyzer.trace[(3, 8, 4 * (first // 4))]["H"]
+    h6 = analyzer.trace[(3, 6, first)]["H"]
+    kept_read = all(h6[b][l] == interpolate("near_a", h5[b][l], h8[b][l]) for b in range(4) for l in range(2))
+    expected = [s for s in (0, 1, 3, 4, 6, 7, 9, 10, 12, 13) if not (discarded and s == 4)]
+    passed = (symbols == expected and status["symbols_discarded"] == discarded and kept_read
+              and (len(timing) == n or reads_zero(analyzer))
+              and status["tones_accepted"] == (13 - len(without)) * n + len(timing)
+              and status["tones_missing"] == (1 + len(without)) * n - len(timing))
+    check("%s %s" % (name, "discards symbol 4" if discarded else "discards nothing"), passed,
+          "symbols %s, status %s" % (symbols, status))
+
+
+hole = [(rank, 16 * rank) for rank in range(15)]
+
+# 64 RBs (T = 12,032): rank 15 at T, a cycle later and at 12,160, then nothing until symbol 6
+for offset, discarded in ((12_032, 0), (12_033, 1), (12_160, 1)):
+    late_start_check("64-RB DMRS symbol with rank 15 {:,} cycles after its first and no later tone".format(offset),
+                     range(64), hole + [(15, offset)], discarded)
+
+# The same symbol closed by its own time-out, and with symbol 4 left without tones
+late_start_check("64-RB DMRS symbol with rank 15 late, closed by its time-out,", range(64),
+                 hole + [(15, 12_160)], 1, period=SYMBOL_TIMEOUT + 3_000)
+late_start_check("64-RB DMRS symbol with rank 15 late after a symbol 4 without tones", range(64),
+                 hole + [(15, 12_160)], 1, without=(4,))
+
+# 64 RBs: ranks 1 to 15 from 20,000 cycles, and nothing else
+late_start_check("64-RB DMRS symbol with ranks 0 to 15 late", range(64),
+                 [(0, 0)] + [(rank, 20_000 + 16 * rank) for rank in range(1, 16)], 1, period=24_576)
+
+# Ranks 0 to 3 early and the rest at the peak rate up to the last cycle the symbol is open, all present
+late_start_check("64-RB DMRS symbol with ranks 4 to 767 late and every tone present", range(64),
+                 [(rank, 16 * rank) for rank in range(4)]
+                 + [(rank, SYMBOL_TIMEOUT - 1 - 16 * (767 - rank)) for rank in range(4, 768)], 0,
+                 period=SYMBOL_TIMEOUT + 16)
+
+# Ten RBs (T = 1,920)
+for offset, discarded in ((1_920, 0), (1_921, 1)):
+    late_start_check("10-RB DMRS symbol with rank 15 {:,} cycles after its first and no later tone".format(offset),
+                     range(30, 40), hole + [(15, offset)], discarded, period=4_096)
+
+# A slot that ends while the symbol is open: symbol 3 leaves, symbol 4 is discarded
+cfg = Config(**{**small.__dict__, "alloc": (1 << 64) - 1})
+slot_tones = make_slot(late_rng, cfg, 3, 40, 0.0)
+timed = schedule([tone for tone in slot_tones if tone[0] < 5], 500, period=12_288)
+dmrs = [tone for tone in slot_tones if tone[0] == 5]
+start = 500 + 5 * 12_288
+timed += [(start + offset, *dmrs[rank]) for rank, offset in hole + [(15, 12_160)]]
+analyzer = run(cfg, timed, weights, end=False)
+analyzer.tone(start + 12_288, 4, 0, 0, slot_tones[0][2])
+symbols = sorted({eq["symbol"] for eq in analyzer.eq})
+status = analyzer.status
+check("64-RB DMRS symbol with rank 15 late, closed by the slot's end, discards symbol 4",
+      symbols == [0, 1, 3] and status["symbols_discarded"] == 1 and status["slots_cut"] == 1
+      and len(analyzer.reports) == 1,
+      "symbols %s, status %s" % (symbols, status))
 
 # DMRS symbol 8 without tones discards symbols 6 and 7, and reads as zero for 9 and 10
 kept = [tone for tone in tones if tone[0] != 8]
