@@ -939,9 +939,10 @@ def malformed_case():
     cycle = discard_behind(case, cycle, 63, (12, 13), 9, [63], 5, 0) + 3_000
     cycle = discard_behind(case, cycle, 69, (14, 15), 9, range(56, 64), 8, 0) + 3_000
 
-    # The next core reset waits for more than the model's backlog of two full symbols after DMRS
-    # symbol 5 of the second slot closes, so that every output of both slots is required
+    # Each next core reset waits for more than the model's backlog of two full symbols after the last
+    # DMRS symbol of the part before it closes, so that every output of these slots is required
     cycle = late_dmrs_runs(case, cycle, 91) + 5_000
+    cycle = late_sixteenth(case, cycle, 93) + 5_000
     case.finish(empty_symbol(case, cycle, 67, range(12, 52)) + 3_000)
     return case
 
@@ -1783,6 +1784,38 @@ def late_dmrs_runs(case, cycle, seed):
     for symbol in range(8):
         timed += back_to_back(symbols[symbol], cycle + symbol * period)
     return case.play(timed, 17)
+
+
+def late_sixteenth(case, cycle, seed):
+    """A 64-RB slot whose DMRS symbols 2 and 5 bring their 16th tone, of rank 15, late. Returns the last cycle."""
+    release = segment(case, cycle, seed)
+    cfg = config(case.rng, range(64), modulation=2, snr_db=28.0, weights=case.weights)
+    start = set_up(case, release, cfg)
+    period = symbol_period(cfg)
+    symbols = by_symbol(case.slot_tones(cfg, 18))
+
+    # DMRS symbol 2 brings tones 0 to 14 at the peak rate and tone 15 at 12,160 cycles, past the
+    # limit of 12,032, and then nothing until symbol 3. The lanes have started symbol 0 at tone 15,
+    # so the symbol is kept and symbol 1 is discarded when symbol 3 closes it. Symbols 0, 3 and 4
+    # read its points 0 to 3 and zero for the rest.
+    #
+    # DMRS symbol 5 brings tones 0 to 3 at once and tones 4 to 767 at the peak rate up to its last
+    # open cycle, 24,999 cycles after tone 0. That is legal, so nothing is discarded. The lanes follow
+    # its points through symbol 3 and then read symbol 4, each tone some 12,000 cycles before symbol 7
+    # writes over it.
+    late = late_limit(12 * 64) + 128
+    rest = SYMBOL_TIMEOUT - 1 - TONE_SPACING * (len(symbols[5]) - 5)
+    timed = []
+    for symbol in range(8):
+        items = symbols[symbol]
+        if symbol == 2:
+            timed += back_to_back(items[:15], start) + [(start + late, *items[15])]
+        elif symbol == 5:
+            timed += back_to_back(items[:4], start) + back_to_back(items[4:], start + rest)
+        else:
+            timed += back_to_back(items, start)
+        start = max(start + period, timed[-1][0] + TONE_SPACING)
+    return case.play(timed, 18)
 
 
 def empty_symbol(case, cycle, seed, rbs):
