@@ -14,11 +14,18 @@ SYMBOLS = 14
 DMRS_SYMBOLS = (2, 5, 8, 11)
 DATA_SYMBOLS = (0, 1, 3, 4, 6, 7, 9, 10, 12, 13)
 TONE_SPACING = 16
+SYMBOL_SPACING = 2048
 SYMBOL_TIMEOUT = 25_000
 SLOT_TIMEOUT = 75_814
 LOST_DMRS_TONES = 16
 COUNTER_MAX = 65535
 QUEUED_TRAILERS = 16
+
+# A DMRS symbol is also lost when its 16th accepted tone follows a missing tone and comes more than
+# late_limit(n) cycles after its first accepted tone. When that tone comes as late but has rank 15,
+# the symbol is kept, and if it then closes with a missing tone the data symbol just before it is
+# discarded instead.
+LATE_DMRS_MARGIN = 256
 
 # After a core reset, tones are checked from this many cycles after the cycle in which rst_n rises
 RESET_TONES = 64
@@ -402,6 +409,12 @@ def trailer_beat(slot, dropped, entries):
 
 # Slot and symbol state
 
+def late_limit(tones):
+    """Cycles from a DMRS symbol's first accepted tone by which its 16th accepted tone must come."""
+    spacing = max(SYMBOL_SPACING, TONE_SPACING * tones)
+    return 2 * spacing - TONE_SPACING * tones - LATE_DMRS_MARGIN
+
+
 @dataclass(frozen=True)
 class Config:
     alloc: int = 0
@@ -420,6 +433,9 @@ class _Symbol:
         self.beams = {}
         self.closed = False
         self.lost = False
+        self.late = False
+        self.late_start = False
+        self.drops_previous = False
         self.points = None
 
 
@@ -431,6 +447,7 @@ class _Slot:
         self.words = words
         self.rbs = [rb for rb in range(RBS) if (config.alloc >> rb) & 1]
         self.tones = [12 * rb + i for rb in self.rbs for i in range(12)]
+        self.ranks = {t: k for k, t in enumerate(self.tones)}
         self.last_tone = self.tones[-1] if self.tones else None
         self.known = all(known[4 * rb + b] for rb in self.rbs for b in range(BEAMS))
         self.symbols = {}
@@ -632,6 +649,12 @@ class Analyzer:
             current.open_symbol = current.symbols[symbol]
         target = current.symbols[symbol]
         target.beams[index] = combine(current.rb_words(rb), data192)
+        if symbol in DMRS_SYMBOLS and len(target.beams) == LOST_DMRS_TONES:
+            overdue = cycle - target.first_cycle > late_limit(len(current.tones))
+            if current.ranks[index] >= LOST_DMRS_TONES:
+                target.late = overdue
+            else:
+                target.late_start = overdue
 
         if index == current.last_tone:
             self._close_and_continue(current, target)
@@ -662,7 +685,8 @@ class Analyzer:
         self._count("tones_missing", len(slot.tones) - len(symbol.beams))
         if symbol.number in DMRS_SYMBOLS:
             accepted = len(symbol.beams)
-            symbol.lost = accepted < min(LOST_DMRS_TONES, len(slot.tones))
+            symbol.lost = accepted < min(LOST_DMRS_TONES, len(slot.tones)) or symbol.late
+            symbol.drops_previous = symbol.late_start and accepted < len(slot.tones)
             if not symbol.lost:
                 self._estimate(slot, symbol)
 
@@ -712,7 +736,7 @@ class Analyzer:
                     if not final:
                         return
                     self._count("symbols_discarded")
-                elif dmrs.lost:
+                elif dmrs.lost or (dmrs.drops_previous and number == wait - 1):
                     self._count("symbols_discarded")
                 else:
                     self._equalise_symbol(slot, symbol)

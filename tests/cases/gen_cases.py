@@ -17,7 +17,8 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model.evm_model import (DMRS_SYMBOLS, RESET_TONES, SLOT_TAGS, SLOT_TIMEOUT, SYMBOL_TIMEOUT, SYMBOLS,  # noqa: E402
-                             TONE_SPACING, Analyzer, Config, bitlen, cmul, dmrs_values, normalise, pack_samples, recip, rnd, usat)
+                             TONE_SPACING, Analyzer, Config, bitlen, cmul, dmrs_values, late_limit, normalise,
+                             pack_samples, recip, rnd, usat)
 from model.stimulus import make_channel, make_slot, make_weights, sigma2_for, weight_beats  # noqa: E402
 
 CASES = Path(__file__).resolve().parent
@@ -1006,6 +1007,11 @@ def malformed_case():
     # tones, and DMRS symbol 8 of eight RBs without tones, which closes before symbol 4 has been read
     cycle = discard_behind(case, cycle, 63, (12, 13), 9, [63], 5, 0) + 3_000
     cycle = discard_behind(case, cycle, 69, (14, 15), 9, range(56, 64), 8, 0) + 3_000
+
+    # Each next core reset waits for more than the model's backlog of two full symbols after the last
+    # DMRS symbol of the part before it closes, so that every output of these slots is required
+    cycle = late_dmrs_runs(case, cycle, 91) + 5_000
+    cycle = late_sixteenth(case, cycle, 93) + 5_000
     case.finish(empty_symbol(case, cycle, 67, range(12, 52)) + 3_000)
     return case
 
@@ -1531,9 +1537,11 @@ def sequences_case():
     case.configure(end + 1_000, fill)
 
     # Every point of both estimate slots written, then DMRS symbols of odd tones alone, whose points
-    # did not form and read as zero. DMRS symbol 2 confirms with its 16th tone just before symbol 3
-    # would be due, so the lanes are still on symbol 0 when symbol 4 comes and the missing symbol 3
-    # is queued with it, and four data symbols wait in the queue.
+    # did not form and read as zero. DMRS symbol 2 confirms with its 16th tone, tone 31, at the latest
+    # cycle that keeps a symbol with missing tones before its 16th (12,032 cycles after its first
+    # tone). The lanes then stop on symbol 0 at point 8, which becomes final only when symbol 4 closes
+    # DMRS symbol 2, so the missing symbol 3 is queued with symbol 4 and four data symbols wait in the
+    # queue.
     full = by_symbol(case.slot_tones(fill, 4))
     period = symbol_period(fill)
     end = case.play(back_to_back(full[2] + full[5], case.after(end + 3_000, period), period=period), 4)
@@ -1544,7 +1552,7 @@ def sequences_case():
     case.configure(cycle + 200, unallocated)
     late = [t for t in symbols[2] if t[1] % 2]
     timed += back_to_back(late[:15], cycle + 2 * period, 48 * TONE_SPACING)
-    timed += back_to_back(late[15:16], cycle + 3 * period - TONE_SPACING)
+    timed += back_to_back(late[15:16], cycle + 2 * period + late_limit(12 * 64))
     timed += back_to_back(symbols[4], cycle + 4 * period)
     timed += back_to_back([t for t in symbols[5] if t[1] % 2][:20], cycle + 5 * period)
     end = case.play(timed, 5)
@@ -1797,6 +1805,72 @@ def discard_behind(case, cycle, seed, tags, opening, rbs, dmrs, kept):
     symbols[dmrs] = symbols[dmrs][:kept]
     tones = [tone for symbol in sorted(symbols) for tone in symbols[symbol]]
     return case.play(back_to_back(tones, cycle + (14 - opening) * period + TONE_SPACING), tags[1])
+
+
+def late_dmrs_runs(case, cycle, seed):
+    """Two 64-RB slots at the peak rate whose DMRS symbols miss tones. Returns the last cycle."""
+    release = segment(case, cycle, seed)
+    cfg = config(case.rng, range(64), modulation=2, snr_db=28.0, weights=case.weights)
+    cycle = set_up(case, release, cfg)
+
+    # DMRS symbols 2, 8 and 11 bring tones 0 to 14 and then tone 767, their 16th tone, which must
+    # come within 12,032 cycles of tone 0. In symbols 2 and 11 it comes 12,272 cycles after tone 0,
+    # so both are lost. Symbols 0, 1, 9 and 10 are discarded, and symbols 3, 4, 12 and 13 read them
+    # as zero. In symbol 8 it comes exactly at the limit, so the lanes start symbols 6 and 7 only
+    # then, and both must be read whole before symbols 9 and 10 take their words.
+    period = symbol_period(cfg)
+    timed = []
+    for symbol, items in sorted(by_symbol(case.slot_tones(cfg, 16)).items()):
+        start = cycle + symbol * period
+        if symbol in (2, 8, 11):
+            last = late_limit(12 * 64) if symbol == 8 else period - TONE_SPACING
+            timed += back_to_back(items[:15], start) + [(start + last, *items[-1])]
+        else:
+            timed += back_to_back(items, start)
+    case.play(timed, 16)
+
+    # The next slot stops after symbol 7, and its DMRS symbol 5 brings tones 0 to 15 alone. It is
+    # kept. The lanes read symbol 3 past tone 15 only once symbol 6 closes DMRS symbol 5, so they
+    # reach symbol 4 only some 60 cycles before symbol 7 overwrites its first words.
+    symbols = by_symbol(case.slot_tones(cfg, 17))
+    symbols[5] = symbols[5][:16]
+    cycle += 14 * period + TONE_SPACING
+    timed = []
+    for symbol in range(8):
+        timed += back_to_back(symbols[symbol], cycle + symbol * period)
+    return case.play(timed, 17)
+
+
+def late_sixteenth(case, cycle, seed):
+    """A 64-RB slot whose DMRS symbols 2 and 5 bring their 16th tone, of rank 15, late. Returns the last cycle."""
+    release = segment(case, cycle, seed)
+    cfg = config(case.rng, range(64), modulation=2, snr_db=28.0, weights=case.weights)
+    start = set_up(case, release, cfg)
+    period = symbol_period(cfg)
+    symbols = by_symbol(case.slot_tones(cfg, 18))
+
+    # DMRS symbol 2 brings tones 0 to 14 at the peak rate and tone 15 at 12,160 cycles, past the
+    # limit of 12,032, and then nothing until symbol 3. The lanes have started symbol 0 at tone 15,
+    # so the symbol is kept and symbol 1 is discarded when symbol 3 closes it. Symbols 0, 3 and 4
+    # read its points 0 to 3 and zero for the rest.
+    #
+    # DMRS symbol 5 brings tones 0 to 3 at once and tones 4 to 767 at the peak rate up to its last
+    # open cycle, 24,999 cycles after tone 0. That is legal, so nothing is discarded. The lanes follow
+    # its points through symbol 3 and then read symbol 4, each tone some 12,000 cycles before symbol 7
+    # writes over it.
+    late = late_limit(12 * 64) + 128
+    rest = SYMBOL_TIMEOUT - 1 - TONE_SPACING * (len(symbols[5]) - 5)
+    timed = []
+    for symbol in range(8):
+        items = symbols[symbol]
+        if symbol == 2:
+            timed += back_to_back(items[:15], start) + [(start + late, *items[15])]
+        elif symbol == 5:
+            timed += back_to_back(items[:4], start) + back_to_back(items[4:], start + rest)
+        else:
+            timed += back_to_back(items, start)
+        start = max(start + period, timed[-1][0] + TONE_SPACING)
+    return case.play(timed, 18)
 
 
 def empty_symbol(case, cycle, seed, rbs):
