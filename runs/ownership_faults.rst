@@ -1,0 +1,131 @@
+==========================================
+Faults of the buffer ownership review
+==========================================
+
+The review of the grid ring, the estimate clears, the symbol queue, the
+configuration copies and the waiting report (design review rows 24 to 27)
+left four faults open on the RTL of commit c1b9d44, and a fifth came with
+the earlier mend that lets symbols without tones take no room. Each now has
+a bench part that fails on c1b9d44 and passes after its mend. This record
+gives the causes, the tests, the measurements behind the late DMRS bound
+and the layout run of the mended RTL.
+
+Faults and their tests
+======================
+
+The failed-check counts are from the bench built as in the sign-off, with
+``LANES = 2``, on the RTL of c1b9d44.
+
+=== ============= ========================================= =========================================
+#   run           input                                     on c1b9d44
+=== ============= ========================================= =========================================
+1   ``resets``    after a reset, a first slot that opens at  nothing leaves (4 failed checks: the
+                  symbol 12 (RBs 40 and 41), and one at      equalized-tone and report-beat counts
+                  symbol 13 (RB 63)                          of both slots)
+2   ``malformed`` 64 RBs at the peak rate, DMRS symbols 2    symbol 0 leaves where symbol 3 is due
+                  and 11 with tones 0 to 14 and tone 767     (11,137 failed checks in slot 16; the
+                  at 12,272 cycles, DMRS 8 the same at       last two parts 2,305 more)
+                  12,032; tones 0 to 15 and nothing more;
+                  tone 15 at 12,160 and nothing more; all
+                  tones with the 16th late
+3   ``spread``    a full slot, then a slot of RB 63 with     slot 15's symbol 0 leaves tones 360 to
+                  symbols 0 to 2, then two one-RB slots,     371 where 756 to 767 are due (163
+                  with a new set committed after each        failed checks)
+                  opening
+4   ``slots``,    a full slot, then a slot of RB 63, with    the full slot's report ends after 37
+    ``malformed`` ``report_ready`` at 1                      of 128 entries (5 and 4 failed checks)
+5   ``report``    three one-RB slots while                   slot 8 never reports (17 failed
+                  ``report_ready`` is low, on three RBs      checks)
+                  and on one RB
+=== ============= ========================================= =========================================
+
+Parts 1 to 3 of the ``malformed`` segment that keep their symbols (DMRS 8
+at 12,032 cycles, and tones 0 to 15 followed by nothing) pass on c1b9d44
+too. They guard the bounds of the mend rather than show the fault.
+
+Causes and mends
+================
+
+1. A DMRS symbol without tones has no START, so the lane scheduler linked
+   symbols 12 and 13 to the bank and sequence of the last DMRS START, which
+   after a reset were their reset values and matched an unconfirmed owner.
+   The DMRS banks take turns from bank 0, so bank 0 holds odd sequence
+   numbers and bank 1 even ones. A symbol queued after a lost DMRS symbol
+   now gets a link of the wrong parity, which no owner matches, so it is
+   never held by an older START.
+2. The points of a DMRS symbol with missing tones are final only when a
+   later tone or the close shows them missing. Two lanes read no faster
+   than the tones arrive and the ring has no spare room, so when that comes
+   late the two buffered data symbols cannot be read before the symbol two
+   data symbols later writes the newer one's words. The breach is bounded
+   (plan, Closing a symbol). A symbol whose 16th accepted tone has a rank
+   above 15 and comes more than ``T = 2 S - 16 n - 256`` cycles after its
+   first is lost, decided as that tone is accepted. One whose 16th tone has
+   rank 15 and comes after ``T`` starts the lanes as usual, since legal
+   input may bring the rest late, and if it then closes with missing tones
+   the newer of its two data symbols is shed, discarded and counted, and
+   swept from its own first word.
+3. A slot two openings later took the copy of a slot whose symbols were
+   still queued behind a full slot's symbol 13. A slot now shares the copy
+   of the slot before it when no set was taken since, and the core takes a
+   committed set only while the copy that the next slot would fill is free
+   of queued symbols and slot-end markers, so the COMMIT write waits.
+4. The readout takes a slot when its last symbol has left the lanes, and
+   the next slot's first update of RB 63 came a few hundred cycles later,
+   before a 64-RB report had been read (896 cycles at one beat a cycle).
+   The lanes now start a slot's first symbol 704 cycles after a slot with
+   a report has left them, which keeps every update behind the readout
+   while ``report_ready`` is 1.
+5. The readout kept one waiting report and loaded it again at every slot
+   end. A slot that ends while a report waits now cuts the waiting report
+   to its trailer, which joins a queue of up to 16, and waits in its place.
+
+The first form of mend 2 bounded each run of missing tones by its start
+rank and kept the lanes from starting before a tone of rank 38. Measured
+with a monitor on the grid words, it let runs from ranks 32 to 38 ending
+inside their bound overwrite all 384 words of the newer data symbol, 3 to
+99 cycles early, since the lanes then read every tone of both symbols after
+the run. The bound on the 16th tone replaced it, and the shed closed the
+one case that the measurement of that bound still found.
+
+The sequences run's slot 5 brings only the odd tones of DMRS symbol 2, its
+16th (rank 31) at 12,272 cycles, which the bound now makes lost. The part
+exists to fill the queue with four data symbols, so that tone now comes
+240 cycles earlier, at ``T``, and the run's expected outputs are unchanged.
+
+The late DMRS bound
+===================
+
+The margins below are the smallest time from a grid word's last read to
+its next write, from a monitor bound into ``grid_buffer`` in probe runs of
+the mended RTL (64 RBs at the peak rate, DMRS symbol 2, 5, 8 or 11, the
+same for each). The probes and the monitor were kept outside the
+repository.
+
+================================================ ================ ============ ============
+DMRS symbol's input                              outcome          two lanes    three lanes
+================================================ ================ ============ ============
+16th tone of rank above 15 at ``T`` (12,032)     kept             93 to 125    \-
+tones 0 to 15, then none before the next symbol  kept             101          229
+16th tone of rank 15 at ``T``, then none         kept             101          234
+16th tone of rank 15 at T + 16, T + 64, T + 128  newer shed       221, 189,    231, 194,
+                                                                  125          135
+16th tone of rank 15 at S - 16, next symbol at S newer shed       13           23
+the same, closed by a new slot tag at S          newer shed       5            15
+the same, closed by its 25,000-cycle time-out    newer shed       293          298
+tones 0 to 3, then 4 to 767 ending at 24,992     nothing shed     over 600     over 600
+================================================ ================ ============ ============
+
+On c1b9d44 the rank-15 cases after ``T + 112`` overwrite the newer symbol's
+384 words. The thinnest margins are the next symbol's writes over the older
+data symbol, which the shed does not change. They follow the phase of the
+lanes' 32-cycle frame and were not searched over every phase.
+
+Not run
+=======
+
+The probes ran at 64 RBs and, for the 16th-tone bound, at 10 and 11 RBs.
+Three lanes ran only in the probes and the unit benches. The late DMRS
+parts of the bench cover the close by the next symbol; the closes by a
+slot tag and by the time-out are covered by model self-checks and the
+probes only.

@@ -44,27 +44,35 @@ estimate store of two fixed slots that a small slot behind a full one
 overran, a tone pushed out of the tone input's port register, output
 registers that loaded at the first edge of a core reset, control
 registers without a reset, and a report walked against the next slot's
-RBs. The function sign-off passes on the mended RTL. The bound from
-`rst_n` to `weight_ready` and `report_valid` is one core period again,
-and the flow repairs it. In the flow the macro row is turned over, so that
-each SRAM clock pin sits at its channel's mouth, the SRAM capture
-registers are set out below their channel mouths before global placement
+RBs. The review of the buffer ownership found five more, also mended with
+bench parts that fail before their mends (`runs/ownership_faults.rst`): a
+first slot after a reset that opens at symbol 12 or 13 and never gave
+output, a DMRS symbol whose missing tones became known too late for the
+lanes to read the symbols before it (now bounded: such a symbol is lost,
+or the newer data symbol before it is shed), a configuration copy that a
+later slot took while a slot's symbols were queued (COMMIT now waits), a
+full slot's report cut while `report_ready` was 1 (the lanes now hold a
+slot's first symbol for 704 cycles), and a third ended report that took
+the waiting report's place (a queue of 16 trailers). The function
+sign-off passes on the mended RTL. The bound from `rst_n` to
+`weight_ready` and `report_valid` is one core period again, and the flow
+repairs it. In the flow the macro row is turned over, so that each SRAM
+clock pin sits at its channel's mouth, the SRAM capture registers are set
+out below their channel mouths before global placement
 (`runs/clock_pin_slew.rst`), and the swap ECO brings late port registers
-toward the clock's mean. On run 38's global route (the RTL before the
-sweep and estimate store mends) the own clock check's estimate finds every
-clock pin under 60 ps at TT (SRAMs 37.0 to 38.7 ps) and every port
-register within 41.7 ps of the mean at SS (limit 47.05), and run 39's
-global route of the RTL at this commit reads the same (42.2 ps at SS); its
-detailed route, ECO stages and sign-off are still to run (Status, Open).
+toward the clock's mean. On run 39's global route (the RTL before the
+ownership mends) the own clock check's estimate found every clock pin
+under 60 ps at TT and every port register within 42.2 ps of the mean at
+SS (limit 47.05). Run 40 takes the RTL at this commit through the flow;
+RUN40_STATE
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `ci-cd3b4c9` is `bash
-.ci/run` from a fresh clone of commit cd3b4c9, whose function sign-off ran
+Figures come from the runs named in the last column. `ci-93cfa3a` is `bash
+.ci/run` from a fresh clone of commit 93cfa3a, whose function sign-off ran
 the twelve bench runs, coverage and mutants on the RTL at this commit.
-`run-39` is run 39's synthesis
-and floorplan of the RTL at this commit (`runs/stream_faults.rst`). The
-layout rows are of release 1.0's RTL. `release-33` is run 33
+`run-40` is run 40's synthesis and floorplan of the RTL at this commit
+(`runs/ownership_faults.rst`). The layout rows are of release 1.0's RTL. `release-33` is run 33
 (`runs/release.rst`), release 1.0: commit 8f97751 in one `make signoff`
 call from a fresh clone. Its route equals run 29's, which run 31 took
 through the same ECO stages, so its layout equals run 31's
@@ -75,13 +83,13 @@ release's record check compared.
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass on the RTL at this commit, with the mid-slot discard and estimate store handover parts that fail on the RTL before their mends; on the synthesised and final netlists of the release's RTL | met on the RTL; netlists of this RTL not yet run | ci-cd3b4c9, release-33 |
-| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | ci-cd3b4c9 |
-| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | ci-cd3b4c9 |
-| RTL line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | met | ci-cd3b4c9 |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 | met | ci-cd3b4c9 |
-| logic cells | at most 150,000 | 147,445 on the RTL at this commit (154,381 from synthesis with buffers and ties), by the sign-off's size check; 142,418 in the release | met | run-39, release-33 |
-| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed; 53.70% at the start for the RTL at this commit, without ABC's buffers | met | release-33, run-39 |
+| every output bit-exact to the model | all twelve runs | 12 of 12 pass on the RTL at this commit, with the parts of `runs/stream_faults.rst` and `runs/ownership_faults.rst` that fail on the RTL before their mends; on the synthesised and final netlists of the release's RTL | met on the RTL; netlists of this RTL not yet run | ci-93cfa3a, release-33 |
+| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | ci-93cfa3a |
+| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | ci-93cfa3a |
+| RTL line and branch coverage | at least 90% | 99.1% lines, 98.6% branches | met | ci-93cfa3a |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 | met | ci-93cfa3a |
+| logic cells | at most 150,000 | 148,725 on the RTL at this commit (155,590 from synthesis with buffers and ties), by the sign-off's size check; 142,418 in the release | met | run-40, release-33 |
+| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed; 53.90% at the start for the RTL at this commit, without ABC's buffers | met | release-33, run-40 |
 | setup at SS, 5% OCV | slack >= 0 | +3.6 ps in func (TT +154.8, FF +232.0); shift +3.30 ns | met | release-33 |
 | hold at every corner | slack >= 0 | +0.3 ps at SS, +4.0 ps at TT, +3.1 ps at FF | met | release-33 |
 | max slew and capacitance | Liberty and SDC limits | slew 316.0 ps at SS (limit 320); capacitance 18.47 fF (limit 23.04) | met | release-33 |
@@ -318,16 +326,27 @@ Closed at this commit:
   on the RTL at this commit passes those three checks with 98.9% lines,
   98.3% branches and 29 of 30 mutants caught, 20 of 20 control.
 
+* The faults of the buffer ownership review (design review rows 24 to
+  27, and a hang after reset that the earlier mends brought), each with a
+  part that fails on commit c1b9d44 and passes now
+  (`runs/ownership_faults.rst`). A symbol queued after a lost DMRS symbol
+  is never held by the link to an older DMRS START (`resets`, 4 failed
+  checks before). A DMRS symbol whose 16th accepted tone comes after a
+  missing tone and more than `T = 2 S - 16 n - 256` cycles after its
+  first is lost, and one whose 16th tone has rank 15 and comes that late
+  sheds the newer data symbol before it if it then closes with missing
+  tones (`malformed`, 11,137 and 2,305 failed checks before). A slot shares
+  its copy when no set was taken since, and the core takes a set only while
+  the other copy is free, so COMMIT waits (`spread`, 163). The lanes start
+  a slot's first symbol 704 cycles after a slot with a report left them,
+  so no report is cut while `report_ready` is 1 (`slots` and `malformed`,
+  5 and 4). A slot that ends while a report waits cuts that report to its
+  trailer in a queue of up to 16 (`report`, 17). The function sign-off at
+  commit 93cfa3a passes with 99.1% lines, 98.6% branches and 29 of 30
+  mutants caught, 20 of 20 control, and the unit benches pass.
+
 Open (the own clock check has its row in `signoff/pending`):
 
-* The review of the buffer ownership changes (design review rows 24 to
-  27) found faults that are not fixed yet: a late 16th DMRS tone, a
-  tolerated breach, lets the lanes fall two symbols behind and overruns
-  the ring (row 24); a queued slot's copy can be taken by a slot two
-  openings later if slots of one symbol are allowed (row 25); a full slot
-  followed by a slot of RB 63 cuts the full slot's report even with
-  `report_ready` at 1 (row 26); a third ended report has no outcome while
-  `report_ready` is held low (row 27).
 * No layout of the RTL at this commit has been detailed-routed or signed
   off. Run 38 (commit 9b95b6d, before the sweep and estimate store mends)
   reached global route with no overflow, setup +5.8 ps and hold +15.0 ps,
@@ -460,15 +479,20 @@ Open (the own clock check has its row in `signoff/pending`):
   took 70.7 s together in ci-cd3b4c9, beside a layout run (about 45 s at
   commit 9b95b6d on a quieter machine), over the sign-off's advice of 40 s,
   which slows gatesim and the mutant check; the synthesis front end mis-read one RTL construct (`runs/first_synthesis.rst`),
-  so every such construct stays out of the RTL; a DMRS symbol whose 16th
-  tone comes late in its 25,000 cycles holds the buffered symbols' reads
-  back further than the spacing rule allows for, which no case tests; the
-  readout holds one waiting report, so a slot that ends
-  while the report on the port is held back and another report waits
-  takes the waiting one's place, and that report is lost without a
-  trailer or a `report_dropped` pulse (the specification sets no bound on
-  how long `report_ready` may stay low), and the twelve runs do not reach
-  the cut of a waiting report, which the measurement unit bench does;
+  so every such construct stays out of the RTL; while `report_ready` is
+  low the readout queues the trailers of at most 16 cut reports, and the
+  trailer of a further cut report is lost with only `report_dropped` set
+  (the specification sets no bound on how long `report_ready` may stay
+  low); a DMRS symbol with missing tones and a late 16th tone is lost, or
+  sheds the newer data symbol before it, at a bound that the probes of
+  `runs/ownership_faults.rst` measured at 64 RBs (and for the 16th-tone
+  bound at 10 and 11 RBs) but no proof covers, and the next symbol's
+  writes then come as little as 5 cycles after the older data symbol's
+  reads (a close by a new slot tag, measured at one phase of the lanes'
+  frame); a COMMIT write can wait about 13,000 cycles behind a full slot
+  at the peak rate while a queued slot holds the other copy; the link of a
+  symbol queued after a lost DMRS symbol relies on the DMRS banks taking
+  turns from bank 0 after reset, which the tone input's reset gives;
   Icarus cannot read the
   RTL itself, so the four-state run uses Yosys's elaborated copy; the
   detailed router needs about 48 GB on this block whatever its thread
