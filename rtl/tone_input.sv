@@ -649,6 +649,9 @@ module tone_input
     end
   end
 
+  // Allocated tones of each copy, divided by four (see the count below)
+  logic [1:0][9:2] copy_tones;
+
   // Accepted tone and symbol events
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -759,7 +762,6 @@ module tone_input
   logic [1:0]      count_stage;
   logic            count_copy;
   logic [7:0][3:0] group_count;
-  logic [1:0][9:2] copy_tones;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
