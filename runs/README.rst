@@ -49,6 +49,7 @@ that the stage does not give.
 37  954c314    global route   +5.5    0.0       +15.0  0        \-    23,972   ``stream_faults.rst``
 38  9b95b6d    global route   +5.8    0.0       +15.0  0        \-    23,962   ``stream_faults.rst``
 39  f1c83cf    global route   +1.9    0.0       +15.0  0        \-    24,223   ``stream_faults.rst``
+40  30e5aa9    detailed route +0.3    0.0       +15.0  0        0     24,493   ``ownership_faults.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 
 Other records: ``idle_clock_power.rst`` splits run 17's idle clock power

@@ -121,6 +121,49 @@ On c1b9d44 the rank-15 cases after ``T + 112`` overwrite the newer symbol's
 data symbol, which the shed does not change. They follow the phase of the
 lanes' 32-cycle frame and were not searched over every phase.
 
+Run 40: the mended RTL
+======================
+
+Run 40 built commit 30e5aa9 from synthesis with ``make signoff
+THREADS=12 SIGNOFF_ARGS=--record`` at the pinned thread counts, in an
+empty build folder. Its RTL equals this commit's but for the place of one
+declaration in ``tone_input.sv`` (``copy_tones``, moved ahead of its first
+use, commit 78e19f5, after Yosys's reader in the four-state check refused
+the forward reference); the logic is the same. The sign-off's size check
+on its synthesis counts 148,725 cells, buffers and ties aside, against
+150,000 (155,590 with them), 1,280 more than run 39, and the floorplan
+starts at 53.90%.
+
+================================ ============== ==============
+figure                           run 39         run 40
+================================ ============== ==============
+setup after placement            +2.5 ps        -38.8 ps
+setup after the tree stage       -77.2 ps       -36.2 ps
+hold after the tree stage        -181.6 ps      -175.7 ps
+hold buffers after the tree      9,090          9,473
+setup after global route         +1.9 ps        +0.3 ps
+hold after global route          +15.0 ps       +15.0 ps
+hold buffers after global route  10,572         11,430
+global route overflow            0              0
+cell area after global route     24,223 um2     24,493 um2
+================================ ============== ==============
+
+The paths that miss setup after placement lie inside tone lane 0
+(``derotate_i`` to ``out_layer*``), logic that the mends did not touch.
+The tree stage's hold repair stopped (RSZ-0064) on the APB scan chain
+(``u_apb_registers.committed_*/SI``) as in runs 37 and 39, and global
+route's repair took it to +15.0 ps. Global route used 1,542,618 um of
+wire and changed one crossing path (``u_status_request.stage1``, -1.4 ps,
+one gate copied).
+
+The detailed route took 2 h 37 min at 12 threads, peaking at 47.8 GB
+with 7 GB of swap in use, and ended with 0 violations after its seventh
+pass (45,955 after the first, 7,026 after the second). The swap ECO then
+read setup -34.0 ps, hold +2.7 ps and 2 slew misses at SS on the routed
+database and gave 12 clock drivers over 68 ps at SS their SLVT twin. The
+run was stopped there, in the swap ECO, before its step for late port
+registers, the routed ECO, the final views, GDS and the sign-off.
+
 Not run
 =======
 

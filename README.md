@@ -63,8 +63,12 @@ out below their channel mouths before global placement
 toward the clock's mean. On run 39's global route (the RTL before the
 ownership mends) the own clock check's estimate found every clock pin
 under 60 ps at TT and every port register within 42.2 ps of the mean at
-SS (limit 47.05). Run 40 takes the RTL at this commit through the flow;
-RUN40_STATE
+SS (limit 47.05). Run 40 takes the RTL at this commit through the flow:
+global route with no overflow, setup +0.3 ps and hold +15.0 ps, and a
+clean detailed route (0 violations, 2 h 37 min at 12 threads, 47.8 GB at
+its peak). It was stopped in the swap ECO (setup -34.0 ps and hold +2.7 ps
+at SS on the routed database before the swaps), so its ECO stages, the
+hand-off views and the sign-off are still to run (Status, Open).
 
 ## Targets and results
 
@@ -347,28 +351,22 @@ Closed at this commit:
 
 Open (the own clock check has its row in `signoff/pending`):
 
-* No layout of the RTL at this commit has been detailed-routed or signed
-  off. Run 38 (commit 9b95b6d, before the sweep and estimate store mends)
-  reached global route with no overflow, setup +5.8 ps and hold +15.0 ps,
-  and the own clock check's estimate there found every clock pin under 60
-  ps at TT and every port register within 41.7 ps of the mean at SS. Its
-  detailed route was stopped in its second pass, which ran at a third of
-  its usual rate with the machine swapping beside bench jobs, once the RTL
-  had changed. Run 39 takes the RTL at this commit through placement
-  (setup +2.5 ps) and the tree stage, whose hold repair stopped again
-  (RSZ-0064) at -181.6 ps on the APB scan chain
-  (`u_apb_registers.committed_alloc[45]/SI`), as run 37's did, and then
-  global route at commit d6d85ce: no overflow, setup +1.9 ps, hold +15.0
-  ps, 10,572 hold buffers, and on the own clock check's estimate every
-  clock pin under 60 ps at TT and every port register within 42.2 ps of
-  the mean at SS. Global route had first crashed (signal 11) on nets that
-  the crossing unchaining made outside the router's incremental state,
-  which now opens before it. The swap ECO's step for late port registers
-  (`flow/scripts/eco_port_skew.tcl`) has run only in a trial view of run
-  37's global route. Detailed route, the ECO stages, gatesim, the
-  equivalence checks and the sign-off command have not run on the mended
-  RTL (`runs/stream_faults.rst`). Why the tree stage's hold repair stops
-  on the APB chain is not known.
+* No layout of the RTL at this commit has been signed off. Run 40 (commit
+  30e5aa9, whose RTL differs from this commit's only in where
+  `copy_tones` is declared) placed with setup -38.8 ps inside tone lane 0,
+  and the tree stage's hold repair stopped again (RSZ-0064) at -175.7 ps
+  on the APB scan chain (`u_apb_registers.committed_*/SI`), as in runs 37
+  and 39; why is not known. Global route repaired it: no overflow, setup
+  +0.3 ps, hold +15.0 ps, 11,430 hold buffers, 24,493 um2 of cells. The
+  detailed route finished clean (0 violations after its seventh pass,
+  2 h 37 min, peak 47.8 GB). The swap ECO read setup -34.0 ps, hold +2.7
+  ps and 2 slew misses at SS on the routed database and gave 12 clock
+  drivers their SLVT twin, and the run was then stopped, so the swap
+  ECO's step for late port registers (`flow/scripts/eco_port_skew.tcl`),
+  the routed ECO, fill and final views, GDS, gatesim, the equivalence
+  checks, the own checks and the sign-off command have not run on the
+  mended RTL (`runs/ownership_faults.rst`). The own clock check was not
+  run on run 40's global route.
 * Clock-pin slew at TT at clock gates, which the own clock check misses;
   the sign-off command judges the register pins, which pass. Most of the
   gates over 60 ps sit on a one-load net of 60 to 90 um of minimum-width
@@ -476,8 +474,8 @@ Open (the own clock check has its row in `signoff/pending`):
   `weights`, written before the spacing rule counted the symbols that a
   new slot skips, bring such a slot's first symbol up to 16 cycles early by
   that rule (the bench applies it to the new parts only); the twelve runs
-  took 70.7 s together in ci-cd3b4c9, beside a layout run (about 45 s at
-  commit 9b95b6d on a quieter machine), over the sign-off's advice of 40 s,
+  took 42 s together in the function sign-off at commit 93cfa3a (70.7 s
+  in ci-cd3b4c9 beside a layout run), over the sign-off's advice of 40 s,
   which slows gatesim and the mutant check; the synthesis front end mis-read one RTL construct (`runs/first_synthesis.rst`),
   so every such construct stays out of the RTL; while `report_ready` is
   low the readout queues the trailers of at most 16 cut reports, and the
