@@ -74,7 +74,11 @@ hand-off views and the sign-off are still to run (Status, Open).
 
 Figures come from the runs named in the last column. `ci-93cfa3a` is `bash
 .ci/run` from a fresh clone of commit 93cfa3a, whose function sign-off ran
-the twelve bench runs, coverage and mutants on the RTL at this commit.
+the twelve bench runs, coverage and mutants on the RTL at this commit and
+passed. That CI run failed in one part: the four-state check could not
+elaborate the RTL in Yosys, which refused a forward reference that commit
+78e19f5 removes, moving one declaration; the check then passes on the
+RTL, and the rest of CI was not run again before this commit.
 `run-40` is run 40's synthesis and floorplan of the RTL at this commit
 (`runs/ownership_faults.rst`). The layout rows are of release 1.0's RTL. `release-33` is run 33
 (`runs/release.rst`), release 1.0: commit 8f97751 in one `make signoff`
