@@ -50,6 +50,7 @@ dict for {driver pin_name} $clock_drivers {
   incr clock_swaps
 }
 eco_reload_parasitics
+eco_read_constraints
 set worst_clock 0.0
 foreach pin $clock_pins {
   set worst_clock [expr {max($worst_clock, [get_property $pin slew_max])}]
@@ -228,6 +229,23 @@ for {set round 1} {$round <= 6 && [sta::worst_slack_cmd min] * 1e12 < $::eco_hol
   eco_reload_parasitics
   incr clock_hold_swaps $count
   note "hold round $round by the capture clock: $seen endpoints under $::eco_hold_target ps, $count clock cells took their SLVT twin, [misses_text]"
+  if {$count == 0} {
+    break
+  }
+}
+
+# Port paths: the clock swaps above moved the arrivals, so the reference register is picked again,
+# and paths from the inputs and to the outputs take SLVT to the port target, where hold keeps 20 ps.
+eco_read_constraints
+set port_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set count 0
+  foreach paths [list [list -from [all_inputs]] [list -to [all_outputs]]] {
+    incr count [eco_swap_on_paths max slow $::eco_port_setup_target SL slack_min 20 $paths]
+  }
+  eco_reload_parasitics
+  incr port_swaps $count
+  note "port round $round: $count cells took their SLVT twin on port paths under $::eco_port_setup_target ps, [misses_text]"
   if {$count == 0} {
     break
   }

@@ -8,17 +8,30 @@ source flow/scripts/corners.tcl
 source $asap7/setRC.tcl
 source flow/scripts/layer_rc.tcl
 
-source flow/scripts/repair_view.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 foreach corner {slow fast} {
   read_spef -corner $corner $::eco_spef
 }
 
+# The port budgets count from the register nearest the clock's mean, which the SDC picks when it is
+# read, so the constraints are read after the routed parasitics and again after each swap that moves
+# clock arrivals. Read before the SPEF, run 40's view picked a register 15.7 ps early at SS, and the
+# report_ready path read +13.7 ps here against -5.0 ps in sign-off.
+proc eco_read_constraints {} {
+  uplevel #0 {source flow/scripts/repair_view.tcl}
+}
+eco_read_constraints
+
 # Targets in ps. The view reads the platform's cut resistances like sign-off's extraction and read
 # run 29's route exactly as sign-off did (setup -47.0 ps, hold -9.5 ps), so the targets keep only a
 # small margin against the fill and the final extraction.
 set ::eco_setup_target 2.0
+# Port paths keep more. This view has SS and FF and sign-off SS, TT and FF with the final extraction,
+# so each picks its own reference register near the mean: on run 40's routed ECO the two picks were
+# 3.0 ps apart at SS (u_lane_scheduler.entry_age[13] here, gen_lane[0]'s multiplier register
+# right[10] in sign-off), and the report_ready path read -2.0 ps here and -5.0 ps in sign-off.
+set ::eco_port_setup_target 10.0
 set ::eco_hold_target 3.0
 set ::eco_slew_limit 320.0
 # The clock-pin slew limit is 60 ps at TT. Wire-bound slews change by a factor 0.88 from SS to TT
@@ -106,9 +119,10 @@ proc eco_slew_misses {} {
 
 # Cells on paths under the target take the twin; each round reads its paths to the end before any
 # swap, since a swap invalidates them. The clock tree ahead of each startpoint is left alone.
-proc eco_swap_on_paths {delay corner target to guard guard_limit} {
+# PATHS: further options of find_timing_paths, such as -from [all_inputs]
+proc eco_swap_on_paths {delay corner target to guard guard_limit {paths {}}} {
   set candidates [dict create]
-  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 300 -slack_max $target] {
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 300 -slack_max $target {*}$paths] {
     set start [get_full_name [get_property $path startpoint]]
     set data 0
     foreach point [get_property $path points] {
