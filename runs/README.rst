@@ -49,7 +49,7 @@ that the stage does not give.
 37  954c314    global route   +5.5    0.0       +15.0  0        \-    23,972   ``stream_faults.rst``
 38  9b95b6d    global route   +5.8    0.0       +15.0  0        \-    23,962   ``stream_faults.rst``
 39  f1c83cf    global route   +1.9    0.0       +15.0  0        \-    24,223   ``stream_faults.rst``
-40  30e5aa9    detailed route +0.3    0.0       +15.0  0        0     24,493   ``ownership_faults.rst``
+40  1d83f84    sign-off       +2.3    0.0       +13.2  0        0     24,329   ``ownership_faults.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 
 Other records: ``idle_clock_power.rst`` splits run 17's idle clock power
@@ -65,6 +65,9 @@ their bench parts and the reset bound, run 37, the first run of the
 mended RTL, run 38, its placement without ABC's buffers taken to global
 route and a detailed route that was stopped, and run 39, the RTL with the
 sweep and estimate store mends.
+``ownership_faults.rst`` records the faults of the buffer ownership review
+and run 40, the mended RTL from synthesis (commit 30e5aa9) to a detailed
+route, taken through the ECO stages and signed off at commit 1d83f84.
 ``ci_time.rst`` finds where CI spent its time after release 1.0 and
 records the fixes, without a run of the flow past placement.
 

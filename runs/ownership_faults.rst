@@ -158,11 +158,102 @@ one gate copied).
 
 The detailed route took 2 h 37 min at 12 threads, peaking at 47.8 GB
 with 7 GB of swap in use, and ended with 0 violations after its seventh
-pass (45,955 after the first, 7,026 after the second). The swap ECO then
-read setup -34.0 ps, hold +2.7 ps and 2 slew misses at SS on the routed
-database and gave 12 clock drivers over 68 ps at SS their SLVT twin. The
-run was stopped there, in the swap ECO, before its step for late port
-registers, the routed ECO, the final views, GDS and the sign-off.
+pass (45,955 after the first, 7,026 after the second). The run was stopped
+in the swap ECO before a landing and resumed from its routed database.
+
+Before the resumption the checkout moved to commit afa6090, whose
+``tone_input.sv`` differs from 30e5aa9's only by the moved declaration.
+The synthesis stamp holds the hash of the RTL's content, so it was
+rewritten for the new content (``make build/flow/evm_analyzer/synth.stamp``)
+and the netlist's date set after it, so that make kept run 40's netlist
+rather than synthesise again. Every later stamp hashes the netlist, which
+did not change. The sign-off's RTL check then compared the RTL of
+afa6090 with the final netlist (below).
+
+The sign-off's slack check failed on the first pass through the ECO
+stages: setup -5.0 ps at SS, ``report_ready`` to
+``u_measurement.u_report_readout.state[0]``, the only miss of 48,051
+endpoints, where the ECO's view read +2.3 ps as its worst. Every other
+check of the sign-off passed. The port budgets count from the register
+nearest the clock's mean, which the SDC picks when it is read, and the
+ECO's view read the SDC before the routed SPEF, so it picked with no wire
+parasitics: ``gen_lane[0].u_tone_lane.gen_multiplier[0].high_low[1]``,
+whose clock comes 15.7 ps before that of sign-off's pick
+(``gen_lane[0].u_tone_lane.gen_multiplier[4].right[10]``, 494.5 ps at
+SS). In that view the path read +13.7 ps. Read again after the SPEF, the
+view picked ``u_lane_scheduler.entry_age[13]`` and read -2.0 ps, 3.0 ps
+from sign-off's figure: the ECO view has the SS and FF corners and the
+route's extraction, sign-off SS, TT and FF with the final extraction, so
+each picks its own register near the mean. Commit 1d83f84 reads the
+constraints after the SPEF and again after the clock swaps, and gives
+paths from inputs and to outputs a setup target of 10 ps. One port path
+lay under 20 ps in the view of the first pass, so the target costs
+little. With it the ECO swapped 106 cells (96 before): 12 clock drivers
+for clock-pin slew, 91 cells on setup paths, 2 slew drivers and 1 clock
+cell for hold, and its port round found no port path under 10 ps, since
+the setup round had taken the ``report_ready`` path to +63.6 ps. The
+routed ECO found nothing to add, and the route is the detailed route's.
+
+Run 40 from the ECO at commit 1d83f84 (``make signoff THREADS=12
+SIGNOFF_ARGS=--record`` in the run's build folder; the stages before the
+ECO were kept by their stamps): ``SIGNOFF PASS evm_analyzer: 28
+passed``. The figures below are from its report and the own checks in
+the same call.
+
+=================================== =========================================
+figure                              run 40
+=================================== =========================================
+setup, func                         +2.3 ps SS, +177.5 ps TT, +252.6 ps FF
+hold, func                          +13.2 ps SS, +8.9 ps TT, +3.2 ps FF
+setup, shift at SS                  +2.63 ns
+max slew and capacitance            318.7 ps (limit 320), 18.49 fF (23.04)
+clock-pin slew at TT, registers     56.4 ps, 0 of 22,937 over 60 ps
+port registers from the mean        30.4 ps SS, 24.3 ps TT, 21.4 ps FF
+                                    (limit 47.05), 0 of 479 over
+cells                               148,725 logic cells; 24,329 um2 of
+                                    standard cells, 58.7% utilisation
+wire                                1,298,578 um, 1,791,870 vias
+IR drop                             0.45% VDD, 0.47% VSS
+DRC, LVS, routing                   clean (258 rules), no short, no open
+equivalence, synthesis to layout    22,949 registers, 217 outputs, 1,750
+                                    macro inputs proved
+RTL of afa6090 to final netlist     23,023 of 23,026 registers, 217
+                                    outputs, 1,750 macro inputs proved;
+                                    3 compare points rest on 64 random
+                                    runs of 20,000 cycles (no difference)
+gatesim                             12 runs on the synthesised and final
+                                    netlists, from three seeds and from
+                                    all ones
+power ratios (own check)            idle 13.4%, quarter 35.1% of 13.520 mW
+                                    of standard cells at full load
+flops behind gates, SLVT (own)      99.5%, 4.1% of 171,572 cells
+=================================== =========================================
+
+The own checks in the same call: the four-state reset check, the scan
+flush, the power ratios, gated flops and SLVT share, the floorplan and the
+supply connectivity pass, each with its bad input failing, and the hand-off
+views were written. The own clock check fails on clock-pin slew at TT at
+clock gates: 5 of 521 over 60 ps, worst 88.8 ps at ``_281952_``, fed by
+``clock_balance_333`` over 81.5 um. Each gate over the bound hangs alone on
+a net of 73 to 91 um from a balance buffer, the kind that the earlier
+attempts met (``clock_pin_slew.rst``). The eight SRAM clock pins read 36.6
+to 39.0 ps at TT (102 to 182 ps in release 1.0), and the register pins
+56.4 ps, so the turned macro row and the capture registers set out at the
+channel mouths meet the bound there.
+
+The tree stage's hold repair
+============================
+
+The tree stage called ``repair_timing -hold -hold_margin 15
+-max_buffer_percent 30`` once; it went from -324.8 to -175.7 ps with 317
+buffers and stopped with RSZ-0064, on the APB scan chain. The same command
+called again on the stage's database (``4_cts.odb`` of run 40, at 3
+threads, in a session outside the flow) met its margin: 444 endpoints
+under it, +15.0 ps after 1,256 more buffers in about 600 iterations. The
+stop is therefore the first call's own end and not a lack of cells or a
+setup guard (setup into scan inputs is false-pathed in the flow's view).
+The stage does not yet repeat the call, and global route's repair still
+takes hold to its margin.
 
 Not run
 =======

@@ -11,106 +11,95 @@ chip carries 20 of them.
 
 ![routed block](runs/evm_analyzer_route.png)
 
-The picture is the routed block of release 1.0 (run 33, `runs/release.rst`),
+The picture is the routed block of run 40 (`runs/ownership_faults.rst`),
 drawn by `scripts/layout_picture.tcl` as `make layout-picture` does: the
 eight SRAMs in one row along the north edge as facing pairs, the logic band
 below, stream ports west, results east, APB, clocks and scan south.
 
-Release 1.0 is commit 8f97751. Run 33 built it from a fresh clone into an
-empty build folder with one call of `make signoff THREADS=12
-SIGNOFF_ARGS=--release`, from synthesis to the hand-off views, in 6 h 32 min.
-The sign-off command gives `SIGNOFF PASS` with the release bars applied:
-28 checks pass, among them the record check, which found the run's
-figures within its bounds of run 32's in `runs/signoff.csv`. Setup is
-met with 3.6 ps to spare at SS and hold with 0.3 ps at SS.
+Run 40 is the layout of the RTL at this commit. It was built from
+synthesis at commit 30e5aa9, whose RTL differs from this commit's only in
+where one declaration stands, through a clean detailed route, and taken
+through the ECO stages, fill, GDS and the sign-off at commit 1d83f84 with
+`make signoff THREADS=12 SIGNOFF_ARGS=--record`. The sign-off command
+gives `SIGNOFF PASS` on it: 28 checks pass, among them the RTL check,
+which proves the RTL at this commit against the final netlist. Setup is
+met with 2.3 ps to spare at SS and hold with 3.2 ps at FF.
+`runs/signoff.csv` holds its figures.
 
-The block is not signed off. The own clock check misses clock-pin slew at
-TT at the clock gates (worst 71.4 ps at `_269640_`, and 14 gates over
-60 ps as counted on run 31's equal layout) and at the eight SRAM clock
-pins (102 to 182 ps), against 60 ps. Each kind has had four
-attempts, so the release goes ahead with the item open in
-`signoff/pending`, and its cause is under Status, Open. Every other own
-check passes.
+Every own check passes on run 40 but the clock check, which finds 5 of
+521 clock gates over the clock-pin slew limit of 60 ps at TT (worst 88.8
+ps at `_281952_`). The register pins (56.4 ps) and, for the first time in
+a signed-off layout, the eight SRAM clock pins (36.6 to 39.0 ps) meet it.
+The gate item stays open in `signoff/pending`, and its cause is under
+Status, Open.
 
-The RTL, constraints and flow at this commit have changed since the
-release, and no run has taken them through detailed route and sign-off
-yet, so the layout figures below are still release 1.0's. Faults that
-inputs within the tone stream contract, and some breaches that the block
-tolerates, brought out on the release's RTL are mended, each with a bench
-part that failed before its mend (`runs/stream_faults.rst`): buffers that
-a new symbol, slot or queue entry took while an older symbol still needed
-them, a discard's sweep that started at another symbol's words, an
-estimate store of two fixed slots that a small slot behind a full one
-overran, a tone pushed out of the tone input's port register, output
-registers that loaded at the first edge of a core reset, control
-registers without a reset, and a report walked against the next slot's
-RBs. The review of the buffer ownership found five more, also mended with
-bench parts that fail before their mends (`runs/ownership_faults.rst`): a
-first slot after a reset that opens at symbol 12 or 13 and never gave
-output, a DMRS symbol whose missing tones became known too late for the
-lanes to read the symbols before it (now bounded: such a symbol is lost,
-or the newer data symbol before it is shed), a configuration copy that a
-later slot took while a slot's symbols were queued (COMMIT now waits), a
-full slot's report cut while `report_ready` was 1 (the lanes now hold a
-slot's first symbol for 704 cycles), and a third ended report that took
-the waiting report's place (a queue of 16 trailers). The function
-sign-off passes on the mended RTL. The bound from `rst_n` to
+Release 1.0 is commit 8f97751 (run 33, `runs/release.rst`), one `make
+signoff THREADS=12 SIGNOFF_ARGS=--release` from a fresh clone into an
+empty build folder, with its own clock check then missing at the clock
+gates and the SRAM clock pins. Since the release, faults that inputs
+within the tone stream contract, and some breaches that the block
+tolerates, brought out on its RTL are mended, each with a bench part that
+failed before its mend (`runs/stream_faults.rst`): buffers that a new
+symbol, slot or queue entry took while an older symbol still needed them,
+a discard's sweep that started at another symbol's words, an estimate
+store of two fixed slots that a small slot behind a full one overran, a
+tone pushed out of the tone input's port register, output registers that
+loaded at the first edge of a core reset, control registers without a
+reset, and a report walked against the next slot's RBs. The review of the
+buffer ownership found five more, also mended with bench parts that fail
+before their mends (`runs/ownership_faults.rst`): a first slot after a
+reset that opens at symbol 12 or 13 and never gave output, a DMRS symbol
+whose missing tones became known too late for the lanes to read the
+symbols before it (now bounded: such a symbol is lost, or the newer data
+symbol before it is shed), a configuration copy that a later slot took
+while a slot's symbols were queued (COMMIT now waits), a full slot's
+report cut while `report_ready` was 1 (the lanes now hold a slot's first
+symbol for 704 cycles), and a third ended report that took the waiting
+report's place (a queue of 16 trailers). The bound from `rst_n` to
 `weight_ready` and `report_valid` is one core period again, and the flow
 repairs it. In the flow the macro row is turned over, so that each SRAM
 clock pin sits at its channel's mouth, the SRAM capture registers are set
 out below their channel mouths before global placement
-(`runs/clock_pin_slew.rst`), and the swap ECO brings late port registers
-toward the clock's mean. On run 39's global route (the RTL before the
-ownership mends) the own clock check's estimate found every clock pin
-under 60 ps at TT and every port register within 42.2 ps of the mean at
-SS (limit 47.05). Run 40 takes the RTL at this commit through the flow:
-global route with no overflow, setup +0.3 ps and hold +15.0 ps, and a
-clean detailed route (0 violations, 2 h 37 min at 12 threads, 47.8 GB at
-its peak). It was stopped in the swap ECO (setup -34.0 ps and hold +2.7 ps
-at SS on the routed database before the swaps), so its ECO stages, the
-hand-off views and the sign-off are still to run (Status, Open).
+(`runs/clock_pin_slew.rst`), the swap ECO brings late port registers
+toward the clock's mean, and the ECO's view picks the port budgets'
+reference register on the routed parasitics, as the sign-off does.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `ci-93cfa3a` is `bash
-.ci/run` from a fresh clone of commit 93cfa3a, whose function sign-off ran
-the twelve bench runs, coverage and mutants on the RTL at this commit and
-passed. That CI run failed in one part: the four-state check could not
-elaborate the RTL in Yosys, which refused a forward reference that commit
-78e19f5 removes, moving one declaration; the check then passes on the
-RTL, and the rest of CI was not run again before this commit.
-`run-40` is run 40's synthesis and floorplan of the RTL at this commit
-(`runs/ownership_faults.rst`). The layout rows are of release 1.0's RTL. `release-33` is run 33
-(`runs/release.rst`), release 1.0: commit 8f97751 in one `make signoff`
-call from a fresh clone. Its route equals run 29's, which run 31 took
-through the same ECO stages, so its layout equals run 31's
-(`runs/eco_rounds.rst`). `signoff-32` is run 32 (`runs/fresh_clone.rst`),
-a route of its own from commit 0991ae5, resumed at the routed ECO after
-commit 95d51f1; `runs/signoff.csv` holds its figures, against which the
-release's record check compared.
+Figures come from the runs named in the last column. `run-40` is run 40's
+`make signoff` at commit 1d83f84 (`runs/ownership_faults.rst`), whose
+sign-off command ran the twelve bench runs, coverage and mutants on the
+RTL at this commit, gatesim on its synthesised and final netlists, and
+every layout check, and passed. The RTL and flow at this commit equal
+those of 1d83f84; the commits after it change documents and
+`signoff/pending` and `runs/signoff.csv` only. `ci-93cfa3a` is `bash .ci/run` from a fresh
+clone of commit 93cfa3a, whose function sign-off passed on the same RTL
+but for one moved declaration; that CI run failed only the four-state
+check's elaboration, which commit 78e19f5 mends. `release-33` is run 33
+(`runs/release.rst`), release 1.0.
 
 | target | specification | result | status | run |
 |---|---|---|---|---|
-| every output bit-exact to the model | all twelve runs | 12 of 12 pass on the RTL at this commit, with the parts of `runs/stream_faults.rst` and `runs/ownership_faults.rst` that fail on the RTL before their mends; on the synthesised and final netlists of the release's RTL | met on the RTL; netlists of this RTL not yet run | ci-93cfa3a, release-33 |
-| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | ci-93cfa3a |
-| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | ci-93cfa3a |
-| RTL line and branch coverage | at least 90% | 99.1% lines, 98.6% branches | met | ci-93cfa3a |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 | met | ci-93cfa3a |
-| logic cells | at most 150,000 | 148,725 on the RTL at this commit (155,590 from synthesis with buffers and ties), by the sign-off's size check; 142,418 in the release | met | run-40, release-33 |
-| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.29% at the start, 57.0% routed; 53.90% at the start for the RTL at this commit, without ABC's buffers | met | release-33, run-40 |
-| setup at SS, 5% OCV | slack >= 0 | +3.6 ps in func (TT +154.8, FF +232.0); shift +3.30 ns | met | release-33 |
-| hold at every corner | slack >= 0 | +0.3 ps at SS, +4.0 ps at TT, +3.1 ps at FF | met | release-33 |
-| max slew and capacitance | Liberty and SDC limits | slew 316.0 ps at SS (limit 320); capacitance 18.47 fF (limit 23.04) | met | release-33 |
-| clock-pin slew at typical | at most 60 ps | 53.5 ps at the 21,978 register pins; up to 71.4 ps at the clock gates (14 over 60 ps on run 31's equal layout) and 102 to 182 ps at the SRAM clock pins (own check) | met at registers, missed at gates and the SRAMs | release-33 |
-| port registers near the clock's mean | within 47.05 ps | 27.4 ps at SS, 24.5 ps at TT, 22.9 ps at FF, none of 481 over | met | release-33 |
-| SLVT share of cells | at most 32% | 8.4% | met | release-33 |
-| flops behind clock gates | at least 90% | 99.6% | met | release-33 |
-| idle and quarter-load power | at most 15% and 40% of full load | 12.4% and 34.2% of 12.970 mW | met | release-33 |
-| static IR drop per rail | at most 3% | 0.56% VDD, 0.72% VSS | met | release-33 |
-| DRC | clean | clean, 258 rules | met | release-33 |
-| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | release-33 |
-| equivalence, synthesis to layout | proved | proved, 21,990 registers | met | release-33 |
-| RTL to final netlist | proved | all 22,072 registers, 217 outputs and 1,750 macro inputs proved | met | release-33 |
+| every output bit-exact to the model | all twelve runs | 12 of 12 pass on the RTL at this commit, with the parts of `runs/stream_faults.rst` and `runs/ownership_faults.rst` that fail on the RTL before their mends, and on its synthesised and final netlists | met | run-40 |
+| lane latency, every tone | one value, at most 64 cycles | 63 for every tone | met | run-40 |
+| clear time of two buffered symbols | at most 37,907 cycles | 25,010 at the peak rate, 37,506 spread | met | run-40 |
+| RTL line and branch coverage | at least 90% | 99.1% lines, 98.6% branches | met | run-40 |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 | met | run-40 |
+| logic cells | at most 150,000 | 148,725 (155,590 from synthesis with buffers and ties), by the sign-off's size check; 142,418 in the release | met | run-40 |
+| outline | 53% at the start, 2:1 | die 384.48 x 192.24 um, core 375.84 x 187.92 um, 53.90% at the start, 58.7% routed | met | run-40 |
+| setup at SS, 5% OCV | slack >= 0 | +2.3 ps in func (TT +177.5, FF +252.6); shift +2.63 ns | met | run-40 |
+| hold at every corner | slack >= 0 | +13.2 ps at SS, +8.9 ps at TT, +3.2 ps at FF | met | run-40 |
+| max slew and capacitance | Liberty and SDC limits | slew 318.7 ps at SS (limit 320); capacitance 18.49 fF (limit 23.04) | met | run-40 |
+| clock-pin slew at typical | at most 60 ps | 56.4 ps at the 22,937 register pins; 36.6 to 39.0 ps at the eight SRAM clock pins; up to 88.8 ps at the clock gates, 5 of 521 over 60 ps (own check) | met at registers and SRAMs, missed at 5 gates | run-40 |
+| port registers near the clock's mean | within 47.05 ps | 30.4 ps at SS, 24.3 ps at TT, 21.4 ps at FF, none of 479 over | met | run-40 |
+| SLVT share of cells | at most 32% | 4.1% | met | run-40 |
+| flops behind clock gates | at least 90% | 99.5% | met | run-40 |
+| idle and quarter-load power | at most 15% and 40% of full load | 13.4% and 35.1% of 13.520 mW (standard cells) | met | run-40 |
+| static IR drop per rail | at most 3% | 0.45% VDD, 0.47% VSS | met | run-40 |
+| DRC | clean | clean, 258 rules | met | run-40 |
+| LVS, antennas, routing | clean | clean (the kit has no antenna rules) | met | run-40 |
+| equivalence, synthesis to layout | proved | proved, 22,949 registers | met | run-40 |
+| RTL to final netlist | proved | 23,023 of 23,026 registers proved and 3 compared in 64 random runs of 20,000 cycles with no difference; 217 outputs and 1,750 macro inputs proved | met | run-40 |
 
 ## Status
 
@@ -119,10 +108,10 @@ enables. From here an RTL change needs a reason from a report, a
 review or a failing test. The outline is fixed with it in
 `flow/scripts/floorplan.tcl`: die 384.48 x 192.24 um (73,912 um2), core
 375.84 x 187.92 um (70,628 um2). The layout figures in the table are of
-run 33, release 1.0, with the three-level clock structure; the RTL
-changed after freeze for that structure, with the power-ratio check of
-run 17 as its reason, and after the release for the faults of
-`runs/stream_faults.rst`, each with a bench part that failed as its
+run 40; the RTL changed after freeze for the three-level clock structure,
+with the power-ratio check of run 17 as its reason, and after the release
+for the faults of `runs/stream_faults.rst` and
+`runs/ownership_faults.rst`, each with a bench part that failed as its
 reason.
 
 Closed at this commit:
@@ -156,8 +145,8 @@ Closed at this commit:
   the routed ECO on the routed database, the whole sign-off in both modes
   at SS, TT and FF under the release bars, every own check and the
   hand-off views. The detailed route took 2 h 25 min at a peak of 47.8 GB.
-  `runs/signoff.csv` holds run 32's figures, which the release's record
-  check compared with its own.
+  The release's record check compared its figures with run 32's;
+  `runs/signoff.csv` now holds run 40's, recorded by its sign-off.
 * The clock gate balancing steps up the tree buffers that feed its balance
   buffers (commit 3a3b35c); in run 17 the ungated registers sit at 384 ps
   at SS instead of 451, and setup at SS went from -88.3 to -31.0 ps. Global
@@ -353,27 +342,40 @@ Closed at this commit:
   commit 93cfa3a passes with 99.1% lines, 98.6% branches and 29 of 30
   mutants caught, 20 of 20 control, and the unit benches pass.
 
+* Run 40, the layout of the RTL at this commit, signed off by the
+  sign-off command (`runs/ownership_faults.rst`): global route with no
+  overflow, a clean detailed route (2 h 37 min, 47.8 GB at its peak), the
+  swap ECO (106 cells) and a routed ECO that found nothing to add. Its
+  first pass through the ECO stages failed sign-off by 5.0 ps of setup at
+  SS on the `report_ready` path, since the ECO's view picked the port
+  budgets' reference register before it read the routed parasitics, 15.7
+  ps earlier than the sign-off's pick. Commit 1d83f84 reads the
+  constraints after the parasitics and after the clock swaps and keeps
+  10 ps on port paths, and the second pass signed off.
+* SRAM clock-pin slew: 36.6 to 39.0 ps at TT in run 40 (102 to 182 ps in
+  the release). The macro row is turned over, so that each clock pin sits
+  at its channel's mouth, about 5 um from its gate, and the capture
+  registers are set out below the channel mouths before global placement
+  (`runs/clock_pin_slew.rst`), so that the port registers stay within
+  30.4 ps of the mean at SS. Four earlier attempts missed: two with rows
+  at the channel heads (up to commit 0ed90ca), a wide-wire rule and a
+  reroute on M7.
+
 Open (the own clock check has its row in `signoff/pending`):
 
-* No layout of the RTL at this commit has been signed off. Run 40 (commit
-  30e5aa9, whose RTL differs from this commit's only in where
-  `copy_tones` is declared) placed with setup -38.8 ps inside tone lane 0,
-  and the tree stage's hold repair stopped again (RSZ-0064) at -175.7 ps
-  on the APB scan chain (`u_apb_registers.committed_*/SI`), as in runs 37
-  and 39; why is not known. Global route repaired it: no overflow, setup
-  +0.3 ps, hold +15.0 ps, 11,430 hold buffers, 24,493 um2 of cells. The
-  detailed route finished clean (0 violations after its seventh pass,
-  2 h 37 min, peak 47.8 GB). The swap ECO read setup -34.0 ps, hold +2.7
-  ps and 2 slew misses at SS on the routed database and gave 12 clock
-  drivers their SLVT twin, and the run was then stopped, so the swap
-  ECO's step for late port registers (`flow/scripts/eco_port_skew.tcl`),
-  the routed ECO, fill and final views, GDS, gatesim, the equivalence
-  checks, the own checks and the sign-off command have not run on the
-  mended RTL (`runs/ownership_faults.rst`). The own clock check was not
-  run on run 40's global route.
+* The tree stage's hold repair stops short (RSZ-0064) on the APB scan
+  chain (`u_apb_registers.committed_*/SI`): in run 40 at -175.7 ps after
+  one call, as in runs 37 and 39, and global route's repair then takes
+  hold to its margin (+15.0 ps). The same command called again on run 40's
+  tree database met the margin (+15.0 ps, 1,256 more buffers), so the
+  stop is the first call's own end; the stage does not yet repeat the
+  call (`runs/ownership_faults.rst`).
 * Clock-pin slew at TT at clock gates, which the own clock check misses;
-  the sign-off command judges the register pins, which pass. Most of the
-  gates over 60 ps sit on a one-load net of 60 to 90 um of minimum-width
+  the sign-off command judges the register pins, which pass. In run 40, 5
+  of 521 gates read over 60 ps (worst 88.8 ps at `_281952_`, fed over
+  81.5 um by `clock_balance_333`), each alone on a net of 73 to 91 um from
+  a balance buffer. In the release most of the
+  gates over 60 ps sat on a one-load net of 60 to 90 um of minimum-width
   M4 and M5 from a balance or slew buffer, and the ECO's swap rule (68 ps
   at SS) misses them, since they scale by 0.90 from SS to TT. Four
   attempts have missed: the swap rule, moving the driver to the gate
@@ -392,7 +394,7 @@ Open (the own clock check has its row in `signoff/pending`):
   repository, so the change must be written again). On run 33's placement
   (run 35) it leaves no one-load gate net over 70 um (91 before), but the
   stage's hold repair then stops at -204.4 ps on the APB scan chain, which
-  it met in run 33; the cause is not yet known. Run 36 found the same kind
+  it met in run 33 (the first item of this list). Run 36 found the same kind
   of wire on the way to a register-enable gate: the report readout's gate
   takes its clock through the output stage's branch root, placed 120 um
   west of its unit gate, and a balance and a slew buffer that bring it
@@ -405,25 +407,6 @@ Open (the own clock check has its row in `signoff/pending`):
   with the condition taken out. The flow repairs none of those paths; in
   run 32 the tone stream's inputs pass sign-off with 97.1 ps of setup at
   SS and 26.0 ps of hold at FF.
-* SRAM clock-pin slew: 102 to 182 ps at TT in the release (102 to 199 ps
-  in run 32), which the own clock
-  check misses. The global router gives the clock layers only to clock
-  nets that drive no clock pin, so the 82 um run up each channel went on
-  M3 at minimum width, outside the wide-wire rule. Rerouted on M7 it reads
-  60 to 110 ps, since the flow's extraction gives wide wire the resistance
-  of minimum width, and the earlier SRAM clocks then break setup into the
-  estimate banks at SS (`runs/clock_pin_slew.rst`). Four attempts have
-  missed: two with rows at the channel heads (up to commit 0ed90ca), the
-  wide-wire rule and the reroute on M7. The fifth, in the flow at this
-  commit, turns the macro row over, so that each clock pin sits at its
-  channel's mouth, about 5 um from its gate. Run 34 took it to a clean
-  detailed route (setup +5.8 ps and hold +15.0 ps after global route), and
-  the own clock check then reads 36.8 to 38.0 ps at the SRAM clock pins at
-  TT. The read data pins moved to the channel heads, and placement spread
-  the capture registers, which now miss the port-register bound (67.8 ps
-  from the mean at TT, 90.8 ps at SS, before the ECO stages) and put 19
-  register clock pins over 60 ps. They must be kept at the channel mouths
-  before the turned row can be released (`runs/clock_pin_slew.rst`).
 * The SRAM clocks lead by more at SS than the plan's 40 to 75 ps at FF: on
   run 29's route estimate SRAM bank 2 was clocked 198 ps ahead of its
   launching register at SS, since about 63 ps of its path is wire, which
@@ -431,15 +414,19 @@ Open (the own clock check has its row in `signoff/pending`):
   the ECO's swaps, with little to spare in the release (+3.6 ps, as in
   run 31); in run 32 the worst setup path (+8.9 ps) lies inside tone lane
   0.
-* The clock tree is over its latency budget: the registers sit at 487 ps at
-  SS against about 250 (485.7 ps in the release, 486.7 ps in run 32), and
-  global route left 11,296 hold buffers (11,408 in run 32). The plan's clock tree section gives the tree as
+* The clock tree is over its latency budget: the mean clock arrival is
+  455.7 ps at SS in run 40 against about 250 (485.7 ps in the release),
+  and global route left 11,430 hold buffers (11,296 in the release). The plan's clock tree section gives the tree as
   built against each budget (`make clock-levels`).
-* Thin margins in the release: hold has 0.3 ps to spare at SS (at
-  `u_estimate_buffer.write_data[59]`) and 3.1 ps at FF, and max slew 4.0
-  ps (316.0 ps at the enable of the clock gate `_269640_`). Run 32, whose
-  route differs, had 5.9 ps of hold at SS, 3.0 ps at FF and 5.8 ps of
-  slew, so a change in global route moves these margins by a few ps. A
+* Thin margins in run 40: setup has 2.3 ps to spare at SS (from
+  `u_grid_buffer.write_word[8]` to `word_valid[485]`), hold 3.2 ps at FF
+  (tone lane 0's `out_layer1[26]` to the output stage), and max slew 1.3
+  ps (318.7 ps at `_255021_/B`). The release had 0.3 ps of hold at SS and
+  4.0 ps of slew, and run 32, whose route differed, 5.9 ps of hold at SS
+  and 5.8 ps of slew, so a change in global route moves these margins by
+  a few ps. The ECO's view and the sign-off pick the port budgets'
+  reference register each from its own corners; they lay 3.0 ps apart on
+  run 40, inside the ECO's 10 ps on port paths. A
   chip-level run that times the block flat with other parasitics for its
   port nets can read the block's internal hold somewhat differently, and
   must check it.
@@ -450,9 +437,9 @@ Open (the own clock check has its row in `signoff/pending`):
   after the routed ECO as runs 29 and 31), and run 32 a course of its own
   (`runs/release.rst`). Which course a run takes is not known before its
   global route.
-* Area. The plan budgeted about 52,000 cells; the block has 142,418 logic
-  cells, within the limit of 150,000 but 2.7 times the plan
-  (`runs/first_synthesis.rst`, run 29).
+* Area. The plan budgeted about 52,000 cells; the block has 148,725 logic
+  cells in run 40 (142,418 in the release), within the limit of 150,000
+  but 2.9 times the plan (`runs/first_synthesis.rst`).
 * Mutant survivors. One inverts bit 13 of the constant in the
   interpolation's saturation compare (``x < -32768``), which only an
   interpolated estimate below -24,576 could show. No input reaches one: a
