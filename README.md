@@ -352,6 +352,13 @@ Closed at this commit:
   ps earlier than the sign-off's pick. Commit 1d83f84 reads the
   constraints after the parasitics and after the clock swaps and keeps
   10 ps on port paths, and the second pass signed off.
+* ECO scripts that run 40's layout does not use stay in the tree, outside
+  the chain and CI: the clock-pin slew trials
+  (`flow/scripts/eco_clock_slew.tcl`, `eco_clock_slew_trial.tcl`,
+  `eco_clock_slew_drt.tcl` and `clock_slew_measure.tcl`), which ran at
+  commit 9cf23e8 on a copy of run 31's route, and the routed ECO's gate
+  step (`flow/scripts/eco_gate_slew.tcl`, `ECO_GATE_SLEW=1`), which ran at
+  commit dc77c76 on run 32's route (`runs/clock_pin_slew.rst`).
 * SRAM clock-pin slew: 36.6 to 39.0 ps at TT in run 40 (102 to 182 ps in
   the release). The macro row is turned over, so that each clock pin sits
   at its channel's mouth, about 5 um from its gate, and the capture
