@@ -203,7 +203,8 @@ Closed at this commit:
   placement stage ran itself up to release 1.0). `make signoff`
   runs the sign-off command and all of these on the final layout. In the
   release run the reset, scan, power, cell and floorplan checks pass and the clock
-  check fails on clock-pin slew at clock gates and the SRAMs. The scan flush could not run at first on
+  check fails on clock-pin slew at clock gates and the SRAMs; in run 40
+  every own check passes but the clock check, at 5 clock gates. The scan flush could not run at first on
   run 15, because the clock tree stage then used ICGx2 to ICGx5, and again
   on run 30, whose ECO gives clock gates their SLVT twin, for lack of
   simulation models; `tb/cells/` has them now, and each time the flush and
