@@ -212,7 +212,9 @@ Closed at this commit:
 * CI runs coverage in the function sign-off (`lock,design,bench,coverage,mutants`),
   the flow through placement with its checks, the early sign-off and the
   four-state reset check, in 15 min 35 s from a fresh clone at commit
-  58530d3 (`runs/ci_time.rst`). The release's landing took 1,601 s in CI;
+  58530d3 (`runs/ci_time.rst`), and in 13 min 44 s from a fresh clone of
+  commit 007aa8d with an empty HOME, where all three parts passed (function
+  sign-off 600 s, flow part 822 s). The release's landing took 1,601 s in CI;
   legalization from over the macro row, the supply check inside the
   placement stage and a gated-flop check that walked each clock net once
   per flop took most of that, and each is now fixed.
