@@ -279,9 +279,15 @@ for {set depth 1} {$depth <= $balance_max_depth} {incr depth} {
       continue
     }
     puts $balance_report "  [$gate getName]: registers [format %.1f $excess] ps after those of [$parent getName], clock from [$best getName]"
-    # A buffer beside the earlier net's driver takes the long wire, so that net's load barely changes.
+    # The buffer goes halfway between the earlier net's driver and the gate, so that each of the two
+    # nets takes half the wire. Beside the driver, the buffer drove the whole wire to the gate alone:
+    # one-load nets of 73 to 91 um of minimum-width M4 and M5, at up to 88.8 ps of clock-pin slew at TT
+    # on the routed layout (run 40).
     set driver_inst [[balance_driver $best] getInst]
-    lassign [$driver_inst getLocation] x y
+    lassign [$driver_inst getLocation] dx dy
+    lassign [$gate getLocation] gx gy
+    set x [expr {($dx + $gx) / 2}]
+    set y [expr {($dy + $gy) / 2}]
     set buffer [odb::dbInst_create $balance_block $balance_buffer_master "clock_balance_$balance_moved"]
     set buffer_net [odb::dbNet_create $balance_block "clock_balance_net_$balance_moved"]
     $buffer_net setSigType CLOCK

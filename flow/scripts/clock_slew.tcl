@@ -73,6 +73,40 @@ proc slew_buffer_loads {driver_pin loads cell} {
   incr slew_added
 }
 
+# Farthest load from the driver, in um, along x plus y
+proc slew_reach {driver_pin loads} {
+  lassign [slew_pin_xy $driver_pin] dx dy
+  set reach 0.0
+  foreach iterm $loads {
+    lassign [slew_pin_xy $iterm] lx ly
+    set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+  }
+  return $reach
+}
+
+# A buffer's net to one to three clock gates or registers, with no buffer among them, that reaches
+# further than slew_reach um. It gets a buffer halfway whatever its estimate: the placement estimate
+# does not tell these nets apart, since the routed slew of the one-load gate nets was 0.75 to 1.68
+# times the estimate (run 33), and such nets of 60 to 90 um of minimum-width M4 and M5 read 58 to
+# 88.8 ps at TT routed (runs 31 and 40).
+set slew_reach 45.0
+proc slew_gate_end {driver_pin loads} {
+  if {![string match BUF* [[[$driver_pin getInst] getMaster] getName]] || [llength $loads] > 3} {
+    return 0
+  }
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match BUF* [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc slew_long_end {driver_pin loads} {
+  global slew_reach
+  return [expr {[slew_gate_end $driver_pin $loads] && [slew_reach $driver_pin $loads] > $slew_reach}]
+}
+
 for {set round 1} {$round <= $slew_rounds} {incr round} {
   # Slews are read after a full timing update. Read straight after the estimate, the new nets kept
   # the slews of the nets that they came from, and each round split them again (run 15).
@@ -97,10 +131,6 @@ for {set round 1} {$round <= $slew_rounds} {incr round} {
   set swaps {}
   set splits {}
   dict for {name net} $nets {
-    set worst [slew_worst $net]
-    if {$worst <= $slew_target} {
-      continue
-    }
     set driver ""
     set loads {}
     foreach iterm [$net getITerms] {
@@ -115,6 +145,14 @@ for {set round 1} {$round <= $slew_rounds} {incr round} {
       continue
     }
     set master [[$driver getMaster] getName]
+    set worst [slew_worst $net]
+    if {[slew_long_end $driver_pin $loads]} {
+      lappend splits [list $name $worst $driver_pin $loads]
+      continue
+    }
+    if {$worst <= $slew_target} {
+      continue
+    }
     set step [lsearch -exact $slew_gate_ladder $master]
     # An SRAM clock net is its gate's alone, so only a stronger gate helps. When the clock pin sat 82 um
     # up the channel, a buffer at the mouth drove the same wire and added a stage each round (run 15).
@@ -143,8 +181,9 @@ for {set round 1} {$round <= $slew_rounds} {incr round} {
       }
       puts $slew_report "round $round: $name [format %.1f $worst] ps, [llength $loads] loads split under two buffers"
     } else {
+      set reach [slew_reach $driver_pin $loads]
       slew_buffer_loads $driver_pin $loads BUFx12f_ASAP7_75t_L
-      puts $slew_report "round $round: $name [format %.1f $worst] ps, a buffer halfway to its [llength $loads] loads"
+      puts $slew_report "round $round: $name [format %.1f $worst] ps over [format %.1f $reach] um, a buffer halfway to its [llength $loads] loads"
     }
   }
   set changed [expr {[llength $swaps] + [llength $splits]}]
@@ -167,5 +206,28 @@ foreach pin [sta::all_registers -clock_pins] {
     incr slew_left
   }
 }
-puts $slew_report "after: $slew_added buffers added, $slew_left register clock pins above [format %.0f $slew_target] ps at the slow corner"
+# The longest buffer net to one to three gates or registers that is left
+set slew_longest 0.0
+foreach inst [$slew_block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[slew_gate_end [$inst findITerm Y] $loads]} {
+    set slew_longest [expr {max($slew_longest, [slew_reach [$inst findITerm Y] $loads])}]
+  }
+}
+puts $slew_report "after: $slew_added buffers added, $slew_left register clock pins above [format %.0f $slew_target] ps at the slow corner, longest buffer net to one to three gates or registers [format %.1f $slew_longest] um"
 close $slew_report
