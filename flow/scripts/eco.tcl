@@ -18,7 +18,8 @@ global_route -start_incremental
 
 # Clock-pin slew: the limit is 60 ps at TT, and this view has SS and FF only, so the target is its
 # SS bound (eco_view.tcl). The driver of each register or clock-gate clock pin over it takes its
-# SLVT twin, before the setup and hold swaps, which then see the new clock arrivals.
+# SLVT twin, before the setup and hold swaps, which then see the new clock arrivals, and so does the
+# driver of each clock net pin over the slew limit.
 set clock_pins [concat [all_registers -clock_pins] \
   [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]]
 # The SRAM clock pins are left out: a stronger gate would bring the macro clock earlier still,
@@ -36,6 +37,24 @@ foreach pin $clock_pins {
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       dict set clock_drivers [get_full_name $driver] [get_full_name $pin]
     }
+  }
+}
+# Slew misses on clock nets are taken here too, since the swap moves the clock of every register
+# below: the last branch delay buffer of a unit drives the balance buffers of its register-enable
+# gates, which stand halfway to their gates, and read 330.9 ps at SS (limit 320) on run 41's global
+# route estimate, 294.7 ps with its SLVT twin.
+foreach miss [eco_slew_misses] {
+  lassign $miss pin_name slew
+  set inst [eco_inst_of $pin_name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm [lindex [split $pin_name /] end]] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects [sta::find_pin $pin_name]] -filter "direction == output"] {
+    dict set clock_drivers [get_full_name $driver] $pin_name
   }
 }
 set clock_swaps 0
