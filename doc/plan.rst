@@ -838,10 +838,16 @@ loads. The tree builder then gives ``clk`` a short tree to the unit gates
 and the always-on gate, and each gate's output a tree of its own. The
 balancing works only below the unit gates. A register-enable gate whose
 registers come more than 25 ps after the registers on its unit's own branch
-takes its clock from an earlier net of that branch, and each unit branch
-then gets delay buffers at its gate's output up to the latest branch. Every
-gate is first sized so that its own net stays within 70 ps of slew at SS,
-since all later latencies are measured on it.
+takes its clock from an earlier net of that branch through a balance
+buffer placed halfway between that net's driver and the gate, and each unit
+branch then gets delay buffers at its gate's output up to the latest
+branch. Every gate is first sized so that its own net stays within 70 ps of
+slew at SS, since all later latencies are measured on it. The slew step
+then gives every buffer net of one to three gates or registers that reaches
+over 45 um a buffer halfway, whatever its estimated slew, since the
+placement estimate does not tell the long one-load gate nets from the
+short ones; beside the driver, a balance buffer drove up to 91 um of
+minimum-width wire to its gate alone.
 
 The SRAM clocks are an early branch. Each SRAM gate sits at the mouth of
 its pin channel and takes its clock from the net of its unit's branch that

@@ -50,6 +50,7 @@ that the stage does not give.
 38  9b95b6d    global route   +5.8    0.0       +15.0  0        \-    23,962   ``stream_faults.rst``
 39  f1c83cf    global route   +1.9    0.0       +15.0  0        \-    24,223   ``stream_faults.rst``
 40  1d83f84    sign-off       +2.3    0.0       +13.2  0        0     24,329   ``ownership_faults.rst``
+41  03c8e92    global route   -9.8    -0.0      +14.8  0        \-    24,779   ``clock_pin_slew.rst``
 === ========== ============== ======= ========= ====== ======== ===== ======== ==========================
 
 Other records: ``idle_clock_power.rst`` splits run 17's idle clock power
@@ -58,8 +59,9 @@ flow.
 ``clock_pin_slew.rst`` reroutes the SRAM and clock-gate nets that miss the
 clock-pin slew limit on a copy of run 31's route, as trials outside the
 chain, and records runs 34 (the turned macro row) and 35 (the gate nets
-halved in the tree stage), both from run 33's earlier stages, and run 36
-(the capture registers set out at the channel mouths).
+halved in the tree stage), both from run 33's earlier stages, run 36
+(the capture registers set out at the channel mouths) and run 41, the gate
+nets halved in the tree stage again, from synthesis.
 ``stream_faults.rst`` records the faults under the tone stream contract,
 their bench parts and the reset bound, run 37, the first run of the
 mended RTL, run 38, its placement without ABC's buffers taken to global

@@ -502,25 +502,100 @@ Not run: detailed route, the ECO stages and the sign-off command on run
 36; it served to judge the placement, and the next full run takes the
 mended RTL.
 
+Gate nets halved in the tree stage again (run 41)
+=================================================
+
+Commit da787ae writes run 35's change again, since its branch was not
+kept. ``clock_balance.tcl`` puts each balance buffer halfway between the
+driver of the net that its gate takes and the gate, and ``clock_slew.tcl``
+gives every buffer net of one to three clock gates or registers, with no
+buffer or macro among its loads, that reaches further than 45 um from its
+driver (along x plus y, pin to pin) a BUFx12f halfway, whatever its
+estimated slew. The bound is lower than run 35's 70 um, since one-load
+gate nets of 60 to 90 um read 58 to 88.8 ps at TT routed in runs 31 and
+40. The slew report (``4_1_clock_slew.txt``) gives each split with its
+reach, and the longest such net left.
+
+Run 41 built the RTL at commit 03c8e92 from synthesis in an empty build
+folder at the pinned thread counts, in one call of ``make signoff
+THREADS=12 SIGNOFF_ARGS=--record``. Run 40's build folder was not kept, so
+the mend could not be an ECO on run 40's database. An earlier build of the
+same flow (``make place``, ``make cts`` and ``make signoff`` at
+``THREADS=12``) was stopped in the detailed route's second pass and its
+folder was not kept; run 41 repeated its figures below exactly up to
+global route. Synthesis gave 155,598 cells with buffers and ties (155,590 in
+run 40, whose RTL differed by the place of one declaration), and setup
+after placement read -38.8 ps, as in run 40.
+
+================================== ============== ==============
+figure                             run 40         run 41
+================================== ============== ==============
+register-enable gates moved        \-             464
+longest buffer net to one to       \-             116.5 um before
+three gates or registers,                         the slew step,
+placement                                         59.1 um after
+longest such net to a gate         \-             45.0 um
+slew buffers added                 \-             271, 227 of them
+                                                  by reach
+setup after the tree stage         -36.2 ps       -44.3 ps
+hold after the tree stage          -175.7 ps      -52.7 ps
+hold buffers after the tree        9,473          12,563
+setup after global route           +0.3 ps        -9.8 ps
+hold after global route            +15.0 ps       +14.8 ps
+hold buffers after global route    11,430         14,198
+global route overflow              0              0
+cell area after global route       24,493 um2     24,779 um2
+================================== ============== ==============
+
+The two nets of 59 um after the slew step are register nets of two and
+three loads from BUFx12f buffers that the fourth and last round of the
+step made; no gate net is longer than 45.0 um. Run 40's figures for the
+rows with a dash were not kept. The tree stage's hold repair again stopped
+with RSZ-0064 on the APB scan chain, here at -55.9 ps after one call
+(-324.8 ps before it, as in run 40), and global route's repair took hold to
++14.8 ps.
+
+Global route reads one new kind of miss. With the balance buffers halfway
+to their gates, the last branch delay buffer of one unit
+(``clock_branch_delay_23``, a BUFx4f) drives 42 of them and the unit's
+tree root over 34 by 77 um, and its loads read up to 330.9 ps of slew at
+SS on the global route estimate, against the limit of 320 ps; 25 pins miss.
+The same net at the unit gate's output held the buffers beside one another
+before. A probe on ``5_1_grt.odb`` (the stage's own view, outside the
+flow) read 294.7 ps with the buffer's SLVT twin. The ECO swapped the
+drivers of slew misses only after its setup rounds, which would move this
+unit's clock after setup had been judged, so commit 03c8e92 gives the
+drivers of clock-net slew misses their SLVT twin together with the
+clock-pin slew drivers, before the setup and hold swaps. The tree stage
+does not yet size the last branch delay buffer for its load.
+
+The detailed route ran at 12 threads. Its first pass took 1 h 10 min and
+left 47,263 violations (45,955 in run 40), its second 1 h 51 min and left
+7,067 (7,026 in run 40), with 45 to 47 GB in use and up to 8 GB of swap;
+run 40's whole detailed route, seven passes, took 2 h 37 min. The call was
+stopped 13 minutes into the third pass, 3 h 31 min into the detailed
+route, since the ECO stages and the sign-off (about 2 h 10 min in run 40)
+could no longer follow in the time left to the run.
+
+A probe outside the flow (each buffer net of one to three loads with no
+buffer or macro among them, x plus y from driver pin to the farthest load
+pin) read run 41's databases: before the slew step (``4_0_tree.odb``) the
+longest such net with a gate reached 116.5 um (``clock_balance_206``) and
+206 gate nets reached over 45 um; after it (``4_1_tree.odb``), and again
+after the tree stage's hold repair and after global route, the longest
+with a gate reached 45.0 um (``clock_balance_363``) and none over 45 um,
+and the longest to registers alone 59.1 um (59.3 um in ``4_cts.odb``).
+
+Not run on run 41: the rest of the detailed route, the ECO stages, fill,
+GDS, the sign-off command and the own checks. No routed figure of the gate
+nets exists for this flow. The same call resumes from global route's
+database where the build folder is kept, and from synthesis where it is not.
+
 What follows
 ============
 
-The SRAM clock pins cannot meet 60 ps by routing alone under the flow's
-extraction. The wire from the channel mouth must get shorter: a site for a
-clock buffer near each macro's clock pin, or macro orientations that put
-the pin at the mouth. Either is a floorplan change with a new route, and
-the SRAM gates then need a later tap to keep setup into the estimate banks.
-Run 34 takes the second, and its global route keeps run 33's setup, so the
-tap search of the tree stage already gives the later taps. It must now be
-routed and signed off in a full run.
-
-For the gates, the step in the routed ECO brings 27 of its 29 nets to 30.6
-to 52.8 ps in a clean route at 3 threads and under 19 GB, but it is not yet
-fit for the chain. The two nets that the router took round held wiring need
-their held neighbours on M6 and M7 to lose their wires and be routed with
-them, which the held-wiring scheme of the routed ECO does not offer yet. Hold
-must be repaired after the step, not before it. The two-load net ahead of the
-grid SRAM gates belongs with the SRAM item, since moving it moves two SRAM
-clocks. Run 35 shortens the nets where they are made, but before it can
-join the flow the tree stage's hold repair must finish on the APB scan chain
-with it.
+The SRAM clock pins meet the bound since the macro row was turned over
+(run 40: 36.6 to 39.0 ps at TT). For the gates, run 41 is to be routed,
+taken through the ECO stages and signed off, and the own clock check read
+on its final layout; a pass with no gate over 60 ps at TT closes the item.
+The routed ECO's gate step (``eco_gate_slew.tcl``) stays outside the chain.

@@ -24,7 +24,12 @@ through the ECO stages, fill, GDS and the sign-off at commit 1d83f84 with
 gives `SIGNOFF PASS` on it: 28 checks pass, among them the RTL check,
 which proves the RTL at this commit against the final netlist. Setup is
 met with 2.3 ps to spare at SS and hold with 3.2 ps at FF.
-`runs/signoff.csv` holds its figures.
+`runs/signoff.csv` holds its figures. The flow at this commit is not the
+one that built run 40: its tree stage puts each balance buffer halfway to
+its gate and splits long buffer nets to gates (commit da787ae), and its ECO
+swaps the drivers of clock-net slew misses before its setup rounds (commit
+03c8e92). Run 41, the first run of this flow, was stopped in its detailed route and is not
+signed off (Status, Open).
 
 Every own check passes on run 40 but the clock check, which finds 5 of
 521 clock gates over the clock-pin slew limit of 60 ps at TT (worst 88.8
@@ -70,9 +75,9 @@ Figures come from the runs named in the last column. `run-40` is run 40's
 `make signoff` at commit 1d83f84 (`runs/ownership_faults.rst`), whose
 sign-off command ran the twelve bench runs, coverage and mutants on the
 RTL at this commit, gatesim on its synthesised and final netlists, and
-every layout check, and passed. The RTL and flow at this commit equal
-those of 1d83f84; the commits after it change documents and
-`signoff/pending` and `runs/signoff.csv` only. `ci-93cfa3a` is `bash .ci/run` from a fresh
+every layout check, and passed. The RTL at this commit equals that of
+1d83f84; the flow differs in the tree stage and the ECO (commits da787ae
+and 03c8e92), and no signed-off run has used it yet. `ci-93cfa3a` is `bash .ci/run` from a fresh
 clone of commit 93cfa3a, whose function sign-off passed on the same RTL
 but for one moved declaration; that CI run failed only the four-state
 check's elaboration, which commit 78e19f5 mends. `release-33` is run 33
@@ -379,38 +384,34 @@ Open (the own clock check has its row in `signoff/pending`):
   hold to its margin (+15.0 ps). The same command called again on run 40's
   tree database met the margin (+15.0 ps, 1,256 more buffers), so the
   stop is the first call's own end; the stage does not yet repeat the
-  call (`runs/ownership_faults.rst`).
-* Clock-pin slew at TT at clock gates, which the own clock check misses;
-  the sign-off command judges the register pins, which pass. In run 40, 5
-  of 521 gates read over 60 ps (worst 88.8 ps at `_281952_`, fed over
-  81.5 um by `clock_balance_333`), each alone on a net of 73 to 91 um from
-  a balance buffer. In the release most of the
-  gates over 60 ps sat on a one-load net of 60 to 90 um of minimum-width
-  M4 and M5 from a balance or slew buffer, and the ECO's swap rule (68 ps
-  at SS) misses them, since they scale by 0.90 from SS to TT. Four
-  attempts have missed: the swap rule, moving the driver to the gate
-  (hold at FF -7.4 ps), a wide-wire rule (711 violations after the
-  router's first pass), and the routed ECO's optional gate step
-  (`ECO_GATE_SLEW=1`, `flow/scripts/eco_gate_slew.tcl`, off in the
-  chain). On run 32's route that step took 29 nets to M6 and M7 in a
-  clean route (22 min, 18.9 GB at 3 threads) and 18 gates over 60 ps to
-  3, but two nets detoured round held wiring to 67 to 69 ps and hold at
-  FF fell from +3.0 to -1.9 ps; the worst gate, 80.2 ps at grid SRAM
-  bank 2, is fed by a two-load net that also clocks bank 1's gate
-  (`runs/clock_pin_slew.rst`). A fifth attempt works in the tree stage,
-  where those nets are made: the balance buffer goes halfway to its gate
-  and every buffer-driven net of one to three loads over 70 um is split
-  (commit 01302f9 on a branch `gate-wire`, which was not kept in this
-  repository, so the change must be written again). On run 33's placement
-  (run 35) it leaves no one-load gate net over 70 um (91 before), but the
-  stage's hold repair then stops at -204.4 ps on the APB scan chain, which
-  it met in run 33 (the first item of this list). Run 36 found the same kind
-  of wire on the way to a register-enable gate: the report readout's gate
-  takes its clock through the output stage's branch root, placed 120 um
-  west of its unit gate, and a balance and a slew buffer that bring it
-  back east, about 265 um in all, so the 52 report field registers and 2
-  beat registers behind it sit up to 51.4 ps after the mean at TT on the
-  tree stage's estimate (limit 47.05 ps).
+  call (`runs/ownership_faults.rst`). In run 41 it stopped at -55.9 ps
+  after one call, and global route took hold to +14.8 ps.
+* Clock-pin slew at TT at clock gates, which the own clock check misses
+  on run 40, the signed-off layout; the sign-off command judges the
+  register pins, which pass. In run 40, 5 of 521 gates read over 60 ps
+  (worst 88.8 ps at `_281952_`, fed over 81.5 um by `clock_balance_333`),
+  past the 71.4 ps given for this miss. Each hangs alone on a net of 73 to
+  91 um from a balance buffer that stood beside its tap's driver. The tree
+  stage at this commit mends that cause (the plan, "Clock tree"): the
+  balance buffer goes halfway to its gate, and every buffer net of one to
+  three gates or registers that reaches over 45 um gets a buffer halfway.
+  On run 41's tree no such net to a gate is longer than 45.0 um (116.5 um
+  before the slew step). Run 41 was stopped in its detailed route's third pass
+  (7,067 violations after the second, 3 h 31 min of detailed route); the
+  ECO stages, the sign-off command and the own checks did not run on it,
+  so no routed gate figure of this flow exists yet (`runs/clock_pin_slew.rst`). What
+  remains is to route run 41, take it through the ECO stages and the
+  sign-off (`make signoff THREADS=12 SIGNOFF_ARGS=--record`, which resumes
+  from the last stage that the build folder keeps) and read the own clock
+  check on it.
+* With the balance buffers halfway, one unit's last branch delay buffer
+  (`clock_branch_delay_23`, a BUFx4f) drives 42 of them and the unit's
+  tree root over 34 by 77 um: 330.9 ps of slew at SS on run 41's global
+  route estimate, against the limit of 320 ps. The ECO gives the drivers
+  of clock-net slew misses their SLVT twin before its setup rounds (294.7
+  ps on that estimate, in a probe outside the flow); the tree stage does
+  not yet size that buffer for its load, and the ECO's swap has not run on
+  a routed database.
 * The flow's own timing view reads the kit's ICG Liberty as it is, so it
   finds no path into registers behind a clock gate enabled from an input
   (the tone input's port registers), which the sign-off command times
